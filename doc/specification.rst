@@ -1,0 +1,667 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst
+   Gubbion-DPOA functional and physical specification
+   ----------------------------------------------------------------------------
+
+==========================================
+Gubbion-DPOA DisplayPort OUT tunnel adapter
+==========================================
+
+1. Overview
+===========
+
+The adapter (top module ``dpoa``) takes USB4-tunneled DisplayPort packets from
+the router transport layer and drives a UHBR10 DisplayPort PHY with 128b/132b
+data for up to four MST streams. It is one flat block in ASAP7. Ingress packets
+are steered by type. Main-link data goes to four stream rings, secondary-data
+packets (SDPs) to the replay scheduler, and clock-sync packets to the rate loop.
+The framer builds multi-stream transport packets (MTPs) from stream data and
+fired SDPs and writes 128-bit words into a two-clock crossing buffer. The link
+reads that buffer 64 bits per ``lnk_clk`` cycle, stripes the data over four
+16-bit lanes, scrambles it and inserts sync headers through a 132:128 gearbox.
+An APB4 register file on ``pclk`` holds every setting and status.
+
+The main figures are listed below.
+
+=============================== =================================================
+Item                            Value
+=============================== =================================================
+Ingress                         128 bits per ``core_clk`` cycle, 108.84 Gb/s
+Link                            4 lanes x 16 bits x 625 MHz, 40 Gb/s line rate
+Link payload                    40 x 128/132 x 63/64 = 38.18 Gb/s
+Streams                         4, each a ring of 256 x 128 bits (4 KB)
+Deadline queue                  ``SCHED_ENTRIES`` = 24 entries
+Crossing buffer                 128 x 128 bits, two clocks
+Memories                        12 macros (8 x 256x64, 2 x 256x32, 2 x 128x64)
+=============================== =================================================
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks
+----------
+
+Four clocks enter the block, each on its own port.
+
+=========== ======= ========= ============ ================================
+Clock       Rate    Period    Modes        Source
+=========== ======= ========= ============ ================================
+core_clk    850 MHz 1.176 ns  func, capture router clock tree (west)
+lnk_clk     625 MHz 1.600 ns  func, capture DP PHY (east)
+pclk        100 MHz 10.0 ns   func         control fabric (north)
+scan_clk    100 MHz 10.0 ns   shift,       chip test controller (north)
+                              capture
+=========== ======= ========= ============ ================================
+
+The three functional clocks are asynchronous to each other. Setup uncertainty
+is 30 ps on ``core_clk``, 50 ps on ``lnk_clk`` and 300 ps on ``pclk`` and
+``scan_clk``. Hold uncertainty is 10 ps on every clock.
+
+2.2 Clock controllers
+---------------------
+
+An on-chip clock controller (``dpoa_occ``) stands at the root of the core tree
+and another at the root of the link tree. Each contains a glitch-free switch
+between its functional clock and ``scan_clk`` and a pulse gate on the
+functional leg. The pclk tree has a plain glitch-free switch to ``scan_clk``
+under ``scan_mode``. One tree per domain serves all three modes.
+
+The scan leg of each switch is enabled through a latch that is transparent
+while ``scan_clk`` is low and is forced off while ``scan_mode`` is 0. The
+switch therefore comes up on its functional leg in ``func`` with no
+``scan_clk`` edge at all, whatever its storage holds at power-up. ``scan_clk``
+must be parked low in ``func`` and during each handover between the legs.
+
+In ``capture``, the pulse gate passes exactly N functional pulses, where N is
+taken from ``scan_core_pulses`` or ``scan_lnk_pulses`` (0 passes none, 1 or 2
+pass that many, 3 is reserved and passes none). The pulse counts are registered
+on the pclk tree, which runs on ``scan_clk`` in the test modes, and are
+synchronized into the fast domain by the controller. The pulse window opens
+only after ``scan_en`` has fallen, passed a two-stage synchronizer in the fast
+domain, and the switch has handed the tree to the functional leg. The
+controller's own gate has its test enable tied low and is held open in
+``func`` because ``scan_mode`` is 0, so a rising ``scan_en`` never lets an
+extra functional pulse through.
+
+2.3 Modes
+---------
+
+The block is signed off in three modes.
+
+======== =========== ========= =================================================
+Mode     scan_mode   scan_en   Clocks at the registers
+======== =========== ========= =================================================
+func     0           0         core_clk, lnk_clk, pclk
+shift    1           1         scan_clk on every tree
+capture  1           0         N pulses of core_clk and lnk_clk, pclk flops on
+                               scan_clk; crossings are untimed
+======== =========== ========= =================================================
+
+2.4 Resets
+----------
+
+Each domain has its own active-low reset port (``core_rst_n``, ``lnk_rst_n``,
+``apb_rst_n``). The port is sampled by a reset synchronizer in its domain, so
+both the assertion and the release reach the domain's logic on a clock edge.
+Every other register resets synchronously from the synchronizer's output,
+because no ASAP7 scan flop has an asynchronous reset. In the test modes the
+synchronizer is bypassed so that the tester drives each domain reset from its
+port.
+
+No port accepts a transfer while the logic behind it is in reset. A domain is
+in reset from the first edge at which its synchronized reset is asserted up to
+the first edge at which it is released.
+
+* ``ing_ready`` is driven from registers and falls at the same edge at which the
+  ingress enters reset. A beat accepted before that edge is discarded by the
+  reset. No beat is accepted while the core domain is in reset.
+* The PHY lanes carry all zeros while the link domain is in reset, and idle
+  blocks while the core domain is in reset.
+* ``apb_ready`` is low while the pclk domain is in reset.
+
+A reset of one domain alone clears that domain and the near side of every
+crossing it owns.
+
+=============== ================================================================
+Reset alone     Outcome
+=============== ================================================================
+core_rst_n      Ingress, rings, rate loop, scheduler and framer are cleared. The
+                link sends idle blocks and resets its read pointer. On release,
+                the register file sends the last configuration snapshot again,
+                and the framer starts a new MTP at slot 0 with MTP count 0.
+lnk_rst_n       The link is cleared and its lanes carry zeros. The framer stops,
+                flushes the crossing buffer and restarts at slot 0 of a new MTP
+                once the link leaves reset. The register file then sends the
+                last link snapshot again.
+apb_rst_n       Registers return to their reset values. The core and link
+                domains keep running on their last snapshot, and no snapshot,
+                status transfer or interrupt event is created by the reset.
+=============== ================================================================
+
+Every handshake between domains carries the reset state of both of its ends
+through synchronizers. A sender keeps its toggle and held words unchanged
+until its asserted reset state has crossed to the receiver, and clears them
+only then. A receiver ignores toggles while it sees the sender in reset and
+takes the sender's toggle as its reference copy again when the sender leaves
+reset. So a one-sided reset never looks like a request, an acknowledge or an
+interrupt event.
+
+2.5 Minimum reset length
+------------------------
+
+Each reset must be held long enough for its synchronizer, for its reset state
+to cross to the slowest receiver, and for the sender hold time above. The
+slowest receiver is the pclk domain, which needs up to three ``pclk`` cycles
+(30 ns) to see a change through its two-stage synchronizer. The hold runs while
+the reset state crosses, so the two terms overlap and the longer one counts.
+
+=========== ========================================================== ========
+Reset       Terms                                                      Need
+=========== ========================================================== ========
+core_rst_n  4 core cycles (synchronizer) + max(30 ns crossing, 32 core 42 ns
+            cycles hold) + 4 core cycles margin
+lnk_rst_n   4 link cycles + max(30 ns, 24 link cycles) + 4 link cycles 51 ns
+apb_rst_n   3 pclk cycles (synchronizer) + 2 pclk cycles hold          50 ns
+=========== ========================================================== ========
+
+The minimum length of every reset is set to 60 ns, which covers all three with
+every clock running. The testbench applies each reset at exactly this length.
+A domain whose clock is stopped cannot enter reset, because the assertion is
+synchronized (section 9.4 says how the register file copes).
+
+3. Ingress
+==========
+
+3.1 Bus
+-------
+
+The ingress bus is valid/ready. A beat is transferred at a ``core_clk`` edge at
+which ``ing_valid`` and ``ing_ready`` are both 1. ``ing_sop`` marks the first
+beat of a packet and ``ing_eop`` its last. ``ing_tsync`` is the router's 48-bit
+time-sync count, sampled with every beat. ``ing_ready`` is registered and sits
+in front of a two-entry skid buffer, so the router may present one beat per
+cycle and the adapter takes one beat per cycle unless a ring write is held
+(section 4.2).
+
+3.2 Packet formats
+------------------
+
+Every packet starts with a header beat. Its common fields are listed below.
+
+========== ======================================================================
+Bits       Field
+========== ======================================================================
+127:124    Type: 1 main-link data, 2 SDP, 3 clock-sync, 4 descriptor
+123:122    Stream (0 to 3)
+========== ======================================================================
+
+The fields of each type are listed below. Bits that are not listed are
+reserved and ignored.
+
+============ ============= ====================================================
+Type         Length        Fields
+============ ============= ====================================================
+Main-link    1 header and  Header: 121 frame start, 120:119 frame number.
+             1 or more     Each following beat is one 128-bit stream word,
+             data beats    written to the stream's ring in order. With frame
+                           start set, the first word is the first word of
+                           line 0 of the given frame.
+SDP          exactly 4     Header: 121:120 frame number, 119:104 deadline line,
+                           103:100 kind, 99:94 descriptor index. Beat 1 holds
+                           payload bits 127:0, beat 2 bits 255:128, beat 3
+                           bits 31:0 hold payload bits 287:256.
+Clock-sync   exactly 1     Header: 119:72 source timestamp. The ``ing_tsync``
+                           value of the header beat is the arrival time.
+Descriptor   exactly 1     Header: 121:120 frame number, 99:94 descriptor
+                           index, 31:0 descriptor.
+============ ============= ====================================================
+
+3.3 Steering and discards
+-------------------------
+
+A stream is active when ``CTRL.ENABLE`` and its ``CTRL.STREAM_ENABLE`` bit are 1
+and the active slot table assigns it at least one slot. Packets are handled as
+follows. No case holds ``ing_ready`` low.
+
+* A packet of an unknown type, an SDP, clock-sync or descriptor packet of the
+  wrong length, or a beat outside a packet, is discarded whole and counted in
+  ``BAD_PACKET_COUNT``. A main-link packet cut short by a new ``ing_sop`` keeps
+  the words already written and is counted the same way.
+* Any packet for an inactive stream is discarded whole and counted in
+  ``DISCARD_COUNT``.
+* A main-link word that meets a full ring is discarded and counted in the
+  stream's ``OVERFLOW_COUNT``.
+* An SDP that meets a full deadline queue is discarded and counted in
+  ``SDP_DROP_COUNT``.
+
+Each count is a 16-bit wrapping counter in the core domain, and each discard
+raises its interrupt event (section 9.3).
+
+4. Stream buffers
+=================
+
+4.1 Rings
+---------
+
+Each stream has a ring of 256 words of 128 bits, held in two single-port
+256x64 macros (low and high 64 bits) at the same address. The ring has a write
+pointer, a read pointer and a 9-bit fill level (0 to 256). Ingress writes
+take one cycle, and framer reads take two (address register, macro, read
+register).
+
+Each ring also keeps a queue of two frame-start marks, each the ring address of
+a word that began a frame and that frame's number. A read of a marked word
+returns the mark with the data, and the framer aligns the stream's position to
+it (section 7.4). A third mark meeting a full queue replaces the newest one.
+
+4.2 Write and read priority
+---------------------------
+
+An ingress write and a framer read of different streams proceed in the same
+cycle. When both address the same stream, the write wins, unless the crossing
+buffer holds fewer than ``CB_LOW_LEVEL`` = 32 words as seen from the core
+domain. The framer's read then wins and the ingress write is held for that
+cycle. The held beat waits in the ingress and ``ing_ready`` falls through the
+skid buffer, so no beat is lost.
+
+The link drains 0.3565 words per core cycle (625 MHz x 32/33 / 2 over
+850 MHz), so 32 words last 8 link block periods, about 90 core cycles. A full
+buffer falls below 32 words only when the framer has been blocked for about
+270 core cycles. With a write-first rule only, bursts of 200 beats to each
+stream in turn block the framer long enough to empty the crossing buffer, and
+the link then sends idle blocks during active video. With the level rule,
+reads win before the buffer empties. A workload whose bursts block the framer
+for less than 270 cycles in a row (section 11) never loses an ingress cycle.
+
+5. Rate loop
+============
+
+One loop is shared by the four streams and handles one clock-sync packet at a
+time in a four-stage pipeline. For a clock-sync packet of stream s with source
+timestamp T and arrival count C, it computes the following, in this order, with
+two's-complement arithmetic.
+
+#. ``e48 = C - T - LATENCY[s]``, 48 bits wide, with ``LATENCY`` zero-extended.
+#. ``e = sat24(e48)``, the signed 48-bit value saturated to a signed 24-bit
+   range (-8,388,608 to 8,388,607).
+#. ``integ[s] = sat32(integ[s] + (e >>> LOOP.KI))``, a signed 32-bit
+   integrator.
+#. ``m = MVID_NOMINAL[s] + (e >>> LOOP.KP) + (integ[s] >>> 8)``, using the new
+   integrator value.
+#. ``MVID[s] = clamp(m, 0, NVID[s])``.
+#. ``FILL_TARGET[s] = min(FILL_BASE + (abs(e) >> LOOP.JITTER), 255)``.
+
+``>>>`` is an arithmetic shift. A new snapshot and a core reset set
+``integ[s]`` to 0, ``MVID[s]`` to ``min(MVID_NOMINAL[s], NVID[s])`` and
+``FILL_TARGET[s]`` to ``FILL_BASE`` for every stream. Clock-sync packets may
+arrive back to back. Two packets of the same stream are handled in arrival
+order, each seeing the integrator left by the one before.
+
+6. Replay scheduler
+===================
+
+6.1 Deadline queue
+------------------
+
+The queue holds ``SCHED_ENTRIES`` entries. Each has a valid bit, the stream,
+a 2-bit frame number, a 16-bit deadline line, a 4-bit kind, a 6-bit
+descriptor index and the 288-bit SDP payload. An SDP from the ingress takes
+the lowest-index free entry other than the entry granted in the previous
+cycle, whose payload is still being copied. With no such entry the SDP is
+discarded and counted (section 3.3).
+
+6.2 Positions and the due rule
+------------------------------
+
+Each stream has a line counter and a 2-bit frame number, kept by the framer
+(section 7.4). The scheduler keeps its own copies, driven by the framer's line
+and frame strobes, and takes the frame number that the framer gives with each
+frame strobe. Let ``d = (entry frame - stream frame) mod 4``. An entry is
+due in the following cases.
+
+=== ======================================== =================================
+d   Meaning                                  Due
+=== ======================================== =================================
+0   current frame                            when deadline line <= stream line
+1   next frame                               no, it waits
+2   two frames old                           at once
+3   previous frame                           at once
+=== ======================================== =================================
+
+An SDP written late, or one that missed the end of its frame, therefore fires
+at once rather than a frame later. A single frame-parity bit cannot tell the
+previous frame from the next one, so an SDP that missed the last line of its
+frame would fire two frames late. The source must not send an SDP more than
+one frame ahead.
+
+An entry of an inactive stream is due at once. An SDP of an inactive stream
+that reaches the fire FIFO is removed from it, discarded and counted in
+``SDP_DROP_COUNT``, so a stream that loses its slots never blocks the others.
+
+6.3 Fire and clear
+------------------
+
+The fire-and-clear loop closes in one core cycle. The due flags are registered
+and computed one cycle ahead from the copies of the line counters. In each
+cycle the valid and due entry with the lowest index is granted and cleared,
+provided a registered flag says that the two-entry fire FIFO toward the framer
+has room for every SDP already in flight. A due entry that is not granted
+simply waits. The payload is copied one cycle after the grant, the descriptor
+is read one cycle after that, and the SDP with its descriptor is then written
+into the fire FIFO. The entry granted in one cycle is never reallocated in the
+next.
+
+6.4 Selective-update descriptors
+--------------------------------
+
+The descriptors sit in two 256x32 macros, bank A and bank B. Each bank holds
+64 descriptors per stream at address ``{stream, index}``. Frames of even
+number use bank A and frames of odd number bank B, for each stream on its own.
+A fired SDP reads the descriptor at its descriptor index from the bank of its
+own frame number, so a late SDP still finds its frame's descriptor. A
+descriptor packet writes the bank of the frame number it carries, through a
+two-entry write buffer. The source must not send descriptors more than one
+frame ahead, so a frame's bank is never rewritten while its SDPs can still
+fire. Reads have priority at
+each macro, and a write waits in the buffer. Descriptor packets arrive at most
+one per cycle and the buffer drains in any cycle without a read of that macro.
+A descriptor packet that meets a full write buffer is discarded and counted in
+``BAD_PACKET_COUNT``.
+
+6.5 Latency
+-----------
+
+From the match to the SDP's first word in the crossing buffer takes at most 8
+core cycles when the crossing buffer has room, counted from the later of the
+match and the opening of the stream's next slot in the framer's assembly order
+(grant 0, payload copied 1, descriptor read 2, slot assembly 3, write data
+register 4, macro write 5). This bound is held by an assertion in the RTL,
+which every testbench run checks.
+
+7. Framer
+=========
+
+7.1 MTP format
+--------------
+
+An MTP is 64 words of 128 bits. Slot k of the MTP is word k. Slots 0 to 62
+carry data, SDP or fill words, and slot 63 is the MTP trailer. The trailer
+holds the type of each of slots 0 to 62 in bits ``2k+1:2k`` (0 fill, 1 data,
+2 SDP) and the MTP count modulo 4 in bits 127:126. A fill word is all zeros.
+
+The slot table (64 entries of 4 bits, bit 3 valid and bits 1:0 stream) names
+the owner of each slot. Entry 63 is ignored. A new slot table from a snapshot
+takes effect at the next MTP boundary.
+
+7.2 Slot contents
+-----------------
+
+For each slot k from 0 to 62 whose owner is an active stream s, the framer
+sends the first of the following that applies. A slot without an active owner
+carries a fill word.
+
+#. The next word of an SDP of stream s that has started, or else the first
+   word of the oldest SDP of stream s in the fire FIFO. Both FIFO entries are
+   visible to the framer, so an SDP of another stream at the head never
+   blocks stream s.
+#. A data word of stream s, if the stream is running, its pacing allows it,
+   and its ring holds a word (section 7.3).
+#. A fill word.
+
+An SDP is sent as three words in three slots of its stream.
+
+====== ===========================================================================
+Word   Content
+====== ===========================================================================
+0      127:96 tag, 95:0 payload 287:192
+1      payload 191:64
+2      127:64 payload 63:0, 63:32 descriptor, 31:0 zero
+====== ===========================================================================
+
+The tag holds kind in bits 31:28, stream in 25:24, frame number in 23:22 and
+deadline line in 15:0. Its other bits are zero.
+
+7.3 Pacing and start
+--------------------
+
+Each stream has a credit accumulator of 25 bits. At each slot of stream s that
+does not carry an SDP word, ``a = acc + MVID[s]``. If ``a >= NVID[s]`` and the
+stream is running and its ring holds a word, a data word is sent and
+``acc = a - NVID[s]``. Otherwise a fill word is sent and
+``acc = min(a, NVID[s])``. The stream's rate is therefore
+``MVID/NVID`` of its slots. The accumulator is 0 after a reset.
+
+A stream starts running when its fill level reaches ``FILL_TARGET[s]``. A
+running stream whose pacing allows a data word while its ring is empty stops
+running, counts one underrun in its ``UNDERRUN_COUNT`` and raises the underrun
+event. It runs again when its fill level reaches the target.
+
+7.4 Line and frame position
+---------------------------
+
+Each stream has a word count, a 16-bit line counter and a 2-bit frame number,
+all 0 after a reset. Each data word sent increments the word count. When the
+count reaches ``WORDS_PER_LINE[s]`` it returns to 0, a line strobe is given and
+the line counter increments. When the line counter would reach
+``LINES_PER_FRAME[s]`` it returns to 0 instead, and a frame strobe is given
+with the line strobe while the frame number increments. The comparisons are
+greater-or-equal, so a smaller value from a new snapshot takes effect at the
+next word.
+
+A data word that carries a frame-start mark (section 4.1) aligns the position
+to the source. When it is sent, the line counter becomes 0, the frame number
+becomes the mark's, the word count becomes 1, and a line strobe and a frame
+strobe are given with the new frame number. Words lost to a full ring or a cut
+packet therefore shift the position only up to the next frame start.
+
+7.5 Writes into the crossing buffer
+-----------------------------------
+
+The framer launches a word only when the crossing buffer has a free entry, so
+no stage stalls on the link. While the link domain is in reset, the framer
+stops, its write pointer returns to 0, and it restarts at slot 0 of MTP count 0.
+
+8. Crossing buffer and link
+===========================
+
+8.1 Crossing buffer
+-------------------
+
+The crossing buffer is 128 entries of 128 bits in two two-clock 128x64
+macros. The write pointer and read pointer are 8-bit Gray counts, each passed
+through a two-stage synchronizer. The core side sees its level as the write
+pointer minus the synchronized read pointer, and the link side sees its
+level as the synchronized write pointer minus the read pointer. The link reads
+the low half and then the high half of an entry, and the read pointer moves on
+after the high half.
+
+8.2 Blocks and lanes
+--------------------
+
+Each lane carries a stream of 132-bit blocks, sent least significant bit first
+at 16 bits per ``lnk_clk`` cycle (bit 0 of ``phy_laneN`` is the earliest). A
+block is a 4-bit sync header followed by 128 payload bits. Four blocks take 33
+cycles, so the link reads the crossing buffer on 32 of every 33 cycles.
+
+======== =============== =================================================
+Block    Header, in      Payload before scrambling
+         time order
+======== =============== =================================================
+Data     0, 0, 1, 1      four crossing-buffer words, striped as below
+Idle     1, 1, 0, 0      zeros
+======== =============== =================================================
+
+A data block on all four lanes carries four consecutive crossing-buffer words
+w0 to w3, as eight 64-bit reads r0 to r7 (``r(2j) = wj[63:0]`` and
+``r(2j+1) = wj[127:64]``). Payload bits ``16m+15:16m`` of lane i are bits
+``16i+15:16i`` of read m. The link sends a data block when its level is at
+least 4 words at the time the block's header is due, and an idle block
+otherwise. It also sends idle blocks while the core domain is in reset.
+
+8.3 Scrambler
+-------------
+
+Each lane has its own additive scrambler on the payload bits of every block,
+data and idle alike. Header bits do not advance it. Its 23-bit state s
+produces ``o = s[22]`` for each payload bit, which is XORed into the bit, and
+then steps to ``{s[21:0], s[22]^s[20]^s[15]^s[7]^s[4]^s[1]}``. The state is set
+at the end of a link reset to ``0x7FFFFF`` on lane 0, ``0x7FFFFE`` on lane 1,
+``0x7FFFFD`` on lane 2 and ``0x7FFFFC`` on lane 3. With
+``CTRL.SCRAMBLE_ENABLE`` at 0 the state still steps but ``o`` is not applied.
+
+8.4 Start and underflow
+-----------------------
+
+After a link reset the first cycle carries bits 15:0 of the first block of a
+new 33-cycle group. The idle count ``LINK_IDLE_COUNT`` counts idle blocks
+(16 bits, wrapping). An idle block sent after a data block, with the core
+domain out of reset, is an underflow and raises the link underflow event.
+
+9. Register file
+================
+
+9.1 APB
+-------
+
+The register file is an APB4 completer with zero wait states. ``apb_ready`` is
+1 whenever the pclk domain is out of reset. ``apb_addr`` is a byte address, and
+bits 1:0 are ignored. Write strobes select bytes. ``apb_prot`` is not used. An
+access to an unmapped address completes with ``apb_slverr`` at 1, reads 0 and
+writes nothing. Writes to read-only registers are ignored without an error.
+
+9.2 Register map
+----------------
+
+The registers are listed below. Stream registers repeat for s = 0 to 3 at
+``0x100 + 0x40 * s``.
+
+======== ====================== ==== ========= ================================
+Offset   Name                   Type Reset     Fields
+======== ====================== ==== ========= ================================
+0x000    ID                     RO   44504F41  ASCII "DPOA"
+0x004    VERSION                RO   00010018  31:16 version 1, 7:0 queue size
+0x008    CTRL                   RW   0         0 ENABLE, 1 SCRAMBLE_ENABLE,
+                                               7:4 STREAM_ENABLE
+0x00C    SNAPSHOT               RW   0         write 1 to bit 0 to request;
+                                               8 core busy, 9 link busy (RO)
+0x010    IRQ_STATUS             W1C  0         see section 9.3
+0x014    IRQ_ENABLE             RW   0         same bits as IRQ_STATUS
+0x018    LOOP                   RW   0         4:0 KP, 12:8 KI, 20:16 JITTER
+0x01C    FILL_BASE              RW   0         7:0
+0x020    STATUS                 RO   -         0 core in reset, 1 link in reset
+0x040    BAD_PACKET_COUNT       RO   0         15:0
+0x044    SDP_DROP_COUNT         RO   0         15:0
+0x048    DISCARD_COUNT          RO   0         15:0
+0x04C    LINK_IDLE_COUNT        RO   0         15:0
+0x100+   MVID_NOMINAL           RW   0         23:0
+0x104+   NVID                   RW   0         23:0
+0x108+   LATENCY                RW   0         31:0
+0x10C+   WORDS_PER_LINE         RW   0         15:0
+0x110+   LINES_PER_FRAME        RW   0         15:0
+0x120+   MVID                   RO   0         23:0
+0x124+   FILL                   RO   0         8:0 level, 23:16 target
+0x128+   POSITION               RO   0         15:0 line, 17:16 frame
+0x12C+   STREAM_COUNTS          RO   0         15:0 overflow, 31:16 underrun
+0x200    SLOT_TABLE0 to 7       RW   0         at 0x200 + 4k, slot 8k+i in
+                                               bits 4i+3:4i
+======== ====================== ==== ========= ================================
+
+The read-only status values are copies taken in the core and link domains and
+carried to pclk by the status handshake (section 9.4). They are at most a few
+microseconds old, and all fields of one domain are taken in the same cycle.
+
+9.3 Interrupts
+--------------
+
+``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered in the pclk domain.
+
+===== ===================== ====================================================
+Bit   Event                 Set when
+===== ===================== ====================================================
+0     BAD_PACKET            a packet is counted in BAD_PACKET_COUNT
+1     SDP_DROPPED           an SDP meets a full deadline queue
+2     DISCARD               a packet for an inactive stream is discarded
+3     OVERFLOW              a main-link word meets a full ring
+4     UNDERRUN              a running stream finds its ring empty
+5     LINK_UNDERFLOW        the link sends an idle block after data
+6     SNAPSHOT_DONE         both domains have taken a requested snapshot
+===== ===================== ====================================================
+
+Events of the core and link domains are collected in sticky flags in their
+domain and carried with the status words, so an event is never lost and is
+reported once. A W1C write that meets a new event of the same bit in the same
+cycle leaves the bit set.
+
+9.4 Snapshots and status
+------------------------
+
+The settings take effect only through a snapshot. Writing 1 to
+``SNAPSHOT`` bit 0 copies the settings into held snapshot words and toggles a
+request toward the core and link domains. Each domain synchronizes the toggle,
+loads the held words and toggles its acknowledge back. APB writes during a
+snapshot change the settings registers only and never the held words. A
+request while a snapshot is busy is remembered and sent when the current one
+completes. When the core or link domain leaves reset, the register file sends
+it the last snapshot again without software action, and without raising
+SNAPSHOT_DONE.
+
+The core and link domains each return status continuously. A domain copies its
+status and event flags into held words, toggles a status request, and clears
+the sent event flags when the pclk domain acknowledges. When a sender sees its
+receiver leave reset, it drops any transfer still outstanding, keeps the
+unsent event flags, and sends its held words again with a new toggle, so a
+receiver reset in mid-transfer never stops status or interrupts.
+
+The core and link snapshots are handled apart, each with its own busy bit and
+remembered request. A link domain whose clock is stopped never acknowledges,
+and its busy bit stays set, but the core domain is still configured.
+
+9.5 Order at shared resources
+-----------------------------
+
+Where requests meet on one resource, the outcome is as follows.
+
+============================================ ==================================
+Case                                         Outcome
+============================================ ==================================
+Ingress write and framer read, same stream   write first, unless fewer than 32
+                                             words in the crossing buffer
+SDPs due in the same cycle                   lowest entry index first, one a
+                                             cycle, each exactly once
+Descriptor read and write, same macro        read first, write buffered
+SDP written in the cycle an entry is granted lowest free entry other than the
+                                             granted one
+APB write during a snapshot                  snapshot carries the values of the
+                                             request time
+W1C write and new event on one bit           bit stays set
+Reset during a crossing transfer             section 2.4
+============================================ ==================================
+
+10. Test
+========
+
+Every functional flop becomes a scan flop after the floorplan, except the
+reset synchronizers' first stages. There are 16 chains: 12 in the core domain,
+2 in the link domain and 2 in the pclk domain. No chain crosses a domain and
+no chain ends on a synchronizer's first stage. The head of chain i takes
+``scan_in[i]`` AND ``scan_en``, and ``scan_out[i]`` is its tail AND
+``scan_en``, so in ``func`` and ``capture`` the scan ports end at constants.
+ASAP7 scan flops have only an inverted output, so each chain inverts at every
+stage. Every clock gate's test enable is ``scan_en``, except the controllers'
+own pulse gates.
+
+The flops of the clock controllers and of the pclk switch, and the two pulse
+count registers, are not scan flops. They run on the raw port clocks or must
+load their ports at every edge of the pclk tree, and a chain through them
+would switch the trees in shift.
+
+11. Performance
+===============
+
+The sustained workload sends four streams at the link's payload capacity of
+38.18 Gb/s in full-rate bursts short enough that no ring fills, and short
+enough that the framer is never blocked for 270 core cycles in a row
+(section 4.2). The figure
+``ingress_gbps`` is the ingress bits accepted during the bursts over the summed
+duration of the bursts, and is 108.8 when no beat is refused.
