@@ -1,0 +1,707 @@
+// ----------------------------------------------------------------------------
+// dpoa_replay_scheduler.sv
+// SDP deadline queue, descriptor banks and fire FIFO
+// ----------------------------------------------------------------------------
+
+module dpoa_replay_scheduler
+  import dpoa_pkg::*;
+#(
+  parameter int ENTRIES = SCHED_ENTRIES
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [3:0]               stream_active,
+
+  // SDPs and descriptors from the ingress
+  input  logic                     sdp_valid,
+  input  logic [1:0]               sdp_stream,
+  input  logic [1:0]               sdp_frame,
+  input  logic [15:0]              sdp_line,
+  input  logic [3:0]               sdp_kind,
+  input  logic [5:0]               sdp_index,
+  input  logic [SDP_BITS-1:0]      sdp_payload,
+  input  logic                     desc_valid,
+  input  logic [1:0]               desc_stream,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]               desc_frame,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [5:0]               desc_index,
+  input  logic [31:0]              desc_data,
+
+  // Framer positions
+  input  logic [3:0]               line_strobe,
+  input  logic [3:0]               frame_strobe,
+  input  logic [3:0][1:0]          frame_number,
+
+  // Fire FIFO, entry 0 the older
+  output logic [1:0]               fire_valid,
+  input  logic [1:0]               fire_ready,
+  output logic [1:0][1:0]          fire_stream,
+  output logic [1:0][1:0]          fire_frame,
+  output logic [1:0][15:0]         fire_line,
+  output logic [1:0][3:0]          fire_kind,
+  output logic [1:0][SDP_BITS-1:0] fire_payload,
+  output logic [1:0][31:0]         fire_descriptor,
+
+  // Drops
+  output logic [15:0]              sdp_drop_count,
+  output logic                     ev_sdp_dropped
+);
+
+  // ==========================================================================
+  // Records
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [1:0]          stream;
+    logic [1:0]          frame;
+    logic [15:0]         line;
+    logic [3:0]          kind;
+    logic [SDP_BITS-1:0] payload;
+  } sdp_t;
+
+  typedef struct packed {
+    logic [1:0] stream;
+    logic [5:0] index;
+    logic       bank;
+  } lookup_t;
+
+  typedef struct packed {
+    logic [7:0]  address;
+    logic [31:0] data;
+  } write_t;
+
+  // Lowest set bit. The OR of the lower requests is a log-depth prefix, to
+  // keep the grant loop shallow.
+  function automatic logic [ENTRIES-1:0] lowest_one(input logic [ENTRIES-1:0] request);
+    logic [ENTRIES-1:0] below;
+    below = request << 1;
+    for (int span = 1; span < ENTRIES; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return request & ~below;
+  endfunction
+
+  // ==========================================================================
+  // Stream positions
+  // ==========================================================================
+
+  // Each line copy is held plus one, which keeps the adder off the paths
+  // from the strobes. It cannot wrap, because the framer gives a frame
+  // strobe before its line passes 65534.
+  logic [3:0]       active_q;
+  logic [3:0][15:0] line_plus_q;
+  logic [3:0][1:0]  frame_q;
+  logic [3:0][1:0]  frame_next;
+  logic [15:0]      strobe_line;
+
+  // Copies of the framer's positions
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      frame_next[stream] = frame_strobe[stream] ? frame_number[stream] : frame_q[stream];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q    <= '0;
+      line_plus_q <= {4{16'd1}};
+      frame_q     <= '0;
+    end else begin
+      active_q <= stream_active;
+      frame_q  <= frame_next;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (frame_strobe[stream]) begin
+          line_plus_q[stream] <= 16'd1;
+        end else if (line_strobe[stream]) begin
+          line_plus_q[stream] <= line_plus_q[stream] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // The framer sends one word a cycle, so at most one stream strobes in a
+  // cycle and its next line is broadcast to every entry.
+  always_comb begin
+    strobe_line = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      strobe_line = strobe_line | (line_plus_q[stream] & {16{line_strobe[stream]}});
+    end
+  end
+
+  // ==========================================================================
+  // Deadline queue
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_due;
+  logic [ENTRIES-1:0] entry_reached;
+  sdp_t               entry [ENTRIES];
+  logic [5:0]         entry_index [ENTRIES];
+  logic [ENTRIES-1:0] entry_free;
+  logic [ENTRIES-1:0] allocate;
+  logic               queue_full;
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] grant;
+  logic               grant_any;
+  logic [ENTRIES-1:0] reached_next;
+  logic [ENTRIES-1:0] due_next;
+  logic               sdp_reached;
+  logic [ENTRIES-1:0] grant_q;
+  logic               grant_valid_q;
+  logic               room_q;
+
+  // Allocation skips the entry granted in the previous cycle, whose payload
+  // is copied in this one.
+  assign entry_free = ~entry_valid & ~grant_q;
+  assign allocate   = sdp_valid ? lowest_one(entry_free) : '0;
+  assign queue_full = sdp_valid && entry_free == '0;
+
+  // Fire and clear, room applied after the pick
+  assign candidate = entry_valid & entry_due;
+  assign grant     = lowest_one(candidate) & {ENTRIES{room_q}};
+  assign grant_any = room_q && candidate != '0;
+
+  // Line reached, kept per entry. A line copy only steps by one or returns
+  // to 0 on a frame strobe, so an entry reaches its line exactly when a line
+  // strobe moves the copy onto it. This takes the magnitude comparators off
+  // the strobe paths.
+  always_comb begin
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      logic [1:0] stream;
+      logic [1:0] distance;
+      stream = entry[entry_number].stream;
+      reached_next[entry_number] = entry_reached[entry_number];
+      if (frame_strobe[stream]) begin
+        reached_next[entry_number] = entry[entry_number].line == 16'd0;
+      end else if (line_strobe[stream] && entry[entry_number].line == strobe_line) begin
+        reached_next[entry_number] = 1'b1;
+      end
+
+      // Due rule, one cycle ahead
+      distance = entry[entry_number].frame - frame_next[stream];
+      due_next[entry_number] = entry_valid[entry_number]
+                               && (!active_q[stream] || distance[1]
+                                   || distance == 2'd0 && reached_next[entry_number]);
+    end
+  end
+
+  // Line reached for a new entry. Every stream is compared and the result
+  // picked by stream last, to keep sdp_stream off the comparators.
+  always_comb begin
+    logic [3:0] below;
+    logic       at_step;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      below[stream] = sdp_line < line_plus_q[stream];
+    end
+    at_step = sdp_line == strobe_line;
+    if (frame_strobe[sdp_stream]) begin
+      sdp_reached = sdp_line == 16'd0;
+    end else begin
+      sdp_reached = below[sdp_stream] || line_strobe[sdp_stream] && at_step;
+    end
+  end
+
+  // Queue state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid   <= '0;
+      entry_due     <= '0;
+      grant_q       <= '0;
+      grant_valid_q <= 1'b0;
+    end else begin
+      entry_valid   <= (entry_valid & ~grant) | allocate;
+      entry_due     <= due_next;
+      grant_q       <= grant;
+      grant_valid_q <= grant_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      entry_reached[entry_number] <= allocate[entry_number] ? sdp_reached : reached_next[entry_number];
+    end
+  end
+
+  // Entry storage
+  always_ff @(posedge clk) begin
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      if (allocate[entry_number]) begin
+        entry[entry_number] <= '{stream:  sdp_stream,
+                                 frame:   sdp_frame,
+                                 line:    sdp_line,
+                                 kind:    sdp_kind,
+                                 payload: sdp_payload};
+        entry_index[entry_number] <= sdp_index;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Payload copy
+  // ==========================================================================
+
+  // The granted entry is copied straight into its fire FIFO slot, where it
+  // waits for its descriptor, so only the descriptor address is registered
+  // here for the read in the next cycle.
+  sdp_t    selected;
+  lookup_t selected_lookup;
+  lookup_t lookup_q;
+  logic    lookup_valid_q;
+
+  always_comb begin
+    selected        = '0;
+    selected_lookup = '0;
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      selected        = selected | (entry[entry_number] & {$bits(sdp_t){grant_q[entry_number]}});
+      selected_lookup = selected_lookup
+                        | ({entry[entry_number].stream, entry_index[entry_number],
+                            entry[entry_number].frame[0]}
+                           & {$bits(lookup_t){grant_q[entry_number]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid_q <= 1'b0;
+    end else begin
+      lookup_valid_q <= grant_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid_q) begin
+      lookup_q <= selected_lookup;
+    end
+  end
+
+  // ==========================================================================
+  // Descriptor banks
+  // ==========================================================================
+
+  // Bank A holds even frames and bank B odd ones, so bit 1 of desc_frame is
+  // not read.
+  logic [7:0]  read_address;
+  write_t      write_in;
+  write_t      buffer [2][2];
+  logic [1:0]  buffer_count [2];
+  logic [1:0]  bank_read;
+  logic [1:0]  drain;
+  logic [1:0]  accept;
+  logic [1:0]  fill_left [2];
+  logic        desc_drop;
+  logic [1:0]  bank_enable;
+  logic [7:0]  bank_address [2];
+  logic [31:0] bank_read_data [2];
+
+  assign read_address = {lookup_q.stream, lookup_q.index};
+  assign write_in     = '{address: {desc_stream, desc_index}, data: desc_data};
+
+  // Reads win at each macro and the buffer drains in any other cycle. A
+  // write is taken when the buffer has a free entry or drains in that cycle.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_read[bank]    = lookup_valid_q && lookup_q.bank == 1'(bank);
+      drain[bank]        = buffer_count[bank] != 2'd0 && !bank_read[bank];
+      accept[bank]       = desc_valid && desc_frame[0] == 1'(bank)
+                           && (buffer_count[bank] != 2'd2 || drain[bank]);
+      fill_left[bank]    = buffer_count[bank] - {1'b0, drain[bank]};
+      bank_enable[bank]  = bank_read[bank] || drain[bank];
+      bank_address[bank] = bank_read[bank] ? read_address : buffer[bank][0].address;
+    end
+  end
+
+  assign desc_drop = desc_valid && !accept[desc_frame[0]];
+
+  // Write buffers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_count[0] <= '0;
+      buffer_count[1] <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        buffer_count[bank] <= fill_left[bank] + {1'b0, accept[bank]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (accept[bank] && fill_left[bank] == 2'd0) begin
+        buffer[bank][0] <= write_in;
+      end else if (drain[bank]) begin
+        buffer[bank][0] <= buffer[bank][1];
+      end
+      if (accept[bank] && fill_left[bank] == 2'd1) begin
+        buffer[bank][1] <= write_in;
+      end
+    end
+  end
+
+  // Descriptor macros
+  dpoa_sram_256x32 u_desc_bank_a (
+    .clk          (clk),
+    .enable       (bank_enable[0]),
+    .write_enable (drain[0]),
+    .address      (bank_address[0]),
+    .write_data   (buffer[0][0].data),
+    .read_data    (bank_read_data[0])
+  );
+
+  dpoa_sram_256x32 u_desc_bank_b (
+    .clk          (clk),
+    .enable       (bank_enable[1]),
+    .write_enable (drain[1]),
+    .address      (bank_address[1]),
+    .write_data   (buffer[1][0].data),
+    .read_data    (bank_read_data[1])
+  );
+
+  // A read of an address whose write still waits in the buffer takes the
+  // newest such write, so the macro never returns a descriptor older than
+  // the last one accepted.
+  logic [1:0]  hit;
+  logic        forward;
+  logic [31:0] forward_data;
+  logic        read_valid_q;
+  logic        read_bank_q;
+  logic        forward_q;
+  logic [31:0] forward_data_q;
+  logic [31:0] descriptor;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      hit[slot] = buffer_count[lookup_q.bank] > 2'(slot)
+                  && buffer[lookup_q.bank][slot].address == read_address;
+    end
+    forward      = hit != 2'b00;
+    forward_data = hit[1] ? buffer[lookup_q.bank][1].data : buffer[lookup_q.bank][0].data;
+  end
+
+  // Read stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= lookup_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid_q) begin
+      read_bank_q    <= lookup_q.bank;
+      forward_q      <= forward;
+      forward_data_q <= forward_data;
+    end
+  end
+
+  always_comb begin
+    if (forward_q) begin
+      descriptor = forward_data_q;
+    end else if (read_bank_q) begin
+      descriptor = bank_read_data[1];
+    end else begin
+      descriptor = bank_read_data[0];
+    end
+  end
+
+  // ==========================================================================
+  // Fire FIFO
+  // ==========================================================================
+
+  // A slot is used from the payload copy on and ready once its descriptor
+  // is in. Ready slots always come before waiting ones, and only ready
+  // slots are shown to the framer.
+  sdp_t        slot_sdp [2];
+  logic [31:0] slot_descriptor [2];
+  logic [1:0]  slot_used;
+  logic [1:0]  slot_ready;
+  logic [1:0]  remove;
+  logic [1:0]  stay;
+  logic        arrive;
+  logic        complete;
+  logic [1:0]  fill_complete;
+  logic [1:0]  used_next;
+  logic [1:0]  ready_next;
+  logic [2:0]  occupancy;
+  logic [1:0]  leaving;
+  logic        room_next;
+
+  assign arrive   = grant_valid_q;
+  assign complete = read_valid_q;
+
+  // A ready SDP of a stream that has gone inactive leaves as a drop, unless
+  // the framer takes it in the same cycle.
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      remove[slot] = slot_ready[slot] && !fire_ready[slot] && !active_q[slot_sdp[slot].stream];
+      stay[slot]   = slot_used[slot] && !fire_ready[slot] && !remove[slot];
+    end
+  end
+
+  // Descriptor into the older waiting slot, before any move
+  assign fill_complete[0] = complete && !slot_ready[0];
+  assign fill_complete[1] = complete && slot_ready[0] && !slot_ready[1];
+
+  // Slot state
+  always_comb begin
+    used_next  = 2'b00;
+    ready_next = 2'b00;
+    if (stay[0]) begin
+      used_next[0]  = 1'b1;
+      ready_next[0] = slot_ready[0] || fill_complete[0];
+      used_next[1]  = stay[1] || arrive;
+      ready_next[1] = stay[1] && (slot_ready[1] || fill_complete[1]);
+    end else if (stay[1]) begin
+      used_next[0]  = 1'b1;
+      ready_next[0] = slot_ready[1] || fill_complete[1];
+      used_next[1]  = arrive;
+    end else begin
+      used_next[0]  = arrive;
+    end
+  end
+
+  // The room flag counts every SDP from the grant to the framer. The count
+  // before pops and removals is formed first, because fire_ready comes late.
+  assign occupancy = 3'(slot_used[0]) + 3'(slot_used[1]) + 3'(arrive) + 3'(grant_any);
+  assign leaving   = slot_ready
+                     & (fire_ready | ~{active_q[slot_sdp[1].stream], active_q[slot_sdp[0].stream]});
+
+  always_comb begin
+    case (leaving)
+      2'b00:   room_next = occupancy < 3'd2;
+      2'b11:   room_next = occupancy < 3'd4;
+      default: room_next = occupancy < 3'd3;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_used  <= '0;
+      slot_ready <= '0;
+      room_q     <= 1'b1;
+    end else begin
+      slot_used  <= used_next;
+      slot_ready <= ready_next;
+      room_q     <= room_next;
+    end
+  end
+
+  // Slot data, entry 1 moving to 0 behind a pop
+  always_ff @(posedge clk) begin
+    if (stay[0]) begin
+      if (fill_complete[0]) begin
+        slot_descriptor[0] <= descriptor;
+      end
+      if (stay[1] && fill_complete[1]) begin
+        slot_descriptor[1] <= descriptor;
+      end
+      if (!stay[1] && arrive) begin
+        slot_sdp[1] <= selected;
+      end
+    end else if (stay[1]) begin
+      slot_sdp[0]        <= slot_sdp[1];
+      slot_descriptor[0] <= fill_complete[1] ? descriptor : slot_descriptor[1];
+      if (arrive) begin
+        slot_sdp[1] <= selected;
+      end
+    end else if (arrive) begin
+      slot_sdp[0] <= selected;
+    end
+  end
+
+  // Outputs
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      fire_valid[slot]      = slot_ready[slot];
+      fire_stream[slot]     = slot_sdp[slot].stream;
+      fire_frame[slot]      = slot_sdp[slot].frame;
+      fire_line[slot]       = slot_sdp[slot].line;
+      fire_kind[slot]       = slot_sdp[slot].kind;
+      fire_payload[slot]    = slot_sdp[slot].payload;
+      fire_descriptor[slot] = slot_descriptor[slot];
+    end
+  end
+
+  // ==========================================================================
+  // Drop count
+  // ==========================================================================
+
+  // The increment is registered first to keep fire_ready off the adder
+  logic [2:0] drop_increment;
+  logic [2:0] drop_increment_q;
+
+  assign drop_increment = 3'(queue_full) + 3'(desc_drop) + 3'(remove[0]) + 3'(remove[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_increment_q <= '0;
+      sdp_drop_count   <= '0;
+      ev_sdp_dropped   <= 1'b0;
+    end else begin
+      drop_increment_q <= drop_increment;
+      sdp_drop_count   <= sdp_drop_count + 16'(drop_increment_q);
+      ev_sdp_dropped   <= drop_increment_q != 3'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Tokens. Each allocation of an entry takes a 3-bit generation and sets
+  // its bit in the entry's outstanding mask. The tag {entry, generation}
+  // travels with the SDP, and a pop or removal must find its bit set and
+  // clears it, so an SDP leaves the unit at most once. At most three
+  // generations of one entry are alive at a time, so the mask never aliases.
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int TAG_BITS   = ENTRY_BITS + 3;
+
+  logic [ENTRIES-1:0][7:0] check_outstanding_q;
+  logic [ENTRIES-1:0][2:0] check_generation_q;
+  logic [TAG_BITS-1:0]     check_entry_tag_q [ENTRIES];
+  logic [TAG_BITS-1:0]     check_grant_tag;
+  logic [TAG_BITS-1:0]     check_slot_tag_q [2];
+  logic [ENTRIES-1:0][7:0] check_leave;
+  logic [3:0]              check_active_past_q;
+  logic [ENTRIES-1:0]      check_due;
+
+  always_comb begin
+    check_grant_tag = '0;
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      if (grant_q[entry_number]) begin
+        check_grant_tag = check_entry_tag_q[entry_number];
+      end
+    end
+    check_leave = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (slot_ready[slot] && (fire_ready[slot] || remove[slot])) begin
+        check_leave[check_slot_tag_q[slot][TAG_BITS-1:3]][check_slot_tag_q[slot][2:0]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_outstanding_q <= '0;
+      check_generation_q  <= '0;
+      check_active_past_q <= '0;
+    end else begin
+      check_active_past_q <= active_q;
+      for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+        check_outstanding_q[entry_number] <= check_outstanding_q[entry_number] & ~check_leave[entry_number];
+        if (allocate[entry_number]) begin
+          check_generation_q[entry_number] <= check_generation_q[entry_number] + 3'd1;
+          check_outstanding_q[entry_number][check_generation_q[entry_number]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      if (allocate[entry_number]) begin
+        check_entry_tag_q[entry_number] <= {ENTRY_BITS'(entry_number), check_generation_q[entry_number]};
+      end
+    end
+    if (stay[0]) begin
+      if (!stay[1] && arrive) begin
+        check_slot_tag_q[1] <= check_grant_tag;
+      end
+    end else if (stay[1]) begin
+      check_slot_tag_q[0] <= check_slot_tag_q[1];
+      if (arrive) begin
+        check_slot_tag_q[1] <= check_grant_tag;
+      end
+    end else if (arrive) begin
+      check_slot_tag_q[0] <= check_grant_tag;
+    end
+  end
+
+  // Reference due rule from the current copies
+  always_comb begin
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      logic [1:0] stream;
+      logic [1:0] distance;
+      stream   = entry[entry_number].stream;
+      distance = entry[entry_number].frame - frame_q[stream];
+      check_due[entry_number] = !check_active_past_q[stream] || distance == 2'd2 || distance == 2'd3
+                                || distance == 2'd0 && entry[entry_number].line < line_plus_q[stream];
+    end
+  end
+
+  generate
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot_checks
+      sdp_once: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        slot_ready[slot] && (fire_ready[slot] || remove[slot])
+        |-> check_outstanding_q[check_slot_tag_q[slot][TAG_BITS-1:3]][check_slot_tag_q[slot][2:0]]
+      );
+    end
+
+    for (genvar entry_number = 0; entry_number < ENTRIES; entry_number++) begin : g_entry_checks
+      generation_free: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        allocate[entry_number] |-> !check_outstanding_q[entry_number][check_generation_q[entry_number]]
+      );
+
+      grant_due: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        grant[entry_number] |-> entry_valid[entry_number] && room_q && check_due[entry_number]
+      );
+
+      due_exact: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        entry_valid[entry_number] && $past(entry_valid[entry_number])
+        |-> entry_due[entry_number] == check_due[entry_number]
+      );
+
+      grant_lowest: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        grant[entry_number] |-> (candidate & ((ENTRIES'(1) << entry_number) - ENTRIES'(1))) == '0
+      );
+    end
+  endgenerate
+
+  grant_one: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $onehot0(grant) && (grant != '0) == (room_q && candidate != '0)
+  );
+
+  no_reallocation: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (allocate & grant_q) == '0
+  );
+
+  fifo_no_overflow: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(stay[0] && stay[1] && arrive)
+  );
+
+  fifo_order: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (slot_ready & ~slot_used) == 2'b00 && (!slot_used[1] || slot_used[0])
+    && (!slot_ready[1] || slot_ready[0])
+  );
+
+  complete_waiting: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    complete |-> (slot_used & ~slot_ready) != 2'b00
+  );
+
+  pop_ready: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (fire_ready & ~slot_ready) == 2'b00 && fire_ready != 2'b11
+  );
+
+  one_strobe: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $onehot0(line_strobe)
+  );
+
+  room_exact: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    room_q == (2'(slot_used[0]) + 2'(slot_used[1]) + 2'(grant_valid_q) < 2'd2)
+  );
+
+endmodule
