@@ -1,0 +1,47 @@
+# -----------------------------------------------------------------------------
+# tools.mk
+# How each flow step invokes its tool
+# -----------------------------------------------------------------------------
+
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
+SYNTH_TOOL    := gatesyn
+LAYOUT_TOOL   := laypnr
+SIM_TOOL      := poppy
+EQUIV_TOOL    := eqcheck
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# Settings come from the environment that flow.mk exports.
+run_synth      = $(SYNTH_TOOL) $(ROOT)/tools/synth.tcl
+synth_inputs   = $(ROOT)/tools/synth.tcl
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# $(call run_layout,SCRIPT,LOG): one stage script, threads pinned
+run_layout     = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+# $(call run_sim,FILELIST,TOP,SEED): compiles and runs in four states
+run_sim        = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# $(call run_equiv,NETLIST,FOLDER): netlist against the RTL, scan shift off
+run_equiv      = python3 $(ROOT)/tools/equiv.py --netlist $(1) --folder $(2) \
+                 --top $(DESIGN_TOP) --stages $(BUILD)/synth/stages \
+                 --libs "$(equiv_libs)" --rtl "$(RTL_FILES)" --threads $(THREADS) \
+                 --clocks "$(CLOCK_PORTS)" --resets "$(RESET_PORTS)"
+equiv_inputs   = $(ROOT)/tools/equiv.py
+
+endif
