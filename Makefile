@@ -1,0 +1,59 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Build, check and sign off the DisplayPort OUT adapter
+# -----------------------------------------------------------------------------
+
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+JOBS  ?= 8
+
+include $(ROOT)/flow/flow.mk
+include $(ROOT)/formal/model.mk
+
+SIGNOFF_CONFIG := signoff/dpoa.toml
+SIGNOFF_OUT    := $(ROOT)/build/signoff
+
+.DEFAULT_GOAL := all
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+.PHONY: bench test-model clocking
+
+# Testbench on the RTL, every run
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench
+
+# Reference model against its own worked figures
+test-model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# Clock controllers and reset synchronizers, all seeds
+clocking:
+	BUILD=$(ROOT)/build tests/clocking/run.sh '$(call run_sim,{list},{top},{seed})'
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+.PHONY: ci ci-function ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/ci-function
+
+# Constraints and taps on the placed design, in every mode and corner
+ci-early: $(B)/scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch.def -j $(JOBS) --out $(SIGNOFF_OUT)/ci-early
+
+ci: test-model clocking ci-function ci-place equiv ci-early
+
+# -----------------------------------------------------------------------------
+# Everything
+# -----------------------------------------------------------------------------
+
+.PHONY: all clean
+
+all: test-model clocking bench place place-image
+
+clean:
+	rm -rf $(ROOT)/build/dpoa $(ROOT)/build/signoff $(ROOT)/build/clocking $(ROOT)/build/formal

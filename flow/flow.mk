@@ -1,0 +1,162 @@
+# -----------------------------------------------------------------------------
+# flow.mk
+# Synthesis and layout stages through detailed placement
+# -----------------------------------------------------------------------------
+
+ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+include $(ROOT)/flow/config.mk
+include $(ROOT)/tools/tools.mk
+
+FLOW_DIR := $(ROOT)/flow
+B        := $(BUILD)
+HASH_DIR := $(B)/hash
+LOG_DIR  := $(B)/logs
+RPT_DIR  := $(B)/reports
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+vt_tag_RVT  := R
+vt_tag_LVT  := L
+vt_tag_SLVT := SL
+lib_groups   = INVBUF_$(1)_SS_nldm_220122.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+               AO_$(1)_SS_nldm_211120.lib.gz OA_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib
+
+# Standard cells come first, since the first Liberty file sets the units.
+LIB_FILES := $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(call lib_groups,$(vt)))) \
+             $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt_tag_$(vt))_1x_220121a.lef) \
+             $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(macro).lef)
+equiv_libs = $(LIB_FILES)
+
+export DESIGN_TOP PLATFORM_DIR SYNTH_VT SLVT_MAX_PCT MACRO_CELLS THREADS LIB_FILES LEF_FILES
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stamp holds one hash of the inputs and the settings named, and is
+# rewritten only when that hash changes.
+# $(call stamp,NAME,FILES,WORDS)
+define stamp
+$(HASH_DIR)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+# $(call run_stage,NAME,INPUT,OUTPUT)
+run_stage = mkdir -p $(LOG_DIR) $(RPT_DIR) && \
+            STAGE_IN=$(2) STAGE_OUT=$(3) REPORT_DIR=$(RPT_DIR) SDC_FILE=$(SDC_FILE) BUILD_DIR=$(B) \
+            $(call run_layout,$(FLOW_DIR)/$(1).tcl,$(LOG_DIR)/$(1).log)
+
+layout_inputs = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/open.tcl $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILE) $(synth_inputs),$(SYNTH_VT) $(MACRO_CELLS) $(THREADS)))
+
+$(B)/synth/$(DESIGN_TOP).v: $(HASH_DIR)/synth.sha
+	rm -rf $(B)/synth && mkdir -p $(B)/synth $(LOG_DIR)
+	SYNTH_DIR=$(B)/synth RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) \
+	$(run_synth) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+
+# Each stage reads the checkpoint before it and writes its own.
+$(eval $(call stamp,floorplan,$(B)/synth/$(DESIGN_TOP).v $(FLOW_DIR)/floorplan.tcl $(layout_inputs)))
+$(eval $(call stamp,scan_swap,$(B)/floorplan.odb $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_domains.tcl $(layout_inputs)))
+$(eval $(call stamp,pdn,$(B)/scan_swap.odb $(FLOW_DIR)/pdn.tcl $(layout_inputs)))
+$(eval $(call stamp,global_place,$(B)/pdn.odb $(FLOW_DIR)/global_place.tcl $(layout_inputs)))
+$(eval $(call stamp,scan_stitch,$(B)/global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_domains.tcl $(layout_inputs)))
+$(eval $(call stamp,detail_place,$(B)/scan_stitch.odb $(FLOW_DIR)/detail_place.tcl $(layout_inputs)))
+
+$(B)/floorplan.odb: $(HASH_DIR)/floorplan.sha
+	$(call run_stage,floorplan,$(B)/synth/$(DESIGN_TOP).v,$(B)/floorplan)
+
+$(B)/scan_swap.odb: $(HASH_DIR)/scan_swap.sha
+	$(call run_stage,scan_swap,$(B)/floorplan.odb,$(B)/scan_swap)
+
+$(B)/pdn.odb: $(HASH_DIR)/pdn.sha
+	$(call run_stage,pdn,$(B)/scan_swap.odb,$(B)/pdn)
+
+$(B)/global_place.odb: $(HASH_DIR)/global_place.sha
+	$(call run_stage,global_place,$(B)/pdn.odb,$(B)/global_place)
+
+$(B)/scan_stitch.odb: $(HASH_DIR)/scan_stitch.sha
+	$(call run_stage,scan_stitch,$(B)/global_place.odb,$(B)/scan_stitch)
+
+$(B)/detail_place.odb: $(HASH_DIR)/detail_place.sha
+	$(call run_stage,detail_place,$(B)/scan_stitch.odb,$(B)/detail_place)
+
+# Files that a stage writes beside its checkpoint
+$(B)/scan_stitch.def $(B)/scan_stitch.v $(B)/scan_chains.json: $(B)/scan_stitch.odb ;
+$(B)/detail_place.def: $(B)/detail_place.odb ;
+
+# -----------------------------------------------------------------------------
+# Checks after global placement
+# -----------------------------------------------------------------------------
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies, on the checkpoint that continuous integration places.
+$(eval $(call stamp,ci_checks,$(B)/scan_stitch.odb $(FLOW_DIR)/ci_checks.tcl $(layout_inputs)))
+
+$(B)/ci_checks.pass: $(HASH_DIR)/ci_checks.sha
+	rm -f $@
+	$(call run_stage,ci_checks,$(B)/scan_stitch.odb,$(B)/ci_checks)
+	touch $@
+
+$(B)/floorplan_check.pass: $(B)/scan_stitch.def $(B)/scan_chains.json $(ROOT)/scripts/check_floorplan.py \
+                          $(FLOW_DIR)/settings.tcl
+	rm -f $@
+	python3 $(ROOT)/scripts/check_floorplan.py --def $(B)/scan_stitch.def --settings $(FLOW_DIR)/settings.tcl \
+	    --lef $(LEF_FILES) --chains $(B)/scan_chains.json > $(RPT_DIR)/check_floorplan.rpt; \
+	    status=$$?; cat $(RPT_DIR)/check_floorplan.rpt; exit $$status
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Equivalence of the netlist that continuous integration places
+# -----------------------------------------------------------------------------
+
+$(eval $(call stamp,equiv,$(B)/scan_stitch.v $(RTL_FILES) $(equiv_inputs)))
+
+$(B)/equiv.pass: $(HASH_DIR)/equiv.sha $(B)/synth/$(DESIGN_TOP).v
+	rm -f $@
+	$(call run_equiv,$(B)/scan_stitch.v,$(B)/equiv) > $(LOG_DIR)/equiv.log 2>&1; \
+	    status=$$?; tail -5 $(LOG_DIR)/equiv.log; exit $$status
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# OpenROAD draws the picture from the DEF, without a display.
+run_image = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+$(B)/$(DESIGN_TOP)_placed.png: $(B)/detail_place.def $(FLOW_DIR)/image.tcl
+	STAGE_DEF=$(B)/detail_place.def IMAGE=$@ $(call run_image,$(FLOW_DIR)/image.tcl,$(LOG_DIR)/image.log)
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place ci-place ci-checks check-floorplan equiv place-image
+
+synth:           $(B)/synth/$(DESIGN_TOP).v
+floorplan:       $(B)/pdn.odb
+place:           $(B)/detail_place.odb
+ci-place:        $(B)/scan_stitch.odb $(B)/ci_checks.pass $(B)/floorplan_check.pass
+ci-checks:       $(B)/ci_checks.pass
+check-floorplan: $(B)/floorplan_check.pass
+equiv:           $(B)/equiv.pass
+place-image:     $(B)/$(DESIGN_TOP)_placed.png

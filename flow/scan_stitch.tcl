@@ -1,0 +1,232 @@
+# -----------------------------------------------------------------------------
+# scan_stitch.tcl
+# Scan chains stitched by location within each domain
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] scan_domains.tcl]
+
+set report [open $::env(REPORT_DIR)/scan_stitch.rpt w]
+set gate   [[ord::get_db] findMaster $SCAN_GATE]
+
+proc port_net {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    global block
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# AND gate just inside the core at the pin of its scan port
+proc add_gate {name a_net b_net y_net port} {
+    global block gate
+    set inst [odb::dbInst_create $block $gate $name]
+    [$inst findITerm A] connect $a_net
+    [$inst findITerm B] connect $b_net
+    [$inst findITerm Y] connect $y_net
+    set pin  [[$block findBTerm $port] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$inst getMaster] getWidth]))}]
+    set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Order of a strip: down its west half and back up its east half, in bins
+# of a few rows that alternate in x, so both ends lie near the north pins.
+proc strip_order {flops} {
+    global dbu
+    set bin [expr {round(5.0 * $dbu)}]
+    set by_x [lsort -integer -index 1 $flops]
+    set half [expr {[llength $by_x] / 2}]
+    set order {}
+    foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {down up} {
+        set keyed {}
+        foreach flop $part {
+            lassign $flop inst x y
+            set row [expr {$y / $bin}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend keyed [list $inst $row $along]
+        }
+        set keyed [lsort -integer -index 2 $keyed]
+        if {$direction eq "down"} {
+            set keyed [lsort -integer -decreasing -index 1 $keyed]
+        } else {
+            set keyed [lsort -integer -index 1 $keyed]
+        }
+        foreach entry $keyed {
+            lappend order [lindex $entry 0]
+        }
+    }
+    return $order
+}
+
+# -----------------------------------------------------------------------------
+# Scan flops by domain
+# -----------------------------------------------------------------------------
+
+# Scan flops are found by their pins, since placement may have resized
+# them and buffered their enable since the swap.
+set enable [port_net $SCAN_ENABLE]
+array set members {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SE] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+        continue
+    }
+    set domain [flop_domain $inst]
+    if {$domain eq ""} {
+        error "scan flop [$inst getName] is clocked from no root"
+    }
+    lassign [centre $inst] x y
+    lappend members($domain) [list $inst $x $y [string match SDFL* [[$inst getMaster] getName]]]
+}
+
+# -----------------------------------------------------------------------------
+# Chains
+# -----------------------------------------------------------------------------
+
+set chains {}
+set index  0
+foreach {domain count} $SCAN_CHAINS {
+    if {![info exists members($domain)]} {
+        error "domain $domain has no scan flops"
+    }
+
+    # Strips of equal length from west to east
+    set flops  [lsort -integer -index 1 $members($domain)]
+    set total  [llength $flops]
+    set start  0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
+        set strip  [lrange $flops $start [expr {$start + $length - 1}]]
+        incr start $length
+
+        # Falling-edge flops lead the chain, so that each stage is written
+        # after it has been read.
+        set falling {}
+        set rising  {}
+        foreach flop $strip {
+            if {[lindex $flop 3]} {
+                lappend falling $flop
+            } else {
+                lappend rising $flop
+            }
+        }
+        set order [concat [lmap flop $falling {lindex $flop 0}] [strip_order $rising]]
+
+        # No chain ends on the first stage of a synchronizer
+        for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+            if {![is_sync_first_stage [lindex $order $last] $domain]} {
+                break
+            }
+        }
+        if {$last < [llength $order] - 1} {
+            set tail  [lindex $order $last]
+            set order [concat [lreplace $order $last $last] [list $tail]]
+        }
+        if {[is_sync_first_stage [lindex $order end] $domain]} {
+            error "chain $index ends on a synchronizer whatever its order"
+        }
+
+        lappend chains [list $index $domain $order]
+        incr index
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Stitching
+# -----------------------------------------------------------------------------
+
+# Heads and tails are gated by scan_en, so that in functional and capture
+# modes the scan ports end at constants. Each stage takes the inverted
+# output of the one before, since the scan flops have only QN.
+foreach chain $chains {
+    lassign $chain index domain order
+    set scan_in  [port_net "$SCAN_IN\[$index\]"]
+    set scan_out [port_net "$SCAN_OUT\[$index\]"]
+
+    set driver [net_driver $scan_out]
+    if {$driver ne "" && ![string match "*dbBTerm*" $driver]} {
+        set tie [$driver getInst]
+        if {![string match TIELO* [[$tie getMaster] getName]]} {
+            error "$SCAN_OUT\[$index\] is driven by [$tie getName], not a tie cell"
+        }
+        odb::dbInst_destroy $tie
+    }
+
+    set head_net [odb::dbNet_create $block "scan_head_$index"]
+    add_gate "scan_head_and_$index" $scan_in $enable $head_net "$SCAN_IN\[$index\]"
+    [[lindex $order 0] findITerm SI] connect $head_net
+    foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+        [$next findITerm SI] connect [output_net $previous QN]
+    }
+    add_gate "scan_tail_and_$index" [output_net [lindex $order end] QN] $enable $scan_out "$SCAN_OUT\[$index\]"
+}
+global_connect
+
+# -----------------------------------------------------------------------------
+# Chain description
+# -----------------------------------------------------------------------------
+
+# Instance names as the netlist spells them, without the escapes
+proc quoted {text} {
+    set text [string map {"\\\[" "\[" "\\\]" "\]"} $text]
+    return "\"[string map {"\\" "\\\\" "\"" "\\\""} $text]\""
+}
+
+set file [open $::env(BUILD_DIR)/scan_chains.json w]
+puts $file "\{"
+puts $file "  \"design\": [quoted $::env(DESIGN_TOP)],"
+puts $file "  \"scan_enable\": [quoted $SCAN_ENABLE],"
+puts $file "  \"head\": \"scan_in AND scan_enable drives SI of the first flop\","
+puts $file "  \"stage\": \"SI of each flop takes QN of the flop before it, so every stage inverts\","
+puts $file "  \"tail\": \"QN of the last flop AND scan_enable drives scan_out\","
+puts $file "  \"shift\": \"scan_mode and scan_enable high, every chain on scan_clk\","
+puts $file "  \"chains\": \["
+foreach chain $chains {
+    lassign $chain index domain order
+    puts $file "    \{"
+    puts $file "      \"index\": $index,"
+    puts $file "      \"domain\": [quoted $domain],"
+    puts $file "      \"scan_in\": [quoted "$SCAN_IN\[$index\]"],"
+    puts $file "      \"scan_out\": [quoted "$SCAN_OUT\[$index\]"],"
+    puts $file "      \"length\": [llength $order],"
+    puts $file "      \"scan_out_inverted\": [expr {[llength $order] % 2 ? "true" : "false"}],"
+    puts $file "      \"flops\": \["
+    puts $file [join [lmap inst $order {string cat "        " [quoted [$inst getName]]}] ",\n"]
+    puts $file "      \]"
+    puts $file "    \}[expr {$index < [llength $chains] - 1 ? "," : ""}]"
+    puts $report [format "chain %2d  %-5s %5d flops  head %s  tail %s" $index $domain [llength $order] \
+        [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+puts $file "  \]"
+puts $file "\}"
+close $file
+close $report
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
+write_verilog -remove_cells [list $TAP_CELL] $::env(STAGE_OUT).v

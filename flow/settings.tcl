@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# settings.tcl
+# Layout settings of the block, by stage
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Session
+# -----------------------------------------------------------------------------
+
+set THREADS            8
+set PLATFORM_DIR       $::env(PLATFORM_DIR)
+set TECH_LEF           $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SITE               asap7sc7p5t
+set TAP_CELL           TAPCELL_ASAP7_75t_R
+set SCAN_GATE          AND2x2_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline: cells, taps and macros over the core. The die is derived from the
+# synthesized netlist until RTL freeze, and then written into DIE_AREA.
+set CORE_UTILIZATION   56.0
+set CORE_ASPECT        1.05
+set CORE_MARGIN        1.08
+set DIE_AREA           {}
+
+# Snap of the core sides: sites and vertical tracks across, rows and M4
+# tracks up, so that macros, pins and rows share one grid.
+set GRID_X             0.432
+set GRID_Y             2.160
+
+# Macros
+set MACRO_HALO         2.0
+set CHANNEL_WIDTH      12.0
+set LOCAL_DENSITY      0.60
+set INGRESS_MIN_WIDTH  8.0
+set LINK_MIN_WIDTH     10.0
+
+# Macro roles, found by master and instance name
+set STREAM_MACRO       fakeram_256x64
+set STREAM_PATTERN     {u_ram_s([0-9])_(lo|hi)}
+set DESC_MACRO         fakeram7_256x32
+set DESC_PATTERN       {u_desc_bank_([ab])}
+set CROSSING_MACRO     fakeregfile_128x64
+set CROSSING_PATTERN   {u_ram_(lo|hi)}
+
+# Unit instances whose cells set the strips beside the macros
+set INGRESS_UNIT       u_ingress
+set RATE_UNIT          u_rate_loop
+set SCHEDULER_UNIT     u_scheduler
+set LINK_UNIT          u_link
+
+# Pins: edge, layer and groups in order along the edge (south to north,
+# west to east). Buses are laid out in bit order inside each group.
+set PIN_PITCH          0.384
+set PINS_WEST          {ing_tsync ing_valid ing_sop ing_eop ing_ready core_clk core_rst_n ing_data}
+set PINS_EAST          {phy_lane0 phy_lane1 lnk_clk lnk_rst_n phy_lane2 phy_lane3}
+set PINS_NORTH_TEST    {scan_in scan_clk scan_mode scan_en scan_core_pulses scan_lnk_pulses scan_out}
+set PINS_NORTH_APB     {apb_addr apb_sel apb_enable apb_write apb_prot apb_strb pclk apb_rst_n apb_wdata apb_ready apb_slverr irq apb_rdata}
+set PIN_LAYER_WEST     M4
+set PIN_LAYER_EAST     M4
+set PIN_LAYER_NORTH    M5
+
+# Routing layers: signals and clocks on M2 to M7, M8 and M9 for power only
+set SIGNAL_LAYERS      M2-M7
+set CLOCK_LAYERS       M4-M7
+
+# Taps: the kit allows 30 um from a cell to a tap along each well. Taps
+# repeat every two distances in a row and alternate between rows, so no
+# site is more than one distance from a tap in its own row.
+set TAP_DISTANCE       15.0
+set TAP_REACH          30.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set RAIL_WIDTH         0.018
+set M5_STRAP           {width 0.120 spacing 0.072 pitch  5.4 offset 1.5}
+set M6_STRAP           {width 0.288 spacing 0.096 pitch 10.8 offset 1.5}
+set M7_STRAP           {width 0.544 spacing 0.160 pitch 21.6 offset 3.0}
+set M8_STRAP           {width 1.600 spacing 2.000 pitch 21.6 offset 3.0}
+set M9_STRAP           {width 1.600 spacing 2.000 pitch 21.6 offset 6.0}
+
+# Over the SRAMs the straps are denser and reach M7, since each macro draws
+# its whole current through its M4 bars
+set MACRO_M5_STRAP     {width 0.120 spacing 0.072 pitch  2.7 offset 0.6}
+set MACRO_M6_STRAP     {width 0.288 spacing 0.096 pitch  5.4 offset 1.5}
+set MACRO_M7_STRAP     {width 0.544 spacing 0.160 pitch  5.4 offset 1.5}
+
+# Cut pitches that keep pdngen's via arrays within the kit's cut spacing
+set CUT_PITCH_M6_M7    0.078
+set CUT_PITCH_M7_M8    0.078
+set CUT_PITCH_M8_M9    0.114
+
+# Resistance of the power-only layers, which the platform leaves at zero
+set M8_RESISTANCE      8.4e-3
+set M9_RESISTANCE      8.9e-3
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# Twin of each flop that may be swapped. Reset synchronizer stages have an
+# asynchronous reset and no twin, so they stay plain.
+set SCAN_TWINS {
+    DFFHQNx1_ASAP7_75t_R    SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R    SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R    SDFHx3_ASAP7_75t_R
+    DFFLQNx1_ASAP7_75t_R    SDFLx1_ASAP7_75t_R
+    DFFLQNx2_ASAP7_75t_R    SDFLx2_ASAP7_75t_R
+    DFFLQNx3_ASAP7_75t_R    SDFLx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L    SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L    SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L    SDFHx3_ASAP7_75t_L
+    DFFLQNx1_ASAP7_75t_L    SDFLx1_ASAP7_75t_L
+    DFFLQNx2_ASAP7_75t_L    SDFLx2_ASAP7_75t_L
+    DFFLQNx3_ASAP7_75t_L    SDFLx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL   SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL   SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL   SDFHx3_ASAP7_75t_SL
+    DFFLQNx1_ASAP7_75t_SL   SDFLx1_ASAP7_75t_SL
+    DFFLQNx2_ASAP7_75t_SL   SDFLx2_ASAP7_75t_SL
+    DFFLQNx3_ASAP7_75t_SL   SDFLx3_ASAP7_75t_SL
+}
+
+# Clock roots and their functional clock ports: a flop belongs to the domain
+# whose root, or else whose port, its clock pin traces back to
+set CLOCK_ROOTS {
+    core u_core_occ core_clk
+    lnk  u_lnk_occ  lnk_clk
+    pclk u_pclk_mux pclk
+}
+set SCAN_CHAINS        {core 12 lnk 2 pclk 2}
+set SCAN_ENABLE        scan_en
+set SCAN_IN            scan_in
+set SCAN_OUT           scan_out
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set PLACE_DENSITY      0.62
+set PLACE_SEED         1
+set DONT_USE           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx* ICG*}
