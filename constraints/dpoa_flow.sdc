@@ -48,11 +48,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {lnk_clk pclk}]
 set_false_path -hold -from [get_clocks lnk_clk]  -to [get_clocks {core_clk pclk}]
 set_false_path -hold -from [get_clocks pclk]     -to [get_clocks {core_clk lnk_clk}]
 
-# Raw resets are asynchronous in func. They reach only the capture stages of
-# the reset synchronizers, bounded like the crossings with no removal check.
-set reset_captures [get_pins -hierarchical *_rst_sync*captured_n*/RESETN]
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs -to $reset_captures
-set_false_path -hold -from $reset_inputs -to $reset_captures
+# Raw resets are asynchronous in func and capture. They are bounded like the
+# crossings, through the test bypass too, with no removal check.
+set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------------
 # Ports
@@ -81,11 +80,9 @@ set_input_delay  {*}$pclk_outside -max 4500 $pclk_inputs
 set_output_delay {*}$pclk_outside -min 0    $north_outputs
 set_output_delay {*}$pclk_outside -max 4500 $north_outputs
 
-# Scan chain ends, the mode pins and the resets, on scan_clk
-# In the test modes the reset synchronizers are bypassed and the tester drives
-# each domain reset from its port with the test pins' budget.
+# Scan chain ends and the mode pins, on scan_clk
 set scan_outside [at_mean_arrival scan_clk]
-set scan_inputs  [get_ports {scan_in[*] scan_mode scan_en core_rst_n lnk_rst_n apb_rst_n}]
+set scan_inputs  [get_ports {scan_in[*] scan_mode scan_en}]
 set_input_delay  {*}$scan_outside -min 0    $scan_inputs
 set_input_delay  {*}$scan_outside -max 4500 $scan_inputs
 set_output_delay {*}$scan_outside -min 0    $test_outputs
