@@ -346,7 +346,10 @@ The fire-and-clear loop closes in one core cycle. The due flags are registered
 and computed one cycle ahead from the copies of the line counters. In each
 cycle the valid and due entry with the lowest index is granted and cleared,
 provided a registered flag says that the two-entry fire FIFO toward the framer
-has room for every SDP already in flight. A due entry that is not granted
+has room for every SDP already in flight. The room flag is registered from
+the next cycle's occupancy (FIFO entries, grant and payload copy in flight),
+and a grant needs both the valid bit and the due flag, because a due flag
+stays set for one cycle after its grant. A due entry that is not granted
 simply waits. The payload is copied one cycle after the grant, the descriptor
 is read one cycle after that, and the SDP with its descriptor is then written
 into the fire FIFO. The entry granted in one cycle is never reallocated in the
@@ -363,11 +366,14 @@ own frame number, so a late SDP still finds its frame's descriptor. A
 descriptor packet writes the bank of the frame number it carries, through a
 two-entry write buffer. The source must not send descriptors more than one
 frame ahead, so a frame's bank is never rewritten while its SDPs can still
-fire. Reads have priority at
+fire. A descriptor read takes the newest buffered write to the same bank,
+stream and index in place of the macro's word, so a descriptor that arrives
+just before its SDP fires is never read stale. The buffer drains in arrival
+order. Reads have priority at
 each macro, and a write waits in the buffer. Descriptor packets arrive at most
 one per cycle and the buffer drains in any cycle without a read of that macro.
 A descriptor packet that meets a full write buffer is discarded and counted in
-``BAD_PACKET_COUNT``.
+``SDP_DROP_COUNT``.
 
 6.5 Latency
 -----------
