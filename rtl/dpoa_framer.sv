@@ -8,6 +8,7 @@ module dpoa_framer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Configuration and rates
   input  logic                  enable,
@@ -156,13 +157,20 @@ module dpoa_framer
   // the one that the next MTP runs on.
   assign reload = !rst_n || link_reset_q || trailer_q;
 
-  always_ff @(posedge clk) begin
-    if (reload) begin
-      for (int slot = 0; slot < SLOTS - 1; slot++) begin
-        table_q[slot] <= {slot_table[slot][3], slot_table[slot][1:0]};
-      end
-      active_q <= active_in;
+  logic table_clk;
+
+  dpoa_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (reload),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    for (int slot = 0; slot < SLOTS - 1; slot++) begin
+      table_q[slot] <= {slot_table[slot][3], slot_table[slot][1:0]};
     end
+    active_q <= active_in;
   end
 
   always_ff @(posedge clk) begin
@@ -216,9 +224,9 @@ module dpoa_framer
   logic [3:0][1:0]        held_q;
   logic [3:0]             fill_pointer_q;
   logic [3:0]             take_pointer_q;
-  logic [3:0][1:0][127:0] prefetch_q;
-  logic [3:0][1:0]        prefetch_mark_q;
-  logic [3:0][1:0][1:0]   prefetch_frame_q;
+  logic [127:0]           prefetch_q       [STREAMS][STREAM_WORDS];
+  logic                   prefetch_mark_q  [STREAMS][STREAM_WORDS];
+  logic [1:0]             prefetch_frame_q [STREAMS][STREAM_WORDS];
   logic                   read1_valid_q;
   logic [1:0]             read1_stream_q;
   logic                   read2_valid_q;
@@ -310,13 +318,30 @@ module dpoa_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      if (arrive[stream]) begin
-        prefetch_q[stream][fill_pointer_q[stream]]       <= rd_data;
-        prefetch_mark_q[stream][fill_pointer_q[stream]]  <= rd_frame_start;
-        prefetch_frame_q[stream][fill_pointer_q[stream]] <= rd_frame;
+  // One gate per held word
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_prefetch
+    for (genvar entry = 0; entry < STREAM_WORDS; entry++) begin : g_entry
+      logic         word_clk;
+      logic [127:0] word_q;
+      logic         mark_q;
+      logic [1:0]   frame_q;
+
+      dpoa_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (arrive[stream] && fill_pointer_q[stream] == 1'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word_q  <= rd_data;
+        mark_q  <= rd_frame_start;
+        frame_q <= rd_frame;
       end
+
+      assign prefetch_q[stream][entry]       = word_q;
+      assign prefetch_mark_q[stream][entry]  = mark_q;
+      assign prefetch_frame_q[stream][entry] = frame_q;
     end
   end
 
@@ -425,7 +450,8 @@ module dpoa_framer
     end
   end
 
-  // Pacing and run state
+  // Pacing and run state. The accumulators stay on the free clock, because
+  // their load enable is go, which ends the decision path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acc_q     <= '0;
@@ -448,8 +474,8 @@ module dpoa_framer
   // SDP words
   // ==========================================================================
 
-  logic [3:0][127:0] sdp_word1_q;
-  logic [3:0][95:0]  sdp_word2_q;
+  logic [127:0]      sdp_word1_q [STREAMS];
+  logic [95:0]       sdp_word2_q [STREAMS];
   logic [119:0]      sdp_head_q;
 
   // An SDP cut by a link reset is abandoned with the words in flight
@@ -472,11 +498,25 @@ module dpoa_framer
                    fire_line[sdp_pick], fire_payload[sdp_pick][287:192]};
   end
 
-  always_ff @(posedge clk) begin
-    if (sdp_take) begin
-      sdp_word1_q[owner_q] <= fire_payload[sdp_pick][191:64];
-      sdp_word2_q[owner_q] <= {fire_payload[sdp_pick][63:0], fire_descriptor[sdp_pick]};
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_sdp_words
+    logic         words_clk;
+    logic [127:0] word1_q;
+    logic [95:0]  word2_q;
+
+    dpoa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sdp_take && owner_q == 2'(stream)),
+      .test_enable (scan_en),
+      .gated_clk   (words_clk)
+    );
+
+    always_ff @(posedge words_clk) begin
+      word1_q <= fire_payload[sdp_pick][191:64];
+      word2_q <= {fire_payload[sdp_pick][63:0], fire_descriptor[sdp_pick]};
     end
+
+    assign sdp_word1_q[stream] = word1_q;
+    assign sdp_word2_q[stream] = word2_q;
   end
 
   // ==========================================================================
@@ -508,10 +548,17 @@ module dpoa_framer
 
   // Slot k's type reaches bits 2k+1:2k after the 63 shifts of an MTP. The
   // shift is taken at launch, off the late decision.
-  always_ff @(posedge clk) begin
-    if (launch_valid_q && launch_kind_q != KIND_TRAILER) begin
-      types_q <= {trailer_type(launch_kind_q), types_q[125:2]};
-    end
+  logic types_clk;
+
+  dpoa_clock_gate u_types_gate (
+    .clk         (clk),
+    .enable      (launch_valid_q && launch_kind_q != KIND_TRAILER),
+    .test_enable (scan_en),
+    .gated_clk   (types_clk)
+  );
+
+  always_ff @(posedge types_clk) begin
+    types_q <= {trailer_type(launch_kind_q), types_q[125:2]};
   end
 
   // SDP tag: kind 31:28, stream 25:24, frame 23:22, line 15:0
@@ -543,7 +590,7 @@ module dpoa_framer
   // Line and frame positions
   // ==========================================================================
 
-  logic [3:0][15:0] word_count_q;
+  logic [15:0]      word_count_q [STREAMS];
   logic             data_sent;
   logic [16:0]      word_next;
   logic [16:0]      line_next;
@@ -560,9 +607,37 @@ module dpoa_framer
   assign launch_mark  = prefetch_mark_q[launch_stream_q][launch_entry_q];
   assign launch_frame = prefetch_frame_q[launch_stream_q][launch_entry_q];
 
+  // Word counts, one gate per stream. The gate opens in reset as well.
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_word_count
+    logic        count_clk;
+    logic [15:0] count_q;
+
+    dpoa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (data_sent && launch_stream_q == 2'(stream))),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else if (launch_mark) begin
+        count_q <= 16'd1;
+      end else if (!line_end) begin
+        count_q <= word_next[15:0];
+      end else begin
+        count_q <= '0;
+      end
+    end
+
+    assign word_count_q[stream] = count_q;
+  end
+
+  // Line positions stay on the free clock. A gate would need line_end in its
+  // enable, and that term already ends one of the block's longest paths.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_count_q   <= '0;
       line_position  <= '0;
       frame_position <= '0;
       line_strobe    <= '0;
@@ -572,16 +647,12 @@ module dpoa_framer
       frame_strobe <= '0;
       if (data_sent) begin
         if (launch_mark) begin
-          word_count_q[launch_stream_q]   <= 16'd1;
           line_position[launch_stream_q]  <= '0;
           frame_position[launch_stream_q] <= launch_frame;
           line_strobe[launch_stream_q]    <= 1'b1;
           frame_strobe[launch_stream_q]   <= 1'b1;
-        end else if (!line_end) begin
-          word_count_q[launch_stream_q] <= word_next[15:0];
-        end else begin
-          word_count_q[launch_stream_q] <= '0;
-          line_strobe[launch_stream_q]  <= 1'b1;
+        end else if (line_end) begin
+          line_strobe[launch_stream_q] <= 1'b1;
           if (!frame_end) begin
             line_position[launch_stream_q] <= line_next[15:0];
           end else begin
@@ -610,14 +681,33 @@ module dpoa_framer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ev_underrun    <= 1'b0;
-      underrun_count <= '0;
+      ev_underrun <= 1'b0;
     end else begin
       ev_underrun <= go && underrun;
-      if (ev_underrun) begin
-        underrun_count[underrun_stream_q] <= underrun_count[underrun_stream_q] + 16'd1;
+    end
+  end
+
+  // Counts, one gate per stream that also opens in reset
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_underrun_count
+    logic        count_clk;
+    logic [15:0] count_q;
+
+    dpoa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (ev_underrun && underrun_stream_q == 2'(stream))),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 16'd1;
       end
     end
+
+    assign underrun_count[stream] = count_q;
   end
 
   // ==========================================================================

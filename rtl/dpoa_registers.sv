@@ -10,6 +10,7 @@ module dpoa_registers
   input  logic         pclk,
   input  logic         apb_rst_n,
   input  logic         apb_rst_next_n,
+  input  logic         scan_en,
   input  logic         apb_sel,
   input  logic         apb_enable,
   input  logic         apb_write,
@@ -88,6 +89,14 @@ module dpoa_registers
   logic                 hold_quiet;
 
   core_config_t         settings;
+  logic                 settings_enable;
+  logic [3:0]           stream_enable;
+  logic [4:0]           kp_shift;
+  logic [4:0]           ki_shift;
+  logic [4:0]           jitter_shift;
+  logic [7:0]           fill_base;
+  logic [7:0][31:0]     slot_words;
+  stream_config_t [3:0] stream_settings;
   logic                 scramble_enable;
   logic [6:0]           irq_enable;
   logic [6:0]           irq_status;
@@ -99,9 +108,12 @@ module dpoa_registers
   logic                 snapshot_request;
   logic                 snapshot_active;
   logic                 snapshot_done;
+  logic                 held_core_clk;
 
   core_status_t         status_core;
   link_status_t         status_link;
+  logic                 status_core_clk;
+  logic                 status_link_clk;
 
   logic                 stream_access;
   logic                 slot_access;
@@ -113,6 +125,9 @@ module dpoa_registers
   logic [31:0]          write_value;
   logic                 write_access;
   logic                 setup_access;
+  logic                 control_write;
+  logic                 stream_write;
+  logic                 slot_write;
   logic                 snapshot_write;
   logic                 irq_status_write;
 
@@ -300,58 +315,155 @@ module dpoa_registers
   // Settings
   // ==========================================================================
 
+  // Every setting register of 16 bits or more sits behind its own clock gate.
+  // Each gate opens for a write of its register and for the reset, because the
+  // registers behind it reset synchronously.
+  assign stream_write  = write_access && stream_access;
+  assign slot_write    = write_access && !stream_access && slot_access;
+  assign control_write = write_access && !stream_access && !slot_access;
+
+  // Control, loop and interrupt enables
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
-      settings        <= '0;
+      settings_enable <= 1'b0;
       scramble_enable <= 1'b0;
+      stream_enable   <= '0;
+      kp_shift        <= '0;
+      ki_shift        <= '0;
+      jitter_shift    <= '0;
+      fill_base       <= '0;
       irq_enable      <= '0;
-    end else if (write_access) begin
-      if (stream_access) begin
-        case (apb_addr[5:2])
-          OFFSET_MVID_NOMINAL[5:2]: begin
-            settings.stream[stream_index].mvid_nominal <= write_value[23:0];
-          end
-          OFFSET_NVID[5:2]: begin
-            settings.stream[stream_index].nvid <= write_value[23:0];
-          end
-          OFFSET_LATENCY[5:2]: begin
-            settings.stream[stream_index].latency <= write_value;
-          end
-          OFFSET_WORDS_PER_LINE[5:2]: begin
-            settings.stream[stream_index].words_per_line <= write_value[15:0];
-          end
-          OFFSET_LINES_PER_FRAME[5:2]: begin
-            settings.stream[stream_index].lines_per_frame <= write_value[15:0];
-          end
-          default: begin
-          end
-        endcase
-      end else if (slot_access) begin
-        settings.slot_table[8 * slot_index +: 8] <= write_value;
-      end else begin
-        case (apb_addr[11:2])
-          ADDR_CTRL[11:2]: begin
-            settings.enable        <= write_value[0];
-            scramble_enable        <= write_value[1];
-            settings.stream_enable <= write_value[7:4];
-          end
-          ADDR_IRQ_ENABLE[11:2]: begin
-            irq_enable <= write_value[6:0];
-          end
-          ADDR_LOOP[11:2]: begin
-            settings.kp_shift     <= write_value[4:0];
-            settings.ki_shift     <= write_value[12:8];
-            settings.jitter_shift <= write_value[20:16];
-          end
-          ADDR_FILL_BASE[11:2]: begin
-            settings.fill_base <= write_value[7:0];
-          end
-          default: begin
-          end
-        endcase
-      end
+    end else if (control_write) begin
+      case (apb_addr[11:2])
+        ADDR_CTRL[11:2]: begin
+          settings_enable <= write_value[0];
+          scramble_enable <= write_value[1];
+          stream_enable   <= write_value[7:4];
+        end
+        ADDR_IRQ_ENABLE[11:2]: begin
+          irq_enable <= write_value[6:0];
+        end
+        ADDR_LOOP[11:2]: begin
+          kp_shift     <= write_value[4:0];
+          ki_shift     <= write_value[12:8];
+          jitter_shift <= write_value[20:16];
+        end
+        ADDR_FILL_BASE[11:2]: begin
+          fill_base <= write_value[7:0];
+        end
+        default: begin
+        end
+      endcase
     end
   end
+
+  // Stream registers
+  for (genvar stream = 0; stream < 4; stream++) begin : stream_registers
+    logic [4:0]  field_load;
+    logic [4:0]  field_clk;
+    logic [23:0] mvid_nominal;
+    logic [23:0] nvid;
+    logic [31:0] latency;
+    logic [15:0] words_per_line;
+    logic [15:0] lines_per_frame;
+
+    assign field_load[0] = stream_write && (stream_index == stream) && (apb_addr[5:2] == OFFSET_MVID_NOMINAL[5:2]);
+    assign field_load[1] = stream_write && (stream_index == stream) && (apb_addr[5:2] == OFFSET_NVID[5:2]);
+    assign field_load[2] = stream_write && (stream_index == stream) && (apb_addr[5:2] == OFFSET_LATENCY[5:2]);
+    assign field_load[3] = stream_write && (stream_index == stream) && (apb_addr[5:2] == OFFSET_WORDS_PER_LINE[5:2]);
+    assign field_load[4] = stream_write && (stream_index == stream) && (apb_addr[5:2] == OFFSET_LINES_PER_FRAME[5:2]);
+
+    for (genvar field = 0; field < 5; field++) begin : gates
+      dpoa_clock_gate u_gate (
+        .clk         (pclk),
+        .enable      (!apb_rst_n || field_load[field]),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk[field])
+      );
+    end
+
+    always_ff @(posedge field_clk[0]) begin
+      if (!apb_rst_n) begin
+        mvid_nominal <= '0;
+      end else begin
+        mvid_nominal <= write_value[23:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[1]) begin
+      if (!apb_rst_n) begin
+        nvid <= '0;
+      end else begin
+        nvid <= write_value[23:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[2]) begin
+      if (!apb_rst_n) begin
+        latency <= '0;
+      end else begin
+        latency <= write_value;
+      end
+    end
+
+    always_ff @(posedge field_clk[3]) begin
+      if (!apb_rst_n) begin
+        words_per_line <= '0;
+      end else begin
+        words_per_line <= write_value[15:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[4]) begin
+      if (!apb_rst_n) begin
+        lines_per_frame <= '0;
+      end else begin
+        lines_per_frame <= write_value[15:0];
+      end
+    end
+
+    assign stream_settings[stream] = '{
+      mvid_nominal    : mvid_nominal,
+      nvid            : nvid,
+      latency         : latency,
+      words_per_line  : words_per_line,
+      lines_per_frame : lines_per_frame
+    };
+  end
+
+  // Slot table words
+  for (genvar word = 0; word < 8; word++) begin : slot_registers
+    logic        word_clk;
+    logic [31:0] value;
+
+    dpoa_clock_gate u_gate (
+      .clk         (pclk),
+      .enable      (!apb_rst_n || (slot_write && (slot_index == word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!apb_rst_n) begin
+        value <= '0;
+      end else begin
+        value <= write_value;
+      end
+    end
+
+    assign slot_words[word] = value;
+  end
+
+  assign settings = '{
+    enable          : settings_enable,
+    stream_enable   : stream_enable,
+    kp_shift        : kp_shift,
+    ki_shift        : ki_shift,
+    jitter_shift    : jitter_shift,
+    fill_base       : fill_base,
+    slot_table      : slot_words,
+    stream          : stream_settings
+  };
 
   // ==========================================================================
   // Snapshot
@@ -376,10 +488,17 @@ module dpoa_registers
 
   // Held words take the delayed clear, so that a pclk reset has crossed to
   // both domains before they change.
-  always_ff @(posedge pclk) begin
+  dpoa_clock_gate u_held_core_gate (
+    .clk         (pclk),
+    .enable      (hold_clear || core_held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_core_clk)
+  );
+
+  always_ff @(posedge held_core_clk) begin
     if (hold_clear) begin
       held_core <= '0;
-    end else if (core_held_load) begin
+    end else begin
       held_core <= settings;
     end
   end
@@ -396,17 +515,34 @@ module dpoa_registers
   // Status capture
   // ==========================================================================
 
-  always_ff @(posedge pclk) begin
+  // Each status copy has a gate that also opens for the reset
+  dpoa_clock_gate u_status_core_gate (
+    .clk         (pclk),
+    .enable      (!apb_rst_n || core_capture),
+    .test_enable (scan_en),
+    .gated_clk   (status_core_clk)
+  );
+
+  always_ff @(posedge status_core_clk) begin
     if (!apb_rst_n) begin
       status_core <= '0;
+    end else begin
+      status_core <= core_held_status;
+    end
+  end
+
+  dpoa_clock_gate u_status_link_gate (
+    .clk         (pclk),
+    .enable      (!apb_rst_n || link_capture),
+    .test_enable (scan_en),
+    .gated_clk   (status_link_clk)
+  );
+
+  always_ff @(posedge status_link_clk) begin
+    if (!apb_rst_n) begin
       status_link <= '0;
     end else begin
-      if (core_capture) begin
-        status_core <= core_held_status;
-      end
-      if (link_capture) begin
-        status_link <= link_held_status;
-      end
+      status_link <= link_held_status;
     end
   end
 
@@ -489,6 +625,7 @@ module dpoa_registers
   ) u_core_agent (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .in_reset           (core_in_reset),
     .apb_in_reset       (apb_in_reset),
     .config_request     (core_request),
@@ -537,6 +674,7 @@ module dpoa_registers
   ) u_link_agent (
     .clk                (lnk_clk),
     .rst_n              (lnk_rst_n),
+    .scan_en            (scan_en),
     .in_reset           (link_in_reset),
     .apb_in_reset       (apb_in_reset),
     .config_request     (link_request),

@@ -11,6 +11,7 @@ module dpoa_registers_agent #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   output logic                   in_reset,
   input  logic                   apb_in_reset,
 
@@ -40,6 +41,9 @@ module dpoa_registers_agent #(
   logic                  status_done;
   logic                  status_busy;
   logic [EVENT_BITS-1:0] pending_events;
+
+  // Narrower words keep their enable multiplexer
+  localparam int GATE_MIN_BITS = 16;
 
   dpoa_registers_hold #(
     .CYCLES   (HOLD_CYCLES)
@@ -104,11 +108,35 @@ module dpoa_registers_agent #(
   // slow rst_n net stays off the enable of the whole configuration.
   always_ff @(posedge clk) begin
     if (in_reset) begin
-      domain_config <= '0;
-      config_load   <= 1'b0;
+      config_load <= 1'b0;
     end else begin
       config_load <= take_config;
-      if (take_config) begin
+    end
+  end
+
+  if (CONFIG_BITS >= GATE_MIN_BITS) begin : gated_config
+    logic config_clk;
+
+    // The gate opens for the clear as well, so the words still reset
+    dpoa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_reset || take_config),
+      .test_enable (scan_en),
+      .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
+      if (in_reset) begin
+        domain_config <= '0;
+      end else begin
+        domain_config <= config_words;
+      end
+    end
+  end else begin : free_config
+    always_ff @(posedge clk) begin
+      if (in_reset) begin
+        domain_config <= '0;
+      end else if (take_config) begin
         domain_config <= config_words;
       end
     end
@@ -142,9 +170,24 @@ module dpoa_registers_agent #(
   end
 
   // Status words are loaded before every request and need no clear
-  always_ff @(posedge clk) begin
-    if (status_send) begin
+  if (STATUS_BITS >= GATE_MIN_BITS) begin : gated_status
+    logic status_clk;
+
+    dpoa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (status_send),
+      .test_enable (scan_en),
+      .gated_clk   (status_clk)
+    );
+
+    always_ff @(posedge status_clk) begin
       status_words <= domain_status;
+    end
+  end else begin : free_status
+    always_ff @(posedge clk) begin
+      if (status_send) begin
+        status_words <= domain_status;
+      end
     end
   end
 
