@@ -285,6 +285,7 @@ module dpoa (
   dpoa_replay_scheduler u_scheduler (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .stream_active    (stream_active),
     .sdp_valid        (sdp_valid),
     .sdp_stream       (sdp_stream),
@@ -316,6 +317,7 @@ module dpoa (
   dpoa_framer u_framer (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .enable           (core_config.enable),
     .stream_active    (stream_active),
     .slot_table       (core_config.slot_table),
@@ -413,6 +415,7 @@ module dpoa (
     .pclk             (apb_root_clk),
     .apb_rst_n        (apb_reset_n),
     .apb_rst_next_n   (apb_reset_next_n),
+    .scan_en          (scan_en),
     .apb_sel          (apb_sel),
     .apb_enable       (apb_enable),
     .apb_write        (apb_write),

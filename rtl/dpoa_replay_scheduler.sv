@@ -10,6 +10,7 @@ module dpoa_replay_scheduler
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [3:0]               stream_active,
 
   // SDPs and descriptors from the ingress
@@ -223,18 +224,31 @@ module dpoa_replay_scheduler
     end
   end
 
-  // Entry storage
-  always_ff @(posedge clk) begin
-    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
-      if (allocate[entry_number]) begin
-        entry[entry_number] <= '{stream:  sdp_stream,
-                                 frame:   sdp_frame,
-                                 line:    sdp_line,
-                                 kind:    sdp_kind,
-                                 payload: sdp_payload};
-        entry_index[entry_number] <= sdp_index;
-      end
+  // Entry storage, one gate per entry
+  logic [ENTRIES-1:0] entry_clk;
+
+  for (genvar entry_number = 0; entry_number < ENTRIES; entry_number++) begin : g_entry
+    dpoa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate[entry_number]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry_number])
+    );
+
+    sdp_t       sdp_q;
+    logic [5:0] index_q;
+
+    always_ff @(posedge entry_clk[entry_number]) begin
+      sdp_q   <= '{stream:  sdp_stream,
+                   frame:   sdp_frame,
+                   line:    sdp_line,
+                   kind:    sdp_kind,
+                   payload: sdp_payload};
+      index_q <= sdp_index;
     end
+
+    assign entry[entry_number]       = sdp_q;
+    assign entry_index[entry_number] = index_q;
   end
 
   // ==========================================================================
@@ -289,6 +303,9 @@ module dpoa_replay_scheduler
   logic [1:0]  drain;
   logic [1:0]  accept;
   logic [1:0]  fill_left [2];
+  logic [1:0]  buffer_load [2];
+  logic [1:0]  buffer_clk [2];
+  write_t      buffer_in [2][2];
   logic        desc_drop;
   logic [1:0]  bank_enable;
   logic [7:0]  bank_address [2];
@@ -306,6 +323,10 @@ module dpoa_replay_scheduler
       accept[bank]       = desc_valid && desc_frame[0] == 1'(bank)
                            && (buffer_count[bank] != 2'd2 || drain[bank]);
       fill_left[bank]    = buffer_count[bank] - {1'b0, drain[bank]};
+      buffer_load[bank]  = {accept[bank] && fill_left[bank] == 2'd1,
+                            accept[bank] && fill_left[bank] == 2'd0 || drain[bank]};
+      buffer_in[bank][0] = accept[bank] && fill_left[bank] == 2'd0 ? write_in : buffer[bank][1];
+      buffer_in[bank][1] = write_in;
       bank_enable[bank]  = bank_read[bank] || drain[bank];
       bank_address[bank] = bank_read[bank] ? read_address : buffer[bank][0].address;
     end
@@ -325,16 +346,23 @@ module dpoa_replay_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (accept[bank] && fill_left[bank] == 2'd0) begin
-        buffer[bank][0] <= write_in;
-      end else if (drain[bank]) begin
-        buffer[bank][0] <= buffer[bank][1];
+  // Buffer slots, one gate each
+  for (genvar bank = 0; bank < 2; bank++) begin : g_buffer
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      write_t write_q;
+
+      dpoa_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (buffer_load[bank][slot]),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk[bank][slot])
+      );
+
+      always_ff @(posedge buffer_clk[bank][slot]) begin
+        write_q <= buffer_in[bank][slot];
       end
-      if (accept[bank] && fill_left[bank] == 2'd1) begin
-        buffer[bank][1] <= write_in;
-      end
+
+      assign buffer[bank][slot] = write_q;
     end
   end
 
@@ -367,6 +395,7 @@ module dpoa_replay_scheduler
   logic        read_bank_q;
   logic        forward_q;
   logic [31:0] forward_data_q;
+  logic        read_clk;
   logic [31:0] descriptor;
 
   always_comb begin
@@ -387,12 +416,17 @@ module dpoa_replay_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_valid_q) begin
-      read_bank_q    <= lookup_q.bank;
-      forward_q      <= forward;
-      forward_data_q <= forward_data;
-    end
+  dpoa_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (lookup_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_bank_q    <= lookup_q.bank;
+    forward_q      <= forward;
+    forward_data_q <= forward_data;
   end
 
   always_comb begin
@@ -426,6 +460,12 @@ module dpoa_replay_scheduler
   logic [2:0]  occupancy;
   logic [1:0]  leaving;
   logic        room_next;
+  logic [1:0]  sdp_load;
+  logic [1:0]  descriptor_load;
+  logic [1:0]  sdp_clk;
+  logic [1:0]  descriptor_clk;
+  sdp_t        sdp_in [2];
+  logic [31:0] descriptor_in [2];
 
   assign arrive   = grant_valid_q;
   assign complete = read_valid_q;
@@ -487,27 +527,48 @@ module dpoa_replay_scheduler
     end
   end
 
-  // Slot data, entry 1 moving to 0 behind a pop
-  always_ff @(posedge clk) begin
-    if (stay[0]) begin
-      if (fill_complete[0]) begin
-        slot_descriptor[0] <= descriptor;
-      end
-      if (stay[1] && fill_complete[1]) begin
-        slot_descriptor[1] <= descriptor;
-      end
-      if (!stay[1] && arrive) begin
-        slot_sdp[1] <= selected;
-      end
-    end else if (stay[1]) begin
-      slot_sdp[0]        <= slot_sdp[1];
-      slot_descriptor[0] <= fill_complete[1] ? descriptor : slot_descriptor[1];
-      if (arrive) begin
-        slot_sdp[1] <= selected;
-      end
-    end else if (arrive) begin
-      slot_sdp[0] <= selected;
+  // Slot loads, entry 1 moving to 0 behind a pop. These enables carry
+  // fire_ready and must settle at the gates, ahead of the slots' own clock
+  // tree, so they are the unit's tightest paths.
+  assign sdp_load[0]        = !stay[0] && (stay[1] || arrive);
+  assign sdp_load[1]        = arrive && stay[0] != stay[1];
+  assign descriptor_load[0] = stay[0] ? fill_complete[0] : stay[1];
+  assign descriptor_load[1] = stay[0] && stay[1] && fill_complete[1];
+
+  assign sdp_in[0]        = stay[1] ? slot_sdp[1] : selected;
+  assign sdp_in[1]        = selected;
+  assign descriptor_in[0] = stay[0] || fill_complete[1] ? descriptor : slot_descriptor[1];
+  assign descriptor_in[1] = descriptor;
+
+  // Slot data
+  for (genvar slot = 0; slot < 2; slot++) begin : g_fire_slot
+    sdp_t        sdp_q;
+    logic [31:0] descriptor_q;
+
+    dpoa_clock_gate u_sdp_gate (
+      .clk         (clk),
+      .enable      (sdp_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (sdp_clk[slot])
+    );
+
+    dpoa_clock_gate u_descriptor_gate (
+      .clk         (clk),
+      .enable      (descriptor_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (descriptor_clk[slot])
+    );
+
+    always_ff @(posedge sdp_clk[slot]) begin
+      sdp_q <= sdp_in[slot];
     end
+
+    always_ff @(posedge descriptor_clk[slot]) begin
+      descriptor_q <= descriptor_in[slot];
+    end
+
+    assign slot_sdp[slot]        = sdp_q;
+    assign slot_descriptor[slot] = descriptor_q;
   end
 
   // Outputs
