@@ -33,6 +33,10 @@ run_layout     = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $
 # $(call run_sim,FILELIST,TOP,SEED): compiles and runs in four states
 run_sim        = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
+# $(call run_sim_netlist,FILELIST,TOP,SEED): gate level from X, cell timing off
+SIM_THREADS   ?= 4
+run_sim_netlist = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) -nospecify
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
