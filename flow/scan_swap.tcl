@@ -33,6 +33,16 @@ foreach inst [$block getInsts] {
         lappend kept "$name inside a clock root"
         continue
     }
+    set plain 0
+    foreach pattern $SCAN_PLAIN {
+        if {[string match $pattern $name]} {
+            set plain 1
+        }
+    }
+    if {$plain} {
+        lappend kept "$name loads its port in every mode"
+        continue
+    }
     set domain [flop_domain $inst]
     if {$domain eq ""} {
         lappend kept "$name clocked from no root"

@@ -133,6 +133,10 @@ set CLOCK_ROOTS {
     pclk u_pclk_mux pclk
 }
 set SCAN_CHAINS        {core 12 lnk 2 pclk 2}
+
+# The pulse-count registers load their ports at every edge of the pclk tree,
+# shift included, so the controllers see the tester's counts; they stay plain.
+set SCAN_PLAIN         {u_registers.core_pulses* u_registers.lnk_pulses*}
 set SCAN_ENABLE        scan_en
 set SCAN_IN            scan_in
 set SCAN_OUT           scan_out
@@ -144,3 +148,44 @@ set SCAN_OUT           scan_out
 set PLACE_DENSITY      0.62
 set PLACE_SEED         1
 set DONT_USE           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx* ICG*}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The platform's clock wire estimate (51 ohm/um) is that of the thin layers.
+# Trunks are routed on M5 and above, with 19 ohm/um.
+set CLOCK_RC_LAYER     M5
+set CLOCK_BUFFERS      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set CLOCK_ROOT_BUFFER  BUFx16f_ASAP7_75t_SL
+set CLOCK_MAX_SKEW     40
+set CLOCK_MAX_SLEW     60
+set TRUNK_NDR          {width *2 spacing *2}
+
+# Macro clock pins join the tree one level above the register leaves, so
+# they are clocked ahead of the flops that feed them, which buys hold at
+# the macro inputs out of their setup slack.
+set MACRO_CLOCK_PINS   {clk wclk rclk}
+set MACRO_CLOCK_LEAD   {15 40}
+
+# Hold repair may use the delay cells that the platform bars
+set HOLD_CELLS         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set HOLD_MARGIN        15
+set SETUP_MARGIN       0
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set ROUTE_ADJUSTMENT   0.25
+set ANTENNA_DIODE      {}
+set ANTENNA_MARGIN     10
+set ROUTE_SEED         0
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+
+# Fill every row gap, decap first, so that the deck sees continuous wells
+set FILL_CELLS         {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set EXTRACTION_RULES   $PLATFORM_DIR/rcx_patterns.rules

@@ -38,6 +38,7 @@ EDGES = {
 
 CHAINS = {"core": 12, "lnk": 2, "pclk": 2}
 ROOTS = {"u_core_occ": "core", "u_lnk_occ": "lnk", "u_pclk_mux": "pclk"}
+PLAIN = ("u_registers.core_pulses", "u_registers.lnk_pulses")
 CLOCK_PORTS = {"core_clk": "core", "lnk_clk": "lnk", "pclk": "pclk"}
 
 STREAM_MACRO = "fakeram_256x64"
@@ -617,12 +618,14 @@ def check_chains(design, lef, chains_path, report):
     loose = scan_flops - stitched
     report.check("scan flops stitched", "all", f"{len(stitched)} of {len(scan_flops)}", not loose)
 
-    # Full scan: plain flops stand only inside the clock roots, or hold an
-    # asynchronous reset as the reset synchronizers' stages do
+    # Full scan: plain flops stand only inside the clock roots or among the
+    # pulse-count registers, or hold an asynchronous reset as the reset
+    # synchronizers' stages do
     plain = [name for name in design["components"]
              if netlist.has(name, "CLK") and not netlist.has(name, "GCLK") and name not in scan_flops
              and not netlist.has(name, "RESETN") and not netlist.has(name, "SETN")
-             and not any(name.startswith(root + ".") for root in ROOTS)]
+             and not any(name.startswith(root + ".") for root in ROOTS)
+             and not name.startswith(PLAIN)]
     report.check("full scan", "no plain flop outside the roots", "; ".join(plain[:4]) or "none", not plain)
 
     try:
