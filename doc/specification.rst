@@ -31,7 +31,7 @@ Ingress                         128 bits per ``core_clk`` cycle, 108.84 Gb/s
 Link                            4 lanes x 16 bits x 625 MHz, 40 Gb/s line rate
 Link payload                    40 x 128/132 x 63/64 = 38.18 Gb/s
 Streams                         4, each a ring of 256 x 128 bits (4 KB)
-Deadline queue                  ``SCHED_ENTRIES`` = 24 entries
+Deadline queue                  ``SCHED_ENTRIES`` = 32 entries
 Crossing buffer                 128 x 128 bits, two clocks
 Memories                        12 macros (8 x 256x64, 2 x 256x32, 2 x 128x64)
 =============================== =================================================
@@ -75,7 +75,7 @@ must be parked low in ``func`` and during each handover between the legs.
 
 In ``capture``, the pulse gate passes exactly N functional pulses, where N is
 taken from ``scan_core_pulses`` or ``scan_lnk_pulses`` (0 passes none, 1 or 2
-pass that many, 3 is reserved and passes none). The pulse counts are registered
+pass that many, and 3 passes two). The pulse counts are registered
 on the pclk tree, which runs on ``scan_clk`` in the test modes, and are
 synchronized into the fast domain by the controller. The pulse window opens
 only after ``scan_en`` has fallen, passed a two-stage synchronizer in the fast
@@ -546,7 +546,7 @@ The registers are listed below. Stream registers repeat for s = 0 to 3 at
 Offset   Name                   Type Reset     Fields
 ======== ====================== ==== ========= ================================
 0x000    ID                     RO   44504F41  ASCII "DPOA"
-0x004    VERSION                RO   00010018  31:16 version 1, 7:0 queue size
+0x004    VERSION                RO   00010020  31:16 version 1, 7:0 queue size
 0x008    CTRL                   RW   0         0 ENABLE, 1 SCRAMBLE_ENABLE,
                                                7:4 STREAM_ENABLE
 0x00C    SNAPSHOT               RW   0         write 1 to bit 0 to request;
@@ -657,8 +657,8 @@ ASAP7 scan flops have only an inverted output, so each chain inverts at every
 stage. Every clock gate's test enable is ``scan_en``, except the controllers'
 own pulse gates.
 
-The flops of the clock controllers and of the pclk switch, and the two pulse
-count registers, are not scan flops. They run on the raw port clocks or must
+The flops of the clock controllers and of the pclk switch, and the four bits
+of the pulse-count registers, are not scan flops. They run on the raw port clocks or must
 load their ports at every edge of the pclk tree, and a chain through them
 would switch the trees in shift.
 

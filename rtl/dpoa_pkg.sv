@@ -7,7 +7,7 @@ package dpoa_pkg;
 
   // Sizes
   localparam int STREAMS       = 4;
-  localparam int SCHED_ENTRIES = 24;
+  localparam int SCHED_ENTRIES = 32;
   localparam int SLOTS         = 64;
   localparam int RING_DEPTH    = 256;
   localparam int CB_DEPTH      = 128;
