@@ -697,17 +697,17 @@ module dpoa_registers
   // ==========================================================================
 
   event_wins_over_clear : assert property (
-    @(posedge pclk) disable iff (!apb_rst_n)
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1)
     |irq_set |=> ((irq_status & $past(irq_set)) == $past(irq_set))
   );
 
   held_core_stable : assert property (
-    @(posedge pclk) disable iff (!apb_rst_n)
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1)
     !core_held_load |=> $stable(held_core)
   );
 
   held_link_stable : assert property (
-    @(posedge pclk) disable iff (!apb_rst_n)
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1)
     !link_held_load |=> $stable(held_link)
   );
 

@@ -218,12 +218,12 @@ module dpoa_registers_agent #(
   // --------------------------------------------------------------------------
 
   acknowledge_only_when_busy : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     status_done |-> status_busy
   );
 
   held_status_stable : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     status_busy |=> $stable(status_words) && $stable(status_events)
   );
 

@@ -144,12 +144,12 @@ module dpoa_registers_channel (
   // --------------------------------------------------------------------------
 
   acknowledge_only_when_outstanding : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     config_acknowledged |-> config_outstanding
   );
 
   pending_only_when_busy : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     snapshot_pending |-> config_busy
   );
 

@@ -694,7 +694,7 @@ module dpoa_replay_scheduler
   generate
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot_checks
       sdp_once: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         slot_ready[slot] && (fire_ready[slot] || remove[slot])
         |-> check_outstanding_q[check_slot_tag_q[slot][TAG_BITS-1:3]][check_slot_tag_q[slot][2:0]]
       );
@@ -702,66 +702,66 @@ module dpoa_replay_scheduler
 
     for (genvar entry_number = 0; entry_number < ENTRIES; entry_number++) begin : g_entry_checks
       generation_free: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         allocate[entry_number] |-> !check_outstanding_q[entry_number][check_generation_q[entry_number]]
       );
 
       grant_due: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         grant[entry_number] |-> entry_valid[entry_number] && room_q && check_due[entry_number]
       );
 
       due_exact: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         entry_valid[entry_number] && $past(entry_valid[entry_number])
         |-> entry_due[entry_number] == check_due[entry_number]
       );
 
       grant_lowest: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         grant[entry_number] |-> (candidate & ((ENTRIES'(1) << entry_number) - ENTRIES'(1))) == '0
       );
     end
   endgenerate
 
   grant_one: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(grant) && (grant != '0) == (room_q && candidate != '0)
   );
 
   no_reallocation: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (allocate & grant_q) == '0
   );
 
   fifo_no_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(stay[0] && stay[1] && arrive)
   );
 
   fifo_order: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (slot_ready & ~slot_used) == 2'b00 && (!slot_used[1] || slot_used[0])
     && (!slot_ready[1] || slot_ready[0])
   );
 
   complete_waiting: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     complete |-> (slot_used & ~slot_ready) != 2'b00
   );
 
   pop_ready: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (fire_ready & ~slot_ready) == 2'b00 && fire_ready != 2'b11
   );
 
   one_strobe: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(line_strobe)
   );
 
   room_exact: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     room_q == (2'(slot_used[0]) + 2'(slot_used[1]) + 2'(grant_valid_q) < 2'd2)
   );
 

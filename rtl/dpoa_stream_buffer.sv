@@ -323,7 +323,7 @@ module dpoa_stream_buffer (
   // ==========================================================================
 
   grant_of_empty: assert property (
-    @(posedge clk) disable iff (!rst_n) rd_grant |-> !empty[rd_stream]
+    @(posedge clk) disable iff (rst_n !== 1'b1) rd_grant |-> !empty[rd_stream]
   );
 
   // Level range
@@ -336,19 +336,19 @@ module dpoa_stream_buffer (
   end
 
   level_range: assert property (
-    @(posedge clk) disable iff (!rst_n) level_over == 4'b0000
+    @(posedge clk) disable iff (rst_n !== 1'b1) level_over == 4'b0000
   );
 
   one_access_per_ring: assert property (
-    @(posedge clk) disable iff (!rst_n) (write_select & read_select) == 4'b0000
+    @(posedge clk) disable iff (rst_n !== 1'b1) (write_select & read_select) == 4'b0000
   );
 
   mark_with_data: assert property (
-    @(posedge clk) disable iff (!rst_n) rd_frame_start |-> rd_data_valid
+    @(posedge clk) disable iff (rst_n !== 1'b1) rd_frame_start |-> rd_data_valid
   );
 
   mark_order: assert property (
-    @(posedge clk) disable iff (!rst_n) (mark_valid_new & ~mark_valid_old) == 4'b0000
+    @(posedge clk) disable iff (rst_n !== 1'b1) (mark_valid_new & ~mark_valid_old) == 4'b0000
   );
 
 endmodule
