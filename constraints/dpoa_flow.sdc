@@ -34,6 +34,12 @@ set_clock_groups -logically_exclusive -group [get_clocks {core_clk lnk_clk pclk}
 # opening edge, half a scan_clk period after the pins' 4.5 ns budget.
 set_false_path -from [get_ports {scan_mode scan_en}] -to [list $core_scan_request $lnk_scan_request $pclk_scan_request]
 
+# scan_mode is a constant in every mode, held by each mode's case analysis.
+# Left free here, it gates scan_clk at the switch output gates, where the
+# inferred gating check asks it to hold until the falling scan_clk edge and
+# hold repair cannot meet that, so its hold checks are cut.
+set_false_path -hold -from [get_ports scan_mode]
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

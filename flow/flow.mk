@@ -21,18 +21,21 @@ RPT_DIR  := $(B)/reports
 vt_tag_RVT  := R
 vt_tag_LVT  := L
 vt_tag_SLVT := SL
-lib_groups   = INVBUF_$(1)_SS_nldm_220122.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz \
-               AO_$(1)_SS_nldm_211120.lib.gz OA_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib
+lib_groups   = INVBUF_$(1)_$(2)_nldm_220122.lib.gz SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+               AO_$(1)_$(2)_nldm_211120.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz SEQ_$(1)_$(2)_nldm_220123.lib
 
 # Standard cells come first, since the first Liberty file sets the units.
-LIB_FILES := $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(call lib_groups,$(vt)))) \
+LIB_FILES := $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(call lib_groups,$(vt),SS))) \
              $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# The macros have a typical view only, which serves the fast corner too.
+FAST_LIB_FILES := $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(call lib_groups,$(vt),FF))) \
+                  $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt_tag_$(vt))_1x_220121a.lef) \
              $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(macro).lef)
 equiv_libs = $(LIB_FILES)
 
-export DESIGN_TOP PLATFORM_DIR SYNTH_VT SLVT_MAX_PCT MACRO_CELLS THREADS LIB_FILES LEF_FILES
+export DESIGN_TOP PLATFORM_DIR SYNTH_VT SLVT_MAX_PCT MACRO_CELLS THREADS LIB_FILES FAST_LIB_FILES LEF_FILES
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -57,6 +60,7 @@ run_stage = mkdir -p $(LOG_DIR) $(RPT_DIR) && \
             $(call run_layout,$(FLOW_DIR)/$(1).tcl,$(LOG_DIR)/$(1).log)
 
 layout_inputs = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/open.tcl $(SDC_FILE)
+corner_inputs = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/open_corners.tcl $(SDC_FILE)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -98,6 +102,12 @@ $(B)/scan_stitch.odb: $(HASH_DIR)/scan_stitch.sha
 
 $(B)/detail_place.odb: $(HASH_DIR)/detail_place.sha
 	$(call run_stage,detail_place,$(B)/scan_stitch.odb,$(B)/detail_place)
+
+# From the clock tree on, every stage times both corners
+$(eval $(call stamp,cts,$(B)/detail_place.odb $(FLOW_DIR)/cts.tcl $(corner_inputs)))
+
+$(B)/cts.odb: $(HASH_DIR)/cts.sha
+	$(call run_stage,cts,$(B)/detail_place.odb,$(B)/cts)
 
 # Files that a stage writes beside its checkpoint
 $(B)/scan_stitch.def $(B)/scan_stitch.v $(B)/scan_chains.json: $(B)/scan_stitch.odb ;
@@ -150,9 +160,10 @@ $(B)/$(DESIGN_TOP)_placed.png: $(B)/detail_place.def $(FLOW_DIR)/image.tcl
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-place ci-checks check-floorplan equiv place-image
+.PHONY: synth floorplan place cts ci-place ci-checks check-floorplan equiv place-image
 
 synth:           $(B)/synth/$(DESIGN_TOP).v
+cts:             $(B)/cts.odb
 floorplan:       $(B)/pdn.odb
 place:           $(B)/detail_place.odb
 ci-place:        $(B)/scan_stitch.odb $(B)/ci_checks.pass $(B)/floorplan_check.pass

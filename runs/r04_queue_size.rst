@@ -19,11 +19,12 @@ Entries         Synthesized  Placed (taps)  WNS (ps)  Outline (um)
 32              43,978       47,748         +57       172.4 x 179.3
 ==============  ===========  =============  ========  ===============
 
-The plan adds about 5,000 cells for the clock trees and hold repair, which
-gives about 48,000 at 24 entries and 52,700 at 32. The two lie 2,000 and
-2,700 cells from the target, and 32 entries give the larger margin for
-pending sync packets, so 32 was chosen. The scheduler region grows with the
-north band, which the floorplan sizes from the synthesized area.
+The projected placed count is the synthesized count plus the growth measured
+at the first placement, which is the placed column. At 32 entries it is
+47,748, the nearest to 50,000 that the range allows, so 32 was chosen. Clock
+trees and hold repair will add to it; their count is recorded with the
+routed runs. The scheduler region grows with the north band, which the
+floorplan sizes from the synthesized area.
 
 Run 5 is the same design after the pulse-count registers were kept out of
 the chains (commit ``ac64842``). Its worst path, -23 ps, is again the rate
