@@ -1,0 +1,368 @@
+# -----------------------------------------------------------------------------
+# cts.tcl
+# Clock trees, macro clocks and timing repair
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 0
+source [file join [file dirname [info script]] open_corners.tcl]
+
+set report [open $::env(REPORT_DIR)/cts.rpt w]
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+# Switch output of a clock root: the widest net driven by a cell that takes
+# an input from inside the root instance. Synthesis flattens the last gate
+# of the switch out of the instance, so it is found by its connections.
+proc root_net {root} {
+    global block
+    set best  ""
+    set loads 0
+    foreach inst [$block getInsts] {
+        if {![string match "$root.*" [$inst getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach input [[$output getNet] getITerms] {
+                set gate [$input getInst]
+                if {![$input isInputSignal] || [string match "$root.*" [$gate getName]]} {
+                    continue
+                }
+                foreach candidate [$gate getITerms] {
+                    set net [$candidate getNet]
+                    if {[$candidate isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > $loads} {
+                        set best  $net
+                        set loads [llength [$net getITerms]]
+                    }
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no switch output found for $root"
+    }
+    return $best
+}
+
+# Buffers and inverters of the tree: one input, one output
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getType] eq "CORE" && [$inst findITerm A] ne "NULL" &&
+                  [$inst findITerm Y] ne "NULL" && [$master getMTermCount] == 4}]
+}
+
+# Clock pins of registers and macros below a net, through repeaters and
+# clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set inst  [$load getInst]
+            set gated [$inst findITerm GCLK]
+            set next  ""
+            if {$gated ne "NULL" && [[$load getMTerm] getName] eq "CLK"} {
+                set next [$gated getNet]
+            } elseif {[is_repeater $inst]} {
+                set next [[$inst findITerm Y] getNet]
+            } elseif {[$load isClocked] || [[$inst getMaster] isBlock]} {
+                lappend sinks $load
+            }
+            if {$next ne "" && $next ne "NULL"} {
+                lappend queue $next
+            }
+        }
+    }
+    return $sinks
+}
+
+# -----------------------------------------------------------------------------
+# Controllers at their roots
+# -----------------------------------------------------------------------------
+
+# Global placement pulls the three controllers to the test pins on the north
+# edge, which adds a long wire and two levels to every tree. Each controller
+# and its switch output gate are moved to the centre of their own sinks.
+set root_nets {}
+foreach {domain root port} $CLOCK_ROOTS {
+    set domain_clock($domain) $port
+    set net [root_net $root]
+    dict set root_nets $domain $net
+
+    set sinks [clock_sinks $net]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        set box [[$sink getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set centre_x [expr {round($sum_x / [llength $sinks])}]
+    set centre_y [expr {round($sum_y / [llength $sinks])}]
+
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[string match "$root.*" [$inst getName]]} {
+            lappend moved $inst
+        }
+    }
+    set gate [driver_of $net]
+    lappend moved $gate
+    foreach input [$gate getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set driver [driver_of [$input getNet]]
+        if {$driver ne "" && $driver ni $moved} {
+            lappend moved $driver
+        }
+    }
+    foreach inst $moved {
+        $inst setLocation $centre_x $centre_y
+        $inst setPlacementStatus PLACED
+    }
+    puts $report [format "%-6s root %-10s %6d sinks  %3d cells moved to %7.2f %7.2f" \
+        $domain [$net getName] [llength $sinks] [llength $moved] [microns $centre_x] [microns $centre_y]]
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers. Their clock pins are taken off and hung on the
+# register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin $MACRO_CLOCK_PINS {
+        set term [$inst findITerm $pin]
+        if {$term eq "NULL" || $term eq "" || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set domain ""
+        dict for {name net} $root_nets {
+            if {[$term getNet] eq $net} {
+                set domain $name
+            }
+        }
+        if {$domain eq ""} {
+            error "[$inst getName]/$pin is not on a clock root"
+        }
+        lappend macro_clocks [list $inst $pin $domain]
+        $term disconnect
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Trees
+# -----------------------------------------------------------------------------
+
+# The builder's own rules are left off (ODB-0445 in later repair) and the
+# trunks get the rule below.
+clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER \
+                     -max_skew $CLOCK_MAX_SKEW -max_slew $CLOCK_MAX_SLEW -apply_ndr none
+report_cts -out_file $::env(REPORT_DIR)/cts_builder.rpt
+
+# Trunks: every clock net that reaches no register directly
+dict with TRUNK_NDR {
+    create_ndr -name CLOCK_TRUNK -width $width -spacing $spacing
+}
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [$term isClocked]} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf && [llength [$net getITerms]] > 1} {
+        assign_ndr -ndr CLOCK_TRUNK -net [$net getName]
+        incr trunks
+    }
+}
+puts $report [format "%-24s %6d" "trunk nets on the rule" $trunks]
+
+# -----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Each macro clock pin gets its own buffer at the pin, fed from the tree net
+# whose arrival puts the pin within the planned lead on the flops' mean. A
+# macro pin loads as much as twenty flops, so it is not hung on a leaf net.
+# Rising arrival of a clock at a pin at the slow corner, midway between early
+# and late. The property arrival_max_rise takes the worst of every clock and
+# edge, which the scan_clk leg of the switch puts half a period late.
+proc arrival {term clock} {
+    set pin  [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Ungated nets of a tree, the root first
+proc tree_nets {net} {
+    set nets  {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [is_repeater [$term getInst]]} {
+                set next [[[$term getInst] findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Mean arrival of the registers of each domain, macros left out
+proc flop_means {} {
+    global root_nets domain_clock
+    set means {}
+    dict for {domain root} $root_nets {
+        set sum   0.0
+        set flops 0
+        foreach sink [clock_sinks $root] {
+            if {![[[$sink getInst] getMaster] isBlock]} {
+                set sum [expr {$sum + [arrival $sink $domain_clock($domain)]}]
+                incr flops
+            }
+        }
+        dict set means $domain [expr {$sum / $flops}]
+    }
+    return $means
+}
+
+set macro_buffer [[ord::get_db] findMaster [lindex $CLOCK_BUFFERS 1]]
+set buffer_delay 30.0
+lassign $MACRO_CLOCK_LEAD lead_least lead_most
+set means [flop_means]
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry inst pin domain
+    set root [dict get $root_nets $domain]
+    set mean [dict get $means $domain]
+
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best       ""
+    set best_cost  1e30
+    foreach net [tree_nets $root] {
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match clkbuf_macro_* [$driver getName]]} {
+            continue
+        }
+        set lead [expr {$mean - [arrival [$driver findITerm Y] $domain_clock($domain)] - $buffer_delay}]
+        set box  [$driver getBBox]
+        set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+        if {$lead >= $lead_least && $lead <= $lead_most} {
+            set cost $distance
+        } else {
+            set cost [expr {1e6 + min(abs($lead - $lead_least), abs($lead - $lead_most))}]
+        }
+        if {$cost < $best_cost} {
+            set best      $net
+            set best_cost $cost
+        }
+    }
+
+    set name   "clkbuf_macro_$index"
+    set buffer [odb::dbInst_create $block $macro_buffer $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm $pin] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+set means [flop_means]
+foreach entry $macro_clocks {
+    lassign $entry inst pin domain
+    set lead [expr {[dict get $means $domain] - [arrival [$inst findITerm $pin] $domain_clock($domain)]}]
+    puts $report [format "%-44s %-5s %-5s lead %6.1f ps" [$inst getName] $pin $domain $lead]
+}
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# Port budgets now count from the tree's mean arrival
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+
+# Hold at both corners, with the platform's delay cells freed for it
+set cells_before [llength [$block getInsts]]
+unset_dont_use $HOLD_CELLS
+repair_timing -hold -hold_margin $HOLD_MARGIN
+set_dont_use $HOLD_CELLS
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+puts $report [format "%-24s %6d" "hold cells added" $hold_cells]
+
+detailed_placement
+check_placement -verbose -report_file_name $::env(REPORT_DIR)/cts_check.rpt
+global_connect
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corners $report cts
+close $report
+
+foreach corner {slow fast} {
+    set file $::env(REPORT_DIR)/cts_timing_$corner.rpt
+    report_clock_latency -corner $corner                             > $file
+    report_checks -path_delay max -group_path_count 5 -corner $corner >> $file
+    report_checks -path_delay min -group_path_count 5 -corner $corner >> $file
+}
+report_design_area                                  > $::env(REPORT_DIR)/cts_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                                   >> $::env(REPORT_DIR)/cts_area.rpt
+
+write_db $::env(STAGE_OUT).odb
