@@ -1,0 +1,295 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst
+   Ports, packet formats, lanes and registers
+   ----------------------------------------------------------------------------
+
+======================
+Gubbion-DPOA interface
+======================
+
+This document gives what is seen at the adapter's ports and registers. The
+internal design is in the Gubbion-DPOA specification.
+
+1. Ports
+========
+
+The ports are listed below by edge. Every port is a scalar or a packed
+vector, and the budgets are those of the specification's limits.
+
+==================== ===== ====== ========= ====================================
+Port                 Dir   Width  Clock     Function
+==================== ===== ====== ========= ====================================
+core_clk             in    1      core_clk  850 MHz core clock (west)
+core_rst_n           in    1      async     core domain reset, active low
+ing_valid            in    1      core_clk  ingress beat valid
+ing_ready            out   1      core_clk  ingress beat accepted
+ing_sop              in    1      core_clk  first beat of a packet
+ing_eop              in    1      core_clk  last beat of a packet
+ing_data             in    128    core_clk  ingress beat
+ing_tsync            in    48     core_clk  router time-sync count
+lnk_clk              in    1      lnk_clk   625 MHz link clock (east)
+lnk_rst_n            in    1      async     link domain reset, active low
+phy_lane0 to 3       out   16     lnk_clk   PHY lanes, bit 0 sent first
+pclk                 in    1      pclk      100 MHz APB clock (north)
+apb_rst_n            in    1      async     pclk domain reset, active low
+apb_sel, apb_enable  in    1      pclk      APB4 select and enable
+apb_write            in    1      pclk      APB4 write
+apb_addr             in    12     pclk      byte address
+apb_wdata            in    32     pclk      write data
+apb_strb             in    4      pclk      byte strobes
+apb_prot             in    3      pclk      not used
+apb_ready            out   1      pclk      always 1 out of reset
+apb_rdata            out   32     pclk      read data
+apb_slverr           out   1      pclk      unmapped address
+irq                  out   1      pclk      interrupt, active high
+scan_clk             in    1      scan_clk  100 MHz test clock
+scan_mode            in    1      static    test modes
+scan_en              in    1      scan_clk  shift enable
+scan_in              in    16     scan_clk  chain heads
+scan_out             out   16     scan_clk  chain tails, 0 outside shift
+scan_core_pulses     in    2      pclk      core capture pulse count
+scan_lnk_pulses      in    2      pclk      link capture pulse count
+==================== ===== ====== ========= ====================================
+
+2. Ingress
+==========
+
+2.1 Bus
+-------
+
+The ingress bus is valid/ready. A beat is transferred at a ``core_clk`` edge at
+which ``ing_valid`` and ``ing_ready`` are both 1. ``ing_sop`` marks the first
+beat of a packet and ``ing_eop`` its last. ``ing_tsync`` is the router's 48-bit
+time-sync count, sampled with every beat. ``ing_ready`` is registered and sits
+in front of a two-entry skid buffer, so the router may present one beat per
+cycle and the adapter takes one beat per cycle unless a ring write is held
+(specification, section 4.2).
+
+2.2 Packet formats
+------------------
+
+Every packet starts with a header beat. Its common fields are listed below.
+
+========== ======================================================================
+Bits       Field
+========== ======================================================================
+127:124    Type: 1 main-link data, 2 SDP, 3 clock-sync, 4 descriptor
+123:122    Stream (0 to 3)
+========== ======================================================================
+
+The fields of each type are listed below. Bits that are not listed are
+reserved and ignored.
+
+============ ============= ====================================================
+Type         Length        Fields
+============ ============= ====================================================
+Main-link    1 header and  Header: 121 frame start, 120:119 frame number.
+             1 or more     Each following beat is one 128-bit stream word,
+             data beats    written to the stream's ring in order. With frame
+                           start set, the first word is the first word of
+                           line 0 of the given frame.
+SDP          exactly 4     Header: 121:120 frame number, 119:104 deadline line,
+                           103:100 kind, 99:94 descriptor index. Beat 1 holds
+                           payload bits 127:0, beat 2 bits 255:128, beat 3
+                           bits 31:0 hold payload bits 287:256.
+Clock-sync   exactly 1     Header: 119:72 source timestamp. The ``ing_tsync``
+                           value of the header beat is the arrival time.
+Descriptor   exactly 1     Header: 121:120 frame number, 99:94 descriptor
+                           index, 31:0 descriptor.
+============ ============= ====================================================
+
+2.3 Steering and discards
+-------------------------
+
+A stream is active when ``CTRL.ENABLE`` and its ``CTRL.STREAM_ENABLE`` bit are 1
+and the active slot table assigns it at least one slot. Packets are handled as
+follows. No case holds ``ing_ready`` low.
+
+* A packet of an unknown type, an SDP, clock-sync or descriptor packet of the
+  wrong length, or a beat outside a packet, is discarded whole and counted in
+  ``BAD_PACKET_COUNT``. A main-link packet cut short by a new ``ing_sop`` keeps
+  the words already written and is counted the same way.
+* Any packet for an inactive stream is discarded whole and counted in
+  ``DISCARD_COUNT``.
+* A main-link word that meets a full ring is discarded and counted in the
+  stream's ``OVERFLOW_COUNT``.
+* An SDP that meets a full deadline queue is discarded and counted in
+  ``SDP_DROP_COUNT``.
+
+Each count is a 16-bit wrapping counter in the core domain, and each discard
+raises its interrupt event (section 4.3).
+
+3. PHY lanes
+============
+
+3.1 Blocks and lanes
+--------------------
+
+Each lane carries a stream of 132-bit blocks, sent least significant bit first
+at 16 bits per ``lnk_clk`` cycle (bit 0 of ``phy_laneN`` is the earliest). A
+block is a 4-bit sync header followed by 128 payload bits. Four blocks take 33
+cycles, so the link reads the crossing buffer on 32 of every 33 cycles.
+
+======== =============== =================================================
+Block    Header, in      Payload before scrambling
+         time order
+======== =============== =================================================
+Data     0, 0, 1, 1      four crossing-buffer words, striped as below
+Idle     1, 1, 0, 0      zeros
+======== =============== =================================================
+
+A data block on all four lanes carries four consecutive crossing-buffer words
+w0 to w3, as eight 64-bit reads r0 to r7 (``r(2j) = wj[63:0]`` and
+``r(2j+1) = wj[127:64]``). Payload bits ``16m+15:16m`` of lane i are bits
+``16i+15:16i`` of read m. The link sends a data block when its level is at
+least 4 words at the time the block's header is due, and an idle block
+otherwise. It also sends idle blocks while the core domain is in reset.
+
+3.2 Scrambler
+-------------
+
+Each lane has its own additive scrambler on the payload bits of every block,
+data and idle alike. Header bits do not advance it. Its 23-bit state s
+produces ``o = s[22]`` for each payload bit, which is XORed into the bit, and
+then steps to ``{s[21:0], s[22]^s[20]^s[15]^s[7]^s[4]^s[1]}``. The state is set
+at the end of a link reset to ``0x7FFFFF`` on lane 0, ``0x7FFFFE`` on lane 1,
+``0x7FFFFD`` on lane 2 and ``0x7FFFFC`` on lane 3. With
+``CTRL.SCRAMBLE_ENABLE`` at 0 the state still steps but ``o`` is not applied.
+
+3.3 Start and underflow
+-----------------------
+
+After a link reset the first cycle carries bits 15:0 of the first block of a
+new 33-cycle group. The idle count ``LINK_IDLE_COUNT`` counts idle blocks
+(16 bits, wrapping). An idle block sent after a data block, with the core
+domain out of reset, is an underflow and raises the link underflow event.
+
+4. Register file
+================
+
+4.1 APB
+-------
+
+The register file is an APB4 completer with zero wait states. ``apb_ready`` is
+1 whenever the pclk domain is out of reset. ``apb_addr`` is a byte address, and
+bits 1:0 are ignored. Write strobes select bytes. ``apb_prot`` is not used. An
+access to an unmapped address completes with ``apb_slverr`` at 1, reads 0 and
+writes nothing. Writes to read-only registers are ignored without an error.
+
+4.2 Register map
+----------------
+
+The registers are listed below. Stream registers repeat for s = 0 to 3 at
+``0x100 + 0x40 * s``.
+
+======== ====================== ==== ========= ================================
+Offset   Name                   Type Reset     Fields
+======== ====================== ==== ========= ================================
+0x000    ID                     RO   44504F41  ASCII "DPOA"
+0x004    VERSION                RO   00010020  31:16 version 1, 7:0 queue size
+0x008    CTRL                   RW   0         0 ENABLE, 1 SCRAMBLE_ENABLE,
+                                               7:4 STREAM_ENABLE
+0x00C    SNAPSHOT               RW   0         write 1 to bit 0 to request;
+                                               8 core busy, 9 link busy (RO)
+0x010    IRQ_STATUS             W1C  0         see section 4.3
+0x014    IRQ_ENABLE             RW   0         same bits as IRQ_STATUS
+0x018    LOOP                   RW   0         4:0 KP, 12:8 KI, 20:16 JITTER
+0x01C    FILL_BASE              RW   0         7:0
+0x020    STATUS                 RO   -         0 core in reset, 1 link in reset
+0x040    BAD_PACKET_COUNT       RO   0         15:0
+0x044    SDP_DROP_COUNT         RO   0         15:0
+0x048    DISCARD_COUNT          RO   0         15:0
+0x04C    LINK_IDLE_COUNT        RO   0         15:0
+0x100+   MVID_NOMINAL           RW   0         23:0
+0x104+   NVID                   RW   0         23:0
+0x108+   LATENCY                RW   0         31:0
+0x10C+   WORDS_PER_LINE         RW   0         15:0
+0x110+   LINES_PER_FRAME        RW   0         15:0
+0x120+   MVID                   RO   0         23:0
+0x124+   FILL                   RO   0         8:0 level, 23:16 target
+0x128+   POSITION               RO   0         15:0 line, 17:16 frame
+0x12C+   STREAM_COUNTS          RO   0         15:0 overflow, 31:16 underrun
+0x200    SLOT_TABLE0 to 7       RW   0         at 0x200 + 4k, slot 8k+i in
+                                               bits 4i+3:4i
+======== ====================== ==== ========= ================================
+
+The read-only status values are copies taken in the core and link domains and
+carried to pclk by the status handshake (section 4.4). They are at most a few
+microseconds old, and all fields of one domain are taken in the same cycle.
+
+4.3 Interrupts
+--------------
+
+``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered in the pclk domain.
+
+===== ===================== ====================================================
+Bit   Event                 Set when
+===== ===================== ====================================================
+0     BAD_PACKET            a packet is counted in BAD_PACKET_COUNT
+1     SDP_DROPPED           an SDP meets a full deadline queue
+2     DISCARD               a packet for an inactive stream is discarded
+3     OVERFLOW              a main-link word meets a full ring
+4     UNDERRUN              a running stream finds its ring empty
+5     LINK_UNDERFLOW        the link sends an idle block after data
+6     SNAPSHOT_DONE         both domains have taken a requested snapshot
+===== ===================== ====================================================
+
+Events of the core and link domains are collected in sticky flags in their
+domain and carried with the status words, so an event is never lost and is
+reported once. A W1C write that meets a new event of the same bit in the same
+cycle leaves the bit set.
+
+4.4 Snapshots and status
+------------------------
+
+The settings take effect only through a snapshot. Writing 1 to
+``SNAPSHOT`` bit 0 copies the settings into held snapshot words and toggles a
+request toward the core and link domains. Each domain synchronizes the toggle,
+loads the held words and toggles its acknowledge back. APB writes during a
+snapshot change the settings registers only and never the held words. A
+request while a snapshot is busy is remembered and sent when the current one
+completes. When the core or link domain leaves reset, the register file sends
+it the last snapshot again without software action, and without raising
+SNAPSHOT_DONE.
+
+The core and link domains each return status continuously. A domain copies its
+status and event flags into held words, toggles a status request, and clears
+the sent event flags when the pclk domain acknowledges. When a sender sees its
+receiver leave reset, it drops any transfer still outstanding, keeps the
+unsent event flags, and sends its held words again with a new toggle, so a
+receiver reset in mid-transfer never stops status or interrupts.
+
+The core and link snapshots are handled apart, each with its own busy bit and
+remembered request. A link domain whose clock is stopped never acknowledges,
+and its busy bit stays set, but the core domain is still configured.
+
+5. Order at shared resources
+============================
+
+Where requests meet on one resource, the outcome is as follows.
+
+============================================ ==================================
+Case                                         Outcome
+============================================ ==================================
+Ingress write and framer read, same stream   write first, unless fewer than 32
+                                             words in the crossing buffer
+SDPs due in the same cycle                   lowest entry index first, one a
+                                             cycle, each exactly once
+Descriptor read and write, same macro        read first, write buffered
+SDP written the cycle after a grant          lowest free entry other than the
+                                             granted one
+APB write during a snapshot                  snapshot carries the values of the
+                                             request time
+W1C write and new event on one bit           bit stays set
+Reset during a crossing transfer             specification, section 2.4
+============================================ ==================================
+
+6. Resets at the ports
+======================
+
+The outcome of each reset alone, and the minimum reset length of 60 ns, are
+given in the specification, sections 2.4 and 2.5. At the ports, ``ing_ready``
+is low, the lanes carry zeros (link reset) or idle blocks (core reset), and
+``apb_ready`` is low, in every cycle in which the domain behind them is in
+reset.
