@@ -57,6 +57,7 @@ module dpoa (
   logic       lnk_root_clk;
   logic       apb_root_clk;
   logic       core_reset_n;
+  logic       core_reset_next_n;
   logic       lnk_reset_n;
   logic       apb_reset_n;
   logic       apb_reset_next_n;
@@ -96,7 +97,7 @@ module dpoa (
     .scan_mode    (scan_mode),
     .reset_in_n   (core_rst_n),
     .reset_n      (core_reset_n),
-    .reset_next_n ()
+    .reset_next_n (core_reset_next_n)
   );
 
   dpoa_reset_sync u_lnk_rst_sync (
@@ -208,6 +209,7 @@ module dpoa (
   dpoa_ingress u_ingress (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
+    .rst_next_n       (core_reset_next_n),
     .ing_valid        (ing_valid),
     .ing_ready        (ing_ready),
     .ing_sop          (ing_sop),

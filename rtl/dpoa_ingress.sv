@@ -6,6 +6,7 @@
 module dpoa_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,
 
   input  logic         ing_valid,
   output logic         ing_ready,
@@ -67,9 +68,10 @@ module dpoa_ingress (
   logic              stall;
   logic [1:0]        skid_valid_next;
 
-  // The reset term is a register output of the reset synchronizer, so
-  // ing_ready falls at the edge that starts the reset.
-  assign ing_ready = ready_q & rst_n;
+  // ing_ready is a register that loads 0 whenever the reset will be asserted
+  // at the next edge, so it falls at the edge that starts the reset and the
+  // port never follows the reset pin through logic, in the test bypass too.
+  assign ing_ready = ready_q;
 
   assign push = ing_valid & ing_ready;
   assign pop  = skid_valid[skid_read_ptr] & !stall;
@@ -90,13 +92,22 @@ module dpoa_ingress (
       skid_write_ptr   <= 1'b0;
       skid_read_ptr    <= 1'b0;
       skid_read_select <= 1'b0;
-      ready_q          <= 1'b1;
     end else begin
       skid_valid       <= skid_valid_next;
       skid_write_ptr   <= skid_write_ptr ^ push;
       skid_read_ptr    <= skid_read_ptr ^ pop;
       skid_read_select <= skid_read_ptr ^ pop;
-      ready_q          <= !(skid_valid_next[0] & skid_valid_next[1]);
+    end
+  end
+
+  // Ready register
+  always_ff @(posedge clk) begin
+    if (!rst_next_n) begin
+      ready_q <= 1'b0;
+    end else if (!rst_n) begin
+      ready_q <= 1'b1;
+    end else begin
+      ready_q <= !(skid_valid_next[0] & skid_valid_next[1]);
     end
   end
 
