@@ -54,7 +54,7 @@ ci: test-model clocking ci-function ci-place equiv ci-early
 
 .PHONY: all clean
 
-all: test-model clocking bench place place-image
+all: test-model clocking bench place place-image handoff route-image targets
 
 clean:
 	rm -rf $(ROOT)/build/dpoa $(ROOT)/build/signoff $(ROOT)/build/clocking $(ROOT)/build/formal

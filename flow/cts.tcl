@@ -252,10 +252,13 @@ proc tree_nets {net} {
 }
 
 # Mean arrival of the registers of each domain, macros left out
-proc flop_means {} {
+proc flop_means {{domains {}}} {
     global root_nets domain_clock
     set means {}
     dict for {domain root} $root_nets {
+        if {[llength $domains] > 0 && $domain ni $domains} {
+            continue
+        }
         set sum   0.0
         set flops 0
         foreach sink [clock_sinks $root] {
@@ -322,6 +325,76 @@ foreach entry $macro_clocks {
     lassign $entry inst pin domain
     set lead [expr {[dict get $means $domain] - [arrival [$inst findITerm $pin] $domain_clock($domain)]}]
     puts $report [format "%-44s %-5s %-5s lead %6.1f ps" [$inst getName] $pin $domain $lead]
+}
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# The scan heads and tails were stitched after the ports were buffered, so
+# their AND gates meet the pins directly. Every signal port gets a buffer
+# where its net reaches other logic, and the port nets are then kept as they
+# are, so that no later repair takes a port buffer out again.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in [concat [array get domain_clock] $SCAN_CLOCK]} {
+        continue
+    }
+    set bare 0
+    foreach term [$net getITerms] {
+        if {![is_repeater [$term getInst]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set box [$bterm getBBox]
+        insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER \
+                      -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+                      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+        incr port_buffers
+    }
+    [$bterm getNet] setDoNotTouch 1
+}
+puts $report [format "%-24s %6d" "port buffers added" $port_buffers]
+
+# -----------------------------------------------------------------------------
+# Core insertion delay
+# -----------------------------------------------------------------------------
+
+# The router balances its side of the ingress to the core tree's mean
+# arrival, so the tree is padded up to that insertion delay. The pads go on
+# the functional leg between the core_clk pin and the controller, spread
+# along its wire, so that scan_clk and the other trees keep their delay.
+set functional_gate ""
+foreach inst [$block getInsts] {
+    if {[string match "$CORE_ROOT.*$FUNCTIONAL_GATE*" [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+        set functional_gate $inst
+    }
+}
+if {$functional_gate eq ""} {
+    error "no functional clock gate in $CORE_ROOT"
+}
+set gate_box [$functional_gate getBBox]
+set pads 0
+while {1} {
+    set insertion [dict get [flop_means core] core]
+    puts $report [format "%-24s %6.1f ps with %d pads" "core insertion" $insertion $pads]
+    if {$insertion >= $CORE_INSERTION - $PAD_DELAY / 2 || $pads >= $PAD_LIMIT} {
+        break
+    }
+    set net    [[$functional_gate findITerm CLK] getNet]
+    set driver [[driver_of $net] getBBox]
+    set x [expr {([$driver xMin] + [$gate_box xMin]) / 2.0 / $dbu}]
+    set y [expr {([$driver yMin] + [$gate_box yMin]) / 2.0 / $dbu}]
+    insert_buffer -net [$net getName] -buffer_cell $PAD_BUFFER -location [list $x $y] \
+                  -buffer_name core_clk_pad_$pads -net_name core_clk_pad_net_$pads
+    incr pads
+    detailed_placement
+    estimate_parasitics -placement
+}
+if {$insertion < $CORE_INSERTION - $PAD_DELAY / 2} {
+    error [format "core insertion %.1f ps after %d pads" $insertion $pads]
 }
 
 # -----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # flow.mk
-# Synthesis and layout stages through detailed placement
+# Synthesis, layout stages, hand-off views and targets
 # -----------------------------------------------------------------------------
 
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -109,6 +109,63 @@ $(eval $(call stamp,cts,$(B)/detail_place.odb $(FLOW_DIR)/cts.tcl $(corner_input
 $(B)/cts.odb: $(HASH_DIR)/cts.sha
 	$(call run_stage,cts,$(B)/detail_place.odb,$(B)/cts)
 
+$(eval $(call stamp,global_route,$(B)/cts.odb $(FLOW_DIR)/global_route.tcl $(corner_inputs)))
+
+$(B)/global_route.odb: $(HASH_DIR)/global_route.sha
+	$(call run_stage,global_route,$(B)/cts.odb,$(B)/global_route)
+
+$(eval $(call stamp,detail_route,$(B)/global_route.odb $(FLOW_DIR)/detail_route.tcl $(corner_inputs)))
+
+$(B)/detail_route.odb: $(HASH_DIR)/detail_route.sha
+	$(call run_stage,detail_route,$(B)/global_route.odb,$(B)/detail_route)
+
+$(eval $(call stamp,final,$(B)/detail_route.odb $(FLOW_DIR)/final.tcl $(corner_inputs)))
+
+$(B)/final.odb: $(HASH_DIR)/final.sha
+	$(call run_stage,final,$(B)/detail_route.odb,$(B)/final)
+
+$(B)/final.def $(B)/final.v $(B)/final.spef $(B)/final.sdc: $(B)/final.odb ;
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# KLayout merges the cells' drawn layouts into the routed DEF. The SRAMs have
+# no drawn layout and stay black boxes.
+GDS_FILES := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt_tag_$(vt))_220121a.gds)
+
+$(B)/final.gds: $(B)/final.def $(FLOW_DIR)/gds.py
+	klayout -zz -rd def_file=$(B)/final.def -rd out_file=$(B)/final.tmp.gds -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd "lef_files=$(LEF_FILES)" -rd "gds_files=$(GDS_FILES)" -rd "black_boxes=fake.*" \
+	    -r $(FLOW_DIR)/gds.py > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
+	mv $(B)/final.tmp.gds $@
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+HANDOFF := $(B)/handoff
+MODE_SDC := $(ROOT)/constraints/dpoa_common.sdc $(foreach mode,func shift capture,$(ROOT)/constraints/dpoa_$(mode).sdc)
+
+# One session for each corner's timing view; the slow one also writes the LEF
+run_handoff = mkdir -p $(HANDOFF) $(LOG_DIR) && \
+              STAGE_IN=$(B)/final CORNER=$(1) HANDOFF_DIR=$(HANDOFF) SDC_FILE=$(SDC_FILE) \
+              $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(LOG_DIR)/handoff_$(1).log)
+
+$(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESIGN_TOP).lef: $(B)/final.odb $(FLOW_DIR)/handoff.tcl $(MODE_SDC)
+	$(call run_handoff,slow)
+
+$(HANDOFF)/$(DESIGN_TOP)_fast.lib: $(B)/final.odb $(FLOW_DIR)/handoff.tcl $(MODE_SDC)
+	$(call run_handoff,fast)
+
+$(HANDOFF)/files.done: $(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESIGN_TOP)_fast.lib $(B)/final.gds
+	mkdir -p $(HANDOFF)/constraints
+	cp $(B)/final.gds $(HANDOFF)/$(DESIGN_TOP).gds
+	cp $(B)/final.v $(HANDOFF)/$(DESIGN_TOP).v
+	cp $(B)/final.spef $(HANDOFF)/$(DESIGN_TOP).spef
+	cp $(MODE_SDC) $(HANDOFF)/constraints/
+	touch $@
+
 # Files that a stage writes beside its checkpoint
 $(B)/scan_stitch.def $(B)/scan_stitch.v $(B)/scan_chains.json: $(B)/scan_stitch.odb ;
 $(B)/detail_place.def: $(B)/detail_place.odb ;
@@ -147,6 +204,31 @@ $(B)/equiv.pass: $(HASH_DIR)/equiv.sha $(B)/synth/$(DESIGN_TOP).v
 	touch $@
 
 # -----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# -----------------------------------------------------------------------------
+
+TARGET_MODES   := func shift capture
+TARGET_CORNERS := slow fast
+SCRIPT_DIR     := $(ROOT)/scripts
+
+$(RPT_DIR)/layout_targets.rpt: $(RPT_DIR)/floorplan.rpt $(B)/final.def $(SCRIPT_DIR)/layout_targets.py
+	python3 $(SCRIPT_DIR)/layout_targets.py --floorplan $(RPT_DIR)/floorplan.rpt --def $(B)/final.def > $@.tmp; \
+	    status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
+
+# $(1) mode, $(2) corner
+define clock_target
+$(RPT_DIR)/clock_targets_$(1)_$(2).rpt: $(B)/final.odb $(SCRIPT_DIR)/clock_targets.tcl $(ROOT)/constraints/dpoa_$(1).sdc \
+                                        $(ROOT)/constraints/dpoa_common.sdc $(FLOW_DIR)/settings.tcl
+	STAGE_IN=$(B)/final MODE=$(1) CORNER=$(2) REPORT=$$@.tmp \
+	    $$(call run_layout,$(SCRIPT_DIR)/clock_targets.tcl,$(LOG_DIR)/clock_targets_$(1)_$(2).log) > /dev/null; \
+	    status=$$$$?; cat $$@.tmp 2>/dev/null; tail -1 $(LOG_DIR)/clock_targets_$(1)_$(2).log; \
+	    [ $$$$status -eq 0 ] && mv $$@.tmp $$@
+endef
+$(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET_CORNERS),$(eval $(call clock_target,$(mode),$(corner)))))
+
+CLOCK_TARGET_REPORTS := $(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET_CORNERS),$(RPT_DIR)/clock_targets_$(mode)_$(corner).rpt))
+
+# -----------------------------------------------------------------------------
 # Picture
 # -----------------------------------------------------------------------------
 
@@ -156,14 +238,23 @@ run_image = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREA
 $(B)/$(DESIGN_TOP)_placed.png: $(B)/detail_place.def $(FLOW_DIR)/image.tcl
 	STAGE_DEF=$(B)/detail_place.def IMAGE=$@ $(call run_image,$(FLOW_DIR)/image.tcl,$(LOG_DIR)/image.log)
 
+$(B)/$(DESIGN_TOP)_routed.png: $(B)/final.def $(FLOW_DIR)/image.tcl
+	STAGE_DEF=$(B)/final.def IMAGE=$@ IMAGE_RESOLUTION=0.5 $(call run_image,$(FLOW_DIR)/image.tcl,$(LOG_DIR)/image_routed.log)
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts ci-place ci-checks check-floorplan equiv place-image
+.PHONY: synth floorplan place cts route final gds handoff targets ci-place ci-checks check-floorplan equiv place-image route-image
 
 synth:           $(B)/synth/$(DESIGN_TOP).v
 cts:             $(B)/cts.odb
+route:           $(B)/detail_route.odb
+final:           $(B)/final.odb
+gds:             $(B)/final.gds
+handoff:         $(HANDOFF)/files.done
+route-image:     $(B)/$(DESIGN_TOP)_routed.png
+targets:         $(RPT_DIR)/layout_targets.rpt $(CLOCK_TARGET_REPORTS)
 floorplan:       $(B)/pdn.odb
 place:           $(B)/detail_place.odb
 ci-place:        $(B)/scan_stitch.odb $(B)/ci_checks.pass $(B)/floorplan_check.pass

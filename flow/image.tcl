@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # image.tcl
-# Picture of a placed stage from its DEF
+# Picture of a layout stage from its DEF
 # -----------------------------------------------------------------------------
 
 foreach lef $::env(LEF_FILES) {
@@ -9,7 +9,8 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(STAGE_DEF)
 
 # Supply straps would hide the cells
-save_image -resolution 0.25 \
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     $::env(IMAGE)

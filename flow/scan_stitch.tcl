@@ -84,6 +84,32 @@ proc strip_order {flops} {
     return $order
 }
 
+# Flops that share a clock net stay together, in strip order, and the groups
+# follow one another by their mean place in the strip. A hop between two
+# gated branches sees their skew, which the tree does not bound tightly,
+# and location order alone made most hops such a crossing and put about
+# ten thousand hold buffers on the chains.
+proc gate_order {order} {
+    set position 0
+    array set members {}
+    array set sum {}
+    foreach inst $order {
+        set key [[[$inst findITerm CLK] getNet] getName]
+        lappend members($key) $inst
+        set sum($key) [expr {([info exists sum($key)] ? $sum($key) : 0) + $position}]
+        incr position
+    }
+    set groups {}
+    foreach key [array names members] {
+        lappend groups [list $key [expr {double($sum($key)) / [llength $members($key)]}]]
+    }
+    set grouped {}
+    foreach group [lsort -real -index 1 $groups] {
+        lappend grouped {*}$members([lindex $group 0])
+    }
+    return $grouped
+}
+
 # -----------------------------------------------------------------------------
 # Scan flops by domain
 # -----------------------------------------------------------------------------
@@ -135,7 +161,7 @@ foreach {domain count} $SCAN_CHAINS {
                 lappend rising $flop
             }
         }
-        set order [concat [lmap flop $falling {lindex $flop 0}] [strip_order $rising]]
+        set order [concat [lmap flop $falling {lindex $flop 0}] [gate_order [strip_order $rising]]]
 
         # No chain ends on the first stage of a synchronizer
         for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
@@ -219,8 +245,14 @@ foreach chain $chains {
     puts $file [join [lmap inst $order {string cat "        " [quoted [$inst getName]]}] ",\n"]
     puts $file "      \]"
     puts $file "    \}[expr {$index < [llength $chains] - 1 ? "," : ""}]"
-    puts $report [format "chain %2d  %-5s %5d flops  head %s  tail %s" $index $domain [llength $order] \
-        [[lindex $order 0] getName] [[lindex $order end] getName]]
+    set crossings 0
+    foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+        if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
+            incr crossings
+        }
+    }
+    puts $report [format "chain %2d  %-5s %5d flops  %4d clock net changes  head %s  tail %s" $index $domain \
+        [llength $order] $crossings [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 puts $file "  \]"
 puts $file "\}"

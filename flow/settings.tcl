@@ -168,6 +168,19 @@ set TRUNK_NDR          {width *2 spacing *2}
 set MACRO_CLOCK_PINS   {clk wclk rclk}
 set MACRO_CLOCK_LEAD   {15 40}
 
+# The core tree is padded on the functional leg up to the router's
+# insertion delay, at the slow corner. A pad is about 20 ps there.
+set CORE_ROOT          u_core_occ
+set FUNCTIONAL_GATE    u_functional_gate
+set CORE_INSERTION     350.0
+set PAD_BUFFER         BUFx4_ASAP7_75t_SL
+set PAD_DELAY          20.0
+set PAD_LIMIT          6
+
+# Port buffers added after the scan stitch
+set SCAN_CLOCK         scan_clk
+set PORT_BUFFER        BUFx2_ASAP7_75t_R
+
 # Hold repair may use the delay cells that the platform bars
 set HOLD_CELLS         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set HOLD_MARGIN        15
@@ -182,10 +195,21 @@ set ANTENNA_DIODE      {}
 set ANTENNA_MARGIN     10
 set ROUTE_SEED         0
 
+# Hold margin on extracted routes: the sign-off extraction read within
+# 2.1 ps of the flow's own, and timing inside the router costs a few more
+set ROUTED_HOLD_MARGIN 8
+
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------
 
-# Fill every row gap, decap first, so that the deck sees continuous wells
-set FILL_CELLS         {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every row gap, decap first, so that the deck sees continuous wells.
+# Each gap takes fill of its neighbours' threshold implant, so every
+# threshold that synthesis uses needs its own set.
+set FILL_CELLS         {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend FILL_CELLS ${cell}_ASAP7_75t_$vt
+    }
+}
 set EXTRACTION_RULES   $PLATFORM_DIR/rcx_patterns.rules

@@ -22,7 +22,19 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 3   ``4a7f590``   detailed placement  -43      -43      n/a    n/a      n/a   16,004    ``r03_clock_gating``
 4   ``377f27b``   detailed placement  +57      0        n/a    n/a      n/a   17,197    ``r04_queue_size``
 5   ``ac64842``   detailed placement  -23      -112     n/a    n/a      n/a   17,225    ``r04_queue_size``
+6   ``f5a0e9b``   clock tree          +30      0        +12.6  n/a      n/a   16,826    ``r05_routing``
+7   ``f5a0e9b``   final               +107     0        +8.7   0        0     n/a       ``r05_routing``
+8   ``f5a0e9b``   final               +153     0        +9.9   0        0     17,547    ``r05_routing``
+9   ``f5a0e9b``   final               +146     0        -1.1   0        0     17,568    ``r05_routing``
+10  ``f5a0e9b``   final               +116     0        +13.1  0        0     17,678    ``r05_routing``
+11  ``f5a0e9b``   final               +96      0        +12.9  0        0     17,692    ``r05_routing``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
+
+From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
+FF, at the clock tree from the placement estimate and at the final stage
+from extracted parasitics. Runs 7 to 11 were made on ``f5a0e9b`` with the
+routing stages and changes that the record describes. The
+area of run 7 was not kept.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
