@@ -110,7 +110,10 @@ port.
 
 No port accepts a transfer while the logic behind it is in reset. A domain is
 in reset from the first edge at which its synchronized reset is asserted up to
-the first edge at which it is released.
+the first edge at which it is released. The synchronizer has two stages behind
+an asynchronously cleared capture stage, so the domain enters reset at the
+second clock edge after the reset pin falls and leaves it at the third edge
+after the pin rises (one edge later where the pin changes close to an edge).
 
 * ``ing_ready`` is driven from registers and falls at the same edge at which the
   ingress enters reset. A beat accepted before that edge is discarded by the

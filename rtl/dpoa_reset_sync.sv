@@ -13,7 +13,6 @@ module dpoa_reset_sync (
 
   logic captured_n;
   logic first_n;
-  logic second_n;
   logic domain_n;
 
   // Capture stage
@@ -28,18 +27,17 @@ module dpoa_reset_sync (
   end
 
   // Synchronizer and output stage
-  // Assertion and release both pass first_n and second_n, so the domain
-  // enters and leaves reset on a clock edge. reset_next_n is second_n, the
-  // value that reset_n takes at the next edge, for a port register that must
-  // drop on the same edge as reset_n.
+  // captured_n and first_n form the two-stage synchronizer, so assertion and
+  // release both reach the domain on a clock edge. reset_next_n is first_n,
+  // the value that reset_n takes at the next edge, for a port register that
+  // must drop on the same edge as reset_n.
   always_ff @(posedge clk) begin
     first_n  <= captured_n;
-    second_n <= first_n;
-    domain_n <= second_n;
+    domain_n <= first_n;
   end
 
   // Test bypass
   assign reset_n      = scan_mode ? reset_in_n : domain_n;
-  assign reset_next_n = scan_mode ? reset_in_n : second_n;
+  assign reset_next_n = scan_mode ? reset_in_n : first_n;
 
 endmodule

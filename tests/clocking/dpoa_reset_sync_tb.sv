@@ -110,9 +110,9 @@ module dpoa_reset_sync_tb;
     wait fork;
     wait (reset_n === 1'b1);
     release_edges = edges - rise_mark;
-    check(next_edges == 2, $sformatf("reset_next_n fell %0d edges after the raw reset", next_edges));
-    check(reset_edges == 3, $sformatf("reset_n fell %0d edges after the raw reset", reset_edges));
-    check(release_edges == 4, $sformatf("reset_n rose %0d edges after the raw reset", release_edges));
+    check(next_edges == 1, $sformatf("reset_next_n fell %0d edges after the raw reset", next_edges));
+    check(reset_edges == 2, $sformatf("reset_n fell %0d edges after the raw reset", reset_edges));
+    check(release_edges == 3, $sformatf("reset_n rose %0d edges after the raw reset", release_edges));
     repeat (4) @(posedge clk);
   endtask
 
