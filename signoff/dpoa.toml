@@ -62,3 +62,80 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*", "scan_in*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]", "apb_prot"]
+reason = "registers are word-aligned and the protection attributes are not used, as the interface document states"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.captured_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, synchronized in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lnk_rst_n"]
+to     = ["u_lnk_rst_sync.captured_n"]
+modes  = ["func"]
+reason = "asynchronous link reset, synchronized in the link domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_rst_sync.captured_n"]
+modes  = ["func"]
+reason = "asynchronous APB reset, synchronized in the pclk domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lnk_rst_n", "apb_rst_n"]
+modes  = ["shift", "capture"]
+reason = "in the test modes the reset synchronizers are bypassed and the tester holds each reset pin steady while any clock pulses"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lnk_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "the synchronizers' test bypass, held off by scan_mode at 0 in func; the search finds the raw pin through the mapped bypass gate, whose select the timing case analysis holds"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_crossing_buffer.rd_gray", "u_crossing_buffer.wr_gray"]
+reason = "crossing-buffer pointers in Gray code, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_crossing_buffer.core_active", "u_crossing_buffer.link_active"]
+reason = "reset state of each side of the crossing buffer, a level that changes only on reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_core_agent.u_hold.history[0]", "u_registers.u_hold.history[0]", "u_registers.u_link_agent.u_hold.history[0]"]
+reason = "reset state of each end of the register-file handshakes, a level that changes only on reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_core_agent.config_acknowledge", "u_registers.u_core_agent.status_request", "u_registers.u_core_channel.config_request", "u_registers.u_core_channel.status_acknowledge", "u_registers.u_link_agent.config_acknowledge", "u_registers.u_link_agent.status_request", "u_registers.u_link_channel.config_request", "u_registers.u_link_channel.status_acknowledge"]
+reason = "request and acknowledge toggles of the snapshot and status handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.core_pulses", "u_registers.lnk_pulses"]
+reason = "capture pulse counts, static while the controllers are armed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.held_core", "u_registers.held_link"]
+reason = "held snapshot words, loaded when the synchronized request toggle changes and stable until acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_core_agent.status_words", "u_registers.u_link_agent.status_words", "u_registers.u_core_agent.status_events", "u_registers.u_link_agent.status_events"]
+reason = "held status words and event flags, captured when the synchronized status toggle changes and stable until acknowledged"
