@@ -49,12 +49,12 @@ module dpoa_crossing_buffer (
   logic       link_active_seen;
   logic [7:0] rd_gray_seen;
   logic [7:0] rd_gray_last;
-  logic       rd_advance;
   logic [7:0] wr_pointer;
   logic [7:0] wr_pointer_step;
   logic       wr_accept;
-  logic [7:0] wr_level_up;
-  logic [7:0] wr_level_down;
+  logic [7:0] read_steps;
+  logic [7:0] level_base;
+  logic [7:0] level_base_up;
 
   // Reset state toward the link
   always_ff @(posedge wr_clk) begin
@@ -90,8 +90,6 @@ module dpoa_crossing_buffer (
 
   assign link_in_reset = !link_active_seen;
 
-  // A Gray count moves one bit a step, so any change is one entry read
-  assign rd_advance = rd_gray_seen != rd_gray_last;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
@@ -125,23 +123,21 @@ module dpoa_crossing_buffer (
   end
 
   // Level seen by the framer
-  // The level steps between registered neighbours, so the late write request
-  // only selects. As a pointer difference it would sit in front of a carry
-  // chain. One step down per cycle is enough, because the link takes at
-  // least two lnk_clk cycles for each entry.
+  // Both candidate levels come from registers, so the late write request only
+  // selects between them. The link may read several entries between two core
+  // edges when core_clk runs slow or stops, so the read side counts by the
+  // pointer difference and not by single steps.
+  assign read_steps    = from_gray(rd_gray_seen) - from_gray(rd_gray_last);
+  assign level_base    = wr_level - read_steps;
+  assign level_base_up = wr_level + 8'd1 - read_steps;
+
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n || link_in_reset) begin
-      wr_level      <= 8'd0;
-      wr_level_up   <= 8'd1;
-      wr_level_down <= 8'hFF;
-    end else if (wr_accept && !rd_advance) begin
-      wr_level      <= wr_level_up;
-      wr_level_up   <= wr_level_up + 8'd1;
-      wr_level_down <= wr_level;
-    end else if (rd_advance && !wr_accept) begin
-      wr_level      <= wr_level_down;
-      wr_level_up   <= wr_level;
-      wr_level_down <= wr_level_down - 8'd1;
+      wr_level <= 8'd0;
+    end else if (wr_accept) begin
+      wr_level <= level_base_up;
+    end else begin
+      wr_level <= level_base;
     end
   end
 
@@ -279,9 +275,6 @@ module dpoa_crossing_buffer (
   // Write side
   assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
     !link_in_reset |-> wr_level == wr_pointer - from_gray(rd_gray_last));
-
-  assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
-    !link_in_reset |-> $countones(rd_gray_seen ^ rd_gray_last) <= 1);
 
   assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
     wr_level <= 8'(CB_DEPTH));

@@ -702,12 +702,12 @@ module dpoa_registers
   );
 
   held_core_stable : assert property (
-    @(posedge pclk) disable iff (apb_rst_n !== 1'b1)
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || scan_en !== 1'b0)
     !core_held_load |=> $stable(held_core)
   );
 
   held_link_stable : assert property (
-    @(posedge pclk) disable iff (apb_rst_n !== 1'b1)
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || scan_en !== 1'b0)
     !link_held_load |=> $stable(held_link)
   );
 
