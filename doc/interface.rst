@@ -248,8 +248,8 @@ The settings take effect only through a snapshot. Writing 1 to
 request toward the core and link domains. Each domain synchronizes the toggle,
 loads the held words and toggles its acknowledge back. APB writes during a
 snapshot change the settings registers only and never the held words. A
-request while a snapshot is busy is remembered and sent when the current one
-completes. When the core or link domain leaves reset, the register file sends
+request while a snapshot is busy is remembered and sent, with the settings of
+that moment, when the current one completes. When the core or link domain leaves reset, the register file sends
 it the last snapshot again without software action, and without raising
 SNAPSHOT_DONE.
 
@@ -279,8 +279,10 @@ SDPs due in the same cycle                   lowest entry index first, one a
 Descriptor read and write, same macro        read first, write buffered
 SDP written the cycle after a grant          lowest free entry other than the
                                              granted one
-APB write during a snapshot                  snapshot carries the values of the
-                                             request time
+APB write during a snapshot                  a snapshot in flight carries the
+                                             values of its request time; a
+                                             remembered request carries those
+                                             of the moment it is sent
 W1C write and new event on one bit           bit stays set
 Reset during a crossing transfer             specification, section 2.4
 ============================================ ==================================
@@ -289,7 +291,10 @@ Reset during a crossing transfer             specification, section 2.4
 ======================
 
 The outcome of each reset alone, and the minimum reset length of 60 ns, are
-given in the specification, sections 2.4 and 2.5. At the ports, ``ing_ready``
-is low, the lanes carry zeros (link reset) or idle blocks (core reset), and
-``apb_ready`` is low, in every cycle in which the domain behind them is in
-reset.
+given in the specification, sections 2.4 and 2.5. ``ing_ready`` and
+``apb_ready`` are low in every cycle in which the domain behind them is in
+reset. The lanes are driven from output registers one stage behind the link
+logic, so they follow the link domain's reset state one edge later: they
+carry zeros from the first edge after the link domain enters reset, and the
+first bits of the first block appear at the first edge after it leaves
+reset. While the core domain is in reset the lanes carry idle blocks.

@@ -118,7 +118,8 @@ after the pin rises (one edge later where the pin changes close to an edge).
 * ``ing_ready`` is driven from registers and falls at the same edge at which the
   ingress enters reset. A beat accepted before that edge is discarded by the
   reset. No beat is accepted while the core domain is in reset.
-* The PHY lanes carry all zeros while the link domain is in reset, and idle
+* The PHY lanes carry all zeros while the link domain is in reset, one edge
+  behind it because they are registered (interface, section 6), and idle
   blocks while the core domain is in reset.
 * ``apb_ready`` is low while the pclk domain is in reset.
 

@@ -488,7 +488,7 @@ def capture_vectors():
     timestamp = 1000
     arrival = 4000
     for pulses in (0, 1, 2, 3, 1):
-        taken = pulses if pulses < 3 else 0
+        taken = pulses if pulses < 3 else 2
         for _ in range(taken):
             loop.update(0, timestamp, arrival)
         lines.append(record(KIND_CAPTURE, 0, pulses, timestamp, arrival, loop.mvid[0], loop.fill_target[0]))
