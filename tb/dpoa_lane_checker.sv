@@ -27,6 +27,21 @@ module dpoa_lane_checker (
   realtime      block_start = 0.0;
   longint       cycles = 0;
 
+  // The link enters reset at the second edge after lnk_rst_n falls and leaves
+  // it at the third after it rises, one edge later where the pin moved within
+  // 20 ps of an edge. The lanes are zero in every cycle of the reset, and the
+  // first cycle after it carries the first 16 bits of a block.
+  realtime      edge_time = 0.0;
+  realtime      pin_time = 0.0;
+  bit           pin_close = 0;
+  int           zero_from = 3;
+  int           start_at = 4;
+
+  always @(lnk_rst_n) begin
+    pin_time = $realtime;
+    pin_close = $realtime - edge_time < 0.02;
+  end
+
   logic [15:0]  lanes [4];
 
   assign lanes[0] = phy_lane0;
@@ -38,8 +53,8 @@ module dpoa_lane_checker (
   // Block handling
   // ==========================================================================
 
-  // Scrambling switches on a cycle boundary when a snapshot or a link reset
-  // changes it, so inside that window every switch point is tried in turn.
+  // A snapshot or a link reset can switch scrambling at a lane cycle or at a
+  // 64-bit read of the block, so inside that window each such point is tried.
   function automatic void handle_block(logic [131:0] blocks [4], realtime start);
     bit           target = cfg.scramble;
     checker_t     saved;
@@ -48,38 +63,38 @@ module dpoa_lane_checker (
     int           first_payload_bit;
 
     if (core_epoch_pending && start >= core_rise_time) begin
-      core_restart();
+      lane_model::core_restart();
       core_epoch_pending = 0;
     end
 
     if ($realtime >= scramble_window_end) st.scramble = target;
     if (st.scramble == target) begin
-      void'(check_block(blocks, st.scramble ? '1 : '0, 1'b1, start));
+      void'(lane_model::check_block(blocks, st.scramble ? '1 : '0, 1'b1, start));
       return;
     end
 
     saved = st;
     keep = st.scramble ? '1 : '0;
     change = target ? '1 : '0;
-    if (check_block(blocks, keep, 1'b0, start)) return;
+    if (lane_model::check_block(blocks, keep, 1'b0, start)) return;
     st = saved;
-    if (check_block(blocks, change, 1'b0, start)) begin
+    if (lane_model::check_block(blocks, change, 1'b0, start)) begin
       st.scramble = target;
       return;
     end
     first_payload_bit = 132 * int'(saved.block) + 4;
-    for (int edge_bit = (first_payload_bit / 16 + 1) * 16; edge_bit < first_payload_bit + 128; edge_bit += 16) begin
+    for (int split = 1; split < 128; split++) begin
       logic [127:0] after = '1;
-      int           split = edge_bit - first_payload_bit;
+      if (split % 16 != 0 && (first_payload_bit + split) % 16 != 0) continue;
       after = after << split;
       st = saved;
-      if (check_block(blocks, (keep & ~after) | (change & after), 1'b0, start)) begin
+      if (lane_model::check_block(blocks, (keep & ~after) | (change & after), 1'b0, start)) begin
         st.scramble = target;
         return;
       end
     end
     st = saved;
-    void'(check_block(blocks, keep, 1'b1, start));
+    void'(lane_model::check_block(blocks, keep, 1'b1, start));
   endfunction
 
   // ==========================================================================
@@ -92,29 +107,42 @@ module dpoa_lane_checker (
     sample = lanes;
     any_set = (sample[0] | sample[1] | sample[2] | sample[3]) != '0;
     cycles++;
+    if ($realtime - pin_time < 0.02) pin_close = 1;
+    edge_time = $realtime;
 
     if (!enable) begin
       mode = OFF;
     end else if (!lnk_rst_n) begin
-      if (mode != RESET) low_edges = 0;
+      if (mode != RESET) begin
+        low_edges = 0;
+        zero_from = 3 + int'(pin_close);
+      end
       low_edges++;
       mode = RESET;
-      if (low_edges >= 4 && any_set) fail("PHY lanes are not zero while the link domain is in reset");
+      if (low_edges >= zero_from && any_set) fail("PHY lanes are not zero while the link domain is in reset");
     end else begin
       case (mode)
         RESET: begin
           mode = WAIT_START;
           high_edges = 1;
-          if (low_edges >= 4 && any_set) fail("PHY lanes are not zero while the link domain is in reset");
+          start_at = 4 + int'(pin_close);
+          if (low_edges + 1 >= zero_from && any_set) begin
+            fail("PHY lanes are not zero while the link domain is in reset");
+          end
         end
         WAIT_START: begin
           high_edges++;
+          if (high_edges == start_at && low_edges + 1 >= zero_from && !any_set) begin
+            fail("no block on the lanes in the first cycle after the link leaves reset");
+          end
           if (any_set) begin
-            if (high_edges <= 2 && low_edges >= 4) fail("PHY lanes are not zero while the link domain is in reset");
+            if (high_edges < start_at && low_edges + 1 >= zero_from) begin
+              fail("PHY lanes are not zero while the link domain is in reset");
+            end
             for (int lane = 0; lane < 4; lane++) begin
               if (sample[lane] == '0) fail($sformatf("lane %0d starts later than lane 0 after the link reset", lane));
             end
-            link_restart();
+            lane_model::link_restart();
             bit_count = 0;
             block_start = $realtime;
             mode = RUN;

@@ -145,6 +145,7 @@ module dpoa_tb;
   int      seed = 1;
   realtime watchdog_ns = 200000.0;
   bit      finished = 0;
+  bit      run_ready = 0;
 
   task automatic finish_run();
     if (errors == 0) begin
@@ -190,6 +191,8 @@ module dpoa_tb;
     role_t        role;
     bit           expected;
     int           stream;
+    bit           frame_start;
+    bit [1:0]     frame;
     int           sdp_id;
     int           index;
     logic [31:0]  value;
@@ -210,12 +213,16 @@ module dpoa_tb;
   int      burst_serial = 1;
   int      open_packet = -1;
 
-  // Reset observation for the ingress assertion
+  // Reset observation for the ingress checks
   longint  core_fall_edge = -100;
   longint  core_rise_edge = -100;
-  longint  first_accept_delay = -1;
-  bit      watch_first_accept = 0;
+  bit      core_fall_close = 0;
+  bit      core_rise_close = 0;
+  realtime core_edge_time = 0.0;
+  longint  ready_rise_delay = -1;
+  bit      watch_ready_rise = 0;
   longint  beats_accepted = 0;
+  realtime ingress_hold_until = 0.0;
   longint  ready_low_cycles = 0;
   bit      ready_must_stay = 0;
 
@@ -225,25 +232,40 @@ module dpoa_tb;
   longint  burst_start = 0;
   int      burst_count = 0;
 
-  function automatic bit core_in_reset_zone();
-    if (core_low) return core_edge - core_fall_edge >= 3;
-    return core_rise_edge - core_fall_edge >= 3 && core_edge - core_rise_edge <= 2;
+  // A domain enters reset at the second edge after its pin falls and leaves
+  // it at the third edge after the pin rises, each one edge later where the
+  // pin moved within CLOSE_NS of an edge. A port sampled at an edge shows the
+  // state left by the edge before, so this tells whether that state is reset.
+  localparam realtime CLOSE_NS = 0.02;
+
+  function automatic bit in_reset_sampled(longint sample_edge, longint fall_edge, longint rise_edge, bit low,
+                                          bit fall_close, bit rise_close);
+    longint enter = fall_edge + 2 + fall_close;
+    longint leave = rise_edge + 3 + rise_close;
+    if (fall_edge < 0 || sample_edge - 1 < enter) return 0;
+    return low || sample_edge - 1 < leave;
   endfunction
 
-  function automatic void descriptor_written(int stream, int index, logic [31:0] value);
-    int  into = words_into_frame(stream);
-    bit  certain = into + lag_words(stream) + 4 < frame_words(stream);
-    int  back = (st.frame[stream] + 1) & 1;
-    if (certain) begin
-      desc_value[stream][back][index] = value;
-      desc_known[stream][back][index] = 1'b1;
-      desc_has_alt[stream][back][index] = 1'b0;
-    end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        desc_alt[stream][bank][index] = value;
-        desc_has_alt[stream][bank][index] = 1'b1;
+  function automatic bit core_in_reset_sampled();
+    return in_reset_sampled(core_edge, core_fall_edge, core_rise_edge, core_low, core_fall_close, core_rise_close);
+  endfunction
+
+  // An SDP accepted before the write and not yet on the lanes may already have
+  // read its descriptor, so it may carry the old or the new value. Every later
+  // SDP must carry the new one, through the write buffer if need be.
+  function automatic void descriptor_written(int stream, bit [1:0] frame, int index, logic [31:0] value);
+    int bank = frame[0];
+    foreach (sdps[j]) begin
+      if (!sdps[j].accepted || sdps[j].cancelled || st.started[j]) continue;
+      if (sdps[j].stream != stream || sdps[j].frame[0] != bank || sdps[j].index != index) continue;
+      if (!sdps[j].desc_either) begin
+        sdps[j].desc_either = 1'b1;
+        sdps[j].desc_old = desc_value[stream][bank][index];
+        sdps[j].desc_old_known = desc_known[stream][bank][index];
       end
     end
+    desc_value[stream][bank][index] = value;
+    desc_known[stream][bank][index] = 1'b1;
   endfunction
 
   function automatic void on_accept(beat_t beat);
@@ -251,12 +273,17 @@ module dpoa_tb;
     if (beat.sop) open_packet = beat.packet;
     if (beat.eop) open_packet = -1;
     case (beat.role)
-      ROLE_DATA: if (beat.expected) expected_data[beat.stream].push_back(beat.data);
+      ROLE_DATA: begin
+        if (beat.expected) begin
+          expected_data[beat.stream].push_back(beat.data);
+          expected_mark[beat.stream].push_back({beat.frame_start, beat.frame});
+        end
+      end
       ROLE_SDP_LAST: begin
         sdps[beat.sdp_id].accepted = 1'b1;
         sdps[beat.sdp_id].accept_time = $realtime;
       end
-      ROLE_DESCRIPTOR: if (beat.expected) descriptor_written(beat.stream, beat.index, beat.value);
+      ROLE_DESCRIPTOR: if (beat.expected) descriptor_written(beat.stream, beat.frame, beat.index, beat.value);
       default: ;
     endcase
     if (beat.burst > 0) begin
@@ -266,20 +293,29 @@ module dpoa_tb;
         burst_count++;
       end
     end
-    if (watch_first_accept) begin
-      first_accept_delay = core_edge - core_rise_edge;
-      watch_first_accept = 0;
-    end
   endfunction
 
   always @(posedge core_clk) begin
     bit accepted;
     accepted = ing_valid && ing_ready;
     core_edge++;
+    if (core_edge == core_fall_edge + 1 && $realtime - core_fall_time < CLOSE_NS) core_fall_close = 1;
+    if (core_edge == core_rise_edge + 1 && $realtime - core_rise_time < CLOSE_NS) core_rise_close = 1;
+    core_edge_time = $realtime;
 
-    if (accepted && core_in_reset_zone()) begin
+    if (accepted && core_in_reset_sampled()) begin
       fail($sformatf("ingress beat accepted %0d edges after core_rst_n fell, with the core domain in reset",
                      core_edge - core_fall_edge));
+    end
+
+    // ing_ready rises at the edge that ends the reset
+    if (watch_ready_rise && !core_low && core_edge == core_rise_edge + 4 + core_rise_close) begin
+      watch_ready_rise = 0;
+      ready_rise_delay = core_edge - core_rise_edge;
+      if (ing_ready !== 1'b1) begin
+        fail($sformatf("ing_ready is %b at edge %0d after core_rst_n rose, one edge after the core domain %s",
+                       ing_ready, ready_rise_delay, "leaves reset"));
+      end
     end
     if (!ing_ready && core_rst_n && !core_low && core_edge - core_rise_edge > 8) begin
       ready_low_cycles++;
@@ -291,7 +327,7 @@ module dpoa_tb;
     end
 
     #(0.1);
-    if (!have_beat) begin
+    if (!have_beat && $realtime >= ingress_hold_until) begin
       if (gap_left > 0) begin
         gap_left--;
       end else if (ingress_queue.size() > 0) begin
@@ -375,7 +411,7 @@ module dpoa_tb;
   endfunction
 
   function automatic bit stream_active(int stream);
-    return active_streams(cfg)[stream];
+    return settings::active_streams()[stream];
   endfunction
 
   function automatic void queue_gap(int cycles);
@@ -394,12 +430,15 @@ module dpoa_tb;
     ingress_queue[ingress_queue.size() - 1].burst_last = 1;
   endfunction
 
-  // Main-link packet; the data words are unique over the run
-  function automatic void send_main(int stream, int words, int burst = 0, bit close = 1);
-    int    packet = next_packet();
-    int    first = ingress_queue.size();
-    bit    expected = stream_active(stream);
-    ingress_queue.push_back(new_beat(packet, 1, 0, header_word(4'h1, stream)));
+  // Main-link packet; the data words are unique over the run. A start frame
+  // of 0 or more marks the first word as line 0 of that frame.
+  function automatic void send_main(int stream, int words, int burst = 0, bit close = 1, int start_frame = -1);
+    int           packet = next_packet();
+    int           first = ingress_queue.size();
+    bit           expected = stream_active(stream);
+    logic [127:0] header = header_word(4'h1, stream);
+    if (start_frame >= 0) header[121:119] = {1'b1, 2'(start_frame)};
+    ingress_queue.push_back(new_beat(packet, 1, 0, header));
     for (int j = 0; j < words; j++) begin
       logic [127:0] word = random_word();
       beat_t beat;
@@ -408,6 +447,8 @@ module dpoa_tb;
       beat.role = ROLE_DATA;
       beat.stream = stream;
       beat.expected = expected;
+      beat.frame_start = start_frame >= 0 && j == 0;
+      beat.frame = 2'(start_frame);
       ingress_queue.push_back(beat);
     end
     mark_burst(first, burst);
@@ -449,11 +490,12 @@ module dpoa_tb;
     return sdps.size() - 1;
   endfunction
 
-  function automatic void send_descriptor(int stream, int index, logic [31:0] value, int burst = 0);
+  function automatic void send_descriptor(int stream, int index, logic [31:0] value, bit [1:0] frame, int burst = 0);
     int           packet = next_packet();
     int           first = ingress_queue.size();
     logic [127:0] header = header_word(4'h4, stream);
     beat_t        beat;
+    header[121:120] = frame;
     header[99:94] = index[5:0];
     header[31:0] = value;
     beat = new_beat(packet, 1, 1, header);
@@ -461,6 +503,7 @@ module dpoa_tb;
     beat.stream = stream;
     beat.index = index;
     beat.value = value;
+    beat.frame = frame;
     beat.expected = stream_active(stream);
     ingress_queue.push_back(beat);
     mark_burst(first, burst);
@@ -532,58 +575,106 @@ module dpoa_tb;
   // APB master
   // ==========================================================================
 
-  longint pclk_edge = 0;
-  longint apb_fall_edge = -100;
-  longint apb_rise_edge = -100;
-  bit     apb_low = 0;
+  longint  pclk_edge = 0;
+  longint  apb_fall_edge = -100;
+  longint  apb_rise_edge = -100;
+  bit      apb_low = 0;
+  bit      apb_fall_close = 0;
+  bit      apb_rise_close = 0;
+  realtime apb_fall_time = -1.0e9;
+  realtime apb_rise_time = -1.0e9;
+  realtime pclk_edge_time = 0.0;
+  realtime apb_ready_time = -1.0e9;   // first edge that may complete an access after a reset
+  int      idle_read_last = -1;        // last LINK_IDLE_COUNT read
 
   always @(posedge pclk) begin
     pclk_edge++;
-    if (apb_ready === 1'b1 && !scan_mode) begin
-      if ((apb_low && pclk_edge - apb_fall_edge >= 3)
-          || (!apb_low && apb_rise_edge - apb_fall_edge >= 3 && pclk_edge - apb_rise_edge <= 2)) begin
-        fail($sformatf("apb_ready is high %0d pclk edges after apb_rst_n fell", pclk_edge - apb_fall_edge));
-      end
+    if (pclk_edge == apb_fall_edge + 1 && $realtime - apb_fall_time < CLOSE_NS) apb_fall_close = 1;
+    if (pclk_edge == apb_rise_edge + 1 && $realtime - apb_rise_time < CLOSE_NS) apb_rise_close = 1;
+    pclk_edge_time = $realtime;
+    if (!scan_mode && apb_ready === 1'b1
+        && in_reset_sampled(pclk_edge, apb_fall_edge, apb_rise_edge, apb_low, apb_fall_close, apb_rise_close)) begin
+      fail($sformatf("apb_ready is high %0d pclk edges after apb_rst_n fell, with the pclk domain in reset",
+                     pclk_edge - apb_fall_edge));
+    end
+    // Set one edge ahead, so that the APB task reads it at the next edge in any order
+    if (!apb_low && pclk_edge == apb_rise_edge + 3 + apb_rise_close) apb_ready_time = $realtime + pclk_period;
+    if (!apb_low && pclk_edge == apb_rise_edge + 4 + apb_rise_close && !scan_mode && apb_ready !== 1'b1) begin
+      fail("apb_ready is low one edge after the pclk domain leaves reset");
     end
   end
 
-  longint apb_done_edge = 0;
+  realtime apb_done_time = 0.0;
+
+  function automatic bit at_time(realtime a, realtime b);
+    return a - b < 0.01 && b - a < 0.01;
+  endfunction
+
+  // One process drives the bus. The access tasks only pass it a request,
+  // because Verilator would copy the whole bus sequence into every caller.
+  bit          apb_go = 0;
+  bit          apb_done = 0;
+  bit          request_write;
+  logic [11:0] request_addr;
+  logic [31:0] request_wdata;
+  logic [3:0]  request_strb;
+  logic [31:0] response_rdata;
+  logic        response_slverr;
+
+  initial begin
+    int waits;
+    forever begin
+      wait (apb_go);
+      waits = 0;
+      @(posedge pclk);
+      #(1.0);
+      apb_sel = 1;
+      apb_enable = 0;
+      apb_write = request_write;
+      apb_addr = request_addr;
+      apb_wdata = request_wdata;
+      apb_strb = request_write ? request_strb : 4'h0;
+      apb_prot = 3'($urandom);
+      @(posedge pclk);
+      #(1.0);
+      apb_enable = 1;
+      forever begin
+        @(posedge pclk);
+        if (apb_ready === 1'b1) break;
+        waits++;
+        if (waits == 2000) begin
+          fail($sformatf("APB access to %03x never completes", request_addr));
+          break;
+        end
+      end
+      response_rdata = apb_rdata;
+      response_slverr = apb_slverr;
+      apb_done_time = $realtime;
+      if (waits > 0 && apb_rst_n && !at_time(apb_done_time, apb_ready_time)) begin
+        fail($sformatf("APB access to %03x took %0d wait states", request_addr, waits));
+      end
+      #(1.0);
+      apb_sel = 0;
+      apb_enable = 0;
+      apb_write = 0;
+      apb_done = 1;
+      wait (!apb_go);
+      apb_done = 0;
+    end
+  end
 
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, logic [3:0] strb,
                             output logic [31:0] rdata, output logic slverr);
-    int waits = 0;
-    @(posedge pclk);
-    #(1.0);
-    apb_sel = 1;
-    apb_enable = 0;
-    apb_write = write;
-    apb_addr = addr;
-    apb_wdata = wdata;
-    apb_strb = write ? strb : 4'h0;
-    apb_prot = 3'($urandom);
-    @(posedge pclk);
-    #(1.0);
-    apb_enable = 1;
-    forever begin
-      @(posedge pclk);
-      if (apb_ready === 1'b1) break;
-      waits++;
-      if (waits == 2000) begin
-        fail($sformatf("APB access to %03x never completes", addr));
-        break;
-      end
-    end
-    rdata = apb_rdata;
-    if (test_name == "dbg") $display("%t sample %h %h", $realtime, addr, rdata);
-    slverr = apb_slverr;
-    apb_done_edge = pclk_edge;
-    if (waits > 0 && apb_rst_n && pclk_edge - apb_rise_edge > 3) begin
-      fail($sformatf("APB access to %03x took %0d wait states", addr, waits));
-    end
-    #(1.0);
-    apb_sel = 0;
-    apb_enable = 0;
-    apb_write = 0;
+    wait (!apb_go && !apb_done);
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_strb = strb;
+    apb_go = 1;
+    wait (apb_done);
+    rdata = response_rdata;
+    slverr = response_slverr;
+    apb_go = 0;
   endtask
 
   task automatic apb_write_reg(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, bit expect_error = 0);
@@ -624,13 +715,26 @@ module dpoa_tb;
     end
   endtask
 
+  task automatic poll_nonzero(logic [11:0] addr, logic [31:0] mask, string what, realtime timeout = 4000.0);
+    logic [31:0] data;
+    realtime     start = $realtime;
+    forever begin
+      apb_read_reg(addr, data);
+      if ((data & mask) != 0) return;
+      if ($realtime - start > timeout) begin
+        fail($sformatf("%s: register %03x still reads 0 under mask %08x after %0.0f ns", what, addr, mask, timeout));
+        return;
+      end
+      #(50.0);
+    end
+  endtask
+
   // ==========================================================================
   // Configuration
   // ==========================================================================
 
   function automatic void regs_reset();
-    config_t empty;
-    regs = empty;
+    settings::clear_registers();
   endfunction
 
   function automatic void default_config(int mvid, int words_per_line = 32, int lines_per_frame = 16);
@@ -683,8 +787,9 @@ module dpoa_tb;
     write_slot_table();
   endtask
 
-  // The checker takes the new settings at once, so tests change the slot
-  // table and the stream enables only while no stream data is in flight.
+  // The checker takes the new settings at once, except the slot table and
+  // the active streams, which it follows per MTP. Tests still change those
+  // only while no stream data is in flight.
   task automatic snapshot(bit wait_done = 1, bit clear_done = 1);
     bit scramble_changed = regs.scramble != cfg.scramble;
     apb_write_reg(REG_SNAPSHOT, 32'h1);
@@ -692,7 +797,7 @@ module dpoa_tb;
       scramble_window_end = $realtime + 1000.0;
       scramble_reset_mode = cfg.scramble;
     end
-    cfg = regs;
+    settings::take_snapshot();
     for (int s = 0; s < 4; s++) mvid_expect(s, (regs.mvid_nominal[s] < regs.nvid[s]) ? regs.mvid_nominal[s] : regs.nvid[s]);
     if (!wait_done) return;
     poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "snapshot busy bits");
@@ -712,6 +817,7 @@ module dpoa_tb;
     core_fall_time = $realtime;
     core_rise_time = 1.0e18;
     core_fall_edge = core_edge;
+    core_fall_close = $realtime - core_edge_time < CLOSE_NS;
   endfunction
 
   function automatic void core_rise();
@@ -719,12 +825,24 @@ module dpoa_tb;
     core_low = 0;
     core_rise_time = $realtime;
     core_rise_edge = core_edge;
+    core_rise_close = $realtime - core_edge_time < CLOSE_NS;
     flush_open_packet();
     for (int s = 0; s < 4; s++) epoch_floor[s] = expected_data[s].size();
     foreach (sdps[j]) if (sdps[j].accepted) sdps[j].cancelled = 1'b1;
     core_epoch_pending = 1;
-    watch_first_accept = have_beat || ingress_queue.size() > 0;
-    first_accept_delay = -1;
+    watch_ready_rise = 1;
+    ready_rise_delay = -1;
+
+    // Until the register file has sent the last snapshot again every stream
+    // is inactive and its packets are discarded, so the driver waits
+    ingress_hold_until = $realtime + 300.0;
+    if (have_beat) begin
+      ingress_queue.push_front(current);
+      have_beat = 0;
+      ing_valid = 0;
+      ing_sop = 0;
+      ing_eop = 0;
+    end
     for (int s = 0; s < 4; s++) begin
       mvid_low[s] = 0;
       mvid_high[s] = 24'hFFFFFF;
@@ -734,6 +852,7 @@ module dpoa_tb;
 
   function automatic void link_rise();
     lnk_rst_n = 1;
+    idle_read_last = -1;
     scramble_window_end = $realtime + 1000.0;
     scramble_reset_mode = 0;
   endfunction
@@ -742,6 +861,9 @@ module dpoa_tb;
     apb_rst_n = 0;
     apb_low = 1;
     apb_fall_edge = pclk_edge;
+    apb_fall_time = $realtime;
+    apb_fall_close = $realtime - pclk_edge_time < CLOSE_NS;
+    idle_read_last = -1;
     regs_reset();
   endfunction
 
@@ -749,6 +871,8 @@ module dpoa_tb;
     apb_rst_n = 1;
     apb_low = 0;
     apb_rise_edge = pclk_edge;
+    apb_rise_time = $realtime;
+    apb_rise_close = $realtime - pclk_edge_time < CLOSE_NS;
   endfunction
 
   task automatic pulse_resets(bit core, bit link, bit apb, realtime length = 60.0);
@@ -762,9 +886,9 @@ module dpoa_tb;
   endtask
 
   task automatic startup(bit random_start = 0);
-    checker_init();
+    lane_model::checker_init();
     regs_reset();
-    cfg = regs;
+    settings::take_snapshot();
     for (int s = 0; s < 4; s++) mvid_expect(s, 0, 0.0);
     if (random_start) begin
       core_rst_n = 1;
@@ -840,11 +964,17 @@ module dpoa_tb;
   endtask
 
   // Ring level, position and overflow count against what the lanes showed
+  // On a lossy stream the words that never came out met a full ring
   task automatic check_streams();
     for (int s = 0; s < 4; s++) begin
       int left = expected_data[s].size() - st.next[s];
       if (s >= 0 && st.next[s] < epoch_floor[s]) left = expected_data[s].size() - epoch_floor[s];
-      if (!active_streams(cfg)[s]) continue;
+      if (!settings::active_streams()[s]) continue;
+      if (lossy[s]) begin
+        st.lost[s] += left;
+        st.next[s] += left;
+        left = 0;
+      end
       if (left >= int'(cfg.fill_base) && left > 0) begin
         fail($sformatf("stream %0d: %0d words never reached the lanes", s, left));
       end
@@ -855,8 +985,28 @@ module dpoa_tb;
     end
   endtask
 
+  // LINK_IDLE_COUNT runs from the link's release and its copy can be a few
+  // microseconds old, so the value read must lie between the idle blocks seen
+  // on the lanes 3 us before the read and those seen at the read. The link
+  // counts a block when it starts it, up to two blocks before the lanes show it.
+
   task automatic check_idle_count();
-    poll_reg(REG_LINK_IDLE, st.idle_blocks, 32'hFFFF, "LINK_IDLE_COUNT against the idle blocks on the lanes");
+    int          seen_before = st.idle_blocks;
+    int          seen_after;
+    logic [31:0] value;
+    bit [15:0]   above;
+    #(3000.0);
+    apb_read_reg(REG_LINK_IDLE, value);
+    seen_after = st.idle_blocks;
+    above = value[15:0] - 16'(seen_before);
+    if (int'(above) > seen_after - seen_before + 2) begin
+      fail($sformatf("LINK_IDLE_COUNT reads %0d, the lanes showed %0d idle blocks 3 us before and %0d now",
+                     value[15:0], seen_before, seen_after));
+    end
+    if (idle_read_last >= 0 && 16'(value[15:0] - 16'(idle_read_last)) >= 16'h8000) begin
+      fail($sformatf("LINK_IDLE_COUNT went down from %0d to %0d", idle_read_last, value[15:0]));
+    end
+    idle_read_last = value[15:0];
   endtask
 
   task automatic check_sdps_done();
@@ -864,7 +1014,7 @@ module dpoa_tb;
       if (!sdps[j].accepted || sdps[j].cancelled) continue;
       if (sdps[j].expect_drop && st.started[j]) fail($sformatf("SDP %0d should have met a full queue but was sent", j));
       if (!sdps[j].expect_drop && !st.started[j]) begin
-        if (is_due(sdps[j].frame, sdps[j].line, st.frame[sdps[j].stream], st.line[sdps[j].stream])) begin
+        if (lane_model::is_due(sdps[j].frame, sdps[j].line, st.frame[sdps[j].stream], st.line[sdps[j].stream])) begin
           fail($sformatf("SDP %0d (stream %0d frame %0d line %0d) was never sent", j, sdps[j].stream,
                          sdps[j].frame, sdps[j].line));
         end
@@ -901,6 +1051,18 @@ module dpoa_tb;
       end
     end
     frame = st.frame[stream];
+  endtask
+
+  // The background traffic keeps the ingress queue filled, so wait on the packet itself
+  task automatic wait_accepted(int id, realtime timeout = 10000.0);
+    realtime start = $realtime;
+    while (!sdps[id].accepted) begin
+      @(posedge core_clk);
+      if ($realtime - start > timeout) begin
+        fail($sformatf("SDP %0d never accepted", id));
+        return;
+      end
+    end
   endtask
 
   task automatic wait_started(int id, realtime timeout = 10000.0);
@@ -957,8 +1119,8 @@ module dpoa_tb;
           for (int s = 0; s < 4; s++) begin
             if (st.line[s] >= 2 && st.line[s] < 6 && int'(st.frame[s]) != last_frame[s]) begin
               last_frame[s] = st.frame[s];
-              send_descriptor(s, 2 * s, $urandom, next_burst());
-              send_descriptor(s, 2 * s + 1, $urandom, next_burst());
+              send_descriptor(s, 2 * s, $urandom, st.frame[s], next_burst());
+              send_descriptor(s, 2 * s + 1, $urandom, st.frame[s], next_burst());
               void'(send_sdp(s, st.frame[s], 16'd12, -1, 0, 2 * s, next_burst()));
             end
           end
@@ -1035,7 +1197,7 @@ module dpoa_tb;
 
     // Reset values
     expect_reg(REG_ID, 32'h44504F41, '1, "ID");
-    expect_reg(REG_VERSION, 32'h00010018, '1, "VERSION");
+    expect_reg(REG_VERSION, 32'h00010020, '1, "VERSION");
     expect_reg(REG_SNAPSHOT, 32'h0, 32'h300, "SNAPSHOT");
     expect_reg(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS");
     expect_reg(REG_STATUS, 32'h0, 32'h3, "STATUS");
@@ -1102,7 +1264,7 @@ module dpoa_tb;
     write_config();
     apb_write_reg(REG_IRQ_ENABLE, 32'h0);
     apb_write_reg(REG_SNAPSHOT, 32'h1);
-    cfg = regs;
+    settings::take_snapshot();
     scramble_window_end = $realtime + 1000.0;
     scramble_reset_mode = 0;
     expect_reg(REG_SNAPSHOT, 32'h300, 32'h300, "SNAPSHOT busy right after the request");
@@ -1158,7 +1320,7 @@ module dpoa_tb;
     #(200.0);
     core_hold = 0;
     regs.fill_base = 8'h22;
-    cfg = regs;
+    settings::take_snapshot();
     poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "both snapshots done");
     for (int s = 0; s < 4; s++) poll_reg(stream_reg(s, REG_FILL), 32'h220000, 32'hFF0000, "fill target from the second request");
     expect_reg(REG_FILL_BASE, 32'h23, '1, "FILL_BASE register");
@@ -1168,7 +1330,7 @@ module dpoa_tb;
     apb_write_reg(REG_FILL_BASE, 32'h30);
     apb_write_reg(REG_SNAPSHOT, 32'h1);
     apb_write_reg(REG_FILL_BASE, 32'h31);
-    cfg = regs;
+    settings::take_snapshot();
     poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "snapshot done");
     for (int s = 0; s < 4; s++) poll_reg(stream_reg(s, REG_FILL), 32'h300000, 32'hFF0000, "fill target of the request time");
     regs.fill_base = 8'h31;
@@ -1293,20 +1455,26 @@ module dpoa_tb;
     late[2] = send_sdp(0, frame + 2, 5, 2);
     foreach (late[j]) wait_started(late[j]);
 
-    // Next frame: 24 SDPs wait, the 25th meets a full queue
+    // Next frame: 32 SDPs wait, the 33rd meets a full queue
     wait_position(0, 1, 1, 3, frame);
-    for (int j = 0; j < 24; j++) send_descriptor(0, 10 + j, {8'hD0, 8'(frame), 16'(j)});
-    for (int j = 0; j < 24; j++) waiting.push_back(send_sdp(0, frame + 1, (j < 12) ? 3 : 6, j, 0, 10 + j));
+    for (int j = 0; j < 32; j++) send_descriptor(0, 10 + j, {8'hD0, 8'(frame), 16'(j)}, 2'(frame + 1));
+    for (int j = 0; j < 32; j++) waiting.push_back(send_sdp(0, frame + 1, (j < 16) ? 3 : 6, j, 0, 10 + j));
     dropped = send_sdp(0, frame + 1, 6, -1, 1);
-    wait_ingress_idle();
+    wait_accepted(dropped);
     poll_reg(REG_SDP_DROP, 32'h1, 32'hFFFF, "SDP_DROP_COUNT after a full queue");
     poll_reg(REG_IRQ_STATUS, 32'h2, 32'h2, "SDP_DROPPED interrupt");
     if (st.started[waiting[0]]) fail("an SDP for the next frame fired early");
 
-    // The same descriptor indices written again land in the other bank
+    // The same descriptor indices written for the frame after land in the other bank
     wait_position(0, 1, 1, 2, frame);
-    for (int j = 0; j < 24; j++) send_descriptor(0, 10 + j, {8'hE0, 8'(frame), 16'(j)});
+    for (int j = 0; j < 32; j++) send_descriptor(0, 10 + j, {8'hE0, 8'(frame), 16'(j)}, 2'(frame + 1));
     foreach (waiting[j]) wait_started(waiting[j], 20000.0);
+
+    // A frame start in mid-frame puts stream 0 at line 0 of the frame after
+    // next, which the position check at the end shows
+    wait_position(0, 0, 5, 8, frame);
+    send_main(0, 15, 0, 1, (frame + 2) % 4);
+    #(3000.0);
     traffic_on = 0;
     end_checks(0, 1, 0);
   endtask
@@ -1325,7 +1493,7 @@ module dpoa_tb;
         last = frame;
         for (int j = 0; j < 6; j++) begin
           int index = 8 * s + $urandom_range(0, 7);
-          send_descriptor(s, index, {4'hD, 2'(s), 2'(frame), 8'(index), 16'($urandom)});
+          send_descriptor(s, index, {4'hD, 2'(s), 2'(frame), 8'(index), 16'($urandom)}, frame + 2'd1);
         end
         for (int j = 0; j < 4; j++) begin
           void'(send_sdp(s, frame + 1, 16'($urandom_range(2, 9)), -1, 0, 8 * s + $urandom_range(0, 7)));
@@ -1342,14 +1510,18 @@ module dpoa_tb;
     regs.fill_base = 4;
     write_config();
     snapshot();
+    // Each stream owns 16 of 63 slots, about 0.077 words/ns, so the ingress
+    // stays below that (0.048 words/ns a stream) and no ring fills
     traffic_words = '{16, 16, 0, 0};
-    traffic_duty = 0.3;
+    traffic_duty = 0.12;
     traffic_on = 1;
     fork
       descriptor_stream(0, 16000.0);
       descriptor_stream(1, 16000.0);
     join
-    #(3000.0);
+
+    // Long enough for the last SDPs, due in the next frame of each stream
+    #(6000.0);
     traffic_on = 0;
     end_checks();
     note($sformatf("%0d SDPs sent with checked descriptors", st.sdp_fired));
@@ -1361,9 +1533,8 @@ module dpoa_tb;
 
   task automatic check_after_reset(string what, bit core_was_reset);
     #(400.0);
-    if (core_was_reset && first_accept_delay < 0) fail($sformatf("%s: no ingress beat accepted after the release", what));
-    if (core_was_reset && first_accept_delay > 4) begin
-      fail($sformatf("%s: first ingress beat accepted %0d edges after the release", what, first_accept_delay));
+    if (core_was_reset && ready_rise_delay < 0) begin
+      fail($sformatf("%s: ing_ready was not checked after the release", what));
     end
     poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, {what, ": snapshot busy"});
     for (int s = 0; s < 4; s++) begin
@@ -1389,8 +1560,9 @@ module dpoa_tb;
       end
     join
     if (data !== 32'h44504F41) fail($sformatf("%s: ID read across the reset gives %08x", what, data));
-    if (apb_done_edge - apb_rise_edge > 3) begin
-      fail($sformatf("%s: APB access completes %0d pclk edges after the release", what, apb_done_edge - apb_rise_edge));
+    if (!at_time(apb_done_time, apb_ready_time)) begin
+      fail($sformatf("%s: APB access completes at %0.1f ns, not at the first edge out of reset (%0.1f ns)",
+                     what, apb_done_time, apb_ready_time));
     end
   endtask
 
@@ -1431,7 +1603,6 @@ module dpoa_tb;
     // Reset of the pclk domain alone: traffic and slot table run on
     #(1000.0);
     apb_access_across_reset("pclk reset after three snapshots");
-    foreach (rw_regs[j]) ;
     expect_reg(REG_CTRL, 32'h0, '1, "CTRL after the pclk reset");
     expect_reg(REG_FILL_BASE, 32'h0, '1, "FILL_BASE after the pclk reset");
     expect_reg(REG_SLOT_TABLE, 32'h0, '1, "SLOT_TABLE0 after the pclk reset");
@@ -1440,7 +1611,7 @@ module dpoa_tb;
     #(1500.0);
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h6F, "no interrupt event from the pclk reset");
     for (int s = 0; s < 4; s++) poll_reg(stream_reg(s, REG_FILL), {8'h0, cfg.fill_base, 16'h0}, 32'hFF0000, "fill target kept");
-    regs = cfg;
+    settings::restore_registers();
     write_config();
     apb_write_reg(REG_IRQ_ENABLE, 32'h6F);
     regs.fill_base = 18;
@@ -1450,14 +1621,24 @@ module dpoa_tb;
     apb_access_across_reset("pclk reset after four snapshots");
     #(1000.0);
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h6F, "no interrupt event from the second pclk reset");
-    regs = cfg;
+    settings::restore_registers();
     write_config();
 
-    // All three together, mid-traffic
-    pulse_resets(1, 1, 1);
-    regs = cfg;
-    write_config();
-    check_after_reset("all resets together", 1);
+    // All three together. The held snapshot words are reset with the pclk
+    // domain, and the specification does not say which settings the core and
+    // link take again, so the traffic stops and a snapshot follows the reset.
+    begin
+      traffic_on = 0;
+      wait_ingress_idle();
+      pulse_resets(1, 1, 1);
+      settings::restore_registers();
+      settings::clear_snapshot();
+      write_config();
+      apb_write_reg(REG_IRQ_ENABLE, 32'h6F);
+      snapshot();
+      traffic_on = 1;
+      check_after_reset("all resets together", 1);
+    end
 
     // Long resets make the domain state visible in STATUS
     fork
@@ -1495,8 +1676,9 @@ module dpoa_tb;
     regs.stream_enable = 4'b0111;
     write_config();
     snapshot();
+    // Below the 0.077 words/ns of a stream's 16 slots, so no ring fills over the sweep
     traffic_words = '{20, 20, 0, 0};
-    traffic_duty = 0.2;
+    traffic_duty = 0.15;
     traffic_on = 1;
     #(1000.0);
 
@@ -1506,8 +1688,10 @@ module dpoa_tb;
         bit [23:0] old_mvid = cfg.mvid_nominal[2];
         logic [31:0] value;
         bit        use_old;
-        regs.fill_base = 8'(20 + 10 * (i % 2) + kind);
-        regs.mvid_nominal[2] = 24'(600 + 100 * (i % 2) + kind);
+        bit [7:0]  new_fill = 8'(20 + 10 * (i % 2) + kind);
+        bit [23:0] new_mvid = 24'(600 + 100 * (i % 2) + kind);
+        regs.fill_base = new_fill;
+        regs.mvid_nominal[2] = new_mvid;
         apb_write_reg(REG_FILL_BASE, {24'h0, regs.fill_base});
         apb_write_reg(stream_reg(2, REG_MVID_NOMINAL), {8'h0, regs.mvid_nominal[2]});
         fork
@@ -1518,29 +1702,32 @@ module dpoa_tb;
             pulse_resets(kind == 0, kind == 1, kind == 2);
           end
         join
-        cfg.fill_base = regs.fill_base;
-        cfg.mvid_nominal[2] = regs.mvid_nominal[2];
+        // A pclk reset in the sweep clears regs, so the requested values are kept apart
+        cfg.fill_base = new_fill;
+        cfg.mvid_nominal[2] = new_mvid;
         #(300.0);
         poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, $sformatf("sweep %0d.%0d snapshot busy", kind, i));
         if (kind < 2) begin
-          poll_reg(stream_reg(0, REG_FILL), {8'h0, regs.fill_base, 16'h0}, 32'hFF0000,
+          poll_reg(stream_reg(0, REG_FILL), {8'h0, new_fill, 16'h0}, 32'hFF0000,
                    $sformatf("sweep %0d.%0d fill target", kind, i));
-          poll_reg(stream_reg(2, REG_MVID), {8'h0, regs.mvid_nominal[2]}, 32'hFFFFFF,
+          poll_reg(stream_reg(2, REG_MVID), {8'h0, new_mvid}, 32'hFFFFFF,
                    $sformatf("sweep %0d.%0d MVID", kind, i));
         end else begin
           // The request and the pclk reset race, so either snapshot may stand, but whole
           #(1000.0);
           apb_read_reg(stream_reg(0, REG_FILL), value);
           use_old = value[23:16] == old_fill;
-          if (value[23:16] != old_fill && value[23:16] != regs.fill_base) begin
+          if (value[23:16] != old_fill && value[23:16] != new_fill) begin
             fail($sformatf("sweep %0d.%0d: fill target %0d is from neither snapshot", kind, i, value[23:16]));
           end
-          poll_reg(stream_reg(2, REG_MVID), {8'h0, use_old ? old_mvid : regs.mvid_nominal[2]}, 32'hFFFFFF,
+          poll_reg(stream_reg(2, REG_MVID), {8'h0, use_old ? old_mvid : new_mvid}, 32'hFFFFFF,
                    $sformatf("sweep %0d.%0d MVID from the same snapshot as the fill target", kind, i));
-          expect_reg(REG_IRQ_STATUS, 32'h0, '1, $sformatf("sweep %0d.%0d IRQ_STATUS after the pclk reset", kind, i));
-          cfg.fill_base = use_old ? old_fill : regs.fill_base;
-          cfg.mvid_nominal[2] = use_old ? old_mvid : regs.mvid_nominal[2];
-          regs = cfg;
+          // Underruns are real at this traffic, so bit 4 is left out
+          expect_reg(REG_IRQ_STATUS, 32'h0, 32'h6F,
+                     $sformatf("sweep %0d.%0d IRQ_STATUS after the pclk reset", kind, i));
+          cfg.fill_base = use_old ? old_fill : new_fill;
+          cfg.mvid_nominal[2] = use_old ? old_mvid : new_mvid;
+          settings::restore_registers();
           write_config();
         end
         expect_reg(REG_IRQ_STATUS, 32'h0, 32'h2F, $sformatf("sweep %0d.%0d no spurious event", kind, i));
@@ -1622,9 +1809,11 @@ module dpoa_tb;
   // Run: discards
   // ==========================================================================
 
+  // A count below 0 asks only for a count above 0
   task automatic expect_event(int irq_bit, logic [11:0] counter, int count, string what);
     wait_ingress_idle();
-    poll_reg(counter, count, 32'hFFFF, what);
+    if (count >= 0) poll_reg(counter, count, 32'hFFFF, what);
+    else poll_nonzero(counter, 32'hFFFF, what);
     poll_reg(REG_IRQ_STATUS, 32'(1) << irq_bit, 32'(1) << irq_bit, {what, " interrupt"});
     check_irq_pin(1, what);
     apb_write_reg(REG_IRQ_STATUS, 32'(1) << irq_bit);
@@ -1646,8 +1835,8 @@ module dpoa_tb;
     snapshot();
     ready_must_stay = 1;
 
-    // Full deadline queue: 24 SDPs for the next frame wait, the 25th is dropped
-    for (int j = 0; j < 24; j++) waiting.push_back(send_sdp(0, 1, 0, j));
+    // Full deadline queue: 32 SDPs for the next frame wait, the 33rd is dropped
+    for (int j = 0; j < 32; j++) waiting.push_back(send_sdp(0, 1, 0, j));
     void'(send_sdp(0, 1, 0, -1, 1));
     expect_event(IRQ_SDP_DROPPED, REG_SDP_DROP, 1, "SDP_DROP_COUNT");
 
@@ -1679,7 +1868,7 @@ module dpoa_tb;
     expect_event(IRQ_BAD_PACKET, REG_BAD_PACKET, bad, "beat outside a packet");
 
     // A main-link packet cut by a new header keeps its words; stream 0 then
-    // reaches frame 1 and the 24 waiting SDPs fire in entry order
+    // reaches frame 1 and the 32 waiting SDPs fire in entry order
     send_main(0, 5, 0, 0);
     send_main(0, 40);
     bad += 1;
@@ -1691,7 +1880,7 @@ module dpoa_tb;
     send_main(2, 4);
     void'(send_sdp(3, 0, 5));
     send_clock_sync(2, 48'h0, 48'h10);
-    send_descriptor(3, 1, 32'h1234);
+    send_descriptor(3, 1, 32'h1234, 2'd0);
     discard += 5;
     expect_event(IRQ_DISCARD, REG_DISCARD, discard, "packets for inactive streams");
 
@@ -1701,7 +1890,7 @@ module dpoa_tb;
     snapshot();
     lossy[1] = 1;
     send_main(1, 330);
-    expect_event(IRQ_OVERFLOW, stream_reg(1, REG_STREAM_COUNTS), 0, "ring overflow");
+    expect_event(IRQ_OVERFLOW, stream_reg(1, REG_STREAM_COUNTS), -1, "ring overflow");
     regs.mvid_nominal[1] = 1000;
     write_stream_regs(1);
     snapshot();
@@ -1738,6 +1927,26 @@ module dpoa_tb;
     return 1;
   endfunction
 
+  // The cycle in which the snapshot turns scrambling on may carry plain bits
+  // below some bit and scrambled bits from it on
+  function automatic bit lanes_switch(int cycle);
+    logic [15:0] now [4];
+    now[0] = phy_lane0;
+    now[1] = phy_lane1;
+    now[2] = phy_lane2;
+    now[3] = phy_lane3;
+    for (int split = 1; split < 16; split++) begin
+      logic [15:0] upper = 16'hFFFF << split;
+      bit          ok = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [15:0] want = (idle_lane_word(lane, cycle, 0) & ~upper) | (idle_lane_word(lane, cycle, 1) & upper);
+        if (now[lane] !== want) ok = 0;
+      end
+      if (ok) return 1;
+    end
+    return 0;
+  endfunction
+
   task automatic shift_pulses(int count);
     scan_run = 1;
     repeat (count) @(posedge scan_clk);
@@ -1758,6 +1967,7 @@ module dpoa_tb;
 
   task automatic run_capture();
     int          cycle;
+    bit          scrambled = 0;
     logic [255:0] r;
     string       path = {cases_dir, "/capture.hex"};
     startup();
@@ -1802,13 +2012,16 @@ module dpoa_tb;
     repeat (60) begin
       shift_pulses(1);
       cycle++;
-      if (!lanes_match(cycle, 1) && !lanes_match(cycle, 0)) fail($sformatf("link cycle %0d on scan_clk is not the idle pattern", cycle));
+      if (lanes_match(cycle, 1)) scrambled = 1;
+      else if (scrambled || (!lanes_match(cycle, 0) && !lanes_switch(cycle))) begin
+        fail($sformatf("link cycle %0d on scan_clk is not the idle pattern", cycle));
+      end
     end
     if (!lanes_match(cycle, 1)) fail("link does not scramble after its snapshot on scan_clk");
 
     for (int n = 0; n < 4; n++) begin
       int pulses = (n == 3) ? 3 : n;
-      int taken = (pulses == 3) ? 0 : pulses;
+      int taken = (pulses == 3) ? 2 : pulses;
       capture(pulses);
       cycle += 4;
       if (!lanes_match(cycle + taken, 1)) begin
@@ -1882,25 +2095,126 @@ module dpoa_tb;
       for (int j = 0; j < SCR_BLOCKS; j++) scrambler_vector[lane][j] = lane_vector[j];
       if ($isunknown(lane_vector[SCR_BLOCKS - 1])) fail($sformatf("cannot read %s", path));
     end
-    if (test_name == "dbg") for (int lane = 0; lane < 4; lane++) $display("vec %0d %h %h", lane, scrambler_vector[lane][0], scrambler_vector[lane][511]);
     list_rw_regs();
     note($sformatf("run %s, core_clk %0.3f ns, seed %0d", test_name, core_period, seed));
 
-    case (test_name)
-      "workload":    run_workload();
-      "registers", "dbg": run_registers();
-      "rate_loop":   run_rate_loop();
-      "sdp":         run_sdp();
-      "descriptors": run_descriptors();
-      "resets":      run_resets();
-      "reset_sweep": run_reset_sweep();
-      "underflow":   run_underflow();
-      "contention":  run_contention();
-      "discards":    run_discards();
-      "capture":     run_capture();
-      default:       fail($sformatf("unknown run %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload",
+                          "registers",
+                          "rate_loop",
+                          "sdp",
+                          "descriptors",
+                          "resets",
+                          "reset_sweep",
+                          "underflow",
+                          "contention",
+                          "discards",
+                          "capture"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
+    run_ready = 1;
+  end
+
+  // Each run sits in its own initial block. Verilator turns one initial
+  // block and every task it calls into a single C++ function, and a block
+  // holding all runs took 13 minutes to compile.
+  initial begin
+    wait (run_ready);
+    if (test_name == "workload") begin
+      void'($urandom(seed));
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "registers") begin
+      void'($urandom(seed));
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "rate_loop") begin
+      void'($urandom(seed));
+      run_rate_loop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "sdp") begin
+      void'($urandom(seed));
+      run_sdp();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "descriptors") begin
+      void'($urandom(seed));
+      run_descriptors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "resets") begin
+      void'($urandom(seed));
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "reset_sweep") begin
+      void'($urandom(seed));
+      run_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "underflow") begin
+      void'($urandom(seed));
+      run_underflow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "contention") begin
+      void'($urandom(seed));
+      run_contention();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "discards") begin
+      void'($urandom(seed));
+      run_discards();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "capture") begin
+      void'($urandom(seed));
+      run_capture();
+      finish_run();
+    end
   end
 
 endmodule

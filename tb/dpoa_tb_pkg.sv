@@ -96,21 +96,44 @@ package dpoa_tb_pkg;
   config_t regs;   // register contents on the pclk side
   config_t cfg;    // last snapshot taken by the core and link
 
-  function automatic bit [3:0] active_streams(config_t c);
-    bit [3:0] owned = '0;
-    for (int k = 0; k < SLOTS - 1; k++) begin
-      if (c.slot_table[k][3]) owned[c.slot_table[k][1:0]] = 1'b1;
-    end
-    return c.enable ? (owned & c.stream_enable) : 4'b0;
-  endfunction
+  // Static methods, so that Verilator does not copy the structure at every caller
+  class settings;
 
-  function automatic int slots_of(config_t c, int stream);
-    int count = 0;
-    for (int k = 0; k < SLOTS - 1; k++) begin
-      if (c.slot_table[k][3] && c.slot_table[k][1:0] == stream) count++;
-    end
-    return count;
-  endfunction
+    static function automatic bit [3:0] active_streams();
+      bit [3:0] owned = '0;
+      for (int k = 0; k < SLOTS - 1; k++) begin
+        if (cfg.slot_table[k][3]) owned[cfg.slot_table[k][1:0]] = 1'b1;
+      end
+      return cfg.enable ? (owned & cfg.stream_enable) : 4'b0;
+    endfunction
+
+    static function automatic int slots_of(int stream);
+      int count = 0;
+      for (int k = 0; k < SLOTS - 1; k++) begin
+        if (cfg.slot_table[k][3] && cfg.slot_table[k][1:0] == stream) count++;
+      end
+      return count;
+    endfunction
+
+    static function automatic void take_snapshot();
+      cfg = regs;
+    endfunction
+
+    static function automatic void restore_registers();
+      regs = cfg;
+    endfunction
+
+    static function automatic void clear_registers();
+      config_t empty;
+      regs = empty;
+    endfunction
+
+    static function automatic void clear_snapshot();
+      config_t empty;
+      cfg = empty;
+    endfunction
+
+  endclass
 
   function automatic int frame_words(int stream);
     return int'(cfg.words_per_line[stream]) * int'(cfg.lines_per_frame[stream]);
@@ -118,7 +141,7 @@ package dpoa_tb_pkg;
 
   // Link words of a stream that can sit between the framer and the lanes
   function automatic int lag_words(int stream);
-    return (136 * slots_of(cfg, stream) + 62) / 63 + 8;
+    return (136 * settings::slots_of(stream) + 62) / 63 + 8;
   endfunction
 
   // ==========================================================================
@@ -126,6 +149,7 @@ package dpoa_tb_pkg;
   // ==========================================================================
 
   logic [127:0] expected_data [4][$];
+  bit [2:0]     expected_mark [4][$];  // per word: frame start, frame number
   int           epoch_floor [4];     // first index of the current core epoch
   bit           lossy [4];           // ring overflow may drop words
 
@@ -141,6 +165,9 @@ package dpoa_tb_pkg;
     int         entry;        // deadline queue entry, -1 when not predictable
     bit         expect_drop;  // meets a full queue
     bit         cancelled;    // lost in a core reset
+    bit         desc_either;  // its descriptor was rewritten while it waited
+    bit [31:0]  desc_old;
+    bit         desc_old_known;
   } sdp_t;
 
   sdp_t sdps [$];
@@ -149,11 +176,9 @@ package dpoa_tb_pkg;
     return {r.kind, 2'b00, r.stream, r.frame, 6'b0, r.line};
   endfunction
 
-  // Descriptor banks per stream, as the bench wrote them
-  bit [31:0] desc_value   [4][2][64];
-  bit [31:0] desc_alt     [4][2][64];
-  bit        desc_known   [4][2][64];
-  bit        desc_has_alt [4][2][64];
+  // Descriptor banks per stream, indexed by frame number bit 0
+  bit [31:0] desc_value [4][2][64];
+  bit        desc_known [4][2][64];
 
   // Possible MVID values per stream while a change is in flight
   bit [23:0] mvid_low [4];
@@ -215,6 +240,9 @@ package dpoa_tb_pkg;
     bit [1:0]    types [SLOTS - 1];
     bit [3:0]    table_now [SLOTS];
     bit [3:0]    active_now;
+    bit [3:0]    table_next [SLOTS];
+    bit [3:0]    active_next;
+    bit          table_open;
     int          mtps;
     longint      pos;
 
@@ -234,8 +262,7 @@ package dpoa_tb_pkg;
     // SDPs
     int          sdp_current [4];
     int          sdp_word [4];
-    bit          sdp_bank [4];
-    bit          sdp_bank_either [4];
+    bit          sdp_any_descriptor [4];
     int          sdp_seen;
     bit [SDP_MAX-1:0] started;
     bit [SDP_MAX-1:0] timed_out;
@@ -250,472 +277,528 @@ package dpoa_tb_pkg;
   checker_t st;
 
   // ==========================================================================
-  // Scrambler
+  // Lane model
   // ==========================================================================
 
-  function automatic bit [22:0] lfsr_step(bit [22:0] s);
-    return {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]};
-  endfunction
+  // The checks are static methods of a class rather than package functions,
+  // because Verilator inlines every function into its caller and the lane
+  // checker then becomes one C++ function that takes minutes to compile.
+  class lane_model;
 
-  // State at the start of the block after the vector's last block
-  function automatic bit [22:0] lfsr_after_vector(int lane);
-    bit [22:0]    s;
-    logic [127:0] bits = scrambler_vector[lane][SCR_BLOCKS - 1];
-    for (int k = 0; k < 23; k++) s[22 - k] = bits[105 + k];
-    for (int k = 0; k < 23; k++) s = lfsr_step(s);
-    return s;
-  endfunction
+    // ------------------------------------------------------------------------
+    // Scrambler
+    // ------------------------------------------------------------------------
 
-  function automatic logic [127:0] scrambler_bits(int lane);
-    logic [127:0] bits;
-    if (st.block < SCR_BLOCKS) return scrambler_vector[lane][st.block];
-    for (int k = 0; k < 128; k++) begin
-      bits[k] = st.lfsr[lane][22];
-      st.lfsr[lane] = lfsr_step(st.lfsr[lane]);
-    end
-    return bits;
-  endfunction
+    static function automatic bit [22:0] lfsr_step(bit [22:0] s);
+      return {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]};
+    endfunction
 
-  // ==========================================================================
-  // Position, pacing and due rule
-  // ==========================================================================
+    // State at the start of the block after the vector's last block
+    static function automatic bit [22:0] lfsr_after_vector(int lane);
+      bit [22:0]    s;
+      logic [127:0] bits = scrambler_vector[lane][SCR_BLOCKS - 1];
+      for (int k = 0; k < 23; k++) s[22 - k] = bits[105 + k];
+      for (int k = 0; k < 23; k++) s = lfsr_step(s);
+      return s;
+    endfunction
 
-  function automatic bit is_due(bit [1:0] entry_frame, bit [15:0] entry_line, bit [1:0] frame, int line);
-    bit [1:0] distance = entry_frame - frame;
-    if (distance == 0) return int'(entry_line) <= line;
-    return distance >= 2;
-  endfunction
-
-  function automatic int words_into_frame(int stream);
-    return st.line[stream] * int'(cfg.words_per_line[stream]) + st.words[stream];
-  endfunction
-
-  function automatic void pace(int stream, bit data, bit report);
-    longint low;
-    longint high;
-    longint nvid = cfg.nvid[stream];
-    mvid_range(stream, low, high);
-    if (data) begin
-      if (st.acc_high[stream] + high < nvid && report) begin
-        fail($sformatf("stream %0d: data word although pacing forbids it (credit at most %0d + %0d < NVID %0d)",
-                       stream, st.acc_high[stream], high, nvid));
+    static function automatic logic [127:0] scrambler_bits(int lane);
+      logic [127:0] bits;
+      if (st.block < SCR_BLOCKS) return scrambler_vector[lane][st.block];
+      for (int k = 0; k < 128; k++) begin
+        bits[k] = st.lfsr[lane][22];
+        st.lfsr[lane] = lfsr_step(st.lfsr[lane]);
       end
-      st.acc_low[stream] = ((st.acc_low[stream] + low > nvid) ? st.acc_low[stream] + low : nvid) - nvid;
-      st.acc_high[stream] = st.acc_high[stream] + high - nvid;
-      if (st.acc_high[stream] < st.acc_low[stream]) st.acc_high[stream] = st.acc_low[stream];
-    end else begin
-      st.acc_low[stream] = (st.acc_low[stream] + low < nvid) ? st.acc_low[stream] + low : nvid;
-      st.acc_high[stream] = (st.acc_high[stream] + high < nvid) ? st.acc_high[stream] + high : nvid;
-    end
-  endfunction
+      return bits;
+    endfunction
 
-  function automatic void open_remove(int slot);
-    for (int j = slot; j < st.open_count - 1; j++) begin
-      st.open_id[j] = st.open_id[j + 1];
-      st.open_due_pos[j] = st.open_due_pos[j + 1];
-      st.open_due_time[j] = st.open_due_time[j + 1];
-      st.open_latency[j] = st.open_latency[j + 1];
-    end
-    st.open_count--;
-  endfunction
+    // ------------------------------------------------------------------------
+    // Position, pacing and due rule
+    // ------------------------------------------------------------------------
 
-  function automatic void update_due(int stream);
-    for (int j = 0; j < st.open_count; j++) begin
-      sdp_t r = sdps[st.open_id[j]];
-      if (r.stream != stream || st.open_due_pos[j] >= 0) continue;
-      if (is_due(r.frame, r.line, st.frame[stream], st.line[stream])) begin
-        st.open_due_pos[j] = st.pos;
-        st.open_due_time[j] = $realtime;
-      end
-    end
-  endfunction
+    static function automatic bit is_due(bit [1:0] entry_frame, bit [15:0] entry_line, bit [1:0] frame, int line);
+      bit [1:0] distance = entry_frame - frame;
+      if (distance == 0) return int'(entry_line) <= line;
+      return distance >= 2;
+    endfunction
 
-  // One data word sent by the framer
-  function automatic void advance_position(int stream);
-    st.data_count[stream]++;
-    st.words[stream]++;
-    if (st.words[stream] < int'(cfg.words_per_line[stream])) return;
-    st.words[stream] = 0;
-    if (st.line[stream] + 1 >= int'(cfg.lines_per_frame[stream])) begin
-      st.line[stream] = 0;
-      st.frame[stream]++;
-    end else begin
-      st.line[stream]++;
-    end
-    update_due(stream);
-  endfunction
+    static function automatic int words_into_frame(int stream);
+      return st.line[stream] * int'(cfg.words_per_line[stream]) + st.words[stream];
+    endfunction
 
-  // New SDPs taken by the ingress since the last block
-  function automatic void register_sdps();
-    while (st.sdp_seen < sdps.size() && sdps[st.sdp_seen].accepted) begin
-      sdp_t r = sdps[st.sdp_seen];
-      int   id = st.sdp_seen;
-      st.sdp_seen++;
-      if (r.expect_drop || r.cancelled) continue;
-      if (st.open_count == OPEN_MAX) begin
-        fail("testbench: too many SDPs pending");
-        continue;
-      end
-      st.open_id[st.open_count] = id;
-      st.open_due_time[st.open_count] = $realtime;
-      if (is_due(r.frame, r.line, st.frame[r.stream], st.line[r.stream])) begin
-        st.open_due_pos[st.open_count] = st.pos;
-        st.open_latency[st.open_count] = 1'b0;
+    static function automatic void pace(int stream, bit data, bit report);
+      longint low;
+      longint high;
+      longint nvid = cfg.nvid[stream];
+      mvid_range(stream, low, high);
+      if (data) begin
+        if (st.acc_high[stream] + high < nvid && report) begin
+          fail($sformatf("stream %0d: data word although pacing forbids it (credit at most %0d + %0d < NVID %0d)",
+                         stream, st.acc_high[stream], high, nvid));
+        end
+        st.acc_low[stream] = ((st.acc_low[stream] + low > nvid) ? st.acc_low[stream] + low : nvid) - nvid;
+        st.acc_high[stream] = st.acc_high[stream] + high - nvid;
+        if (st.acc_high[stream] < st.acc_low[stream]) st.acc_high[stream] = st.acc_low[stream];
       end else begin
-        int distance;
-        int into = words_into_frame(r.stream);
-        if (r.frame == st.frame[r.stream]) distance = int'(r.line) * int'(cfg.words_per_line[r.stream]) - into;
-        else distance = frame_words(r.stream) - into + int'(r.line) * int'(cfg.words_per_line[r.stream]);
-        st.open_due_pos[st.open_count] = -1;
-        st.open_latency[st.open_count] = distance >= lag_words(r.stream) + 8;
+        st.acc_low[stream] = (st.acc_low[stream] + low < nvid) ? st.acc_low[stream] + low : nvid;
+        st.acc_high[stream] = (st.acc_high[stream] + high < nvid) ? st.acc_high[stream] + high : nvid;
       end
-      st.open_count++;
-    end
-  endfunction
+    endfunction
 
-  // A non-SDP word in a slot of the stream: no due SDP of it may be waiting
-  function automatic void check_late(int stream, bit report);
-    bit other_waiting = 1'b0;
-    for (int j = 0; j < st.open_count; j++) begin
-      if (st.open_due_pos[j] >= 0 && sdps[st.open_id[j]].stream != stream) other_waiting = 1'b1;
-    end
-    if (other_waiting) return;
-    for (int j = 0; j < st.open_count; j++) begin
-      if (sdps[st.open_id[j]].stream != stream || st.open_due_pos[j] < 0 || !st.open_latency[j]) continue;
-      if (st.pos >= st.open_due_pos[j] + SDP_LATENCY && report) begin
-        fail($sformatf("stream %0d: SDP %0d due at link word %0d still not sent at word %0d",
-                       stream, st.open_id[j], st.open_due_pos[j], st.pos));
-        st.open_latency[j] = 1'b0;
+    static function automatic void open_remove(int slot);
+      for (int j = slot; j < st.open_count - 1; j++) begin
+        st.open_id[j] = st.open_id[j + 1];
+        st.open_due_pos[j] = st.open_due_pos[j + 1];
+        st.open_due_time[j] = st.open_due_time[j + 1];
+        st.open_latency[j] = st.open_latency[j + 1];
       end
-    end
-  endfunction
+      st.open_count--;
+    endfunction
 
-  // ==========================================================================
-  // Word checks
-  // ==========================================================================
-
-  function automatic int find_word(int stream, logic [127:0] word, int from, int to);
-    if (to > expected_data[stream].size()) to = expected_data[stream].size();
-    for (int j = (from < 0 ? 0 : from); j < to; j++) begin
-      if (expected_data[stream][j] == word) return j;
-    end
-    return -1;
-  endfunction
-
-  function automatic string describe_word(int stream, logic [127:0] word);
-    int at;
-    for (int other = 0; other < 4; other++) begin
-      if (other == stream) continue;
-      at = find_word(other, word, st.next[other] - 4, st.next[other] + 300);
-      if (at >= 0) return $sformatf("word %0d of stream %0d", at, other);
-    end
-    at = find_word(stream, word, 0, st.next[stream]);
-    if (at >= 0) return $sformatf("a repeat of word %0d of this stream", at);
-    at = find_word(stream, word, st.next[stream], st.next[stream] + 4096);
-    if (at >= 0) return $sformatf("word %0d, so %0d words were lost", at, at - st.next[stream]);
-    return "not a word the bench sent";
-  endfunction
-
-  function automatic bit start_sdp(int stream, logic [127:0] word, bit report);
-    int slot = -1;
-    int id;
-    for (int j = 0; j < st.open_count; j++) begin
-      sdp_t r = sdps[st.open_id[j]];
-      if (r.stream == stream && {sdp_tag(r), r.payload[287:192]} == word) slot = j;
-    end
-    if (slot < 0) begin
-      // An SDP fired before a core reset can still leave the crossing buffer
-      for (int j = 0; j < sdps.size(); j++) begin
-        if (sdps[j].cancelled && !st.started[j] && sdps[j].stream == stream
-            && {sdp_tag(sdps[j]), sdps[j].payload[287:192]} == word) begin
-          st.started[j] = 1'b1;
-          st.sdp_current[stream] = j;
-          st.sdp_word[stream] = 1;
-          st.sdp_bank_either[stream] = 1'b1;
-          return 1'b1;
+    static function automatic void update_due(int stream);
+      for (int j = 0; j < st.open_count; j++) begin
+        sdp_t r = sdps[st.open_id[j]];
+        if (r.stream != stream || st.open_due_pos[j] >= 0) continue;
+        if (is_due(r.frame, r.line, st.frame[stream], st.line[stream])) begin
+          st.open_due_pos[j] = st.pos;
+          st.open_due_time[j] = $realtime;
         end
       end
-      return 1'b0;
-    end
+    endfunction
 
-    id = st.open_id[slot];
-    if (!is_due(sdps[id].frame, sdps[id].line, st.frame[stream], st.line[stream]) && report) begin
-      fail($sformatf("stream %0d: SDP %0d (frame %0d line %0d) sent at frame %0d line %0d, before it is due",
-                     stream, id, sdps[id].frame, sdps[id].line, st.frame[stream], st.line[stream]));
-    end
-    for (int j = 0; j < st.open_count; j++) begin
-      int other = st.open_id[j];
-      if (j == slot || sdps[other].stream != stream) continue;
-      if (st.open_due_pos[j] >= 0 && st.open_due_pos[j] == st.open_due_pos[slot]
-          && sdps[other].entry >= 0 && sdps[id].entry >= 0 && sdps[other].entry < sdps[id].entry && report) begin
-        fail($sformatf("stream %0d: SDP in entry %0d sent before SDP in entry %0d, both due on one line",
-                       stream, sdps[id].entry, sdps[other].entry));
+    // One data word sent by the framer
+    static function automatic void advance_position(int stream);
+      st.data_count[stream]++;
+      st.words[stream]++;
+      if (st.words[stream] < int'(cfg.words_per_line[stream])) return;
+      st.words[stream] = 0;
+      if (st.line[stream] + 1 >= int'(cfg.lines_per_frame[stream])) begin
+        st.line[stream] = 0;
+        st.frame[stream]++;
+      end else begin
+        st.line[stream]++;
       end
-    end
+      update_due(stream);
+    endfunction
 
-    begin
-      int into = words_into_frame(stream);
-      st.sdp_bank[stream] = st.frame[stream][0];
-      st.sdp_bank_either[stream] = into < 6 || frame_words(stream) - into <= 6;
-    end
-    st.started[id] = 1'b1;
-    st.sdp_fired++;
-    st.sdp_current[stream] = id;
-    st.sdp_word[stream] = 1;
-    open_remove(slot);
-    return 1'b1;
-  endfunction
+    // A word with a frame-start mark puts the stream at its first word of line 0
+    static function automatic void align_position(int stream, bit [1:0] frame);
+      st.data_count[stream]++;
+      st.words[stream] = 1;
+      st.line[stream] = 0;
+      st.frame[stream] = frame;
+      update_due(stream);
+    endfunction
 
-  function automatic bit descriptor_ok(int stream, int id, bit [31:0] value);
-    int  index = sdps[id].index;
-    bit  any = 1'b0;
-    for (int bank = 0; bank < 2; bank++) begin
-      if (!st.sdp_bank_either[stream] && bank != st.sdp_bank[stream]) continue;
-      if (!desc_known[stream][bank][index]) return 1'b1;
-      any = any || desc_value[stream][bank][index] == value
-                || (desc_has_alt[stream][bank][index] && desc_alt[stream][bank][index] == value);
-    end
-    return any;
-  endfunction
-
-  function automatic bit continue_sdp(int stream, logic [127:0] word, bit report);
-    int       id = st.sdp_current[stream];
-    sdp_t     r = sdps[id];
-    bit       ok = 1'b1;
-    if (st.sdp_word[stream] == 1) begin
-      ok = word == r.payload[191:64];
-    end else begin
-      ok = word[127:64] == r.payload[63:0] && word[31:0] == 32'd0;
-      if (ok && !descriptor_ok(stream, id, word[63:32])) begin
-        if (report) begin
-          int b = st.sdp_bank[stream];
-          fail($sformatf("stream %0d: SDP %0d carries descriptor %08x, expected %08x from bank %0d index %0d",
-                         stream, id, word[63:32], desc_value[stream][b][r.index], b, r.index));
+    // New SDPs taken by the ingress since the last block
+    static function automatic void register_sdps();
+      while (st.sdp_seen < sdps.size() && sdps[st.sdp_seen].accepted) begin
+        sdp_t r = sdps[st.sdp_seen];
+        int   id = st.sdp_seen;
+        st.sdp_seen++;
+        if (r.expect_drop || r.cancelled) continue;
+        if (st.open_count == OPEN_MAX) begin
+          fail("testbench: too many SDPs pending");
+          continue;
         end
-        ok = 1'b0;
-      end
-    end
-    if (!ok && report) begin
-      fail($sformatf("stream %0d: word %0d of SDP %0d is %032x", stream, st.sdp_word[stream], id, word));
-    end
-    st.sdp_word[stream]++;
-    if (st.sdp_word[stream] == 3) st.sdp_current[stream] = -1;
-    return ok;
-  endfunction
-
-  function automatic bit stream_word(int stream, int slot, logic [127:0] word, bit report);
-    int at;
-
-    if (st.sdp_current[stream] >= 0) begin
-      st.types[slot] = 2'd2;
-      return continue_sdp(stream, word, report);
-    end
-
-    if (word == '0) begin
-      st.types[slot] = 2'd0;
-      check_late(stream, report);
-      pace(stream, 1'b0, report);
-      st.fill_count[stream]++;
-      return 1'b1;
-    end
-
-    at = -1;
-    if (st.next[stream] < expected_data[stream].size() && expected_data[stream][st.next[stream]] == word) begin
-      at = st.next[stream];
-    end else if (start_sdp(stream, word, report)) begin
-      st.types[slot] = 2'd2;
-      return 1'b1;
-    end else if (st.resync[stream] || lossy[stream]) begin
-      at = find_word(stream, word, st.next[stream] + 1, expected_data[stream].size());
-      if (at >= 0) begin
-        int skipped = at - st.next[stream];
-        if (st.resync[stream]) begin
-          st.flushed[stream] += skipped;
-          for (int j = 0; j < skipped; j++) advance_position(stream);
+        st.open_id[st.open_count] = id;
+        st.open_due_time[st.open_count] = $realtime;
+        if (is_due(r.frame, r.line, st.frame[r.stream], st.line[r.stream])) begin
+          st.open_due_pos[st.open_count] = st.pos;
+          st.open_latency[st.open_count] = 1'b0;
         end else begin
-          st.lost[stream] += skipped;
+          int distance;
+          int into = words_into_frame(r.stream);
+          if (r.frame == st.frame[r.stream]) distance = int'(r.line) * int'(cfg.words_per_line[r.stream]) - into;
+          else distance = frame_words(r.stream) - into + int'(r.line) * int'(cfg.words_per_line[r.stream]);
+          st.open_due_pos[st.open_count] = -1;
+          st.open_latency[st.open_count] = distance >= lag_words(r.stream) + 8;
         end
-        st.next[stream] = at;
+        st.open_count++;
       end
-    end
+    endfunction
 
-    if (at < 0) begin
-      if (report) begin
-        fail($sformatf("stream %0d slot %0d: word %032x is %s (expected word %0d)",
-                       stream, slot, word, describe_word(stream, word), st.next[stream]));
+    // A non-SDP word in a slot of the stream: no due SDP of it may be waiting
+    static function automatic void check_late(int stream, bit report);
+      bit other_waiting = 1'b0;
+      for (int j = 0; j < st.open_count; j++) begin
+        if (st.open_due_pos[j] >= 0 && sdps[st.open_id[j]].stream != stream) other_waiting = 1'b1;
       end
-      st.types[slot] = 2'd1;
-      return 1'b0;
-    end
+      if (other_waiting) return;
+      for (int j = 0; j < st.open_count; j++) begin
+        if (sdps[st.open_id[j]].stream != stream || st.open_due_pos[j] < 0 || !st.open_latency[j]) continue;
+        if (st.pos >= st.open_due_pos[j] + SDP_LATENCY && report) begin
+          fail($sformatf("stream %0d: SDP %0d due at link word %0d still not sent at word %0d",
+                         stream, st.open_id[j], st.open_due_pos[j], st.pos));
+          st.open_latency[j] = 1'b0;
+        end
+      end
+    endfunction
 
-    st.types[slot] = 2'd1;
-    st.resync[stream] = 1'b0;
-    check_late(stream, report);
-    pace(stream, 1'b1, report);
-    st.next[stream] = at + 1;
-    advance_position(stream);
-    return 1'b1;
-  endfunction
+    // ------------------------------------------------------------------------
+    // Word checks
+    // ------------------------------------------------------------------------
 
-  function automatic bit trailer_word(logic [127:0] word, bit report);
-    if (word[127:126] != st.count) begin
-      if (report) fail($sformatf("MTP trailer count %0d, expected %0d", word[127:126], st.count));
-      return 1'b0;
-    end
-    for (int k = 0; k < SLOTS - 1; k++) begin
-      if (word[2 * k +: 2] != st.types[k]) begin
-        if (report) fail($sformatf("MTP %0d trailer gives slot %0d type %0d, the slot carried type %0d",
-                                   st.mtps, k, word[2 * k +: 2], st.types[k]));
+    static function automatic int find_word(int stream, logic [127:0] word, int from, int to);
+      if (to > expected_data[stream].size()) to = expected_data[stream].size();
+      for (int j = (from < 0 ? 0 : from); j < to; j++) begin
+        if (expected_data[stream][j] == word) return j;
+      end
+      return -1;
+    endfunction
+
+    static function automatic string describe_word(int stream, logic [127:0] word);
+      int at;
+      for (int other = 0; other < 4; other++) begin
+        if (other == stream) continue;
+        at = find_word(other, word, st.next[other] - 4, st.next[other] + 300);
+        if (at >= 0) return $sformatf("word %0d of stream %0d", at, other);
+      end
+      at = find_word(stream, word, 0, st.next[stream]);
+      if (at >= 0) return $sformatf("a repeat of word %0d of this stream", at);
+      at = find_word(stream, word, st.next[stream], st.next[stream] + 4096);
+      if (at >= 0) return $sformatf("word %0d, so %0d words were lost", at, at - st.next[stream]);
+      return "not a word the bench sent";
+    endfunction
+
+    static function automatic bit start_sdp(int stream, logic [127:0] word, bit report);
+      int slot = -1;
+      int id;
+      for (int j = 0; j < st.open_count; j++) begin
+        sdp_t r = sdps[st.open_id[j]];
+        if (r.stream == stream && {sdp_tag(r), r.payload[287:192]} == word) slot = j;
+      end
+      if (slot < 0) begin
+        // An SDP fired before a core reset can still leave the crossing buffer
+        for (int j = 0; j < sdps.size(); j++) begin
+          if (sdps[j].cancelled && !st.started[j] && sdps[j].stream == stream
+              && {sdp_tag(sdps[j]), sdps[j].payload[287:192]} == word) begin
+            st.started[j] = 1'b1;
+            st.sdp_current[stream] = j;
+            st.sdp_word[stream] = 1;
+            st.sdp_any_descriptor[stream] = 1'b1;
+            return 1'b1;
+          end
+        end
         return 1'b0;
       end
-    end
-    return 1'b1;
-  endfunction
 
-  function automatic bit process_word(logic [127:0] word, bit report);
-    bit ok = 1'b1;
-    int k = st.slot;
-    if (k == 0) begin
-      st.table_now = cfg.slot_table;
-      st.active_now = active_streams(cfg);
-    end
-    if (k == SLOTS - 1) begin
-      ok = trailer_word(word, report);
-      st.count++;
-      st.mtps++;
-      st.slot = 0;
-    end else begin
-      bit [3:0] owner = st.table_now[k];
-      if (owner[3] && st.active_now[owner[1:0]]) begin
-        ok = stream_word(owner[1:0], k, word, report);
+      id = st.open_id[slot];
+      if (!is_due(sdps[id].frame, sdps[id].line, st.frame[stream], st.line[stream]) && report) begin
+        fail($sformatf("stream %0d: SDP %0d (frame %0d line %0d) sent at frame %0d line %0d, before it is due",
+                       stream, id, sdps[id].frame, sdps[id].line, st.frame[stream], st.line[stream]));
+      end
+      for (int j = 0; j < st.open_count; j++) begin
+        int other = st.open_id[j];
+        if (j == slot || sdps[other].stream != stream) continue;
+        if (st.open_due_pos[j] >= 0 && st.open_due_pos[j] == st.open_due_pos[slot]
+            && sdps[other].entry >= 0 && sdps[id].entry >= 0 && sdps[other].entry < sdps[id].entry && report) begin
+          fail($sformatf("stream %0d: SDP in entry %0d sent before SDP in entry %0d, both due on one line",
+                         stream, sdps[id].entry, sdps[other].entry));
+        end
+      end
+
+      st.sdp_any_descriptor[stream] = 1'b0;
+      st.started[id] = 1'b1;
+      st.sdp_fired++;
+      st.sdp_current[stream] = id;
+      st.sdp_word[stream] = 1;
+      open_remove(slot);
+      return 1'b1;
+    endfunction
+
+    // The SDP reads the bank of its own frame number
+    static function automatic bit descriptor_ok(int stream, int id, bit [31:0] value);
+      sdp_t r = sdps[id];
+      int   bank = r.frame[0];
+      if (st.sdp_any_descriptor[stream] || !desc_known[stream][bank][r.index]) return 1'b1;
+      if (desc_value[stream][bank][r.index] == value) return 1'b1;
+      return r.desc_either && (!r.desc_old_known || r.desc_old == value);
+    endfunction
+
+    static function automatic bit continue_sdp(int stream, logic [127:0] word, bit report);
+      int       id = st.sdp_current[stream];
+      sdp_t     r = sdps[id];
+      bit       ok = 1'b1;
+      if (st.sdp_word[stream] == 1) begin
+        ok = word == r.payload[191:64];
       end else begin
-        st.types[k] = 2'd0;
-        if (word != '0) begin
-          if (report) fail($sformatf("slot %0d has no active owner but carries %032x", k, word));
+        ok = word[127:64] == r.payload[63:0] && word[31:0] == 32'd0;
+        if (ok && !descriptor_ok(stream, id, word[63:32])) begin
+          if (report) begin
+            int b = r.frame[0];
+            fail($sformatf("stream %0d: SDP %0d carries descriptor %08x, expected %08x from bank %0d index %0d",
+                           stream, id, word[63:32], desc_value[stream][b][r.index], b, r.index));
+          end
           ok = 1'b0;
         end
       end
-      st.slot++;
-    end
-    st.pos++;
-    return ok;
-  endfunction
+      if (!ok && report) begin
+        fail($sformatf("stream %0d: word %0d of SDP %0d is %032x", stream, st.sdp_word[stream], id, word));
+      end
+      st.sdp_word[stream]++;
+      if (st.sdp_word[stream] == 3) st.sdp_current[stream] = -1;
+      return ok;
+    endfunction
 
-  // ==========================================================================
-  // Block checks
-  // ==========================================================================
+    static function automatic bit stream_word(int stream, int slot, logic [127:0] word, bit report);
+      int at;
 
-  function automatic bit check_block(logic [131:0] blocks [4], logic [127:0] apply, bit report, realtime start);
-    bit           ok = 1'b1;
-    logic [3:0]   header = blocks[0][3:0];
-    logic [127:0] payload [4];
-    logic [127:0] word;
+      if (st.sdp_current[stream] >= 0) begin
+        st.types[slot] = 2'd2;
+        return continue_sdp(stream, word, report);
+      end
 
-    register_sdps();
+      if (word == '0) begin
+        st.types[slot] = 2'd0;
+        check_late(stream, report);
+        pace(stream, 1'b0, report);
+        st.fill_count[stream]++;
+        return 1'b1;
+      end
 
-    for (int lane = 0; lane < 4; lane++) begin
-      payload[lane] = blocks[lane][131:4] ^ (scrambler_bits(lane) & apply);
-      if (blocks[lane][3:0] != header) begin
-        if (report) fail($sformatf("block %0d: lane %0d header %b differs from lane 0 header %b",
-                                   st.block, lane, blocks[lane][3:0], header));
+      at = -1;
+      if (st.next[stream] < expected_data[stream].size() && expected_data[stream][st.next[stream]] == word) begin
+        at = st.next[stream];
+      end else if (start_sdp(stream, word, report)) begin
+        st.types[slot] = 2'd2;
+        return 1'b1;
+      end else if (st.resync[stream] || lossy[stream]) begin
+        at = find_word(stream, word, st.next[stream] + 1, expected_data[stream].size());
+        if (at >= 0) begin
+          int skipped = at - st.next[stream];
+          if (st.resync[stream]) begin
+            st.flushed[stream] += skipped;
+            for (int j = 0; j < skipped; j++) advance_position(stream);
+          end else begin
+            st.lost[stream] += skipped;
+          end
+          st.next[stream] = at;
+        end
+      end
+
+      if (at < 0) begin
+        if (report) begin
+          fail($sformatf("stream %0d slot %0d: word %032x is %s (expected word %0d)",
+                         stream, slot, word, describe_word(stream, word), st.next[stream]));
+        end
+        st.types[slot] = 2'd1;
+        return 1'b0;
+      end
+
+      st.types[slot] = 2'd1;
+      st.resync[stream] = 1'b0;
+      check_late(stream, report);
+      pace(stream, 1'b1, report);
+      st.next[stream] = at + 1;
+      if (expected_mark[stream][at][2]) align_position(stream, expected_mark[stream][at][1:0]);
+      else advance_position(stream);
+      return 1'b1;
+    endfunction
+
+    static function automatic bit trailer_word(logic [127:0] word, bit report);
+      if (word[127:126] != st.count) begin
+        if (report) fail($sformatf("MTP trailer count %0d, expected %0d", word[127:126], st.count));
+        return 1'b0;
+      end
+      for (int k = 0; k < SLOTS - 1; k++) begin
+        if (word[2 * k +: 2] != st.types[k]) begin
+          if (report) fail($sformatf("MTP %0d trailer gives slot %0d type %0d, the slot carried type %0d",
+                                     st.mtps, k, word[2 * k +: 2], st.types[k]));
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    static function automatic int owner_of(bit [3:0] slot_table [SLOTS], bit [3:0] active, int k);
+      bit [3:0] entry = slot_table[k];
+      return (entry[3] && active[entry[1:0]]) ? int'(entry[1:0]) : -1;
+    endfunction
+
+    static function automatic bit slot_word(int owner, int k, logic [127:0] word, bit report);
+      if (owner >= 0) return stream_word(owner, k, word, report);
+      st.types[k] = 2'd0;
+      if (word != '0) begin
+        if (report) fail($sformatf("slot %0d has no active owner but carries %032x", k, word));
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // A fill word that may belong to the stream or to no owner: only the
+    // upper pacing bound moves
+    static function automatic void maybe_fill(int stream);
+      longint low;
+      longint high;
+      longint nvid;
+      if (stream < 0) return;
+      nvid = cfg.nvid[stream];
+      mvid_range(stream, low, high);
+      st.acc_high[stream] = (st.acc_high[stream] + high < nvid) ? st.acc_high[stream] + high : nvid;
+    endfunction
+
+    // A new slot table reaches the core domain some cycles after the
+    // snapshot write, so the bench cannot tell at which MTP boundary it takes
+    // effect. Until a word is seen that only the new table explains, each MTP
+    // may use the old table or the new one. A zero word fits both, and the
+    // first word that fits only one of them fixes the table of that MTP.
+    static function automatic bit process_word(logic [127:0] word, bit report);
+      bit ok = 1'b1;
+      int k = st.slot;
+      if (k == 0) begin
+        st.table_next = cfg.slot_table;
+        st.active_next = settings::active_streams();
+        st.table_open = st.table_next != st.table_now || st.active_next != st.active_now;
+      end
+      if (k == SLOTS - 1) begin
+        ok = trailer_word(word, report);
+        st.count++;
+        st.mtps++;
+        st.slot = 0;
+      end else begin
+        int old_owner = owner_of(st.table_now, st.active_now, k);
+        int new_owner = st.table_open ? owner_of(st.table_next, st.active_next, k) : old_owner;
+        if (old_owner == new_owner) begin
+          ok = slot_word(old_owner, k, word, report);
+        end else if (word == '0) begin
+          st.types[k] = 2'd0;
+          maybe_fill(old_owner);
+          maybe_fill(new_owner);
+        end else begin
+          checker_t saved = st;
+          if (slot_word(new_owner, k, word, 1'b0)) begin
+            st.table_now = st.table_next;
+            st.active_now = st.active_next;
+          end else begin
+            st = saved;
+            ok = slot_word(old_owner, k, word, report);
+          end
+          st.table_open = 1'b0;
+        end
+        st.slot++;
+      end
+      st.pos++;
+      return ok;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Block checks
+    // ------------------------------------------------------------------------
+
+    static function automatic bit check_block(logic [131:0] blocks [4], logic [127:0] apply, bit report, realtime start);
+      bit           ok = 1'b1;
+      logic [3:0]   header = blocks[0][3:0];
+      logic [127:0] payload [4];
+      logic [127:0] word;
+
+      register_sdps();
+
+      for (int lane = 0; lane < 4; lane++) begin
+        payload[lane] = blocks[lane][131:4] ^ (scrambler_bits(lane) & apply);
+        if (blocks[lane][3:0] != header) begin
+          if (report) fail($sformatf("block %0d: lane %0d header %b differs from lane 0 header %b",
+                                     st.block, lane, blocks[lane][3:0], header));
+          ok = 1'b0;
+        end
+      end
+      if (st.block == SCR_BLOCKS - 1) begin
+        for (int lane = 0; lane < 4; lane++) st.lfsr[lane] = lfsr_after_vector(lane);
+      end
+      st.block++;
+
+      if (header == HEADER_IDLE) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (payload[lane] != '0) begin
+            if (report) fail($sformatf("idle block %0d on lane %0d descrambles to %032x (scrambling %0b, raw %032x)", st.block - 1, lane, payload[lane], apply[0], blocks[lane][131:4]));
+            ok = 1'b0;
+          end
+        end
+        st.idle_blocks++;
+        if (st.last_data && !core_low && start - core_fall_time > 200.0) begin
+          st.underflows++;
+        end
+        st.last_idle_time = start;
+        st.last_data = 1'b0;
+        return ok;
+      end
+
+      if (header != HEADER_DATA) begin
+        if (report) fail($sformatf("block %0d: sync header %b is neither data nor idle", st.block - 1, header));
+        return 1'b0;
+      end
+
+      if (start > core_fall_time + CORE_IDLE_AFTER && (core_low || start < core_rise_time)) begin
+        if (report) fail("data block while the core domain is in reset");
         ok = 1'b0;
       end
-    end
-    if (st.block == SCR_BLOCKS - 1) begin
-      for (int lane = 0; lane < 4; lane++) st.lfsr[lane] = lfsr_after_vector(lane);
-    end
-    st.block++;
-
-    if (header == HEADER_IDLE) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (payload[lane] != '0) begin
-          if (report) fail($sformatf("idle block %0d on lane %0d descrambles to %032x (scrambling %0b, raw %032x)", st.block - 1, lane, payload[lane], apply[0], blocks[lane][131:4]));
-          ok = 1'b0;
+      st.data_blocks++;
+      st.last_data = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        for (int m = 0; m < 2; m++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            word[64 * m + 16 * lane +: 16] = payload[lane][16 * (2 * j + m) +: 16];
+          end
         end
+        ok = process_word(word, report) && ok;
       end
-      st.idle_blocks++;
-      if (st.last_data && !core_low && start - core_fall_time > 200.0) begin
-        st.underflows++;
-      end
-      st.last_idle_time = start;
-      st.last_data = 1'b0;
       return ok;
-    end
+    endfunction
 
-    if (header != HEADER_DATA) begin
-      if (report) fail($sformatf("block %0d: sync header %b is neither data nor idle", st.block - 1, header));
-      return 1'b0;
-    end
+    // ------------------------------------------------------------------------
+    // Resynchronization
+    // ------------------------------------------------------------------------
 
-    if (start > core_fall_time + CORE_IDLE_AFTER && (core_low || start < core_rise_time)) begin
-      if (report) fail("data block while the core domain is in reset");
-      ok = 1'b0;
-    end
-    st.data_blocks++;
-    st.last_data = 1'b1;
-    for (int j = 0; j < 4; j++) begin
-      for (int m = 0; m < 2; m++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          word[64 * m + 16 * lane +: 16] = payload[lane][16 * (2 * j + m) +: 16];
-        end
+    static function automatic void new_mtp();
+      st.slot = 0;
+      st.count = 0;
+      for (int k = 0; k < SLOTS - 1; k++) st.types[k] = 2'd0;
+      for (int s = 0; s < 4; s++) st.sdp_current[s] = -1;
+    endfunction
+
+    // First cycle after a link reset
+    static function automatic void link_restart();
+      st.block = 0;
+      st.scramble = scramble_reset_mode;
+      st.idle_blocks = 0;
+      st.last_data = 1'b0;
+      new_mtp();
+      for (int s = 0; s < 4; s++) begin
+        st.resync[s] = 1'b1;
+        st.acc_low[s] = 0;
+        st.acc_high[s] = cfg.nvid[s];
       end
-      ok = process_word(word, report) && ok;
-    end
-    return ok;
-  endfunction
+    endfunction
 
-  // ==========================================================================
-  // Resynchronization
-  // ==========================================================================
+    // First block after a core reset ends
+    static function automatic void core_restart();
+      new_mtp();
+      for (int s = 0; s < 4; s++) begin
+        st.next[s] = epoch_floor[s];
+        st.resync[s] = 1'b0;
+        st.words[s] = 0;
+        st.line[s] = 0;
+        st.frame[s] = 0;
+        st.acc_low[s] = 0;
+        st.acc_high[s] = 0;
+      end
+      st.open_count = 0;
+      st.sdp_seen = sdps.size();
+      while (st.sdp_seen > 0 && !sdps[st.sdp_seen - 1].accepted) st.sdp_seen--;
+    endfunction
 
-  function automatic void new_mtp();
-    st.slot = 0;
-    st.count = 0;
-    for (int k = 0; k < SLOTS - 1; k++) st.types[k] = 2'd0;
-    for (int s = 0; s < 4; s++) st.sdp_current[s] = -1;
-  endfunction
+    static function automatic void checker_init();
+      st = '{default: 0};
+      st.slot = 0;
+      st.last_idle_time = 0.0;
+      for (int s = 0; s < 4; s++) begin
+        st.sdp_current[s] = -1;
+        st.acc_low[s] = 0;
+        st.acc_high[s] = 0;
+      end
+      st.open_count = 0;
+    endfunction
 
-  // First cycle after a link reset
-  function automatic void link_restart();
-    st.block = 0;
-    st.scramble = scramble_reset_mode;
-    st.idle_blocks = 0;
-    st.last_data = 1'b0;
-    new_mtp();
-    for (int s = 0; s < 4; s++) begin
-      st.resync[s] = 1'b1;
-      st.acc_low[s] = 0;
-      st.acc_high[s] = cfg.nvid[s];
-    end
-  endfunction
-
-  // First block after a core reset ends
-  function automatic void core_restart();
-    new_mtp();
-    for (int s = 0; s < 4; s++) begin
-      st.next[s] = epoch_floor[s];
-      st.resync[s] = 1'b0;
-      st.words[s] = 0;
-      st.line[s] = 0;
-      st.frame[s] = 0;
-      st.acc_low[s] = 0;
-      st.acc_high[s] = 0;
-    end
-    st.open_count = 0;
-    st.sdp_seen = sdps.size();
-    while (st.sdp_seen > 0 && !sdps[st.sdp_seen - 1].accepted) st.sdp_seen--;
-  endfunction
-
-  function automatic void checker_init();
-    st = '{default: 0};
-    st.slot = 0;
-    st.last_idle_time = 0.0;
-    for (int s = 0; s < 4; s++) begin
-      st.sdp_current[s] = -1;
-      st.acc_low[s] = 0;
-      st.acc_high[s] = 0;
-    end
-    st.open_count = 0;
-  endfunction
+  endclass
 
 endpackage
