@@ -49,6 +49,16 @@ ci-early: $(B)/scan_stitch.def
 ci: test-model clocking ci-function ci-place equiv ci-early
 
 # -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+.PHONY: picture
+
+# The README's picture is the placed layout, reduced to 400 pixels
+picture: $(B)/$(DESIGN_TOP)_placed.png
+	convert $< -resize 400x400 -colors 64 runs/layout.png
+
+# -----------------------------------------------------------------------------
 # Everything
 # -----------------------------------------------------------------------------
 
