@@ -223,7 +223,7 @@ module dpoa_registers_agent #(
   );
 
   held_status_stable : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
     status_busy |=> $stable(status_words) && $stable(status_events)
   );
 

@@ -29,13 +29,14 @@ module dpoa_lane_checker (
 
   // The link enters reset at the second edge after lnk_rst_n falls and leaves
   // it at the third after it rises, one edge later where the pin moved within
-  // 20 ps of an edge. The lanes are zero in every cycle of the reset, and the
-  // first cycle after it carries the first 16 bits of a block.
+  // 20 ps of an edge. The lane registers follow one edge behind, so they carry
+  // zeros from the edge after the link enters reset, and the first 16 bits of
+  // a block appear at the edge after it leaves.
   realtime      edge_time = 0.0;
   realtime      pin_time = 0.0;
   bit           pin_close = 0;
-  int           zero_from = 3;
-  int           start_at = 4;
+  int           zero_from = 4;
+  int           start_at = 5;
 
   always @(lnk_rst_n) begin
     pin_time = $realtime;
@@ -115,7 +116,7 @@ module dpoa_lane_checker (
     end else if (!lnk_rst_n) begin
       if (mode != RESET) begin
         low_edges = 0;
-        zero_from = 3 + int'(pin_close);
+        zero_from = 4 + int'(pin_close);
       end
       low_edges++;
       mode = RESET;
@@ -125,7 +126,7 @@ module dpoa_lane_checker (
         RESET: begin
           mode = WAIT_START;
           high_edges = 1;
-          start_at = 4 + int'(pin_close);
+          start_at = 5 + int'(pin_close);
           if (low_edges + 1 >= zero_from && any_set) begin
             fail("PHY lanes are not zero while the link domain is in reset");
           end

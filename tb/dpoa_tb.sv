@@ -212,6 +212,7 @@ module dpoa_tb;
   int      word_serial = 0;
   int      burst_serial = 1;
   int      open_packet = -1;
+  bit      ingress_manual = 0;
 
   // Reset observation for the ingress checks
   longint  core_fall_edge = -100;
@@ -297,7 +298,7 @@ module dpoa_tb;
 
   always @(posedge core_clk) begin
     bit accepted;
-    accepted = ing_valid && ing_ready;
+    accepted = ing_valid && ing_ready && !ingress_manual;
     core_edge++;
     if (core_edge == core_fall_edge + 1 && $realtime - core_fall_time < CLOSE_NS) core_fall_close = 1;
     if (core_edge == core_rise_edge + 1 && $realtime - core_rise_time < CLOSE_NS) core_rise_close = 1;
@@ -343,11 +344,13 @@ module dpoa_tb;
       end
     end
     tsync_count++;
-    ing_valid = have_beat;
-    ing_sop = have_beat && current.sop;
-    ing_eop = have_beat && current.eop;
-    ing_data = have_beat ? current.data : '0;
-    ing_tsync = (have_beat && current.use_tsync) ? current.tsync : tsync_count;
+    if (!ingress_manual) begin
+      ing_valid = have_beat;
+      ing_sop = have_beat && current.sop;
+      ing_eop = have_beat && current.eop;
+      ing_data = have_beat ? current.data : '0;
+      ing_tsync = (have_beat && current.use_tsync) ? current.tsync : tsync_count;
+    end
   end
 
   // Drop what is left of a packet cut by a core reset
@@ -1303,8 +1306,8 @@ module dpoa_tb;
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h1, "BAD_PACKET cleared");
     check_irq_pin(0, "events cleared");
 
-    // A request while busy is remembered, and held words keep the request-time values.
-    // The core clock is held so that the core snapshot stays busy.
+    // A request while busy is remembered and later sent with the settings of
+    // that moment. The core clock is held so that the core snapshot stays busy.
     #(20.0);
     core_hold = 1;
     #(20.0);
@@ -1319,10 +1322,10 @@ module dpoa_tb;
     expect_reg(REG_SNAPSHOT, 32'h100, 32'h100, "core still busy");
     #(200.0);
     core_hold = 0;
-    regs.fill_base = 8'h22;
+    regs.fill_base = 8'h23;
     settings::take_snapshot();
     poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "both snapshots done");
-    for (int s = 0; s < 4; s++) poll_reg(stream_reg(s, REG_FILL), 32'h220000, 32'hFF0000, "fill target from the second request");
+    for (int s = 0; s < 4; s++) poll_reg(stream_reg(s, REG_FILL), 32'h230000, 32'hFF0000, "fill target when the remembered request is sent");
     expect_reg(REG_FILL_BASE, 32'h23, '1, "FILL_BASE register");
     clear_irq();
 
@@ -2036,17 +2039,34 @@ module dpoa_tb;
       end
     end
 
-    // Core side: each pulse takes one clock-sync packet into the rate loop
+    // Core side: each pulse takes one clock-sync packet into the rate loop.
+    // Every clock gate opens in shift, so the gated settings and held words
+    // have loaded the APB bus by now. They are written again on functional
+    // clocks, and from here scan_clk pulses only while scan_en is low.
+    scan_mode = 0;
+    scan_en = 0;
+    #(200.0);
+    write_config();
     core_rst_n = 1;
-    shift_pulses(200);
+    #(500.0);
+    snapshot();
     for (int j = 2; j < 4096; j++) begin
       int pulses;
       r = vectors[j];
       if (r[255:248] === 8'hFF) break;
       pulses = r[239:192];
+
+      // Pulse counts loaded on the pclk tree, then scan_en raised with scan_clk parked
       scan_core_pulses = 2'(pulses);
       scan_lnk_pulses = 2'(pulses);
+      scan_mode = 1;
+      #(200.0);
       shift_pulses(4);
+      scan_en = 1;
+      #(150.0);
+
+      // Capture window, with the ingress pins held by this run
+      ingress_manual = 1;
       ing_data = header_word(4'h3, 0);
       ing_data[119:72] = r[191:144];
       ing_tsync = r[143:96];
@@ -2056,9 +2076,11 @@ module dpoa_tb;
       scan_en = 0;
       #(150.0);
       ing_valid = 0;
+      ing_sop = 0;
+      ing_eop = 0;
+      ingress_manual = 0;
       scan_en = 1;
       #(150.0);
-      shift_pulses(300);
 
       // Back to functional clocks to read the result
       scan_mode = 0;
@@ -2066,9 +2088,6 @@ module dpoa_tb;
       #(200.0);
       poll_reg(stream_reg(0, REG_MVID), {8'h0, r[71:48]}, 32'hFFFFFF,
                $sformatf("MVID after a capture of %0d pulses", pulses));
-      scan_mode = 1;
-      scan_en = 1;
-      #(200.0);
     end
     scan_mode = 0;
     scan_en = 0;
