@@ -40,13 +40,29 @@ clocking:
 .PHONY: ci ci-function ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/ci-function
 
 # Constraints and taps on the placed design, in every mode and corner
 ci-early: $(B)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch.def -j $(JOBS) --out $(SIGNOFF_OUT)/ci-early
 
 ci: test-model clocking ci-function ci-place equiv ci-early
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff own-checks
+
+# The project's own scripts beside the sign-off command
+own-checks: scan-sim capture-sim reset-sim targets check-floorplan
+
+# A clean rebuild to GDS, the sign-off command, then the own scripts
+signoff:
+	rm -rf $(B)
+	$(MAKE) gds handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa; \
+	    status=$$?; $(MAKE) own-checks && exit $$status
 
 # -----------------------------------------------------------------------------
 # Picture

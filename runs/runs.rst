@@ -28,6 +28,9 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 9   ``f5a0e9b``   final               +146     0        -1.1   0        0     17,568    ``r05_routing``
 10  ``f5a0e9b``   final               +116     0        +13.1  0        0     17,678    ``r05_routing``
 11  ``f5a0e9b``   final               +96      0        +12.9  0        0     17,692    ``r05_routing``
+12  ``97eb318``   final, sign-off     +93.8    0        +9.6   0        84    n/a       ``r06_signoff``
+13  ``0c07a40``   final               +108.6   0        +13.8  2        0     17,657    ``r06_signoff``
+14  ``16f0fcb``   final               +108.6   0        +13.8  2        0     17,657    ``r06_signoff``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -35,6 +38,12 @@ FF, at the clock tree from the placement estimate and at the final stage
 from extracted parasitics. Runs 7 to 11 were made on ``f5a0e9b`` with the
 routing stages and changes that the record describes. The
 area of run 7 was not kept.
+
+Run 12 gives the sign-off command's slack and its DRC marker count; the other
+rows give the router's own count. From run 13 on, global routing ends with an
+overflow of 2 tracks on 2 gcell edges of a clock trunk under its non-default
+rule, and detailed routing finishes with no violation. Run 14 rebuilt nothing
+after synthesis, whose netlist came out equal to run 13's.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
