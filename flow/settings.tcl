@@ -19,11 +19,12 @@ set SCAN_GATE          AND2x2_ASAP7_75t_R
 # -----------------------------------------------------------------------------
 
 # Outline: cells, taps and macros over the core. The die is derived from the
-# synthesized netlist until RTL freeze, and then written into DIE_AREA.
+# synthesized netlist until RTL freeze, and then written into DIE_AREA. It
+# was fixed at RTL freeze and never grows.
 set CORE_UTILIZATION   56.0
 set CORE_ASPECT        1.05
 set CORE_MARGIN        1.08
-set DIE_AREA           {}
+set DIE_AREA           {0 0 171.936 179.280}
 
 # Snap of the core sides: sites and vertical tracks across, rows and M4
 # tracks up, so that macros, pins and rows share one grid.
