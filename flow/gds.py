@@ -53,11 +53,14 @@ top = layout.top_cell()
 # -----------------------------------------------------------------------------
 
 # Each standard cell is replaced by its drawn layout and kept as an instance.
-# The SRAMs have no drawn layout and stay as black boxes.
 library = pya.Layout()
 for gds in gds_files:
     library.read(gds)
 
+# The SRAMs have no drawn layout. Their cells are left empty, so that sign-off
+# takes each as a black box drawn from its LEF pins. Kept LEF shapes would
+# count as the block's own metal, and every abstract puts some signal pins
+# 24 nm from the end of an M4 supply bar (rule M4.S.2).
 missing = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index():
@@ -65,12 +68,13 @@ for cell in layout.each_cell():
     if cell.is_proxy() or cell.is_ghost_cell():
         continue
     source = library.cell(cell.name)
-    if source is None:
-        if not black_boxes.match(cell.name) and cell.name.find("VIA") < 0 and not cell.name.startswith("via"):
-            missing.append(cell.name)
-        continue
-    cell.clear()
-    cell.copy_tree(source)
+    if source is not None:
+        cell.clear()
+        cell.copy_tree(source)
+    elif black_boxes.match(cell.name):
+        cell.clear()
+    elif cell.name.find("VIA") < 0 and not cell.name.startswith("via"):
+        missing.append(cell.name)
 
 if missing:
     print("gds.py: no layout for " + " ".join(sorted(missing)), file=sys.stderr)
