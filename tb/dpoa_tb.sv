@@ -169,9 +169,9 @@ module dpoa_tb;
     end
   end
 
-  // scan_out stays 0 while chains are not stitched
+  // scan_out is gated by scan_en, so it is 0 outside shift
   always @(posedge pclk or posedge scan_clk) begin
-    if (scan_out !== 16'h0 && apb_rst_n) fail($sformatf("scan_out is %04x", scan_out));
+    if (scan_out !== 16'h0 && scan_en === 1'b0 && apb_rst_n) fail($sformatf("scan_out is %04x with scan_en low", scan_out));
   end
 
   // ==========================================================================
