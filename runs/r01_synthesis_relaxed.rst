@@ -10,12 +10,9 @@ Run 1: first full synthesis of the adapter
 
 The first synthesis of the whole adapter reported core_clk missed by 1150 ps
 by its layout estimate, and the netlist held a 34-bit ripple adder in the rate
-loop, 2.29 ns long::
-
-  FLOW-040 62897 cells, 17172 of them registers, area 16232.3; the clock of
-  1176 ps is missed by 1150 ps, at core_clk
-  Path from core_rst_n to u_rate_loop.mvid[71]: starts at 8500.261,
-  arrives at 8763.078, is needed at 8609.760, slack -153.318
+loop, 2.29 ns long. The estimate's worst paths ran from ``core_rst_n`` to
+registers of the rate loop, with a budget of about 110 ps. The tool's own
+lines are kept in the tool notes (``tools/log_excerpts.rst``, section 1).
 
 Cause. The flow constraints leave ``scan_mode`` free, so the reset
 synchronizers' test bypass connects each raw reset port to every register

@@ -19,10 +19,7 @@ scan flops in 16 chains. Placed timing met every clock::
 
 The size was the finding. Synthesis gave 62,729 cells against the planned
 44,000, and the scheduler alone held 32,452, because synthesis built no clock
-gate at all::
-
-  SEQ-011 module dpoa: no clock gates: no enable can be taken
-
+gate at all (its note is kept in ``tools/log_excerpts.rst``, section 2).
 A copy of the RTL with the functional clocks wired straight past the clock
 controllers gave 2,106 gates and 43,811 cells, so the cause is the clock path
 through the controllers, which synthesis does not gate behind. The wide
