@@ -434,14 +434,17 @@ module dpoa_tb;
   endfunction
 
   // Main-link packet; the data words are unique over the run. A start frame
-  // of 0 or more marks the first word as line 0 of that frame.
-  function automatic void send_main(int stream, int words, int burst = 0, bit close = 1, int start_frame = -1);
+  // of 0 or more marks the first word as line 0 of that frame. A pause holds
+  // ing_valid low for that many cycles after the header.
+  function automatic void send_main(int stream, int words, int burst = 0, bit close = 1, int start_frame = -1,
+                                    int pause = 0);
     int           packet = next_packet();
     int           first = ingress_queue.size();
     bit           expected = stream_active(stream);
     logic [127:0] header = header_word(4'h1, stream);
     if (start_frame >= 0) header[121:119] = {1'b1, 2'(start_frame)};
     ingress_queue.push_back(new_beat(packet, 1, 0, header));
+    queue_gap(pause);
     for (int j = 0; j < words; j++) begin
       logic [127:0] word = random_word();
       beat_t beat;
@@ -1478,6 +1481,48 @@ module dpoa_tb;
     wait_position(0, 0, 5, 8, frame);
     send_main(0, 15, 0, 1, (frame + 2) % 4);
     #(3000.0);
+    traffic_on = 0;
+    end_checks(0, 1, 0);
+
+    // Streams 2 and 3 join, stream 3 with frames of 48 short lines
+    regs.stream_enable = 4'hF;
+    regs.words_per_line[3] = 4;
+    regs.lines_per_frame[3] = 48;
+    regs.mvid_nominal[2] = 5;
+    write_config();
+    apb_write_reg(REG_IRQ_ENABLE, 32'h08);
+    snapshot();
+
+    // Ring overflow on stream 2, whose count must match the words lost
+    lossy[2] = 1;
+    send_main(2, 300);
+    expect_event(IRQ_OVERFLOW, stream_reg(2, REG_STREAM_COUNTS), -1, "stream 2 ring overflow");
+    regs.mvid_nominal[2] = 1000;
+    write_stream_regs(2);
+    snapshot();
+
+    // The mark must survive a pause between the header and the first word
+    send_main(3, 12, 0, 1, 2, 5);
+    traffic_words = '{0, 0, 0, 12};
+    traffic_duty = 0.05;
+    traffic_on = 1;
+    wait_position(3, 1, 1, 3, frame);
+
+    // A deadline beyond line 32 of the frame
+    x[0] = send_sdp(3, 2'(frame), 16'd40);
+    wait_started(x[0], 20000.0);
+    if (st.line[3] < 40) fail($sformatf("stream 3: SDP due on line 40 sent on line %0d", st.line[3]));
+
+    // Slot tables that give every slot a new owner, loaded with data in flight
+    traffic_words = '{12, 12, 12, 12};
+    traffic_duty = 0.3;
+    for (int turn = 1; turn <= 3; turn++) begin
+      #(1000.0);
+      for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = {2'b10, 2'((k + turn) % 4)};
+      write_slot_table();
+      snapshot();
+    end
+    #(1000.0);
     traffic_on = 0;
     end_checks(0, 1, 0);
   endtask
