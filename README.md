@@ -97,15 +97,17 @@ The RTL was frozen at commit `16f0fcb`, with the outline fixed at
 1.043). Since then an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-The last whole sign-off run (record `runs/r06_signoff.rst`) passed 26 checks
-and failed two, listed with their figures in `signoff/pending`:
+The whole sign-off run of record `runs/r06_signoff.rst` passed 26 checks and
+failed two. Since then:
 
-- `mutants`: the bench caught 24 of 30 mutants over all modules and 12 of 20
-  in control logic, against bars of 26 and 14. Tests for the survivors were
-  added afterwards; the pending rows give the figures of the latest run.
-- `gatesim`: the capture run failed on the final netlist because the bench
-  expected `scan_out` at 0 during shift; the bench now checks it only while
-  `scan_en` is low.
+- `mutants` passes in CI: tests added for the survivors catch 26 of 30
+  mutants over all modules and 16 of 20 in control logic. Mutants 12, 13,
+  14, 16, 94, 96, 97 and 103 still survive without a test of their own.
+- `gatesim` still fails on one run, listed in `signoff/pending`: the bench's
+  capture run drives the link on `scan_clk` with `scan_en` high and expects
+  functional lane output, which only the RTL gives; on the stitched netlist
+  those pulses shift the chains. The controllers' pulses and the capture on
+  the netlist are shown by `make capture-sim`, which passes.
 
 Other points that are open or were not checked:
 
@@ -121,3 +123,9 @@ Other points that are open or were not checked:
   timed simulation.
 - The reset synchronizers' test bypass stands as a listed crossing without
   verification, with its reason in `signoff/dpoa.toml`.
+- Hold repair added 3,298 cells in run 13, against the plan's 1,500, most of
+  them on scan shift hops between gated clock branches (`runs/r05_routing.rst`).
+- Bench runs started from Verilator's random register values
+  (`+verilator+rand+reset+2`) fail some reset checks early on several seeds;
+  the sign-off command's gate-level random starts pass. Not yet looked into.
+- The netlist simulations reuse the clocking testbench's tasks by copy.
