@@ -85,3 +85,19 @@ give are in the README and, where still short, in ``signoff/pending``.
 Not checked: DRC ran on 65 of the die's 324 windows, as the command draws
 them, and the SRAM figures rest on typical-only views, so slack, power and
 IR that involve them are estimates.
+
+3 Third run
+===========
+
+The whole run was repeated on the same layout (run 14, GDS merged with empty
+SRAM cells) with the testbench of commit ``cf635e8`` and the pending list of
+this commit::
+
+   PASS  slack        63 of 63 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   FAIL  gatesim      final/test=capture, open in signoff/pending
+   SIGNOFF OPEN dpoa (not signed off): 28 passed; open: gatesim
+
+Every check but the one listed passed. The block is not signed off.

@@ -30,7 +30,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 11  ``f5a0e9b``   final               +96      0        +12.9  0        0     17,692    ``r05_routing``
 12  ``97eb318``   final, sign-off     +93.8    0        +9.6   0        84    n/a       ``r06_signoff``
 13  ``0c07a40``   final               +108.6   0        +13.8  2        0     17,657    ``r06_signoff``
-14  ``16f0fcb``   final               +108.6   0        +13.8  2        0     17,657    ``r06_signoff``
+14  ``16f0fcb``   final, sign-off     +120.6   0        +12.9  2        0     17,657    ``r06_signoff``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -39,8 +39,8 @@ from extracted parasitics. Runs 7 to 11 were made on ``f5a0e9b`` with the
 routing stages and changes that the record describes. The
 area of run 7 was not kept.
 
-Run 12 gives the sign-off command's slack and its DRC marker count; the other
-rows give the router's own count. From run 13 on, global routing ends with an
+Runs 12 and 14 give the sign-off command's slack and DRC marker count; the
+other rows give the flow's slack and the router's own count. From run 13 on, global routing ends with an
 overflow of 2 tracks on 2 gcell edges of a clock trunk under its non-default
 rule, and detailed routing finishes with no violation. Run 14 rebuilt nothing
 after synthesis, whose netlist came out equal to run 13's.

@@ -97,8 +97,9 @@ The RTL was frozen at commit `16f0fcb`, with the outline fixed at
 1.043). Since then an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-The whole sign-off run of record `runs/r06_signoff.rst` passed 26 checks and
-failed two. Since then:
+The latest whole sign-off run (`runs/r06_signoff.rst`, section 3) ended
+SIGNOFF OPEN: 28 checks passed and one, `gatesim`, is open in
+`signoff/pending`. The run before it had failed two checks:
 
 - `mutants` passes in CI: tests added for the survivors catch 26 of 30
   mutants over all modules and 16 of 20 in control logic. Mutants 12, 13,
