@@ -96,3 +96,12 @@ load_ff = 10
 [[goal]]
 figure = "bench_ingress_gbps"
 min    = 108.8
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 171.936 x 179.280 um at 56% utilization, never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 30825
