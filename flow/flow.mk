@@ -126,6 +126,10 @@ $(B)/final.odb: $(HASH_DIR)/final.sha
 
 $(B)/final.def $(B)/final.v $(B)/final.spef $(B)/final.sdc: $(B)/final.odb ;
 
+# Files that a stage writes beside its checkpoint
+$(B)/scan_stitch.def $(B)/scan_stitch.v $(B)/scan_chains.json: $(B)/scan_stitch.odb ;
+$(B)/detail_place.def: $(B)/detail_place.odb ;
+
 # -----------------------------------------------------------------------------
 # GDS
 # -----------------------------------------------------------------------------
@@ -139,36 +143,6 @@ $(B)/final.gds: $(B)/final.def $(FLOW_DIR)/gds.py
 	    -rd "lef_files=$(LEF_FILES)" -rd "gds_files=$(GDS_FILES)" -rd "black_boxes=fake.*" \
 	    -r $(FLOW_DIR)/gds.py > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
 	mv $(B)/final.tmp.gds $@
-
-# -----------------------------------------------------------------------------
-# Hand-off views
-# -----------------------------------------------------------------------------
-
-HANDOFF := $(B)/handoff
-MODE_SDC := $(ROOT)/constraints/dpoa_common.sdc $(foreach mode,func shift capture,$(ROOT)/constraints/dpoa_$(mode).sdc)
-
-# One session for each corner's timing view; the slow one also writes the LEF
-run_handoff = mkdir -p $(HANDOFF) $(LOG_DIR) && \
-              STAGE_IN=$(B)/final CORNER=$(1) HANDOFF_DIR=$(HANDOFF) SDC_FILE=$(SDC_FILE) \
-              $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(LOG_DIR)/handoff_$(1).log)
-
-$(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESIGN_TOP).lef: $(B)/final.odb $(FLOW_DIR)/handoff.tcl $(MODE_SDC)
-	$(call run_handoff,slow)
-
-$(HANDOFF)/$(DESIGN_TOP)_fast.lib: $(B)/final.odb $(FLOW_DIR)/handoff.tcl $(MODE_SDC)
-	$(call run_handoff,fast)
-
-$(HANDOFF)/files.done: $(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESIGN_TOP)_fast.lib $(B)/final.gds
-	mkdir -p $(HANDOFF)/constraints
-	cp $(B)/final.gds $(HANDOFF)/$(DESIGN_TOP).gds
-	cp $(B)/final.v $(HANDOFF)/$(DESIGN_TOP).v
-	cp $(B)/final.spef $(HANDOFF)/$(DESIGN_TOP).spef
-	cp $(MODE_SDC) $(HANDOFF)/constraints/
-	touch $@
-
-# Files that a stage writes beside its checkpoint
-$(B)/scan_stitch.def $(B)/scan_stitch.v $(B)/scan_chains.json: $(B)/scan_stitch.odb ;
-$(B)/detail_place.def: $(B)/detail_place.odb ;
 
 # -----------------------------------------------------------------------------
 # Checks after global placement
@@ -204,31 +178,6 @@ $(B)/equiv.pass: $(HASH_DIR)/equiv.sha $(B)/synth/$(DESIGN_TOP).v
 	touch $@
 
 # -----------------------------------------------------------------------------
-# Targets that sign-off does not measure
-# -----------------------------------------------------------------------------
-
-TARGET_MODES   := func shift capture
-TARGET_CORNERS := slow fast
-SCRIPT_DIR     := $(ROOT)/scripts
-
-$(RPT_DIR)/layout_targets.rpt: $(RPT_DIR)/floorplan.rpt $(B)/final.def $(SCRIPT_DIR)/layout_targets.py
-	python3 $(SCRIPT_DIR)/layout_targets.py --floorplan $(RPT_DIR)/floorplan.rpt --def $(B)/final.def > $@.tmp; \
-	    status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
-
-# $(1) mode, $(2) corner
-define clock_target
-$(RPT_DIR)/clock_targets_$(1)_$(2).rpt: $(B)/final.odb $(SCRIPT_DIR)/clock_targets.tcl $(ROOT)/constraints/dpoa_$(1).sdc \
-                                        $(ROOT)/constraints/dpoa_common.sdc $(FLOW_DIR)/settings.tcl
-	STAGE_IN=$(B)/final MODE=$(1) CORNER=$(2) REPORT=$$@.tmp \
-	    $$(call run_layout,$(SCRIPT_DIR)/clock_targets.tcl,$(LOG_DIR)/clock_targets_$(1)_$(2).log) > /dev/null; \
-	    status=$$$$?; cat $$@.tmp 2>/dev/null; tail -1 $(LOG_DIR)/clock_targets_$(1)_$(2).log; \
-	    [ $$$$status -eq 0 ] && mv $$@.tmp $$@
-endef
-$(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET_CORNERS),$(eval $(call clock_target,$(mode),$(corner)))))
-
-CLOCK_TARGET_REPORTS := $(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET_CORNERS),$(RPT_DIR)/clock_targets_$(mode)_$(corner).rpt))
-
-# -----------------------------------------------------------------------------
 # Picture
 # -----------------------------------------------------------------------------
 
@@ -240,6 +189,9 @@ $(B)/$(DESIGN_TOP)_placed.png: $(B)/detail_place.def $(FLOW_DIR)/image.tcl
 
 $(B)/$(DESIGN_TOP)_routed.png: $(B)/final.def $(FLOW_DIR)/image.tcl
 	STAGE_DEF=$(B)/final.def IMAGE=$@ IMAGE_RESOLUTION=0.5 $(call run_image,$(FLOW_DIR)/image.tcl,$(LOG_DIR)/image_routed.log)
+
+include $(FLOW_DIR)/views.mk
+include $(FLOW_DIR)/targets.mk
 
 # -----------------------------------------------------------------------------
 # Targets

@@ -1,0 +1,26 @@
+# -----------------------------------------------------------------------------
+# targets.mk
+# Targets that sign-off does not measure
+# -----------------------------------------------------------------------------
+
+TARGET_MODES   := func shift capture
+TARGET_CORNERS := slow fast
+SCRIPT_DIR     := $(ROOT)/scripts
+
+$(RPT_DIR)/layout_targets.rpt: $(RPT_DIR)/floorplan.rpt $(B)/final.def $(SCRIPT_DIR)/layout_targets.py
+	python3 $(SCRIPT_DIR)/layout_targets.py --floorplan $(RPT_DIR)/floorplan.rpt --def $(B)/final.def > $@.tmp; \
+	    status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
+
+# $(1) mode, $(2) corner
+define clock_target
+$(RPT_DIR)/clock_targets_$(1)_$(2).rpt: $(B)/final.odb $(SCRIPT_DIR)/clock_targets.tcl $(ROOT)/constraints/dpoa_$(1).sdc \
+                                        $(ROOT)/constraints/dpoa_common.sdc $(FLOW_DIR)/settings.tcl
+	STAGE_IN=$(B)/final MODE=$(1) CORNER=$(2) REPORT=$$@.tmp \
+	    $$(call run_layout,$(SCRIPT_DIR)/clock_targets.tcl,$(LOG_DIR)/clock_targets_$(1)_$(2).log) > /dev/null; \
+	    status=$$$$?; cat $$@.tmp 2>/dev/null; tail -1 $(LOG_DIR)/clock_targets_$(1)_$(2).log; \
+	    [ $$$$status -eq 0 ] && mv $$@.tmp $$@
+endef
+$(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET_CORNERS),$(eval $(call clock_target,$(mode),$(corner)))))
+
+CLOCK_TARGET_REPORTS := $(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET_CORNERS),$(RPT_DIR)/clock_targets_$(mode)_$(corner).rpt))
+
