@@ -1,0 +1,32 @@
+# -----------------------------------------------------------------------------
+# reports.mk
+# Reports on the final layout
+# -----------------------------------------------------------------------------
+
+REPORT_MODES := func shift capture
+
+# -----------------------------------------------------------------------------
+# Timing exceptions
+# -----------------------------------------------------------------------------
+
+# One timer session per mode writes the endpoints of each exception, and the
+# report joins them with the reasons written in the constraints.
+# $(1) mode
+define exception_table
+$(RPT_DIR)/exceptions_$(1).tsv: $(B)/final.odb $(B)/final.spef $(ROOT)/scripts/exception_report.tcl \
+                               $(ROOT)/constraints/dpoa_$(1).sdc $(ROOT)/constraints/dpoa_common.sdc
+	mkdir -p $(RPT_DIR) $(LOG_DIR)
+	STAGE_IN=$(B)/final MODE=$(1) TABLE=$$@ \
+	    $$(call run_layout,$(ROOT)/scripts/exception_report.tcl,$(LOG_DIR)/exception_report_$(1).log) > /dev/null
+endef
+$(foreach mode,$(REPORT_MODES),$(eval $(call exception_table,$(mode))))
+
+EXCEPTION_TABLES := $(foreach mode,$(REPORT_MODES),$(RPT_DIR)/exceptions_$(mode).tsv)
+
+$(RPT_DIR)/exceptions.rpt: $(EXCEPTION_TABLES) $(ROOT)/scripts/exception_report.py
+	python3 $(ROOT)/scripts/exception_report.py --layout $(patsubst $(ROOT)/%,%,$(B)/final.odb) \
+	    $(EXCEPTION_TABLES) > $@.tmp
+	mv $@.tmp $@
+
+.PHONY: exceptions
+exceptions: $(RPT_DIR)/exceptions.rpt
