@@ -9,10 +9,9 @@ set_thread_count $THREADS
 
 set corner $::env(CORNER)
 set folder $::env(HANDOFF_DIR)
-file mkdir $folder/sdc
 
 # -----------------------------------------------------------------------------
-# Database and one corner's views
+# Database and one corner's libraries
 # -----------------------------------------------------------------------------
 
 # One corner a session, so that no arc of the view takes another corner's
@@ -24,28 +23,16 @@ foreach lib $libraries {
 }
 
 # -----------------------------------------------------------------------------
-# Constraints
+# Parasitics and constraints
 # -----------------------------------------------------------------------------
 
-# The functional constraints without set_driving_cell, since the view would
-# otherwise count the slow driver into every arc from a port.
-set constraints [file dirname $::env(SDC_FILE)]
-foreach name {dpoa_common.sdc dpoa_func.sdc} {
-    set input  [open $constraints/$name]
-    set output [open $folder/sdc/$name w]
-    foreach line [split [read $input] \n] {
-        if {![string match "set_driving_cell*" [string trim $line]]} {
-            puts $output $line
-        }
-    }
-    close $input
-    close $output
-}
-
+# The functional constraints less set_driving_cell, which make writes into
+# the hand-off folder. The parasitics come first, so that the West budgets
+# are taken against the register nearest the extracted mean arrival.
+read_spef $::env(STAGE_IN).spef
 set ::clock_tree_built 1
 read_sdc $folder/sdc/dpoa_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_IN).spef
 
 # -----------------------------------------------------------------------------
 # Views
