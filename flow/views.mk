@@ -70,14 +70,39 @@ $(HANDOFF)/$(DESIGN_TOP)_scan_chains.txt: $(B)/scan_chains.json $(B)/final.v $(R
 	python3 $(ROOT)/scripts/scan_chains.py --chains $(B)/scan_chains.json --netlist $(B)/final.v \
 	    --lef $(LEF_FILES) --out $@
 
-$(HANDOFF)/files.done: $(VIEW_FILES)
+# -----------------------------------------------------------------------------
+# Read-back check
+# -----------------------------------------------------------------------------
+
+# $(call run_view_timing,ROLE,CORNER)
+run_view_timing = ROLE=$(1) CORNER=$(2) STAGE_IN=$(B)/final HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(VIEW_CHECK) \
+                  $(call run_layout,$(ROOT)/scripts/view_timing.tcl,$(LOG_DIR)/view_timing_$(1)_$(2).log) > /dev/null || \
+                  { tail -3 $(LOG_DIR)/view_timing_$(1)_$(2).log; exit 1; }
+
+# $(call check_views,REPORT): LEF pins against the DEF, and each Liberty
+# view against the block timed at its corner
+check_views = rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK) $(LOG_DIR) && \
+              $(foreach corner,$(VIEW_CORNERS),($(call run_view_timing,block,$(corner))) && \
+                                               ($(call run_view_timing,view,$(corner))) && ) \
+              python3 $(ROOT)/scripts/check_views.py --top $(DESIGN_TOP) --lef $(HANDOFF)/$(DESIGN_TOP).lef \
+                  --def $(B)/final.def --timing $(VIEW_CHECK) --corners $(VIEW_CORNERS) > $(1).tmp; \
+              status=$$?; cat $(1).tmp 2>/dev/null; [ $$status -eq 0 ] && mv $(1).tmp $(1)
+
+$(HANDOFF)/views_check.rpt: $(VIEW_FILES) $(B)/final.odb $(ROOT)/scripts/view_timing.tcl $(ROOT)/scripts/check_views.py
+	$(call check_views,$@)
+
+$(HANDOFF)/files.done: $(VIEW_FILES) $(HANDOFF)/views_check.rpt
 	touch $@
 
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: update-views
+.PHONY: check-views update-views
+
+# The read-back check on the views as they stand, without remaking them
+check-views:
+	$(call check_views,$(HANDOFF)/views_check.rpt)
 
 # Copy the generated tables into views/ for a commit
 update-views: $(HANDOFF)/files.done
