@@ -20,12 +20,23 @@ set SKEW_LIMIT       80.0
 set CORE_INSERTION   350.0
 set CORE_WINDOW      25.0
 set OTHER_INSERTION  350.0
-set CLOCK_PORTS      {core_clk lnk_clk pclk scan_clk}
+
+# The clock that drives each domain's tree in each mode
+set MODE_CLOCKS {
+    func    {core core_clk lnk lnk_clk  pclk pclk}
+    shift   {core scan_clk lnk scan_clk pclk scan_clk}
+    capture {core core_clk lnk lnk_clk  pclk scan_clk}
+}
 
 proc fail {message} {
     puts stderr "clock_targets: $message"
     exit 1
 }
+
+if {![dict exists $MODE_CLOCKS $mode]} {
+    fail "unknown mode $mode"
+}
+set expected [dict get $MODE_CLOCKS $mode]
 
 # -----------------------------------------------------------------------------
 # Layout, one corner and the mode's constraints
@@ -55,10 +66,12 @@ foreach lib $libraries {
 }
 set block [ord::get_db_block]
 
+# Parasitics ahead of the constraints, so that the West budgets are taken
+# against the register nearest the extracted mean arrival
+read_spef $::env(STAGE_IN).spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_IN).spef
 
 # -----------------------------------------------------------------------------
 # Sinks of each domain
@@ -71,28 +84,41 @@ proc sta_pin {iterm} {
 }
 
 array set sinks {}
+set strays {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[root_of $name] ne ""} {
         continue
     }
+    set terms {}
     if {[[$inst getMaster] isBlock]} {
         foreach pin $MACRO_CLOCK_PINS {
             set term [$inst findITerm $pin]
             if {$term ne "NULL" && $term ne "" && [$term getNet] ne "NULL"} {
-                lappend sinks([trace_domain [$term getNet]]) [sta_pin $term]
+                lappend terms $term
             }
         }
-        continue
+    } else {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+            continue
+        }
+        if {[$clock_pin getNet] eq "NULL"} {
+            fail "$name has an unconnected clock pin"
+        }
+        lappend terms $clock_pin
     }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
-        continue
+    foreach term $terms {
+        set domain [trace_domain [$term getNet]]
+        if {$domain eq ""} {
+            lappend strays "$name/[[$term getMTerm] getName]"
+        } else {
+            lappend sinks($domain) [sta_pin $term]
+        }
     }
-    if {[$clock_pin getNet] eq "NULL"} {
-        fail "$name has an unconnected clock pin"
-    }
-    lappend sinks([trace_domain [$clock_pin getNet]]) [sta_pin $clock_pin]
+}
+if {[llength $strays] > 0} {
+    fail "[llength $strays] clock pins belong to no domain, such as [lrange $strays 0 2]"
 }
 
 # -----------------------------------------------------------------------------
@@ -103,8 +129,8 @@ foreach inst [$block getInsts] {
 # 5 % derate does not count as skew. Every sink is a rising-edge register.
 set report [open $::env(REPORT) w]
 set misses 0
-puts $report [format "%-6s %-6s %-6s %-9s %6s %9s %9s %9s %9s  %s" \
-    mode corner domain clock sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)" result]
+puts $report [format "%-7s %-6s %-6s %-9s %6s %9s %9s %9s %9s  %-10s %s" \
+    mode corner domain clock sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)" insertion result]
 
 foreach {domain root port} $CLOCK_ROOTS {
     if {![info exists sinks($domain)]} {
@@ -118,50 +144,57 @@ foreach {domain root port} $CLOCK_ROOTS {
             lappend arrivals([get_name $clock]) [expr {($early + $late) / 2.0}]
         }
     }
-    if {[array size arrivals] == 0} {
-        fail "no clock reaches domain $domain in mode $mode"
+    set found [lsort [array names arrivals]]
+    set wanted [dict get $expected $domain]
+    if {$found ne [list $wanted]} {
+        fail "domain $domain is clocked by {$found} in mode $mode, not by $wanted"
     }
-    foreach clock [lsort [array names arrivals]] {
-        set values $arrivals($clock)
-        if {[llength $values] != [llength $sinks($domain)]} {
-            fail "$clock reaches [llength $values] of [llength $sinks($domain)] sinks of $domain in mode $mode"
-        }
-        set least [tcl::mathfunc::min {*}$values]
-        set most  [tcl::mathfunc::max {*}$values]
-        set mean  [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        set skew  [expr {$most - $least}]
+    set values $arrivals($wanted)
+    if {[llength $values] != [llength $sinks($domain)]} {
+        fail "$wanted reaches [llength $values] of [llength $sinks($domain)] sinks of $domain in mode $mode"
+    }
+    set least [tcl::mathfunc::min {*}$values]
+    set most  [tcl::mathfunc::max {*}$values]
+    set mean  [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set skew  [expr {$most - $least}]
 
-        set result ok
-        if {$skew > $SKEW_LIMIT} {
-            set result "skew over $SKEW_LIMIT"
-        }
+    set result ok
+    if {$skew > $SKEW_LIMIT} {
+        set result "skew over $SKEW_LIMIT"
+    }
 
-        # Insertion from the clock pin, only where the functional clock
-        # drives the tree. The fast corner is reported, not judged, for core.
-        if {$clock eq $port} {
-            if {$domain eq "core" && $corner eq "slow"} {
-                if {abs($mean - $CORE_INSERTION) > $CORE_WINDOW} {
-                    set result "insertion outside $CORE_INSERTION +/- $CORE_WINDOW"
-                }
-            } elseif {$domain ne "core" && $mean > $OTHER_INSERTION} {
+    # Insertion from the clock pin, only where the functional clock drives
+    # the tree. The fast corner of core_clk is reported, not judged.
+    set insertion -
+    if {$wanted eq $port} {
+        if {$domain eq "core" && $corner eq "slow"} {
+            set insertion "[expr {int($CORE_INSERTION)}]+/-[expr {int($CORE_WINDOW)}]"
+            if {abs($mean - $CORE_INSERTION) > $CORE_WINDOW} {
+                set result "insertion outside $CORE_INSERTION +/- $CORE_WINDOW"
+            }
+        } elseif {$domain eq "core"} {
+            set insertion reported
+        } else {
+            set insertion "<=[expr {int($OTHER_INSERTION)}]"
+            if {$mean > $OTHER_INSERTION} {
                 set result "insertion over $OTHER_INSERTION"
             }
         }
-        if {$result ne "ok"} {
-            incr misses
-        }
-        puts $report [format "%-6s %-6s %-6s %-9s %6d %9.1f %9.1f %9.1f %9.1f  %s" \
-            $mode $corner $domain $clock [llength $values] $least $mean $most $skew $result]
     }
+    if {$result ne "ok"} {
+        incr misses
+    }
+    puts $report [format "%-7s %-6s %-6s %-9s %6d %9.1f %9.1f %9.1f %9.1f  %-10s %s" \
+        $mode $corner $domain $wanted [llength $values] $least $mean $most $skew $insertion $result]
 }
 
 # -----------------------------------------------------------------------------
 # Slew on every pin of the trees
 # -----------------------------------------------------------------------------
 
-# The trees are walked from each clock port through buffers, gates, muxes
+# The trees are walked from each clock's port through buffers, gates, muxes
 # and the clock pins of clock gates, down to the register and macro clock
-# pins. Only pins that carry a clock in this mode are read.
+# pins. Only pins that carry that clock in this mode are read.
 proc tree_pins {port} {
     global block
     set bterm [$block findBTerm $port]
@@ -206,25 +239,35 @@ proc tree_pins {port} {
     return [lsort -unique $pins]
 }
 
-# Pins over their limit, from the timer's own check of the SDC and Liberty
+# Pins over their limit, as the timer judges them against the SDC and the
+# Liberty files. Every violator that the timer counts must be read here, so
+# that a change of the report's layout cannot pass for no violation.
 with_output_to_variable violators {report_check_types -max_slew -violators}
 array set over {}
 foreach line [split $violators \n] {
-    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> name slack]} {
-        set over($name) $slack
+    if {[regexp {^\s*(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> name limit slew slack]} {
+        set over($name) $limit
     }
+}
+set counted [sta::max_slew_violation_count]
+if {[array size over] != $counted} {
+    fail "read [array size over] of the timer's $counted slew violators"
 }
 
 puts $report ""
-puts $report [format "%-6s %-6s %-9s %6s %11s  %-44s %s" mode corner port pins "worst (ps)" "worst pin" result]
-foreach port $CLOCK_PORTS {
+puts $report [format "%-7s %-6s %-9s %6s %11s  %-6s %s" mode corner clock pins "worst (ps)" result "worst pin"]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set sources [get_property [get_clocks $clock] sources]
+    if {[llength $sources] != 1 || ![get_property [lindex $sources 0] is_port]} {
+        fail "clock $clock has no single port as its source"
+    }
     set pins  0
     set worst 0.0
     set where ""
-    set result ok
-    foreach term [tree_pins $port] {
+    set beyond {}
+    foreach term [tree_pins [get_full_name [lindex $sources 0]]] {
         set pin [sta_pin $term]
-        if {[llength [get_property $pin clocks]] == 0} {
+        if {$clock ni [lmap carried [get_property $pin clocks] {get_name $carried}]} {
             continue
         }
         incr pins
@@ -235,13 +278,19 @@ foreach port $CLOCK_PORTS {
             set where $name
         }
         if {[info exists over($name)]} {
-            set result "over its limit at $name"
+            lappend beyond "$name (limit $over($name) ps)"
         }
     }
-    if {$result ne "ok"} {
+    if {$pins == 0} {
+        fail "no pin carries $clock in mode $mode"
+    }
+    set result ok
+    if {[llength $beyond] > 0} {
+        set result MISS
+        set where "[llength $beyond] pins over their limit, such as [lindex $beyond 0]"
         incr misses
     }
-    puts $report [format "%-6s %-6s %-9s %6d %11.1f  %-44s %s" $mode $corner $port $pins $worst $where $result]
+    puts $report [format "%-7s %-6s %-9s %6d %11.1f  %-6s %s" $mode $corner $clock $pins $worst $result $where]
 }
 close $report
 
