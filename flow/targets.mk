@@ -13,14 +13,22 @@ $(RPT_DIR)/layout_targets.rpt: $(RPT_DIR)/floorplan.rpt $(B)/final.def $(SCRIPT_
 
 # $(1) mode, $(2) corner
 define clock_target
-$(RPT_DIR)/clock_targets_$(1)_$(2).rpt: $(B)/final.odb $(SCRIPT_DIR)/clock_targets.tcl $(ROOT)/constraints/dpoa_$(1).sdc \
-                                        $(ROOT)/constraints/dpoa_common.sdc $(FLOW_DIR)/settings.tcl
+$(RPT_DIR)/clock_targets_$(1)_$(2).rpt: $(B)/final.odb $(B)/final.spef $(SCRIPT_DIR)/clock_targets.tcl \
+                                        $(ROOT)/constraints/dpoa_$(1).sdc $(ROOT)/constraints/dpoa_common.sdc \
+                                        $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_domains.tcl
+	mkdir -p $(RPT_DIR) $(LOG_DIR)
+	rm -f $$@.tmp
 	STAGE_IN=$(B)/final MODE=$(1) CORNER=$(2) REPORT=$$@.tmp \
 	    $$(call run_layout,$(SCRIPT_DIR)/clock_targets.tcl,$(LOG_DIR)/clock_targets_$(1)_$(2).log) > /dev/null; \
-	    status=$$$$?; cat $$@.tmp 2>/dev/null; tail -1 $(LOG_DIR)/clock_targets_$(1)_$(2).log; \
-	    [ $$$$status -eq 0 ] && mv $$@.tmp $$@
+	    status=$$$$?; cat $$@.tmp 2>/dev/null; \
+	    if [ $$$$status -ne 0 ]; then tail -3 $(LOG_DIR)/clock_targets_$(1)_$(2).log; exit 1; fi; mv $$@.tmp $$@
 endef
 $(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET_CORNERS),$(eval $(call clock_target,$(mode),$(corner)))))
 
 CLOCK_TARGET_REPORTS := $(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET_CORNERS),$(RPT_DIR)/clock_targets_$(mode)_$(corner).rpt))
 
+# Worst figure of each target, and every tree, for the README and run records
+$(RPT_DIR)/targets_summary.rst: $(RPT_DIR)/layout_targets.rpt $(CLOCK_TARGET_REPORTS) $(SCRIPT_DIR)/targets_summary.py
+	python3 $(SCRIPT_DIR)/targets_summary.py --reports $(RPT_DIR) --layout $(B)/final.odb --out $@ || { rm -f $@; exit 1; }
+
+targets: $(RPT_DIR)/targets_summary.rst

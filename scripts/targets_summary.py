@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# targets_summary.py
+# Worst figure of each target, over modes and corners
+# -----------------------------------------------------------------------------
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+MODES = ["func", "shift", "capture"]
+CORNERS = {"slow": "SS", "fast": "FF"}
+DOMAIN_CLOCKS = {"core": "core_clk", "lnk": "lnk_clk", "pclk": "pclk"}
+CORE_INSERTION = 350.0
+
+TREE_HEADER = "mode corner domain clock sinks min (ps) mean (ps) max (ps) skew (ps) insertion result"
+SLEW_HEADER = "mode corner clock pins worst (ps) result worst pin"
+LAYOUT_HEADER = "target measured limit result"
+
+
+class Unreadable(Exception):
+    pass
+
+
+# -----------------------------------------------------------------------------
+# Readers
+# -----------------------------------------------------------------------------
+
+def read_clock_report(path, mode, corner):
+    """Tree rows and slew rows of one clock target report."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    trees, slews, table = [], [], None
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if " ".join(words) == TREE_HEADER:
+            table = trees
+            continue
+        if " ".join(words) == SLEW_HEADER:
+            table = slews
+            continue
+        if table is None or words[:2] != [mode, corner]:
+            raise Unreadable(f"{path}: cannot read the line '{line}'")
+        try:
+            if table is trees and len(words) >= 11:
+                table.append({"mode": mode, "corner": corner, "domain": words[2], "clock": words[3],
+                              "sinks": int(words[4]), "min": float(words[5]), "mean": float(words[6]),
+                              "max": float(words[7]), "skew": float(words[8]), "insertion": words[9],
+                              "result": " ".join(words[10:])})
+            elif table is slews and len(words) >= 6:
+                table.append({"mode": mode, "corner": corner, "clock": words[2], "pins": int(words[3]),
+                              "worst": float(words[4]), "result": words[5], "pin": " ".join(words[6:])})
+            else:
+                raise ValueError
+        except ValueError:
+            raise Unreadable(f"{path}: cannot read the line '{line}'")
+    if not trees or not slews:
+        raise Unreadable(f"{path} lacks its tree or its slew table")
+    return trees, slews
+
+
+def read_layout_report(path):
+    try:
+        lines = [line for line in Path(path).read_text().splitlines() if line.strip()]
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    if not lines or " ".join(lines[0].split()) != LAYOUT_HEADER:
+        raise Unreadable(f"{path} has no table of layout targets")
+    rows = []
+    for line in lines[1:]:
+        fields = [line[0:35].strip(), line[35:58].strip(), line[58:75].strip(), line[75:].strip()]
+        if not all(fields) or fields[3] not in ("ok", "MISS"):
+            raise Unreadable(f"{path}: cannot read the line '{line}'")
+        rows.append(fields)
+    return rows
+
+
+# -----------------------------------------------------------------------------
+# Tables
+# -----------------------------------------------------------------------------
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def place(row):
+    return [row["mode"], CORNERS[row["corner"]]]
+
+
+def verdict(rows):
+    return "met" if all(row["result"] == "ok" for row in rows) else "MISSED"
+
+
+def summary_rows(trees, slews, layout):
+    rows = []
+
+    worst = max(trees, key=lambda row: row["skew"])
+    rows.append(["Skew within a domain", "<= 80 ps", f"{worst['skew']:.1f} ps",
+                 f"{worst['domain']} ({worst['clock']})", *place(worst), verdict(trees)])
+
+    core = [row for row in trees if row["insertion"].startswith("350")]
+    if not core:
+        raise Unreadable("no report judges the core_clk insertion at SS")
+    worst = max(core, key=lambda row: abs(row["mean"] - CORE_INSERTION))
+    rows.append(["core_clk insertion at SS", "350 +/- 25 ps", f"{worst['mean']:.1f} ps",
+                 "core (core_clk)", *place(worst), verdict(core)])
+
+    for domain in ("lnk", "pclk"):
+        judged = [row for row in trees if row["domain"] == domain and row["insertion"].startswith("<=")]
+        if not judged:
+            raise Unreadable(f"no report judges the {DOMAIN_CLOCKS[domain]} insertion")
+        worst = max(judged, key=lambda row: row["mean"])
+        rows.append([f"{DOMAIN_CLOCKS[domain]} insertion", "<= 350 ps", f"{worst['mean']:.1f} ps",
+                     f"{domain} ({worst['clock']})", *place(worst), verdict(judged)])
+
+    reported = [row for row in trees if row["insertion"] == "reported"]
+    if not reported:
+        raise Unreadable("no report gives the core_clk insertion at FF")
+    low = min(reported, key=lambda row: row["mean"])
+    high = max(reported, key=lambda row: row["mean"])
+    rows.append(["core_clk insertion at FF", "reported", f"{low['mean']:.1f} to {high['mean']:.1f} ps",
+                 "core (core_clk)", ", ".join(sorted({row["mode"] for row in reported}, key=MODES.index)),
+                 "FF", "reported"])
+
+    worst = max(slews, key=lambda row: row["worst"])
+    rows.append(["Clock-tree slew", "the timer's limits", f"{worst['worst']:.1f} ps",
+                 worst["clock"], *place(worst), verdict(slews)])
+
+    for name, measured, limit, result in layout:
+        rows.append([name[0].upper() + name[1:], limit, measured, "", "", "", "met" if result == "ok" else "MISSED"])
+    return rows
+
+
+def revision(root):
+    try:
+        done = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"], cwd=root,
+                              capture_output=True, text=True, check=True)
+        return done.stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", required=True, help="folder of the target reports")
+    parser.add_argument("--layout", required=True, help="final layout database, named in the summary")
+    parser.add_argument("--out", required=True, help="summary to write (reStructuredText)")
+    args = parser.parse_args()
+
+    trees, slews = [], []
+    try:
+        for mode in MODES:
+            for corner in CORNERS:
+                tree_rows, slew_rows = read_clock_report(f"{args.reports}/clock_targets_{mode}_{corner}.rpt",
+                                                         mode, corner)
+                trees += tree_rows
+                slews += slew_rows
+        layout = read_layout_report(f"{args.reports}/layout_targets.rpt")
+        rows = summary_rows(trees, slews, layout)
+    except Unreadable as error:
+        print(f"targets_summary: {error}", file=sys.stderr)
+        return 1
+
+    layout_file = Path(args.layout)
+    source = f"The figures were measured on {layout_file.name} at commit {revision(Path(__file__).resolve().parent)}"
+    if layout_file.exists():
+        stamp = subprocess.run(["date", "-u", "-r", str(layout_file), "+%Y-%m-%d %H:%M UTC"],
+                               capture_output=True, text=True).stdout.strip()
+        source += f", written {stamp}"
+    header = ["Target", "Limit", "Worst", "Domain", "Mode", "Corner", "Result"]
+
+    text = [
+        "Targets against measured figures",
+        "================================",
+        "",
+        f"{source}.",
+        "Insertion is the mean arrival at the registers and SRAM clock pins of a",
+        "domain, from its clock pin through the controller, and skew is the spread",
+        "of those arrivals.",
+        "",
+        "The worst figure of each target over the modes func, shift and capture",
+        "at SS and FF is given below.",
+        "",
+        rst_table(header, rows),
+        "",
+        "Every tree of every mode and corner is given below.",
+        "",
+        rst_table(["Mode", "Corner", "Domain", "Clock", "Sinks", "Min (ps)", "Mean (ps)", "Max (ps)",
+                   "Skew (ps)", "Insertion", "Result"],
+                  [[row["mode"], CORNERS[row["corner"]], row["domain"], row["clock"], row["sinks"],
+                    f"{row['min']:.1f}", f"{row['mean']:.1f}", f"{row['max']:.1f}", f"{row['skew']:.1f}",
+                    row["insertion"], row["result"]] for row in trees]),
+        "",
+        "The slew at every pin that carries each clock is given below.",
+        "",
+        rst_table(["Mode", "Corner", "Clock", "Pins", "Worst (ps)", "Result", "Worst pin"],
+                  [[row["mode"], CORNERS[row["corner"]], row["clock"], row["pins"], f"{row['worst']:.1f}",
+                    row["result"], row["pin"]] for row in slews]),
+        "",
+    ]
+
+    # The same small table in the README's own format
+    markdown = [f"| {' | '.join(header)} |", f"|{'---|' * len(header)}"]
+    markdown += [f"| {' | '.join(str(cell) for cell in row)} |" for row in rows]
+    Path(args.out).with_suffix(".md").write_text("\n".join(markdown) + "\n")
+    Path(args.out).write_text("\n".join(text))
+    print(rst_table(header, rows))
+    missed = [row[0] for row in rows if row[-1] == "MISSED"]
+    if missed:
+        print(f"targets_summary: missed {', '.join(missed)}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
