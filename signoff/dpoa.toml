@@ -139,3 +139,56 @@ reason = "held snapshot words, loaded when the synchronized request toggle chang
 scheme = "qualified"
 from   = ["u_registers.u_core_agent.status_words", "u_registers.u_link_agent.status_words", "u_registers.u_core_agent.status_events", "u_registers.u_link_agent.status_events"]
 reason = "held status words and event flags, captured when the synchronized status toggle changes and stable until acknowledged"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Generated from the routed DEF, the stitch record and the routed netlist by
+# make handoff, and committed by make update-views
+[[rebuilt]]
+committed = "views/dpoa_pins.txt"
+built     = "build/dpoa/handoff/dpoa_pins.txt"
+
+[[rebuilt]]
+committed = "views/dpoa_scan_chains.txt"
+built     = "build/dpoa/handoff/dpoa_scan_chains.txt"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+
+# Each command holds the layout stages with make -o, so that the copy of the
+# build that sign-off plants a fault in reruns only the check. The held files
+# are named by the copy's own path.
+
+# Floorplan and scan check: one West pin moved from M4 to M3
+[[fault]]
+name    = "floorplan_pin_layer"
+build   = "perl -0pi -e 's/(- ing_valid \\+ NET ing_valid .*?\\+ LAYER )M4/${1}M3/s' build/dpoa/scan_stitch.def"
+command = "make -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" check-floorplan THREADS=2"
+says    = "FAIL  pin sides and layers"
+needs   = ["build/dpoa/scan_stitch.def", "build/dpoa/scan_chains.json"]
+
+# Clock targets: a clock-path slew limit that the trees miss
+[[fault]]
+patch   = "tests/faults/clock_path_slew_limit.patch"
+command = "make -o \"$(pwd -P)/build/dpoa/hash/final.sha\" targets THREADS=2"
+says    = "pins over their limit"
+needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef"]
+
+# Layout targets: the floorplan's utilization a point off
+[[fault]]
+name    = "layout_utilization"
+build   = "sed -i 's/^utilization .*/utilization                       57.10 %/' build/dpoa/reports/floorplan.rpt"
+command = "make -o \"$(pwd -P)/build/dpoa/hash/final.sha\" targets THREADS=2"
+says    = "MISS"
+needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef"]
+
+# View check: the setup arc of one West input moved by 20 ps in the SS view
+[[fault]]
+name    = "view_setup_arc"
+build   = "python3 tests/faults/shift_liberty_arc.py build/dpoa/handoff/dpoa_slow.lib --pin ing_valid --timing-type setup_rising --shift 20"
+command = "make check-views THREADS=2"
+says    = "differs from the block by"
+needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef", "build/dpoa/handoff/dpoa.lef"]
