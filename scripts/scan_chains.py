@@ -180,9 +180,13 @@ def main():
         for chain in sorted(record["chains"], key=lambda entry: entry["index"]):
             flops, inversions = trace(netlist, chain["scan_in"], chain["scan_out"])
             names = [name.replace("\\", "") for name in chain["flops"]]
-            if flops != names:
-                problems.append(f"chain {chain['index']}: the netlist holds {len(flops)} flops, "
-                                f"the stitch record {len(names)}, or in another order")
+            if len(flops) != len(names):
+                problems.append(f"chain {chain['index']}: the netlist holds {len(flops)} flops "
+                                f"and the stitch record {len(names)}")
+            elif flops != names:
+                position = next(index for index, pair in enumerate(zip(flops, names)) if pair[0] != pair[1])
+                problems.append(f"chain {chain['index']}: the netlist has {flops[position]} at position "
+                                f"{position}, the stitch record {names[position]}")
             if bool(inversions % 2) != chain["scan_out_inverted"]:
                 problems.append(f"chain {chain['index']}: the netlist inverts {inversions} times")
             rows.append((chain["index"], chain["domain"], len(flops), chain["scan_in"], chain["scan_out"],
