@@ -55,7 +55,7 @@ ci: test-model clocking ci-function ci-place equiv ci-early
 .PHONY: signoff own-checks
 
 # The project's own scripts beside the sign-off command
-own-checks: scan-sim capture-sim reset-sim targets check-floorplan
+own-checks: scan-sim capture-sim reset-sim targets check-floorplan check-views
 
 # A clean rebuild to GDS, the sign-off command, then the own scripts
 signoff:

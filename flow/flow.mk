@@ -192,6 +192,7 @@ $(B)/$(DESIGN_TOP)_routed.png: $(B)/final.def $(FLOW_DIR)/image.tcl
 
 include $(FLOW_DIR)/views.mk
 include $(FLOW_DIR)/targets.mk
+include $(FLOW_DIR)/reports.mk
 
 # -----------------------------------------------------------------------------
 # Targets
