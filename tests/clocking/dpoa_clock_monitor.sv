@@ -6,8 +6,9 @@
 `timescale 1ps/1ps
 
 module dpoa_clock_monitor #(
-  parameter string NAME      = "clock",
-  parameter int    SHORTEST  = 500
+  parameter string NAME          = "clock",
+  parameter real   SHORTEST_HIGH = 500.0,
+  parameter real   SHORTEST_LOW  = 500.0
 ) (
   input logic clk,
   input logic enable
@@ -48,9 +49,9 @@ module dpoa_clock_monitor #(
       if (last_low < shortest_low) begin
         shortest_low = last_low;
       end
-      if (last_low < SHORTEST) begin
+      if (last_low < SHORTEST_LOW) begin
         runts = runts + 1;
-        $error("%s: low phase of %0.0f ps ends at %0.0f ps", NAME, last_low, $realtime);
+        $error("%s: low phase of %0.1f ps ends at %0.0f ps", NAME, last_low, $realtime);
       end
     end
     if (enable) begin
@@ -67,9 +68,9 @@ module dpoa_clock_monitor #(
       if (last_high < shortest_high) begin
         shortest_high = last_high;
       end
-      if (last_high < SHORTEST) begin
+      if (last_high < SHORTEST_HIGH) begin
         runts = runts + 1;
-        $error("%s: high phase of %0.0f ps ends at %0.0f ps", NAME, last_high, $realtime);
+        $error("%s: high phase of %0.1f ps ends at %0.0f ps", NAME, last_high, $realtime);
       end
     end
     last_fall = $realtime;

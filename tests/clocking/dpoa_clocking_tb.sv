@@ -38,37 +38,14 @@ module dpoa_clocking_tb;
   logic        monitor_enable;
   logic [63:0] power_up_draw;
   int unsigned scan_clk_edges;
-  int unsigned passed;
-  int unsigned failed;
 
   // ----------------------------------------------------------------------------
   // Clocks
   // ----------------------------------------------------------------------------
 
-  // Each functional clock starts at a random phase
-  initial begin
-    core_clk = 1'b0;
-    #($urandom_range(2 * CORE_HALF, 1));
-    forever begin
-      #(CORE_HALF) core_clk = ~core_clk;
-    end
-  end
-
-  initial begin
-    lnk_clk = 1'b0;
-    #($urandom_range(2 * LNK_HALF, 1));
-    forever begin
-      #(LNK_HALF) lnk_clk = ~lnk_clk;
-    end
-  end
-
-  initial begin
-    pclk = 1'b0;
-    #($urandom_range(2 * PCLK_HALF, 1));
-    forever begin
-      #(PCLK_HALF) pclk = ~pclk;
-    end
-  end
+  dpoa_clock_source #(.HALF (CORE_HALF)) u_core_source (.run (1'b1), .clk (core_clk));
+  dpoa_clock_source #(.HALF (LNK_HALF))  u_lnk_source  (.run (1'b1), .clk (lnk_clk));
+  dpoa_clock_source #(.HALF (PCLK_HALF)) u_pclk_source (.run (1'b1), .clk (pclk));
 
   always @(posedge scan_clk) begin
     scan_clk_edges = scan_clk_edges + 1;
@@ -117,24 +94,27 @@ module dpoa_clocking_tb;
   // ----------------------------------------------------------------------------
 
   dpoa_clock_monitor #(
-    .NAME     ("core root"),
-    .SHORTEST (CORE_HALF - 1)
+    .NAME          ("core root"),
+    .SHORTEST_HIGH (CORE_HALF - 1),
+    .SHORTEST_LOW  (CORE_HALF - 1)
   ) u_core_sink (
     .clk    (core_root),
     .enable (monitor_enable)
   );
 
   dpoa_clock_monitor #(
-    .NAME     ("link root"),
-    .SHORTEST (LNK_HALF - 1)
+    .NAME          ("link root"),
+    .SHORTEST_HIGH (LNK_HALF - 1),
+    .SHORTEST_LOW  (LNK_HALF - 1)
   ) u_lnk_sink (
     .clk    (lnk_root),
     .enable (monitor_enable)
   );
 
   dpoa_clock_monitor #(
-    .NAME     ("pclk root"),
-    .SHORTEST (PCLK_HALF - 1)
+    .NAME          ("pclk root"),
+    .SHORTEST_HIGH (PCLK_HALF - 1),
+    .SHORTEST_LOW  (PCLK_HALF - 1)
   ) u_apb_sink (
     .clk    (apb_root),
     .enable (monitor_enable)
@@ -144,32 +124,7 @@ module dpoa_clocking_tb;
   // Checks
   // ----------------------------------------------------------------------------
 
-  task automatic check(input bit good, input string what);
-    if (good) begin
-      passed = passed + 1;
-    end else begin
-      failed = failed + 1;
-      $error("%s", what);
-    end
-  endtask
-
-  task automatic check_count(input string what, input int unsigned seen, input int unsigned wanted);
-    check(seen == wanted, $sformatf("%s: %0d rising edges, expected %0d", what, seen, wanted));
-  endtask
-
-  // Free-running clock over a window: either whole number of its periods
-  task automatic check_running(input string what, input int unsigned seen, input int window, input int half);
-    int unsigned fewest;
-    fewest = window / (2 * half);
-    check(seen == fewest || seen == fewest + 1,
-          $sformatf("%s: %0d rising edges in %0d ps, expected %0d or %0d", what, seen, window, fewest, fewest + 1));
-  endtask
-
-  // The last pulse at a root came at the functional rate
-  task automatic check_rate(input string what, input realtime high, input realtime period, input int half);
-    check(high == half, $sformatf("%s: last high phase %0.0f ps, expected %0d", what, high, half));
-    check(period == 2 * half, $sformatf("%s: last period %0.0f ps, expected %0d", what, period, 2 * half));
-  endtask
+  `include "dpoa_bench_checks.svh"
 
   // Each mode's selects, as the constraints state them on the cells' pins
   task automatic check_selects(input string mode);
@@ -419,13 +374,7 @@ module dpoa_clocking_tb;
     leave_test();
 
     failed = failed + u_core_sink.runts + u_lnk_sink.runts + u_apb_sink.runts;
-    $display("clocking: %0d passed, %0d failed", passed, failed);
-    if (failed == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_bench("clocking");
   end
 
   initial begin

@@ -18,25 +18,17 @@ module dpoa_reset_sync_tb;
   logic ready_q;
 
   int unsigned edges;
-  int unsigned passed;
-  int unsigned failed;
 
   // ----------------------------------------------------------------------------
   // Design
   // ----------------------------------------------------------------------------
 
-  initial begin
-    clk = 1'b0;
-    #($urandom_range(2 * HALF, 1));
-    forever begin
-      #(HALF);
-      if (clock_running) begin
-        clk = ~clk;
-      end else begin
-        clk = 1'b0;
-      end
-    end
-  end
+  dpoa_clock_source #(
+    .HALF (HALF)
+  ) u_source (
+    .run (clock_running),
+    .clk (clk)
+  );
 
   always @(posedge clk) begin
     edges = edges + 1;
@@ -59,14 +51,7 @@ module dpoa_reset_sync_tb;
   // Checks
   // ----------------------------------------------------------------------------
 
-  task automatic check(input bit good, input string what);
-    if (good) begin
-      passed = passed + 1;
-    end else begin
-      failed = failed + 1;
-      $error("%s", what);
-    end
-  endtask
+  `include "dpoa_bench_checks.svh"
 
   // At every edge in func, reset_n takes what reset_next_n held, and the
   // registered ready is low in every cycle in which reset_n is low.
@@ -167,13 +152,7 @@ module dpoa_reset_sync_tb;
     scan_mode = 1'b0;
     repeat (8) @(posedge clk);
 
-    $display("reset_sync: %0d passed, %0d failed", passed, failed);
-    if (failed == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_bench("reset_sync");
   end
 
   initial begin

@@ -35,7 +35,9 @@ if [[ -n $fault ]]; then
 fi
 
 cat > "$out/controllers.f" <<LIST
++incdir+$root/tests/clocking
 $root/tests/clocking/dpoa_clocking_tb.sv
+$root/tests/clocking/dpoa_clock_source.sv
 $root/tests/clocking/dpoa_clock_monitor.sv
 $out/rtl/dpoa_occ.sv
 $out/rtl/dpoa_clock_mux.sv
@@ -45,7 +47,9 @@ $models
 LIST
 
 cat > "$out/reset.f" <<LIST
++incdir+$root/tests/clocking
 $root/tests/clocking/dpoa_reset_sync_tb.sv
+$root/tests/clocking/dpoa_clock_source.sv
 $out/rtl/dpoa_reset_sync.sv
 LIST
 

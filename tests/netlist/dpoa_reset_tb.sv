@@ -35,30 +35,14 @@ module dpoa_reset_tb;
   logic [15:0]  scan_out;
 
   logic         watching;
-  int unsigned  passed;
-  int unsigned  failed;
 
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
 
-  initial begin
-    core_clk = 1'b0;
-    #($urandom_range(2 * CORE_HALF, 1));
-    forever #(CORE_HALF) core_clk = ~core_clk;
-  end
-
-  initial begin
-    lnk_clk = 1'b0;
-    #($urandom_range(2 * LNK_HALF, 1));
-    forever #(LNK_HALF) lnk_clk = ~lnk_clk;
-  end
-
-  initial begin
-    pclk = 1'b0;
-    #($urandom_range(2 * PCLK_HALF, 1));
-    forever #(PCLK_HALF) pclk = ~pclk;
-  end
+  dpoa_clock_source #(.HALF (CORE_HALF)) u_core_source (.run (1'b1), .clk (core_clk));
+  dpoa_clock_source #(.HALF (LNK_HALF))  u_lnk_source  (.run (1'b1), .clk (lnk_clk));
+  dpoa_clock_source #(.HALF (PCLK_HALF)) u_pclk_source (.run (1'b1), .clk (pclk));
 
   // --------------------------------------------------------------------------
   // Design
@@ -105,14 +89,7 @@ module dpoa_reset_tb;
   // Checks
   // --------------------------------------------------------------------------
 
-  task automatic check(input bit good, input string what);
-    if (good) begin
-      passed = passed + 1;
-    end else begin
-      failed = failed + 1;
-      $error("%s", what);
-    end
-  endtask
+  `include "dpoa_bench_checks.svh"
 
   // Every control output is sampled on each edge of its own clock
   always @(posedge core_clk) begin
@@ -212,13 +189,7 @@ module dpoa_reset_tb;
     apb_read(12'h020);
     apb_read(12'h048);
 
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed == 0 && passed > 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_bench("reset");
   end
 
 endmodule

@@ -48,8 +48,6 @@ module dpoa_scan_tb;
   logic         lnk_sink;
   logic         pclk_sink;
   logic         monitor_enable;
-  int unsigned  passed;
-  int unsigned  failed;
 
   logic         stream_in  [CHAINS][STREAM];
   logic         stream_out [CHAINS][STREAM];
@@ -60,33 +58,9 @@ module dpoa_scan_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
-  // A functional clock parks low at the end of its high phase
-  initial begin
-    core_clk = 1'b0;
-    #($urandom_range(2 * CORE_HALF, 1));
-    forever begin
-      #(CORE_HALF);
-      if (core_run || core_clk) core_clk = ~core_clk;
-    end
-  end
-
-  initial begin
-    lnk_clk = 1'b0;
-    #($urandom_range(2 * LNK_HALF, 1));
-    forever begin
-      #(LNK_HALF);
-      if (lnk_run || lnk_clk) lnk_clk = ~lnk_clk;
-    end
-  end
-
-  initial begin
-    pclk = 1'b0;
-    #($urandom_range(2 * PCLK_HALF, 1));
-    forever begin
-      #(PCLK_HALF);
-      if (pclk_run || pclk) pclk = ~pclk;
-    end
-  end
+  dpoa_clock_source #(.HALF (CORE_HALF)) u_core_source (.run (core_run), .clk (core_clk));
+  dpoa_clock_source #(.HALF (LNK_HALF))  u_lnk_source  (.run (lnk_run),  .clk (lnk_clk));
+  dpoa_clock_source #(.HALF (PCLK_HALF)) u_pclk_source (.run (pclk_run), .clk (pclk));
 
   // --------------------------------------------------------------------------
   // Design
@@ -146,24 +120,27 @@ module dpoa_scan_tb;
   // --------------------------------------------------------------------------
 
   dpoa_clock_monitor #(
-    .NAME     ("core sink"),
-    .SHORTEST (CORE_HALF - 1)
+    .NAME          ("core sink"),
+    .SHORTEST_HIGH (CORE_HALF - 1),
+    .SHORTEST_LOW  (CORE_HALF - 1)
   ) u_core_monitor (
     .clk    (core_sink),
     .enable (monitor_enable)
   );
 
   dpoa_clock_monitor #(
-    .NAME     ("link sink"),
-    .SHORTEST (LNK_HALF - 1)
+    .NAME          ("link sink"),
+    .SHORTEST_HIGH (LNK_HALF - 1),
+    .SHORTEST_LOW  (LNK_HALF - 1)
   ) u_lnk_monitor (
     .clk    (lnk_sink),
     .enable (monitor_enable)
   );
 
   dpoa_clock_monitor #(
-    .NAME     ("pclk sink"),
-    .SHORTEST (SCAN_HALF - 1)
+    .NAME          ("pclk sink"),
+    .SHORTEST_HIGH (SCAN_HALF - 1),
+    .SHORTEST_LOW  (SCAN_HALF - 1)
   ) u_pclk_monitor (
     .clk    (pclk_sink),
     .enable (monitor_enable)
@@ -173,18 +150,7 @@ module dpoa_scan_tb;
   // Checks
   // --------------------------------------------------------------------------
 
-  task automatic check(input bit good, input string what);
-    if (good) begin
-      passed = passed + 1;
-    end else begin
-      failed = failed + 1;
-      $error("%s", what);
-    end
-  endtask
-
-  task automatic check_count(input string what, input int unsigned seen, input int unsigned wanted);
-    check(seen == wanted, $sformatf("%s: %0d rising edges, expected %0d", what, seen, wanted));
-  endtask
+  `include "dpoa_bench_checks.svh"
 
   // --------------------------------------------------------------------------
   // Mode changes
@@ -479,13 +445,7 @@ module dpoa_scan_tb;
       check(1'b0, $sformatf("unknown test %s", test));
     end
 
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed == 0 && passed > 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_bench(test);
   end
 
 endmodule

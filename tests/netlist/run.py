@@ -12,9 +12,11 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
+CLOCKING = ROOT / "tests" / "clocking"
 CELL_GROUPS = ["AO_RVT_TT_201020", "INVBUF_RVT_TT_201020", "OA_RVT_TT_201020",
                "SIMPLE_RVT_TT_201020", "SEQ_RVT_TT_220101"]
 TIME_LIMIT = 1200
+FAILURES_SHOWN = 12
 
 
 def fail(message):
@@ -39,6 +41,10 @@ def macro_models():
     if not models:
         fail("no macro models in sim/macros")
     return models
+
+
+def bench_files():
+    return [CLOCKING / "dpoa_clock_source.sv", CLOCKING / "dpoa_clock_monitor.sv"]
 
 
 def prepare(netlist, chains, out, fault):
@@ -69,6 +75,11 @@ def rtl_files(out, fault):
     return [copy / source.name if path == source else path for path in files]
 
 
+def write_list(path, folders, files):
+    lines = [f"+incdir+{folder}" for folder in folders] + [str(file) for file in files]
+    path.write_text("\n".join(lines) + "\n")
+
+
 # Substitute the file list, top and seed into the simulator's command line
 def simulate(template, file_list, top, seed, extra, log):
     command = template.replace("{list}", str(file_list)).replace("{top}", top).replace("{seed}", str(seed))
@@ -82,9 +93,16 @@ def simulate(template, file_list, top, seed, extra, log):
     except subprocess.TimeoutExpired:
         code = "timeout"
     text = Path(log).read_text(errors="replace")
+    failures = 0
     for line in text.splitlines():
-        if line.startswith(("chain ", "capture ", "reset ")) or "passed," in line or "Error" in line or "error" in line:
+        if line.startswith("check failed: "):
+            failures += 1
+            if failures > FAILURES_SHOWN:
+                continue
+        if line.startswith(("chain ", "capture ", "reset ", "check failed: ")) or "passed," in line:
             print(f"  {line}")
+    if failures > FAILURES_SHOWN:
+        print(f"  ... and {failures - FAILURES_SHOWN} more failed checks in {log}")
     if code == "timeout":
         return "broken", f"no end within {TIME_LIMIT} s"
     lines = text.splitlines()
@@ -92,6 +110,8 @@ def simulate(template, file_list, top, seed, extra, log):
         return "pass", "BENCH PASS"
     if "BENCH FAIL" in lines or ("BENCH PASS" in lines and code != 0):
         return "fail", f"exit {code}"
+    for line in lines[-5:]:
+        print(f"  {line}")
     return "broken", f"exit {code} without a verdict"
 
 
@@ -111,7 +131,6 @@ def main():
     out = args.out.resolve() / (args.fault or "clean")
     out.mkdir(parents=True, exist_ok=True)
     models = cell_models() + macro_models()
-    monitor = ROOT / "tests" / "clocking" / "dpoa_clock_monitor.sv"
     runs = []
 
     if args.test in ("shift", "capture"):
@@ -119,18 +138,15 @@ def main():
             fail("the scan benches need the chain description")
         prepare(args.netlist, args.chains, out, args.fault)
         file_list = out / "files.f"
-        file_list.write_text("\n".join(str(path) for path in
-                                       [HERE / "dpoa_scan_tb.sv", monitor, out / "netlist.v"] + models) + "\n")
-        runs.append((file_list, "dpoa_scan_tb", f"+incdir+{out} +test={args.test} {args.options}"))
+        write_list(file_list, [CLOCKING, out], [HERE / "dpoa_scan_tb.sv"] + bench_files() + [out / "netlist.v"] + models)
+        runs.append((file_list, "dpoa_scan_tb", f"+test={args.test} {args.options}"))
     else:
         # The RTL and the netlist, each from unknown storage
         prepare(args.netlist, None, out, args.fault)
         rtl_list = out / "rtl.f"
-        rtl_list.write_text("\n".join(str(path) for path in
-                                      [HERE / "dpoa_reset_tb.sv"] + rtl_files(out, args.fault) + models) + "\n")
+        write_list(rtl_list, [CLOCKING], [HERE / "dpoa_reset_tb.sv"] + bench_files() + rtl_files(out, args.fault) + models)
         netlist_list = out / "netlist.f"
-        netlist_list.write_text("\n".join(str(path) for path in
-                                          [HERE / "dpoa_reset_tb.sv", out / "netlist.v"] + models) + "\n")
+        write_list(netlist_list, [CLOCKING], [HERE / "dpoa_reset_tb.sv"] + bench_files() + [out / "netlist.v"] + models)
         runs.append((rtl_list, "dpoa_reset_tb", args.options))
         runs.append((netlist_list, "dpoa_reset_tb", args.options))
 
