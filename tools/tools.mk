@@ -37,6 +37,17 @@ run_sim        = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 SIM_THREADS   ?= 4
 run_sim_netlist = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) -nospecify
 
+# $(call run_sim_timed,FILELIST,TOP,SEED,SDF,DELAYS,SCOPE,VIOLATIONS,MACROS):
+# gate level with the cells' specify blocks and the SDF annotated at SCOPE,
+# DELAYS min, typ or max. The SRAM models have no specify blocks and are
+# timed at their pins. Timing checks take negative limits, leave every value
+# as it is, and list each violation in VIOLATIONS.
+sim_comma     := ,
+sim_space     := $(subst x, ,x)
+run_sim_timed = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) \
+                -sdf $(5):$(6)=$(4) -sdf_macro $(subst $(sim_space),$(sim_comma),$(strip $(8))) \
+                +neg_tchk -tchk_report $(7)
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
