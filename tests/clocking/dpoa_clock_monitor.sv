@@ -26,6 +26,11 @@ module dpoa_clock_monitor #(
   realtime     shortest_high;
   realtime     shortest_low;
 
+  // Enabled edges since the last mark, and the fall before it
+  realtime     mark_fall;
+  realtime     rise_log [$];
+  realtime     fall_log [$];
+
   initial begin
     rises         = 0;
     runts         = 0;
@@ -38,7 +43,14 @@ module dpoa_clock_monitor #(
     last_low      = 0.0;
     shortest_high = 1.0e12;
     shortest_low  = 1.0e12;
+    mark_fall     = -1.0;
   end
+
+  function automatic void mark();
+    mark_fall = last_fall;
+    rise_log.delete();
+    fall_log.delete();
+  endfunction
 
   // Phase widths
   // A phase is judged only when both of its edges came with the monitor
@@ -56,6 +68,7 @@ module dpoa_clock_monitor #(
     end
     if (enable) begin
       rises = rises + 1;
+      rise_log.push_back($realtime);
     end
     previous_rise = last_rise;
     last_rise     = $realtime;
@@ -72,6 +85,9 @@ module dpoa_clock_monitor #(
         runts = runts + 1;
         $error("%s: high phase of %0.1f ps ends at %0.0f ps", NAME, last_high, $realtime);
       end
+    end
+    if (enable) begin
+      fall_log.push_back($realtime);
     end
     last_fall = $realtime;
     fall_seen = enable;

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // dpoa_scan_tb.sv
-// Scan shift and capture testbench of the stitched netlist
+// Scan shift and capture testbench of the block netlists
 // ----------------------------------------------------------------------------
 
 `timescale 1ps/1ps
@@ -116,33 +116,96 @@ module dpoa_scan_tb;
                        dut.\u_lnk_occ.u_count_sync.first_stage[0]$_DFF_P_ .D};
 
   // --------------------------------------------------------------------------
-  // Sinks
+  // Roots and sinks
   // --------------------------------------------------------------------------
+
+  // Each switch output, one register clock pin below each root, and the two
+  // fast ports, whose edges give the insertion delay. A timed run takes its
+  // shortest phases from the cell libraries, a zero-delay run from the clock.
+  `include "timing.svh"
+
+  localparam real CORE_SHORTEST_HIGH = TIMED ? CORE_HIGH_LIMIT : CORE_HALF - 1;
+  localparam real CORE_SHORTEST_LOW  = TIMED ? CORE_LOW_LIMIT  : CORE_HALF - 1;
+  localparam real LNK_SHORTEST_HIGH  = TIMED ? LNK_HIGH_LIMIT  : LNK_HALF - 1;
+  localparam real LNK_SHORTEST_LOW   = TIMED ? LNK_LOW_LIMIT   : LNK_HALF - 1;
+  localparam real PCLK_SHORTEST_HIGH = TIMED ? PCLK_HIGH_LIMIT : SCAN_HALF - 1;
+  localparam real PCLK_SHORTEST_LOW  = TIMED ? PCLK_LOW_LIMIT  : SCAN_HALF - 1;
+
+  logic core_root;
+  logic lnk_root;
+  logic pclk_root;
+
+  `include "roots.svh"
+
+  dpoa_clock_monitor #(
+    .NAME          ("core root"),
+    .SHORTEST_HIGH (CORE_SHORTEST_HIGH),
+    .SHORTEST_LOW  (CORE_SHORTEST_LOW)
+  ) u_core_root_monitor (
+    .clk    (core_root),
+    .enable (monitor_enable)
+  );
+
+  dpoa_clock_monitor #(
+    .NAME          ("link root"),
+    .SHORTEST_HIGH (LNK_SHORTEST_HIGH),
+    .SHORTEST_LOW  (LNK_SHORTEST_LOW)
+  ) u_lnk_root_monitor (
+    .clk    (lnk_root),
+    .enable (monitor_enable)
+  );
+
+  dpoa_clock_monitor #(
+    .NAME          ("pclk root"),
+    .SHORTEST_HIGH (PCLK_SHORTEST_HIGH),
+    .SHORTEST_LOW  (PCLK_SHORTEST_LOW)
+  ) u_pclk_root_monitor (
+    .clk    (pclk_root),
+    .enable (monitor_enable)
+  );
 
   dpoa_clock_monitor #(
     .NAME          ("core sink"),
-    .SHORTEST_HIGH (CORE_HALF - 1),
-    .SHORTEST_LOW  (CORE_HALF - 1)
-  ) u_core_monitor (
+    .SHORTEST_HIGH (CORE_SHORTEST_HIGH),
+    .SHORTEST_LOW  (CORE_SHORTEST_LOW)
+  ) u_core_sink_monitor (
     .clk    (core_sink),
     .enable (monitor_enable)
   );
 
   dpoa_clock_monitor #(
     .NAME          ("link sink"),
-    .SHORTEST_HIGH (LNK_HALF - 1),
-    .SHORTEST_LOW  (LNK_HALF - 1)
-  ) u_lnk_monitor (
+    .SHORTEST_HIGH (LNK_SHORTEST_HIGH),
+    .SHORTEST_LOW  (LNK_SHORTEST_LOW)
+  ) u_lnk_sink_monitor (
     .clk    (lnk_sink),
     .enable (monitor_enable)
   );
 
   dpoa_clock_monitor #(
     .NAME          ("pclk sink"),
-    .SHORTEST_HIGH (SCAN_HALF - 1),
-    .SHORTEST_LOW  (SCAN_HALF - 1)
-  ) u_pclk_monitor (
+    .SHORTEST_HIGH (PCLK_SHORTEST_HIGH),
+    .SHORTEST_LOW  (PCLK_SHORTEST_LOW)
+  ) u_pclk_sink_monitor (
     .clk    (pclk_sink),
+    .enable (monitor_enable)
+  );
+
+  dpoa_clock_monitor #(
+    .NAME          ("core_clk port"),
+    .SHORTEST_HIGH (CORE_HALF - 1),
+    .SHORTEST_LOW  (CORE_HALF - 1)
+  ) u_core_port_monitor (
+    .clk    (core_clk),
+    .enable (monitor_enable)
+  );
+
+  dpoa_clock_monitor #(
+    .NAME          ("lnk_clk port"),
+    .SHORTEST_HIGH (LNK_HALF - 1),
+    .SHORTEST_LOW  (LNK_HALF - 1)
+  ) u_lnk_port_monitor (
+    .clk    (lnk_clk),
     .enable (monitor_enable)
   );
 
@@ -185,12 +248,9 @@ module dpoa_scan_tb;
   // scan_in changes with scan_clk low and scan_out is sampled just before
   // each rising edge, so sample t shows the state after t edges.
   task automatic shift(input int first, input int cycles);
-    int unsigned core_mark;
-    int unsigned lnk_mark;
-    int unsigned pclk_mark;
-    core_mark = u_core_monitor.rises;
-    lnk_mark  = u_lnk_monitor.rises;
-    pclk_mark = u_pclk_monitor.rises;
+    int unsigned marks [6];
+    marks = '{u_core_root_monitor.rises, u_lnk_root_monitor.rises, u_pclk_root_monitor.rises,
+              u_core_sink_monitor.rises, u_lnk_sink_monitor.rises, u_pclk_sink_monitor.rises};
     monitor_enable = 1'b1;
     for (int cycle = first; cycle < first + cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -205,9 +265,12 @@ module dpoa_scan_tb;
       scan_clk = 1'b0;
     end
     monitor_enable = 1'b0;
-    check_count("shift, core sink", u_core_monitor.rises - core_mark, cycles);
-    check_count("shift, link sink", u_lnk_monitor.rises - lnk_mark, cycles);
-    check_count("shift, pclk sink", u_pclk_monitor.rises - pclk_mark, cycles);
+    check_count("shift, core root", u_core_root_monitor.rises - marks[0], cycles);
+    check_count("shift, link root", u_lnk_root_monitor.rises - marks[1], cycles);
+    check_count("shift, pclk root", u_pclk_root_monitor.rises - marks[2], cycles);
+    check_count("shift, core sink", u_core_sink_monitor.rises - marks[3], cycles);
+    check_count("shift, link sink", u_lnk_sink_monitor.rises - marks[4], cycles);
+    check_count("shift, pclk sink", u_pclk_sink_monitor.rises - marks[5], cycles);
   endtask
 
   // --------------------------------------------------------------------------
@@ -290,20 +353,104 @@ module dpoa_scan_tb;
     end
   endtask
 
+  // One capture's pulses at one point, from the edges logged since the
+  // mark: the width of each, their period, the gaps to the scan_clk edges on
+  // either side of the handover, and the delay from the port's last edge.
+  task automatic check_train(input string point, input string pattern, input int unsigned pulses, input int half,
+                             input real high_limit, input real low_limit, input realtime previous_fall,
+                             input realtime rises [$], input realtime falls [$], input realtime port_rises [$]);
+    realtime train_falls [$];
+    realtime high;
+    realtime low;
+    realtime period;
+    realtime shortest_high;
+    realtime shortest_low;
+    realtime longest_period;
+    realtime gap_before;
+    realtime gap_after;
+    realtime insertion;
+    real     period_tolerance;
+    period_tolerance = TIMED ? 1.0 : 0.0;
+    if (pulses == 0) return;
+    if (rises.size() <= pulses) begin
+      check(1'b0, $sformatf("capture %s, %s: %0d rising edges logged for %0d pulses and the next edge",
+                            pattern, point, rises.size(), pulses));
+      return;
+    end
+
+    // A late fall of the last load edge belongs ahead of the train
+    foreach (falls[index]) begin
+      if (falls[index] > rises[0]) begin
+        train_falls.push_back(falls[index]);
+      end else if (falls[index] > previous_fall) begin
+        previous_fall = falls[index];
+      end
+    end
+    if (train_falls.size() < pulses) begin
+      check(1'b0, $sformatf("capture %s, %s: %0d falling edges logged for %0d pulses", pattern, point, train_falls.size(), pulses));
+      return;
+    end
+
+    shortest_high  = 1.0e12;
+    shortest_low   = 1.0e12;
+    longest_period = 0.0;
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      high = train_falls[pulse] - rises[pulse];
+      if (high < shortest_high) shortest_high = high;
+      check(high >= high_limit, $sformatf("capture %s, %s: pulse %0d high for %0.1f ps, below %0.1f",
+                                          pattern, point, pulse + 1, high, high_limit));
+      if (!TIMED) begin
+        check(high == half, $sformatf("capture %s, %s: pulse %0d high for %0.1f ps, expected %0d",
+                                      pattern, point, pulse + 1, high, half));
+      end
+      if (pulse == 0) continue;
+      low    = rises[pulse] - train_falls[pulse - 1];
+      period = rises[pulse] - rises[pulse - 1];
+      if (low < shortest_low) shortest_low = low;
+      if (period > longest_period) longest_period = period;
+      check(low >= low_limit, $sformatf("capture %s, %s: low for %0.1f ps before pulse %0d, below %0.1f",
+                                        pattern, point, low, pulse + 1, low_limit));
+      check(period >= 2 * half - period_tolerance && period <= 2 * half + period_tolerance,
+            $sformatf("capture %s, %s: pulses %0.1f ps apart, expected %0d", pattern, point, period, 2 * half));
+    end
+
+    gap_before = rises[0] - previous_fall;
+    gap_after  = rises[pulses] - train_falls[pulses - 1];
+    check(gap_before >= low_limit, $sformatf("capture %s, %s: first pulse %0.1f ps after the last scan_clk edge",
+                                             pattern, point, gap_before));
+    check(gap_after >= low_limit, $sformatf("capture %s, %s: next scan_clk edge %0.1f ps after the last pulse",
+                                            pattern, point, gap_after));
+
+    insertion = -1.0;
+    foreach (port_rises[index]) begin
+      if (port_rises[index] <= rises[0]) insertion = rises[0] - port_rises[index];
+    end
+    check(insertion >= 0.0, $sformatf("capture %s, %s: no port edge ahead of the first pulse", pattern, point));
+    if (TIMED) begin
+      check(insertion > 0.0, $sformatf("capture %s, %s: the first pulse has no delay from its port", pattern, point));
+    end
+
+    $display("train %s capture %s: %0d pulses, high %0.1f, low %s, period %s, gap before %0.1f, after %0.1f, insertion %0.1f ps",
+             point, pattern, pulses, shortest_high,
+             pulses > 1 ? $sformatf("%0.1f", shortest_low) : "-",
+             pulses > 1 ? $sformatf("%0.1f", longest_period) : "-",
+             gap_before, gap_after, insertion);
+  endtask
+
   task automatic capture_pattern(input int unsigned core_pulses, input int unsigned lnk_pulses);
     logic [PAIRS-1:0] source;
     logic [PAIRS-1:0] source_after;
     logic [PAIRS-1:0] first_loaded;
     logic [PAIRS-1:0] second_loaded;
     int unsigned      pulses [3];
-    int unsigned      core_mark;
-    int unsigned      lnk_mark;
-    int unsigned      pclk_mark;
+    int unsigned      marks [6];
     int unsigned      moving [2];
     int unsigned      wrong;
+    string            pattern;
     pulses[0] = core_pulses;
     pulses[1] = lnk_pulses;
     pulses[2] = 0;
+    pattern   = $sformatf("%0d/%0d", core_pulses, lnk_pulses);
 
     // Load, with the pulse counts on their ports
     scan_core_pulses = 2'(core_pulses);
@@ -325,9 +472,14 @@ module dpoa_scan_tb;
     // Capture: scan_en falls with scan_clk parked, and no scan_clk pulse
     // follows, so pclk flops must keep their load.
     #($urandom_range(SCAN_HALF - 1000, 1));
-    core_mark = u_core_monitor.rises;
-    lnk_mark  = u_lnk_monitor.rises;
-    pclk_mark = u_pclk_monitor.rises;
+    marks = '{u_core_root_monitor.rises, u_lnk_root_monitor.rises, u_pclk_root_monitor.rises,
+              u_core_sink_monitor.rises, u_lnk_sink_monitor.rises, u_pclk_sink_monitor.rises};
+    u_core_root_monitor.mark();
+    u_lnk_root_monitor.mark();
+    u_core_sink_monitor.mark();
+    u_lnk_sink_monitor.mark();
+    u_core_port_monitor.mark();
+    u_lnk_port_monitor.mark();
     monitor_enable = 1'b1;
     scan_en = 1'b0;
     #(CAPTURE_WAIT);
@@ -338,28 +490,12 @@ module dpoa_scan_tb;
     #(REARM_WAIT);
     monitor_enable = 1'b0;
 
-    check_count($sformatf("capture %0d/%0d, core pulses", core_pulses, lnk_pulses),
-                u_core_monitor.rises - core_mark, core_pulses);
-    check_count($sformatf("capture %0d/%0d, link pulses", core_pulses, lnk_pulses),
-                u_lnk_monitor.rises - lnk_mark, lnk_pulses);
-    check_count($sformatf("capture %0d/%0d, pclk edges", core_pulses, lnk_pulses),
-                u_pclk_monitor.rises - pclk_mark, 0);
-    if (core_pulses > 0) begin
-      check(u_core_monitor.last_high == CORE_HALF,
-            $sformatf("capture: core pulse high for %0.0f ps", u_core_monitor.last_high));
-    end
-    if (core_pulses > 1) begin
-      check(u_core_monitor.last_rise - u_core_monitor.previous_rise == 2 * CORE_HALF,
-            $sformatf("capture: core pulses %0.0f ps apart", u_core_monitor.last_rise - u_core_monitor.previous_rise));
-    end
-    if (lnk_pulses > 0) begin
-      check(u_lnk_monitor.last_high == LNK_HALF,
-            $sformatf("capture: link pulse high for %0.0f ps", u_lnk_monitor.last_high));
-    end
-    if (lnk_pulses > 1) begin
-      check(u_lnk_monitor.last_rise - u_lnk_monitor.previous_rise == 2 * LNK_HALF,
-            $sformatf("capture: link pulses %0.0f ps apart", u_lnk_monitor.last_rise - u_lnk_monitor.previous_rise));
-    end
+    check_count($sformatf("capture %s, core root", pattern), u_core_root_monitor.rises - marks[0], core_pulses);
+    check_count($sformatf("capture %s, link root", pattern), u_lnk_root_monitor.rises - marks[1], lnk_pulses);
+    check_count($sformatf("capture %s, pclk root", pattern), u_pclk_root_monitor.rises - marks[2], 0);
+    check_count($sformatf("capture %s, core sink", pattern), u_core_sink_monitor.rises - marks[3], core_pulses);
+    check_count($sformatf("capture %s, link sink", pattern), u_lnk_sink_monitor.rises - marks[4], lnk_pulses);
+    check_count($sformatf("capture %s, pclk sink", pattern), u_pclk_sink_monitor.rises - marks[5], 0);
 
     // Unload
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -369,6 +505,24 @@ module dpoa_scan_tb;
     end
     shift(0, LONGEST);
     read_unload(0);
+
+    // Pulse trains, closed by the first unload edge
+    if (u_core_sink_monitor.rises - marks[3] == core_pulses + LONGEST) begin
+      check_train("core_root", pattern, core_pulses, CORE_HALF, CORE_SHORTEST_HIGH, CORE_SHORTEST_LOW,
+                  u_core_root_monitor.mark_fall, u_core_root_monitor.rise_log, u_core_root_monitor.fall_log,
+                  u_core_port_monitor.rise_log);
+      check_train("core_sink", pattern, core_pulses, CORE_HALF, CORE_SHORTEST_HIGH, CORE_SHORTEST_LOW,
+                  u_core_sink_monitor.mark_fall, u_core_sink_monitor.rise_log, u_core_sink_monitor.fall_log,
+                  u_core_port_monitor.rise_log);
+    end
+    if (u_lnk_sink_monitor.rises - marks[4] == lnk_pulses + LONGEST) begin
+      check_train("lnk_root", pattern, lnk_pulses, LNK_HALF, LNK_SHORTEST_HIGH, LNK_SHORTEST_LOW,
+                  u_lnk_root_monitor.mark_fall, u_lnk_root_monitor.rise_log, u_lnk_root_monitor.fall_log,
+                  u_lnk_port_monitor.rise_log);
+      check_train("lnk_sink", pattern, lnk_pulses, LNK_HALF, LNK_SHORTEST_HIGH, LNK_SHORTEST_LOW,
+                  u_lnk_sink_monitor.mark_fall, u_lnk_sink_monitor.rise_log, u_lnk_sink_monitor.fall_log,
+                  u_lnk_port_monitor.rise_log);
+    end
 
     // Domains without pulses keep every flop
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -416,9 +570,8 @@ module dpoa_scan_tb;
                                             core_pulses, lnk_pulses, domain));
       end
     end
-    $display("capture core %0d link %0d: core sink %0d pulses (shortest high %0.0f low %0.0f ps), link sink %0d pulses (%0.0f, %0.0f ps), %0d core and %0d link synchronizer pairs change",
-             core_pulses, lnk_pulses, u_core_monitor.rises - core_mark - LONGEST, u_core_monitor.shortest_high, u_core_monitor.shortest_low,
-             u_lnk_monitor.rises - lnk_mark - LONGEST, u_lnk_monitor.shortest_high, u_lnk_monitor.shortest_low, moving[0], moving[1]);
+    $display("capture core %0d link %0d: %0d core and %0d link synchronizer pairs change",
+             core_pulses, lnk_pulses, moving[0], moving[1]);
   endtask
 
   // --------------------------------------------------------------------------
@@ -445,6 +598,8 @@ module dpoa_scan_tb;
       check(1'b0, $sformatf("unknown test %s", test));
     end
 
+    failed = failed + u_core_root_monitor.runts + u_lnk_root_monitor.runts + u_pclk_root_monitor.runts
+                    + u_core_sink_monitor.runts + u_lnk_sink_monitor.runts + u_pclk_sink_monitor.runts;
     finish_bench(test);
   end
 

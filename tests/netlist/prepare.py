@@ -92,6 +92,13 @@ def apply_fault(fault, text, chains):
         text = text.replace("\nendmodule", "\n wire ready_fault_open;\nendmodule", 1)
         text = re.sub(r"\.(\w+)\(apb_ready\)", r".\1(ready_fault_open)", text, count=1)
         text = text.replace("\nendmodule", "\n assign apb_ready = ready_fault_open ^ 1'bx;\nendmodule", 1)
+    elif fault == "count-forced":
+        # The core controller reads a count of two or three whatever the
+        # register file holds, so it gives two pulses for every count.
+        count = "u_core_occ.u_count_sync.second_stage[1]$_DFF_P_"
+        net = pin_net(text, count, "QN")
+        text = set_pin(text, count, "QN", "count_fault_open")
+        text = text.replace("\nendmodule", f"\n wire count_fault_open;\n assign {net} = 1'b0;\nendmodule", 1)
     elif fault == "gate-on-scan-en":
         for occ in ("u_core_occ", "u_lnk_occ"):
             text = set_pin(text, f"{occ}.u_switch.u_functional_gate.u_icg", "SE", "scan_en")
@@ -159,6 +166,35 @@ def pair_table(chains):
     return "\n".join(lines) + "\n"
 
 
+# The output gate of each switch ORs the functional leg, taken from the
+# clock gate's GCLK, with the scan leg. Its output net is the root of the tree.
+SWITCHES = {"core": "u_core_occ.u_switch", "lnk": "u_lnk_occ.u_switch", "pclk": "u_pclk_mux"}
+
+
+def net_readers(text, net):
+    pattern = re.compile(rf"\.(\w+)\(\s*{re.escape(net)}\s*\)")
+    readers = []
+    for match in pattern.finditer(text):
+        start = text.rfind(";", 0, match.start()) + 1
+        header = re.match(r"\s*(\S+)\s+(\\\S+ |\S+)\s*\(", text[start:match.start()])
+        if header:
+            readers.append((header.group(2).strip().lstrip("\\"), match.group(1)))
+    return readers
+
+
+def root_table(text):
+    lines = []
+    for domain, switch in SWITCHES.items():
+        gated = pin_net(text, f"{switch}.u_functional_gate.u_icg", "GCLK")
+        readers = [reader for reader in net_readers(text, gated) if reader[1] != "GCLK"]
+        if len(readers) != 1:
+            fail(f"the {domain} clock gate output {gated} has {len(readers)} readers, expected the switch's output gate")
+        root = pin_net(text, readers[0][0], "Y")
+        name = escaped(root[1:].strip()) if root.startswith("\\") else root
+        lines.append(f"assign {domain}_root = dut.{name};")
+    return "\n".join(lines) + "\n"
+
+
 def sink_table(chains):
     # The output stage of each reset synchronizer is a scan flop on the
     # ungated root of its tree, so it sees every edge that the root passes.
@@ -207,6 +243,7 @@ def main():
         (args.out / "chains.svh").write_text(chain_table(chains))
         (args.out / "pairs.svh").write_text(pair_table(chains))
         (args.out / "sinks.svh").write_text(sink_table(chains))
+        (args.out / "roots.svh").write_text(root_table(text))
 
 
 if __name__ == "__main__":
