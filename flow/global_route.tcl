@@ -16,8 +16,23 @@ set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set_global_routing_layer_adjustment $SIGNAL_LAYERS $ROUTE_ADJUSTMENT
 
 # Overflow stops the stage, since a route that only fits with it is not
-# handed to the detailed router.
-global_route -congestion_report_file $::env(REPORT_DIR)/global_route_congestion.rpt -verbose
+# handed to the detailed router. The router writes the congestion file only
+# when some edge is over its adjusted capacity.
+proc check_overflow {file} {
+    if {[file exists $file]} {
+        set channel [open $file]
+        set edges [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+        if {$edges > 0} {
+            error "global routing left $edges gcell edges over capacity, see $file"
+        }
+    }
+}
+
+set congestion $::env(REPORT_DIR)/global_route_congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -verbose
+check_overflow $congestion
 estimate_parasitics -global_routing
 report_corners $report global_route_first
 
@@ -38,7 +53,8 @@ puts $report [format "%-24s %6d" "hold cells added" [expr {[llength [$block getI
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORT_DIR)/global_route_check.rpt
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/global_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion
+check_overflow $congestion
 
 # -----------------------------------------------------------------------------
 # Reports
