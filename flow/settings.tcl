@@ -84,10 +84,12 @@ set M7_STRAP           {width 0.544 spacing 0.160 pitch 21.6 offset 3.0}
 set M8_STRAP           {width 1.600 spacing 2.000 pitch 21.6 offset 3.0}
 set M9_STRAP           {width 1.600 spacing 2.000 pitch 21.6 offset 6.0}
 
-# Over the SRAMs the straps are denser and reach M7, since each macro draws
-# its whole current through its M4 bars
+# Over the SRAMs the M5 and M7 straps are denser, since each macro draws its
+# whole current through its M4 bars. M6 keeps the core's pitch: it is the
+# only horizontal layer free above a macro, and at half the pitch a strap
+# pair took the tracks that a clock trunk needed at the edge of u_ram_s3_hi.
 set MACRO_M5_STRAP     {width 0.120 spacing 0.072 pitch  2.7 offset 0.6}
-set MACRO_M6_STRAP     {width 0.288 spacing 0.096 pitch  5.4 offset 1.5}
+set MACRO_M6_STRAP     {width 0.288 spacing 0.096 pitch 10.8 offset 1.5}
 set MACRO_M7_STRAP     {width 0.544 spacing 0.160 pitch  5.4 offset 1.5}
 
 # Cut pitches that keep pdngen's via arrays within the kit's cut spacing
@@ -161,7 +163,9 @@ set CLOCK_BUFFERS      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 set CLOCK_ROOT_BUFFER  BUFx16f_ASAP7_75t_SL
 set CLOCK_MAX_SKEW     40
 set CLOCK_MAX_SLEW     60
-set TRUNK_NDR          {width *2 spacing *2}
+# Double spacing only. The router cannot draw double-width wires on this
+# kit's layers and wrote them at the least width without the rule's spacing.
+set TRUNK_NDR          {width *1 spacing *2}
 
 # Macro clock pins join the tree one level above the register leaves, so
 # they are clocked ahead of the flops that feed them, which buys hold at
