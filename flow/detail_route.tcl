@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # detail_route.tcl
-# Fill, detailed routing, hold and antenna check
+# Fill, detailed routing and antenna check
 # -----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -24,48 +24,6 @@ check_placement -verbose -report_file_name $::env(REPORT_DIR)/detail_route_check
 
 read_guides [file rootname $::env(STAGE_IN)].guide
 lassign [split $SIGNAL_LAYERS -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-               -or_seed $ROUTE_SEED -verbose 1 \
-               -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt
-
-# -----------------------------------------------------------------------------
-# Hold on extracted parasitics
-# -----------------------------------------------------------------------------
-
-# The global-route estimate puts up to twice the extracted delay on long
-# wires into hold cells, so some ends that met the margin there miss it once
-# extracted. Hold is repaired once more on the extracted routes, and the
-# block is routed again, which takes seconds at this size.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $EXTRACTION_RULES
-set spef [file rootname $::env(STAGE_OUT)]_first.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_corners $report detail_route_first
-
-remove_fillers
-set cells_before [llength [$block getInsts]]
-unset_dont_use $HOLD_CELLS
-repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
-set_dont_use $HOLD_CELLS
-set routed_hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
-puts $report [format "%-24s %6d" "hold cells added" $routed_hold_cells]
-detailed_placement
-
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-filler_placement $FILL_CELLS
-global_connect
-check_placement -verbose -report_file_name $::env(REPORT_DIR)/detail_route_check.rpt
-global_route -congestion_report_file $::env(REPORT_DIR)/detail_route_congestion.rpt
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
                -or_seed $ROUTE_SEED -verbose 1 \
                -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt

@@ -119,10 +119,16 @@ $(eval $(call stamp,detail_route,$(B)/global_route.odb $(FLOW_DIR)/detail_route.
 $(B)/detail_route.odb: $(HASH_DIR)/detail_route.sha
 	$(call run_stage,detail_route,$(B)/global_route.odb,$(B)/detail_route)
 
-$(eval $(call stamp,final,$(B)/detail_route.odb $(FLOW_DIR)/final.tcl $(corner_inputs)))
+# Repair on the extracted routes, as an ECO of the touched nets only
+$(eval $(call stamp,eco,$(B)/detail_route.odb $(FLOW_DIR)/eco.tcl $(corner_inputs)))
+
+$(B)/eco.odb: $(HASH_DIR)/eco.sha
+	$(call run_stage,eco,$(B)/detail_route.odb,$(B)/eco)
+
+$(eval $(call stamp,final,$(B)/eco.odb $(FLOW_DIR)/final.tcl $(corner_inputs)))
 
 $(B)/final.odb: $(HASH_DIR)/final.sha
-	$(call run_stage,final,$(B)/detail_route.odb,$(B)/final)
+	$(call run_stage,final,$(B)/eco.odb,$(B)/final)
 
 $(B)/final.def $(B)/final.v $(B)/final.spef $(B)/final.sdc: $(B)/final.odb ;
 
@@ -197,11 +203,12 @@ include $(FLOW_DIR)/targets.mk
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final gds handoff targets ci-place ci-checks check-floorplan equiv place-image route-image
+.PHONY: synth floorplan place cts route eco final gds handoff targets ci-place ci-checks check-floorplan equiv place-image route-image
 
 synth:           $(B)/synth/$(DESIGN_TOP).v
 cts:             $(B)/cts.odb
 route:           $(B)/detail_route.odb
+eco:             $(B)/eco.odb
 final:           $(B)/final.odb
 gds:             $(B)/final.gds
 handoff:         $(HANDOFF)/files.done
