@@ -84,12 +84,14 @@ set M7_STRAP           {width 0.544 spacing 0.160 pitch 21.6 offset 3.0}
 set M8_STRAP           {width 1.600 spacing 2.000 pitch 21.6 offset 3.0}
 set M9_STRAP           {width 1.600 spacing 2.000 pitch 21.6 offset 6.0}
 
-# Over the SRAMs the M5 and M7 straps are denser, since each macro draws its
-# whole current through its M4 bars. M6 keeps the core's pitch: it is the
-# only horizontal layer free above a macro, and at half the pitch a strap
-# pair took the tracks that a clock trunk needed at the edge of u_ram_s3_hi.
+# Over the SRAMs the straps are denser and reach M7, since each macro draws
+# its whole current through its M4 bars. M6 is the only horizontal layer
+# free above a macro, so its straps there are the narrowest that the kit
+# allows for a grid: at 0.288 um a strap pair took the tracks that a clock
+# trunk needed at the edge of u_ram_s3_hi, and at twice the pitch the drop
+# at the crossing-buffer SRAMs rose from 11.1 to 18.0 mV.
 set MACRO_M5_STRAP     {width 0.120 spacing 0.072 pitch  2.7 offset 0.6}
-set MACRO_M6_STRAP     {width 0.288 spacing 0.096 pitch 10.8 offset 1.5}
+set MACRO_M6_STRAP     {width 0.160 spacing 0.096 pitch  5.4 offset 1.5}
 set MACRO_M7_STRAP     {width 0.544 spacing 0.160 pitch  5.4 offset 1.5}
 
 # Cut pitches that keep pdngen's via arrays within the kit's cut spacing
