@@ -201,3 +201,44 @@ build   = '''python3 -c "import json; path = 'build/dpoa/scan_chains.json'; reco
 command = "make -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" -o \"$(pwd -P)/build/dpoa/final.odb\" \"$(pwd -P)/build/dpoa/handoff/dpoa_scan_chains.txt\""
 says    = "the netlist has"
 needs   = ["build/dpoa/scan_chains.json", "build/dpoa/final.v"]
+
+# ----------------------------------------------------------------------------
+# Faults of the netlist simulations
+# ----------------------------------------------------------------------------
+
+# Each netlist bench on a copy with one input spoiled. Where the bench reads
+# a layout netlist, make -o holds the checkpoint that the netlist comes from,
+# so that the copy reruns the bench alone.
+
+# Scan shift: one flop of chain 3 left out of the chain
+[[fault]]
+name    = "scan_chain_skip"
+build   = "python3 tests/faults/spoil_netlist.py chain-skip build/dpoa/scan_stitch.v build/dpoa/scan_chains.json"
+command = "make -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" scan-sim SIM_THREADS=2"
+says    = "unloaded bits wrong"
+needs   = ["build/dpoa/scan_stitch.v", "build/dpoa/scan_chains.json"]
+
+# Four-state reset: the APB ready flop without its reset, synthesized anew
+[[fault]]
+patch   = "tests/faults/reset_ready_unknown.patch"
+command = "make reset-sim SIM_THREADS=2"
+says    = "check failed: apb_ready"
+needs   = ["build/dpoa/synth/dpoa.v"]
+
+# Zero-delay capture: the core controller reads a count of two for every count
+[[fault]]
+name    = "capture_extra_pulses"
+build   = "python3 tests/faults/spoil_netlist.py count-forced build/dpoa/scan_stitch.v"
+command = "make -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" capture-sim SIM_THREADS=2"
+says    = "rising edges, expected 1"
+needs   = ["build/dpoa/scan_stitch.v", "build/dpoa/scan_chains.json"]
+
+# Timed capture: the core switch's functional leg rises 560 ps late, so its
+# pulses leave it as runts at both corners
+[[fault]]
+name    = "timed_capture_runt"
+build   = "make -o \"$(pwd -P)/build/dpoa/final.odb\" capture-sdf && python3 tests/faults/narrow_pulse.py build/dpoa/final.v build/netlist_sim/timed/slow.sdf build/netlist_sim/timed/fast.sdf"
+command = "make -o \"$(pwd -P)/build/dpoa/final.odb\" -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" capture-sim-timed SIM_THREADS=1"
+says    = "ps, below"
+needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef", "build/dpoa/final.v", "build/dpoa/scan_chains.json"]
+release = true
