@@ -105,13 +105,19 @@ class Netlist:
             for name, pin in self.readers.get(current, []):
                 if self.is_repeater(name):
                     following = self.output_net(name)
-                    flips = inversions + self.instances[name][0].startswith("INV")
+                    flips = inversions + inverts(self.instances[name][0])
                     if following not in seen:
                         seen.add(following)
                         queue.append((following, flips))
                 else:
                     found.append((name, pin, inversions))
         return found
+
+
+# Inverters of the kit: INVx*, INVxp* and the clock inverters CKINVDCx*,
+# which repair also uses on data nets
+def inverts(cell):
+    return re.match(r"(CK)?INV", cell) is not None
 
 
 def trace(netlist, head, tail):
@@ -156,7 +162,7 @@ def port_inversions(netlist, net, port):
                 following = netlist.output_net(name)
                 if following not in seen:
                     seen.add(following)
-                    queue.append((following, inversions + netlist.instances[name][0].startswith("INV")))
+                    queue.append((following, inversions + inverts(netlist.instances[name][0])))
     return None
 
 
