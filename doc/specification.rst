@@ -505,3 +505,139 @@ enough that the framer is never blocked for 270 core cycles in a row
 (section 4.2). The figure
 ``ingress_gbps`` is the ingress bits accepted during the bursts over the summed
 duration of the bursts, and is 108.8 when no beat is refused.
+
+12. Physical design
+===================
+
+12.1 Outline
+------------
+
+The outline was fixed at RTL freeze and never grows. It follows from the
+specified utilization of 56 % and the areas that the floorplan stage reads
+from the synthesized netlist.
+
+=================================== ============
+Item                                Value
+=================================== ============
+Standard cells (synthesis)          8,355.5 um2
+Growth from the scan flops          1,437.8 um2
+Tap cells                           193.1 um2
+SRAM macros (12)                    6,882.0 um2
+Core, 169.776 x 177.120 um          30,070.7 um2
+Utilization at the floorplan        56.10 %
+Die, 171.936 x 179.280 um           30,824.7 um2
+Aspect ratio (height / width)       1.043
+=================================== ============
+
+The core sits 1.08 um inside the die edge. The height was raised from an
+aspect of 1.0 until the scheduler fits in the band beside the descriptor
+SRAMs, within the limit of 1.3.
+
+12.2 Floorplan
+--------------
+
+The floorplan follows the data flow from west to east. The ingress takes a
+strip along the west edge next to its pins. The stream-buffer bank fills the
+middle, with one column of two 256x64 SRAMs per stream (low word south, high
+word north). Columns 0 and 1 face each other across a 12 um channel (A), as
+do columns 2 and 3 (channel B), so that each channel carries the read and
+write logic of two streams and the 128-bit read multiplexer spans only two
+channels. The rate loop takes the band south of the bank. The two descriptor
+SRAMs stand against the north edge with their pins facing each other across
+a 12 um channel, and the scheduler fills the band beside and below them. The
+crossing-buffer SRAMs are stacked near the east edge at the height of the
+bank, facing the link logic and the PHY pins.
+
+Every macro has a 2 um halo, which is also a placement blockage. Macros are
+mirrored about the y axis only, never rotated, so that their pin edges turn
+to the logic that they serve. The table gives the placed macros.
+
+=========================================== ============== ====== =====================
+Macro                                       Master         Orient Lower left (um)
+=========================================== ============== ====== =====================
+``u_stream_buffer.u_ram_s0_lo``, ``_hi``    256x64         MY     9.50, 8.64 / 54.00
+``u_stream_buffer.u_ram_s1_lo``, ``_hi``    256x64         R0     38.02, 8.64 / 54.00
+``u_stream_buffer.u_ram_s2_lo``, ``_hi``    256x64         MY     54.74, 8.64 / 54.00
+``u_stream_buffer.u_ram_s3_lo``, ``_hi``    256x64         R0     83.38, 8.64 / 54.00
+``u_scheduler.u_desc_bank_a``               256x32         MY     71.28, 136.08
+``u_scheduler.u_desc_bank_b``               256x32         R0     92.02, 136.08
+``u_crossing_buffer.u_ram_lo``, ``_hi``     two-clock      MY     152.50, 17.28 / 54.00
+                                            128x64
+=========================================== ============== ====== =====================
+
+12.3 Pins
+---------
+
+Pins stand in rows on the tracks of their layer at a pitch of 0.384 um,
+centred on the logic that they serve. The interface document gives the
+pins of each edge.
+
+====== ====== ==== ======================================================
+Edge   Layer  Pins Contents
+====== ====== ==== ======================================================
+West   M4     182  ingress bus, time-sync count, ing_ready, core_clk,
+                   core_rst_n
+East   M4     66   PHY lanes, lnk_clk, lnk_rst_n
+North  M5     130  APB, irq, pclk, apb_rst_n (91); test pins (39)
+====== ====== ==== ======================================================
+
+12.4 Power grid
+---------------
+
+Signals are routed on M2 to M7, and M8 and M9 carry only power. The
+supply pins are the M9 straps. The core grid is given below, with the
+denser grid over each SRAM, which draws its whole current through its M4
+power bars.
+
+====== ======== ======== ========= ====================================
+Layer  Width    Pitch    Over SRAM Direction
+====== ======== ======== ========= ====================================
+M1, M2 0.018 um rows     no        horizontal rails
+M5     0.120 um 5.4 um   2.7 um    vertical
+M6     0.288 um 10.8 um  5.4 um    horizontal; 0.160 um over the SRAMs
+M7     0.544 um 21.6 um  5.4 um    vertical
+M8     1.600 um 21.6 um  no        horizontal
+M9     1.600 um 21.6 um  no        vertical, supply pins
+====== ======== ======== ========= ====================================
+
+M6 is the only horizontal layer free above an SRAM, whose obstruction
+covers M1 to M4. Its straps there are therefore the narrowest that the kit
+allows, at the pitch that keeps every via to the macro. Wider straps left a
+clock trunk short of tracks at the edge of ``u_ram_s3_hi``, and twice the
+pitch raised the drop at the crossing-buffer SRAMs by 7 mV (runs 15 to 17
+of the run table).
+
+The static drop of each rail must stay within 3 % of 0.7 V. The block's own
+share is given in the integration notes. For the analysis each 256x64 SRAM
+draws 1.5 mW, each 256x32 SRAM 0.8 mW and each two-clock SRAM 1.2 mW. These
+are estimates.
+
+12.5 Clock trees
+----------------
+
+Each tree starts at its controller, which the clock-tree stage moves to the
+centre of the domain's sinks, together with the switch's output gate. The
+trees are built of SLVT buffers (x4 to x16) for at most 40 ps of skew and
+60 ps of slew, estimated with the resistance of M5. Every net above the
+last level keeps double spacing on M4 to M7. The SRAM clock pins are taken
+off the tree while it is built and then hung each on its own buffer, fed
+from the tree net that clocks the pin 15 to 40 ps ahead of the registers'
+mean. This buys hold at the macro inputs out of their setup slack.
+
+The router balances its side of the synchronous ingress to the core tree's
+mean arrival. The core tree is therefore padded, on the functional leg
+between the core_clk pin and the controller, up to an insertion delay of
+350 ps at SS, with pads of about 20 ps each. The scan_clk leg and the other
+trees keep their own delay. The limits are 350 +/- 25 ps for core_clk at SS
+and at most 350 ps for lnk_clk and pclk, with at most 80 ps of skew in any
+domain.
+
+12.6 Routing and repair
+-----------------------
+
+Setup, slew and capacitance are repaired after the tree and again after
+global routing, and hold with a margin of 15 ps at both corners. Global
+routing must end with no gcell edge over its capacity. After detailed
+routing the block is extracted, and an ECO stage repairs what remains at
+both corners, with a hold margin of 8 ps, legalizes only new and resized
+cells and reroutes only the nets that they touch.
