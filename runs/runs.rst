@@ -31,6 +31,9 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 12  ``97eb318``   final, sign-off     +93.8    0        +9.6   0        84    n/a       ``r06_signoff``
 13  ``0c07a40``   final               +108.6   0        +13.8  2        0     17,657    ``r06_signoff``
 14  ``16f0fcb``   final, sign-off     +120.6   0        +12.9  2        0     17,657    ``r06_signoff``
+15  ``afcf8f6``   final               +107.6   0        +14.7  0        0     17,653    ``r08_overflow_and_eco``
+16  ``7a98f16``   final, sign-off     +147.1   0        +11.3  0        0     17,677    ``r08_overflow_and_eco``
+17  ``a63b807``   final               +126.1   0        +14.5  0        0     17,681    ``r08_overflow_and_eco``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -44,6 +47,12 @@ other rows give the flow's slack and the router's own count. From run 13 on, glo
 overflow of 2 tracks on 2 gcell edges of a clock trunk under its non-default
 rule, and detailed routing finishes with no violation. Run 14 rebuilt nothing
 after synthesis, whose netlist came out equal to run 13's.
+
+Run 15 was made on ``afcf8f6`` with the M6 pitch of ``9050f0d`` and the
+trunk rule before it, and the ECO stage of ``7a98f16``. From run 15 on,
+detailed routing is followed by the ECO stage, and the DRC column gives the
+router's count after it. Run 16's row gives the sign-off command's slack
+(``--only slack,electrical,ir,routing,placement``).
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
