@@ -8,89 +8,173 @@
 Integration notes
 =================
 
+The adapter is handed over as one flat hard macro of 171.936 x 179.280 um,
+placed twice in the router, once per display output. These notes give what
+the router's owner needs to place, connect, time, test and power it.
+Figures name the run of the run table that gave them.
+
 1. Views
 ========
 
-The block is handed over as one flat hard macro. ``make handoff`` builds its
-views from a clean checkout into ``build/dpoa/handoff/``.
+``make handoff`` builds every view from the final database of a clean
+checkout into ``build/dpoa/handoff/``, and then reads the views back. The
+table lists them and how each is made.
 
-================ ==============================================================
-View             Contents
-================ ==============================================================
-GDS              routed layout, cells kept as instances, SRAMs as black boxes
-LEF              abstract with pins on M4 (west, east) and M5 (north), supply
-                 pins on the M9 straps
-Liberty          one timing view per corner (SS and FF), each written from a
-                 session with that corner alone
-Netlist          routed netlist with scan chains
-SPEF             extracted parasitics per corner
-SDC              ``constraints/dpoa_func.sdc``, ``dpoa_shift.sdc``,
-                 ``dpoa_capture.sdc``
-================ ==============================================================
+==================== ==========================================================
+View                 How it is made
+==================== ==========================================================
+``dpoa.gds``         routed DEF merged with the cells' layouts by KLayout; the
+                     SRAMs are empty cells of their outline, to be replaced by
+                     the memory views of the chip
+``dpoa.lef``         abstract of the routed block: pins and obstructions on
+                     M1 to M7, supply pins on the M9 straps
+``dpoa_slow.lib``    timing view at SS 0.63 V 100 C, written in a timer session
+                     with the slow libraries alone
+``dpoa_fast.lib``    timing view at FF, written in a session of its own, so
+                     that no arc takes the slow corner's delays
+``dpoa.v``           routed netlist with the scan chains, taps and fill left
+                     out
+``dpoa_slow.spef``,  extracted parasitics; the kit has one set of extraction
+``dpoa_fast.spef``   rules, so both files hold the same extraction
+``constraints/``     the constraints of each mode (func, shift, capture) and
+                     their common part
+``dpoa_pins.txt``    pin order: pin, edge, layer and coordinates, from the
+                     routed DEF
+``dpoa_scan_chains`` chain, domain, length, head and tail ports, traced through
+``.txt``             the routed netlist
+==================== ==========================================================
+
+The timing views are written from the functional constraints without their
+``set_driving_cell`` lines, because a view would otherwise count the slow
+driver into every arc from a port. Their delay arcs carry no OCV derate,
+while their setup and hold checks do, so the top must apply the same global
+derate of 0.95 early and 1.05 late. The view check compares each view's
+setup and hold at the West and East ports with the block's own timing at
+that corner. In run 17 the largest difference was 0.36 ps, against a
+tolerance of 3 ps.
+
+The mode constraints source the helper of the sign-off command
+(``/opt/signoff/sdc.tcl``), which sets the West budgets against the mean
+core_clk arrival at every corner. A top that reads them needs that file or
+the same two procedures.
 
 2. Pins
 =======
 
-Pins sit in bit order along their edge, centred on the logic that they serve.
-The order along each edge, from the lower coordinate, is given below. Bus bits
-run from bit 0 upwards.
+Pins stand in bit order along their edge, centred on the logic that they
+serve, at a pitch of 0.384 um. The order along each edge, from the lower
+coordinate, is given below. Bus bits run from bit 0 upwards, and
+``dpoa_pins.txt`` gives every coordinate.
 
 ====== ===== ===================================================================
 Edge   Layer Order
 ====== ===== ===================================================================
 West   M4    ``ing_tsync``, ``ing_valid``, ``ing_sop``, ``ing_eop``,
              ``ing_ready``, ``core_clk``, ``core_rst_n``, ``ing_data``
+             (182 pins, y from 17.388 to 86.892 um)
 East   M4    ``phy_lane0``, ``phy_lane1``, ``lnk_clk``, ``lnk_rst_n``,
-             ``phy_lane2``, ``phy_lane3``
-North  M5    test group west of the APB group: ``scan_in``, ``scan_clk``,
-             ``scan_mode``, ``scan_en``, ``scan_core_pulses``,
-             ``scan_lnk_pulses``, ``scan_out``
+             ``phy_lane2``, ``phy_lane3`` (66 pins, y from 39.756 to
+             64.716 um)
+North  M5    test group: ``scan_in``, ``scan_clk``, ``scan_mode``,
+             ``scan_en``, ``scan_core_pulses``, ``scan_lnk_pulses``,
+             ``scan_out`` (39 pins, x from 47.244 to 61.836 um)
 North  M5    APB group: ``apb_addr``, ``apb_sel``, ``apb_enable``,
              ``apb_write``, ``apb_prot``, ``apb_strb``, ``pclk``,
              ``apb_rst_n``, ``apb_wdata``, ``apb_ready``, ``apb_slverr``,
-             ``irq``, ``apb_rdata``
+             ``irq``, ``apb_rdata`` (91 pins, x from 118.044 to 152.604 um)
 ====== ===== ===================================================================
 
-The exact coordinates are those of the routed DEF. The floorplan report gives
-each group's span.
+3. Clocks
+=========
 
-3. Clocks and resets
-====================
+``core_clk`` drives the router's side of the ingress synchronously. The
+router balances its ingress registers to the block's mean core_clk arrival,
+which the block holds at 350 +/- 25 ps at SS, from the ``core_clk`` pin
+through the clock controller to the mean of the registers and SRAM clock
+pins. The West budgets of 0 and 470 ps count from that mean arrival, at each
+corner, and the block's constraints charge the 25 ps window to the ports
+(-25 and 495 ps). The router must hold its side to the same reference at FF.
 
-``core_clk`` drives the router's side of the ingress synchronously. The router
-balances its ingress registers to the block's mean core_clk insertion delay,
-which the block holds at 350 ps +/- 25 ps at the slow corner, measured from
-the ``core_clk`` pin through the clock controller to the mean sink. The West
-port budgets of 0 and 470 ps count from that mean arrival, and the block's
-constraints charge the 25 ps window to the ports (-25 ps and 495 ps). The
-fast-corner insertion delay, which the router must match for hold, is
-recorded in the README's results table with the run that measured it.
+The lanes are timed against the ``lnk_clk`` pin (800 ps output delay), and
+the north pins against ``pclk`` and ``scan_clk`` with 4.5 ns budgets. The
+table gives each tree's mean arrival and skew in the mode where it carries
+its own clock (run 17, ``make targets``).
 
-``lnk_clk`` comes from the PHY and the lanes are timed against the block's
-``lnk_clk`` pin (800 ps output delay). ``pclk`` and ``scan_clk`` are timed
-with 4.5 ns budgets on the north pins. ``scan_clk`` must be parked low in
-functional mode and during each handover between functional and scan clocks
-(specification, section 2.2).
+========= ========= ============ ============ ========== ==========
+Clock     Tree      Mean at SS   Mean at FF   Skew at SS Skew at FF
+========= ========= ============ ============ ========== ==========
+core_clk  core      338.3 ps     215.7 ps     41.0 ps    32.4 ps
+lnk_clk   link      190.0 ps     115.5 ps     23.0 ps    17.4 ps
+pclk      pclk      205.3 ps     116.0 ps     18.3 ps    12.9 ps
+scan_clk  core      290.3 ps     185.9 ps     41.0 ps    32.4 ps
+========= ========= ============ ============ ========== ==========
 
-The three resets are asynchronous inputs with a minimum length of 60 ns each,
-with every clock running. The block synchronizes both their assertion and
-their release, so a reset that comes while a domain's clock is stopped takes
-effect once the clock starts.
+``scan_clk`` must be parked low in functional mode and during each
+handover between the functional and scan legs (specification, section 2.2).
 
-4. Test
+4. Resets
+=========
+
+The three resets (``core_rst_n``, ``lnk_rst_n``, ``apb_rst_n``) are
+asynchronous, active low, with a minimum length of 60 ns each while every
+clock runs (specification, section 2.5). The block synchronizes both their
+assertion and their release, so a reset that comes while a domain's clock is
+stopped takes effect once the clock starts. Each reset may be applied alone;
+what the ports then show is given in the Gubbion-DPOA interface, section 6. In
+the test modes the synchronizers are bypassed and the tester must hold each
+reset steady while any clock pulses.
+
+5. Test
 =======
 
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, 12 on
-the core tree, 2 on the link tree and 2 on the pclk tree. Each chain inverts
-at every stage. The chip test controller drives ``scan_mode``, ``scan_en``,
-``scan_clk`` and the two pulse counts. In capture it must leave ``scan_clk``
-low from the fall of ``scan_en`` until both controllers have given their
-pulses (8 ns covers both), and only then pulse ``scan_clk`` for the pclk
-domain.
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``: 12
+on the core tree, 2 on the link tree and 2 on the pclk tree.
+``dpoa_scan_chains.txt`` gives each chain's length and ends. Every stage
+inverts, because the kit's scan flops have only an inverted output. The chip
+test controller drives ``scan_mode``, ``scan_en``, ``scan_clk`` and the two
+pulse counts, in this sequence:
 
-5. Power
+1. With ``scan_clk`` low, raise ``scan_mode`` and ``scan_en``. Each switch
+   hands its tree to ``scan_clk`` once its latch opens (the capture-mode
+   simulation waits 60 ns).
+2. Shift at up to 100 MHz. Hold ``scan_core_pulses`` and ``scan_lnk_pulses``
+   at the wanted counts (0, 1 or 2; 3 gives 2) during the shift, because the
+   pclk tree, on ``scan_clk``, loads them at every edge.
+3. With ``scan_clk`` low, lower ``scan_en``. Each controller synchronizes the
+   fall in its own domain, hands its tree to the functional leg and passes
+   the programmed pulses of core_clk and lnk_clk. Keep ``scan_clk`` low until
+   both have given their pulses (the capture-mode simulation waits 25 ns),
+   and only then give one ``scan_clk`` pulse where the pclk domain must
+   capture.
+4. Raise ``scan_en`` with ``scan_clk`` low, wait for the switches to return
+   to ``scan_clk`` (12 ns in the simulation), and unload by shifting, which
+   loads the next pattern.
+
+6. Power
 ========
 
-The supply pins are the M9 straps of VDD and VSS. The block's static drop
-share is 3 % per rail at the specified SRAM powers; at the router level the
-block's drop adds to the top's.
+The supply pins are the M9 straps of VDD and VSS. The static drop is judged
+with the supply ideal at those pins and the SRAM powers below, which are
+estimates.
+
+================== ====== =========
+SRAM               Count  Power
+================== ====== =========
+256x64             8      1.5 mW
+256x32             2      0.8 mW
+two-clock 128x64   2      1.2 mW
+================== ====== =========
+
+The block's own worst drop was 13.8 mV (1.97 % of 0.7 V) in run 17, at the
+crossing-buffer SRAMs near the east edge. Since the drops of the levels
+add, the router's grid has 1.03 % of the 3 % per rail left for the path from
+its bumps to the block's M9 pins.
+
+7. Estimates
+============
+
+The SRAMs have typical timing views only. Every timing figure on a path
+through an SRAM pin, the SRAM clock pins' share of the insertion and skew,
+and the drop and power figures, which rest on the SRAM powers above, are
+therefore estimates. The cell-delay derate on the SRAMs is 10 % early and
+late in place of the 5 % of the cells.
