@@ -41,7 +41,8 @@ run_sim_netlist = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM
 # gate level with the cells' specify blocks and the SDF annotated at SCOPE,
 # DELAYS min, typ or max. The SRAM models have no specify blocks and are
 # timed at their pins. Timing checks take negative limits, leave every value
-# as it is, and list each violation in VIOLATIONS.
+# as it is, and list each violation in VIOLATIONS: a header line, then one
+# tab-separated row each, its time in ps first.
 sim_comma     := ,
 sim_space     := $(subst x, ,x)
 run_sim_timed = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) \
