@@ -220,7 +220,11 @@ module dpoa_scan_tb;
   // --------------------------------------------------------------------------
 
   // Power-up in func with every clock running, so that the switches leave
-  // their unknown start, then straight to shift
+  // their unknown start, then straight to shift. scan_en reaches the scan
+  // flops and clock gates while the functional clocks still run, so a timed
+  // run may see timing-check violations until the switches have handed over,
+  // which the following shift makes harmless. They are judged from the end
+  // of this task on.
   task automatic enter_shift();
     scan_clk         = 1'b0;
     scan_mode        = 1'b0;
@@ -239,6 +243,7 @@ module dpoa_scan_tb;
     check(dut.\u_core_occ.u_switch.u_scan_latch .Q === 1'b1, "shift: core switch is not on scan_clk");
     check(dut.\u_lnk_occ.u_switch.u_scan_latch .Q === 1'b1, "shift: link switch is not on scan_clk");
     check(dut.\u_pclk_mux.u_scan_latch .Q === 1'b1, "shift: pclk switch is not on scan_clk");
+    $display("timing checks judged from %0.0f ps", $realtime);
   endtask
 
   // --------------------------------------------------------------------------

@@ -29,6 +29,7 @@ WIDTH = re.compile(r"\(WIDTH .*?\((posedge|negedge) (\w+)\)+ \(([-\d.]*):([-\d.]
 TRAIN = re.compile(r"^train (\w+) capture (\d/\d): (\d+) pulses, high ([\d.]+), low ([\d.]+|-), "
                    r"period ([\d.]+|-), gap before ([\d.]+), after ([\d.]+), insertion ([-\d.]+) ps$")
 SYNCHRONIZER_FIRST = re.compile(r"u_\w+_sync\.first_stage")
+JUDGED_FROM = re.compile(r"^timing checks judged from (\d+) ps$", re.M)
 
 
 def fail(message):
@@ -164,11 +165,21 @@ def timing_header(limits=None):
     return "\n".join(lines) + "\n"
 
 
-def violations(path):
+# One header line, then a row per violation with its time in ps first. Rows
+# ahead of the bench's start time and rows at synchronizer first stages are
+# allowed.
+def violations(path, start):
     if not path.is_file():
         return None, []
     rows = [row for row in path.read_text().splitlines()[1:] if row.strip()]
-    return rows, [row for row in rows if not SYNCHRONIZER_FIRST.search(row)]
+    failing = []
+    for row in rows:
+        time = row.split("\t", 1)[0]
+        if not re.fullmatch(r"[\d.]+", time):
+            fail(f"unreadable timing-check row in {path}: {row!r}")
+        if float(time) >= start and not SYNCHRONIZER_FIRST.search(row):
+            failing.append(row)
+    return rows, failing
 
 
 def trains(log):
@@ -285,16 +296,17 @@ def timed_runs(args, out, models):
     insertion = {}
     for corner, limits, log, verdict, reason in results:
         rows += summary(corner, limits, trains(log))
-        found, failing = violations(log.parent / "violations.tsv")
-        if found is None:
-            verdict, reason = "broken", "no timing-check report"
+        start = JUDGED_FROM.search(Path(log).read_text(errors="replace"))
+        found, failing = violations(log.parent / "violations.tsv", float(start.group(1)) if start else 0.0)
+        if found is None or not start:
+            verdict, reason = "broken", "no timing-check report" if found is None else "no start of the judged checks"
         else:
-            for row in found[:10]:
+            for row in failing[:10]:
                 print(f"  timing check: {row}")
             if failing and verdict == "pass":
-                verdict, reason = "fail", f"{len(failing)} timing-check violations outside synchronizer first stages"
+                verdict, reason = "fail", f"{len(failing)} timing-check violations after the mode entry, outside synchronizer first stages"
         print(f"netlist sim: timed capture at {corner}: {verdict} ({reason}), {len(found or [])} timing-check "
-              f"violations, log {log}")
+              f"violations of which {len(failing)} judged, log {log}")
         verdicts.append(verdict)
         insertion[corner] = {row[1]: row[9] for row in rows if row[0] == corner}
     print_summary(rows)
