@@ -55,7 +55,7 @@ ci: test-model clocking ci-function ci-place equiv ci-early
 .PHONY: signoff own-checks
 
 # The project's own scripts beside the sign-off command
-own-checks: scan-sim capture-sim reset-sim targets check-floorplan check-views
+own-checks: scan-sim capture-sim capture-sim-timed reset-sim targets check-floorplan check-views exceptions
 
 # A clean rebuild to GDS, the sign-off command, then the own scripts
 signoff:
@@ -83,4 +83,4 @@ picture: $(B)/$(DESIGN_TOP)_placed.png
 all: test-model clocking bench place place-image handoff route-image targets
 
 clean:
-	rm -rf $(ROOT)/build/dpoa $(ROOT)/build/signoff $(ROOT)/build/clocking $(ROOT)/build/formal
+	rm -rf $(ROOT)/build/dpoa $(ROOT)/build/signoff $(ROOT)/build/clocking $(ROOT)/build/formal $(ROOT)/build/netlist_sim

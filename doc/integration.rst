@@ -136,7 +136,11 @@ pulse counts, in this sequence:
 
 1. With ``scan_clk`` low, raise ``scan_mode`` and ``scan_en``. Each switch
    hands its tree to ``scan_clk`` once its latch opens (the capture-mode
-   simulation waits 60 ns).
+   simulation waits 60 ns). Registers on a functional clock that still runs
+   see ``scan_en`` change at any time against their edges, and the timed
+   simulation shows setup and hold violations there. Their state is replaced
+   by the shift, so these are harmless. Raising ``scan_mode`` first and
+   ``scan_en`` once the trees have stopped avoids them.
 2. Shift at up to 100 MHz. Hold ``scan_core_pulses`` and ``scan_lnk_pulses``
    at the wanted counts (0, 1 or 2; 3 gives 2) during the shift, because the
    pclk tree, on ``scan_clk``, loads them at every edge.
