@@ -31,16 +31,19 @@ module dpoa_lane_checker (
   // it at the third after it rises, one edge later where the pin moved within
   // 20 ps of an edge. The lane registers follow one edge behind, so they carry
   // zeros from the edge after the link enters reset, and the first 16 bits of
-  // a block appear at the edge after it leaves.
+  // a block appear at the edge after it leaves. A fall before the first
+  // edge is the power-up reset, which the clock switch may delay by two edges.
   realtime      edge_time = 0.0;
   realtime      pin_time = 0.0;
   bit           pin_close = 0;
+  longint       pin_edges = 0;
   int           zero_from = 4;
   int           start_at = 5;
 
   always @(lnk_rst_n) begin
     pin_time = $realtime;
     pin_close = $realtime - edge_time < 0.02;
+    pin_edges = cycles;
   end
 
   logic [15:0]  lanes [4];
@@ -116,7 +119,7 @@ module dpoa_lane_checker (
     end else if (!lnk_rst_n) begin
       if (mode != RESET) begin
         low_edges = 0;
-        zero_from = 4 + int'(pin_close);
+        zero_from = 4 + int'(pin_close) + ((pin_edges == 0) ? 2 : 0);
       end
       low_edges++;
       mode = RESET;

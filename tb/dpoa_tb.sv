@@ -56,9 +56,12 @@ module dpoa_tb;
   // Design
   // ==========================================================================
 
-  logic         core_rst_n = 0;
-  logic         lnk_rst_n = 0;
-  logic         apb_rst_n = 0;
+  // The reset pins start high and fall in startup. A pin that is low from
+  // time zero gives no falling edge, so the synchronizer's capture stage
+  // would hold its random value up to the first clock edge.
+  logic         core_rst_n = 1;
+  logic         lnk_rst_n = 1;
+  logic         apb_rst_n = 1;
   logic         ing_valid = 0;
   logic         ing_ready;
   logic         ing_sop = 0;
@@ -237,11 +240,15 @@ module dpoa_tb;
   // it at the third edge after the pin rises, each one edge later where the
   // pin moved within CLOSE_NS of an edge. A port sampled at an edge shows the
   // state left by the edge before, so this tells whether that state is reset.
+  // A fall before the first edge is the power-up reset. From a random start
+  // the clock switch then needs two more edges to hand the tree to the
+  // functional leg, so the domain enters reset up to two edges later.
   localparam realtime CLOSE_NS = 0.02;
+  localparam int      START_EDGES = 2;
 
   function automatic bit in_reset_sampled(longint sample_edge, longint fall_edge, longint rise_edge, bit low,
                                           bit fall_close, bit rise_close);
-    longint enter = fall_edge + 2 + fall_close;
+    longint enter = fall_edge + 2 + fall_close + ((fall_edge == 0) ? START_EDGES : 0);
     longint leave = rise_edge + 3 + rise_close;
     if (fall_edge < 0 || sample_edge - 1 < enter) return 0;
     return low || sample_edge - 1 < leave;
@@ -918,10 +925,14 @@ module dpoa_tb;
       apb_sel = 0;
       apb_enable = 0;
       pulse_resets(1, 1, 1, 60.0);
+      $asserton;
     end else begin
+      #(0.05);
       core_fall();
+      lnk_rst_n = 0;
       apb_fall();
       #(100.0);
+      $asserton;
       apb_rise();
       #($urandom_range(0, 17) * 1.0);
       link_rise();
@@ -2149,6 +2160,10 @@ module dpoa_tb;
     if ($value$plusargs("cases=%s", cases_dir)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("errors=%d", max_printed)) ;
+    // The design's assertions stay off until startup has held every reset
+    // for its minimum length. From a random start a domain may run out of
+    // reset for a few edges before its synchronized reset arrives.
+    $assertoff;
     void'($urandom(seed));
     for (int lane = 0; lane < 4; lane++) begin
       string path;
