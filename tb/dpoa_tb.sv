@@ -1962,51 +1962,33 @@ module dpoa_tb;
   // Run: capture pulses of the clock controllers
   // ==========================================================================
 
-  logic [15:0] lane_sample [4];
-
-  function automatic logic [15:0] idle_lane_word(int lane, int cycle, bit scrambled);
+  function automatic logic [15:0] idle_lane_word(int lane, int cycle);
     logic [15:0] word;
     for (int k = 0; k < 16; k++) begin
       int position = 16 * cycle + k;
       int block = position / 132;
       int offset = position % 132;
       if (offset < 4) word[k] = (offset < 2);
-      else word[k] = scrambled ? scrambler_vector[lane][block][offset - 4] : 1'b0;
+      else word[k] = scrambler_vector[lane][block][offset - 4];
     end
     return word;
   endfunction
 
-  function automatic bit lanes_match(int cycle, bit scrambled);
+  function automatic bit lanes_match(int cycle);
     logic [15:0] now [4];
     now[0] = phy_lane0;
     now[1] = phy_lane1;
     now[2] = phy_lane2;
     now[3] = phy_lane3;
-    for (int lane = 0; lane < 4; lane++) if (now[lane] !== idle_lane_word(lane, cycle, scrambled)) return 0;
+    for (int lane = 0; lane < 4; lane++) if (now[lane] !== idle_lane_word(lane, cycle)) return 0;
     return 1;
   endfunction
 
-  // The cycle in which the snapshot turns scrambling on may carry plain bits
-  // below some bit and scrambled bits from it on
-  function automatic bit lanes_switch(int cycle);
-    logic [15:0] now [4];
-    now[0] = phy_lane0;
-    now[1] = phy_lane1;
-    now[2] = phy_lane2;
-    now[3] = phy_lane3;
-    for (int split = 1; split < 16; split++) begin
-      logic [15:0] upper = 16'hFFFF << split;
-      bit          ok = 1;
-      for (int lane = 0; lane < 4; lane++) begin
-        logic [15:0] want = (idle_lane_word(lane, cycle, 0) & ~upper) | (idle_lane_word(lane, cycle, 1) & upper);
-        if (now[lane] !== want) ok = 0;
-      end
-      if (ok) return 1;
-    end
-    return 0;
+  function automatic bit lanes_zero();
+    return (phy_lane0 | phy_lane1 | phy_lane2 | phy_lane3) === 16'h0;
   endfunction
 
-  task automatic shift_pulses(int count);
+  task automatic scan_clock_pulses(int count);
     scan_run = 1;
     repeat (count) @(posedge scan_clk);
     scan_run = 0;
@@ -2014,21 +1996,31 @@ module dpoa_tb;
     #(1.0);
   endtask
 
-  task automatic capture(int pulses);
-    scan_core_pulses = 2'(pulses);
-    scan_lnk_pulses = 2'(pulses);
-    shift_pulses(4);
-    scan_en = 0;
-    #(150.0);
+  // The counts load on the pclk tree, here at scan_clk edges with scan_en
+  // low, so that no chain moves before the window
+  task automatic load_pulse_counts(int core, int link);
+    scan_core_pulses = 2'(core);
+    scan_lnk_pulses = 2'(link);
+    scan_clock_pulses(4);
+  endtask
+
+  // Each controller arms while scan_en is high and opens its window after
+  // scan_en falls. scan_clk stays parked while scan_en is high.
+  task automatic arm_controllers();
     scan_en = 1;
     #(150.0);
   endtask
 
+  task automatic open_window();
+    scan_en = 0;
+    #(150.0);
+  endtask
+
   task automatic run_capture();
-    int          cycle;
-    bit          scrambled = 0;
+    int           cycle;
+    int           found;
     logic [255:0] r;
-    string       path = {cases_dir, "/capture.hex"};
+    string        path = {cases_dir, "/capture.hex"};
     startup();
     for (int j = 0; j < 4096; j++) vectors[j] = {8'hFF, 248'h0};
     $readmemh(path, vectors);
@@ -2049,77 +2041,81 @@ module dpoa_tb;
     regs.lines_per_frame[0] = 16;
     write_config();
     snapshot();
-    #(500.0);
 
-    // Shift: link and core in reset from their ports, scan_clk parked low
+    // Link path
+    // The core is held in reset, so the link sends scrambled idle blocks
+    // that start at its own reset and follow the scrambler vectors.
+    core_fall();
+    #(100.0);
+    pulse_resets(0, 1, 0);
+    #(1000.0);
     checker_on = 0;
     scan_mode = 1;
-    scan_en = 1;
-    #(100.0);
-    core_rst_n = 0;
-    lnk_rst_n = 0;
-    shift_pulses(4);
+    #(200.0);
+    found = -1;
+    for (int c = 0; c < 4000 && found < 0; c++) if (lanes_match(c)) found = c;
+    if (found < 0) fail("the lanes do not show the scrambled idle pattern when capture mode is entered");
+    else note($sformatf("capture mode entered at link cycle %0d after the link reset", found));
+    cycle = found;
 
-    // The link alone runs on scan_clk and sends idle blocks
-    lnk_rst_n = 1;
-    cycle = -1;
-    for (int j = 0; j < 40 && cycle < 0; j++) begin
-      shift_pulses(1);
-      if ((phy_lane0 | phy_lane1 | phy_lane2 | phy_lane3) != 0) cycle = 0;
-    end
-    if (cycle < 0) fail("no link output on scan_clk after the link reset");
-    repeat (60) begin
-      shift_pulses(1);
-      cycle++;
-      if (lanes_match(cycle, 1)) scrambled = 1;
-      else if (scrambled || (!lanes_match(cycle, 0) && !lanes_switch(cycle))) begin
-        fail($sformatf("link cycle %0d on scan_clk is not the idle pattern", cycle));
-      end
-    end
-    if (!lanes_match(cycle, 1)) fail("link does not scramble after its snapshot on scan_clk");
-
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 4 && found >= 0; n++) begin
       int pulses = (n == 3) ? 3 : n;
       int taken = (pulses == 3) ? 2 : pulses;
-      capture(pulses);
-      cycle += 4;
-      if (!lanes_match(cycle + taken, 1)) begin
-        fail($sformatf("link moved by other than %0d cycles in a capture of %0d pulses", taken, pulses));
-        for (int d = -2; d <= 4; d++) if (lanes_match(cycle + d, 1)) note($sformatf("link moved by %0d cycles", d));
+      load_pulse_counts(pulses, pulses);
+      arm_controllers();
+      if (!lanes_match(cycle)) fail($sformatf("the link moved while its controller armed for %0d pulses", pulses));
+      open_window();
+      if (!lanes_match(cycle + taken)) begin
+        fail($sformatf("the link moved by other than %0d cycles in a capture of %0d pulses", taken, pulses));
+        for (int d = -2; d <= 4; d++) if (lanes_match(cycle + d)) note($sformatf("the link moved by %0d cycles", d));
+      end else begin
+        note($sformatf("capture of %0d pulses: the link moved by %0d cycles", pulses, taken));
       end
       cycle += taken;
-      repeat (4) begin
-        shift_pulses(1);
-        cycle++;
-        if (!lanes_match(cycle, 1)) fail($sformatf("link out of step after the capture of %0d pulses", pulses));
-      end
     end
 
-    // Core side: each pulse takes one clock-sync packet into the rate loop.
-    // Every clock gate opens in shift, so the gated settings and held words
-    // have loaded the APB bus by now. They are written again on functional
-    // clocks, and from here scan_clk pulses only while scan_en is low.
+    // Shift, then a reset in test mode
+    // Shift edges load the chains, so the ports carry scan data and nothing
+    // is judged. The reset pins act through the synchronizer bypass, so the
+    // window's two pulses reset the core and link, and scan_clk edges with
+    // scan_en low reset the pclk domain.
+    scan_core_pulses = 2'd2;
+    scan_lnk_pulses = 2'd2;
+    scan_en = 1;
+    #(150.0);
+    scan_clock_pulses(8);
+    lnk_rst_n = 0;
+    open_window();
+    if (!lanes_zero()) fail("PHY lanes are not zero after a capture with lnk_rst_n low");
+    if (ing_ready !== 1'b0) fail("ing_ready is not low after a capture with core_rst_n low");
+    apb_rst_n = 0;
+    scan_clock_pulses(4);
+    if (apb_ready !== 1'b0) fail("apb_ready is not low after scan_clk edges in capture with apb_rst_n low");
+
+    // Back to functional clocks, where every domain is reset again and the
+    // settings are written and taken by a snapshot
     scan_mode = 0;
-    scan_en = 0;
     #(200.0);
+    pulse_resets(1, 1, 1);
+    settings::restore_registers();
+    settings::clear_snapshot();
     write_config();
-    core_rst_n = 1;
     #(500.0);
     snapshot();
+
+    // Core path
+    // Each pulse takes one clock-sync packet into the rate loop, and MVID
+    // shows how many were taken once functional clocks run again.
     for (int j = 2; j < 4096; j++) begin
       int pulses;
       r = vectors[j];
       if (r[255:248] === 8'hFF) break;
       pulses = r[239:192];
 
-      // Pulse counts loaded on the pclk tree, then scan_en raised with scan_clk parked
-      scan_core_pulses = 2'(pulses);
-      scan_lnk_pulses = 2'(pulses);
       scan_mode = 1;
       #(200.0);
-      shift_pulses(4);
-      scan_en = 1;
-      #(150.0);
+      load_pulse_counts(pulses, pulses);
+      arm_controllers();
 
       // Capture window, with the ingress pins held by this run
       ingress_manual = 1;
@@ -2129,25 +2125,20 @@ module dpoa_tb;
       ing_sop = 1;
       ing_eop = 1;
       ing_valid = 1;
-      scan_en = 0;
-      #(150.0);
+      open_window();
       ing_valid = 0;
       ing_sop = 0;
       ing_eop = 0;
       ingress_manual = 0;
-      scan_en = 1;
-      #(150.0);
 
-      // Back to functional clocks to read the result
+      // A rising scan_en after the window must add no pulse
+      arm_controllers();
       scan_mode = 0;
       scan_en = 0;
       #(200.0);
       poll_reg(stream_reg(0, REG_MVID), {8'h0, r[71:48]}, 32'hFFFFFF,
                $sformatf("MVID after a capture of %0d pulses", pulses));
     end
-    scan_mode = 0;
-    scan_en = 0;
-    #(200.0);
   endtask
 
   // ==========================================================================
