@@ -298,3 +298,36 @@ logic, so they follow the link domain's reset state one edge later: they
 carry zeros from the first edge after the link domain enters reset, and the
 first bits of the first block appear at the first edge after it leaves
 reset. While the core domain is in reset the lanes carry idle blocks.
+
+7. Test modes at the ports
+==========================
+
+The modes are set by ``scan_mode`` and ``scan_en`` as the specification,
+section 2.3, lists. Every output is driven from a register, and in the
+netlist every such register is a stage of a scan chain. The outputs show the
+following in each test mode.
+
+========================= ====================== ================================
+Outputs                   Shift                  Capture
+========================= ====================== ================================
+ing_ready                 scan data              changes only on core pulses
+phy_lane0 to 3            scan data              changes only on link pulses
+apb_ready, apb_rdata      scan data              changes only at ``scan_clk`` edges
+apb_slverr, irq           scan data              changes only at ``scan_clk`` edges
+scan_out                  tail of each chain     0
+========================= ====================== ================================
+
+Scan data may change at every ``scan_clk`` edge and has no functional
+meaning. After the last shift edge the state of every domain is what the
+chains left, so a capture is judged only on a state that was set after that
+edge, either on functional clocks or by a reset in capture.
+
+The reset pins act through the synchronizer bypass in both test modes, but in
+shift the scan flops load their chain and no reset takes effect. In capture
+with ``scan_en`` low, a domain whose reset pin is low is reset at every edge
+of its tree. For the core and link domains these are the capture pulses, and
+for the pclk domain the ``scan_clk`` edges. The pulse counts are loaded from
+``scan_core_pulses`` and ``scan_lnk_pulses`` at every edge of the pclk tree,
+in shift and in capture, and are 0 while ``apb_rst_n`` is low. A controller is
+armed while ``scan_en`` is high, also with ``scan_clk`` parked, so a capture
+may follow a state that no shift edge has changed.

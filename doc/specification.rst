@@ -496,6 +496,10 @@ of the pulse-count registers, are not scan flops. They run on the raw port clock
 load their ports at every edge of the pclk tree, and a chain through them
 would switch the trees in shift.
 
+In shift the output ports carry scan data and the reset pins have no effect.
+What the ports show in shift and capture, and how the resets act there, is
+specified in the Gubbion-DPOA interface, section 7.
+
 11. Performance
 ===============
 
