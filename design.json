@@ -47,8 +47,8 @@
       "+test=registers",
       "+test=sdp",
       "+test=descriptors",
-      "+test=resets",
-      "+test=reset_sweep",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+16",
       "+test=underflow",
       "+test=contention",
       "+test=discards",
