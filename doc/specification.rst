@@ -114,6 +114,9 @@ the first edge at which it is released. The synchronizer has two stages behind
 an asynchronously cleared capture stage, so the domain enters reset at the
 second clock edge after the reset pin falls and leaves it at the third edge
 after the pin rises (one edge later where the pin changes close to an edge).
+At power-up each clock switch needs up to two edges of its functional clock to
+hand the tree to the functional leg (section 2.2), so a reset that is asserted
+from power-up enters the domain up to two edges later.
 
 * ``ing_ready`` is driven from registers and falls at the same edge at which the
   ingress enters reset. A beat accepted before that edge is discarded by the
