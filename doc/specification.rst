@@ -114,6 +114,9 @@ the first edge at which it is released. The synchronizer has two stages behind
 an asynchronously cleared capture stage, so the domain enters reset at the
 second clock edge after the reset pin falls and leaves it at the third edge
 after the pin rises (one edge later where the pin changes close to an edge).
+At power-up each clock switch needs up to two edges of its functional clock to
+hand the tree to the functional leg (section 2.2), so a reset that is asserted
+from power-up enters the domain up to two edges later.
 
 * ``ing_ready`` is driven from registers and falls at the same edge at which the
   ingress enters reset. A beat accepted before that edge is discarded by the
@@ -495,6 +498,10 @@ The flops of the clock controllers and of the pclk switch, and the four bits
 of the pulse-count registers, are not scan flops. They run on the raw port clocks or must
 load their ports at every edge of the pclk tree, and a chain through them
 would switch the trees in shift.
+
+In shift the output ports carry scan data and the reset pins have no effect.
+What the ports show in shift and capture, and how the resets act there, is
+specified in the Gubbion-DPOA interface, section 7.
 
 11. Performance
 ===============
