@@ -278,6 +278,7 @@ module dpoa_tb;
         if (beat.expected) begin
           expected_data[beat.stream].push_back(beat.data);
           expected_mark[beat.stream].push_back({beat.frame_start, beat.frame});
+          expected_time[beat.stream].push_back($realtime);
         end
       end
       ROLE_SDP_LAST: begin

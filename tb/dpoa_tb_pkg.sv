@@ -20,6 +20,8 @@ package dpoa_tb_pkg;
   localparam int           SDP_LATENCY  = 12;      // words after the due point
   localparam realtime      SDP_TIMEOUT  = 3000.0;  // ns from due or acceptance
   localparam realtime      CORE_IDLE_AFTER = 30.0; // ns from core_rst_n falling
+  localparam realtime      FRAMER_LAG   = 600.0;   // ns from a slot's assembly to its block on the lanes
+  localparam int           READ_AHEAD   = 2;       // words the framer holds outside the ring
 
   // Register offsets
   localparam logic [11:0] REG_ID              = 12'h000;
@@ -150,6 +152,7 @@ package dpoa_tb_pkg;
 
   logic [127:0] expected_data [4][$];
   bit [2:0]     expected_mark [4][$];  // per word: frame start, frame number
+  realtime      expected_time [4][$];  // per word: acceptance at the ingress
   int           epoch_floor [4];     // first index of the current core epoch
   bit           lossy [4];           // ring overflow may drop words
 
@@ -258,6 +261,7 @@ package dpoa_tb_pkg;
     longint      acc_high [4];
     int          data_count [4];
     int          fill_count [4];
+    bit [7:0]    target_max;
 
     // SDPs
     int          sdp_current [4];
@@ -275,6 +279,9 @@ package dpoa_tb_pkg;
   } checker_t;
 
   checker_t st;
+
+  // Start time of the block under check
+  realtime  lane_time = 0.0;
 
   // ==========================================================================
   // Lane model
@@ -343,6 +350,33 @@ package dpoa_tb_pkg;
         st.acc_low[stream] = (st.acc_low[stream] + low < nvid) ? st.acc_low[stream] + low : nvid;
         st.acc_high[stream] = (st.acc_high[stream] + high < nvid) ? st.acc_high[stream] + high : nvid;
       end
+    endfunction
+
+    // Words of the stream that were certainly in the ring or the framer's
+    // read-ahead when the framer built the slot now on the lanes, up to need
+    static function automatic int words_waiting(int stream, int need);
+      int count = 0;
+      for (int j = st.next[stream]; j < expected_data[stream].size() && count < need; j++) begin
+        if (expected_time[stream][j] > lane_time - FRAMER_LAG) break;
+        count++;
+      end
+      return count;
+    endfunction
+
+    // A fill word where the credit certainly allows a data word and the ring
+    // held enough words for the stream to be running: too few data words
+    static function automatic void check_starved(int stream);
+      longint low;
+      longint high;
+      int     need;
+      if (cfg.fill_base > st.target_max) st.target_max = cfg.fill_base;
+      if (lossy[stream] || st.resync[stream] || core_low || core_epoch_pending) return;
+      mvid_range(stream, low, high);
+      if (st.acc_low[stream] + low < longint'(cfg.nvid[stream])) return;
+      need = int'(st.target_max) + READ_AHEAD + 1;
+      if (words_waiting(stream, need) < need) return;
+      fail($sformatf("stream %0d: fill word although the credit is at least %0d + %0d of NVID %0d and %0d words wait",
+                     stream, st.acc_low[stream], low, cfg.nvid[stream], need));
     endfunction
 
     static function automatic void open_remove(int slot);
@@ -552,6 +586,7 @@ package dpoa_tb_pkg;
       if (word == '0) begin
         st.types[slot] = 2'd0;
         check_late(stream, report);
+        if (report) check_starved(stream);
         pace(stream, 1'b0, report);
         st.fill_count[stream]++;
         return 1'b1;
@@ -692,6 +727,7 @@ package dpoa_tb_pkg;
       logic [127:0] payload [4];
       logic [127:0] word;
 
+      lane_time = start;
       register_sdps();
 
       for (int lane = 0; lane < 4; lane++) begin
