@@ -1933,19 +1933,63 @@ module dpoa_tb;
     discard += 5;
     expect_event(IRQ_DISCARD, REG_DISCARD, discard, "packets for inactive streams");
 
-    // Ring overflow on stream 1 with a slow pacing, then a fast one to drain
-    regs.mvid_nominal[1] = 5;
-    write_stream_regs(1);
-    snapshot();
-    lossy[1] = 1;
-    send_main(1, 330);
-    expect_event(IRQ_OVERFLOW, stream_reg(1, REG_STREAM_COUNTS), -1, "ring overflow");
-    regs.mvid_nominal[1] = 1000;
-    write_stream_regs(1);
-    snapshot();
+    ring_depth(1);
     ready_must_stay = 0;
     end_checks(bad, 1, discard);
-    if (st.lost[1] < 60) fail($sformatf("only %0d words lost to the ring overflow", st.lost[1]));
+  endtask
+
+  // Ring depth. With an MVID of 0 the stream sends at most the one word that
+  // a full credit allows, so its ring fills to exactly 256 words and every
+  // later word is lost. The framer's read-ahead takes a few words out of the
+  // ring, and the first burst measures it from the fill level. The lost
+  // words are then known, so the lanes must show exactly the others.
+  task automatic ring_depth(int s);
+    int          base = st.next[s];
+    int          first = 100;
+    int          total = 330;
+    int          sent;
+    int          ahead;
+    int          lost;
+    logic [31:0] value;
+    poll_reg(stream_reg(s, REG_FILL), 32'h0, 32'h1FF, $sformatf("stream %0d ring empty", s));
+    if (expected_data[s].size() != base) fail($sformatf("testbench: stream %0d has words in flight", s));
+    regs.mvid_nominal[s] = 0;
+    write_stream_regs(s);
+    snapshot();
+
+    send_main(s, first);
+    wait_ingress_idle();
+    #(1500.0);
+    apb_read_reg(stream_reg(s, REG_FILL), value);
+    sent = st.next[s] - base;
+    ahead = first - sent - int'(value[8:0]);
+    note($sformatf("stream %0d: %0d of %0d words in the ring, %0d sent, %0d read ahead",
+                   s, value[8:0], first, sent, ahead));
+    if (ahead < 0 || sent > 1) begin
+      fail($sformatf("stream %0d: ring holds %0d of %0d words with %0d sent", s, value[8:0], first, sent));
+    end
+
+    send_main(s, total - first);
+    wait_ingress_idle();
+    #(1500.0);
+    sent = st.next[s] - base;
+    lost = total - 256 - ahead - sent;
+    repeat (lost) begin
+      void'(expected_data[s].pop_back());
+      void'(expected_mark[s].pop_back());
+      void'(expected_time[s].pop_back());
+    end
+    st.lost[s] += lost;
+    poll_reg(stream_reg(s, REG_FILL), 32'd256, 32'h1FF, $sformatf("stream %0d full ring", s));
+    expect_event(IRQ_OVERFLOW, stream_reg(s, REG_STREAM_COUNTS), st.lost[s],
+                 $sformatf("stream %0d ring overflow", s));
+
+    // Drain at 7 words in 10 slots, a pacing with fill words between data
+    // words while the ring is full
+    regs.mvid_nominal[s] = 700;
+    write_stream_regs(s);
+    snapshot();
+    mvid_expect(s, 24'd700, FRAMER_LAG);
   endtask
 
   // ==========================================================================
