@@ -1153,6 +1153,7 @@ module dpoa_tb;
 
     end_checks();
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h2F, "IRQ_STATUS after the workload");
+    note_sdp_cycles();
   endtask
 
   // ==========================================================================
@@ -1526,6 +1527,7 @@ module dpoa_tb;
     #(1000.0);
     traffic_on = 0;
     end_checks(0, 1, 0);
+    note_sdp_cycles();
   endtask
 
   // ==========================================================================
@@ -1574,6 +1576,7 @@ module dpoa_tb;
     traffic_on = 0;
     end_checks();
     note($sformatf("%0d SDPs sent with checked descriptors", st.sdp_fired));
+    note_sdp_cycles();
   endtask
 
   // ==========================================================================
@@ -1791,11 +1794,34 @@ module dpoa_tb;
   // Run: link underflow
   // ==========================================================================
 
+  // SDPs due 14 lines ahead, one stream after the other every 150 ns, so
+  // that each falls due alone
+  task automatic sdps_ahead(realtime duration);
+    realtime start = $realtime;
+    int      s = 0;
+    while ($realtime - start < duration) begin
+      int       line = st.line[s] + 14;
+      bit [1:0] frame = st.frame[s];
+      if (line >= int'(cfg.lines_per_frame[s])) begin
+        line -= int'(cfg.lines_per_frame[s]);
+        frame++;
+      end
+      void'(send_sdp(s, frame, 16'(line)));
+      s = (s + 1) % 4;
+      #(150.0);
+    end
+  endtask
+
+  function automatic void note_sdp_cycles();
+    note($sformatf("%0d SDPs timed in core cycles from their slot, at most %0d",
+                   st.cycles_checked, st.cycles_worst));
+  endfunction
+
   task automatic run_underflow();
     int idle_before;
     int underflows_before;
     startup();
-    default_config(1000);
+    default_config(1000, 4, 16);
     write_config();
     apb_write_reg(REG_IRQ_ENABLE, 32'h20);
     snapshot();
@@ -1806,8 +1832,15 @@ module dpoa_tb;
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h20, "no underflow at full core speed");
     idle_before = st.idle_blocks;
 
-    // The framer cannot keep the crossing buffer filled at a 4 ns core clock
+    // The framer cannot keep the crossing buffer filled at a 4 ns core clock.
+    // With room in the buffer it writes a word in every core cycle that no
+    // ring read holds up, so the SDPs that fall due meanwhile are timed in
+    // core cycles. More traffic moves the lines faster.
     core_period = 4.0;
+    traffic_duty = 0.6;
+    fork
+      sdps_ahead(3000.0);
+    join_none
     #(4000.0);
     if (st.idle_blocks == idle_before) fail("no idle block with the core clock slowed");
     if (st.underflows == 0) fail("the lanes never went from data to idle");
@@ -1816,6 +1849,7 @@ module dpoa_tb;
     check_irq_pin(1, "LINK_UNDERFLOW enabled");
 
     core_period = 1.176;
+    traffic_duty = 0.15;
     #(2000.0);
     idle_before = st.idle_blocks;
     underflows_before = st.underflows;
@@ -1827,6 +1861,7 @@ module dpoa_tb;
     check_irq_pin(0, "LINK_UNDERFLOW cleared");
     traffic_on = 0;
     end_checks();
+    note_sdp_cycles();
   endtask
 
   // ==========================================================================

@@ -22,6 +22,8 @@ package dpoa_tb_pkg;
   localparam realtime      CORE_IDLE_AFTER = 30.0; // ns from core_rst_n falling
   localparam realtime      FRAMER_LAG   = 600.0;   // ns from a slot's assembly to its block on the lanes
   localparam int           READ_AHEAD   = 2;       // words the framer holds outside the ring
+  localparam int           SDP_CYCLES   = 8;       // core cycles from the slot opening to the crossing buffer
+  localparam int           SDP_WRITE    = 2;       // core cycles from slot assembly to the macro write
 
   // Register offsets
   localparam logic [11:0] REG_ID              = 12'h000;
@@ -275,7 +277,13 @@ package dpoa_tb_pkg;
     longint      open_due_pos [OPEN_MAX];
     realtime     open_due_time [OPEN_MAX];
     bit          open_latency [OPEN_MAX];
+    bit          open_cycles [OPEN_MAX];
+    int          open_due_slot [OPEN_MAX];
+    int          open_table [OPEN_MAX];
     int          sdp_fired;
+    int          table_serial;
+    int          cycles_checked;
+    int          cycles_worst;
   } checker_t;
 
   checker_t st;
@@ -385,6 +393,9 @@ package dpoa_tb_pkg;
         st.open_due_pos[j] = st.open_due_pos[j + 1];
         st.open_due_time[j] = st.open_due_time[j + 1];
         st.open_latency[j] = st.open_latency[j + 1];
+        st.open_cycles[j] = st.open_cycles[j + 1];
+        st.open_due_slot[j] = st.open_due_slot[j + 1];
+        st.open_table[j] = st.open_table[j + 1];
       end
       st.open_count--;
     endfunction
@@ -396,7 +407,46 @@ package dpoa_tb_pkg;
         if (is_due(r.frame, r.line, st.frame[stream], st.line[stream])) begin
           st.open_due_pos[j] = st.pos;
           st.open_due_time[j] = $realtime;
+          st.open_due_slot[j] = st.slot;
+          st.open_table[j] = st.table_serial;
+          st.open_cycles[j] = st.open_latency[j] && st.sdp_current[stream] < 0 && !st.table_open;
         end
+      end
+      mark_contention();
+    endfunction
+
+    // The latency bound holds for an SDP alone, so one due while another
+    // waits is left out of the cycle count, and so is the other
+    static function automatic void mark_contention();
+      int due = 0;
+      for (int j = 0; j < st.open_count; j++) if (st.open_due_pos[j] >= 0) due++;
+      if (due < 2) return;
+      for (int j = 0; j < st.open_count; j++) if (st.open_due_pos[j] >= 0) st.open_cycles[j] = 1'b0;
+    endfunction
+
+    // Position of the first slot of the stream after the word at position
+    // and slot, in the assembly order of the current table
+    static function automatic longint next_slot(int stream, int slot, longint position);
+      int k = slot;
+      for (int step = 1; step <= SLOTS; step++) begin
+        k = (k + 1) % SLOTS;
+        if (k != SLOTS - 1 && owner_of(st.table_now, st.active_now, k) == stream) return position + step;
+      end
+      return position;
+    endfunction
+
+    // The framer writes at most one word a core cycle, so the words from the
+    // opening of the stream's next slot to the SDP's slot, plus the write
+    // pipeline, are a lower bound on the core cycles to the crossing buffer.
+    // They equal them while the crossing buffer has room and no read stalls.
+    static function automatic void check_cycles(int stream, int slot, bit report);
+      longint opened = next_slot(stream, st.open_due_slot[slot], st.open_due_pos[slot]);
+      int     cycles = int'(st.pos - opened) + SDP_WRITE;
+      st.cycles_checked++;
+      if (cycles > st.cycles_worst) st.cycles_worst = cycles;
+      if (cycles > SDP_CYCLES && report) begin
+        fail($sformatf("stream %0d: SDP %0d reaches the crossing buffer %0d core cycles after its slot opened, at most %0d",
+                       stream, st.open_id[slot], cycles, SDP_CYCLES));
       end
     endfunction
 
@@ -437,6 +487,7 @@ package dpoa_tb_pkg;
         end
         st.open_id[st.open_count] = id;
         st.open_due_time[st.open_count] = $realtime;
+        st.open_cycles[st.open_count] = 1'b0;
         if (is_due(r.frame, r.line, st.frame[r.stream], st.line[r.stream])) begin
           st.open_due_pos[st.open_count] = st.pos;
           st.open_latency[st.open_count] = 1'b0;
@@ -449,6 +500,7 @@ package dpoa_tb_pkg;
           st.open_latency[st.open_count] = distance >= lag_words(r.stream) + 8;
         end
         st.open_count++;
+        mark_contention();
       end
     endfunction
 
@@ -530,6 +582,10 @@ package dpoa_tb_pkg;
           fail($sformatf("stream %0d: SDP in entry %0d sent before SDP in entry %0d, both due on one line",
                          stream, sdps[id].entry, sdps[other].entry));
         end
+      end
+
+      if (st.open_cycles[slot] && st.open_table[slot] == st.table_serial && !st.table_open) begin
+        check_cycles(stream, slot, report);
       end
 
       st.sdp_any_descriptor[stream] = 1'b0;
@@ -705,6 +761,7 @@ package dpoa_tb_pkg;
           if (slot_word(new_owner, k, word, 1'b0)) begin
             st.table_now = st.table_next;
             st.active_now = st.active_next;
+            st.table_serial++;
           end else begin
             st = saved;
             ok = slot_word(old_owner, k, word, report);
@@ -799,6 +856,7 @@ package dpoa_tb_pkg;
       st.idle_blocks = 0;
       st.last_data = 1'b0;
       new_mtp();
+      for (int j = 0; j < st.open_count; j++) st.open_cycles[j] = 1'b0;
       for (int s = 0; s < 4; s++) begin
         st.resync[s] = 1'b1;
         st.acc_low[s] = 0;
