@@ -1192,6 +1192,34 @@ module dpoa_tb;
     end
   endtask
 
+  // With apb_sel low the bus is idle and every other pin is ignored, so a
+  // write pattern left on the pins must change no register
+  task automatic idle_bus_writes();
+    logic [31:0] values_before [$];
+    logic [31:0] values_after [$];
+    read_rw_regs(values_before);
+    foreach (rw_regs[j]) begin
+      @(posedge pclk);
+      #(1.0);
+      apb_sel = 0;
+      apb_enable = 0;
+      apb_write = 1;
+      apb_addr = rw_regs[j].addr;
+      apb_wdata = ~values_before[j];
+      apb_strb = 4'hF;
+      repeat (2) @(posedge pclk);
+      #(1.0);
+      apb_write = 0;
+    end
+    read_rw_regs(values_after);
+    foreach (values_before[j]) begin
+      if (values_before[j] !== values_after[j]) begin
+        fail($sformatf("register %03x reads %08x after writes with apb_sel low, %08x before",
+                       rw_regs[j].addr, values_after[j], values_before[j]));
+      end
+    end
+  endtask
+
   task automatic run_registers();
     logic [31:0] values_before [$];
     logic [31:0] values_after [$];
@@ -1224,6 +1252,7 @@ module dpoa_tb;
       expect_reg(rw_regs[j].addr, (32'h5A5AA5A5 ^ 32'(j)) & rw_regs[j].mask, '1, "pattern in");
     end
     foreach (rw_regs[j]) expect_reg(rw_regs[j].addr, (32'h5A5AA5A5 ^ 32'(j)) & rw_regs[j].mask, '1, "pattern kept in");
+    idle_bus_writes();
 
     // Byte strobes, and address bits 1:0 ignored
     apb_write_reg(stream_reg(2, REG_LATENCY), 32'h0);
@@ -1360,6 +1389,84 @@ module dpoa_tb;
     #(3000.0);
     traffic_on = 0;
     end_checks(201, 0, 0);
+
+    snapshot_into_link_reset();
+    end_checks(201, 0, 0);
+    capture_reset_bypass();
+  endtask
+
+  // A request that the link cannot take, because the link enters reset just
+  // before the write completes. The resend after the first link reset leaves
+  // the link's acknowledge at 1, so the second reset clears it while the
+  // pclk side sees the link in reset, and that edge is no acknowledge.
+  task automatic snapshot_into_link_reset();
+    pulse_resets(0, 1, 0);
+    #(400.0);
+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "snapshot busy after a link reset");
+    clear_irq();
+    regs.scramble = !regs.scramble;
+    write_ctrl();
+
+    // The write completes 9 ns after apb_enable rises
+    fork
+      apb_write_reg(REG_SNAPSHOT, 32'h1);
+      begin
+        wait (apb_enable === 1'b1);
+        #(4.0);
+        lnk_rst_n = 0;
+      end
+    join
+    settings::take_snapshot();
+    #(300.0);
+    expect_reg(REG_STATUS, 32'h2, 32'h3, "STATUS with the link in reset");
+    expect_reg(REG_SNAPSHOT, 32'h200, 32'h200, "link busy while the link is in reset");
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h40, "SNAPSHOT_DONE before the link has taken the request");
+    #(200.0);
+    link_rise();
+
+    // The lane checker sees the link take the new scrambling after the resend
+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "snapshot busy after the link leaves reset");
+    #(1500.0);
+    clear_irq();
+  endtask
+
+  // In the test modes each domain reset follows its pin without the
+  // synchronizer. The core pin is released in capture mode, and the beat
+  // taken at the second pulse must be counted. Through the synchronizer the
+  // ingress would still be in reset at that pulse. The link gets no pulses,
+  // so the lane checker stays off from here.
+  task automatic capture_reset_bypass();
+    traffic_on = 0;
+    wait_ingress_idle();
+    checker_on = 0;
+    scan_core_pulses = 2'd2;
+    scan_lnk_pulses = 2'd0;
+    core_fall();
+    #(200.0);
+    scan_mode = 1;
+    #(200.0);
+    core_rst_n = 1;
+
+    // Pulse counts were loaded on pclk, and scan_clk stays parked
+    ingress_manual = 1;
+    ing_data = header_word(4'h7, 0);
+    ing_sop = 1;
+    ing_eop = 1;
+    ing_valid = 1;
+    repeat (4) begin
+      scan_en = 1;
+      #(150.0);
+      scan_en = 0;
+      #(150.0);
+      ing_valid = 0;
+      ing_sop = 0;
+      ing_eop = 0;
+    end
+    ingress_manual = 0;
+    scan_mode = 0;
+    #(200.0);
+    core_rise();
+    poll_reg(REG_BAD_PACKET, 32'h1, 32'hFFFF, "BAD_PACKET_COUNT after a beat taken at the second capture pulse");
   endtask
 
   // ==========================================================================
