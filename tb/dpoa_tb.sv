@@ -1682,8 +1682,32 @@ module dpoa_tb;
     #(6000.0);
     traffic_on = 0;
     end_checks();
+
+    descriptor_flood(0);
+    end_checks();
     note($sformatf("%0d SDPs sent with checked descriptors", st.sdp_fired));
     note_sdp_cycles();
+  endtask
+
+  // Descriptor writes to one bank in every cycle while an SDP reads that
+  // bank. The read holds the write buffer's drain for a cycle, so the buffer
+  // holds two writes, and every one must still land. The streams are idle,
+  // so no other SDP reads a bank meanwhile.
+  task automatic descriptor_flood(int s);
+    bit [1:0] frame = st.frame[s];
+    int       first = 40;
+    int       count = 24;
+    void'(send_sdp(s, frame, 16'd0, -1, 0, first - 1));
+    for (int j = 0; j < count; j++) send_descriptor(s, first + j, {8'hF0, 8'(j), 16'($urandom)}, frame);
+    wait_ingress_idle();
+
+    // Each index read back by its own SDP
+    for (int j = 0; j < count; j++) begin
+      void'(send_sdp(s, frame, 16'd0, -1, 0, first + j));
+      queue_gap(20);
+    end
+    wait_ingress_idle();
+    #(2000.0);
   endtask
 
   // ==========================================================================
