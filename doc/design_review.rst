@@ -262,3 +262,70 @@ affected RTL was changed.
      - The bank is chosen by the frame number of the SDP and of the
        descriptor, bit 0.
      - Bench run ``descriptors``: passes
+
+4. Mutants left by the first runs
+=================================
+
+The mutant check of the sign-off command left eight mutants alive after the
+first round of tests. They are listed below by their number in the
+command's draw. Four are now caught by the bench run named. The other four
+change no port in a zero-delay simulation, and the reason is given. With
+these tests the check catches 27 of 30 mutants over all modules and 19 of 20
+in control logic (mutant run on commit a24ca3e).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 55
+
+   * - Mutant
+     - Change
+     - Test, or why no port shows it
+   * - 16
+     - The test bypass of the core reset synchronizer is inverted, so the
+       core domain takes the raw pin in ``func`` and the synchronized reset
+       in the test modes.
+     - Bench run ``registers``. The core pin is released in capture mode,
+       and the beat taken at the second pulse must be counted in
+       ``BAD_PACKET_COUNT``.
+   * - 94
+     - The link channel of the register file takes an acknowledge edge while
+       it sees the link in reset.
+     - Bench run ``registers``. A snapshot written as the link enters reset
+       must not raise ``SNAPSHOT_DONE`` while the link stays in reset.
+   * - 96
+     - Slot 0 of a descriptor write buffer loads on every accepted write,
+       over a write still waiting in it.
+     - Bench run ``descriptors``. Back-to-back descriptor writes meet the
+       read of a fired SDP, and each written index is read back by an SDP.
+   * - 103
+     - The control registers load the bus when no write is under way.
+     - Bench run ``registers``. Write patterns left on the pins with
+       ``apb_sel`` low must change no register.
+   * - 12
+     - The core agent toggles its snapshot acknowledge while it is in reset.
+     - None. The reset state crosses to pclk ahead of any such toggle, and
+       the register file ignores acknowledges while it sees the core in
+       reset. Only synchronizers that resolve the two in the other order
+       would show it, which a zero-delay simulation cannot do.
+   * - 13
+     - The first stage of the link agent's status acknowledge synchronizer
+       is inverted.
+     - None. The agent compares successive samples of a toggle, and an
+       inverted copy has the same edges. Only the first two cycles after
+       power-up differ, while the link is held in reset.
+   * - 14
+     - The read clock of the low crossing-buffer macro is inverted, so the
+       low half is read at the falling edge of ``lnk_clk``.
+     - None. Address and enable hold for the whole cycle, and the entry read
+       cannot be written again before the read pointer has passed it, so
+       the read half a cycle early returns the same word. It shows only as
+       a half-cycle timing path.
+   * - 97
+     - Bit 1 of the core reset age in the crossing buffer is inverted, so
+       the write pointer clears at the second edge of a core reset instead
+       of the fourth.
+     - None. The reset state still leaves one edge ahead of the pointer,
+       and the link passes the pointer through one register more than the
+       reset state, so it sees the core in reset first. The margin of three
+       edges guards against synchronizers that resolve in different cycles
+       (case C6).
