@@ -285,6 +285,7 @@ module dpoa_tb;
         if (beat.expected) begin
           expected_data[beat.stream].push_back(beat.data);
           expected_mark[beat.stream].push_back({beat.frame_start, beat.frame});
+          expected_time[beat.stream].push_back($realtime);
         end
       end
       ROLE_SDP_LAST: begin
@@ -1163,6 +1164,7 @@ module dpoa_tb;
 
     end_checks();
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h2F, "IRQ_STATUS after the workload");
+    note_sdp_cycles();
   endtask
 
   // ==========================================================================
@@ -1201,6 +1203,34 @@ module dpoa_tb;
     end
   endtask
 
+  // With apb_sel low the bus is idle and every other pin is ignored, so a
+  // write pattern left on the pins must change no register
+  task automatic idle_bus_writes();
+    logic [31:0] values_before [$];
+    logic [31:0] values_after [$];
+    read_rw_regs(values_before);
+    foreach (rw_regs[j]) begin
+      @(posedge pclk);
+      #(1.0);
+      apb_sel = 0;
+      apb_enable = 0;
+      apb_write = 1;
+      apb_addr = rw_regs[j].addr;
+      apb_wdata = ~values_before[j];
+      apb_strb = 4'hF;
+      repeat (2) @(posedge pclk);
+      #(1.0);
+      apb_write = 0;
+    end
+    read_rw_regs(values_after);
+    foreach (values_before[j]) begin
+      if (values_before[j] !== values_after[j]) begin
+        fail($sformatf("register %03x reads %08x after writes with apb_sel low, %08x before",
+                       rw_regs[j].addr, values_after[j], values_before[j]));
+      end
+    end
+  endtask
+
   task automatic run_registers();
     logic [31:0] values_before [$];
     logic [31:0] values_after [$];
@@ -1233,6 +1263,7 @@ module dpoa_tb;
       expect_reg(rw_regs[j].addr, (32'h5A5AA5A5 ^ 32'(j)) & rw_regs[j].mask, '1, "pattern in");
     end
     foreach (rw_regs[j]) expect_reg(rw_regs[j].addr, (32'h5A5AA5A5 ^ 32'(j)) & rw_regs[j].mask, '1, "pattern kept in");
+    idle_bus_writes();
 
     // Byte strobes, and address bits 1:0 ignored
     apb_write_reg(stream_reg(2, REG_LATENCY), 32'h0);
@@ -1369,6 +1400,84 @@ module dpoa_tb;
     #(3000.0);
     traffic_on = 0;
     end_checks(201, 0, 0);
+
+    snapshot_into_link_reset();
+    end_checks(201, 0, 0);
+    capture_reset_bypass();
+  endtask
+
+  // A request that the link cannot take, because the link enters reset just
+  // before the write completes. The resend after the first link reset leaves
+  // the link's acknowledge at 1, so the second reset clears it while the
+  // pclk side sees the link in reset, and that edge is no acknowledge.
+  task automatic snapshot_into_link_reset();
+    pulse_resets(0, 1, 0);
+    #(400.0);
+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "snapshot busy after a link reset");
+    clear_irq();
+    regs.scramble = !regs.scramble;
+    write_ctrl();
+
+    // The write completes 9 ns after apb_enable rises
+    fork
+      apb_write_reg(REG_SNAPSHOT, 32'h1);
+      begin
+        wait (apb_enable === 1'b1);
+        #(4.0);
+        lnk_rst_n = 0;
+      end
+    join
+    settings::take_snapshot();
+    #(300.0);
+    expect_reg(REG_STATUS, 32'h2, 32'h3, "STATUS with the link in reset");
+    expect_reg(REG_SNAPSHOT, 32'h200, 32'h200, "link busy while the link is in reset");
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h40, "SNAPSHOT_DONE before the link has taken the request");
+    #(200.0);
+    link_rise();
+
+    // The lane checker sees the link take the new scrambling after the resend
+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "snapshot busy after the link leaves reset");
+    #(1500.0);
+    clear_irq();
+  endtask
+
+  // In the test modes each domain reset follows its pin without the
+  // synchronizer. The core pin is released in capture mode, and the beat
+  // taken at the second pulse must be counted. Through the synchronizer the
+  // ingress would still be in reset at that pulse. The link gets no pulses,
+  // so the lane checker stays off from here.
+  task automatic capture_reset_bypass();
+    traffic_on = 0;
+    wait_ingress_idle();
+    checker_on = 0;
+    scan_core_pulses = 2'd2;
+    scan_lnk_pulses = 2'd0;
+    core_fall();
+    #(200.0);
+    scan_mode = 1;
+    #(200.0);
+    core_rst_n = 1;
+
+    // Pulse counts were loaded on pclk, and scan_clk stays parked
+    ingress_manual = 1;
+    ing_data = header_word(4'h7, 0);
+    ing_sop = 1;
+    ing_eop = 1;
+    ing_valid = 1;
+    repeat (4) begin
+      scan_en = 1;
+      #(150.0);
+      scan_en = 0;
+      #(150.0);
+      ing_valid = 0;
+      ing_sop = 0;
+      ing_eop = 0;
+    end
+    ingress_manual = 0;
+    scan_mode = 0;
+    #(200.0);
+    core_rise();
+    poll_reg(REG_BAD_PACKET, 32'h1, 32'hFFFF, "BAD_PACKET_COUNT after a beat taken at the second capture pulse");
   endtask
 
   // ==========================================================================
@@ -1536,6 +1645,7 @@ module dpoa_tb;
     #(1000.0);
     traffic_on = 0;
     end_checks(0, 1, 0);
+    note_sdp_cycles();
   endtask
 
   // ==========================================================================
@@ -1583,7 +1693,32 @@ module dpoa_tb;
     #(6000.0);
     traffic_on = 0;
     end_checks();
+
+    descriptor_flood(0);
+    end_checks();
     note($sformatf("%0d SDPs sent with checked descriptors", st.sdp_fired));
+    note_sdp_cycles();
+  endtask
+
+  // Descriptor writes to one bank in every cycle while an SDP reads that
+  // bank. The read holds the write buffer's drain for a cycle, so the buffer
+  // holds two writes, and every one must still land. The streams are idle,
+  // so no other SDP reads a bank meanwhile.
+  task automatic descriptor_flood(int s);
+    bit [1:0] frame = st.frame[s];
+    int       first = 40;
+    int       count = 24;
+    void'(send_sdp(s, frame, 16'd0, -1, 0, first - 1));
+    for (int j = 0; j < count; j++) send_descriptor(s, first + j, {8'hF0, 8'(j), 16'($urandom)}, frame);
+    wait_ingress_idle();
+
+    // Each index read back by its own SDP
+    for (int j = 0; j < count; j++) begin
+      void'(send_sdp(s, frame, 16'd0, -1, 0, first + j));
+      queue_gap(20);
+    end
+    wait_ingress_idle();
+    #(2000.0);
   endtask
 
   // ==========================================================================
@@ -1801,11 +1936,34 @@ module dpoa_tb;
   // Run: link underflow
   // ==========================================================================
 
+  // SDPs due 14 lines ahead, one stream after the other every 150 ns, so
+  // that each falls due alone
+  task automatic sdps_ahead(realtime duration);
+    realtime start = $realtime;
+    int      s = 0;
+    while ($realtime - start < duration) begin
+      int       line = st.line[s] + 14;
+      bit [1:0] frame = st.frame[s];
+      if (line >= int'(cfg.lines_per_frame[s])) begin
+        line -= int'(cfg.lines_per_frame[s]);
+        frame++;
+      end
+      void'(send_sdp(s, frame, 16'(line)));
+      s = (s + 1) % 4;
+      #(150.0);
+    end
+  endtask
+
+  function automatic void note_sdp_cycles();
+    note($sformatf("%0d SDPs timed in core cycles from their slot, at most %0d",
+                   st.cycles_checked, st.cycles_worst));
+  endfunction
+
   task automatic run_underflow();
     int idle_before;
     int underflows_before;
     startup();
-    default_config(1000);
+    default_config(1000, 4, 16);
     write_config();
     apb_write_reg(REG_IRQ_ENABLE, 32'h20);
     snapshot();
@@ -1816,8 +1974,15 @@ module dpoa_tb;
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h20, "no underflow at full core speed");
     idle_before = st.idle_blocks;
 
-    // The framer cannot keep the crossing buffer filled at a 4 ns core clock
+    // The framer cannot keep the crossing buffer filled at a 4 ns core clock.
+    // With room in the buffer it writes a word in every core cycle that no
+    // ring read holds up, so the SDPs that fall due meanwhile are timed in
+    // core cycles. More traffic moves the lines faster.
     core_period = 4.0;
+    traffic_duty = 0.6;
+    fork
+      sdps_ahead(3000.0);
+    join_none
     #(4000.0);
     if (st.idle_blocks == idle_before) fail("no idle block with the core clock slowed");
     if (st.underflows == 0) fail("the lanes never went from data to idle");
@@ -1826,6 +1991,7 @@ module dpoa_tb;
     check_irq_pin(1, "LINK_UNDERFLOW enabled");
 
     core_period = 1.176;
+    traffic_duty = 0.15;
     #(2000.0);
     idle_before = st.idle_blocks;
     underflows_before = st.underflows;
@@ -1837,6 +2003,7 @@ module dpoa_tb;
     check_irq_pin(0, "LINK_UNDERFLOW cleared");
     traffic_on = 0;
     end_checks();
+    note_sdp_cycles();
   endtask
 
   // ==========================================================================
@@ -1943,19 +2110,63 @@ module dpoa_tb;
     discard += 5;
     expect_event(IRQ_DISCARD, REG_DISCARD, discard, "packets for inactive streams");
 
-    // Ring overflow on stream 1 with a slow pacing, then a fast one to drain
-    regs.mvid_nominal[1] = 5;
-    write_stream_regs(1);
-    snapshot();
-    lossy[1] = 1;
-    send_main(1, 330);
-    expect_event(IRQ_OVERFLOW, stream_reg(1, REG_STREAM_COUNTS), -1, "ring overflow");
-    regs.mvid_nominal[1] = 1000;
-    write_stream_regs(1);
-    snapshot();
+    ring_depth(1);
     ready_must_stay = 0;
     end_checks(bad, 1, discard);
-    if (st.lost[1] < 60) fail($sformatf("only %0d words lost to the ring overflow", st.lost[1]));
+  endtask
+
+  // Ring depth. With an MVID of 0 the stream sends at most the one word that
+  // a full credit allows, so its ring fills to exactly 256 words and every
+  // later word is lost. The framer's read-ahead takes a few words out of the
+  // ring, and the first burst measures it from the fill level. The lost
+  // words are then known, so the lanes must show exactly the others.
+  task automatic ring_depth(int s);
+    int          base = st.next[s];
+    int          first = 100;
+    int          total = 330;
+    int          sent;
+    int          ahead;
+    int          lost;
+    logic [31:0] value;
+    poll_reg(stream_reg(s, REG_FILL), 32'h0, 32'h1FF, $sformatf("stream %0d ring empty", s));
+    if (expected_data[s].size() != base) fail($sformatf("testbench: stream %0d has words in flight", s));
+    regs.mvid_nominal[s] = 0;
+    write_stream_regs(s);
+    snapshot();
+
+    send_main(s, first);
+    wait_ingress_idle();
+    #(1500.0);
+    apb_read_reg(stream_reg(s, REG_FILL), value);
+    sent = st.next[s] - base;
+    ahead = first - sent - int'(value[8:0]);
+    note($sformatf("stream %0d: %0d of %0d words in the ring, %0d sent, %0d read ahead",
+                   s, value[8:0], first, sent, ahead));
+    if (ahead < 0 || sent > 1) begin
+      fail($sformatf("stream %0d: ring holds %0d of %0d words with %0d sent", s, value[8:0], first, sent));
+    end
+
+    send_main(s, total - first);
+    wait_ingress_idle();
+    #(1500.0);
+    sent = st.next[s] - base;
+    lost = total - 256 - ahead - sent;
+    repeat (lost) begin
+      void'(expected_data[s].pop_back());
+      void'(expected_mark[s].pop_back());
+      void'(expected_time[s].pop_back());
+    end
+    st.lost[s] += lost;
+    poll_reg(stream_reg(s, REG_FILL), 32'd256, 32'h1FF, $sformatf("stream %0d full ring", s));
+    expect_event(IRQ_OVERFLOW, stream_reg(s, REG_STREAM_COUNTS), st.lost[s],
+                 $sformatf("stream %0d ring overflow", s));
+
+    // Drain at 7 words in 10 slots, a pacing with fill words between data
+    // words while the ring is full
+    regs.mvid_nominal[s] = 700;
+    write_stream_regs(s);
+    snapshot();
+    mvid_expect(s, 24'd700, FRAMER_LAG);
   endtask
 
   // ==========================================================================

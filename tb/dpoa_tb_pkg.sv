@@ -20,6 +20,10 @@ package dpoa_tb_pkg;
   localparam int           SDP_LATENCY  = 12;      // words after the due point
   localparam realtime      SDP_TIMEOUT  = 3000.0;  // ns from due or acceptance
   localparam realtime      CORE_IDLE_AFTER = 30.0; // ns from core_rst_n falling
+  localparam realtime      FRAMER_LAG   = 600.0;   // ns from a slot's assembly to its block on the lanes
+  localparam int           READ_AHEAD   = 2;       // words the framer holds outside the ring
+  localparam int           SDP_CYCLES   = 8;       // core cycles from the slot opening to the crossing buffer
+  localparam int           SDP_WRITE    = 2;       // core cycles from slot assembly to the macro write
 
   // Register offsets
   localparam logic [11:0] REG_ID              = 12'h000;
@@ -150,6 +154,7 @@ package dpoa_tb_pkg;
 
   logic [127:0] expected_data [4][$];
   bit [2:0]     expected_mark [4][$];  // per word: frame start, frame number
+  realtime      expected_time [4][$];  // per word: acceptance at the ingress
   int           epoch_floor [4];     // first index of the current core epoch
   bit           lossy [4];           // ring overflow may drop words
 
@@ -258,6 +263,7 @@ package dpoa_tb_pkg;
     longint      acc_high [4];
     int          data_count [4];
     int          fill_count [4];
+    bit [7:0]    target_max;
 
     // SDPs
     int          sdp_current [4];
@@ -271,10 +277,19 @@ package dpoa_tb_pkg;
     longint      open_due_pos [OPEN_MAX];
     realtime     open_due_time [OPEN_MAX];
     bit          open_latency [OPEN_MAX];
+    bit          open_cycles [OPEN_MAX];
+    int          open_due_slot [OPEN_MAX];
+    int          open_table [OPEN_MAX];
     int          sdp_fired;
+    int          table_serial;
+    int          cycles_checked;
+    int          cycles_worst;
   } checker_t;
 
   checker_t st;
+
+  // Start time of the block under check
+  realtime  lane_time = 0.0;
 
   // ==========================================================================
   // Lane model
@@ -345,12 +360,42 @@ package dpoa_tb_pkg;
       end
     endfunction
 
+    // Words of the stream that were certainly in the ring or the framer's
+    // read-ahead when the framer built the slot now on the lanes, up to need
+    static function automatic int words_waiting(int stream, int need);
+      int count = 0;
+      for (int j = st.next[stream]; j < expected_data[stream].size() && count < need; j++) begin
+        if (expected_time[stream][j] > lane_time - FRAMER_LAG) break;
+        count++;
+      end
+      return count;
+    endfunction
+
+    // A fill word where the credit certainly allows a data word and the ring
+    // held enough words for the stream to be running: too few data words
+    static function automatic void check_starved(int stream);
+      longint low;
+      longint high;
+      int     need;
+      if (cfg.fill_base > st.target_max) st.target_max = cfg.fill_base;
+      if (lossy[stream] || st.resync[stream] || core_low || core_epoch_pending) return;
+      mvid_range(stream, low, high);
+      if (st.acc_low[stream] + low < longint'(cfg.nvid[stream])) return;
+      need = int'(st.target_max) + READ_AHEAD + 1;
+      if (words_waiting(stream, need) < need) return;
+      fail($sformatf("stream %0d: fill word although the credit is at least %0d + %0d of NVID %0d and %0d words wait",
+                     stream, st.acc_low[stream], low, cfg.nvid[stream], need));
+    endfunction
+
     static function automatic void open_remove(int slot);
       for (int j = slot; j < st.open_count - 1; j++) begin
         st.open_id[j] = st.open_id[j + 1];
         st.open_due_pos[j] = st.open_due_pos[j + 1];
         st.open_due_time[j] = st.open_due_time[j + 1];
         st.open_latency[j] = st.open_latency[j + 1];
+        st.open_cycles[j] = st.open_cycles[j + 1];
+        st.open_due_slot[j] = st.open_due_slot[j + 1];
+        st.open_table[j] = st.open_table[j + 1];
       end
       st.open_count--;
     endfunction
@@ -362,7 +407,46 @@ package dpoa_tb_pkg;
         if (is_due(r.frame, r.line, st.frame[stream], st.line[stream])) begin
           st.open_due_pos[j] = st.pos;
           st.open_due_time[j] = $realtime;
+          st.open_due_slot[j] = st.slot;
+          st.open_table[j] = st.table_serial;
+          st.open_cycles[j] = st.open_latency[j] && st.sdp_current[stream] < 0 && !st.table_open;
         end
+      end
+      mark_contention();
+    endfunction
+
+    // The latency bound holds for an SDP alone, so one due while another
+    // waits is left out of the cycle count, and so is the other
+    static function automatic void mark_contention();
+      int due = 0;
+      for (int j = 0; j < st.open_count; j++) if (st.open_due_pos[j] >= 0) due++;
+      if (due < 2) return;
+      for (int j = 0; j < st.open_count; j++) if (st.open_due_pos[j] >= 0) st.open_cycles[j] = 1'b0;
+    endfunction
+
+    // Position of the first slot of the stream after the word at position
+    // and slot, in the assembly order of the current table
+    static function automatic longint next_slot(int stream, int slot, longint position);
+      int k = slot;
+      for (int step = 1; step <= SLOTS; step++) begin
+        k = (k + 1) % SLOTS;
+        if (k != SLOTS - 1 && owner_of(st.table_now, st.active_now, k) == stream) return position + step;
+      end
+      return position;
+    endfunction
+
+    // The framer writes at most one word a core cycle, so the words from the
+    // opening of the stream's next slot to the SDP's slot, plus the write
+    // pipeline, are a lower bound on the core cycles to the crossing buffer.
+    // They equal them while the crossing buffer has room and no read stalls.
+    static function automatic void check_cycles(int stream, int slot, bit report);
+      longint opened = next_slot(stream, st.open_due_slot[slot], st.open_due_pos[slot]);
+      int     cycles = int'(st.pos - opened) + SDP_WRITE;
+      st.cycles_checked++;
+      if (cycles > st.cycles_worst) st.cycles_worst = cycles;
+      if (cycles > SDP_CYCLES && report) begin
+        fail($sformatf("stream %0d: SDP %0d reaches the crossing buffer %0d core cycles after its slot opened, at most %0d",
+                       stream, st.open_id[slot], cycles, SDP_CYCLES));
       end
     endfunction
 
@@ -403,6 +487,7 @@ package dpoa_tb_pkg;
         end
         st.open_id[st.open_count] = id;
         st.open_due_time[st.open_count] = $realtime;
+        st.open_cycles[st.open_count] = 1'b0;
         if (is_due(r.frame, r.line, st.frame[r.stream], st.line[r.stream])) begin
           st.open_due_pos[st.open_count] = st.pos;
           st.open_latency[st.open_count] = 1'b0;
@@ -415,6 +500,7 @@ package dpoa_tb_pkg;
           st.open_latency[st.open_count] = distance >= lag_words(r.stream) + 8;
         end
         st.open_count++;
+        mark_contention();
       end
     endfunction
 
@@ -498,6 +584,10 @@ package dpoa_tb_pkg;
         end
       end
 
+      if (st.open_cycles[slot] && st.open_table[slot] == st.table_serial && !st.table_open) begin
+        check_cycles(stream, slot, report);
+      end
+
       st.sdp_any_descriptor[stream] = 1'b0;
       st.started[id] = 1'b1;
       st.sdp_fired++;
@@ -552,6 +642,7 @@ package dpoa_tb_pkg;
       if (word == '0) begin
         st.types[slot] = 2'd0;
         check_late(stream, report);
+        if (report) check_starved(stream);
         pace(stream, 1'b0, report);
         st.fill_count[stream]++;
         return 1'b1;
@@ -670,6 +761,7 @@ package dpoa_tb_pkg;
           if (slot_word(new_owner, k, word, 1'b0)) begin
             st.table_now = st.table_next;
             st.active_now = st.active_next;
+            st.table_serial++;
           end else begin
             st = saved;
             ok = slot_word(old_owner, k, word, report);
@@ -692,6 +784,7 @@ package dpoa_tb_pkg;
       logic [127:0] payload [4];
       logic [127:0] word;
 
+      lane_time = start;
       register_sdps();
 
       for (int lane = 0; lane < 4; lane++) begin
@@ -763,6 +856,7 @@ package dpoa_tb_pkg;
       st.idle_blocks = 0;
       st.last_data = 1'b0;
       new_mtp();
+      for (int j = 0; j < st.open_count; j++) st.open_cycles[j] = 1'b0;
       for (int s = 0; s < 4; s++) begin
         st.resync[s] = 1'b1;
         st.acc_low[s] = 0;
