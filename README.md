@@ -11,32 +11,33 @@ specification is `doc/specification.rst`, with the ports and registers in
 
 ![Placed layout](runs/layout.png)
 
-The block is **not signed off**. The table below gives each target of the
-specification against the latest measured figure and the run that gave it.
+STATUS_LINE
 
-Figures come from run 13 of `runs/runs.rst` (commit `0c07a40`, rebuilt
-unchanged as run 14 at `16f0fcb`), unless the row names a sign-off check,
-which is the sign-off command's report on that layout (record
-`runs/r06_signoff.rst`). Figures that involve the SRAMs are estimates,
-because their timing views are typical only.
+The table gives each target of the specification against the figure of
+run 18 in `runs/runs.rst` (commit COMMIT, record `runs/r09_signoff.rst`).
+Rows marked "sign-off" are the sign-off command's figures; the others come
+from the project's own scripts on the same layout. Figures that involve the
+SRAMs are estimates, because their timing views are typical only.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk, lnk_clk, pclk, scan_clk setup, all modes, SS 5 % OCV | slack >= 0 | +120.6 ps (capture and func at SS), +337 ps (shift) | sign-off `slack` |
-| Hold, all modes, SS and FF | slack >= 0 | +12.9 ps (FF) | sign-off `slack` |
+| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +138.5, +284.1, +140.4 ps | sign-off `slack` |
+| Hold, FF: func, shift, capture | slack >= 0 | +13.8, +13.8, +12.5 ps (SS: +37.4 ps) | sign-off `slack` |
 | Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | sign-off `bench` |
-| Utilization at the floorplan | 56 % | 56.1 % | `make targets` |
+| Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2 (171.936 x 179.280 um) | sign-off `goals` |
+| Utilization at the floorplan | 56 % | 56.10 % | `make targets` |
 | Aspect ratio | 1.0 to 1.3 | 1.043 | `make targets` |
-| SLVT share of standard cells | <= 25 % | 4.4 % (2,337 of 52,795) | `make targets` |
-| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 40.2 ps (core_clk, SS) | `make targets` |
-| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 360.5 ps | `make targets` |
-| lnk_clk and pclk insertion at SS | <= 350 ps | 190.2 and 200.6 ps | `make targets` |
-| core_clk insertion at FF (for integration) | reported | 229.3 ps | `make targets` |
+| SLVT share of standard cells | <= 25 % | 3.7 % (1,935 of 52,858) | `make targets` |
+| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 41.0 ps (core, func and shift, SS) | `make targets` |
+| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 338.3 ps | `make targets` |
+| lnk_clk and pclk insertion at SS | <= 350 ps | 190.0 and 205.3 ps | `make targets` |
+| core_clk insertion at FF (for integration) | reported | 215.7 ps | `make targets` |
 | Signal routing layers | M1 to M7, M8 and M9 power | M2 to M7 | sign-off `routing` |
-| Static IR drop per rail | <= 3 % | 1.58 % (11.1 mV) | sign-off `ir` |
-| Placed cells (taps and fill aside) | about 50,000 | 52,795, of which 3,298 hold cells | flow final report |
-| DRC | no class beyond a stock block's | none beyond the stock rules, on the 65 of 324 windows drawn | sign-off `drc` |
-| Capture-mode simulation | exact 0, 1, 2 pulses, no runt | pass | `make capture-sim` |
+| Static IR drop per rail | <= 3 % | 1.97 % (13.8 mV) | sign-off `ir` |
+| Placed cells (taps and fill aside) | about 50,000 | 52,858, of which 3,628 hold cells | sign-off `placement` |
+| DRC | no class beyond a stock block's | none, on the 65 of 324 windows drawn | sign-off `drc` |
+| Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass | `make capture-sim` |
+| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (narrowest core pulse 565 ps at SS against 97.1 ps) | `make capture-sim-timed` |
 
 ## Build and test
 
@@ -57,11 +58,16 @@ Other targets:
 |---|---|
 | `make` | every result from the committed files, through placement |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the layout stages, each restarted from the stage whose inputs changed |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC for chip integration |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order and chain tables for chip integration (`doc/integration.rst`) |
 | `make signoff` | a clean rebuild to GDS, the sign-off command and the project's own scripts |
 | `make model` | the Murphi models of the replay scheduler (outside CI) |
 | `make scan-sim`, `make capture-sim`, `make reset-sim` | scan shift, capture-mode and four-state reset simulations of the netlist |
-| `make targets` | the targets that the sign-off command does not measure |
+| `make capture-sdf`, `make capture-sim-timed` | SDF of the routed block at SS and FF, and the capture-mode simulation with those delays |
+| `make eco` | the repair of the routed, extracted block, rerouting only the nets it touches |
+| `make targets` | the targets that the sign-off command does not measure, and their summary |
+| `make exceptions` | the timing exceptions of each mode, by reason, with the endpoints that each covers |
+| `make check-views`, `make update-views` | the read-back check of the hand-off views, and the committed pin order and chain tables |
+| `make own-checks` | every own script above, as `make signoff` runs them |
 
 ## Tools
 
@@ -83,8 +89,9 @@ tools, their versions and which tool runs each step.
 | `constraints/` | SDC per mode (func, shift, capture) and for the flow |
 | `flow/` | the layout scripts, one per stage, and their settings |
 | `tools/` | all that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks of the floorplan and of the targets |
-| `tests/` | clocking and netlist testbenches, test inputs in `tests/cases/` |
+| `scripts/` | the project's own checks of the floorplan, targets and views, and report scripts |
+| `tests/` | clocking and netlist testbenches, test inputs in `tests/cases/`, planted faults in `tests/faults/` |
+| `views/` | the generated pin order and scan-chain tables, compared with each build |
 | `sim/` | simulation models of the SRAM macros |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review, model checking |
@@ -92,41 +99,34 @@ tools, their versions and which tool runs each step.
 
 ## Status
 
-The RTL was frozen at commit `16f0fcb`, with the outline fixed at
-171.936 x 179.280 um (30,825 um2, 56.1 % utilization at the floorplan, aspect
-1.043). Since then an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL was frozen at commit `16f0fcb`, and no RTL change was made after it.
+The outline was fixed then at 171.936 x 179.280 um and is now a locked goal.
 
-The latest whole sign-off run (`runs/r06_signoff.rst`, section 3) ended
-SIGNOFF OPEN: 28 checks passed and one, `gatesim`, is open in
-`signoff/pending`. The run before it had failed two checks:
-
-- `mutants` passes in CI: tests added for the survivors catch 26 of 30
-  mutants over all modules and 16 of 20 in control logic. Mutants 12, 13,
-  14, 16, 94, 96, 97 and 103 still survive without a test of their own.
-- `gatesim` still fails on one run, listed in `signoff/pending`: the bench's
-  capture run drives the link on `scan_clk` with `scan_en` high and expects
-  functional lane output, which only the RTL gives; on the stitched netlist
-  those pulses shift the chains. The controllers' pulses and the capture on
-  the netlist are shown by `make capture-sim`, which passes.
+OPEN_LIST
 
 Other points that are open or were not checked:
 
-- DRC ran on the 65 of 324 windows that the command draws.
+- DRC runs on the 65 of the die's 324 windows that the command draws.
 - This is one flat level, so flat timing across a hierarchy does not apply.
-- The reference model's own tests cover the rate loop, scrambler, lane coding,
-  trailer, pacing and due rule. The bench does not check the ring depth
-  exactly, its pacing check catches too many data words but not too few, and
-  the SDP latency is checked in link words on the lanes and in core cycles
-  only by the framer's assertion.
-- Gate-level timing of the controllers (pulse widths, no runt) is shown by a
-  zero-delay netlist simulation and by sign-off's pulse-width checks, not by a
-  timed simulation.
+- Mutants 12, 13, 14 and 97 survive. No port shows them in a zero-delay
+  simulation, and their proofs did not finish; `doc/design_review.rst`,
+  section 4, gives the reason for each. The command catches 27 of 30 over all
+  modules and 19 of 20 in control logic.
+- The bench's pacing check for too few data words arms only where a ring
+  holds many words (the discards run), and the SDP latency in core cycles is
+  exact only while the framer writes every cycle.
+- In the bench's capture run, exact pulse counts are judged after arming
+  with `scan_clk` parked; after a real shift only what a reset in capture
+  sets is judged, because the chains leave scan data. The netlist capture
+  simulations count the pulses after a real shift.
+- The testbench holds the design's own assertions off until the power-up
+  reset has acted; the reset runs start from random register values
+  (seeds 13 and 16), and every run passed from seeds 1 to 60
+  (`runs/r07_capture_run.rst`).
+- The timed capture simulation runs one seed, so the clocks' start phases
+  are not swept.
 - The reset synchronizers' test bypass stands as a listed crossing without
   verification, with its reason in `signoff/dpoa.toml`.
-- Hold repair added 3,298 cells in run 13, against the plan's 1,500, most of
-  them on scan shift hops between gated clock branches (`runs/r05_routing.rst`).
-- Bench runs started from Verilator's random register values
-  (`+verilator+rand+reset+2`) fail some reset checks early on several seeds;
-  the sign-off command's gate-level random starts pass. Not yet looked into.
-- The netlist simulations reuse the clocking testbench's tasks by copy.
+- Hold repair added 3,628 cells in run 17, against the plan's 1,500, most of
+  them on scan shift hops between gated clock branches
+  (`runs/r05_routing.rst`).
