@@ -51,8 +51,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {lnk_clk pclk}]
 set_false_path -hold -from [get_clocks lnk_clk]  -to [get_clocks {core_clk pclk}]
 set_false_path -hold -from [get_clocks pclk]     -to [get_clocks {core_clk lnk_clk}]
 
-# Raw resets are asynchronous and reach only the capture stages of the reset
-# synchronizers. They are bounded like the crossings, with no removal check.
+# Raw resets are asynchronous and in func reach only the capture stages of
+# the reset synchronizers. The timer also follows them through each
+# synchronizer's test bypass, which scan_mode holds off, into the domain's
+# registers, so the bound covers those paths too. They are bounded like the
+# crossings, with no removal check.
 set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
