@@ -34,6 +34,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 15  ``afcf8f6``   final               +107.6   0        +14.7  0        0     17,653    ``r08_overflow_and_eco``
 16  ``7a98f16``   final, sign-off     +147.1   0        +11.3  0        0     17,677    ``r08_overflow_and_eco``
 17  ``a63b807``   final               +126.1   0        +14.5  0        0     17,681    ``r08_overflow_and_eco``
+18  ``3a7d98b``   final, sign-off     +138.5   0        +12.5  0        0     17,681    ``r09_signoff``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -53,6 +54,9 @@ trunk rule before it, and the ECO stage of ``7a98f16``. From run 15 on,
 detailed routing is followed by the ECO stage, and the DRC column gives the
 router's count after it. Run 16's row gives the sign-off command's slack
 (``--only slack,electrical,ir,routing,placement``).
+
+Run 18 is the first clean ``make signoff`` from a fresh clone, and ended
+SIGNOFF PASS; its layout is identical to run 17's.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
