@@ -11,10 +11,11 @@ specification is `doc/specification.rst`, with the ports and registers in
 
 ![Placed layout](runs/layout.png)
 
-STATUS_LINE
+The block is **signed off**: `make signoff` on a fresh clone of commit
+`3a7d98b` (run 18) ended SIGNOFF PASS, with every own script passing.
 
 The table gives each target of the specification against the figure of
-run 18 in `runs/runs.rst` (commit COMMIT, record `runs/r09_signoff.rst`).
+run 18 in `runs/runs.rst` (commit `3a7d98b`, record `runs/r09_signoff.rst`).
 Rows marked "sign-off" are the sign-off command's figures; the others come
 from the project's own scripts on the same layout. Figures that involve the
 SRAMs are estimates, because their timing views are typical only.
@@ -102,7 +103,8 @@ tools, their versions and which tool runs each step.
 The RTL was frozen at commit `16f0fcb`, and no RTL change was made after it.
 The outline was fixed then at 171.936 x 179.280 um and is now a locked goal.
 
-OPEN_LIST
+Nothing stands in `signoff/pending`. Run 18 passed 31 checks of the
+sign-off command; `frozen`, `antenna` and `levels` had nothing to judge.
 
 Other points that are open or were not checked:
 
@@ -127,6 +129,6 @@ Other points that are open or were not checked:
   are not swept.
 - The reset synchronizers' test bypass stands as a listed crossing without
   verification, with its reason in `signoff/dpoa.toml`.
-- Hold repair added 3,628 cells in run 17, against the plan's 1,500, most of
+- Hold repair added 3,628 cells in runs 17 and 18, against the plan's 1,500, most of
   them on scan shift hops between gated clock branches
   (`runs/r05_routing.rst`).
