@@ -13,7 +13,9 @@ empty build folder and an empty ``HOME``, on 8 threads. It rebuilt the
 block from the RTL to GDS, ran the sign-off command and then every own
 script, in 28 minutes 21 seconds, and exited 0. The layout came out
 identical to run 17. ``signoff run signoff/dpoa.toml --record`` then ran on
-the same clone and renewed ``runs/signoff.csv``.
+the same clone and ended SIGNOFF PASS (30 passed; ``record`` is not judged
+in a recording run). The figures that it recorded were equal to those
+already committed in ``runs/signoff.csv`` from run 17.
 
 .. image:: r09_routed.png
    :width: 400
