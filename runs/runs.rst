@@ -35,6 +35,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 16  ``7a98f16``   final, sign-off     +147.1   0        +11.3  0        0     17,677    ``r08_overflow_and_eco``
 17  ``a63b807``   final               +126.1   0        +14.5  0        0     17,681    ``r08_overflow_and_eco``
 18  ``3a7d98b``   final, sign-off     +138.5   0        +12.5  0        0     17,681    ``r09_signoff``
+19  ``88ae1dd``   release 1.0         +138.5   0        +12.5  0        0     17,681    ``r10_release``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -56,7 +57,8 @@ router's count after it. Run 16's row gives the sign-off command's slack
 (``--only slack,electrical,ir,routing,placement``).
 
 Run 18 is the first clean ``make signoff`` from a fresh clone, and ended
-SIGNOFF PASS; its layout is identical to run 17's.
+SIGNOFF PASS; its layout is identical to run 17's. Run 19 is release 1.0,
+from a fresh clone, with ``make signoff`` and ``signoff run --release``.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated

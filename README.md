@@ -11,11 +11,15 @@ specification is `doc/specification.rst`, with the ports and registers in
 
 ![Placed layout](runs/layout.png)
 
-The block is **signed off**: `make signoff` on a fresh clone of commit
-`3a7d98b` (run 18) ended SIGNOFF PASS, with every own script passing.
+**Release 1.0** is commit `88ae1dd`. The block is **signed off**: on a
+fresh clone of that commit, `make signoff` and then `signoff run
+signoff/dpoa.toml --release` both ended SIGNOFF PASS, and every own script
+passed (run 19, `runs/r10_release.rst`). The first clean sign-off was run 18
+at `3a7d98b`, with the same layout.
 
 The table gives each target of the specification against the figure of
-run 18 in `runs/runs.rst` (commit `3a7d98b`, record `runs/r09_signoff.rst`).
+run 19 in `runs/runs.rst` (release 1.0, commit `88ae1dd`), whose figures
+equal those of run 18 (record `runs/r09_signoff.rst`).
 Rows marked "sign-off" are the sign-off command's figures; the others come
 from the project's own scripts on the same layout. Figures that involve the
 SRAMs are estimates, because their timing views are typical only.
@@ -103,8 +107,12 @@ tools, their versions and which tool runs each step.
 The RTL was frozen at commit `16f0fcb`, and no RTL change was made after it.
 The outline was fixed then at 171.936 x 179.280 um and is now a locked goal.
 
-Nothing stands in `signoff/pending`. Run 18 passed 31 checks of the
-sign-off command; `frozen`, `antenna` and `levels` had nothing to judge.
+Closed in this release: every check of the sign-off command in func, shift
+and capture at SS and FF, the capture-mode simulations (zero delay and with
+the routed block's delays), the hand-off views with their read-back check,
+and every target of the specification in the table above. Nothing stands in
+`signoff/pending`. Run 19 passed 31 checks, and `frozen`, `antenna` and
+`levels` had nothing to judge.
 
 Other points that are open or were not checked:
 
