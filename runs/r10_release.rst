@@ -71,6 +71,10 @@ failed on it with pulses below the cells' minimum width, as planned.
 3 Not checked
 =============
 
-DRC ran on the 65 of 324 windows that the command draws. SRAM timing,
+DRC ran on the 65 of 324 windows that the command draws. On the same
+layout, ``signoff run --only drc --seed 2`` and ``--seed 3`` each drew 65
+other windows and passed (no marker beyond the stock rules). How far the
+three draws overlap was not worked out, so at least 65 and at most 195 of
+the 324 windows have been checked. SRAM timing,
 drop and power rest on typical-only views and the specified SRAM powers,
 and are estimates. The timed capture simulation ran one seed.

@@ -117,6 +117,8 @@ and every target of the specification in the table above. Nothing stands in
 Other points that are open or were not checked:
 
 - DRC runs on the 65 of the die's 324 windows that the command draws.
+  Two more draws on the release layout (`--seed 2` and `--seed 3`) passed;
+  their overlap was not worked out (`runs/r10_release.rst`).
 - This is one flat level, so flat timing across a hierarchy does not apply.
 - Mutants 12, 13, 14 and 97 survive. No port shows them in a zero-delay
   simulation, and their proofs did not finish; `doc/design_review.rst`,
