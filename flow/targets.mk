@@ -27,8 +27,26 @@ $(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET_CORNERS),$(eval $(call 
 
 CLOCK_TARGET_REPORTS := $(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET_CORNERS),$(RPT_DIR)/clock_targets_$(mode)_$(corner).rpt))
 
+# Hold repair cells by endpoint class, at the fast corner of each mode
+# $(1) mode
+define hold_cell_count
+$(RPT_DIR)/hold_cells_$(1)_fast.rpt: $(B)/final.def $(B)/final.spef $(SCRIPT_DIR)/hold_cells.tcl \
+                                     $(ROOT)/constraints/dpoa_$(1).sdc $(ROOT)/constraints/dpoa_common.sdc \
+                                     $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_domains.tcl
+	mkdir -p $(RPT_DIR) $(LOG_DIR)
+	rm -f $$@.tmp
+	STAGE_IN=$(B)/final MODE=$(1) REPORT=$$@.tmp \
+	    $$(call run_layout,$(SCRIPT_DIR)/hold_cells.tcl,$(LOG_DIR)/hold_cells_$(1)_fast.log) > /dev/null; \
+	    status=$$$$?; cat $$@.tmp 2>/dev/null; \
+	    if [ $$$$status -ne 0 ]; then tail -3 $(LOG_DIR)/hold_cells_$(1)_fast.log; exit 1; fi; mv $$@.tmp $$@
+endef
+$(foreach mode,$(TARGET_MODES),$(eval $(call hold_cell_count,$(mode))))
+
+HOLD_CELL_REPORTS := $(foreach mode,$(TARGET_MODES),$(RPT_DIR)/hold_cells_$(mode)_fast.rpt)
+
 # Worst figure of each target, and every tree, for the README and run records
-$(RPT_DIR)/targets_summary.rst: $(RPT_DIR)/layout_targets.rpt $(CLOCK_TARGET_REPORTS) $(SCRIPT_DIR)/targets_summary.py
+$(RPT_DIR)/targets_summary.rst: $(RPT_DIR)/layout_targets.rpt $(CLOCK_TARGET_REPORTS) $(HOLD_CELL_REPORTS) \
+                                $(SCRIPT_DIR)/targets_summary.py
 	python3 $(SCRIPT_DIR)/targets_summary.py --reports $(RPT_DIR) --layout $(B)/final.odb --out $@ || { rm -f $@; exit 1; }
 
 targets: $(RPT_DIR)/targets_summary.rst

@@ -1,0 +1,472 @@
+# -----------------------------------------------------------------------------
+# hold_cells.tcl
+# Hold repair cells by endpoint class, one mode
+# -----------------------------------------------------------------------------
+
+# Environment: STAGE_IN (final layout, without extension), MODE, REPORT,
+# LEF_FILES, FAST_LIB_FILES, and MODE_SDC in place of the mode's own
+# constraints. The script exits with 1 on a miss and on anything that it
+# cannot read or classify.
+
+set flow_dir [file join [file dirname [info script]] .. flow]
+source $flow_dir/settings.tcl
+source $flow_dir/scan_domains.tcl
+
+set mode $::env(MODE)
+
+# Logic behind a hold cell is followed eight levels deep. Deeper cones run
+# down the carry chains of adders, whose far ends the cell does not pad.
+set HOLD_CELL_LIMIT  1500
+set CONE_DEPTH       8
+
+set CLASSES {
+    scan_group   "scan hop inside one clock-net group"
+    scan_across  "scan hop between clock-net groups"
+    domain       "D input inside a domain"
+    crossing     "D input on a crossing timed in shift"
+    port         "port input"
+    sram         "SRAM input"
+    other        "other"
+    unchecked    "no hold check in this mode"
+}
+
+proc fail {message} {
+    puts stderr "hold_cells: $message"
+    exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Layout, fast corner and the mode's constraints
+# -----------------------------------------------------------------------------
+
+# The layout is read from the DEF that sign-off reads, not from the database,
+# so that the count is taken on the file that is handed off.
+foreach suffix {def spef} {
+    if {![file readable $::env(STAGE_IN).$suffix]} {
+        fail "cannot read $::env(STAGE_IN).$suffix"
+    }
+}
+set sdc [file join [file dirname [info script]] .. constraints dpoa_$mode.sdc]
+if {[info exists ::env(MODE_SDC)]} {
+    set sdc $::env(MODE_SDC)
+}
+if {![file readable $sdc]} {
+    fail "no constraints for mode $mode"
+}
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(STAGE_IN).def
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty $lib
+}
+set block [ord::get_db_block]
+
+read_spef $::env(STAGE_IN).spef
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Every driver with a load must carry extracted parasitics, or its slacks
+# would rest on an estimate. Only unused adder outputs go without.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial != 0} {
+    fail "the parasitics leave drivers partly unannotated: [string range $annotation 0 200]"
+}
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} {
+        continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+        fail "cannot find the unannotated driver $name"
+    }
+    set net [[sta::sta_to_db_pin $pins] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        fail "$name drives [$net getName] without parasitics"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Hold cells
+# -----------------------------------------------------------------------------
+
+# Hold repair names each cell that it inserts hold<N>, and later sizing keeps
+# the name, so a hold cell is recognised by that name alone. Most are HB1 to
+# HB4 delay cells, some were sized up to BUFx2 or BUFx4. Input and port
+# buffers that were sized down to delay cells keep their own names and are
+# not counted.
+proc is_hold_cell {inst} {
+    return [regexp {^hold[0-9]+$} [$inst getName]]
+}
+
+# Registers and macros end a timing path at their inputs
+proc is_register {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return 1
+    }
+    set clock [$inst findITerm CLK]
+    return [expr {$clock ne "NULL" && $clock ne ""}]
+}
+
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# Inputs on a net and output ports that it drives
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend sinks $bterm
+        }
+    }
+    return $sinks
+}
+
+proc is_port_term {term} {
+    return [string match "*dbBTerm*" $term]
+}
+
+# Timing endpoints at or behind a pin: the pin itself when it is an input of
+# a register, a macro or an output port, else those reached forward through
+# combinational cells within CONE_DEPTH levels.
+proc cone_endpoints {first} {
+    global CONE_DEPTH
+    set found {}
+    set level [list $first]
+    array set seen {}
+    for {set depth 0} {$depth <= $CONE_DEPTH && [llength $level] > 0} {incr depth} {
+        set next {}
+        foreach term $level {
+            if {[is_port_term $term] || [is_register [$term getInst]]} {
+                lappend found $term
+                continue
+            }
+            set inst [$term getInst]
+            if {[info exists seen([$inst getName])]} {
+                continue
+            }
+            set seen([$inst getName]) 1
+            foreach net [output_nets $inst] {
+                lappend next {*}[net_sinks $net]
+            }
+        }
+        set level $next
+    }
+    return [lsort -unique $found]
+}
+
+# Endpoints that one hold cell serves. Repair strings hold cells, so the walk
+# passes through further hold cells to the first other pins.
+proc hold_endpoints {hold} {
+    set first {}
+    set queue [output_nets $hold]
+    array set seen {}
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[info exists seen([$net getName])]} {
+            continue
+        }
+        set seen([$net getName]) 1
+        foreach term [net_sinks $net] {
+            if {![is_port_term $term] && [is_hold_cell [$term getInst]]} {
+                lappend queue {*}[output_nets [$term getInst]]
+            } else {
+                lappend first $term
+            }
+        }
+    }
+    set endpoints {}
+    foreach term $first {
+        lappend endpoints {*}[cone_endpoints $term]
+    }
+    return [lsort -unique $endpoints]
+}
+
+set hold_cells {}
+foreach inst [$block getInsts] {
+    if {[is_hold_cell $inst]} {
+        lappend hold_cells $inst
+    }
+}
+
+array set served {}
+array set endpoint_term {}
+set lost {}
+foreach hold $hold_cells {
+    set names {}
+    foreach term [hold_endpoints $hold] {
+        if {[is_port_term $term]} {
+            set name [$term getName]
+        } else {
+            set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        }
+        set endpoint_term($name) $term
+        lappend names $name
+    }
+    if {[llength $names] == 0} {
+        lappend lost [$hold getName]
+    }
+    set served([$hold getName]) $names
+}
+if {[llength $lost] > 0} {
+    fail "[llength $lost] hold cells reach no endpoint within $CONE_DEPTH levels, such as [lrange $lost 0 2]"
+}
+
+# -----------------------------------------------------------------------------
+# Worst hold path to each endpoint
+# -----------------------------------------------------------------------------
+
+# Clock pin of the register or macro that launches a path, found through
+# the arc that ends at the path's start
+proc launch_clock_pin {start} {
+    set term [sta::sta_to_db_pin $start]
+    if {$term eq "" || $term eq "NULL" || ![is_register [$term getInst]]} {
+        return {}
+    }
+    foreach edge [get_timing_edges -to $start] {
+        set from [sta::sta_to_db_pin [get_property $edge from_pin]]
+        if {$from ne "" && $from ne "NULL" && [$from getInst] eq [$term getInst] && [$from isInputSignal]} {
+            return $from
+        }
+    }
+    return {}
+}
+
+# Registers inside a controller are clocked ahead of the tree and take the
+# domain of their root.
+proc register_domain {inst} {
+    set domain [flop_domain $inst]
+    if {$domain eq ""} {
+        set root [root_of [$inst getName]]
+        if {$root ne ""} {
+            set domain $::root_domain($root)
+        }
+    }
+    return $domain
+}
+
+proc timer_pin {name term} {
+    if {[is_port_term $term]} {
+        set pin [get_ports -quiet [$term getName]]
+    } else {
+        set pin [sta::db_to_sta_pin $term]
+    }
+    if {[llength $pin] != 1} {
+        fail "the timer does not know the endpoint $name"
+    }
+    return $pin
+}
+
+# Class, slack and kind of one endpoint, and the hold cells on its worst path
+proc endpoint_class {name term} {
+    set pin [timer_pin $name $term]
+    if {[catch {find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1} ends]} {
+        fail "the timer cannot search the hold paths to $name: $ends"
+    }
+    set worst {}
+    foreach end $ends {
+        if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+            set worst $end
+        }
+    }
+    if {$worst eq ""} {
+        return [list unchecked {} {} {}]
+    }
+    set slack [get_property $worst slack]
+    set role  [$worst check_role]
+    set passed {}
+    foreach point [get_property $worst points] {
+        if {[regexp {^(hold[0-9]+)/} [get_full_name [get_property $point pin]] -> hold]} {
+            lappend passed $hold
+        }
+    }
+
+    # Start: a port, or the clock pin of the launching register
+    set start [get_property $worst startpoint]
+    set launch {}
+    if {[get_property $start is_port]} {
+        set start_kind "a port"
+    } else {
+        set launch [launch_clock_pin $start]
+        if {$launch eq ""} {
+            set start_kind "an unclocked pin"
+        } elseif {[[[$launch getInst] getMaster] isBlock]} {
+            set start_kind "an SRAM"
+        } else {
+            set start_kind "a register"
+        }
+    }
+
+    # Endpoint
+    if {[is_port_term $term]} {
+        set kind "output port"
+    } else {
+        set inst [$term getInst]
+        set pin_name [[$term getMTerm] getName]
+        if {[[$inst getMaster] isBlock]} {
+            set kind "SRAM input"
+        } elseif {[$inst findITerm GCLK] ne "NULL"} {
+            set kind "clock-gate enable"
+        } elseif {$pin_name eq "CLK"} {
+            set kind "clock pin"
+        } elseif {$role eq "removal"} {
+            set kind "asynchronous pin"
+        } elseif {$role ne "hold"} {
+            set kind "$role check"
+        } elseif {$pin_name eq "SI" && [$inst findITerm SE] ne "NULL"} {
+            set kind "scan input"
+        } else {
+            set kind "data input"
+        }
+    }
+
+    # The first class that matches
+    set class other
+    if {$kind eq "scan input" && $start_kind eq "a register"} {
+        set class scan_across
+        set own_net [[$inst findITerm CLK] getNet]
+        if {$own_net ne "NULL" && $own_net eq [$launch getNet]} {
+            set class scan_group
+        }
+    } elseif {$kind eq "data input" && $start_kind eq "a register"} {
+        set own_domain    [register_domain $inst]
+        set launch_domain [trace_domain [$launch getNet]]
+        if {$own_domain eq "" || $launch_domain eq ""} {
+            set kind "data input of an unknown domain"
+        } elseif {$own_domain eq $launch_domain} {
+            set class domain
+        } else {
+            set class crossing
+        }
+    } elseif {$start_kind eq "a port"} {
+        set class port
+    } elseif {$kind eq "SRAM input"} {
+        set class sram
+    }
+    return [list $class $slack "$kind from $start_kind" $passed]
+}
+
+array set endpoint_class {}
+array set endpoint_slack {}
+array set on_worst_path {}
+array set other_kinds {}
+foreach name [lsort [array names endpoint_term]] {
+    lassign [endpoint_class $name $endpoint_term($name)] class slack kind passed
+    set endpoint_class($name) $class
+    set endpoint_slack($name) $slack
+    foreach hold $passed {
+        set on_worst_path($hold,$name) 1
+    }
+    if {$class eq "other"} {
+        incr other_kinds($kind)
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Cells and endpoints by class
+# -----------------------------------------------------------------------------
+
+# A hold cell takes the class of its worst endpoint. Where the worst path to
+# that endpoint does not pass through the cell, another path was padded and
+# the class may not be the one that the cell was inserted for, so those
+# cells are counted apart. Slacks are in ps.
+array set cells {}
+array set endpoints {}
+array set worst {}
+foreach {class label} $CLASSES {
+    set cells($class)     0
+    set endpoints($class) 0
+    set worst($class)     {}
+}
+foreach name [array names endpoint_class] {
+    set class $endpoint_class($name)
+    incr endpoints($class)
+    set slack $endpoint_slack($name)
+    if {$slack ne "" && ($worst($class) eq "" || $slack < $worst($class))} {
+        set worst($class) $slack
+    }
+}
+set off_path 0
+foreach hold $hold_cells {
+    set class unchecked
+    set least {}
+    set chosen {}
+    foreach name $served([$hold getName]) {
+        set slack $endpoint_slack($name)
+        if {$slack ne "" && ($least eq "" || $slack < $least)} {
+            set least  $slack
+            set class  $endpoint_class($name)
+            set chosen $name
+        }
+    }
+    incr cells($class)
+    if {$chosen ne "" && ![info exists on_worst_path([$hold getName],$chosen)]} {
+        incr off_path
+    }
+}
+
+set total_cells [llength $hold_cells]
+set total_endpoints [array size endpoint_class]
+set counted 0
+foreach {class label} $CLASSES {
+    incr counted $cells($class)
+}
+if {$counted != $total_cells} {
+    fail "classified $counted of $total_cells hold cells"
+}
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+proc slack_text {slack} {
+    if {$slack eq ""} {
+        return -
+    }
+    return [format %.1f $slack]
+}
+
+set report [open $::env(REPORT) w]
+puts $report "Hold cells on [file tail $::env(STAGE_IN).def], mode $mode, corner fast"
+puts $report ""
+puts $report [format "%-38s %10s %10s %17s" class "hold cells" endpoints "worst slack (ps)"]
+set overall {}
+foreach {class label} $CLASSES {
+    puts $report [format "%-38s %10d %10d %17s" $label $cells($class) $endpoints($class) [slack_text $worst($class)]]
+    if {$worst($class) ne "" && ($overall eq "" || $worst($class) < $overall)} {
+        set overall $worst($class)
+    }
+}
+puts $report [format "%-38s %10d %10d %17s" total $total_cells $total_endpoints [slack_text $overall]]
+puts $report ""
+foreach kind [lsort [array names other_kinds]] {
+    puts $report [format "other endpoints: %-50s %6d" $kind $other_kinds($kind)]
+}
+puts $report [format "hold cells off the worst path to their worst endpoint: %d" $off_path]
+puts $report ""
+
+set result ok
+if {$total_cells > $HOLD_CELL_LIMIT} {
+    set result MISS
+}
+puts $report [format "hold cells %d, limit %d: %s" $total_cells $HOLD_CELL_LIMIT $result]
+close $report
+
+if {$result ne "ok"} {
+    fail "$total_cells hold cells on the final layout, over the limit of $HOLD_CELL_LIMIT, see $::env(REPORT)"
+}
