@@ -18,6 +18,18 @@ CORE_INSERTION = 350.0
 TREE_HEADER = "mode corner domain clock sinks min (ps) mean (ps) max (ps) skew (ps) insertion result"
 SLEW_HEADER = "mode corner clock pins worst (ps) result worst pin"
 LAYOUT_HEADER = "target measured limit result"
+HOLD_HEADER = "class hold cells endpoints worst slack (ps)"
+HOLD_CLASSES = [
+    "scan hop inside one clock-net group",
+    "scan hop between clock-net groups",
+    "D input inside a domain",
+    "D input on a crossing timed in shift",
+    "port input",
+    "SRAM input",
+    "other",
+    "no hold check in this mode",
+    "total",
+]
 
 
 class Unreadable(Exception):
@@ -79,6 +91,40 @@ def read_layout_report(path):
             raise Unreadable(f"{path}: cannot read the line '{line}'")
         rows.append(fields)
     return rows
+
+
+def read_hold_report(path, mode):
+    """Cells and endpoints of each class, and the verdict, of one hold cell report."""
+    try:
+        lines = [line for line in Path(path).read_text().splitlines() if line.strip()]
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    if not lines or not re.fullmatch(rf"Hold cells on \S+, mode {mode}, corner fast", lines[0]):
+        raise Unreadable(f"{path} is no hold cell report of mode {mode}")
+    classes, verdict = {}, None
+    table = False
+    for line in lines[1:]:
+        if " ".join(line.split()) == HOLD_HEADER:
+            table = True
+            continue
+        row = re.fullmatch(r"(\S.*?)\s+(\d+)\s+(\d+)\s+(-?[0-9.]+|-)", line)
+        if table and row and row.group(1) in HOLD_CLASSES:
+            classes[row.group(1)] = (int(row.group(2)), int(row.group(3)))
+            continue
+        result = re.fullmatch(r"hold cells (\d+), limit (\d+): (ok|MISS)", line)
+        if result:
+            verdict = (int(result.group(1)), int(result.group(2)), result.group(3))
+            continue
+        if re.fullmatch(r"other endpoints: .*\s\d+|hold cells off the worst path to their worst endpoint: \d+", line):
+            continue
+        raise Unreadable(f"{path}: cannot read the line '{line}'")
+    if list(classes) != HOLD_CLASSES or verdict is None:
+        raise Unreadable(f"{path} lacks a class or its verdict")
+    if sum(cells for name, (cells, _) in classes.items() if name != "total") != classes["total"][0]:
+        raise Unreadable(f"{path}: the classes do not add up to the total of hold cells")
+    if verdict[0] != classes["total"][0]:
+        raise Unreadable(f"{path}: the verdict counts {verdict[0]} hold cells, the table {classes['total'][0]}")
+    return classes, verdict
 
 
 # -----------------------------------------------------------------------------
@@ -172,6 +218,7 @@ def main():
                 slews += slew_rows
         layout = read_layout_report(f"{args.reports}/layout_targets.rpt")
         rows = summary_rows(trees, slews, layout)
+        holds = {mode: read_hold_report(f"{args.reports}/hold_cells_{mode}_fast.rpt", mode) for mode in MODES}
     except Unreadable as error:
         print(f"targets_summary: {error}", file=sys.stderr)
         return 1
@@ -212,6 +259,13 @@ def main():
                   [[row["mode"], CORNERS[row["corner"]], row["clock"], row["pins"], f"{row['worst']:.1f}",
                     row["result"], row["pin"]] for row in slews]),
         "",
+        "The hold repair cells at FF are given below by the class of their worst endpoint, with the",
+        f"endpoints of each class. The final layout may hold at most {holds[MODES[0]][1][1]} of these cells.",
+        "",
+        rst_table(["Class"] + [f"{mode} {column}" for mode in MODES for column in ("cells", "endpoints")],
+                  [[name[0].upper() + name[1:]] + [count for mode in MODES for count in holds[mode][0][name]]
+                   for name in HOLD_CLASSES]),
+        "",
     ]
 
     # The same small table in the README's own format
@@ -221,6 +275,7 @@ def main():
     Path(args.out).write_text("\n".join(text))
     print(rst_table(header, rows))
     missed = [row[0] for row in rows if row[-1] == "MISSED"]
+    missed += [f"hold cells in {mode}" for mode in MODES if holds[mode][1][2] == "MISS"]
     if missed:
         print(f"targets_summary: missed {', '.join(missed)}", file=sys.stderr)
         return 1
