@@ -16,8 +16,12 @@ set mode $::env(MODE)
 
 # Logic behind a hold cell is followed eight levels deep. Deeper cones run
 # down the carry chains of adders, whose far ends the cell does not pad.
-set HOLD_CELL_LIMIT  1500
-set CONE_DEPTH       8
+set HOLD_CELL_LIMIT    1500
+set CONE_DEPTH         8
+
+# Paths searched to each endpoint, so that a cell is classed by a path that
+# passes through it
+set PATHS_PER_ENDPOINT 20
 
 set CLASSES {
     scan_group   "scan hop inside one clock-net group"
@@ -272,45 +276,25 @@ proc timer_pin {name term} {
     return $pin
 }
 
-# Class, slack and kind of one endpoint, and the hold cells on its worst path
-proc endpoint_class {name term} {
-    set pin [timer_pin $name $term]
-    if {[catch {find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1} ends]} {
-        fail "the timer cannot search the hold paths to $name: $ends"
-    }
-    set worst {}
-    foreach end $ends {
-        if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
-            set worst $end
-        }
-    }
-    if {$worst eq ""} {
-        return [list unchecked {} {} {}]
-    }
-    set slack [get_property $worst slack]
-    set role  [$worst check_role]
-    set passed {}
-    foreach point [get_property $worst points] {
-        if {[regexp {^(hold[0-9]+)/} [get_full_name [get_property $point pin]] -> hold]} {
-            lappend passed $hold
-        }
-    }
-
-    # Start: a port, or the clock pin of the launching register
-    set start [get_property $worst startpoint]
-    set launch {}
+# Kind of the start of a path: a port, or the register that launches it
+proc start_of {path} {
+    set start [get_property $path startpoint]
     if {[get_property $start is_port]} {
-        set start_kind "a port"
-    } else {
-        set launch [launch_clock_pin $start]
-        if {$launch eq ""} {
-            set start_kind "an unclocked pin"
-        } elseif {[[[$launch getInst] getMaster] isBlock]} {
-            set start_kind "an SRAM"
-        } else {
-            set start_kind "a register"
-        }
+        return [list "a port" {}]
     }
+    set launch [launch_clock_pin $start]
+    if {$launch eq ""} {
+        return [list "an unclocked pin" {}]
+    } elseif {[[[$launch getInst] getMaster] isBlock]} {
+        return [list "an SRAM" $launch]
+    }
+    return [list "a register" $launch]
+}
+
+# Class and kind of one hold path to an endpoint
+proc path_class {term path} {
+    set role [$path check_role]
+    lassign [start_of $path] start_kind launch
 
     # Endpoint
     if {[is_port_term $term]} {
@@ -358,22 +342,56 @@ proc endpoint_class {name term} {
     } elseif {$kind eq "SRAM input"} {
         set class sram
     }
-    return [list $class $slack "$kind from $start_kind" $passed]
+    return [list $class "$kind from $start_kind"]
+}
+
+# The worst hold paths to one endpoint, each as class, slack, kind and the
+# hold cells that it passes. The first is the worst.
+proc endpoint_paths {name term} {
+    global PATHS_PER_ENDPOINT
+    set pin [timer_pin $name $term]
+    if {[catch {find_timing_paths -to $pin -path_delay min -group_path_count $PATHS_PER_ENDPOINT \
+                    -endpoint_path_count $PATHS_PER_ENDPOINT -unique_paths_to_endpoint} ends]} {
+        fail "the timer cannot search the hold paths to $name: $ends"
+    }
+    set paths {}
+    foreach end $ends {
+        set passed {}
+        foreach point [get_property $end points] {
+            if {[regexp {^(hold[0-9]+)/} [get_full_name [get_property $point pin]] -> hold]} {
+                lappend passed $hold
+            }
+        }
+        lassign [path_class $term $end] class kind
+        lappend paths [list $class [get_property $end slack] $kind [lsort -unique $passed]]
+    }
+    return [lsort -real -index 1 $paths]
 }
 
 array set endpoint_class {}
 array set endpoint_slack {}
-array set on_worst_path {}
+array set through {}
 array set other_kinds {}
 foreach name [lsort [array names endpoint_term]] {
-    lassign [endpoint_class $name $endpoint_term($name)] class slack kind passed
+    set paths [endpoint_paths $name $endpoint_term($name)]
+    if {[llength $paths] == 0} {
+        set endpoint_class($name) unchecked
+        set endpoint_slack($name) {}
+        continue
+    }
+    lassign [lindex $paths 0] class slack kind
     set endpoint_class($name) $class
     set endpoint_slack($name) $slack
-    foreach hold $passed {
-        set on_worst_path($hold,$name) 1
-    }
     if {$class eq "other"} {
         incr other_kinds($kind)
+    }
+    foreach path $paths {
+        lassign $path class slack kind passed
+        foreach hold $passed {
+            if {![info exists through($hold)] || $slack < [lindex $through($hold) 1]} {
+                set through($hold) [list $class $slack]
+            }
+        }
     }
 }
 
@@ -381,10 +399,10 @@ foreach name [lsort [array names endpoint_term]] {
 # Cells and endpoints by class
 # -----------------------------------------------------------------------------
 
-# A hold cell takes the class of its worst endpoint. Where the worst path to
-# that endpoint does not pass through the cell, another path was padded and
-# the class may not be the one that the cell was inserted for, so those
-# cells are counted apart. Slacks are in ps.
+# A hold cell takes the class of the worst of these paths that passes
+# through it. Where none does, the searched paths to its endpoints all run
+# beside it, and it takes the class of its worst endpoint; those cells are
+# counted apart. Slacks are in ps.
 array set cells {}
 array set endpoints {}
 array set worst {}
@@ -403,21 +421,24 @@ foreach name [array names endpoint_class] {
 }
 set off_path 0
 foreach hold $hold_cells {
+    set name [$hold getName]
+    if {[info exists through($name)]} {
+        incr cells([lindex $through($name) 0])
+        continue
+    }
     set class unchecked
     set least {}
-    set chosen {}
-    foreach name $served([$hold getName]) {
-        set slack $endpoint_slack($name)
+    foreach endpoint $served($name) {
+        set slack $endpoint_slack($endpoint)
         if {$slack ne "" && ($least eq "" || $slack < $least)} {
-            set least  $slack
-            set class  $endpoint_class($name)
-            set chosen $name
+            set least $slack
+            set class $endpoint_class($endpoint)
         }
     }
-    incr cells($class)
-    if {$chosen ne "" && ![info exists on_worst_path([$hold getName],$chosen)]} {
+    if {$least ne ""} {
         incr off_path
     }
+    incr cells($class)
 }
 
 set total_cells [llength $hold_cells]
@@ -457,7 +478,7 @@ puts $report ""
 foreach kind [lsort [array names other_kinds]] {
     puts $report [format "other endpoints: %-50s %6d" $kind $other_kinds($kind)]
 }
-puts $report [format "hold cells off the worst path to their worst endpoint: %d" $off_path]
+puts $report [format "hold cells on none of the %d worst paths to each endpoint: %d" $PATHS_PER_ENDPOINT $off_path]
 puts $report ""
 
 set result ok
