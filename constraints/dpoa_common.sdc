@@ -19,6 +19,15 @@ set test_outputs  [get_ports {scan_out[*]}]
 set reset_inputs  [get_ports {core_rst_n lnk_rst_n apb_rst_n}]
 
 # ----------------------------------------------------------------------------
+# Scan cells
+# ----------------------------------------------------------------------------
+
+# Data inputs of the scan flops, which layout puts in place of the plain
+# flops. The synthesized netlist has none yet.
+set scan_cells       [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+set scan_data_inputs [get_pins -quiet -of_objects $scan_cells -filter "name == D"]
+
+# ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
 

@@ -40,6 +40,14 @@ set_false_path -from [get_ports {scan_mode scan_en}] -to [list $core_scan_reques
 # hold repair cannot meet that, so its hold checks are cut.
 set_false_path -hold -from [get_ports scan_mode]
 
+# On scan_clk a scan cell's D input is captured only in capture mode, and
+# there only in the pclk domain, whose registers see the same tree below the
+# switch as on pclk. Its hold checks on scan_clk are cut, so that hold repair
+# pads no path that only shift would time, where SE selects SI.
+if {[llength $scan_data_inputs] > 0} {
+  set_false_path -hold -from [get_clocks scan_clk] -to $scan_data_inputs
+}
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

@@ -44,6 +44,17 @@ set_case_analysis 1 $lnk_scan_request
 set_case_analysis 1 $pclk_scan_request
 
 # ----------------------------------------------------------------------------
+# Scan cells
+# ----------------------------------------------------------------------------
+
+# scan_en holds SE of every scan cell at 1, so each one captures SI and never
+# D. The timer does not apply the cells' SE conditions to their checks, so
+# the D checks are cut here. scripts/scan_enable_proof.tcl reads this mode's
+# session and shows that the pins named are exactly the D inputs of the
+# cells whose SE is held at 1.
+set_false_path -to $scan_data_inputs
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 

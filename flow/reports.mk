@@ -30,3 +30,21 @@ $(RPT_DIR)/exceptions.rpt: $(EXCEPTION_TABLES) $(ROOT)/scripts/exception_report.
 
 .PHONY: exceptions
 exceptions: $(RPT_DIR)/exceptions.rpt
+
+# -----------------------------------------------------------------------------
+# Shift-mode exception proof
+# -----------------------------------------------------------------------------
+
+# The false path on the scan cells' D inputs is held to the cells whose SE
+# the shift case analysis holds at 1.
+$(RPT_DIR)/scan_enable_proof.rpt: $(B)/final.odb $(ROOT)/scripts/scan_enable_proof.tcl \
+                                  $(ROOT)/constraints/dpoa_shift.sdc $(ROOT)/constraints/dpoa_common.sdc
+	mkdir -p $(RPT_DIR) $(LOG_DIR)
+	rm -f $@.tmp
+	STAGE_IN=$(B)/final REPORT=$@.tmp \
+	    $(call run_layout,$(ROOT)/scripts/scan_enable_proof.tcl,$(LOG_DIR)/scan_enable_proof.log) > /dev/null; \
+	    status=$$?; cat $@.tmp 2>/dev/null; \
+	    if [ $$status -ne 0 ]; then tail -3 $(LOG_DIR)/scan_enable_proof.log; exit 1; fi; mv $@.tmp $@
+
+.PHONY: scan-enable-proof
+scan-enable-proof: $(RPT_DIR)/scan_enable_proof.rpt

@@ -211,6 +211,14 @@ command = "make -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" -o \"$(pwd -P)/build
 says    = "the netlist has"
 needs   = ["build/dpoa/scan_chains.json", "build/dpoa/final.v"]
 
+# Shift exception proof: the false path on the scan cells' D inputs also
+# names a synchronizer's first stage
+[[fault]]
+patch   = "tests/faults/scan_exception_extra_pin.patch"
+command = "make -o \"$(pwd -P)/build/dpoa/final.odb\" scan-enable-proof THREADS=2"
+says    = "is excepted, but its cell has no SE pin"
+needs   = ["build/dpoa/final.odb"]
+
 # ----------------------------------------------------------------------------
 # Faults of the netlist simulations
 # ----------------------------------------------------------------------------
