@@ -275,24 +275,23 @@ proc flop_means {{domains {}}} {
 set macro_buffer [[ord::get_db] findMaster [lindex $CLOCK_BUFFERS 1]]
 set buffer_delay 30.0
 lassign $MACRO_CLOCK_LEAD lead_least lead_most
-set means [flop_means]
-set index 0
-foreach entry $macro_clocks {
-    lassign $entry inst pin domain
-    set root [dict get $root_nets $domain]
-    set mean [dict get $means $domain]
 
+# Tree nets for a macro pin, best first: the nearest of those whose lead is
+# estimated within the plan, then the others by how far their lead misses
+# it. The estimate leaves out the wire from the net's driver to the pin,
+# which the caller can give as extra delay.
+proc macro_sources {inst pin domain mean extra} {
+    global root_nets domain_clock buffer_delay lead_least lead_most
     set pin_box [[$inst findITerm $pin] getBBox]
     set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best       ""
-    set best_cost  1e30
-    foreach net [tree_nets $root] {
+    set ranked {}
+    foreach net [tree_nets [dict get $root_nets $domain]] {
         set driver [driver_of $net]
         if {$driver eq "" || [string match clkbuf_macro_* [$driver getName]]} {
             continue
         }
-        set lead [expr {$mean - [arrival [$driver findITerm Y] $domain_clock($domain)] - $buffer_delay}]
+        set lead [expr {$mean - [arrival [$driver findITerm Y] $domain_clock($domain)] - $buffer_delay - $extra}]
         set box  [$driver getBBox]
         set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
         if {$lead >= $lead_least && $lead <= $lead_most} {
@@ -300,11 +299,27 @@ foreach entry $macro_clocks {
         } else {
             set cost [expr {1e6 + min(abs($lead - $lead_least), abs($lead - $lead_most))}]
         }
-        if {$cost < $best_cost} {
-            set best      $net
-            set best_cost $cost
-        }
+        lappend ranked [list $net $lead $cost]
     }
+    return [lsort -real -index 2 $ranked]
+}
+
+proc macro_lead {inst pin domain means} {
+    global domain_clock
+    return [expr {[dict get $means $domain] - [arrival [$inst findITerm $pin] $domain_clock($domain)]}]
+}
+
+proc lead_miss {lead} {
+    global lead_least lead_most
+    return [expr {$lead < $lead_least ? $lead_least - $lead : ($lead > $lead_most ? $lead - $lead_most : 0.0)}]
+}
+
+set means [flop_means]
+set index 0
+set macro_buffers {}
+foreach entry $macro_clocks {
+    lassign $entry inst pin domain
+    lassign [lindex [macro_sources $inst $pin $domain [dict get $means $domain] 0.0] 0] best estimate
 
     set name   "clkbuf_macro_$index"
     set buffer [odb::dbInst_create $block $macro_buffer $name]
@@ -313,18 +328,78 @@ foreach entry $macro_clocks {
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     [$inst findITerm $pin] connect $net
-    $buffer setLocation $pin_x $pin_y
+    set pin_box [[$inst findITerm $pin] getBBox]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $buffer $estimate]
     incr index
 }
 detailed_placement
 estimate_parasitics -placement
 
+# The wire from the chosen net to a macro can take a lead out of the planned
+# range. There the best few sources are tried in turn, by the estimate
+# corrected by the delay measured on the first choice and then by the plain
+# one, each measured, until one gives a lead within the plan; else the
+# closest is kept.
+set MACRO_TRIES 6
+set buffer_masters [lmap name [lrange $CLOCK_BUFFERS 0 1] {[ord::get_db] findMaster $name}]
 set means [flop_means]
+set moved 0
+foreach entry $macro_clocks buffer_entry $macro_buffers {
+    lassign $entry inst pin domain
+    lassign $buffer_entry buffer estimate
+    set input [$buffer findITerm A]
+    set first [$input getNet]
+    set lead  [macro_lead $inst $pin $domain $means]
+    if {[lead_miss $lead] == 0.0} {
+        continue
+    }
+    set kept      [list $first $macro_buffer]
+    set kept_miss [lead_miss $lead]
+    set tries     {}
+    foreach extra [list [expr {$estimate - $lead}] 0.0] {
+        foreach candidate [lrange [macro_sources $inst $pin $domain [dict get $means $domain] $extra] 0 [expr {$MACRO_TRIES - 1}]] {
+            if {[lindex $candidate 0] ni $tries} {
+                lappend tries [lindex $candidate 0]
+            }
+        }
+    }
+
+    # Each source with the smaller buffer too, which adds some delay
+    foreach net $tries {
+        foreach master $buffer_masters {
+            $input disconnect
+            $input connect $net
+            $buffer swapMaster $master
+            estimate_parasitics -placement
+            set miss [lead_miss [macro_lead $inst $pin $domain $means]]
+            if {$miss < $kept_miss} {
+                set kept      [list $net $master]
+                set kept_miss $miss
+            }
+            if {$miss == 0.0} {
+                break
+            }
+        }
+        if {$kept_miss == 0.0} {
+            break
+        }
+    }
+    lassign $kept net master
+    $input disconnect
+    $input connect $net
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    if {$net ne $first || $master ne $macro_buffer} {
+        incr moved
+    }
+}
+set means [flop_means]
+puts $report [format "%-24s %6d" "macro clocks moved" $moved]
 foreach entry $macro_clocks {
     lassign $entry inst pin domain
-    set lead [expr {[dict get $means $domain] - [arrival [$inst findITerm $pin] $domain_clock($domain)]}]
-    puts $report [format "%-44s %-5s %-5s lead %6.1f ps" [$inst getName] $pin $domain $lead]
+    puts $report [format "%-44s %-5s %-5s lead %6.1f ps" [$inst getName] $pin $domain [macro_lead $inst $pin $domain $means]]
 }
 
 # -----------------------------------------------------------------------------
@@ -398,6 +473,16 @@ if {$insertion < $CORE_INSERTION - $PAD_DELAY / 2} {
 }
 
 # -----------------------------------------------------------------------------
+# Scan order
+# -----------------------------------------------------------------------------
+
+# The chains were stitched by place before the trees stood. A hop whose
+# capturing flop is clocked later than its launching one needs hold cells,
+# so the chains are ordered again from the trees' arrivals.
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
@@ -408,11 +493,9 @@ set_propagated_clock [all_clocks]
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 
-# Hold at both corners, with the platform's delay cells freed for it
+# Hold at both corners
 set cells_before [llength [$block getInsts]]
-unset_dont_use $HOLD_CELLS
-repair_timing -hold -hold_margin $HOLD_MARGIN
-set_dont_use $HOLD_CELLS
+repair_hold $HOLD_MARGIN
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts $report [format "%-24s %6d" "hold cells added" $hold_cells]
 

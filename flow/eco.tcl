@@ -53,9 +53,7 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-unset_dont_use $HOLD_CELLS
-repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
-set_dont_use $HOLD_CELLS
+repair_hold $ROUTED_HOLD_MARGIN
 
 # -----------------------------------------------------------------------------
 # Changed cells

@@ -59,14 +59,15 @@ run_stage = mkdir -p $(LOG_DIR) $(RPT_DIR) && \
             STAGE_IN=$(2) STAGE_OUT=$(3) REPORT_DIR=$(RPT_DIR) SDC_FILE=$(SDC_FILE) BUILD_DIR=$(B) \
             $(call run_layout,$(FLOW_DIR)/$(1).tcl,$(LOG_DIR)/$(1).log)
 
-layout_inputs = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/open.tcl $(SDC_FILE)
-corner_inputs = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/open_corners.tcl $(SDC_FILE)
+sdc_inputs    = $(SDC_FILE) $(ROOT)/constraints/dpoa_common.sdc
+layout_inputs = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/open.tcl $(sdc_inputs)
+corner_inputs = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/open_corners.tcl $(sdc_inputs)
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILE) $(synth_inputs),$(SYNTH_VT) $(MACRO_CELLS) $(THREADS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(sdc_inputs) $(synth_inputs),$(SYNTH_VT) $(MACRO_CELLS) $(THREADS)))
 
 $(B)/synth/$(DESIGN_TOP).v: $(HASH_DIR)/synth.sha
 	rm -rf $(B)/synth && mkdir -p $(B)/synth $(LOG_DIR)
@@ -104,7 +105,7 @@ $(B)/detail_place.odb: $(HASH_DIR)/detail_place.sha
 	$(call run_stage,detail_place,$(B)/scan_stitch.odb,$(B)/detail_place)
 
 # From the clock tree on, every stage times both corners
-$(eval $(call stamp,cts,$(B)/detail_place.odb $(FLOW_DIR)/cts.tcl $(corner_inputs)))
+$(eval $(call stamp,cts,$(B)/detail_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/scan_domains.tcl $(corner_inputs)))
 
 $(B)/cts.odb: $(HASH_DIR)/cts.sha
 	$(call run_stage,cts,$(B)/detail_place.odb,$(B)/cts)
@@ -134,6 +135,7 @@ $(B)/final.def $(B)/final.v $(B)/final.spef $(B)/final.sdc: $(B)/final.odb ;
 
 # Files that a stage writes beside its checkpoint
 $(B)/scan_stitch.def $(B)/scan_stitch.v $(B)/scan_chains.json: $(B)/scan_stitch.odb ;
+$(B)/scan_chains_ordered.json: $(B)/cts.odb ;
 $(B)/detail_place.def: $(B)/detail_place.odb ;
 
 # -----------------------------------------------------------------------------

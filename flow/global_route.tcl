@@ -45,9 +45,7 @@ repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 
 set cells_before [llength [$block getInsts]]
-unset_dont_use $HOLD_CELLS
-repair_timing -hold -hold_margin $HOLD_MARGIN
-set_dont_use $HOLD_CELLS
+repair_hold $HOLD_MARGIN
 puts $report [format "%-24s %6d" "hold cells added" [expr {[llength [$block getInsts]] - $cells_before}]]
 
 detailed_placement

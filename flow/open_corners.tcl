@@ -62,3 +62,11 @@ proc report_corners {channel stage} {
             $stage [$scene name] {*}$figures]
     }
 }
+
+# Hold repair, with the platform's delay cells freed for it
+proc repair_hold {margin} {
+    global HOLD_CELLS
+    unset_dont_use $HOLD_CELLS
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $HOLD_CELLS
+}

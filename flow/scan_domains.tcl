@@ -138,3 +138,44 @@ proc is_sync_first_stage {inst domain} {
     }
     return 0
 }
+
+# -----------------------------------------------------------------------------
+# Chain record
+# -----------------------------------------------------------------------------
+
+# Instance names as the netlist spells them, without the escapes
+proc quoted {text} {
+    set text [string map {"\\\[" "\[" "\\\]" "\]"} $text]
+    return "\"[string map {"\\" "\\\\" "\"" "\\\""} $text]\""
+}
+
+# chains: a list of {index domain flops}, the flops in shift order
+proc write_chain_record {path chains} {
+    global SCAN_ENABLE SCAN_IN SCAN_OUT
+    set file [open $path w]
+    puts $file "\{"
+    puts $file "  \"design\": [quoted $::env(DESIGN_TOP)],"
+    puts $file "  \"scan_enable\": [quoted $SCAN_ENABLE],"
+    puts $file "  \"head\": \"scan_in AND scan_enable drives SI of the first flop\","
+    puts $file "  \"stage\": \"SI of each flop takes QN of the flop before it, so every stage inverts\","
+    puts $file "  \"tail\": \"QN of the last flop AND scan_enable drives scan_out\","
+    puts $file "  \"shift\": \"scan_mode and scan_enable high, every chain on scan_clk\","
+    puts $file "  \"chains\": \["
+    foreach chain $chains {
+        lassign $chain index domain order
+        puts $file "    \{"
+        puts $file "      \"index\": $index,"
+        puts $file "      \"domain\": [quoted $domain],"
+        puts $file "      \"scan_in\": [quoted "$SCAN_IN\[$index\]"],"
+        puts $file "      \"scan_out\": [quoted "$SCAN_OUT\[$index\]"],"
+        puts $file "      \"length\": [llength $order],"
+        puts $file "      \"scan_out_inverted\": [expr {[llength $order] % 2 ? "true" : "false"}],"
+        puts $file "      \"flops\": \["
+        puts $file [join [lmap inst $order {string cat "        " [quoted [$inst getName]]}] ",\n"]
+        puts $file "      \]"
+        puts $file "    \}[expr {$index < [llength $chains] - 1 ? "," : ""}]"
+    }
+    puts $file "  \]"
+    puts $file "\}"
+    close $file
+}

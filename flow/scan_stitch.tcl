@@ -217,34 +217,9 @@ global_connect
 # Chain description
 # -----------------------------------------------------------------------------
 
-# Instance names as the netlist spells them, without the escapes
-proc quoted {text} {
-    set text [string map {"\\\[" "\[" "\\\]" "\]"} $text]
-    return "\"[string map {"\\" "\\\\" "\"" "\\\""} $text]\""
-}
-
-set file [open $::env(BUILD_DIR)/scan_chains.json w]
-puts $file "\{"
-puts $file "  \"design\": [quoted $::env(DESIGN_TOP)],"
-puts $file "  \"scan_enable\": [quoted $SCAN_ENABLE],"
-puts $file "  \"head\": \"scan_in AND scan_enable drives SI of the first flop\","
-puts $file "  \"stage\": \"SI of each flop takes QN of the flop before it, so every stage inverts\","
-puts $file "  \"tail\": \"QN of the last flop AND scan_enable drives scan_out\","
-puts $file "  \"shift\": \"scan_mode and scan_enable high, every chain on scan_clk\","
-puts $file "  \"chains\": \["
+write_chain_record $::env(BUILD_DIR)/scan_chains.json $chains
 foreach chain $chains {
     lassign $chain index domain order
-    puts $file "    \{"
-    puts $file "      \"index\": $index,"
-    puts $file "      \"domain\": [quoted $domain],"
-    puts $file "      \"scan_in\": [quoted "$SCAN_IN\[$index\]"],"
-    puts $file "      \"scan_out\": [quoted "$SCAN_OUT\[$index\]"],"
-    puts $file "      \"length\": [llength $order],"
-    puts $file "      \"scan_out_inverted\": [expr {[llength $order] % 2 ? "true" : "false"}],"
-    puts $file "      \"flops\": \["
-    puts $file [join [lmap inst $order {string cat "        " [quoted [$inst getName]]}] ",\n"]
-    puts $file "      \]"
-    puts $file "    \}[expr {$index < [llength $chains] - 1 ? "," : ""}]"
     set crossings 0
     foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
         if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
@@ -254,9 +229,6 @@ foreach chain $chains {
     puts $report [format "chain %2d  %-5s %5d flops  %4d clock net changes  head %s  tail %s" $index $domain \
         [llength $order] $crossings [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
-puts $file "  \]"
-puts $file "\}"
-close $file
 close $report
 
 write_db $::env(STAGE_OUT).odb

@@ -65,9 +65,11 @@ $(HANDOFF)/$(DESIGN_TOP)_pins.txt: $(B)/final.def $(ROOT)/scripts/pin_order.py
 	mkdir -p $(@D)
 	python3 $(ROOT)/scripts/pin_order.py --def $(B)/final.def --out $@
 
-$(HANDOFF)/$(DESIGN_TOP)_scan_chains.txt: $(B)/scan_chains.json $(B)/final.v $(ROOT)/scripts/scan_chains.py
+# The chains are ordered again once the clock trees stand, so the routed
+# netlist follows the record written then.
+$(HANDOFF)/$(DESIGN_TOP)_scan_chains.txt: $(B)/scan_chains_ordered.json $(B)/final.v $(ROOT)/scripts/scan_chains.py
 	mkdir -p $(@D)
-	python3 $(ROOT)/scripts/scan_chains.py --chains $(B)/scan_chains.json --netlist $(B)/final.v \
+	python3 $(ROOT)/scripts/scan_chains.py --chains $(B)/scan_chains_ordered.json --netlist $(B)/final.v \
 	    --lef $(LEF_FILES) --out $@
 
 # -----------------------------------------------------------------------------

@@ -202,14 +202,14 @@ command = "make check-views THREADS=2"
 says    = "differs from the block by"
 needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef", "build/dpoa/handoff/dpoa.lef"]
 
-# Chain table: two flops of chain 3 swapped in the stitch record, which the
-# routed netlist then contradicts
+# Chain table: two flops of chain 3 swapped in the record of the chains as
+# ordered after the tree, which the routed netlist then contradicts
 [[fault]]
 name    = "chain_record_order"
-build   = '''python3 -c "import json; path = 'build/dpoa/scan_chains.json'; record = json.load(open(path)); flops = record['chains'][3]['flops']; flops[0], flops[1] = flops[1], flops[0]; json.dump(record, open(path, 'w'))"'''
-command = "make -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" -o \"$(pwd -P)/build/dpoa/final.odb\" \"$(pwd -P)/build/dpoa/handoff/dpoa_scan_chains.txt\""
+build   = '''python3 -c "import json; path = 'build/dpoa/scan_chains_ordered.json'; record = json.load(open(path)); flops = record['chains'][3]['flops']; flops[0], flops[1] = flops[1], flops[0]; json.dump(record, open(path, 'w'))"'''
+command = "make -o \"$(pwd -P)/build/dpoa/cts.odb\" -o \"$(pwd -P)/build/dpoa/final.odb\" \"$(pwd -P)/build/dpoa/handoff/dpoa_scan_chains.txt\""
 says    = "the netlist has"
-needs   = ["build/dpoa/scan_chains.json", "build/dpoa/final.v"]
+needs   = ["build/dpoa/scan_chains_ordered.json", "build/dpoa/final.v"]
 
 # Shift exception proof: the false path on the scan cells' D inputs also
 # names a synchronizer's first stage
@@ -230,10 +230,10 @@ needs   = ["build/dpoa/final.odb"]
 # Scan shift: one flop of chain 3 left out of the chain
 [[fault]]
 name    = "scan_chain_skip"
-build   = "python3 tests/faults/spoil_netlist.py chain-skip build/dpoa/scan_stitch.v build/dpoa/scan_chains.json"
-command = "make -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" scan-sim SIM_THREADS=2"
+build   = "python3 tests/faults/spoil_netlist.py chain-skip build/dpoa/final.v build/dpoa/scan_chains_ordered.json"
+command = "make -o \"$(pwd -P)/build/dpoa/cts.odb\" -o \"$(pwd -P)/build/dpoa/final.odb\" scan-sim SIM_THREADS=2"
 says    = "unloaded bits wrong"
-needs   = ["build/dpoa/scan_stitch.v", "build/dpoa/scan_chains.json"]
+needs   = ["build/dpoa/final.v", "build/dpoa/scan_chains_ordered.json"]
 
 # Four-state reset: the APB ready flop without its reset, synthesized anew
 [[fault]]
@@ -257,5 +257,5 @@ name    = "timed_capture_runt"
 build   = "make -o \"$(pwd -P)/build/dpoa/final.odb\" capture-sdf && python3 tests/faults/narrow_pulse.py build/dpoa/final.v build/netlist_sim/timed/slow.sdf build/netlist_sim/timed/fast.sdf"
 command = "make -o \"$(pwd -P)/build/dpoa/final.odb\" -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" capture-sim-timed SIM_THREADS=1"
 says    = "ps, below"
-needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef", "build/dpoa/final.v", "build/dpoa/scan_chains.json"]
+needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef", "build/dpoa/final.v", "build/dpoa/scan_chains_ordered.json"]
 release = true

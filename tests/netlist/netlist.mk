@@ -14,7 +14,8 @@ timed_simulator   = taskset -c $(SIM_CPUS) \
 netlist_run       = python3 $(ROOT)/tests/netlist/run.py --simulator '$(netlist_simulator)'
 timed_run         = python3 $(ROOT)/tests/netlist/run.py --timed-simulator '$(timed_simulator)'
 
-scan_inputs = --netlist $(B)/scan_stitch.v --chains $(B)/scan_chains.json
+scan_inputs   = --netlist $(B)/scan_stitch.v --chains $(B)/scan_chains.json
+routed_inputs = --netlist $(B)/final.v --chains $(B)/scan_chains_ordered.json
 
 # -----------------------------------------------------------------------------
 # Capture-mode delays of the routed block
@@ -24,7 +25,7 @@ scan_inputs = --netlist $(B)/scan_stitch.v --chains $(B)/scan_chains.json
 # delays and the fast corner with its early ones.
 TIMED_DIR   := $(NETLIST_SIM_DIR)/timed
 timed_sdf    = $(TIMED_DIR)/slow.sdf $(TIMED_DIR)/fast.sdf
-timed_inputs = --netlist $(B)/final.v --chains $(B)/scan_chains.json --sinks $(TIMED_DIR)/slow.sinks \
+timed_inputs = $(routed_inputs) --sinks $(TIMED_DIR)/slow.sinks \
                --corner slow:max:$(TIMED_DIR)/slow.sdf --corner fast:min:$(TIMED_DIR)/fast.sdf
 
 # The timer runs beside the simulations, so it takes half the flow's threads.
@@ -43,9 +44,10 @@ $(TIMED_DIR)/%.sdf: $(B)/final.odb $(ROOT)/scripts/capture_sdf.tcl $(ROOT)/const
 
 .PHONY: scan-sim capture-sim capture-sdf capture-sim-timed reset-sim netlist-sim-faults
 
-# Flush and random patterns through every chain of the stitched netlist
-scan-sim: $(B)/scan_stitch.v $(B)/scan_chains.json
-	$(netlist_run) --test shift $(scan_inputs) --out $(NETLIST_SIM_DIR)/shift
+# Flush and random patterns through every chain of the routed netlist, in
+# the order that the chains took once the clock trees stood
+scan-sim: $(B)/final.v $(B)/scan_chains_ordered.json
+	$(netlist_run) --test shift $(routed_inputs) --out $(NETLIST_SIM_DIR)/shift
 
 # Controller pulses and capture on the stitched netlist, zero delay
 capture-sim: $(B)/scan_stitch.v $(B)/scan_chains.json
@@ -55,7 +57,7 @@ capture-sim: $(B)/scan_stitch.v $(B)/scan_chains.json
 # slow and fast corners
 capture-sdf: $(timed_sdf)
 
-capture-sim-timed: $(B)/final.v $(B)/scan_chains.json $(timed_sdf)
+capture-sim-timed: $(B)/final.v $(B)/scan_chains_ordered.json $(timed_sdf)
 	$(timed_run) --test timed $(timed_inputs) --out $(TIMED_DIR)
 
 # No unknown control output after the minimum resets, RTL and netlist
@@ -63,10 +65,11 @@ reset-sim: $(B)/synth/$(DESIGN_TOP).v
 	$(netlist_run) --test reset --netlist $(B)/synth/$(DESIGN_TOP).v --out $(NETLIST_SIM_DIR)/reset
 
 # Each bench on a spoiled copy of its inputs, where it must fail
-netlist-sim-faults: $(B)/scan_stitch.v $(B)/scan_chains.json $(B)/synth/$(DESIGN_TOP).v
-	$(netlist_run) --test shift $(scan_inputs) --out $(NETLIST_SIM_DIR)/shift --fault chain-skip
-	$(netlist_run) --test shift $(scan_inputs) --out $(NETLIST_SIM_DIR)/shift --fault chain-length
-	$(netlist_run) --test shift $(scan_inputs) --out $(NETLIST_SIM_DIR)/shift --fault chain-polarity
+netlist-sim-faults: $(B)/scan_stitch.v $(B)/scan_chains.json $(B)/final.v $(B)/scan_chains_ordered.json \
+                    $(B)/synth/$(DESIGN_TOP).v
+	$(netlist_run) --test shift $(routed_inputs) --out $(NETLIST_SIM_DIR)/shift --fault chain-skip
+	$(netlist_run) --test shift $(routed_inputs) --out $(NETLIST_SIM_DIR)/shift --fault chain-length
+	$(netlist_run) --test shift $(routed_inputs) --out $(NETLIST_SIM_DIR)/shift --fault chain-polarity
 	$(netlist_run) --test capture $(scan_inputs) --out $(NETLIST_SIM_DIR)/capture --fault gate-on-scan-en
 	$(netlist_run) --test capture $(scan_inputs) --out $(NETLIST_SIM_DIR)/capture --fault count-forced
 	$(netlist_run) --test reset --netlist $(B)/synth/$(DESIGN_TOP).v --out $(NETLIST_SIM_DIR)/reset --fault ready-unknown
