@@ -115,7 +115,7 @@ def read_hold_report(path, mode):
         if result:
             verdict = (int(result.group(1)), int(result.group(2)), result.group(3))
             continue
-        if re.fullmatch(r"other endpoints: .*\s\d+|hold cells off the worst path to their worst endpoint: \d+", line):
+        if re.fullmatch(r"other endpoints: .*\s\d+|hold cells on none of the \d+ worst paths to each endpoint: \d+", line):
             continue
         raise Unreadable(f"{path}: cannot read the line '{line}'")
     if list(classes) != HOLD_CLASSES or verdict is None:
