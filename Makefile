@@ -55,8 +55,8 @@ ci: test-model clocking ci-function ci-place equiv ci-early
 .PHONY: signoff own-checks
 
 # The project's own scripts beside the sign-off command
-own-checks: scan-sim capture-sim capture-sim-timed reset-sim targets check-floorplan check-views exceptions \
-            scan-enable-proof
+own-checks: scan-sim capture-sim capture-sim-timed reset-sim targets check-floorplan check-chains check-views \
+            exceptions scan-enable-proof
 
 # A clean rebuild to GDS, the sign-off command, then the own scripts
 signoff:

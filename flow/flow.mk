@@ -173,6 +173,16 @@ $(B)/floorplan_check.pass: $(B)/scan_stitch.def $(B)/scan_chains.json $(ROOT)/sc
 	    status=$$?; cat $(RPT_DIR)/check_floorplan.rpt; exit $$status
 	touch $@
 
+# The chain rules again on the routed layout, in the order that the chains
+# took once the clock trees stood
+$(B)/chain_check.pass: $(B)/final.def $(B)/scan_chains_ordered.json $(ROOT)/scripts/check_floorplan.py \
+                       $(FLOW_DIR)/settings.tcl
+	rm -f $@
+	python3 $(ROOT)/scripts/check_floorplan.py --def $(B)/final.def --settings $(FLOW_DIR)/settings.tcl \
+	    --lef $(LEF_FILES) --chains $(B)/scan_chains_ordered.json --chains-only > $(RPT_DIR)/check_chains.rpt; \
+	    status=$$?; cat $(RPT_DIR)/check_chains.rpt; exit $$status
+	touch $@
+
 # -----------------------------------------------------------------------------
 # Equivalence of the netlist that continuous integration places
 # -----------------------------------------------------------------------------
@@ -206,7 +216,7 @@ include $(FLOW_DIR)/reports.mk
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco final gds handoff targets ci-place ci-checks check-floorplan equiv place-image route-image
+.PHONY: synth floorplan place cts route eco final gds handoff targets ci-place ci-checks check-floorplan check-chains equiv place-image route-image
 
 synth:           $(B)/synth/$(DESIGN_TOP).v
 cts:             $(B)/cts.odb
@@ -222,5 +232,6 @@ place:           $(B)/detail_place.odb
 ci-place:        $(B)/scan_stitch.odb $(B)/ci_checks.pass $(B)/floorplan_check.pass
 ci-checks:       $(B)/ci_checks.pass
 check-floorplan: $(B)/floorplan_check.pass
+check-chains:    $(B)/chain_check.pass
 equiv:           $(B)/equiv.pass
 place-image:     $(B)/$(DESIGN_TOP)_placed.png

@@ -160,7 +160,10 @@ def read_def(path):
     for entry in section(text, "NETS"):
         words = entry.split()
         name = unescape(words[1])
-        nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", entry)]
+        # Connections come before the first property; routed wires after it
+        # hold points in the same parentheses.
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
         for layer in re.findall(r"(?:ROUTED|NEW) (M\d)", entry):
             wires[name].add(layer)
     design["nets"] = nets
@@ -648,6 +651,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains-only", action="store_true",
+                        help="check the scan chains alone, as on a routed layout after they were ordered again")
     args = parser.parse_args()
 
     report = Report()
@@ -655,11 +660,12 @@ def main():
         settings = read_settings(args.settings)
         lef = read_lef(args.lef)
         design = read_def(args.def_file)
-        check_settings(settings, report)
-        check_outline(design, lef, report)
-        check_macros(design, lef, report)
-        check_pins(design, report)
-        check_routing(design, report)
+        if not args.chains_only:
+            check_settings(settings, report)
+            check_outline(design, lef, report)
+            check_macros(design, lef, report)
+            check_pins(design, report)
+            check_routing(design, report)
         check_chains(design, lef, args.chains, report)
     except Unreadable as error:
         if report.rows:

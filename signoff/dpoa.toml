@@ -211,6 +211,15 @@ command = "make -o \"$(pwd -P)/build/dpoa/cts.odb\" -o \"$(pwd -P)/build/dpoa/fi
 says    = "the netlist has"
 needs   = ["build/dpoa/scan_chains_ordered.json", "build/dpoa/final.v"]
 
+# Chain rules on the routed layout: two flops of chain 3 swapped in the
+# record of the chains as ordered after the tree
+[[fault]]
+name    = "routed_chain_order"
+build   = '''python3 -c "import json; path = 'build/dpoa/scan_chains_ordered.json'; record = json.load(open(path)); flops = record['chains'][3]['flops']; flops[5], flops[6] = flops[6], flops[5]; json.dump(record, open(path, 'w'))"'''
+command = "make -o \"$(pwd -P)/build/dpoa/cts.odb\" -o \"$(pwd -P)/build/dpoa/final.odb\" check-chains"
+says    = "chains [3] differ"
+needs   = ["build/dpoa/scan_chains_ordered.json", "build/dpoa/final.def"]
+
 # Shift exception proof: the false path on the scan cells' D inputs also
 # names a synchronizer's first stage
 [[fault]]
