@@ -58,6 +58,13 @@ The mode constraints source the helper of the sign-off command
 core_clk arrival at every corner. A top that reads them needs that file or
 the same two procedures.
 
+The mode constraints find the block's scan flops by their library cell,
+and in shift cut the D-input checks of all of them, since ``scan_en`` holds
+each scan flop on its scan input. They are written for the block read
+alone. A top that reads them flat must first scope that query to the
+block's instance, or it would cut the D checks of the top's own scan flops
+as well.
+
 2. Pins
 =======
 

@@ -494,6 +494,24 @@ ASAP7 scan flops have only an inverted output, so each chain inverts at every
 stage. Every clock gate's test enable is ``scan_en``, except the controllers'
 own pulse gates.
 
+The chains are stitched by place after global placement, and the flops of
+each chain are put in a new order once the clock trees stand. Flops on one
+clock net form a group. The groups follow the tree depth first, so that
+consecutive groups share as much of the tree as they can, and sibling groups
+go from the latest mean arrival at FF to the earliest, so that a hop between
+them is launched no earlier than it is captured. Inside a group the flops
+follow the nearest neighbour. All falling-edge flops of a chain lead it as
+one run, ahead of the groups, and the tail is again no synchronizer's first
+stage. Each chain keeps its flops, so its domain and length stay as
+stitched.
+
+In shift ``scan_en`` holds SE of every scan flop at 1, so no scan flop
+captures its D input. The timer does not apply the SE condition of a cell's
+checks, and would time those inputs on ``scan_clk``, across domains too.
+The shift constraints therefore cut the D-input checks of exactly the cells
+whose SE is held at 1, and nothing else. A script reads the shift session
+and shows that the pins cut are exactly those inputs.
+
 The flops of the clock controllers and of the pclk switch, and the four bits
 of the pulse-count registers, are not scan flops. They run on the raw port clocks or must
 load their ports at every edge of the pclk tree, and a chain through them
@@ -629,7 +647,10 @@ trees are built of SLVT buffers (x4 to x16) for at most 40 ps of skew and
 last level keeps double spacing on M4 to M7. The SRAM clock pins are taken
 off the tree while it is built and then hung each on its own buffer, fed
 from the tree net that clocks the pin 15 to 40 ps ahead of the registers'
-mean. This buys hold at the macro inputs out of their setup slack.
+mean at SS. This buys hold at the macro inputs out of their setup slack. The lead
+is measured after placement, and where the wire to the macro has taken it
+out of that range, the nearest sources are tried in turn with two buffer
+sizes, each measured.
 
 The router balances its side of the synchronous ingress to the core tree's
 mean arrival. The core tree is therefore padded, on the functional leg
@@ -643,7 +664,10 @@ domain.
 -----------------------
 
 Setup, slew and capacitance are repaired after the tree and again after
-global routing, and hold with a margin of 15 ps at both corners. Global
+global routing, and hold with a margin of 15 ps at both corners, for which
+the kit's delay cells are freed. The final layout holds at most 1,500 hold
+cells, which make targets counts by the class of path that each one pads.
+Global
 routing must end with no gcell edge over its capacity. After detailed
 routing the block is extracted, and an ECO stage repairs what remains at
 both corners, with a hold margin of 8 ps, legalizes only new and resized
