@@ -329,3 +329,94 @@ in control logic (mutant run on commit a24ca3e).
        reset state, so it sees the core in reset first. The margin of three
        edges guards against synchronizers that resolve in different cycles
        (case C6).
+
+5. Review of the hold-cell recovery
+===================================
+
+The shift-mode exception on the scan cells' D inputs, the chain order after
+the clock tree, the measured SRAM clock leads and the limit of 1,500 hold
+cells changed the plan after release 1.0. The changed sections of the
+specification and the new constraints were reviewed against the
+requirements alone. The table gives each fault with its worked case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - Registers spread over 44 ps at SS and an SRAM pin that leads their
+       mean by 43 ps give 81 ps of skew, over the limit of 80 ps. The plan
+       did not say at which corner the lead is set.
+     - serious
+     - The lead is set at SS, and the skew target counts the SRAM clock
+       pins with the registers at every mode and corner after routing.
+     - ``make targets``: 69.5 ps at SS in runs 24 and 26
+   * - E2
+     - Depth-first order ends a subtree on its earliest leaf and starts the
+       next on its latest, so a hop between subtrees can be captured 20 ps
+       after its launch.
+     - moderate
+     - None in the order. Sorting all groups of a chain by arrival alone
+       (run 20) put 1,072 hold cells in at the tree against 753 for the
+       depth-first order, because hops between unrelated subtrees carry the
+       derate of a longer unshared clock path. The hops that still need
+       cells are counted in their own class.
+     - ``make targets``: 284 cells on hops between clock nets in run 26
+   * - E3
+     - Read per group, "falling-edge flops lead" would put a falling-edge
+       flop after a rising one inside a chain, which then shifts one stage
+       short.
+     - moderate
+     - The specification now says that all falling-edge flops of a chain
+       lead it as one run; the order step does so.
+     - ``make scan-sim`` on the routed netlist: 25 of 25
+   * - E4
+     - Nothing in the plan kept a synchronizer's first stage from becoming
+       a chain's new tail.
+     - moderate
+     - The order step moves such a flop off the tail, as the stitch does,
+       and stops if it cannot. The specification says so.
+     - ``make check-chains``: chain tails, none
+   * - E5
+     - The order after the tree comes after the chain check of continuous
+       integration, so the final chains were never checked.
+     - moderate
+     - ``make check-chains`` checks the chain rules on the routed layout,
+       and the scan shift simulation runs on the routed netlist.
+     - ``make check-chains`` 8 of 8; ``make scan-sim`` pass
+   * - E6
+     - An SRAM launching up to 80 ps ahead of its capturing registers could
+       need hundreds of hold cells on 704 read-data bits.
+     - moderate
+     - Measured instead of derived: no hold cell pads a path launched by an
+       SRAM.
+     - ``make targets``: class "other" holds 0 cells in run 26
+   * - E7
+     - Checked per sink, an SRAM pin 40 ps ahead of a 350 ps mean sits
+       below 325 ps.
+     - minor
+     - The insertion limit applies to the mean of a domain's sinks, as the
+       target script takes it.
+     - ``make targets``: 338.1 ps at SS
+   * - E8
+     - The scan-cell query of the mode constraints matches every scan flop
+       of a top that reads them flat, and on a netlist without scan cells
+       the shift exception names nothing.
+     - minor
+     - The integration notes say to scope the query to the block. An empty
+       set in shift means that the scan swap failed, and the exception then
+       fails the sign-off command's check of names that match nothing.
+     - Integration notes, section 1
+   * - E9
+     - No mode times ``scan_en`` settling at every SE pin before the first
+       capture pulse.
+     - minor
+     - Open. The controllers pulse only after their synchronizers and the
+       switch hand-over, several core cycles after ``scan_en`` falls, which
+       is not checked by any timing run.
+     - Not covered

@@ -669,6 +669,9 @@ the kit's delay cells are freed. The final layout holds at most 1,500 hold
 cells, which make targets counts by the class of path that each one pads.
 Global
 routing must end with no gcell edge over its capacity. After detailed
-routing the block is extracted, and an ECO stage repairs what remains at
-both corners, with a hold margin of 8 ps, legalizes only new and resized
-cells and reroutes only the nets that they touch.
+routing the block is extracted, and an ECO stage first takes out the hold
+cells that the extraction shows to be spare, each one whose worst hold path
+keeps 12 ps without it. It reroutes and extracts again, and then repairs
+what remains at both corners, with a hold margin of 8 ps. Each of its edits
+legalizes only new and resized cells and reroutes only the nets that they
+touch.
