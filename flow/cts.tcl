@@ -219,12 +219,13 @@ estimate_parasitics -placement
 # Each macro clock pin gets its own buffer at the pin, fed from the tree net
 # whose arrival puts the pin within the planned lead on the flops' mean. A
 # macro pin loads as much as twenty flops, so it is not hung on a leaf net.
-# Rising arrival of a clock at a pin at the slow corner, midway between early
-# and late. The property arrival_max_rise takes the worst of every clock and
-# edge, which the scan_clk leg of the switch puts half a period late.
-proc arrival {term clock} {
+# Rising arrival of a clock at a pin, at the slow corner unless another is
+# named, midway between early and late. The property arrival_max_rise takes
+# the worst of every clock and edge, which the scan_clk leg of the switch
+# puts half a period late.
+proc arrival {term clock {scene slow}} {
     set pin  [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         error "no arrival of $clock at [get_full_name $pin]"
     }

@@ -139,6 +139,24 @@ proc is_sync_first_stage {inst domain} {
     return 0
 }
 
+# No chain ends on the first stage of a synchronizer: the last flop that is
+# none moves to the tail.
+proc tail_off_synchronizer {order domain index} {
+    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+        if {![is_sync_first_stage [lindex $order $last] $domain]} {
+            break
+        }
+    }
+    if {$last < [llength $order] - 1} {
+        set tail  [lindex $order $last]
+        set order [concat [lreplace $order $last $last] [list $tail]]
+    }
+    if {[is_sync_first_stage [lindex $order end] $domain]} {
+        error "chain $index ends on a synchronizer whatever its order"
+    }
+    return $order
+}
+
 # -----------------------------------------------------------------------------
 # Chain record
 # -----------------------------------------------------------------------------

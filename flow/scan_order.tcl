@@ -8,17 +8,12 @@
 
 source [file join [file dirname [info script]] scan_domains.tcl]
 
-# Rising arrival of a domain's functional clock at a flop, at the fast
-# corner, midway between early and late. scan_clk shares every tree below
-# the switches, and only arrivals inside one domain are compared.
+# Arrival at a flop at the fast corner. scan_clk shares every tree below
+# the switches, and only arrivals inside one domain are compared, so the
+# domain's functional clock serves.
 proc fast_arrival {inst domain} {
     global domain_clock
-    set pin [get_pins [$inst getName]/CLK]
-    with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
-    if {![regexp "\\($domain_clock($domain) \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "no arrival of $domain_clock($domain) at [$inst getName]/CLK"
-    }
-    return [expr {($early + $late) / 2.0}]
+    return [arrival [$inst findITerm CLK] $domain_clock($domain) fast]
 }
 
 # Scan flop whose SI a net reaches, through repeaters only
@@ -270,19 +265,7 @@ foreach chain $chains {
         }
     }
 
-    # No chain ends on the first stage of a synchronizer
-    for {set last [expr {[llength $new_order] - 1}]} {$last > 0} {incr last -1} {
-        if {![is_sync_first_stage [lindex $new_order $last] $domain]} {
-            break
-        }
-    }
-    if {$last < [llength $new_order] - 1} {
-        set tail      [lindex $new_order $last]
-        set new_order [concat [lreplace $new_order $last $last] [list $tail]]
-    }
-    if {[is_sync_first_stage [lindex $new_order end] $domain]} {
-        error "chain $index ends on a synchronizer whatever its order"
-    }
+    set new_order [tail_off_synchronizer $new_order $domain $index]
     if {[llength $new_order] != [llength $order] || [lsort $new_order] ne [lsort $order]} {
         error "chain $index lost or gained flops in ordering"
     }

@@ -163,19 +163,7 @@ foreach {domain count} $SCAN_CHAINS {
         }
         set order [concat [lmap flop $falling {lindex $flop 0}] [gate_order [strip_order $rising]]]
 
-        # No chain ends on the first stage of a synchronizer
-        for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
-            if {![is_sync_first_stage [lindex $order $last] $domain]} {
-                break
-            }
-        }
-        if {$last < [llength $order] - 1} {
-            set tail  [lindex $order $last]
-            set order [concat [lreplace $order $last $last] [list $tail]]
-        }
-        if {[is_sync_first_stage [lindex $order end] $domain]} {
-            error "chain $index ends on a synchronizer whatever its order"
-        }
+        set order [tail_off_synchronizer $order $domain $index]
 
         lappend chains [list $index $domain $order]
         incr index

@@ -13,7 +13,7 @@ $(RPT_DIR)/layout_targets.rpt: $(RPT_DIR)/floorplan.rpt $(B)/final.def $(SCRIPT_
 
 # $(1) mode, $(2) corner
 define clock_target
-$(RPT_DIR)/clock_targets_$(1)_$(2).rpt: $(B)/final.odb $(B)/final.spef $(SCRIPT_DIR)/clock_targets.tcl \
+$(RPT_DIR)/clock_targets_$(1)_$(2).rpt: $(B)/final.odb $(B)/final.spef $(SCRIPT_DIR)/clock_targets.tcl $(SCRIPT_DIR)/mode_inputs.tcl \
                                         $(ROOT)/constraints/dpoa_$(1).sdc $(ROOT)/constraints/dpoa_common.sdc \
                                         $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_domains.tcl
 	mkdir -p $(RPT_DIR) $(LOG_DIR)
@@ -30,7 +30,7 @@ CLOCK_TARGET_REPORTS := $(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET
 # Hold repair cells by endpoint class, at the fast corner of each mode
 # $(1) mode
 define hold_cell_count
-$(RPT_DIR)/hold_cells_$(1)_fast.rpt: $(B)/final.def $(B)/final.spef $(SCRIPT_DIR)/hold_cells.tcl \
+$(RPT_DIR)/hold_cells_$(1)_fast.rpt: $(B)/final.def $(B)/final.spef $(SCRIPT_DIR)/hold_cells.tcl $(SCRIPT_DIR)/mode_inputs.tcl \
                                      $(ROOT)/constraints/dpoa_$(1).sdc $(ROOT)/constraints/dpoa_common.sdc \
                                      $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_domains.tcl
 	mkdir -p $(RPT_DIR) $(LOG_DIR)

@@ -11,6 +11,7 @@
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings.tcl
 source $flow_dir/scan_domains.tcl
+source [file join [file dirname [info script]] mode_inputs.tcl]
 set_thread_count $THREADS
 
 set mode   $::env(MODE)
@@ -42,18 +43,7 @@ set expected [dict get $MODE_CLOCKS $mode]
 # Layout, one corner and the mode's constraints
 # -----------------------------------------------------------------------------
 
-foreach suffix {odb spef} {
-    if {![file readable $::env(STAGE_IN).$suffix]} {
-        fail "cannot read $::env(STAGE_IN).$suffix"
-    }
-}
-set sdc [file join [file dirname [info script]] .. constraints dpoa_$mode.sdc]
-if {[info exists ::env(MODE_SDC)]} {
-    set sdc $::env(MODE_SDC)
-}
-if {![file readable $sdc]} {
-    fail "no constraints for mode $mode"
-}
+set sdc [mode_inputs $mode {odb spef}]
 
 read_db $::env(STAGE_IN).odb
 switch $corner {

@@ -11,6 +11,7 @@
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings.tcl
 source $flow_dir/scan_domains.tcl
+source [file join [file dirname [info script]] mode_inputs.tcl]
 
 set mode $::env(MODE)
 
@@ -45,18 +46,7 @@ proc fail {message} {
 
 # The layout is read from the DEF that sign-off reads, not from the database,
 # so that the count is taken on the file that is handed off.
-foreach suffix {def spef} {
-    if {![file readable $::env(STAGE_IN).$suffix]} {
-        fail "cannot read $::env(STAGE_IN).$suffix"
-    }
-}
-set sdc [file join [file dirname [info script]] .. constraints dpoa_$mode.sdc]
-if {[info exists ::env(MODE_SDC)]} {
-    set sdc $::env(MODE_SDC)
-}
-if {![file readable $sdc]} {
-    fail "no constraints for mode $mode"
-}
+set sdc [mode_inputs $mode {def spef}]
 
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
