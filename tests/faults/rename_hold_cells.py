@@ -5,9 +5,10 @@
 # -----------------------------------------------------------------------------
 
 # A deliberate test bug for the faults of sign-off. It gives repair buffers
-# (rebuffer<N>, load_slew<N>) the names that hold repair gives its cells, at
-# every occurrence in the routed DEF and in its SPEF, so that the layout
-# stays consistent and only the count of hold cells grows.
+# (rebuffer<N>, load_slew<N>) that drive a register's D or SI input directly,
+# as hold cells do, the names that hold repair gives its cells, at every
+# occurrence in the routed DEF and in its SPEF, so that the layout stays
+# consistent and only the count of hold cells grows.
 
 import argparse
 import re
@@ -15,6 +16,21 @@ import sys
 
 BUFFER = re.compile(r"(?<![\w.$\\/\[\]])((?:rebuffer|load_slew)\d+)(?!\w)")
 COMPONENT = re.compile(r"^\s*- (\S+) ", re.MULTILINE)
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+
+
+# Instances whose Y output drives a D or SI pin on the same net
+def register_drivers(layout):
+    start = layout.find("\nNETS ")
+    end = layout.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        sys.exit("no NETS section in the DEF")
+    drivers = set()
+    for entry in re.split(r"\n\s*- ", layout[start:end])[1:]:
+        connections = CONNECTION.findall(re.split(r"\s\+\s", entry, maxsplit=1)[0])
+        if any(pin in ("D", "SI") for _, pin in connections):
+            drivers.update(inst for inst, pin in connections if pin == "Y")
+    return drivers
 
 
 def main():
@@ -31,7 +47,8 @@ def main():
     if start < 0 or end < 0:
         sys.exit(f"no COMPONENTS section in {args.def_file}")
     names = COMPONENT.findall(layout, start, end)
-    buffers = sorted((name for name in names if BUFFER.fullmatch(name)),
+    drivers = register_drivers(layout)
+    buffers = sorted((name for name in names if BUFFER.fullmatch(name) and name in drivers),
                      key=lambda name: (name.rstrip("0123456789"), int(re.search(r"\d+$", name).group())))
     if len(buffers) < args.count:
         sys.exit(f"{args.def_file} has {len(buffers)} repair buffers, fewer than {args.count}")
