@@ -36,6 +36,13 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 17  ``a63b807``   final               +126.1   0        +14.5  0        0     17,681    ``r08_overflow_and_eco``
 18  ``3a7d98b``   final, sign-off     +138.5   0        +12.5  0        0     17,681    ``r09_signoff``
 19  ``88ae1dd``   release 1.0         +138.5   0        +12.5  0        0     17,681    ``r10_release``
+20  ``4fc9500``   global route        n/a      n/a      n/a    3        n/a   n/a       ``r11_hold_cells``
+21  ``4fc9500``   final               +104.8   0        +15.1  0        0     17,577    ``r11_hold_cells``
+22  ``4fc9500``   final               +60.6    0        +15.0  0        0     17,594    ``r11_hold_cells``
+23  ``4fc9500``   global route        n/a      n/a      n/a    2        n/a   n/a       ``r11_hold_cells``
+24  ``de0941c``   final, sign-off     +38.7    0        +15.5  0        0     17,553    ``r11_hold_cells``
+25  ``de0941c``   global route        n/a      n/a      n/a    1        n/a   n/a       ``r11_hold_cells``
+26  ``7023111``   final, sign-off     +38.7    0        +14.7  0        0     17,530    ``r11_hold_cells``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -59,6 +66,12 @@ router's count after it. Run 16's row gives the sign-off command's slack
 Run 18 is the first clean ``make signoff`` from a fresh clone, and ended
 SIGNOFF PASS; its layout is identical to run 17's. Run 19 is release 1.0,
 from a fresh clone, with ``make signoff`` and ``signoff run --release``.
+
+Runs 20 to 25 were made on ``4fc9500`` and ``de0941c`` with the changes
+that their record names, and their rows give the flow's own figures. Run 24
+was checked with ``signoff run --only slack,electrical`` (both passed). Run
+26 is the layout of release 1.1, with the sign-off command's figures in its
+record.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
