@@ -50,7 +50,7 @@ driver into every arc from a port. Their delay arcs carry no OCV derate,
 while their setup and hold checks do, so the top must apply the same global
 derate of 0.95 early and 1.05 late. The view check compares each view's
 setup and hold at the West and East ports with the block's own timing at
-that corner. In run 17 the largest difference was 0.36 ps, against a
+that corner. In run 26 the largest difference was 0.36 ps, against a
 tolerance of 3 ps.
 
 The mode constraints source the helper of the sign-off command
@@ -105,15 +105,16 @@ corner, and the block's constraints charge the 25 ps window to the ports
 The lanes are timed against the ``lnk_clk`` pin (800 ps output delay), and
 the north pins against ``pclk`` and ``scan_clk`` with 4.5 ns budgets. The
 table gives each tree's mean arrival and skew in the mode where it carries
-its own clock (run 17, ``make targets``).
+its own clock (run 26, ``make targets``). The SRAM clock pins lead the
+registers' mean by 15 to 40 ps at SS and count in the skew.
 
 ========= ========= ============ ============ ========== ==========
 Clock     Tree      Mean at SS   Mean at FF   Skew at SS Skew at FF
 ========= ========= ============ ============ ========== ==========
-core_clk  core      338.3 ps     215.7 ps     41.0 ps    32.4 ps
-lnk_clk   link      190.0 ps     115.5 ps     23.0 ps    17.4 ps
-pclk      pclk      205.3 ps     116.0 ps     18.3 ps    12.9 ps
-scan_clk  core      290.3 ps     185.9 ps     41.0 ps    32.4 ps
+core_clk  core      338.7 ps     215.1 ps     69.5 ps    43.7 ps
+lnk_clk   link      190.1 ps     115.5 ps     22.9 ps    17.3 ps
+pclk      pclk      205.0 ps     116.0 ps     19.0 ps    13.9 ps
+scan_clk  core      290.6 ps     185.7 ps     69.5 ps    43.7 ps
 ========= ========= ============ ============ ========== ==========
 
 ``scan_clk`` must be parked low in functional mode and during each
@@ -176,7 +177,7 @@ SRAM               Count  Power
 two-clock 128x64   2      1.2 mW
 ================== ====== =========
 
-The block's own worst drop was 13.8 mV (1.97 % of 0.7 V) in run 17, at the
+The block's own worst drop was 13.8 mV (1.97 % of 0.7 V) in run 26, at the
 crossing-buffer SRAMs near the east edge. Since the drops of the levels
 add, the router's grid has 1.03 % of the 3 % per rail left for the path from
 its bumps to the block's M9 pins.
