@@ -43,6 +43,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 24  ``de0941c``   final, sign-off     +38.7    0        +15.5  0        0     17,553    ``r11_hold_cells``
 25  ``de0941c``   global route        n/a      n/a      n/a    1        n/a   n/a       ``r11_hold_cells``
 26  ``7023111``   final, sign-off     +38.7    0        +14.7  0        0     17,530    ``r11_hold_cells``
+27  ``6dea49d``   release 1.1         +55.3    0        +9.9   0        0     17,530    ``r12_release``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -70,8 +71,9 @@ from a fresh clone, with ``make signoff`` and ``signoff run --release``.
 Runs 20 to 25 were made on ``4fc9500`` and ``de0941c`` with the changes
 that their record names, and their rows give the flow's own figures. Run 24
 was checked with ``signoff run --only slack,electrical`` (both passed). Run
-26 is the layout of release 1.1, with the sign-off command's figures in its
-record.
+26 is the layout of release 1.1, and run 27 rebuilt it from a fresh clone
+of ``6dea49d`` with an identical final DEF; its row gives the sign-off
+command's slack.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated

@@ -9,40 +9,54 @@ An APB4 register file on a 100 MHz clock holds its settings. The
 specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Placed layout](runs/layout.png)
+![Routed layout of release 1.1](runs/r12_routed.png)
 
-**Release 1.0** is commit `88ae1dd`. The block is **signed off**: on a
+**Release 1.1** is commit `6dea49d`. The block is **signed off**: on a
 fresh clone of that commit, `make signoff` and then `signoff run
 signoff/dpoa.toml --release` both ended SIGNOFF PASS, and every own script
-passed (run 19, `runs/r10_release.rst`). The first clean sign-off was run 18
-at `3a7d98b`, with the same layout.
+passed (run 27, `runs/r12_release.rst`). Release 1.1 takes out the
+avoidable hold cells of release 1.0 with no change to the RTL: 1,109
+remain, against 3,796 before and the plan's 1,500 (`runs/r11_hold_cells.rst`).
 
-The table gives each target of the specification against the figure of
-run 19 in `runs/runs.rst` (release 1.0, commit `88ae1dd`), whose figures
-equal those of run 18 (record `runs/r09_signoff.rst`).
-Rows marked "sign-off" are the sign-off command's figures; the others come
-from the project's own scripts on the same layout. Figures that involve the
+**Release 1.0** is commit `88ae1dd` and still builds from it (run 19,
+`runs/r10_release.rst`).
+
+The table gives each target of the specification against the figures of
+release 1.0 (run 19) and release 1.1 (run 27) in `runs/runs.rst`. Rows
+marked "sign-off" are the sign-off command's figures; the others come from
+the project's own scripts on the same layout. Figures that involve the
 SRAMs are estimates, because their timing views are typical only.
 
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +138.5, +284.1, +140.4 ps | sign-off `slack` |
-| Hold, FF: func, shift, capture | slack >= 0 | +13.8, +13.8, +12.5 ps (SS: +37.4 ps) | sign-off `slack` |
-| Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | sign-off `bench` |
-| Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2 (171.936 x 179.280 um) | sign-off `goals` |
-| Utilization at the floorplan | 56 % | 56.10 % | `make targets` |
-| Aspect ratio | 1.0 to 1.3 | 1.043 | `make targets` |
-| SLVT share of standard cells | <= 25 % | 3.7 % (1,935 of 52,858) | `make targets` |
-| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 41.0 ps (core, func and shift, SS) | `make targets` |
-| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 338.3 ps | `make targets` |
-| lnk_clk and pclk insertion at SS | <= 350 ps | 190.0 and 205.3 ps | `make targets` |
-| core_clk insertion at FF (for integration) | reported | 215.7 ps | `make targets` |
-| Signal routing layers | M1 to M7, M8 and M9 power | M2 to M7 | sign-off `routing` |
-| Static IR drop per rail | <= 3 % | 1.97 % (13.8 mV) | sign-off `ir` |
-| Placed cells (taps and fill aside) | about 50,000 | 52,858, of which 3,628 hold cells | sign-off `placement` |
-| DRC | no class beyond a stock block's | none, on the 65 of 324 windows drawn | sign-off `drc` |
-| Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass | `make capture-sim` |
-| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (narrowest core pulse 565 ps at SS against 97.1 ps) | `make capture-sim-timed` |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +138.5, +284.1, +140.4 ps | +55.3, +564.6, +55.3 ps | sign-off `slack` |
+| Hold, FF: func, shift, capture | slack >= 0 | +13.8, +13.8, +12.5 ps | +14.3, +14.3, +9.9 ps | sign-off `slack` |
+| Hold cells on the final layout | <= 1,500 | 3,796 | 1,109 | `make targets` |
+| Placed cells (taps and fill aside) | about 50,000 | 52,858 | 50,248 | sign-off `placement` |
+| Standard-cell area | reported | 10,606.0 um2 | 10,455.3 um2 | sign-off `placement` |
+| Power at TT, sustained workload | reported | 55.49 mW | 55.44 mW | sign-off `power` |
+| Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | 108.84 Gb/s | sign-off `bench` |
+| Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2 | 30,824.7 um2 (171.936 x 179.280 um) | sign-off `goals` |
+| Utilization at the floorplan | 56 % | 56.10 % | 56.10 % | `make targets` |
+| Aspect ratio | 1.0 to 1.3 | 1.043 | 1.043 | `make targets` |
+| SLVT share of standard cells | <= 25 % | 3.7 % | 3.0 % (1,510 of 50,248) | `make targets` |
+| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 41.0 ps | 69.5 ps (core, func, SS) | `make targets` |
+| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 338.3 ps | 338.1 ps | `make targets` |
+| lnk_clk and pclk insertion at SS | <= 350 ps | 190.0 and 205.3 ps | 190.1 and 205.0 ps | `make targets` |
+| core_clk insertion at FF (for integration) | reported | 215.7 ps | 214.6 to 215.1 ps | `make targets` |
+| Signal routing layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | sign-off `routing` |
+| Static IR drop per rail | <= 3 % | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | sign-off `ir` |
+| DRC | no class beyond a stock block's | none, 65 of 324 windows | none, 65 of 324 windows | sign-off `drc` |
+| Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass | pass | `make capture-sim` |
+| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (565 ps) | pass (narrowest core pulse 562 ps at SS against 97.2 ps) | `make capture-sim-timed` |
+
+Release 1.0 counted 3,628 hold cells as the cells that each stage added;
+the count of `make targets`, which 1.1 introduced, finds 3,796 cells of hold
+repair on the same layout. Setup at SS fell from +138.5 to +55.3 ps on a
+rate-loop comparator path (`u_registers.u_core_agent.domain_config[289]` to
+`u_rate_loop.mvid[52]`), where the repair stops at a margin of 0; skew rose
+because the SRAM clock pins now lead the registers by 15 to 40 ps as planned
+and two of their buffers load one small tree buffer.
 
 ## Build and test
 
@@ -69,7 +83,9 @@ Other targets:
 | `make scan-sim`, `make capture-sim`, `make reset-sim` | scan shift, capture-mode and four-state reset simulations of the netlist |
 | `make capture-sdf`, `make capture-sim-timed` | SDF of the routed block at SS and FF, and the capture-mode simulation with those delays |
 | `make eco` | the repair of the routed, extracted block, rerouting only the nets it touches |
-| `make targets` | the targets that the sign-off command does not measure, and their summary |
+| `make targets` | the targets that the sign-off command does not measure, the hold cells by class, and their summary |
+| `make check-chains` | the scan-chain rules on the routed layout, in the order taken after the clock tree |
+| `make scan-enable-proof` | the proof that the shift exception names exactly the D inputs of the cells whose SE is held at 1 |
 | `make exceptions` | the timing exceptions of each mode, by reason, with the endpoints that each covers |
 | `make check-views`, `make update-views` | the read-back check of the hand-off views, and the committed pin order and chain tables |
 | `make own-checks` | every own script above, as `make signoff` runs them |
@@ -107,17 +123,18 @@ tools, their versions and which tool runs each step.
 The RTL was frozen at commit `16f0fcb`, and no RTL change was made after it.
 The outline was fixed then at 171.936 x 179.280 um and is now a locked goal.
 
-Closed in this release: every check of the sign-off command in func, shift
+Closed in release 1.1: every check of the sign-off command in func, shift
 and capture at SS and FF, the capture-mode simulations (zero delay and with
 the routed block's delays), the hand-off views with their read-back check,
-and every target of the specification in the table above. Nothing stands in
-`signoff/pending`. Run 19 passed 31 checks, and `frozen`, `antenna` and
+and every target of the specification in the table above, with the hold
+cells at 1,109 against the plan's 1,500. Nothing stands in
+`signoff/pending`. Run 27 passed 31 checks, and `frozen`, `antenna` and
 `levels` had nothing to judge.
 
 Other points that are open or were not checked:
 
 - DRC runs on the 65 of the die's 324 windows that the command draws.
-  Two more draws on the release layout (`--seed 2` and `--seed 3`) passed;
+  Two more draws on the release 1.0 layout (`--seed 2` and `--seed 3`) passed;
   their overlap was not worked out (`runs/r10_release.rst`).
 - This is one flat level, so flat timing across a hierarchy does not apply.
 - Mutants 12, 13, 14 and 97 survive. No port shows them in a zero-delay
@@ -139,6 +156,14 @@ Other points that are open or were not checked:
   are not swept.
 - The reset synchronizers' test bypass stands as a listed crossing without
   verification, with its reason in `signoff/dpoa.toml`.
-- Hold repair added 3,628 cells in runs 17 and 18, against the plan's 1,500, most of
-  them on scan shift hops between gated clock branches
-  (`runs/r05_routing.rst`).
+- The West-port registers are clocked about 36 ps after the core tree's
+  mean, and their inputs take 423 of the 1,109 hold cells; a branch of the
+  tree of their own was not tried (`runs/r11_hold_cells.rst`).
+- Two SRAM clock buffers hang on one small tree buffer, whose gated branch
+  then arrives 14 ps late; skew is 69.5 ps against 80 ps. Keeping them apart
+  put six SRAM leads outside their plan (run 25), so it was dropped.
+- No mode times `scan_en` settling at every SE pin before the first capture
+  pulse; the controllers pulse only after their synchronizers and the
+  switch hand-over (`doc/design_review.rst`, section 5, E9).
+- The mode constraints find the scan flops by library cell, so a top that
+  reads them flat must scope that query to the block (`doc/integration.rst`).
