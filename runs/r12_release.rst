@@ -13,7 +13,9 @@ an empty build folder and an empty ``HOME``: ``make signoff`` (rebuild to
 GDS, the sign-off command on 6 cores and every own script, 45 minutes, exit
 0), then ``signoff run signoff/dpoa.toml --release``, which applies the
 release bars and the planted faults marked for a release, and then
-``signoff run signoff/dpoa.toml --record``.
+``signoff run signoff/dpoa.toml --record``. The recording run also ended
+SIGNOFF PASS (30 passed; ``record`` not compared, since it writes the
+figures) and left ``runs/signoff.csv`` as committed from run 26.
 
 1 Verdicts
 ==========
