@@ -109,7 +109,7 @@ whether that has been run.
      - moderate
      - Size on the projected placed count, plan the macros' clock pins early,
        size the region from the chosen entries.
-     - Runs 2 to 4 and 6 to 11; 3,298 hold cells in run 13, over the plan's 1,500
+     - Runs 2 to 4 and 6 to 11; 3,298 hold cells in run 13, over the plan's 1,500, and 1,109 in run 27 (section 5)
    * - B4
      - The scheduler loop used 96 % of the cycle.
      - moderate
