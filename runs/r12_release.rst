@@ -90,6 +90,9 @@ whose minimum input delay is 0.
 3 Not checked
 =============
 
-DRC ran on the 65 of 324 windows that the command draws. SRAM timing, drop
+DRC ran on the 65 of 324 windows that the command draws. On the same
+layout, ``signoff run --only drc --seed 2`` and ``--seed 3`` each drew 65
+other windows and passed (no marker beyond the stock rules), so at least 65
+and at most 195 of the 324 windows have been checked. SRAM timing, drop
 and power rest on typical-only views and the specified SRAM powers, and are
 estimates. The timed capture simulation ran one seed.

@@ -134,8 +134,9 @@ cells at 1,109 against the plan's 1,500. Nothing stands in
 Other points that are open or were not checked:
 
 - DRC runs on the 65 of the die's 324 windows that the command draws.
-  Two more draws on the release 1.0 layout (`--seed 2` and `--seed 3`) passed;
-  their overlap was not worked out (`runs/r10_release.rst`).
+  Two more draws on each release layout (`--seed 2` and `--seed 3`) passed;
+  their overlap was not worked out (`runs/r10_release.rst`,
+  `runs/r12_release.rst`).
 - This is one flat level, so flat timing across a hierarchy does not apply.
 - Mutants 12, 13, 14 and 97 survive. No port shows them in a zero-delay
   simulation, and their proofs did not finish; `doc/design_review.rst`,
