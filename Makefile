@@ -9,6 +9,7 @@ JOBS  ?= 8
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/formal/model.mk
 include $(ROOT)/tests/netlist/netlist.mk
+include $(ROOT)/flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/dpoa.toml
 SIGNOFF_OUT    := $(ROOT)/build/signoff
