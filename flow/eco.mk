@@ -37,7 +37,7 @@ $(ECO_RTL): $(ECO_SRC)/sources.done ;
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: eco-sources eco-bench eco-synth
+.PHONY: eco-sources eco-bench eco-synth eco-patch eco-final eco-gds eco-own-checks
 
 eco-sources: $(ECO_SRC)/sources.done
 
@@ -64,5 +64,68 @@ eco_make = $(eco_sub) -o $(E)/final.odb -o $(E)/cts.odb -o $(E)/scan_stitch.odb 
 $(E)/synth/$(DESIGN_TOP).v: $(ECO_SRC)/sources.done FORCE
 	$(eco_sub) synth
 
+# -----------------------------------------------------------------------------
+# Patch
+# -----------------------------------------------------------------------------
+
+# The logic that the ECO adds, synthesized on its own, and the edit list that
+# joins its ports to the start database's registers, D nets and ports
+$(E)/patch/dpoa_eco_patch.v: $(ECO_DIR)/dpoa_eco_patch.sv $(synth_inputs)
+	mkdir -p $(@D)
+	$(call run_synth_patch,dpoa_eco_patch,$<,$@.tmp) > $(@D)/synth.log 2>&1 || { tail -5 $(@D)/synth.log; exit 1; }
+	mv $@.tmp $@
+
+$(E)/patch/edits.tcl: $(E)/patch/dpoa_eco_patch.v $(ECO_DIR)/patch_points.json $(ROOT)/scripts/eco_stitch.py
+	python3 $(ROOT)/scripts/eco_stitch.py --netlist $< --points $(ECO_DIR)/patch_points.json --out $@.tmp
+	mv $@.tmp $@
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# $(call eco_stage,SCRIPT,INPUT,OUTPUT,ENVIRONMENT)
+eco_stage = mkdir -p $(E)/logs $(E)/reports && \
+            STAGE_IN=$(2) STAGE_OUT=$(3) REPORT_DIR=$(E)/reports SDC_FILE=$(SDC_FILE) BUILD_DIR=$(E) $(4) \
+            $(call run_layout,$(FLOW_DIR)/$(1).tcl,$(E)/logs/$(1).log) > /dev/null || \
+            { tail -5 $(E)/logs/$(1).log; exit 1; }
+
+# The stamp holds the start database, so that a release 1.1 layout that
+# changes in content reruns the ECO.
+$(E)/hash/eco_patch.sha: $(B)/final.odb $(B)/final.spef $(E)/patch/edits.tcl $(FLOW_DIR)/eco_patch.tcl $(corner_inputs) FORCE
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E)/eco.odb: $(E)/hash/eco_patch.sha
+	$(call eco_stage,eco_patch,$(B)/final.odb,$(E)/eco,START_SPEF=$(B)/final.spef ECO_EDITS=$(E)/patch/edits.tcl)
+
+$(E)/hash/final.sha: $(E)/eco.odb $(FLOW_DIR)/final.tcl $(corner_inputs) FORCE
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E)/final.odb: $(E)/hash/final.sha
+	$(call eco_stage,final,$(E)/eco.odb,$(E)/final)
+
+$(E)/final.def $(E)/final.v $(E)/final.spef $(E)/final.sdc: $(E)/final.odb ;
+
+# The chains and the floorplan report are those of the start database.
+$(E)/scan_chains.json $(E)/scan_chains_ordered.json $(E)/reports/floorplan.rpt: $(E)/%: $(B)/%
+	mkdir -p $(@D) && cp $< $@
+
+eco_layout = $(E)/final.odb $(E)/scan_chains.json $(E)/scan_chains_ordered.json $(E)/reports/floorplan.rpt
+
+# GDS, hand-off views and the own scripts, through the targets of flow.mk
+ECO_OWN_CHECKS := scan-sim capture-sim capture-sim-timed reset-sim targets check-chains check-views \
+                  exceptions scan-enable-proof
+
+eco-gds: $(eco_layout)
+	$(eco_make) gds handoff route-image
+
+eco-own-checks: eco-gds
+	$(eco_make) $(ECO_OWN_CHECKS)
+
 endif
 eco-synth: $(E)/synth/$(DESIGN_TOP).v
+eco-patch: $(E)/patch/edits.tcl
+eco-final: $(E)/final.odb

@@ -1,0 +1,343 @@
+# -----------------------------------------------------------------------------
+# eco_patch.tcl
+# Functional ECO on the routed database of release 1.1
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open_corners.tcl]
+
+set out    $::env(STAGE_OUT)
+set report [open $::env(REPORT_DIR)/eco_patch.rpt w]
+
+# -----------------------------------------------------------------------------
+# Start database
+# -----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+read_spef -corner slow $::env(START_SPEF)
+read_spef -corner fast $::env(START_SPEF)
+report_corners $report start
+
+set physical [list $TAP_CELL {*}$FILL_CELLS]
+array set start_master {}
+array set start_place {}
+foreach inst [$block getInsts] {
+    set start_master([$inst getName]) [[$inst getMaster] getName]
+    set start_place([$inst getName]) [$inst getLocation]
+}
+
+# Registers by their RTL name, without the suffix that synthesis gives
+array set register {}
+foreach inst [$block getInsts] {
+    if {[regexp {^([^$]+)\$_[A-Z0-9_]+_$} [$inst getName] -> name]} {
+        set register([string map {\\ {}} $name]) $inst
+    }
+}
+
+proc register_term {name pin} {
+    global register
+    if {![info exists register($name)]} {
+        error "eco_patch: no register $name in the start database"
+    }
+    set term [$register($name) findITerm $pin]
+    if {$term eq "NULL"} {
+        error "eco_patch: register $name has no pin $pin"
+    }
+    return $term
+}
+
+proc layout_net {spec} {
+    global block
+    lassign $spec kind name
+    switch $kind {
+        port {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "eco_patch: no port $name"
+            }
+            return [$bterm getNet]
+        }
+        qn  { return [[register_term $name QN] getNet] }
+        d   { return [[register_term $name D] getNet] }
+        new {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
+            return $net
+        }
+    }
+    error "eco_patch: unknown net kind $kind"
+}
+
+# -----------------------------------------------------------------------------
+# Patch cells
+# -----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+source $::env(ECO_EDITS)
+
+# Nets that the flow holds, such as the test-mode pins, take the patch's
+# loads with the hold lifted for the connection alone.
+proc connect_term {term net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $term connect $net
+    $net setDoNotTouch $held
+}
+
+set patch_cells {}
+foreach cell $eco_cells {
+    lassign $cell name master_name pins
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco_patch: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin spec} $pins {
+        set term [$inst findITerm $pin]
+        if {$term eq "NULL"} {
+            error "eco_patch: $master_name has no pin $pin"
+        }
+        connect_term $term [layout_net $spec]
+    }
+    lappend patch_cells $inst
+}
+
+# The registers take their new D inputs last, after every released D net
+# was read above
+foreach output $eco_outputs {
+    lassign $output net_name name
+    set term [register_term $name D]
+    $term disconnect
+    $term connect [$block findNet $net_name]
+}
+global_connect
+puts $report [format "%-24s %6d" "patch cells" [llength $patch_cells]]
+puts $report [format "%-24s %6d" "register inputs" [llength $eco_outputs]]
+
+# -----------------------------------------------------------------------------
+# Placement beside the loads
+# -----------------------------------------------------------------------------
+
+# A new cell starts at the mean of the drivers of its inputs and the loads of
+# its output, cells not yet placed aside, and is then legalized into free
+# sites with every other cell locked.
+proc term_point {term} {
+    set box [[$term getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_point {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc neighbour_points {inst placed_name} {
+    upvar $placed_name placed
+    set points {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} {
+                continue
+            }
+            if {[$term isOutputSignal] == [$other isOutputSignal]} {
+                continue
+            }
+            set name [[$other getInst] getName]
+            if {[info exists placed($name)] && !$placed($name)} {
+                continue
+            }
+            lappend points [term_point $other]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend points [port_point $bterm]
+        }
+    }
+    return $points
+}
+
+array set placed {}
+foreach inst $patch_cells {
+    set placed([$inst getName]) 0
+}
+set pending $patch_cells
+while {[llength $pending] > 0} {
+    set next {}
+    foreach inst $pending {
+        set points [neighbour_points $inst placed]
+        if {[llength $points] == 0} {
+            lappend next $inst
+            continue
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+        $inst setPlacementStatus PLACED
+        set placed([$inst getName]) 1
+    }
+    if {[llength $next] == [llength $pending]} {
+        error "eco_patch: [llength $next] patch cells have no placed neighbour"
+    }
+    set pending $next
+}
+
+# -----------------------------------------------------------------------------
+# Edits
+# -----------------------------------------------------------------------------
+
+proc net_names_of {inst} {
+    set names {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+proc read_extraction {spef} {
+    global EXTRACTION_RULES
+    extract_parasitics -ext_model_file $EXTRACTION_RULES
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+# Legalizes the cells that the database did not hold at the start, with every
+# start cell locked, then reroutes the nets of the new cells and of the start
+# cells whose master or place changed (none, unless a step broke the frozen
+# layout, which the report below then shows).
+proc finish_edit {step} {
+    global block report start_master start_place FILL_CELLS SIGNAL_LAYERS ROUTE_SEED physical
+
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![info exists start_master([$inst getName])]} {
+            lappend added $inst
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    array set touched {}
+    set resized 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set changed [expr {$inst in $added}]
+        if {!$changed && $start_master($name) ne [[$inst getMaster] getName]} {
+            incr resized
+            set changed 1
+        }
+        if {!$changed && $start_place($name) ne [$inst getLocation]} {
+            incr moved
+            set changed 1
+        }
+        if {$changed} {
+            foreach net [net_names_of $inst] {
+                set touched($net) 1
+            }
+        }
+    }
+    set removed 0
+    foreach name [array names start_master] {
+        if {$start_master($name) ni $physical && [$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+    foreach name [array names touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts $report [format "%-8s %-24s %6d" $step "cells added" [llength $added]]
+    puts $report [format "%-8s %-24s %6d" $step "start cells resized" $resized]
+    puts $report [format "%-8s %-24s %6d" $step "start cells moved" $moved]
+    puts $report [format "%-8s %-24s %6d" $step "start cells removed" $removed]
+    puts $report [format "%-8s %-24s %6d" $step "nets rerouted" [array size touched]]
+
+    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_patch_${step}_congestion.rpt
+    filler_placement $FILL_CELLS
+    global_connect
+    check_placement -verbose -report_file_name $::env(REPORT_DIR)/eco_patch_${step}_check.rpt
+
+    set drc $::env(REPORT_DIR)/eco_patch_${step}_drc.rpt
+    file delete $drc
+    lassign [split $SIGNAL_LAYERS -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+                   -or_seed $ROUTE_SEED -verbose 1 -output_drc $drc
+    set markers 0
+    if {[file exists $drc]} {
+        set file [open $drc]
+        set markers [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    puts $report [format "%-8s %-24s %6d" $step "router violations" $markers]
+}
+
+# No cell of the start database may be resized, moved or removed, so repair
+# below can only add cells.
+set held {}
+foreach inst [$block getInsts] {
+    if {[info exists start_master([$inst getName])] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+
+finish_edit stitch
+read_extraction ${out}_stitched.spef
+report_corners $report stitched
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Only paths through the patch can fail here, since the start database met
+# every check at the routed margins.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_hold $ROUTED_HOLD_MARGIN
+finish_edit repair
+
+read_extraction ${out}.spef
+report_corners $report repaired
+close $report
+
+foreach corner {slow fast} {
+    set file $::env(REPORT_DIR)/eco_patch_timing_$corner.rpt
+    report_checks -path_delay max -group_path_count 5 -corner $corner  > $file
+    report_checks -path_delay min -group_path_count 5 -corner $corner >> $file
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                  > $::env(REPORT_DIR)/eco_patch_electrical.rpt
+
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+write_db  $out.odb
+write_def $out.def
