@@ -19,6 +19,14 @@ EQUIV_TOOL    := eqcheck
 run_synth      = $(SYNTH_TOOL) $(ROOT)/tools/synth.tcl
 synth_inputs   = $(ROOT)/tools/synth.tcl
 
+# $(call run_synth_patch,TOP,SOURCES,NETLIST): a small patch module for a
+# functional ECO, flat and untimed, with the block's cells and the cells that
+# the block's synthesis bars
+patch_dont_use  = DFFHQx4 DFFLQx4 DHLx* DLLx* SDF* ICG* *xp* *x1p*
+run_synth_patch = $(SYNTH_TOOL) --top $(1) $(foreach lib,$(filter-out %/fake%,$(LIB_FILES)),--lib $(lib)) \
+                  $(foreach vt,$(SYNTH_VT),$(foreach cell,$(patch_dont_use),--dont-use '$(cell)_ASAP7_75t_$(vt_tag_$(vt))')) \
+                  --threads $(THREADS) --same-polarity -o $(3) $(2)
+
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
