@@ -315,13 +315,17 @@ report_corners $report stitched
 # Repair
 # -----------------------------------------------------------------------------
 
-# Only paths through the patch can fail here, since the start database met
-# every check at the routed margins.
+# Only paths through the patch can miss here, since the start database met
+# every check at the routed margins. The repair pads no end that meets its
+# margin, which would add cells all over the block, and moves no cell, which
+# would change the clock tree.
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_hold $ROUTED_HOLD_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN -skip_cell_moves
+unset_dont_use $HOLD_CELLS
+repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN -hold_missed_only -skip_cell_moves
+set_dont_use $HOLD_CELLS
 finish_edit repair
 
 read_extraction ${out}.spef

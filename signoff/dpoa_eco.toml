@@ -166,3 +166,28 @@ built     = "build/dpoa_eco/handoff/dpoa_pins.txt"
 [[rebuilt]]
 committed = "views/dpoa_scan_chains.txt"
 built     = "build/dpoa_eco/handoff/dpoa_scan_chains.txt"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+# The patch and its repair buffers
+[[goal]]
+figure = "cells_added"
+max    = 400
+
+# The start layout is frozen
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Recorded only
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"

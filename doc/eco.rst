@@ -1,0 +1,153 @@
+..
+   ----------------------------------------------------------------------------
+   eco.rst
+   Release 1.2 functional ECO plan
+   ----------------------------------------------------------------------------
+
+=========================
+Release 1.2 ECO plan
+=========================
+
+Release 1.2 changes two behaviours of the adapter after its layout went to
+chip integration. The twelve event counters stop at 0xFFFF instead of
+wrapping, and ``VERSION`` reads the revision 0x01 in bits 15:8. The
+Specification (section on registers) and the Interface document (register
+map) give the behaviour. This document gives how the change is made on the
+routed database of release 1.1, what stays frozen and how the result is
+checked. Figures name the run of the run table that gave them.
+
+1. What stays and what changes
+==============================
+
+The RTL, bench and layout scripts of release 1.1 stay as they are, so that
+``make`` still rebuilds release 1.1's final database (``build/dpoa``). The
+change is held in ``eco/``:
+
+====================== ========================================================
+File                   Content
+====================== ========================================================
+``rtl.patch``          the change to the RTL, applied to a copy of ``rtl/``
+``tb.patch``           the change to the testbench, applied to a copy of ``tb/``
+``design.json``        the design record of the patched copies, with the
+                       bench run ``+test=saturation`` added
+``dpoa_eco_patch.sv``  the logic that the layout gains, as RTL
+``patch_points.json``  where each port of that logic joins the start database
+====================== ========================================================
+
+``make eco-sources`` applies both patches to copies under
+``build/dpoa_eco/src/``. The sign-off configuration ``signoff/dpoa_eco.toml``
+holds the same limits under the ECO's name, the patched RTL and bench, and a
+``[frozen]`` table whose start is release 1.1's final DEF.
+
+2. Changed registers
+====================
+
+The patched RTL changes the next state of 193 registers and nothing else:
+the 16 bits of each of the 12 counters, and bit 8 of the APB read data
+register (``u_registers.apb_rdata[8]``), which takes the revision in the
+setup phase of a read of ``VERSION``. No register is added or removed, and no
+output changes other than ``apb_rdata[8]``.
+
+For every counter the released next-state logic already clears the counter
+in reset, adds the step otherwise, and holds the value where an enable or a
+clock gate is closed. The saturating count differs from it only where the
+step carries out of bit 15, and then it is all ones. The new D input of each
+counter bit is therefore
+
+    D' = D | (reset_n & carry(count + step))
+
+where ``D`` is the released D net, ``count`` comes from the flops' QN pins and
+``step`` from the step registers (``bad_second`` and ``ev_bad_packet`` for
+``BAD_PACKET_COUNT``, ``drop_increment_q`` for ``SDP_DROP_COUNT``, a constant 1
+for the other ten). The domain reset is formed again beside the patch as the
+reset synchronizers form it (``scan_mode ? rst_n pin : domain_n``), because
+the released netlist has no named net for it. Bit 8 of the read data gains
+the decode of a ``VERSION`` read in the setup phase.
+
+``dpoa_eco_patch.sv`` writes this logic as RTL over the released nets. It is
+synthesized alone with the block's libraries and barred cells
+(``make eco-patch``), which gave 278 cells: 193 OR2 cells into the D pins,
+the all-ones trees and carry logic of the counters, the two reset muxes and
+the ``VERSION`` decode. ``scripts/eco_stitch.py`` turns the patch netlist and
+``patch_points.json`` into an edit list, and fails on a port with no entry, a
+constant pin or an output that no cell drives.
+
+The formula is not trusted on its own. Sign-off's ``equiv`` proves the final
+netlist of the ECO equal, register by register, to the patched RTL as
+release 1.1's synthesis script maps it, and ``rtl`` compares it with the
+patched RTL itself. A register that the patch left out, or a wrong step, fails
+both.
+
+3. Layout stage
+===============
+
+``flow/eco_patch.tcl`` runs on release 1.1's final database and parasitics:
+
+1. Every cell of the patch is created and connected, and each changed
+   register's D pin is moved from its released net to the patch output.
+2. Each new cell is put at the mean of the drivers of its inputs and the
+   loads of its output, and legalized into free sites with every start cell
+   locked. Fill cells are taken out first and put back after routing, so the
+   free sites are those that fill held.
+3. The nets of the new cells, the released D nets among them, lose their
+   wires and are routed again incrementally, global and detailed.
+4. The layout is extracted, and timing is repaired with every start cell
+   held (``dont_touch``), so that repair can only add buffers and delay
+   cells. The new cells are legalized and routed again the same way, and the
+   layout is extracted once more.
+
+``flow/final.tcl`` of release 1.1 then writes the final database, DEF,
+netlist, SPEF and constraints into ``build/dpoa_eco/``, and the targets of
+release 1.1 build the GDS and hand-off views from it. The scan chains are
+release 1.1's, because no flop is added, moved or restitched.
+
+4. Timing of the new paths
+==========================
+
+The patch adds three kinds of path, all inside one clock domain:
+
+- counter QN to its own D through the all-ones tree and one OR2, a short
+  path whose hold is the concern at FF,
+- ``domain_n`` of the core or link reset synchronizer to every counter of the
+  domain, through the new reset mux, a path across the die in one core or
+  link cycle,
+- the APB pins and the ``apb_ready`` flop to ``apb_rdata[8]``, within the
+  APB budget of 4.5 ns at 10 ns.
+
+The OR2 in each released D path adds delay to paths that met setup, so setup
+on the counters' adders is checked at SS in every mode. Scan shift is not
+affected, because the D pins are not on the shift path and the SI pins are
+not touched.
+
+5. Targets
+==========
+
+The ECO keeps every target of release 1.1 on its own layout, and has these
+of its own, as goals of ``signoff/dpoa_eco.toml`` on the figures of the
+``frozen`` check:
+
+========================== ============ ========================================
+Figure                     Limit        Reason
+========================== ============ ========================================
+cells added                <= 400       the patch and its repair buffers
+cells removed, moved       0            the start layout is frozen
+cells resized              recorded
+nets rerouted              recorded
+========================== ============ ========================================
+
+6. Checks
+=========
+
+- ``bench``, ``coverage`` and ``mutants`` run the patched bench on the
+  patched RTL; ``gatesim`` runs it on the patched synthesis and on the ECO
+  netlist.
+- ``frozen`` compares the ECO layout with release 1.1's final DEF for
+  placement, clock tree, pins, pin order and outline.
+- The own scripts of release 1.1 run on the ECO layout through
+  ``make eco-own-checks``: scan, capture, timed capture and reset
+  simulations, targets with hold cells, skew and insertion, chains, views,
+  exceptions and the scan-enable proof. The zero-delay capture simulation
+  takes the routed netlist, because the ECO has no stitched netlist of its
+  own.
+- A fault entry plants a wrapping counter in the patched RTL copy, and the
+  bench must fail.
