@@ -113,12 +113,15 @@ follows. No case holds ``ing_ready`` low.
 * Any packet for an inactive stream is discarded whole and counted in
   ``DISCARD_COUNT``.
 * A main-link word that meets a full ring is discarded and counted in the
-  stream's ``OVERFLOW_COUNT``.
+  overflow half of the stream's ``STREAM_COUNTS``.
 * An SDP that meets a full deadline queue is discarded and counted in
   ``SDP_DROP_COUNT``.
 
-Each count is a 16-bit wrapping counter in the core domain, and each discard
-raises its interrupt event (section 4.3).
+The scheduler also counts in ``SDP_DROP_COUNT`` a descriptor packet that meets
+a full write buffer and an SDP that is removed from the fire FIFO because its
+stream has become inactive (specification, sections 6.2 and 6.4). Each count
+is a 16-bit counter in the core domain that stops at 0xFFFF (section 4.2), and
+each discard raises its interrupt event (section 4.3).
 
 3. PHY lanes
 ============
@@ -161,9 +164,9 @@ at the end of a link reset to ``0x7FFFFF`` on lane 0, ``0x7FFFFE`` on lane 1,
 -----------------------
 
 After a link reset the first cycle carries bits 15:0 of the first block of a
-new 33-cycle group. The idle count ``LINK_IDLE_COUNT`` counts idle blocks
-(16 bits, wrapping). An idle block sent after a data block, with the core
-domain out of reset, is an underflow and raises the link underflow event.
+new 33-cycle group. ``LINK_IDLE_COUNT`` counts idle blocks in 16 bits and
+stops at 0xFFFF (section 4.2). An idle block sent after a data block, with the
+core domain out of reset, is an underflow and raises the link underflow event.
 
 4. Register file
 ================
@@ -187,7 +190,8 @@ The registers are listed below. Stream registers repeat for s = 0 to 3 at
 Offset   Name                   Type Reset     Fields
 ======== ====================== ==== ========= ================================
 0x000    ID                     RO   44504F41  ASCII "DPOA"
-0x004    VERSION                RO   00010020  31:16 version 1, 7:0 queue size
+0x004    VERSION                RO   00010120  31:16 version 1,
+                                               15:8 revision 1, 7:0 queue size
 0x008    CTRL                   RW   0         0 ENABLE, 1 SCRAMBLE_ENABLE,
                                                7:4 STREAM_ENABLE
 0x00C    SNAPSHOT               RW   0         write 1 to bit 0 to request;
@@ -197,10 +201,10 @@ Offset   Name                   Type Reset     Fields
 0x018    LOOP                   RW   0         4:0 KP, 12:8 KI, 20:16 JITTER
 0x01C    FILL_BASE              RW   0         7:0
 0x020    STATUS                 RO   -         0 core in reset, 1 link in reset
-0x040    BAD_PACKET_COUNT       RO   0         15:0
-0x044    SDP_DROP_COUNT         RO   0         15:0
-0x048    DISCARD_COUNT          RO   0         15:0
-0x04C    LINK_IDLE_COUNT        RO   0         15:0
+0x040    BAD_PACKET_COUNT       RO   0         15:0, saturating
+0x044    SDP_DROP_COUNT         RO   0         15:0, saturating
+0x048    DISCARD_COUNT          RO   0         15:0, saturating
+0x04C    LINK_IDLE_COUNT        RO   0         15:0, saturating
 0x100+   MVID_NOMINAL           RW   0         23:0
 0x104+   NVID                   RW   0         23:0
 0x108+   LATENCY                RW   0         31:0
@@ -209,7 +213,8 @@ Offset   Name                   Type Reset     Fields
 0x120+   MVID                   RO   0         23:0
 0x124+   FILL                   RO   0         8:0 level, 23:16 target
 0x128+   POSITION               RO   0         15:0 line, 17:16 frame
-0x12C+   STREAM_COUNTS          RO   0         15:0 overflow, 31:16 underrun
+0x12C+   STREAM_COUNTS          RO   0         15:0 overflow, 31:16 underrun,
+                                               both saturating
 0x200    SLOT_TABLE0 to 7       RW   0         at 0x200 + 4k, slot 8k+i in
                                                bits 4i+3:4i
 ======== ====================== ==== ========= ================================
@@ -217,6 +222,18 @@ Offset   Name                   Type Reset     Fields
 The read-only status values are copies taken in the core and link domains and
 carried to pclk by the status handshake (section 4.4). They are at most a few
 microseconds old, and all fields of one domain are taken in the same cycle.
+
+There are twelve event counters: ``BAD_PACKET_COUNT``, ``SDP_DROP_COUNT``,
+``DISCARD_COUNT``, ``LINK_IDLE_COUNT`` and the overflow and underrun halves of
+the four ``STREAM_COUNTS``. Each stops at 0xFFFF, and an increment that would
+pass 0xFFFF leaves it at 0xFFFF. ``BAD_PACKET_COUNT`` steps by 2 in one cycle
+when the header beat that cuts a packet short is itself bad, so from 0xFFFE it
+lands on 0xFFFF. ``SDP_DROP_COUNT`` steps by up to 4 in one cycle (a full
+deadline queue, a full descriptor write buffer and two removals from the fire
+FIFO), and stops at 0xFFFF in the same way. An event sets its ``IRQ_STATUS``
+bit whether or not its counter has stopped. The counters are read-only and no
+write clears them. A core reset clears the eleven counters of the core domain,
+and a link reset clears ``LINK_IDLE_COUNT``.
 
 4.3 Interrupts
 --------------
@@ -226,8 +243,8 @@ microseconds old, and all fields of one domain are taken in the same cycle.
 ===== ===================== ====================================================
 Bit   Event                 Set when
 ===== ===================== ====================================================
-0     BAD_PACKET            a packet is counted in BAD_PACKET_COUNT
-1     SDP_DROPPED           an SDP meets a full deadline queue
+0     BAD_PACKET            a bad or cut packet is found (section 2.3)
+1     SDP_DROPPED           an SDP or descriptor packet is dropped (section 2.3)
 2     DISCARD               a packet for an inactive stream is discarded
 3     OVERFLOW              a main-link word meets a full ring
 4     UNDERRUN              a running stream finds its ring empty
@@ -263,6 +280,25 @@ receiver reset in mid-transfer never stops status or interrupts.
 The core and link snapshots are handled apart, each with its own busy bit and
 remembered request. A link domain whose clock is stopped never acknowledges,
 and its busy bit stays set, but the core domain is still configured.
+
+4.5 Releases
+------------
+
+This document describes release 1.2. The three releases differ at the ports
+and registers only in the ``VERSION`` register and the event counters, as
+listed below.
+
+======= ============ ============== ==========================================
+Release VERSION      Bits 15:8      Event counters
+======= ============ ============== ==========================================
+1.0     0x00010020   revision 0     wrap from 0xFFFF to 0
+1.1     0x00010020   revision 0     wrap from 0xFFFF to 0
+1.2     0x00010120   revision 1     stop at 0xFFFF (section 4.2)
+======= ============ ============== ==========================================
+
+In releases 1.0 and 1.1 each counter keeps the low 16 bits of its sum, so a
+step of 2 from 0xFFFF reads 0x0001. Software that must serve every release
+tells them apart by ``VERSION`` bits 15:8.
 
 5. Order at shared resources
 ============================

@@ -36,6 +36,12 @@ Crossing buffer                 128 x 128 bits, two clocks
 Memories                        12 macros (8 x 256x64, 2 x 256x32, 2 x 128x64)
 =============================== =================================================
 
+This document describes release 1.2, in which the twelve event counters stop
+at 0xFFFF and ``VERSION`` reads revision 1. In releases 1.0 and 1.1 the
+counters wrap and ``VERSION`` reads revision 0. Nothing else that software or
+the ports can see differs between the releases (Gubbion-DPOA interface,
+section 4.5).
+
 2. Clocks, modes and resets
 ===========================
 
@@ -396,8 +402,8 @@ stream is running and its ring holds a word, a data word is sent and
 
 A stream starts running when its fill level reaches ``FILL_TARGET[s]``. A
 running stream whose pacing allows a data word while its ring is empty stops
-running, counts one underrun in its ``UNDERRUN_COUNT`` and raises the underrun
-event. It runs again when its fill level reaches the target.
+running, counts one underrun in the underrun half of its ``STREAM_COUNTS`` and
+raises the underrun event. It runs again when its fill level reaches the target.
 
 7.4 Line and frame position
 ---------------------------
@@ -480,6 +486,11 @@ This is specified in the Gubbion-DPOA interface, section 4.4.
 -----------------------------
 
 This is specified in the Gubbion-DPOA interface, section 5.
+
+9.6 Releases
+------------
+
+This is specified in the Gubbion-DPOA interface, section 4.5.
 
 10. Test
 ========
