@@ -47,7 +47,7 @@ ci-function:
 ci-early: $(B)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch.def -j $(JOBS) --out $(SIGNOFF_OUT)/ci-early
 
-ci: test-model clocking ci-function ci-place equiv ci-early
+ci: test-model clocking ci-function ci-place equiv ci-early eco-bench
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -59,12 +59,15 @@ ci: test-model clocking ci-function ci-place equiv ci-early
 own-checks: scan-sim capture-sim capture-sim-timed reset-sim targets check-floorplan check-chains check-views \
             exceptions scan-enable-proof
 
-# A clean rebuild to GDS, the sign-off command, then the own scripts
+# A clean rebuild to GDS of release 1.1 and of the release 1.2 ECO on it, the
+# sign-off command on each, then the own scripts on each layout
 signoff:
-	rm -rf $(B)
+	rm -rf $(B) $(E)
 	$(MAKE) gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa; \
-	    status=$$?; $(MAKE) own-checks && exit $$status
+	$(MAKE) eco-gds
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa; status=$$?; \
+	    signoff run $(ECO_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa_eco || status=1; \
+	    $(MAKE) own-checks && $(MAKE) eco-own-checks && exit $$status
 
 # -----------------------------------------------------------------------------
 # Picture
@@ -82,7 +85,7 @@ picture: $(B)/$(DESIGN_TOP)_placed.png
 
 .PHONY: all clean
 
-all: test-model clocking bench place place-image handoff route-image targets
+all: test-model clocking bench place place-image handoff route-image targets eco-gds
 
 clean:
-	rm -rf $(ROOT)/build/dpoa $(ROOT)/build/signoff $(ROOT)/build/clocking $(ROOT)/build/formal $(ROOT)/build/netlist_sim
+	rm -rf $(ROOT)/build/dpoa $(ROOT)/build/dpoa_eco $(ROOT)/build/signoff $(ROOT)/build/clocking $(ROOT)/build/formal $(ROOT)/build/netlist_sim

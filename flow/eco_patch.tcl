@@ -51,11 +51,21 @@ proc layout_net {spec} {
     lassign $spec kind name
     switch $kind {
         port {
+            # An input port reaches the logic through its port buffer
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} {
                 error "eco_patch: no port $name"
             }
-            return [$bterm getNet]
+            set loads [[$bterm getNet] getITerms]
+            if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                error "eco_patch: port $name does not drive one port buffer"
+            }
+            foreach term [[[lindex $loads 0] getInst] getITerms] {
+                if {[$term isOutputSignal]} {
+                    return [$term getNet]
+                }
+            }
+            error "eco_patch: the buffer of port $name has no output"
         }
         qn  { return [[register_term $name QN] getNet] }
         d   { return [[register_term $name D] getNet] }
@@ -71,12 +81,131 @@ proc layout_net {spec} {
 }
 
 # -----------------------------------------------------------------------------
+# Edits
+# -----------------------------------------------------------------------------
+
+proc net_names_of {inst} {
+    set names {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+proc read_extraction {spef} {
+    global EXTRACTION_RULES
+    extract_parasitics -ext_model_file $EXTRACTION_RULES
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+# Cells before an edit, then fill out and incremental routing on
+proc begin_edit {} {
+    global block edit_before
+    array unset edit_before
+    foreach inst [$block getInsts] {
+        set edit_before([$inst getName]) 1
+    }
+    remove_fillers
+    global_route -start_incremental
+}
+
+# Legalizes the cells that the edit added, with every other cell locked, then
+# reroutes the nets of those cells and of start cells whose master or place
+# changed (none, unless a step broke the frozen layout, which the report then
+# shows). Nets whose wires the repair took out are routed again too.
+proc finish_edit {step} {
+    global block report start_master start_place edit_before FILL_CELLS SIGNAL_LAYERS ROUTE_SEED physical
+
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![info exists edit_before([$inst getName])]} {
+            lappend added $inst
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {[llength $added] > 0} {
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    array set touched {}
+    set resized 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set changed [expr {![info exists edit_before($name)]}]
+        if {!$changed && ![info exists start_master($name)]} {
+            continue
+        }
+        if {!$changed && $start_master($name) ne [[$inst getMaster] getName]} {
+            incr resized
+            set changed 1
+        }
+        if {!$changed && $start_place($name) ne [$inst getLocation]} {
+            incr moved
+            set changed 1
+        }
+        if {$changed} {
+            foreach net [net_names_of $inst] {
+                set touched($net) 1
+            }
+        }
+    }
+    set removed 0
+    foreach name [array names start_master] {
+        if {$start_master($name) ni $physical && [$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+    foreach name [array names touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts $report [format "%-8s %-24s %6d" $step "cells added" [llength $added]]
+    puts $report [format "%-8s %-24s %6d" $step "start cells resized" $resized]
+    puts $report [format "%-8s %-24s %6d" $step "start cells moved" $moved]
+    puts $report [format "%-8s %-24s %6d" $step "start cells removed" $removed]
+    puts $report [format "%-8s %-24s %6d" $step "nets rerouted" [array size touched]]
+
+    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_patch_${step}_congestion.rpt
+    filler_placement $FILL_CELLS
+    global_connect
+    check_placement -verbose -report_file_name $::env(REPORT_DIR)/eco_patch_${step}_check.rpt
+
+    set drc $::env(REPORT_DIR)/eco_patch_${step}_drc.rpt
+    file delete $drc
+    lassign [split $SIGNAL_LAYERS -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+                   -or_seed $ROUTE_SEED -verbose 1 -output_drc $drc
+    set markers 0
+    if {[file exists $drc]} {
+        set file [open $drc]
+        set markers [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    puts $report [format "%-8s %-24s %6d" $step "router violations" $markers]
+}
+
+# -----------------------------------------------------------------------------
 # Patch cells
 # -----------------------------------------------------------------------------
 
-remove_fillers
-global_route -start_incremental
-
+begin_edit
 source $::env(ECO_EDITS)
 
 # Nets that the flow holds, such as the test-mode pins, take the patch's
@@ -192,111 +321,6 @@ while {[llength $pending] > 0} {
     set pending $next
 }
 
-# -----------------------------------------------------------------------------
-# Edits
-# -----------------------------------------------------------------------------
-
-proc net_names_of {inst} {
-    set names {}
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend names [$net getName]
-        }
-    }
-    return $names
-}
-
-proc read_extraction {spef} {
-    global EXTRACTION_RULES
-    extract_parasitics -ext_model_file $EXTRACTION_RULES
-    write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-}
-
-# Legalizes the cells that the database did not hold at the start, with every
-# start cell locked, then reroutes the nets of the new cells and of the start
-# cells whose master or place changed (none, unless a step broke the frozen
-# layout, which the report below then shows).
-proc finish_edit {step} {
-    global block report start_master start_place FILL_CELLS SIGNAL_LAYERS ROUTE_SEED physical
-
-    set added {}
-    foreach inst [$block getInsts] {
-        if {![info exists start_master([$inst getName])]} {
-            lappend added $inst
-        }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    array set touched {}
-    set resized 0
-    set moved 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set changed [expr {$inst in $added}]
-        if {!$changed && $start_master($name) ne [[$inst getMaster] getName]} {
-            incr resized
-            set changed 1
-        }
-        if {!$changed && $start_place($name) ne [$inst getLocation]} {
-            incr moved
-            set changed 1
-        }
-        if {$changed} {
-            foreach net [net_names_of $inst] {
-                set touched($net) 1
-            }
-        }
-    }
-    set removed 0
-    foreach name [array names start_master] {
-        if {$start_master($name) ni $physical && [$block findInst $name] eq "NULL"} {
-            incr removed
-        }
-    }
-    foreach name [array names touched] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts $report [format "%-8s %-24s %6d" $step "cells added" [llength $added]]
-    puts $report [format "%-8s %-24s %6d" $step "start cells resized" $resized]
-    puts $report [format "%-8s %-24s %6d" $step "start cells moved" $moved]
-    puts $report [format "%-8s %-24s %6d" $step "start cells removed" $removed]
-    puts $report [format "%-8s %-24s %6d" $step "nets rerouted" [array size touched]]
-
-    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_patch_${step}_congestion.rpt
-    filler_placement $FILL_CELLS
-    global_connect
-    check_placement -verbose -report_file_name $::env(REPORT_DIR)/eco_patch_${step}_check.rpt
-
-    set drc $::env(REPORT_DIR)/eco_patch_${step}_drc.rpt
-    file delete $drc
-    lassign [split $SIGNAL_LAYERS -] bottom_layer top_layer
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-                   -or_seed $ROUTE_SEED -verbose 1 -output_drc $drc
-    set markers 0
-    if {[file exists $drc]} {
-        set file [open $drc]
-        set markers [regexp -all -line {^\s*violation type} [read $file]]
-        close $file
-    }
-    puts $report [format "%-8s %-24s %6d" $step "router violations" $markers]
-}
-
 # No cell of the start database may be resized, moved or removed, so repair
 # below can only add cells.
 set held {}
@@ -319,15 +343,13 @@ report_corners $report stitched
 # every check at the routed margins. The repair pads no end that meets its
 # margin, which would add cells all over the block, and moves no cell, which
 # would change the clock tree.
-remove_fillers
-global_route -start_incremental
+begin_edit
 repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN -skip_cell_moves
+repair_timing -setup -setup_margin $SETUP_MARGIN -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_dont_use $HOLD_CELLS
 repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN -hold_missed_only -skip_cell_moves
 set_dont_use $HOLD_CELLS
 finish_edit repair
-
 read_extraction ${out}.spef
 report_corners $report repaired
 close $report
