@@ -58,15 +58,28 @@ counter bit is therefore
 
 where ``D`` is the released D net, ``count`` comes from the flops' QN pins and
 ``step`` from the step registers (``bad_second`` and ``ev_bad_packet`` for
-``BAD_PACKET_COUNT``, ``drop_increment_q`` for ``SDP_DROP_COUNT``, a constant 1
-for the other ten). The domain reset is formed again beside the patch as the
-reset synchronizers form it (``scan_mode ? rst_n pin : domain_n``), because
-the released netlist has no named net for it. Bit 8 of the read data gains
-the decode of a ``VERSION`` read in the setup phase.
+``BAD_PACKET_COUNT``, ``drop_increment_q`` for ``SDP_DROP_COUNT``). The other
+ten counters step by 0 or 1, behind an enable or a clock gate, and the patch
+takes their step as 1: carry(count + 1) is 1 only at 0xFFFF, where the
+released D is 0xFFFF (hold) or 0x0000 (wrap), and both give 0xFFFF.
+
+The domain reset is formed again beside the patch as the reset synchronizers
+form it (``scan_mode ? rst_n pin : domain_n``). The released domain reset is a
+buffered tree, and tapping the branch beside each counter would need a trace
+through its released D logic; the cost is one mux per domain and a net across
+the die, and a wrong reset fails the equivalence check as a wrong formula
+does. Inputs from ports join after the port buffers of release 1.1.
+
+Bit 8 of the read data gains the decode of a ``VERSION`` read whenever the
+released register loads read data (``apb_sel`` and not an access phase with
+``apb_ready`` high, and not a write). The read data register has no reset, so
+a read presented while the pclk domain is in reset returns the revision bit
+as it returns the version and the queue size, in the RTL and in the patch
+alike.
 
 ``dpoa_eco_patch.sv`` writes this logic as RTL over the released nets. It is
 synthesized alone with the block's libraries and barred cells
-(``make eco-patch``), which gave 278 cells: 193 OR2 cells into the D pins,
+(``make eco-patch``), which gives 278 cells (run 29): 193 OR2 cells into the D pins,
 the all-ones trees and carry logic of the counters, the two reset muxes and
 the ``VERSION`` decode. ``scripts/eco_stitch.py`` turns the patch netlist and
 ``patch_points.json`` into an edit list, and fails on a port with no entry, a
@@ -93,8 +106,12 @@ both.
    wires and are routed again incrementally, global and detailed.
 4. The layout is extracted, and timing is repaired with every start cell
    held (``dont_touch``), so that repair can only add buffers and delay
-   cells. The new cells are legalized and routed again the same way, and the
-   layout is extracted once more.
+   cells. Fill is taken out again first. The repair pads no end that meets
+   the routed hold margin of 8 ps and moves no cell: the router's own
+   padding of narrow ends added 45 cells on release 1.1's database alone,
+   and a cell move can change the clock tree. Cells that the repair adds are
+   legalized and routed as in steps 2 and 3, and the layout is extracted
+   once more.
 
 ``flow/final.tcl`` of release 1.1 then writes the final database, DEF,
 netlist, SPEF and constraints into ``build/dpoa_eco/``, and the targets of
@@ -104,20 +121,22 @@ release 1.1's, because no flop is added, moved or restitched.
 4. Timing of the new paths
 ==========================
 
-The patch adds three kinds of path, all inside one clock domain:
+The patch adds three kinds of path:
 
 - counter QN to its own D through the all-ones tree and one OR2, a short
-  path whose hold is the concern at FF,
+  path inside one domain whose hold is the concern at FF,
 - ``domain_n`` of the core or link reset synchronizer to every counter of the
   domain, through the new reset mux, a path across the die in one core or
-  link cycle,
+  link cycle, and in capture mode from the reset pins,
 - the APB pins and the ``apb_ready`` flop to ``apb_rdata[8]``, within the
-  APB budget of 4.5 ns at 10 ns.
+  APB budget of 4.5 ns at 10 ns, with a minimum input delay of 0 for hold.
 
 The OR2 in each released D path adds delay to paths that met setup, so setup
-on the counters' adders is checked at SS in every mode. Scan shift is not
-affected, because the D pins are not on the shift path and the SI pins are
-not touched.
+on the counters' adders is checked at SS in every mode. The D pins are not on
+the shift path, but each counter's QN net is also a chain hop to the next SI
+pin, and it is rerouted with its new load, so shift hold on those hops is
+timed again. Sign-off times all of these paths in every mode at both
+corners.
 
 5. Targets
 ==========

@@ -37,7 +37,7 @@ $(ECO_RTL): $(ECO_SRC)/sources.done ;
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: eco-sources eco-bench eco-synth eco-patch eco-final eco-gds eco-own-checks
+.PHONY: eco-sources eco-bench eco-synth eco-patch eco-final eco-gds eco-own-checks eco-picture
 
 eco-sources: $(ECO_SRC)/sources.done
 
@@ -91,7 +91,8 @@ eco_stage = mkdir -p $(E)/logs $(E)/reports && \
 
 # The stamp holds the start database, so that a release 1.1 layout that
 # changes in content reruns the ECO.
-$(E)/hash/eco_patch.sha: $(B)/final.odb $(B)/final.spef $(E)/patch/edits.tcl $(FLOW_DIR)/eco_patch.tcl $(corner_inputs) FORCE
+$(E)/hash/eco_patch.sha: $(B)/final.odb $(B)/final.spef $(E)/patch/edits.tcl $(FLOW_DIR)/eco_patch.tcl \
+                         $(FLOW_DIR)/eco_edit.tcl $(corner_inputs) FORCE
 	@mkdir -p $(@D)
 	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -99,13 +100,33 @@ $(E)/hash/eco_patch.sha: $(B)/final.odb $(B)/final.spef $(E)/patch/edits.tcl $(F
 $(E)/eco.odb: $(E)/hash/eco_patch.sha
 	$(call eco_stage,eco_patch,$(B)/final.odb,$(E)/eco,START_SPEF=$(B)/final.spef ECO_EDITS=$(E)/patch/edits.tcl)
 
-$(E)/hash/final.sha: $(E)/eco.odb $(FLOW_DIR)/final.tcl $(corner_inputs) FORCE
+# Hold of each sign-off mode on the patched D pins, one session a mode
+ECO_HOLD_MODES := func shift capture
+
+# $(1) mode, $(2) input checkpoint without suffix
+define eco_hold_stage
+$(E)/hash/hold_$(1).sha: $(2).odb $(E)/patch/edits.tcl $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_edit.tcl \
+                         $(ROOT)/constraints/dpoa_$(1).sdc $(corner_inputs) FORCE
+	@mkdir -p $$(@D)
+	@cat $$(filter-out FORCE,$$^) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(E)/hold_$(1).odb: $(E)/hash/hold_$(1).sha
+	$$(call eco_stage,eco_hold,$(2).odb,$(E)/hold_$(1),MODE=$(1) STAGE_SPEF=$(2).spef ECO_EDITS=$(E)/patch/edits.tcl \
+	    SDC_FILE=$(ROOT)/constraints/dpoa_$(1).sdc)
+	mv $(E)/logs/eco_hold.log $(E)/logs/eco_hold_$(1).log
+endef
+$(eval $(call eco_hold_stage,func,$(E)/eco))
+$(eval $(call eco_hold_stage,shift,$(E)/hold_func))
+$(eval $(call eco_hold_stage,capture,$(E)/hold_shift))
+
+$(E)/hash/final.sha: $(E)/hold_capture.odb $(FLOW_DIR)/final.tcl $(corner_inputs) FORCE
 	@mkdir -p $(@D)
 	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(E)/final.odb: $(E)/hash/final.sha
-	$(call eco_stage,final,$(E)/eco.odb,$(E)/final)
+	$(call eco_stage,final,$(E)/hold_capture.odb,$(E)/final)
 
 $(E)/final.def $(E)/final.v $(E)/final.spef $(E)/final.sdc: $(E)/final.odb ;
 
@@ -121,6 +142,13 @@ ECO_OWN_CHECKS := scan-sim capture-sim capture-sim-timed reset-sim targets check
 
 eco-gds: $(eco_layout)
 	$(eco_make) gds handoff route-image
+
+# The cells that the ECO added, over the outline and the SRAMs
+$(E)/$(DESIGN_TOP)_eco_cells.png: $(E)/final.def $(B)/final.def $(ROOT)/scripts/eco_picture.py
+	python3 $(ROOT)/scripts/eco_picture.py --start $(B)/final.def --final $(E)/final.def --lef $(LEF_FILES) \
+	    --macros $(MACRO_CELLS) --out $@
+
+eco-picture: $(E)/$(DESIGN_TOP)_eco_cells.png
 
 eco-own-checks: eco-gds
 	$(eco_make) $(ECO_OWN_CHECKS)
