@@ -420,3 +420,122 @@ requirements alone. The table gives each fault with its worked case.
        switch hand-over, several core cycles after ``scan_en`` falls, which
        is not checked by any timing run.
      - Not covered
+
+6. Review of the release 1.2 ECO
+================================
+
+The saturating counters and the revision field of release 1.2 are made as a
+functional ECO on the routed database of release 1.1. One review worked
+concrete cases against the requirements, the specification and interface
+document as changed for release 1.2, the ECO plan, the RTL patch and the
+patch logic, without the RTL of the block. The table gives each finding with
+its case and how it was closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - A ``VERSION`` read presented while the pclk domain is in reset
+       (``apb_ready`` low) sets bit 8 through the patch, where the reviewer
+       took the read data register to clear in reset.
+     - none
+     - Not a fault. The read data register has no reset and loads the read
+       value whenever ``apb_sel`` is high outside an access phase with
+       ``apb_ready`` high, so the released RTL returns the version and queue
+       size bits in reset too, and the patched RTL returns bit 8 with them.
+       The ECO plan now says so.
+     - ``equiv`` and ``rtl`` on the ECO netlist (run 30)
+   * - F2
+     - ``saturating_add`` is called bare in the ingress and stream buffer,
+       whose headers show no package import.
+     - none
+     - Not a fault. Both modules import the package in their bodies.
+     - ``design`` and ``bench`` on the patched copies
+   * - F3
+     - The patch reads counters at the flops' QN pins and assumes that each
+       flop holds its RTL value. A flop mapped with its complement would
+       make the patch freeze that counter at 0.
+     - weakness
+     - Synthesis keeps every register's polarity (release 1.1's script),
+       and the equivalence check of the ECO netlist against the patched RTL
+       fails on any register whose next state differs. The stitch script
+       does not check polarity itself.
+     - ``equiv`` on the ECO netlist (run 30)
+   * - F4
+     - Fill is taken out and put back: if ``frozen`` counted fill, cells
+       removed and added would fail.
+     - weakness
+     - ``frozen`` leaves fill out: a probe that removed three fill cells and
+       renamed three others read 0 cells added, removed and moved. Fill is
+       taken out before every legalization, the repair's too.
+     - ``frozen`` probe; ``frozen`` on the ECO layout
+   * - F5
+     - A new cell placed at the mean of its neighbours would be pulled to
+       the die's corner by neighbours that are not yet placed.
+     - weakness
+     - The placement takes only placed neighbours, drivers of inputs and
+       loads of outputs, and places the rest in later rounds.
+     - ``flow/eco_patch.tcl``; ECO picture ``runs/r13_eco_cells.png``
+   * - F6
+     - Each counter's QN net is also a chain hop. Rerouted with its new
+       load, a hop could come back shorter and miss shift hold at FF. The
+       plan said that shift is not affected.
+     - moderate
+     - The plan now names the hops. Sign-off times shift hold on the ECO
+       layout, and the scan shift simulation runs on its netlist.
+     - ``slack`` hold/shift/FF (run 30); ``make scan-sim`` on the ECO netlist
+   * - F7
+     - The APB pins, with a minimum input delay of 0, reach
+       ``apb_rdata[8]`` through the decode and one OR2, and no mode but the
+       flow's was planned for hold.
+     - serious
+     - Confirmed: run 29 missed hold in capture by 0.7 ps on
+       ``apb_enable`` to ``apb_rdata[8]``. Each mode's constraints are now
+       read in a session of their own, and delay cells go in front of the
+       patched D pins under 8 ps (one in capture).
+     - ``slack`` in every mode (run 30)
+   * - F8
+     - The OR2 adds 25 to 40 ps to each counter's adder path at SS, and
+       with start cells held the repair cannot speed the adder up.
+     - weakness
+     - Setup at SS is checked in every mode by sign-off; the counters were
+       not the worst paths of release 1.1. A resize of the adder would need
+       an entry under ``except``, which was not needed.
+     - ``slack`` setup at SS (run 30)
+   * - F9
+     - ``dont_touch`` might not stop pin swaps, gate cloning or buffer
+       removal on start cells.
+     - weakness
+     - Setup repair runs with those moves off, and ``frozen`` reads 0 cells
+       resized, moved and removed.
+     - ``frozen`` (run 30)
+   * - F10
+     - The domain reset is formed again by a new mux instead of being
+       tapped, which adds loads on the reset and test pins and a path from
+       the reset pins in capture.
+     - weakness
+     - Kept. Tapping the buffered reset tree beside each counter needs a
+       trace through the released D logic. The new paths are timed in every
+       mode, the crossing check passes, and a wrong reset would fail the
+       equivalence check.
+     - ``crossings`` and ``slack`` (run 30)
+   * - F11
+     - The plan gave the step of ten counters as a constant 1, named no run
+       for the cell count, and called every new path internal to one domain.
+     - minor
+     - The plan now explains the step of 0 or 1, names the run of each
+       figure and lists the port paths.
+     - ``doc/eco.rst``
+   * - F12
+     - The planted fault wraps one counter only; the step of 2, the step of
+       4 and the other counters rest on the bench.
+     - weakness
+     - The bench's saturation run drives all twelve counters to 0xFFFF,
+       with the step of 2; mutants run on the patched RTL.
+     - ``bench`` saturation run; ``mutants``
