@@ -44,6 +44,9 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 25  ``de0941c``   global route        n/a      n/a      n/a    1        n/a   n/a       ``r11_hold_cells``
 26  ``7023111``   final, sign-off     +38.7    0        +14.7  0        0     17,530    ``r11_hold_cells``
 27  ``6dea49d``   release 1.1         +55.3    0        +9.9   0        0     17,530    ``r12_release``
+28  ``72399cc``   ECO, sign-off       +38.7    0        +14.7  n/a      0     n/a       ``r13_eco``
+29  ``b4ab87d``   ECO, sign-off       +38.7    0        +9.2   n/a      0     17,555    ``r13_eco``
+30  ``281d2d0``   ECO, sign-off       +38.7    0        +14.7  n/a      0     17,555    ``r13_eco``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -74,6 +77,11 @@ was checked with ``signoff run --only slack,electrical`` (both passed). Run
 26 is the layout of release 1.1, and run 27 rebuilt it from a fresh clone
 of ``6dea49d`` with an identical final DEF; its row gives the sign-off
 command's slack.
+
+Runs 28 to 30 are the release 1.2 ECO on the database of run 26, each judged
+by the sign-off command on ``signoff/dpoa_eco.toml`` without the function
+group; their rows give the flow's figures after the ECO stage, whose
+incremental global routes report no overflow of their own.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
