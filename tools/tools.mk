@@ -37,6 +37,11 @@ run_sim        = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 SIM_THREADS   ?= 4
 run_sim_netlist = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) -nospecify
 
+# $(call run_bench,FILELIST,TOP,SEED,PLUSARGS): one testbench run on the RTL.
+# The exit status tells nothing of the bench's verdict, which is in its output.
+run_bench     = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) \
+                --build-threads $(SIM_THREADS) $(4)
+
 # $(call run_sim_timed,FILELIST,TOP,SEED,SDF,DELAYS,SCOPE,VIOLATIONS,MACROS):
 # gate level with the cells' specify blocks and the SDF annotated at SCOPE,
 # DELAYS min, typ or max. The SRAM models have no specify blocks and are
