@@ -37,13 +37,36 @@ $(ECO_RTL): $(ECO_SRC)/sources.done ;
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: eco-sources eco-bench eco-synth
+.PHONY: eco-sources eco-bench eco-run eco-synth
 
 eco-sources: $(ECO_SRC)/sources.done
 
 # The ECO's bench on its RTL, every run
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/eco-bench
+
+# -----------------------------------------------------------------------------
+# One bench run in the simulator
+# -----------------------------------------------------------------------------
+
+# make eco-run BENCH_RUN=NAME runs +test=NAME of the patched bench on the
+# patched RTL as they stand, so an edit of the copies holds until the sources
+# or patches change. The kit's sequential models give the clock gate and
+# latch cells that the RTL instantiates.
+BENCH_RUN     ?= saturation
+ECO_BENCH     := $(addprefix $(ECO_SRC)/tb/,dpoa_tb_pkg.sv dpoa_lane_checker.sv dpoa_tb.sv)
+ECO_RUN_DIR   := $(E)/bench
+SEQ_MODELS    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+eco-run: $(ECO_SRC)/sources.done
+	@mkdir -p $(ECO_RUN_DIR)
+	@printf '%s\n' $(sort $(wildcard $(ROOT)/sim/macros/*.sv)) $(SEQ_MODELS) $(ECO_RTL) $(ECO_BENCH) \
+	    > $(ECO_RUN_DIR)/$(BENCH_RUN).f
+	cd $(ROOT) && $(call run_bench,$(ECO_RUN_DIR)/$(BENCH_RUN).f,dpoa_tb,1,+test=$(BENCH_RUN)) \
+	    > $(ECO_RUN_DIR)/$(BENCH_RUN).log 2>&1; \
+	    status=$$?; \
+	    grep -h '^BENCH' $(ECO_RUN_DIR)/$(BENCH_RUN).log; \
+	    test $$status -eq 0 && test "$$(tail -n 1 $(ECO_RUN_DIR)/$(BENCH_RUN).log)" = "BENCH PASS"
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL

@@ -166,3 +166,15 @@ built     = "build/dpoa_eco/handoff/dpoa_pins.txt"
 [[rebuilt]]
 committed = "views/dpoa_scan_chains.txt"
 built     = "build/dpoa_eco/handoff/dpoa_scan_chains.txt"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Saturation run: the ring overflow counts of the patched RTL wrap again. The
+# command holds the patched copy with make -o, so that the planted edit stays.
+[[fault]]
+name    = "overflow_count_wraps"
+build   = '''sed -i "s/saturating_add(overflow_count\[stream\], 3'd1)/overflow_count[stream] + 16'd1/" build/dpoa_eco/src/rtl/dpoa_stream_buffer.sv && grep -q "overflow_count\[stream\] + 16'd1" build/dpoa_eco/src/rtl/dpoa_stream_buffer.sv'''
+command = "make -o \"$(pwd -P)/build/dpoa_eco/src/sources.done\" eco-run BENCH_RUN=saturation SIM_THREADS=2"
+says    = "overflow count after an event at the limit"
