@@ -536,6 +536,12 @@ its case and how it was closed.
      - The planted fault wraps one counter only; the step of 2, the step of
        4 and the other counters rest on the bench.
      - weakness
-     - The bench's saturation run drives all twelve counters to 0xFFFF,
-       with the step of 2; mutants run on the patched RTL.
-     - ``bench`` saturation run; ``mutants``
+     - The bench's saturation run drives all twelve counters to 0xFFFF
+       through the ports, with a step of 2 from 0xFFFE on
+       ``BAD_PACKET_COUNT`` and on ``SDP_DROP_COUNT``; a step of 3 is
+       possible in the RTL but not produced. Scratch copies that wrapped
+       each of the six call sites, stopped at 0xFFFE or saturated only from
+       0xFFFF each failed the run; only the first is kept, as a fault entry.
+       Both drawn mutants in the new logic are caught.
+     - ``bench`` saturation run; fault ``overflow_count_wraps``; ``mutants``
+       (27 of 30, 18 of 20)

@@ -168,5 +168,35 @@ nets rerouted              recorded
   exceptions and the scan-enable proof. The zero-delay capture simulation
   takes the routed netlist, because the ECO has no stitched netlist of its
   own.
-- A fault entry plants a wrapping counter in the patched RTL copy, and the
-  bench must fail.
+- A fault entry plants a wrapping counter in the patched RTL copy (the ring
+  overflow counts), and the saturation run must fail; ``make eco-run``
+  runs that one bench run in the simulator.
+- Continuous integration runs ``lock``, ``design`` and ``bench`` on the
+  ECO's configuration, so that both patches keep applying.
+
+7. Saturation run
+=================
+
+The bench patch keeps every check of the released bench, expects
+``VERSION`` to read 0x00010120, and adds the run ``+test=saturation``. It
+drives each of the twelve counters to 0xFFFF through the ports alone:
+bad and cut packets, discarded and overflowing words, SDP and descriptor
+drops, underruns of held streams and idle blocks. Each counter is read at
+0xFFFE (or 0xFFFD) and then 0xFFFF, and again after further events;
+``BAD_PACKET_COUNT`` and ``SDP_DROP_COUNT`` take a step of 2 from 0xFFFE.
+For each counter the ``IRQ_STATUS`` bit is cleared by a write of one, is
+seen to stay clear, and is set again by an event at the limit. A core reset
+and a link reset in mid-traffic clear their counters, which then count from
+0 again.
+
+The link sets the length of the run. Each underrun takes one crossing-buffer
+word, and 65,535 idle blocks take 865 us at 13.2 ns each, so the run lasts
+1,888 us (847,612 core cycles), against 125 us for the longest released
+run. It takes 12 s in the RTL simulation, and about ten minutes for each
+start state of the gate simulation of the routed netlist, where the core
+clock is stopped for the last 0.87 ms.
+
+The run does not check the ``irq`` pin, only ``IRQ_STATUS``. Underrun and
+idle counts are not read at an exact value below the limit, so a counter that
+jumped to 0xFFFF early would pass. A step of 3 of ``SDP_DROP_COUNT`` is not
+produced. The lane checker is off in this run.

@@ -228,9 +228,10 @@ There are twelve event counters: ``BAD_PACKET_COUNT``, ``SDP_DROP_COUNT``,
 the four ``STREAM_COUNTS``. Each stops at 0xFFFF, and an increment that would
 pass 0xFFFF leaves it at 0xFFFF. ``BAD_PACKET_COUNT`` steps by 2 in one cycle
 when the header beat that cuts a packet short is itself bad, so from 0xFFFE it
-lands on 0xFFFF. ``SDP_DROP_COUNT`` steps by up to 4 in one cycle (a full
-deadline queue, a full descriptor write buffer and two removals from the fire
-FIFO), and stops at 0xFFFF in the same way. An event sets its ``IRQ_STATUS``
+lands on 0xFFFF. ``SDP_DROP_COUNT`` adds every drop of a cycle at once: a
+full deadline queue or a full descriptor write buffer (never both, since SDPs
+and descriptors arrive on different beats) and up to two removals from the
+fire FIFO, so it steps by up to 3, and it stops at 0xFFFF in the same way. An event sets its ``IRQ_STATUS``
 bit whether or not its counter has stopped. The counters are read-only and no
 write clears them. A core reset clears the eleven counters of the core domain,
 and a link reset clears ``LINK_IDLE_COUNT``.
