@@ -18,7 +18,12 @@ Figures name the run of the run table that gave them.
 
 ``make handoff`` builds every view from the final database of a clean
 checkout into ``build/dpoa/handoff/``, and then reads the views back. The
-table lists them and how each is made.
+table lists them and how each is made. The views of release 1.2, the
+functional ECO on that database, are made the same way into
+``build/dpoa_eco/handoff/`` by ``make eco-gds``. Its outline, pins, pin
+order, clock trees and scan chains are release 1.1's, so its LEF pins and
+both tables equal release 1.1's, and only the netlist, GDS, SPEF and timing
+views change (ECO plan, section 3).
 
 ==================== ==========================================================
 View                 How it is made

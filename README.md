@@ -11,44 +11,64 @@ specification is `doc/specification.rst`, with the ports and registers in
 
 ![Routed layout of release 1.1](runs/r12_routed.png)
 
-**Release 1.1** is commit `6dea49d`. The block is **signed off**: on a
-fresh clone of that commit, `make signoff` and then `signoff run
-signoff/dpoa.toml --release` both ended SIGNOFF PASS, and every own script
-passed (run 27, `runs/r12_release.rst`). Release 1.1 takes out the
-avoidable hold cells of release 1.0 with no change to the RTL: 1,109
-remain, against 3,796 before and the plan's 1,500 (`runs/r11_hold_cells.rst`).
+**Release 1.2** is commit `RELEASE12`. It makes the twelve event counters stop
+at 0xFFFF instead of wrapping, and `VERSION` read the revision 0x01
+(0x00010120), as a functional ECO on the routed database of release 1.1: 279
+cells added, none removed, moved or resized (`doc/eco.rst`,
+`runs/r13_eco.rst`). RELEASE12_STATUS
 
-**Release 1.0** is commit `88ae1dd` and still builds from it (run 19,
-`runs/r10_release.rst`).
+![Cells added by the release 1.2 ECO](runs/r13_eco_cells.png)
+
+The picture shows the 278 patch cells (red) and the one hold cell of the
+ECO (blue) over the outline and the SRAMs of release 1.1.
+
+**Release 1.1** is commit `6dea49d` and was signed off (run 27,
+`runs/r12_release.rst`): on a fresh clone, `make signoff` and then `signoff
+run signoff/dpoa.toml --release` both ended SIGNOFF PASS. Release 1.1 takes
+out the avoidable hold cells of release 1.0 with no change to the RTL: 1,109
+remain, against 3,796 before and the plan's 1,500
+(`runs/r11_hold_cells.rst`).
+
+**Release 1.0** is commit `88ae1dd` (run 19, `runs/r10_release.rst`).
+
+Each release still builds from its own commit with `make signoff`. From
+the release 1.2 commit, `make` also rebuilds release 1.1's final database
+into `build/dpoa` from the unchanged RTL and scripts, and `make eco-gds`
+makes the ECO's layout and hand-off views from it into `build/dpoa_eco`;
+`make signoff` judges both, `signoff/dpoa.toml` for release 1.1 and
+`signoff/dpoa_eco.toml` for release 1.2.
 
 The table gives each target of the specification against the figures of
-release 1.0 (run 19) and release 1.1 (run 27) in `runs/runs.rst`. Rows
-marked "sign-off" are the sign-off command's figures; the others come from
-the project's own scripts on the same layout. Figures that involve the
-SRAMs are estimates, because their timing views are typical only.
+release 1.0 (run 19), release 1.1 (run 27) and release 1.2 (run RUN12) in
+`runs/runs.rst`. Rows marked "sign-off" are the sign-off command's figures;
+the others come from the project's own scripts on the same layout. Figures
+that involve the SRAMs are estimates, because their timing views are typical
+only.
 
-| Target (specification) | Limit | Release 1.0 | Release 1.1 | Source |
-|---|---|---|---|---|
-| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +138.5, +284.1, +140.4 ps | +55.3, +564.6, +55.3 ps | sign-off `slack` |
-| Hold, FF: func, shift, capture | slack >= 0 | +13.8, +13.8, +12.5 ps | +14.3, +14.3, +9.9 ps | sign-off `slack` |
-| Hold cells on the final layout | <= 1,500 | 3,796 | 1,109 | `make targets` |
-| Placed cells (taps and fill aside) | about 50,000 | 52,858 | 50,248 | sign-off `placement` |
-| Standard-cell area | reported | 10,606.0 um2 | 10,455.3 um2 | sign-off `placement` |
-| Power at TT, sustained workload | reported | 55.49 mW | 55.44 mW | sign-off `power` |
-| Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | 108.84 Gb/s | sign-off `bench` |
-| Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2 | 30,824.7 um2 (171.936 x 179.280 um) | sign-off `goals` |
-| Utilization at the floorplan | 56 % | 56.10 % | 56.10 % | `make targets` |
-| Aspect ratio | 1.0 to 1.3 | 1.043 | 1.043 | `make targets` |
-| SLVT share of standard cells | <= 25 % | 3.7 % | 3.0 % (1,510 of 50,248) | `make targets` |
-| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 41.0 ps | 69.5 ps (core, func, SS) | `make targets` |
-| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 338.3 ps | 338.1 ps | `make targets` |
-| lnk_clk and pclk insertion at SS | <= 350 ps | 190.0 and 205.3 ps | 190.1 and 205.0 ps | `make targets` |
-| core_clk insertion at FF (for integration) | reported | 215.7 ps | 214.6 to 215.1 ps | `make targets` |
-| Signal routing layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | sign-off `routing` |
-| Static IR drop per rail | <= 3 % | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | sign-off `ir` |
-| DRC | no class beyond a stock block's | none, 65 of 324 windows | none, 65 of 324 windows | sign-off `drc` |
-| Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass | pass | `make capture-sim` |
-| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (565 ps) | pass (narrowest core pulse 562 ps at SS against 97.2 ps) | `make capture-sim-timed` |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 1.2 (ECO) | Source |
+|---|---|---|---|---|---|
+| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +138.5, +284.1, +140.4 ps | +55.3, +564.6, +55.3 ps | +55.4, +561.3, +55.4 ps | sign-off `slack` |
+| Hold, FF: func, shift, capture | slack >= 0 | +13.8, +13.8, +12.5 ps | +14.3, +14.3, +9.9 ps | +14.3, +14.3, +11.1 ps | sign-off `slack` |
+| Hold cells on the final layout | <= 1,500 | 3,796 | 1,109 | 1,110 | `make targets` |
+| ECO cells added, removed, moved, resized | <= 400, 0, 0, recorded | n/a | n/a | 279, 0, 0, 0 | sign-off `frozen`, `goals` |
+| ECO nets rerouted | recorded | n/a | n/a | 693 | sign-off `frozen` |
+| Placed cells (taps and fill aside) | about 50,000 | 52,858 | 50,248 | 50,527 | sign-off `placement` |
+| Standard-cell area | reported | 10,606.0 um2 | 10,455.3 um2 | 10,480.3 um2 | sign-off `placement` |
+| Power at TT, sustained workload | reported | 55.49 mW | 55.44 mW | 55.44 mW | sign-off `power` |
+| Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | 108.84 Gb/s | GBPS12 | sign-off `bench` |
+| Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2 | 30,824.7 um2 (171.936 x 179.280 um) | 30,824.7 um2, outline, pins and pin order unchanged | sign-off `goals`, `frozen` |
+| Utilization at the floorplan | 56 % | 56.10 % | 56.10 % | 56.10 % | `make targets` |
+| Aspect ratio | 1.0 to 1.3 | 1.043 | 1.043 | 1.043 | `make targets` |
+| SLVT share of standard cells | <= 25 % | 3.7 % | 3.0 % (1,510 of 50,248) | 3.0 % (1,511 of 50,527) | `make targets` |
+| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 41.0 ps | 69.5 ps (core, func, SS) | 69.5 ps (core, func, SS) | `make targets` |
+| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 338.3 ps | 338.1 ps | 338.2 ps | `make targets` |
+| lnk_clk and pclk insertion at SS | <= 350 ps | 190.0 and 205.3 ps | 190.1 and 205.0 ps | 190.6 and 205.4 ps | `make targets` |
+| core_clk insertion at FF (for integration) | reported | 215.7 ps | 214.6 to 215.1 ps | 214.6 to 215.1 ps | `make targets` |
+| Signal routing layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
+| Static IR drop per rail | <= 3 % | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | sign-off `ir` |
+| DRC | no class beyond a stock block's | none, 65 of 324 windows | none, 65 of 324 windows | none, 65 of 324 windows | sign-off `drc` |
+| Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass | pass | pass (routed netlist) | `make capture-sim` |
+| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (565 ps) | pass (narrowest core pulse 562 ps at SS against 97.2 ps) | pass (562 ps against 97.2 ps) | `make capture-sim-timed` |
 
 Release 1.0 counted 3,628 hold cells as the cells that each stage added;
 the count of `make targets`, which 1.1 introduced, finds 3,796 cells of hold
@@ -69,16 +89,18 @@ block testbench through the sign-off command (`lock`, `design`, `bench`,
 `coverage`, `mutants`),
 synthesis and the layout flow through global placement with its checks, the
 equivalence proof of the placed netlist against the RTL, the early sign-off
-run on the placed design, and the floorplan and scan check.
+run on the placed design, the floorplan and scan check, and `lock`, `design`
+and `bench` on the release 1.2 configuration, so that the patches of `eco/`
+keep applying.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make` | every result from the committed files, through placement |
+| `make` | every result from the committed files: release 1.1's layout and views, and the release 1.2 ECO on it |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the layout stages, each restarted from the stage whose inputs changed |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order and chain tables for chip integration (`doc/integration.rst`) |
-| `make signoff` | a clean rebuild to GDS, the sign-off command and the project's own scripts |
+| `make signoff` | a clean rebuild to GDS of release 1.1 and of the ECO, the sign-off command on each configuration, and the project's own scripts on each layout |
 | `make model` | the Murphi models of the replay scheduler (outside CI) |
 | `make scan-sim`, `make capture-sim`, `make reset-sim` | scan shift, capture-mode and four-state reset simulations of the netlist |
 | `make capture-sdf`, `make capture-sim-timed` | SDF of the routed block at SS and FF, and the capture-mode simulation with those delays |
@@ -88,13 +110,17 @@ Other targets:
 | `make scan-enable-proof` | the proof that the shift exception names exactly the D inputs of the cells whose SE is held at 1 |
 | `make exceptions` | the timing exceptions of each mode, by reason, with the endpoints that each covers |
 | `make check-views`, `make update-views` | the read-back check of the hand-off views, and the committed pin order and chain tables |
+| `make eco-sources`, `make eco-synth` | the patched RTL and bench under `build/dpoa_eco/src`, and the patched RTL synthesized by release 1.1's script |
+| `make eco-bench`, `make eco-run BENCH_RUN=NAME` | the ECO's bench through the sign-off command, or one of its runs in the simulator |
+| `make eco-patch`, `make eco-final`, `make eco-gds` | the patch logic and its edit list, the ECO stage on release 1.1's final database, and its GDS and hand-off views (`doc/eco.rst`) |
+| `make eco-own-checks`, `make eco-picture` | every own script on the ECO layout, and the picture of the added cells |
 | `make own-checks` | every own script above, as `make signoff` runs them |
 
 ## Tools
 
 The project needs the installed synthesis, layout, simulation and
-equivalence tools, OpenROAD, KLayout, Verilator, Python 3, rumur (for
-`make model` only) and the ASAP7 platform of OpenROAD-flow-scripts under
+equivalence tools, OpenROAD, KLayout, Verilator, Python 3, ImageMagick's
+`convert` (pictures), `patch`, rumur (for `make model` only) and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`. The machine's `signoff` command is the project's sign-off; only
 its verdict SIGNOFF PASS counts as signed off. `tools/README.rst` names the
 tools, their versions and which tool runs each step.
@@ -103,8 +129,9 @@ tools, their versions and which tool runs each step.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking top-level testbench |
+| `rtl/` | SystemVerilog, one module per file, as released in 1.0 and 1.1 (locked) |
+| `tb/` | the self-checking top-level testbench, as released (locked) |
+| `eco/` | release 1.2: the RTL and bench patches, the ECO's design record, the patch logic and where it joins the layout |
 | `model/` | the Python reference model and its tests |
 | `formal/` | the Murphi models of the scheduler protocol |
 | `constraints/` | SDC per mode (func, shift, capture) and for the flow |
@@ -114,14 +141,18 @@ tools, their versions and which tool runs each step.
 | `tests/` | clocking and netlist testbenches, test inputs in `tests/cases/`, planted faults in `tests/faults/` |
 | `views/` | the generated pin order and scan-chain tables, compared with each build |
 | `sim/` | simulation models of the SRAM macros |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, integration notes, design review, model checking |
+| `signoff/` | the sign-off configurations of release 1.1 and of the ECO, the locked limits and the open items |
+| `doc/` | specification, interface, ECO plan, integration notes, design review, model checking |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Status
 
-The RTL was frozen at commit `16f0fcb`, and no RTL change was made after it.
-The outline was fixed then at 171.936 x 179.280 um and is now a locked goal.
+The RTL was frozen at commit `16f0fcb`, and `rtl/` and `tb/` are unchanged
+since; they are now locked. Release 1.2's change is a patch in `eco/`
+applied to copies. The outline was fixed at RTL freeze at 171.936 x 179.280
+um and is a locked goal.
+
+RELEASE12_CLOSED
 
 Closed in release 1.1: every check of the sign-off command in func, shift
 and capture at SS and FF, the capture-mode simulations (zero delay and with
@@ -132,6 +163,21 @@ cells at 1,109 against the plan's 1,500. Nothing stands in
 `levels` had nothing to judge.
 
 Other points that are open or were not checked:
+
+- Release 1.2's saturation run lasts 1,888 us, set by 65,535 idle blocks on
+  the link and one crossing-buffer word for each underrun; the gate
+  simulation of each start state of the routed netlist takes about ten
+  minutes. The run checks `IRQ_STATUS` but not the `irq` pin, reads the
+  underrun and idle counts at no exact value below the limit, does not
+  produce a step of 3 of `SDP_DROP_COUNT`, and runs with the lane checker
+  off (`doc/eco.rst`, section 7).
+- The ECO's patch reads each counter at its flops' QN pins and forms the
+  domain resets again beside the patch; neither the flops' polarity nor the
+  reset is checked by the stitch itself, and both rest on the equivalence
+  check of the ECO netlist (`doc/design_review.rst`, section 6, F3 and F10).
+- The ECO's timing repair runs on the flow's parasitics and each mode's
+  constraints, with an 8 ps hold margin; the sign-off figures are the
+  command's.
 
 - DRC runs on the 65 of the die's 324 windows that the command draws.
   Two more draws on each release layout (`--seed 2` and `--seed 3`) passed;
