@@ -157,7 +157,10 @@ $(E)/final.def $(E)/final.v $(E)/final.spef $(E)/final.sdc: $(E)/final.odb ;
 $(E)/scan_chains.json $(E)/scan_chains_ordered.json $(E)/reports/floorplan.rpt: $(E)/%: $(B)/%
 	mkdir -p $(@D) && cp $< $@
 
-eco_layout = $(E)/final.odb $(E)/scan_chains.json $(E)/scan_chains_ordered.json $(E)/reports/floorplan.rpt
+# The layout, the files that the own scripts take from the start, and the
+# patched sources and their synthesis, which sign-off reads beside the layout
+eco_layout = $(E)/final.odb $(E)/scan_chains.json $(E)/scan_chains_ordered.json $(E)/reports/floorplan.rpt \
+             $(ECO_SRC)/sources.done $(E)/synth/$(DESIGN_TOP).v
 
 # GDS, hand-off views and the own scripts, through the targets of flow.mk
 ECO_OWN_CHECKS := scan-sim capture-sim capture-sim-timed reset-sim targets check-chains check-views \

@@ -3,9 +3,21 @@
 # Edits of a routed database that leave start cells in place
 # -----------------------------------------------------------------------------
 
-# The caller sets block, report, physical (tap and fill masters), and
-# start_master and start_place, the masters and places of the cells at the
-# start of the ECO.
+# The caller sets block and report, and calls record_start first.
+
+# Masters and places of the cells as the session found them, and the
+# registers by name
+proc record_start {} {
+    global block physical start_master start_place TAP_CELL FILL_CELLS
+    set physical [list $TAP_CELL {*}$FILL_CELLS]
+    array unset start_master
+    array unset start_place
+    foreach inst [$block getInsts] {
+        set start_master([$inst getName]) [[$inst getMaster] getName]
+        set start_place([$inst getName]) [$inst getLocation]
+    }
+    index_registers
+}
 
 # Registers by their RTL name, without the suffix that synthesis gives
 proc index_registers {} {

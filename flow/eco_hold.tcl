@@ -22,14 +22,7 @@ read_spef -corner slow $::env(STAGE_SPEF)
 read_spef -corner fast $::env(STAGE_SPEF)
 report_corners $report before
 
-set physical [list $TAP_CELL {*}$FILL_CELLS]
-array set start_master {}
-array set start_place {}
-foreach inst [$block getInsts] {
-    set start_master([$inst getName]) [[$inst getMaster] getName]
-    set start_place([$inst getName]) [$inst getLocation]
-}
-index_registers
+record_start
 
 # -----------------------------------------------------------------------------
 # Patched D pins

@@ -20,14 +20,7 @@ report_corners $report start
 
 source [file join [file dirname [info script]] eco_edit.tcl]
 
-set physical [list $TAP_CELL {*}$FILL_CELLS]
-array set start_master {}
-array set start_place {}
-foreach inst [$block getInsts] {
-    set start_master([$inst getName]) [[$inst getMaster] getName]
-    set start_place([$inst getName]) [$inst getLocation]
-}
-index_registers
+record_start
 
 proc layout_net {spec} {
     global block
