@@ -686,3 +686,12 @@ keeps 12 ps without it. It reroutes and extracts again, and then repairs
 what remains at both corners, with a hold margin of 8 ps. Each of its edits
 legalizes only new and resized cells and reroutes only the nets that they
 touch.
+
+12.7 Functional ECO of release 1.2
+----------------------------------
+
+Release 1.2 keeps the layout of release 1.1 and adds the logic of its
+change as a functional ECO: no start cell may be moved, removed or
+resized, at most 400 cells may be added, and the outline, pins, pin order
+and clock trees stay as they are. Every target of this section holds on the
+ECO layout too. The ECO plan gives the method and its checks.
