@@ -47,6 +47,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 28  ``72399cc``   ECO, sign-off       +38.7    0        +14.7  n/a      0     n/a       ``r13_eco``
 29  ``b4ab87d``   ECO, sign-off       +38.7    0        +9.2   n/a      0     17,555    ``r13_eco``
 30  ``281d2d0``   ECO, sign-off       +38.7    0        +14.7  n/a      0     17,555    ``r13_eco``
+31  ``89d324a``   ECO, sign-off       +55.4    0        +11.1  n/a      0     17,555    ``r13_eco``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -81,7 +82,9 @@ command's slack.
 Runs 28 to 30 are the release 1.2 ECO on the database of run 26, each judged
 by the sign-off command on ``signoff/dpoa_eco.toml`` without the function
 group; their rows give the flow's figures after the ECO stage, whose
-incremental global routes report no overflow of their own.
+incremental global routes report no overflow of their own. Run 31 is the
+whole sign-off of run 30's layout with the bench patch, and its row gives
+the sign-off command's slack.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
