@@ -144,7 +144,7 @@ was rewired; the link tree's mean arrival reads 0.5 ps later at SS in
 Run 31 (``89d324a``, the layout of run 30 with the bench patch in) ran the
 whole command on the ECO configuration with ``--record``, which wrote the
 ECO's figures into ``runs/signoff.csv``. It ended SIGNOFF PASS, 31 passed,
-``antenna`` and ``levels`` not applicable, in 37 minutes on 12 cores.
+``antenna`` and ``levels`` not applicable, in 24 minutes on 12 cores.
 
 .. code-block:: text
 
