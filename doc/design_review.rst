@@ -428,8 +428,41 @@ The saturating counters and the revision field of release 1.2 are made as a
 functional ECO on the routed database of release 1.1. One review worked
 concrete cases against the requirements, the specification and interface
 document as changed for release 1.2, the ECO plan, the RTL patch and the
-patch logic, without the RTL of the block. The table gives each finding with
-its case and how it was closed.
+patch logic, without the RTL of the block. The cases below were worked and
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Worked values
+     - Covered by
+   * - Counter steps at the limit
+     - ``BAD_PACKET_COUNT`` at 0xFFFE and 0xFFFF with steps 0, 1 and 2;
+       ``SDP_DROP_COUNT`` from 0xFFFB with steps 0 to 4, and 0xFFFC + 4,
+       0xFFFD + 3, 0xFFFE + 2, 0xFFFF + 4; the step-1 counters with the
+       enable low at 0xFFFF and 0xFFFE, and behind a clock gate
+     - saturation run; ``equiv``
+   * - Reset in mid-step
+     - reset and an event in one cycle, reset released with an event
+       pending, capture with the reset pin low
+     - saturation run (resets in mid-traffic); ``equiv``
+   * - W1C and an event at saturation
+     - the event flops are not gated by the counters, so a write of one and
+       an event in the same or a neighbouring cycle set the bit as before
+     - saturation run (each of the twelve bits)
+   * - ``VERSION``
+     - a setup-phase read gives 0x00010120 and the access phase holds it; a
+       write and byte strobes leave bit 8 alone; 0x005 to 0x007 match,
+       0x804 does not
+     - registers run; ``equiv``
+   * - Timing of the new paths
+     - counter QN to its own D through four cells at least; the core reset
+       path in one core_clk period; the APB decode within its budget
+     - ``slack`` in every mode
+
+The table below gives each finding with its case and how it was closed.
 
 .. list-table::
    :header-rows: 1
@@ -545,3 +578,15 @@ its case and how it was closed.
        Both drawn mutants in the new logic are caught.
      - ``bench`` saturation run; fault ``overflow_count_wraps``; ``mutants``
        (27 of 30, 18 of 20)
+   * - F13
+     - The mutants drawn on the patched RTL leave one survivor that the
+       released draw did not hold: 109, bit 2 of the read pointer's value in
+       a link reset forced to 0 before the reset age reaches its third edge,
+       instead of held.
+     - weakness
+     - Open. It shows only in a link reset shorter than three edges while
+       reads are under way, which the reset synchronizer's stretch makes
+       rare and which no run of the bench produces; its proof did not
+       finish. It is in logic that the ECO does not touch. No better test
+       was written for release 1.2.
+     - Not covered
