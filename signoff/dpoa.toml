@@ -260,11 +260,13 @@ says    = "rising edges, expected 1"
 needs   = ["build/dpoa/scan_stitch.v", "build/dpoa/scan_chains.json"]
 
 # Timed capture: the core switch's functional leg rises 560 ps late, so its
-# pulses leave it as runts at both corners
+# pulses leave it as runts at both corners. The clock-tree checkpoint is held
+# too, since a copy of a project over 3 GB lacks it and the chain record
+# would otherwise be remade from the placement.
 [[fault]]
 name    = "timed_capture_runt"
 build   = "make -o \"$(pwd -P)/build/dpoa/final.odb\" capture-sdf && python3 tests/faults/narrow_pulse.py build/dpoa/final.v build/netlist_sim/timed/slow.sdf build/netlist_sim/timed/fast.sdf"
-command = "make -o \"$(pwd -P)/build/dpoa/final.odb\" -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" capture-sim-timed SIM_THREADS=1"
+command = "make -o \"$(pwd -P)/build/dpoa/final.odb\" -o \"$(pwd -P)/build/dpoa/cts.odb\" -o \"$(pwd -P)/build/dpoa/scan_stitch.odb\" capture-sim-timed SIM_THREADS=1"
 says    = "ps, below"
 needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef", "build/dpoa/final.v", "build/dpoa/scan_chains_ordered.json"]
 release = true
