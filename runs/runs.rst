@@ -48,6 +48,8 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 29  ``b4ab87d``   ECO, sign-off       +38.7    0        +9.2   n/a      0     17,555    ``r13_eco``
 30  ``281d2d0``   ECO, sign-off       +38.7    0        +14.7  n/a      0     17,555    ``r13_eco``
 31  ``89d324a``   ECO, sign-off       +55.4    0        +11.1  n/a      0     17,555    ``r13_eco``
+32  ``89d324a``   release attempt     +55.4    0        +11.1  n/a      0     17,555    ``r14_release``
+33  ``9029c87``   release 1.2         +55.4    0        +11.1  n/a      0     17,555    ``r14_release``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -84,7 +86,10 @@ by the sign-off command on ``signoff/dpoa_eco.toml`` without the function
 group; their rows give the flow's figures after the ECO stage, whose
 incremental global routes report no overflow of their own. Run 31 is the
 whole sign-off of run 30's layout with the bench patch, and its row gives
-the sign-off command's slack.
+the sign-off command's slack. Runs 32 and 33 rebuilt both layouts from fresh
+clones with identical final DEFs; run 32's release run failed a fault's
+command, which ``9029c87`` mends, and run 33 is release 1.2. Their rows give
+the ECO's figures from the sign-off command.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated

@@ -11,11 +11,16 @@ specification is `doc/specification.rst`, with the ports and registers in
 
 ![Routed layout of release 1.1](runs/r12_routed.png)
 
-**Release 1.2** is commit `RELEASE12`. It makes the twelve event counters stop
+**Release 1.2** is commit `9029c87`. It makes the twelve event counters stop
 at 0xFFFF instead of wrapping, and `VERSION` read the revision 0x01
 (0x00010120), as a functional ECO on the routed database of release 1.1: 279
 cells added, none removed, moved or resized (`doc/eco.rst`,
-`runs/r13_eco.rst`). RELEASE12_STATUS
+`runs/r13_eco.rst`). Release 1.2 is **signed off**: on a fresh clone of that
+commit, `make signoff` ended SIGNOFF PASS on both configurations,
+`signoff/dpoa.toml` (release 1.1's layout, rebuilt) and
+`signoff/dpoa_eco.toml` (the ECO), every own script passed on both layouts,
+and `signoff run --release` and then `signoff run --record` ended SIGNOFF PASS on each (run
+33, `runs/r14_release.rst`).
 
 ![Cells added by the release 1.2 ECO](runs/r13_eco_cells.png)
 
@@ -39,7 +44,7 @@ makes the ECO's layout and hand-off views from it into `build/dpoa_eco`;
 `signoff/dpoa_eco.toml` for release 1.2.
 
 The table gives each target of the specification against the figures of
-release 1.0 (run 19), release 1.1 (run 27) and release 1.2 (run RUN12) in
+release 1.0 (run 19), release 1.1 (run 27) and release 1.2 (run 33) in
 `runs/runs.rst`. Rows marked "sign-off" are the sign-off command's figures;
 the others come from the project's own scripts on the same layout. Figures
 that involve the SRAMs are estimates, because their timing views are typical
@@ -55,7 +60,7 @@ only.
 | Placed cells (taps and fill aside) | about 50,000 | 52,858 | 50,248 | 50,527 | sign-off `placement` |
 | Standard-cell area | reported | 10,606.0 um2 | 10,455.3 um2 | 10,480.3 um2 | sign-off `placement` |
 | Power at TT, sustained workload | reported | 55.49 mW | 55.44 mW | 55.44 mW | sign-off `power` |
-| Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | 108.84 Gb/s | GBPS12 | sign-off `bench` |
+| Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | 108.84 Gb/s | 108.84 Gb/s | sign-off `bench` |
 | Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2 | 30,824.7 um2 (171.936 x 179.280 um) | 30,824.7 um2, outline, pins and pin order unchanged | sign-off `goals`, `frozen` |
 | Utilization at the floorplan | 56 % | 56.10 % | 56.10 % | 56.10 % | `make targets` |
 | Aspect ratio | 1.0 to 1.3 | 1.043 | 1.043 | 1.043 | `make targets` |
@@ -152,7 +157,14 @@ since; they are now locked. Release 1.2's change is a patch in `eco/`
 applied to copies. The outline was fixed at RTL freeze at 171.936 x 179.280
 um and is a locked goal.
 
-RELEASE12_CLOSED
+Closed in release 1.2: the saturating counters and the revision field, as
+an ECO that adds 279 cells to release 1.1's layout and moves, removes or
+resizes none; every check of the sign-off command on the ECO configuration,
+with the patched bench on the patched RTL and on both netlists (the
+saturation run included) and the patched synthesis as the reference of
+`equiv`; every own script on the ECO layout; and every target of the table
+above. Nothing stands in `signoff/pending`.
+
 
 Closed in release 1.1: every check of the sign-off command in func, shift
 and capture at SS and FF, the capture-mode simulations (zero delay and with
@@ -187,7 +199,11 @@ Other points that are open or were not checked:
 - Mutants 12, 13, 14 and 97 survive. No port shows them in a zero-delay
   simulation, and their proofs did not finish; `doc/design_review.rst`,
   section 4, gives the reason for each. The command catches 27 of 30 over all
-  modules and 19 of 20 in control logic.
+  modules and 19 of 20 in control logic. On the patched RTL of release 1.2
+  the same four survive (numbered 13, 14, 15 and 97 there), with 109, a bit
+  of the crossing buffer's read pointer in a short link reset, for which no
+  better test was written (`doc/design_review.rst`, section 6, F13); that
+  draw catches 27 of 30 and 18 of 20.
 - The bench's pacing check for too few data words arms only where a ring
   holds many words (the discards run), and the SDP latency in core cycles is
   exact only while the framer writes every cycle.
