@@ -165,7 +165,6 @@ saturation run included) and the patched synthesis as the reference of
 `equiv`; every own script on the ECO layout; and every target of the table
 above. Nothing stands in `signoff/pending`.
 
-
 Closed in release 1.1: every check of the sign-off command in func, shift
 and capture at SS and FF, the capture-mode simulations (zero delay and with
 the routed block's delays), the hand-off views with their read-back check,
