@@ -20,6 +20,10 @@ module dpoa_clocking_tb;
   localparam int CAPTURE_WAIT = 25000;
   localparam int RUN_WINDOW   = 200000;
 
+  // Least functional cycles from the edge at which the switch's first stage
+  // takes scan_en low to the first capture pulse, which later budgets assume
+  localparam int LEAST_CYCLES = 3;
+
   logic       core_clk;
   logic       lnk_clk;
   logic       pclk;
@@ -38,6 +42,10 @@ module dpoa_clocking_tb;
   logic        monitor_enable;
   logic [63:0] power_up_draw;
   int unsigned scan_clk_edges;
+  int unsigned core_windows;
+  int unsigned lnk_windows;
+  int          least_core_cycles;
+  int          least_lnk_cycles;
 
   // ----------------------------------------------------------------------------
   // Clocks
@@ -120,6 +128,20 @@ module dpoa_clocking_tb;
     .enable (monitor_enable)
   );
 
+  dpoa_capture_latency #(
+    .PERIOD (2 * CORE_HALF)
+  ) u_core_latency (
+    .first_stage (u_core_occ.u_switch.functional_first),
+    .root_clk    (core_root)
+  );
+
+  dpoa_capture_latency #(
+    .PERIOD (2 * LNK_HALF)
+  ) u_lnk_latency (
+    .first_stage (u_lnk_occ.u_switch.functional_first),
+    .root_clk    (lnk_root)
+  );
+
   // ----------------------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------------------
@@ -150,6 +172,24 @@ module dpoa_clocking_tb;
     end
     if (mode != "func") begin
       check(u_pclk_mux.scan_request === 1'b1, $sformatf("%s: pclk scan request", mode));
+    end
+  endtask
+
+  // First pulse of a window against the first stage's edge
+  task automatic check_latency(input string domain, input bit edge_seen, input bit pulse_seen, input int cycles,
+                               input int unsigned wanted, inout int unsigned windows, inout int least);
+    check(edge_seen, $sformatf("capture, %s: the first stage never took scan_en low", domain));
+    if (wanted > 0 && edge_seen) begin
+      check(pulse_seen, $sformatf("capture, %s: no first pulse", domain));
+    end
+    if (wanted > 0 && edge_seen && pulse_seen) begin
+      check(cycles >= LEAST_CYCLES,
+            $sformatf("capture, %s: first pulse %0d cycles after the first stage took scan_en low, expected at least %0d",
+                      domain, cycles, LEAST_CYCLES));
+      if (windows == 0 || cycles < least) begin
+        least = cycles;
+      end
+      windows = windows + 1;
     end
   endtask
 
@@ -290,8 +330,16 @@ module dpoa_clocking_tb;
     lnk_mark  = u_lnk_sink.rises;
     apb_mark  = u_apb_sink.rises;
     #($urandom_range(SCAN_HALF - 1000, 1));
+    u_core_latency.start();
+    u_lnk_latency.start();
     scan_en = 1'b0;
     #(CAPTURE_WAIT);
+    u_core_latency.stop();
+    u_lnk_latency.stop();
+    check_latency("core", u_core_latency.edge_seen, u_core_latency.pulse_seen, u_core_latency.cycles(), core_wanted,
+                  core_windows, least_core_cycles);
+    check_latency("link", u_lnk_latency.edge_seen, u_lnk_latency.pulse_seen, u_lnk_latency.cycles(), lnk_wanted,
+                  lnk_windows, least_lnk_cycles);
     check_count("capture, core pulses", u_core_sink.rises - core_mark, core_wanted);
     check_count("capture, link pulses", u_lnk_sink.rises - lnk_mark, lnk_wanted);
     check_count("capture, pclk root before its pulse", u_apb_sink.rises - apb_mark, 0);
@@ -359,10 +407,14 @@ module dpoa_clocking_tb;
   // ----------------------------------------------------------------------------
 
   initial begin
-    monitor_enable = 1'b0;
-    scan_clk_edges = 0;
-    passed         = 0;
-    failed         = 0;
+    monitor_enable    = 1'b0;
+    scan_clk_edges    = 0;
+    core_windows      = 0;
+    lnk_windows       = 0;
+    least_core_cycles = 0;
+    least_lnk_cycles  = 0;
+    passed            = 0;
+    failed            = 0;
 
     power_up(!$test$plusargs("x_start"));
     enter_test();
@@ -370,8 +422,13 @@ module dpoa_clocking_tb;
     pattern(2'd1, 2'd2);
     pattern(2'd2, 2'd0);
     pattern(2'd3, 2'd2);
+    pattern(2'd1, 2'd3);
     shift(8, 2'd0, 2'd0);
     leave_test();
+
+    check(core_windows > 0 && lnk_windows > 0, "capture: no first pulse was timed in one of the domains");
+    $display("first pulse after the first stage: least %0d core cycles in %0d windows, %0d link cycles in %0d windows",
+             least_core_cycles, core_windows, least_lnk_cycles, lnk_windows);
 
     failed = failed + u_core_sink.runts + u_lnk_sink.runts + u_apb_sink.runts;
     finish_bench("clocking");

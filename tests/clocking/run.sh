@@ -39,6 +39,7 @@ cat > "$out/controllers.f" <<LIST
 $root/tests/clocking/dpoa_clocking_tb.sv
 $root/tests/clocking/dpoa_clock_source.sv
 $root/tests/clocking/dpoa_clock_monitor.sv
+$root/tests/clocking/dpoa_capture_latency.sv
 $out/rtl/dpoa_occ.sv
 $out/rtl/dpoa_clock_mux.sv
 $out/rtl/dpoa_clock_gate.sv
@@ -83,6 +84,19 @@ for seed in 1 2 3 4 5 6 7 8; do
   run controllers.f dpoa_clocking_tb "$seed"
 done
 run controllers.f dpoa_clocking_tb 9 +x_start
+
+# Least count to the first capture pulse over the controller runs
+awk '/^first pulse after the first stage: least/ {
+       if ($12 > 0 && (core_windows == 0 || $8 < core)) core = $8 + 0
+       if ($18 > 0 && (link_windows == 0 || $14 < link)) link = $14 + 0
+       core_windows += $12
+       link_windows += $18
+     }
+     END {
+       core_text = core_windows ? sprintf("%d core cycles in %d windows", core, core_windows) : "no core window timed"
+       link_text = link_windows ? sprintf("%d link cycles in %d windows", link, link_windows) : "no link window timed"
+       print "clocking: least count from the first stage to the first capture pulse, " core_text ", " link_text
+     }' "$out"/dpoa_clocking_tb.*.log
 
 for seed in 1 2 3; do
   run reset.f dpoa_reset_sync_tb "$seed"
