@@ -20,7 +20,7 @@ SIGNOFF_OUT    := $(ROOT)/build/signoff
 # Function
 # -----------------------------------------------------------------------------
 
-.PHONY: bench test-model clocking
+.PHONY: bench test-model clocking clocking-faults
 
 # Testbench on the RTL, every run
 bench:
@@ -30,9 +30,16 @@ bench:
 test-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-# Clock controllers and reset synchronizers, all seeds
+# Clock controllers and reset synchronizers, all seeds. FAULT names a patch in
+# tests/cases/clocking, which some run must then catch.
 clocking:
-	BUILD=$(ROOT)/build tests/clocking/run.sh '$(call run_sim,{list},{top},{seed})'
+	BUILD=$(ROOT)/build tests/clocking/run.sh '$(call run_sim,{list},{top},{seed})' $(FAULT)
+
+# Every planted clocking fault
+clocking-faults:
+	for patch in tests/cases/clocking/*.patch; do \
+	    $(MAKE) --no-print-directory clocking FAULT=$$(basename $$patch .patch) || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Continuous integration
