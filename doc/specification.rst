@@ -89,6 +89,28 @@ controller's own gate has its test enable tied low and is held open in
 ``func`` because ``scan_mode`` is 0, so a rising ``scan_en`` never lets an
 extra functional pulse through.
 
+Timing budgets that start from the fall of ``scan_en`` rely on a least
+handover time in each controller. The handover takes the functional edges
+listed below, where E1 is the edge at which the switch's first synchronizer
+stage takes ``scan_en`` low.
+
+===== ============================================================
+Edge  Event
+===== ============================================================
+E1    First synchronizer stage takes ``scan_en`` low
+E2    ``functional_selected`` is set
+E3    Pulse count is loaded into the window
+E4    First capture pulse
+E5    Second capture pulse (N of 2 or 3)
+===== ============================================================
+
+The first capture pulse must therefore leave the controller no earlier than 3
+functional cycles after the first edge that samples ``scan_en`` low at the
+synchronizer's input (3.53 ns on ``core_clk`` and 4.80 ns on ``lnk_clk``).
+This holds for both controllers and every pulse count. Where the first stage
+resolves late at that edge, E1 is the next edge and the count is 4 cycles. A
+budget must take 3 cycles as the least.
+
 2.3 Modes
 ---------
 
