@@ -164,7 +164,7 @@ eco_layout = $(E)/final.odb $(E)/scan_chains.json $(E)/scan_chains_ordered.json 
 
 # GDS, hand-off views and the own scripts, through the targets of flow.mk
 ECO_OWN_CHECKS := scan-sim capture-sim capture-sim-timed reset-sim targets check-chains check-views \
-                  exceptions scan-enable-proof
+                  exceptions scan-enable-proof scan-enable-timing
 
 eco-gds: $(eco_layout)
 	$(eco_make) gds handoff route-image

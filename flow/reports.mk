@@ -48,3 +48,28 @@ $(RPT_DIR)/scan_enable_proof.rpt: $(B)/final.odb $(ROOT)/scripts/scan_enable_pro
 
 .PHONY: scan-enable-proof
 scan-enable-proof: $(RPT_DIR)/scan_enable_proof.rpt
+
+# -----------------------------------------------------------------------------
+# Scan enable timing
+# -----------------------------------------------------------------------------
+
+# Both edges of scan_en from its port to every pin that it reaches, with the
+# capture and shift constraints in one timer session per corner
+SCAN_ENABLE_CORNERS := slow fast
+
+# $(1) corner
+define scan_enable_timing
+$(RPT_DIR)/scan_enable_timing_$(1).rpt: $(B)/final.odb $(B)/final.spef $(ROOT)/scripts/scan_enable_timing.tcl \
+                                        $(ROOT)/constraints/dpoa_capture.sdc $(ROOT)/constraints/dpoa_shift.sdc \
+                                        $(ROOT)/constraints/dpoa_common.sdc $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_domains.tcl
+	mkdir -p $(RPT_DIR) $(LOG_DIR)
+	rm -f $$@.tmp
+	STAGE_IN=$(B)/final CORNER=$(1) REPORT=$$@.tmp \
+	    $$(call run_layout,$(ROOT)/scripts/scan_enable_timing.tcl,$(LOG_DIR)/scan_enable_timing_$(1).log) > /dev/null; \
+	    status=$$$$?; cat $$@.tmp 2>/dev/null; \
+	    if [ $$$$status -ne 0 ]; then tail -3 $(LOG_DIR)/scan_enable_timing_$(1).log; exit 1; fi; mv $$@.tmp $$@
+endef
+$(foreach corner,$(SCAN_ENABLE_CORNERS),$(eval $(call scan_enable_timing,$(corner))))
+
+.PHONY: scan-enable-timing
+scan-enable-timing: $(foreach corner,$(SCAN_ENABLE_CORNERS),$(RPT_DIR)/scan_enable_timing_$(corner).rpt)
