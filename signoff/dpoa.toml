@@ -228,6 +228,13 @@ command = "make -o \"$(pwd -P)/build/dpoa/final.odb\" scan-enable-proof THREADS=
 says    = "is excepted, but its cell has no SE pin"
 needs   = ["build/dpoa/final.odb"]
 
+# scan_en timing: the rise timed against the shift edge of its own cycle
+[[fault]]
+patch   = "tests/faults/scan_enable_short_shift.patch"
+command = "make -o \"$(pwd -P)/build/dpoa/final.odb\" scan-enable-timing THREADS=2"
+says    = "classes miss their budget"
+needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef"]
+
 # ----------------------------------------------------------------------------
 # Faults of the netlist simulations
 # ----------------------------------------------------------------------------
