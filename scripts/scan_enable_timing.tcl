@@ -21,18 +21,22 @@ proc fail {message} {
 # Budgets
 # -----------------------------------------------------------------------------
 
-# Tester sequence and controller cycles. scan_en moves between input_earliest
-# and input_latest (ps) after the start of a scan_clk cycle. capture_cycles
-# is the number of cycles from the fall to the pclk capture pulse,
-# shift_cycles from the rise to the shift edge that R1 times, and
-# unload_cycles from the rise to the first unload edge. In functional cycles
-# from the synchronizer input: window_cycles to the first capture pulse,
+# Tester sequence and controller cycles. scan_en moves only in a scan_clk
+# cycle that has no pulse, between input_earliest and input_latest (ps) after
+# its start. fall_gap is the cycles from the last load edge to the start of
+# the fall's cycle, capture_cycles from there to the pclk capture pulse, and
+# rise_gap from that pulse to the start of the rise's cycle. shift_cycles
+# counts from the rise's cycle to the shift edge that R1 times, and
+# unload_cycles to the first unload edge. In functional cycles from the
+# synchronizer input: window_cycles to the first capture pulse,
 # handover_cycles until the switch may open its scan leg, and release_cycles
 # to the last capture pulse.
 set SEQUENCE {
     input_earliest       0.0
     input_latest      4500.0
+    fall_gap               1
     capture_cycles         3
+    rise_gap               1
     shift_cycles           1
     unload_cycles          2
     window_cycles          3
@@ -64,7 +68,7 @@ set CHECKS {
     F2 fall max capture {se/pclk te/pclk}
        {$capture_cycles * $scan_period - $input_latest - $capture_mean}
     F3 fall min shift   {se/core te/core se/lnk te/lnk se/pclk te/pclk head latch/core latch/lnk}
-       {-$input_earliest - $shift_mean}
+       {-$fall_gap * $scan_period - $input_earliest - $shift_mean}
     R1 rise max shift   {se/core te/core se/lnk te/lnk se/pclk te/pclk head}
        {$shift_cycles * $scan_period - $input_latest - $shift_mean}
     R1 rise max shift   {tail}
@@ -74,9 +78,9 @@ set CHECKS {
         + $scan_leg_early - $shift_mean}
     R3 rise min capture {se/core te/core se/lnk te/lnk}
        {$input_latest - $input_earliest + $sync_fall_late + $release_cycles * $period
-        - $sync_clock_early - $capture_cycles * $scan_period}
+        - $sync_clock_early - ($capture_cycles + $rise_gap) * $scan_period}
     R4 rise min capture {se/pclk te/pclk}
-       {-$input_earliest - $capture_mean}
+       {-$rise_gap * $scan_period - $input_earliest - $capture_mean}
 }
 
 # Clock at the pins of each domain, by mode
@@ -353,12 +357,18 @@ proc class_size {class} {
 # Counts against the netlist
 # -----------------------------------------------------------------------------
 
+# The budgets count from rising edges, so a falling-edge scan cell (the
+# kit's SDFL) would need its own class.
 set scan_cells 0
+set falling_cells 0
 set clock_gates 0
 set switch_gates {}
 foreach inst [$block getInsts] {
     if {[is_scan_cell $inst]} {
         incr scan_cells
+        if {[string match "SDFL*" [[$inst getMaster] getName]]} {
+            incr falling_cells
+        }
     } elseif {[is_clock_gate $inst]} {
         incr clock_gates
         if {[root_of [$inst getName]] ne ""} {
@@ -392,6 +402,9 @@ foreach {domain count} $SCAN_CHAINS {
 }
 
 set count_errors {}
+if {$falling_cells != 0} {
+    lappend count_errors "$falling_cells falling-edge scan cells, which no class times"
+}
 if {$se_pins != $scan_cells} {
     lappend count_errors "scan_en reaches SE of $se_pins cells, the netlist has $scan_cells scan cells"
 }
@@ -668,6 +681,7 @@ foreach class [lsort [array names members]] {
     puts $report [format "  %-12s %6d" $class [class_size $class]]
 }
 puts $report [format "  %-44s %6d" "scan cells in the netlist" $scan_cells]
+puts $report [format "  %-44s %6d" "of them falling-edge scan cells" $falling_cells]
 puts $report [format "  %-44s %6d" "clock gates in the netlist" $clock_gates]
 puts $report [format "  %-44s %6d" "of them switch gates with TE tied low" [llength $switch_gates]]
 puts $report [format "  %-44s %6d" "scan chains" $chains]
