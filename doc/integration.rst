@@ -157,15 +157,68 @@ pulse counts, in this sequence:
 2. Shift at up to 100 MHz. Hold ``scan_core_pulses`` and ``scan_lnk_pulses``
    at the wanted counts (0, 1 or 2; 3 gives 2) during the shift, because the
    pclk tree, on ``scan_clk``, loads them at every edge.
-3. With ``scan_clk`` low, lower ``scan_en``. Each controller synchronizes the
-   fall in its own domain, hands its tree to the functional leg and passes
-   the programmed pulses of core_clk and lnk_clk. Keep ``scan_clk`` low until
-   both have given their pulses (the capture-mode simulation waits 25 ns),
-   and only then give one ``scan_clk`` pulse where the pclk domain must
-   capture.
-4. Raise ``scan_en`` with ``scan_clk`` low, wait for the switches to return
+3. After the last load edge, let one ``scan_clk`` cycle pass without a
+   pulse, and lower ``scan_en`` in the next cycle that has no pulse. Each
+   controller synchronizes the fall in its own domain, hands its tree to the
+   functional leg and passes the programmed pulses of core_clk and lnk_clk.
+   Give no ``scan_clk`` pulse for at least three cycles after the one in
+   which ``scan_en`` fell (the capture-mode simulation waits 25 ns), and only
+   then give one ``scan_clk`` pulse where the pclk domain must capture.
+4. Let the cycle after that pulse pass without a pulse, raise ``scan_en`` in
+   it, give no pulse in the next cycle either, so that the switches return
    to ``scan_clk`` (12 ns in the simulation), and unload by shifting, which
    loads the next pattern.
+
+5.1 Tester timing of scan_en
+----------------------------
+
+The tester's cycle k starts at S\ :sub:`k` = k x 10 ns, whether or not it
+carries a ``scan_clk`` pulse. As for every north input, a cycle start is
+taken at the mean arrival of ``scan_clk`` at the registers, which is the
+mean insertion of the ``scan_clk`` tree (290.6 ps at SS and 185.7 ps at FF,
+section 3) after the edge at the pin. A ``scan_clk`` pulse is high for at
+most 5 ns. The table gives the rules that the timing of ``scan_en`` rests on.
+
+========================================= ==================================
+Rule                                      Value
+========================================= ==================================
+Change of ``scan_en``                     only in a cycle without a pulse,
+                                          0 to 4.5 ns after its start
+Last load edge to the fall's cycle        at least 1 cycle (S\ :sub:`0` to
+                                          S\ :sub:`1`)
+Fall's cycle to the pclk capture pulse    at least 3 cycles (25.5 ns after
+                                          the latest fall)
+Capture pulse to the rise's cycle         at least 1 cycle
+Rise's cycle to the first unload edge     at least 2 cycles (15.5 ns after
+                                          the latest rise)
+========================================= ==================================
+
+The capture window needs no more tester time than this. Each controller
+gives its first pulse no earlier than three functional cycles after its
+synchronizer takes the fall (specification, section 2.2), and its last one
+within six cycles of the fall reaching the synchronizer, so the window of
+the link domain closes about 10 ns after the fall, before the pclk capture
+pulse. ``make scan-enable-timing`` times both edges of ``scan_en`` against
+these rules at SS and FF on the routed layout, from the port to every SE and
+TE pin, the chain ends, the switches' synchronizer inputs and their scan
+latches. The worst slack of each check is given below for release 1.1 (run
+34); release 1.2 differs by 4 ps at most.
+
+===== ====================================================== ========== ==========
+Check Edge and pins                                          SS         FF
+===== ====================================================== ========== ==========
+F1    fall, core and link SE and TE, before the first pulse  +2518.4 ps +2980.9 ps
+F2    fall, pclk SE and TE, before the capture pulse         +23.79 ns  +24.48 ns
+F3    fall, every SE, TE, chain head and scan latch, after   +10.11 ns  +10.04 ns
+      the last load edge (hold)
+R1    rise, every SE, TE and chain end, before the next      +266.4 ps  +483.8 ps
+      cycle's edge (the scan_out tails; SE and TE +3.71 ns)
+R2    rise, switch hand-over to ``scan_clk`` before the      +7.68 ns   +8.38 ns
+      first unload edge
+R3    rise, core and link SE and TE, after the last pulse    +25.76 ns  +25.82 ns
+      (hold)
+R4    rise, pclk SE and TE, after the capture pulse (hold)   +10.55 ns  +10.26 ns
+===== ====================================================== ========== ==========
 
 6. Power
 ========
