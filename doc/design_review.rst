@@ -416,10 +416,9 @@ requirements alone. The table gives each fault with its worked case.
      - No mode times ``scan_en`` settling at every SE pin before the first
        capture pulse.
      - minor
-     - Open. The controllers pulse only after their synchronizers and the
-       switch hand-over, several core cycles after ``scan_en`` falls, which
-       is not checked by any timing run.
-     - Not covered
+     - Open until release 1.3, which times both edges of ``scan_en`` at
+       every pin it reaches against the tester's rules (section 7).
+     - ``make scan-enable-timing`` (run 34)
 
 6. Review of the release 1.2 ECO
 ================================
@@ -590,3 +589,110 @@ The table below gives each finding with its case and how it was closed.
        finish. It is in logic that the ECO does not touch. No better test
        was written for release 1.2.
      - Not covered
+
+7. Review of the scan_en timing plan
+====================================
+
+Release 1.3 times both edges of ``scan_en`` from its port to every pin that
+it reaches, against budgets drawn from the controllers' least window and the
+tester's sequence. One review worked concrete cases against the
+requirements, the specification and that plan before the script was run on
+the layouts. The cases below passed as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Worked
+     - Covered by
+   * - Shortest window
+     - the first stage takes the fall at E1, E2 sets the select, E3 loads
+       the count and E4 gives the first pulse, 3 cycles (3.53 ns core,
+       4.80 ns link); late resolution only lengthens it
+     - controller testbench (least count 3 in both domains); fault
+       ``selected_from_first_stage``
+   * - SE late against the synchronizer, and early
+     - F1 takes the pin late and the synchronizer early; an early pin is
+       bounded by F3 at the fall and R3 at the rise
+     - F1, F3, R3
+   * - A clock gate whose TE lags its SE pins
+     - the tree is low from the last load pulse to E4, so the gate's latch
+       is open and TE must settle by E4 at the gate; at the rise TE is
+       timed against E5
+     - F1, R3 (TE classes)
+   * - pclk flops on ``scan_clk``
+     - fall before the capture pulse, rise after it
+     - F2, R4
+   * - Capture pulse and unload edge
+     - at least 3 cycles from the fall leave the link window about 15 ns;
+       2 cycles from the rise cover the link hand-over of about 11.6 ns,
+       and 1 cycle does not
+     - R2, R3
+   * - Chain ends at the rise
+     - the tail from ``scan_en`` to ``scan_out`` has 10 - 4.5 - 4.5 - 0.3 =
+       0.7 ns at SS against the next cycle's strobe
+     - R1 (tails)
+
+The table below gives each finding with its case and how it was closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - The planned sequence changed ``scan_en`` in a cycle that carries a
+       pulse, up to 4.5 ns into a pulse of 5 ns. At the rise the core
+       switch's request to return to ``scan_clk`` then lands 2.6 to 4.9 ns
+       into the capture pulse, its latch opens on that pulse's falling
+       edge, and only the latch delay against the skew at the scan-leg gate
+       keeps a runt off the tree.
+     - fault
+     - ``scan_en`` changes only in a cycle without a pulse: the fall one
+       cycle after the last load edge, the rise one cycle after the capture
+       pulse, with at least 2 cycles to the first unload edge (integration
+       notes, section 5.1).
+     - F3, R2, R4 with the gaps of the sequence
+   * - S2
+     - The hold check at the last load edge left out the chain heads (SI of
+       each chain's first flop behind the AND with ``scan_in``) and the D
+       inputs of the switches' scan latches.
+     - fault
+     - Both are classes of F3, with their counts (16 and 2).
+     - F3 (heads +10.31 ns, latches +10.54 ns at SS)
+   * - S3
+     - A window requirement measured from ``scan_en`` passes a controller
+       with one synchronizer stage fewer, because the synchronizer's input
+       waits for the scan latch.
+     - weakness
+     - The requirement counts from the edge at which the first stage takes
+       the fall (specification, section 2.2), and the assertion is
+       triggered there.
+     - controller testbench; fault ``selected_from_first_stage``
+   * - S4
+     - A rule of 0 to 4.5 ns after a cycle start has no reference, and read
+       at the pin it is early by the ``scan_clk`` insertion.
+     - weakness
+     - The integration notes give the reference (the mean arrival at the
+       registers, 290.6 ps at SS and 185.7 ps at FF after the pin); with
+       S1's fix the hold checks have about 10 ns.
+     - integration notes, section 5.1
+   * - S5
+     - Falling-edge scan flops would take their last load and their capture
+       half a pulse later than the budgets assume.
+     - fault if any exist
+     - The layouts have none. The script counts them and fails on any.
+     - ``make scan-enable-timing`` (0 falling-edge scan cells)
+   * - S6
+     - R3 left out the wait for the scan latch, and F1 the hold time of the
+       first stage.
+     - minor
+     - With S1's fix the fall comes while the latch is open, so no wait
+       remains. The first stage's hold (a few ps) is not taken from F1,
+       whose least slack is +2518.4 ps.
+     - F1, R3
