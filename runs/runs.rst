@@ -50,6 +50,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 31  ``89d324a``   ECO, sign-off       +55.4    0        +11.1  n/a      0     17,555    ``r13_eco``
 32  ``89d324a``   release attempt     +55.4    0        +11.1  n/a      0     17,555    ``r14_release``
 33  ``9029c87``   release 1.2         +55.4    0        +11.1  n/a      0     17,555    ``r14_release``
+34  ``a97e7de``   scan_en timing      +55.4    0        +11.1  n/a      0     17,555    ``r15_scan_enable``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -90,6 +91,9 @@ the sign-off command's slack. Runs 32 and 33 rebuilt both layouts from fresh
 clones with identical final DEFs; run 32's release run failed a fault's
 command, which ``9029c87`` mends, and run 33 is release 1.2. Their rows give
 the ECO's figures from the sign-off command.
+
+Run 34 timed ``scan_en`` on the unchanged layouts of runs 26 and 30, and its
+row repeats release 1.2's figures.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
