@@ -37,7 +37,7 @@
   ],
   "bench": {
     "top": "dpoa_tb",
-    "files": ["tb/dpoa_tb_pkg.sv", "tb/dpoa_lane_checker.sv", "tb/dpoa_tb.sv"],
+    "files": ["tb/dpoa_tb_pkg.sv", "tb/dpoa_metastability_pkg.sv", "tb/dpoa_lane_checker.sv", "tb/dpoa_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

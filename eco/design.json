@@ -37,7 +37,7 @@
   ],
   "bench": {
     "top": "dpoa_tb",
-    "files": ["build/dpoa_eco/src/tb/dpoa_tb_pkg.sv", "build/dpoa_eco/src/tb/dpoa_lane_checker.sv", "build/dpoa_eco/src/tb/dpoa_tb.sv"],
+    "files": ["build/dpoa_eco/src/tb/dpoa_tb_pkg.sv", "build/dpoa_eco/src/tb/dpoa_metastability_pkg.sv", "build/dpoa_eco/src/tb/dpoa_lane_checker.sv", "build/dpoa_eco/src/tb/dpoa_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -16,6 +16,7 @@ module dpoa_lane_checker (
 );
 
   import dpoa_tb_pkg::*;
+  import dpoa_metastability_pkg::*;
 
   typedef enum int {OFF, RESET, WAIT_START, RUN} mode_t;
 
@@ -112,6 +113,7 @@ module dpoa_lane_checker (
     any_set = (sample[0] | sample[1] | sample[2] | sample[3]) != '0;
     cycles++;
     if ($realtime - pin_time < 0.02) pin_close = 1;
+    if (metastability::late_at("u_lnk_rst_sync", pin_time)) pin_close = 1;
     edge_time = $realtime;
 
     if (!enable) begin

@@ -8,6 +8,7 @@
 module dpoa_tb;
 
   import dpoa_tb_pkg::*;
+  import dpoa_metastability_pkg::*;
 
   // ==========================================================================
   // Clocks
@@ -151,6 +152,7 @@ module dpoa_tb;
   bit      run_ready = 0;
 
   task automatic finish_run();
+    metastability::finish();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -310,6 +312,8 @@ module dpoa_tb;
     core_edge++;
     if (core_edge == core_fall_edge + 1 && $realtime - core_fall_time < CLOSE_NS) core_fall_close = 1;
     if (core_edge == core_rise_edge + 1 && $realtime - core_rise_time < CLOSE_NS) core_rise_close = 1;
+    if (metastability::late_at("u_core_rst_sync", core_fall_time)) core_fall_close = 1;
+    if (metastability::late_at("u_core_rst_sync", core_rise_time)) core_rise_close = 1;
     core_edge_time = $realtime;
 
     if (accepted && core_in_reset_sampled()) begin
@@ -605,6 +609,8 @@ module dpoa_tb;
     pclk_edge++;
     if (pclk_edge == apb_fall_edge + 1 && $realtime - apb_fall_time < CLOSE_NS) apb_fall_close = 1;
     if (pclk_edge == apb_rise_edge + 1 && $realtime - apb_rise_time < CLOSE_NS) apb_rise_close = 1;
+    if (metastability::late_at("u_apb_rst_sync", apb_fall_time)) apb_fall_close = 1;
+    if (metastability::late_at("u_apb_rst_sync", apb_rise_time)) apb_rise_close = 1;
     pclk_edge_time = $realtime;
     if (!scan_mode && apb_ready === 1'b1
         && in_reset_sampled(pclk_edge, apb_fall_edge, apb_rise_edge, apb_low, apb_fall_close, apb_rise_close)) begin
