@@ -20,7 +20,7 @@ SIGNOFF_OUT    := $(ROOT)/build/signoff
 # Function
 # -----------------------------------------------------------------------------
 
-.PHONY: bench test-model clocking
+.PHONY: bench test-model clocking metastability
 
 # Testbench on the RTL, every run
 bench:
@@ -33,6 +33,18 @@ test-model:
 # Clock controllers and reset synchronizers, all seeds
 clocking:
 	BUILD=$(ROOT)/build tests/clocking/run.sh '$(call run_sim,{list},{top},{seed})'
+
+# Every bench run with synchronizer first stages that resolve late. The
+# sign-off command's bench may not bind into the design, so these run beside
+# it. METASTABILITY_ARGS adds plusargs, such as +metastability_seed=2.
+METASTABILITY_ARGS ?=
+metastability_run   = python3 $(ROOT)/tests/metastability/run.py \
+                      --models "$(sort $(wildcard $(ROOT)/sim/macros/*.sv)) $(SEQ_MODELS)" \
+                      --simulator '$(call run_bench,{list},{top},1,{plusargs})'
+
+metastability:
+	$(metastability_run) --design design.json --model tb/dpoa_metastability.sv \
+	    --out $(ROOT)/build/metastability $(METASTABILITY_ARGS)
 
 # -----------------------------------------------------------------------------
 # Continuous integration

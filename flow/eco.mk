@@ -37,7 +37,8 @@ $(ECO_RTL): $(ECO_SRC)/sources.done ;
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: eco-sources eco-bench eco-run eco-synth eco-patch eco-final eco-gds eco-own-checks eco-picture
+.PHONY: eco-sources eco-bench eco-run eco-metastability eco-synth eco-patch eco-final eco-gds eco-own-checks \
+        eco-picture
 
 eco-sources: $(ECO_SRC)/sources.done
 
@@ -67,6 +68,11 @@ eco-run: $(ECO_SRC)/sources.done
 	    status=$$?; \
 	    grep -h '^BENCH' $(ECO_RUN_DIR)/$(BENCH_RUN).log; \
 	    test $$status -eq 0 && test "$$(tail -n 1 $(ECO_RUN_DIR)/$(BENCH_RUN).log)" = "BENCH PASS"
+
+# Every run of the patched bench with late-resolving synchronizer stages
+eco-metastability: $(ECO_SRC)/sources.done
+	$(metastability_run) --design eco/design.json --model $(ECO_SRC)/tb/dpoa_metastability.sv \
+	    --out $(E)/metastability $(METASTABILITY_ARGS)
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL

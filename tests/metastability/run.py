@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# run.py
+# Bench runs with late-resolving synchronizer stages
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import pathlib
+import shlex
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+TIMEOUT_S = 600
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="design JSON whose bench and runs are taken")
+    parser.add_argument("--model", required=True, help="file that binds the model into the synchronizers")
+    parser.add_argument("--models", default="", help="cell and macro models, separated by spaces")
+    parser.add_argument("--simulator", required=True,
+                        help="command line with {list}, {top} and {plusargs} in place of a file list, top and plusargs")
+    parser.add_argument("--out", required=True, help="folder for the file list and logs")
+    parser.add_argument("plusargs", nargs="*", help="added to every run, such as +metastability_seed=2")
+    return parser.parse_args()
+
+
+# Sources, with the model after its package
+def file_list(design, model, models):
+    bench = [str(ROOT / name) for name in design["bench"]["files"]]
+    package = next((i for i, name in enumerate(bench) if name.endswith("dpoa_metastability_pkg.sv")), None)
+    if package is None:
+        sys.exit("metastability: the bench lists no dpoa_metastability_pkg.sv")
+    bench.insert(package + 1, str((ROOT / model).resolve()))
+    rtl = [str(ROOT / name) for name in design["files"]]
+    return models + rtl + bench
+
+
+# A run passes on a last printed line of BENCH PASS and a summary with late
+# resolutions. The simulator's own messages go to the error stream.
+def judge(output):
+    lines = [line for line in output.splitlines() if line.strip()]
+    summary = [line for line in lines if line.startswith("METASTABILITY")]
+    if any(line.startswith("BENCH FAIL") for line in lines):
+        return "FAIL", next(line for line in lines if line.startswith("BENCH FAIL"))
+    if not lines or lines[-1] != "BENCH PASS":
+        return "FAIL", "no BENCH PASS at the end: " + (lines[-1] if lines else "empty log")
+    if not summary or not summary[-1].startswith("METASTABILITY seed"):
+        return "FAIL", "the model did not act: " + (summary[-1] if summary else "no summary line")
+    return "PASS", summary[-1]
+
+
+def main():
+    arguments = parse_arguments()
+    design = json.loads((ROOT / arguments.design).read_text())
+    out = pathlib.Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    models = arguments.models.split()
+    sources = file_list(design, arguments.model, models)
+    for name in sources:
+        if not pathlib.Path(name).is_file():
+            sys.exit(f"metastability: missing source {name}")
+    listing = out / "bench.f"
+    listing.write_text("\n".join(sources) + "\n")
+
+    # Every run of the bench
+    failures = 0
+    for entry in design["bench"]["plusargs"]:
+        name = entry.lstrip("+").replace(" +", ",")
+        plusargs = " ".join([entry] + arguments.plusargs)
+        command = arguments.simulator.format(list=shlex.quote(str(listing)), top=design["bench"]["top"],
+                                             plusargs=plusargs)
+        log_path = out / f"{name}.log"
+        try:
+            result = subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True,
+                                    timeout=TIMEOUT_S)
+            output = result.stdout
+            messages = result.stderr
+        except subprocess.TimeoutExpired as expired:
+            output = expired.stdout or ""
+            if isinstance(output, bytes):
+                output = output.decode(errors="replace")
+            output += f"timed out after {TIMEOUT_S} s\n"
+            messages = ""
+        log_path.write_text(messages + output)
+        verdict, text = judge(output)
+        failures += verdict != "PASS"
+        print(f"{verdict}  {name:<60} {text}")
+
+    total = len(design["bench"]["plusargs"])
+    print(f"metastability: {total - failures} of {total} runs passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
