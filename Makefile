@@ -20,7 +20,7 @@ SIGNOFF_OUT    := $(ROOT)/build/signoff
 # Function
 # -----------------------------------------------------------------------------
 
-.PHONY: bench test-model clocking clocking-faults
+.PHONY: bench test-model clocking clocking-faults metastability
 
 # Testbench on the RTL, every run
 bench:
@@ -40,6 +40,18 @@ clocking-faults:
 	for patch in tests/cases/clocking/*.patch; do \
 	    $(MAKE) --no-print-directory clocking FAULT=$$(basename $$patch .patch) || exit 1; \
 	done
+
+# Every bench run with synchronizer first stages that resolve late. The
+# sign-off command's bench may not bind into the design, so these run beside
+# it. METASTABILITY_ARGS adds plusargs, such as +metastability_seed=2.
+METASTABILITY_ARGS ?=
+metastability_run   = python3 $(ROOT)/tests/metastability/run.py \
+                      --models "$(sort $(wildcard $(ROOT)/sim/macros/*.sv)) $(SEQ_MODELS)" \
+                      --simulator '$(call run_bench,{list},{top},1,{plusargs})'
+
+metastability:
+	$(metastability_run) --design design.json --model tb/dpoa_metastability.sv \
+	    --out $(ROOT)/build/metastability $(METASTABILITY_ARGS)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
