@@ -1760,7 +1760,10 @@ module dpoa_tb;
       end
     join
     if (data !== 32'h44504F41) fail($sformatf("%s: ID read across the reset gives %08x", what, data));
-    if (!at_time(apb_done_time, apb_ready_time)) begin
+    // Where the domain enters reset one edge late (specification, section
+    // 2.4), the access may still complete at the edge before the entry.
+    if (!at_time(apb_done_time, apb_ready_time)
+        && !(apb_fall_close && apb_done_time < apb_fall_time + 3.0 * pclk_period)) begin
       fail($sformatf("%s: APB access completes at %0.1f ns, not at the first edge out of reset (%0.1f ns)",
                      what, apb_done_time, apb_ready_time));
     end
