@@ -134,6 +134,10 @@ module dpoa_scan_tb;
   logic core_root;
   logic lnk_root;
   logic pclk_root;
+  logic core_first_d;
+  logic core_first_clk;
+  logic lnk_first_d;
+  logic lnk_first_clk;
 
   `include "roots.svh"
 
@@ -580,6 +584,219 @@ module dpoa_scan_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Capture windows over start phases
+  // --------------------------------------------------------------------------
+
+  // Shift edges that load the pulse counts ahead of each window, and that
+  // close its pulse trains behind it
+  localparam int  SWEEP_EDGES      = 4;
+  localparam real MARGIN_TOLERANCE = 0.5;
+
+  longint  core_port_rise;
+  longint  lnk_port_rise;
+  longint  scan_port_fall;
+  bit      core_first_waiting;
+  bit      lnk_first_waiting;
+  bit      core_first_measured;
+  bit      lnk_first_measured;
+  realtime core_first_change;
+  realtime lnk_first_change;
+  realtime core_first_margin;
+  realtime lnk_first_margin;
+
+  initial begin
+    core_port_rise      = 0;
+    lnk_port_rise       = 0;
+    scan_port_fall      = 0;
+    core_first_waiting  = 1'b0;
+    lnk_first_waiting   = 1'b0;
+    core_first_measured = 1'b0;
+    lnk_first_measured  = 1'b0;
+  end
+
+  always @(posedge core_clk) core_port_rise = longint'($realtime);
+  always @(posedge lnk_clk)  lnk_port_rise  = longint'($realtime);
+  always @(negedge scan_clk) scan_port_fall = longint'($realtime);
+
+  // First stage D against the next CLK edge
+  always @(core_first_d) begin
+    if (core_first_d === CORE_FIRST_D_RISES) begin
+      core_first_change  = $realtime;
+      core_first_waiting = 1'b1;
+    end
+  end
+
+  always @(posedge core_first_clk) begin
+    if (core_first_waiting) begin
+      core_first_margin   = $realtime - core_first_change;
+      core_first_measured = 1'b1;
+      core_first_waiting  = 1'b0;
+    end
+  end
+
+  always @(lnk_first_d) begin
+    if (lnk_first_d === LNK_FIRST_D_RISES) begin
+      lnk_first_change  = $realtime;
+      lnk_first_waiting = 1'b1;
+    end
+  end
+
+  always @(posedge lnk_first_clk) begin
+    if (lnk_first_waiting) begin
+      lnk_first_margin   = $realtime - lnk_first_change;
+      lnk_first_measured = 1'b1;
+      lnk_first_waiting  = 1'b0;
+    end
+  end
+
+  function automatic longint modulo(input longint value, input longint period);
+    return ((value % period) + period) % period;
+  endfunction
+
+  function automatic longint distance(input longint value, input longint period);
+    longint folded;
+    folded = modulo(value, period);
+    return (folded > period / 2) ? period - folded : folded;
+  endfunction
+
+  // Both ports run on a 1 ps grid with periods that share a factor of 8, so
+  // the phase of the named domain is met exactly and the other one's within
+  // 4 ps, at the earliest time that allows both.
+  task automatic wait_for_phase(input int window);
+    longint now;
+    longint first;
+    longint candidate;
+    longint best;
+    longint best_error;
+    longint exact_period;
+    longint other_period;
+    longint exact_target;
+    longint other_target;
+    if (WINDOW_LNK_EXACT[window]) begin
+      exact_period = 2 * LNK_HALF;
+      other_period = 2 * CORE_HALF;
+      exact_target = lnk_port_rise + WINDOW_LNK_PHASE[window];
+      other_target = core_port_rise + WINDOW_CORE_PHASE[window];
+    end else begin
+      exact_period = 2 * CORE_HALF;
+      other_period = 2 * LNK_HALF;
+      exact_target = core_port_rise + WINDOW_CORE_PHASE[window];
+      other_target = lnk_port_rise + WINDOW_LNK_PHASE[window];
+    end
+    now        = longint'($realtime);
+    first      = now + modulo(exact_target - now, exact_period);
+    best       = first;
+    best_error = other_period;
+    for (int step = 0; step < other_period && best_error > 4; step++) begin
+      candidate = first + step * exact_period;
+      if (distance(candidate - other_target, other_period) < best_error) begin
+        best       = candidate;
+        best_error = distance(candidate - other_target, other_period);
+      end
+    end
+    check(best_error <= 4, $sformatf("window %0d: no time meets both phases, nearest %0d ps off", window + 1, best_error));
+    #(best - now);
+  endtask
+
+  task automatic report_first_stage(input int window, input string domain, input bit measured, input realtime margin,
+                                    input bit rises);
+    check(measured, $sformatf("window %0d: the %s first stage saw no D change ahead of a CLK edge", window + 1, domain));
+    if (!measured) return;
+    $display("window %0d %s first stage: D %s %0.1f ps before CLK, planned %0.1f",
+             window + 1, domain, rises ? "rises" : "falls", margin, WINDOW_MARGIN[window]);
+    check(margin >= WINDOW_MARGIN[window] - MARGIN_TOLERANCE && margin <= WINDOW_MARGIN[window] + MARGIN_TOLERANCE,
+          $sformatf("window %0d: %s first stage D %0.1f ps before CLK, planned %0.1f from the SDF",
+                    window + 1, domain, margin, WINDOW_MARGIN[window]));
+  endtask
+
+  // One capture at the window's phases, judged on its pulses alone: the
+  // chains are not loaded, so no data is predicted.
+  task automatic sweep_window(input int window);
+    int unsigned core_pulses;
+    int unsigned lnk_pulses;
+    int unsigned marks [6];
+    longint      fall;
+    longint      core_phase;
+    longint      lnk_phase;
+    string       pattern;
+    core_pulses = WINDOW_CORE_PULSES[window];
+    lnk_pulses  = WINDOW_LNK_PULSES[window];
+    pattern     = $sformatf("%0d/%0d window %0d", core_pulses, lnk_pulses, window + 1);
+
+    // Counts, then arming
+    scan_core_pulses = 2'(core_pulses);
+    scan_lnk_pulses  = 2'(lnk_pulses);
+    shift(0, SWEEP_EDGES);
+    check(core_count === 2'(core_pulses) && lnk_count === 2'(lnk_pulses),
+          $sformatf("window %0d: controllers take pulse counts %b and %b, ports give %0d and %0d",
+                    window + 1, core_count, lnk_count, core_pulses, lnk_pulses));
+
+    // Capture at the planned phases
+    wait_for_phase(window);
+    marks = '{u_core_root_monitor.rises, u_lnk_root_monitor.rises, u_pclk_root_monitor.rises,
+              u_core_sink_monitor.rises, u_lnk_sink_monitor.rises, u_pclk_sink_monitor.rises};
+    u_core_root_monitor.mark();
+    u_lnk_root_monitor.mark();
+    u_core_sink_monitor.mark();
+    u_lnk_sink_monitor.mark();
+    u_core_port_monitor.mark();
+    u_lnk_port_monitor.mark();
+    core_first_waiting  = 1'b0;
+    lnk_first_waiting   = 1'b0;
+    core_first_measured = 1'b0;
+    lnk_first_measured  = 1'b0;
+    monitor_enable      = 1'b1;
+    scan_en             = 1'b0;
+    fall       = longint'($realtime);
+    core_phase = modulo(fall - core_port_rise, 2 * CORE_HALF);
+    lnk_phase  = modulo(fall - lnk_port_rise, 2 * LNK_HALF);
+    $display("window %0d capture %0d/%0d at %0d ps: scan_en falls %0d ps after core_clk, %0d ps after lnk_clk and %0d ps after scan_clk",
+             window + 1, core_pulses, lnk_pulses, fall, core_phase, lnk_phase, fall - scan_port_fall);
+    check(distance(core_phase - WINDOW_CORE_PHASE[window], 2 * CORE_HALF) <= (WINDOW_LNK_EXACT[window] ? 4 : 0) &&
+          distance(lnk_phase - WINDOW_LNK_PHASE[window], 2 * LNK_HALF) <= (WINDOW_LNK_EXACT[window] ? 0 : 4),
+          $sformatf("window %0d: phases %0d and %0d ps, planned %0d and %0d", window + 1, core_phase, lnk_phase,
+                    WINDOW_CORE_PHASE[window], WINDOW_LNK_PHASE[window]));
+    #(CAPTURE_WAIT);
+    check(dut.\u_core_occ.u_switch.u_scan_latch .Q === 1'b0, $sformatf("window %0d: core switch is still on scan_clk", window + 1));
+    check(dut.\u_lnk_occ.u_switch.u_scan_latch .Q === 1'b0, $sformatf("window %0d: link switch is still on scan_clk", window + 1));
+    scan_en = 1'b1;
+    #(REARM_WAIT);
+    monitor_enable = 1'b0;
+
+    check_count($sformatf("capture %s, core root", pattern), u_core_root_monitor.rises - marks[0], core_pulses);
+    check_count($sformatf("capture %s, link root", pattern), u_lnk_root_monitor.rises - marks[1], lnk_pulses);
+    check_count($sformatf("capture %s, pclk root", pattern), u_pclk_root_monitor.rises - marks[2], 0);
+    check_count($sformatf("capture %s, core sink", pattern), u_core_sink_monitor.rises - marks[3], core_pulses);
+    check_count($sformatf("capture %s, link sink", pattern), u_lnk_sink_monitor.rises - marks[4], lnk_pulses);
+    check_count($sformatf("capture %s, pclk sink", pattern), u_pclk_sink_monitor.rises - marks[5], 0);
+    if (WINDOW_PROBE[window] == 1) begin
+      report_first_stage(window, "core", core_first_measured, core_first_margin, CORE_FIRST_D_RISES);
+    end
+    if (WINDOW_PROBE[window] == 2) begin
+      report_first_stage(window, "lnk", lnk_first_measured, lnk_first_margin, LNK_FIRST_D_RISES);
+    end
+
+    // Pulse trains, closed by the next shift edge
+    shift(0, SWEEP_EDGES);
+    if (u_core_sink_monitor.rises - marks[3] == core_pulses + SWEEP_EDGES) begin
+      check_train("core_root", pattern, core_pulses, CORE_HALF, CORE_SHORTEST_HIGH, CORE_SHORTEST_LOW,
+                  u_core_root_monitor.mark_fall, u_core_root_monitor.rise_log, u_core_root_monitor.fall_log,
+                  u_core_port_monitor.rise_log);
+      check_train("core_sink", pattern, core_pulses, CORE_HALF, CORE_SHORTEST_HIGH, CORE_SHORTEST_LOW,
+                  u_core_sink_monitor.mark_fall, u_core_sink_monitor.rise_log, u_core_sink_monitor.fall_log,
+                  u_core_port_monitor.rise_log);
+    end
+    if (u_lnk_sink_monitor.rises - marks[4] == lnk_pulses + SWEEP_EDGES) begin
+      check_train("lnk_root", pattern, lnk_pulses, LNK_HALF, LNK_SHORTEST_HIGH, LNK_SHORTEST_LOW,
+                  u_lnk_root_monitor.mark_fall, u_lnk_root_monitor.rise_log, u_lnk_root_monitor.fall_log,
+                  u_lnk_port_monitor.rise_log);
+      check_train("lnk_sink", pattern, lnk_pulses, LNK_HALF, LNK_SHORTEST_HIGH, LNK_SHORTEST_LOW,
+                  u_lnk_sink_monitor.mark_fall, u_lnk_sink_monitor.rise_log, u_lnk_sink_monitor.fall_log,
+                  u_lnk_port_monitor.rise_log);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -599,6 +816,9 @@ module dpoa_scan_tb;
       capture_pattern(0, 2);
       capture_pattern(0, 0);
       capture_pattern(2, 1);
+      for (int window = 0; window < WINDOWS; window++) begin
+        sweep_window(window);
+      end
     end else begin
       check(1'b0, $sformatf("unknown test %s", test));
     end

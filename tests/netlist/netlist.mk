@@ -25,7 +25,7 @@ routed_inputs = --netlist $(B)/final.v --chains $(B)/scan_chains_ordered.json
 # delays and the fast corner with its early ones.
 TIMED_DIR   := $(NETLIST_SIM_DIR)/timed
 timed_sdf    = $(TIMED_DIR)/slow.sdf $(TIMED_DIR)/fast.sdf
-timed_inputs = $(routed_inputs) --sinks $(TIMED_DIR)/slow.sinks \
+timed_inputs = $(routed_inputs) --sinks $(TIMED_DIR)/slow.sinks --liberty $(LIB_FILES) \
                --corner slow:max:$(TIMED_DIR)/slow.sdf --corner fast:min:$(TIMED_DIR)/fast.sdf
 
 # The timer runs beside the simulations, so it takes half the flow's threads.

@@ -170,6 +170,19 @@ def pair_table(chains):
 # clock gate's GCLK, with the scan leg. Its output net is the root of the tree.
 SWITCHES = {"core": "u_core_occ.u_switch", "lnk": "u_lnk_occ.u_switch", "pclk": "u_pclk_mux"}
 
+# Stages of each controller's switch, of which the first samples scan_en.
+# Synthesis names them after the register that it mapped, so the suffix
+# varies.
+SWITCH_STAGE = r"u_{domain}_occ\.u_switch\.functional_{stage}\$\w+"
+FIRST_STAGE = SWITCH_STAGE.replace("{stage}", "first")
+
+
+def switch_stage(text, domain, stage):
+    names = re.findall(rf"^\s*\S+\s+\\({SWITCH_STAGE.format(domain=domain, stage=stage)}) ", text, re.M)
+    if len(names) != 1:
+        fail(f"{len(names)} {stage} stages of the {domain} switch in the netlist")
+    return names[0]
+
 
 def net_readers(text, net):
     pattern = re.compile(rf"\.(\w+)\(\s*{re.escape(net)}\s*\)")
@@ -192,6 +205,11 @@ def root_table(text):
         root = pin_net(text, readers[0][0], "Y")
         name = escaped(root[1:].strip()) if root.startswith("\\") else root
         lines.append(f"assign {domain}_root = dut.{name};")
+
+    for domain in ("core", "lnk"):
+        first = escaped(switch_stage(text, domain, "first"))
+        lines.append(f"assign {domain}_first_d = dut.{first}.D;")
+        lines.append(f"assign {domain}_first_clk = dut.{first}.CLK;")
     return "\n".join(lines) + "\n"
 
 

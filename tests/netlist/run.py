@@ -5,12 +5,16 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import re
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+import arrivals
+from prepare import FIRST_STAGE
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
@@ -26,10 +30,15 @@ SCOPE = "dpoa_scan_tb.dut"
 CELLTYPE = re.compile(r'(\(CELLTYPE "[A-Za-z0-9]+_ASAP7_75t)_(L|SL)"')
 INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(.*?)\)\s*$")
 WIDTH = re.compile(r"\(WIDTH .*?\((posedge|negedge) (\w+)\)+ \(([-\d.]*):([-\d.]*):([-\d.]*)\)\)")
-TRAIN = re.compile(r"^train (\w+) capture (\d/\d): (\d+) pulses, high ([\d.]+), low ([\d.]+|-), "
-                   r"period ([\d.]+|-), gap before ([\d.]+), after ([\d.]+), insertion ([-\d.]+) ps$")
-SYNCHRONIZER_FIRST = re.compile(r"u_\w+_sync\.first_stage")
+TRAIN = re.compile(r"^train (?P<point>\w+) capture (?P<pattern>\d/\d)(?: window (?P<window>\d+))?: "
+                   r"(?P<pulses>\d+) pulses, high (?P<high>[\d.]+), low (?P<low>[\d.]+|-), period (?P<period>[\d.]+|-), "
+                   r"gap before (?P<before>[\d.]+), after (?P<after>[\d.]+), insertion (?P<insertion>[-\d.]+) ps$")
+WINDOW = re.compile(r"^window (\d+) capture (\d/\d) at (\d+) ps: scan_en falls (\d+) ps after core_clk, (\d+) ps after "
+                    r"lnk_clk and (\d+) ps after scan_clk$")
+PROBE = re.compile(r"^window (\d+) (core|lnk) first stage: D (rises|falls) ([-\d.]+) ps before CLK, planned ([-\d.]+)$")
+SYNCHRONIZER_FIRST = re.compile(r"u_\w+_sync\.first_stage|u_\w+_occ\.u_switch\.functional_first")
 JUDGED_FROM = re.compile(r"^timing checks judged from (\d+) ps$", re.M)
+PICK = {"min": 0, "typ": 1, "max": 2}
 
 
 def fail(message):
@@ -116,16 +125,16 @@ def load_sinks(path):
     return sinks
 
 
-
-
 # The cell models exist for RVT only, so the copy names the RVT twin of every
 # cell, as the netlist copy does. Each domain's shortest high and low phase
 # is the largest width check that the timer wrote for the clock pins below
 # that domain's root, which it took from the cell libraries at the pin's slew.
-def map_sdf(source, target, sinks, delays):
+# The delays of the paths into the switches' first stages are collected on
+# the way.
+def map_sdf(source, target, sinks, delays, collector):
     if not source.is_file():
         fail(f"no SDF at {source}")
-    pick = {"min": 0, "typ": 1, "max": 2}[delays]
+    pick = PICK[delays]
     limits = {(domain, phase): 0.0 for domain in DOMAINS for phase in ("high", "low")}
     instance = None
     checks = 0
@@ -147,6 +156,8 @@ def map_sdf(source, target, sinks, delays):
                     phase = "high" if match.group(1) == "posedge" else "low"
                     limits[(domain, phase)] = max(limits[(domain, phase)], value)
                     checks += 1
+            else:
+                collector.feed(instance, line)
             writer.write(line)
     for key, value in limits.items():
         if value <= 0.0:
@@ -154,16 +165,131 @@ def map_sdf(source, target, sinks, delays):
     return limits, checks
 
 
+# ----------------------------------------------------------------------------
+# Capture windows over start phases
+# ----------------------------------------------------------------------------
+
+# A phase is the time from a rising edge of the clock at its port to the
+# fall of scan_en at its port, and the periods are the bench's.
+BENCH_TEXT = (HERE / "dpoa_scan_tb.sv").read_text()
+PERIODS = {domain: 2 * int(re.search(rf"localparam int {domain.upper()}_HALF\s*=\s*(\d+);", BENCH_TEXT).group(1))
+           for domain in ("core", "lnk")}
+SPREAD = 8
+SPREAD_PULSES = [(2, 2), (1, 2), (2, 1), (1, 1), (2, 0), (0, 2), (2, 2), (1, 1)]
+PROBE_PULSES = {"core": [(2, 2), (1, 2)], "lnk": [(2, 2), (2, 1)]}
+PROBE_OTHER = {"core": [0.3, 0.8], "lnk": [0.55, 0.05]}
+SIMULATOR_STEP = 1.0
+
+
+# The paths from scan_en to the D pin of each switch's first stage and from
+# the domain's clock port to its CLK pin
+def first_stage_paths(netlist_file, liberty):
+    if not liberty:
+        fail("the timed run needs the cell libraries (--liberty) to follow paths through the SDF")
+    try:
+        arcs, outputs = arrivals.read_cells(liberty)
+        netlist = arrivals.Netlist(netlist_file.read_text(), outputs)
+        paths = {}
+        for domain in PERIODS:
+            first = netlist.find(FIRST_STAGE.format(domain=domain))
+            paths[domain] = (first,
+                             arrivals.Paths(netlist, arcs, "scan_en", (first, "D")),
+                             arrivals.Paths(netlist, arcs, f"{domain}_clk", (first, "CLK")))
+    except (arrivals.PathError, OSError) as error:
+        fail(f"switch first stages: {error}")
+    return paths
+
+
+def first_stage_timing(corner, paths, collector):
+    probes = {}
+    for domain, (first, data, clock) in paths.items():
+        try:
+            data_at = arrivals.arrival(data, collector, (first, "D"), "fall")
+            clock_at = arrivals.arrival(clock, collector, (first, "CLK"), "rise")["rise"]
+        except arrivals.PathError as error:
+            fail(f"{corner} corner, {domain} first stage: {error}")
+        edges = [edge for edge, time in data_at.items() if time is not None]
+        if len(edges) != 1 or clock_at is None:
+            fail(f"{corner} corner, {domain} first stage: the scan_en fall reaches D as {edges or 'nothing'}")
+        edge = edges[0]
+        key = (first, "SETUP", "posedge" if edge == "rise" else "negedge", "D", "posedge", "CLK")
+        if key not in collector.checks:
+            fail(f"{corner} corner: the SDF has no setup check of D {edge} at {first}")
+        probe = {"first": first, "edge": edge, "data": data_at[edge], "clock": clock_at,
+                 "setup": collector.checks[key]}
+        probe["phase"] = round(probe["clock"] - probe["setup"] - probe["data"]) % PERIODS[domain]
+        print(f"netlist sim: {corner} corner, {first}: the scan_en fall reaches D ({edge}) at "
+              f"{probe['data']:.1f} ps, the {domain}_clk rise reaches CLK at {probe['clock']:.1f} ps, setup "
+              f"{probe['setup']:.2f} ps, so scan_en falls at phase {probe['phase']} ps for the setup edge")
+        probes[domain] = probe
+    return probes
+
+
+# Margin of D ahead of the CLK edge that a phase gives, folded into one period
+def margin(probe, phase, period):
+    value = (probe["clock"] - probe["data"] - phase) % period
+    return value - period if value > period / 2 else value
+
+
+# Eight windows spread over both periods, the link's order shuffled against
+# the core's, then for each domain one window with the first stage's D
+# exactly at its setup limit and one half way into it. The bench makes the
+# named domain's phase exact and moves the other by up to 4 ps, because both
+# ports run on a 1 ps grid and the two periods share a factor of 8.
+def plan_windows(probes):
+    windows = []
+    for index in range(SPREAD):
+        core = round((index + 0.5) * PERIODS["core"] / SPREAD)
+        lnk = round(((3 * index + 5) % SPREAD + 0.5) * PERIODS["lnk"] / SPREAD)
+        windows.append({"core": core, "lnk": lnk, "pulses": SPREAD_PULSES[index], "exact": "core",
+                        "probe": None, "margin": 0.0})
+    for domain, probe in probes.items():
+        other = "lnk" if domain == "core" else "core"
+        for number, wanted in enumerate((probe["setup"], math.floor(probe["setup"] / 2))):
+            phase = round(probe["clock"] - wanted - probe["data"]) % PERIODS[domain]
+            windows.append({domain: phase, other: round(PROBE_OTHER[domain][number] * PERIODS[other]),
+                            "pulses": PROBE_PULSES[domain][number], "exact": domain, "probe": domain,
+                            "margin": margin(probe, phase, PERIODS[domain])})
+    return windows
+
+
+def svh_list(values):
+    return "'{" + ", ".join(values) + "}"
+
+
 # Limits of zero are left to the zero-delay bench, which takes its own
-def timing_header(limits=None):
+def timing_header(limits=None, windows=(), probes=None):
     lines = [f"localparam bit  TIMED           = 1'b{int(limits is not None)};"]
     for domain in DOMAINS:
         for phase in ("high", "low"):
             name = f"{domain.upper()}_{phase.upper()}_LIMIT"
             value = limits[(domain, phase)] if limits else 0.0
             lines.append(f"localparam real {name:<15} = {value:.2f};")
+
+    # A zero-delay run has no windows, and its tables keep one idle entry
+    table = list(windows) or [{"core": 0, "lnk": 0, "pulses": (0, 0), "exact": "core", "probe": None, "margin": 0.0}]
+    size = len(table)
+    probe_code = {None: "0", "core": "1", "lnk": "2"}
+    margins = [f"{window['margin']:.2f}" for window in table]
+    lines += [
+        f"localparam int  WINDOWS = {len(windows)};",
+        f"localparam int  WINDOW_CORE_PHASE  [{size}] = {svh_list(str(window['core']) for window in table)};",
+        f"localparam int  WINDOW_LNK_PHASE   [{size}] = {svh_list(str(window['lnk']) for window in table)};",
+        f"localparam int  WINDOW_CORE_PULSES [{size}] = {svh_list(str(window['pulses'][0]) for window in table)};",
+        f"localparam int  WINDOW_LNK_PULSES  [{size}] = {svh_list(str(window['pulses'][1]) for window in table)};",
+        f"localparam bit  WINDOW_LNK_EXACT   [{size}] = {svh_list(str(int(window['exact'] == 'lnk')) for window in table)};",
+        f"localparam int  WINDOW_PROBE       [{size}] = {svh_list(probe_code[window['probe']] for window in table)};",
+        f"localparam real WINDOW_MARGIN      [{size}] = {svh_list(margins)};",
+    ]
+    for domain in ("core", "lnk"):
+        rises = probes[domain]["edge"] == "rise" if probes else True
+        lines.append(f"localparam bit  {domain.upper()}_FIRST_D_RISES = 1'b{int(rises)};")
     return "\n".join(lines) + "\n"
 
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
 
 # One header line, then a row per violation with its time in ps first. Rows
 # ahead of the bench's start time and rows at synchronizer first stages are
@@ -182,12 +308,52 @@ def violations(path, start):
     return rows, failing
 
 
+# Violations by window of the run, cell and check, with the units that hold
+# the cells
+def group_violations(rows, start):
+    split = [row.split("\t") for row in rows]
+    for fields in split:
+        if len(fields) < 8:
+            fail(f"unreadable timing-check row: {fields!r}")
+    groups = {}
+    for fields in split:
+        time = float(fields[0])
+        name = fields[1].removeprefix(SCOPE + ".")
+        if time < start:
+            when = "mode entry"
+        elif SYNCHRONIZER_FIRST.search(name):
+            when = "first stage"
+        else:
+            when = "judged"
+        group = groups.setdefault((when, fields[2], fields[3]), {"rows": 0, "first": time, "last": time, "units": {}})
+        group["rows"] += 1
+        group["first"] = min(group["first"], time)
+        group["last"] = max(group["last"], time)
+        unit = name.rsplit(".", 1)[0] if "." in name else "top"
+        group["units"][unit] = group["units"].get(unit, 0) + 1
+    return groups
+
+
+def print_groups(corner, groups):
+    print(f"netlist sim: {corner} corner, timing-check violations by cell and check")
+    if not groups:
+        print("  none")
+        return
+    print(f"  {'when':<12}{'cell':<22}{'check':<8}{'rows':>5}{'from ps':>11}{'to ps':>11}  units")
+    for (when, cell, check), group in sorted(groups.items(), key=lambda item: (item[1]["first"], item[0])):
+        units = sorted(group["units"].items(), key=lambda item: -item[1])
+        shown = ", ".join(f"{unit} ({count})" for unit, count in units[:4])
+        if len(units) > 4:
+            shown += f" and {len(units) - 4} more"
+        print(f"  {when:<12}{cell:<22}{check:<8}{group['rows']:>5}{group['first']:>11.0f}{group['last']:>11.0f}  {shown}")
+
+
 def trains(log):
     found = {}
     for line in Path(log).read_text(errors="replace").splitlines():
         match = TRAIN.match(line)
         if match:
-            found.setdefault(match.group(1), []).append(match.groups())
+            found.setdefault(match.group("point"), []).append(match.groupdict())
     return found
 
 
@@ -198,25 +364,78 @@ def summary(corner, limits, found):
             continue
         domain = point.split("_")[0]
         entries = found[point]
-        highs = [float(entry[3]) for entry in entries]
-        lows = [float(entry[4]) for entry in entries if entry[4] != "-"]
-        befores = [float(entry[6]) for entry in entries]
-        afters = [float(entry[7]) for entry in entries]
-        insertions = [float(entry[8]) for entry in entries]
-        rows.append((corner, point, sum(int(entry[2]) for entry in entries), min(highs), limits[(domain, "high")],
+        highs = [float(entry["high"]) for entry in entries]
+        lows = [float(entry["low"]) for entry in entries if entry["low"] != "-"]
+        befores = [float(entry["before"]) for entry in entries]
+        afters = [float(entry["after"]) for entry in entries]
+        insertions = [float(entry["insertion"]) for entry in entries]
+        rows.append((corner, point, sum(int(entry["pulses"]) for entry in entries), min(highs), limits[(domain, "high")],
                      min(lows) if lows else None, limits[(domain, "low")], min(befores), min(afters),
                      sum(insertions) / len(insertions)))
     return rows
 
 
 def print_summary(rows):
-    print("netlist sim: capture pulses, shortest of every pattern (ps)")
+    print("netlist sim: capture pulses, shortest of every pattern and window (ps)")
     print(f"  {'corner':<7}{'point':<11}{'pulses':>7}{'high':>9}{'limit':>8}{'low':>9}{'limit':>8}"
           f"{'gap before':>12}{'gap after':>11}{'insertion':>11}")
     for corner, point, pulses, high, high_limit, low, low_limit, before, after, insertion in rows:
         low_text = f"{low:.1f}" if low is not None else "-"
         print(f"  {corner:<7}{point:<11}{pulses:>7}{high:>9.1f}{high_limit:>8.1f}{low_text:>9}{low_limit:>8.1f}"
               f"{before:>12.1f}{after:>11.1f}{insertion:>11.1f}")
+
+
+# Narrowest high and low phase of each domain over roots and sinks, and the
+# capture that gave it
+def print_narrowest(corner, limits, found):
+    print(f"netlist sim: {corner} corner, narrowest pulse of each domain (ps)")
+    print(f"  {'domain':<8}{'high':>8}{'limit':>8}  {'where':<24}{'low':>8}{'limit':>8}  where")
+    for domain in ("core", "lnk"):
+        entries = [(point, entry) for point in (f"{domain}_root", f"{domain}_sink") for entry in found.get(point, [])]
+        if not entries:
+            print(f"  {domain:<8}{'-':>8}")
+            continue
+
+        def where(point, entry):
+            return f"{point} {entry['pattern']}" + (f" window {entry['window']}" if entry["window"] else "")
+
+        high = min(entries, key=lambda item: float(item[1]["high"]))
+        lows = [item for item in entries if item[1]["low"] != "-"]
+        low = min(lows, key=lambda item: float(item[1]["low"])) if lows else None
+        low_text = f"{float(low[1]['low']):>8.1f}{limits[(domain, 'low')]:>8.1f}  {where(*low)}" if low else f"{'-':>8}"
+        print(f"  {domain:<8}{float(high[1]['high']):>8.1f}{limits[(domain, 'high')]:>8.1f}  {where(*high):<24}{low_text}")
+
+
+# Each window with its phases, its narrowest pulses, the first-stage margin
+# where one was probed, and the timing checks that failed from its scan_en
+# fall to the next window's
+def print_windows(corner, log, found, rows):
+    text = Path(log).read_text(errors="replace").splitlines()
+    seen = [match for match in (WINDOW.match(line) for line in text) if match]
+    probes = {int(match.group(1)): match for match in (PROBE.match(line) for line in text) if match}
+    checks = {}
+    falls = [(int(match.group(3)), int(match.group(1))) for match in seen]
+    for row in rows or []:
+        fields = row.split("\t")
+        before = [number for fall, number in falls if fall <= float(fields[0])]
+        if before:
+            unit = fields[1].removeprefix(SCOPE + ".").rsplit(".", 1)[0]
+            checks.setdefault(before[-1], []).append(f"{unit} {fields[3]}")
+    print(f"netlist sim: {corner} corner, capture windows (phases in ps from the port's rising edge to the scan_en fall)")
+    print(f"  {'window':<8}{'pulses':<8}{'core_clk':>9}{'lnk_clk':>9}{'scan_clk':>10}{'core high':>11}{'lnk high':>10}"
+          f"  {'first stage D before CLK':<26}timing checks")
+    for match in seen:
+        number = int(match.group(1))
+        highs = {}
+        for domain in ("core", "lnk"):
+            widths = [float(entry["high"]) for point in (f"{domain}_root", f"{domain}_sink")
+                      for entry in found.get(point, []) if entry["window"] == str(number)]
+            highs[domain] = f"{min(widths):.1f}" if widths else "-"
+        probe = probes.get(number)
+        note = f"{probe.group(2)} {probe.group(4)} (planned {probe.group(5)})" if probe else "-"
+        print(f"  {number:<8}{match.group(2):<8}{match.group(4):>9}{match.group(5):>9}{match.group(6):>10}"
+              f"{highs['core']:>11}{highs['lnk']:>10}  {note:<26}{', '.join(checks.get(number, [])) or '-'}")
+    return len(seen)
 
 
 # ----------------------------------------------------------------------------
@@ -245,7 +464,7 @@ def simulate(template, file_list, top, seed, extra, log, words=None, limit=TIME_
             failures += 1
             if failures > FAILURES_SHOWN:
                 continue
-        if line.startswith(("chain ", "capture ", "reset ", "train ", "check failed: ")) or "passed," in line:
+        if line.startswith(("chain ", "capture ", "reset ", "train ", "window ", "check failed: ")) or "passed," in line:
             print(f"  {line}")
     if failures > FAILURES_SHOWN:
         print(f"  ... and {failures - FAILURES_SHOWN} more failed checks in {log}")
@@ -261,32 +480,40 @@ def simulate(template, file_list, top, seed, extra, log, words=None, limit=TIME_
     return "broken", f"exit {code} without a verdict"
 
 
+
 def timed_runs(args, out, models):
     if not args.timed_simulator or not args.corner or not args.sinks:
         fail("the timed run needs --timed-simulator, --sinks and --corner for each corner")
     sinks = load_sinks(args.sinks)
+    paths = first_stage_paths(out / "netlist.v", args.liberty)
+    instances = set()
+    for _, data, clock in paths.values():
+        instances |= data.instances() | clock.instances()
     runs = []
     for entry in args.corner:
         corner, delays, sdf = entry.split(":", 2)
         folder = out / corner
         folder.mkdir(parents=True, exist_ok=True)
-        limits, checks = map_sdf(Path(sdf), folder / "netlist.sdf", sinks, delays)
+        collector = arrivals.Delays(instances, PICK[delays], SIMULATOR_STEP)
+        limits, checks = map_sdf(Path(sdf), folder / "netlist.sdf", sinks, delays, collector)
         print(f"netlist sim: {corner} corner, {delays} delays, limits from {checks} width checks: " +
               ", ".join(f"{domain} {limits[(domain, 'high')]:.1f}/{limits[(domain, 'low')]:.1f}" for domain in DOMAINS))
-        (folder / "timing.svh").write_text(timing_header(limits))
+        probes = first_stage_timing(corner, paths, collector)
+        windows = plan_windows(probes)
+        (folder / "timing.svh").write_text(timing_header(limits, windows, probes))
         file_list = folder / "files.f"
         write_list(file_list, [CLOCKING, folder, out],
                    [HERE / "dpoa_scan_tb.sv"] + bench_files() + [out / "netlist.v"] + models)
         words = {"sdf": folder / "netlist.sdf", "delays": delays, "scope": SCOPE, "violations": folder / "violations.tsv"}
-        runs.append((corner, limits, file_list, words))
+        runs.append((corner, delays, limits, windows, file_list, words))
 
     def one(run):
-        corner, limits, file_list, words = run
+        corner, delays, limits, windows, file_list, words = run
         (file_list.parent / "violations.tsv").unlink(missing_ok=True)
         log = file_list.parent / "capture.log"
         verdict, reason = simulate(args.timed_simulator, file_list, "dpoa_scan_tb", args.seed,
                                    f"+test=capture {args.options}", log, words, TIMED_TIME_LIMIT)
-        return corner, limits, log, verdict, reason
+        return corner, delays, limits, windows, log, verdict, reason
 
     with ThreadPoolExecutor(max_workers=len(runs)) as pool:
         results = list(pool.map(one, runs))
@@ -294,10 +521,13 @@ def timed_runs(args, out, models):
     verdicts = []
     rows = []
     insertion = {}
-    for corner, limits, log, verdict, reason in results:
-        rows += summary(corner, limits, trains(log))
+    reports = []
+    for corner, delays, limits, windows, log, verdict, reason in results:
+        found_trains = trains(log)
+        rows += summary(corner, limits, found_trains)
         start = JUDGED_FROM.search(Path(log).read_text(errors="replace"))
         found, failing = violations(log.parent / "violations.tsv", float(start.group(1)) if start else 0.0)
+        groups = {}
         if found is None or not start:
             verdict, reason = "broken", "no timing-check report" if found is None else "no start of the judged checks"
         else:
@@ -305,23 +535,35 @@ def timed_runs(args, out, models):
                 print(f"  timing check: {row}")
             if failing and verdict == "pass":
                 verdict, reason = "fail", f"{len(failing)} timing-check violations after the mode entry, outside synchronizer first stages"
+            groups = group_violations(found, float(start.group(1)))
         print(f"netlist sim: timed capture at {corner}: {verdict} ({reason}), {len(found or [])} timing-check "
               f"violations of which {len(failing)} judged, log {log}")
         verdicts.append(verdict)
         insertion[corner] = {row[1]: row[9] for row in rows if row[0] == corner}
+        reports.append((corner, limits, windows, log, found_trains, groups, found, verdict))
     print_summary(rows)
+
+    for corner, limits, windows, log, found_trains, groups, found, verdict in reports:
+        ran = print_windows(corner, log, found_trains, found)
+        if ran != len(windows) and verdict == "pass":
+            print(f"netlist sim: {corner} corner ran {ran} of {len(windows)} capture windows")
+            verdicts.append("fail")
+        print_narrowest(corner, limits, found_trains)
+        print_groups(corner, groups)
 
     # The annotation must move the clock arrival at every sink: later at the
     # slow corner than at the fast one, and later than with zero delay.
     if "pass" in verdicts:
         for point in ("core_sink", "lnk_sink"):
-            arrivals = [insertion.get(corner, {}).get(point) for corner in ("slow", "fast")]
-            if None in arrivals or not arrivals[0] > arrivals[1] > 0.0:
-                print(f"netlist sim: {point} arrivals {arrivals} ps at the slow and fast corners do not show the annotation")
+            sink_arrivals = [insertion.get(corner, {}).get(point) for corner in ("slow", "fast")]
+            if None in sink_arrivals or not sink_arrivals[0] > sink_arrivals[1] > 0.0:
+                print(f"netlist sim: {point} arrivals {sink_arrivals} ps at the slow and fast corners do not show the annotation")
                 verdicts.append("fail")
             else:
-                print(f"netlist sim: {point} arrival {arrivals[0]:.1f} ps at the slow corner, {arrivals[1]:.1f} ps at the fast one")
+                print(f"netlist sim: {point} arrival {sink_arrivals[0]:.1f} ps at the slow corner, "
+                      f"{sink_arrivals[1]:.1f} ps at the fast one")
     return verdicts
+
 
 
 def main():
@@ -333,6 +575,7 @@ def main():
     parser.add_argument("--corner", action="append",
                         help="NAME:DELAYS:SDF, with DELAYS min, typ or max")
     parser.add_argument("--sinks", type=Path, help="clock sinks by domain, as the timer lists them")
+    parser.add_argument("--liberty", nargs="*", default=[], help="cell libraries, for the arcs that the SDF paths follow")
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--chains", type=Path)
     parser.add_argument("--out", required=True, type=Path)
