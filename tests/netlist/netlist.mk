@@ -42,7 +42,7 @@ $(TIMED_DIR)/%.sdf: $(B)/final.odb $(ROOT)/scripts/capture_sdf.tcl $(ROOT)/const
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: scan-sim capture-sim capture-sdf capture-sim-timed reset-sim netlist-sim-faults
+.PHONY: scan-sim capture-sim capture-sdf capture-sim-timed capture-sim-timed-fault reset-sim netlist-sim-faults
 
 # Flush and random patterns through every chain of the routed netlist, in
 # the order that the chains took once the clock trees stood
@@ -59,6 +59,11 @@ capture-sdf: $(timed_sdf)
 
 capture-sim-timed: $(B)/final.v $(B)/scan_chains_ordered.json $(timed_sdf)
 	$(timed_run) --test timed $(timed_inputs) --out $(TIMED_DIR)
+
+# The core switch without its first stage, which only the capture windows
+# at that stage's setup edge catch
+capture-sim-timed-fault: $(B)/final.v $(B)/scan_chains_ordered.json $(timed_sdf)
+	$(timed_run) --test timed $(timed_inputs) --out $(TIMED_DIR) --fault switch-single-stage
 
 # No unknown control output after the minimum resets, RTL and netlist
 reset-sim: $(B)/synth/$(DESIGN_TOP).v

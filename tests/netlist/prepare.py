@@ -99,6 +99,12 @@ def apply_fault(fault, text, chains):
         net = pin_net(text, count, "QN")
         text = set_pin(text, count, "QN", "count_fault_open")
         text = text.replace("\nendmodule", f"\n wire count_fault_open;\n assign {net} = 1'b0;\nendmodule", 1)
+    elif fault == "switch-single-stage":
+        # The core switch's second stage samples the request itself, so the
+        # scan_en fall reaches a stage that is timed as synchronous.
+        first = switch_stage(text, "core", "first")
+        second = switch_stage(text, "core", "second")
+        text = set_pin(text, second, "D", pin_net(text, first, "D"))
     elif fault == "gate-on-scan-en":
         for occ in ("u_core_occ", "u_lnk_occ"):
             text = set_pin(text, f"{occ}.u_switch.u_functional_gate.u_icg", "SE", "scan_en")
