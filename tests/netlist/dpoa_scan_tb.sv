@@ -243,6 +243,7 @@ module dpoa_scan_tb;
     #(MODE_WAIT);
     scan_mode = 1'b1;
     scan_en   = 1'b1;
+    $display("scan_en rises at %0.0f ps", $realtime);
     #(MODE_WAIT);
     check(dut.\u_core_occ.u_switch.u_scan_latch .Q === 1'b1, "shift: core switch is not on scan_clk");
     check(dut.\u_lnk_occ.u_switch.u_scan_latch .Q === 1'b1, "shift: link switch is not on scan_clk");

@@ -38,6 +38,7 @@ WINDOW = re.compile(r"^window (\d+) capture (\d/\d) at (\d+) ps: scan_en falls (
 PROBE = re.compile(r"^window (\d+) (core|lnk) first stage: D (rises|falls) ([-\d.]+) ps before CLK, planned ([-\d.]+)$")
 SYNCHRONIZER_FIRST = re.compile(r"u_\w+_sync\.first_stage|u_\w+_occ\.u_switch\.functional_first")
 JUDGED_FROM = re.compile(r"^timing checks judged from (\d+) ps$", re.M)
+SCAN_EN_RISE = re.compile(r"^scan_en rises at (\d+) ps$", re.M)
 PICK = {"min": 0, "typ": 1, "max": 2}
 
 
@@ -197,7 +198,7 @@ def first_stage_paths(netlist_file, liberty):
                              arrivals.Paths(netlist, arcs, f"{domain}_clk", (first, "CLK")))
     except (arrivals.PathError, OSError) as error:
         fail(f"switch first stages: {error}")
-    return paths
+    return netlist, arcs, paths
 
 
 def first_stage_timing(corner, paths, collector):
@@ -308,24 +309,63 @@ def violations(path, start):
     return rows, failing
 
 
+# Arrival of the scan_en rise at the SE pin of each named instance that it
+# reaches, from a second pass over the SDF copy
+def scan_enable_arrivals(names, netlist, arcs, sdf, pick):
+    paths = {}
+    for name in names:
+        if "SE" in netlist.pins.get(name, {}):
+            try:
+                paths[name] = arrivals.Paths(netlist, arcs, "scan_en", (name, "SE"))
+            except arrivals.PathError:
+                continue
+    instances = set()
+    for path in paths.values():
+        instances |= path.instances()
+    collector = arrivals.Delays(instances, pick, SIMULATOR_STEP)
+    instance = None
+    with open(sdf) as reader:
+        for line in reader:
+            if "INSTANCE" in line:
+                match = INSTANCE.match(line)
+                instance = unescaped(match.group(1)) if match else None
+            else:
+                collector.feed(instance, line)
+    found = {}
+    for name, path in paths.items():
+        try:
+            found[name] = arrivals.arrival(path, collector, (name, "SE"), "rise")["rise"]
+        except arrivals.PathError as error:
+            fail(f"scan_en to {name}: {error}")
+    return found
+
+
 # Violations by window of the run, cell and check, with the units that hold
-# the cells
-def group_violations(rows, start):
+# the cells. A mode-entry row whose data event is the scan_en rise reaching
+# the cell's SE pin, to the simulator's step, is marked as such.
+def group_violations(rows, start, scan_en_rise, netlist, arcs, sdf, pick):
     split = [row.split("\t") for row in rows]
     for fields in split:
-        if len(fields) < 8:
+        if len(fields) < 8 or not re.fullmatch(r"[\d.]+", fields[5]):
             fail(f"unreadable timing-check row: {fields!r}")
+    entry = {fields[1].removeprefix(SCOPE + ".") for fields in split if float(fields[0]) < start}
+    scan_enable = scan_enable_arrivals(entry, netlist, arcs, sdf, pick) if entry else {}
     groups = {}
     for fields in split:
         time = float(fields[0])
         name = fields[1].removeprefix(SCOPE + ".")
+        source = "-"
         if time < start:
             when = "mode entry"
+            arrival = scan_enable.get(name)
+            if arrival is not None and abs(float(fields[5]) - scan_en_rise - arrival) <= SIMULATOR_STEP:
+                source = "scan_en at SE"
         elif SYNCHRONIZER_FIRST.search(name):
             when = "first stage"
         else:
             when = "judged"
-        group = groups.setdefault((when, fields[2], fields[3]), {"rows": 0, "first": time, "last": time, "units": {}})
+        key = (when, fields[2], fields[3], source)
+        group = groups.setdefault(key, {"rows": 0, "first": time, "last": time, "units": {}})
         group["rows"] += 1
         group["first"] = min(group["first"], time)
         group["last"] = max(group["last"], time)
@@ -339,13 +379,14 @@ def print_groups(corner, groups):
     if not groups:
         print("  none")
         return
-    print(f"  {'when':<12}{'cell':<22}{'check':<8}{'rows':>5}{'from ps':>11}{'to ps':>11}  units")
-    for (when, cell, check), group in sorted(groups.items(), key=lambda item: (item[1]["first"], item[0])):
+    print(f"  {'when':<12}{'cell':<22}{'check':<8}{'data event':<15}{'rows':>5}{'from ps':>11}{'to ps':>11}  units")
+    for (when, cell, check, source), group in sorted(groups.items(), key=lambda item: (item[1]["first"], item[0])):
         units = sorted(group["units"].items(), key=lambda item: -item[1])
         shown = ", ".join(f"{unit} ({count})" for unit, count in units[:4])
         if len(units) > 4:
             shown += f" and {len(units) - 4} more"
-        print(f"  {when:<12}{cell:<22}{check:<8}{group['rows']:>5}{group['first']:>11.0f}{group['last']:>11.0f}  {shown}")
+        print(f"  {when:<12}{cell:<22}{check:<8}{source:<15}{group['rows']:>5}{group['first']:>11.0f}"
+              f"{group['last']:>11.0f}  {shown}")
 
 
 def trains(log):
@@ -485,7 +526,7 @@ def timed_runs(args, out, models):
     if not args.timed_simulator or not args.corner or not args.sinks:
         fail("the timed run needs --timed-simulator, --sinks and --corner for each corner")
     sinks = load_sinks(args.sinks)
-    paths = first_stage_paths(out / "netlist.v", args.liberty)
+    netlist, arcs, paths = first_stage_paths(out / "netlist.v", args.liberty)
     instances = set()
     for _, data, clock in paths.values():
         instances |= data.instances() | clock.instances()
@@ -525,17 +566,21 @@ def timed_runs(args, out, models):
     for corner, delays, limits, windows, log, verdict, reason in results:
         found_trains = trains(log)
         rows += summary(corner, limits, found_trains)
-        start = JUDGED_FROM.search(Path(log).read_text(errors="replace"))
+        text = Path(log).read_text(errors="replace")
+        start = JUDGED_FROM.search(text)
+        rise = SCAN_EN_RISE.search(text)
         found, failing = violations(log.parent / "violations.tsv", float(start.group(1)) if start else 0.0)
         groups = {}
-        if found is None or not start:
-            verdict, reason = "broken", "no timing-check report" if found is None else "no start of the judged checks"
+        if found is None or not start or not rise:
+            verdict, reason = "broken", ("no timing-check report" if found is None else
+                                         "no start of the judged checks" if not start else "no scan_en rise in the log")
         else:
             for row in failing[:10]:
                 print(f"  timing check: {row}")
             if failing and verdict == "pass":
                 verdict, reason = "fail", f"{len(failing)} timing-check violations after the mode entry, outside synchronizer first stages"
-            groups = group_violations(found, float(start.group(1)))
+            groups = group_violations(found, float(start.group(1)), float(rise.group(1)), netlist, arcs,
+                                      log.parent / "netlist.sdf", PICK[delays])
         print(f"netlist sim: timed capture at {corner}: {verdict} ({reason}), {len(found or [])} timing-check "
               f"violations of which {len(failing)} judged, log {log}")
         verdicts.append(verdict)
