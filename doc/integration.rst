@@ -157,12 +157,12 @@ pulse counts, in this sequence:
 2. Shift at up to 100 MHz. Hold ``scan_core_pulses`` and ``scan_lnk_pulses``
    at the wanted counts (0, 1 or 2; 3 gives 2) during the shift, because the
    pclk tree, on ``scan_clk``, loads them at every edge.
-3. With ``scan_clk`` low, lower ``scan_en``. Each controller synchronizes the
-   fall in its own domain, hands its tree to the functional leg and passes
-   the programmed pulses of core_clk and lnk_clk. Keep ``scan_clk`` low until
-   both have given their pulses (the capture-mode simulation waits 25 ns),
-   and only then give one ``scan_clk`` pulse where the pclk domain must
-   capture.
+3. With ``scan_clk`` low, lower ``scan_en`` at any phase of ``core_clk``
+   and ``lnk_clk``. Each controller synchronizes the fall in its own
+   domain, hands its tree to the functional leg and passes the programmed
+   pulses of core_clk and lnk_clk. Keep ``scan_clk`` low until both have
+   given their pulses (the capture-mode simulation waits 25 ns), and only
+   then give one ``scan_clk`` pulse where the pclk domain must capture.
 4. Raise ``scan_en`` with ``scan_clk`` low, wait for the switches to return
    to ``scan_clk`` (12 ns in the simulation), and unload by shifting, which
    loads the next pattern.

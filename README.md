@@ -109,6 +109,7 @@ Other targets:
 | `make model` | the Murphi models of the replay scheduler (outside CI) |
 | `make scan-sim`, `make capture-sim`, `make reset-sim` | scan shift, capture-mode and four-state reset simulations of the netlist |
 | `make capture-sdf`, `make capture-sim-timed` | SDF of the routed block at SS and FF, and the capture-mode simulation with those delays |
+| `make capture-sim-timed-fault` | the same simulation on a copy whose core switch lacks its first stage, which must fail |
 | `make eco` | the repair of the routed, extracted block, rerouting only the nets it touches |
 | `make targets` | the targets that the sign-off command does not measure, the hold cells by class, and their summary |
 | `make check-chains` | the scan-chain rules on the routed layout, in the order taken after the clock tree |
@@ -214,8 +215,11 @@ Other points that are open or were not checked:
   reset has acted; the reset runs start from random register values
   (seeds 13 and 16), and every run passed from seeds 1 to 60
   (`runs/r07_capture_run.rst`).
-- The timed capture simulation runs one seed, so the clocks' start phases
-  are not swept.
+- The timed capture simulation runs one seed. After its six loaded
+  patterns it sweeps twelve capture windows over the phases of `core_clk`
+  and `lnk_clk` at the fall of `scan_en`, among them each switch first
+  stage's setup edge, and judges those windows on their pulses only
+  (`runs/r15_capture_phases.rst`).
 - The reset synchronizers' test bypass stands as a listed crossing without
   verification, with its reason in `signoff/dpoa.toml`.
 - The West-port registers are clocked about 36 ps after the core tree's
