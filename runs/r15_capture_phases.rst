@@ -130,8 +130,8 @@ Spoiled input                                First failure
 ============================================ ============================================================
 Core switch's second stage fed the request   ``timing check ... u_core_occ.u_switch.functional_second``
 (``make capture-sim-timed-fault``)           ``$setup`` in window 10 at SS and window 8 at FF, and a
-                                             ``$hold`` at the ``scan_en`` rise of window 6 at SS; the six
-                                             loaded patterns alone give none, so the fault is caught
+                                             ``$hold`` at the ``scan_en`` rise of window 6 at SS, on both
+                                             releases; the six loaded patterns alone give none
 Functional leg rising 560 ps late            ``capture 2/2 window 1, core_root: pulse 1 high for 31.0 ps,``
 (signoff fault ``timed_capture_runt``)       ``below 43.3``, as in the loaded patterns
 Delays summed without the 1 ps rounding      ``window 9: core first stage D 16.0 ps before CLK, planned``

@@ -521,7 +521,6 @@ def simulate(template, file_list, top, seed, extra, log, words=None, limit=TIME_
     return "broken", f"exit {code} without a verdict"
 
 
-
 def timed_runs(args, out, models):
     if not args.timed_simulator or not args.corner or not args.sinks:
         fail("the timed run needs --timed-simulator, --sinks and --corner for each corner")
