@@ -158,9 +158,10 @@ pulse counts, in this sequence:
    at the wanted counts (0, 1 or 2; 3 gives 2) during the shift, because the
    pclk tree, on ``scan_clk``, loads them at every edge.
 3. After the last load edge, let one ``scan_clk`` cycle pass without a
-   pulse, and lower ``scan_en`` in the next cycle that has no pulse. Each
-   controller synchronizes the fall in its own domain, hands its tree to the
-   functional leg and passes the programmed pulses of core_clk and lnk_clk.
+   pulse, and lower ``scan_en`` in the next cycle that has no pulse, at any
+   phase of ``core_clk`` and ``lnk_clk``. Each controller synchronizes the
+   fall in its own domain, hands its tree to the functional leg and passes
+   the programmed pulses of core_clk and lnk_clk.
    Give no ``scan_clk`` pulse for at least three cycles after the one in
    which ``scan_en`` fell (the capture-mode simulation waits 25 ns), and only
    then give one ``scan_clk`` pulse where the pclk domain must capture.

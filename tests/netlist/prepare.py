@@ -99,6 +99,12 @@ def apply_fault(fault, text, chains):
         net = pin_net(text, count, "QN")
         text = set_pin(text, count, "QN", "count_fault_open")
         text = text.replace("\nendmodule", f"\n wire count_fault_open;\n assign {net} = 1'b0;\nendmodule", 1)
+    elif fault == "switch-single-stage":
+        # The core switch's second stage samples the request itself, so the
+        # scan_en fall reaches a stage that is timed as synchronous.
+        first = switch_stage(text, "core", "first")
+        second = switch_stage(text, "core", "second")
+        text = set_pin(text, second, "D", pin_net(text, first, "D"))
     elif fault == "gate-on-scan-en":
         for occ in ("u_core_occ", "u_lnk_occ"):
             text = set_pin(text, f"{occ}.u_switch.u_functional_gate.u_icg", "SE", "scan_en")
@@ -170,6 +176,19 @@ def pair_table(chains):
 # clock gate's GCLK, with the scan leg. Its output net is the root of the tree.
 SWITCHES = {"core": "u_core_occ.u_switch", "lnk": "u_lnk_occ.u_switch", "pclk": "u_pclk_mux"}
 
+# Stages of each controller's switch, of which the first samples scan_en.
+# Synthesis names them after the register that it mapped, so the suffix
+# varies.
+SWITCH_STAGE = r"u_{domain}_occ\.u_switch\.functional_{stage}\$\w+"
+FIRST_STAGE = SWITCH_STAGE.replace("{stage}", "first")
+
+
+def switch_stage(text, domain, stage):
+    names = re.findall(rf"^\s*\S+\s+\\({SWITCH_STAGE.format(domain=domain, stage=stage)}) ", text, re.M)
+    if len(names) != 1:
+        fail(f"{len(names)} {stage} stages of the {domain} switch in the netlist")
+    return names[0]
+
 
 def net_readers(text, net):
     pattern = re.compile(rf"\.(\w+)\(\s*{re.escape(net)}\s*\)")
@@ -192,6 +211,11 @@ def root_table(text):
         root = pin_net(text, readers[0][0], "Y")
         name = escaped(root[1:].strip()) if root.startswith("\\") else root
         lines.append(f"assign {domain}_root = dut.{name};")
+
+    for domain in ("core", "lnk"):
+        first = escaped(switch_stage(text, domain, "first"))
+        lines.append(f"assign {domain}_first_d = dut.{first}.D;")
+        lines.append(f"assign {domain}_first_clk = dut.{first}.CLK;")
     return "\n".join(lines) + "\n"
 
 
