@@ -43,15 +43,18 @@ clocking-faults:
 
 # Every bench run with synchronizer first stages that resolve late. The
 # sign-off command's bench may not bind into the design, so these run beside
-# it. METASTABILITY_ARGS adds plusargs, such as +metastability_seed=2.
-METASTABILITY_ARGS ?=
+# it, over the seeds below. A run that fails must stand in signoff/pending
+# as metastability/RUN/seedN. METASTABILITY_ARGS adds plusargs.
+METASTABILITY_SEEDS ?= 1 2 3 4 5 6 7 8
+METASTABILITY_ARGS  ?=
 metastability_run   = python3 $(ROOT)/tests/metastability/run.py \
                       --models "$(sort $(wildcard $(ROOT)/sim/macros/*.sv)) $(SEQ_MODELS)" \
-                      --simulator '$(call run_bench,{list},{top},1,{plusargs})'
+                      --simulator '$(call run_bench,{list},{top},1,{plusargs})' \
+                      --seeds "$(METASTABILITY_SEEDS)" --pending $(ROOT)/signoff/pending
 
 metastability:
 	$(metastability_run) --design design.json --model tb/dpoa_metastability.sv \
-	    --out $(ROOT)/build/metastability $(METASTABILITY_ARGS)
+	    --out $(ROOT)/build/metastability --key metastability $(METASTABILITY_ARGS)
 
 # -----------------------------------------------------------------------------
 # Continuous integration

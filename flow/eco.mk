@@ -72,7 +72,7 @@ eco-run: $(ECO_SRC)/sources.done
 # Every run of the patched bench with late-resolving synchronizer stages
 eco-metastability: $(ECO_SRC)/sources.done
 	$(metastability_run) --design eco/design.json --model $(ECO_SRC)/tb/dpoa_metastability.sv \
-	    --out $(E)/metastability $(METASTABILITY_ARGS)
+	    --out $(E)/metastability --key eco-metastability $(METASTABILITY_ARGS)
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL

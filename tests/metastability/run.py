@@ -23,6 +23,9 @@ def parse_arguments():
     parser.add_argument("--simulator", required=True,
                         help="command line with {list}, {top} and {plusargs} in place of a file list, top and plusargs")
     parser.add_argument("--out", required=True, help="folder for the file list and logs")
+    parser.add_argument("--seeds", default="1", help="model seeds, separated by spaces")
+    parser.add_argument("--key", default="metastability", help="name of this check in the pending list")
+    parser.add_argument("--pending", help="pending list whose rows KEY/RUN/seedN are open misses")
     parser.add_argument("plusargs", nargs="*", help="added to every run, such as +metastability_seed=2")
     return parser.parse_args()
 
@@ -66,33 +69,50 @@ def main():
     listing = out / "bench.f"
     listing.write_text("\n".join(sources) + "\n")
 
-    # Every run of the bench
-    failures = 0
-    for entry in design["bench"]["plusargs"]:
-        name = entry.lstrip("+").replace(" +", ",")
-        plusargs = " ".join([entry] + arguments.plusargs)
-        command = arguments.simulator.format(list=shlex.quote(str(listing)), top=design["bench"]["top"],
-                                             plusargs=plusargs)
-        log_path = out / f"{name}.log"
-        try:
-            result = subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True,
-                                    timeout=TIMEOUT_S)
-            output = result.stdout
-            messages = result.stderr
-        except subprocess.TimeoutExpired as expired:
-            output = expired.stdout or ""
-            if isinstance(output, bytes):
-                output = output.decode(errors="replace")
-            output += f"timed out after {TIMEOUT_S} s\n"
-            messages = ""
-        log_path.write_text(messages + output)
-        verdict, text = judge(output)
-        failures += verdict != "PASS"
-        print(f"{verdict}  {name:<60} {text}")
+    # Every run of the bench, for each seed
+    failed = set()
+    total = 0
+    for seed in arguments.seeds.split():
+        for entry in design["bench"]["plusargs"]:
+            name = entry.lstrip("+").replace(" +", ",")
+            plusargs = " ".join([entry, f"+metastability_seed={seed}"] + arguments.plusargs)
+            command = arguments.simulator.format(list=shlex.quote(str(listing)), top=design["bench"]["top"],
+                                                 plusargs=plusargs)
+            log_path = out / f"{name},seed{seed}.log"
+            try:
+                result = subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True,
+                                        timeout=TIMEOUT_S)
+                output = result.stdout
+                messages = result.stderr
+            except subprocess.TimeoutExpired as expired:
+                output = expired.stdout or ""
+                if isinstance(output, bytes):
+                    output = output.decode(errors="replace")
+                output += f"timed out after {TIMEOUT_S} s\n"
+                messages = ""
+            log_path.write_text(messages + output)
+            verdict, text = judge(output)
+            total += 1
+            run = entry.split()[0].lstrip("+").removeprefix("test=")
+            if verdict != "PASS":
+                failed.add(f"{arguments.key}/{run}/seed{seed}")
+            print(f"{verdict}  seed {seed:<3} {name:<58} {text}")
 
-    total = len(design["bench"]["plusargs"])
-    print(f"metastability: {total - failures} of {total} runs passed")
-    return 1 if failures else 0
+    # Misses listed as open, by the keys of the pending list
+    listed = set()
+    if arguments.pending:
+        for line in pathlib.Path(arguments.pending).read_text().splitlines():
+            words = line.split()
+            if words and words[0].startswith(arguments.key + "/"):
+                listed.add(words[0])
+    print(f"{arguments.key}: {total - len(failed)} of {total} runs passed over seeds {arguments.seeds}")
+    for key in sorted(failed & listed):
+        print(f"OPEN  {key} (listed as pending)")
+    for key in sorted(failed - listed):
+        print(f"FAIL  {key} (not listed as pending)")
+    for key in sorted(listed - failed):
+        print(f"FAIL  {key} is listed as pending, but passes")
+    return 1 if failed ^ listed else 0
 
 
 if __name__ == "__main__":
