@@ -20,7 +20,7 @@ SIGNOFF_OUT    := $(ROOT)/build/signoff
 # Function
 # -----------------------------------------------------------------------------
 
-.PHONY: bench test-model clocking clocking-faults metastability
+.PHONY: bench test-model clocking clocking-faults metastability metastability-gates
 
 # Testbench on the RTL, every run
 bench:
@@ -52,6 +52,19 @@ metastability_run   = python3 $(ROOT)/tests/metastability/run.py \
 metastability:
 	$(metastability_run) --design design.json --model tb/dpoa_metastability.sv \
 	    --out $(ROOT)/build/metastability $(METASTABILITY_ARGS)
+
+# The same runs on the synthesized and the final netlist, with the model
+# bound into the kit's flop cells. Runs go four at a time on one thread each.
+METASTABILITY_JOBS ?= 4
+metastability_gates_run = taskset -c $(SIM_CPUS) python3 $(ROOT)/tests/metastability/gates.py \
+                          --cells $(PLATFORM_DIR)/verilog/stdcell --jobs $(METASTABILITY_JOBS) \
+                          --simulator '$(call run_sim_netlist,{list},{top},1) {plusargs}'
+
+metastability-gates: SIM_THREADS := 1
+metastability-gates:
+	$(metastability_gates_run) --design design.json --model tb/dpoa_metastability_cells.sv \
+	    --netlist synth=build/dpoa/synth/$(DESIGN_TOP).v --netlist final=build/dpoa/final.v \
+	    --out $(ROOT)/build/metastability_gates $(METASTABILITY_ARGS)
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -37,7 +37,7 @@ $(ECO_RTL): $(ECO_SRC)/sources.done ;
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: eco-sources eco-bench eco-run eco-metastability eco-synth eco-patch eco-final eco-gds eco-own-checks \
+.PHONY: eco-sources eco-bench eco-run eco-metastability eco-metastability-gates eco-synth eco-patch eco-final eco-gds eco-own-checks \
         eco-picture
 
 eco-sources: $(ECO_SRC)/sources.done
@@ -73,6 +73,13 @@ eco-run: $(ECO_SRC)/sources.done
 eco-metastability: $(ECO_SRC)/sources.done
 	$(metastability_run) --design eco/design.json --model $(ECO_SRC)/tb/dpoa_metastability.sv \
 	    --out $(E)/metastability $(METASTABILITY_ARGS)
+
+# The same on the ECO's synthesized and final netlists
+eco-metastability-gates: SIM_THREADS := 1
+eco-metastability-gates: $(ECO_SRC)/sources.done
+	$(metastability_gates_run) --design eco/design.json --model $(ECO_SRC)/tb/dpoa_metastability_cells.sv \
+	    --netlist synth=build/dpoa_eco/synth/$(DESIGN_TOP).v --netlist final=build/dpoa_eco/final.v \
+	    --out $(E)/metastability_gates $(METASTABILITY_ARGS)
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL
