@@ -61,13 +61,14 @@ metastability:
 METASTABILITY_JOBS ?= 4
 metastability_gates_run = taskset -c $(SIM_CPUS) python3 $(ROOT)/tests/metastability/gates.py \
                           --cells $(PLATFORM_DIR)/verilog/stdcell --jobs $(METASTABILITY_JOBS) \
-                          --simulator '$(call run_sim_netlist,{list},{top},1) {plusargs}'
+                          --simulator '$(call run_sim_netlist,{list},{top},1) {plusargs}' \
+                          --pending $(ROOT)/signoff/pending
 
 metastability-gates: SIM_THREADS := 1
 metastability-gates:
 	$(metastability_gates_run) --design design.json --model tb/dpoa_metastability_cells.sv \
 	    --netlist synth=build/dpoa/synth/$(DESIGN_TOP).v --netlist final=build/dpoa/final.v \
-	    --out $(ROOT)/build/metastability_gates $(METASTABILITY_ARGS)
+	    --out $(ROOT)/build/metastability_gates --key metastability-gates $(METASTABILITY_ARGS)
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -79,7 +79,7 @@ eco-metastability-gates: SIM_THREADS := 1
 eco-metastability-gates: $(ECO_SRC)/sources.done
 	$(metastability_gates_run) --design eco/design.json --model $(ECO_SRC)/tb/dpoa_metastability_cells.sv \
 	    --netlist synth=build/dpoa_eco/synth/$(DESIGN_TOP).v --netlist final=build/dpoa_eco/final.v \
-	    --out $(E)/metastability_gates $(METASTABILITY_ARGS)
+	    --out $(E)/metastability_gates --key eco-metastability-gates $(METASTABILITY_ARGS)
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL

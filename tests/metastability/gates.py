@@ -39,6 +39,8 @@ def parse_arguments():
                         help="command line with {list}, {top} and {plusargs} in place of a file list, top and plusargs")
     parser.add_argument("--out", required=True, help="folder for the netlist copies, file lists and logs")
     parser.add_argument("--jobs", type=int, default=4, help="runs at once")
+    parser.add_argument("--key", default="metastability-gates", help="name of this check in the pending list")
+    parser.add_argument("--pending", help="pending list whose rows KEY/NETLIST/RUN are open misses")
     parser.add_argument("plusargs", nargs="*", help="added to every run, such as +metastability_seed=2")
     return parser.parse_args()
 
@@ -131,14 +133,29 @@ def main():
         jobs += [(netlist_name, listing, stages, entry) for entry in design["bench"]["plusargs"]]
 
     # Every run of the bench on every netlist
-    failures = 0
+    failed = set()
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         for netlist_name, name, verdict, late, seconds, text in pool.map(lambda job: run_one(arguments, design, job), jobs):
-            failures += verdict != "PASS"
+            if verdict != "PASS":
+                run = name.split(",")[0].removeprefix("test=")
+                failed.add(f"{arguments.key}/{netlist_name}/{run}")
             print(f"{verdict}  {netlist_name:<6} {name:<52} late {late:>4}  {seconds:6.0f} s  {text}", flush=True)
 
-    print(f"metastability gates: {len(jobs) - failures} of {len(jobs)} runs passed")
-    return 1 if failures else 0
+    # Misses listed as open, by the keys of the pending list
+    listed = set()
+    if arguments.pending:
+        for line in pathlib.Path(arguments.pending).read_text().splitlines():
+            words = line.split()
+            if words and words[0].startswith(arguments.key + "/"):
+                listed.add(words[0])
+    print(f"metastability gates: {len(jobs) - len(failed)} of {len(jobs)} runs passed")
+    for key in sorted(failed & listed):
+        print(f"OPEN  {key} (listed as pending)")
+    for key in sorted(failed - listed):
+        print(f"FAIL  {key} (not listed as pending)")
+    for key in sorted(listed - failed):
+        print(f"FAIL  {key} is listed as pending, but passes")
+    return 1 if failed ^ listed else 0
 
 
 if __name__ == "__main__":
