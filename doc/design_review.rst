@@ -696,3 +696,77 @@ The table below gives each finding with its case and how it was closed.
        remains. The first stage's hold (a few ps) is not taken from F1,
        whose least slack is +2518.4 ps.
      - F1, R3
+
+8. Synchronizers that resolve late
+==================================
+
+Release 1.3 adds a model to the testbench in which the first stage of every
+two-stage synchronizer can resolve late: where the stage's input moved since
+its previous edge, it shows its old value for one more cycle, drawn at
+random from a generator seeded per stage (``+metastability_seed``, 1 by
+default). It acts on the data synchronizers, the clock switches' first
+stages, and the reset synchronizers at the release (the capture stage) and
+at the assertion (the first synchronizing stage). The findings below come
+from every bench run with the model on, over seeds 1 to 40 on the RTL and
+seeds 1 to 8 on the release 1.2 bench, and from the gate-level runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M1
+     - Resets run, seed 1: the pclk domain's reset synchronizer resolves
+       late at the assertion, so the domain enters reset at the third edge
+       after the pin falls, not the second. An ID read presented across the
+       reset then completes at the edge before the entry, with the right
+       data, where the bench required it to complete at the first edge out
+       of reset.
+     - weakness (bench)
+     - The specification (section 2.4) allows the entry one edge later, and
+       the bench's other reset checks already did. The check now also takes
+       a completion before a late entry.
+     - ``make metastability``, resets run
+   * - M2
+     - Registers run, seeds 6, 24, 27 and 34 of 40 on the RTL (and seed 1
+       on the synthesized netlist): after a beat taken at the second
+       capture pulse, the core domain is reset through the test bypass and
+       the block returns to ``func``. The pclk switch hands back one cycle
+       late, and the synchronizers of the core status handshake (the pclk
+       side's copy of the core reset, the core agent's request and the pclk
+       side's acknowledge) resolve late in turn. The status channel is then
+       left waiting, no new status word reaches the pclk side, and
+       ``BAD_PACKET_COUNT`` reads 0x000000C9, its count before the reset,
+       instead of 1. Without the model the run passes with no cycle to
+       spare.
+     - fault (RTL)
+     - Open. The RTL is frozen for this release, so the run stays in as a
+       listed miss (``signoff/pending``, rows ``metastability`` and
+       ``eco-metastability``), for a later release. The exact cycle at which
+       the handshake's reset exchange loses the toggle was not traced.
+     - ``make metastability``, registers run, seed 6
+   * - M3
+     - With every input bit that moved since the previous edge allowed to
+       resolve late, a read pointer bit of the crossing buffer that moved
+       about 460 ns before an edge (``core_clk`` held) resolved late, and
+       the pointer took a value that no flop can show (the design's own
+       assertion in the crossing buffer fired).
+     - none (model)
+     - Only the bits of the input's last change may resolve late. A bit
+       that moved at an earlier change had a source cycle or more to
+       settle.
+     - model rule, ``tb/dpoa_metastability.sv``
+   * - M4
+     - The sign-off command's bench may not reach inside the design, and a
+       binding into the synchronizers does (its check ``bench/inside``). Its
+       gate-level runs flatten the netlist into unnamed registers.
+     - none (method)
+     - The sign-off bench runs without the model and prints that no stage
+       is bound. ``make metastability`` runs every bench run with the model
+       on the RTL, and ``make metastability-gates`` on the synthesized and
+       final netlists with the model bound into the kit's flop cells.
+     - ``make metastability``, ``make metastability-gates``
