@@ -93,7 +93,7 @@ ci: test-model clocking clocking-faults ci-function ci-place equiv ci-early eco-
 
 # The project's own scripts beside the sign-off command
 own-checks: scan-sim capture-sim capture-sim-timed reset-sim targets check-floorplan check-chains check-views \
-            exceptions scan-enable-proof scan-enable-timing
+            exceptions scan-enable-proof scan-enable-timing metastability
 
 # A clean rebuild to GDS of release 1.1 and of the release 1.2 ECO on it, the
 # sign-off command on each, then the own scripts on each layout

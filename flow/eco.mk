@@ -189,7 +189,7 @@ $(E)/$(DESIGN_TOP)_eco_cells.png: $(E)/final.def $(B)/final.def $(ROOT)/scripts/
 
 eco-picture: $(E)/$(DESIGN_TOP)_eco_cells.png
 
-eco-own-checks: eco-gds
+eco-own-checks: eco-gds eco-metastability
 	$(eco_make) $(ECO_OWN_CHECKS)
 
 endif
