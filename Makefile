@@ -83,7 +83,7 @@ ci-function:
 ci-early: $(B)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch.def -j $(JOBS) --out $(SIGNOFF_OUT)/ci-early
 
-ci: test-model clocking clocking-faults ci-function ci-place equiv ci-early eco-bench
+ci: test-model clocking clocking-faults metastability ci-function ci-place equiv ci-early eco-bench
 
 # -----------------------------------------------------------------------------
 # Sign-off
