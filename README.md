@@ -11,7 +11,18 @@ specification is `doc/specification.rst`, with the ports and registers in
 
 ![Routed layout of release 1.1](runs/r12_routed.png)
 
-**Release 1.2** is commit `9029c87`. It makes the twelve event counters stop
+**Release 1.3** is commit `RELEASE13`. It leaves the layouts of releases
+1.1 and 1.2 unchanged and closes three gaps of their hand-off record: both
+edges of `scan_en` are timed at every pin that they reach, against the
+tester's rules that the integration notes now state (`make
+scan-enable-timing`, `runs/r15_scan_enable.rst`); the testbench gains a
+model in which synchronizer first stages resolve late, run on the RTL and
+on both netlists (`make metastability`, `make metastability-gates`,
+`runs/r17_metastability.rst`); and the timed capture simulation sweeps the
+start phases of the fast clocks (`runs/r16_capture_phases.rst`).
+RELEASE13_STATUS
+
+Release 1.2 is commit `9029c87`. It makes the twelve event counters stop
 at 0xFFFF instead of wrapping, and `VERSION` read the revision 0x01
 (0x00010120), as a functional ECO on the routed database of release 1.1: 279
 cells added, none removed, moved or resized (`doc/eco.rst`,
@@ -73,7 +84,10 @@ only.
 | Static IR drop per rail | <= 3 % | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | sign-off `ir` |
 | DRC | no class beyond a stock block's | none, 65 of 324 windows | none, 65 of 324 windows | none, 65 of 324 windows | sign-off `drc` |
 | Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass | pass | pass (routed netlist) | `make capture-sim` |
-| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (565 ps) | pass (narrowest core pulse 562 ps at SS against 97.2 ps) | pass (562 ps against 97.2 ps) | `make capture-sim-timed` |
+| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (565 ps) | pass (narrowest core pulse 562 ps at SS against 97.2 ps); from 1.3 also twelve windows a corner over the start phases, each switch's setup edge included | pass (562 ps against 97.2 ps), the same windows | `make capture-sim-timed` |
+| `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF (from 1.3) | slack >= 0 | not timed | +266.4 ps (`scan_out` tails, SS); SE and TE pins +2,518.4 ps | +266.4 ps; SE and TE pins +2,518.4 ps | `make scan-enable-timing` |
+| Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 (from 1.3) | every run passes | not run | 87 of 88: registers at seed 6 fails (open) | 95 of 96: the same run fails (open) | `make metastability` |
+| The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | not run | GATES11 | GATES12 | `make metastability-gates` |
 
 Release 1.0 counted 3,628 hold cells as the cells that each stage added;
 the count of `make targets`, which 1.1 introduced, finds 3,796 cells of hold
@@ -89,9 +103,10 @@ The test command, which continuous integration runs from a clean checkout, is
 
     make ci
 
-It runs the reference model's own tests, the clock-controller testbench, the
-block testbench through the sign-off command (`lock`, `design`, `bench`,
-`coverage`, `mutants`),
+It runs the reference model's own tests, the clock-controller testbench and
+its planted faults, the block testbench with late-resolving synchronizers
+over eight seeds, the block testbench through the sign-off command (`lock`,
+`design`, `bench`, `coverage`, `mutants`),
 synthesis and the layout flow through global placement with its checks, the
 equivalence proof of the placed netlist against the RTL, the early sign-off
 run on the placed design, the floorplan and scan check, and `lock`, `design`
@@ -114,6 +129,10 @@ Other targets:
 | `make targets` | the targets that the sign-off command does not measure, the hold cells by class, and their summary |
 | `make check-chains` | the scan-chain rules on the routed layout, in the order taken after the clock tree |
 | `make scan-enable-proof` | the proof that the shift exception names exactly the D inputs of the cells whose SE is held at 1 |
+| `make scan-enable-timing` | both edges of `scan_en` from its port to every SE, TE, chain-end and switch pin, against the tester's rules, at SS and FF |
+| `make metastability`, `make eco-metastability` | every bench run with synchronizer first stages that resolve late, seeds 1 to 8, on the RTL of release 1.1 and of the ECO |
+| `make metastability-gates`, `make eco-metastability-gates` | the same runs on the synthesized and final netlists of each layout, seed 1 (outside `make signoff`, about an hour a layout) |
+| `make clocking-faults`, `make capture-sim-timed-fault` | the planted faults of the controller testbench, and a switch without its first stage in the timed capture simulation |
 | `make exceptions` | the timing exceptions of each mode, by reason, with the endpoints that each covers |
 | `make check-views`, `make update-views` | the read-back check of the hand-off views, and the committed pin order and chain tables |
 | `make eco-sources`, `make eco-synth` | the patched RTL and bench under `build/dpoa_eco/src`, and the patched RTL synthesized by release 1.1's script |
@@ -136,7 +155,7 @@ tools, their versions and which tool runs each step.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as released in 1.0 and 1.1 (locked) |
-| `tb/` | the self-checking top-level testbench, as released (locked) |
+| `tb/` | the self-checking top-level testbench, and from release 1.3 its model of late-resolving synchronizers |
 | `eco/` | release 1.2: the RTL and bench patches, the ECO's design record, the patch logic and where it joins the layout |
 | `model/` | the Python reference model and its tests |
 | `formal/` | the Murphi models of the scheduler protocol |
