@@ -55,7 +55,7 @@ eco-bench: eco-sources
 # or patches change. The kit's sequential models give the clock gate and
 # latch cells that the RTL instantiates.
 BENCH_RUN     ?= saturation
-ECO_BENCH     := $(addprefix $(ECO_SRC)/tb/,dpoa_tb_pkg.sv dpoa_lane_checker.sv dpoa_tb.sv)
+ECO_BENCH     := $(addprefix $(ECO_SRC)/tb/,dpoa_tb_pkg.sv dpoa_metastability_pkg.sv dpoa_lane_checker.sv dpoa_tb.sv)
 ECO_RUN_DIR   := $(E)/bench
 SEQ_MODELS    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
