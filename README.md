@@ -172,10 +172,29 @@ tools, their versions and which tool runs each step.
 
 ## Status
 
-The RTL was frozen at commit `16f0fcb`, and `rtl/` and `tb/` are unchanged
-since; they are now locked. Release 1.2's change is a patch in `eco/`
-applied to copies. The outline was fixed at RTL freeze at 171.936 x 179.280
-um and is a locked goal.
+The RTL was frozen at commit `16f0fcb`, and `rtl/` is unchanged since and
+locked. Release 1.2's change is a patch in `eco/` applied to copies. The
+testbench was opened again for release 1.3 only, for its model of
+late-resolving synchronizers and the tests that it and the mutants called
+for; every released run keeps every check it had. The outline was fixed at
+RTL freeze at 171.936 x 179.280 um and is a locked goal.
+
+Closed in release 1.3: both edges of `scan_en` at every SE, TE, chain-end
+and switch pin at SS and FF on both layouts, with no pin below its budget,
+so the tree of `scan_en` needed no repair; the least capture window of the
+controllers as a requirement (specification, section 2.2) with its
+assertion and planted fault; the timed capture simulation over twelve
+windows a corner; and the tester's rules for `scan_en` (integration notes,
+section 5.1). RELEASE13_CLOSED
+
+Open in release 1.3, and listed in `signoff/pending` under the project's
+own keys: with the synchronizers resolving late, the registers run fails at
+seed 6 of eight on the RTL of both releases and at seed 1 on both netlists
+of each layout. After a core reset through the test bypass, the status
+handshake between the core and pclk domains loses a toggle and
+`BAD_PACKET_COUNT` keeps its count from before the reset
+(`doc/design_review.rst`, section 8, M2). The RTL is frozen, so the fault is
+left for a later release; the run passes without the model.
 
 Closed in release 1.2: the saturating counters and the revision field, as
 an ECO that adds 279 cells to release 1.1's layout and moves, removes or
@@ -247,8 +266,21 @@ Other points that are open or were not checked:
 - Two SRAM clock buffers hang on one small tree buffer, whose gated branch
   then arrives 14 ps late; skew is 69.5 ps against 80 ps. Keeping them apart
   put six SRAM leads outside their plan (run 25), so it was dropped.
-- No mode times `scan_en` settling at every SE pin before the first capture
-  pulse; the controllers pulse only after their synchronizers and the
-  switch hand-over (`doc/design_review.rst`, section 5, E9).
+- The sign-off modes still hold `scan_en` by case analysis. Its edges are
+  timed by `make scan-enable-timing` against the tester's rules, with the
+  scan latch's D to Q arc taken from the delay calculation without the 5 %
+  derate, and the first stage's hold time left out of F1
+  (`runs/r15_scan_enable.rst`).
+- The sign-off command's bench may not bind into the design, so its bench,
+  gate simulations, coverage and mutants run without the metastability
+  model, which prints that no stage is bound there. `make metastability`
+  runs on the RTL in `make signoff` and in CI; `make metastability-gates`
+  takes about 17 minutes for release 1.1's two netlists on eight cores and
+  GATESECO for the ECO's, so it runs outside `make signoff`
+  (`runs/r17_metastability.rst`). The model lets only the bits of an
+  input's last change resolve late (design review, section 8, M3).
+- The timed capture windows set the phase of the fast clocks against the
+  fall of `scan_en`, not against `scan_clk` independently, and only the fall
+  is placed at a first stage's setup edge (`runs/r16_capture_phases.rst`).
 - The mode constraints find the scan flops by library cell, so a top that
   reads them flat must scope that query to the block (`doc/integration.rst`).
