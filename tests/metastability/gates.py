@@ -6,9 +6,11 @@
 
 import argparse
 import json
+import os
 import pathlib
 import re
 import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -18,7 +20,9 @@ from run import judge
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 PREPARE = ROOT / "tests" / "netlist" / "prepare.py"
-TIMEOUT_S = 900
+# The saturation run of the ECO's bench counts to 0xFFFF and takes about half
+# an hour on a netlist.
+TIMEOUT_S = 3600
 CELL_GROUPS = ["AO_RVT_TT_201020", "INVBUF_RVT_TT_201020", "OA_RVT_TT_201020",
                "SIMPLE_RVT_TT_201020", "SEQ_RVT_TT_220101"]
 
@@ -39,6 +43,7 @@ def parse_arguments():
                         help="command line with {list}, {top} and {plusargs} in place of a file list, top and plusargs")
     parser.add_argument("--out", required=True, help="folder for the netlist copies, file lists and logs")
     parser.add_argument("--jobs", type=int, default=4, help="runs at once")
+    parser.add_argument("--runs", help="only these runs, by test name, separated by spaces")
     parser.add_argument("--key", default="metastability-gates", help="name of this check in the pending list")
     parser.add_argument("--pending", help="pending list whose rows KEY/NETLIST/RUN are open misses")
     parser.add_argument("plusargs", nargs="*", help="added to every run, such as +metastability_seed=2")
@@ -91,9 +96,14 @@ def run_one(arguments, design, job):
     log_path = listing.parent / f"{name}.log"
     start = time.monotonic()
     try:
-        result = subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True, timeout=TIMEOUT_S)
-        output = result.stdout
-        messages = result.stderr
+        process = subprocess.Popen(command, shell=True, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.PIPE,
+                                   text=True, start_new_session=True)
+        try:
+            output, messages = process.communicate(timeout=TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.communicate()
+            raise subprocess.TimeoutExpired(command, TIMEOUT_S)
     except subprocess.TimeoutExpired as expired:
         output = expired.stdout or ""
         if isinstance(output, bytes):
@@ -130,7 +140,9 @@ def main():
         listing = out / netlist_name / "bench.f"
         file_list(design, arguments.model, cells, netlist, listing)
         print(f"metastability gates: {netlist_name} netlist, {stages} first stages")
-        jobs += [(netlist_name, listing, stages, entry) for entry in design["bench"]["plusargs"]]
+        wanted = arguments.runs.split() if arguments.runs else None
+        jobs += [(netlist_name, listing, stages, entry) for entry in design["bench"]["plusargs"]
+                 if wanted is None or entry.split()[0].removeprefix("+test=") in wanted]
 
     # Every run of the bench on every netlist
     failed = set()
