@@ -1,5 +1,5 @@
 diff --git a/tb/dpoa_tb.sv b/tb/dpoa_tb.sv
-index e1db10d..fcdfa0b 100644
+index e1db10d..63556a0 100644
 --- a/tb/dpoa_tb.sv
 +++ b/tb/dpoa_tb.sv
 @@ -164,7 +164,9 @@ module dpoa_tb;
@@ -21,7 +21,7 @@ index e1db10d..fcdfa0b 100644
      expect_reg(REG_SNAPSHOT, 32'h0, 32'h300, "SNAPSHOT");
      expect_reg(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS");
      expect_reg(REG_STATUS, 32'h0, 32'h3, "STATUS");
-@@ -2352,6 +2354,431 @@ module dpoa_tb;
+@@ -2352,6 +2354,524 @@ module dpoa_tb;
      end
    endtask
  
@@ -29,22 +29,24 @@ index e1db10d..fcdfa0b 100644
 +  // Run: event counters at their limit
 +  // ==========================================================================
 +
-+  // Every count of this run comes from events at the ports. The lane checker
-+  // stays off, because the raw beats of this run are expected nowhere.
++  // Every count of this run comes from events at the ports, and the lane
++  // checker follows the whole run. Every stream is lossy, since nearly all
++  // of its main-link words meet a full ring.
 +
-+  localparam logic [23:0] DRY_RATE   = 24'd1000;
-+  localparam logic [23:0] HELD_NVID  = 24'h800000;
-+  localparam int          HELD_WORDS = 256 + READ_AHEAD;
++  localparam logic [23:0] DRY_RATE     = 24'd1000;
++  localparam logic [23:0] HELD_NVID    = 24'h800000;
++  localparam int          HELD_WORDS   = 256 + READ_AHEAD;
++  localparam int          EXACT_MARGIN = 1000;
++  localparam int          STOP_WORDS   = 250;
 +
 +  int expected_bad = 0;
 +  int expected_discard = 0;
 +  int expected_drop = 0;
 +  int expected_overflow [4] = '{0, 0, 0, 0};
 +
-+  // Raw packets
-+  function automatic void raw_main(int stream, int words, bit close);
-+    send_raw(1, 0, header_word(4'h1, stream));
-+    for (int j = 0; j < words; j++) send_raw(0, close && j == words - 1, random_word());
++  // Packets
++  function automatic void main_packet(int stream, int words, bit close);
++    send_main(stream, words, 0, close);
 +  endfunction
 +
 +  function automatic void raw_sdp(int stream, bit [1:0] frame, bit [15:0] line);
@@ -109,9 +111,25 @@ index e1db10d..fcdfa0b 100644
 +  task automatic core_snapshot(bit [3:0] dry, bit [3:0] enabled, bit low_dry);
 +    saturation_config(dry, enabled, low_dry);
 +    write_config();
++    core_request();
++    poll_reg(REG_SNAPSHOT, 32'h0, 32'h100, "core snapshot busy");
++  endtask
++
++  // Snapshot request without a wait
++  task automatic core_request();
 +    apb_write_reg(REG_SNAPSHOT, 32'h1);
 +    settings::take_snapshot();
-+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h100, "core snapshot busy");
++    for (int s = 0; s < 4; s++) mvid_expect(s, (regs.mvid_nominal[s] < regs.nvid[s]) ? regs.mvid_nominal[s] : regs.nvid[s]);
++  endtask
++
++  // New MVID of some streams, NVID unchanged
++  task automatic streams_rate(bit [3:0] streams, logic [23:0] mvid);
++    for (int s = 0; s < 4; s++) begin
++      if (!streams[s]) continue;
++      regs.mvid_nominal[s] = mvid;
++      apb_write_reg(stream_reg(s, REG_MVID_NOMINAL), {8'h0, mvid});
++    end
++    snapshot();
 +  endtask
 +
 +  // Read once the status words are certainly newer than the last event
@@ -120,17 +138,25 @@ index e1db10d..fcdfa0b 100644
 +    expect_reg(addr, value, mask, what);
 +  endtask
 +
-+  // Event bit clear after W1C, with its events stopped
++  // Event bit clear after W1C, with its events stopped. Only that bit is
++  // enabled, so irq follows it.
 +  task automatic event_cleared(int irq_bit, string what);
++    logic [31:0] value;
++    apb_write_reg(REG_IRQ_ENABLE, 32'(1) << irq_bit);
 +    #(1000.0);
++    apb_read_reg(REG_IRQ_STATUS, value);
++    check_irq_pin(value[irq_bit], {what, ": irq with the event bit as read"});
 +    apb_write_reg(REG_IRQ_STATUS, 32'(1) << irq_bit);
 +    #(1000.0);
 +    expect_reg(REG_IRQ_STATUS, 32'h0, 32'(1) << irq_bit, {what, ": event bit after W1C with no event"});
++    check_irq_pin(0, {what, ": irq after W1C with no event"});
 +  endtask
 +
-+  // Event bit set again by an event at the limit
++  // Event bit and irq set again by an event at the limit
 +  task automatic event_at_limit(int irq_bit, logic [11:0] addr, int shift, string what);
++    apb_write_reg(REG_IRQ_ENABLE, 32'(1) << irq_bit);
 +    poll_reg(REG_IRQ_STATUS, 32'(1) << irq_bit, 32'(1) << irq_bit, {what, ": event bit set by an event at the limit"});
++    check_irq_pin(1, {what, ": irq with the event bit set"});
 +    expect_settled(addr, 32'hFFFF << shift, 32'hFFFF << shift, {what, " after an event at the limit"});
 +  endtask
 +
@@ -138,7 +164,7 @@ index e1db10d..fcdfa0b 100644
 +  // read-ahead, and every later word meets the full ring
 +  task automatic fill_held(int stream);
 +    string what = $sformatf("stream %0d overflow count", stream);
-+    raw_main(stream, 300, 1);
++    main_packet(stream, 300, 1);
 +    wait_ingress_idle();
 +    expected_overflow[stream] = 300 - HELD_WORDS;
 +    poll_reg(stream_reg(stream, REG_FILL), 32'd256, 32'h1FF, $sformatf("stream %0d full ring", stream));
@@ -152,7 +178,7 @@ index e1db10d..fcdfa0b 100644
 +      int size = (words - 1024 * p > 1024) ? 1024 : words - 1024 * p;
 +      int share = drops / (packets - p);
 +      ingress_room();
-+      raw_main(stream, size, 1);
++      main_packet(stream, size, 1);
 +      expected_overflow[stream] += size;
 +      for (int j = 0; j < share; j++) begin
 +        if (j % 128 == 0) ingress_room();
@@ -171,8 +197,7 @@ index e1db10d..fcdfa0b 100644
 +      int size = (words + left - 1) / left;
 +      int share = drops / left;
 +      if (g % 64 == 0) ingress_room();
-+      send_raw(1, 0, header_word(4'h1, stream));
-+      for (int j = 0; j < size; j++) send_raw(0, 0, random_word());
++      main_packet(stream, size, 0);
 +      raw_discard(off);
 +      for (int j = 0; j < share; j++) raw_sdp(drop_stream, 2'd1, 16'd0);
 +      words -= size;
@@ -190,15 +215,50 @@ index e1db10d..fcdfa0b 100644
 +    string       what = $sformatf("stream %0d overflow count", stream);
 +    wait_ingress_idle();
 +    poll_reg(counts, 32'hFFFE, 32'hFFFF, {what, " one below the limit"});
-+    raw_main(stream, 1, 1);
++    main_packet(stream, 1, 1);
 +    wait_ingress_idle();
 +    poll_reg(counts, 32'hFFFF, 32'hFFFF, {what, " at the limit"});
 +    event_cleared(IRQ_OVERFLOW, what);
-+    raw_main(stream, 1, 1);
++    main_packet(stream, 1, 1);
 +    event_at_limit(IRQ_OVERFLOW, counts, 0, what);
-+    raw_main(stream, 400, 1);
++    main_packet(stream, 400, 1);
 +    wait_ingress_idle();
 +    expect_settled(counts, 32'hFFFF, 32'hFFFF, {what, " after 400 more words"});
++  endtask
++
++  // Underrun count read at an exact value below the limit. Each underrun of
++  // a dry stream is a fill word in one of its slots, so the lanes give the
++  // count as the fills since the stream's last data word. Words sent to the
++  // stream end its underruns, and an MVID of 0 then keeps most of them in
++  // the ring while the count is read. The first of them on the lanes closes
++  // the run of fills.
++  task automatic underruns_exact(int stream, realtime timeout);
++    logic [11:0] counts = stream_reg(stream, REG_STREAM_COUNTS);
++    string       what = $sformatf("stream %0d underrun count", stream);
++    int          first = expected_data[stream].size();
++    realtime     start = $realtime;
++    int          count;
++    while (st.fills_since_data[stream] < 16'hFFFF - EXACT_MARGIN) begin
++      #(1000.0);
++      if ($realtime - start > timeout) begin
++        fail($sformatf("%s: %0d fills on the lanes after %0.0f ns", what, st.fills_since_data[stream], timeout));
++        return;
++      end
++    end
++    main_packet(stream, STOP_WORDS, 1);
++    wait_ingress_idle();
++    streams_rate(4'b0001 << stream, 24'd0);
++    while (st.next[stream] <= first) begin
++      @(posedge lnk_clk);
++      if ($realtime - start > timeout) begin
++        fail($sformatf("%s: the words sent to end the underruns never reached the lanes", what));
++        return;
++      end
++    end
++    count = st.fills_before_data[stream];
++    note($sformatf("%s: %0d underruns on the lanes", what, count));
++    if (count >= 16'hFFFF) fail($sformatf("testbench: %s read at %0d, not below the limit", what, count));
++    expect_settled(counts, {16'(count), 16'h0}, 32'hFFFF0000, {what, " at the fills seen on the lanes"});
 +  endtask
 +
 +  // Underrun counts up to the limit, never stepping back
@@ -349,14 +409,36 @@ index e1db10d..fcdfa0b 100644
 +  endtask
 +
 +  // LINK_IDLE_COUNT at its limit. With the core clock stopped the link sends
-+  // only idle blocks.
++  // only idle blocks. Shortly before the limit the core clock runs again, so
++  // that the count stands still and must equal the idle blocks that the
++  // lanes showed since the link's release.
 +  task automatic idle_at_limit(realtime timeout);
 +    logic [15:0] last = 0;
++    logic [31:0] value;
 +    realtime     start = $realtime;
 +    wait_ingress_idle();
 +    core_hold = 1;
++    while (st.idle_blocks < 16'hFFFF - EXACT_MARGIN) begin
++      #(20000.0);
++      apb_read_reg(REG_LINK_IDLE, value);
++      if (value[15:0] < last) fail($sformatf("LINK_IDLE_COUNT went down from %04x to %04x", last, value[15:0]));
++      last = value[15:0];
++      if ($realtime - start > timeout) begin
++        fail($sformatf("LINK_IDLE_COUNT reads %04x after %0.0f ns of idle blocks", last, timeout));
++        return;
++      end
++    end
++    core_hold = 0;
++    #(3000.0);
++    apb_read_reg(REG_LINK_IDLE, value);
++    note($sformatf("LINK_IDLE_COUNT reads %0d with %0d idle blocks on the lanes", value[15:0], st.idle_blocks));
++    if (st.idle_blocks >= 16'hFFFF) fail($sformatf("testbench: LINK_IDLE_COUNT read at %0d, not below the limit", st.idle_blocks));
++    if (value[15:0] != 16'(st.idle_blocks)) begin
++      fail($sformatf("LINK_IDLE_COUNT reads %0d, the lanes showed %0d idle blocks", value[15:0], st.idle_blocks));
++    end
++    last = value[15:0];
++    core_hold = 1;
 +    forever begin
-+      logic [31:0] value;
 +      #(20000.0);
 +      apb_read_reg(REG_LINK_IDLE, value);
 +      if (value[15:0] < last) fail($sformatf("LINK_IDLE_COUNT went down from %04x to %04x", last, value[15:0]));
@@ -404,13 +486,18 @@ index e1db10d..fcdfa0b 100644
 +  endtask
 +
 +  task automatic run_saturation();
-+    checker_on = 0;
++    for (int s = 0; s < 4; s++) lossy[s] = 1;
 +    startup();
 +    expect_reg(REG_VERSION, 32'h00010120, '1, "VERSION");
 +
 +    // Streams 2 and 3 run dry, 0 and 1 are held and overflow in turn. The
 +    // deadline queue is full of SDPs for the next frame of stream 0, whose
-+    // position never moves.
++    // position never moves. Streams 2 and 3 first hold two words each, so
++    // that the lanes show where their underruns begin.
++    saturation_snapshot(4'b0000, 4'b1111, 0);
++    main_packet(2, 2, 1);
++    main_packet(3, 2, 1);
++    wait_ingress_idle();
 +    saturation_snapshot(4'b1100, 4'b1111, 0);
 +    for (int j = 0; j < 32; j++) raw_sdp(0, 2'd1, 16'd0);
 +    raw_stray();
@@ -423,6 +510,9 @@ index e1db10d..fcdfa0b 100644
 +    overflow_at_limit(1);
 +    expect_reg(REG_SDP_DROP, expected_drop, 32'hFFFF, "SDP_DROP_COUNT after the first floods");
 +    expect_reg(REG_BAD_PACKET, expected_bad, 32'hFFFF, "BAD_PACKET_COUNT after the first floods");
++    underruns_exact(2, 300000.0);
++    underruns_exact(3, 300000.0);
++    streams_rate(4'b1100, DRY_RATE);
 +    wait_underruns(4'b1100, 300000.0);
 +    underruns_at_limit(4'b1100, 4'b1111, 0);
 +
@@ -440,6 +530,9 @@ index e1db10d..fcdfa0b 100644
 +    flood_groups(3, 2, 32'hFFFD - expected_discard, 32'hFFFE - expected_overflow[3], 0, 32'hFFFE - 32 - expected_drop);
 +    overflow_at_limit(3);
 +    bad_discard_at_limit(3, 2);
++    underruns_exact(0, 300000.0);
++    underruns_exact(1, 300000.0);
++    streams_rate(4'b0011, DRY_RATE);
 +    wait_underruns(4'b0011, 300000.0);
 +    underruns_at_limit(4'b0011, 4'b1011, 1);
 +    sdp_drop_at_limit();
@@ -453,7 +546,7 @@ index e1db10d..fcdfa0b 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -2389,10 +2816,12 @@ module dpoa_tb;
+@@ -2389,10 +2909,12 @@ module dpoa_tb;
                            "underflow",
                            "contention",
                            "discards",
@@ -467,7 +560,7 @@ index e1db10d..fcdfa0b 100644
      run_ready = 1;
    end
  
-@@ -2498,4 +2927,13 @@ module dpoa_tb;
+@@ -2498,4 +3020,13 @@ module dpoa_tb;
      end
    end
  
@@ -481,3 +574,33 @@ index e1db10d..fcdfa0b 100644
 +  end
 +
  endmodule
+diff --git a/tb/dpoa_tb_pkg.sv b/tb/dpoa_tb_pkg.sv
+index 521a829..f098199 100644
+--- a/tb/dpoa_tb_pkg.sv
++++ b/tb/dpoa_tb_pkg.sv
+@@ -263,6 +263,8 @@ package dpoa_tb_pkg;
+     longint      acc_high [4];
+     int          data_count [4];
+     int          fill_count [4];
++    int          fills_since_data [4];   // fill words since the last data word
++    int          fills_before_data [4];  // last run of fills that a data word ended
+     bit [7:0]    target_max;
+ 
+     // SDPs
+@@ -645,6 +647,7 @@ package dpoa_tb_pkg;
+         if (report) check_starved(stream);
+         pace(stream, 1'b0, report);
+         st.fill_count[stream]++;
++        st.fills_since_data[stream]++;
+         return 1'b1;
+       end
+ 
+@@ -679,6 +682,8 @@ package dpoa_tb_pkg;
+ 
+       st.types[slot] = 2'd1;
+       st.resync[stream] = 1'b0;
++      if (st.fills_since_data[stream] > 0) st.fills_before_data[stream] = st.fills_since_data[stream];
++      st.fills_since_data[stream] = 0;
+       check_late(stream, report);
+       pace(stream, 1'b1, report);
+       st.next[stream] = at + 1;
