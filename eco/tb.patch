@@ -1,5 +1,5 @@
 diff --git a/tb/dpoa_tb.sv b/tb/dpoa_tb.sv
-index e1db10d..63556a0 100644
+index e1db10d..d72db53 100644
 --- a/tb/dpoa_tb.sv
 +++ b/tb/dpoa_tb.sv
 @@ -164,7 +164,9 @@ module dpoa_tb;
@@ -21,7 +21,7 @@ index e1db10d..63556a0 100644
      expect_reg(REG_SNAPSHOT, 32'h0, 32'h300, "SNAPSHOT");
      expect_reg(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS");
      expect_reg(REG_STATUS, 32'h0, 32'h3, "STATUS");
-@@ -2352,6 +2354,524 @@ module dpoa_tb;
+@@ -2352,6 +2354,573 @@ module dpoa_tb;
      end
    endtask
  
@@ -372,6 +372,54 @@ index e1db10d..63556a0 100644
 +    expect_settled(REG_SDP_DROP, 32'hFFFF, 32'hFFFF, "SDP_DROP_COUNT after 20 more");
 +  endtask
 +
++  // SDP_DROP_COUNT steps by 3 from 0xFFFD when an SDP meets the full queue
++  // in the cycle in which both ready SDPs of the fire FIFO leave as drops.
++  // That cycle follows from the core edge that takes the snapshot turning
++  // their stream off. The core clock is held while the request crosses, so
++  // the core takes it at a fixed edge once the clock runs again, and the
++  // SDP's last beat is placed on the edge of the removal.
++  task automatic sdp_drop_step_three(int counted);
++    int queue_full_drops = 32'hFFFD - 32 - counted;
++    for (int j = 0; j < queue_full_drops; j++) begin
++      if (j % 128 == 0) ingress_room();
++      raw_sdp(0, 2'd1, 16'd0);
++    end
++    wait_ingress_idle();
++    lnk_rst_n = 0;
++    #(200.0);
++    core_snapshot(4'b0011, 4'b1010, 1);
++    poll_reg(REG_SDP_DROP, 32'hFFFD, 32'hFFFF, "SDP_DROP_COUNT one step of 3 below the limit");
++
++    // Two SDPs of stream 1 ready in the fire FIFO. Two more due behind them
++    // and 30 for its next frame fill the queue.
++    for (int j = 0; j < 4; j++) raw_sdp(1, 2'd0, 16'd0);
++    wait_ingress_idle();
++    for (int j = 0; j < 30; j++) raw_sdp(1, 2'd1, 16'd0);
++    wait_ingress_idle();
++    expect_settled(REG_SDP_DROP, 32'hFFFD, 32'hFFFF, "SDP_DROP_COUNT with the queue full");
++
++    // Stream 1 off, with the core clock held while the request crosses.
++    // The SDP's header is taken before the clock stops, which puts its last
++    // beat in the cycle of the removal.
++    saturation_config(4'b0011, 4'b1000, 1);
++    write_ctrl();
++    @(posedge core_clk);
++    raw_sdp(3, 2'd1, 16'd0);
++    @(posedge core_clk);
++    #(0.2);
++    core_hold = 1;
++    core_request();
++    #(100.0);
++    core_hold = 0;
++    poll_reg(REG_SNAPSHOT, 32'h0, 32'h100, "core snapshot busy");
++    poll_reg(REG_SDP_DROP, 32'hFFFF, 32'hFFFF, "SDP_DROP_COUNT after a step of 3 from 0xFFFD");
++    expect_settled(REG_SDP_DROP, 32'hFFFF, 32'hFFFF, "SDP_DROP_COUNT after the last SDPs of stream 1");
++    core_snapshot(4'b0011, 4'b1011, 1);
++    link_rise();
++    poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "snapshot busy after the link leaves reset");
++    apb_write_reg(REG_IRQ_STATUS, 32'h40);
++  endtask
++
 +  // Core reset in mid-traffic
 +  task automatic core_reset_counts();
 +    logic [31:0] first [4];
@@ -538,6 +586,7 @@ index e1db10d..63556a0 100644
 +    sdp_drop_at_limit();
 +
 +    core_reset_counts();
++    sdp_drop_step_three(1);
 +    idle_at_limit(1200000.0);
 +    link_reset_count();
 +    note($sformatf("saturation run: %0d core cycles in %0.1f us", core_edge, $realtime / 1000.0));
@@ -546,7 +595,7 @@ index e1db10d..63556a0 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -2389,10 +2909,12 @@ module dpoa_tb;
+@@ -2389,10 +2958,12 @@ module dpoa_tb;
                            "underflow",
                            "contention",
                            "discards",
@@ -556,11 +605,11 @@ index e1db10d..63556a0 100644
        fail($sformatf("unknown run %s", test_name));
        finish_run();
      end
-+    if (test_name == "saturation") watchdog_ns = 2500000.0;
++    if (test_name == "saturation") watchdog_ns = 3000000.0;
      run_ready = 1;
    end
  
-@@ -2498,4 +3020,13 @@ module dpoa_tb;
+@@ -2498,4 +3069,13 @@ module dpoa_tb;
      end
    end
  
