@@ -570,8 +570,9 @@ The table below gives each finding with its case and how it was closed.
      - weakness
      - The bench's saturation run drives all twelve counters to 0xFFFF
        through the ports, with a step of 2 from 0xFFFE on
-       ``BAD_PACKET_COUNT`` and on ``SDP_DROP_COUNT``; a step of 3 is
-       possible in the RTL but not produced. Scratch copies that wrapped
+       ``BAD_PACKET_COUNT`` and on ``SDP_DROP_COUNT``. Release 1.3 adds a
+       step of 3 of ``SDP_DROP_COUNT`` from 0xFFFD; a copy that wraps on
+       that step fails the run. Scratch copies that wrapped
        each of the six call sites, stopped at 0xFFFE or saturated only from
        0xFFFF each failed the run; only the first is kept, as a fault entry.
        Both drawn mutants in the new logic are caught.
@@ -583,12 +584,19 @@ The table below gives each finding with its case and how it was closed.
        a link reset forced to 0 before the reset age reaches its third edge,
        instead of held.
      - weakness
-     - Open. It shows only in a link reset shorter than three edges while
-       reads are under way, which the reset synchronizer's stretch makes
-       rare and which no run of the bench produces; its proof did not
-       finish. It is in logic that the ECO does not touch. No better test
-       was written for release 1.2.
-     - Not covered
+     - Open. No port shows it. At the first edge after any link reset the
+       read pointer is cleared again, and the forced bit reaches only the
+       macro's read address while reads are off, never the read level or
+       the pointer that crosses to the core. A scratch copy of the bench
+       gave 60 link-reset pulses of 0.2 to 3.7 ns at 16 phases while blocks
+       were read, and lanes and registers were identical with and without
+       the mutant over 19,456 link cycles. A proof on the crossing buffer
+       and the link found no counterexample and did not finish in 15
+       minutes. The bench keeps the link reset at the specification's
+       minimum of 60 ns (resets and reset_sweep runs), and no run below the
+       minimum was added, since it shows nothing and lies outside the
+       specification.
+     - Not covered (release 1.3, run 37)
 
 7. Review of the scan_en timing plan
 ====================================

@@ -183,20 +183,24 @@ drives each of the twelve counters to 0xFFFF through the ports alone:
 bad and cut packets, discarded and overflowing words, SDP and descriptor
 drops, underruns of held streams and idle blocks. Each counter is read at
 0xFFFE (or 0xFFFD) and then 0xFFFF, and again after further events;
-``BAD_PACKET_COUNT`` and ``SDP_DROP_COUNT`` take a step of 2 from 0xFFFE.
-For each counter the ``IRQ_STATUS`` bit is cleared by a write of one, is
-seen to stay clear, and is set again by an event at the limit. A core reset
-and a link reset in mid-traffic clear their counters, which then count from
-0 again.
+``BAD_PACKET_COUNT`` and ``SDP_DROP_COUNT`` take a step of 2 from 0xFFFE,
+and ``SDP_DROP_COUNT`` a step of 3 from 0xFFFD, where the core clock is
+held while a snapshot crosses so that a queue-full drop meets two removals
+from the fire queue in one cycle. For each counter the ``IRQ_STATUS`` bit,
+enabled alone, is cleared by a write of one, is seen to stay clear with the
+``irq`` pin low, and is set again by an event at the limit with the pin
+high. A core reset and a link reset in mid-traffic clear their counters,
+which then count from 0 again. The lane checker runs through the whole run
+with every stream marked lossy, and the underrun and idle counts are read
+below the limit at the exact numbers of fill words and idle blocks that the
+lanes showed (64,665 to 64,696 underruns and 65,234 idle blocks).
 
 The link sets the length of the run. Each underrun takes one crossing-buffer
 word, and 65,535 idle blocks take 865 us at 13.2 ns each, so the run lasts
-1,888 us (847,612 core cycles), against 125 us for the longest released
-run. It takes 12 s in the RTL simulation, and about ten minutes for each
-start state of the gate simulation of the routed netlist, where the core
-clock is stopped for the last 0.87 ms.
-
-The run does not check the ``irq`` pin, only ``IRQ_STATUS``. Underrun and
-idle counts are not read at an exact value below the limit, so a counter that
-jumped to 0xFFFF early would pass. A step of 3 of ``SDP_DROP_COUNT`` is not
-produced. The lane checker is off in this run.
+2,213 us (1,124,101 core cycles), against 125 us for the longest released
+run. It takes 15 s in the RTL simulation, and, judged from that growth, about
+eleven minutes for each start state of the gate simulation of the routed netlist, where the core
+clock is stopped for most of the last millisecond. Release 1.2 had a run of
+1,888 us that did not check the ``irq`` pin, read no underrun or idle count
+at an exact value below the limit, produced no step of 3 and ran with the
+lane checker off. Release 1.3 closed those gaps in the bench patch.
