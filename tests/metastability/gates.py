@@ -160,6 +160,8 @@ def main():
             words = line.split()
             if words and words[0].startswith(arguments.key + "/"):
                 listed.add(words[0])
+    if arguments.runs:
+        listed = {key for key in listed if key.split("/")[-1] in arguments.runs.split()}
     print(f"metastability gates: {len(jobs) - len(failed)} of {len(jobs)} runs passed")
     for key in sorted(failed & listed):
         print(f"OPEN  {key} (listed as pending)")
