@@ -52,6 +52,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 33  ``9029c87``   release 1.2         +55.4    0        +11.1  n/a      0     17,555    ``r14_release``
 34  ``a97e7de``   scan_en timing      +55.4    0        +11.1  n/a      0     17,555    ``r15_scan_enable``
 35  ``14043a3``   timed capture       +55.4    0        +11.1  n/a      0     17,555    ``r16_capture_phases``
+36  ``08bd013``   late-resolving      +55.4    0        +11.1  n/a      0     17,555    ``r17_metastability``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -93,9 +94,9 @@ clones with identical final DEFs; run 32's release run failed a fault's
 command, which ``9029c87`` mends, and run 33 is release 1.2. Their rows give
 the ECO's figures from the sign-off command.
 
-Runs 34 and 35 timed ``scan_en`` and simulated capture over start phases on
-the unchanged layouts of runs 26 and 30, and their rows repeat release
-1.2's figures.
+Runs 34 to 36 timed ``scan_en``, simulated capture over start phases and
+ran the bench with late-resolving synchronizers on the unchanged layouts of
+runs 26 and 30, and their rows repeat release 1.2's figures.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated

@@ -11,7 +11,7 @@ specification is `doc/specification.rst`, with the ports and registers in
 
 ![Routed layout of release 1.1](runs/r12_routed.png)
 
-**Release 1.3** is commit `RELEASE13`. It leaves the layouts of releases
+**Release 1.3** is commit `08bd013`. It leaves the layouts of releases
 1.1 and 1.2 unchanged and closes three gaps of their hand-off record: both
 edges of `scan_en` are timed at every pin that they reach, against the
 tester's rules that the integration notes now state (`make
@@ -20,7 +20,13 @@ model in which synchronizer first stages resolve late, run on the RTL and
 on both netlists (`make metastability`, `make metastability-gates`,
 `runs/r17_metastability.rst`); and the timed capture simulation sweeps the
 start phases of the fast clocks (`runs/r16_capture_phases.rst`).
-RELEASE13_STATUS
+On a fresh clone of that commit (run 37, `runs/r18_release.rst`), `make
+signoff` ended SIGNOFF PASS on both configurations, every own script passed
+on both layouts, the two runs with late-resolving synchronizers reporting
+their one listed miss as open, and `signoff run --release` ended SIGNOFF
+PASS on each configuration. Release 1.3 is therefore **signed off**, with
+one fault of the frozen RTL that the new model found left open for a later
+release (below).
 
 Release 1.2 is commit `9029c87`. It makes the twelve event counters stop
 at 0xFFFF instead of wrapping, and `VERSION` read the revision 0x01
@@ -87,7 +93,7 @@ only.
 | Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (565 ps) | pass (narrowest core pulse 562 ps at SS against 97.2 ps); from 1.3 also twelve windows a corner over the start phases, each switch's setup edge included | pass (562 ps against 97.2 ps), the same windows | `make capture-sim-timed` |
 | `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF (from 1.3) | slack >= 0 | not timed | +266.4 ps (`scan_out` tails, SS); SE and TE pins +2,518.4 ps | +266.4 ps; SE and TE pins +2,518.4 ps | `make scan-enable-timing` |
 | Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 (from 1.3) | every run passes | not run | 87 of 88: registers at seed 6 fails (open) | 95 of 96: the same run fails (open) | `make metastability` |
-| The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | not run | GATES11 | GATES12 | `make metastability-gates` |
+| The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | not run | 20 of 22: registers fails on both netlists (open) | 20 of the 22 released runs: registers fails on both netlists (open); the saturation run did not finish within an hour (run 36) |  `make metastability-gates` |
 
 Release 1.0 counted 3,628 hold cells as the cells that each stage added;
 the count of `make targets`, which 1.1 introduced, finds 3,796 cells of hold
@@ -185,7 +191,7 @@ so the tree of `scan_en` needed no repair; the least capture window of the
 controllers as a requirement (specification, section 2.2) with its
 assertion and planted fault; the timed capture simulation over twelve
 windows a corner; and the tester's rules for `scan_en` (integration notes,
-section 5.1). RELEASE13_CLOSED
+section 5.1). The sign-off figures of both configurations are those of release 1.2.
 
 Open in release 1.3, and listed in `signoff/pending` under the project's
 own keys: with the synchronizers resolving late, the registers run fails at
@@ -214,13 +220,11 @@ cells at 1,109 against the plan's 1,500. Nothing stands in
 
 Other points that are open or were not checked:
 
-- Release 1.2's saturation run lasts 1,888 us, set by 65,535 idle blocks on
-  the link and one crossing-buffer word for each underrun; the gate
-  simulation of each start state of the routed netlist takes about ten
-  minutes. The run checks `IRQ_STATUS` but not the `irq` pin, reads the
-  underrun and idle counts at no exact value below the limit, does not
-  produce a step of 3 of `SDP_DROP_COUNT`, and runs with the lane checker
-  off (`doc/eco.rst`, section 7).
+- Release 1.3's saturation run lasts 2,213 us, set by 65,535 idle blocks on
+  the link and one crossing-buffer word for each underrun. It now checks the
+  `irq` pin with `IRQ_STATUS`, steps `SDP_DROP_COUNT` by 3 from 0xFFFD,
+  reads the underrun and idle counts at the exact values that the lanes
+  showed, and runs with the lane checker on (`doc/eco.rst`, section 7).
 - The ECO's patch reads each counter at its flops' QN pins and forms the
   domain resets again beside the patch; neither the flops' polarity nor the
   reset is checked by the stitch itself, and both rest on the equivalence
@@ -234,14 +238,16 @@ Other points that are open or were not checked:
   their overlap was not worked out (`runs/r10_release.rst`,
   `runs/r12_release.rst`).
 - This is one flat level, so flat timing across a hierarchy does not apply.
-- Mutants 12, 13, 14 and 97 survive. No port shows them in a zero-delay
-  simulation, and their proofs did not finish; `doc/design_review.rst`,
-  section 4, gives the reason for each. The command catches 27 of 30 over all
-  modules and 19 of 20 in control logic. On the patched RTL of release 1.2
-  the same four survive (numbered 13, 14, 15 and 97 there), with 109, a bit
-  of the crossing buffer's read pointer in a short link reset, for which no
-  better test was written (`doc/design_review.rst`, section 6, F13); that
-  draw catches 27 of 30 and 18 of 20.
+- Mutants 12, 13, 14 and 97 survive on the released RTL, and 13, 14, 15, 97
+  and 109 on the patched RTL of release 1.2. No port shows them in a
+  zero-delay simulation, and 12 and 97 also survived the runs with
+  late-resolving synchronizers over seeds 1 to 16; their reasons are in
+  `doc/design_review.rst` (section 4; section 6, F13) and
+  `runs/r17_metastability.rst`. No run below the link reset's minimum of
+  60 ns was added for 109, since a scratch run of 60 such pulses showed
+  nothing at the ports.
+  With the bench of release 1.3 the command catches 27 of 30 and 19 of 20
+  on the released RTL, and 27 of 30 and 18 of 20 on the patched RTL.
 - The bench's pacing check for too few data words arms only where a ring
   holds many words (the discards run), and the SDP latency in core cycles is
   exact only while the framer writes every cycle.
@@ -276,7 +282,8 @@ Other points that are open or were not checked:
   model, which prints that no stage is bound there. `make metastability`
   runs on the RTL in `make signoff` and in CI; `make metastability-gates`
   takes about 17 minutes for release 1.1's two netlists on eight cores and
-  GATESECO for the ECO's, so it runs outside `make signoff`
+  more than an hour for the ECO's, whose saturation run did not finish
+  within an hour on a netlist, so it runs outside `make signoff`
   (`runs/r17_metastability.rst`). The model lets only the bits of an
   input's last change resolve late (design review, section 8, M3).
 - The timed capture windows set the phase of the fast clocks against the
