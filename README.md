@@ -28,7 +28,7 @@ PASS on each configuration. Release 1.3 is therefore **signed off**, with
 one fault of the frozen RTL that the new model found left open for a later
 release (below).
 
-Release 1.2 is commit `9029c87`. It makes the twelve event counters stop
+**Release 1.2** is commit `9029c87`. It makes the twelve event counters stop
 at 0xFFFF instead of wrapping, and `VERSION` read the revision 0x01
 (0x00010120), as a functional ECO on the routed database of release 1.1: 279
 cells added, none removed, moved or resized (`doc/eco.rst`,
@@ -54,7 +54,7 @@ remain, against 3,796 before and the plan's 1,500
 **Release 1.0** is commit `88ae1dd` (run 19, `runs/r10_release.rst`).
 
 Each release still builds from its own commit with `make signoff`. From
-the release 1.2 commit, `make` also rebuilds release 1.1's final database
+the release 1.2 and 1.3 commits, `make` also rebuilds release 1.1's final database
 into `build/dpoa` from the unchanged RTL and scripts, and `make eco-gds`
 makes the ECO's layout and hand-off views from it into `build/dpoa_eco`;
 `make signoff` judges both, `signoff/dpoa.toml` for release 1.1 and
@@ -62,8 +62,11 @@ makes the ECO's layout and hand-off views from it into `build/dpoa_eco`;
 
 The table gives each target of the specification against the figures of
 release 1.0 (run 19), release 1.1 (run 27) and release 1.2 (run 33) in
-`runs/runs.rst`. Rows marked "sign-off" are the sign-off command's figures;
-the others come from the project's own scripts on the same layout. Figures
+`runs/runs.rst`. Release 1.3 changes neither layout, so its run 37 gave
+the figures of releases 1.1 and 1.2 again; the rows marked "from 1.3" are
+its new checks on those two layouts (runs 34 to 37). Rows marked "sign-off"
+are the sign-off command's figures; the others come from the project's own
+scripts on the same layout. Figures
 that involve the SRAMs are estimates, because their timing views are typical
 only.
 
@@ -191,7 +194,8 @@ so the tree of `scan_en` needed no repair; the least capture window of the
 controllers as a requirement (specification, section 2.2) with its
 assertion and planted fault; the timed capture simulation over twelve
 windows a corner; and the tester's rules for `scan_en` (integration notes,
-section 5.1). The sign-off figures of both configurations are those of release 1.2.
+section 5.1); the saturation run's listed gaps of release 1.2. The
+sign-off figures of both configurations are those of release 1.2.
 
 Open in release 1.3, and listed in `signoff/pending` under the project's
 own keys: with the synchronizers resolving late, the registers run fails at
@@ -208,14 +212,14 @@ resizes none; every check of the sign-off command on the ECO configuration,
 with the patched bench on the patched RTL and on both netlists (the
 saturation run included) and the patched synthesis as the reference of
 `equiv`; every own script on the ECO layout; and every target of the table
-above. Nothing stands in `signoff/pending`.
+above. Nothing stood in `signoff/pending` at that release.
 
 Closed in release 1.1: every check of the sign-off command in func, shift
 and capture at SS and FF, the capture-mode simulations (zero delay and with
 the routed block's delays), the hand-off views with their read-back check,
 and every target of the specification in the table above, with the hold
-cells at 1,109 against the plan's 1,500. Nothing stands in
-`signoff/pending`. Run 27 passed 31 checks, and `frozen`, `antenna` and
+cells at 1,109 against the plan's 1,500. Nothing stood in
+`signoff/pending` at that release. Run 27 passed 31 checks, and `frozen`, `antenna` and
 `levels` had nothing to judge.
 
 Other points that are open or were not checked:
