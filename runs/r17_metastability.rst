@@ -75,8 +75,8 @@ the late resolutions per run match the RTL's closely (capture 1,610 and
 Layout           Synthesized    Final          Failures
 ================ ============== ============== ======================================
 Release 1.1      10 of 11       10 of 11       registers on both (M2)
-Release 1.2      10 of 11       10 of 11       registers on both (M2); saturation
-                                               unfinished
+Release 1.2      11 of 12       10 of 11       registers on both (M2); saturation
+                                               on the final netlist unfinished
 ================ ============== ============== ======================================
 
 Release 1.1's 22 runs took 17 min 9 s of wall time (92 min of processor
@@ -84,9 +84,10 @@ time); the longest single run is reset_sweep, about 11 to 12 minutes on a
 netlist. The ECO's saturation run first stopped at the runner's limit of
 15 minutes on the synthesized netlist, so the limit is now an hour and the
 saturation runs were repeated alone. Both stopped again at an hour while
-run 37 loaded the machine, so the saturation run has no gate-level result
-with the model. A run with a four-hour limit was started on two cores
-after that and had not finished when this record was written.
+run 37 loaded the machine. With a four-hour limit on two cores, the
+saturation run passed on the synthesized netlist in 4,605 s with 473,827
+late resolutions; the one on the final netlist had not finished when this
+record was written.
 
 3 Mutants
 =========

@@ -96,7 +96,7 @@ only.
 | Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (565 ps) | pass (narrowest core pulse 562 ps at SS against 97.2 ps); from 1.3 also twelve windows a corner over the start phases, each switch's setup edge included | pass (562 ps against 97.2 ps), the same windows | `make capture-sim-timed` |
 | `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF (from 1.3) | slack >= 0 | not timed | +266.4 ps (`scan_out` tails, SS); SE and TE pins +2,518.4 ps | +266.4 ps; SE and TE pins +2,518.4 ps | `make scan-enable-timing` |
 | Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 (from 1.3) | every run passes | not run | 87 of 88: registers at seed 6 fails (open) | 95 of 96: the same run fails (open) | `make metastability` |
-| The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | not run | 20 of 22: registers fails on both netlists (open) | 20 of the 22 released runs: registers fails on both netlists (open); the saturation run did not finish within an hour (run 36) |  `make metastability-gates` |
+| The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | not run | 20 of 22: registers fails on both netlists (open) | 20 of the 22 released runs: registers fails on both netlists (open); the saturation run passed on the synthesized netlist in 77 min and had not finished on the final one (run 36) |  `make metastability-gates` |
 
 Release 1.0 counted 3,628 hold cells as the cells that each stage added;
 the count of `make targets`, which 1.1 introduced, finds 3,796 cells of hold
@@ -286,8 +286,8 @@ Other points that are open or were not checked:
   model, which prints that no stage is bound there. `make metastability`
   runs on the RTL in `make signoff` and in CI; `make metastability-gates`
   takes about 17 minutes for release 1.1's two netlists on eight cores and
-  more than an hour for the ECO's, whose saturation run did not finish
-  within an hour on a netlist, so it runs outside `make signoff`
+  more than an hour for the ECO's, whose saturation run took 77 minutes
+  on the synthesized netlist, so it runs outside `make signoff`
   (`runs/r17_metastability.rst`). The model lets only the bits of an
   input's last change resolve late (design review, section 8, M3).
 - The timed capture windows set the phase of the fast clocks against the
