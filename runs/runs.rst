@@ -53,6 +53,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 34  ``a97e7de``   scan_en timing      +55.4    0        +11.1  n/a      0     17,555    ``r15_scan_enable``
 35  ``14043a3``   timed capture       +55.4    0        +11.1  n/a      0     17,555    ``r16_capture_phases``
 36  ``08bd013``   late-resolving      +55.4    0        +11.1  n/a      0     17,555    ``r17_metastability``
+37  ``08bd013``   release 1.3         +55.4    0        +11.1  n/a      0     17,555    ``r18_release``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -96,7 +97,9 @@ the ECO's figures from the sign-off command.
 
 Runs 34 to 36 timed ``scan_en``, simulated capture over start phases and
 ran the bench with late-resolving synchronizers on the unchanged layouts of
-runs 26 and 30, and their rows repeat release 1.2's figures.
+runs 26 and 30, and their rows repeat release 1.2's figures. Run 37 is
+release 1.3, which rebuilt both layouts from a fresh clone with identical
+final DEFs; its row gives the ECO's figures from the sign-off command.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
