@@ -23,8 +23,8 @@ start phases of the fast clocks (`runs/r16_capture_phases.rst`).
 On a fresh clone of that commit (run 37, `runs/r18_release.rst`), `make
 signoff` ended SIGNOFF PASS on both configurations, every own script passed
 on both layouts, the two runs with late-resolving synchronizers reporting
-their one listed miss as open, and `signoff run --release` ended SIGNOFF
-PASS on each configuration. Release 1.3 is therefore **signed off**, with
+their one listed miss as open, and `signoff run --release` and then
+`signoff run --record` ended SIGNOFF PASS on each configuration. Release 1.3 is therefore **signed off**, with
 one fault of the frozen RTL that the new model found left open for a later
 release (below).
 
