@@ -53,7 +53,8 @@
       "+test=contention",
       "+test=discards",
       "+test=capture",
-      "+test=rate_loop"
+      "+test=rate_loop",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -703,7 +703,7 @@ module dpoa_framer
       if (!rst_n) begin
         count_q <= '0;
       end else begin
-        count_q <= count_q + 16'd1;
+        count_q <= saturating_add(count_q, 3'd1);
       end
     end
 

@@ -78,7 +78,8 @@ module dpoa_registers
   localparam logic [5:0]  OFFSET_STREAM_COUNTS   = 6'h2C;
 
   localparam logic [31:0] ID_VALUE      = 32'h4450_4F41;
-  localparam logic [15:0] VERSION_MAJOR = 16'h0001;
+  localparam logic [15:0] VERSION_MAJOR    = 16'h0002;
+  localparam logic [7:0]  VERSION_REVISION = 8'h00;
 
   // ==========================================================================
   // Declarations
@@ -241,6 +242,7 @@ module dpoa_registers
         end
         ADDR_VERSION[11:2]: begin
           read_value[31:16] = VERSION_MAJOR;
+          read_value[15:8]  = VERSION_REVISION;
           read_value[7:0]   = 8'(SCHED_ENTRIES);
         end
         ADDR_CTRL[11:2]: begin

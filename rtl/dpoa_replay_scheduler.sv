@@ -601,7 +601,7 @@ module dpoa_replay_scheduler
       ev_sdp_dropped   <= 1'b0;
     end else begin
       drop_increment_q <= drop_increment;
-      sdp_drop_count   <= sdp_drop_count + 16'(drop_increment_q);
+      sdp_drop_count   <= saturating_add(sdp_drop_count, drop_increment_q);
       ev_sdp_dropped   <= drop_increment_q != 3'd0;
     end
   end

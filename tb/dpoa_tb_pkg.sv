@@ -263,6 +263,8 @@ package dpoa_tb_pkg;
     longint      acc_high [4];
     int          data_count [4];
     int          fill_count [4];
+    int          fills_since_data [4];   // fill words since the last data word
+    int          fills_before_data [4];  // last run of fills that a data word ended
     bit [7:0]    target_max;
 
     // SDPs
@@ -645,6 +647,7 @@ package dpoa_tb_pkg;
         if (report) check_starved(stream);
         pace(stream, 1'b0, report);
         st.fill_count[stream]++;
+        st.fills_since_data[stream]++;
         return 1'b1;
       end
 
@@ -679,6 +682,8 @@ package dpoa_tb_pkg;
 
       st.types[slot] = 2'd1;
       st.resync[stream] = 1'b0;
+      if (st.fills_since_data[stream] > 0) st.fills_before_data[stream] = st.fills_since_data[stream];
+      st.fills_since_data[stream] = 0;
       check_late(stream, report);
       pace(stream, 1'b1, report);
       st.next[stream] = at + 1;
