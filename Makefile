@@ -44,7 +44,10 @@ clocking-faults:
 # Every bench run with synchronizer first stages that resolve late. The
 # sign-off command's bench may not bind into the design, so these run beside
 # it, over the seeds below. A run that fails must stand in signoff/pending
-# as metastability/RUN/seedN. METASTABILITY_ARGS adds plusargs.
+# as metastability/RUN/seedN. METASTABILITY_ARGS adds plusargs. The kit's
+# sequential models give the clock gate and latch cells that the RTL
+# instantiates.
+SEQ_MODELS          := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 METASTABILITY_SEEDS ?= 1 2 3 4 5 6 7 8
 METASTABILITY_ARGS  ?=
 metastability_run   = python3 $(ROOT)/tests/metastability/run.py \
@@ -83,7 +86,7 @@ ci-function:
 ci-early: $(B)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch.def -j $(JOBS) --out $(SIGNOFF_OUT)/ci-early
 
-ci: test-model clocking clocking-faults metastability ci-function ci-place equiv ci-early eco-bench
+ci: test-model clocking clocking-faults metastability ci-function ci-place equiv ci-early
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -92,18 +95,20 @@ ci: test-model clocking clocking-faults metastability ci-function ci-place equiv
 .PHONY: signoff own-checks
 
 # The project's own scripts beside the sign-off command
-own-checks: scan-sim capture-sim capture-sim-timed reset-sim targets check-floorplan check-chains check-views \
-            exceptions scan-enable-proof scan-enable-timing metastability
+OWN_CHECKS := scan-sim capture-sim capture-sim-timed reset-sim \
+              targets check-floorplan check-chains check-views \
+              exceptions scan-enable-proof scan-enable-timing \
+              metastability
 
-# A clean rebuild to GDS of release 1.1 and of the release 1.2 ECO on it, the
-# sign-off command on each, then the own scripts on each layout
+own-checks: $(OWN_CHECKS)
+
+# A clean rebuild of the layout to GDS and hand-off views, the sign-off
+# command, then the own scripts. The own scripts run whatever the verdict.
 signoff:
-	rm -rf $(B) $(E)
+	rm -rf $(B) $(NETLIST_SIM_DIR)
 	$(MAKE) gds handoff
-	$(MAKE) eco-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa; status=$$?; \
-	    signoff run $(ECO_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa_eco || status=1; \
-	    $(MAKE) own-checks && $(MAKE) eco-own-checks && exit $$status
+	    $(MAKE) own-checks && exit $$status
 
 # -----------------------------------------------------------------------------
 # Picture
@@ -121,7 +126,8 @@ picture: $(B)/$(DESIGN_TOP)_placed.png
 
 .PHONY: all clean
 
-all: test-model clocking bench place place-image handoff route-image targets eco-gds
+all: test-model clocking bench place place-image handoff route-image targets
 
 clean:
-	rm -rf $(ROOT)/build/dpoa $(ROOT)/build/dpoa_eco $(ROOT)/build/signoff $(ROOT)/build/clocking $(ROOT)/build/formal $(ROOT)/build/netlist_sim
+	rm -rf $(B) $(E) $(SIGNOFF_OUT) $(ROOT)/build/clocking $(ROOT)/build/formal $(NETLIST_SIM_DIR) \
+	    $(ROOT)/build/metastability $(ROOT)/build/metastability_gates

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # eco_patch.tcl
-# Functional ECO on the routed database of release 1.1
+# Functional ECO patch stitched into a routed database
 # -----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
