@@ -1,206 +1,211 @@
 ..
    ----------------------------------------------------------------------------
    eco.rst
-   Release 1.2 functional ECO plan
+   Functional ECO flow on a routed database
    ----------------------------------------------------------------------------
 
-=========================
-Release 1.2 ECO plan
-=========================
+========
+ECO flow
+========
 
-Release 1.2 changes two behaviours of the adapter after its layout went to
-chip integration. The twelve event counters stop at 0xFFFF instead of
-wrapping, and ``VERSION`` reads the revision 0x01 in bits 15:8. The
-Specification (section on registers) and the Interface document (register
-map) give the behaviour. This document gives how the change is made on the
-routed database of release 1.1, what stays frozen and how the result is
-checked. Figures name the run of the run table that gave them.
+The ECO flow adds logic to a routed database of the block without moving,
+removing or resizing any cell of it. The logic is written as one small RTL
+module over the released nets, synthesized alone, stitched into the start
+database, placed in free sites beside its loads and routed incrementally.
+Timing is then repaired with every start cell held, so that repair can only
+add cells. The block's own targets build the GDS, the hand-off views and
+the own checks from the result, in ``build/dpoa_eco/``.
 
-1. What stays and what changes
-==============================
+The flow made release 1.2 on the layout of release 1.1 (section 5). Release
+2.0 holds that change in its RTL and has no patch, so the flow is not
+exercised at release 2.0. Every ECO target then stops with a message that
+no patch is given.
 
-The RTL, bench and layout scripts of release 1.1 stay as they are, so that
-``make`` still rebuilds release 1.1's final database (``build/dpoa``). The
-change is held in ``eco/``:
-
-====================== ========================================================
-File                   Content
-====================== ========================================================
-``rtl.patch``          the change to the RTL, applied to a copy of ``rtl/``
-``tb.patch``           the change to the testbench, applied to a copy of ``tb/``
-``design.json``        the design record of the patched copies, with the
-                       bench run ``+test=saturation`` added
-``dpoa_eco_patch.sv``  the logic that the layout gains, as RTL
-``patch_points.json``  where each port of that logic joins the start database
-====================== ========================================================
-
-``make eco-sources`` applies both patches to copies under
-``build/dpoa_eco/src/``. The sign-off configuration ``signoff/dpoa_eco.toml``
-holds the same limits under the ECO's name, the patched RTL and bench, and a
-``[frozen]`` table whose start is release 1.1's final DEF.
-
-2. Changed registers
-====================
-
-The patched RTL changes the next state of 193 registers and nothing else:
-the 16 bits of each of the 12 counters, and bit 8 of the APB read data
-register (``u_registers.apb_rdata[8]``), which takes the revision in the
-setup phase of a read of ``VERSION``. No register is added or removed, and no
-output changes other than ``apb_rdata[8]``.
-
-For every counter the released next-state logic already clears the counter
-in reset, adds the step otherwise, and holds the value where an enable or a
-clock gate is closed. The saturating count differs from it only where the
-step carries out of bit 15, and then it is all ones. The new D input of each
-counter bit is therefore
-
-    D' = D | (reset_n & carry(count + step))
-
-where ``D`` is the released D net, ``count`` comes from the flops' QN pins and
-``step`` from the step registers (``bad_second`` and ``ev_bad_packet`` for
-``BAD_PACKET_COUNT``, ``drop_increment_q`` for ``SDP_DROP_COUNT``). The other
-ten counters step by 0 or 1, behind an enable or a clock gate, and the patch
-takes their step as 1: carry(count + 1) is 1 only at 0xFFFF, where the
-released D is 0xFFFF (hold) or 0x0000 (wrap), and both give 0xFFFF.
-
-The domain reset is formed again beside the patch as the reset synchronizers
-form it (``scan_mode ? rst_n pin : domain_n``). The released domain reset is a
-buffered tree, and tapping the branch beside each counter would need a trace
-through its released D logic; the cost is one mux per domain and a net across
-the die, and a wrong reset fails the equivalence check as a wrong formula
-does. Inputs from ports join after the port buffers of release 1.1.
-
-Bit 8 of the read data gains the decode of a ``VERSION`` read whenever the
-released register loads read data (``apb_sel`` and not an access phase with
-``apb_ready`` high, and not a write). The read data register has no reset, so
-a read presented while the pclk domain is in reset returns the revision bit
-as it returns the version and the queue size, in the RTL and in the patch
-alike.
-
-``dpoa_eco_patch.sv`` writes this logic as RTL over the released nets. It is
-synthesized alone with the block's libraries and barred cells
-(``make eco-patch``), which gives 278 cells (run 29): 193 OR2 cells into the D pins,
-the all-ones trees and carry logic of the counters, the two reset muxes and
-the ``VERSION`` decode. ``scripts/eco_stitch.py`` turns the patch netlist and
-``patch_points.json`` into an edit list, and fails on a port with no entry, a
-constant pin or an output that no cell drives.
-
-The formula is not trusted on its own. Sign-off's ``equiv`` proves the final
-netlist of the ECO equal, register by register, to the patched RTL as
-release 1.1's synthesis script maps it, and ``rtl`` compares it with the
-patched RTL itself. A register that the patch left out, or a wrong step, fails
-both.
-
-3. Layout stage
-===============
-
-``flow/eco_patch.tcl`` runs on release 1.1's final database and parasitics:
-
-1. Every cell of the patch is created and connected, and each changed
-   register's D pin is moved from its released net to the patch output.
-2. Each new cell is put at the mean of the drivers of its inputs and the
-   loads of its output, and legalized into free sites with every start cell
-   locked. Fill cells are taken out first and put back after routing, so the
-   free sites are those that fill held.
-3. The nets of the new cells, the released D nets among them, lose their
-   wires and are routed again incrementally, global and detailed.
-4. The layout is extracted, and timing is repaired with every start cell
-   held (``dont_touch``), so that repair can only add buffers and delay
-   cells. Fill is taken out again first. The repair pads no end that meets
-   the routed hold margin of 8 ps and moves no cell: the router's own
-   padding of narrow ends added 45 cells on release 1.1's database alone,
-   and a cell move can change the clock tree. Cells that the repair adds are
-   legalized and routed as in steps 2 and 3, and the layout is extracted
-   once more.
-
-``flow/final.tcl`` of release 1.1 then writes the final database, DEF,
-netlist, SPEF and constraints into ``build/dpoa_eco/``, and the targets of
-release 1.1 build the GDS and hand-off views from it. The scan chains are
-release 1.1's, because no flop is added, moved or restitched.
-
-4. Timing of the new paths
-==========================
-
-The patch adds three kinds of path:
-
-- counter QN to its own D through the all-ones tree and one OR2, a short
-  path inside one domain whose hold is the concern at FF,
-- ``domain_n`` of the core or link reset synchronizer to every counter of the
-  domain, through the new reset mux, a path across the die in one core or
-  link cycle, and in capture mode from the reset pins,
-- the APB pins and the ``apb_ready`` flop to ``apb_rdata[8]``, within the
-  APB budget of 4.5 ns at 10 ns, with a minimum input delay of 0 for hold.
-
-The OR2 in each released D path adds delay to paths that met setup, so setup
-on the counters' adders is checked at SS in every mode. The D pins are not on
-the shift path, but each counter's QN net is also a chain hop to the next SI
-pin, and it is rerouted with its new load, so shift hold on those hops is
-timed again. Sign-off times all of these paths in every mode at both
-corners.
-
-5. Targets
-==========
-
-The ECO keeps every target of release 1.1 on its own layout, and has these
-of its own, as goals of ``signoff/dpoa_eco.toml`` on the figures of the
-``frozen`` check:
-
-========================== ============ ========================================
-Figure                     Limit        Reason
-========================== ============ ========================================
-cells added                <= 400       the patch and its repair buffers
-cells removed, moved       0            the start layout is frozen
-cells resized              recorded
-nets rerouted              recorded
-========================== ============ ========================================
-
-6. Checks
+1. Inputs
 =========
 
-- ``bench``, ``coverage`` and ``mutants`` run the patched bench on the
-  patched RTL; ``gatesim`` runs it on the patched synthesis and on the ECO
-  netlist.
-- ``frozen`` compares the ECO layout with release 1.1's final DEF for
-  placement, clock tree, pins, pin order and outline.
-- The own scripts of release 1.1 run on the ECO layout through
-  ``make eco-own-checks``: scan, capture, timed capture and reset
-  simulations, targets with hold cells, skew and insertion, chains, views,
-  exceptions and the scan-enable proof. The zero-delay capture simulation
-  takes the routed netlist, because the ECO has no stitched netlist of its
-  own.
-- A fault entry plants a wrapping counter in the patched RTL copy (the ring
-  overflow counts), and the saturation run must fail; ``make eco-run``
-  runs that one bench run in the simulator.
-- Continuous integration runs ``lock``, ``design`` and ``bench`` on the
-  ECO's configuration, so that both patches keep applying.
+A patch is given to make by the variables below, on the command line or in
+an include of the ECO's own. Paths count from the repository's root.
 
-7. Saturation run
-=================
+==================== ==================================================== ============================
+Variable             Content                                              Default
+==================== ==================================================== ============================
+``ECO_PATCH_RTL``    the patch module, one SystemVerilog file named       none
+                     after the module
+``ECO_PATCH_POINTS`` where each port of the patch module joins the start  none
+                     database (section 1.1)
+``ECO_START``        the start database without suffix, with its          ``build/dpoa/final``
+                     ``.odb``, ``.def`` and ``.spef``
+``ECO_RTL_FILES``    the changed RTL that the ECO layout must equal       the RTL of ``rtl/``
+``ECO_PATCH_MODULE`` the patch module's name                              the base name of the file
+==================== ==================================================== ============================
 
-The bench patch keeps every check of the released bench, expects
-``VERSION`` to read 0x00010120, and adds the run ``+test=saturation``. It
-drives each of the twelve counters to 0xFFFF through the ports alone:
-bad and cut packets, discarded and overflowing words, SDP and descriptor
-drops, underruns of held streams and idle blocks. Each counter is read at
-0xFFFE (or 0xFFFD) and then 0xFFFF, and again after further events;
-``BAD_PACKET_COUNT`` and ``SDP_DROP_COUNT`` take a step of 2 from 0xFFFE,
-and ``SDP_DROP_COUNT`` a step of 3 from 0xFFFD, where the core clock is
-held while a snapshot crosses so that a queue-full drop meets two removals
-from the fire queue in one cycle. For each counter the ``IRQ_STATUS`` bit,
-enabled alone, is cleared by a write of one, is seen to stay clear with the
-``irq`` pin low, and is set again by an event at the limit with the pin
-high. A core reset and a link reset in mid-traffic clear their counters,
-which then count from 0 again. The lane checker runs through the whole run
-with every stream marked lossy, and the underrun and idle counts are read
-below the limit at the exact numbers of fill words and idle blocks that the
-lanes showed (64,665 to 64,696 underruns and 65,234 idle blocks).
+The folder of ``ECO_START`` must also hold the chain records
+(``scan_chains.json``, ``scan_chains_ordered.json``) and
+``reports/floorplan.rpt``. The ECO adds no flop and restitches nothing, so
+they are copied unchanged. The default start is the block's final database,
+which ``make`` rebuilds from the RTL and scripts of the release commit.
 
-The link sets the length of the run. Each underrun takes one crossing-buffer
-word, and 65,535 idle blocks take 865 us at 13.2 ns each, so the run lasts
-2,213 us (1,124,101 core cycles), against 125 us for the longest released
-run. It takes 15 s in the RTL simulation, and, judged from that growth, about
-eleven minutes for each start state of the gate simulation of the routed netlist, where the core
-clock is stopped for most of the last millisecond. Release 1.2 had a run of
-1,888 us that did not check the ``irq`` pin, read no underrun or idle count
-at an exact value below the limit, produced no step of 3 and ran with the
-lane checker off. Release 1.3 closed those gaps in the bench patch.
+An RTL change that comes with the ECO is held as a patch in ``eco/``, which
+make applies to a copy of ``rtl/``, and ``ECO_RTL_FILES`` names the copy.
+The released RTL stays as it is, so that the start database can still be
+rebuilt. The rule that applies the patch is added with the ECO, as release
+1.2's was (``flow/eco.mk`` at its commit).
+
+1.1 Patch points
+----------------
+
+The patch points file is a JSON object with the keys ``module``, ``inputs``
+and ``outputs``. Each key of ``inputs`` and ``outputs`` names a port of the
+patch module. A bus is given once as ``NAME[{bit}]``, and its target may
+use ``{bit}``, ``{word}`` (bit / 16) and ``{index}`` (bit mod 16). The
+targets are listed in the following table.
+
+=================== ==================================================================
+Target              Net of the start database
+=================== ==================================================================
+``port:NAME``       input port NAME, taken after its port buffer
+``qn:REGISTER``     the QN net of a register, by its RTL name
+``d:REGISTER``      for an input, the register's released D net; for an output, the
+                    register whose D pin the output takes over
+=================== ==================================================================
+
+The stitch fails on a port with no entry, an output that is not a D pin, a
+pin tied to a constant, a bus taken whole and an output that no cell
+drives.
+
+2. Stages
+=========
+
+Each stage reads the files of the one before it. The table gives each
+stage, the make target that reaches it and its script.
+
+===================== ==================== ================================== ================================================
+Stage                 Target               Script                             Result
+===================== ==================== ================================== ================================================
+Patch synthesis       ``eco-patch``        synthesis command of ``tools/``    ``patch/MODULE.v``, flat and untimed, with the
+                                                                              block's libraries and barred cells
+Stitch                ``eco-patch``        ``scripts/eco_stitch.py``          ``patch/edits.tcl``, the cells and their nets
+Patch                 ``eco-final``        ``flow/eco_patch.tcl``             ``eco.odb`` and ``eco.spef``
+Hold of each mode     ``eco-final``        ``flow/eco_hold.tcl``              ``hold_func``, ``hold_shift``, ``hold_capture``
+Final                 ``eco-final``        ``flow/final.tcl``                 ``final.odb``, DEF, netlist, SPEF, constraints
+Views                 ``eco-gds``          targets of ``flow/flow.mk``        GDS, hand-off views, routed picture
+Reference synthesis   ``eco-synth``        the block's synthesis script       ``synth/dpoa.v`` of ``ECO_RTL_FILES``
+Picture               ``eco-picture``      ``scripts/eco_picture.py``         ``dpoa_eco_cells.png``
+Own checks            ``eco-own-checks``   targets of ``flow/flow.mk``        the reports of section 4
+===================== ==================== ================================== ================================================
+
+The patch stage runs on the start database and its parasitics:
+
+1. Every cell of the patch is created and connected, and each patched
+   register's D pin is moved from its released net to the patch output.
+   Nets that the flow holds, such as the test-mode pins, take the new loads
+   with the hold lifted for the connection alone.
+2. Each new cell is put at the mean of the placed drivers of its inputs and
+   loads of its output, and legalized into free sites with every other cell
+   locked. Fill is taken out first and put back after routing.
+3. The nets of the new cells, the released D nets among them, lose their
+   wires and are routed again, global and detailed, incrementally.
+4. The layout is extracted, and timing is repaired with every start cell
+   held (``dont_touch``) and without cell moves, pin swaps, gate cloning or
+   buffer removal. Setup is repaired to ``SETUP_MARGIN``, and hold only at
+   ends under ``ROUTED_HOLD_MARGIN`` (8 ps). Added cells are legalized and
+   routed as in steps 2 and 3, and the layout is extracted again.
+
+The flow's constraints time the patch as the functional mode does. The hold
+stage therefore reads the constraints of func, shift and capture in turn,
+one session each, and puts delay cells in front of the patched D pins that
+are under 8 ps, up to six cells a pin in up to three rounds. The cells are
+named ``hold<N>``, so ``make targets`` counts them with the hold cells.
+
+Every edit reports the cells added, the start cells resized, moved and
+removed, the nets rerouted and the router's violations in
+``build/dpoa_eco/reports/eco_patch.rpt`` and ``eco_hold_MODE.rpt``.
+
+3. Running the flow
+===================
+
+The flow is run with the patch's variables:
+
+.. code-block:: text
+
+   make eco-gds ECO_PATCH_RTL=eco/NAME.sv ECO_PATCH_POINTS=eco/NAME_points.json
+   make eco-own-checks eco-picture ECO_PATCH_RTL=eco/NAME.sv ECO_PATCH_POINTS=eco/NAME_points.json
+
+Without ``ECO_PATCH_RTL`` or ``ECO_PATCH_POINTS`` each ECO target prints
+``eco: no patch is given`` with the missing variables and exits with 1.
+
+An ECO is signed off on a configuration of its own beside
+``signoff/dpoa.toml``. It includes the same locked limits, reads the ECO's
+files from ``build/dpoa_eco/``, names the changed RTL and bench in a design
+record of its own, and holds a ``[frozen]`` table whose start is the start
+DEF, with placement, clock tree, pins, pin order and outline kept. Its own
+goals are the cells added (the patch and its repair, with a limit set for
+the change), cells removed and moved (0), and cells resized and nets
+rerouted (recorded). ``make signoff`` must then build and judge the ECO
+beside the block, and ``make ci`` must run ``lock``, ``design`` and
+``bench`` on the ECO's configuration, so that its patches keep applying.
+Release 1.2's configuration, design record and patches stand at its commit
+as an example.
+
+4. Checks
+=========
+
+No single step proves the patch. The following checks judge the ECO
+layout:
+
+- ``equiv`` of the sign-off command proves the ECO netlist equal, register
+  by register, to ``ECO_RTL_FILES`` as the block's synthesis maps them, and
+  ``rtl`` compares it with that RTL. A register that the patch leaves out,
+  a wrong formula, a flop read at the wrong polarity or a wrong reset fails
+  both. The stitch does not check polarity or resets itself.
+- ``frozen`` compares the ECO layout with the start DEF. The stages report
+  their own counts, but only the command's figures count.
+- ``slack`` times every new path in every mode at both corners. The flow's
+  repair runs on the flow's parasitics with an 8 ps hold margin.
+- ``make eco-own-checks`` runs the block's own scripts on the ECO layout:
+  scan, capture, timed capture and reset simulations, targets with hold
+  cells, skew and insertion, chains, views, exceptions, the scan-enable
+  proof and the scan-enable timing. The zero-delay capture simulation takes
+  the routed netlist, since the ECO has no stitched netlist of its own.
+- The runs with late-resolving synchronizers need the ECO's design record,
+  and are added with its configuration.
+
+The flow creates the patch cells and places them in free sites, so the
+base layers change. It has no step that maps a patch onto spare cells. A
+metal-only ECO on a layout with spare cells needs that step in place of
+steps 1 and 2 of the patch stage, and it has not been written.
+
+5. Where the flow was exercised
+===============================
+
+The flow was written for release 1.2, which made the twelve event counters
+stop at 0xFFFF and gave ``VERSION`` a revision, with 278 patch cells on
+release 1.1's final database. The runs below used it, as the run table and
+records show.
+
+========= ============= ========================================================================
+Run       Commit        Use of the flow
+========= ============= ========================================================================
+27        ``6dea49d``   release 1.1 from a fresh clone: the start database
+28        ``72399cc``   stitch, then the flow's own repair: 40 hold cells added, most on paths
+                        that the patch does not touch, and ten APB pins met patch cells with no
+                        buffer between (``electrical`` failed)
+29        ``b4ab87d``   ports taken after their port buffers, repair of missed ends only: no
+                        cell added, hold in capture 0.7 ps short at sign-off
+30        ``281d2d0``   the hold stage of each mode: one HB1 cell in capture; every check of
+                        the layout passed
+31        ``89d324a``   the whole sign-off on the ECO configuration: SIGNOFF PASS, 279 cells
+                        added, none removed, moved or resized, 693 nets rerouted
+32        ``89d324a``   release attempt from a fresh clone: ``make signoff`` passed on both
+                        configurations, and a fault of the block's release run failed
+33        ``9029c87``   release 1.2 from a fresh clone: SIGNOFF PASS on both configurations
+34 to 36  ``a97e7de``   release 1.3's new own checks and the runs with late-resolving
+          to            synchronizers, on the ECO layout too
+          ``08bd013``
+37        ``08bd013``   release 1.3 from a fresh clone: SIGNOFF PASS on both configurations
+========= ============= ========================================================================
+
+Release 1.2's patch, its formula, the timing of its new paths and its
+saturation run are described in this document at the release 1.2 and 1.3
+commits, and in the records ``runs/r13_eco.rst`` and ``runs/r14_release.rst``.
