@@ -16,6 +16,7 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
+from pending import listed_misses, report_misses
 from run import judge
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -154,22 +155,9 @@ def main():
             print(f"{verdict}  {netlist_name:<6} {name:<52} late {late:>4}  {seconds:6.0f} s  {text}", flush=True)
 
     # Misses listed as open, by the keys of the pending list
-    listed = set()
-    if arguments.pending:
-        for line in pathlib.Path(arguments.pending).read_text().splitlines():
-            words = line.split()
-            if words and words[0].startswith(arguments.key + "/"):
-                listed.add(words[0])
-    if arguments.runs:
-        listed = {key for key in listed if key.split("/")[-1] in arguments.runs.split()}
+    listed = listed_misses(arguments.pending, arguments.key, arguments.runs.split() if arguments.runs else None)
     print(f"metastability gates: {len(jobs) - len(failed)} of {len(jobs)} runs passed")
-    for key in sorted(failed & listed):
-        print(f"OPEN  {key} (listed as pending)")
-    for key in sorted(failed - listed):
-        print(f"FAIL  {key} (not listed as pending)")
-    for key in sorted(listed - failed):
-        print(f"FAIL  {key} is listed as pending, but passes")
-    return 1 if failed ^ listed else 0
+    return report_misses(failed, listed)
 
 
 if __name__ == "__main__":

@@ -11,6 +11,8 @@ import shlex
 import subprocess
 import sys
 
+from pending import listed_misses, report_misses
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 TIMEOUT_S = 600
 
@@ -99,20 +101,9 @@ def main():
             print(f"{verdict}  seed {seed:<3} {name:<58} {text}")
 
     # Misses listed as open, by the keys of the pending list
-    listed = set()
-    if arguments.pending:
-        for line in pathlib.Path(arguments.pending).read_text().splitlines():
-            words = line.split()
-            if words and words[0].startswith(arguments.key + "/"):
-                listed.add(words[0])
+    listed = listed_misses(arguments.pending, arguments.key)
     print(f"{arguments.key}: {total - len(failed)} of {total} runs passed over seeds {arguments.seeds}")
-    for key in sorted(failed & listed):
-        print(f"OPEN  {key} (listed as pending)")
-    for key in sorted(failed - listed):
-        print(f"FAIL  {key} (not listed as pending)")
-    for key in sorted(listed - failed):
-        print(f"FAIL  {key} is listed as pending, but passes")
-    return 1 if failed ^ listed else 0
+    return report_misses(failed, listed)
 
 
 if __name__ == "__main__":
