@@ -60,6 +60,7 @@ SCAN_ENABLE_CORNERS := slow fast
 # $(1) corner
 define scan_enable_timing
 $(RPT_DIR)/scan_enable_timing_$(1).rpt: $(B)/final.odb $(B)/final.spef $(ROOT)/scripts/scan_enable_timing.tcl \
+                                        $(ROOT)/scripts/parasitic_annotation.tcl \
                                         $(ROOT)/constraints/dpoa_capture.sdc $(ROOT)/constraints/dpoa_shift.sdc \
                                         $(ROOT)/constraints/dpoa_common.sdc $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_domains.tcl
 	mkdir -p $(RPT_DIR) $(LOG_DIR)

@@ -31,6 +31,7 @@ CLOCK_TARGET_REPORTS := $(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET
 # $(1) mode
 define hold_cell_count
 $(RPT_DIR)/hold_cells_$(1)_fast.rpt: $(B)/final.def $(B)/final.spef $(SCRIPT_DIR)/hold_cells.tcl $(SCRIPT_DIR)/mode_inputs.tcl \
+                                     $(SCRIPT_DIR)/parasitic_annotation.tcl \
                                      $(ROOT)/constraints/dpoa_$(1).sdc $(ROOT)/constraints/dpoa_common.sdc \
                                      $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_domains.tcl
 	mkdir -p $(RPT_DIR) $(LOG_DIR)

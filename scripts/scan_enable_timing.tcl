@@ -11,6 +11,7 @@
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings.tcl
 source $flow_dir/scan_domains.tcl
+source [file join [file dirname [info script]] parasitic_annotation.tcl]
 
 proc fail {message} {
     puts stderr "scan_enable_timing: $message"
@@ -141,26 +142,9 @@ if {[catch {read_sdc -mode shift $constraints_dir/dpoa_shift.sdc} message]} {
 set_propagated_clock [all_clocks]
 define_scene capture_$corner -mode capture -liberty $libraries -spef extracted
 
-# Every driver with a load must carry extracted parasitics. Only unused
-# adder outputs go without.
+# Parasitics of the shift scene
 set_scene shift_$corner
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial != 0} {
-    fail "the parasitics leave drivers partly unannotated: [string range $annotation 0 200]"
-}
-foreach line [split $annotation \n] {
-    if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} {
-        continue
-    }
-    set pins [get_pins -quiet $name]
-    if {[llength $pins] != 1} {
-        fail "cannot find the unannotated driver $name"
-    }
-    set net [[sta::sta_to_db_pin $pins] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        fail "$name drives [$net getName] without parasitics"
-    }
-}
+check_parasitic_annotation
 
 set port [get_ports -quiet $SCAN_ENABLE]
 if {[llength $port] != 1} {
