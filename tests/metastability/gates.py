@@ -21,9 +21,10 @@ from run import judge
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 PREPARE = ROOT / "tests" / "netlist" / "prepare.py"
-# The saturation run of the ECO's bench counts to 0xFFFF and takes about half
-# an hour on a netlist.
-TIMEOUT_S = 3600
+# The saturation run, now in the released bench, counts every counter to
+# 0xFFFF. On a synthesized netlist it passed in 4,605 s on two cores and
+# stopped twice at an hour (run 36), so each run is given four hours.
+TIMEOUT_S = 4 * 3600
 CELL_GROUPS = ["AO_RVT_TT_201020", "INVBUF_RVT_TT_201020", "OA_RVT_TT_201020",
                "SIMPLE_RVT_TT_201020", "SEQ_RVT_TT_220101"]
 
