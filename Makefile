@@ -103,12 +103,15 @@ OWN_CHECKS := scan-sim capture-sim capture-sim-timed reset-sim \
 own-checks: $(OWN_CHECKS)
 
 # A clean rebuild of the layout to GDS and hand-off views, the sign-off
-# command, then the own scripts. The own scripts run whatever the verdict.
+# command, then the own scripts, which run whatever the verdict. The verdict
+# is kept in a file, because a recipe line that names make is run even by
+# make -n, and the sign-off command must not be.
 signoff:
 	rm -rf $(B) $(NETLIST_SIM_DIR)
 	$(MAKE) gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa; status=$$?; \
-	    $(MAKE) own-checks && exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa || touch $(B)/signoff.failed
+	$(MAKE) own-checks
+	test ! -e $(B)/signoff.failed
 
 # -----------------------------------------------------------------------------
 # Picture
