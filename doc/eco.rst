@@ -115,8 +115,9 @@ The patch stage runs on the start database and its parasitics:
 The flow's constraints time the patch as the functional mode does. The hold
 stage therefore reads the constraints of func, shift and capture in turn,
 one session each, and puts delay cells in front of the patched D pins that
-are under 8 ps, up to six cells a pin in up to three rounds. The cells are
-named ``hold<N>``, so ``make targets`` counts them with the hold cells.
+are under 8 ps. Each round adds up to six cells a pin and is routed and
+extracted before the next, for up to three rounds. The cells are named
+``hold<N>``, so ``make targets`` counts them with the hold cells.
 
 Every edit reports the cells added, the start cells resized, moved and
 removed, the nets rerouted and the router's violations in
