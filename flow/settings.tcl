@@ -7,7 +7,8 @@
 # Session
 # -----------------------------------------------------------------------------
 
-set THREADS            8
+# Thread count from make, so that runs repeat on the cores given
+set THREADS            [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set PLATFORM_DIR       $::env(PLATFORM_DIR)
 set TECH_LEF           $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
 set SITE               asap7sc7p5t
