@@ -146,6 +146,32 @@ foreach {domain root port} $CLOCK_ROOTS {
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# West-port registers off the tree
+# -----------------------------------------------------------------------------
+
+# The registers that the West inputs reach in one stage get a branch of the
+# core tree of their own, clocked ahead of the other registers so that the
+# inputs meet hold at FF without delay cells. They are taken off the tree
+# while it is built.
+set west_registers {}
+foreach cell [get_fanout -from $west_inputs -endpoints_only -only_cells] {
+    if {[get_full_name $cell] eq ""} {
+        continue
+    }
+    set inst  [sta::sta_to_db_inst $cell]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+        continue
+    }
+    if {[$clock getNet] ne [dict get $root_nets core]} {
+        error "West-port register [$inst getName] is not on the core root"
+    }
+    lappend west_registers $inst
+    $clock disconnect
+}
+puts $report [format "%-24s %6d" "West-port registers" [llength $west_registers]]
+
+# -----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # -----------------------------------------------------------------------------
 
@@ -186,6 +212,109 @@ clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER \
                      -max_skew $CLOCK_MAX_SKEW -max_slew $CLOCK_MAX_SLEW -apply_ndr none
 report_cts -out_file $::env(REPORT_DIR)/cts_builder.rpt
 
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Rising arrival of a clock at a pin, at the slow corner unless another is
+# named, midway between early and late. The property arrival_max_rise takes
+# the worst of every clock and edge, which the scan_clk leg of the switch
+# puts half a period late.
+proc arrival {term clock {scene slow}} {
+    set pin  [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival of a list of registers
+proc mean_arrival {registers clock scene} {
+    set sum 0.0
+    foreach inst $registers {
+        set sum [expr {$sum + [arrival [$inst findITerm CLK] $clock $scene]}]
+    }
+    return [expr {$sum / [llength $registers]}]
+}
+
+# Ungated nets of a tree, the root first
+proc tree_nets {net} {
+    set nets  {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [is_repeater [$term getInst]]} {
+                set next [[[$term getInst] findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# -----------------------------------------------------------------------------
+# West-port branch
+# -----------------------------------------------------------------------------
+
+# The branch leaves the core tree at its root, beside the switch output
+# gate, and the tree builder buffers it out to the West registers. Pads on
+# its trunk then bring its lead on the registers' mean at FF down to the
+# offset.
+set core_root  [dict get $root_nets core]
+set west_root  [odb::dbInst_create $block [[ord::get_db] findMaster $CLOCK_ROOT_BUFFER] $WEST_ROOT]
+set west_net   [odb::dbNet_create $block ${WEST_ROOT}_net]
+$west_net setSigType CLOCK
+[$west_root findITerm A] connect $core_root
+[$west_root findITerm Y] connect $west_net
+foreach inst $west_registers {
+    [$inst findITerm CLK] connect $west_net
+}
+set gate_box [[driver_of $core_root] getBBox]
+$west_root setLocation [$gate_box xMin] [$gate_box yMin]
+$west_root setPlacementStatus PLACED
+detailed_placement
+
+clock_tree_synthesis -clk_nets [$west_net getName] -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER \
+                     -max_skew $CLOCK_MAX_SKEW -max_slew $CLOCK_MAX_SLEW -apply_ndr none
+estimate_parasitics -placement
+
+set core_registers {}
+foreach sink [clock_sinks $core_root] {
+    if {![[[$sink getInst] getMaster] isBlock]} {
+        lappend core_registers [$sink getInst]
+    }
+}
+set west_pads 0
+while {1} {
+    set west_lead [expr {[mean_arrival $core_registers core_clk fast] - [mean_arrival $west_registers core_clk fast]}]
+    puts $report [format "%-24s %6.1f ps at FF with %d pads" "West lead" $west_lead $west_pads]
+    if {$west_lead <= $WEST_OFFSET + $WEST_PAD_DELAY / 2 || $west_pads >= $PAD_LIMIT} {
+        break
+    }
+    insert_buffer -load_pins [list [$west_root getName]/A] -buffer_cell $PAD_BUFFER \
+                  -location [list [microns [$gate_box xMin]] [microns [$gate_box yMin]]] \
+                  -buffer_name west_pad_$west_pads -net_name west_pad_net_$west_pads
+    incr west_pads
+    detailed_placement
+    estimate_parasitics -placement
+}
+if {abs($west_lead - $WEST_OFFSET) > $WEST_PAD_DELAY} {
+    error [format "West lead %.1f ps at FF after %d pads, %.1f ps wanted" $west_lead $west_pads $WEST_OFFSET]
+}
+
+# Nets of the branch, which no macro clock may take as its source
+set west_nets [tree_nets $west_net]
+set net [[$west_root findITerm A] getNet]
+while {$net ne $core_root} {
+    lappend west_nets $net
+    set net [[[driver_of $net] findITerm A] getNet]
+}
+
 # Trunks: every clock net that reaches no register directly
 dict with TRUNK_NDR {
     create_ndr -name CLOCK_TRUNK -width $width -spacing $spacing
@@ -213,44 +342,9 @@ puts $report [format "%-24s %6d" "trunk nets on the rule" $trunks]
 # Macro clock pins on the register tree
 # -----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-estimate_parasitics -placement
-
 # Each macro clock pin gets its own buffer at the pin, fed from the tree net
 # whose arrival puts the pin within the planned lead on the flops' mean. A
 # macro pin loads as much as twenty flops, so it is not hung on a leaf net.
-# Rising arrival of a clock at a pin, at the slow corner unless another is
-# named, midway between early and late. The property arrival_max_rise takes
-# the worst of every clock and edge, which the scan_clk leg of the switch
-# puts half a period late.
-proc arrival {term clock {scene slow}} {
-    set pin  [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "no arrival of $clock at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-# Ungated nets of a tree, the root first
-proc tree_nets {net} {
-    set nets  {}
-    set queue [list $net]
-    while {[llength $queue] > 0} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend nets $net
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal] && [is_repeater [$term getInst]]} {
-                set next [[[$term getInst] findITerm Y] getNet]
-                if {$next ne "NULL"} {
-                    lappend queue $next
-                }
-            }
-        }
-    }
-    return $nets
-}
 
 # Mean arrival of the registers of each domain, macros left out
 proc flop_means {{domains {}}} {
@@ -289,7 +383,7 @@ proc macro_sources {inst pin domain mean extra} {
     set ranked {}
     foreach net [tree_nets [dict get $root_nets $domain]] {
         set driver [driver_of $net]
-        if {$driver eq "" || [string match clkbuf_macro_* [$driver getName]]} {
+        if {$driver eq "" || [string match clkbuf_macro_* [$driver getName]] || $net in $::west_nets} {
             continue
         }
         set lead [expr {$mean - [arrival [$driver findITerm Y] $domain_clock($domain)] - $buffer_delay - $extra}]

@@ -185,6 +185,13 @@ set PAD_BUFFER         BUFx4_ASAP7_75t_SL
 set PAD_DELAY          20.0
 set PAD_LIMIT          6
 
+# The West-port registers hang on a branch of their own from the core root,
+# padded to lead the registers' mean at FF by the offset that the
+# specification derives. A pad is about 12 ps at FF.
+set WEST_ROOT          west_clock_root
+set WEST_OFFSET        55.0
+set WEST_PAD_DELAY     12.0
+
 # Port buffers added after the scan stitch
 set SCAN_CLOCK         scan_clk
 set PORT_BUFFER        BUFx2_ASAP7_75t_R

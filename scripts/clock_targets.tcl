@@ -22,6 +22,10 @@ set CORE_INSERTION   350.0
 set CORE_WINDOW      25.0
 set OTHER_INSERTION  350.0
 
+# The West-port registers are clocked apart, on their own branch, and are
+# judged by their lead on the core mean at FF instead of by the skew
+set WEST_LEAD        {43.0 67.0}
+
 # The clock that drives each domain's tree in each mode
 set MODE_CLOCKS {
     func    {core core_clk lnk lnk_clk  pclk pclk}
@@ -73,7 +77,29 @@ proc sta_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# A register below the West branch root, through the branch's buffers
+proc on_west_branch {net} {
+    global WEST_ROOT
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[$inst getName] eq $WEST_ROOT} {
+            return 1
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$inst findITerm Y] eq "NULL" || [[$inst getMaster] getMTermCount] != 4} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 array set sinks {}
+set west_sinks {}
 set strays {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -102,6 +128,8 @@ foreach inst [$block getInsts] {
         set domain [trace_domain [$term getNet]]
         if {$domain eq ""} {
             lappend strays "$name/[[$term getMTerm] getName]"
+        } elseif {$domain eq "core" && [on_west_branch [$term getNet]]} {
+            lappend west_sinks [sta_pin $term]
         } else {
             lappend sinks($domain) [sta_pin $term]
         }
@@ -109,6 +137,9 @@ foreach inst [$block getInsts] {
 }
 if {[llength $strays] > 0} {
     fail "[llength $strays] clock pins belong to no domain, such as [lrange $strays 0 2]"
+}
+if {[llength $west_sinks] == 0} {
+    fail "no register hangs on the West branch below $WEST_ROOT"
 }
 
 # -----------------------------------------------------------------------------
@@ -122,12 +153,12 @@ set misses 0
 puts $report [format "%-7s %-6s %-6s %-9s %6s %9s %9s %9s %9s  %-10s %s" \
     mode corner domain clock sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)" insertion result]
 
-foreach {domain root port} $CLOCK_ROOTS {
-    if {![info exists sinks($domain)]} {
-        fail "domain $domain has no sinks"
-    }
-    array unset arrivals
-    foreach pin $sinks($domain) {
+# Arrivals of one clock at a list of pins, or a failure if another clock
+# reaches them or the clock misses some
+proc clock_arrivals {pins wanted label} {
+    global mode
+    array set arrivals {}
+    foreach pin $pins {
         foreach clock [get_property $pin clocks] {
             set early [get_property $pin arrival_min_rise]
             set late  [get_property $pin arrival_max_rise]
@@ -135,18 +166,38 @@ foreach {domain root port} $CLOCK_ROOTS {
         }
     }
     set found [lsort [array names arrivals]]
-    set wanted [dict get $expected $domain]
     if {$found ne [list $wanted]} {
-        fail "domain $domain is clocked by {$found} in mode $mode, not by $wanted"
+        fail "$label is clocked by {$found} in mode $mode, not by $wanted"
     }
-    set values $arrivals($wanted)
-    if {[llength $values] != [llength $sinks($domain)]} {
-        fail "$wanted reaches [llength $values] of [llength $sinks($domain)] sinks of $domain in mode $mode"
+    if {[llength $arrivals($wanted)] != [llength $pins]} {
+        fail "$wanted reaches [llength $arrivals($wanted)] of [llength $pins] sinks of $label in mode $mode"
     }
+    return $arrivals($wanted)
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set west_values [clock_arrivals $west_sinks [dict get $expected core] "the West branch"]
+
+foreach {domain root port} $CLOCK_ROOTS {
+    if {![info exists sinks($domain)]} {
+        fail "domain $domain has no sinks"
+    }
+    set wanted [dict get $expected $domain]
+    set values [clock_arrivals $sinks($domain) $wanted "domain $domain"]
     set least [tcl::mathfunc::min {*}$values]
     set most  [tcl::mathfunc::max {*}$values]
-    set mean  [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set skew  [expr {$most - $least}]
+
+    # The insertion delay counts every sink, the West branch's too, as the
+    # router's balance does
+    if {$domain eq "core"} {
+        set mean [mean_of [concat $values $west_values]]
+    } else {
+        set mean [mean_of $values]
+    }
 
     set result ok
     if {$skew > $SKEW_LIMIT} {
@@ -176,6 +227,29 @@ foreach {domain root port} $CLOCK_ROOTS {
     }
     puts $report [format "%-7s %-6s %-6s %-9s %6d %9.1f %9.1f %9.1f %9.1f  %-10s %s" \
         $mode $corner $domain $wanted [llength $values] $least $mean $most $skew $insertion $result]
+
+    # The West branch: its own skew, and its lead on the core mean, judged
+    # at the fast corner where the inputs' hold is set
+    if {$domain eq "core"} {
+        set west_least [tcl::mathfunc::min {*}$west_values]
+        set west_most  [tcl::mathfunc::max {*}$west_values]
+        set west_mean  [mean_of $west_values]
+        set west_skew  [expr {$west_most - $west_least}]
+        set lead       [expr {$mean - $west_mean}]
+        lassign $WEST_LEAD lead_least lead_most
+        set result ok
+        set window "lead:[format %.1f $lead]"
+        if {$west_skew > $SKEW_LIMIT} {
+            set result "skew over $SKEW_LIMIT"
+        } elseif {$corner eq "fast" && ($lead < $lead_least || $lead > $lead_most)} {
+            set result "lead outside $lead_least to $lead_most"
+        }
+        if {$result ne "ok"} {
+            incr misses
+        }
+        puts $report [format "%-7s %-6s %-6s %-9s %6d %9.1f %9.1f %9.1f %9.1f  %-10s %s" \
+            $mode $corner west $wanted [llength $west_values] $west_least $west_mean $west_most $west_skew $window $result]
+    }
 }
 
 # -----------------------------------------------------------------------------

@@ -17,8 +17,13 @@ set mode $::env(MODE)
 
 # Logic behind a hold cell is followed eight levels deep. Deeper cones run
 # down the carry chains of adders, whose far ends the cell does not pad.
-set HOLD_CELL_LIMIT    1500
+set HOLD_CELL_LIMIT    1109
+set WEST_CELL_LIMIT    100
 set CONE_DEPTH         8
+
+# Inputs of the West edge, from the router core, whose registers hang on a
+# branch of the core tree of their own
+set WEST_PORTS         {ing_*}
 
 # Paths searched to each endpoint, so that a cell is classed by a path that
 # passes through it
@@ -29,7 +34,8 @@ set CLASSES {
     scan_across  "scan hop between clock-net groups"
     domain       "D input inside a domain"
     crossing     "D input on a crossing timed in shift"
-    port         "port input"
+    west         "West port input"
+    port         "other port input"
     sram         "SRAM input"
     other        "other"
     unchecked    "no hold check in this mode"
@@ -270,6 +276,9 @@ proc timer_pin {name term} {
 proc start_of {path} {
     set start [get_property $path startpoint]
     if {[get_property $start is_port]} {
+        if {[string match $::WEST_PORTS [get_full_name $start]]} {
+            return [list "a West port" {}]
+        }
         return [list "a port" {}]
     }
     set launch [launch_clock_pin $start]
@@ -327,6 +336,8 @@ proc path_class {term path} {
         } else {
             set class crossing
         }
+    } elseif {$start_kind eq "a West port"} {
+        set class west
     } elseif {$start_kind eq "a port"} {
         set class port
     } elseif {$kind eq "SRAM input"} {
@@ -475,9 +486,17 @@ set result ok
 if {$total_cells > $HOLD_CELL_LIMIT} {
     set result MISS
 }
+set west_result ok
+if {$cells(west) > $WEST_CELL_LIMIT} {
+    set west_result MISS
+}
 puts $report [format "hold cells %d, limit %d: %s" $total_cells $HOLD_CELL_LIMIT $result]
+puts $report [format "West port input hold cells %d, limit %d: %s" $cells(west) $WEST_CELL_LIMIT $west_result]
 close $report
 
 if {$result ne "ok"} {
     fail "$total_cells hold cells on the final layout, over the limit of $HOLD_CELL_LIMIT, see $::env(REPORT)"
+}
+if {$west_result ne "ok"} {
+    fail "$cells(west) hold cells on the West inputs, over the limit of $WEST_CELL_LIMIT, see $::env(REPORT)"
 }

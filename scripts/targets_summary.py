@@ -14,6 +14,7 @@ MODES = ["func", "shift", "capture"]
 CORNERS = {"slow": "SS", "fast": "FF"}
 DOMAIN_CLOCKS = {"core": "core_clk", "lnk": "lnk_clk", "pclk": "pclk"}
 CORE_INSERTION = 350.0
+WEST_LEAD = (43.0, 67.0)
 
 TREE_HEADER = "mode corner domain clock sinks min (ps) mean (ps) max (ps) skew (ps) insertion result"
 SLEW_HEADER = "mode corner clock pins worst (ps) result worst pin"
@@ -24,7 +25,8 @@ HOLD_CLASSES = [
     "scan hop between clock-net groups",
     "D input inside a domain",
     "D input on a crossing timed in shift",
-    "port input",
+    "West port input",
+    "other port input",
     "SRAM input",
     "other",
     "no hold check in this mode",
@@ -101,7 +103,7 @@ def read_hold_report(path, mode):
         raise Unreadable(f"cannot read {path}: {error}")
     if not lines or not re.fullmatch(rf"Hold cells on \S+, mode {mode}, corner fast", lines[0]):
         raise Unreadable(f"{path} is no hold cell report of mode {mode}")
-    classes, verdict = {}, None
+    classes, verdict, west = {}, None, None
     table = False
     for line in lines[1:]:
         if " ".join(line.split()) == HOLD_HEADER:
@@ -115,16 +117,22 @@ def read_hold_report(path, mode):
         if result:
             verdict = (int(result.group(1)), int(result.group(2)), result.group(3))
             continue
+        result = re.fullmatch(r"West port input hold cells (\d+), limit (\d+): (ok|MISS)", line)
+        if result:
+            west = (int(result.group(1)), int(result.group(2)), result.group(3))
+            continue
         if re.fullmatch(r"other endpoints: .*\s\d+|hold cells on none of the \d+ worst paths to each endpoint: \d+", line):
             continue
         raise Unreadable(f"{path}: cannot read the line '{line}'")
-    if list(classes) != HOLD_CLASSES or verdict is None:
-        raise Unreadable(f"{path} lacks a class or its verdict")
+    if list(classes) != HOLD_CLASSES or verdict is None or west is None:
+        raise Unreadable(f"{path} lacks a class or a verdict")
+    if west[0] != classes["West port input"][0]:
+        raise Unreadable(f"{path}: the West verdict counts {west[0]} hold cells, the table {classes['West port input'][0]}")
     if sum(cells for name, (cells, _) in classes.items() if name != "total") != classes["total"][0]:
         raise Unreadable(f"{path}: the classes do not add up to the total of hold cells")
     if verdict[0] != classes["total"][0]:
         raise Unreadable(f"{path}: the verdict counts {verdict[0]} hold cells, the table {classes['total'][0]}")
-    return classes, verdict
+    return classes, verdict, west
 
 
 # -----------------------------------------------------------------------------
@@ -178,6 +186,15 @@ def summary_rows(trees, slews, layout):
     rows.append(["core_clk insertion at FF", "reported", f"{low['mean']:.1f} to {high['mean']:.1f} ps",
                  "core (core_clk)", ", ".join(sorted({row["mode"] for row in reported}, key=MODES.index)),
                  "FF", "reported"])
+
+    west = [row for row in trees if row["domain"] == "west" and row["corner"] == "fast"]
+    if not west:
+        raise Unreadable("no report gives the West branch at FF")
+    low = min(west, key=lambda row: float(row["insertion"].split(":")[1]))
+    high = max(west, key=lambda row: float(row["insertion"].split(":")[1]))
+    rows.append(["West branch lead on the core mean at FF", f"{WEST_LEAD[0]:.0f} to {WEST_LEAD[1]:.0f} ps",
+                 f"{low['insertion'].split(':')[1]} to {high['insertion'].split(':')[1]} ps", "core (West registers)",
+                 ", ".join(sorted({row["mode"] for row in west}, key=MODES.index)), "FF", verdict(west)])
 
     worst = max(slews, key=lambda row: row["worst"])
     rows.append(["Clock-tree slew", "the timer's limits", f"{worst['worst']:.1f} ps",
@@ -238,7 +255,10 @@ def main():
         f"{source}.",
         "Insertion is the mean arrival at the registers and SRAM clock pins of a",
         "domain, from its clock pin through the controller, and skew is the spread",
-        "of those arrivals.",
+        "of those arrivals. The West-port registers hang on a branch of the core",
+        "tree of their own and are clocked ahead of the others; their row gives",
+        "the branch's own spread and its lead on the core mean, and the core row",
+        "leaves them out of the skew.",
         "",
         "The worst figure of each target over the modes func, shift and capture",
         "at SS and FF is given below.",
@@ -260,7 +280,8 @@ def main():
                     row["result"], row["pin"]] for row in slews]),
         "",
         "The hold repair cells at FF are given below by the class of their worst endpoint, with the",
-        f"endpoints of each class. The final layout may hold at most {holds[MODES[0]][1][1]} of these cells.",
+        f"endpoints of each class. The final layout may hold at most {holds[MODES[0]][1][1]} of these cells,",
+        f"and at most {holds[MODES[0]][2][1]} on the West inputs.",
         "",
         rst_table(["Class"] + [f"{mode} {column}" for mode in MODES for column in ("cells", "endpoints")],
                   [[name[0].upper() + name[1:]] + [count for mode in MODES for count in holds[mode][0][name]]
@@ -276,6 +297,7 @@ def main():
     print(rst_table(header, rows))
     missed = [row[0] for row in rows if row[-1] == "MISSED"]
     missed += [f"hold cells in {mode}" for mode in MODES if holds[mode][1][2] == "MISS"]
+    missed += [f"West input hold cells in {mode}" for mode in MODES if holds[mode][2][2] == "MISS"]
     if missed:
         print(f"targets_summary: missed {', '.join(missed)}", file=sys.stderr)
         return 1
