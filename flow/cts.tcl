@@ -342,9 +342,12 @@ puts $report [format "%-24s %6d" "trunk nets on the rule" $trunks]
 # Macro clock pins on the register tree
 # -----------------------------------------------------------------------------
 
-# Each macro clock pin gets its own buffer at the pin, fed from the tree net
+# Each macro clock pin gets its own buffer at the pin. That buffer is driven
+# by a tap buffer of its own, which stands beside the driver of the tree net
 # whose arrival puts the pin within the planned lead on the flops' mean. A
-# macro pin loads as much as twenty flops, so it is not hung on a leaf net.
+# macro pin loads as much as twenty flops, so it is not hung on a leaf net,
+# and its wire is driven by the tap, so that no tree buffer carries a macro
+# load and the registers on that buffer keep their arrival.
 
 # Mean arrival of the registers of each domain, macros left out
 proc flop_means {{domains {}}} {
@@ -368,7 +371,8 @@ proc flop_means {{domains {}}} {
 }
 
 set macro_buffer [[ord::get_db] findMaster [lindex $CLOCK_BUFFERS 1]]
-set buffer_delay 30.0
+set tap_buffer   [[ord::get_db] findMaster [lindex $CLOCK_BUFFERS 0]]
+set buffer_delay 50.0
 lassign $MACRO_CLOCK_LEAD lead_least lead_most
 
 # Tree nets for a macro pin, best first: the nearest of those whose lead is
@@ -409,6 +413,14 @@ proc lead_miss {lead} {
     return [expr {$lead < $lead_least ? $lead_least - $lead : ($lead > $lead_most ? $lead - $lead_most : 0.0)}]
 }
 
+proc move_tap {tap net} {
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect $net
+    set box [[driver_of $net] getBBox]
+    $tap setLocation [$box xMin] [$box yMin]
+}
+
 set means [flop_means]
 set index 0
 set macro_buffers {}
@@ -419,38 +431,43 @@ foreach entry $macro_clocks {
     set name   "clkbuf_macro_$index"
     set buffer [odb::dbInst_create $block $macro_buffer $name]
     set net    [odb::dbNet_create $block "${name}_net"]
+    set tap    [odb::dbInst_create $block $tap_buffer "clkbuf_macro_tap_$index"]
+    set wire   [odb::dbNet_create $block "clkbuf_macro_tap_${index}_net"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    $wire setSigType CLOCK
+    [$tap findITerm Y] connect $wire
+    [$buffer findITerm A] connect $wire
     [$buffer findITerm Y] connect $net
     [$inst findITerm $pin] connect $net
+    move_tap $tap $best
     set pin_box [[$inst findITerm $pin] getBBox]
     $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers [list $buffer $estimate]
+    $tap setPlacementStatus PLACED
+    lappend macro_buffers [list $tap $estimate]
     incr index
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The wire from the chosen net to a macro can take a lead out of the planned
-# range. There the best few sources are tried in turn, by the estimate
-# corrected by the delay measured on the first choice and then by the plain
-# one, each measured, until one gives a lead within the plan; else the
-# closest is kept.
+# The wire from the tap to a macro can take a lead out of the planned range.
+# There the best few sources are tried in turn, by the estimate corrected by
+# the delay measured on the first choice and then by the plain one, each
+# measured, until one gives a lead within the plan; else the closest is
+# kept.
 set MACRO_TRIES 6
 set buffer_masters [lmap name [lrange $CLOCK_BUFFERS 0 1] {[ord::get_db] findMaster $name}]
 set means [flop_means]
 set moved 0
 foreach entry $macro_clocks buffer_entry $macro_buffers {
     lassign $entry inst pin domain
-    lassign $buffer_entry buffer estimate
-    set input [$buffer findITerm A]
-    set first [$input getNet]
+    lassign $buffer_entry tap estimate
+    set first [[$tap findITerm A] getNet]
     set lead  [macro_lead $inst $pin $domain $means]
     if {[lead_miss $lead] == 0.0} {
         continue
     }
-    set kept      [list $first $macro_buffer]
+    set kept      [list $first $tap_buffer]
     set kept_miss [lead_miss $lead]
     set tries     {}
     foreach extra [list [expr {$estimate - $lead}] 0.0] {
@@ -461,12 +478,11 @@ foreach entry $macro_clocks buffer_entry $macro_buffers {
         }
     }
 
-    # Each source with the smaller buffer too, which adds some delay
+    # Each source with the larger tap too, which takes some delay out
     foreach net $tries {
         foreach master $buffer_masters {
-            $input disconnect
-            $input connect $net
-            $buffer swapMaster $master
+            move_tap $tap $net
+            $tap swapMaster $master
             estimate_parasitics -placement
             set miss [lead_miss [macro_lead $inst $pin $domain $means]]
             if {$miss < $kept_miss} {
@@ -482,19 +498,22 @@ foreach entry $macro_clocks buffer_entry $macro_buffers {
         }
     }
     lassign $kept net master
-    $input disconnect
-    $input connect $net
-    $buffer swapMaster $master
+    move_tap $tap $net
+    $tap swapMaster $master
     estimate_parasitics -placement
-    if {$net ne $first || $master ne $macro_buffer} {
+    if {$net ne $first || $master ne $tap_buffer} {
         incr moved
     }
 }
+detailed_placement
+estimate_parasitics -placement
 set means [flop_means]
 puts $report [format "%-24s %6d" "macro clocks moved" $moved]
-foreach entry $macro_clocks {
+foreach entry $macro_clocks buffer_entry $macro_buffers {
     lassign $entry inst pin domain
-    puts $report [format "%-44s %-5s %-5s lead %6.1f ps" [$inst getName] $pin $domain [macro_lead $inst $pin $domain $means]]
+    set tap [lindex $buffer_entry 0]
+    puts $report [format "%-44s %-5s %-5s lead %6.1f ps  tap %-9s on %s" [$inst getName] $pin $domain \
+        [macro_lead $inst $pin $domain $means] [lindex [split [[$tap getMaster] getName] _] 0] [[driver_of [[$tap findITerm A] getNet]] getName]]
 }
 
 # -----------------------------------------------------------------------------
