@@ -23,8 +23,10 @@ set reset_inputs  [get_ports {core_rst_n lnk_rst_n apb_rst_n}]
 # ----------------------------------------------------------------------------
 
 # Data inputs of the scan flops, which layout puts in place of the plain
-# flops. The synthesized netlist has none yet.
-set scan_cells       [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+# flops. The synthesized netlist has none yet. The spare flops of the ECO
+# groups (spare_*) hold their inputs tied and stay off the chains, so they
+# are no scan cells here.
+set scan_cells       [get_cells -quiet -hierarchical -filter "ref_name =~ SDF* && name !~ spare_*"]
 set scan_data_inputs [get_pins -quiet -of_objects $scan_cells -filter "name == D"]
 
 # ----------------------------------------------------------------------------

@@ -83,7 +83,8 @@ $(eval $(call stamp,floorplan,$(B)/synth/$(DESIGN_TOP).v $(FLOW_DIR)/floorplan.t
 $(eval $(call stamp,scan_swap,$(B)/floorplan.odb $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_domains.tcl $(layout_inputs)))
 $(eval $(call stamp,pdn,$(B)/scan_swap.odb $(FLOW_DIR)/pdn.tcl $(layout_inputs)))
 $(eval $(call stamp,global_place,$(B)/pdn.odb $(FLOW_DIR)/global_place.tcl $(layout_inputs)))
-$(eval $(call stamp,scan_stitch,$(B)/global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_domains.tcl $(layout_inputs)))
+$(eval $(call stamp,spares,$(B)/global_place.odb $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_domains.tcl $(layout_inputs)))
+$(eval $(call stamp,scan_stitch,$(B)/spares.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_domains.tcl $(layout_inputs)))
 $(eval $(call stamp,detail_place,$(B)/scan_stitch.odb $(FLOW_DIR)/detail_place.tcl $(layout_inputs)))
 
 $(B)/floorplan.odb: $(HASH_DIR)/floorplan.sha
@@ -98,8 +99,12 @@ $(B)/pdn.odb: $(HASH_DIR)/pdn.sha
 $(B)/global_place.odb: $(HASH_DIR)/global_place.sha
 	$(call run_stage,global_place,$(B)/pdn.odb,$(B)/global_place)
 
+# Spare groups go in once the logic has its places, ahead of the chains
+$(B)/spares.odb: $(HASH_DIR)/spares.sha
+	$(call run_stage,spares,$(B)/global_place.odb,$(B)/spares)
+
 $(B)/scan_stitch.odb: $(HASH_DIR)/scan_stitch.sha
-	$(call run_stage,scan_stitch,$(B)/global_place.odb,$(B)/scan_stitch)
+	$(call run_stage,scan_stitch,$(B)/spares.odb,$(B)/scan_stitch)
 
 $(B)/detail_place.odb: $(HASH_DIR)/detail_place.sha
 	$(call run_stage,detail_place,$(B)/scan_stitch.odb,$(B)/detail_place)
@@ -165,11 +170,14 @@ $(B)/ci_checks.pass: $(HASH_DIR)/ci_checks.sha
 	$(call run_stage,ci_checks,$(B)/scan_stitch.odb,$(B)/ci_checks)
 	touch $@
 
+# The pins must stand as in the committed pin order table, which holds
+# release 1.1's placement and order.
 $(B)/floorplan_check.pass: $(B)/scan_stitch.def $(B)/scan_chains.json $(ROOT)/scripts/check_floorplan.py \
-                          $(FLOW_DIR)/settings.tcl
+                          $(ROOT)/scripts/pin_order.py $(ROOT)/views/$(DESIGN_TOP)_pins.txt $(FLOW_DIR)/settings.tcl
 	rm -f $@
 	python3 $(ROOT)/scripts/check_floorplan.py --def $(B)/scan_stitch.def --settings $(FLOW_DIR)/settings.tcl \
-	    --lef $(LEF_FILES) --chains $(B)/scan_chains.json > $(RPT_DIR)/check_floorplan.rpt; \
+	    --lef $(LEF_FILES) --chains $(B)/scan_chains.json --pins $(ROOT)/views/$(DESIGN_TOP)_pins.txt \
+	    > $(RPT_DIR)/check_floorplan.rpt; \
 	    status=$$?; cat $(RPT_DIR)/check_floorplan.rpt; exit $$status
 	touch $@
 

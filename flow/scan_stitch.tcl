@@ -116,10 +116,11 @@ proc gate_order {order} {
 
 # Scan flops are found by their pins, since placement may have resized
 # them and buffered their enable since the swap.
+# The spare flops keep their tied inputs and stay off the chains.
 set enable [port_net $SCAN_ENABLE]
 array set members {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SE] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+    if {[$inst findITerm SE] eq "NULL" || [$inst findITerm SI] eq "NULL" || [string match "${SPARE_PREFIX}*" [$inst getName]]} {
         continue
     }
     set domain [flop_domain $inst]

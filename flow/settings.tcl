@@ -148,6 +148,27 @@ set SCAN_IN            scan_in
 set SCAN_OUT           scan_out
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Groups for a metal-only ECO on a grid of columns by rows over the core. A
+# grid point on a macro or its halo moves straight out to the nearest free
+# place. Each group holds the kinds that release 1.2's patch used, a scan
+# flop that stays off the chains, and the tie cell that holds every input.
+set SPARE_PREFIX       spare_
+set SPARE_GRID         {6 7}
+set SPARE_REACH        25.0
+set SPARE_CLEARANCE    1.0
+set SPARE_TIE          TIELOx1_ASAP7_75t_R
+set SPARE_CELLS {
+    SDFHx1_ASAP7_75t_R
+    OR2x2_ASAP7_75t_R   OR2x2_ASAP7_75t_R   OR2x2_ASAP7_75t_R   OR4x1_ASAP7_75t_R
+    INVx1_ASAP7_75t_R   INVx1_ASAP7_75t_R   BUFx2_ASAP7_75t_R
+    AND2x2_ASAP7_75t_R  NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R  XOR2x1_ASAP7_75t_R
+    AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+}
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 

@@ -8,7 +8,8 @@ TARGET_CORNERS := slow fast
 SCRIPT_DIR     := $(ROOT)/scripts
 
 $(RPT_DIR)/layout_targets.rpt: $(RPT_DIR)/floorplan.rpt $(B)/final.def $(SCRIPT_DIR)/layout_targets.py
-	python3 $(SCRIPT_DIR)/layout_targets.py --floorplan $(RPT_DIR)/floorplan.rpt --def $(B)/final.def > $@.tmp; \
+	python3 $(SCRIPT_DIR)/layout_targets.py --floorplan $(RPT_DIR)/floorplan.rpt --def $(B)/final.def \
+	    --lef $(LEF_FILES) > $@.tmp; \
 	    status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
 
 # $(1) mode, $(2) corner

@@ -9,6 +9,10 @@ import json
 import re
 import sys
 from collections import defaultdict, deque
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import pin_order  # noqa: E402
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -535,14 +539,56 @@ class Netlist:
         return False
 
 
-def check_chains(design, lef, chains_path, report):
+def read_pin_table(path):
+    """Name, edge, layer and centre of each pin in a committed pin order table."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read pin table {path}: {error}")
+    table = []
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 5:
+            raise Unreadable(f"{path}: cannot read the line '{line}'")
+        table.append((words[0], words[1], words[2], float(words[3]), float(words[4])))
+    if not table:
+        raise Unreadable(f"{path} lists no pins")
+    return table
+
+
+def check_pin_table(def_path, table_path, report):
+    """Pins of the layout against a committed table: the same pins, edges, layers and centres, in the same order."""
+    table = read_pin_table(table_path)
+    try:
+        pins, scale = pin_order.read_pins(def_path)
+    except pin_order.Unreadable as error:
+        raise Unreadable(str(error))
+    placed = {name: (edge, layer, x / scale, y / scale) for name, edge, layer, x, y in pins}
+    moved = []
+    for name, edge, layer, x, y in table:
+        found = placed.get(name)
+        if found is None:
+            moved.append(f"{name} missing")
+        elif found[:2] != (edge, layer) or abs(found[2] - x) > 0.0005 or abs(found[3] - y) > 0.0005:
+            moved.append(f"{name} at {found[2]:.3f} {found[3]:.3f} on {found[1]}")
+    extra = sorted(set(placed) - {row[0] for row in table})
+    moved += [f"{name} not in the table" for name in extra]
+    report.check("pins as in the pin table", Path(table_path).name, "; ".join(moved[:4]) or f"all {len(table)}",
+                 not moved)
+
+
+def check_chains(design, lef, chains_path, report, spare_prefix):
     netlist = Netlist(design, lef)
     readers = defaultdict(list)
     for net, terms in design["nets"].items():
         for inst, pin in terms:
             readers[net].append((inst, pin))
+    spare_flops = {name for name in design["components"]
+                   if name.startswith(spare_prefix) and netlist.has(name, "SI") and netlist.has(name, "SE")}
     scan_flops = {name for name in design["components"]
-                  if netlist.has(name, "SI") and netlist.has(name, "SE")}
+                  if netlist.has(name, "SI") and netlist.has(name, "SE")} - spare_flops
 
     def output(inst):
         master = lef[design["components"][inst]["master"]]
@@ -621,12 +667,22 @@ def check_chains(design, lef, chains_path, report):
     loose = scan_flops - stitched
     report.check("scan flops stitched", "all", f"{len(stitched)} of {len(scan_flops)}", not loose)
 
+    # The spare flops stay off the chains, with SI and SE held by a tie cell
+    def tied(inst, pin):
+        source = netlist.driver.get(netlist.pins_of[inst].get(pin))
+        return source is not None and source[0] != "PIN" and \
+            design["components"][source[0]]["master"].startswith("TIE")
+    chained = sorted(spare_flops & stitched)
+    untied = sorted(name for name in spare_flops if not (tied(name, "SI") and tied(name, "SE")))
+    report.check("spare flops off the chains", "SI and SE tied",
+                 "; ".join((chained + untied)[:4]) or f"all {len(spare_flops)}", not chained and not untied)
+
     # Full scan: plain flops stand only inside the clock roots or among the
     # pulse-count registers, or hold an asynchronous reset as the reset
     # synchronizers' stages do
     plain = [name for name in design["components"]
              if netlist.has(name, "CLK") and not netlist.has(name, "GCLK") and name not in scan_flops
-             and not netlist.has(name, "RESETN") and not netlist.has(name, "SETN")
+             and name not in spare_flops and not netlist.has(name, "RESETN") and not netlist.has(name, "SETN")
              and not any(name.startswith(root + ".") for root in ROOTS)
              and not name.startswith(PLAIN)]
     report.check("full scan", "no plain flop outside the roots", "; ".join(plain[:4]) or "none", not plain)
@@ -653,6 +709,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--chains-only", action="store_true",
                         help="check the scan chains alone, as on a routed layout after they were ordered again")
+    parser.add_argument("--pins", help="committed pin order table that the pins must match")
     args = parser.parse_args()
 
     report = Report()
@@ -665,8 +722,10 @@ def main():
             check_outline(design, lef, report)
             check_macros(design, lef, report)
             check_pins(design, report)
+            if args.pins:
+                check_pin_table(args.def_file, args.pins, report)
             check_routing(design, report)
-        check_chains(design, lef, args.chains, report)
+        check_chains(design, lef, args.chains, report, settings.get("SPARE_PREFIX", "spare_"))
     except Unreadable as error:
         if report.rows:
             report.write()

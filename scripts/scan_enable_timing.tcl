@@ -189,7 +189,11 @@ proc is_buffer {inst} {
     return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}]
 }
 
+# The spare flops keep their inputs tied and are no scan cells
 proc is_scan_cell {inst} {
+    if {[string match "$::SPARE_PREFIX*" [$inst getName]]} {
+        return 0
+    }
     foreach pin {SE SI D} {
         if {[$inst findITerm $pin] eq "NULL"} {
             return 0
