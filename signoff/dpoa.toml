@@ -141,6 +141,16 @@ from   = ["u_registers.u_core_agent.status_words", "u_registers.u_link_agent.sta
 reason = "held status words and event flags, captured when the synchronized status toggle changes and stable until acknowledged"
 
 # ----------------------------------------------------------------------------
+# Registers clocked apart
+# ----------------------------------------------------------------------------
+
+# The registers that the West inputs reach in one stage, with their names as
+# synthesis gives them
+[[timing.offset]]
+name   = ["u_ingress.skid_data*", "u_ingress.skid_tsync*", "u_ingress.skid_sop*", "u_ingress.skid_eop*", "u_ingress.skid_valid*", "u_ingress.skid_write_ptr*", "u_ingress.ready_q*"]
+reason = "the West-port registers hang on a branch of the core tree of their own, padded to lead the registers' mean by 55 ps at FF (about 95 ps at SS), so that the West inputs meet hold at FF without delay cells; the specification derives the lead in its section on the West-port branch"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -191,7 +201,7 @@ needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef"]
 name    = "hold_cell_names"
 build   = "python3 tests/faults/rename_hold_cells.py build/dpoa/final.def build/dpoa/final.spef --count 700"
 command = "make -o \"$(pwd -P)/build/dpoa/hash/final.sha\" targets THREADS=2"
-says    = "hold cells on the final layout, over the limit of 1500"
+says    = "hold cells on the final layout, over the limit of 1109"
 needs   = ["build/dpoa/final.odb", "build/dpoa/final.def", "build/dpoa/final.spef"]
 
 # View check: the setup arc of one West input moved by 20 ps in the SS view
