@@ -677,29 +677,143 @@ Each tree starts at its controller, which the clock-tree stage moves to the
 centre of the domain's sinks, together with the switch's output gate. The
 trees are built of SLVT buffers (x4 to x16) for at most 40 ps of skew and
 60 ps of slew, estimated with the resistance of M5. Every net above the
-last level keeps double spacing on M4 to M7. The SRAM clock pins are taken
-off the tree while it is built and then hung each on its own buffer, fed
-from the tree net that clocks the pin 15 to 40 ps ahead of the registers'
-mean at SS. This buys hold at the macro inputs out of their setup slack. The lead
-is measured after placement, and where the wire to the macro has taken it
-out of that range, the nearest sources are tried in turn with two buffer
-sizes, each measured.
+last level keeps double spacing on M4 to M7. The registers that the West
+inputs reach are clocked apart, on a branch of the core tree of their own
+(section 12.6).
+
+The SRAM clock pins are taken off the tree while it is built. Each is then
+driven by a buffer of its own at the pin, which a tap buffer of its own
+drives from beside the tree net that clocks the pin 15 to 40 ps ahead of
+the registers' mean at SS. This buys hold at the macro inputs out of their
+setup slack. The tap carries the wire to the macro, so no tree buffer
+drives an SRAM clock buffer or its wire, and the registers on a tree buffer
+keep their arrival. In release 1.1 two SRAM clock buffers hung on one small
+tree buffer, whose gated branch then arrived 14 ps late. The lead is
+measured after placement, and where the wire to the macro has taken it out
+of that range, the nearest sources are tried in turn with two tap sizes,
+each measured.
 
 The router balances its side of the synchronous ingress to the core tree's
 mean arrival. The core tree is therefore padded, on the functional leg
 between the core_clk pin and the controller, up to an insertion delay of
-350 ps at SS, with pads of about 20 ps each. The scan_clk leg and the other
-trees keep their own delay. The limits are 350 +/- 25 ps for core_clk at SS
-and at most 350 ps for lnk_clk and pclk, with at most 80 ps of skew in any
-domain.
+350 ps at SS, with pads of about 20 ps each. The mean counts every sink of
+the domain, the West branch included. The scan_clk leg and the other trees
+keep their own delay. The limits are 350 +/- 25 ps for core_clk at SS and
+at most 350 ps for lnk_clk and pclk, with at most 80 ps of skew in any
+domain at every corner and mode. The West branch is left out of the core
+skew and judged by its own spread and lead (section 12.6).
 
-12.6 Routing and repair
+12.6 West-port branch
+---------------------
+
+The router launches the West inputs from registers balanced to the core
+tree's mean arrival M. The constraints charge the 25 ps insertion window to
+these ports, so an input may change from 25 ps before that edge (the
+specified 0 ps less the window) up to 495 ps after it. At the registers
+that capture them, the shortest port path is a port buffer and the skid
+entry's multiplexer. Clocked at the mean, those registers miss hold at FF,
+and release 1.1 padded their inputs with 423 delay cells.
+
+The registers that the West inputs reach in one stage (360 in release 2.0:
+both skid entries, their valid bits and write pointer, and ``ing_ready``'s
+register) therefore hang on a branch that leaves the core tree at its root,
+beside the switch's output gate. They are clocked X ahead of the mean. With
+5 % derates, the input is launched from the reference register's early
+arrival 0.95 M and captured at the late arrival 1.05 (M - X), so it meets
+hold with a margin m when
+
+.. code-block:: text
+
+   0.95 M - 25 + d_min >= 1.05 (M - X) + t_hold + u_hold + m
+   X >= (0.1 M + 25 + t_hold + u_hold + m - d_min) / 1.05
+
+The figures at FF are given below, from run 42.
+
+===================================== ========== ==========================================
+Term                                  Value      Source
+===================================== ========== ==========================================
+M, core insertion at FF               216 ps     ``make targets``
+t_hold, scan flop D at FF             8 ps       cell library
+u_hold, hold uncertainty              10 ps      section 2.1
+m, routed hold margin                 8 ps       section 12.8
+d_min, port buffer and entry mux      28 ps      shortest West input path at FF
+X, least lead                         42.5 ps    the formula
+Reference register and branch spread  +8 ps      at most 5 ps and half of 6 ps
+Lead chosen at FF                     55 ps      pads of 12 ps, judged at 43 to 67 ps
+===================================== ========== ==========================================
+
+The 470 ps input budget bounds the lead from above. At SS the branch's lead
+is about 1.75 times that at FF (93 ps in run 42), and the West inputs, with
+the registers at the mean, kept at least 205 ps of setup slack, so a lead
+up to about 110 ps at FF keeps their setup. The paths from the branch's
+registers into the second ingress stage lose the lead in hold. Clocked at
+the mean they kept 36 to 85 ps at FF, so no lead clears both sides, and
+those paths take the delay cells instead of the inputs. Inside the block
+they are timed flat on extracted routes, while the inputs' hold rests on
+the router's side of the boundary.
+
+The branch's buffers are built by the tree builder under its own root
+buffer, and pads on the branch trunk set the lead at FF within half a pad
+of 55 ps. Its registers are judged by their own spread (at most 80 ps) and
+their lead on the core mean at FF (43 to 67 ps) at every mode. They lie
+more than 5 % of the period from the mean at SS, beyond the sign-off
+command's bound for port registers, so the sign-off configuration lists
+them as registers clocked apart for pin timing. At most 100 delay cells may
+stand on the West inputs.
+
+12.7 Spare cells
+----------------
+
+Spare cells for a metal-only ECO stand in small groups on a grid over the
+core. Each group holds the kinds that an ECO of this block uses. Release
+1.2's patch was 193 OR2, 60 OR3 to OR5, 18 inverters and 7 others
+(AO221, MAJ, NOR2, AO32), and a counter or adder change also takes XOR,
+AND, NAND and AOI or OAI gates, buffers and a flop. The group is given
+below.
+
+================== ===== ===========================================================
+Cell               Count Use
+================== ===== ===========================================================
+SDFHx1             1     a flop, a scan flop as every other but kept off the chains
+OR2x2              3     the commonest gate of release 1.2's patch
+OR4x1              1     wide OR, also OR3 with an input tied
+INVx1              2
+BUFx2              1     a repeater for a long ECO net
+AND2x2, NAND2x1    1, 1
+NOR2x1, XOR2x1     1, 1  adder sums and carries
+AOI21x1, OAI21x1   1, 1
+TIELOx1            1     holds every input of the group
+================== ===== ===========================================================
+
+The 42 groups (630 cells, about 1.2 % of the placed cells) stand on a grid
+of 6 columns by 7 rows, at a pitch of 28.3 x 25.3 um, one at the centre of
+each grid cell. A grid point that falls on a macro or its halo moves
+straight out, in whichever direction is shortest, to 1 um beyond the
+halo. The grid is the coarsest of those tried that keeps every point of
+the core, the SRAMs included, within 25 um of a group's centre: the centre
+of the abutting columns of streams 1 and 2 is 19 to 20 um from the groups
+in channels A and B, and the rows of groups are 25.3 um apart along them.
+A 6 by 6 grid left a point under those columns 25.0 um from every group.
+
+Every input of a group is tied low by its own tie cell, the flop's clock
+pin aside, which hangs on the core tree so that an ECO flop finds its clock
+built. The gates and tie cells are kept from repair (dont_touch), and the
+flop is left free, since the tree builder must move its clock pin to a
+leaf. The spare flops stay off the scan chains with SI and SE tied low, and
+the shift constraints leave them out of the scan cells whose D inputs they
+cut. The groups are created after global placement, legalized with the
+logic, and then held where they landed. ``make targets`` counts them apart
+from the function's cells and checks their reach, and the floorplan check
+checks that their flops stay off the chains.
+
+12.8 Routing and repair
 -----------------------
 
 Setup, slew and capacitance are repaired after the tree and again after
 global routing, and hold with a margin of 15 ps at both corners, for which
-the kit's delay cells are freed. The final layout holds at most 1,500 hold
-cells, which make targets counts by the class of path that each one pads.
+the kit's delay cells are freed. The final layout holds at most 1,109 hold
+cells, as many as release 1.1, and at most 100 on the West inputs, which
+make targets counts by the class of path that each one pads.
 Global
 routing must end with no gcell edge over its capacity. After detailed
 routing the block is extracted, and an ECO stage first takes out the hold
@@ -709,7 +823,7 @@ what remains at both corners, with a hold margin of 8 ps. Each of its edits
 legalizes only new and resized cells and reroutes only the nets that they
 touch.
 
-12.7 Functional ECO of release 1.2
+12.9 Functional ECO of release 1.2
 ----------------------------------
 
 Release 1.2 keeps the layout of release 1.1 and adds the logic of its
