@@ -744,10 +744,10 @@ Lead chosen at FF                     55 ps      pads of 12 ps, judged at 43 to 
 
 The 470 ps input budget bounds the lead from above. At SS the branch's lead
 is about 1.75 times that at FF (93 ps in run 42), and the West inputs, with
-the registers at the mean, kept at least 205 ps of setup slack, so a lead
+the registers at the mean, kept at least 205 ps of setup slack (run 38), so a lead
 up to about 110 ps at FF keeps their setup. The paths from the branch's
 registers into the second ingress stage lose the lead in hold. Clocked at
-the mean they kept 36 to 85 ps at FF, so no lead clears both sides, and
+the mean they kept 36 to 85 ps at FF (run 38), so no lead clears both sides, and
 those paths take the delay cells instead of the inputs. Inside the block
 they are timed flat on extracted routes, while the inputs' hold rests on
 the router's side of the boundary.
@@ -785,7 +785,7 @@ AOI21x1, OAI21x1   1, 1
 TIELOx1            1     holds every input of the group
 ================== ===== ===========================================================
 
-The 42 groups (630 cells, about 1.2 % of the placed cells) stand on a grid
+The 42 groups (630 cells, 1.25 % of the placed cells in run 42) stand on a grid
 of 6 columns by 7 rows, at a pitch of 28.3 x 25.3 um, one at the centre of
 each grid cell. A grid point that falls on a macro or its halo moves
 straight out, in whichever direction is shortest, to 1 um beyond the
@@ -793,7 +793,8 @@ halo. The grid is the coarsest of those tried that keeps every point of
 the core, the SRAMs included, within 25 um of a group's centre: the centre
 of the abutting columns of streams 1 and 2 is 19 to 20 um from the groups
 in channels A and B, and the rows of groups are 25.3 um apart along them.
-A 6 by 6 grid left a point under those columns 25.0 um from every group.
+A 6 by 6 grid left a point under those columns 25.0 um from every group
+(run 41).
 
 Every input of a group is tied low by its own tie cell, the flop's clock
 pin aside, which hangs on the core tree so that an ECO flop finds its clock
