@@ -54,6 +54,11 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 35  ``14043a3``   timed capture       +55.4    0        +11.1  n/a      0     17,555    ``r16_capture_phases``
 36  ``08bd013``   late-resolving      +55.4    0        +11.1  n/a      0     17,555    ``r17_metastability``
 37  ``08bd013``   release 1.3         +55.4    0        +11.1  n/a      0     17,555    ``r18_release``
+38  ``21b1ba1``   global route        n/a      n/a      n/a    2        n/a   n/a       ``r19_layout_20``
+39  ``3bf849b``   global route        n/a      n/a      n/a    1        n/a   n/a       ``r19_layout_20``
+40  ``074d584``   global route        n/a      n/a      n/a    1        n/a   n/a       ``r19_layout_20``
+41  ``074d584``   spare groups        n/a      n/a      n/a    n/a      n/a   n/a       ``r19_layout_20``
+42  ``a842f28``   final, sign-off     +145.1   0        +12.3  0        0     17,560    ``r19_layout_20``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -100,6 +105,12 @@ ran the bench with late-resolving synchronizers on the unchanged layouts of
 runs 26 and 30, and their rows repeat release 1.2's figures. Run 37 is
 release 1.3, which rebuilt both layouts from a fresh clone with identical
 final DEFs; its row gives the ECO's figures from the sign-off command.
+
+Runs 38 to 42 are the new layout of release 2.0, on the RTL that folds in
+release 1.2's counters, each made on six threads. Run 41 was made on
+``074d584`` with the spare stage of ``a842f28`` at a 6 by 6 grid, and
+stopped there. Run 42's row gives the sign-off command's slack, and its
+whole sign-off run recorded the figures of ``runs/signoff.csv``.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
