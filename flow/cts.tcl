@@ -146,6 +146,32 @@ foreach {domain root port} $CLOCK_ROOTS {
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# West-port registers off the tree
+# -----------------------------------------------------------------------------
+
+# The registers that the West inputs reach in one stage get a branch of the
+# core tree of their own, clocked ahead of the other registers so that the
+# inputs meet hold at FF without delay cells. They are taken off the tree
+# while it is built.
+set west_registers {}
+foreach cell [get_fanout -from $west_inputs -endpoints_only -only_cells] {
+    if {[get_full_name $cell] eq ""} {
+        continue
+    }
+    set inst  [sta::sta_to_db_inst $cell]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+        continue
+    }
+    if {[$clock getNet] ne [dict get $root_nets core]} {
+        error "West-port register [$inst getName] is not on the core root"
+    }
+    lappend west_registers $inst
+    $clock disconnect
+}
+puts $report [format "%-24s %6d" "West-port registers" [llength $west_registers]]
+
+# -----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # -----------------------------------------------------------------------------
 
@@ -186,6 +212,109 @@ clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER \
                      -max_skew $CLOCK_MAX_SKEW -max_slew $CLOCK_MAX_SLEW -apply_ndr none
 report_cts -out_file $::env(REPORT_DIR)/cts_builder.rpt
 
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Rising arrival of a clock at a pin, at the slow corner unless another is
+# named, midway between early and late. The property arrival_max_rise takes
+# the worst of every clock and edge, which the scan_clk leg of the switch
+# puts half a period late.
+proc arrival {term clock {scene slow}} {
+    set pin  [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival of a list of registers
+proc mean_arrival {registers clock scene} {
+    set sum 0.0
+    foreach inst $registers {
+        set sum [expr {$sum + [arrival [$inst findITerm CLK] $clock $scene]}]
+    }
+    return [expr {$sum / [llength $registers]}]
+}
+
+# Ungated nets of a tree, the root first
+proc tree_nets {net} {
+    set nets  {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [is_repeater [$term getInst]]} {
+                set next [[[$term getInst] findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# -----------------------------------------------------------------------------
+# West-port branch
+# -----------------------------------------------------------------------------
+
+# The branch leaves the core tree at its root, beside the switch output
+# gate, and the tree builder buffers it out to the West registers. Pads on
+# its trunk then bring its lead on the registers' mean at FF down to the
+# offset.
+set core_root  [dict get $root_nets core]
+set west_root  [odb::dbInst_create $block [[ord::get_db] findMaster $CLOCK_ROOT_BUFFER] $WEST_ROOT]
+set west_net   [odb::dbNet_create $block ${WEST_ROOT}_net]
+$west_net setSigType CLOCK
+[$west_root findITerm A] connect $core_root
+[$west_root findITerm Y] connect $west_net
+foreach inst $west_registers {
+    [$inst findITerm CLK] connect $west_net
+}
+set gate_box [[driver_of $core_root] getBBox]
+$west_root setLocation [$gate_box xMin] [$gate_box yMin]
+$west_root setPlacementStatus PLACED
+detailed_placement
+
+clock_tree_synthesis -clk_nets [$west_net getName] -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER \
+                     -max_skew $CLOCK_MAX_SKEW -max_slew $CLOCK_MAX_SLEW -apply_ndr none
+estimate_parasitics -placement
+
+set core_registers {}
+foreach sink [clock_sinks $core_root] {
+    if {![[[$sink getInst] getMaster] isBlock]} {
+        lappend core_registers [$sink getInst]
+    }
+}
+set west_pads 0
+while {1} {
+    set west_lead [expr {[mean_arrival $core_registers core_clk fast] - [mean_arrival $west_registers core_clk fast]}]
+    puts $report [format "%-24s %6.1f ps at FF with %d pads" "West lead" $west_lead $west_pads]
+    if {$west_lead <= $WEST_OFFSET + $WEST_PAD_DELAY / 2 || $west_pads >= $PAD_LIMIT} {
+        break
+    }
+    insert_buffer -load_pins [list [$west_root getName]/A] -buffer_cell $PAD_BUFFER \
+                  -location [list [microns [$gate_box xMin]] [microns [$gate_box yMin]]] \
+                  -buffer_name west_pad_$west_pads -net_name west_pad_net_$west_pads
+    incr west_pads
+    detailed_placement
+    estimate_parasitics -placement
+}
+if {abs($west_lead - $WEST_OFFSET) > $WEST_PAD_DELAY} {
+    error [format "West lead %.1f ps at FF after %d pads, %.1f ps wanted" $west_lead $west_pads $WEST_OFFSET]
+}
+
+# Nets of the branch, which no macro clock may take as its source
+set west_nets [tree_nets $west_net]
+set net [[$west_root findITerm A] getNet]
+while {$net ne $core_root} {
+    lappend west_nets $net
+    set net [[[driver_of $net] findITerm A] getNet]
+}
+
 # Trunks: every clock net that reaches no register directly
 dict with TRUNK_NDR {
     create_ndr -name CLOCK_TRUNK -width $width -spacing $spacing
@@ -213,44 +342,12 @@ puts $report [format "%-24s %6d" "trunk nets on the rule" $trunks]
 # Macro clock pins on the register tree
 # -----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-estimate_parasitics -placement
-
-# Each macro clock pin gets its own buffer at the pin, fed from the tree net
+# Each macro clock pin gets its own buffer at the pin. That buffer is driven
+# by a tap buffer of its own, which stands beside the driver of the tree net
 # whose arrival puts the pin within the planned lead on the flops' mean. A
-# macro pin loads as much as twenty flops, so it is not hung on a leaf net.
-# Rising arrival of a clock at a pin, at the slow corner unless another is
-# named, midway between early and late. The property arrival_max_rise takes
-# the worst of every clock and edge, which the scan_clk leg of the switch
-# puts half a period late.
-proc arrival {term clock {scene slow}} {
-    set pin  [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "no arrival of $clock at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-# Ungated nets of a tree, the root first
-proc tree_nets {net} {
-    set nets  {}
-    set queue [list $net]
-    while {[llength $queue] > 0} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend nets $net
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal] && [is_repeater [$term getInst]]} {
-                set next [[[$term getInst] findITerm Y] getNet]
-                if {$next ne "NULL"} {
-                    lappend queue $next
-                }
-            }
-        }
-    }
-    return $nets
-}
+# macro pin loads as much as twenty flops, so it is not hung on a leaf net,
+# and its wire is driven by the tap, so that no tree buffer carries a macro
+# load and the registers on that buffer keep their arrival.
 
 # Mean arrival of the registers of each domain, macros left out
 proc flop_means {{domains {}}} {
@@ -274,7 +371,8 @@ proc flop_means {{domains {}}} {
 }
 
 set macro_buffer [[ord::get_db] findMaster [lindex $CLOCK_BUFFERS 1]]
-set buffer_delay 30.0
+set tap_buffer   [[ord::get_db] findMaster [lindex $CLOCK_BUFFERS 0]]
+set buffer_delay 50.0
 lassign $MACRO_CLOCK_LEAD lead_least lead_most
 
 # Tree nets for a macro pin, best first: the nearest of those whose lead is
@@ -289,7 +387,7 @@ proc macro_sources {inst pin domain mean extra} {
     set ranked {}
     foreach net [tree_nets [dict get $root_nets $domain]] {
         set driver [driver_of $net]
-        if {$driver eq "" || [string match clkbuf_macro_* [$driver getName]]} {
+        if {$driver eq "" || [string match clkbuf_macro_* [$driver getName]] || $net in $::west_nets} {
             continue
         }
         set lead [expr {$mean - [arrival [$driver findITerm Y] $domain_clock($domain)] - $buffer_delay - $extra}]
@@ -315,6 +413,14 @@ proc lead_miss {lead} {
     return [expr {$lead < $lead_least ? $lead_least - $lead : ($lead > $lead_most ? $lead - $lead_most : 0.0)}]
 }
 
+proc move_tap {tap net} {
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect $net
+    set box [[driver_of $net] getBBox]
+    $tap setLocation [$box xMin] [$box yMin]
+}
+
 set means [flop_means]
 set index 0
 set macro_buffers {}
@@ -325,38 +431,43 @@ foreach entry $macro_clocks {
     set name   "clkbuf_macro_$index"
     set buffer [odb::dbInst_create $block $macro_buffer $name]
     set net    [odb::dbNet_create $block "${name}_net"]
+    set tap    [odb::dbInst_create $block $tap_buffer "clkbuf_macro_tap_$index"]
+    set wire   [odb::dbNet_create $block "clkbuf_macro_tap_${index}_net"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    $wire setSigType CLOCK
+    [$tap findITerm Y] connect $wire
+    [$buffer findITerm A] connect $wire
     [$buffer findITerm Y] connect $net
     [$inst findITerm $pin] connect $net
+    move_tap $tap $best
     set pin_box [[$inst findITerm $pin] getBBox]
     $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers [list $buffer $estimate]
+    $tap setPlacementStatus PLACED
+    lappend macro_buffers [list $tap $estimate]
     incr index
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The wire from the chosen net to a macro can take a lead out of the planned
-# range. There the best few sources are tried in turn, by the estimate
-# corrected by the delay measured on the first choice and then by the plain
-# one, each measured, until one gives a lead within the plan; else the
-# closest is kept.
+# The wire from the tap to a macro can take a lead out of the planned range.
+# There the best few sources are tried in turn, by the estimate corrected by
+# the delay measured on the first choice and then by the plain one, each
+# measured, until one gives a lead within the plan; else the closest is
+# kept.
 set MACRO_TRIES 6
 set buffer_masters [lmap name [lrange $CLOCK_BUFFERS 0 1] {[ord::get_db] findMaster $name}]
 set means [flop_means]
 set moved 0
 foreach entry $macro_clocks buffer_entry $macro_buffers {
     lassign $entry inst pin domain
-    lassign $buffer_entry buffer estimate
-    set input [$buffer findITerm A]
-    set first [$input getNet]
+    lassign $buffer_entry tap estimate
+    set first [[$tap findITerm A] getNet]
     set lead  [macro_lead $inst $pin $domain $means]
     if {[lead_miss $lead] == 0.0} {
         continue
     }
-    set kept      [list $first $macro_buffer]
+    set kept      [list $first $tap_buffer]
     set kept_miss [lead_miss $lead]
     set tries     {}
     foreach extra [list [expr {$estimate - $lead}] 0.0] {
@@ -367,12 +478,11 @@ foreach entry $macro_clocks buffer_entry $macro_buffers {
         }
     }
 
-    # Each source with the smaller buffer too, which adds some delay
+    # Each source with the larger tap too, which takes some delay out
     foreach net $tries {
         foreach master $buffer_masters {
-            $input disconnect
-            $input connect $net
-            $buffer swapMaster $master
+            move_tap $tap $net
+            $tap swapMaster $master
             estimate_parasitics -placement
             set miss [lead_miss [macro_lead $inst $pin $domain $means]]
             if {$miss < $kept_miss} {
@@ -388,19 +498,22 @@ foreach entry $macro_clocks buffer_entry $macro_buffers {
         }
     }
     lassign $kept net master
-    $input disconnect
-    $input connect $net
-    $buffer swapMaster $master
+    move_tap $tap $net
+    $tap swapMaster $master
     estimate_parasitics -placement
-    if {$net ne $first || $master ne $macro_buffer} {
+    if {$net ne $first || $master ne $tap_buffer} {
         incr moved
     }
 }
+detailed_placement
+estimate_parasitics -placement
 set means [flop_means]
 puts $report [format "%-24s %6d" "macro clocks moved" $moved]
-foreach entry $macro_clocks {
+foreach entry $macro_clocks buffer_entry $macro_buffers {
     lassign $entry inst pin domain
-    puts $report [format "%-44s %-5s %-5s lead %6.1f ps" [$inst getName] $pin $domain [macro_lead $inst $pin $domain $means]]
+    set tap [lindex $buffer_entry 0]
+    puts $report [format "%-44s %-5s %-5s lead %6.1f ps  tap %-9s on %s" [$inst getName] $pin $domain \
+        [macro_lead $inst $pin $domain $means] [lindex [split [[$tap getMaster] getName] _] 0] [[driver_of [[$tap findITerm A] getNet]] getName]]
 }
 
 # -----------------------------------------------------------------------------
