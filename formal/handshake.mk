@@ -28,3 +28,23 @@ formal-handshake:
 	if [ $$status -eq 124 ]; then echo "  FAIL: over $(HANDSHAKE_LIMIT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || [ $$checked -ne 0 ]; then echo "  FAIL after $$elapsed s, see $(HANDSHAKE_BUILD)/sby.log"; exit 1; fi; \
 	echo "  pass in $$elapsed s"
+
+# Shortest counterexample of one assertion by bounded model checking, with
+# the listed signals by step. PROPERTY names an assertion of the check, and
+# SIGNALS paths below its top (u_pair.u_agent.status_busy=busy, say).
+HANDSHAKE_SIGNALS ?= agent_clk pclk agent_rst_n apb_rst_n agent_sees_reset channel_sees_reset \
+                     agent_sends channel_captures agent_busy status_flight flow_wait window
+
+.PHONY: formal-handshake-trace
+formal-handshake-trace:
+	@test -n "$(PROPERTY)" || { echo "PROPERTY must name an assertion of handshake_check.sv"; exit 1; }
+	@mkdir -p $(HANDSHAKE_BUILD)
+	@cd $(HANDSHAKE_SOURCE) && sed -e 's/PROPERTY/$(PROPERTY)/' handshake.sby | \
+	    taskset -c $(HANDSHAKE_CPUS) timeout $(HANDSHAKE_LIMIT) \
+	    sby -f -d $(HANDSHAKE_BUILD)/trace_$(PROPERTY) -T trace > $(HANDSHAKE_BUILD)/trace_$(PROPERTY).log 2>&1; \
+	if [ -f $(HANDSHAKE_BUILD)/trace_$(PROPERTY)/engine_0/trace.vcd ]; then \
+	    grep -m 1 'failed assertion' $(HANDSHAKE_BUILD)/trace_$(PROPERTY).log | sed -e 's/.*summary: *//'; \
+	    python3 trace_table.py $(HANDSHAKE_BUILD)/trace_$(PROPERTY)/engine_0/trace.vcd $(SIGNALS) $(if $(SIGNALS),,$(HANDSHAKE_SIGNALS)); \
+	else \
+	    tail -n 2 $(HANDSHAKE_BUILD)/trace_$(PROPERTY).log; \
+	fi

@@ -86,7 +86,8 @@ module handshake_check #(
   end
 
   // The power-up reset of both ends lasts until each clock has made
-  // POWER_UP_EDGES edges. Every later reset is free.
+  // POWER_UP_EDGES edges after the first edge of both. Every later reset is
+  // free.
   localparam int POWER_BITS = $clog2(POWER_UP_EDGES + 2);
 
   logic [POWER_BITS-1:0] agent_power_edges = '0;
@@ -94,11 +95,13 @@ module handshake_check #(
   logic                  powered;
 
   always_ff @(posedge formal_clock) begin
-    if (agent_ticks && agent_power_edges < POWER_UP_EDGES) begin
-      agent_power_edges <= agent_power_edges + 1'b1;
-    end
-    if (pclk_ticks && pclk_power_edges < POWER_UP_EDGES) begin
-      pclk_power_edges <= pclk_power_edges + 1'b1;
+    if (agent_started && pclk_started) begin
+      if (agent_ticks && agent_power_edges < POWER_UP_EDGES) begin
+        agent_power_edges <= agent_power_edges + 1'b1;
+      end
+      if (pclk_ticks && pclk_power_edges < POWER_UP_EDGES) begin
+        pclk_power_edges <= pclk_power_edges + 1'b1;
+      end
     end
   end
 
@@ -174,9 +177,10 @@ module handshake_check #(
   // --------------------------------------------------------------------------
 
   // A request is in flight from the edge that toggles it until the receiver
-  // takes it or masks. A receiver that masks must never take it later, and
-  // the sender must send it again. An answer is owed from the take until the
-  // sender takes the acknowledge or masks.
+  // takes it or is masked. A receiver state holds until its next edge, so a
+  // masked receiver cannot take the toggle at that edge, and must never take
+  // it later. The sender must then send again. An answer is owed from the
+  // take until the sender takes the acknowledge or is masked.
   logic status_flight = 1'b0;
   logic status_owed   = 1'b0;
   logic config_flight = 1'b0;
@@ -185,25 +189,25 @@ module handshake_check #(
   always_ff @(posedge formal_clock) begin
     if (status_sent) begin
       status_flight <= 1'b1;
-    end else if (pclk_edge && (channel_captures || channel_masked)) begin
+    end else if (status_captured || channel_masked) begin
       status_flight <= 1'b0;
     end
 
     if (status_captured) begin
       status_owed <= 1'b1;
-    end else if (agent_edge && (agent_takes_acknowledge || agent_acknowledge_masked)) begin
+    end else if (status_acknowledged || agent_acknowledge_masked) begin
       status_owed <= 1'b0;
     end
 
     if (config_sent) begin
       config_flight <= 1'b1;
-    end else if (agent_edge && (agent_takes_config || agent_config_masked)) begin
+    end else if (config_taken || agent_config_masked) begin
       config_flight <= 1'b0;
     end
 
     if (config_taken) begin
       config_owed <= 1'b1;
-    end else if (pclk_edge && (channel_takes_acknowledge || channel_masked)) begin
+    end else if (config_acknowledged || channel_masked) begin
       config_owed <= 1'b0;
     end
   end

@@ -52,6 +52,14 @@ def read_vcd(path):
     return [rows[step] for step in sorted(rows)]
 
 
+def value_of(bits):
+    if bits is None:
+        return "-"
+    if "x" in bits or "z" in bits:
+        return "x"
+    return str(int(bits, 2))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("trace")
@@ -66,15 +74,16 @@ def main():
         columns.append((name, heading or name.split(".")[-1]))
 
     steps = read_vcd(arguments.trace)
+    # Logic that the checked property does not need is left out of the trace
     missing = [name for name, _ in columns if steps and name not in steps[0]]
     if missing:
-        sys.exit("not in the trace: " + ", ".join(missing))
+        print("not in the trace: " + ", ".join(missing), file=sys.stderr)
 
     widths = [max(len(heading), 2) for _, heading in columns]
     print("step  " + "  ".join(heading.rjust(width) for (_, heading), width in zip(columns, widths)))
     before = None
     for step, state in enumerate(steps):
-        row = [str(int(state[name], 2)) if "x" not in state[name] else "x" for name, _ in columns]
+        row = [value_of(state.get(name)) for name, _ in columns]
         if step >= arguments.from_step and (arguments.all or row != before):
             print(f"{step:4d}  " + "  ".join(value.rjust(width) for value, width in zip(row, widths)))
         before = row
