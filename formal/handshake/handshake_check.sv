@@ -85,9 +85,28 @@ module handshake_check #(
     pclk_started  <= pclk_started || pclk_ticks;
   end
 
-  // The power-up reset of both ends lasts until each clock has made
-  // POWER_UP_EDGES edges after the first edge of both. Every later reset is
-  // free.
+  // Steps since each clock last rose, up to CLOCK_GAP. A clock runs while
+  // its count stays below CLOCK_GAP.
+  logic [GAP_BITS-1:0] agent_gap = '0;
+  logic [GAP_BITS-1:0] pclk_gap  = '0;
+
+  always_ff @(posedge formal_clock) begin
+    if (agent_ticks) begin
+      agent_gap <= '0;
+    end else if (agent_gap < CLOCK_GAP) begin
+      agent_gap <= agent_gap + 1'b1;
+    end
+    if (pclk_ticks) begin
+      pclk_gap <= '0;
+    end else if (pclk_gap < CLOCK_GAP) begin
+      pclk_gap <= pclk_gap + 1'b1;
+    end
+  end
+
+  // Start-up as a power-on reset gives it: both resets are asserted from
+  // power-up, with both clocks running, until each clock has made
+  // POWER_UP_EDGES edges after the first edge of both. Every later reset and
+  // clock stop is free.
   localparam int POWER_BITS = $clog2(POWER_UP_EDGES + 2);
 
   logic [POWER_BITS-1:0] agent_power_edges = '0;
@@ -109,7 +128,8 @@ module handshake_check #(
 
   always_comb begin
     if (!powered) begin
-      power_up_reset : assume (!agent_reset_next_n && !apb_reset_next_n);
+      power_up_reset   : assume (!agent_reset_next_n && !apb_reset_next_n);
+      power_up_running : assume (agent_gap < CLOCK_GAP && pclk_gap < CLOCK_GAP);
     end
   end
 
@@ -259,22 +279,7 @@ module handshake_check #(
   // Window with both ends out of reset and both clocks running
   // --------------------------------------------------------------------------
 
-  logic [GAP_BITS-1:0] agent_gap = '0;
-  logic [GAP_BITS-1:0] pclk_gap  = '0;
-  logic                window;
-
-  always_ff @(posedge formal_clock) begin
-    if (agent_ticks) begin
-      agent_gap <= '0;
-    end else if (agent_gap < CLOCK_GAP) begin
-      agent_gap <= agent_gap + 1'b1;
-    end
-    if (pclk_ticks) begin
-      pclk_gap <= '0;
-    end else if (pclk_gap < CLOCK_GAP) begin
-      pclk_gap <= pclk_gap + 1'b1;
-    end
-  end
+  logic window;
 
   assign window = agent_started && pclk_started && agent_rst_n && apb_rst_n &&
                   (agent_gap < CLOCK_GAP) && (pclk_gap < CLOCK_GAP);
