@@ -30,8 +30,11 @@ formal-handshake:
 	echo "  pass in $$elapsed s"
 
 # Shortest counterexample of one assertion by bounded model checking, with
-# the listed signals by step. PROPERTY names an assertion of the check, and
-# SIGNALS paths below its top (u_pair.u_agent.status_busy=busy, say).
+# the listed signals by step. PROPERTY names an assertion of the check,
+# SIGNALS paths below its top (u_pair.u_agent.status_busy=busy, say), and
+# PARAMETERS overrides of the check's parameters (-G POWER_UP_EDGES=34, say)
+# and DEPTH the number of steps searched.
+DEPTH ?= 200
 HANDSHAKE_SIGNALS ?= agent_clk pclk agent_rst_n apb_rst_n agent_sees_reset channel_sees_reset \
                      agent_sends channel_captures agent_busy status_flight flow_wait window
 
@@ -39,7 +42,8 @@ HANDSHAKE_SIGNALS ?= agent_clk pclk agent_rst_n apb_rst_n agent_sees_reset chann
 formal-handshake-trace:
 	@test -n "$(PROPERTY)" || { echo "PROPERTY must name an assertion of handshake_check.sv"; exit 1; }
 	@mkdir -p $(HANDSHAKE_BUILD)
-	@cd $(HANDSHAKE_SOURCE) && sed -e 's/PROPERTY/$(PROPERTY)/' handshake.sby | \
+	@cd $(HANDSHAKE_SOURCE) && sed -e 's/PROPERTY/$(PROPERTY)/' -e 's/--top handshake_check$$/--top handshake_check $(PARAMETERS)/' \
+	    -e 's/^trace: depth .*/trace: depth $(DEPTH)/' handshake.sby | \
 	    taskset -c $(HANDSHAKE_CPUS) timeout $(HANDSHAKE_LIMIT) \
 	    sby -f -d $(HANDSHAKE_BUILD)/trace_$(PROPERTY) -T trace > $(HANDSHAKE_BUILD)/trace_$(PROPERTY).log 2>&1; \
 	if [ -f $(HANDSHAKE_BUILD)/trace_$(PROPERTY)/engine_0/trace.vcd ]; then \
