@@ -12,7 +12,7 @@ module handshake_check #(
   parameter int STATUS_BITS     = 2,
   parameter int EVENT_BITS      = 2,
   parameter int CLOCK_GAP       = 4,
-  parameter int POWER_UP_EDGES  = 0,
+  parameter int POWER_UP_EDGES  = 6,
   parameter int STATUS_LIMIT    = 24,
   parameter int FLOW_LIMIT      = 24,
   parameter int SNAPSHOT_LIMIT  = 24,
