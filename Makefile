@@ -8,6 +8,7 @@ JOBS  ?= 8
 
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/formal/model.mk
+include $(ROOT)/formal/handshake.mk
 include $(ROOT)/tests/netlist/netlist.mk
 include $(ROOT)/flow/eco.mk
 
@@ -93,7 +94,7 @@ ci: test-model clocking clocking-faults metastability ci-function ci-place equiv
 
 # The project's own scripts beside the sign-off command
 own-checks: scan-sim capture-sim capture-sim-timed reset-sim targets check-floorplan check-chains check-views \
-            exceptions scan-enable-proof scan-enable-timing metastability
+            exceptions scan-enable-proof scan-enable-timing metastability formal-handshake
 
 # A clean rebuild to GDS of release 1.1 and of the release 1.2 ECO on it, the
 # sign-off command on each, then the own scripts on each layout

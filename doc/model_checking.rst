@@ -1,12 +1,12 @@
 ..
    ----------------------------------------------------------------------------
    model_checking.rst
-   Replay scheduler protocol model checking
+   Model checks of the scheduler and the handshakes
    ----------------------------------------------------------------------------
 
-===============================
-Replay scheduler model checking
-===============================
+==============
+Model checking
+==============
 
 1. Models
 =========
@@ -224,3 +224,214 @@ The models leave out the following, which other tests must cover.
 * Frame tags that alias after three frames, the values of SDP_DROP_COUNT and
   BAD_PACKET_COUNT, the interrupt events, and resets.
 * The wait of one entry while lower entries are refilled (decision 8).
+
+7. Register-file handshakes
+===========================
+
+Each fast domain reaches the register file through a pair of ends: an agent
+in the fast domain and a channel in the pclk domain. The pair carries the
+configuration snapshot to the fast domain and the status words and events
+back, each as a toggle with its acknowledge, together with the exchange that
+tells each end when the other is in reset (specification, section 2.4;
+interface, section 4.4). ``make formal-handshake`` proves the pair on the RTL
+in ``rtl/`` with SymbiYosys. It runs among the project's own checks in
+``make signoff``.
+
+7.1 Model
+---------
+
+The check (``formal/handshake/``) holds one agent and one channel connected
+as in ``dpoa_registers``, with 2-bit configuration, status and event words,
+and the register file's held snapshot words. Words are loaded and compared
+whole, so a wider word adds no control state. The clock gates that the RTL
+places on words of 16 bits or more are not instantiated at this width.
+
+Time advances in solver steps. Each clock toggles at every step at which its
+free enable is set, so it rises at most once in two steps, can stop for any
+number of steps and keeps no ratio to the other clock. Each domain reset is a
+register on its own clock that takes a free value at every edge, as the reset
+synchronizer gives it, so a reset lasts one own edge or more and changes only
+at an edge of its clock. Snapshot requests, settings, and the domain's status
+words and events are free at every step. Registers without a reset start from
+any value.
+
+Start-up follows a power-on reset. Both resets are asserted from the first
+step and both clocks run, each rising at least once in 4 steps, until each
+clock has made ``POWER_UP_EDGES`` edges after the first edge of both. After
+that every reset and every clock stop is free.
+
+7.2 Synchronizer abstraction
+----------------------------
+
+The check reads ``formal/handshake/dpoa_sync.sv`` in place of
+``rtl/dpoa_sync.sv``. Where the input of a first stage has changed since its
+previous edge, the stage may keep its old value at that edge and then takes
+the input at the next edge. The choice is free for each stage and each edge.
+A first stage that samples a changing input can go metastable and resolve to
+either value, so the new value reaches the second stage one edge late at
+most. The free choice covers every order in which the stages of a pair
+resolve, which the bench's metastability model (design review, section 8)
+samples by seed. Wire delays are not modelled, so a change reaches every
+first stage at the same step.
+
+7.3 Properties
+--------------
+
+The properties are assertions over the RTL's signals and a few registers of
+the check. A request is in flight from the edge that toggles it until the
+receiver takes it or is masked, since a masked receiver moves its reference
+copy and must never take that toggle later. An acknowledge is owed from the
+take until the sender takes the acknowledge or is masked. The assertions are
+listed below.
+
+=========================== ==================================================
+Assertion                   Holds at every step
+=========================== ==================================================
+config_taken_unmasked       The agent takes no snapshot toggle while it sees
+                            the pclk end in reset or is masked.
+status_acknowledge_unmasked The agent takes no status acknowledge while it
+                            sees the pclk end in reset or is masked.
+status_captured_unmasked    The channel takes no status toggle while it sees
+                            the agent in reset or is masked.
+config_acknowledge_unmasked The channel takes no snapshot acknowledge while it
+                            sees the agent in reset or is masked.
+status_capture_requested    A status toggle is taken only while a request is
+                            in flight.
+config_take_requested       A snapshot toggle is taken only while a request is
+                            in flight.
+status_acknowledge_owed     The agent takes a status acknowledge only while it
+                            is busy and an acknowledge is owed.
+config_acknowledge_owed     The channel takes a snapshot acknowledge only
+                            while its snapshot is outstanding and an
+                            acknowledge is owed.
+status_words_held           The agent's status words and events do not change
+                            while their request is in flight.
+config_words_held           The held snapshot words do not change while their
+                            request is in flight.
+status_taken_in_time        A status request in flight is taken within the
+                            bound of section 7.4.
+status_flows                A status word is taken at least once within the
+                            bound.
+snapshot_taken_in_time      An outstanding snapshot is acknowledged within the
+                            bound.
+snapshot_sent_in_time       A waiting snapshot request is sent within the
+                            bound.
+exchange_in_time            Both ends are ready to send within the bound.
+agent_reset_seen            Every agent reset is seen by the pclk end within
+                            the bound.
+apb_reset_seen              Every pclk reset is seen by the agent within the
+                            bound.
+=========================== ==================================================
+
+Four covers show that the assertions are not met vacuously. They must each
+be reached: a status transfer acknowledged, a snapshot transfer acknowledged,
+a reset of the agent alone followed by a snapshot loaded again and a status
+word taken, and a reset of the pclk end alone followed by a status word
+taken.
+
+7.4 Bounds
+----------
+
+The bounded assertions count pclk edges inside a window in which both ends
+are out of reset and each clock rises at least once in ``CLOCK_GAP`` = 4
+steps. Either clock can then run up to twice as fast as the other, and its
+period can change from cycle to cycle. A count restarts when the window
+closes, so a stopped clock or a reset only delays the bound. Outside the
+window nothing is bounded, since a stopped clock can hold any transfer.
+
+7.5 Results
+-----------
+
+The results below are from the run of ``make formal-handshake`` at commit
+55b9ba2, on two cores, with abc pdr for the assertions and bounded model
+checking with Yices for the covers (depth 80). The RTL in ``rtl/`` at that
+commit holds the count-based exchange of release 1.1, and the run took 61 s.
+
+=========================== ====== ==========================================
+Property                    Result Note
+=========================== ====== ==========================================
+4 mask assertions           pass   the masks are part of each take
+status_capture_requested    fail   counterexample of 24 steps
+config_take_requested       fail   31 steps
+status_acknowledge_owed     fail   27 steps
+config_acknowledge_owed     fail   21 steps
+status_words_held           fail   85 steps
+config_words_held           fail   27 steps
+status_taken_in_time        fail   169 steps
+status_flows                fail   71 steps
+snapshot_taken_in_time      fail   81 steps
+snapshot_sent_in_time       pass
+exchange_in_time            fail   71 steps
+agent_reset_seen            fail   79 steps
+apb_reset_seen              fail   85 steps
+status_transfer_done        pass   reached at step 26
+snapshot_transfer_done      pass   reached at step 27
+agent_reset_done            fail   not reached in 80 steps
+apb_reset_done              fail   not reached in 80 steps
+=========================== ====== ==========================================
+
+The two reset covers are not reached because the hold of 32 core edges
+before a send needs more steps than the covers search. The new exchange of
+release 2.0 had not reached ``rtl/`` at this commit, so it is not proved here,
+and ``make formal-handshake`` stands in ``signoff/pending`` until it is.
+
+7.6 Release 1.1's exchange
+--------------------------
+
+Release 1.1 clears a sender's toggles a fixed count of its own edges after it
+enters reset, and sends again the same count after it leaves reset. The
+shortest counterexample of ``status_capture_requested`` shows the cause of M2
+(design review, section 8). It comes from the run of
+``make formal-handshake-trace PROPERTY=status_capture_requested
+PARAMETERS="-G POWER_UP_EDGES=34"`` at commit 55b9ba2, where the start-up
+reset is lengthened to 34 edges so that the hold starts from its reset state.
+Both ends are in their start-up reset, and the agent runs at twice the rate
+of pclk. The key signals are listed below by step. The agent rises at every
+odd step, pclk at steps 67, 71, 76, 78 and 80, and the first stages are those
+of ``status_request`` (req) and of the agent's reset state (rst).
+
+==== ===== ======== ===== ======= ===== ===== ====== ======== ===== ====== =======
+Step agent agent    hold  status  pclk  first synced previous first  seen   status
+     rst_n in_reset clear request rst_n req                   rst    in     capture
+                                                                     reset
+==== ===== ======== ===== ======= ===== ===== ====== ======== ===== ====== =======
+65   0     1        1     1       0     1     1      1        1     1      0
+67   0     1        1     0       0     1     1      1        1     1      0
+71   0     1        1     0       0     1     1      1        1     1      0
+73   1     1        0     0       0     1     1      1        1     1      0
+75   1     0        0     0       0     1     1      1        1     1      0
+76   1     0        0     0       0     0     1      1        0     1      0
+78   0     0        0     0       1     0     0      1        0     0      1
+==== ===== ======== ===== ======= ===== ===== ====== ======== ===== ====== =======
+
+The agent's hold clears ``status_request`` at step 67, 32 of its edges after
+it entered reset, and the agent leaves reset at step 73, so its reset state
+falls at step 75. pclk rises only twice in between. At step 71 the first stage
+of the request synchronizer resolves late and keeps the old 1. At step 76 it
+takes the cleared 0, at the same edge at which the reset-state synchronizer
+takes the release. At step 78 ``request_synced`` and ``domain_seen_in_reset``
+change together as the pclk end leaves its own reset, so at the edge of step
+80 the pclk end is no longer masked and takes the cleared toggle as a status
+request that was never sent. The agent's next reset, from step 77, reaches
+pclk only later and plays no part. The count of the agent's own edges stands
+for what pclk has seen, which holds only while pclk runs at its rated speed.
+A slow or stopped pclk, or one late stage, moves the clear or a new request
+out of the masked window. This is the cause of M2. The other failures of the
+table in section 7.5 are of the same kind, in both directions and at both
+ends.
+
+7.7 Not covered
+---------------
+
+The check leaves out the following.
+
+* Wire delays between the ends. A change reaches every first stage at the
+  same step, and only the late resolution of section 7.2 delays one crossing
+  against another.
+* The link pair. It uses the same modules with other word widths and a
+  clock of its own, which the free clocks of the model cover.
+* The APB access, the interrupt and the status copies of the register file,
+  beyond the held snapshot words.
+* Any state after the test modes. The check starts from the start-up rule of
+  section 7.1, and the specification requires every domain to be reset in
+  func after the test modes.
