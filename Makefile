@@ -8,6 +8,7 @@ JOBS  ?= 8
 
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/formal/model.mk
+include $(ROOT)/formal/handshake.mk
 include $(ROOT)/tests/netlist/netlist.mk
 include $(ROOT)/flow/eco.mk
 
@@ -99,6 +100,7 @@ OWN_CHECKS := scan-sim capture-sim capture-sim-timed reset-sim \
               targets check-floorplan check-chains check-views \
               exceptions scan-enable-proof scan-enable-timing \
               metastability
+              formal-handshake
 
 own-checks: $(OWN_CHECKS)
 
