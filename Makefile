@@ -99,7 +99,7 @@ ci: test-model clocking clocking-faults metastability ci-function ci-place equiv
 OWN_CHECKS := scan-sim capture-sim capture-sim-timed reset-sim \
               targets check-floorplan check-chains check-views \
               exceptions scan-enable-proof scan-enable-timing \
-              metastability
+              metastability \
               formal-handshake
 
 own-checks: $(OWN_CHECKS)
