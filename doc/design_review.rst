@@ -754,8 +754,8 @@ seeds 1 to 8 on the release 1.2 bench, and from the gate-level runs.
      - fault (RTL)
      - Open. The RTL is frozen for this release, so the run stays in as a
        listed miss (``signoff/pending``, rows ``metastability`` and
-       ``eco-metastability``), for a later release. The exact cycle at which
-       the handshake's reset exchange loses the toggle was not traced.
+       ``eco-metastability``), for a later release. Section 8.1 traces the
+       lost toggle to its cycle and lists every case of the same cause.
      - ``make metastability``, registers run, seed 6
    * - M3
      - With every input bit that moved since the previous edge allowed to
@@ -778,3 +778,151 @@ seeds 1 to 8 on the release 1.2 bench, and from the gate-level runs.
        on the RTL, and ``make metastability-gates`` on the synthesized and
        final netlists with the model bound into the kit's flop cells.
      - ``make metastability``, ``make metastability-gates``
+
+8.1 Trace of M2
+---------------
+
+The trace below is of the release 1.3 RTL, registers run, model seed 6.
+Times are those of the run. Core edges are counted on the core tree from the
+first edge of the capture test, and pclk edges on the pclk tree.
+
+=========== ====================================================================
+Time (ns)   Event
+=========== ====================================================================
+41360.230   ``core_rst_n`` falls with every clock running.
+41363.758   The core agent's reset state (``in_reset``) rises, core edge 55.
+41377.170   ``u_core_channel.domain_seen_in_reset`` rises, so pclk masks the
+            core pair from here.
+41401.390   32 core edges after the reset state rose, ``hold_clear`` clears
+            ``status_request`` and ``config_acknowledge``. pclk sees both
+            edges while it masks, as intended.
+41560.230   ``scan_mode`` rises. The pclk tree goes to the parked
+            ``scan_clk``, and its last edge is at 41587.170.
+41760.230   ``core_rst_n`` rises. In the test modes the core reset follows
+            the pin.
+41914.126   First capture pulse (core edge 226). The core agent leaves reset
+            and its hold starts to count 32 own edges with pclk stopped.
+            Eight capture pulses count toward it.
+42960.230   ``scan_mode`` falls. The core tree runs on ``core_clk`` from
+            42963.118 (core edge 234).
+42967.170   The pclk switch's first stage resolves late, so the switch hands
+            the tree back one ``pclk`` cycle late.
+42990.166   Core edge 257, the 32nd after the release. ``hold_quiet`` falls
+            and ``status_send`` rises.
+42991.342   The agent toggles ``status_request`` from 0 to 1 and sets
+            ``status_busy``.
+42997.170   First pclk edge after the test modes. In ``u_core_channel``,
+            ``u_domain_reset_sync.first_stage`` samples the released reset
+            state but resolves late and still shows 1.
+            ``u_request_sync.first_stage`` samples the new request.
+43007.170   ``request_synced`` is 1 and ``request_previous`` is 0, which is
+            an edge, but ``domain_seen_in_reset`` is still 1. The edge is not
+            taken and ``request_previous`` takes the 1.
+43017.170   ``domain_seen_in_reset`` falls, one cycle too late.
+=========== ====================================================================
+
+The request is lost in the pclk domain at the edge of 43017.170, which
+takes the new toggle into ``request_previous`` as though it were the
+agent's reset value. The agent keeps ``status_busy`` set and waits for an
+acknowledge that never comes, so no status word is sent again until a
+further reset, and ``BAD_PACKET_COUNT`` keeps 0xC9.
+
+The hold lets this through because it counts the agent's own edges. Its 32
+edges (37.6 ns) stand for the 30 ns in which a running pclk sees a change of
+the core reset state. Here 8 of them were capture pulses with pclk stopped,
+and the other 24 (28.2 ns) started as the pclk switch began to hand back.
+The first pclk edge came 5.8 ns after the request. With the switch on time,
+that edge would have sampled the release 4.2 ns before the request, which
+is the one cycle that the run passed by without the model. Either late
+stage alone is not enough, since each costs one cycle of that margin.
+
+The same cause, an end that counts its own cycles to decide that the other
+end has seen its reset state, was looked for in every case below. The cases
+were run on a bench of the register file alone with free clocks that can be
+stopped, at 60 start points over a status transfer (or 60 resume times of a
+stopped clock, from 40 ns before the release to 390 ns after it), with the
+model off and with seeds 1 to 8. Each trial then runs every clock for 4 us
+and checks that both status paths still move, that both domains keep the
+last snapshot and that no snapshot stays busy. The snapshot phases were
+reasoned through and are also covered by the bench's resets and reset_sweep
+runs. A reset is 60 ns long unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Case
+     - Release 1.1
+     - Reason and result
+   * - Core or link reset alone, every clock running, any phase, late
+       resolution at any first stage
+     - passes
+     - The clear comes 32 core cycles (37.6 ns) or 24 link cycles (38.4 ns)
+       after the reset state is launched, after the 30 ns that pclk needs
+       with a late first stage. The send after the release comes as late,
+       and the toggle then passes its own synchronizer. No failure in 540
+       trials of each.
+   * - pclk reset alone, every clock running, any phase, late resolution
+     - passes
+     - The fast ends see pclk's reset state within 4 of their cycles
+       (4.7 ns and 6.4 ns), well inside pclk's hold of 2 cycles (20 ns). No
+       event was lost in 540 trials.
+   * - Core and pclk, link and pclk, or all three together, every clock
+       running
+     - passes
+     - Each end masks while in reset itself, and the counts hold as above.
+       No failure in 540 trials of each.
+   * - A 60 ns reset at the margin
+     - passes
+     - The reset state must still be seen when a late cleared toggle
+       arrives, up to 30 ns after the clear. At 60 ns the release comes
+       about 22 ns after the clear, so the release reaches pclk at least
+       one cycle after the toggle. The 42 ns and 51 ns needs of the
+       specification, section 2.5, leave no such margin.
+   * - Core reset with pclk stopped, pclk resuming within the core's 32
+       cycles after the release (M2)
+     - fails
+     - The send is counted on core edges only. A late pclk switch and a
+       late first stage on the reset state let the request arrive before
+       the release, and it is taken as the reference copy. The status
+       path stops.
+   * - Core reset with pclk stopped across the whole reset
+     - fails
+     - pclk never sees the reset: no snapshot is sent again, so the core
+       runs on a cleared configuration, and the cleared ``status_request``
+       and ``config_acknowledge`` arrive as edges. The agent then takes an
+       acknowledge with no transfer (its assertion fires) and the status
+       pair can fall out of step. Every resume time from 3.5 ns before the
+       release on failed, with and without the model.
+   * - Link reset with pclk stopped across it or resuming during the hold
+     - fails
+     - As for the core: link snapshot lost, and the link status path
+       stopped in some trials. Every resume time from 3.8 ns after the
+       release on failed without the model, and from 3.5 ns before it with
+       seed 3.
+   * - pclk reset with ``lnk_clk`` stopped across it (a stopped PHY clock)
+     - fails
+     - The link agent never sees pclk in reset, so it keeps its
+       outstanding transfer and waits for an acknowledge that the reset
+       channel will not send. ``LINK_IDLE_COUNT`` stays at its reset value.
+       Where ``config_request`` was 1, the cleared request is taken as a
+       snapshot of the cleared held words (by reasoning, not run). 14 of
+       60 resume times failed without the model and 29 of 60 with seed 3.
+   * - pclk reset with the core tree stopped (capture with no core pulse)
+     - fails
+     - As for the link: the core status path stops. 10 of 60 resume times
+       failed without the model and 24 of 60 with seed 3.
+   * - Core or link reset of 1 to 4 own cycles with pclk stopped (the test
+       bypass in capture)
+     - fails
+     - The hold never fills, so nothing is cleared, and pclk never sees the
+       reset, so no snapshot is sent again. 60 of 60 trials failed with and
+       without the model.
+   * - Late resolution at the first stage of a toggle, every clock running
+     - passes
+     - A late toggle only arrives later, and the mask lasts until the
+       release is seen (the row on the 60 ns margin).
+   * - Late resolution at a reset synchronizer
+     - passes
+     - It moves the entry or the release of the whole domain by one edge,
+       and the reset state follows it.
