@@ -926,3 +926,12 @@ runs. A reset is 60 ns long unless stated.
      - passes
      - It moves the entry or the release of the whole domain by one edge,
        and the reset state follows it.
+   * - Crossing buffer pointers, outside the register file
+     - not run
+     - Each side holds its Gray pointer for 3 own cycles of a reset and
+       then clears it, counting on the other side to see its reset state
+       first. With ``lnk_clk`` stopped across a core reset, both changes
+       reach the link at its first edge, and a late first stage on
+       ``core_active`` would show the cleared pointer one link cycle before
+       the reset state. This is the same cause outside M2 and is left for
+       its own review.
