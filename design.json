@@ -17,7 +17,7 @@
     "rtl/dpoa_framer.sv",
     "rtl/dpoa_crossing_buffer.sv",
     "rtl/dpoa_link.sv",
-    "rtl/dpoa_registers_hold.sv",
+    "rtl/dpoa_registers_exchange.sv",
     "rtl/dpoa_registers_agent.sv",
     "rtl/dpoa_registers_channel.sv",
     "rtl/dpoa_registers.sv",

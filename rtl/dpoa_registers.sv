@@ -85,10 +85,6 @@ module dpoa_registers
   // Declarations
   // ==========================================================================
 
-  logic                 apb_in_reset;
-  logic                 hold_clear;
-  logic                 hold_quiet;
-
   core_config_t         settings;
   logic                 settings_enable;
   logic [3:0]           stream_enable;
@@ -132,8 +128,12 @@ module dpoa_registers
   logic                 snapshot_write;
   logic                 irq_status_write;
 
-  logic                 core_in_reset;
+  logic                 core_agent_state;
+  logic                 core_agent_echo;
+  logic                 core_channel_state;
+  logic                 core_channel_echo;
   logic                 core_seen_in_reset;
+  logic                 core_held_clear;
   logic                 core_request;
   logic                 core_acknowledge;
   logic                 core_busy;
@@ -146,8 +146,12 @@ module dpoa_registers
   core_status_t         core_held_status;
   core_events_t         core_held_events;
 
-  logic                 link_in_reset;
+  logic                 link_agent_state;
+  logic                 link_agent_echo;
+  logic                 link_channel_state;
+  logic                 link_channel_echo;
   logic                 link_seen_in_reset;
+  logic                 link_held_clear;
   logic                 link_request;
   logic                 link_acknowledge;
   logic                 link_busy;
@@ -159,16 +163,6 @@ module dpoa_registers
   logic                 link_capture;
   link_status_t         link_held_status;
   logic                 link_held_underflow;
-
-  dpoa_registers_hold #(
-    .CYCLES   (2)
-  ) u_hold (
-    .clk      (pclk),
-    .rst_n    (apb_rst_n),
-    .in_reset (apb_in_reset),
-    .clear    (hold_clear),
-    .quiet    (hold_quiet)
-  );
 
   // ==========================================================================
   // APB access
@@ -488,17 +482,17 @@ module dpoa_registers
     end
   end
 
-  // Held words take the delayed clear, so that a pclk reset has crossed to
-  // both domains before they change.
+  // Held words take the clear of their domain's reset exchange, so that
+  // they change for a pclk reset only while that domain masks pclk.
   dpoa_clock_gate u_held_core_gate (
     .clk         (pclk),
-    .enable      (hold_clear || core_held_load),
+    .enable      (core_held_clear || core_held_load),
     .test_enable (scan_en),
     .gated_clk   (held_core_clk)
   );
 
   always_ff @(posedge held_core_clk) begin
-    if (hold_clear) begin
+    if (core_held_clear) begin
       held_core <= '0;
     end else begin
       held_core <= settings;
@@ -506,7 +500,7 @@ module dpoa_registers
   end
 
   always_ff @(posedge pclk) begin
-    if (hold_clear) begin
+    if (link_held_clear) begin
       held_link <= '0;
     end else if (link_held_load) begin
       held_link.scramble_enable <= scramble_enable;
@@ -601,10 +595,12 @@ module dpoa_registers
   dpoa_registers_channel u_core_channel (
     .clk                  (pclk),
     .rst_n                (apb_rst_n),
-    .hold_clear           (hold_clear),
-    .hold_quiet           (hold_quiet),
-    .domain_in_reset      (core_in_reset),
+    .reset_state          (core_channel_state),
+    .reset_echo           (core_channel_echo),
+    .domain_reset_state   (core_agent_state),
+    .domain_reset_echo    (core_agent_echo),
     .domain_seen_in_reset (core_seen_in_reset),
+    .held_clear           (core_held_clear),
     .snapshot_request     (snapshot_request),
     .request_waiting      (core_waiting),
     .snapshot_pending     (core_pending),
@@ -617,19 +613,18 @@ module dpoa_registers
     .status_acknowledge   (core_status_acknowledge)
   );
 
-  // 32 core cycles (37.6 ns) outlast the 30 ns that pclk needs to see a
-  // change of the core reset state.
   dpoa_registers_agent #(
     .CONFIG_BITS        ($bits(core_config_t)),
     .STATUS_BITS        ($bits(core_status_t)),
-    .EVENT_BITS         ($bits(core_events_t)),
-    .HOLD_CYCLES        (32)
+    .EVENT_BITS         ($bits(core_events_t))
   ) u_core_agent (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .in_reset           (core_in_reset),
-    .apb_in_reset       (apb_in_reset),
+    .reset_state        (core_agent_state),
+    .reset_echo         (core_agent_echo),
+    .apb_reset_state    (core_channel_state),
+    .apb_reset_echo     (core_channel_echo),
     .config_request     (core_request),
     .config_words       (held_core),
     .config_acknowledge (core_acknowledge),
@@ -650,10 +645,12 @@ module dpoa_registers
   dpoa_registers_channel u_link_channel (
     .clk                  (pclk),
     .rst_n                (apb_rst_n),
-    .hold_clear           (hold_clear),
-    .hold_quiet           (hold_quiet),
-    .domain_in_reset      (link_in_reset),
+    .reset_state          (link_channel_state),
+    .reset_echo           (link_channel_echo),
+    .domain_reset_state   (link_agent_state),
+    .domain_reset_echo    (link_agent_echo),
     .domain_seen_in_reset (link_seen_in_reset),
+    .held_clear           (link_held_clear),
     .snapshot_request     (snapshot_request),
     .request_waiting      (link_waiting),
     .snapshot_pending     (link_pending),
@@ -666,19 +663,19 @@ module dpoa_registers
     .status_acknowledge   (link_status_acknowledge)
   );
 
-  // 24 link cycles (38.4 ns) outlast the 30 ns that pclk needs. The link has
-  // no load strobe, so that output is left open.
+  // The link has no load strobe, so that output is left open
   dpoa_registers_agent #(
     .CONFIG_BITS        ($bits(link_config_t)),
     .STATUS_BITS        ($bits(link_status_t)),
-    .EVENT_BITS         (1),
-    .HOLD_CYCLES        (24)
+    .EVENT_BITS         (1)
   ) u_link_agent (
     .clk                (lnk_clk),
     .rst_n              (lnk_rst_n),
     .scan_en            (scan_en),
-    .in_reset           (link_in_reset),
-    .apb_in_reset       (apb_in_reset),
+    .reset_state        (link_agent_state),
+    .reset_echo         (link_agent_echo),
+    .apb_reset_state    (link_channel_state),
+    .apb_reset_echo     (link_channel_echo),
     .config_request     (link_request),
     .config_words       (held_link),
     .config_acknowledge (link_acknowledge),
@@ -705,12 +702,12 @@ module dpoa_registers
 
   held_core_stable : assert property (
     @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || scan_en !== 1'b0)
-    !core_held_load |=> $stable(held_core)
+    !core_held_load && !core_held_clear |=> $stable(held_core)
   );
 
   held_link_stable : assert property (
     @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || scan_en !== 1'b0)
-    !link_held_load |=> $stable(held_link)
+    !link_held_load && !link_held_clear |=> $stable(held_link)
   );
 
 endmodule

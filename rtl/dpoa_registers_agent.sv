@@ -6,14 +6,15 @@
 module dpoa_registers_agent #(
   parameter int CONFIG_BITS = 1,
   parameter int STATUS_BITS = 1,
-  parameter int EVENT_BITS  = 1,
-  parameter int HOLD_CYCLES = 2
+  parameter int EVENT_BITS  = 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  output logic                   in_reset,
-  input  logic                   apb_in_reset,
+  output logic                   reset_state,
+  output logic                   reset_echo,
+  input  logic                   apb_reset_state,
+  input  logic                   apb_reset_echo,
 
   input  logic                   config_request,
   input  logic [CONFIG_BITS-1:0] config_words,
@@ -29,9 +30,11 @@ module dpoa_registers_agent #(
   input  logic                   status_acknowledge
 );
 
-  logic                  hold_clear;
-  logic                  hold_quiet;
+  logic                  in_reset;
   logic                  apb_seen_in_reset;
+  logic                  exchange_clear;
+  logic                  masked;
+  logic                  send_allowed;
   logic                  request_synced;
   logic                  request_previous;
   logic                  acknowledge_synced;
@@ -45,30 +48,25 @@ module dpoa_registers_agent #(
   // Narrower words keep their enable multiplexer
   localparam int GATE_MIN_BITS = 16;
 
-  dpoa_registers_hold #(
-    .CYCLES   (HOLD_CYCLES)
-  ) u_hold (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_reset (in_reset),
-    .clear    (hold_clear),
-    .quiet    (hold_quiet)
-  );
+  // --------------------------------------------------------------------------
+  // Reset exchange and synchronizers
+  // --------------------------------------------------------------------------
 
-  // --------------------------------------------------------------------------
-  // Synchronizers
-  // --------------------------------------------------------------------------
+  dpoa_registers_exchange u_exchange (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reset_state      (reset_state),
+    .reset_echo       (reset_echo),
+    .peer_reset_state (apb_reset_state),
+    .peer_reset_echo  (apb_reset_echo),
+    .peer_in_reset    (apb_seen_in_reset),
+    .clear            (exchange_clear),
+    .masked           (masked),
+    .send_allowed     (send_allowed)
+  );
 
   // Not reset, so that a reset of this domain never shows a false edge on
-  // release. Each signal has its own synchronizer because the reset state and
-  // a toggle may change together.
-  dpoa_sync #(.WIDTH(1)) u_apb_reset_sync (
-    .clk      (clk),
-    .reset_n  (1'b1),
-    .data_in  (apb_in_reset),
-    .data_out (apb_seen_in_reset)
-  );
-
+  // release
   dpoa_sync #(.WIDTH(1)) u_request_sync (
     .clk      (clk),
     .reset_n  (1'b1),
@@ -92,20 +90,23 @@ module dpoa_registers_agent #(
   // Toggle edges
   // --------------------------------------------------------------------------
 
-  // An edge seen while either side is in reset only moves the reference copy.
-  // The reset of this domain is applied where these are used.
-  assign take_config = !apb_seen_in_reset && (request_synced != request_previous);
-  assign status_done = !apb_seen_in_reset && (acknowledge_synced != acknowledge_previous);
+  // An edge seen while the exchange masks only moves the reference copy
+  assign take_config = !masked && (request_synced != request_previous);
+  assign status_done = !masked && (acknowledge_synced != acknowledge_previous);
 
-  // No request until the release has certainly crossed to pclk
-  assign status_send = !hold_quiet && !apb_seen_in_reset && !status_busy;
+  // No request until pclk has seen this domain leave reset
+  assign status_send = send_allowed && !status_busy;
 
   // --------------------------------------------------------------------------
   // Configuration load
   // --------------------------------------------------------------------------
 
-  // Cleared by the registered reset state, one edge after rst_n, so that the
-  // slow rst_n net stays off the enable of the whole configuration.
+  // Cleared by a registered copy of the reset, one edge after rst_n, so that
+  // the slow rst_n net stays off the enable of the whole configuration.
+  always_ff @(posedge clk) begin
+    in_reset <= !rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (in_reset) begin
       config_load <= 1'b0;
@@ -195,18 +196,18 @@ module dpoa_registers_agent #(
   // Crossing registers
   // --------------------------------------------------------------------------
 
-  // These take the delayed clear, not rst_n, so that pclk sees this domain in
-  // reset before any of them moves.
+  // These take the exchange's clear, not rst_n, so that they move only while
+  // pclk masks this domain.
   always_ff @(posedge clk) begin
-    if (hold_clear) begin
+    if (exchange_clear) begin
       config_acknowledge <= 1'b0;
       status_request     <= 1'b0;
       status_events      <= '0;
     end else begin
-      if (!in_reset && take_config) begin
+      if (take_config) begin
         config_acknowledge <= !config_acknowledge;
       end
-      if (rst_n && status_send) begin
+      if (status_send) begin
         status_request <= !status_request;
         status_events  <= pending_events;
       end
@@ -220,6 +221,11 @@ module dpoa_registers_agent #(
   acknowledge_only_when_busy : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     status_done |-> status_busy
+  );
+
+  edges_taken_only_unmasked : assert property (
+    @(posedge clk)
+    (take_config || status_done) === 1'b1 |-> rst_n && !apb_seen_in_reset
   );
 
   held_status_stable : assert property (

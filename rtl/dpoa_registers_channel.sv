@@ -6,10 +6,12 @@
 module dpoa_registers_channel (
   input  logic clk,
   input  logic rst_n,
-  input  logic hold_clear,
-  input  logic hold_quiet,
-  input  logic domain_in_reset,
+  output logic reset_state,
+  output logic reset_echo,
+  input  logic domain_reset_state,
+  input  logic domain_reset_echo,
   output logic domain_seen_in_reset,
+  output logic held_clear,
 
   input  logic snapshot_request,
   output logic request_waiting,
@@ -24,6 +26,8 @@ module dpoa_registers_channel (
   output logic status_acknowledge
 );
 
+  logic masked;
+  logic send_allowed;
   logic acknowledge_synced;
   logic acknowledge_previous;
   logic request_synced;
@@ -34,17 +38,24 @@ module dpoa_registers_channel (
   logic config_outstanding;
 
   // --------------------------------------------------------------------------
-  // Synchronizers
+  // Reset exchange and synchronizers
   // --------------------------------------------------------------------------
 
-  // Not reset, so that a pclk reset never shows a false edge on release
-  dpoa_sync #(.WIDTH(1)) u_domain_reset_sync (
-    .clk      (clk),
-    .reset_n  (1'b1),
-    .data_in  (domain_in_reset),
-    .data_out (domain_seen_in_reset)
+  // The held words of this domain take the same clear as the toggles
+  dpoa_registers_exchange u_exchange (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reset_state      (reset_state),
+    .reset_echo       (reset_echo),
+    .peer_reset_state (domain_reset_state),
+    .peer_reset_echo  (domain_reset_echo),
+    .peer_in_reset    (domain_seen_in_reset),
+    .clear            (held_clear),
+    .masked           (masked),
+    .send_allowed     (send_allowed)
   );
 
+  // Not reset, so that a pclk reset never shows a false edge on release
   dpoa_sync #(.WIDTH(1)) u_acknowledge_sync (
     .clk      (clk),
     .reset_n  (1'b1),
@@ -68,8 +79,8 @@ module dpoa_registers_channel (
   // Toggle edges
   // --------------------------------------------------------------------------
 
-  assign config_acknowledged = rst_n && !domain_seen_in_reset && (acknowledge_synced != acknowledge_previous);
-  assign status_capture      = rst_n && !domain_seen_in_reset && (request_synced != request_previous);
+  assign config_acknowledged = !masked && (acknowledge_synced != acknowledge_previous);
+  assign status_capture      = !masked && (request_synced != request_previous);
 
   // --------------------------------------------------------------------------
   // Snapshot requests
@@ -77,7 +88,7 @@ module dpoa_registers_channel (
 
   // A software request loads the held words as it starts. A resend after a
   // domain reset sends them unchanged.
-  assign config_send = rst_n && (request_waiting || resend_waiting) && !config_outstanding && !domain_seen_in_reset && !hold_quiet;
+  assign config_send = send_allowed && (request_waiting || resend_waiting) && !config_outstanding;
   assign held_load   = config_send && request_waiting;
   assign config_busy = request_waiting || resend_waiting || config_outstanding;
 
@@ -124,9 +135,9 @@ module dpoa_registers_channel (
   // Crossing registers
   // --------------------------------------------------------------------------
 
-  // Delayed clear, so that the domain sees pclk in reset before they move
+  // Cleared only while the domain masks this end
   always_ff @(posedge clk) begin
-    if (hold_clear) begin
+    if (held_clear) begin
       config_request     <= 1'b0;
       status_acknowledge <= 1'b0;
     end else begin
@@ -146,6 +157,17 @@ module dpoa_registers_channel (
   acknowledge_only_when_outstanding : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     config_acknowledged |-> config_outstanding
+  );
+
+  // The held words are never cleared under a snapshot in flight
+  clear_only_when_idle : assert property (
+    @(posedge clk)
+    held_clear === 1'b1 |-> !config_outstanding && !config_send
+  );
+
+  edges_taken_only_unmasked : assert property (
+    @(posedge clk)
+    (config_acknowledged || status_capture) === 1'b1 |-> rst_n && !domain_seen_in_reset
   );
 
   pending_only_when_busy : assert property (
