@@ -117,8 +117,8 @@ reason = "reset state of each side of the crossing buffer, a level that changes 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_registers.u_core_agent.u_hold.history[0]", "u_registers.u_hold.history[0]", "u_registers.u_link_agent.u_hold.history[0]"]
-reason = "reset state of each end of the register-file handshakes, a level that changes only on reset"
+from   = ["u_registers.u_core_agent.u_exchange.reset_state", "u_registers.u_core_agent.u_exchange.peer_masked", "u_registers.u_core_channel.u_exchange.reset_state", "u_registers.u_core_channel.u_exchange.peer_masked", "u_registers.u_link_agent.u_exchange.reset_state", "u_registers.u_link_agent.u_exchange.peer_masked", "u_registers.u_link_channel.u_exchange.reset_state", "u_registers.u_link_channel.u_exchange.peer_masked"]
+reason = "reset state and echo of each end of the register-file reset exchanges, levels of a four-phase handshake that each change only once the other level is seen"
 
 [[crossing]]
 scheme = "synchroniser"
