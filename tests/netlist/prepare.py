@@ -10,7 +10,14 @@ import re
 import sys
 from pathlib import Path
 
+import exchange_start
+
 DOMAINS = {"core": 0, "lnk": 1, "pclk": 2}
+
+# End of the reset exchange whose loop the incomplete start leaves unknown.
+# One register alone is not enough, because its held neighbours make it
+# known at its next edge.
+EXCHANGE_LEFT_OUT = "u_registers.u_core_channel.u_exchange."
 
 # Synchronizer stage pairs whose first stage samples another domain. In
 # capture the source domain does not pulse, so the pair's next state follows
@@ -108,6 +115,8 @@ def apply_fault(fault, text, chains):
     elif fault == "gate-on-scan-en":
         for occ in ("u_core_occ", "u_lnk_occ"):
             text = set_pin(text, f"{occ}.u_switch.u_functional_gate.u_icg", "SE", "scan_en")
+    elif fault == "exchange-incomplete":
+        pass
     elif fault is not None:
         fail(f"unknown fault {fault}")
     return text
@@ -242,6 +251,8 @@ def main():
     parser.add_argument("--chains", type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--fault")
+    parser.add_argument("--exchange-start", action="store_true",
+                        help="also write the seeded start of the reset exchange's loop")
     args = parser.parse_args()
 
     if not args.netlist.is_file():
@@ -263,6 +274,12 @@ def main():
 
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "netlist.v").write_text(text)
+    if args.exchange_start:
+        left_out = EXCHANGE_LEFT_OUT if args.fault == "exchange-incomplete" else None
+        try:
+            exchange_start.write(text, args.out / "exchange_start.sv", args.netlist.name, left_out)
+        except exchange_start.StartError as error:
+            fail(str(error))
     if chains:
         (args.out / "chains.svh").write_text(chain_table(chains))
         (args.out / "pairs.svh").write_text(pair_table(chains))

@@ -70,10 +70,12 @@ def bench_files():
     return [CLOCKING / "dpoa_clock_source.sv", CLOCKING / "dpoa_clock_monitor.sv"]
 
 
-def prepare(netlist, chains, out, fault):
+def prepare(netlist, chains, out, fault, start=False):
     command = [sys.executable, str(HERE / "prepare.py"), "--netlist", str(netlist), "--out", str(out)]
     if chains:
         command += ["--chains", str(chains)]
+    if start:
+        command += ["--exchange-start"]
     if fault:
         command += ["--fault", fault]
     if subprocess.run(command).returncode != 0:
@@ -645,12 +647,15 @@ def main():
         write_list(file_list, [CLOCKING, out], [HERE / "dpoa_scan_tb.sv"] + bench_files() + [out / "netlist.v"] + models)
         runs.append((file_list, "dpoa_scan_tb", f"+test={args.test} {args.options}"))
     elif args.test == "reset":
-        # The RTL and the netlist, each from unknown storage
-        prepare(args.netlist, None, out, args.fault)
+        # The RTL and the netlist, each from unknown storage. The netlist's
+        # exchange loop starts at seeded values, as the RTL's reset branch
+        # leaves it known from unknown storage.
+        prepare(args.netlist, None, out, args.fault, start=True)
         rtl_list = out / "rtl.f"
         write_list(rtl_list, [CLOCKING], [HERE / "dpoa_reset_tb.sv"] + bench_files() + rtl_files(out, args.fault) + models)
         netlist_list = out / "netlist.f"
-        write_list(netlist_list, [CLOCKING], [HERE / "dpoa_reset_tb.sv"] + bench_files() + [out / "netlist.v"] + models)
+        write_list(netlist_list, [CLOCKING], [HERE / "dpoa_reset_tb.sv"] + bench_files() + [out / "netlist.v"] +
+                   [out / "exchange_start.sv"] + models)
         runs.append((rtl_list, "dpoa_reset_tb", args.options))
         runs.append((netlist_list, "dpoa_reset_tb", args.options))
 
