@@ -61,7 +61,8 @@ def prepare(name, netlist, out):
     folder = out / name
     if not netlist.is_file():
         fail(f"no {name} netlist at {netlist}")
-    if subprocess.run([sys.executable, str(PREPARE), "--netlist", str(netlist), "--out", str(folder)]).returncode:
+    if subprocess.run([sys.executable, str(PREPARE), "--netlist", str(netlist), "--out", str(folder),
+                       "--exchange-start"]).returncode:
         fail(f"the {name} netlist could not be prepared")
     stages = [(cell, register) for cell, register in FLOP.findall((folder / "netlist.v").read_text())
               if FIRST_STAGE.search(register)]
@@ -81,7 +82,9 @@ def file_list(design, model, cells, netlist, listing):
     bench.insert(package + 1, str((ROOT / model).resolve()))
     models = [str(cells / f"asap7sc7p5t_{group}.v") for group in CELL_GROUPS]
     models += [str(path) for path in sorted((ROOT / "sim" / "macros").glob("*.sv"))]
-    sources = models + [str(netlist)] + bench
+
+    # The reset exchange's loop starts at seeded values, as in the reset run
+    sources = models + [str(netlist), str(netlist.parent / "exchange_start.sv")] + bench
     for name in sources:
         if not pathlib.Path(name).is_file():
             fail(f"missing source {name}")
