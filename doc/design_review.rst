@@ -935,3 +935,99 @@ runs. A reset is 60 ns long unless stated.
        ``core_active`` would show the cleared pointer one link cycle before
        the reset state. This is the same cause outside M2 and is left for
        its own review.
+
+9. Start of the reset exchange in gate-level runs
+=================================================
+
+Release 2.0 replaces the counted reset holds with a four-phase reset
+exchange at each end of a handshake pair. The loop of the exchange (the
+reset state, the peer's state synchronizer, the peer's echo register, the
+echo synchronizer and back to the reset state) has no reset, because every
+forced level that was tried breaks the exchange's formal check. The check
+proves the exchange from any start state under its start-up rule (model
+checking, section 7.1), so silicon may power up the loop at any value.
+
+In the RTL the reset branch reads ``if (echo) ... else reset_state <= 1``,
+so a four-state simulation takes the announcing branch and the loop comes
+out known. In the netlist the same logic is a multiplexer, the loop stays
+unknown, and STATUS bits 0 and 1, the status captures and the counters
+behind them read X. The netlist runs of ``make reset-sim`` and
+``make metastability-gates`` therefore start the loop from seeded values,
+as silicon powers up, and every other register still starts unknown.
+
+9.1 Registers and rule
+----------------------
+
+``tests/netlist/exchange_start.py`` finds the loop's flops in the netlist by
+name and writes a module that is bound into the block. The following
+registers of every exchange end are drawn.
+
+==========================  ==================================================
+Register                    Part of the loop
+==========================  ==================================================
+``reset_state``, ``owed``   state and the announcement owed to a high echo
+``u_state_sync`` stages     the peer's state, first and second stage
+``peer_in_reset_delayed``   delayed copy of the peer's state
+``peer_masked``             the echo, which reads both copies above
+``u_echo_sync`` stages      the peer's echo, first and second stage
+==========================  ==================================================
+
+Each cell's data input is forced to a value drawn from the run's seed
+(``+metastability_seed`` where it is given), so the cell takes it at its
+first clean rising edge. The force is held until every loop cell has taken
+its value and the end's own flush register (``since_reset``) is known, and
+is then released. Each end's reset is synchronized and is unknown for its
+first edges, and the pclk ends see their clock later than the others. A
+release before that point lets an unknown reset or an unknown peer spoil
+the loop again. The run fails if a name is missing (the module does not
+elaborate), if the netlist lacks an exchange or one of its registers (the
+script stops), if a cell does not show its value at the release, if an end
+is released after its flush, or if a loop is still held at the end.
+
+The RTL runs, the sign-off command's gate-level run (two states, random
+start) and the scan benches need none of this and do not include it.
+
+9.2 Results
+-----------
+
+The table lists the runs of the synthesized netlist with the start of
+commit eb7c897.
+
+============================================  ============  ========================================================
+Run                                           Result        Notes
+============================================  ============  ========================================================
+``make reset-sim``, seed 1                    fail          lanes X from 79 ns (section 9.3)
+Reset bench on the netlist, seeds 2 to 16     pass          STATUS, captures and counters known
+Seed 1, power-up reset of 100 ns              pass          scratch copy of the bench, also seeds 4, 5, 15, 17, 18
+``reset_ready_unknown.patch``, synthesized    caught        ``check failed: apb_ready``, RTL and netlist
+Fault ``exchange-incomplete``, seed 1         caught        0x048 reads ``0000xxxx``
+The same list, seeds 2 and 4                  caught        STATUS (0x020) reads ``0000000X``
+Registers run, ``metastability-gates``        pass          seed 1, 153 s on one core, 14208 late resolutions
+============================================  ============  ========================================================
+
+The fault ``exchange-incomplete`` (in ``make netlist-sim-faults``) leaves
+the eight loop registers of the core channel's end out of the list. A
+single register left out is not a dependable fault, because its held
+neighbours make it known at its next edge. Four such lists at seeds 2 to 4
+failed at seed 2 with the lanes X of section 9.3, and only the core
+channel's ``reset_state`` failed once more (seed 3, 0x048 unknown).
+
+9.3 Open items
+--------------
+
+``make reset-sim`` fails at its default seed. The reset bench holds the
+power-up reset for the minimum length of 60 ns. The pclk ends first see a
+clean edge at 28 ns and their own reset at about 48 ns. With the drawn
+start, the link channel holds its announcement owed to a high echo, and
+its toggles are still unknown when the link agent's flush ends. The agent
+then takes an unknown request and the lanes read X. The same seed passes
+with a power-up reset of 100 ns, as the testbench uses. Whether the
+minimum length must also meet the start-up rule of the formal check at
+power-up is left to the specification.
+
+The registers run now passes on the synthesized netlist, where
+``signoff/pending`` still lists it as a miss of release 1.1 (M2), so
+``make metastability-gates`` reports the row as passing. Only seed 1 was
+run, and the row is left to be closed with the other seeds. The final
+netlist was not run. Its loop flops may be scan cells, which the
+script accepts (``SDFHx1`` to ``SDFHx4``), and any other cell stops it.
