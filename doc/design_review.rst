@@ -752,10 +752,12 @@ seeds 1 to 8 on the release 1.2 bench, and from the gate-level runs.
        instead of 1. Without the model the run passes with no cycle to
        spare.
      - fault (RTL)
-     - Open. The RTL is frozen for this release, so the run stays in as a
-       listed miss (``signoff/pending``, rows ``metastability`` and
-       ``eco-metastability``), for a later release. Section 8.1 traces the
-       lost toggle to its cycle and lists every case of the same cause.
+     - Release 1.3 left the run as a listed miss, since its RTL was frozen.
+       Section 8.1 traces the lost toggle to its cycle and lists every case
+       of the same cause. Release 2.0 fixes it with the reset exchange of
+       section 9, and the run passes at seeds 1 to 40. The release 1.2
+       bench and the netlists of release 1.1 keep their rows in
+       ``signoff/pending``.
      - ``make metastability``, registers run, seed 6
    * - M3
      - With every input bit that moved since the previous edge allowed to
@@ -935,3 +937,165 @@ runs. A reset is 60 ns long unless stated.
        ``core_active`` would show the cleared pointer one link cycle before
        the reset state. This is the same cause outside M2 and is left for
        its own review.
+
+9. Reset exchange, release 2.0
+==============================
+
+Release 2.0 replaces the counted holds of section 8.1 with a reset exchange
+on each handshake pair (specification, section 2.4). Each end publishes a
+reset state and an echo, each through its own two-stage synchronizer, and
+neither end counts its own cycles to judge what the other end has seen. The
+changed plan was reviewed on a cycle model of one pair with late first
+stages and stoppable clocks, on a four-state model of power-up, and by the
+formal check of one pair, which has free stoppable clocks, free resets and
+free late resolutions at every first stage. The cases below were worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Case
+     - Method
+     - Outcome
+   * - Reset of either end alone, 60 ns, start swept over every phase of
+       a snapshot and a status transfer
+     - model, 1508 runs per pair and end
+     - pass
+   * - The same with a reset of one own cycle
+     - model, 1508 runs per pair and end
+     - pass
+   * - A second reset of the same or the other end 0 to 200 ns after a
+       first, covering every phase of the exchange and overlap in both
+       orders
+     - model, 9600 runs
+     - pass
+   * - 1 to 4 random resets per run (1 to 3 bypass edges, or 0.2 to 150 ns
+       pins), clock stops of up to 1.5 us, snapshot writes
+     - model, 2000 runs per pair
+     - pass
+   * - Scan state, pclk reset, fast clock parked, fast reset of 1 or 2
+       capture pulses, late hand-back
+     - model, 1000 runs per pair and pulse count
+     - fault H2
+   * - Core reset with no snapshot outstanding
+     - model, 300 runs per pair
+     - fault H1
+   * - Late resolution at each first stage against the margins of the
+       exchange
+     - by hand, and in every run
+     - fault H5 with route skew
+   * - Four-state power-up, resets and clocks from time zero
+     - four-state model, 480 phase pairs per pair
+     - pass, fault H3 with late pclk or a shorter fast reset
+   * - STATUS bits during a second 60 ns fast reset
+     - model, 600 runs per pair
+     - fault H4
+   * - An echo held low while its own end is in reset
+     - formal check
+     - fault F1
+   * - Every property of the pair from a random state after a power-up
+       reset of 6 edges of each clock
+     - formal check
+     - faults F2 and F3, then pass (safety)
+
+The findings, their severity and their disposition are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - A resend only for an outstanding snapshot: a snapshot written before
+       a core reset is complete, so nothing is outstanding, and after the
+       reset the core runs on reset values while ``held_core`` holds the
+       snapshot.
+     - high
+     - The channel marks a resend at every edge at which it sees the domain
+       exchanging its reset, as release 1.1 did. The resend carries the held
+       words unchanged and raises no SNAPSHOT_DONE.
+     - formal check (cover of a snapshot taken after a fast reset), bench
+       runs resets and reset_sweep
+   * - H2
+     - Scan state, then a fast reset of one or two capture pulses: a stale
+       echo in the synchronizer completes the exchange at once, and the
+       toggles are cleared while pclk does not mask. pclk then takes a
+       status request and a snapshot acknowledge tagged as a clear.
+     - medium
+     - An echo counts only once it is seen at three edges in a row, and
+       these are forced low in reset. Reception is masked in reset and for
+       four own edges after it. The specification also requires every
+       domain to be reset in functional mode after the test modes.
+     - formal check, ``make metastability`` (registers run)
+   * - H3
+     - Four-state power-up with the fast reset released before pclk has
+       entered reset: the loop of state, synchronizer and echo keeps an
+       unknown value.
+     - medium
+     - No level of the loop is forced (F1, F3). In the RTL the reset
+       branch takes an unknown echo as low, so a four-state simulation
+       leaves every register known whatever the order of the releases. A
+       netlist simulation from unknown storage cannot resolve the loop and
+       shows ``STATUS`` bit 0 unknown (register file alone, run beside this
+       review). Open for the netlist four-state run.
+     - four-state RTL run of power-up, ``make reset-sim`` (RTL part)
+   * - H4
+     - ``STATUS`` bit 0 reads 0 through a whole second 60 ns core reset,
+       because the state is owed and rises only after the reset.
+     - low
+     - Bits 0 and 1 are defined as "reset exchange in progress" (interface,
+       sections 4.2 and 4.4).
+     - bench runs resets and reset_sweep
+   * - H5
+     - The toggle path longer than the state path by one launch cycle: the
+       cleared toggle arrives after the receiver's mask has ended.
+     - medium
+     - The state falls only once the clear has held for two cycles, so the
+       toggles lead the fall by two sender cycles and one cycle of route
+       skew stays covered. No constraint is added.
+     - formal check (the model has no skew), specification, section 2.5
+   * - F1
+     - An echo forced low in reset: the peer reads it as the end of its
+       exchange, raises a new state, and takes an echo of its previous
+       state as the answer to the new one (33-step counterexample).
+     - high
+     - The echo is never forced.
+     - formal check
+   * - F2
+     - The echo fell one edge after the peer's state was seen to fall, but
+       the mask lasts two edges more. With the receiver's clock stopped in
+       between, the sender sends into the mask and the request is lost.
+     - high
+     - The echo is the mask register itself, so it falls only once the
+       mask has ended.
+     - formal check
+   * - F3
+     - Every forced level tried to give the loop a known power-up value
+       broke the order in a counterexample: the echo held low while both
+       ends are in reset (a stale view of the peer's reset after a clock
+       stop), the echo held high in reset and in the flush (its fall read
+       as an answer), the state set in reset and lowered again when the
+       echo was not fresh (the peer caught the short state and answered it
+       late), and the state withdrawn while the peer is seen in reset.
+     - high
+     - None of them is used. See H3 for what this leaves open.
+     - formal check
+   * - M2
+     - Section 8.1.
+     - fault (RTL)
+     - The exchange of this section. The registers run passes at every
+       seed.
+     - ``make metastability`` (registers run, seeds 1 to 40)
+   * - CB
+     - The crossing buffer's pointer hold (last row of section 8.1): with
+       ``lnk_clk`` stopped across a core reset and a late first stage on
+       ``core_active``, the cleared pointer could show one link cycle
+       before the reset state.
+     - open
+     - Not changed in release 2.0. The crossing buffer keeps its own terms
+       in the minimum reset length (specification, section 2.5).
+     - not run
