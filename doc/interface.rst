@@ -190,8 +190,8 @@ The registers are listed below. Stream registers repeat for s = 0 to 3 at
 Offset   Name                   Type Reset     Fields
 ======== ====================== ==== ========= ================================
 0x000    ID                     RO   44504F41  ASCII "DPOA"
-0x004    VERSION                RO   00010120  31:16 version 1,
-                                               15:8 revision 1, 7:0 queue size
+0x004    VERSION                RO   00020020  31:16 version 2,
+                                               15:8 revision 0, 7:0 queue size
 0x008    CTRL                   RW   0         0 ENABLE, 1 SCRAMBLE_ENABLE,
                                                7:4 STREAM_ENABLE
 0x00C    SNAPSHOT               RW   0         write 1 to bit 0 to request;
@@ -200,7 +200,8 @@ Offset   Name                   Type Reset     Fields
 0x014    IRQ_ENABLE             RW   0         same bits as IRQ_STATUS
 0x018    LOOP                   RW   0         4:0 KP, 12:8 KI, 20:16 JITTER
 0x01C    FILL_BASE              RW   0         7:0
-0x020    STATUS                 RO   -         0 core in reset, 1 link in reset
+0x020    STATUS                 RO   -         0 core reset exchange, 1 link
+                                               reset exchange (section 4.4)
 0x040    BAD_PACKET_COUNT       RO   0         15:0, saturating
 0x044    SDP_DROP_COUNT         RO   0         15:0, saturating
 0x048    DISCARD_COUNT          RO   0         15:0, saturating
@@ -254,9 +255,12 @@ Bit   Event                 Set when
 ===== ===================== ====================================================
 
 Events of the core and link domains are collected in sticky flags in their
-domain and carried with the status words, so an event is never lost and is
-reported once. A W1C write that meets a new event of the same bit in the same
-cycle leaves the bit set.
+domain and carried with the status words, so an event is reported once and
+is lost only to a reset. A reset of the core or link domain clears the flags
+of that domain that were not yet sent. A pclk reset clears ``IRQ_STATUS``,
+and with it every event that pclk had taken before the reset. An event whose
+transfer was in flight at a pclk reset is sent again. A W1C write that meets
+a new event of the same bit in the same cycle leaves the bit set.
 
 4.4 Snapshots and status
 ------------------------
@@ -267,16 +271,50 @@ request toward the core and link domains. Each domain synchronizes the toggle,
 loads the held words and toggles its acknowledge back. APB writes during a
 snapshot change the settings registers only and never the held words. A
 request while a snapshot is busy is remembered and sent, with the settings of
-that moment, when the current one completes. When the core or link domain leaves reset, the register file sends
-it the last snapshot again without software action, and without raising
+that moment, when the current one completes. Once the reset exchange of the
+core or link domain has ended after a reset of that domain, the register file
+sends it the last snapshot again without software action, and without raising
 SNAPSHOT_DONE.
 
-The core and link domains each return status continuously. A domain copies its
-status and event flags into held words, toggles a status request, and clears
-the sent event flags when the pclk domain acknowledges. When a sender sees its
-receiver leave reset, it drops any transfer still outstanding, keeps the
-unsent event flags, and sends its held words again with a new toggle, so a
-receiver reset in mid-transfer never stops status or interrupts.
+The core and link domains each return status continuously. A domain copies
+its status and event flags into held words only as it toggles a status
+request, and clears the sent event flags when the pclk domain acknowledges.
+pclk takes every status request within 4 ``pclk`` cycles of its toggle.
+
+Each of the two domains and pclk tell each other of their resets through a
+reset exchange (specification, section 2.4). ``STATUS`` bit 0 (core) or 1
+(link) is 1 while pclk sees that domain's reset exchange in progress. It is
+set from up to 3 ``pclk`` cycles after the domain's reset state rises, which
+for a short reset, or one that comes while the previous exchange is ending,
+can be after the reset itself has ended. It clears up to 3 ``pclk`` cycles
+after the exchange ends, and it stays set for as long as the domain's clock
+is stopped in the middle of an exchange.
+
+A reset of one end of a pair has the outcomes below at the other end.
+
+======================= =======================================================
+Reset                   Outcome at the other end
+======================= =======================================================
+core or link domain     pclk drops a snapshot in flight to that domain, and
+                        sends the last snapshot again, with the held words
+                        unchanged and without SNAPSHOT_DONE, once the exchange
+                        has ended. The first status word after the reset is
+                        captured within 15 ``pclk`` cycles of the rise of the
+                        domain's reset state, and the snapshot is loaded within
+                        12.
+pclk                    Each domain drops a status transfer in flight and keeps
+                        its event flags for the next one. Its last snapshot
+                        stays in force. The first status word is captured
+                        within 14 ``pclk`` cycles of the rise of the pclk reset
+                        state.
+======================= =======================================================
+
+These outcomes hold for a reset of any length, and also where the other end's
+clock is stopped across the reset: the exchange then ends once that clock runs.
+If ``lnk_clk`` is stopped, a pclk reset leaves the link's exchange in progress
+for as long as the clock is stopped. The link busy bit of ``SNAPSHOT`` then
+stays set, a requested snapshot is held until the link clock runs, and
+SNAPSHOT_DONE is not raised meanwhile.
 
 The core and link snapshots are handled apart, each with its own busy bit and
 remembered request. A link domain whose clock is stopped never acknowledges,
@@ -285,21 +323,22 @@ and its busy bit stays set, but the core domain is still configured.
 4.5 Releases
 ------------
 
-This document describes release 1.2. The three releases differ at the ports
-and registers only in the ``VERSION`` register and the event counters, as
-listed below.
+This document describes release 2.0. The releases differ at the ports and
+registers only in the ``VERSION`` register, the event counters and the
+meaning of ``STATUS`` bits 0 and 1, as listed below.
 
-======= ============ ============== ==========================================
-Release VERSION      Bits 15:8      Event counters
-======= ============ ============== ==========================================
-1.0     0x00010020   revision 0     wrap from 0xFFFF to 0
-1.1     0x00010020   revision 0     wrap from 0xFFFF to 0
-1.2     0x00010120   revision 1     stop at 0xFFFF (section 4.2)
-======= ============ ============== ==========================================
+======= ============ ============== ================ ============================
+Release VERSION      Bits 15:8      Event counters   STATUS bits 0 and 1
+======= ============ ============== ================ ============================
+1.0     0x00010020   revision 0     wrap at 0xFFFF   domain seen in reset
+1.1     0x00010020   revision 0     wrap at 0xFFFF   domain seen in reset
+1.2     0x00010120   revision 1     stop at 0xFFFF   domain seen in reset
+2.0     0x00020020   revision 0     stop at 0xFFFF   reset exchange in progress
+======= ============ ============== ================ ============================
 
 In releases 1.0 and 1.1 each counter keeps the low 16 bits of its sum, so a
 step of 2 from 0xFFFF reads 0x0001. Software that must serve every release
-tells them apart by ``VERSION`` bits 15:8.
+tells them apart by ``VERSION`` bits 31:8.
 
 5. Order at shared resources
 ============================
@@ -368,3 +407,8 @@ for the pclk domain the ``scan_clk`` edges. The pulse counts are loaded from
 in shift and in capture, and are 0 while ``apb_rst_n`` is low. A controller is
 armed while ``scan_en`` is high, also with ``scan_clk`` parked, so a capture
 may follow a state that no shift edge has changed.
+
+The scan chains also load the registers of the reset exchanges between pclk
+and the core and link domains. After the test modes every domain must
+therefore be reset in ``func``, with its clock running, before software uses
+a snapshot or reads status.

@@ -36,11 +36,12 @@ Crossing buffer                 128 x 128 bits, two clocks
 Memories                        12 macros (8 x 256x64, 2 x 256x32, 2 x 128x64)
 =============================== =================================================
 
-This document describes release 1.2, in which the twelve event counters stop
-at 0xFFFF and ``VERSION`` reads revision 1. In releases 1.0 and 1.1 the
-counters wrap and ``VERSION`` reads revision 0. Nothing else that software or
-the ports can see differs between the releases (Gubbion-DPOA interface,
-section 4.5).
+This document describes release 2.0, in which ``VERSION`` reads version 2,
+revision 0. It keeps the counters of release 1.2, which stop at 0xFFFF, and
+replaces the counted reset holds of the register-file handshakes with a reset
+exchange (section 2.4). The ``STATUS`` bits of the core and link domains then
+tell that a reset exchange is in progress. The releases are compared in the
+Gubbion-DPOA interface, section 4.5.
 
 2. Clocks, modes and resets
 ===========================
@@ -161,48 +162,131 @@ crossing it owns.
 Reset alone     Outcome
 =============== ================================================================
 core_rst_n      Ingress, rings, rate loop, scheduler and framer are cleared. The
-                link sends idle blocks and resets its read pointer. On release,
-                the register file sends the last configuration snapshot again,
-                and the framer starts a new MTP at slot 0 with MTP count 0.
+                link sends idle blocks and resets its read pointer. Once the
+                reset exchange of the core pair has ended, the register file
+                sends the last configuration snapshot again, and the framer
+                starts a new MTP at slot 0 with MTP count 0.
 lnk_rst_n       The link is cleared and its lanes carry zeros. The framer stops,
                 flushes the crossing buffer and restarts at slot 0 of a new MTP
-                once the link leaves reset. The register file then sends the
-                last link snapshot again.
+                once the link leaves reset. Once the reset exchange of the
+                link pair has ended, the register file sends the last link
+                snapshot again.
 apb_rst_n       Registers return to their reset values. The core and link
                 domains keep running on their last snapshot, and no snapshot,
                 status transfer or interrupt event is created by the reset.
 =============== ================================================================
 
-Every handshake between domains carries the reset state of both of its ends
-through synchronizers. A sender keeps its toggle and held words unchanged
-until its asserted reset state has crossed to the receiver, and clears them
-only then. A receiver ignores toggles while it sees the sender in reset and
-takes the sender's toggle as its reference copy again when the sender leaves
-reset. So a one-sided reset never looks like a request, an acknowledge or an
-interrupt event.
+The register file talks to the core and link domains through two handshake
+pairs, core and pclk, and link and pclk. Each pair carries the snapshot toward
+the fast domain and the status words toward pclk, each with a request toggle
+and an acknowledge toggle (interface, section 4.4). The two ends of a pair
+tell each other of their resets through a reset exchange, in which each end
+drives two levels to the other end, each through its own two-stage
+synchronizer. The levels are set and cleared as follows.
+
+========= ========================================= ==============================
+Level     Set                                       Cleared
+========= ========================================= ==============================
+State     in reset, once the echo from the other    out of reset, once the echo
+          end is low                                has been seen high at three
+                                                    edges in a row and the end's
+                                                    toggles have been clear for
+                                                    two cycles
+Echo      one edge after the other end's state is   two edges after that state is
+          seen set                                  seen clear
+========= ========================================= ==============================
+
+A reset that comes while the echo of the previous exchange is still high is
+remembered, and the state is set once that echo falls, also when the reset has
+ended by then. Neither level is forced by a reset, because the other end would
+read a forced level as an answer that it was not given. An end clears its
+toggles, and the pclk end the held snapshot words of its pair, while its state
+is set and the echo has been seen high at three edges in a row. The other end
+has then seen the state and ignores the cleared toggles. Nothing in the
+exchange counts cycles, so it holds however long either clock is stopped and
+however short the reset, and every reset of one end is seen by the other end
+once both clocks run.
+
+An end ignores the other end's toggle edges, and only keeps its copy of each
+toggle up to date, in these cases:
+
+* while it is in reset and for four of its edges after the release, so that
+  every synchronizer holds a value sampled after the release;
+* while its own state is set or remembered;
+* while it sees the other end's state set, and for two edges after it sees
+  it clear.
+
+The two edges cover a cleared toggle that resolves late at its first stage
+and up to one sender cycle of route skew between the toggle and the state,
+because the sender clears its toggles two of its own cycles before its state
+falls. The echo is the register that holds these two edges, so it falls only
+once the mask has ended. An end sends a request only when it takes edges and
+the echo of its own state is low, that is once the other end has seen it
+leave reset and no longer masks it.
+
+A sender that sees the other end's state set drops the transfer in flight.
+The core and link ends return the event flags of a dropped status transfer to
+their unsent flags. The pclk end marks the last snapshot to be sent again at
+every edge at which it sees the core or link state set, whether or not a
+snapshot is in flight, and sends it unchanged once the exchange has ended,
+without raising SNAPSHOT_DONE.
+
+Once both ends of a pair are out of reset and both clocks run, the exchange
+ends and the transfers resume within the bounds below. Each bound counts a late
+resolution at every first stage, and a fast domain's cycles at 850 MHz (core)
+or 625 MHz (link).
+
+========================================================== ==================
+Event                                                      Bound
+========================================================== ==================
+A status request, from its toggle to its capture in pclk   4 ``pclk`` cycles
+The first status word after a core or link reset, from     15 ``pclk`` cycles
+the rise of the domain's state to its capture in pclk
+The snapshot sent again after a core or link reset, from   12 ``pclk`` cycles
+the rise of the domain's state to its load in the domain
+Its acknowledge, from the same rise to its capture in pclk 16 ``pclk`` cycles
+The first status word after a pclk reset, from the rise    14 ``pclk`` cycles
+of the pclk state to its capture in pclk
+========================================================== ==================
+
+The state of an end rises at the first edge of its reset, or, where the reset
+comes while the previous exchange is ending, once the echo of that exchange
+has fallen.
+
+At power-up the three resets must be asserted together, with every clock
+running, until each domain has had six edges of its tree in reset, so that
+every synchronizer of the exchanges holds a sampled value. After the test
+modes every domain must be reset in ``func`` before its handshakes are used,
+because the scan chains leave the exchange registers in any state (section 10).
 
 2.5 Minimum reset length
 ------------------------
 
-Each reset must be held long enough for its synchronizer, for its reset state
-to cross to the slowest receiver, and for the sender hold time above. The
-slowest receiver is the pclk domain, which needs up to three ``pclk`` cycles
-(30 ns) to see a change through its two-stage synchronizer. The hold runs while
-the reset state crosses, so the two terms overlap and the longer one counts.
+A reset must be held long enough for its synchronizer and for the crossing
+buffer, whose two sides still clear their pointers a fixed number of cycles
+into a reset (section 8.1). The register-file handshakes add no term, since a
+state set in the first edge of a reset stays set until it is echoed. The
+crossing buffer needs the reset state of one side to reach the other fast
+domain, which takes up to three of its cycles, and the pointer of the side in
+reset to be held for three cycles and then cleared.
 
 =========== ========================================================== ========
 Reset       Terms                                                      Need
 =========== ========================================================== ========
-core_rst_n  4 core cycles (synchronizer) + max(30 ns crossing, 32 core 42 ns
-            cycles hold) + 4 core cycles margin
-lnk_rst_n   4 link cycles + max(30 ns, 24 link cycles) + 4 link cycles 51 ns
-apb_rst_n   3 pclk cycles (synchronizer) + 2 pclk cycles hold          50 ns
+core_rst_n  4 core cycles (synchronizer) + max(4 core cycles pointer   14.2 ns
+            hold and clear, 3 link cycles crossing) + 4 core cycles
+            margin
+lnk_rst_n   4 link cycles + max(4 link cycles, 3 core cycles) + 4 link 19.2 ns
+            cycles margin
+apb_rst_n   3 ``pclk`` cycles (synchronizer) + 1 ``pclk`` cycle margin 40 ns
 =========== ========================================================== ========
 
-The minimum length of every reset is set to 60 ns, which covers all three with
-every clock running. The testbench applies each reset at exactly this length.
-A domain whose clock is stopped cannot enter reset, because the assertion is
-synchronized (section 9.4 says how the register file copes).
+The minimum length of every reset stays 60 ns, which covers all three, also
+while another domain's clock is stopped. Releases 1.0 to 1.3 needed the
+counted holds of the register file as well, which for ``core_rst_n`` came to
+40 core cycles (47.1 ns). A domain whose clock is stopped cannot enter reset,
+because the assertion is synchronized. Its reset is seen by the other end of
+each pair once its clock runs again.
 
 3. Ingress
 ==========
@@ -552,7 +636,10 @@ would switch the trees in shift.
 
 In shift the output ports carry scan data and the reset pins have no effect.
 What the ports show in shift and capture, and how the resets act there, is
-specified in the Gubbion-DPOA interface, section 7.
+specified in the Gubbion-DPOA interface, section 7. The chains run through the
+registers of the reset exchanges (section 2.4), so after the test modes every
+domain must be reset in ``func``, with its clock running, before its
+handshakes are used.
 
 11. Performance
 ===============
