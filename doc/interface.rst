@@ -299,14 +299,13 @@ core or link domain     pclk drops a snapshot in flight to that domain, and
                         sends the last snapshot again, with the held words
                         unchanged and without SNAPSHOT_DONE, once the exchange
                         has ended. The first status word after the reset is
-                        captured within 15 ``pclk`` cycles of the rise of the
-                        domain's reset state, and the snapshot is loaded within
-                        12.
+                        captured within 15 ``pclk`` cycles, and the snapshot
+                        is loaded within 12 (specification, section 2.4).
 pclk                    Each domain drops a status transfer in flight and keeps
                         its event flags for the next one. Its last snapshot
                         stays in force. The first status word is captured
-                        within 14 ``pclk`` cycles of the rise of the pclk reset
-                        state.
+                        within 14 ``pclk`` cycles (specification, section
+                        2.4).
 ======================= =======================================================
 
 These outcomes hold for a reset of any length, and also where the other end's

@@ -240,18 +240,22 @@ or 625 MHz (link).
 Event                                                      Bound
 ========================================================== ==================
 A status request, from its toggle to its capture in pclk   4 ``pclk`` cycles
-The first status word after a core or link reset, from     15 ``pclk`` cycles
-the rise of the domain's state to its capture in pclk
-The snapshot sent again after a core or link reset, from   12 ``pclk`` cycles
-the rise of the domain's state to its load in the domain
-Its acknowledge, from the same rise to its capture in pclk 16 ``pclk`` cycles
-The first status word after a pclk reset, from the rise    14 ``pclk`` cycles
-of the pclk state to its capture in pclk
+The first status word after a core or link reset, to its   15 ``pclk`` cycles
+capture in pclk
+The snapshot sent again after a core or link reset, to its 12 ``pclk`` cycles
+load in the domain
+Its acknowledge, to its capture in pclk                    16 ``pclk`` cycles
+The first status word after a pclk reset, to its capture   14 ``pclk`` cycles
+in pclk
 ========================================================== ==================
 
-The state of an end rises at the first edge of its reset, or, where the reset
-comes while the previous exchange is ending, once the echo of that exchange
-has fallen.
+The bounds after a reset count from the later of the release of that reset in
+its domain and the rise of its state. The state rises at the first edge of
+the reset, or, where the reset comes while the previous exchange is ending,
+once the echo of that exchange has fallen. The register-file sweep measured
+at most 124.5 ns (core) and 135.4 ns (link) for the first status word, 109.4
+ns for the snapshot and 110 ns for the status word after a pclk reset, with
+seeds 0 to 3 of the late-resolution model.
 
 At power-up the three resets must be asserted together, with every clock
 running, until each domain has had six edges of its tree in reset, so that
