@@ -252,10 +252,9 @@ in pclk
 The bounds after a reset count from the later of the release of that reset in
 its domain and the rise of its state. The state rises at the first edge of
 the reset, or, where the reset comes while the previous exchange is ending,
-once the echo of that exchange has fallen. The register-file sweep measured
-at most 124.5 ns (core) and 135.4 ns (link) for the first status word, 109.4
-ns for the snapshot and 110 ns for the status word after a pclk reset, with
-seeds 0 to 3 of the late-resolution model.
+once the echo of that exchange has fallen. Each bound is the sum of the
+synchronizer, echo and flush delays of one exchange and one transfer, with
+the fast domain's cycles rounded up to whole ``pclk`` cycles.
 
 At power-up the three resets must be asserted together, with every clock
 running, until each domain has had six edges of its tree in reset, so that
