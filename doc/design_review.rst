@@ -1091,11 +1091,19 @@ The findings, their severity and their disposition are listed below.
        seed.
      - ``make metastability`` (registers run, seeds 1 to 40)
    * - CB
-     - The crossing buffer's pointer hold (last row of section 8.1): with
-       ``lnk_clk`` stopped across a core reset and a late first stage on
-       ``core_active``, the cleared pointer could show one link cycle
-       before the reset state.
-     - open
-     - Not changed in release 2.0. The crossing buffer keeps its own terms
-       in the minimum reset length (specification, section 2.5).
-     - not run
+     - The crossing buffer's pointer hold (last row of section 8.1). A core
+       reset through the test bypass, wholly inside capture with the link
+       tree given no pulse: the write side clears its pointer after three
+       pulses, the link never sees ``core_active`` fall, and after the exit
+       it takes the cleared write pointer against its old read pointer. The
+       read level passes 128 and the crossing buffer's own assertion on it
+       fails (testbench, registers run with bypass resets).
+     - fault (RTL)
+     - Open. The register file's exchange does not carry over as it stands:
+       the read side must also clear its own pointer, after a block under
+       way, before it answers, so the buffer needs an exchange whose echo
+       waits for that clear. Until then the specification requires a
+       functional reset of every domain after the test modes (section 10),
+       which puts this case outside it, and the crossing buffer keeps its
+       own terms in the minimum reset length (section 2.5).
+     - testbench registers run (bypass resets)
