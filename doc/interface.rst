@@ -279,7 +279,8 @@ SNAPSHOT_DONE.
 The core and link domains each return status continuously. A domain copies
 its status and event flags into held words only as it toggles a status
 request, and clears the sent event flags when the pclk domain acknowledges.
-pclk takes every status request within 4 ``pclk`` cycles of its toggle.
+pclk takes every status request within 4 ``pclk`` cycles of its toggle,
+unless a reset drops the transfer first.
 
 Each of the two domains and pclk tell each other of their resets through a
 reset exchange (specification, section 2.4). ``STATUS`` bit 0 (core) or 1
