@@ -26,6 +26,7 @@ def parse_arguments():
     parser.add_argument("--seeds", default="1", help="model seeds, separated by spaces")
     parser.add_argument("--key", default="metastability", help="name of this check in the pending list")
     parser.add_argument("--pending", help="pending list whose rows KEY/RUN/seedN are open misses")
+    parser.add_argument("--runs", help="only these runs, by test name, separated by spaces")
     parser.add_argument("plusargs", nargs="*", help="added to every run, such as +metastability_seed=2")
     return parser.parse_args()
 
@@ -69,11 +70,15 @@ def main():
     listing = out / "bench.f"
     listing.write_text("\n".join(sources) + "\n")
 
-    # Every run of the bench, for each seed
+    # Every run of the bench, or those asked for, for each seed
+    wanted = arguments.runs.split() if arguments.runs else None
     failed = set()
     total = 0
     for seed in arguments.seeds.split():
         for entry in design["bench"]["plusargs"]:
+            run = entry.split()[0].lstrip("+").removeprefix("test=")
+            if wanted is not None and run not in wanted:
+                continue
             name = entry.lstrip("+").replace(" +", ",")
             plusargs = " ".join([entry, f"+metastability_seed={seed}"] + arguments.plusargs)
             command = arguments.simulator.format(list=shlex.quote(str(listing)), top=design["bench"]["top"],
@@ -93,7 +98,6 @@ def main():
             log_path.write_text(messages + output)
             verdict, text = judge(output)
             total += 1
-            run = entry.split()[0].lstrip("+").removeprefix("test=")
             if verdict != "PASS":
                 failed.add(f"{arguments.key}/{run}/seed{seed}")
             print(f"{verdict}  seed {seed:<3} {name:<58} {text}")
@@ -105,6 +109,10 @@ def main():
             words = line.split()
             if words and words[0].startswith(arguments.key + "/"):
                 listed.add(words[0])
+    # Only rows of the runs and seeds that ran are judged
+    seeds = {f"seed{seed}" for seed in arguments.seeds.split()}
+    listed = {key for key in listed
+              if (wanted is None or key.split("/")[1] in wanted) and key.split("/")[-1] in seeds}
     print(f"{arguments.key}: {total - len(failed)} of {total} runs passed over seeds {arguments.seeds}")
     for key in sorted(failed & listed):
         print(f"OPEN  {key} (listed as pending)")
