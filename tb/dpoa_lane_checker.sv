@@ -34,16 +34,21 @@ module dpoa_lane_checker (
   // zeros from the edge after the link enters reset, and the first 16 bits of
   // a block appear at the edge after it leaves. A fall before the first
   // edge is the power-up reset, which the clock switch may delay by two edges.
+  // A pin close to an edge may also be taken at that edge, so the first block
+  // may come one edge early then, unless the model holds the stage.
   realtime      edge_time = 0.0;
   realtime      pin_time = 0.0;
   bit           pin_close = 0;
+  bit           pin_late = 0;
   longint       pin_edges = 0;
   int           zero_from = 4;
   int           start_at = 5;
+  int           start_from = 5;
 
   always @(lnk_rst_n) begin
     pin_time = $realtime;
     pin_close = $realtime - edge_time < 0.02;
+    pin_late = 0;
     pin_edges = cycles;
   end
 
@@ -113,7 +118,10 @@ module dpoa_lane_checker (
     any_set = (sample[0] | sample[1] | sample[2] | sample[3]) != '0;
     cycles++;
     if ($realtime - pin_time < 0.02) pin_close = 1;
-    if (metastability::late_at("u_lnk_rst_sync", pin_time)) pin_close = 1;
+    if (metastability::late_at("u_lnk_rst_sync", pin_time)) begin
+      pin_close = 1;
+      pin_late = 1;
+    end
     edge_time = $realtime;
 
     if (!enable) begin
@@ -132,6 +140,7 @@ module dpoa_lane_checker (
           mode = WAIT_START;
           high_edges = 1;
           start_at = 5 + int'(pin_close);
+          start_from = 5 + int'(pin_late);
           if (low_edges + 1 >= zero_from && any_set) begin
             fail("PHY lanes are not zero while the link domain is in reset");
           end
@@ -142,7 +151,7 @@ module dpoa_lane_checker (
             fail("no block on the lanes in the first cycle after the link leaves reset");
           end
           if (any_set) begin
-            if (high_edges < start_at && low_edges + 1 >= zero_from) begin
+            if (high_edges < start_from && low_edges + 1 >= zero_from) begin
               fail("PHY lanes are not zero while the link domain is in reset");
             end
             for (int lane = 0; lane < 4; lane++) begin
