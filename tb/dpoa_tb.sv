@@ -19,6 +19,7 @@ module dpoa_tb;
   real pclk_period = 10.0;
   real scan_period = 10.0;
   bit  core_hold   = 0;
+  bit  pclk_hold   = 0;
   bit  scan_run    = 0;
 
   logic core_clk = 0;
@@ -39,9 +40,13 @@ module dpoa_tb;
     forever #(lnk_period / 2.0) lnk_clk = ~lnk_clk;
   end
 
+  // A held pclk stops low, so that its switch hands the tree back late
   initial begin
     #(2.17);
-    forever #(pclk_period / 2.0) pclk = ~pclk;
+    forever begin
+      #(pclk_period / 2.0);
+      if (!pclk_hold || pclk) pclk = ~pclk;
+    end
   end
 
   // scan_clk stops low, so it is parked low in func and during handovers
@@ -1412,6 +1417,7 @@ module dpoa_tb;
     snapshot_into_link_reset();
     end_checks(201, 0, 0);
     capture_reset_bypass();
+    bypass_resets();
   endtask
 
   // A request that the link cannot take, because the link enters reset just
@@ -1867,6 +1873,8 @@ module dpoa_tb;
 
     traffic_on = 0;
     end_checks();
+    status_transfer_sweep(0);
+    status_transfer_sweep(1);
   endtask
 
   // ==========================================================================
@@ -1941,6 +1949,324 @@ module dpoa_tb;
     end
     traffic_on = 0;
     end_checks();
+    config_transfer_sweep();
+  endtask
+
+  // ==========================================================================
+  // Resets of one domain in each cycle of a handshake transfer
+  // ==========================================================================
+
+  localparam int      RESET_CORE      = 0;
+  localparam int      RESET_LINK      = 1;
+  localparam int      RESET_APB       = 2;
+  localparam realtime CONFIG_WINDOW   = 52.0;
+  localparam realtime STATUS_WINDOW   = 58.0;
+  localparam realtime SCRAMBLE_SETTLE = 200.0;
+  localparam realtime IDLE_QUIET      = 300.0;
+
+  int          exchange_bad = 0;
+  logic [31:0] exchange_irq_enable = '0;
+
+  function automatic string reset_name(int kind);
+    return (kind == RESET_CORE) ? "core" : (kind == RESET_LINK) ? "link" : "pclk";
+  endfunction
+
+  // No stream is enabled, so nothing underruns and every event comes from
+  // the packets and clock holds of the run. The framer still fills the
+  // crossing buffer, so the lanes carry data blocks of fill words.
+  task automatic exchange_setup(logic [31:0] irq_enable);
+    logic [31:0] value;
+    traffic_on = 0;
+    wait_ingress_idle();
+    regs_reset();
+    regs.enable = 1;
+    regs.scramble = 1;
+    regs.fill_base = 8'd40;
+    regs.mvid_nominal[2] = 24'd400;
+    regs.nvid[2] = 24'd1000;
+    write_config();
+    exchange_irq_enable = irq_enable;
+    apb_write_reg(REG_IRQ_ENABLE, irq_enable);
+    snapshot();
+    clear_irq();
+    apb_read_reg(REG_BAD_PACKET, value);
+    exchange_bad = value[15:0];
+  endtask
+
+  // Registers and held words back to the last snapshot after a pclk reset
+  task automatic exchange_restore();
+    settings::restore_registers();
+    write_ctrl();
+    apb_write_reg(REG_FILL_BASE, {24'h0, regs.fill_base});
+    apb_write_reg(stream_reg(2, REG_MVID_NOMINAL), {8'h0, regs.mvid_nominal[2]});
+    apb_write_reg(stream_reg(2, REG_NVID), {8'h0, regs.nvid[2]});
+    apb_write_reg(REG_IRQ_ENABLE, exchange_irq_enable);
+    snapshot();
+  endtask
+
+  task automatic wait_irq(string what, realtime timeout = 4000.0);
+    realtime start = $realtime;
+    while (irq !== 1'b1) begin
+      @(posedge irq or posedge pclk);
+      if ($realtime - start > timeout) begin
+        fail($sformatf("%s: irq never rose", what));
+        return;
+      end
+    end
+  endtask
+
+  // LINK_IDLE_COUNT against the idle blocks on the lanes, read once no idle
+  // block has started for a while, so that the count stands still. Without
+  // the lanes, a hold of the core clock must raise the count and give a
+  // LINK_UNDERFLOW event.
+  task automatic link_status_after_reset(string what, bit lanes_valid);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    realtime     start = $realtime;
+    if (lanes_valid) begin
+      while ($realtime - st.last_idle_time < IDLE_QUIET) begin
+        #(50.0);
+        if ($realtime - start > 4000.0) begin
+          fail($sformatf("%s: the lanes still show idle blocks", what));
+          break;
+        end
+      end
+      apb_read_reg(REG_LINK_IDLE, count_after);
+      if (count_after[15:0] != 16'(st.idle_blocks)) begin
+        fail($sformatf("%s: LINK_IDLE_COUNT reads %0d, the lanes showed %0d idle blocks", what, count_after[15:0],
+                       st.idle_blocks));
+      end
+    end else begin
+      apb_read_reg(REG_LINK_IDLE, count_before);
+      core_hold = 1;
+      #(800.0);
+      core_hold = 0;
+      poll_reg(REG_IRQ_STATUS, 32'h20, 32'h20, {what, ": LINK_UNDERFLOW after a core clock hold"});
+      apb_read_reg(REG_LINK_IDLE, count_after);
+      if (count_after[15:0] <= count_before[15:0]) begin
+        fail($sformatf("%s: LINK_IDLE_COUNT reads %0d after a core clock hold, %0d before", what, count_after[15:0],
+                       count_before[15:0]));
+      end
+      apb_write_reg(REG_IRQ_STATUS, 32'h20);
+    end
+  endtask
+
+  // What a reset of one domain alone must leave once every clock runs: no
+  // busy bit or reset state that stays set, both domains on their last
+  // snapshot, no event from the reset, and status that counts again. A core
+  // reset clears BAD_PACKET_COUNT. The marker bit is the event that placed
+  // the reset, and is not judged here.
+  task automatic reset_outcome(string what, int kind, logic [6:0] expected_irq, logic [6:0] marker_irq,
+                               bit lanes_valid);
+    int          packets = $urandom_range(1, 3);
+    logic [23:0] mvid = (cfg.mvid_nominal[2] < cfg.nvid[2]) ? cfg.mvid_nominal[2] : cfg.nvid[2];
+    if (kind == RESET_CORE) exchange_bad = 0;
+
+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, {what, ": snapshot busy"});
+    poll_reg(REG_STATUS, 32'h0, 32'h3, {what, ": STATUS"});
+    if (scramble_window_end > $realtime + SCRAMBLE_SETTLE) scramble_window_end = $realtime + SCRAMBLE_SETTLE;
+
+    // Last snapshot in both domains
+    poll_reg(stream_reg(0, REG_FILL), {8'h0, cfg.fill_base, 16'h0}, 32'hFF0000, {what, ": fill target"});
+    expect_reg(stream_reg(2, REG_MVID), {8'h0, mvid}, 32'hFFFFFF, {what, ": MVID"});
+
+    // No event from the reset
+    expect_reg(REG_IRQ_STATUS, {25'h0, expected_irq}, {25'h0, ~marker_irq}, {what, ": IRQ_STATUS after the reset"});
+    apb_write_reg(REG_IRQ_STATUS, {25'h0, expected_irq | marker_irq});
+
+    // Status after the reset
+    for (int j = 0; j < packets; j++) send_raw(1, 1, header_word(4'h7, j % 4));
+    exchange_bad += packets;
+    wait_ingress_idle();
+    poll_reg(REG_BAD_PACKET, exchange_bad, 32'hFFFF, {what, ": BAD_PACKET_COUNT after new bad packets"});
+    poll_reg(REG_IRQ_STATUS, 32'h1, 32'h1, {what, ": BAD_PACKET event after the reset"});
+    link_status_after_reset(what, lanes_valid);
+
+    // Each event reported once
+    expect_reg(REG_IRQ_STATUS, 32'h1, 32'h7F, {what, ": IRQ_STATUS after the new events"});
+    apb_write_reg(REG_IRQ_STATUS, 32'h1);
+  endtask
+
+  // Configuration transfer. The SNAPSHOT write completes at a pclk edge, the
+  // request toggles one edge later and the acknowledge is taken two or three
+  // edges after that, so the window from the write's edge covers the whole
+  // transfer on both channels. The step is the core period, which is also
+  // shorter than the link period. A pclk reset may cut the request or not,
+  // so either snapshot may stand there, but whole.
+  task automatic config_transfer_sweep();
+    realtime step = core_period;
+    exchange_setup(32'h0);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int i = 0; i * step < CONFIG_WINDOW; i++) begin
+        string       what = $sformatf("%s reset %0.3f ns into a snapshot transfer", reset_name(kind), 0.3 + i * step);
+        bit [7:0]    old_fill = cfg.fill_base;
+        bit [23:0]   old_mvid = cfg.mvid_nominal[2];
+        bit [7:0]    new_fill = 8'(40 + 10 * (i % 2) + kind);
+        bit [23:0]   new_mvid = 24'(400 + 100 * (i % 2) + kind);
+        bit          new_scramble = (kind == RESET_APB) ? 1'b1 : 1'(i % 2);
+        logic [31:0] value;
+        regs.fill_base = new_fill;
+        regs.mvid_nominal[2] = new_mvid;
+        regs.scramble = new_scramble;
+        apb_write_reg(REG_FILL_BASE, {24'h0, new_fill});
+        apb_write_reg(stream_reg(2, REG_MVID_NOMINAL), {8'h0, new_mvid});
+        write_ctrl();
+        if (new_scramble != cfg.scramble) begin
+          scramble_window_end = $realtime + 1000.0;
+          scramble_reset_mode = cfg.scramble;
+        end
+        cfg.scramble = new_scramble;
+        fork
+          apb_write_reg(REG_SNAPSHOT, 32'h1);
+          begin
+            wait (apb_sel === 1'b1 && apb_enable === 1'b1);
+            @(posedge pclk);
+            #(0.3 + i * step);
+            pulse_resets(kind == RESET_CORE, kind == RESET_LINK, kind == RESET_APB);
+          end
+        join
+        cfg.fill_base = new_fill;
+        cfg.mvid_nominal[2] = new_mvid;
+        #(200.0);
+
+        if (kind == RESET_APB) begin
+          realtime start = $realtime;
+          forever begin
+            apb_read_reg(stream_reg(0, REG_FILL), value);
+            if (value[23:16] == old_fill || value[23:16] == new_fill) break;
+            if ($realtime - start > 4000.0) begin
+              fail($sformatf("%s: fill target %0d is from neither snapshot", what, value[23:16]));
+              break;
+            end
+            #(50.0);
+          end
+          if (value[23:16] == old_fill) begin
+            cfg.fill_base = old_fill;
+            cfg.mvid_nominal[2] = old_mvid;
+          end
+          reset_outcome(what, kind, 7'h00, 7'h00, 1);
+          exchange_restore();
+        end else begin
+          reset_outcome(what, kind, 7'h40, 7'h00, 1);
+        end
+      end
+    end
+  endtask
+
+  // Status transfer. The transfers of one channel follow each other at a
+  // pclk rate, so an event places them: irq rises one pclk edge after the
+  // edge that took the event and acknowledged it. The next transfer is then
+  // requested a few cycles later and acknowledged about three pclk cycles
+  // after that, inside the window. A DISCARD event marks the core channel.
+  // For the link channel a held core clock starves the link, whose
+  // LINK_UNDERFLOW event marks it. The step is the faster clock of the pair.
+  task automatic status_transfer_sweep(bit link);
+    int      marker = link ? IRQ_LINK_UNDERFLOW : IRQ_DISCARD;
+    realtime step = link ? lnk_period : core_period;
+    exchange_setup(32'(1) << marker);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int i = 0; i * step < STATUS_WINDOW; i++) begin
+        string what = $sformatf("%s reset %0.3f ns after a %s status transfer", reset_name(kind), 0.3 + i * step,
+                                link ? "link" : "core");
+        if (link) core_hold = 1;
+        else send_raw(1, 1, header_word(4'h1, i % 4));
+        wait_irq(what);
+        core_hold = 0;
+        #(0.3 + i * step);
+        pulse_resets(kind == RESET_CORE, kind == RESET_LINK, kind == RESET_APB);
+        #(200.0);
+        reset_outcome(what, kind, 7'h00, 7'(32'(1) << marker), 1);
+        if (kind == RESET_APB) exchange_restore();
+      end
+    end
+  endtask
+
+  // Resets through the test bypass. One domain is reset in capture mode,
+  // where the pclk tree stands on the parked scan_clk and the other fast tree
+  // gets no pulse. The reset either starts with every clock running or wholly
+  // inside capture. pclk then stops for up to nine cycles from the exit, so
+  // that its switch hands the tree back that late and the pclk side may have
+  // seen none of the reset. The core and pclk domains are released in
+  // capture, the core running on capture pulses after it as in the capture
+  // test above. The link is released with functional clocks 20 ns after the
+  // exit, so that the lane checker knows its first block, and its lanes stay
+  // unchecked while they stand frozen in capture.
+  task automatic fall_alone(int kind);
+    if (kind == RESET_CORE) core_fall();
+    else if (kind == RESET_LINK) lnk_rst_n = 0;
+    else apb_fall();
+  endtask
+
+  // Four edges, so that the domain's synchronizer holds the reset at the
+  // exit even where its first stage resolved late
+  task automatic bypass_edges(int kind);
+    if (kind == RESET_APB) begin
+      scan_clock_pulses(4);
+    end else begin
+      repeat (2) begin
+        arm_controllers();
+        open_window();
+      end
+    end
+  endtask
+
+  task automatic bypass_reset(int kind, bit in_capture, int late);
+    string what = $sformatf("%s reset %s capture mode, pclk handed back %0d cycles late", reset_name(kind),
+                            in_capture ? "inside" : "into", late);
+
+    // A snapshot first, so that a miss of the case before does not carry over
+    snapshot();
+    scan_core_pulses = (kind == RESET_CORE) ? 2'd2 : 2'd0;
+    scan_lnk_pulses = (kind == RESET_LINK) ? 2'd2 : 2'd0;
+    checker_on = kind == RESET_LINK && !in_capture;
+    #(50.0);
+    if (!in_capture) begin
+      fall_alone(kind);
+      #(60.0);
+    end
+    scan_mode = 1;
+    #(200.0);
+    if (in_capture) fall_alone(kind);
+    bypass_edges(kind);
+    if (kind == RESET_CORE) begin
+      core_rst_n = 1;
+      arm_controllers();
+      open_window();
+    end else if (kind == RESET_APB) begin
+      apb_rise();
+    end else begin
+      checker_on = 1;
+    end
+    #(60.0);
+
+    // Exit with pclk stopped
+    pclk_hold = late > 0;
+    #(pclk_period);
+    scan_mode = 0;
+    if (kind == RESET_LINK) begin
+      #(20.0);
+      link_rise();
+    end
+    #(late * pclk_period);
+    pclk_hold = 0;
+    #(300.0);
+    if (kind == RESET_CORE) core_rise();
+
+    // With the link stopped in capture, a core reset empties the crossing
+    // buffer under a link that last sent data, so LINK_UNDERFLOW may follow
+    reset_outcome(what, kind, 7'h00, (kind == RESET_CORE) ? 7'h20 : 7'h00, kind == RESET_LINK);
+    if (kind == RESET_APB) exchange_restore();
+  endtask
+
+  task automatic bypass_resets();
+    int late_cycles [6] = '{0, 1, 2, 3, 5, 9};
+    exchange_setup(32'h0);
+    foreach (late_cycles[j]) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        bypass_reset(kind, 0, late_cycles[j]);
+        bypass_reset(kind, 1, late_cycles[j]);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2973,6 +3299,7 @@ module dpoa_tb;
       finish_run();
     end
     if (test_name == "saturation") watchdog_ns = 3000000.0;
+    if (test_name inside {"registers", "resets", "reset_sweep"}) watchdog_ns = 1500000.0;
     run_ready = 1;
   end
 
@@ -3088,3 +3415,4 @@ module dpoa_tb;
   end
 
 endmodule
+
