@@ -43,10 +43,14 @@ def file_list(design, model, models):
 
 
 # A run passes on a last printed line of BENCH PASS and a summary with late
-# resolutions. The simulator's own messages go to the error stream.
-def judge(output):
+# resolutions, with no failed assertion of the design. The simulator's own
+# messages, the assertions' among them, go to the error stream.
+def judge(output, messages):
     lines = [line for line in output.splitlines() if line.strip()]
     summary = [line for line in lines if line.startswith("METASTABILITY")]
+    failed = [line.strip() for line in messages.splitlines() if "assertion failed" in line.lower()]
+    if failed:
+        return "FAIL", f"{len(failed)} failed assertions, first: {failed[0]}"
     if any(line.startswith("BENCH FAIL") for line in lines):
         return "FAIL", next(line for line in lines if line.startswith("BENCH FAIL"))
     if not lines or lines[-1] != "BENCH PASS":
@@ -96,7 +100,7 @@ def main():
                 output += f"timed out after {TIMEOUT_S} s\n"
                 messages = ""
             log_path.write_text(messages + output)
-            verdict, text = judge(output)
+            verdict, text = judge(output, messages)
             total += 1
             if verdict != "PASS":
                 failed.add(f"{arguments.key}/{run}/seed{seed}")
