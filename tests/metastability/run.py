@@ -44,11 +44,12 @@ def file_list(design, model, models):
 
 # A run passes on a last printed line of BENCH PASS and a summary with late
 # resolutions, with no failed assertion of the design. The simulator's own
-# messages, the assertions' among them, go to the error stream.
+# messages go to the error stream, but it reports a failed assertion among
+# the bench's lines, so both are searched.
 def judge(output, messages):
     lines = [line for line in output.splitlines() if line.strip()]
     summary = [line for line in lines if line.startswith("METASTABILITY")]
-    failed = [line.strip() for line in messages.splitlines() if "assertion failed" in line.lower()]
+    failed = [line.strip() for line in (messages + output).splitlines() if "assertion failed" in line.lower()]
     if failed:
         return "FAIL", f"{len(failed)} failed assertions, first: {failed[0]}"
     if any(line.startswith("BENCH FAIL") for line in lines):
