@@ -780,6 +780,27 @@ seeds 1 to 8 on the release 1.2 bench, and from the gate-level runs.
        on the RTL, and ``make metastability-gates`` on the synthesized and
        final netlists with the model bound into the kit's flop cells.
      - ``make metastability``, ``make metastability-gates``
+   * - M5
+     - Reset_sweep run, link resets of release 2.0 in steps of the core
+       period: ``lnk_rst_n`` rose 4 ps before a link edge, the link took it
+       at that edge and sent its first block on time, and the lane checker,
+       which required one edge more for a pin within 20 ps of an edge,
+       failed.
+     - weakness (bench)
+     - The specification (section 2.4) allows either edge there. The checker
+       now takes the first block from the nominal edge on, and one edge
+       later only where the model holds the synchronizer's stage.
+     - reset_sweep run
+   * - M6
+     - The simulator reports a failed assertion of the design and runs on,
+       and ``make metastability`` judged only the bench's verdict, so a run
+       could pass with failed assertions that the sign-off bench counts as
+       a failure.
+     - weakness (method)
+     - The runner fails a run whose output holds a failed assertion. Seeds
+       1 to 8 of every run on the release 2.0 RTL were judged again, and
+       only the registers run fails, on the crossing buffer (section 9, CB).
+     - ``make metastability``
 
 8.1 Trace of M2
 ---------------
@@ -1087,8 +1108,9 @@ The findings, their severity and their disposition are listed below.
    * - M2
      - Section 8.1.
      - fault (RTL)
-     - The exchange of this section. The registers run passes at every
-       seed.
+     - The exchange of this section. Every check of the registers run
+       passes at seeds 1 to 40, the one on ``BAD_PACKET_COUNT`` after the
+       capture test included (section 9.1).
      - ``make metastability`` (registers run, seeds 1 to 40)
    * - CB
      - The crossing buffer's pointer hold (last row of section 8.1). A core
@@ -1107,3 +1129,158 @@ The findings, their severity and their disposition are listed below.
        which puts this case outside it, and the crossing buffer keeps its
        own terms in the minimum reset length (section 2.5).
      - testbench registers run (bypass resets)
+
+9.1 Testbench cases
+-------------------
+
+The testbench places one-sided resets against the transfers of both pairs.
+It already has the twelve runs that the sign-off command allows, so each set
+of cases ends an existing run, after everything that the run checked before.
+Every reset is held for exactly 60 ns, except those through the test bypass,
+which act at capture pulses or ``scan_clk`` edges. The sets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 40 14
+
+   * - Run
+     - Cases
+     - Placement
+     - Starts
+   * - reset_sweep
+     - A core, link or pclk reset into a snapshot transfer, which runs on
+       both channels at once
+     - From the pclk edge that completes the SNAPSHOT write, at every core
+       period (1.176 ns, shorter than the link period) over 52 ns, which
+       spans the request and the acknowledge of both channels
+     - 45 for each reset
+   * - resets
+     - The same resets into a core status transfer
+     - From the rise of ``irq`` after a DISCARD event, at every core period
+       over 58 ns. The transfers of a channel follow each other at the pclk
+       rate, so the event places the next one inside the window.
+     - 50 for each reset
+   * - resets
+     - The same resets into a link status transfer
+     - As above, at every link period (1.6 ns), after a LINK_UNDERFLOW
+       event that a held core clock gives
+     - 37 for each reset
+   * - registers
+     - After the capture test, a reset of each domain alone through the
+       test bypass, the other fast tree given no pulse, started with every
+       clock running or wholly inside capture
+     - pclk held for 0, 1, 2, 3, 5 or 9 cycles from the exit of the test
+       modes, so that its switch hands the tree back that late
+     - 36
+
+After each reset, once every clock runs, the run checks the outcome below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Shows
+   * - SNAPSHOT busy bits and STATUS bits 0 and 1 clear
+     - No exchange or transfer left waiting
+   * - Fill target of stream 0 and MVID of stream 2 from the last snapshot.
+       After a pclk reset into a snapshot transfer, from either snapshot,
+       but both from the same one.
+     - The core took the snapshot sent again, and no snapshot of cleared
+       held words
+   * - The lanes scrambled as the last snapshot says, 200 ns after the busy
+       bits clear
+     - The link took the snapshot sent again
+   * - ``IRQ_STATUS`` holds no event, and SNAPSHOT_DONE only where a
+       SNAPSHOT write was under way
+     - No false status capture, event or acknowledge
+   * - ``BAD_PACKET_COUNT`` up by exactly the 1 to 3 bad packets sent after
+       the reset (from 0 after a core reset), with their event reported
+       once
+     - The core status path counts again
+   * - ``LINK_IDLE_COUNT`` equal to the idle blocks on the lanes once they
+       stand still. Where the lanes were not followed (bypass resets of the
+       core and pclk, with the link stopped in capture), a held core clock
+       must raise the count and set LINK_UNDERFLOW.
+     - The link status path counts again
+
+Each check was seen to fail on a bad input, as the table below shows. The
+faults in RTL copies act only from the start of the new cases, so that the
+earlier checks of the run do not end it first. The copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Check
+     - Bad input
+     - Run, model seed
+   * - Busy bits
+     - RTL copy whose channel never sends the snapshot again
+     - reset_sweep, 1
+   * - STATUS bits
+     - RTL copy whose STATUS bit 0 stays set once set
+     - resets, 1
+   * - Fill target and MVID
+     - Release 1.1 handshake, core reset inside capture
+     - registers, 1
+   * - No event from the reset
+     - RTL copy in which a resend raises SNAPSHOT_DONE. Release 1.1
+       handshake, pclk reset into capture, pclk 2 cycles late (a
+       BAD_PACKET event with no bad packet).
+     - resets, 1; registers, 1
+   * - ``BAD_PACKET_COUNT`` and its event
+     - Release 1.1 handshake, core reset into capture, pclk 3 cycles late,
+       which is M2 without the model
+     - registers, 1 and 2
+   * - Event reported once
+     - RTL copy in which a resend raises SNAPSHOT_DONE
+     - resets, 1
+   * - Idle blocks come to an end
+     - RTL copy whose link never again finds a block ready
+     - resets, 1
+   * - ``LINK_IDLE_COUNT`` against the lanes
+     - RTL copy whose link reset keeps the idle count. Release 1.1
+       handshake, link reset into capture, pclk 5 cycles late.
+     - resets, 1; registers, 1
+   * - ``LINK_IDLE_COUNT`` and LINK_UNDERFLOW after a core clock hold
+     - RTL copy whose link agent stops sending status
+     - registers, 1
+   * - Either snapshot after a pclk reset
+     - RTL copy whose agents take a snapshot edge while pclk is in reset
+     - reset_sweep, 1
+   * - ``irq`` rises after the placing event
+     - RTL copy with ``irq`` held low
+     - resets, 1
+   * - Scrambling on the lanes
+     - Release 1.1 handshake, link reset inside capture
+     - registers, 1
+
+The results with the late-resolution model are given below, from
+``make metastability`` with the runner's run list on commit ``d7112cc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Run
+     - Release 1.1 handshake, seeds 1 to 8
+     - Release 2.0, seeds 1 to 40
+   * - reset_sweep
+     - 8 of 8 pass
+     - 40 of 40 pass
+   * - resets
+     - 8 of 8 pass
+     - 40 of 40 pass
+   * - registers
+     - 0 of 8 pass. At every seed the core runs on a cleared
+       configuration after a reset inside capture, and at seed 6 the
+       capture test fails as M2.
+     - 2 of 40 pass. Every check of the bench passes at every seed. At 38
+       seeds the crossing buffer's and the framer's level assertions fail
+       in the core and link resets inside capture (CB), as they do in
+       ``make bench`` without the model.
+
+The new cases lengthen the registers run from 43 us to 137 us of simulated
+time, resets from 30 us to 306 us and reset_sweep from 125 us to 252 us. In
+the sign-off bench the longest of them, resets, takes 2.5 s.
