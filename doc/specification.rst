@@ -268,7 +268,7 @@ because the scan chains leave the exchange registers in any state (section 10).
 A reset must be held long enough for its synchronizer and for the crossing
 buffer, whose two sides still clear their pointers a fixed number of cycles
 into a reset (section 8.1). The register-file handshakes add no term, since a
-state set in the first edge of a reset stays set until it is echoed. The
+state set at the first edge of a reset stays set until it is echoed. The
 crossing buffer needs the reset state of one side to reach the other fast
 domain, which takes up to three of its cycles, and the pointer of the side in
 reset to be held for three cycles and then cleared.
