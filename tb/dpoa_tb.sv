@@ -2258,28 +2258,15 @@ module dpoa_tb;
     if (kind == RESET_APB) exchange_restore();
   endtask
 
-  // A core reset wholly inside capture leaves the link tree without a pulse,
-  // so the crossing buffer's counted pointer hold is not seen by the link and
-  // its read level passes the depth after the exit (design review, CB). The
-  // specification requires a functional reset of every domain after the test
-  // modes, so those cases run apart, in bypass_inside, as a listed miss.
   task automatic bypass_resets();
     int late_cycles [6] = '{0, 1, 2, 3, 5, 9};
     exchange_setup(32'h0);
     foreach (late_cycles[j]) begin
       for (int kind = 0; kind < 3; kind++) begin
         bypass_reset(kind, 0, late_cycles[j]);
-        if (kind != RESET_CORE) bypass_reset(kind, 1, late_cycles[j]);
+        bypass_reset(kind, 1, late_cycles[j]);
       end
     end
-  endtask
-
-  task automatic bypass_inside();
-    int late_cycles [6] = '{0, 1, 2, 3, 5, 9};
-    startup();
-    snapshot();
-    exchange_setup(32'h0);
-    foreach (late_cycles[j]) bypass_reset(RESET_CORE, 1, late_cycles[j]);
   endtask
 
   // ==========================================================================
@@ -3307,13 +3294,12 @@ module dpoa_tb;
                           "contention",
                           "discards",
                           "capture",
-                          "saturation",
-                          "bypass_inside"})) begin
+                          "saturation"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
     if (test_name == "saturation") watchdog_ns = 3000000.0;
-    if (test_name inside {"registers", "resets", "reset_sweep", "bypass_inside"}) watchdog_ns = 1500000.0;
+    if (test_name inside {"registers", "resets", "reset_sweep"}) watchdog_ns = 1500000.0;
     run_ready = 1;
   end
 
@@ -3334,15 +3320,6 @@ module dpoa_tb;
     if (test_name == "registers") begin
       void'($urandom(seed));
       run_registers();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_ready);
-    if (test_name == "bypass_inside") begin
-      void'($urandom(seed));
-      bypass_inside();
       finish_run();
     end
   end

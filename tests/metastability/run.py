@@ -29,8 +29,6 @@ def parse_arguments():
     parser.add_argument("--key", default="metastability", help="name of this check in the pending list")
     parser.add_argument("--pending", help="pending list whose rows KEY/RUN/seedN are open misses")
     parser.add_argument("--runs", help="only these runs, by test name, separated by spaces")
-    parser.add_argument("--entry", action="append",
-                        help="a run's plusargs in place of the design's list; may be given more than once")
     parser.add_argument("plusargs", nargs="*", help="added to every run, such as +metastability_seed=2")
     return parser.parse_args()
 
@@ -84,7 +82,7 @@ def main():
     failed = set()
     total = 0
     for seed in arguments.seeds.split():
-        for entry in arguments.entry or design["bench"]["plusargs"]:
+        for entry in design["bench"]["plusargs"]:
             run = entry.split()[0].lstrip("+").removeprefix("test=")
             if wanted is not None and run not in wanted:
                 continue
