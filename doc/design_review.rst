@@ -1284,3 +1284,57 @@ The results with the late-resolution model are given below, from
 The new cases lengthen the registers run from 43 us to 137 us of simulated
 time, resets from 30 us to 306 us and reset_sweep from 125 us to 252 us. In
 the sign-off bench the longest of them, resets, takes 2.5 s.
+
+9.2 Mutants of release 2.0
+--------------------------
+
+The mutant check of the sign-off command ran on commit ``d7112cc`` (the bench
+of section 9.1 and the RTL of release 2.0). It caught 27 of 30 mutants over
+all modules and 19 of 20 in control logic, and set 20 aside by its rule for
+RAM pins and scan mode. Its bench reads the RTL without assertions, so the
+crossing buffer's assertion that fails the registers run (CB) does not count
+there, and every run passes with no mutant on. The four survivors are listed
+below by their number in the command's draw. Mutants 14, 15 and 98 are
+mutants 13, 14 and 97 of section 4 under new numbers, and their reasons still
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 55
+
+   * - Mutant
+     - Change
+     - Test, or why no port shows it
+   * - 1
+     - The link channel takes a status request edge while its exchange
+       masks it.
+     - None in the mutant check. With every first stage on time, the only
+       edge that reaches the channel while it masks is the link agent's
+       cleared request. Its events are cleared with it and its words are
+       those of the last status word, which pclk already holds, and the
+       acknowledge that the channel returns reaches the agent before the
+       echo that lets it send again, so the agent drops it as a stray edge.
+       Only a late first stage on that acknowledge puts it after the next
+       request. With the late-resolution model, the resets and reset_sweep
+       runs catch it (an RTL copy with the change failed at seeds 4 and 2
+       of 1 to 4, with ``LINK_IDLE_COUNT`` left at its value from before a
+       link reset and ``irq`` never rising), and the design's assertions
+       ``edges_taken_only_unmasked`` and ``acknowledge_only_when_busy``
+       fail in every run with link resets. The mutant check runs with
+       neither.
+   * - 14
+     - The first stage of the link agent's status acknowledge synchronizer
+       is inverted.
+     - None, as for mutant 13 of section 4. The agent also ignores edges in
+       reset and for four of its edges after it, which covers the cycles
+       after power-up in which the inverted copy differs.
+   * - 15
+     - The read clock of the low crossing-buffer macro is inverted.
+     - None, as for mutant 14 of section 4.
+   * - 98
+     - Bit 1 of the core reset age in the crossing buffer is inverted, so
+       the write pointer clears at the second edge of a core reset instead
+       of the fourth.
+     - None, as for mutant 97 of section 4. The bypass resets of section
+       9.1 hold the core in reset for four capture pulses, after which both
+       versions have cleared the pointer.
