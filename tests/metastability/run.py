@@ -26,7 +26,8 @@ def parse_arguments():
     parser.add_argument("--seeds", default="1", help="model seeds, separated by spaces")
     parser.add_argument("--key", default="metastability", help="name of this check in the pending list")
     parser.add_argument("--pending", help="pending list whose rows KEY/RUN/seedN are open misses")
-    parser.add_argument("--runs", help="only these runs, by test name, separated by spaces")
+    parser.add_argument("--runs", help="only these runs, by test name, separated by spaces; "
+                        "a name that the bench list lacks runs as +test=NAME")
     parser.add_argument("plusargs", nargs="*", help="added to every run, such as +metastability_seed=2")
     return parser.parse_args()
 
@@ -75,15 +76,21 @@ def main():
     listing = out / "bench.f"
     listing.write_text("\n".join(sources) + "\n")
 
-    # Every run of the bench, or those asked for, for each seed
+    # Every run of the bench, or those asked for, for each seed. A run kept out
+    # of the sign-off bench's list can be asked for by name.
     wanted = arguments.runs.split() if arguments.runs else None
+    entries = list(design["bench"]["plusargs"])
+    listed_runs = [entry.split()[0].lstrip("+").removeprefix("test=") for entry in entries]
+    entries += [f"+test={run}" for run in (wanted or []) if run not in listed_runs]
     failed = set()
+    ran = set()
     total = 0
     for seed in arguments.seeds.split():
-        for entry in design["bench"]["plusargs"]:
+        for entry in entries:
             run = entry.split()[0].lstrip("+").removeprefix("test=")
             if wanted is not None and run not in wanted:
                 continue
+            ran.add(run)
             name = entry.lstrip("+").replace(" +", ",")
             plusargs = " ".join([entry, f"+metastability_seed={seed}"] + arguments.plusargs)
             command = arguments.simulator.format(list=shlex.quote(str(listing)), top=design["bench"]["top"],
@@ -116,8 +123,7 @@ def main():
                 listed.add(words[0])
     # Only rows of the runs and seeds that ran are judged
     seeds = {f"seed{seed}" for seed in arguments.seeds.split()}
-    listed = {key for key in listed
-              if (wanted is None or key.split("/")[1] in wanted) and key.split("/")[-1] in seeds}
+    listed = {key for key in listed if key.split("/")[1] in ran and key.split("/")[-1] in seeds}
     print(f"{arguments.key}: {total - len(failed)} of {total} runs passed over seeds {arguments.seeds}")
     for key in sorted(failed & listed):
         print(f"OPEN  {key} (listed as pending)")
