@@ -129,10 +129,17 @@ handover between the functional and scan legs (specification, section 2.2).
 =========
 
 The three resets (``core_rst_n``, ``lnk_rst_n``, ``apb_rst_n``) are
-asynchronous, active low, with a minimum length of 60 ns each while every
-clock runs (specification, section 2.5). The block synchronizes both their
-assertion and their release, so a reset that comes while a domain's clock is
-stopped takes effect once the clock starts. Each reset may be applied alone;
+asynchronous, active low, with a minimum length of 60 ns each (specification,
+section 2.5). The block synchronizes both their assertion and their release,
+so a reset that comes while a domain's clock is stopped takes effect once the
+clock starts, and the other domains see it once that clock runs.
+
+From release 2.0 the power-up reset has a longer rule, which is a change for
+chip integration: all three resets must be asserted together from power-up,
+with every clock running, and released no earlier than 90 ns after the first
+``pclk`` edge, so that each domain has four edges of its clock tree in reset
+(specification, section 2.4). After the test modes every domain must be reset
+in functional mode before software uses a snapshot or reads status. Each reset may be applied alone;
 what the ports then show is given in the Gubbion-DPOA interface, section 6. In
 the test modes the synchronizers are bypassed and the tester must hold each
 reset steady while any clock pulses.

@@ -257,8 +257,10 @@ synchronizer, echo and flush delays of one exchange and one transfer, with
 the fast domain's cycles rounded up to whole ``pclk`` cycles.
 
 At power-up the three resets must be asserted together, with every clock
-running, until each domain has had six edges of its tree in reset, so that
-every synchronizer of the exchanges holds a sampled value. After the test
+running, until each domain has had four edges of its tree in reset, so that
+every synchronizer of the exchanges holds a sampled value. With the clock
+switch and the synchronizer ahead of them, this holds the resets for at least
+90 ns after the first ``pclk`` edge. After the test
 modes every domain must be reset in ``func`` before its handshakes are used,
 because the scan chains leave the exchange registers in any state (section 10).
 
