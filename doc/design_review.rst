@@ -994,9 +994,12 @@ free late resolutions at every first stage. The cases below were worked.
      - formal check
      - fault F1
    * - Every property of the pair from a random state after a power-up
-       reset of 6 edges of each clock
+       reset of 2, 4 and 6 edges of each clock
      - formal check
-     - faults F2 and F3, then pass (safety)
+     - faults F2 and F3, then every safety property proved with 4 and 6
+       edges, counterexamples with 2 (specification, section 2.4). The
+       three bounds of 24 ``pclk`` edges fail where the check lets the
+       fast clock run slower than ``pclk``
 
 The findings, their severity and their disposition are listed below.
 
