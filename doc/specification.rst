@@ -727,35 +727,38 @@ hold with a margin m when
    0.95 M - 25 + d_min >= 1.05 (M - X) + t_hold + u_hold + m
    X >= (0.1 M + 25 + t_hold + u_hold + m - d_min) / 1.05
 
-The figures at FF are given below, from run 42.
+The figures at FF are given below, from run 43.
 
 ===================================== ========== ==========================================
 Term                                  Value      Source
 ===================================== ========== ==========================================
-M, core insertion at FF               216 ps     ``make targets``
+M, core insertion at FF               211 ps     ``make targets``
 t_hold, scan flop D at FF             8 ps       cell library
 u_hold, hold uncertainty              10 ps      section 2.1
 m, routed hold margin                 8 ps       section 12.8
 d_min, port buffer and entry mux      28 ps      shortest West input path at FF
-X, least lead                         42.5 ps    the formula
-Reference register and branch spread  +8 ps      at most 5 ps and half of 6 ps
-Lead chosen at FF                     55 ps      pads of 12 ps, judged at 43 to 67 ps
+X, least lead                         42.0 ps    the formula
+Reference register and branch spread  +8 ps      about 5 ps and half of 6 to 12 ps
+Lead chosen at FF                     50 ps      pads of 15 ps, judged at 42 to 65 ps
 ===================================== ========== ==========================================
 
 The 470 ps input budget bounds the lead from above. At SS the branch's lead
-is about 1.75 times that at FF (93 ps in run 42), and the West inputs, with
+is about 1.75 times that at FF (81 ps in run 43), and the West inputs, with
 the registers at the mean, kept at least 205 ps of setup slack (run 38), so a lead
 up to about 110 ps at FF keeps their setup. The paths from the branch's
 registers into the second ingress stage lose the lead in hold. Clocked at
 the mean they kept 36 to 85 ps at FF (run 38), so no lead clears both sides, and
 those paths take the delay cells instead of the inputs. Inside the block
 they are timed flat on extracted routes, while the inputs' hold rests on
-the router's side of the boundary.
+the router's side of the boundary. A lead beyond the least one only moves
+cells from the inputs to those paths: at 53.5 ps (run 42) the inputs took
+54 delay cells and the paths out of the registers 346, at 46.2 ps (run 43)
+68 and 290, so the lead is chosen at the least one with its allowances.
 
 The branch's buffers are built by the tree builder under its own root
 buffer, and pads on the branch trunk set the lead at FF within half a pad
-of 55 ps. Its registers are judged by their own spread (at most 80 ps) and
-their lead on the core mean at FF (43 to 67 ps) at every mode. They lie
+of 50 ps. Its registers are judged by their own spread (at most 80 ps) and
+their lead on the core mean at FF (42 to 65 ps) at every mode. They lie
 more than 5 % of the period from the mean at SS, beyond the sign-off
 command's bound for port registers, so the sign-off configuration lists
 them as registers clocked apart for pin timing. At most 100 delay cells may
@@ -785,7 +788,7 @@ AOI21x1, OAI21x1   1, 1
 TIELOx1            1     holds every input of the group
 ================== ===== ===========================================================
 
-The 42 groups (630 cells, 1.25 % of the placed cells in run 42) stand on a grid
+The 42 groups (630 cells, 1.24 % of the placed cells in run 43) stand on a grid
 of 6 columns by 7 rows, at a pitch of 28.3 x 25.3 um, one at the centre of
 each grid cell. A grid point that falls on a macro or its halo moves
 straight out, in whichever direction is shortest, to 1 um beyond the

@@ -208,10 +208,10 @@ set PAD_LIMIT          6
 
 # The West-port registers hang on a branch of their own from the core root,
 # padded to lead the registers' mean at FF by the offset that the
-# specification derives. A pad is about 12 ps at FF.
+# specification derives. A pad took 14.8 ps at FF in run 43.
 set WEST_ROOT          west_clock_root
-set WEST_OFFSET        55.0
-set WEST_PAD_DELAY     12.0
+set WEST_OFFSET        50.0
+set WEST_PAD_DELAY     15.0
 
 # Port buffers added after the scan stitch
 set SCAN_CLOCK         scan_clk

@@ -24,7 +24,7 @@ set OTHER_INSERTION  350.0
 
 # The West-port registers are clocked apart, on their own branch, and are
 # judged by their lead on the core mean at FF instead of by the skew
-set WEST_LEAD        {43.0 67.0}
+set WEST_LEAD        {42.0 65.0}
 
 # The clock that drives each domain's tree in each mode
 set MODE_CLOCKS {

@@ -14,7 +14,7 @@ MODES = ["func", "shift", "capture"]
 CORNERS = {"slow": "SS", "fast": "FF"}
 DOMAIN_CLOCKS = {"core": "core_clk", "lnk": "lnk_clk", "pclk": "pclk"}
 CORE_INSERTION = 350.0
-WEST_LEAD = (43.0, 67.0)
+WEST_LEAD = (42.0, 65.0)
 
 TREE_HEADER = "mode corner domain clock sinks min (ps) mean (ps) max (ps) skew (ps) insertion result"
 SLEW_HEADER = "mode corner clock pins worst (ps) result worst pin"

@@ -148,7 +148,7 @@ reason = "held status words and event flags, captured when the synchronized stat
 # synthesis gives them
 [[timing.offset]]
 name   = ["u_ingress.skid_data*", "u_ingress.skid_tsync*", "u_ingress.skid_sop*", "u_ingress.skid_eop*", "u_ingress.skid_valid*", "u_ingress.skid_write_ptr*", "u_ingress.ready_q*"]
-reason = "the West-port registers hang on a branch of the core tree of their own, padded to lead the registers' mean by 55 ps at FF (about 95 ps at SS), so that the West inputs meet hold at FF without delay cells; the specification derives the lead in its section on the West-port branch"
+reason = "the West-port registers hang on a branch of the core tree of their own, padded to lead the registers' mean by about 50 ps at FF (about 80 ps at SS), so that the West inputs meet hold at FF without delay cells; the specification derives the lead in its section on the West-port branch"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
