@@ -101,9 +101,9 @@ reason = "in the test modes the reset synchronizers are bypassed and the tester 
 
 [[crossing]]
 scheme = "other"
-from   = ["core_rst_n", "lnk_rst_n", "apb_rst_n"]
+from   = ["core_rst_n", "apb_rst_n"]
 modes  = ["func"]
-reason = "the synchronizers' test bypass, held off by scan_mode at 0 in func; the search finds the raw pin through the mapped bypass gate, whose select the timing case analysis holds"
+reason = "the synchronizers' test bypass, held off by scan_mode at 0 in func; the search finds the raw pin through the mapped bypass gate, whose select the timing case analysis holds (the link's bypass maps to a NAND with scan_mode, which the case analysis blocks, so lnk_rst_n has no such path)"
 
 [[crossing]]
 scheme = "synchroniser"
