@@ -59,6 +59,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 40  ``074d584``   global route        n/a      n/a      n/a    1        n/a   n/a       ``r19_layout_20``
 41  ``074d584``   spare groups        n/a      n/a      n/a    n/a      n/a   n/a       ``r19_layout_20``
 42  ``a842f28``   final, sign-off     +145.1   0        +12.3  0        0     17,560    ``r19_layout_20``
+43  ``8f44638``   final, sign-off     +78.8    0        +12.7  0        0     17,593    ``r19_layout_20``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -106,11 +107,14 @@ runs 26 and 30, and their rows repeat release 1.2's figures. Run 37 is
 release 1.3, which rebuilt both layouts from a fresh clone with identical
 final DEFs; its row gives the ECO's figures from the sign-off command.
 
-Runs 38 to 42 are the new layout of release 2.0, on the RTL that folds in
-release 1.2's counters, each made on six threads. Run 41 was made on
-``074d584`` with the spare stage of ``a842f28`` at a 6 by 6 grid, and
-stopped there. Run 42's row gives the sign-off command's slack, and its
-whole sign-off run recorded the figures of ``runs/signoff.csv``.
+Runs 38 to 43 are the new layout of release 2.0, each made on six threads:
+runs 38 to 42 on the RTL that folds in release 1.2's counters, and run 43
+on that RTL with the register file's reset exchange merged in. Run 41 was
+made on ``074d584`` with the spare stage of ``a842f28`` at a 6 by 6 grid,
+and stopped there. The rows of runs 42 and 43 give the sign-off command's
+slack; run 42's whole run ended SIGNOFF PASS, and run 43's, which wrote the
+figures of ``runs/signoff.csv``, failed on a crossing entry and on the
+four-state reset simulation of the merged RTL (``r19_layout_20``).
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
