@@ -9,7 +9,7 @@ An APB4 register file on a 100 MHz clock holds its settings. The
 specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Routed layout of release 2.0, run 42](runs/r19_routed.png)
+![Routed layout of release 2.0, run 43](runs/r19_routed.png)
 
 **Release 1.3** is commit `08bd013`. It leaves the layouts of releases
 1.1 and 1.2 unchanged and closes three gaps of their hand-off record: both
@@ -62,7 +62,7 @@ makes the ECO's layout and hand-off views from it into `build/dpoa_eco`;
 
 The table gives each target of the specification against the figures of
 release 1.0 (run 19), release 1.1 (run 27), release 1.2 (run 33) and the
-new layout of release 2.0 (run 42, `runs/r19_layout_20.rst`) in
+new layout of release 2.0 (run 43, `runs/r19_layout_20.rst`) in
 `runs/runs.rst`. Release 1.3 changes neither layout, so its run 37 gave
 the figures of releases 1.1 and 1.2 again; the rows marked "from 1.3" are
 its new checks on those two layouts (runs 34 to 37). Rows marked "sign-off"
@@ -71,34 +71,34 @@ scripts on the same layout. Figures
 that involve the SRAMs are estimates, because their timing views are typical
 only.
 
-| Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 1.2 (ECO) | Release 2.0 layout (run 42) | Source |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 1.2 (ECO) | Release 2.0 layout (run 43) | Source |
 |---|---|---|---|---|---|---|
-| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +138.5, +284.1, +140.4 ps | +55.3, +564.6, +55.3 ps | +55.4, +561.3, +55.4 ps | +145.1, +566.1, +145.1 ps | sign-off `slack` |
-| Hold, FF: func, shift, capture | slack >= 0 | +13.8, +13.8, +12.5 ps | +14.3, +14.3, +9.9 ps | +14.3, +14.3, +11.1 ps | +13.2, +12.7, +12.3 ps | sign-off `slack` |
-| Hold cells on the final layout | <= 1,500, from 2.0 <= 1,109 | 3,796 | 1,109 | 1,110 | 944 | `make targets` |
-| Hold cells on the West inputs (from 2.0) | <= 100 | not counted apart | 423 | 423 | 54 | `make targets` |
+| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +138.5, +284.1, +140.4 ps | +55.3, +564.6, +55.3 ps | +55.4, +561.3, +55.4 ps | +78.8, +452.4, +78.8 ps | sign-off `slack` |
+| Hold, FF: func, shift, capture | slack >= 0 | +13.8, +13.8, +12.5 ps | +14.3, +14.3, +9.9 ps | +14.3, +14.3, +11.1 ps | +12.7, +12.7, +12.7 ps | sign-off `slack` |
+| Hold cells on the final layout | <= 1,500, from 2.0 <= 1,109 | 3,796 | 1,109 | 1,110 | 1,005 | `make targets` |
+| Hold cells on the West inputs (from 2.0) | <= 100 | not counted apart | 423 | 423 | 68 | `make targets` |
 | ECO cells added, removed, moved, resized | <= 400, 0, 0, recorded | n/a | n/a | 279, 0, 0, 0 | n/a | sign-off `frozen`, `goals` |
 | ECO nets rerouted | recorded | n/a | n/a | 693 | n/a | sign-off `frozen` |
-| Placed cells (taps and fill aside) | about 50,000 | 52,858 | 50,248 | 50,527 | 50,490: 49,860 of the function and 630 spare | sign-off `placement` |
-| Spare cells, and the farthest core point from a group (from 2.0) | about 1 %, 25 um | n/a | n/a | n/a | 630 in 42 groups (1.25 %), 23.6 um | `make targets` |
-| Standard-cell area | reported | 10,606.0 um2 | 10,455.3 um2 | 10,480.3 um2 | 10,485.4 um2 | sign-off `placement` |
-| Power at TT, sustained workload | reported | 55.49 mW | 55.44 mW | 55.44 mW | 55.59 mW | sign-off `power` |
+| Placed cells (taps and fill aside) | about 50,000 | 52,858 | 50,248 | 50,527 | 50,795: 50,165 of the function and 630 spare | sign-off `placement` |
+| Spare cells, and the farthest core point from a group (from 2.0) | about 1 %, 25 um | n/a | n/a | n/a | 630 in 42 groups (1.24 %), 23.6 um | `make targets` |
+| Standard-cell area | reported | 10,606.0 um2 | 10,455.3 um2 | 10,480.3 um2 | 10,517.6 um2 | sign-off `placement` |
+| Power at TT, sustained workload | reported | 55.49 mW | 55.44 mW | 55.44 mW | 55.63 mW | sign-off `power` |
 | Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | 108.84 Gb/s | 108.84 Gb/s | 108.84 Gb/s | sign-off `bench` |
 | Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2 | 30,824.7 um2 (171.936 x 179.280 um) | 30,824.7 um2, outline, pins and pin order unchanged | 30,824.7 um2, outline, pins and pin order of release 1.1 | sign-off `goals`, `frozen` |
-| Utilization at the floorplan | 56 % | 56.10 % | 56.10 % | 56.10 % | 56.08 % | `make targets` |
+| Utilization at the floorplan | 56 % | 56.10 % | 56.10 % | 56.10 % | 56.13 % | `make targets` |
 | Aspect ratio | 1.0 to 1.3 | 1.043 | 1.043 | 1.043 | 1.043 | `make targets` |
-| SLVT share of standard cells | <= 25 % | 3.7 % | 3.0 % (1,510 of 50,248) | 3.0 % (1,511 of 50,527) | 3.4 % (1,715 of 50,490) | `make targets` |
-| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 41.0 ps | 69.5 ps (core, func, SS) | 69.5 ps (core, func, SS) | 54.5 ps (core, func, SS), West branch apart | `make targets` |
-| West branch's lead on the core mean at FF (from 2.0) | 43 to 67 ps | n/a | n/a | n/a | 53.5 ps (93.4 ps at SS) | `make targets` |
-| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 338.3 ps | 338.1 ps | 338.2 ps | 339.1 to 339.7 ps | `make targets` |
-| lnk_clk and pclk insertion at SS | <= 350 ps | 190.0 and 205.3 ps | 190.1 and 205.0 ps | 190.6 and 205.4 ps | 162.6 and 206.5 ps | `make targets` |
-| core_clk insertion at FF (for integration) | reported | 215.7 ps | 214.6 to 215.1 ps | 214.6 to 215.1 ps | 215.5 to 215.9 ps | `make targets` |
+| SLVT share of standard cells | <= 25 % | 3.7 % | 3.0 % (1,510 of 50,248) | 3.0 % (1,511 of 50,527) | 4.0 % (2,012 of 50,795) | `make targets` |
+| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 41.0 ps | 69.5 ps (core, func, SS) | 69.5 ps (core, func, SS) | 50.5 ps (core, func, SS), West branch apart | `make targets` |
+| West branch's lead on the core mean at FF (from 2.0) | 42 to 65 ps | n/a | n/a | n/a | 46.2 ps (81.4 ps at SS) | `make targets` |
+| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 338.3 ps | 338.1 ps | 338.2 ps | 330.5 to 331.0 ps | `make targets` |
+| lnk_clk and pclk insertion at SS | <= 350 ps | 190.0 and 205.3 ps | 190.1 and 205.0 ps | 190.6 and 205.4 ps | 189.4 and 205.7 ps | `make targets` |
+| core_clk insertion at FF (for integration) | reported | 215.7 ps | 214.6 to 215.1 ps | 214.6 to 215.1 ps | 210.7 to 211.2 ps | `make targets` |
 | Signal routing layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
 | Static IR drop per rail | <= 3 % | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | sign-off `ir` |
 | DRC | no class beyond a stock block's | none, 65 of 324 windows | none, 65 of 324 windows | none, 65 of 324 windows | none, 65 of 324 windows | sign-off `drc` |
 | Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass | pass | pass (routed netlist) | pass | `make capture-sim` |
-| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (565 ps) | pass (narrowest core pulse 562 ps at SS against 97.2 ps); from 1.3 also twelve windows a corner over the start phases, each switch's setup edge included | pass (562 ps against 97.2 ps), the same windows | pass (narrowest core pulse 569 ps at SS against 64.5 ps), the twelve windows a corner | `make capture-sim-timed` |
-| `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF (from 1.3) | slack >= 0 | not timed | +266.4 ps (`scan_out` tails, SS); SE and TE pins +2,518.4 ps | +266.4 ps; SE and TE pins +2,518.4 ps | +190.6 ps (`scan_out` tails, SS); SE and TE pins +2,488.3 ps | `make scan-enable-timing` |
+| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (565 ps) | pass (narrowest core pulse 562 ps at SS against 97.2 ps); from 1.3 also twelve windows a corner over the start phases, each switch's setup edge included | pass (562 ps against 97.2 ps), the same windows | pass (narrowest core pulse 564 ps at SS against 66.7 ps), the twelve windows a corner | `make capture-sim-timed` |
+| `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF (from 1.3) | slack >= 0 | not timed | +266.4 ps (`scan_out` tails, SS); SE and TE pins +2,518.4 ps | +266.4 ps; SE and TE pins +2,518.4 ps | +544.9 ps (`scan_out` tails, SS); SE and TE pins +2,735.4 ps | `make scan-enable-timing` |
 | Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 (from 1.3) | every run passes | not run | 87 of 88: registers at seed 6 fails (open) | 95 of 96: the same run fails (open) | not run on the release 2.0 RTL here | `make metastability` |
 | The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | not run | 20 of 22: registers fails on both netlists (open) | 20 of the 22 released runs: registers fails on both netlists (open); the saturation run passed on the synthesized netlist in 77 min and had not finished on the final one (run 36) | not run on this layout |  `make metastability-gates` |
 
@@ -274,15 +274,20 @@ Other points that are open or were not checked:
   (`runs/r16_capture_phases.rst`).
 - The reset synchronizers' test bypass stands as a listed crossing without
   verification, with its reason in `signoff/dpoa.toml`.
-- In the layout of release 2.0 (run 42) the West-port registers hang on a
-  branch of the core tree of their own, 53.5 ps ahead of the mean at FF
-  (93.4 ps at SS, listed as clocked apart in `signoff/dpoa.toml`), and their
-  inputs take 54 hold cells against 423. The paths from those registers into
-  the second ingress stage lose the same lead and take about 350 hold cells
+- In the layout of release 2.0 (run 43) the West-port registers hang on a
+  branch of the core tree of their own, 46.2 ps ahead of the mean at FF
+  (81.4 ps at SS, listed as clocked apart in `signoff/dpoa.toml`), and their
+  inputs take 68 hold cells against 423. The paths from those registers into
+  the second ingress stage lose the same lead and take 290 hold cells
   instead (specification, section 12.6).
 - Each SRAM clock buffer is now driven by a tap buffer of its own, so no tree
-  buffer drives one; skew is 54.5 ps. The lead of `u_ram_s0_hi` came 0.2 ps
-  under its plan of 15 ps after every retry.
+  buffer drives one; skew is 50.5 ps.
+- On run 43, with the register file's new reset exchange merged in, `make
+  reset-sim` fails: the four-state simulation of the synthesized netlist
+  leaves the PHY lanes and `STATUS` unknown after the power-up reset, so the
+  sign-off command's planted fault of that simulation cannot be judged and
+  its whole run ended SIGNOFF FAIL on `faults` (`runs/r19_layout_20.rst`).
+  It passed on the RTL before the merge (run 42, SIGNOFF PASS).
 - The 42 spare groups of release 2.0 are for a metal-only ECO; no ECO has
   used them yet, and their flops' clock pins hang on the core tree.
 - Global routing of release 2.0's layout passed with no overflow, but runs 38
