@@ -1274,9 +1274,8 @@ capture were still part of the registers run.
      - registers, 1
 
 The results with the late-resolution model are given below, from
-``make metastability`` with the runner's run list on commit ``f5ad693``.
-The release 1.1 runs held the resets wholly inside capture in the registers
-run.
+``make metastability`` with the runner's run list on commit ``f5ad693``,
+and for release 1.1 the same bench on a copy of its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1292,12 +1291,14 @@ run.
      - 8 of 8 pass
      - 40 of 40 pass
    * - registers
-     - 0 of 8 pass. At every seed the core runs on a cleared
-       configuration after a reset inside capture, and at seed 6 the
-       capture test fails as M2.
+     - 0 of 8 pass. At seed 6 the capture test fails as M2. At the other
+       seeds status stops, or ``LINK_IDLE_COUNT`` stays at its value from
+       before the reset, after a core, link or pclk reset through the
+       bypass with pclk 0 to 9 cycles late.
      - 40 of 40 pass
    * - bypass_inside_capture
-     - (part of the registers run)
+     - 0 of 8 pass. The core runs on a cleared configuration after its
+       reset, and the crossing buffer's assertions fail.
      - 0 of 40 pass. Every check of the bench passes, and the crossing
        buffer's and the framer's level assertions fail at every seed (CB),
        as in the sign-off bench without the model.
