@@ -1274,9 +1274,8 @@ capture were still part of the registers run.
      - registers, 1
 
 The results with the late-resolution model are given below, from
-``make metastability`` with the runner's run list on commit ``f5ad693``.
-The release 1.1 runs held the resets wholly inside capture in the registers
-run.
+``make metastability`` with the runner's run list on commit ``f5ad693``,
+and for release 1.1 the same bench on a copy of its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1292,12 +1291,14 @@ run.
      - 8 of 8 pass
      - 40 of 40 pass
    * - registers
-     - 0 of 8 pass. At every seed the core runs on a cleared
-       configuration after a reset inside capture, and at seed 6 the
-       capture test fails as M2.
+     - 0 of 8 pass. At seed 6 the capture test fails as M2. At the other
+       seeds status stops, or ``LINK_IDLE_COUNT`` stays at its value from
+       before the reset, after a core, link or pclk reset through the
+       bypass with pclk 0 to 9 cycles late.
      - 40 of 40 pass
    * - bypass_inside_capture
-     - (part of the registers run)
+     - 0 of 8 pass. The core runs on a cleared configuration after its
+       reset, and the crossing buffer's assertions fail.
      - 0 of 40 pass. Every check of the bench passes, and the crossing
        buffer's and the framer's level assertions fail at every seed (CB),
        as in the sign-off bench without the model.
@@ -1310,12 +1311,12 @@ the longest of them, reset_sweep, takes 3.0 s.
 9.2 Mutants of release 2.0
 --------------------------
 
-The mutant check of the sign-off command ran on commit ``d7112cc`` (the bench
-of section 9.1 and the RTL of release 2.0). It caught 27 of 30 mutants over
-all modules and 19 of 20 in control logic, and set 20 aside by its rule for
-RAM pins and scan mode. Its bench reads the RTL without assertions, so the
-crossing buffer's assertion that fails the registers run (CB) does not count
-there, and every run passes with no mutant on. The four survivors are listed
+The mutant check of the sign-off command ran on commit ``017cb85``, with the
+bench of section 9.1 and the RTL of release 2.0, and gave the same result as
+on ``d7112cc``, before bypass_inside_capture left the bench's list. It caught
+27 of 30 mutants over all modules and 19 of 20 in control logic, and set 20
+aside by its rule for RAM pins and scan mode. The runs reached 99.3 % of the
+RTL's lines and 98.9 % of its branches. The four survivors are listed
 below by their number in the command's draw. Mutants 14, 15 and 98 are
 mutants 13, 14 and 97 of section 4 under new numbers, and their reasons still
 hold.
