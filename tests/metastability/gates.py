@@ -118,7 +118,7 @@ def run_one(arguments, design, job):
     seconds = time.monotonic() - start
     log_path.write_text(messages + output)
 
-    verdict, text = judge(output)
+    verdict, text = judge(output, messages)
     late = "-"
     summary = [SUMMARY.match(line) for line in output.splitlines()]
     summary = [match for match in summary if match]
