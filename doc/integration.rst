@@ -18,12 +18,9 @@ Figures name the run of the run table that gave them.
 
 ``make handoff`` builds every view from the final database of a clean
 checkout into ``build/dpoa/handoff/``, and then reads the views back. The
-table lists them and how each is made. The views of release 1.2, the
-functional ECO on that database, are made the same way into
-``build/dpoa_eco/handoff/`` by ``make eco-gds``. Its outline, pins, pin
-order, clock trees and scan chains are release 1.1's, so its LEF pins and
-both tables equal release 1.1's, and only the netlist, GDS, SPEF and timing
-views change (ECO plan, section 3).
+table lists them and how each is made. Release 2.0 has a new netlist,
+GDS, SPEF and timing views on the outline, pins and pin order of release
+1.1; its chain table is new, since the scan chains were stitched again.
 
 ==================== ==========================================================
 View                 How it is made
@@ -110,17 +107,26 @@ corner, and the block's constraints charge the 25 ps window to the ports
 The lanes are timed against the ``lnk_clk`` pin (800 ps output delay), and
 the north pins against ``pclk`` and ``scan_clk`` with 4.5 ns budgets. The
 table gives each tree's mean arrival and skew in the mode where it carries
-its own clock (run 26, ``make targets``). The SRAM clock pins lead the
+its own clock (run 44, ``make targets``). The SRAM clock pins lead the
 registers' mean by 15 to 40 ps at SS and count in the skew.
 
 ========= ========= ============ ============ ========== ==========
 Clock     Tree      Mean at SS   Mean at FF   Skew at SS Skew at FF
 ========= ========= ============ ============ ========== ==========
-core_clk  core      338.7 ps     215.1 ps     69.5 ps    43.7 ps
-lnk_clk   link      190.1 ps     115.5 ps     22.9 ps    17.3 ps
-pclk      pclk      205.0 ps     116.0 ps     19.0 ps    13.9 ps
-scan_clk  core      290.6 ps     185.7 ps     69.5 ps    43.7 ps
+core_clk  core      331.0 ps     211.2 ps     50.5 ps    32.3 ps
+lnk_clk   link      189.4 ps     115.1 ps     27.8 ps    22.2 ps
+pclk      pclk      205.7 ps     120.2 ps     12.4 ps    9.6 ps
+scan_clk  core      286.9 ps     184.0 ps     50.5 ps    32.3 ps
 ========= ========= ============ ============ ========== ==========
+
+From release 2.0 the 360 registers that the West inputs reach in one stage
+hang on a branch of the core tree of their own, clocked ahead of the mean so
+that the inputs need few hold cells (specification, section 12.6). In run 44
+the branch leads the mean by 46.2 ps at FF and 81.4 ps at SS, with a spread
+of 12.2 and 9.3 ps. The West budgets still count from the mean arrival, and
+the block's timing views include the lead, so a top that times the West
+ports from the views needs nothing more. A top that times the block flat
+sees the lead on the branch's clock pins.
 
 ``scan_clk`` must be parked low in functional mode and during each
 handover between the functional and scan legs (specification, section 2.2).

@@ -11,8 +11,8 @@ specification is `doc/specification.rst`, with the ports and registers in
 
 ![Routed layout of release 2.0, run 42](runs/r19_routed.png)
 
-**Release 2.0** is commit `@REL@`. It is a new revision of the block:
-the RTL freeze was opened for two changes only, and the block has a new
+**Release 2.0** is under way, and this checkout holds it. It is a new
+revision of the block: the RTL freeze was opened for two changes only, and the block has a new
 layout on the same outline, pins and pin order.
 
 - The register file's handshakes with the core and link domains get a reset
@@ -21,9 +21,11 @@ layout on the same outline, pins and pin order.
   Each end now waits for its reset state to come back from the other end
   before it clears its toggles and before it sends again, so neither end
   judges from a count of its own cycles what the other end has seen. A
-  formal check of the handshake pair proves it with free, stoppable clocks,
-  free resets and late-resolving first stages (`make formal-handshake`,
-  `doc/model_checking.rst`, section 7).
+  formal check of the handshake pair, with free, stoppable clocks, free
+  resets and late-resolving first stages, fails on release 1.1's exchange
+  with a trace of M2's cause (`make formal-handshake`,
+  `doc/model_checking.rst`, section 7); its harness for the new exchange is
+  not yet committed.
 - Release 1.2's function is in `rtl/`: the twelve event counters stop at
   0xFFFF, and `VERSION` reads 0x00020020 (version 2, revision 0).
 - The new layout gives the West-port registers a branch of the core tree of
@@ -31,7 +33,16 @@ layout on the same outline, pins and pin order.
   places 42 groups of spare cells for a later metal-only ECO
   (`runs/r19_layout_20.rst`).
 
-@STATUS20@
+Its candidate, commit `5062ba5`, was built from a fresh clone with an empty
+build and `HOME` (run 44, `runs/r20_release.rst`): `make signoff` ended
+SIGNOFF PASS on `signoff/dpoa.toml` (31 passed; frozen, antenna and levels
+N/A), and every own script passed but one: the formal check of the
+handshake pair, whose committed harness still has release 1.1's ports, so
+that on the new RTL it reaches no cover and fails, and `make signoff` ended
+with exit status 2. Release 2.0 is therefore **not yet signed off**: the
+formal check of the handshake pair still has to be committed for the new
+exchange and pass in `make signoff`, and the release and recording runs
+have to be made on the commit that holds it.
 
 For chip integration, release 2.0 brings a new netlist, GDS, SPEF and timing
 views on the outline (171.936 x 179.280 um), pins and pin order of release
@@ -40,7 +51,8 @@ length of each reset stays 60 ns. New are a start-up rule (all three resets
 asserted together from power-up, with every clock running, for at least
 100 ns), the rule that every domain is reset in func after the test modes,
 the meaning of `STATUS` bits 0 and 1 (a reset exchange in progress), and
-the West-port registers clocked 50 ps ahead of the core tree's mean at FF
+the West-port registers clocked ahead of the core tree's mean (46.2 ps at
+FF in run 44)
 (`doc/integration.rst`, `doc/interface.rst`, section 4.5).
 
 The earlier releases are built from their own commits with `make signoff`:
@@ -53,38 +65,38 @@ were signed off. Release 1.3 left M2 open as a listed miss of its frozen
 RTL, which release 2.0 fixes.
 
 The table gives each target of the specification for release 1.2 (run 33,
-the ECO on release 1.1's layout) and release 2.0 (@RUN20@). Rows marked
+the ECO on release 1.1's layout) and release 2.0 (run 44, layout of run 43). Rows marked
 "sign-off" are the sign-off command's figures; the others come from the
 project's own scripts on the same layout. Figures that involve the SRAMs
 are estimates, because their timing views are typical only.
 
-| Target (specification) | Limit | Release 1.2 (ECO, run 33) | Release 2.0 (@RUN20@) | Source |
+| Target (specification) | Limit | Release 1.2 (ECO, run 33) | Release 2.0 (run 44, layout of run 43) | Source |
 |---|---|---|---|---|
-| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +55.4, +561.3, +55.4 ps | +145.1, +566.1, +145.1 ps | sign-off `slack` |
-| Hold, FF: func, shift, capture | slack >= 0 | +14.3, +14.3, +11.1 ps | +13.2, +12.7, +12.3 ps | sign-off `slack` |
-| Hold cells on the final layout | <= 1,500, from 2.0 <= 1,109 | 1,110 | 944 | `make targets` |
-| Hold cells on the West inputs (from 2.0) | <= 100 | 423 | 54 | `make targets` |
-| Placed cells (taps and fill aside) | about 50,000 | 50,527 | 50,490: 49,860 of the function and 630 spare | sign-off `placement` |
-| Spare cells, and the farthest core point from a group (from 2.0) | about 1 %, 25 um | n/a | 630 in 42 groups (1.25 %), 23.6 um | `make targets` |
-| Standard-cell area | reported | 10,480.3 um2 | 10,485.4 um2 | sign-off `placement` |
-| Power at TT, sustained workload | reported | 55.44 mW | 55.59 mW | sign-off `power` |
+| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +55.4, +561.3, +55.4 ps | +78.8, +452.4, +78.8 ps | sign-off `slack` |
+| Hold, FF: func, shift, capture | slack >= 0 | +14.3, +14.3, +11.1 ps | +12.7, +12.7, +12.7 ps | sign-off `slack` |
+| Hold cells on the final layout | <= 1,500, from 2.0 <= 1,109 | 1,110 | 1,005 | `make targets` |
+| Hold cells on the West inputs (from 2.0) | <= 100 | 423 | 68 | `make targets` |
+| Placed cells (taps and fill aside) | about 50,000 | 50,527 | 50,795: 50,165 of the function and 630 spare | sign-off `placement` |
+| Spare cells, and the farthest core point from a group (from 2.0) | about 1 %, 25 um | n/a | 630 in 42 groups (1.24 %), 23.6 um | `make targets` |
+| Standard-cell area | reported | 10,480.3 um2 | 10,517.6 um2 | sign-off `placement` |
+| Power at TT, sustained workload | reported | 55.44 mW | 55.63 mW | sign-off `power` |
 | Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | 108.84 Gb/s | sign-off `bench` |
 | Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2, outline, pins and pin order unchanged | 30,824.7 um2, outline, pins and pin order of release 1.1 | sign-off `goals`, `frozen` |
-| Utilization at the floorplan | 56 % | 56.10 % | 56.08 % | `make targets` |
+| Utilization at the floorplan | 56 % | 56.10 % | 56.13 % | `make targets` |
 | Aspect ratio | 1.0 to 1.3 | 1.043 | 1.043 | `make targets` |
-| SLVT share of standard cells | <= 25 % | 3.0 % (1,511 of 50,527) | 3.4 % (1,715 of 50,490) | `make targets` |
-| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 69.5 ps (core, func, SS) | 54.5 ps (core, func, SS), West branch apart | `make targets` |
-| West branch's lead on the core mean at FF (from 2.0) | 43 to 67 ps | n/a | 53.5 ps (93.4 ps at SS) | `make targets` |
-| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 338.2 ps | 339.1 to 339.7 ps | `make targets` |
-| lnk_clk and pclk insertion at SS | <= 350 ps | 190.6 and 205.4 ps | 162.6 and 206.5 ps | `make targets` |
-| core_clk insertion at FF (for integration) | reported | 214.6 to 215.1 ps | 215.5 to 215.9 ps | `make targets` |
+| SLVT share of standard cells | <= 25 % | 3.0 % (1,511 of 50,527) | 4.0 % | `make targets` |
+| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 69.5 ps (core, func, SS) | 50.5 ps (core, SS), West branch apart | `make targets` |
+| West branch's lead on the core mean at FF (from 2.0) | 42 to 65 ps | n/a | 46.2 ps (81.4 ps at SS) | `make targets` |
+| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 338.2 ps | 330.5 to 331.0 ps | `make targets` |
+| lnk_clk and pclk insertion at SS | <= 350 ps | 190.6 and 205.4 ps | 189.4 and 205.7 ps | `make targets` |
+| core_clk insertion at FF (for integration) | reported | 214.6 to 215.1 ps | 210.7 to 211.2 ps | `make targets` |
 | Signal routing layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | sign-off `routing` |
 | Static IR drop per rail | <= 3 % | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | sign-off `ir` |
 | DRC | no class beyond a stock block's | none, 65 of 324 windows | none, 65 of 324 windows | sign-off `drc` |
 | Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass (routed netlist) | pass | `make capture-sim` |
-| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (562 ps against 97.2 ps), the same windows | pass (narrowest core pulse 569 ps at SS against 64.5 ps), the twelve windows a corner | `make capture-sim-timed` |
-| `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF (from 1.3) | slack >= 0 | +266.4 ps; SE and TE pins +2,518.4 ps | +190.6 ps (`scan_out` tails, SS); SE and TE pins +2,488.3 ps | `make scan-enable-timing` |
-| Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 (from 1.3) | every run passes | 95 of 96: the same run fails (open) | not run on the release 2.0 RTL here | `make metastability` |
+| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (562 ps against 97.2 ps), the same windows | pass (narrowest core pulse 564 ps at SS), the twelve windows a corner | `make capture-sim-timed` |
+| `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF (from 1.3) | slack >= 0 | +266.4 ps; SE and TE pins +2,518.4 ps | +544.9 ps (`scan_out` tails, SS); SE and TE pins +2,735.4 ps | `make scan-enable-timing` |
+| Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 (from 1.3) | every run passes | 95 of 96: the same run fails (open) | 96 of 96; the run of resets wholly inside capture, outside the bench list, fails at every seed (listed, CB) | `make metastability` |
 | The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | 20 of the 22 released runs: registers fails on both netlists (open); the saturation run passed on the synthesized netlist in 77 min and had not finished on the final one (run 36) | not run on this layout | `make metastability-gates` |
 
 ## Build and test
@@ -164,10 +176,41 @@ patches and its sign-off configuration left the repository with it, since
 flow (`doc/eco.rst`), which release 2.0 does not exercise. The outline was
 fixed at RTL freeze at 171.936 x 179.280 um and is a locked goal.
 
-@CLOSED20@
+Closed in release 2.0:
+
+- M2: after a core reset through the test bypass with the pclk switch
+  handing back late, the status handshake no longer loses a toggle. Its
+  trace, every case of the same cause and the review of the new exchange
+  with its findings H1 to H5 and F1 to F3 are in `doc/design_review.rst`,
+  sections 8.1 and 9. The registers run and the new reset cases pass with
+  late-resolving synchronizers at seeds 1 to 40 on the RTL.
+- The testbench takes in the runs and checks of release 1.2's bench patch,
+  and ends three runs with new cases: a core, link or pclk reset of exactly
+  60 ns started in every cycle of a snapshot and of a status transfer on
+  both channels, and resets of each domain through the test bypass with the
+  pclk switch handing back 0 to 9 cycles late (design review, section 9.1).
+- The West-port inputs take 68 hold cells against 423, the SRAM clock
+  buffers are driven apart and skew is 50.5 ps against 69.5 ps, and 630
+  spare cells stand in 42 groups within 25 um of every core point.
+- Release 1.2's configuration, the committed byte-code under
+  `tests/metastability/`, and the repeated pending logic and parasitic
+  annotation check left the repository or were written once.
 
 Open in release 2.0, and listed in `signoff/pending`:
 
+- The formal check of the handshake pair: its harness and target landed
+  for release 1.1's ports, where it fails with a trace of M2's cause
+  (model checking, section 7). Its adaptation to the new exchange was not
+  committed: a scratch run of it proved every safety property (no toggle
+  taken while masked, no acknowledge without a request, held words stable,
+  every reset seen by the other end) and reached every cover, but left three
+  bounds undecided at its time limit and gave `exchange_in_time` a
+  counterexample of 97 steps under the harness's clock model
+  (`runs/r20_release.rst`). `make formal-handshake` fails at this commit.
+- The gate-level runs with late-resolving stages on the release netlists
+  (run 45) had passed every run on the synthesized netlist but the
+  saturation run when this was written; the rows of release 1.1's netlists
+  stay in `signoff/pending` until the run ends.
 - The crossing buffer between the core and link domains still clears its
   pointers a fixed count of cycles into a reset, the cause of M2 outside
   the register file. A core or link reset wholly inside capture, with the
@@ -227,7 +270,7 @@ Other points that are open or were not checked:
   status toggle while the channel masks it.
 - The West-port registers hang on a branch of the core tree of their own,
   50 ps ahead of the mean at FF by design (specification, section 12.6) and
-  listed as clocked apart in `signoff/dpoa.toml`. Their inputs take @WESTHOLD@
+  listed as clocked apart in `signoff/dpoa.toml`. Their inputs take 68
   hold cells against 423 in release 1.1; the paths from those registers into
   the second ingress stage lose the same lead and take about 290 hold cells
   instead.
