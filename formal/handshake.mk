@@ -9,9 +9,15 @@ HANDSHAKE_BUILD  := $(HANDSHAKE_ROOT)/build/formal/handshake
 HANDSHAKE_LIMIT  := 600
 HANDSHAKE_CPUS   ?= 3-4
 
-# The proof and the covers run side by side, one solver process each. Every
-# assertion must be proved and every cover reached. An undecided property, a
-# cover not reached, a crash or a run over the limit fails the target.
+# The safety assertions in one proof, each bound in a proof of its own, since
+# the counters of several bounds together slow the solver down, and the covers.
+# The longest tasks come first, as they run two at a time.
+HANDSHAKE_PROOFS := snapshot_taken safety status_taken status_flows exchange apb_seen agent_seen snapshot_sent
+HANDSHAKE_TASKS  := snapshot_taken safety status_taken status_flows cover exchange apb_seen agent_seen snapshot_sent
+
+# Every assertion must be proved and every cover reached. An undecided
+# property, a cover not reached, a crash or a run over the limit fails the
+# target.
 .PHONY: formal-handshake
 formal-handshake:
 	@rm -rf $(HANDSHAKE_BUILD)
@@ -19,11 +25,12 @@ formal-handshake:
 	@echo "formal-handshake"
 	@cd $(HANDSHAKE_SOURCE) && start=$$(date +%s); \
 	taskset -c $(HANDSHAKE_CPUS) timeout $(HANDSHAKE_LIMIT) \
-	    sby -j 2 --prefix $(HANDSHAKE_BUILD)/run handshake.sby prove cover > $(HANDSHAKE_BUILD)/sby.log 2>&1; \
+	    sby -j 2 --prefix $(HANDSHAKE_BUILD)/run handshake.sby $(HANDSHAKE_TASKS) > $(HANDSHAKE_BUILD)/sby.log 2>&1; \
 	status=$$?; \
 	elapsed=$$(( $$(date +%s) - start )); \
 	python3 summary.py --source handshake_check.sv \
-	    --prove $(HANDSHAKE_BUILD)/run_prove --cover $(HANDSHAKE_BUILD)/run_cover; \
+	    $(foreach proof,$(HANDSHAKE_PROOFS),--prove $(HANDSHAKE_BUILD)/run_$(proof)) \
+	    --cover $(HANDSHAKE_BUILD)/run_cover; \
 	checked=$$?; \
 	if [ $$status -eq 124 ]; then echo "  FAIL: over $(HANDSHAKE_LIMIT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || [ $$checked -ne 0 ]; then echo "  FAIL after $$elapsed s, see $(HANDSHAKE_BUILD)/sby.log"; exit 1; fi; \

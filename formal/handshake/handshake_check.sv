@@ -12,13 +12,14 @@ module handshake_check #(
   parameter int STATUS_BITS     = 2,
   parameter int EVENT_BITS      = 2,
   parameter int CLOCK_GAP       = 4,
-  parameter int POWER_UP_EDGES  = 6,
-  parameter int STATUS_LIMIT    = 24,
-  parameter int FLOW_LIMIT      = 24,
-  parameter int SNAPSHOT_LIMIT  = 24,
-  parameter int WAITING_LIMIT   = 24,
-  parameter int EXCHANGE_LIMIT  = 24,
-  parameter int SEEN_LIMIT      = 24
+  parameter int POWER_UP_EDGES  = 5,
+  parameter bit STEADY_CLOCKS   = 0,
+  parameter int STATUS_LIMIT    = 4,
+  parameter int FLOW_LIMIT      = 8,
+  parameter int SNAPSHOT_LIMIT  = 8,
+  parameter int WAITING_LIMIT   = 1,
+  parameter int EXCHANGE_LIMIT  = 29,
+  parameter int SEEN_LIMIT      = 10
 ) (
   input  logic                   formal_clock,
   input  logic                   agent_enable,
@@ -31,7 +32,7 @@ module handshake_check #(
   input  logic [EVENT_BITS-1:0]  domain_events
 );
 
-  localparam int COUNT_BITS = 7;
+  localparam int COUNT_BITS = 5;
   localparam int GAP_BITS   = $clog2(CLOCK_GAP + 1);
 
   logic                   agent_clk = 1'b0;
@@ -103,10 +104,9 @@ module handshake_check #(
     end
   end
 
-  // Start-up as a power-on reset gives it: both resets are asserted from
+  // Start-up as the specification sets it: both resets are asserted from
   // power-up, with both clocks running, until each clock has made
-  // POWER_UP_EDGES edges after the first edge of both. Every later reset and
-  // clock stop is free.
+  // POWER_UP_EDGES edges. Every later reset and clock stop is free.
   localparam int POWER_BITS = $clog2(POWER_UP_EDGES + 2);
 
   logic [POWER_BITS-1:0] agent_power_edges = '0;
@@ -114,13 +114,11 @@ module handshake_check #(
   logic                  powered;
 
   always_ff @(posedge formal_clock) begin
-    if (agent_started && pclk_started) begin
-      if (agent_ticks && agent_power_edges < POWER_UP_EDGES) begin
-        agent_power_edges <= agent_power_edges + 1'b1;
-      end
-      if (pclk_ticks && pclk_power_edges < POWER_UP_EDGES) begin
-        pclk_power_edges <= pclk_power_edges + 1'b1;
-      end
+    if (agent_ticks && agent_power_edges < POWER_UP_EDGES) begin
+      agent_power_edges <= agent_power_edges + 1'b1;
+    end
+    if (pclk_ticks && pclk_power_edges < POWER_UP_EDGES) begin
+      pclk_power_edges <= pclk_power_edges + 1'b1;
     end
   end
 
@@ -130,6 +128,14 @@ module handshake_check #(
     if (!powered) begin
       power_up_reset   : assume (!agent_reset_next_n && !apb_reset_next_n);
       power_up_running : assume (agent_gap < CLOCK_GAP && pclk_gap < CLOCK_GAP);
+    end
+  end
+
+  // The covers run with both clocks at their highest rate, which shortens
+  // their search. Any trace found is also one of the free clocks.
+  always_comb begin
+    if (STEADY_CLOCKS) begin
+      steady_clocks : assume (agent_enable && pclk_enable);
     end
   end
 
@@ -279,10 +285,24 @@ module handshake_check #(
   // Window with both ends out of reset and both clocks running
   // --------------------------------------------------------------------------
 
+  // The fast domain's clock must also rise at least once between two pclk
+  // edges, as core_clk and lnk_clk do, so that the bounds hold in pclk
+  // cycles. A pclk edge with no agent edge since the previous one, or at the
+  // same step, closes the window for that step.
+  logic agent_kept_up = 1'b0;
   logic window;
 
+  always_ff @(posedge formal_clock) begin
+    if (pclk_ticks) begin
+      agent_kept_up <= 1'b0;
+    end else if (agent_ticks) begin
+      agent_kept_up <= 1'b1;
+    end
+  end
+
   assign window = agent_started && pclk_started && agent_rst_n && apb_rst_n &&
-                  (agent_gap < CLOCK_GAP) && (pclk_gap < CLOCK_GAP);
+                  (agent_gap < CLOCK_GAP) && (pclk_gap < CLOCK_GAP) &&
+                  !(pclk_ticks && !agent_ticks && !agent_kept_up);
 
   // pclk edges in the window while each condition holds
   logic [COUNT_BITS-1:0] status_wait   = '0;
@@ -306,12 +326,18 @@ module handshake_check #(
     end
   endfunction
 
+  // Status flow and snapshot sends are counted once the exchange has ended
+  // at both ends, since exchange_in_time bounds the exchange.
+  logic both_ready;
+
+  assign both_ready = agent_ready && channel_ready;
+
   always_ff @(posedge formal_clock) begin
     status_wait     <= advance(status_flight, status_wait);
-    flow_wait       <= advance(!status_captured, flow_wait);
+    flow_wait       <= advance(both_ready && !status_captured, flow_wait);
     snapshot_wait   <= advance(channel_outstanding, snapshot_wait);
-    waiting_wait    <= advance(channel_waiting, waiting_wait);
-    exchange_wait   <= advance(!(agent_ready && channel_ready), exchange_wait);
+    waiting_wait    <= advance(both_ready && channel_waiting, waiting_wait);
+    exchange_wait   <= advance(!both_ready, exchange_wait);
     agent_seen_wait <= advance(agent_reset_unseen, agent_seen_wait);
     apb_seen_wait   <= advance(apb_reset_unseen, apb_seen_wait);
   end

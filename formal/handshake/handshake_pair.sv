@@ -6,8 +6,7 @@
 module handshake_pair #(
   parameter int CONFIG_BITS = 2,
   parameter int STATUS_BITS = 2,
-  parameter int EVENT_BITS  = 2,
-  parameter int HOLD_CYCLES = 32
+  parameter int EVENT_BITS  = 2
 ) (
   // Fast domain
   input  logic                   agent_clk,
@@ -48,10 +47,11 @@ module handshake_pair #(
   output logic                   channel_ready
 );
 
-  logic agent_in_reset;
-  logic apb_in_reset;
-  logic hold_clear;
-  logic hold_quiet;
+  logic agent_state;
+  logic agent_echo;
+  logic channel_state;
+  logic channel_echo;
+  logic held_clear;
   logic config_request;
   logic config_acknowledge;
   logic status_request;
@@ -83,23 +83,15 @@ module handshake_pair #(
   // Ends
   // --------------------------------------------------------------------------
 
-  dpoa_registers_hold #(
-    .CYCLES   (2)
-  ) u_hold (
-    .clk      (pclk),
-    .rst_n    (apb_rst_n),
-    .in_reset (apb_in_reset),
-    .clear    (hold_clear),
-    .quiet    (hold_quiet)
-  );
-
   dpoa_registers_channel u_channel (
     .clk                  (pclk),
     .rst_n                (apb_rst_n),
-    .hold_clear           (hold_clear),
-    .hold_quiet           (hold_quiet),
-    .domain_in_reset      (agent_in_reset),
+    .reset_state          (channel_state),
+    .reset_echo           (channel_echo),
+    .domain_reset_state   (agent_state),
+    .domain_reset_echo    (agent_echo),
     .domain_seen_in_reset (channel_sees_reset),
+    .held_clear           (held_clear),
     .snapshot_request     (snapshot_request),
     .request_waiting      (),
     .snapshot_pending     (),
@@ -115,14 +107,15 @@ module handshake_pair #(
   dpoa_registers_agent #(
     .CONFIG_BITS        (CONFIG_BITS),
     .STATUS_BITS        (STATUS_BITS),
-    .EVENT_BITS         (EVENT_BITS),
-    .HOLD_CYCLES        (HOLD_CYCLES)
+    .EVENT_BITS         (EVENT_BITS)
   ) u_agent (
     .clk                (agent_clk),
     .rst_n              (agent_rst_n),
     .scan_en            (1'b0),
-    .in_reset           (agent_in_reset),
-    .apb_in_reset       (apb_in_reset),
+    .reset_state        (agent_state),
+    .reset_echo         (agent_echo),
+    .apb_reset_state    (channel_state),
+    .apb_reset_echo     (channel_echo),
     .config_request     (config_request),
     .config_words       (held_words),
     .config_acknowledge (config_acknowledge),
@@ -138,7 +131,7 @@ module handshake_pair #(
 
   // Held words as the register file keeps them
   always_ff @(posedge pclk) begin
-    if (hold_clear) begin
+    if (held_clear) begin
       held_words <= '0;
     end else if (held_load) begin
       held_words <= settings;
@@ -150,20 +143,20 @@ module handshake_pair #(
   // --------------------------------------------------------------------------
 
   // Each event below takes effect at the next edge of its end's clock
-  assign agent_takes_config       = u_agent.take_config && !agent_in_reset;
-  assign agent_takes_acknowledge  = u_agent.status_done && agent_rst_n;
-  assign agent_sends              = u_agent.status_send && agent_rst_n;
+  assign agent_takes_config       = u_agent.take_config;
+  assign agent_takes_acknowledge  = u_agent.status_done;
+  assign agent_sends              = u_agent.status_send;
   assign agent_busy               = u_agent.status_busy;
   assign agent_sees_reset         = u_agent.apb_seen_in_reset;
-  assign agent_config_masked      = agent_in_reset || u_agent.apb_seen_in_reset;
-  assign agent_acknowledge_masked = !agent_rst_n || u_agent.apb_seen_in_reset;
-  assign agent_ready              = agent_rst_n && !u_agent.hold_quiet && !u_agent.apb_seen_in_reset;
+  assign agent_config_masked      = u_agent.masked;
+  assign agent_acknowledge_masked = u_agent.masked;
+  assign agent_ready              = u_agent.send_allowed;
 
   assign channel_takes_acknowledge = u_channel.config_acknowledged;
   assign channel_sends             = u_channel.config_send;
   assign channel_outstanding       = u_channel.config_outstanding;
   assign channel_waiting           = config_busy && !u_channel.config_outstanding;
-  assign channel_masked            = !apb_rst_n || channel_sees_reset;
-  assign channel_ready             = apb_rst_n && !hold_quiet && !channel_sees_reset;
+  assign channel_masked            = u_channel.masked;
+  assign channel_ready             = u_channel.send_allowed;
 
 endmodule

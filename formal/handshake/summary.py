@@ -44,12 +44,15 @@ def statuses(folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", required=True)
-    parser.add_argument("--prove", required=True)
+    parser.add_argument("--prove", action="append", required=True)
     parser.add_argument("--cover", required=True)
     arguments = parser.parse_args()
 
     names = expected(arguments.source)
-    proved = statuses(arguments.prove) if os.path.isdir(arguments.prove) else {}
+    proved = {}
+    for folder in arguments.prove:
+        if os.path.isdir(folder):
+            proved.update(statuses(folder))
     reached = statuses(arguments.cover) if os.path.isdir(arguments.cover) else {}
     failed = 0
 
