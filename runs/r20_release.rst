@@ -20,9 +20,11 @@ compare equal), and also equal to those of run 43 (``r19_layout_20``), whose pic
 ``r19_routed.png`` is therefore the candidate's layout.
 
 The candidate is not released. Its formal check of the handshake pair
-still holds the harness of release 1.1's ports, because the harness for the
-new exchange was not committed in time, and the recording run was not made.
-Both are open (section 4).
+still held the harness of release 1.1's ports. The harness for the new
+exchange landed at ``b68ce37``, where ``make formal-handshake`` in the
+working checkout proved all 17 assertions and reached the 4 covers in 536 s
+on two loaded cores. The release and recording runs on a commit that holds
+it are open (section 4).
 
 1 Verdicts
 ==========
@@ -79,15 +81,8 @@ runs were still going. Its result is open, and the two rows of release
 4 Open
 ======
 
-- The formal check of the handshake pair at the candidate commit holds the
-  harness of release 1.1's ports, so ``make formal-handshake`` fails there
-  and ``signoff/pending`` lists it. A scratch run of the harness as it was
-  being adapted to the new exchange, at 12:38 under full load, proved every
-  safety property (no toggle taken while masked, no acknowledge without a
-  request, held words stable, every reset seen by the other end) and
-  reached every cover; three bounds were undecided at the time limit and
-  ``exchange_in_time`` had a counterexample of 97 steps under the
-  harness's clock model. That run is not a result of the repository.
+- ``make signoff``, ``signoff run --release`` and ``--record`` from a
+  fresh clone of a commit that holds the harness of ``b68ce37``.
 - ``signoff run --record`` was not made on the candidate.
 - The crossing buffer's counted pointer hold (design review, section 9,
   CB) stays a listed miss at seeds 1 to 8 of ``bypass_inside_capture``.

@@ -23,9 +23,10 @@ layout on the same outline, pins and pin order.
   judges from a count of its own cycles what the other end has seen. A
   formal check of the handshake pair, with free, stoppable clocks, free
   resets and late-resolving first stages, fails on release 1.1's exchange
-  with a trace of M2's cause (`make formal-handshake`,
-  `doc/model_checking.rst`, section 7); its harness for the new exchange is
-  not yet committed.
+  with a trace of M2's cause, and proves the new exchange: all 17
+  assertions, the bounds among them, and 4 covers reached, in 536 s at
+  commit `b68ce37` (`make formal-handshake`, `doc/model_checking.rst`,
+  section 7).
 - Release 1.2's function is in `rtl/`: the twelve event counters stop at
   0xFFFF, and `VERSION` reads 0x00020020 (version 2, revision 0).
 - The new layout gives the West-port registers a branch of the core tree of
@@ -39,10 +40,11 @@ SIGNOFF PASS on `signoff/dpoa.toml` (31 passed; frozen, antenna and levels
 N/A), and every own script passed but one: the formal check of the
 handshake pair, whose committed harness still has release 1.1's ports, so
 that on the new RTL it reaches no cover and fails, and `make signoff` ended
-with exit status 2. Release 2.0 is therefore **not yet signed off**: the
-formal check of the handshake pair still has to be committed for the new
-exchange and pass in `make signoff`, and the release and recording runs
-have to be made on the commit that holds it.
+with exit status 2. The harness for the new exchange landed after the
+candidate, at `b68ce37`, where `make formal-handshake` proved every
+property. Release 2.0 is therefore **not yet signed off**: `make signoff`,
+`signoff run --release` and `--record` still have to be made from a fresh
+clone of the commit that holds the harness.
 
 For chip integration, release 2.0 brings a new netlist, GDS, SPEF and timing
 views on the outline (171.936 x 179.280 um), pins and pin order of release
@@ -198,15 +200,6 @@ Closed in release 2.0:
 
 Open in release 2.0, and listed in `signoff/pending`:
 
-- The formal check of the handshake pair: its harness and target landed
-  for release 1.1's ports, where it fails with a trace of M2's cause
-  (model checking, section 7). Its adaptation to the new exchange was not
-  committed: a scratch run of it proved every safety property (no toggle
-  taken while masked, no acknowledge without a request, held words stable,
-  every reset seen by the other end) and reached every cover, but left three
-  bounds undecided at its time limit and gave `exchange_in_time` a
-  counterexample of 97 steps under the harness's clock model
-  (`runs/r20_release.rst`). `make formal-handshake` fails at this commit.
 - The gate-level runs with late-resolving stages on the release netlists
   (run 45) had passed every run on the synthesized netlist but the
   saturation run when this was written; the rows of release 1.1's netlists
