@@ -235,6 +235,15 @@ command = "make -o \"$(pwd -P)/build/dpoa/final.odb\" scan-enable-timing THREADS
 says    = "classes miss their budget"
 needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef"]
 
+# Handshake proof: release 1.1's count-based reset exchange in place of the
+# four-phase one, bound to the check as release 1.1 connected it. The proof
+# needs nothing built.
+[[fault]]
+patch   = "tests/faults/count_exchange.patch"
+command = "make formal-handshake"
+says    = "status_capture_requested: counterexample"
+needs   = []
+
 # ----------------------------------------------------------------------------
 # Faults of the netlist simulations
 # ----------------------------------------------------------------------------
