@@ -21,7 +21,7 @@ SIGNOFF_OUT    := $(ROOT)/build/signoff
 # Function
 # -----------------------------------------------------------------------------
 
-.PHONY: bench test-model clocking clocking-faults metastability metastability-gates
+.PHONY: bench test-model clocking clocking-faults metastability outside-spec metastability-gates
 
 # Testbench on the RTL, every run
 bench:
@@ -45,7 +45,10 @@ clocking-faults:
 # Every bench run with synchronizer first stages that resolve late. The
 # sign-off command's bench may not bind into the design, so these run beside
 # it, over the seeds below. A run that fails must stand in signoff/pending
-# as metastability/RUN/seedN. METASTABILITY_ARGS adds plusargs.
+# as metastability/RUN/seedN. METASTABILITY_ARGS adds plusargs. The kit's
+# sequential models give the clock gate and latch cells that the RTL
+# instantiates.
+SEQ_MODELS          := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 METASTABILITY_SEEDS ?= 1 2 3 4 5 6 7 8
 METASTABILITY_ARGS  ?=
 metastability_run   = python3 $(ROOT)/tests/metastability/run.py \
@@ -56,6 +59,13 @@ metastability_run   = python3 $(ROOT)/tests/metastability/run.py \
 metastability:
 	$(metastability_run) --design design.json --model tb/dpoa_metastability.sv \
 	    --out $(ROOT)/build/metastability --key metastability $(METASTABILITY_ARGS)
+
+# The run of resets wholly inside capture, outside the sign-off bench's list:
+# a listed miss of the crossing buffer (design review, section 9, CB), whose
+# rows in signoff/pending it must keep failing
+outside-spec:
+	$(metastability_run) --design design.json --model tb/dpoa_metastability.sv --runs bypass_inside_capture \
+	    --out $(ROOT)/build/outside_spec --key metastability $(METASTABILITY_ARGS)
 
 # The same runs on the synthesized and the final netlist, with the model
 # bound into the kit's flop cells. Runs go four at a time on one thread each.
@@ -84,7 +94,7 @@ ci-function:
 ci-early: $(B)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch.def -j $(JOBS) --out $(SIGNOFF_OUT)/ci-early
 
-ci: test-model clocking clocking-faults metastability ci-function ci-place equiv ci-early eco-bench
+ci: test-model clocking clocking-faults metastability ci-function ci-place equiv ci-early
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -93,18 +103,24 @@ ci: test-model clocking clocking-faults metastability ci-function ci-place equiv
 .PHONY: signoff own-checks
 
 # The project's own scripts beside the sign-off command
-own-checks: scan-sim capture-sim capture-sim-timed reset-sim targets check-floorplan check-chains check-views \
-            exceptions scan-enable-proof scan-enable-timing metastability formal-handshake
+OWN_CHECKS := scan-sim capture-sim capture-sim-timed reset-sim \
+              targets check-floorplan check-chains check-views \
+              exceptions scan-enable-proof scan-enable-timing \
+              metastability outside-spec \
+              formal-handshake
 
-# A clean rebuild to GDS of release 1.1 and of the release 1.2 ECO on it, the
-# sign-off command on each, then the own scripts on each layout
+own-checks: $(OWN_CHECKS)
+
+# A clean rebuild of the layout to GDS and hand-off views, the sign-off
+# command, then the own scripts, which run whatever the verdict. The verdict
+# is kept in a file, because a recipe line that names make is run even by
+# make -n, and the sign-off command must not be.
 signoff:
-	rm -rf $(B) $(E)
+	rm -rf $(B) $(NETLIST_SIM_DIR)
 	$(MAKE) gds handoff
-	$(MAKE) eco-gds
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa; status=$$?; \
-	    signoff run $(ECO_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa_eco || status=1; \
-	    $(MAKE) own-checks && $(MAKE) eco-own-checks && exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/dpoa || touch $(B)/signoff.failed
+	$(MAKE) own-checks
+	test ! -e $(B)/signoff.failed
 
 # -----------------------------------------------------------------------------
 # Picture
@@ -122,7 +138,8 @@ picture: $(B)/$(DESIGN_TOP)_placed.png
 
 .PHONY: all clean
 
-all: test-model clocking bench place place-image handoff route-image targets eco-gds
+all: test-model clocking bench place place-image handoff route-image targets
 
 clean:
-	rm -rf $(ROOT)/build/dpoa $(ROOT)/build/dpoa_eco $(ROOT)/build/signoff $(ROOT)/build/clocking $(ROOT)/build/formal $(ROOT)/build/netlist_sim
+	rm -rf $(B) $(E) $(SIGNOFF_OUT) $(ROOT)/build/clocking $(ROOT)/build/formal $(NETLIST_SIM_DIR) \
+	    $(ROOT)/build/metastability $(ROOT)/build/metastability_gates

@@ -752,10 +752,12 @@ seeds 1 to 8 on the release 1.2 bench, and from the gate-level runs.
        instead of 1. Without the model the run passes with no cycle to
        spare.
      - fault (RTL)
-     - Open. The RTL is frozen for this release, so the run stays in as a
-       listed miss (``signoff/pending``, rows ``metastability`` and
-       ``eco-metastability``), for a later release. Section 8.1 traces the
-       lost toggle to its cycle and lists every case of the same cause.
+     - Release 1.3 left the run as a listed miss, since its RTL was frozen.
+       Section 8.1 traces the lost toggle to its cycle and lists every case
+       of the same cause. Release 2.0 fixes it with the reset exchange of
+       section 9, and the run passes at seeds 1 to 40. The release 1.2
+       bench and the netlists of release 1.1 keep their rows in
+       ``signoff/pending``.
      - ``make metastability``, registers run, seed 6
    * - M3
      - With every input bit that moved since the previous edge allowed to
@@ -778,6 +780,28 @@ seeds 1 to 8 on the release 1.2 bench, and from the gate-level runs.
        on the RTL, and ``make metastability-gates`` on the synthesized and
        final netlists with the model bound into the kit's flop cells.
      - ``make metastability``, ``make metastability-gates``
+   * - M5
+     - Reset_sweep run, link resets of release 2.0 in steps of the core
+       period: ``lnk_rst_n`` rose 4 ps before a link edge, the link took it
+       at that edge and sent its first block on time, and the lane checker,
+       which required one edge more for a pin within 20 ps of an edge,
+       failed.
+     - weakness (bench)
+     - The specification (section 2.4) allows either edge there. The checker
+       now takes the first block from the nominal edge on, and one edge
+       later only where the model holds the synchronizer's stage.
+     - reset_sweep run
+   * - M6
+     - The simulator reports a failed assertion of the design and runs on,
+       and ``make metastability`` judged only the bench's verdict, so a run
+       could pass with failed assertions that the sign-off bench counts as
+       a failure.
+     - weakness (method)
+     - The runner fails a run whose output holds a failed assertion. Seeds
+       1 to 8 of every run on the release 2.0 RTL were judged again, and
+       only the registers run failed, on the crossing buffer (section 9,
+       CB), in cases that now run apart.
+     - ``make metastability``
 
 8.1 Trace of M2
 ---------------
@@ -935,3 +959,502 @@ runs. A reset is 60 ns long unless stated.
        ``core_active`` would show the cleared pointer one link cycle before
        the reset state. This is the same cause outside M2 and is left for
        its own review.
+
+9. Reset exchange, release 2.0
+==============================
+
+Release 2.0 replaces the counted holds of section 8.1 with a reset exchange
+on each handshake pair (specification, section 2.4). Each end publishes a
+reset state and an echo, each through its own two-stage synchronizer, and
+neither end counts its own cycles to judge what the other end has seen. The
+changed plan was reviewed on a cycle model of one pair with late first
+stages and stoppable clocks, on a four-state model of power-up, and by the
+formal check of one pair, which has free stoppable clocks, free resets and
+free late resolutions at every first stage. The cases below were worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Case
+     - Method
+     - Outcome
+   * - Reset of either end alone, 60 ns, start swept over every phase of
+       a snapshot and a status transfer
+     - model, 1508 runs per pair and end
+     - pass
+   * - The same with a reset of one own cycle
+     - model, 1508 runs per pair and end
+     - pass
+   * - A second reset of the same or the other end 0 to 200 ns after a
+       first, covering every phase of the exchange and overlap in both
+       orders
+     - model, 9600 runs
+     - pass
+   * - 1 to 4 random resets per run (1 to 3 bypass edges, or 0.2 to 150 ns
+       pins), clock stops of up to 1.5 us, snapshot writes
+     - model, 2000 runs per pair
+     - pass
+   * - Scan state, pclk reset, fast clock parked, fast reset of 1 or 2
+       capture pulses, late hand-back
+     - model, 1000 runs per pair and pulse count
+     - fault H2
+   * - Core reset with no snapshot outstanding
+     - model, 300 runs per pair
+     - fault H1
+   * - Late resolution at each first stage against the margins of the
+       exchange
+     - by hand, and in every run
+     - fault H5 with route skew
+   * - Four-state power-up, resets and clocks from time zero
+     - four-state model, 480 phase pairs per pair
+     - pass, fault H3 with late pclk or a shorter fast reset
+   * - STATUS bits during a second 60 ns fast reset
+     - model, 600 runs per pair
+     - fault H4
+   * - An echo held low while its own end is in reset
+     - formal check
+     - fault F1
+   * - Every property of the pair from a random state after a power-up
+       reset of 2, 4 and 6 edges of each clock
+     - formal check
+     - faults F2 and F3, then every safety property proved with 4 and 6
+       edges, counterexamples with 2 (specification, section 2.4). The
+       three bounds of 24 ``pclk`` edges fail where the check lets the
+       fast clock run slower than ``pclk``
+
+The findings, their severity and their disposition are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - A resend only for an outstanding snapshot: a snapshot written before
+       a core reset is complete, so nothing is outstanding, and after the
+       reset the core runs on reset values while ``held_core`` holds the
+       snapshot.
+     - high
+     - The channel marks a resend at every edge at which it sees the domain
+       exchanging its reset, as release 1.1 did. The resend carries the held
+       words unchanged and raises no SNAPSHOT_DONE.
+     - formal check (cover of a snapshot taken after a fast reset), bench
+       runs resets and reset_sweep
+   * - H2
+     - Scan state, then a fast reset of one or two capture pulses: a stale
+       echo in the synchronizer completes the exchange at once, and the
+       toggles are cleared while pclk does not mask. pclk then takes a
+       status request and a snapshot acknowledge tagged as a clear.
+     - medium
+     - An echo counts only once it is seen at three edges in a row, and
+       these are forced low in reset. Reception is masked in reset and for
+       four own edges after it. The specification also requires every
+       domain to be reset in functional mode after the test modes.
+     - formal check, ``make metastability`` (registers run)
+   * - H3
+     - Four-state power-up with the fast reset released before pclk has
+       entered reset: the loop of state, synchronizer and echo keeps an
+       unknown value.
+     - medium
+     - No level of the loop is forced (F1, F3). In the RTL the reset
+       branch takes an unknown echo as low, so a four-state simulation
+       leaves every register known whatever the order of the releases. A
+       netlist simulation from unknown storage cannot resolve the loop and
+       shows ``STATUS`` bit 0 unknown (register file alone, run beside this
+       review). Open for the netlist four-state run.
+     - four-state RTL run of power-up, ``make reset-sim`` (RTL part)
+   * - H4
+     - ``STATUS`` bit 0 reads 0 through a whole second 60 ns core reset,
+       because the state is owed and rises only after the reset.
+     - low
+     - Bits 0 and 1 are defined as "reset exchange in progress" (interface,
+       sections 4.2 and 4.4).
+     - bench runs resets and reset_sweep
+   * - H5
+     - The toggle path longer than the state path by one launch cycle: the
+       cleared toggle arrives after the receiver's mask has ended.
+     - medium
+     - The state falls only once the clear has held for two cycles, so the
+       toggles lead the fall by two sender cycles and one cycle of route
+       skew stays covered. No constraint is added.
+     - formal check (the model has no skew), specification, section 2.5
+   * - F1
+     - An echo forced low in reset: the peer reads it as the end of its
+       exchange, raises a new state, and takes an echo of its previous
+       state as the answer to the new one (33-step counterexample).
+     - high
+     - The echo is never forced.
+     - formal check
+   * - F2
+     - The echo fell one edge after the peer's state was seen to fall, but
+       the mask lasts two edges more. With the receiver's clock stopped in
+       between, the sender sends into the mask and the request is lost.
+     - high
+     - The echo is the mask register itself, so it falls only once the
+       mask has ended.
+     - formal check
+   * - F3
+     - Every forced level tried to give the loop a known power-up value
+       broke the order in a counterexample: the echo held low while both
+       ends are in reset (a stale view of the peer's reset after a clock
+       stop), the echo held high in reset and in the flush (its fall read
+       as an answer), the state set in reset and lowered again when the
+       echo was not fresh (the peer caught the short state and answered it
+       late), and the state withdrawn while the peer is seen in reset.
+     - high
+     - None of them is used. See H3 for what this leaves open.
+     - formal check
+   * - M2
+     - Section 8.1.
+     - fault (RTL)
+     - The exchange of this section. Every check of the registers run
+       passes at seeds 1 to 40, the one on ``BAD_PACKET_COUNT`` after the
+       capture test included (section 9.1).
+     - ``make metastability`` (registers run, seeds 1 to 40)
+   * - CB
+     - The crossing buffer's pointer hold (last row of section 8.1). A core
+       reset through the test bypass, wholly inside capture with the link
+       tree given no pulse: the write side clears its pointer after three
+       pulses, the link never sees ``core_active`` fall, and after the exit
+       it takes the cleared write pointer against its old read pointer. The
+       read level passes 128 and the crossing buffer's own assertion on it
+       fails (bench run bypass_inside_capture, section 9.1).
+     - fault (RTL)
+     - Open. The register file's exchange does not carry over as it stands:
+       the read side must also clear its own pointer, after a block under
+       way, before it answers, so the buffer needs an exchange whose echo
+       waits for that clear. Until then the specification requires a
+       functional reset of every domain after the test modes (section 10),
+       which puts this case outside it, and the crossing buffer keeps its
+       own terms in the minimum reset length (section 2.5).
+     - bench run bypass_inside_capture, kept out of the sign-off bench's
+       list, its misses in ``signoff/pending``
+
+9.1 Testbench cases
+-------------------
+
+The testbench places one-sided resets against the transfers of both pairs.
+It already has the twelve runs that the sign-off command allows, so each set
+of cases ends an existing run, after everything that the run checked before.
+The core and link resets wholly inside capture form a run of their own,
+bypass_inside_capture, which is not in the sign-off bench's list. The
+specification asks for a functional reset of every domain after the test
+modes, and the crossing buffer does not come through these cases (CB), so
+the run stands as a listed miss. ``make metastability`` runs it when its run
+list names it. Every reset is held for exactly 60 ns, except those through
+the test bypass, which act at capture pulses or ``scan_clk`` edges. The sets
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 40 14
+
+   * - Run
+     - Cases
+     - Placement
+     - Starts
+   * - reset_sweep
+     - A core, link or pclk reset into a snapshot transfer, which runs on
+       both channels at once
+     - From the pclk edge that completes the SNAPSHOT write, at every core
+       period (1.176 ns, shorter than the link period) over 52 ns, which
+       spans the request and the acknowledge of both channels
+     - 45 for each reset
+   * - resets
+     - The same resets into a core status transfer
+     - From the rise of ``irq`` after a DISCARD event, at every core period
+       over 58 ns. The transfers of a channel follow each other at the pclk
+       rate, so the event places the next one inside the window.
+     - 50 for each reset
+   * - resets
+     - The same resets into a link status transfer
+     - As above, at every link period (1.6 ns), after a LINK_UNDERFLOW
+       event that a held core clock gives
+     - 37 for each reset
+   * - registers
+     - After the capture test, a reset of each domain alone through the
+       test bypass, the other fast tree given no pulse, started with every
+       clock running, and for pclk also wholly inside capture
+     - pclk held for 0, 1, 2, 3, 5 or 9 cycles from the exit of the test
+       modes, so that its switch hands the tree back that late
+     - 24
+   * - bypass_inside_capture
+     - A core or link reset wholly inside capture, as above
+     - As above
+     - 12
+
+After each reset, once every clock runs, the run checks the outcome below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Shows
+   * - SNAPSHOT busy bits and STATUS bits 0 and 1 clear
+     - No exchange or transfer left waiting
+   * - Fill target of stream 0 and MVID of stream 2 from the last snapshot.
+       After a pclk reset into a snapshot transfer, from either snapshot,
+       but both from the same one.
+     - The core took the snapshot sent again, and no snapshot of cleared
+       held words
+   * - The lanes scrambled as the last snapshot says, 200 ns after the busy
+       bits clear
+     - The link took the snapshot sent again
+   * - ``IRQ_STATUS`` holds no event, and SNAPSHOT_DONE only where a
+       SNAPSHOT write was under way
+     - No false status capture, event or acknowledge
+   * - ``BAD_PACKET_COUNT`` up by exactly the 1 to 3 bad packets sent after
+       the reset (from 0 after a core reset), with their event reported
+       once
+     - The core status path counts again
+   * - ``LINK_IDLE_COUNT`` equal to the idle blocks on the lanes once they
+       stand still. Where the lanes were not followed (bypass resets of the
+       core and pclk, with the link stopped in capture), a held core clock
+       must raise the count and set LINK_UNDERFLOW.
+     - The link status path counts again
+
+Each check was seen to fail on a bad input, as the table below shows. The
+faults in RTL copies act only from the start of the new cases, so that the
+earlier checks of the run do not end it first. The copies are not kept. The
+runs on the release 1.1 handshake were made while the resets wholly inside
+capture were still part of the registers run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Check
+     - Bad input
+     - Run, model seed
+   * - Busy bits
+     - RTL copy whose channel never sends the snapshot again
+     - reset_sweep, 1
+   * - STATUS bits
+     - RTL copy whose STATUS bit 0 stays set once set
+     - resets, 1
+   * - Fill target and MVID
+     - Release 1.1 handshake, core reset inside capture
+     - registers, 1
+   * - No event from the reset
+     - RTL copy in which a resend raises SNAPSHOT_DONE. Release 1.1
+       handshake, pclk reset into capture, pclk 2 cycles late (a
+       BAD_PACKET event with no bad packet).
+     - resets, 1; registers, 1
+   * - ``BAD_PACKET_COUNT`` and its event
+     - Release 1.1 handshake, core reset into capture, pclk 3 cycles late,
+       which is M2 without the model
+     - registers, 1 and 2
+   * - Event reported once
+     - RTL copy in which a resend raises SNAPSHOT_DONE
+     - resets, 1
+   * - Idle blocks come to an end
+     - RTL copy whose link never again finds a block ready
+     - resets, 1
+   * - ``LINK_IDLE_COUNT`` against the lanes
+     - RTL copy whose link reset keeps the idle count. Release 1.1
+       handshake, link reset into capture, pclk 5 cycles late.
+     - resets, 1; registers, 1
+   * - ``LINK_IDLE_COUNT`` and LINK_UNDERFLOW after a core clock hold
+     - RTL copy whose link agent stops sending status
+     - registers, 1
+   * - Either snapshot after a pclk reset
+     - RTL copy whose agents take a snapshot edge while pclk is in reset
+     - reset_sweep, 1
+   * - ``irq`` rises after the placing event
+     - RTL copy with ``irq`` held low
+     - resets, 1
+   * - Scrambling on the lanes
+     - Release 1.1 handshake, link reset inside capture
+     - registers, 1
+
+The results with the late-resolution model are given below, from
+``make metastability`` with the runner's run list on commit ``f5ad693``,
+and for release 1.1 the same bench on a copy of its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Run
+     - Release 1.1 handshake, seeds 1 to 8
+     - Release 2.0, seeds 1 to 40
+   * - reset_sweep
+     - 8 of 8 pass
+     - 40 of 40 pass
+   * - resets
+     - 8 of 8 pass
+     - 40 of 40 pass
+   * - registers
+     - 0 of 8 pass. At seed 6 the capture test fails as M2. At the other
+       seeds status stops, or ``LINK_IDLE_COUNT`` stays at its value from
+       before the reset, after a core, link or pclk reset through the
+       bypass with pclk 0 to 9 cycles late.
+     - 40 of 40 pass
+   * - bypass_inside_capture
+     - 0 of 8 pass. The core runs on a cleared configuration after its
+       reset, and the crossing buffer's assertions fail.
+     - 0 of 40 pass. Every check of the bench passes, and the crossing
+       buffer's and the framer's level assertions fail at every seed (CB),
+       as in the sign-off bench without the model.
+
+The new cases lengthen the registers run from 43 us to 106 us of simulated
+time, resets from 30 us to 304 us and reset_sweep from 125 us to 252 us, and
+bypass_inside_capture takes 32 us. In the sign-off bench on the same commit
+the longest of them, reset_sweep, takes 3.0 s.
+
+9.2 Mutants of release 2.0
+--------------------------
+
+The mutant check of the sign-off command ran on commit ``017cb85``, with the
+bench of section 9.1 and the RTL of release 2.0, and gave the same result as
+on ``d7112cc``, before bypass_inside_capture left the bench's list. It caught
+27 of 30 mutants over all modules and 19 of 20 in control logic, and set 20
+aside by its rule for RAM pins and scan mode. The runs reached 99.3 % of the
+RTL's lines and 98.9 % of its branches. The four survivors are listed
+below by their number in the command's draw. Mutants 14, 15 and 98 are
+mutants 13, 14 and 97 of section 4 under new numbers, and their reasons still
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 55
+
+   * - Mutant
+     - Change
+     - Test, or why no port shows it
+   * - 1
+     - The link channel takes a status request edge while its exchange
+       masks it.
+     - None in the mutant check. With every first stage on time, the only
+       edge that reaches the channel while it masks is the link agent's
+       cleared request. Its events are cleared with it and its words are
+       those of the last status word, which pclk already holds, and the
+       acknowledge that the channel returns reaches the agent before the
+       echo that lets it send again, so the agent drops it as a stray edge.
+       Only a late first stage on that acknowledge puts it after the next
+       request. With the late-resolution model, the resets and reset_sweep
+       runs catch it (an RTL copy with the change failed at seeds 4 and 2
+       of 1 to 4, with ``LINK_IDLE_COUNT`` left at its value from before a
+       link reset and ``irq`` never rising), and the design's assertions
+       ``edges_taken_only_unmasked`` and ``acknowledge_only_when_busy``
+       fail in every run with link resets. The mutant check runs with
+       neither.
+   * - 14
+     - The first stage of the link agent's status acknowledge synchronizer
+       is inverted.
+     - None, as for mutant 13 of section 4. The agent also ignores edges in
+       reset and for four of its edges after it, which covers the cycles
+       after power-up in which the inverted copy differs.
+   * - 15
+     - The read clock of the low crossing-buffer macro is inverted.
+     - None, as for mutant 14 of section 4.
+   * - 98
+     - Bit 1 of the core reset age in the crossing buffer is inverted, so
+       the write pointer clears at the second edge of a core reset instead
+       of the fourth.
+     - None, as for mutant 97 of section 4. The bypass resets of section
+       9.1 hold the core in reset for four capture pulses, after which both
+       versions have cleared the pointer.
+
+10. Start of the reset exchange in gate-level runs
+==================================================
+
+Release 2.0 replaces the counted reset holds with a four-phase reset
+exchange at each end of a handshake pair. The loop of the exchange (the
+reset state, the peer's state synchronizer, the peer's echo register, the
+echo synchronizer and back to the reset state) has no reset, because every
+forced level that was tried breaks the exchange's formal check. The check
+proves the exchange from any start state under its start-up rule (model
+checking, section 7.1), so silicon may power up the loop at any value.
+
+In the RTL the reset branch reads ``if (echo) ... else reset_state <= 1``,
+so a four-state simulation takes the announcing branch and the loop comes
+out known. In the netlist the same logic is a multiplexer, the loop stays
+unknown, and STATUS bits 0 and 1, the status captures and the counters
+behind them read X. The netlist runs of ``make reset-sim`` and
+``make metastability-gates`` therefore start the loop from seeded values,
+as silicon powers up, and every other register still starts unknown.
+
+10.1 Registers and rule
+-----------------------
+
+``tests/netlist/exchange_start.py`` finds the loop's flops in the netlist by
+name and writes a module that is bound into the block. The following
+registers of every exchange end are drawn.
+
+==========================  ==================================================
+Register                    Part of the loop
+==========================  ==================================================
+``reset_state``, ``owed``   state and the announcement owed to a high echo
+``u_state_sync`` stages     the peer's state, first and second stage
+``peer_in_reset_delayed``   delayed copy of the peer's state
+``peer_masked``             the echo, which reads both copies above
+``u_echo_sync`` stages      the peer's echo, first and second stage
+==========================  ==================================================
+
+Each cell's data input is forced to a value drawn from the run's seed
+(``+metastability_seed`` where it is given), so the cell takes it at its
+first clean rising edge. The force is held until every loop cell has taken
+its value and the end's own flush register (``since_reset``) is known, and
+is then released. Each end's reset is synchronized and is unknown for its
+first edges, and the pclk ends see their clock later than the others. A
+release before that point lets an unknown reset or an unknown peer spoil
+the loop again. The run fails if a name is missing (the module does not
+elaborate), if the netlist lacks an exchange or one of its registers (the
+script stops), if a cell does not show its value at the release, if an end
+is released after its flush, or if a loop is still held at the end.
+
+The RTL runs, the sign-off command's gate-level run (two states, random
+start) and the scan benches need none of this and do not include it.
+
+10.2 Results
+------------
+
+The table lists the runs of the synthesized netlist with the start of
+commit eb7c897.
+
+============================================  ============  ========================================================
+Run                                           Result        Notes
+============================================  ============  ========================================================
+``make reset-sim``, seed 1                    fail          lanes X from 79 ns (section 10.3)
+Reset bench on the netlist, seeds 2 to 16     pass          STATUS, captures and counters known
+Seed 1, power-up reset of 100 ns              pass          scratch copy of the bench, also seeds 4, 5, 15, 17, 18
+``reset_ready_unknown.patch``, synthesized    caught        ``check failed: apb_ready``, RTL and netlist
+Fault ``exchange-incomplete``, seed 1         caught        0x048 reads ``0000xxxx``
+The same list, seeds 2 and 4                  caught        STATUS (0x020) reads ``0000000X``
+Registers run, ``metastability-gates``        pass          seed 1, 153 s on one core, 14208 late resolutions
+============================================  ============  ========================================================
+
+The fault ``exchange-incomplete`` (in ``make netlist-sim-faults``) leaves
+the eight loop registers of the core channel's end out of the list. A
+single register left out is not a dependable fault, because its held
+neighbours make it known at its next edge. Four such lists at seeds 2 to 4
+failed at seed 2 with the lanes X of section 10.3, and only the core
+channel's ``reset_state`` failed once more (seed 3, 0x048 unknown).
+
+10.3 Open items
+---------------
+
+``make reset-sim`` failed at its default seed while its power-up reset
+was the minimum length of 60 ns. The pclk ends first see a clean edge at
+28 ns and their own reset at about 48 ns, so the pclk domain had fewer than
+the six edges in reset that the start-up rule of the formal check needs.
+With the drawn start, the link channel held its announcement owed to a high
+echo, and its toggles were still unknown when the link agent's flush ended.
+The agent then took an unknown request and the lanes read X. The
+specification (section 2.5) now gives the start-up length as 100 ns, which
+the testbench already applied, and the reset simulation holds its power-up
+reset for that length. Later resets keep the 60 ns minimum.
+
+The registers run now passes on the synthesized netlist, where
+``signoff/pending`` still lists it as a miss of release 1.1 (M2), so
+``make metastability-gates`` reports the row as passing. Only seed 1 was
+run, and the row is left to be closed with the other seeds. The final
+netlist was not run. Its loop flops may be scan cells, which the
+script accepts (``SDFHx1`` to ``SDFHx4``), and any other cell stops it.

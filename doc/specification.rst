@@ -36,11 +36,12 @@ Crossing buffer                 128 x 128 bits, two clocks
 Memories                        12 macros (8 x 256x64, 2 x 256x32, 2 x 128x64)
 =============================== =================================================
 
-This document describes release 1.2, in which the twelve event counters stop
-at 0xFFFF and ``VERSION`` reads revision 1. In releases 1.0 and 1.1 the
-counters wrap and ``VERSION`` reads revision 0. Nothing else that software or
-the ports can see differs between the releases (Gubbion-DPOA interface,
-section 4.5).
+This document describes release 2.0, in which ``VERSION`` reads version 2,
+revision 0. It keeps the counters of release 1.2, which stop at 0xFFFF, and
+replaces the counted reset holds of the register-file handshakes with a reset
+exchange (section 2.4). The ``STATUS`` bits of the core and link domains then
+tell that a reset exchange is in progress. The releases are compared in the
+Gubbion-DPOA interface, section 4.5.
 
 2. Clocks, modes and resets
 ===========================
@@ -161,48 +162,138 @@ crossing it owns.
 Reset alone     Outcome
 =============== ================================================================
 core_rst_n      Ingress, rings, rate loop, scheduler and framer are cleared. The
-                link sends idle blocks and resets its read pointer. On release,
-                the register file sends the last configuration snapshot again,
-                and the framer starts a new MTP at slot 0 with MTP count 0.
+                link sends idle blocks and resets its read pointer. Once the
+                reset exchange of the core pair has ended, the register file
+                sends the last configuration snapshot again, and the framer
+                starts a new MTP at slot 0 with MTP count 0.
 lnk_rst_n       The link is cleared and its lanes carry zeros. The framer stops,
                 flushes the crossing buffer and restarts at slot 0 of a new MTP
-                once the link leaves reset. The register file then sends the
-                last link snapshot again.
+                once the link leaves reset. Once the reset exchange of the
+                link pair has ended, the register file sends the last link
+                snapshot again.
 apb_rst_n       Registers return to their reset values. The core and link
                 domains keep running on their last snapshot, and no snapshot,
                 status transfer or interrupt event is created by the reset.
 =============== ================================================================
 
-Every handshake between domains carries the reset state of both of its ends
-through synchronizers. A sender keeps its toggle and held words unchanged
-until its asserted reset state has crossed to the receiver, and clears them
-only then. A receiver ignores toggles while it sees the sender in reset and
-takes the sender's toggle as its reference copy again when the sender leaves
-reset. So a one-sided reset never looks like a request, an acknowledge or an
-interrupt event.
+The register file talks to the core and link domains through two handshake
+pairs, core and pclk, and link and pclk. Each pair carries the snapshot toward
+the fast domain and the status words toward pclk, each with a request toggle
+and an acknowledge toggle (interface, section 4.4). The two ends of a pair
+tell each other of their resets through a reset exchange, in which each end
+drives two levels to the other end, each through its own two-stage
+synchronizer. The levels are set and cleared as follows.
+
+========= ========================================= ==============================
+Level     Set                                       Cleared
+========= ========================================= ==============================
+State     in reset, once the echo from the other    out of reset, once the echo
+          end is low                                has been seen high at three
+                                                    edges in a row and the end's
+                                                    toggles have been clear for
+                                                    two cycles
+Echo      one edge after the other end's state is   two edges after that state is
+          seen set                                  seen clear
+========= ========================================= ==============================
+
+A reset that comes while the echo of the previous exchange is still high is
+remembered, and the state is set once that echo falls, also when the reset has
+ended by then. Neither level is forced by a reset, because the other end would
+read a forced level as an answer that it was not given. An end clears its
+toggles, and the pclk end the held snapshot words of its pair, while its state
+is set and the echo has been seen high at three edges in a row. The other end
+has then seen the state and ignores the cleared toggles. Nothing in the
+exchange counts cycles, so it holds however long either clock is stopped and
+however short the reset, and every reset of one end is seen by the other end
+once both clocks run.
+
+An end ignores the other end's toggle edges, and only keeps its copy of each
+toggle up to date, in these cases:
+
+* while it is in reset and for four of its edges after the release, so that
+  every synchronizer holds a value sampled after the release;
+* while its own state is set or remembered;
+* while it sees the other end's state set, and for two edges after it sees
+  it clear.
+
+The two edges cover a cleared toggle that resolves late at its first stage
+and up to one sender cycle of route skew between the toggle and the state,
+because the sender clears its toggles two of its own cycles before its state
+falls. The echo is the register that holds these two edges, so it falls only
+once the mask has ended. An end sends a request only when it takes edges and
+the echo of its own state is low, that is once the other end has seen it
+leave reset and no longer masks it.
+
+A sender that sees the other end's state set drops the transfer in flight.
+The core and link ends return the event flags of a dropped status transfer to
+their unsent flags. The pclk end marks the last snapshot to be sent again at
+every edge at which it sees the core or link state set, whether or not a
+snapshot is in flight, and sends it unchanged once the exchange has ended,
+without raising SNAPSHOT_DONE.
+
+Once both ends of a pair are out of reset and both clocks run, the exchange
+ends and the transfers resume within the bounds below. Each bound counts a late
+resolution at every first stage, and a fast domain's cycles at 850 MHz (core)
+or 625 MHz (link).
+
+========================================================== ==================
+Event                                                      Bound
+========================================================== ==================
+A status request, from its toggle to its capture in pclk   4 ``pclk`` cycles
+The first status word after a core or link reset, to its   15 ``pclk`` cycles
+capture in pclk
+The snapshot sent again after a core or link reset, to its 12 ``pclk`` cycles
+load in the domain
+Its acknowledge, to its capture in pclk                    16 ``pclk`` cycles
+The first status word after a pclk reset, to its capture   14 ``pclk`` cycles
+in pclk
+========================================================== ==================
+
+The bounds after a reset count from the later of the release of that reset in
+its domain and the rise of its state. The state rises at the first edge of
+the reset, or, where the reset comes while the previous exchange is ending,
+once the echo of that exchange has fallen. Each bound is the sum of the
+synchronizer, echo and flush delays of one exchange and one transfer, with
+the fast domain's cycles rounded up to whole ``pclk`` cycles.
+
+At power-up the three resets must be asserted together, with every clock
+running, until each domain has had six edges of its tree in reset, so that
+every synchronizer of the exchanges holds a sampled value. With the
+clock switches' hand-over and the reset synchronizers, pins held low for
+100 ns from power-up give the pclk domain at least six edges in reset, and
+the fast domains many more, so 100 ns is the start-up length. The 60 ns
+minimum below holds for every reset after start-up. After the test
+modes every domain must be reset in ``func`` before its handshakes are used,
+because the scan chains leave the exchange registers in any state (section 10).
 
 2.5 Minimum reset length
 ------------------------
 
-Each reset must be held long enough for its synchronizer, for its reset state
-to cross to the slowest receiver, and for the sender hold time above. The
-slowest receiver is the pclk domain, which needs up to three ``pclk`` cycles
-(30 ns) to see a change through its two-stage synchronizer. The hold runs while
-the reset state crosses, so the two terms overlap and the longer one counts.
+A reset must be held long enough for its synchronizer and for the crossing
+buffer, whose two sides still clear their pointers a fixed number of cycles
+into a reset (section 8.1). The register-file handshakes add no term, since a
+state set at the first edge of a reset stays set until it is echoed. The
+crossing buffer needs the reset state of one side to reach the other fast
+domain, which takes up to three of its cycles, and the pointer of the side in
+reset to be held for three cycles and then cleared.
 
 =========== ========================================================== ========
 Reset       Terms                                                      Need
 =========== ========================================================== ========
-core_rst_n  4 core cycles (synchronizer) + max(30 ns crossing, 32 core 42 ns
-            cycles hold) + 4 core cycles margin
-lnk_rst_n   4 link cycles + max(30 ns, 24 link cycles) + 4 link cycles 51 ns
-apb_rst_n   3 pclk cycles (synchronizer) + 2 pclk cycles hold          50 ns
+core_rst_n  4 core cycles (synchronizer) + max(4 core cycles pointer   14.2 ns
+            hold and clear, 3 link cycles crossing) + 4 core cycles
+            margin
+lnk_rst_n   4 link cycles + max(4 link cycles, 3 core cycles) + 4 link 19.2 ns
+            cycles margin
+apb_rst_n   3 ``pclk`` cycles (synchronizer) + 1 ``pclk`` cycle margin 40 ns
 =========== ========================================================== ========
 
-The minimum length of every reset is set to 60 ns, which covers all three with
-every clock running. The testbench applies each reset at exactly this length.
-A domain whose clock is stopped cannot enter reset, because the assertion is
-synchronized (section 9.4 says how the register file copes).
+The minimum length of every reset stays 60 ns, which covers all three, also
+while another domain's clock is stopped. Releases 1.0 to 1.3 needed the
+counted holds of the register file as well, which for ``core_rst_n`` came to
+40 core cycles (47.1 ns). A domain whose clock is stopped cannot enter reset,
+because the assertion is synchronized. Its reset is seen by the other end of
+each pair once its clock runs again.
 
 3. Ingress
 ==========
@@ -552,7 +643,10 @@ would switch the trees in shift.
 
 In shift the output ports carry scan data and the reset pins have no effect.
 What the ports show in shift and capture, and how the resets act there, is
-specified in the Gubbion-DPOA interface, section 7.
+specified in the Gubbion-DPOA interface, section 7. The chains run through the
+registers of the reset exchanges (section 2.4), so after the test modes every
+domain must be reset in ``func``, with its clock running, before its
+handshakes are used.
 
 11. Performance
 ===============
@@ -677,29 +771,147 @@ Each tree starts at its controller, which the clock-tree stage moves to the
 centre of the domain's sinks, together with the switch's output gate. The
 trees are built of SLVT buffers (x4 to x16) for at most 40 ps of skew and
 60 ps of slew, estimated with the resistance of M5. Every net above the
-last level keeps double spacing on M4 to M7. The SRAM clock pins are taken
-off the tree while it is built and then hung each on its own buffer, fed
-from the tree net that clocks the pin 15 to 40 ps ahead of the registers'
-mean at SS. This buys hold at the macro inputs out of their setup slack. The lead
-is measured after placement, and where the wire to the macro has taken it
-out of that range, the nearest sources are tried in turn with two buffer
-sizes, each measured.
+last level keeps double spacing on M4 to M7. The registers that the West
+inputs reach are clocked apart, on a branch of the core tree of their own
+(section 12.6).
+
+The SRAM clock pins are taken off the tree while it is built. Each is then
+driven by a buffer of its own at the pin, which a tap buffer of its own
+drives from beside the tree net that clocks the pin 15 to 40 ps ahead of
+the registers' mean at SS. This buys hold at the macro inputs out of their
+setup slack. The tap carries the wire to the macro, so no tree buffer
+drives an SRAM clock buffer or its wire, and the registers on a tree buffer
+keep their arrival. In release 1.1 two SRAM clock buffers hung on one small
+tree buffer, whose gated branch then arrived 14 ps late. The lead is
+measured after placement, and where the wire to the macro has taken it out
+of that range, the nearest sources are tried in turn with two tap sizes,
+each measured.
 
 The router balances its side of the synchronous ingress to the core tree's
 mean arrival. The core tree is therefore padded, on the functional leg
 between the core_clk pin and the controller, up to an insertion delay of
-350 ps at SS, with pads of about 20 ps each. The scan_clk leg and the other
-trees keep their own delay. The limits are 350 +/- 25 ps for core_clk at SS
-and at most 350 ps for lnk_clk and pclk, with at most 80 ps of skew in any
-domain.
+350 ps at SS, with pads of about 20 ps each. The mean counts every sink of
+the domain, the West branch included. The scan_clk leg and the other trees
+keep their own delay. The limits are 350 +/- 25 ps for core_clk at SS and
+at most 350 ps for lnk_clk and pclk, with at most 80 ps of skew in any
+domain at every corner and mode. The West branch is left out of the core
+skew and judged by its own spread and lead (section 12.6).
 
-12.6 Routing and repair
+12.6 West-port branch
+---------------------
+
+The router launches the West inputs from registers balanced to the core
+tree's mean arrival M. The constraints charge the 25 ps insertion window to
+these ports, so an input may change from 25 ps before that edge (the
+specified 0 ps less the window) up to 495 ps after it. At the registers
+that capture them, the shortest port path is a port buffer and the skid
+entry's multiplexer. Clocked at the mean, those registers miss hold at FF,
+and release 1.1 padded their inputs with 423 delay cells.
+
+The registers that the West inputs reach in one stage (360 in release 2.0:
+both skid entries, their valid bits and write pointer, and ``ing_ready``'s
+register) therefore hang on a branch that leaves the core tree at its root,
+beside the switch's output gate. They are clocked X ahead of the mean. With
+5 % derates, the input is launched from the reference register's early
+arrival 0.95 M and captured at the late arrival 1.05 (M - X), so it meets
+hold with a margin m when
+
+.. code-block:: text
+
+   0.95 M - 25 + d_min >= 1.05 (M - X) + t_hold + u_hold + m
+   X >= (0.1 M + 25 + t_hold + u_hold + m - d_min) / 1.05
+
+The figures at FF are given below, from run 43.
+
+===================================== ========== ==========================================
+Term                                  Value      Source
+===================================== ========== ==========================================
+M, core insertion at FF               211 ps     ``make targets``
+t_hold, scan flop D at FF             8 ps       cell library
+u_hold, hold uncertainty              10 ps      section 2.1
+m, routed hold margin                 8 ps       section 12.8
+d_min, port buffer and entry mux      28 ps      shortest West input path at FF
+X, least lead                         42.0 ps    the formula
+Reference register and branch spread  +8 ps      about 5 ps and half of 6 to 12 ps
+Lead chosen at FF                     50 ps      pads of 15 ps, judged at 42 to 65 ps
+===================================== ========== ==========================================
+
+The 470 ps input budget bounds the lead from above. At SS the branch's lead
+is about 1.75 times that at FF (81 ps in run 43), and the West inputs, with
+the registers at the mean, kept at least 205 ps of setup slack (run 38), so a lead
+up to about 110 ps at FF keeps their setup. The paths from the branch's
+registers into the second ingress stage lose the lead in hold. Clocked at
+the mean they kept 36 to 85 ps at FF (run 38), so no lead clears both sides, and
+those paths take the delay cells instead of the inputs. Inside the block
+they are timed flat on extracted routes, while the inputs' hold rests on
+the router's side of the boundary. A lead beyond the least one only moves
+cells from the inputs to those paths: at 53.5 ps (run 42) the inputs took
+54 delay cells and the paths out of the registers 346, at 46.2 ps (run 43)
+68 and 290, so the lead is chosen at the least one with its allowances.
+
+The branch's buffers are built by the tree builder under its own root
+buffer, and pads on the branch trunk set the lead at FF within half a pad
+of 50 ps. Its registers are judged by their own spread (at most 80 ps) and
+their lead on the core mean at FF (42 to 65 ps) at every mode. They lie
+more than 5 % of the period from the mean at SS, beyond the sign-off
+command's bound for port registers, so the sign-off configuration lists
+them as registers clocked apart for pin timing. At most 100 delay cells may
+stand on the West inputs.
+
+12.7 Spare cells
+----------------
+
+Spare cells for a metal-only ECO stand in small groups on a grid over the
+core. Each group holds the kinds that an ECO of this block uses. Release
+1.2's patch was 193 OR2, 60 OR3 to OR5, 18 inverters and 7 others
+(AO221, MAJ, NOR2, AO32), and a counter or adder change also takes XOR,
+AND, NAND and AOI or OAI gates, buffers and a flop. The group is given
+below.
+
+================== ===== ===========================================================
+Cell               Count Use
+================== ===== ===========================================================
+SDFHx1             1     a flop, a scan flop as every other but kept off the chains
+OR2x2              3     the commonest gate of release 1.2's patch
+OR4x1              1     wide OR, also OR3 with an input tied
+INVx1              2
+BUFx2              1     a repeater for a long ECO net
+AND2x2, NAND2x1    1, 1
+NOR2x1, XOR2x1     1, 1  adder sums and carries
+AOI21x1, OAI21x1   1, 1
+TIELOx1            1     holds every input of the group
+================== ===== ===========================================================
+
+The 42 groups (630 cells, 1.24 % of the placed cells in run 43) stand on a grid
+of 6 columns by 7 rows, at a pitch of 28.3 x 25.3 um, one at the centre of
+each grid cell. A grid point that falls on a macro or its halo moves
+straight out, in whichever direction is shortest, to 1 um beyond the
+halo. The grid is the coarsest of those tried that keeps every point of
+the core, the SRAMs included, within 25 um of a group's centre: the centre
+of the abutting columns of streams 1 and 2 is 19 to 20 um from the groups
+in channels A and B, and the rows of groups are 25.3 um apart along them.
+A 6 by 6 grid left a point under those columns 25.0 um from every group
+(run 41).
+
+Every input of a group is tied low by its own tie cell, the flop's clock
+pin aside, which hangs on the core tree so that an ECO flop finds its clock
+built. The gates and tie cells are kept from repair (dont_touch), and the
+flop is left free, since the tree builder must move its clock pin to a
+leaf. The spare flops stay off the scan chains with SI and SE tied low, and
+the shift constraints leave them out of the scan cells whose D inputs they
+cut. The groups are created after global placement, legalized with the
+logic, and then held where they landed. ``make targets`` counts them apart
+from the function's cells and checks their reach, and the floorplan check
+checks that their flops stay off the chains.
+
+12.8 Routing and repair
 -----------------------
 
 Setup, slew and capacitance are repaired after the tree and again after
 global routing, and hold with a margin of 15 ps at both corners, for which
-the kit's delay cells are freed. The final layout holds at most 1,500 hold
-cells, which make targets counts by the class of path that each one pads.
+the kit's delay cells are freed. The final layout holds at most 1,109 hold
+cells, as many as release 1.1, and at most 100 on the West inputs, which
+make targets counts by the class of path that each one pads.
 Global
 routing must end with no gcell edge over its capacity. After detailed
 routing the block is extracted, and an ECO stage first takes out the hold
@@ -709,7 +921,7 @@ what remains at both corners, with a hold margin of 8 ps. Each of its edits
 legalizes only new and resized cells and reroutes only the nets that they
 touch.
 
-12.7 Functional ECO of release 1.2
+12.9 Functional ECO of release 1.2
 ----------------------------------
 
 Release 1.2 keeps the layout of release 1.1 and adds the logic of its

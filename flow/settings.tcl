@@ -7,7 +7,8 @@
 # Session
 # -----------------------------------------------------------------------------
 
-set THREADS            8
+# Thread count from make, so that runs repeat on the cores given
+set THREADS            [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set PLATFORM_DIR       $::env(PLATFORM_DIR)
 set TECH_LEF           $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
 set SITE               asap7sc7p5t
@@ -147,6 +148,27 @@ set SCAN_IN            scan_in
 set SCAN_OUT           scan_out
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Groups for a metal-only ECO on a grid of columns by rows over the core. A
+# grid point on a macro or its halo moves straight out to the nearest free
+# place. Each group holds the kinds that release 1.2's patch used, a scan
+# flop that stays off the chains, and the tie cell that holds every input.
+set SPARE_PREFIX       spare_
+set SPARE_GRID         {6 7}
+set SPARE_REACH        25.0
+set SPARE_CLEARANCE    1.0
+set SPARE_TIE          TIELOx1_ASAP7_75t_R
+set SPARE_CELLS {
+    SDFHx1_ASAP7_75t_R
+    OR2x2_ASAP7_75t_R   OR2x2_ASAP7_75t_R   OR2x2_ASAP7_75t_R   OR4x1_ASAP7_75t_R
+    INVx1_ASAP7_75t_R   INVx1_ASAP7_75t_R   BUFx2_ASAP7_75t_R
+    AND2x2_ASAP7_75t_R  NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R  XOR2x1_ASAP7_75t_R
+    AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+}
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
@@ -183,6 +205,13 @@ set CORE_INSERTION     350.0
 set PAD_BUFFER         BUFx4_ASAP7_75t_SL
 set PAD_DELAY          20.0
 set PAD_LIMIT          6
+
+# The West-port registers hang on a branch of their own from the core root,
+# padded to lead the registers' mean at FF by the offset that the
+# specification derives. A pad took 14.8 ps at FF in run 43.
+set WEST_ROOT          west_clock_root
+set WEST_OFFSET        50.0
+set WEST_PAD_DELAY     15.0
 
 # Port buffers added after the scan stitch
 set SCAN_CLOCK         scan_clk

@@ -8,7 +8,8 @@ TARGET_CORNERS := slow fast
 SCRIPT_DIR     := $(ROOT)/scripts
 
 $(RPT_DIR)/layout_targets.rpt: $(RPT_DIR)/floorplan.rpt $(B)/final.def $(SCRIPT_DIR)/layout_targets.py
-	python3 $(SCRIPT_DIR)/layout_targets.py --floorplan $(RPT_DIR)/floorplan.rpt --def $(B)/final.def > $@.tmp; \
+	python3 $(SCRIPT_DIR)/layout_targets.py --floorplan $(RPT_DIR)/floorplan.rpt --def $(B)/final.def \
+	    --lef $(LEF_FILES) > $@.tmp; \
 	    status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
 
 # $(1) mode, $(2) corner
@@ -31,6 +32,7 @@ CLOCK_TARGET_REPORTS := $(foreach mode,$(TARGET_MODES),$(foreach corner,$(TARGET
 # $(1) mode
 define hold_cell_count
 $(RPT_DIR)/hold_cells_$(1)_fast.rpt: $(B)/final.def $(B)/final.spef $(SCRIPT_DIR)/hold_cells.tcl $(SCRIPT_DIR)/mode_inputs.tcl \
+                                     $(SCRIPT_DIR)/parasitic_annotation.tcl \
                                      $(ROOT)/constraints/dpoa_$(1).sdc $(ROOT)/constraints/dpoa_common.sdc \
                                      $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_domains.tcl
 	mkdir -p $(RPT_DIR) $(LOG_DIR)

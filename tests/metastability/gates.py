@@ -16,13 +16,15 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
+from pending import listed_misses, report_misses
 from run import judge
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 PREPARE = ROOT / "tests" / "netlist" / "prepare.py"
-# The saturation run of the ECO's bench counts to 0xFFFF and takes about half
-# an hour on a netlist.
-TIMEOUT_S = 3600
+# The saturation run, now in the released bench, counts every counter to
+# 0xFFFF. On a synthesized netlist it passed in 4,605 s on two cores and
+# stopped twice at an hour (run 36), so each run is given four hours.
+TIMEOUT_S = 4 * 3600
 CELL_GROUPS = ["AO_RVT_TT_201020", "INVBUF_RVT_TT_201020", "OA_RVT_TT_201020",
                "SIMPLE_RVT_TT_201020", "SEQ_RVT_TT_220101"]
 
@@ -59,7 +61,8 @@ def prepare(name, netlist, out):
     folder = out / name
     if not netlist.is_file():
         fail(f"no {name} netlist at {netlist}")
-    if subprocess.run([sys.executable, str(PREPARE), "--netlist", str(netlist), "--out", str(folder)]).returncode:
+    if subprocess.run([sys.executable, str(PREPARE), "--netlist", str(netlist), "--out", str(folder),
+                       "--exchange-start"]).returncode:
         fail(f"the {name} netlist could not be prepared")
     stages = [(cell, register) for cell, register in FLOP.findall((folder / "netlist.v").read_text())
               if FIRST_STAGE.search(register)]
@@ -79,7 +82,9 @@ def file_list(design, model, cells, netlist, listing):
     bench.insert(package + 1, str((ROOT / model).resolve()))
     models = [str(cells / f"asap7sc7p5t_{group}.v") for group in CELL_GROUPS]
     models += [str(path) for path in sorted((ROOT / "sim" / "macros").glob("*.sv"))]
-    sources = models + [str(netlist)] + bench
+
+    # The reset exchange's loop starts at seeded values, as in the reset run
+    sources = models + [str(netlist), str(netlist.parent / "exchange_start.sv")] + bench
     for name in sources:
         if not pathlib.Path(name).is_file():
             fail(f"missing source {name}")
@@ -113,7 +118,7 @@ def run_one(arguments, design, job):
     seconds = time.monotonic() - start
     log_path.write_text(messages + output)
 
-    verdict, text = judge(output)
+    verdict, text = judge(output, messages)
     late = "-"
     summary = [SUMMARY.match(line) for line in output.splitlines()]
     summary = [match for match in summary if match]
@@ -154,22 +159,9 @@ def main():
             print(f"{verdict}  {netlist_name:<6} {name:<52} late {late:>4}  {seconds:6.0f} s  {text}", flush=True)
 
     # Misses listed as open, by the keys of the pending list
-    listed = set()
-    if arguments.pending:
-        for line in pathlib.Path(arguments.pending).read_text().splitlines():
-            words = line.split()
-            if words and words[0].startswith(arguments.key + "/"):
-                listed.add(words[0])
-    if arguments.runs:
-        listed = {key for key in listed if key.split("/")[-1] in arguments.runs.split()}
+    listed = listed_misses(arguments.pending, arguments.key, arguments.runs.split() if arguments.runs else None)
     print(f"metastability gates: {len(jobs) - len(failed)} of {len(jobs)} runs passed")
-    for key in sorted(failed & listed):
-        print(f"OPEN  {key} (listed as pending)")
-    for key in sorted(failed - listed):
-        print(f"FAIL  {key} (not listed as pending)")
-    for key in sorted(listed - failed):
-        print(f"FAIL  {key} is listed as pending, but passes")
-    return 1 if failed ^ listed else 0
+    return report_misses(failed, listed)
 
 
 if __name__ == "__main__":

@@ -11,6 +11,8 @@ import shlex
 import subprocess
 import sys
 
+from pending import listed_misses, report_misses
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 TIMEOUT_S = 600
 
@@ -26,6 +28,8 @@ def parse_arguments():
     parser.add_argument("--seeds", default="1", help="model seeds, separated by spaces")
     parser.add_argument("--key", default="metastability", help="name of this check in the pending list")
     parser.add_argument("--pending", help="pending list whose rows KEY/RUN/seedN are open misses")
+    parser.add_argument("--runs", help="only these runs, by test name, separated by spaces; "
+                        "a name that the bench list lacks runs as +test=NAME")
     parser.add_argument("plusargs", nargs="*", help="added to every run, such as +metastability_seed=2")
     return parser.parse_args()
 
@@ -42,10 +46,15 @@ def file_list(design, model, models):
 
 
 # A run passes on a last printed line of BENCH PASS and a summary with late
-# resolutions. The simulator's own messages go to the error stream.
-def judge(output):
+# resolutions, with no failed assertion of the design. The simulator's own
+# messages go to the error stream, but it reports a failed assertion among
+# the bench's lines, so both are searched.
+def judge(output, messages):
     lines = [line for line in output.splitlines() if line.strip()]
     summary = [line for line in lines if line.startswith("METASTABILITY")]
+    failed = [line.strip() for line in (messages + output).splitlines() if "assertion failed" in line.lower()]
+    if failed:
+        return "FAIL", f"{len(failed)} failed assertions, first: {failed[0]}"
     if any(line.startswith("BENCH FAIL") for line in lines):
         return "FAIL", next(line for line in lines if line.startswith("BENCH FAIL"))
     if not lines or lines[-1] != "BENCH PASS":
@@ -69,11 +78,21 @@ def main():
     listing = out / "bench.f"
     listing.write_text("\n".join(sources) + "\n")
 
-    # Every run of the bench, for each seed
+    # Every run of the bench, or those asked for, for each seed. A run kept out
+    # of the sign-off bench's list can be asked for by name.
+    wanted = arguments.runs.split() if arguments.runs else None
+    entries = list(design["bench"]["plusargs"])
+    listed_runs = [entry.split()[0].lstrip("+").removeprefix("test=") for entry in entries]
+    entries += [f"+test={run}" for run in (wanted or []) if run not in listed_runs]
     failed = set()
+    ran = set()
     total = 0
     for seed in arguments.seeds.split():
-        for entry in design["bench"]["plusargs"]:
+        for entry in entries:
+            run = entry.split()[0].lstrip("+").removeprefix("test=")
+            if wanted is not None and run not in wanted:
+                continue
+            ran.add(run)
             name = entry.lstrip("+").replace(" +", ",")
             plusargs = " ".join([entry, f"+metastability_seed={seed}"] + arguments.plusargs)
             command = arguments.simulator.format(list=shlex.quote(str(listing)), top=design["bench"]["top"],
@@ -91,28 +110,19 @@ def main():
                 output += f"timed out after {TIMEOUT_S} s\n"
                 messages = ""
             log_path.write_text(messages + output)
-            verdict, text = judge(output)
+            verdict, text = judge(output, messages)
             total += 1
-            run = entry.split()[0].lstrip("+").removeprefix("test=")
             if verdict != "PASS":
                 failed.add(f"{arguments.key}/{run}/seed{seed}")
             print(f"{verdict}  seed {seed:<3} {name:<58} {text}")
 
     # Misses listed as open, by the keys of the pending list
-    listed = set()
-    if arguments.pending:
-        for line in pathlib.Path(arguments.pending).read_text().splitlines():
-            words = line.split()
-            if words and words[0].startswith(arguments.key + "/"):
-                listed.add(words[0])
+    listed = listed_misses(arguments.pending, arguments.key)
+    # Only rows of the runs and seeds that ran are judged
+    seeds = {f"seed{seed}" for seed in arguments.seeds.split()}
+    listed = {key for key in listed if key.split("/")[1] in ran and key.split("/")[-1] in seeds}
     print(f"{arguments.key}: {total - len(failed)} of {total} runs passed over seeds {arguments.seeds}")
-    for key in sorted(failed & listed):
-        print(f"OPEN  {key} (listed as pending)")
-    for key in sorted(failed - listed):
-        print(f"FAIL  {key} (not listed as pending)")
-    for key in sorted(listed - failed):
-        print(f"FAIL  {key} is listed as pending, but passes")
-    return 1 if failed ^ listed else 0
+    return report_misses(failed, listed)
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ module dpoa_reset_tb;
   localparam int CORE_HALF    = 588;
   localparam int LNK_HALF     = 800;
   localparam int PCLK_HALF    = 5000;
+  localparam int POWER_UP     = 100000;
   localparam int RESET_LENGTH = 60000;
   localparam int SETTLE       = 100000;
 
@@ -166,8 +167,9 @@ module dpoa_reset_tb;
     apb_write  = 1'b0;
     apb_addr   = '0;
 
-    // All together from unknown storage, then each alone
-    #(RESET_LENGTH);
+    // All together from unknown storage for the start-up length, then each
+    // alone for the minimum length
+    #(POWER_UP);
     core_rst_n = 1'b1;
     lnk_rst_n  = 1'b1;
     apb_rst_n  = 1'b1;
