@@ -231,8 +231,8 @@ The models leave out the following, which other tests must cover.
 Each fast domain reaches the register file through a pair of ends: an agent
 in the fast domain and a channel in the pclk domain. The pair carries the
 configuration snapshot to the fast domain and the status words and events
-back, each as a toggle with its acknowledge, together with the exchange that
-tells each end when the other is in reset (specification, section 2.4;
+back, each as a toggle with its acknowledge, together with the reset exchange
+that tells each end when the other is in reset (specification, section 2.4;
 interface, section 4.4). ``make formal-handshake`` proves the pair on the RTL
 in ``rtl/`` with SymbiYosys. It runs among the project's own checks in
 ``make signoff``.
@@ -241,10 +241,11 @@ in ``rtl/`` with SymbiYosys. It runs among the project's own checks in
 ---------
 
 The check (``formal/handshake/``) holds one agent and one channel connected
-as in ``dpoa_registers``, with 2-bit configuration, status and event words,
-and the register file's held snapshot words. Words are loaded and compared
-whole, so a wider word adds no control state. The clock gates that the RTL
-places on words of 16 bits or more are not instantiated at this width.
+as in ``dpoa_registers``, each with its exchange end, 2-bit configuration,
+status and event words, and the register file's held snapshot words. Words
+are loaded and compared whole, so a wider word adds no control state. The
+clock gates that the RTL places on words of 16 bits or more are not
+instantiated at this width.
 
 Time advances in solver steps. Each clock toggles at every step at which its
 free enable is set, so it rises at most once in two steps, can stop for any
@@ -255,10 +256,12 @@ at an edge of its clock. Snapshot requests, settings, and the domain's status
 words and events are free at every step. Registers without a reset start from
 any value.
 
-Start-up follows a power-on reset. Both resets are asserted from the first
-step and both clocks run, each rising at least once in 4 steps, until each
-clock has made ``POWER_UP_EDGES`` edges after the first edge of both. After
-that every reset and every clock stop is free.
+Start-up follows the rule of the specification, section 2.4. Both resets are
+asserted from the first step and both clocks run, each rising at least once in
+4 steps, until each clock has made ``POWER_UP_EDGES`` = 5 edges. After that
+every reset and every clock stop is free. With 4 edges the check fails (section
+7.6), so 5 is the least start-up that the exchange allows, and the
+specification's six edges keep one to spare.
 
 7.2 Synchronizer abstraction
 ----------------------------
@@ -281,8 +284,8 @@ The properties are assertions over the RTL's signals and a few registers of
 the check. A request is in flight from the edge that toggles it until the
 receiver takes it or is masked, since a masked receiver moves its reference
 copy and must never take that toggle later. An acknowledge is owed from the
-take until the sender takes the acknowledge or is masked. The assertions are
-listed below.
+take until the sender takes the acknowledge or is masked. An end is ready when
+the RTL allows it to send (``send_allowed``). The assertions are listed below.
 
 =========================== ==================================================
 Assertion                   Holds at every step
@@ -308,72 +311,99 @@ status_words_held           The agent's status words and events do not change
                             while their request is in flight.
 config_words_held           The held snapshot words do not change while their
                             request is in flight.
-status_taken_in_time        A status request in flight is taken within the
-                            bound of section 7.4.
-status_flows                A status word is taken at least once within the
+status_taken_in_time        A status request in flight is taken within its
                             bound.
-snapshot_taken_in_time      An outstanding snapshot is acknowledged within the
+status_flows                While both ends are ready, a status word is taken
+                            at least once within its bound.
+snapshot_taken_in_time      An outstanding snapshot is acknowledged within its
                             bound.
-snapshot_sent_in_time       A waiting snapshot request is sent within the
-                            bound.
-exchange_in_time            Both ends are ready to send within the bound.
+snapshot_sent_in_time       While both ends are ready, a waiting snapshot is
+                            sent within its bound.
+exchange_in_time            Both ends are ready within the bound.
 agent_reset_seen            Every agent reset is seen by the pclk end within
                             the bound.
 apb_reset_seen              Every pclk reset is seen by the agent within the
                             bound.
 =========================== ==================================================
 
-Four covers show that the assertions are not met vacuously. They must each
-be reached: a status transfer acknowledged, a snapshot transfer acknowledged,
-a reset of the agent alone followed by a snapshot loaded again and a status
-word taken, and a reset of the pclk end alone followed by a status word
-taken.
+Four covers show that the assertions are not met vacuously. Each must be
+reached: a status transfer acknowledged, a snapshot transfer acknowledged, a
+reset of the agent alone followed by a snapshot loaded again and a status word
+taken, and a reset of the pclk end alone followed by a status word taken. The
+covers are searched with both clocks at their highest rate, which shortens the
+search, and any trace found is also one of the free clocks.
 
 7.4 Bounds
 ----------
 
-The bounded assertions count pclk edges inside a window in which both ends
-are out of reset and each clock rises at least once in ``CLOCK_GAP`` = 4
-steps. Either clock can then run up to twice as fast as the other, and its
-period can change from cycle to cycle. A count restarts when the window
-closes, so a stopped clock or a reset only delays the bound. Outside the
-window nothing is bounded, since a stopped clock can hold any transfer.
+The bounds count ``pclk`` edges inside a window in which both ends are out of
+reset, each clock rises at least once in ``CLOCK_GAP`` = 4 steps, and the fast
+clock rises at least once between two ``pclk`` edges, as ``core_clk`` and
+``lnk_clk`` do. The fast clock can then run from one to two times as fast as
+``pclk``, and each period can change from cycle to cycle. A count restarts when
+the window closes, so a stopped clock or a reset only delays the bound, and
+nothing is bounded outside the window. Each bound below is the least that the
+design allows: it is proved, and one cycle less has a counterexample.
+
+====================== ====== =================================================
+Assertion              Bound  Counted from
+====================== ====== =================================================
+status_taken_in_time   4      the status toggle to its capture
+status_flows           8      both ends ready, or the previous capture, to the
+                              next capture
+snapshot_taken_in_time 8      the snapshot toggle to the capture of its
+                              acknowledge
+snapshot_sent_in_time  1      both ends ready with a snapshot waiting, to its
+                              toggle
+exchange_in_time       29     the window's start to both ends ready
+agent_reset_seen       10     the agent's reset to the pclk end seeing it,
+                              counted within the window
+apb_reset_seen         10     the pclk reset to the agent seeing it, counted
+                              within the window
+====================== ====== =================================================
+
+The exchange bound is the longest, because a reset that meets the echo of the
+previous exchange waits for that echo to fall before its own exchange starts.
+The bounds are in ``pclk`` cycles for a fast clock of one to two times
+``pclk``. The specification's figures for 850 MHz and 625 MHz are sums of the
+exchange's delays and were not run here.
 
 7.5 Results
 -----------
 
-The results below are from the run of ``make formal-handshake`` at commit
-55b9ba2, on two cores, with abc pdr for the assertions and bounded model
-checking with Yices for the covers (depth 80). The RTL in ``rtl/`` at that
-commit holds the count-based exchange of release 1.1, and the run took 61 s.
+The figures below are from the run of ``make formal-handshake`` at commit
+906b991 on two cores. Each bound is proved by abc pdr in a task of its own,
+the ten other assertions in one task, and the covers by bounded model checking
+with Yices to a depth of 90 steps. The tasks run two at a time, and the run
+took 368 s against the target's limit of 600 s, so it stays out of CI.
 
-=========================== ====== ==========================================
-Property                    Result Note
-=========================== ====== ==========================================
-4 mask assertions           pass   the masks are part of each take
-status_capture_requested    fail   counterexample of 24 steps
-config_take_requested       fail   31 steps
-status_acknowledge_owed     fail   27 steps
-config_acknowledge_owed     fail   21 steps
-status_words_held           fail   85 steps
-config_words_held           fail   27 steps
-status_taken_in_time        fail   169 steps
-status_flows                fail   71 steps
-snapshot_taken_in_time      fail   81 steps
-snapshot_sent_in_time       pass
-exchange_in_time            fail   71 steps
-agent_reset_seen            fail   79 steps
-apb_reset_seen              fail   85 steps
-status_transfer_done        pass   reached at step 26
-snapshot_transfer_done      pass   reached at step 27
-agent_reset_done            fail   not reached in 80 steps
-apb_reset_done              fail   not reached in 80 steps
-=========================== ====== ==========================================
+=========================== =========== ======================================
+Property                    Result      Note
+=========================== =========== ======================================
+10 safety assertions        proved      masks, requests, acknowledges, held
+                                        words
+status_taken_in_time        proved      bound 4
+status_flows                proved      bound 8
+snapshot_taken_in_time      proved      bound 8
+snapshot_sent_in_time       proved      bound 1
+exchange_in_time            proved      bound 29
+agent_reset_seen            proved      bound 10
+apb_reset_seen              proved      bound 10
+status_transfer_done        reached     step 50
+snapshot_transfer_done      reached     step 50
+agent_reset_done            reached     step 77
+apb_reset_done              reached     step 77
+=========================== =========== ======================================
 
-The two reset covers are not reached because the hold of 32 core edges
-before a send needs more steps than the covers search. The new exchange of
-release 2.0 had not reached ``rtl/`` at this commit, so it is not proved here,
-and ``make formal-handshake`` stands in ``signoff/pending`` until it is.
+The sign-off command plants release 1.1's exchange as a fault
+(``tests/faults/count_exchange.patch``, written by
+``tests/faults/count_exchange.py`` from the last revision that holds it, with
+the check's binding of release 1.1 in ``tests/faults/count_exchange/``). On
+that patch at commit 6515cf5 the run fails in 23 s. The four mask assertions,
+``snapshot_sent_in_time`` and three covers still pass. The other six safety
+assertions and six bounds have counterexamples of 18 to 115 steps, and
+``agent_reset_done`` is not reached in 89 steps, since the count-based hold
+needs 32 agent edges before each send.
 
 7.6 Release 1.1's exchange
 --------------------------
@@ -383,42 +413,54 @@ enters reset, and sends again the same count after it leaves reset. The
 shortest counterexample of ``status_capture_requested`` shows the cause of M2
 (design review, section 8). It comes from the run of
 ``make formal-handshake-trace PROPERTY=status_capture_requested
-PARAMETERS="-G POWER_UP_EDGES=34"`` at commit 55b9ba2, where the start-up
-reset is lengthened to 34 edges so that the hold starts from its reset state.
-Both ends are in their start-up reset, and the agent runs at twice the rate
-of pclk. The key signals are listed below by step. The agent rises at every
-odd step, pclk at steps 67, 71, 76, 78 and 80, and the first stages are those
-of ``status_request`` (req) and of the agent's reset state (rst).
+PARAMETERS="-G POWER_UP_EDGES=34"`` on the fault patch at commit 6515cf5,
+where the start-up reset is lengthened to 34 edges so that the hold of 32
+agent edges starts from its reset state. The key signals are listed below by
+step. The agent rises at every odd step up to 71 and then at step 74,
+``pclk`` at every odd step up to 67 and then at steps 72, 74 and 76, and the
+first stages are those of ``status_request`` (req) and of the agent's reset
+state (rst).
 
 ==== ===== ======== ===== ======= ===== ===== ====== ======== ===== ====== =======
 Step agent agent    hold  status  pclk  first synced previous first  seen   status
      rst_n in_reset clear request rst_n req                   rst    in     capture
                                                                      reset
 ==== ===== ======== ===== ======= ===== ===== ====== ======== ===== ====== =======
-65   0     1        1     1       0     1     1      1        1     1      0
+63   0     1        1     1       0     1     1      1        1     1      0
+65   0     1        1     0       0     1     1      1        1     1      0
 67   0     1        1     0       0     1     1      1        1     1      0
-71   0     1        1     0       0     1     1      1        1     1      0
-73   1     1        0     0       0     1     1      1        1     1      0
-75   1     0        0     0       0     1     1      1        1     1      0
-76   1     0        0     0       0     0     1      1        0     1      0
-78   0     0        0     0       1     0     0      1        0     0      1
+69   1     1        0     0       0     1     1      1        1     1      0
+71   0     0        0     0       0     1     1      1        1     1      0
+72   0     0        0     0       0     0     1      1        0     1      0
+74   0     1        0     0       1     0     0      1        0     0      1
 ==== ===== ======== ===== ======= ===== ===== ====== ======== ===== ====== =======
 
-The agent's hold clears ``status_request`` at step 67, 32 of its edges after
-it entered reset, and the agent leaves reset at step 73, so its reset state
-falls at step 75. pclk rises only twice in between. At step 71 the first stage
-of the request synchronizer resolves late and keeps the old 1. At step 76 it
-takes the cleared 0, at the same edge at which the reset-state synchronizer
-takes the release. At step 78 ``request_synced`` and ``domain_seen_in_reset``
-change together as the pclk end leaves its own reset, so at the edge of step
-80 the pclk end is no longer masked and takes the cleared toggle as a status
-request that was never sent. The agent's next reset, from step 77, reaches
-pclk only later and plays no part. The count of the agent's own edges stands
-for what pclk has seen, which holds only while pclk runs at its rated speed.
-A slow or stopped pclk, or one late stage, moves the clear or a new request
-out of the masked window. This is the cause of M2. The other failures of the
-table in section 7.5 are of the same kind, in both directions and at both
-ends.
+The agent's hold clears ``status_request`` at step 65, 32 of its edges after
+it entered reset, and the agent leaves reset at step 69, so its reset state
+falls at step 71. ``pclk`` does not rise between steps 67 and 72. At its edge
+of step 67
+the first stage of the request synchronizer resolves late and keeps the old
+1. At step 72 it takes the cleared 0, at the same edge at which the
+reset-state synchronizer takes the release. At step 74 ``request_synced`` and
+``domain_seen_in_reset`` change together as the pclk end leaves its own
+start-up reset, so at the edge of step 76 the pclk end is no longer masked and
+takes the cleared toggle as a status request that was never sent. The agent's
+next reset, from step 71, reaches ``pclk`` only later and plays no part. The
+count of the agent's own edges stands for what ``pclk`` has seen, which holds
+only while ``pclk`` runs at its rated speed. A slow or stopped ``pclk``, or one
+late stage, moves the clear or a new request out of the masked window. This is
+the cause of M2, and the other failures of the fault run are of the same kind,
+in both directions and at both ends.
+
+The exchange of release 2.0 needs a start-up of 5 edges of each clock. With
+4, ``make formal-handshake-trace PROPERTY=status_acknowledge_owed
+PARAMETERS="-G POWER_UP_EDGES=4"`` finds a trace of 53 steps. The echo is four
+registers from the peer's state (first stage, second stage, delayed copy and
+echo), so after four edges it can still hold a value made from the power-up
+contents of a synchronizer. The pclk end ends its start-up exchange on such an
+echo, ends a second exchange after a short reset on the agent's late echo of
+the first, and the agent then takes an acknowledge for a status request that
+the pclk end dropped.
 
 7.7 Not covered
 ---------------
@@ -427,11 +469,15 @@ The check leaves out the following.
 
 * Wire delays between the ends. A change reaches every first stage at the
   same step, and only the late resolution of section 7.2 delays one crossing
-  against another.
+  against another. The route skew that the exchange's two-cycle lead covers
+  (specification, section 2.4) is therefore not checked here.
+* Fast clocks more than twice as fast as ``pclk``. The bounds of the
+  specification for 850 MHz and 625 MHz are sums of the exchange's delays.
 * The link pair. It uses the same modules with other word widths and a
   clock of its own, which the free clocks of the model cover.
 * The APB access, the interrupt and the status copies of the register file,
   beyond the held snapshot words.
 * Any state after the test modes. The check starts from the start-up rule of
   section 7.1, and the specification requires every domain to be reset in
-  func after the test modes.
+  ``func`` after the test modes.
+* The crossing buffer's pointer hold (design review, section 9).
