@@ -1016,12 +1016,16 @@ free late resolutions at every first stage. The cases below were worked.
      - formal check
      - fault F1
    * - Every property of the pair from a random state after a power-up
-       reset of 2, 4 and 6 edges of each clock
+       reset of 2, 4, 5 and 6 edges of each clock
      - formal check
-     - faults F2 and F3, then every safety property proved with 4 and 6
-       edges, counterexamples with 2 (specification, section 2.4). The
-       three bounds of 24 ``pclk`` edges fail where the check lets the
-       fast clock run slower than ``pclk``
+     - faults F2 and F3. On the harness of that stage, every safety
+       property was proved with 4 and 6 edges and failed with 2, and the
+       three bounds of 24 ``pclk`` edges failed where the check let the
+       fast clock run slower than ``pclk``. On the final harness (model
+       checking, sections 7.4 to 7.6), 4 edges give a counterexample of
+       ``status_acknowledge_owed`` and 5 edges prove every assertion, so 5
+       is the least start-up and the specification's 6 (section 2.4) keep
+       one to spare
 
 The findings, their severity and their disposition are listed below.
 
@@ -1444,7 +1448,8 @@ channel's ``reset_state`` failed once more (seed 3, 0x048 unknown).
 ``make reset-sim`` failed at its default seed while its power-up reset
 was the minimum length of 60 ns. The pclk ends first see a clean edge at
 28 ns and their own reset at about 48 ns, so the pclk domain had fewer than
-the six edges in reset that the start-up rule of the formal check needs.
+the five edges in reset that the exchange needs at start-up (model checking,
+section 7.6; the specification's six keep one to spare).
 With the drawn start, the link channel held its announcement owed to a high
 echo, and its toggles were still unknown when the link agent's flush ended.
 The agent then took an unknown request and the lanes read X. The
