@@ -36,8 +36,10 @@ module dpoa_crossing_buffer (
   endfunction
 
   // Signals that cross
-  logic       core_active;
-  logic       link_active;
+  logic       write_reset_state;
+  logic       write_reset_echo;
+  logic       read_reset_state;
+  logic       read_reset_echo;
   logic [7:0] wr_gray;
   logic [7:0] rd_gray;
 
@@ -45,8 +47,11 @@ module dpoa_crossing_buffer (
   // Write side, core_clk
   // ==========================================================================
 
-  logic [2:0] wr_reset_age;
-  logic       link_active_seen;
+  logic       link_seen_in_reset;
+  logic       write_clear;
+  logic       write_send_allowed;
+  logic       write_allowed;
+  logic       write_answer;
   logic [7:0] rd_gray_seen;
   logic [7:0] rd_gray_last;
   logic [7:0] wr_pointer;
@@ -56,64 +61,53 @@ module dpoa_crossing_buffer (
   logic [7:0] level_base;
   logic [7:0] level_base_up;
 
-  // Reset state toward the link
-  always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
-      core_active <= 1'b0;
-    end else begin
-      core_active <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge wr_clk) begin
-    if (wr_rst_n) begin
-      wr_reset_age <= '0;
-    end else begin
-      wr_reset_age <= {wr_reset_age[1:0], 1'b1};
-    end
-  end
-
-  // Link state and read pointer
-  dpoa_sync #(.WIDTH(1)) u_link_active_sync (
-    .clk      (wr_clk),
-    .reset_n  (wr_rst_n),
-    .data_in  (link_active),
-    .data_out (link_active_seen)
+  // Reset exchange with the link
+  dpoa_registers_exchange #(
+    .ANSWER_WAIT      (1'b1)
+  ) u_write_exchange (
+    .clk              (wr_clk),
+    .rst_n            (wr_rst_n),
+    .reset_state      (write_reset_state),
+    .reset_echo       (write_reset_echo),
+    .peer_reset_state (read_reset_state),
+    .peer_reset_echo  (read_reset_echo),
+    .answer_done      (write_answer),
+    .peer_in_reset    (link_seen_in_reset),
+    .clear            (write_clear),
+    .masked           (),
+    .send_allowed     (write_send_allowed)
   );
 
+  always_ff @(posedge wr_clk) begin
+    write_allowed <= write_send_allowed;
+  end
+
+  assign link_in_reset = !write_allowed;
+  assign write_answer  = link_seen_in_reset && !write_allowed;
+
+  // Read pointer. The copies are not reset, so that a core reset alone never
+  // shows a cleared read pointer. The exchange masks them until a clear has
+  // settled.
   dpoa_sync #(.WIDTH(8)) u_rd_pointer_sync (
     .clk      (wr_clk),
-    .reset_n  (wr_rst_n),
+    .reset_n  (1'b1),
     .data_in  (rd_gray),
     .data_out (rd_gray_seen)
   );
 
-  assign link_in_reset = !link_active_seen;
-
-
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
-      rd_gray_last <= '0;
-    end else begin
-      rd_gray_last <= rd_gray_seen;
-    end
+    rd_gray_last <= rd_gray_seen;
   end
 
   // Write pointer
-  assign wr_accept       = wr_valid && !link_in_reset && !wr_level[7];
+  assign wr_accept       = wr_valid && write_allowed && wr_rst_n && !wr_level[7];
   assign wr_pointer_step = wr_pointer + 8'd1;
 
-  // The published pointer holds for the first three cycles of a core reset
-  // and only then returns to 0. The reset state, launched at the first reset
-  // edge, thus reaches the link before any pointer bit jumps, and the link
-  // never takes a half-cleared Gray value as a level.
+  // A core reset never clears the pointer itself. The exchange clears it once
+  // the link has answered, and a link reset clears it as the answer, so the
+  // Gray value jumps only while the link masks it.
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
-      if (wr_reset_age[2]) begin
-        wr_pointer <= '0;
-        wr_gray    <= '0;
-      end
-    end else if (link_in_reset) begin
+    if (write_clear || write_answer) begin
       wr_pointer <= '0;
       wr_gray    <= '0;
     end else if (wr_accept) begin
@@ -132,7 +126,7 @@ module dpoa_crossing_buffer (
   assign level_base_up = wr_level + 8'd1 - read_steps;
 
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n || link_in_reset) begin
+    if (!write_allowed) begin
       wr_level <= 8'd0;
     end else if (wr_accept) begin
       wr_level <= level_base_up;
@@ -184,8 +178,11 @@ module dpoa_crossing_buffer (
   // Read side, lnk_clk
   // ==========================================================================
 
-  logic [2:0] rd_reset_age;
-  logic       core_active_seen;
+  logic       core_seen_in_reset;
+  logic       read_clear;
+  logic       read_send_allowed;
+  logic       read_allowed;
+  logic       read_answer;
   logic [7:0] wr_gray_seen;
   logic [7:0] wr_pointer_seen;
   logic [7:0] rd_pointer;
@@ -193,64 +190,52 @@ module dpoa_crossing_buffer (
   logic [7:0] rd_pointer_step;
   logic [7:0] rd_pointer_next;
 
-  // Reset state toward the core
-  always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n) begin
-      link_active <= 1'b0;
-    end else begin
-      link_active <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge rd_clk) begin
-    if (rd_rst_n) begin
-      rd_reset_age <= '0;
-    end else begin
-      rd_reset_age <= {rd_reset_age[1:0], 1'b1};
-    end
-  end
-
-  // Core state and write pointer
-  dpoa_sync #(.WIDTH(1)) u_core_active_sync (
-    .clk      (rd_clk),
-    .reset_n  (rd_rst_n),
-    .data_in  (core_active),
-    .data_out (core_active_seen)
+  // Reset exchange with the core
+  dpoa_registers_exchange #(
+    .ANSWER_WAIT      (1'b1)
+  ) u_read_exchange (
+    .clk              (rd_clk),
+    .rst_n            (rd_rst_n),
+    .reset_state      (read_reset_state),
+    .reset_echo       (read_reset_echo),
+    .peer_reset_state (write_reset_state),
+    .peer_reset_echo  (write_reset_echo),
+    .answer_done      (read_answer),
+    .peer_in_reset    (core_seen_in_reset),
+    .clear            (read_clear),
+    .masked           (),
+    .send_allowed     (read_send_allowed)
   );
 
+  always_ff @(posedge rd_clk) begin
+    read_allowed <= read_send_allowed;
+  end
+
+  // The answer waits for the last read of a block under way, whose four
+  // words were present when it began
+  assign core_in_reset = !read_allowed;
+  assign read_answer   = core_seen_in_reset && !read_allowed && !rd_enable;
+
+  // Write pointer
   dpoa_sync #(.WIDTH(8)) u_wr_pointer_sync (
     .clk      (rd_clk),
-    .reset_n  (rd_rst_n),
+    .reset_n  (1'b1),
     .data_in  (wr_gray),
     .data_out (wr_gray_seen)
   );
 
-  assign core_in_reset = !core_active_seen;
-
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n) begin
-      wr_pointer_seen <= '0;
-    end else begin
-      wr_pointer_seen <= from_gray(wr_gray_seen);
-    end
+    wr_pointer_seen <= from_gray(wr_gray_seen);
   end
 
   // Read pointer
   assign rd_address      = rd_pointer[6:0];
-  assign rd_step         = rd_enable && rd_high;
+  assign rd_step         = rd_enable && rd_high && rd_rst_n;
   assign rd_pointer_step = rd_pointer + 8'd1;
   assign rd_pointer_next = rd_step ? rd_pointer_step : rd_pointer;
 
-  // Held for three cycles of a link reset, as on the write side. On a core
-  // reset the reads of a block already under way go on, because its four
-  // words were present when it began, and the pointer clears after them.
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n) begin
-      if (rd_reset_age[2]) begin
-        rd_pointer <= '0;
-        rd_gray    <= '0;
-      end
-    end else if (core_in_reset && !rd_enable) begin
+    if (read_clear || read_answer) begin
       rd_pointer <= '0;
       rd_gray    <= '0;
     end else if (rd_step) begin
@@ -261,7 +246,7 @@ module dpoa_crossing_buffer (
 
   // Level seen by the link
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n || core_in_reset) begin
+    if (!read_allowed) begin
       rd_level <= '0;
     end else begin
       rd_level <= wr_pointer_seen - rd_pointer_next;
@@ -288,5 +273,38 @@ module dpoa_crossing_buffer (
 
   assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
     rd_enable && !core_in_reset |-> rd_level != 8'd0);
+
+  // Never a clear under a block's reads
+  read_clear_between_blocks : assert property (@(posedge rd_clk)
+    (read_clear || read_answer) === 1'b1 |-> rd_enable === 1'b0);
+
+  // Pointer copies in use. Each pointer counts up from 0 after its clear, so
+  // a copy that a permitted side uses must not exceed the source's pointer,
+  // until the source has wrapped. A copy from before the last clear, or one
+  // still settling from it, fails this. The wrap flags feed nothing else.
+  logic wr_wrapped;
+  logic rd_wrapped;
+
+  always_ff @(posedge wr_clk) begin
+    if (write_clear || write_answer) begin
+      wr_wrapped <= 1'b0;
+    end else if (wr_accept && wr_pointer == 8'hFF) begin
+      wr_wrapped <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (read_clear || read_answer) begin
+      rd_wrapped <= 1'b0;
+    end else if (rd_step && rd_pointer == 8'hFF) begin
+      rd_wrapped <= 1'b1;
+    end
+  end
+
+  write_pointer_copy_current : assert property (@(posedge rd_clk)
+    read_allowed === 1'b1 |-> wr_wrapped || wr_pointer_seen <= wr_pointer);
+
+  read_pointer_copy_current : assert property (@(posedge wr_clk)
+    write_allowed === 1'b1 |-> rd_wrapped || (from_gray(rd_gray_seen) <= rd_pointer && from_gray(rd_gray_last) <= rd_pointer));
 
 endmodule

@@ -272,8 +272,10 @@ module dpoa_link (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_phase == LAST_PHASE |-> !rd_enable);
 
+  // A reset of a single edge stops a block at that edge, so the edge after it
+  // is left out
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    read_slot && !block_start |-> rd_enable == $past(rd_enable));
+    $past(rst_n) && read_slot && !block_start |-> rd_enable == $past(rd_enable));
 
   // Halves alternate, low first
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -59,6 +59,7 @@ module dpoa_registers_agent #(
     .reset_echo       (reset_echo),
     .peer_reset_state (apb_reset_state),
     .peer_reset_echo  (apb_reset_echo),
+    .answer_done      (1'b0),
     .peer_in_reset    (apb_seen_in_reset),
     .clear            (exchange_clear),
     .masked           (masked),

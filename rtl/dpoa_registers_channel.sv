@@ -49,6 +49,7 @@ module dpoa_registers_channel (
     .reset_echo       (reset_echo),
     .peer_reset_state (domain_reset_state),
     .peer_reset_echo  (domain_reset_echo),
+    .answer_done      (1'b0),
     .peer_in_reset    (domain_seen_in_reset),
     .clear            (held_clear),
     .masked           (masked),

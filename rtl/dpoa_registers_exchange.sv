@@ -3,13 +3,16 @@
 // Reset exchange of one end of a handshake pair
 // ----------------------------------------------------------------------------
 
-module dpoa_registers_exchange (
+module dpoa_registers_exchange #(
+  parameter bit ANSWER_WAIT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   output logic reset_state,
   output logic reset_echo,
   input  logic peer_reset_state,
   input  logic peer_reset_echo,
+  input  logic answer_done,
   output logic peer_in_reset,
   output logic clear,
   output logic masked,
@@ -27,6 +30,7 @@ module dpoa_registers_exchange (
   logic       flushing;
   logic       peer_in_reset_delayed;
   logic       peer_masked;
+  logic       answered;
 
   // --------------------------------------------------------------------------
   // Synchronizers
@@ -112,14 +116,40 @@ module dpoa_registers_exchange (
   // The peer clears its toggles two own cycles before its state falls, through
   // another synchronizer. The mask therefore holds for two edges after the
   // state is seen to fall, which covers a late first stage and one cycle of
-  // route skew between the two. The echo is this same register, so the peer
+  // route skew between the two. The echo falls with the mask, so the peer
   // sees it low only once the mask has ended and never sends into the mask.
   always_ff @(posedge clk) begin
     peer_in_reset_delayed <= peer_in_reset;
     peer_masked           <= peer_in_reset || peer_in_reset_delayed;
   end
 
-  assign reset_echo   = peer_masked;
+  // With ANSWER_WAIT the echo also waits for the user's answer to the peer's
+  // reset, such as a pointer clear after a read under way, and then falls at
+  // the same edge as the mask. An unknown condition at power-up takes the
+  // last branch, so the echo never stays unknown.
+  if (ANSWER_WAIT) begin : g_answer_wait
+    always_ff @(posedge clk) begin
+      answered <= answer_done;
+    end
+
+    always_ff @(posedge clk) begin
+      if (peer_in_reset && answered) begin
+        reset_echo <= 1'b1;
+      end else if (peer_in_reset || peer_in_reset_delayed) begin
+        reset_echo <= reset_echo;
+      end else begin
+        reset_echo <= 1'b0;
+      end
+    end
+
+    echo_rises_when_answered : assert property (
+      @(posedge clk)
+      ($past(reset_echo) === 1'b0 && reset_echo === 1'b1) |-> $past(peer_in_reset && answered) === 1'b1
+    );
+  end else begin : g_answer_at_mask
+    assign reset_echo = peer_masked;
+  end
+
   assign masked       = !rst_n || flushing || reset_state || owed || peer_in_reset || peer_masked;
   assign send_allowed = !masked && !echo_returned;
 

@@ -108,12 +108,12 @@ reason = "the synchronizers' test bypass, held off by scan_mode at 0 in func; th
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_crossing_buffer.rd_gray", "u_crossing_buffer.wr_gray"]
-reason = "crossing-buffer pointers in Gray code, one bit changes per step"
+reason = "crossing-buffer pointers in Gray code, one bit changes per step. A clear can change several bits, but only while the receiving side masks its copy through the reset exchange, until the copy has settled"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_crossing_buffer.core_active", "u_crossing_buffer.link_active"]
-reason = "reset state of each side of the crossing buffer, a level that changes only on reset"
+from   = ["u_crossing_buffer.u_write_exchange.reset_state", "u_crossing_buffer.u_write_exchange.reset_echo", "u_crossing_buffer.u_read_exchange.reset_state", "u_crossing_buffer.u_read_exchange.reset_echo"]
+reason = "reset state and echo of each end of the crossing buffer's reset exchange, levels of a four-phase handshake that each change only once the other level is seen"
 
 [[crossing]]
 scheme = "synchroniser"
