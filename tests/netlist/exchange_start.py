@@ -9,20 +9,24 @@ import re
 import sys
 from pathlib import Path
 
-# Registers of one exchange end that close the loop through the peer. The
-# echo is the mask register, which also reads the delayed copy of the
-# peer's state, so both start drawn.
-LOOP = ["reset_state", "owed",
-        "u_state_sync.first_stage", "u_state_sync.second_stage",
-        "peer_in_reset_delayed", "peer_masked",
-        "u_echo_sync.first_stage", "u_echo_sync.second_stage"]
+# Registers of one exchange end that close the loop through the peer, by
+# instance name. The register file's echo is the mask register, which also
+# reads the delayed copy of the peer's state, so both start drawn. The
+# crossing buffer's ends add their echo register and the registered answer.
+REGISTERS_LOOP = ["reset_state", "owed",
+                  "u_state_sync.first_stage", "u_state_sync.second_stage",
+                  "peer_in_reset_delayed", "peer_masked",
+                  "u_echo_sync.first_stage", "u_echo_sync.second_stage"]
+BUFFER_LOOP = REGISTERS_LOOP + ["reset_echo", "answered"]
+LOOP = {"u_exchange": REGISTERS_LOOP, "u_write_exchange": BUFFER_LOOP, "u_read_exchange": BUFFER_LOOP}
 
 # Rising-edge flop cells whose kit model captures int_fwire_d into
 # int_fwire_IQN, the net that drives QN
 CELLS = {"DFFHQNx1", "DFFHQNx2", "DFFHQNx3", "SDFHx1", "SDFHx2", "SDFHx3", "SDFHx4"}
 
 FLOP = re.compile(r"^\s*(\w+?)_ASAP7_75t_\w+\s+\\(\S+)\s*\(", re.M)
-LOOP_FLOP = re.compile(r"(?P<scope>\S+\.u_exchange)\.(?P<register>[\w.]+?)(?P<bit>\[\d+\])?\$\S*")
+LOOP_FLOP = re.compile(r"(?P<scope>\S+\.(?P<instance>u_exchange|u_write_exchange|u_read_exchange))"
+                       r"\.(?P<register>[\w.]+?)(?P<bit>\[\d+\])?\$\S*")
 
 # Flush register bits of each end: the first shows that the end's reset was
 # asserted at the last edge, the last that the end is still flushing
@@ -40,12 +44,13 @@ def escaped(name):
 
 def loop_flops(text):
     found = {}
+    instances = {}
     for cell, name in FLOP.findall(text):
         match = LOOP_FLOP.fullmatch(name)
         if not match:
             continue
         register = match.group("register") + (match.group("bit") or "")
-        if register not in LOOP + [RESET_SEEN, FLUSHING]:
+        if register not in LOOP[match.group("instance")] + [RESET_SEEN, FLUSHING]:
             continue
         key = (match.group("scope"), register)
         if key in found:
@@ -53,17 +58,21 @@ def loop_flops(text):
         if cell not in CELLS:
             raise StartError(f"{name} is a {cell}, whose model this start does not know")
         found[key] = name
+        instances[match.group("scope")] = match.group("instance")
 
-    scopes = sorted({scope for scope, _ in found})
+    # The register file's ends draw first, so that their start values at a
+    # given seed stay those drawn before the crossing buffer had ends
+    scopes = sorted(instances, key=lambda scope: (instances[scope] != "u_exchange", scope))
     if not scopes:
         raise StartError("no reset exchange in the netlist")
     ends = []
     for scope in scopes:
-        missing = [register for register in LOOP + [RESET_SEEN, FLUSHING] if (scope, register) not in found]
+        loop = LOOP[instances[scope]]
+        missing = [register for register in loop + [RESET_SEEN, FLUSHING] if (scope, register) not in found]
         if missing:
             raise StartError(f"{scope} has no flop for {', '.join(missing)}")
         ends.append(((found[(scope, RESET_SEEN)], found[(scope, FLUSHING)]),
-                     [found[(scope, register)] for register in LOOP]))
+                     [found[(scope, register)] for register in loop]))
     return ends
 
 
