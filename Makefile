@@ -21,7 +21,7 @@ SIGNOFF_OUT    := $(ROOT)/build/signoff
 # Function
 # -----------------------------------------------------------------------------
 
-.PHONY: bench test-model clocking clocking-faults metastability outside-spec metastability-gates
+.PHONY: bench test-model clocking clocking-faults metastability metastability-gates
 
 # Testbench on the RTL, every run
 bench:
@@ -56,16 +56,11 @@ metastability_run   = python3 $(ROOT)/tests/metastability/run.py \
                       --simulator '$(call run_bench,{list},{top},1,{plusargs})' \
                       --seeds "$(METASTABILITY_SEEDS)" --pending $(ROOT)/signoff/pending
 
+# The sign-off bench's runs and the run of resets wholly inside capture,
+# which that list has no room for
 metastability:
-	$(metastability_run) --design design.json --model tb/dpoa_metastability.sv \
+	$(metastability_run) --design design.json --model tb/dpoa_metastability.sv --add-runs bypass_inside_capture \
 	    --out $(ROOT)/build/metastability --key metastability $(METASTABILITY_ARGS)
-
-# The run of resets wholly inside capture, outside the sign-off bench's list:
-# a listed miss of the crossing buffer (design review, section 9, CB), whose
-# rows in signoff/pending it must keep failing
-outside-spec:
-	$(metastability_run) --design design.json --model tb/dpoa_metastability.sv --runs bypass_inside_capture \
-	    --out $(ROOT)/build/outside_spec --key metastability $(METASTABILITY_ARGS)
 
 # The same runs on the synthesized and the final netlist, with the model
 # bound into the kit's flop cells. Runs go four at a time on one thread each.
@@ -106,7 +101,7 @@ ci: test-model clocking clocking-faults metastability ci-function ci-place equiv
 OWN_CHECKS := scan-sim capture-sim capture-sim-timed reset-sim \
               targets check-floorplan check-chains check-views \
               exceptions scan-enable-proof scan-enable-timing \
-              metastability outside-spec \
+              metastability \
               formal-handshake
 
 own-checks: $(OWN_CHECKS)

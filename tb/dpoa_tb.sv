@@ -2252,9 +2252,9 @@ module dpoa_tb;
     #(300.0);
     if (kind == RESET_CORE) core_rise();
 
-    // With the link stopped in capture, a core reset empties the crossing
-    // buffer under a link that last sent data, so LINK_UNDERFLOW may follow
-    reset_outcome(what, kind, 7'h00, (kind == RESET_CORE) ? 7'h20 : 7'h00, kind == RESET_LINK);
+    // A core reset empties the crossing buffer under a link that last sent
+    // data, but the link's idle blocks until the exchange ends are no underflow
+    reset_outcome(what, kind, 7'h00, 7'h00, kind == RESET_LINK);
     if (kind == RESET_APB) exchange_restore();
   endtask
 
@@ -2268,22 +2268,96 @@ module dpoa_tb;
     end
   endtask
 
+  // A reset of one or two edges of one fast domain, asserted and released
+  // inside capture while the other tree gets no pulse. Two windows of two
+  // pulses follow the release, so that the synchronizer is out of reset at
+  // the exit and the domain sees no further reset. A second functional reset
+  // of either domain can follow the exit while the exchange runs. The lanes
+  // are only checked again from a link reset that the checker sees fall. The
+  // core left reset at a capture pulse, so the edge count of ing_ready from
+  // the pin does not apply.
+  task automatic capture_reset(int kind, int edges, int late, int second, realtime delay);
+    string what = $sformatf("%s reset of %s inside capture mode%s, pclk handed back %0d cycles late",
+                            reset_name(kind), (edges == 1) ? "one edge" : "two edges",
+                            (second < 0) ? "" : $sformatf(", %s reset %0.1f ns after the exit", reset_name(second),
+                                                          delay),
+                            late);
+
+    snapshot();
+    scan_core_pulses = (kind == RESET_CORE) ? 2'(edges) : 2'd0;
+    scan_lnk_pulses = (kind == RESET_LINK) ? 2'(edges) : 2'd0;
+    checker_on = 0;
+    #(50.0);
+    scan_mode = 1;
+    #(200.0);
+
+    // Reset edges
+    fall_alone(kind);
+    arm_controllers();
+    open_window();
+    if (kind == RESET_CORE) core_rst_n = 1;
+    else lnk_rst_n = 1;
+
+    // Edges after the release
+    if (kind == RESET_CORE) scan_core_pulses = 2'd2;
+    else scan_lnk_pulses = 2'd2;
+    repeat (2) begin
+      arm_controllers();
+      open_window();
+    end
+    #(60.0);
+
+    // Exit, then the second reset while the exchange runs
+    pclk_hold = late > 0;
+    #(pclk_period);
+    scan_mode = 0;
+    if (kind == RESET_CORE) begin
+      core_rise();
+      watch_ready_rise = 0;
+    end else begin
+      link_rise();
+    end
+    fork
+      begin
+        #(late * pclk_period);
+        pclk_hold = 0;
+      end
+      if (second >= 0) begin
+        #(delay);
+        if (second == RESET_LINK) checker_on = 1;
+        pulse_resets(second == RESET_CORE, second == RESET_LINK, 0);
+      end
+    join
+    #(300.0);
+    if (second == RESET_CORE) exchange_bad = 0;
+
+    // The link sends idle blocks from the end of its block under way until
+    // the exchange has ended, and these are no underflow
+    reset_outcome(what, kind, 7'h00, 7'h00, checker_on);
+    note(what);
+  endtask
+
   // ==========================================================================
   // Run: core and link resets wholly inside capture mode
   // ==========================================================================
 
-  // This run is not in the sign-off bench's list. The specification asks for
-  // a functional reset of every domain after the test modes, and the crossing
-  // buffer clears the pointer of the side in reset a count of cycles into the
-  // reset, which the other side, given no pulse, never sees. The run stays as
-  // a listed miss.
+  // Bypass resets of one fast domain in capture, with no pulse on the other
+  // tree and no reset after the exit. Each late pclk hand-back is taken with
+  // the long core and link cases above, resets of one or two edges of either
+  // domain, and a second reset of either domain 0 to 40 ns after the exit.
   task automatic run_bypass_inside_capture();
     int late_cycles [6] = '{0, 1, 2, 3, 5, 9};
     startup();
     exchange_setup(32'h0);
     foreach (late_cycles[j]) begin
+      int      first = j % 2;
+      int      second = (j / 2) % 2;
+      realtime delay = real'($urandom_range(0, 400)) / 10.0;
       bypass_reset(RESET_CORE, 1, late_cycles[j]);
       bypass_reset(RESET_LINK, 1, late_cycles[j]);
+      capture_reset(RESET_CORE, 1 + first, late_cycles[j], -1, 0.0);
+      capture_reset(RESET_LINK, 1 + first, late_cycles[j], -1, 0.0);
+      capture_reset(first ? RESET_LINK : RESET_CORE, 1, late_cycles[j], second ? RESET_LINK : RESET_CORE, delay);
     end
   endtask
 

@@ -30,6 +30,8 @@ def parse_arguments():
     parser.add_argument("--pending", help="pending list whose rows KEY/RUN/seedN are open misses")
     parser.add_argument("--runs", help="only these runs, by test name, separated by spaces; "
                         "a name that the bench list lacks runs as +test=NAME")
+    parser.add_argument("--add-runs", default="",
+                        help="runs outside the sign-off bench's list, by test name, run as +test=NAME beside it")
     parser.add_argument("plusargs", nargs="*", help="added to every run, such as +metastability_seed=2")
     return parser.parse_args()
 
@@ -83,7 +85,8 @@ def main():
     wanted = arguments.runs.split() if arguments.runs else None
     entries = list(design["bench"]["plusargs"])
     listed_runs = [entry.split()[0].lstrip("+").removeprefix("test=") for entry in entries]
-    entries += [f"+test={run}" for run in (wanted or []) if run not in listed_runs]
+    added = arguments.add_runs.split() + (wanted or [])
+    entries += [f"+test={run}" for run in dict.fromkeys(added) if run not in listed_runs]
     failed = set()
     ran = set()
     total = 0
