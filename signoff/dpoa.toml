@@ -254,6 +254,43 @@ command = "make formal-handshake"
 says    = "status_capture_requested: counterexample"
 needs   = []
 
+# Crossing-buffer exchange in the late-resolution runs. The ends echo at the
+# mask, before the link's pointer is cleared, and the level identity fails.
+[[fault]]
+patch   = "tests/faults/crossing_echo_before_answer.patch"
+command = "make metastability METASTABILITY_SEEDS=1 METASTABILITY_ARGS=\"--runs bypass_inside_capture\""
+says    = "0 of 1 runs passed"
+needs   = []
+
+# The link clears its read pointer under a block's reads
+# (read_clear_between_blocks)
+[[fault]]
+patch   = "tests/faults/crossing_clear_in_block.patch"
+command = "make metastability METASTABILITY_SEEDS=1 METASTABILITY_ARGS=\"--runs resets\""
+says    = "dpoa_crossing_buffer.sv:278"
+needs   = []
+
+# A pointer cleared at its own reset, while the other side still uses its
+# copy (write_pointer_copy_current and read_pointer_copy_current)
+[[fault]]
+patch   = "tests/faults/crossing_write_clear_at_reset.patch"
+command = "make metastability METASTABILITY_SEEDS=1 METASTABILITY_ARGS=\"--runs resets\""
+says    = "dpoa_crossing_buffer.sv:304"
+needs   = []
+
+[[fault]]
+patch   = "tests/faults/crossing_read_clear_at_reset.patch"
+command = "make metastability METASTABILITY_SEEDS=1 METASTABILITY_ARGS=\"--runs resets\""
+says    = "dpoa_crossing_buffer.sv:307"
+needs   = []
+
+# An echo that rises without the answer (echo_rises_when_answered)
+[[fault]]
+patch   = "tests/faults/exchange_echo_unanswered.patch"
+command = "make metastability METASTABILITY_SEEDS=1 METASTABILITY_ARGS=\"--runs resets\""
+says    = "dpoa_registers_exchange.sv:145"
+needs   = []
+
 # ----------------------------------------------------------------------------
 # Faults of the netlist simulations
 # ----------------------------------------------------------------------------

@@ -79,3 +79,4 @@ netlist-sim-faults: $(B)/scan_stitch.v $(B)/scan_chains.json $(B)/final.v $(B)/s
 	$(netlist_run) --test capture $(scan_inputs) --out $(NETLIST_SIM_DIR)/capture --fault count-forced
 	$(netlist_run) --test reset --netlist $(B)/synth/$(DESIGN_TOP).v --out $(NETLIST_SIM_DIR)/reset --fault ready-unknown
 	$(netlist_run) --test reset --netlist $(B)/synth/$(DESIGN_TOP).v --out $(NETLIST_SIM_DIR)/reset --fault exchange-incomplete
+	$(netlist_run) --test reset --netlist $(B)/synth/$(DESIGN_TOP).v --out $(NETLIST_SIM_DIR)/reset --fault crossing-exchange-incomplete

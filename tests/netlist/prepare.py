@@ -14,10 +14,12 @@ import exchange_start
 
 DOMAINS = {"core": 0, "lnk": 1, "pclk": 2}
 
-# End of the reset exchange whose loop the incomplete start leaves unknown.
-# One register alone is not enough, because its held neighbours make it
-# known at its next edge.
-EXCHANGE_LEFT_OUT = "u_registers.u_core_channel.u_exchange."
+# Ends of the reset exchanges whose loop the incomplete start leaves unknown,
+# by fault. One register alone is not enough, because its held neighbours
+# make it known at its next edge, and nor is one crossing-buffer end, whose
+# peer's drawn loop settles it.
+EXCHANGE_LEFT_OUT = {"exchange-incomplete": "u_registers.u_core_channel.u_exchange.",
+                     "crossing-exchange-incomplete": "u_crossing_buffer."}
 
 # Synchronizer stage pairs whose first stage samples another domain. In
 # capture the source domain does not pulse, so the pair's next state follows
@@ -115,7 +117,7 @@ def apply_fault(fault, text, chains):
     elif fault == "gate-on-scan-en":
         for occ in ("u_core_occ", "u_lnk_occ"):
             text = set_pin(text, f"{occ}.u_switch.u_functional_gate.u_icg", "SE", "scan_en")
-    elif fault == "exchange-incomplete":
+    elif fault in EXCHANGE_LEFT_OUT:
         pass
     elif fault is not None:
         fail(f"unknown fault {fault}")
@@ -275,7 +277,7 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "netlist.v").write_text(text)
     if args.exchange_start:
-        left_out = EXCHANGE_LEFT_OUT if args.fault == "exchange-incomplete" else None
+        left_out = EXCHANGE_LEFT_OUT.get(args.fault)
         try:
             exchange_start.write(text, args.out / "exchange_start.sv", args.netlist.name, left_out)
         except exchange_start.StartError as error:
