@@ -957,8 +957,9 @@ runs. A reset is 60 ns long unless stated.
        first. With ``lnk_clk`` stopped across a core reset, both changes
        reach the link at its first edge, and a late first stage on
        ``core_active`` would show the cleared pointer one link cycle before
-       the reset state. This is the same cause outside M2 and is left for
-       its own review.
+       the reset state. This is the same cause outside M2. It is fixed by
+       the crossing buffer's reset exchange (specification, section 8.1),
+       reviewed in section 9.3.
 
 9. Reset exchange, release 2.0
 ==============================
@@ -1129,15 +1130,14 @@ The findings, their severity and their disposition are listed below.
        read level passes 128 and the crossing buffer's own assertion on it
        fails (bench run bypass_inside_capture, section 9.1).
      - fault (RTL)
-     - Open. The register file's exchange does not carry over as it stands:
-       the read side must also clear its own pointer, after a block under
-       way, before it answers, so the buffer needs an exchange whose echo
-       waits for that clear. Until then the specification requires a
-       functional reset of every domain after the test modes (section 10),
-       which puts this case outside it, and the crossing buffer keeps its
-       own terms in the minimum reset length (section 2.5).
-     - bench run bypass_inside_capture, kept out of the sign-off bench's
-       list, its misses in ``signoff/pending``
+     - Fixed by the crossing buffer's reset exchange (specification,
+       section 8.1), reviewed in section 9.3. The register file's exchange
+       is reused with an echo that waits until the read side has cleared its
+       own pointer after the block under way. No side counts its own cycles,
+       and the buffer's terms leave the minimum reset length (specification,
+       section 2.5).
+     - Two cycle models (section 9.3). Bench run bypass_inside_capture,
+       seeds 1 to 8: RUN-RESULT-TBD.
 
 9.1 Testbench cases
 -------------------
@@ -1365,6 +1365,272 @@ hold.
      - None, as for mutant 97 of section 4. The bypass resets of section
        9.1 hold the core in reset for four capture pulses, after which both
        versions have cleared the pointer.
+
+9.3 Crossing buffer exchange
+----------------------------
+
+The pointer hold of the crossing buffer (CB) is replaced by a reset exchange
+between its two sides (specification, section 8.1). Each side runs one end
+of the register file's exchange module with ``ANSWER_WAIT`` = 1. The echo is
+then a register that rises only once the responder has cleared its own
+pointer, which on the link side comes after the last read of the block under
+way. The owed reset, the four-edge flush, the echo seen at three edges in a
+row, the two-cycle hold of the clear and the two-edge mask tail are reused as
+they are. With ``ANSWER_WAIT`` = 0 the echo stays the mask register, so the
+register file's ends do not change. The counted holds (``core_active``,
+``link_active`` and the two reset ages) are removed, and with them the
+buffer's terms in the minimum reset length. After a shift every domain must
+still be reset in ``func``, but a reset through the bypass in capture with no
+shift before it needs no further reset (specification, section 10), which
+brings bypass_inside_capture inside the rule.
+
+The plan was worked on two cycle models in Python, both kept outside the
+repository. One was written by the plan's author. The other was written by a
+reviewer with no part in the plan, who worked from the requirements and the
+plan and checked the plan's claims against the specification, the interface,
+the RTL and the scripts that the plan leaves unchanged. Both run two free
+clocks with stops, slowed stretches and capture pulses, and give every
+crossing bit a delay of its own, of up to 1.1 ns in the author's model and up
+to the bound between the clocks (1.176 ns) in the reviewer's. A first stage
+may resolve late for one edge, only for the bits of a bus's last change
+(M3). Resets pass through a model of the reset synchronizer, in function or
+through the bypass. At every edge both models check that each level stays
+within 0 to 128 and that every word is read in written order and none from
+before the last clear. When a side resumes, its read pointer must be 0 and
+the write pointer must count only the words written since the clear. Every
+run must end with transfers flowing. The reviewer's model also checks that no
+pointer jumps while the receiver's permission is high, and that the copy
+that a level uses was taken after the last jump.
+
+The author's model gave the results below. The plan did not change after the
+first runs, so every failure is of a variant or of release 2.0. Two faults of
+the model were fixed first, a late bit of an earlier Gray step (M3) and a
+read-order check that refused release 2.0's legal reads after the core's
+clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Runs
+     - Result
+   * - Plan, 8 kinds of case, 600 runs each (seeds 1001 to 1600)
+     - 4800 pass
+   * - Plan, shift then a bypass reset of one side with the other clock
+       stopped, 600 runs
+     - 9 fail. A loaded echo at the stopped side reads as an answer, as in
+       H2. The case is outside the test-exit rule.
+   * - Plan, start-up of N reset edges with one clock stopping after its own
+       N edges, 1500 runs per N
+     - N = 1 fails 4, N = 2 fails 2, N = 3 to 6 pass
+   * - Release 2.0, 60 ns resets, clocks running, 900 runs
+     - 1 fail, with the link at 329 MHz, outside its rated clock
+   * - Release 2.0, one clock stopped across a reset or inside capture, 600
+       runs
+     - 474 fail (CB)
+   * - Plan with the register file's echo (``ANSWER_WAIT`` = 0), 2400 runs
+     - 43 fail. The link echoes during its block and resumes with its
+       pointer not cleared.
+   * - Plan without the two-edge mask tail, 2400 runs
+     - 11 fail. A cleared write pointer, still arriving bit by bit, is taken
+       as a level of 255. This depends on which register is removed (C3).
+   * - Plan without the three-edge echo, without the flush, or without the
+       two-cycle hold of the clear, 2400 runs each
+     - pass. All three are kept, because they cover H2 and H5 and the
+       register file needs them.
+
+The reviewer's model found that the mask-tail result depends on which
+register is removed (C3). Removing the tail but keeping the registered mask
+failed 0 of 2280 runs, and removing the two-cycle hold of the clear alone
+also 0 of 2280. Each leaves at least 5 receiver edges from the last bit of a
+clear to the first use of the pointer, where both together leave at least 6.
+Removing both failed 113 runs, and removing the mask register altogether 25,
+each with 4 edges. The buffer is therefore covered twice, and either the
+hold or the tail alone keeps one edge over the margin at which runs fail.
+
+The reviewer's checks were seen to fail on deliberate faults, in 2280 runs
+each: an answer inside the block under way failed 715 runs, the register
+file's echo 28, both the hold and the tail removed 113, and the mask
+register removed 25. The cases below were then worked, every row with all
+late-resolution and path-delay settings. The 43,200 runs passed every check
+under the plan's rules, apart from the cases that those rules leave out
+(a start-up of fewer than three edges, and C1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Case
+     - Runs
+     - Outcome
+   * - Core reset alone, one pulse, 60 ns, or 0.2 to 150 ns, some clocks
+       slowed
+     - 1200
+     - pass. The state reached the link before a block 176 times, and
+       during reads 0 to 3 of a block 134, 322, 292 and 276 times. Longest
+       exchange 43.5 ns.
+   * - Link reset alone, the same lengths
+     - 1200
+     - pass, longest 32.0 ns
+   * - Both resets, within 3 ns and within 80 ns, either order
+     - 1200
+     - pass, longest 38.8 ns
+   * - A second reset of either side 0 to 50 ns after the first, each order
+     - 2400
+     - pass, every phase of the first exchange hit
+   * - A clock stopped across a reset, and 1 to 3 stops of either clock at
+       any point of an exchange
+     - 3600
+     - pass
+   * - Bypass reset in capture, 1 to 6 pulses, the other tree unclocked
+     - 1800
+     - pass, with no reset after capture
+   * - Several resets of both sides with stops, slow stretches and fixed
+       clock ratios of 1x to 20x
+     - 6000
+     - pass
+   * - Power-up from a random state, pins low for 100 ns
+     - 1800
+     - pass
+   * - Power-up from a random state, N reset edges, then one clock or both
+       stop
+     - 1000 to 1800 per N
+     - N = 1 fails 4 of 1500 with one clock stopping and 5 of 1000 with
+       both, N = 2 fails 2 of 1000 with both, N = 3 to 6 pass
+   * - Shift, then a reset of both domains
+     - 1000
+     - pass
+   * - Shift, one domain reset with the other clock stopped, then the other
+       domain reset
+     - 3000
+     - pass
+   * - Shift, then a reset of one domain alone with the link at 625 MHz
+     - 2000
+     - pass
+   * - Shift with the link echo set and a block under way, then a core reset
+       alone
+     - 300 per link rate and length
+     - one-pulse reset fails 2 at 417 MHz and 7 at 312 MHz, 60 ns passes at
+       every rate (C1)
+   * - Steady state, framer at full rate, nominal clocks
+     - 4 x 3 us
+     - 294 data blocks and 1 idle block (the first), throughput unchanged
+
+The reviewer derived a worst case of 18 link cycles, 12 core cycles and 4
+crossing delays (47.6 ns), inside the specification's bound (section 8.1).
+The longest exchange was 42.9 ns in the author's model and 43.5 ns in the
+reviewer's. The findings, their severity and their disposition are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - Shift, then a one-pulse core reset alone, with the core at 1.176 ns
+       and the link at 2.4 ns. The chains leave the link echo, both state
+       copies and the core state at 1, and the link in a block with
+       ``rd_pointer`` at 101. The core flushes, takes the loaded echo as
+       steady, clears its write pointer and lowers its state while the link
+       still reads. The link's first cycle without a read comes after it
+       has seen the state fall, so it never answers, and the core resumes
+       with ``rd_pointer`` at 105 and ``wr_pointer`` at 0.
+     - doc
+     - The plan claimed that a shift followed by a reset of one side alone
+       passes. That row was dropped. The case is outside the test-exit rule,
+       which asks for a functional reset of every domain after a shift, and
+       the specification (section 10) says so. The rule held in all 4000
+       runs that test it.
+     - reviewer's model, 4000 runs
+   * - C2
+     - The plan's assertion that a pointer moves by more than one bit only
+       while the other side's permission is low cannot see the hazard. In
+       the 113 failing runs with the hold and the tail removed, no pointer
+       jumped while the receiver's permission was high. The receiver later
+       resumed on a stale copy. A clear can also change a single Gray bit
+       (255 to 0 is 0x80 to 0x00).
+     - weakness
+     - An assertion in the RTL checks the receiver instead. While a side's
+       permission is high, the synchronized copy that its level uses must
+       equal a value that the source pointer has held since its last clear.
+       The assertions on ``rd_level`` against ``CB_DEPTH`` and on the core
+       level identity stay, and catch this run and its mirror.
+     - RTL assertion, seen to fail on the fault with the hold and the tail
+       removed: RUN-RESULT-TBD
+   * - C3
+     - The plan's result without the mask tail (11 of 2400 fail) reads as
+       if the tail alone were needed. Without the tail but with the
+       registered mask, 0 of 2280 runs fail, and without the hold of the
+       clear alone also 0.
+     - doc
+     - The results above give the register that each variant removes, and
+       both margins.
+     - reviewer's model, 2280 runs per variant
+   * - C4
+     - The gate-level start (section 10) draws one value per loop flop in
+       sorted scope order. The buffer's ends sort ahead of every
+       register-file end, so their 20 new draws move the start of all 32
+       register-file loop flops at a given seed. The script also has one
+       list of 8 flops for every end, against 10 for a buffer end
+       (``reset_echo`` and ``answered`` added), and its name pattern does
+       not match the new instances.
+     - weakness
+     - The gate-level start script keeps a start list per scope, and the
+       buffer's ends are drawn so that the register file's ends start as
+       before at every seed.
+     - ``make reset-sim``, ``make metastability-gates``: RUN-RESULT-TBD
+   * - C5
+     - The crossing entries of the sign-off configuration name
+       ``core_active`` and ``link_active`` of the crossing buffer as
+       synchronized sources, which the change removes, and not the four
+       exchange nets. The pointers' reason, one bit changing per step, no
+       longer holds at a clear.
+     - weakness
+     - The crossing entries name ``reset_state`` and ``reset_echo`` of
+       ``u_write_exchange`` and ``u_read_exchange``, and the pointers'
+       reason states that a clear happens only while the other side masks.
+     - crossing check of the sign-off command: RUN-RESULT-TBD
+   * - C6
+     - The interface tied idle blocks and the underflow event to the core
+       domain being in reset. The link now sends idle blocks until the
+       exchange has ended, in the reviewer's runs up to 32 ns after its own
+       release, and after a core reset shorter than its exchange it sends
+       idle blocks after data with no underflow event. The plan also said
+       that the link starts no new block once it sees the state, where one
+       can still start in that cycle.
+     - doc
+     - The interface (sections 3.1, 3.3 and 6) and the specification
+       (sections 2.4 and 8.1) describe both in terms of the exchange. The
+       bound counts the block that starts in that cycle.
+     - bench runs resets and bypass_inside_capture: RUN-RESULT-TBD
+
+The runs on the RTL of the exchange are listed below. The bench run
+bypass_inside_capture leaves ``signoff/pending`` once it passes at seeds 1
+to 8. Mutant 98 of section 9.2 acted on the core reset age, which the change
+removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Run
+     - Result
+   * - bypass_inside_capture with one-pulse resets, mirrored clock stops
+       and a second reset during an exchange, late-resolution model, seeds
+       1 to 8
+     - RUN-RESULT-TBD
+   * - ``make metastability``, the other runs, seeds 1 to 40
+     - RUN-RESULT-TBD
+   * - Assertion that the link never clears its read pointer while
+       ``rd_enable`` is high, seen to fail on a bad input
+     - RUN-RESULT-TBD
+   * - Mutant check of the sign-off command on the changed RTL
+     - RUN-RESULT-TBD
 
 10. Start of the reset exchange in gate-level runs
 ==================================================

@@ -144,11 +144,27 @@ From release 2.0 the power-up reset has a longer rule, which is a change for
 chip integration: all three resets must be asserted together from power-up,
 with every clock running, and held low for at least 100 ns from power-up, so
 that each domain has six edges of its clock tree in reset (specification,
-section 2.4). After the test modes every domain must be reset
-in functional mode before software uses a snapshot or reads status. Each reset may be applied alone;
-what the ports then show is given in the Gubbion-DPOA interface, section 6. In
-the test modes the synchronizers are bypassed and the tester must hold each
-reset steady while any clock pulses.
+section 2.4). Each reset may be applied alone, and what the ports then show
+is given in the Gubbion-DPOA interface, section 6. In the test modes the
+synchronizers are bypassed and the tester must hold each reset steady while
+any clock pulses.
+
+The crossing buffer between the core and link domains now has a reset
+exchange of its own, like the register-file handshakes (specification,
+section 8.1). It adds no port, changes no pin and needs no new constraint,
+since its four nets between the clocks fall under the existing bound between
+the clock domains. The minimum reset length stays 60 ns, since the buffer no
+longer adds a term to it. After a core or link reset the lanes carry idle
+blocks until the exchange has ended, also for a short time after the
+release, within the bound that the specification gives.
+
+The rule for leaving the test modes has changed, because the scan chains
+load the exchanges and the buffer's pointers. After a shift every domain
+must be reset in functional mode, with its clock running, before software
+uses a snapshot or reads status and before the lanes are expected to carry
+data. A reset through the test bypass in capture, with no shift since the
+last functional reset, needs no further reset. A shift followed by a reset
+of one domain alone is not enough (specification, section 10).
 
 5. Test
 =======

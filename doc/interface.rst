@@ -147,7 +147,10 @@ w0 to w3, as eight 64-bit reads r0 to r7 (``r(2j) = wj[63:0]`` and
 ``r(2j+1) = wj[127:64]``). Payload bits ``16m+15:16m`` of lane i are bits
 ``16i+15:16i`` of read m. The link sends a data block when its level is at
 least 4 words at the time the block's header is due, and an idle block
-otherwise. It also sends idle blocks while the core domain is in reset.
+otherwise. It also sends idle blocks while it sees a reset exchange of the
+crossing buffer in progress (specification, section 8.1). After a core or
+link reset these idle blocks go on until the exchange has ended, which can be
+after the release.
 
 3.2 Scrambler
 -------------
@@ -165,8 +168,11 @@ at the end of a link reset to ``0x7FFFFF`` on lane 0, ``0x7FFFFE`` on lane 1,
 
 After a link reset the first cycle carries bits 15:0 of the first block of a
 new 33-cycle group. ``LINK_IDLE_COUNT`` counts idle blocks in 16 bits and
-stops at 0xFFFF (section 4.2). An idle block sent after a data block, with the
-core domain out of reset, is an underflow and raises the link underflow event.
+stops at 0xFFFF (section 4.2). An idle block sent after a data block is an
+underflow and raises the link underflow event. An idle block that starts while
+the link sees a reset exchange of the crossing buffer in progress raises no
+underflow event, also where the reset that started the exchange has already
+ended.
 
 4. Register file
 ================
@@ -360,7 +366,8 @@ APB write during a snapshot                  a snapshot in flight carries the
                                              remembered request carries those
                                              of the moment it is sent
 W1C write and new event on one bit           bit stays set
-Reset during a crossing transfer             specification, section 2.4
+Reset during a crossing transfer             specification, sections 2.4
+                                             and 8.1
 ============================================ ==================================
 
 6. Resets at the ports
@@ -373,7 +380,9 @@ reset. The lanes are driven from output registers one stage behind the link
 logic, so they follow the link domain's reset state one edge later: they
 carry zeros from the first edge after the link domain enters reset, and the
 first bits of the first block appear at the first edge after it leaves
-reset. While the core domain is in reset the lanes carry idle blocks.
+reset. After a core reset, from the end of the block under way, and after
+the release of a link reset, the lanes carry idle blocks until the crossing
+buffer's reset exchange has ended (section 3.1).
 
 7. Test modes at the ports
 ==========================
@@ -408,7 +417,11 @@ in shift and in capture, and are 0 while ``apb_rst_n`` is low. A controller is
 armed while ``scan_en`` is high, also with ``scan_clk`` parked, so a capture
 may follow a state that no shift edge has changed.
 
-The scan chains also load the registers of the reset exchanges between pclk
-and the core and link domains. After the test modes every domain must
-therefore be reset in ``func``, with its clock running, before software uses
-a snapshot or reads status.
+The scan chains also load the registers of the reset exchanges, those
+between pclk and the core and link domains and those of the crossing buffer,
+and the crossing buffer's pointers. After a shift every domain must therefore
+be reset in ``func``, with its clock running, before software uses a snapshot
+or reads status and before the lanes are expected to carry data. A reset
+through the bypass in capture, with no shift since the last functional reset,
+needs no further reset. A shift followed by a reset of one domain alone is
+outside this rule (specification, section 10).

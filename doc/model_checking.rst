@@ -477,7 +477,16 @@ The check leaves out the following.
   clock of its own, which the free clocks of the model cover.
 * The APB access, the interrupt and the status copies of the register file,
   beyond the held snapshot words.
-* Any state after the test modes. The check starts from the start-up rule of
+* Any state that a shift loads. The check starts from the start-up rule of
   section 7.1, and the specification requires every domain to be reset in
-  ``func`` after the test modes.
-* The crossing buffer's pointer hold (design review, section 9).
+  ``func`` after a shift. A reset through the test bypass in capture, with
+  no shift before it, is a reset of one edge or more with the other clock
+  stopped, which the free resets and clocks of the check cover.
+* The crossing buffer's reset exchange (specification, section 8.1). Its
+  ends use the exchange module with ``ANSWER_WAIT`` = 1, which the check does
+  not instantiate, and the buffer adds the pointers and the link's block
+  under way. It has no formal check. Its evidence is the two cycle models and
+  the testbench runs of the design review, section 9.3. The register file
+  keeps ``ANSWER_WAIT`` = 0, with which the module has the logic proved
+  here. The results of section 7.5 predate the parameter, and the check on
+  the module with the parameter added gave RUN-RESULT-TBD.

@@ -151,8 +151,10 @@ from power-up enters the domain up to two edges later.
   ingress enters reset. A beat accepted before that edge is discarded by the
   reset. No beat is accepted while the core domain is in reset.
 * The PHY lanes carry all zeros while the link domain is in reset, one edge
-  behind it because they are registered (interface, section 6), and idle
-  blocks while the core domain is in reset.
+  behind it because they are registered (interface, section 6). They carry
+  idle blocks while the link sees a reset exchange of the crossing buffer in
+  progress (section 8.1), which after a core or link reset lasts past the
+  release until the exchange has ended.
 * ``apb_ready`` is low while the pclk domain is in reset.
 
 A reset of one domain alone clears that domain and the near side of every
@@ -162,15 +164,19 @@ crossing it owns.
 Reset alone     Outcome
 =============== ================================================================
 core_rst_n      Ingress, rings, rate loop, scheduler and framer are cleared. The
-                link sends idle blocks and resets its read pointer. Once the
+                link finishes the block under way, sends idle blocks and
+                clears its read pointer. The core clears its write pointer
+                once the link has answered. Data flows again once the
+                crossing buffer's reset exchange has ended, and the framer
+                then starts a new MTP at slot 0 with MTP count 0. Once the
                 reset exchange of the core pair has ended, the register file
-                sends the last configuration snapshot again, and the framer
-                starts a new MTP at slot 0 with MTP count 0.
-lnk_rst_n       The link is cleared and its lanes carry zeros. The framer stops,
-                flushes the crossing buffer and restarts at slot 0 of a new MTP
-                once the link leaves reset. Once the reset exchange of the
-                link pair has ended, the register file sends the last link
-                snapshot again.
+                sends the last configuration snapshot again.
+lnk_rst_n       The link is cleared and its lanes carry zeros. The framer stops
+                and the core clears its write pointer. The framer restarts at
+                slot 0 of a new MTP once the crossing buffer's reset exchange
+                has ended, and the link sends idle blocks from its release
+                until then. Once the reset exchange of the link pair has
+                ended, the register file sends the last link snapshot again.
 apb_rst_n       Registers return to their reset values. The core and link
                 domains keep running on their last snapshot, and no snapshot,
                 status transfer or interrupt event is created by the reset.
@@ -262,36 +268,33 @@ every synchronizer of the exchanges holds a sampled value. With the
 clock switches' hand-over and the reset synchronizers, pins held low for
 100 ns from power-up give the pclk domain at least six edges in reset, and
 the fast domains many more, so 100 ns is the start-up length. The 60 ns
-minimum below holds for every reset after start-up. After the test
-modes every domain must be reset in ``func`` before its handshakes are used,
-because the scan chains leave the exchange registers in any state (section 10).
+minimum below holds for every reset after start-up. After a shift the
+domains must be reset as section 10 requires, because the scan chains leave
+the exchange registers in any state.
 
 2.5 Minimum reset length
 ------------------------
 
-A reset must be held long enough for its synchronizer and for the crossing
-buffer, whose two sides still clear their pointers a fixed number of cycles
-into a reset (section 8.1). The register-file handshakes add no term, since a
-state set at the first edge of a reset stays set until it is echoed. The
-crossing buffer needs the reset state of one side to reach the other fast
-domain, which takes up to three of its cycles, and the pointer of the side in
-reset to be held for three cycles and then cleared.
+A reset must be held long enough for its synchronizer. Neither the
+register-file handshakes nor the crossing buffer add a term, since each of
+their exchanges sets its state at the first edge of a reset and keeps it
+until the other end has echoed it (sections 2.4 and 8.1). The needs are
+listed below.
 
 =========== ========================================================== ========
 Reset       Terms                                                      Need
 =========== ========================================================== ========
-core_rst_n  4 core cycles (synchronizer) + max(4 core cycles pointer   14.2 ns
-            hold and clear, 3 link cycles crossing) + 4 core cycles
-            margin
-lnk_rst_n   4 link cycles + max(4 link cycles, 3 core cycles) + 4 link 19.2 ns
-            cycles margin
+core_rst_n  4 core cycles (synchronizer) + 4 core cycles margin        9.4 ns
+lnk_rst_n   4 link cycles (synchronizer) + 4 link cycles margin        12.8 ns
 apb_rst_n   3 ``pclk`` cycles (synchronizer) + 1 ``pclk`` cycle margin 40 ns
 =========== ========================================================== ========
 
 The minimum length of every reset stays 60 ns, which covers all three, also
 while another domain's clock is stopped. Releases 1.0 to 1.3 needed the
 counted holds of the register file as well, which for ``core_rst_n`` came to
-40 core cycles (47.1 ns). A domain whose clock is stopped cannot enter reset,
+40 core cycles (47.1 ns). The crossing buffer's pointer hold, which its
+exchange replaces, needed 14.2 ns for ``core_rst_n`` and 19.2 ns for
+``lnk_rst_n``. A domain whose clock is stopped cannot enter reset,
 because the assertion is synchronized. Its reset is seen by the other end of
 each pair once its clock runs again.
 
@@ -540,8 +543,10 @@ packet therefore shift the position only up to the next frame start.
 -----------------------------------
 
 The framer launches a word only when the crossing buffer has a free entry, so
-no stage stalls on the link. While the link domain is in reset, the framer
-stops, its write pointer returns to 0, and it restarts at slot 0 of MTP count 0.
+no stage stalls on the link. The framer stops while the link domain is in
+reset and until the crossing buffer's reset exchange has ended, that is while
+``link_in_reset`` is 1 (section 8.1). The write pointer is cleared in the
+exchange, and the framer restarts at slot 0 of MTP count 0.
 
 8. Crossing buffer and link
 ===========================
@@ -551,11 +556,108 @@ stops, its write pointer returns to 0, and it restarts at slot 0 of MTP count 0.
 
 The crossing buffer is 128 entries of 128 bits in two two-clock 128x64
 macros. The write pointer and read pointer are 8-bit Gray counts, each passed
-through a two-stage synchronizer. The core side sees its level as the write
-pointer minus the synchronized read pointer, and the link side sees its
-level as the synchronized write pointer minus the read pointer. The link reads
-the low half and then the high half of an entry, and the read pointer moves on
-after the high half.
+through a two-stage synchronizer that has no reset. The core side sees its
+level as the write pointer minus the synchronized read pointer, and the link
+side sees its level as the synchronized write pointer minus the read pointer.
+The link reads the low half and then the high half of an entry, and the read
+pointer moves on after the high half.
+
+The two sides tell each other of their resets through a reset exchange, built
+from the same module as the register-file pairs (section 2.4). The write end
+``u_write_exchange`` runs on ``core_clk`` and the core reset, and the read end
+``u_read_exchange`` on ``lnk_clk`` and the link reset. Each end drives a
+reset state and an echo to the other side, each through its own two-stage
+synchronizer without reset. A reset of one side starts an exchange in which
+that side is the initiator and the other side the responder. Both sides can
+start one at the same time, and each then also answers the other.
+
+An exchange runs as follows.
+
+#. The initiator's state rises at the first edge of its reset. Where the echo
+   of its previous exchange is still high, the reset is owed, and the state
+   rises once that echo has fallen.
+#. Once the responder sees the state, its permission falls at the next edge.
+   The core then launches no word, and the link starts no new block. A block
+   that starts in the cycle in which the state is first seen still runs.
+#. The responder clears its own pointer and then raises its echo. The core
+   clears its write pointer at once. The link clears its read pointer only
+   after the last read of the block under way, so its echo waits for that
+   read.
+#. After its release the initiator flushes its synchronizers for four of its
+   edges. Once it has then seen the echo high at three edges in a row, it
+   clears its own pointer, holds the clear for two cycles and lowers its
+   state.
+#. The responder keeps masking for two edges after it sees the state fall,
+   and its echo falls with the mask.
+#. The responder's permission rises once its mask has ended, and the
+   initiator's once it sees the echo low. The exchange has ended when both
+   permissions are high.
+
+A side that resumes starts its level from 0. The read pointer is then 0, and
+the write pointer counts only the words written since the exchange. No count
+of own cycles stands for what the other side has seen, so the exchange holds
+however short the reset is and however long either clock is stopped. A
+second reset of the initiator keeps its state set, or is owed until the echo
+falls. A reset of the responder during an exchange starts a second exchange
+alongside the first.
+
+Both ends are instances of ``dpoa_registers_exchange`` with ``ANSWER_WAIT``
+= 1. The module then registers its ``answer_done`` input into ``answered``,
+and its echo is a register that rises while the other side's state is seen
+and ``answered`` is set, and falls at the same edge as the mask. The table
+lists the signals that cross and the logic of the buffer that the exchange
+drives.
+
+=========================== ====== ========================================================
+Name                        Side   Function
+=========================== ====== ========================================================
+``write_reset_state``       core   state of the write end, to the link
+``write_reset_echo``        core   echo of the link's state, to the link
+``read_reset_state``        link   state of the read end, to the core
+``read_reset_echo``         link   echo of the core's state, to the core
+``write_allowed``           core   ``send_allowed`` of the write end, one edge later
+``read_allowed``            link   ``send_allowed`` of the read end, one edge later
+``link_in_reset``           core   ``!write_allowed``: a reset exchange is in progress
+``core_in_reset``           link   ``!read_allowed``: a reset exchange is in progress
+write answer                core   link's state seen and ``!write_allowed``. Clears
+                                   ``wr_pointer`` and ``wr_gray``, as does the write
+                                   end's own clear. The core reset alone clears neither.
+read answer                 link   core's state seen, ``!read_allowed`` and
+                                   ``!rd_enable``. Clears ``rd_pointer`` and ``rd_gray``,
+                                   as does the read end's own clear.
+``wr_accept``               core   ``wr_valid && write_allowed && wr_rst_n &&
+                                   !wr_level[7]``
+``rd_pointer`` step         link   ``rd_enable && rd_high && rd_rst_n``
+``wr_level``, ``rd_level``  both   0 while the side's permission is low
+``rd_gray_last``,           both   follow their synchronizer at every edge, without reset
+``wr_pointer_seen``
+=========================== ====== ========================================================
+
+``link_in_reset`` and ``core_in_reset`` keep their names from earlier
+releases. Each is 1 while its side sees a reset exchange of either side in
+progress, and so also after the reset that started it has ended. The
+permissions are registers, so ``wr_accept`` and the link's block start keep
+their logic depth, and the steady state gains no cycle.
+
+A pointer moves by more than one Gray step only when it is cleared, and only
+while the other side masks it. The responder clears while the initiator's
+state is high. The initiator clears after a steady echo, two of its cycles
+before its state falls, and the responder masks until two edges after it
+sees that fall. A cleared pointer whose bits arrive late, or resolve late,
+is therefore never taken as a level. The constraints bound every path between
+the asynchronous clocks to one core period (1.176 ns), which covers the four
+exchange nets as it covers the pointers.
+
+With both clocks running, an exchange ends within 21 link cycles, 12 core
+cycles and 4 crossing delays of the later of the rise of the initiator's
+state and its release. At 625 MHz and 850 MHz, with every crossing delay at
+its bound, that is 52.4 ns. The bound includes a late first stage at each
+crossing and a block under way. The longest exchange seen in the cycle
+models of the exchange was 43.5 ns (design review, section 9.3).
+
+At start-up both exchanges need three edges of each tree in reset, which the
+six edges of section 2.4 cover. The scan chains load the exchanges and the
+pointers, so after a shift the domains must be reset as section 10 requires.
 
 8.2 Blocks and lanes
 --------------------
@@ -643,10 +745,18 @@ would switch the trees in shift.
 
 In shift the output ports carry scan data and the reset pins have no effect.
 What the ports show in shift and capture, and how the resets act there, is
-specified in the Gubbion-DPOA interface, section 7. The chains run through the
-registers of the reset exchanges (section 2.4), so after the test modes every
-domain must be reset in ``func``, with its clock running, before its
-handshakes are used.
+specified in the Gubbion-DPOA interface, section 7.
+
+The chains run through the registers of the reset exchanges (sections 2.4
+and 8.1) and the crossing buffer's pointers. After a shift, every domain must
+therefore be reset in ``func``, with its clock running, before its handshakes
+or the crossing buffer are used. A reset through the test bypass in
+``capture``, with no shift since the last functional reset, needs no further
+reset, because the exchanges then start from a state that they reached in
+function. A shift followed by a reset of one domain alone is outside this
+rule, and its outcome is not specified. With the link's echo loaded high and
+a block under way, a core reset of one edge against a slow link clock can
+end the exchange before the link has cleared its read pointer.
 
 11. Performance
 ===============
