@@ -1388,13 +1388,13 @@ The plan was worked on two cycle models in Python, both kept outside the
 repository. One was written by the plan's author. The other was written by a
 reviewer with no part in the plan, who worked from the requirements and the
 plan and checked the plan's claims against the specification, the interface,
-the RTL and the scripts that the plan leaves unchanged. Both run two free
+the RTL and the test and sign-off scripts that bear on the change. Both run two free
 clocks with stops, slowed stretches and capture pulses, and give every
 crossing bit a delay of its own, of up to 1.1 ns in the author's model and up
 to the bound between the clocks (1.176 ns) in the reviewer's. A first stage
 may resolve late for one edge, only for the bits of a bus's last change
-(M3). Resets pass through a model of the reset synchronizer, in function or
-through the bypass. At every edge both models check that each level stays
+(M3). Resets are functional or through the bypass, and in the reviewer's
+model they pass through a model of the reset synchronizer. At every edge both models check that each level stays
 within 0 to 128 and that every word is read in written order and none from
 before the last clear. When a side resumes, its read pointer must be 0 and
 the write pointer must count only the words written since the clear. Every
