@@ -1137,7 +1137,7 @@ The findings, their severity and their disposition are listed below.
        and the buffer's terms leave the minimum reset length (specification,
        section 2.5).
      - Two cycle models (section 9.3). Bench run bypass_inside_capture,
-       seeds 1 to 8: RUN-RESULT-TBD.
+       in ``make metastability``: pass at seeds 1 to 40.
 
 9.1 Testbench cases
 -------------------
@@ -1146,11 +1146,12 @@ The testbench places one-sided resets against the transfers of both pairs.
 It already has the twelve runs that the sign-off command allows, so each set
 of cases ends an existing run, after everything that the run checked before.
 The core and link resets wholly inside capture form a run of their own,
-bypass_inside_capture, which is not in the sign-off bench's list. The
-specification asks for a functional reset of every domain after the test
-modes, and the crossing buffer does not come through these cases (CB), so
-the run stands as a listed miss. ``make metastability`` runs it when its run
-list names it. Every reset is held for exactly 60 ns, except those through
+bypass_inside_capture, which is not in the sign-off bench's list. In
+release 2.0 the crossing buffer did not come through these cases (CB), and
+the run stood apart as a listed miss. With the buffer's exchange (section
+9.3) ``make metastability`` runs it beside the bench's twelve runs, and it
+gained one-pulse resets, a link reset with the core tree unclocked and a
+second reset during an exchange. Every reset is held for exactly 60 ns, except those through
 the test bypass, which act at capture pulses or ``scan_clk`` edges. The sets
 are listed below.
 
@@ -1433,14 +1434,14 @@ clear.
        pointer not cleared.
    * - Plan without the two-edge mask tail, 2400 runs
      - 11 fail. A cleared write pointer, still arriving bit by bit, is taken
-       as a level of 255. This depends on which register is removed (C3).
+       as a level of 255. This depends on which register is removed (X3).
    * - Plan without the three-edge echo, without the flush, or without the
        two-cycle hold of the clear, 2400 runs each
      - pass. All three are kept, because they cover H2 and H5 and the
        register file needs them.
 
 The reviewer's model found that the mask-tail result depends on which
-register is removed (C3). Removing the tail but keeping the registered mask
+register is removed (X3). Removing the tail but keeping the registered mask
 failed 0 of 2280 runs, and removing the two-cycle hold of the clear alone
 also 0 of 2280. Each leaves at least 5 receiver edges from the last bit of a
 clear to the first use of the pointer, where both together leave at least 6.
@@ -1454,7 +1455,7 @@ file's echo 28, both the hold and the tail removed 113, and the mask
 register removed 25. The cases below were then worked, every row with all
 late-resolution and path-delay settings. The 43,200 runs passed every check
 under the plan's rules, apart from the cases that those rules leave out
-(a start-up of fewer than three edges, and C1).
+(a start-up of fewer than three edges, and X1).
 
 .. list-table::
    :header-rows: 1
@@ -1511,7 +1512,7 @@ under the plan's rules, apart from the cases that those rules leave out
        alone
      - 300 per link rate and length
      - one-pulse reset fails 2 at 417 MHz and 7 at 312 MHz, 60 ns passes at
-       every rate (C1)
+       every rate (X1)
    * - Steady state, framer at full rate, nominal clocks
      - 4 x 3 us
      - 294 data blocks and 1 idle block (the first), throughput unchanged
@@ -1531,7 +1532,7 @@ below.
      - Severity
      - Fix or reason
      - Covered by
-   * - C1
+   * - X1
      - Shift, then a one-pulse core reset alone, with the core at 1.176 ns
        and the link at 2.4 ns. The chains leave the link echo, both state
        copies and the core state at 1, and the link in a block with
@@ -1547,7 +1548,7 @@ below.
        the specification (section 10) says so. The rule held in all 4000
        runs that test it.
      - reviewer's model, 4000 runs
-   * - C2
+   * - X2
      - The plan's assertion that a pointer moves by more than one bit only
        while the other side's permission is low cannot see the hazard. In
        the 113 failing runs with the hold and the tail removed, no pointer
@@ -1560,9 +1561,15 @@ below.
        equal a value that the source pointer has held since its last clear.
        The assertions on ``rd_level`` against ``CB_DEPTH`` and on the core
        level identity stay, and catch this run and its mirror.
-     - RTL assertion, seen to fail on the fault with the hold and the tail
-       removed: RUN-RESULT-TBD
-   * - C3
+     - RTL assertions ``write_pointer_copy_current`` and
+       ``read_pointer_copy_current``: while a side's permission is high, its
+       copy of the other pointer is not ahead of that pointer unless the
+       pointer has wrapped since its last clear. Both fired on an RTL copy
+       that clears a pointer at its own reset. The bench does not reach the
+       timing of this case: the variant with the hold and the tail removed
+       passed the resets, reset_sweep and bypass_inside_capture runs at
+       seeds 1 to 8 (24 runs), so only the models cover it (open)
+   * - X3
      - The plan's result without the mask tail (11 of 2400 fail) reads as
        if the tail alone were needed. Without the tail but with the
        registered mask, 0 of 2280 runs fail, and without the hold of the
@@ -1571,7 +1578,7 @@ below.
      - The results above give the register that each variant removes, and
        both margins.
      - reviewer's model, 2280 runs per variant
-   * - C4
+   * - X4
      - The gate-level start (section 10) draws one value per loop flop in
        sorted scope order. The buffer's ends sort ahead of every
        register-file end, so their 20 new draws move the start of all 32
@@ -1583,8 +1590,11 @@ below.
      - The gate-level start script keeps a start list per scope, and the
        buffer's ends are drawn so that the register file's ends start as
        before at every seed.
-     - ``make reset-sim``, ``make metastability-gates``: RUN-RESULT-TBD
-   * - C5
+     - ``make reset-sim``: pass on the RTL and the synthesized netlist
+       (1,256 checks each) with 52 loop flops drawn, the register file's 32
+       drawn as before at seed 1. Leaving both buffer ends out of the list
+       fails it. ``make metastability-gates`` was not run on this RTL
+   * - X5
      - The crossing entries of the sign-off configuration name
        ``core_active`` and ``link_active`` of the crossing buffer as
        synchronized sources, which the change removes, and not the four
@@ -1594,8 +1604,8 @@ below.
      - The crossing entries name ``reset_state`` and ``reset_echo`` of
        ``u_write_exchange`` and ``u_read_exchange``, and the pointers'
        reason states that a clear happens only while the other side masks.
-     - crossing check of the sign-off command: RUN-RESULT-TBD
-   * - C6
+     - crossing check of the sign-off command: CROSSINGS-RESULT
+   * - X6
      - The interface tied idle blocks and the underflow event to the core
        domain being in reset. The link now sends idle blocks until the
        exchange has ended, in the reviewer's runs up to 32 ns after its own
@@ -1607,7 +1617,9 @@ below.
      - The interface (sections 3.1, 3.3 and 6) and the specification
        (sections 2.4 and 8.1) describe both in terms of the exchange. The
        bound counts the block that starts in that cycle.
-     - bench runs resets and bypass_inside_capture: RUN-RESULT-TBD
+     - bench runs resets, registers and bypass_inside_capture, which check
+       that no link underflow event is raised after their resets: pass at
+       seeds 1 to 8
 
 The runs on the RTL of the exchange are listed below. The bench run
 bypass_inside_capture leaves ``signoff/pending`` once it passes at seeds 1
@@ -1623,14 +1635,48 @@ removes.
    * - bypass_inside_capture with one-pulse resets, mirrored clock stops
        and a second reset during an exchange, late-resolution model, seeds
        1 to 8
-     - RUN-RESULT-TBD
-   * - ``make metastability``, the other runs, seeds 1 to 40
-     - RUN-RESULT-TBD
-   * - Assertion that the link never clears its read pointer while
-       ``rd_enable`` is high, seen to fail on a bad input
-     - RUN-RESULT-TBD
+     - pass at seeds 1 to 40. On release 2.0's RTL it fails at seeds 1 and
+       2, and with the register file's echo (``ANSWER_WAIT`` = 0) on the
+       buffer's ends at seeds 1, 3 and 4 of 1 to 4
+   * - ``make metastability``, every run, seeds 1 to 8
+     - 104 of 104 (the twelve runs of the sign-off bench and
+       bypass_inside_capture). The registers run also passes at seeds 1
+       to 40
+   * - Assertions ``read_clear_between_blocks`` (the link never clears its
+       read pointer under a read) and ``echo_rises_when_answered``, seen to
+       fail on a bad input
+     - each fired on an RTL copy with the fault: the read answer without
+       ``!rd_enable``, and an echo that rises without the answer
    * - Mutant check of the sign-off command on the changed RTL
-     - RUN-RESULT-TBD
+     - pass (2 of 2 items), with survivors 1, 14 and 15 of section 9.2 and
+       a new survivor 91 below. Mutant 98 is gone with the reset age
+   * - ``make formal-handshake`` on the module with ``ANSWER_WAIT``
+     - 17 assertions proved and 4 covers reached in 355 s
+
+The new survivor of the mutant check is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 55
+
+   * - Mutant
+     - Change
+     - Test, or why no port shows it
+   * - 91
+     - The write end's clear becomes ``reset_state && !echo_steady``, so
+       the write pointer clears early in a core reset, before the link has
+       answered.
+     - None in the mutant check. With every first stage on time, the core's
+       state leaves one core edge before the clear, and the link's
+       permission falls before a wrong level can start a block. With the
+       late-resolution model, an RTL copy with the change failed the
+       resets, reset_sweep and bypass_inside_capture runs at seeds 1 and 2:
+       ``write_pointer_copy_current`` fired 1,003 times and the bound on
+       ``rd_level`` 23 times, besides the exchange's own
+       ``clear_only_when_echoed``. The mutant check runs with neither the
+       model nor the assertions. The planted fault
+       ``crossing_write_clear_at_reset`` of the sign-off configuration
+       makes the same hazard.
 
 10. Start of the reset exchange in gate-level runs
 ==================================================

@@ -14,6 +14,7 @@ set report [open $::env(REPORT_DIR)/global_route.rpt w]
 
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set_global_routing_layer_adjustment $SIGNAL_LAYERS $ROUTE_ADJUSTMENT
+set_global_routing_layer_adjustment M6 $ROUTE_ADJUSTMENT_M6
 
 # Overflow stops the stage, since a route that only fits with it is not
 # handed to the detailed router. The router writes the congestion file only

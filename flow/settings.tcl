@@ -227,6 +227,10 @@ set SETUP_MARGIN       0
 # -----------------------------------------------------------------------------
 
 set ROUTE_ADJUSTMENT   0.25
+
+# M6 is the only horizontal layer over the SRAM pin edges and under the
+# clock trunks there, and 25 % left it one track short on some placements
+set ROUTE_ADJUSTMENT_M6 0.15
 set ANTENNA_DIODE      {}
 set ANTENNA_MARGIN     10
 set ROUTE_SEED         0
