@@ -62,6 +62,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 43  ``8f44638``   final, sign-off     +78.8    0        +12.7  0        0     17,593    ``r19_layout_20``
 44  ``5062ba5``   release candidate   +78.8    0        +12.7  0        0     17,593    ``r20_release``
 45  ``a07a2f8``   late-resolving      +78.8    0        +12.7  n/a      0     17,593    ``r20_release``
+46  ``9dd935b``   release 2.0         +78.8    0        +12.7  0        0     17,593    ``r20_release``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -121,8 +122,11 @@ four-state reset simulation of the merged RTL (``r19_layout_20``).
 Run 44 is the candidate for release 2.0 from a fresh clone, whose final DEF
 equals run 43's; its ``make signoff`` ended SIGNOFF PASS and failed only the
 formal check, whose harness still had release 1.1's ports. Run 45 ran the
-gate-level metastability runs on run 44's netlists and had not ended when
-the record was written; both rows repeat run 43's figures.
+gate-level metastability runs on run 44's netlists; both rows repeat run
+43's figures. Run 46 is release 2.0, from a fresh clone of ``9dd935b``
+with ``make signoff``, ``signoff run --release`` and ``--record``, all
+SIGNOFF PASS; its final DEF and netlists equal run 43's, and its row gives
+the sign-off command's slack.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated

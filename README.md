@@ -9,11 +9,17 @@ An APB4 register file on a 100 MHz clock holds its settings. The
 specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Routed layout of release 2.0, run 42](runs/r19_routed.png)
+![Routed layout of release 2.0, run 43, equal to run 46](runs/r19_routed.png)
 
-**Release 2.0** is under way, and this checkout holds it. It is a new
-revision of the block: the RTL freeze was opened for two changes only, and the block has a new
-layout on the same outline, pins and pin order.
+**Release 2.0** is commit `9dd935b`, signed off from a fresh clone with an
+empty build and `HOME` (run 46, `runs/r20_release.rst`): `make signoff`
+ended SIGNOFF PASS on `signoff/dpoa.toml` (31 passed; frozen, antenna and
+levels N/A) with every own script passing except the listed misses of
+`make outside-spec` (below), `signoff run --release` ended
+SIGNOFF PASS with all 14 planted faults caught, and `signoff run --record`
+wrote `runs/signoff.csv`. It is a new revision of the block: the RTL freeze
+was opened for two changes only, and the block has a new layout on the same
+outline, pins and pin order.
 
 - The register file's handshakes with the core and link domains get a reset
   exchange in place of the counted reset holds that let finding M2 through
@@ -22,11 +28,10 @@ layout on the same outline, pins and pin order.
   before it clears its toggles and before it sends again, so neither end
   judges from a count of its own cycles what the other end has seen. A
   formal check of the handshake pair, with free, stoppable clocks, free
-  resets and late-resolving first stages, fails on release 1.1's exchange
-  with a trace of M2's cause, and proves the new exchange: all 17
-  assertions, the bounds among them, and 4 covers reached, in 536 s at
-  commit `b68ce37` (`make formal-handshake`, `doc/model_checking.rst`,
-  section 7).
+  resets and late-resolving first stages, proves the new exchange (all 17
+  assertions, the bounds among them, and 4 covers reached, in 398 s in run
+  46) and fails on release 1.1's exchange, which the sign-off command plants
+  as a fault (`make formal-handshake`, `doc/model_checking.rst`, section 7).
 - Release 1.2's function is in `rtl/`: the twelve event counters stop at
   0xFFFF, and `VERSION` reads 0x00020020 (version 2, revision 0).
 - The new layout gives the West-port registers a branch of the core tree of
@@ -34,17 +39,16 @@ layout on the same outline, pins and pin order.
   places 42 groups of spare cells for a later metal-only ECO
   (`runs/r19_layout_20.rst`).
 
-Its candidate, commit `5062ba5`, was built from a fresh clone with an empty
-build and `HOME` (run 44, `runs/r20_release.rst`): `make signoff` ended
-SIGNOFF PASS on `signoff/dpoa.toml` (31 passed; frozen, antenna and levels
-N/A), and every own script passed but one: the formal check of the
-handshake pair, whose committed harness still has release 1.1's ports, so
-that on the new RTL it reaches no cover and fails, and `make signoff` ended
-with exit status 2. The harness for the new exchange landed after the
-candidate, at `b68ce37`, where `make formal-handshake` proved every
-property. Release 2.0 is therefore **not yet signed off**: `make signoff`,
-`signoff run --release` and `--record` still have to be made from a fresh
-clone of the commit that holds the harness.
+Two items stay open in release 2.0. The saturation run on the final netlist
+with late-resolving stages had not ended when this was written (run 45).
+The crossing buffer still clears its
+pointers a count of its own cycles after a reset (design review, section 9,
+CB). A core or link reset through the test bypass wholly inside capture,
+with the other fast tree given no pulse and no functional reset afterwards,
+breaks its levels. The specification puts that case outside it, since every
+domain must be reset in func after the test modes, and the run that makes it
+(`make outside-spec`) stands in `signoff/pending` as a listed miss at seeds
+1 to 8.
 
 For chip integration, release 2.0 brings a new netlist, GDS, SPEF and timing
 views on the outline (171.936 x 179.280 um), pins and pin order of release
@@ -54,7 +58,7 @@ asserted together from power-up, with every clock running, for at least
 100 ns), the rule that every domain is reset in func after the test modes,
 the meaning of `STATUS` bits 0 and 1 (a reset exchange in progress), and
 the West-port registers clocked ahead of the core tree's mean (46.2 ps at
-FF in run 44)
+FF in run 46)
 (`doc/integration.rst`, `doc/interface.rst`, section 4.5).
 
 The earlier releases are built from their own commits with `make signoff`:
@@ -67,12 +71,12 @@ were signed off. Release 1.3 left M2 open as a listed miss of its frozen
 RTL, which release 2.0 fixes.
 
 The table gives each target of the specification for release 1.2 (run 33,
-the ECO on release 1.1's layout) and release 2.0 (run 44, layout of run 43). Rows marked
+the ECO on release 1.1's layout) and release 2.0 (run 46, layout of run 43). Rows marked
 "sign-off" are the sign-off command's figures; the others come from the
 project's own scripts on the same layout. Figures that involve the SRAMs
 are estimates, because their timing views are typical only.
 
-| Target (specification) | Limit | Release 1.2 (ECO, run 33) | Release 2.0 (run 44, layout of run 43) | Source |
+| Target (specification) | Limit | Release 1.2 (ECO, run 33) | Release 2.0 (run 46, layout of run 43) | Source |
 |---|---|---|---|---|
 | Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +55.4, +561.3, +55.4 ps | +78.8, +452.4, +78.8 ps | sign-off `slack` |
 | Hold, FF: func, shift, capture | slack >= 0 | +14.3, +14.3, +11.1 ps | +12.7, +12.7, +12.7 ps | sign-off `slack` |
@@ -99,7 +103,7 @@ are estimates, because their timing views are typical only.
 | Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (562 ps against 97.2 ps), the same windows | pass (narrowest core pulse 564 ps at SS), the twelve windows a corner | `make capture-sim-timed` |
 | `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF (from 1.3) | slack >= 0 | +266.4 ps; SE and TE pins +2,518.4 ps | +544.9 ps (`scan_out` tails, SS); SE and TE pins +2,735.4 ps | `make scan-enable-timing` |
 | Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 (from 1.3) | every run passes | 95 of 96: the same run fails (open) | 96 of 96; the run of resets wholly inside capture, outside the bench list, fails at every seed (listed, CB) | `make metastability` |
-| The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | 20 of the 22 released runs: registers fails on both netlists (open); the saturation run passed on the synthesized netlist in 77 min and had not finished on the final one (run 36) | not run on this layout | `make metastability-gates` |
+| The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | 20 of the 22 released runs: registers fails on both netlists (open); the saturation run passed on the synthesized netlist in 77 min and had not finished on the final one (run 36) | 22 of 24 runs pass; the saturation run passed on the synthesized netlist (5,687 s) and had not ended on the final one (run 45) | `make metastability-gates` |
 
 ## Build and test
 
@@ -201,9 +205,10 @@ Closed in release 2.0:
 Open in release 2.0, and listed in `signoff/pending`:
 
 - The gate-level runs with late-resolving stages on the release netlists
-  (run 45) had passed every run on the synthesized netlist but the
-  saturation run when this was written; the rows of release 1.1's netlists
-  stay in `signoff/pending` until the run ends.
+  (run 45): 22 of 24 runs passed, and the saturation run on the synthesized
+  netlist passed in 5,687 s; the saturation run on the final netlist had
+  not ended when this was written, so the rows of release 1.1's netlists
+  stay in `signoff/pending` until it does.
 - The crossing buffer between the core and link domains still clears its
   pointers a fixed count of cycles into a reset, the cause of M2 outside
   the register file. A core or link reset wholly inside capture, with the
@@ -214,7 +219,7 @@ Open in release 2.0, and listed in `signoff/pending`:
   which puts the case outside it, so the case runs apart from the sign-off
   bench (`make outside-spec`) and stands in `signoff/pending` at seeds 1
   to 8 (design review, section 9, CB). The fix needs an exchange whose echo
-  waits for the read side's own clear, which was not built.
+  waits for the read side's own clear; it was not in release 2.0.
 
 Other points that are open or were not checked:
 
