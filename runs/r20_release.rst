@@ -97,9 +97,17 @@ thread each. Every run but the two saturation runs passed on both netlists
 saturation runs were stopped by the end of a session and were run again
 on their own, two at a time. On the synthesized netlist the saturation run
 passed in 5,687 s with 473,931 late resolutions on 49 first stages.
-On the final netlist the saturation run had been running for three hours
-when this was written, and its result is open. The two rows of release
-1.1's netlists stay in ``signoff/pending`` until it ends.
+On the final netlist it passed in 11,740 s with the same 473,931 late
+resolutions. Every run of ``make metastability-gates`` has therefore passed
+on release 2.0's netlists (24 of 24), and the two rows of release 1.1's
+netlists (M2) left ``signoff/pending``. The last lines of the saturation
+runs:
+
+.. code-block:: text
+
+   PASS  synth  test=saturation   late 473931    5687 s  METASTABILITY seed 1, 473931 late resolutions on 49 stages: data 473924 on 40, clock switch 0 on 3, reset 7 on 6
+   PASS  final  test=saturation   late 473931   11740 s  METASTABILITY seed 1, 473931 late resolutions on 49 stages: data 473924 on 40, clock switch 0 on 3, reset 7 on 6
+   metastability gates: 2 of 2 runs passed
 
 4 Recording run
 ===============

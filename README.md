@@ -39,9 +39,7 @@ outline, pins and pin order.
   places 42 groups of spare cells for a later metal-only ECO
   (`runs/r19_layout_20.rst`).
 
-Two items stay open in release 2.0. The saturation run on the final netlist
-with late-resolving stages had not ended when this was written (run 45).
-The crossing buffer still clears its
+One item stays open in release 2.0: the crossing buffer still clears its
 pointers a count of its own cycles after a reset (design review, section 9,
 CB). A core or link reset through the test bypass wholly inside capture,
 with the other fast tree given no pulse and no functional reset afterwards,
@@ -103,7 +101,7 @@ are estimates, because their timing views are typical only.
 | Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (562 ps against 97.2 ps), the same windows | pass (narrowest core pulse 564 ps at SS), the twelve windows a corner | `make capture-sim-timed` |
 | `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF (from 1.3) | slack >= 0 | +266.4 ps; SE and TE pins +2,518.4 ps | +544.9 ps (`scan_out` tails, SS); SE and TE pins +2,735.4 ps | `make scan-enable-timing` |
 | Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 (from 1.3) | every run passes | 95 of 96: the same run fails (open) | 96 of 96; the run of resets wholly inside capture, outside the bench list, fails at every seed (listed, CB) | `make metastability` |
-| The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | 20 of the 22 released runs: registers fails on both netlists (open); the saturation run passed on the synthesized netlist in 77 min and had not finished on the final one (run 36) | 22 of 24 runs pass; the saturation run passed on the synthesized netlist (5,687 s) and had not ended on the final one (run 45) | `make metastability-gates` |
+| The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | 20 of the 22 released runs: registers fails on both netlists (open); the saturation run passed on the synthesized netlist in 77 min and had not finished on the final one (run 36) | 24 of 24, the saturation runs in 5,687 s (synthesized) and 11,740 s (final) (run 45) | `make metastability-gates` |
 
 ## Build and test
 
@@ -204,11 +202,6 @@ Closed in release 2.0:
 
 Open in release 2.0, and listed in `signoff/pending`:
 
-- The gate-level runs with late-resolving stages on the release netlists
-  (run 45): 22 of 24 runs passed, and the saturation run on the synthesized
-  netlist passed in 5,687 s; the saturation run on the final netlist had
-  not ended when this was written, so the rows of release 1.1's netlists
-  stay in `signoff/pending` until it does.
 - The crossing buffer between the core and link domains still clears its
   pointers a fixed count of cycles into a reset, the cause of M2 outside
   the register file. A core or link reset wholly inside capture, with the
