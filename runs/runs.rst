@@ -63,6 +63,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 44  ``5062ba5``   release candidate   +78.8    0        +12.7  0        0     17,593    ``r20_release``
 45  ``a07a2f8``   late-resolving      +78.8    0        +12.7  n/a      0     17,593    ``r20_release``
 46  ``9dd935b``   release 2.0         +78.8    0        +12.7  0        0     17,593    ``r20_release``
+47  ``ff6e45c``   final, sign-off     +136.2   0        +12.2  0        0     17,596    ``r21_crossing_exchange``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -127,6 +128,10 @@ gate-level metastability runs on run 44's netlists; both rows repeat run
 with ``make signoff``, ``signoff run --release`` and ``--record``, all
 SIGNOFF PASS; its final DEF and netlists equal run 43's, and its row gives
 the sign-off command's slack.
+
+Run 47 is the layout of the crossing buffer's reset exchange after release
+2.0, on eight threads in a working checkout, with 15 % of M6 kept at global
+routing; its row gives the sign-off command's slack.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated

@@ -15,9 +15,9 @@ specification is `doc/specification.rst`, with the ports and registers in
 empty build and `HOME` (run 46, `runs/r20_release.rst`): `make signoff`
 ended SIGNOFF PASS on `signoff/dpoa.toml` (31 passed; frozen, antenna and
 levels N/A) with every own script passing except the listed misses of
-`make outside-spec` (below), `signoff run --release` ended
+that commit's `make outside-spec` (below), `signoff run --release` ended
 SIGNOFF PASS with all 14 planted faults caught, and `signoff run --record`
-wrote `runs/signoff.csv`. It is a new revision of the block: the RTL freeze
+wrote its figures to that commit's `runs/signoff.csv`. It is a new revision of the block: the RTL freeze
 was opened for two changes only, and the block has a new layout on the same
 outline, pins and pin order.
 
@@ -39,14 +39,30 @@ outline, pins and pin order.
   places 42 groups of spare cells for a later metal-only ECO
   (`runs/r19_layout_20.rst`).
 
-One item stays open in release 2.0: the crossing buffer still clears its
+One item stayed open in release 2.0: the crossing buffer still cleared its
 pointers a count of its own cycles after a reset (design review, section 9,
 CB). A core or link reset through the test bypass wholly inside capture,
 with the other fast tree given no pulse and no functional reset afterwards,
-breaks its levels. The specification puts that case outside it, since every
-domain must be reset in func after the test modes, and the run that makes it
-(`make outside-spec`) stands in `signoff/pending` as a listed miss at seeds
-1 to 8.
+broke its levels, and the run that makes it stood in `signoff/pending` at
+seeds 1 to 8.
+
+**After release 2.0**, this checkout closes CB. The crossing buffer has a
+four-phase reset exchange at each end, built from the register file's
+exchange module with an echo that waits for the answering side's own
+pointer clear (specification, section 8.1). The plan was reviewed before it
+was built, by a reviewer given the requirements and the plan, and its
+findings X1 to X6 are in `doc/design_review.rst`, section 9.3. The run of
+resets wholly inside capture now passes at seeds 1 to 40 and runs in
+`make metastability`, the test-exit rule asks for a functional reset after
+a shift only, and `signoff/pending` is empty. Run 47
+(`runs/r21_crossing_exchange.rst`) laid the new RTL out on the same
+outline, pins and pin order, with global routing keeping 15 % of M6 in
+place of 25 %. Its sign-off run passed every check but `rebuilt`, whose
+committed scan-chain table still held release 2.0's chains and was
+rewritten by `make update-views`, and every own script passed. A second whole run of the sign-off command was under way when this was
+written. It was made in a working checkout
+and is not a release: the next release builds it from a fresh clone with
+`signoff run --release`.
 
 For chip integration, release 2.0 brings a new netlist, GDS, SPEF and timing
 views on the outline (171.936 x 179.280 um), pins and pin order of release
@@ -134,8 +150,7 @@ Other targets:
 | `make targets` | the targets that the sign-off command does not measure, the hold cells by class, the spare cells, and their summary |
 | `make check-floorplan`, `make check-chains` | the floorplan, pin table and scan rules, and the chain rules on the routed layout |
 | `make scan-enable-proof`, `make scan-enable-timing` | the proof that the shift exception names exactly the D inputs of the cells whose SE is held at 1, and both edges of `scan_en` at every pin they reach, at SS and FF |
-| `make metastability` | every bench run with synchronizer first stages that resolve late, seeds 1 to 8, on the RTL |
-| `make outside-spec` | the run of core and link resets wholly inside capture, a listed miss of the crossing buffer (design review, section 9, CB) |
+| `make metastability` | every bench run with synchronizer first stages that resolve late, and the run of core and link resets wholly inside capture, seeds 1 to 8, on the RTL |
 | `make metastability-gates` | the bench runs on the synthesized and final netlists with the same model, seed 1 (outside `make signoff`; its saturation runs take over an hour) |
 | `make exceptions` | the timing exceptions of each mode, by reason, with the endpoints that each covers |
 | `make check-views`, `make update-views` | the read-back check of the hand-off views, and the committed pin order and chain tables |
@@ -200,19 +215,10 @@ Closed in release 2.0:
   `tests/metastability/`, and the repeated pending logic and parasitic
   annotation check left the repository or were written once.
 
-Open in release 2.0, and listed in `signoff/pending`:
-
-- The crossing buffer between the core and link domains still clears its
-  pointers a fixed count of cycles into a reset, the cause of M2 outside
-  the register file. A core or link reset wholly inside capture, with the
-  other fast tree given no pulse and no functional reset after the test
-  modes, lets the link take a cleared write pointer against its old read
-  pointer, and the buffer's own level assertions fail. The specification
-  now requires a functional reset of every domain after the test modes,
-  which puts the case outside it, so the case runs apart from the sign-off
-  bench (`make outside-spec`) and stands in `signoff/pending` at seeds 1
-  to 8 (design review, section 9, CB). The fix needs an exchange whose echo
-  waits for the read side's own clear; it was not in release 2.0.
+Open in release 2.0, and listed in its `signoff/pending`: the crossing
+buffer's counted pointer hold (CB, above), at seeds 1 to 8 of
+bypass_inside_capture. It is closed after release 2.0 in this checkout
+(run 47), and the list is empty.
 
 Other points that are open or were not checked:
 
