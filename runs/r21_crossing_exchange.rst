@@ -92,7 +92,9 @@ Check                                         Result
                                               ``runs/signoff.csv``. Mutants 27 of 30 (19 of
                                               20 in control logic), coverage 99.3 % of lines
                                               and 98.9 % of branches, planted faults 18 of 18
-``signoff run signoff/dpoa.toml`` again       under way when this was written
+``signoff run signoff/dpoa.toml`` again       SIGNOFF PASS, 31 passed; frozen, antenna and
+                                              levels N/A; record 17 of 17, faults 18 of 18
+                                              (43 min)
 own scripts (``make own-checks``)             pass in 21.6 min: scan shift, capture at zero
                                               delay, capture with SDF over twelve windows a
                                               corner, reset on the RTL and the synthesized
@@ -105,6 +107,19 @@ own scripts (``make own-checks``)             pass in 21.6 min: scan shift, capt
 ``make netlist-sim-faults``                   every planted fault caught, the new
                                               ``crossing-exchange-incomplete`` among them
 ============================================= ==================================================
+
+The summary lines of the second run:
+
+.. code-block:: text
+
+   PASS  faults       18 of 18 items passed, 472 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_ingress_gbps=108.84 bench_cycles=21195 synth_cells=43947
+   die_area_um2=30825 core_area_um2=30071 cell_area_um2=10520
+   wire_length_um=5.7237e+05 power_mw=55.522 period_ns=1.176
+   setup_slack_ns=0.13617 hold_slack_ns=0.012239 timed_endpoints=1.0174e+05
+   exceptions=47 excepted_endpoints=39789 max_delays_ns=1.176
+   SIGNOFF PASS dpoa: 31 passed; not applicable: frozen, antenna, levels
 
 ``signoff/pending`` is empty in this run: the eight rows of
 bypass_inside_capture left it because the run passes, and the two rows of

@@ -59,8 +59,8 @@ a shift only, and `signoff/pending` is empty. Run 47
 outline, pins and pin order, with global routing keeping 15 % of M6 in
 place of 25 %. Its sign-off run passed every check but `rebuilt`, whose
 committed scan-chain table still held release 2.0's chains and was
-rewritten by `make update-views`, and every own script passed. A second whole run of the sign-off command was under way when this was
-written. It was made in a working checkout
+rewritten by `make update-views`, and every own script passed. A second whole run of the sign-off command then ended SIGNOFF PASS (31
+passed). It was made in a working checkout
 and is not a release: the next release builds it from a fresh clone with
 `signoff run --release`.
 
