@@ -144,6 +144,16 @@ module dpoa (
   // Core domain
   // ==========================================================================
 
+  logic core_checks_on;
+
+  always_ff @(posedge core_root_clk) begin
+    if (scan_en) begin
+      core_checks_on <= 1'b0;
+    end else if (!core_reset_n && !scan_mode) begin
+      core_checks_on <= 1'b1;
+    end
+  end
+
   logic         sb_wr_valid;
   logic         sb_wr_ready;
   logic [1:0]   sb_wr_stream;
@@ -180,14 +190,17 @@ module dpoa (
   logic [3:0][23:0] mvid;
   logic [3:0][7:0]  fill_target;
 
-  logic [1:0]        fire_valid;
-  logic [1:0]        fire_ready;
-  logic [1:0][1:0]   fire_stream;
-  logic [1:0][1:0]   fire_frame;
-  logic [1:0][15:0]  fire_line;
-  logic [1:0][3:0]   fire_kind;
-  logic [1:0][287:0] fire_payload;
-  logic [1:0][31:0]  fire_descriptor;
+  logic [3:0]        fire_valid;
+  logic [3:0]        fire_ready;
+  logic [3:0]        fire_done;
+  logic [3:0]        sdp_release;
+  logic [3:0][1:0]   fire_frame;
+  logic [3:0][15:0]  fire_line;
+  logic [3:0][3:0]   fire_kind;
+  logic [3:0][287:0] fire_payload;
+  logic [3:0][31:0]  fire_descriptor;
+  logic [3:0]        mtp_active;
+  logic [3:0]        sdp_cut;
   logic [3:0]        line_strobe;
   logic [3:0]        frame_strobe;
   logic [3:0][1:0]   frame_number;
@@ -288,7 +301,9 @@ module dpoa (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
+    .checks_on        (core_checks_on),
     .stream_active    (stream_active),
+    .mtp_active       (mtp_active),
     .sdp_valid        (sdp_valid),
     .sdp_stream       (sdp_stream),
     .sdp_frame        (sdp_frame),
@@ -306,12 +321,14 @@ module dpoa (
     .frame_number     (frame_number),
     .fire_valid       (fire_valid),
     .fire_ready       (fire_ready),
-    .fire_stream      (fire_stream),
+    .fire_done        (fire_done),
     .fire_frame       (fire_frame),
     .fire_line        (fire_line),
     .fire_kind        (fire_kind),
     .fire_payload     (fire_payload),
     .fire_descriptor  (fire_descriptor),
+    .sdp_release      (sdp_release),
+    .sdp_cut          (sdp_cut),
     .sdp_drop_count   (core_status.sdp_drop_count),
     .ev_sdp_dropped   (core_events.sdp_dropped)
   );
@@ -320,6 +337,7 @@ module dpoa (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
+    .checks_on        (core_checks_on),
     .enable           (core_config.enable),
     .stream_active    (stream_active),
     .slot_table       (core_config.slot_table),
@@ -336,12 +354,15 @@ module dpoa (
     .rd_frame         (sb_rd_frame),
     .fire_valid       (fire_valid),
     .fire_ready       (fire_ready),
-    .fire_stream      (fire_stream),
+    .fire_done        (fire_done),
     .fire_frame       (fire_frame),
     .fire_line        (fire_line),
     .fire_kind        (fire_kind),
     .fire_payload     (fire_payload),
     .fire_descriptor  (fire_descriptor),
+    .mtp_active       (mtp_active),
+    .sdp_release      (sdp_release),
+    .sdp_cut          (sdp_cut),
     .line_strobe      (line_strobe),
     .frame_strobe     (frame_strobe),
     .frame_number     (frame_number),

@@ -9,6 +9,7 @@ module dpoa_framer
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic                  checks_on,
 
   // Configuration and rates
   input  logic                  enable,
@@ -28,15 +29,20 @@ module dpoa_framer
   input  logic                  rd_frame_start,
   input  logic [1:0]            rd_frame,
 
-  // Fired SDPs, entry 0 the older
-  input  logic [1:0]            fire_valid,
-  output logic [1:0]            fire_ready,
-  input  logic [1:0][1:0]       fire_stream,
-  input  logic [1:0][1:0]       fire_frame,
-  input  logic [1:0][15:0]      fire_line,
-  input  logic [1:0][3:0]       fire_kind,
-  input  logic [1:0][287:0]     fire_payload,
-  input  logic [1:0][31:0]      fire_descriptor,
+  // Fire slots, one per stream, each held until its SDP's last word
+  input  logic [3:0]            fire_valid,
+  output logic [3:0]            fire_ready,
+  output logic [3:0]            fire_done,
+  input  logic [3:0][1:0]       fire_frame,
+  input  logic [3:0][15:0]      fire_line,
+  input  logic [3:0][3:0]       fire_kind,
+  input  logic [3:0][287:0]     fire_payload,
+  input  logic [3:0][31:0]      fire_descriptor,
+
+  // Activity of the current MTP, and SDPs given up
+  output logic [3:0]            mtp_active,
+  output logic [3:0]            sdp_release,
+  output logic [3:0]            sdp_cut,
 
   // Positions and underruns
   output logic [3:0]            line_strobe,
@@ -154,8 +160,11 @@ module dpoa_framer
 
   // A new table is taken while the trailer slot waits and while the link is
   // held in reset. The copy made in the cycle of the trailer's decision is
-  // the one that the next MTP runs on.
-  assign reload = !rst_n || link_reset_q || trailer_q;
+  // the one that the next MTP runs on. The activity is taken in that cycle
+  // alone, so the scheduler sees only the activity that the slots are
+  // served by.
+  assign reload     = !rst_n || link_reset_q || trailer_q;
+  assign mtp_active = active_q;
 
   logic table_clk;
 
@@ -170,11 +179,11 @@ module dpoa_framer
     for (int slot = 0; slot < SLOTS - 1; slot++) begin
       table_q[slot] <= {slot_table[slot][3], slot_table[slot][1:0]};
     end
-    active_q <= active_in;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_reset_q || (go && trailer_q)) begin
+      active_q       <= active_in;
       owner_valid_q  <= slot_table[0][3] && active_in[slot_table[0][1:0]];
       owner_q        <= slot_table[0][1:0];
       owner_onehot_q <= 4'b0001 << slot_table[0][1:0];
@@ -389,32 +398,29 @@ module dpoa_framer
   assign underrun  = want_data && !word_ready && !ring_word;
   assign go        = credit_q && !link_reset_q && !stall;
 
-  // Fire FIFO entry pick. The oldest entry of the slot's stream is popped
-  // when its first word is taken, so an SDP of another stream at the head
-  // never blocks this one. The match and the handshake use the one-hot copy
-  // of the owner to stay clear of the owner's wide fan-out.
-  logic [3:0] stream_open;
-  logic [1:0] entry_match;
-  logic [1:0] entry_open;
-  logic       sdp_pick;
+  // Fire slot use. The slot's stream has a fire slot of its own. Its SDP
+  // starts with the first word and the slot is handed back with the last,
+  // and each word is read from the slot at launch. The match and the
+  // handshake use the one-hot copy of the owner to stay clear of the
+  // owner's wide fan-out.
+  logic [3:0] slot_match;
+  logic [3:0] under_way;
+  logic [3:0] last_word;
   logic       slot_open;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      stream_open[stream] = owner_onehot_q[stream] && sdp_left_q[stream] == 2'd0;
-    end
-    for (int entry = 0; entry < 2; entry++) begin
-      entry_match[entry] = fire_valid[entry] && owner_onehot_q[fire_stream[entry]];
-      entry_open[entry]  = fire_valid[entry] && stream_open[fire_stream[entry]];
+      under_way[stream] = sdp_left_q[stream] != 2'd0;
+      last_word[stream] = sdp_left_q[stream] == 2'd1;
     end
   end
 
-  assign sdp_match     = entry_match[0] || entry_match[1];
-  assign sdp_pick      = !entry_match[0];
-  assign slot_open     = credit_q && !link_reset_q && serve;
-  assign fire_ready[0] = slot_open && entry_open[0];
-  assign fire_ready[1] = slot_open && entry_open[1] && !entry_match[0];
-  assign sdp_take      = fire_ready[0] || fire_ready[1];
+  assign slot_match = fire_valid & owner_onehot_q;
+  assign sdp_match  = slot_match != 4'b0000;
+  assign slot_open  = credit_q && !link_reset_q && serve;
+  assign fire_ready = slot_match & {4{slot_open}} & ~under_way;
+  assign fire_done  = owner_onehot_q & {4{slot_open}} & last_word;
+  assign sdp_take   = fire_ready != 4'b0000;
 
   // The wrap of a data step past 25 bits needs MVID above NVID, which the
   // rate loop's clamp rules out.
@@ -451,7 +457,9 @@ module dpoa_framer
   end
 
   // Pacing and run state. The accumulators stay on the free clock, because
-  // their load enable is go, which ends the decision path.
+  // their load enable is go, which ends the decision path. A stream runs
+  // only while it is active in the current MTP, so after a reset or an
+  // enable it waits for its fill target.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acc_q     <= '0;
@@ -461,7 +469,7 @@ module dpoa_framer
         if (go && pace_slot && owner_q == stream[1:0]) begin
           acc_q[stream] <= acc_next;
         end
-        if (go && underrun && owner_q == stream[1:0]) begin
+        if (!active_q[stream] || go && underrun && owner_q == stream[1:0]) begin
           running_q[stream] <= 1'b0;
         end else if (fill_level[stream] >= {1'b0, fill_target[stream]}) begin
           running_q[stream] <= 1'b1;
@@ -474,49 +482,34 @@ module dpoa_framer
   // SDP words
   // ==========================================================================
 
-  logic [127:0]      sdp_word1_q [STREAMS];
-  logic [95:0]       sdp_word2_q [STREAMS];
-  logic [119:0]      sdp_head_q;
-
-  // An SDP cut by a link reset is abandoned with the words in flight
+  // An SDP cut by a link reset is abandoned with the words in flight. One
+  // whose stream is inactive in the next MTP is cut at the trailer's
+  // decision and counted as a drop, so its other words never follow. Both
+  // hand their slot back.
   always_ff @(posedge clk) begin
-    if (!rst_n || link_reset_q) begin
-      sdp_left_q <= '0;
-    end else if (go && serve) begin
-      if (sdp_started) begin
-        sdp_left_q[owner_q] <= sdp_left_q[owner_q] - 2'd1;
-      end else if (sdp_match) begin
-        sdp_left_q[owner_q] <= 2'd2;
+    if (!rst_n) begin
+      sdp_left_q  <= '0;
+      sdp_release <= '0;
+      sdp_cut     <= '0;
+    end else if (link_reset_q) begin
+      sdp_left_q  <= '0;
+      sdp_release <= under_way;
+      sdp_cut     <= '0;
+    end else if (go && trailer_q) begin
+      sdp_left_q  <= sdp_left_q & {{2{active_in[3]}}, {2{active_in[2]}}, {2{active_in[1]}}, {2{active_in[0]}}};
+      sdp_release <= under_way & ~active_in;
+      sdp_cut     <= under_way & ~active_in;
+    end else begin
+      sdp_release <= '0;
+      sdp_cut     <= '0;
+      if (go && serve) begin
+        if (sdp_started) begin
+          sdp_left_q[owner_q] <= sdp_left_q[owner_q] - 2'd1;
+        end else if (sdp_match) begin
+          sdp_left_q[owner_q] <= 2'd2;
+        end
       end
     end
-  end
-
-  // The picked entry is copied every cycle and used only in the cycle after
-  // a take
-  always_ff @(posedge clk) begin
-    sdp_head_q <= {fire_kind[sdp_pick], fire_stream[sdp_pick], fire_frame[sdp_pick],
-                   fire_line[sdp_pick], fire_payload[sdp_pick][287:192]};
-  end
-
-  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_sdp_words
-    logic         words_clk;
-    logic [127:0] word1_q;
-    logic [95:0]  word2_q;
-
-    dpoa_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (sdp_take && owner_q == 2'(stream)),
-      .test_enable (scan_en),
-      .gated_clk   (words_clk)
-    );
-
-    always_ff @(posedge words_clk) begin
-      word1_q <= fire_payload[sdp_pick][191:64];
-      word2_q <= {fire_payload[sdp_pick][63:0], fire_descriptor[sdp_pick]};
-    end
-
-    assign sdp_word1_q[stream] = word1_q;
-    assign sdp_word2_q[stream] = word2_q;
   end
 
   // ==========================================================================
@@ -565,10 +558,12 @@ module dpoa_framer
   always_comb begin
     case (launch_kind_q)
       KIND_DATA:    launch_word = prefetch_q[launch_stream_q][launch_entry_q];
-      KIND_SDP0:    launch_word = {sdp_head_q[119:116], 2'b00, sdp_head_q[115:112],
-                                   6'd0, sdp_head_q[111:0]};
-      KIND_SDP1:    launch_word = sdp_word1_q[launch_stream_q];
-      KIND_SDP2:    launch_word = {sdp_word2_q[launch_stream_q], 32'd0};
+      KIND_SDP0:    launch_word = {fire_kind[launch_stream_q], 2'b00, launch_stream_q,
+                                   fire_frame[launch_stream_q], 6'd0, fire_line[launch_stream_q],
+                                   fire_payload[launch_stream_q][287:192]};
+      KIND_SDP1:    launch_word = fire_payload[launch_stream_q][191:64];
+      KIND_SDP2:    launch_word = {fire_payload[launch_stream_q][63:0], fire_descriptor[launch_stream_q],
+                                   32'd0};
       KIND_TRAILER: launch_word = {launch_mtp_q, types_q};
       default:      launch_word = '0;
     endcase
@@ -703,7 +698,7 @@ module dpoa_framer
       if (!rst_n) begin
         count_q <= '0;
       end else begin
-        count_q <= saturating_add(count_q, 3'd1);
+        count_q <= saturating_add(count_q, 6'd1);
       end
     end
 
@@ -741,12 +736,12 @@ module dpoa_framer
   logic [31:0] fire_tag;
   logic        sdp_slot;
 
-  assign fire_tag = {fire_kind[sdp_pick], 2'b00, fire_stream[sdp_pick], fire_frame[sdp_pick],
-                     6'd0, fire_line[sdp_pick]};
+  assign fire_tag = {fire_kind[owner_q], 2'b00, owner_q, fire_frame[owner_q],
+                     6'd0, fire_line[owner_q]};
   assign sdp_slot = go && serve && !sdp_started && sdp_match;
 
   sdp_latency: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
     $past(sdp_slot, LAUNCH_CYCLES) && !$past(link_reset_q || cb_link_in_reset)
     |-> cb_wr_valid && cb_wr_data[127:96] == $past(fire_tag, LAUNCH_CYCLES)
   );
@@ -803,42 +798,53 @@ module dpoa_framer
   end
 
   trailer_position: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
     launch_valid_q |-> (launch_kind_q == KIND_TRAILER) == (check_slot_q == 6'(SLOTS - 1))
   );
 
   trailer_types: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
     launch_valid_q && launch_kind_q == KIND_TRAILER
     |-> trailer_data == check_data_q && trailer_sdp == check_sdp_q && trailer_bad == 6'd0
         && trailer_weight == check_weight_q && launch_word[127:126] == check_mtp_q
   );
 
-  // Fire FIFO pops: a valid entry, one at a time, the older of one stream first
+  // Fire slot takes: an offered SDP of the slot's owner, one at a time, and
+  // only of a stream that is active in this MTP
   fire_pop: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    (fire_ready & ~fire_valid) == 2'b00 && fire_ready != 2'b11
-    && !(fire_ready[1] && fire_valid[0] && fire_stream[0] == fire_stream[1])
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    (fire_ready & ~fire_valid) == 4'b0000 && $onehot0(fire_ready) && (fire_ready & ~active_q) == 4'b0000
   );
+
+  // An SDP under way belongs to a stream that is active in this MTP, so no
+  // word of a cut SDP follows
+  generate
+    for (genvar stream = 0; stream < STREAMS; stream++) begin : g_sdp_checks
+      sdp_words_active: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        sdp_left_q[stream] != 2'd0 |-> active_q[stream]
+      );
+    end
+  endgenerate
 
   // Take and slot decision
   sdp_take_slot: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) sdp_take == sdp_slot
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) sdp_take == sdp_slot
   );
 
   // Owner copies
   owner_copy: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) owner_onehot_q == 4'b0001 << owner_q
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) owner_onehot_q == 4'b0001 << owner_q
   );
 
   // Ring reads
   read_return: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) rd_data_valid == read2_valid_q
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) rd_data_valid == read2_valid_q
   );
 
   // Crossing-buffer room
   no_overfill: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) cb_wr_valid |-> cb_wr_level < 8'(CB_DEPTH)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) cb_wr_valid |-> cb_wr_level < 8'(CB_DEPTH)
   );
 
 endmodule

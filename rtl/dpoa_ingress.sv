@@ -386,8 +386,8 @@ module dpoa_ingress (
       ev_bad_packet    <= advance & (bad_cut | bad_beat);
       ev_discard       <= advance & discard;
       bad_second       <= advance & bad_cut & bad_beat;
-      bad_packet_count <= saturating_add(bad_packet_count, {1'b0, bad_second, ev_bad_packet & !bad_second});
-      discard_count    <= saturating_add(discard_count, {2'd0, ev_discard});
+      bad_packet_count <= saturating_add(bad_packet_count, {4'd0, bad_second, ev_bad_packet & !bad_second});
+      discard_count    <= saturating_add(discard_count, {5'd0, ev_discard});
     end
   end
 

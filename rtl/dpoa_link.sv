@@ -246,7 +246,7 @@ module dpoa_link (
       if (gear_header) begin
         last_block_data <= gear_data;
         if (!gear_data) begin
-          idle_count <= dpoa_pkg::saturating_add(idle_count, 3'd1);
+          idle_count <= dpoa_pkg::saturating_add(idle_count, 6'd1);
         end
       end
     end

@@ -85,9 +85,9 @@ package dpoa_pkg;
   } core_events_t;
 
   // A step that would pass 0xFFFF leaves the counter at 0xFFFF
-  function automatic logic [15:0] saturating_add(logic [15:0] count, logic [2:0] step);
+  function automatic logic [15:0] saturating_add(logic [15:0] count, logic [5:0] step);
     logic [16:0] sum;
-    sum = {1'b0, count} + {14'd0, step};
+    sum = {1'b0, count} + {11'd0, step};
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 

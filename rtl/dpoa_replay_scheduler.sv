@@ -11,7 +11,9 @@ module dpoa_replay_scheduler
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+  input  logic                     checks_on,
   input  logic [3:0]               stream_active,
+  input  logic [3:0]               mtp_active,
 
   // SDPs and descriptors from the ingress
   input  logic                     sdp_valid,
@@ -34,17 +36,19 @@ module dpoa_replay_scheduler
   input  logic [3:0]               frame_strobe,
   input  logic [3:0][1:0]          frame_number,
 
-  // Fire FIFO, entry 0 the older
-  output logic [1:0]               fire_valid,
-  input  logic [1:0]               fire_ready,
-  output logic [1:0][1:0]          fire_stream,
-  output logic [1:0][1:0]          fire_frame,
-  output logic [1:0][15:0]         fire_line,
-  output logic [1:0][3:0]          fire_kind,
-  output logic [1:0][SDP_BITS-1:0] fire_payload,
-  output logic [1:0][31:0]         fire_descriptor,
+  // Fire slots, one per stream, each held until its SDP's last word
+  output logic [3:0]               fire_valid,
+  input  logic [3:0]               fire_ready,
+  input  logic [3:0]               fire_done,
+  output logic [3:0][1:0]          fire_frame,
+  output logic [3:0][15:0]         fire_line,
+  output logic [3:0][3:0]          fire_kind,
+  output logic [3:0][SDP_BITS-1:0] fire_payload,
+  output logic [3:0][31:0]         fire_descriptor,
 
   // Drops
+  input  logic [3:0]               sdp_release,
+  input  logic [3:0]               sdp_cut,
   output logic [15:0]              sdp_drop_count,
   output logic                     ev_sdp_dropped
 );
@@ -90,7 +94,8 @@ module dpoa_replay_scheduler
   // Each line copy is held plus one, which keeps the adder off the paths
   // from the strobes. It cannot wrap, because the framer gives a frame
   // strobe before its line passes 65534.
-  logic [3:0]       active_q;
+  logic [3:0]       config_active_q;
+  logic [3:0]       held;
   logic [3:0][15:0] line_plus_q;
   logic [3:0][1:0]  frame_q;
   logic [3:0][1:0]  frame_next;
@@ -105,12 +110,12 @@ module dpoa_replay_scheduler
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_q    <= '0;
-      line_plus_q <= {4{16'd1}};
-      frame_q     <= '0;
+      config_active_q <= '0;
+      line_plus_q     <= {4{16'd1}};
+      frame_q         <= '0;
     end else begin
-      active_q <= stream_active;
-      frame_q  <= frame_next;
+      config_active_q <= stream_active;
+      frame_q         <= frame_next;
       for (int stream = 0; stream < STREAMS; stream++) begin
         if (frame_strobe[stream]) begin
           line_plus_q[stream] <= 16'd1;
@@ -120,6 +125,13 @@ module dpoa_replay_scheduler
       end
     end
   end
+
+  // A stream is held while the ingress's copy of the activity or the
+  // framer's copy for the current MTP has it active. Its SDPs are dropped
+  // only when neither has, so the framer never serves a stream whose SDPs
+  // are being dropped, and an SDP accepted ahead of the framer's boundary
+  // waits for its frame.
+  assign held = config_active_q | mtp_active;
 
   // The framer sends one word a cycle, so at most one stream strobes in a
   // cycle and its next line is broadcast to every entry.
@@ -142,15 +154,20 @@ module dpoa_replay_scheduler
   logic [ENTRIES-1:0] entry_free;
   logic [ENTRIES-1:0] allocate;
   logic               queue_full;
+  logic [ENTRIES-1:0] entry_held;
+  logic [ENTRIES-1:0] entry_room;
+  logic [ENTRIES-1:0] flush;
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] grant;
   logic               grant_any;
+  logic [3:0]         grant_stream;
   logic [ENTRIES-1:0] reached_next;
   logic [ENTRIES-1:0] due_next;
   logic               sdp_reached;
   logic [ENTRIES-1:0] grant_q;
   logic               grant_valid_q;
-  logic               room_q;
+  logic [3:0]         grant_stream_q;
+  logic [3:0]         room;
 
   // Allocation skips the entry granted in the previous cycle, whose payload
   // is copied in this one.
@@ -158,10 +175,29 @@ module dpoa_replay_scheduler
   assign allocate   = sdp_valid ? lowest_one(entry_free) : '0;
   assign queue_full = sdp_valid && entry_free == '0;
 
-  // Fire and clear, room applied after the pick
-  assign candidate = entry_valid & entry_due;
-  assign grant     = lowest_one(candidate) & {ENTRIES{room_q}};
-  assign grant_any = room_q && candidate != '0;
+  // Each entry looks up its stream's activity and fire-slot room. An entry
+  // of a stream that is not held is cleared and counted, all in one cycle.
+  always_comb begin
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      entry_held[entry_number] = held[entry[entry_number].stream];
+      entry_room[entry_number] = room[entry[entry_number].stream];
+    end
+  end
+
+  assign flush = entry_valid & ~entry_held;
+
+  // Fire and clear
+  assign candidate = entry_valid & entry_due & entry_held & entry_room;
+  assign grant     = lowest_one(candidate);
+  assign grant_any = candidate != '0;
+
+  always_comb begin
+    grant_stream = '0;
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      grant_stream[entry[entry_number].stream] = grant_stream[entry[entry_number].stream]
+                                                 | grant[entry_number];
+    end
+  end
 
   // Line reached, kept per entry. A line copy only steps by one or returns
   // to 0 on a frame strobe, so an entry reaches its line exactly when a line
@@ -182,8 +218,7 @@ module dpoa_replay_scheduler
       // Due rule, one cycle ahead
       distance = entry[entry_number].frame - frame_next[stream];
       due_next[entry_number] = entry_valid[entry_number]
-                               && (!active_q[stream] || distance[1]
-                                   || distance == 2'd0 && reached_next[entry_number]);
+                               && (distance[1] || distance == 2'd0 && reached_next[entry_number]);
     end
   end
 
@@ -208,13 +243,15 @@ module dpoa_replay_scheduler
     if (!rst_n) begin
       entry_valid   <= '0;
       entry_due     <= '0;
-      grant_q       <= '0;
-      grant_valid_q <= 1'b0;
+      grant_q        <= '0;
+      grant_valid_q  <= 1'b0;
+      grant_stream_q <= '0;
     end else begin
-      entry_valid   <= (entry_valid & ~grant) | allocate;
-      entry_due     <= due_next;
-      grant_q       <= grant;
-      grant_valid_q <= grant_any;
+      entry_valid    <= (entry_valid & ~grant & ~flush) | allocate;
+      entry_due      <= due_next;
+      grant_q        <= grant;
+      grant_valid_q  <= grant_any;
+      grant_stream_q <= grant_stream;
     end
   end
 
@@ -393,6 +430,7 @@ module dpoa_replay_scheduler
   logic [31:0] forward_data;
   logic        read_valid_q;
   logic        read_bank_q;
+  logic [1:0]  read_stream_q;
   logic        forward_q;
   logic [31:0] forward_data_q;
   logic        read_clk;
@@ -425,6 +463,7 @@ module dpoa_replay_scheduler
 
   always_ff @(posedge read_clk) begin
     read_bank_q    <= lookup_q.bank;
+    read_stream_q  <= lookup_q.stream;
     forward_q      <= forward;
     forward_data_q <= forward_data;
   end
@@ -440,147 +479,106 @@ module dpoa_replay_scheduler
   end
 
   // ==========================================================================
-  // Fire FIFO
+  // Fire slots
   // ==========================================================================
 
-  // A slot is used from the payload copy on and ready once its descriptor
-  // is in. Ready slots always come before waiting ones, and only ready
-  // slots are shown to the framer.
-  sdp_t        slot_sdp [2];
-  logic [31:0] slot_descriptor [2];
-  logic [1:0]  slot_used;
-  logic [1:0]  slot_ready;
-  logic [1:0]  remove;
-  logic [1:0]  stay;
-  logic        arrive;
-  logic        complete;
-  logic [1:0]  fill_complete;
-  logic [1:0]  used_next;
-  logic [1:0]  ready_next;
-  logic [2:0]  occupancy;
-  logic [1:0]  leaving;
-  logic        room_next;
-  logic [1:0]  sdp_load;
-  logic [1:0]  descriptor_load;
-  logic [1:0]  sdp_clk;
-  logic [1:0]  descriptor_clk;
-  sdp_t        sdp_in [2];
-  logic [31:0] descriptor_in [2];
+  // Slot s holds at most one SDP of stream s, from the payload copy until
+  // the framer has decided its last word or given it up, so no stream's
+  // waiting SDP holds back another stream's. The framer reads each word
+  // from the slot at launch. It is offered the SDP from the cycle in which
+  // the descriptor is read, since the descriptor is first needed by the
+  // third word.
+  sdp_t        slot_sdp [4];
+  logic [31:0] slot_descriptor [4];
+  logic [3:0]  slot_used;
+  logic [3:0]  slot_ready;
+  logic [3:0]  offer_q;
+  logic [3:0]  arrive;
+  logic [3:0]  lookup_stream;
+  logic [3:0]  complete;
+  logic [3:0]  remove;
+  logic [3:0]  leave;
+  logic [3:0]  keep;
+  logic [3:0]  used_next;
+  logic [3:0]  ready_next;
+  logic [3:0]  offer_next;
+  logic [3:0]  sdp_clk;
+  logic [3:0]  descriptor_clk;
 
-  assign arrive   = grant_valid_q;
-  assign complete = read_valid_q;
-
-  // A ready SDP of a stream that has gone inactive leaves as a drop, unless
-  // the framer takes it in the same cycle.
+  // A ready SDP of a stream that is no longer held leaves as a drop. The
+  // framer uses SDPs only of streams in its own copy, which are held, so
+  // its words and a removal never meet. An SDP that the framer cut is
+  // counted by its cut alone.
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      remove[slot] = slot_ready[slot] && !fire_ready[slot] && !active_q[slot_sdp[slot].stream];
-      stay[slot]   = slot_used[slot] && !fire_ready[slot] && !remove[slot];
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      arrive[stream]        = grant_stream_q[stream];
+      lookup_stream[stream] = lookup_valid_q && lookup_q.stream == 2'(stream);
+      complete[stream]      = read_valid_q && read_stream_q == 2'(stream);
+      remove[stream]        = slot_ready[stream] && !held[stream] && !sdp_release[stream];
+      leave[stream]         = fire_done[stream] || sdp_release[stream] || remove[stream];
+      keep[stream]          = slot_used[stream] && !leave[stream];
+      used_next[stream]     = keep[stream] || arrive[stream];
+      ready_next[stream]    = keep[stream] && (slot_ready[stream] || complete[stream]);
+      offer_next[stream]    = keep[stream] && (slot_ready[stream] || complete[stream] || lookup_stream[stream]);
+
+      // Room for a grant in this cycle: the slot is free or its SDP leaves
+      // now, and no grant of the stream is on its way to it
+      room[stream] = (!slot_used[stream] || leave[stream]) && !arrive[stream];
     end
-  end
-
-  // Descriptor into the older waiting slot, before any move
-  assign fill_complete[0] = complete && !slot_ready[0];
-  assign fill_complete[1] = complete && slot_ready[0] && !slot_ready[1];
-
-  // Slot state
-  always_comb begin
-    used_next  = 2'b00;
-    ready_next = 2'b00;
-    if (stay[0]) begin
-      used_next[0]  = 1'b1;
-      ready_next[0] = slot_ready[0] || fill_complete[0];
-      used_next[1]  = stay[1] || arrive;
-      ready_next[1] = stay[1] && (slot_ready[1] || fill_complete[1]);
-    end else if (stay[1]) begin
-      used_next[0]  = 1'b1;
-      ready_next[0] = slot_ready[1] || fill_complete[1];
-      used_next[1]  = arrive;
-    end else begin
-      used_next[0]  = arrive;
-    end
-  end
-
-  // The room flag counts every SDP from the grant to the framer. The count
-  // before pops and removals is formed first, because fire_ready comes late.
-  assign occupancy = 3'(slot_used[0]) + 3'(slot_used[1]) + 3'(arrive) + 3'(grant_any);
-  assign leaving   = slot_ready
-                     & (fire_ready | ~{active_q[slot_sdp[1].stream], active_q[slot_sdp[0].stream]});
-
-  always_comb begin
-    case (leaving)
-      2'b00:   room_next = occupancy < 3'd2;
-      2'b11:   room_next = occupancy < 3'd4;
-      default: room_next = occupancy < 3'd3;
-    endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_used  <= '0;
       slot_ready <= '0;
-      room_q     <= 1'b1;
+      offer_q    <= '0;
     end else begin
       slot_used  <= used_next;
       slot_ready <= ready_next;
-      room_q     <= room_next;
+      offer_q    <= offer_next;
     end
   end
 
-  // Slot loads, entry 1 moving to 0 behind a pop. These enables carry
-  // fire_ready and must settle at the gates, ahead of the slots' own clock
-  // tree, so they are the unit's tightest paths.
-  assign sdp_load[0]        = !stay[0] && (stay[1] || arrive);
-  assign sdp_load[1]        = arrive && stay[0] != stay[1];
-  assign descriptor_load[0] = stay[0] ? fill_complete[0] : stay[1];
-  assign descriptor_load[1] = stay[0] && stay[1] && fill_complete[1];
-
-  assign sdp_in[0]        = stay[1] ? slot_sdp[1] : selected;
-  assign sdp_in[1]        = selected;
-  assign descriptor_in[0] = stay[0] || fill_complete[1] ? descriptor : slot_descriptor[1];
-  assign descriptor_in[1] = descriptor;
-
-  // Slot data
-  for (genvar slot = 0; slot < 2; slot++) begin : g_fire_slot
+  // Slot data, loaded from registered enables
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_fire_slot
     sdp_t        sdp_q;
     logic [31:0] descriptor_q;
 
     dpoa_clock_gate u_sdp_gate (
       .clk         (clk),
-      .enable      (sdp_load[slot]),
+      .enable      (arrive[stream]),
       .test_enable (scan_en),
-      .gated_clk   (sdp_clk[slot])
+      .gated_clk   (sdp_clk[stream])
     );
 
     dpoa_clock_gate u_descriptor_gate (
       .clk         (clk),
-      .enable      (descriptor_load[slot]),
+      .enable      (complete[stream]),
       .test_enable (scan_en),
-      .gated_clk   (descriptor_clk[slot])
+      .gated_clk   (descriptor_clk[stream])
     );
 
-    always_ff @(posedge sdp_clk[slot]) begin
-      sdp_q <= sdp_in[slot];
+    always_ff @(posedge sdp_clk[stream]) begin
+      sdp_q <= selected;
     end
 
-    always_ff @(posedge descriptor_clk[slot]) begin
-      descriptor_q <= descriptor_in[slot];
+    always_ff @(posedge descriptor_clk[stream]) begin
+      descriptor_q <= descriptor;
     end
 
-    assign slot_sdp[slot]        = sdp_q;
-    assign slot_descriptor[slot] = descriptor_q;
+    assign slot_sdp[stream]        = sdp_q;
+    assign slot_descriptor[stream] = descriptor_q;
   end
 
   // Outputs
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      fire_valid[slot]      = slot_ready[slot];
-      fire_stream[slot]     = slot_sdp[slot].stream;
-      fire_frame[slot]      = slot_sdp[slot].frame;
-      fire_line[slot]       = slot_sdp[slot].line;
-      fire_kind[slot]       = slot_sdp[slot].kind;
-      fire_payload[slot]    = slot_sdp[slot].payload;
-      fire_descriptor[slot] = slot_descriptor[slot];
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      fire_valid[stream]      = offer_q[stream];
+      fire_frame[stream]      = slot_sdp[stream].frame;
+      fire_line[stream]       = slot_sdp[stream].line;
+      fire_kind[stream]       = slot_sdp[stream].kind;
+      fire_payload[stream]    = slot_sdp[stream].payload;
+      fire_descriptor[stream] = slot_descriptor[stream];
     end
   end
 
@@ -588,11 +586,21 @@ module dpoa_replay_scheduler
   // Drop count
   // ==========================================================================
 
-  // The increment is registered first to keep fire_ready off the adder
-  logic [2:0] drop_increment;
-  logic [2:0] drop_increment_q;
+  // Every drop of a cycle is counted at once: a full queue or a full
+  // descriptor buffer, the entries cleared, the slots emptied and the SDPs
+  // that the framer cut. The sum is registered before the count.
+  logic [5:0] drop_increment;
+  logic [5:0] drop_increment_q;
 
-  assign drop_increment = 3'(queue_full) + 3'(desc_drop) + 3'(remove[0]) + 3'(remove[1]);
+  always_comb begin
+    drop_increment = 6'(queue_full) + 6'(desc_drop);
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      drop_increment = drop_increment + 6'(flush[entry_number]);
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      drop_increment = drop_increment + 6'(remove[stream]) + 6'(sdp_cut[stream]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -602,7 +610,7 @@ module dpoa_replay_scheduler
     end else begin
       drop_increment_q <= drop_increment;
       sdp_drop_count   <= saturating_add(sdp_drop_count, drop_increment_q);
-      ev_sdp_dropped   <= drop_increment_q != 3'd0;
+      ev_sdp_dropped   <= drop_increment_q != 6'd0;
     end
   end
 
@@ -612,32 +620,32 @@ module dpoa_replay_scheduler
 
   // Tokens. Each allocation of an entry takes a 3-bit generation and sets
   // its bit in the entry's outstanding mask. The tag {entry, generation}
-  // travels with the SDP, and a pop or removal must find its bit set and
-  // clears it, so an SDP leaves the unit at most once. At most three
-  // generations of one entry are alive at a time, so the mask never aliases.
+  // travels with the SDP, and a take, a removal or a clear must find its
+  // bit set and clears it, so an SDP leaves the unit at most once. At most
+  // three generations of one entry are alive at a time, so the mask never
+  // aliases.
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int TAG_BITS   = ENTRY_BITS + 3;
 
   logic [ENTRIES-1:0][7:0] check_outstanding_q;
   logic [ENTRIES-1:0][2:0] check_generation_q;
   logic [TAG_BITS-1:0]     check_entry_tag_q [ENTRIES];
-  logic [TAG_BITS-1:0]     check_grant_tag;
-  logic [TAG_BITS-1:0]     check_slot_tag_q [2];
+  logic [TAG_BITS-1:0]     check_grant_tag_q;
+  logic [TAG_BITS-1:0]     check_slot_tag_q [4];
   logic [ENTRIES-1:0][7:0] check_leave;
-  logic [3:0]              check_active_past_q;
   logic [ENTRIES-1:0]      check_due;
+  logic [3:0]              check_alive;
 
   always_comb begin
-    check_grant_tag = '0;
-    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
-      if (grant_q[entry_number]) begin
-        check_grant_tag = check_entry_tag_q[entry_number];
+    check_leave = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (slot_used[stream] && leave[stream]) begin
+        check_leave[check_slot_tag_q[stream][TAG_BITS-1:3]][check_slot_tag_q[stream][2:0]] = 1'b1;
       end
     end
-    check_leave = '0;
-    for (int slot = 0; slot < 2; slot++) begin
-      if (slot_ready[slot] && (fire_ready[slot] || remove[slot])) begin
-        check_leave[check_slot_tag_q[slot][TAG_BITS-1:3]][check_slot_tag_q[slot][2:0]] = 1'b1;
+    for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
+      if (flush[entry_number]) begin
+        check_leave[entry_number][check_entry_tag_q[entry_number][2:0]] = 1'b1;
       end
     end
   end
@@ -646,9 +654,7 @@ module dpoa_replay_scheduler
     if (!rst_n) begin
       check_outstanding_q <= '0;
       check_generation_q  <= '0;
-      check_active_past_q <= '0;
     end else begin
-      check_active_past_q <= active_q;
       for (int entry_number = 0; entry_number < ENTRIES; entry_number++) begin
         check_outstanding_q[entry_number] <= check_outstanding_q[entry_number] & ~check_leave[entry_number];
         if (allocate[entry_number]) begin
@@ -664,18 +670,14 @@ module dpoa_replay_scheduler
       if (allocate[entry_number]) begin
         check_entry_tag_q[entry_number] <= {ENTRY_BITS'(entry_number), check_generation_q[entry_number]};
       end
+      if (grant[entry_number]) begin
+        check_grant_tag_q <= check_entry_tag_q[entry_number];
+      end
     end
-    if (stay[0]) begin
-      if (!stay[1] && arrive) begin
-        check_slot_tag_q[1] <= check_grant_tag;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (arrive[stream]) begin
+        check_slot_tag_q[stream] <= check_grant_tag_q;
       end
-    end else if (stay[1]) begin
-      check_slot_tag_q[0] <= check_slot_tag_q[1];
-      if (arrive) begin
-        check_slot_tag_q[1] <= check_grant_tag;
-      end
-    end else if (arrive) begin
-      check_slot_tag_q[0] <= check_grant_tag;
     end
   end
 
@@ -686,83 +688,101 @@ module dpoa_replay_scheduler
       logic [1:0] distance;
       stream   = entry[entry_number].stream;
       distance = entry[entry_number].frame - frame_q[stream];
-      check_due[entry_number] = !check_active_past_q[stream] || distance == 2'd2 || distance == 2'd3
+      check_due[entry_number] = distance == 2'd2 || distance == 2'd3
                                 || distance == 2'd0 && entry[entry_number].line < line_plus_q[stream];
     end
   end
 
+  // SDPs of each stream between the grant and the framer's take
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      check_alive[stream] = 2'(keep[stream]) + 2'(arrive[stream]) + 2'(grant_stream[stream]) > 2'd1;
+    end
+  end
+
   generate
-    for (genvar slot = 0; slot < 2; slot++) begin : g_slot_checks
+    for (genvar stream = 0; stream < STREAMS; stream++) begin : g_slot_checks
       sdp_once: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1)
-        slot_ready[slot] && (fire_ready[slot] || remove[slot])
-        |-> check_outstanding_q[check_slot_tag_q[slot][TAG_BITS-1:3]][check_slot_tag_q[slot][2:0]]
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        slot_used[stream] && leave[stream]
+        |-> check_outstanding_q[check_slot_tag_q[stream][TAG_BITS-1:3]][check_slot_tag_q[stream][2:0]]
+      );
+
+      one_per_stream: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        !check_alive[stream]
+      );
+
+      slot_states: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        (!slot_ready[stream] || slot_used[stream]) && (!offer_q[stream] || slot_used[stream])
+        && (!slot_ready[stream] || offer_q[stream])
+      );
+
+      complete_waiting: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        complete[stream] |-> slot_used[stream] && !slot_ready[stream] && offer_q[stream]
+      );
+
+      take_offered: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        fire_ready[stream] || fire_done[stream] |-> offer_q[stream] && held[stream]
+      );
+
+      release_used: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        sdp_release[stream] |-> slot_used[stream] && !fire_done[stream] && !fire_ready[stream]
       );
     end
 
     for (genvar entry_number = 0; entry_number < ENTRIES; entry_number++) begin : g_entry_checks
       generation_free: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
         allocate[entry_number] |-> !check_outstanding_q[entry_number][check_generation_q[entry_number]]
       );
 
       grant_due: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1)
-        grant[entry_number] |-> entry_valid[entry_number] && room_q && check_due[entry_number]
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        grant[entry_number] |-> entry_valid[entry_number] && check_due[entry_number]
+                                && entry_held[entry_number] && entry_room[entry_number]
       );
 
       due_exact: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
         entry_valid[entry_number] && $past(entry_valid[entry_number])
         |-> entry_due[entry_number] == check_due[entry_number]
       );
 
       grant_lowest: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
         grant[entry_number] |-> (candidate & ((ENTRIES'(1) << entry_number) - ENTRIES'(1))) == '0
       );
     end
   endgenerate
 
   grant_one: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(grant) && (grant != '0) == (room_q && candidate != '0)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    $onehot0(grant) && (grant != '0) == (candidate != '0) && $onehot0(grant_stream_q)
   );
 
   no_reallocation: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
     (allocate & grant_q) == '0
   );
 
-  fifo_no_overflow: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    !(stay[0] && stay[1] && arrive)
+  no_hold_while_dropped: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    (flush & grant) == '0 && (remove & (fire_ready | fire_done)) == 4'b0000
   );
 
-  fifo_order: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    (slot_ready & ~slot_used) == 2'b00 && (!slot_used[1] || slot_used[0])
-    && (!slot_ready[1] || slot_ready[0])
-  );
-
-  complete_waiting: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    complete |-> (slot_used & ~slot_ready) != 2'b00
-  );
-
-  pop_ready: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    (fire_ready & ~slot_ready) == 2'b00 && fire_ready != 2'b11
+  pop_one: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    $onehot0(fire_ready | fire_done)
   );
 
   one_strobe: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
     $onehot0(line_strobe)
-  );
-
-  room_exact: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    room_q == (2'(slot_used[0]) + 2'(slot_used[1]) + 2'(grant_valid_q) < 2'd2)
   );
 
 endmodule

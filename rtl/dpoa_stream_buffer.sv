@@ -312,7 +312,7 @@ module dpoa_stream_buffer (
       ev_overflow <= write_dropped;
       for (int stream = 0; stream < STREAMS; stream++) begin
         if (ev_overflow && overflow_stream == stream[1:0]) begin
-          overflow_count[stream] <= saturating_add(overflow_count[stream], 3'd1);
+          overflow_count[stream] <= saturating_add(overflow_count[stream], 6'd1);
         end
       end
     end

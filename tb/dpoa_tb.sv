@@ -3128,10 +3128,10 @@ module dpoa_tb;
     expect_settled(REG_SDP_DROP, 32'hFFFF, 32'hFFFF, "SDP_DROP_COUNT after 20 more");
   endtask
 
-  // SDP_DROP_COUNT steps by 3 from 0xFFFD when an SDP meets the full queue
-  // in the cycle in which both ready SDPs of the fire FIFO leave as drops.
-  // That cycle follows from the core edge that takes the snapshot turning
-  // their stream off. The core clock is held while the request crosses, so
+  // SDP_DROP_COUNT steps by 34 from 0xFFFD when an SDP meets the full queue
+  // in the cycle in which the 32 waiting SDPs of a stream are cleared and
+  // its ready SDP leaves its fire slot, all as drops. That cycle follows
+  // from the core edge that takes the snapshot turning their stream off. The core clock is held while the request crosses, so
   // the core takes it at a fixed edge once the clock runs again, and the
   // SDP's last beat is placed on the edge of the removal.
   task automatic sdp_drop_step_three(int counted);
@@ -3144,13 +3144,13 @@ module dpoa_tb;
     lnk_rst_n = 0;
     #(200.0);
     core_snapshot(4'b0011, 4'b1010, 1);
-    poll_reg(REG_SDP_DROP, 32'hFFFD, 32'hFFFF, "SDP_DROP_COUNT one step of 3 below the limit");
+    poll_reg(REG_SDP_DROP, 32'hFFFD, 32'hFFFF, "SDP_DROP_COUNT three below the limit");
 
-    // Two SDPs of stream 1 ready in the fire FIFO. Two more due behind them
-    // and 30 for its next frame fill the queue.
+    // One SDP of stream 1 ready in its fire slot. Three more due behind it
+    // and 29 for its next frame fill the queue.
     for (int j = 0; j < 4; j++) raw_sdp(1, 2'd0, 16'd0);
     wait_ingress_idle();
-    for (int j = 0; j < 30; j++) raw_sdp(1, 2'd1, 16'd0);
+    for (int j = 0; j < 29; j++) raw_sdp(1, 2'd1, 16'd0);
     wait_ingress_idle();
     expect_settled(REG_SDP_DROP, 32'hFFFD, 32'hFFFF, "SDP_DROP_COUNT with the queue full");
 
@@ -3168,7 +3168,7 @@ module dpoa_tb;
     #(100.0);
     core_hold = 0;
     poll_reg(REG_SNAPSHOT, 32'h0, 32'h100, "core snapshot busy");
-    poll_reg(REG_SDP_DROP, 32'hFFFF, 32'hFFFF, "SDP_DROP_COUNT after a step of 3 from 0xFFFD");
+    poll_reg(REG_SDP_DROP, 32'hFFFF, 32'hFFFF, "SDP_DROP_COUNT after a step of 34 from 0xFFFD");
     expect_settled(REG_SDP_DROP, 32'hFFFF, 32'hFFFF, "SDP_DROP_COUNT after the last SDPs of stream 1");
     core_snapshot(4'b0011, 4'b1011, 1);
     link_rise();
