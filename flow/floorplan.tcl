@@ -208,6 +208,13 @@ set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 # channel A and streams 2 and 3 channel B. Back-to-back columns abut.
 set bank_x [expr {$core_x0 + $ingress_width}]
 set bank_y [snap_down [expr {$core_y1 - $north_height - $bank_height}] $GRID_Y]
+
+# The West pins are centred on the bank, and pins are frozen with the
+# outline, so the bank keeps its frozen height where one is set. The north
+# band then takes what is left above it.
+if {$BANK_Y ne ""} {
+    set bank_y $BANK_Y
+}
 if {$bank_y - $core_y0 < $rate_height} {
     puts $report [format "warning: the rate-loop band is %.1f um, %.1f um wanted" [expr {$bank_y - $core_y0}] $rate_height]
 }

@@ -36,6 +36,10 @@ set GRID_Y             2.160
 set MACRO_HALO         2.0
 set CHANNEL_WIDTH      12.0
 set LOCAL_DENSITY      0.60
+
+# Height of the stream bank's south edge, frozen with the pins in release
+# 2.0 (empty to derive it from the north band)
+set BANK_Y             8.640
 set INGRESS_MIN_WIDTH  8.0
 set LINK_MIN_WIDTH     10.0
 
