@@ -106,16 +106,21 @@ A stream is active when ``CTRL.ENABLE`` and its ``CTRL.STREAM_ENABLE`` bit are 1
 and the active slot table assigns it at least one slot. Packets are handled as
 follows. No case holds ``ing_ready`` low.
 
-* A packet of an unknown type, an SDP, clock-sync or descriptor packet of the
-  wrong length, or a beat outside a packet, is discarded whole and counted in
-  ``BAD_PACKET_COUNT``. A main-link packet cut short by a new ``ing_sop`` keeps
-  the words already written and is counted the same way.
+* A packet of an unknown type, a main-link header without a data beat, an
+  SDP, clock-sync or descriptor packet of the wrong length, or a beat outside
+  a packet, is discarded whole and counted in ``BAD_PACKET_COUNT``. A
+  main-link packet cut short by a new ``ing_sop`` keeps the words already
+  written and is counted the same way.
 * Any packet for an inactive stream is discarded whole and counted in
   ``DISCARD_COUNT``.
 * A main-link word that meets a full ring is discarded and counted in the
   overflow half of the stream's ``STREAM_COUNTS``.
 * An SDP that meets a full deadline queue is discarded and counted in
   ``SDP_DROP_COUNT``.
+
+A packet's stream is judged active or inactive at its header beat, where a
+discarded packet is counted. A packet of a known type for an inactive stream
+is counted in ``DISCARD_COUNT`` only, whatever its length.
 
 The scheduler also counts in ``SDP_DROP_COUNT`` a descriptor packet that meets
 a full write buffer and an SDP that is removed from the fire FIFO because its
@@ -162,6 +167,8 @@ then steps to ``{s[21:0], s[22]^s[20]^s[15]^s[7]^s[4]^s[1]}``. The state is set
 at the end of a link reset to ``0x7FFFFF`` on lane 0, ``0x7FFFFE`` on lane 1,
 ``0x7FFFFD`` on lane 2 and ``0x7FFFFC`` on lane 3. With
 ``CTRL.SCRAMBLE_ENABLE`` at 0 the state still steps but ``o`` is not applied.
+A new ``SCRAMBLE_ENABLE`` applies from the next 16-bit payload chunk after the
+link takes the snapshot, which can fall inside a block.
 
 3.3 Start and underflow
 -----------------------
@@ -181,15 +188,18 @@ ended.
 -------
 
 The register file is an APB4 completer with zero wait states. ``apb_ready`` is
-1 whenever the pclk domain is out of reset. ``apb_addr`` is a byte address, and
-bits 1:0 are ignored. Write strobes select bytes. ``apb_prot`` is not used. An
-access to an unmapped address completes with ``apb_slverr`` at 1, reads 0 and
-writes nothing. Writes to read-only registers are ignored without an error.
+1 whenever the pclk domain is out of reset. A transfer whose access phase
+meets a pclk reset completes in the first cycle after the release.
+``apb_addr`` is a byte address, and bits 1:0 are ignored. Write strobes select
+bytes. ``apb_prot`` is not used. An access to an unmapped address completes
+with ``apb_slverr`` at 1, reads 0 and writes nothing. Writes to read-only
+registers are ignored without an error.
 
 4.2 Register map
 ----------------
 
-The registers are listed below. Stream registers repeat for s = 0 to 3 at
+The registers are listed below. Bits outside the listed fields read 0 and
+ignore writes. Stream registers repeat for s = 0 to 3 at
 ``0x100 + 0x40 * s``.
 
 ======== ====================== ==== ========= ================================
@@ -201,7 +211,9 @@ Offset   Name                   Type Reset     Fields
 0x008    CTRL                   RW   0         0 ENABLE, 1 SCRAMBLE_ENABLE,
                                                7:4 STREAM_ENABLE
 0x00C    SNAPSHOT               RW   0         write 1 to bit 0 to request;
-                                               8 core busy, 9 link busy (RO)
+                                               bit 0 reads 1 while a request
+                                               waits to be sent; 8 core busy,
+                                               9 link busy (RO)
 0x010    IRQ_STATUS             W1C  0         see section 4.3
 0x014    IRQ_ENABLE             RW   0         same bits as IRQ_STATUS
 0x018    LOOP                   RW   0         4:0 KP, 12:8 KI, 20:16 JITTER
@@ -218,7 +230,11 @@ Offset   Name                   Type Reset     Fields
 0x10C+   WORDS_PER_LINE         RW   0         15:0
 0x110+   LINES_PER_FRAME        RW   0         15:0
 0x120+   MVID                   RO   0         23:0
-0x124+   FILL                   RO   0         8:0 level, 23:16 target
+0x124+   FILL                   RO   0         8:0 level, the words in the
+                                               ring; a running stream also
+                                               holds up to two words read
+                                               ahead of its slots, which the
+                                               level leaves out; 23:16 target
 0x128+   POSITION               RO   0         15:0 line, 17:16 frame
 0x12C+   STREAM_COUNTS          RO   0         15:0 overflow, 31:16 underrun,
                                                both saturating
@@ -317,14 +333,16 @@ pclk                    Each domain drops a status transfer in flight and keeps
 
 These outcomes hold for a reset of any length, and also where the other end's
 clock is stopped across the reset: the exchange then ends once that clock runs.
-If ``lnk_clk`` is stopped, a pclk reset leaves the link's exchange in progress
-for as long as the clock is stopped. The link busy bit of ``SNAPSHOT`` then
-stays set, a requested snapshot is held until the link clock runs, and
+A pclk reset clears both busy bits and sets no ``STATUS`` bit. If a fast
+domain's clock is stopped, a pclk reset leaves that domain's exchange in
+progress for as long as the clock is stopped, so a snapshot requested
+meanwhile sets its busy bit, which stays set until the clock runs, and
 SNAPSHOT_DONE is not raised meanwhile.
 
 The core and link snapshots are handled apart, each with its own busy bit and
-remembered request. A link domain whose clock is stopped never acknowledges,
-and its busy bit stays set, but the core domain is still configured.
+remembered request. A domain whose clock is stopped never acknowledges, so
+its busy bit stays set from a request until the clock runs or a pclk reset
+clears it, but the other domain is still configured.
 
 4.5 Releases
 ------------
@@ -351,24 +369,26 @@ tells them apart by ``VERSION`` bits 31:8.
 
 Where requests meet on one resource, the outcome is as follows.
 
-============================================ ==================================
-Case                                         Outcome
-============================================ ==================================
-Ingress write and framer read, same stream   write first, unless fewer than 32
-                                             words in the crossing buffer
-SDPs due in the same cycle                   lowest entry index first, one a
-                                             cycle, each exactly once
-Descriptor read and write, same macro        read first, write buffered
-SDP written the cycle after a grant          lowest free entry other than the
-                                             granted one
-APB write during a snapshot                  a snapshot in flight carries the
-                                             values of its request time; a
-                                             remembered request carries those
-                                             of the moment it is sent
-W1C write and new event on one bit           bit stays set
-Reset during a crossing transfer             specification, sections 2.4
-                                             and 8.1
-============================================ ==================================
+====================================================== ==================================
+Case                                                   Outcome
+====================================================== ==================================
+Ingress write and framer read, same stream             write first, unless fewer than 32
+                                                       words in the crossing buffer
+SDPs due in the same cycle                             lowest entry index first, one a
+                                                       cycle, each exactly once
+Descriptor read and write, same macro                  read first, write buffered
+SDP written the cycle after a grant                    lowest free entry other than the
+                                                       granted one
+APB write during a snapshot                            a snapshot in flight carries the
+                                                       values of its request time; a
+                                                       remembered request carries those
+                                                       of the moment it is sent
+Clock-sync packet in the rate loop and a snapshot load the packet is discarded and not
+                                                       counted
+W1C write and new event on one bit                     bit stays set
+Reset during a crossing transfer                       specification, sections 2.4
+                                                       and 8.1
+====================================================== ==================================
 
 6. Resets at the ports
 ======================
@@ -376,13 +396,14 @@ Reset during a crossing transfer             specification, sections 2.4
 The outcome of each reset alone, and the minimum reset length of 60 ns, are
 given in the specification, sections 2.4 and 2.5. ``ing_ready`` and
 ``apb_ready`` are low in every cycle in which the domain behind them is in
-reset. The lanes are driven from output registers one stage behind the link
-logic, so they follow the link domain's reset state one edge later: they
-carry zeros from the first edge after the link domain enters reset, and the
-first bits of the first block appear at the first edge after it leaves
-reset. After a core reset, from the end of the block under way, and after
-the release of a link reset, the lanes carry idle blocks until the crossing
-buffer's reset exchange has ended (section 3.1).
+reset. ``ing_ready`` rises at the edge at which the core domain leaves reset.
+The lanes are driven from output registers one stage behind the link logic,
+so they follow the link domain's reset state one edge later: they carry zeros
+from the first edge after the link domain enters reset, and the first bits of
+the first block appear at the first edge after it leaves reset. After a core
+reset, from the end of the block under way, and after the release of a link
+reset, the lanes carry idle blocks until the crossing buffer's reset exchange
+has ended (section 3.1).
 
 7. Test modes at the ports
 ==========================
@@ -421,7 +442,7 @@ The scan chains also load the registers of the reset exchanges, those
 between pclk and the core and link domains and those of the crossing buffer,
 and the crossing buffer's pointers. After a shift every domain must therefore
 be reset in ``func``, with its clock running, before software uses a snapshot
-or reads status and before the lanes are expected to carry data. A reset
-through the bypass in capture, with no shift since the last functional reset,
-needs no further reset. A shift followed by a reset of one domain alone is
-outside this rule (specification, section 10).
+or reads status and before the lanes are expected to carry data. A pass
+through the test modes with no shift edge needs no reset afterwards, also
+where a domain was reset through the bypass in capture. A shift followed by a
+reset of one domain alone is outside this rule (specification, section 10).
