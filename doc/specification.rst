@@ -126,6 +126,9 @@ capture  1           0         N pulses of core_clk and lnk_clk, pclk flops on
                                scan_clk; crossings are untimed
 ======== =========== ========= =================================================
 
+``scan_en`` is 0 whenever ``scan_mode`` is 0, so the test modes end with
+``scan_en`` falling no later than ``scan_mode``.
+
 2.4 Resets
 ----------
 
@@ -172,11 +175,14 @@ core_rst_n      Ingress, rings, rate loop, scheduler and framer are cleared. The
                 reset exchange of the core pair has ended, the register file
                 sends the last configuration snapshot again.
 lnk_rst_n       The link is cleared and its lanes carry zeros. The framer stops
-                and the core clears its write pointer. The framer restarts at
-                slot 0 of a new MTP once the crossing buffer's reset exchange
-                has ended, and the link sends idle blocks from its release
-                until then. Once the reset exchange of the link pair has
-                ended, the register file sends the last link snapshot again.
+                and the core clears its write pointer. The words in the
+                crossing buffer, the block under way and the framer's words
+                in flight are lost, and each lost data word has counted in
+                its stream's position. The framer restarts at slot 0 of a new
+                MTP once the crossing buffer's reset exchange has ended, and
+                the link sends idle blocks from its release until then. Once
+                the reset exchange of the link pair has ended, the register
+                file sends the last link snapshot again.
 apb_rst_n       Registers return to their reset values. The core and link
                 domains keep running on their last snapshot, and no snapshot,
                 status transfer or interrupt event is created by the reset.
@@ -514,12 +520,14 @@ does not carry an SDP word, ``a = acc + MVID[s]``. If ``a >= NVID[s]`` and the
 stream is running and its ring holds a word, a data word is sent and
 ``acc = a - NVID[s]``. Otherwise a fill word is sent and
 ``acc = min(a, NVID[s])``. The stream's rate is therefore
-``MVID/NVID`` of its slots. The accumulator is 0 after a reset.
+``MVID/NVID`` of its slots. A core reset clears the accumulator, and a
+snapshot or a link reset keeps it.
 
 A stream starts running when its fill level reaches ``FILL_TARGET[s]``. A
 running stream whose pacing allows a data word while its ring is empty stops
 running, counts one underrun in the underrun half of its ``STREAM_COUNTS`` and
-raises the underrun event. It runs again when its fill level reaches the target.
+raises the underrun event. It runs again one cycle after its fill level
+reaches the target.
 
 7.4 Line and frame position
 ---------------------------
