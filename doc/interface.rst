@@ -123,8 +123,12 @@ discarded packet is counted. A packet of a known type for an inactive stream
 is counted in ``DISCARD_COUNT`` only, whatever its length.
 
 The scheduler also counts in ``SDP_DROP_COUNT`` a descriptor packet that meets
-a full write buffer and an SDP that is removed from the fire FIFO because its
-stream has become inactive (specification, sections 6.2 and 6.4). Each count
+a full write buffer, each SDP that it drops because its stream has become
+inactive, whether it waits in the queue or in its stream's fire slot, and
+each SDP that the framer cuts after its first word because its stream is
+inactive in the next MTP, whose other words are never sent (specification,
+sections 6.2, 6.4 and 7.2). An SDP under way at a link reset is lost with
+the words in flight and is not counted. Each count
 is a 16-bit counter in the core domain that stops at 0xFFFF (section 4.2), and
 each discard raises its interrupt event (section 4.3).
 
@@ -253,9 +257,10 @@ pass 0xFFFF leaves it at 0xFFFF. ``BAD_PACKET_COUNT`` steps by 2 in one cycle
 when the header beat that cuts a packet short is itself bad, so from 0xFFFE it
 lands on 0xFFFF. ``SDP_DROP_COUNT`` adds every drop of a cycle at once: a
 full deadline queue or a full descriptor write buffer (never both, since SDPs
-and descriptors arrive on different beats) and up to two removals from the
-fire FIFO, so it steps by up to 3, and it stops at 0xFFFF in the same way. An event sets its ``IRQ_STATUS``
-bit whether or not its counter has stopped. The counters are read-only and no
+and descriptors arrive on different beats), up to 32 entries and four fire
+slots of streams that have become inactive, and up to four cut SDPs, so it
+steps by up to 41, and it stops at 0xFFFF in the same way. An event sets its
+``IRQ_STATUS`` bit whether or not its counter has stopped. The counters are read-only and no
 write clears them. A core reset clears the eleven counters of the core domain,
 and a link reset clears ``LINK_IDLE_COUNT``.
 
@@ -374,7 +379,8 @@ Case                                                   Outcome
 ====================================================== ==================================
 Ingress write and framer read, same stream             write first, unless fewer than 32
                                                        words in the crossing buffer
-SDPs due in the same cycle                             lowest entry index first, one a
+SDPs due in the same cycle                             lowest entry index whose stream's
+                                                       fire slot has room first, one a
                                                        cycle, each exactly once
 Descriptor read and write, same macro                  read first, write buffered
 SDP written the cycle after a grant                    lowest free entry other than the

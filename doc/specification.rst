@@ -419,25 +419,32 @@ previous frame from the next one, so an SDP that missed the last line of its
 frame would fire two frames late. The source must not send an SDP more than
 one frame ahead.
 
-An entry of an inactive stream is due at once. An SDP of an inactive stream
-that reaches the fire FIFO is removed from it, discarded and counted in
-``SDP_DROP_COUNT``, so a stream that loses its slots never blocks the others.
+The scheduler holds a stream while it is active in the ingress's copy of the
+settings or in the framer's copy for the current MTP (section 7.1), and drops
+its SDPs only when neither has it active. In that case every entry of the
+stream is cleared in one cycle, and an SDP of the stream in its fire slot is
+removed once its descriptor is in. Each is discarded and counted in
+``SDP_DROP_COUNT``, so a stream that loses its slots never blocks the others,
+and no SDP of a stream is dropped while the framer still serves it.
 
 6.3 Fire and clear
 ------------------
 
 The fire-and-clear loop closes in one core cycle. The due flags are registered
-and computed one cycle ahead from the copies of the line counters. In each
-cycle the valid and due entry with the lowest index is granted and cleared,
-provided a registered flag says that the two-entry fire FIFO toward the framer
-has room for every SDP already in flight. The room flag is registered from
-the next cycle's occupancy (FIFO entries, grant and payload copy in flight),
-and a grant needs both the valid bit and the due flag, because a due flag
-stays set for one cycle after its grant. A due entry that is not granted
-simply waits. The payload is copied one cycle after the grant, the descriptor
-is read one cycle after that, and the SDP with its descriptor is then written
-into the fire FIFO. The entry granted in one cycle is never reallocated in the
-next.
+and computed one cycle ahead from the copies of the line counters. Each
+stream has one fire slot toward the framer, which holds one SDP from its
+payload copy until the framer has decided its last word or given it up. In
+each cycle the valid, due and held entry with the lowest index whose
+stream's slot has room is granted and cleared. A slot has room when it is
+empty or its SDP leaves in that cycle, and no grant of its stream is being
+copied into it. A grant needs both the valid bit and the due flag, because a
+due flag stays set for one cycle after its grant. A due entry that is not
+granted simply waits, and waiting SDPs of one stream never hold back another
+stream's. The payload is copied into the slot one cycle after the grant and
+the descriptor is read one cycle after that. The framer may start the SDP in
+the cycle of the descriptor read, and the descriptor is in the slot before
+the SDP's third word is launched. The entry granted in one cycle is never
+reallocated in the next.
 
 6.4 Selective-update descriptors
 --------------------------------
@@ -462,12 +469,18 @@ A descriptor packet that meets a full write buffer is discarded and counted in
 6.5 Latency
 -----------
 
-From the match to the SDP's first word in the crossing buffer takes at most 8
-core cycles when the crossing buffer has room, counted from the later of the
-match and the opening of the stream's next slot in the framer's assembly order
-(grant 0, payload copied 1, descriptor read 2, slot assembly 3, write data
-register 4, macro write 5). This bound is held by an assertion in the RTL,
-which every testbench run checks.
+A due SDP is granted in the cycle after its match (the framer's line or
+frame strobe, or its write into the queue), when its stream's slot has room
+and no lower entry is granted. Its first word can be decided by the framer 3
+cycles after the grant and is written into the crossing buffer 2 cycles after
+that decision (grant 0, payload copied 1, descriptor read 2, slot decision 3,
+write data register 4, macro write 5), so without contention it is in the
+crossing buffer 6 cycles after the match, within the 8 that the requirements
+allow. Contention adds the cycles spent waiting for the crossing buffer, one
+cycle for each SDP of another stream granted ahead of it, the wait for its
+stream's next slot that opens from the slot decision on, and, behind another
+SDP of its own stream, the wait for that SDP's last word. The last two steps
+are held by assertions in the RTL, which every testbench run checks.
 
 7. Framer
 =========
@@ -481,8 +494,13 @@ holds the type of each of slots 0 to 62 in bits ``2k+1:2k`` (0 fill, 1 data,
 2 SDP) and the MTP count modulo 4 in bits 127:126. A fill word is all zeros.
 
 The slot table (64 entries of 4 bits, bit 3 valid and bits 1:0 stream) names
-the owner of each slot. Entry 63 is ignored. A new slot table from a snapshot
-takes effect at the next MTP boundary.
+the owner of each slot. Entry 63 is ignored. A snapshot's enables and slot
+table are taken by the ingress, for the packets whose header beat follows,
+when the core domain loads the snapshot. The framer takes them at its next
+MTP boundary, in the cycle in which it decides the trailer, and in every
+cycle while the core or link domain is in reset. A stream is active in the
+framer from that boundary to the next one, and the scheduler follows both
+copies (section 6.2).
 
 7.2 Slot contents
 -----------------
@@ -492,9 +510,7 @@ sends the first of the following that applies. A slot without an active owner
 carries a fill word.
 
 #. The next word of an SDP of stream s that has started, or else the first
-   word of the oldest SDP of stream s in the fire FIFO. Both FIFO entries are
-   visible to the framer, so an SDP of another stream at the head never
-   blocks stream s.
+   word of the SDP in stream s's fire slot (section 6.3).
 #. A data word of stream s, if the stream is running, its pacing allows it,
    and its ring holds a word (section 7.3).
 #. A fill word.
@@ -512,6 +528,12 @@ Word   Content
 The tag holds kind in bits 31:28, stream in 25:24, frame number in 23:22 and
 deadline line in 15:0. Its other bits are zero.
 
+An SDP whose stream is not active in the next MTP is cut at the boundary. Its
+other words are never sent, it is counted once in ``SDP_DROP_COUNT``, and
+when the stream is active again its slots start with the first word of an
+SDP. A link reset abandons an SDP under way with the words in flight,
+without a count.
+
 7.3 Pacing and start
 --------------------
 
@@ -523,11 +545,12 @@ stream is running and its ring holds a word, a data word is sent and
 ``MVID/NVID`` of its slots. A core reset clears the accumulator, and a
 snapshot or a link reset keeps it.
 
-A stream starts running when its fill level reaches ``FILL_TARGET[s]``. A
-running stream whose pacing allows a data word while its ring is empty stops
-running, counts one underrun in the underrun half of its ``STREAM_COUNTS`` and
-raises the underrun event. It runs again one cycle after its fill level
-reaches the target.
+A stream is not running after a reset or while it is inactive in the
+framer's copy (section 7.1). An active stream starts running when its fill
+level reaches ``FILL_TARGET[s]``. A running stream whose pacing allows a data
+word while its ring is empty stops running, counts one underrun in the
+underrun half of its ``STREAM_COUNTS`` and raises the underrun event. It runs
+again one cycle after its fill level reaches the target.
 
 7.4 Line and frame position
 ---------------------------
