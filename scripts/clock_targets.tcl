@@ -22,8 +22,9 @@ set CORE_INSERTION   350.0
 set CORE_WINDOW      25.0
 set OTHER_INSERTION  350.0
 
-# The West-port registers are clocked apart, on their own branch, and are
-# judged by their lead on the core mean at FF instead of by the skew
+# The West-port registers hang on a branch of their own. They count in the
+# core skew like every other sink, and the branch is also judged by its own
+# spread and by its lead on the core mean at FF.
 set WEST_LEAD        {42.0 65.0}
 
 # The clock that drives each domain's tree in each mode
@@ -187,21 +188,22 @@ foreach {domain root port} $CLOCK_ROOTS {
     }
     set wanted [dict get $expected $domain]
     set values [clock_arrivals $sinks($domain) $wanted "domain $domain"]
+
+    # Skew and insertion delay count every sink of the domain, the West
+    # branch included
+    if {$domain eq "core"} {
+        set values [concat $values $west_values]
+    }
     set least [tcl::mathfunc::min {*}$values]
     set most  [tcl::mathfunc::max {*}$values]
     set skew  [expr {$most - $least}]
+    set mean  [mean_of $values]
 
-    # The insertion delay counts every sink, the West branch's too, as the
-    # router's balance does
-    if {$domain eq "core"} {
-        set mean [mean_of [concat $values $west_values]]
-    } else {
-        set mean [mean_of $values]
-    }
-
-    set result ok
+    # Every miss of the row is named, so that the skew and the insertion
+    # delay can be judged apart
+    set found {}
     if {$skew > $SKEW_LIMIT} {
-        set result "skew over $SKEW_LIMIT"
+        lappend found "skew over $SKEW_LIMIT"
     }
 
     # Insertion from the clock pin, only where the functional clock drives
@@ -211,18 +213,20 @@ foreach {domain root port} $CLOCK_ROOTS {
         if {$domain eq "core" && $corner eq "slow"} {
             set insertion "[expr {int($CORE_INSERTION)}]+/-[expr {int($CORE_WINDOW)}]"
             if {abs($mean - $CORE_INSERTION) > $CORE_WINDOW} {
-                set result "insertion outside $CORE_INSERTION +/- $CORE_WINDOW"
+                lappend found "insertion outside $CORE_INSERTION +/- $CORE_WINDOW"
             }
         } elseif {$domain eq "core"} {
             set insertion reported
         } else {
             set insertion "<=[expr {int($OTHER_INSERTION)}]"
             if {$mean > $OTHER_INSERTION} {
-                set result "insertion over $OTHER_INSERTION"
+                lappend found "insertion over $OTHER_INSERTION"
             }
         }
     }
-    if {$result ne "ok"} {
+    set result ok
+    if {[llength $found] > 0} {
+        set result [join $found ", "]
         incr misses
     }
     puts $report [format "%-7s %-6s %-6s %-9s %6d %9.1f %9.1f %9.1f %9.1f  %-10s %s" \
@@ -237,14 +241,17 @@ foreach {domain root port} $CLOCK_ROOTS {
         set west_skew  [expr {$west_most - $west_least}]
         set lead       [expr {$mean - $west_mean}]
         lassign $WEST_LEAD lead_least lead_most
-        set result ok
         set window "lead:[format %.1f $lead]"
+        set found {}
         if {$west_skew > $SKEW_LIMIT} {
-            set result "skew over $SKEW_LIMIT"
-        } elseif {$corner eq "fast" && ($lead < $lead_least || $lead > $lead_most)} {
-            set result "lead outside $lead_least to $lead_most"
+            lappend found "skew over $SKEW_LIMIT"
         }
-        if {$result ne "ok"} {
+        if {$corner eq "fast" && ($lead < $lead_least || $lead > $lead_most)} {
+            lappend found "lead outside $lead_least to $lead_most"
+        }
+        set result ok
+        if {[llength $found] > 0} {
+            set result [join $found ", "]
             incr misses
         }
         puts $report [format "%-7s %-6s %-6s %-9s %6d %9.1f %9.1f %9.1f %9.1f  %-10s %s" \

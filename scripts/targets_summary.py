@@ -152,8 +152,11 @@ def place(row):
     return [row["mode"], CORNERS[row["corner"]]]
 
 
-def verdict(rows):
-    return "met" if all(row["result"] == "ok" for row in rows) else "MISSED"
+def verdict(rows, miss=None):
+    """met, or MISSED where a row names the miss (any miss if none is given)."""
+    if miss is None:
+        return "met" if all(row["result"] == "ok" for row in rows) else "MISSED"
+    return "MISSED" if any(miss in row["result"] for row in rows) else "met"
 
 
 def summary_rows(trees, slews, layout):
@@ -161,14 +164,14 @@ def summary_rows(trees, slews, layout):
 
     worst = max(trees, key=lambda row: row["skew"])
     rows.append(["Skew within a domain", "<= 80 ps", f"{worst['skew']:.1f} ps",
-                 f"{worst['domain']} ({worst['clock']})", *place(worst), verdict(trees)])
+                 f"{worst['domain']} ({worst['clock']})", *place(worst), verdict(trees, "skew over")])
 
     core = [row for row in trees if row["insertion"].startswith("350")]
     if not core:
         raise Unreadable("no report judges the core_clk insertion at SS")
     worst = max(core, key=lambda row: abs(row["mean"] - CORE_INSERTION))
     rows.append(["core_clk insertion at SS", "350 +/- 25 ps", f"{worst['mean']:.1f} ps",
-                 "core (core_clk)", *place(worst), verdict(core)])
+                 "core (core_clk)", *place(worst), verdict(core, "insertion")])
 
     for domain in ("lnk", "pclk"):
         judged = [row for row in trees if row["domain"] == domain and row["insertion"].startswith("<=")]
@@ -176,7 +179,7 @@ def summary_rows(trees, slews, layout):
             raise Unreadable(f"no report judges the {DOMAIN_CLOCKS[domain]} insertion")
         worst = max(judged, key=lambda row: row["mean"])
         rows.append([f"{DOMAIN_CLOCKS[domain]} insertion", "<= 350 ps", f"{worst['mean']:.1f} ps",
-                     f"{domain} ({worst['clock']})", *place(worst), verdict(judged)])
+                     f"{domain} ({worst['clock']})", *place(worst), verdict(judged, "insertion")])
 
     reported = [row for row in trees if row["insertion"] == "reported"]
     if not reported:
@@ -194,7 +197,7 @@ def summary_rows(trees, slews, layout):
     high = max(west, key=lambda row: float(row["insertion"].split(":")[1]))
     rows.append(["West branch lead on the core mean at FF", f"{WEST_LEAD[0]:.0f} to {WEST_LEAD[1]:.0f} ps",
                  f"{low['insertion'].split(':')[1]} to {high['insertion'].split(':')[1]} ps", "core (West registers)",
-                 ", ".join(sorted({row["mode"] for row in west}, key=MODES.index)), "FF", verdict(west)])
+                 ", ".join(sorted({row["mode"] for row in west}, key=MODES.index)), "FF", verdict(west, "lead outside")])
 
     worst = max(slews, key=lambda row: row["worst"])
     rows.append(["Clock-tree slew", "the timer's limits", f"{worst['worst']:.1f} ps",
@@ -256,9 +259,9 @@ def main():
         "Insertion is the mean arrival at the registers and SRAM clock pins of a",
         "domain, from its clock pin through the controller, and skew is the spread",
         "of those arrivals. The West-port registers hang on a branch of the core",
-        "tree of their own and are clocked ahead of the others; their row gives",
-        "the branch's own spread and its lead on the core mean, and the core row",
-        "leaves them out of the skew.",
+        "tree of their own and are clocked ahead of the others. The core row counts",
+        "them in its skew and mean, and the west row gives the branch's own spread",
+        "and its lead on the core mean.",
         "",
         "The worst figure of each target over the modes func, shift and capture",
         "at SS and FF is given below.",
