@@ -245,7 +245,9 @@ as in ``dpoa_registers``, each with its exchange end, 2-bit configuration,
 status and event words, and the register file's held snapshot words. Words
 are loaded and compared whole, so a wider word adds no control state. The
 clock gates that the RTL places on words of 16 bits or more are not
-instantiated at this width.
+instantiated at this width. The inputs that arm the RTL's own assertions
+after a functional reset (``checks_on``) are tied to 1, since the check loads
+no scan state.
 
 Time advances in solver steps. Each clock toggles at every step at which its
 free enable is set, so it rises at most once in two steps, can stop for any

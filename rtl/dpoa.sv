@@ -117,6 +117,42 @@ module dpoa (
   );
 
   // ==========================================================================
+  // Assertion arming
+  // ==========================================================================
+
+  // These flags only arm the assertions, so synthesis removes them
+  logic core_checks_on;
+  logic link_checks_on;
+  logic apb_checks_on;
+
+  // A flag rises at the first edge of its domain's reset, whose attempts
+  // still see the state from before the reset, so the assertions read the
+  // flags through $sampled
+  always_ff @(posedge core_root_clk) begin
+    if (scan_en) begin
+      core_checks_on <= 1'b0;
+    end else if (!core_reset_n && !scan_mode) begin
+      core_checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge lnk_root_clk) begin
+    if (scan_en) begin
+      link_checks_on <= 1'b0;
+    end else if (!lnk_reset_n && !scan_mode) begin
+      link_checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge apb_root_clk) begin
+    if (scan_en) begin
+      apb_checks_on <= 1'b0;
+    end else if (!apb_reset_n && !scan_mode) begin
+      apb_checks_on <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Configuration and status
   // ==========================================================================
 
@@ -210,6 +246,7 @@ module dpoa (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
     .rst_next_n       (core_reset_next_n),
+    .checks_on        (core_checks_on),
     .ing_valid        (ing_valid),
     .ing_ready        (ing_ready),
     .ing_sop          (ing_sop),
@@ -248,6 +285,7 @@ module dpoa (
   dpoa_stream_buffer u_stream_buffer (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
+    .checks_on        (core_checks_on),
     .wr_valid         (sb_wr_valid),
     .wr_ready         (sb_wr_ready),
     .wr_stream        (sb_wr_stream),
@@ -363,12 +401,14 @@ module dpoa (
   dpoa_crossing_buffer u_crossing_buffer (
     .wr_clk           (core_root_clk),
     .wr_rst_n         (core_reset_n),
+    .wr_checks_on     (core_checks_on),
     .wr_valid         (cb_wr_valid),
     .wr_data          (cb_wr_data),
     .wr_level         (cb_wr_level),
     .link_in_reset    (cb_link_in_reset),
     .rd_clk           (lnk_root_clk),
     .rd_rst_n         (lnk_reset_n),
+    .rd_checks_on     (link_checks_on),
     .rd_enable        (cb_rd_enable),
     .rd_high          (cb_rd_high),
     .rd_data          (cb_rd_data),
@@ -379,6 +419,7 @@ module dpoa (
   dpoa_link u_link (
     .clk              (lnk_root_clk),
     .rst_n            (lnk_reset_n),
+    .checks_on        (link_checks_on),
     .scramble_enable  (link_config.scramble_enable),
     .core_in_reset    (cb_core_in_reset),
     .rd_level         (cb_rd_level),
@@ -417,6 +458,7 @@ module dpoa (
     .pclk             (apb_root_clk),
     .apb_rst_n        (apb_reset_n),
     .apb_rst_next_n   (apb_reset_next_n),
+    .apb_checks_on    (apb_checks_on),
     .scan_en          (scan_en),
     .apb_sel          (apb_sel),
     .apb_enable       (apb_enable),
@@ -435,12 +477,14 @@ module dpoa (
     .lnk_pulses       (lnk_pulses),
     .core_clk         (core_root_clk),
     .core_rst_n       (core_reset_n),
+    .core_checks_on   (core_checks_on),
     .core_config      (core_config),
     .core_config_load (core_config_load),
     .core_status      (core_status),
     .core_events      (core_events),
     .lnk_clk          (lnk_root_clk),
     .lnk_rst_n        (lnk_reset_n),
+    .link_checks_on   (link_checks_on),
     .link_config      (link_config),
     .link_status      (link_status),
     .link_underflow   (link_underflow)

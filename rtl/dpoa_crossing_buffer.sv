@@ -6,6 +6,7 @@
 module dpoa_crossing_buffer (
   input  logic         wr_clk,
   input  logic         wr_rst_n,
+  input  logic         wr_checks_on,
   input  logic         wr_valid,
   input  logic [127:0] wr_data,
   output logic [7:0]   wr_level,
@@ -13,6 +14,7 @@ module dpoa_crossing_buffer (
 
   input  logic         rd_clk,
   input  logic         rd_rst_n,
+  input  logic         rd_checks_on,
   input  logic         rd_enable,
   input  logic         rd_high,
   output logic [63:0]  rd_data,
@@ -67,6 +69,7 @@ module dpoa_crossing_buffer (
   ) u_write_exchange (
     .clk              (wr_clk),
     .rst_n            (wr_rst_n),
+    .checks_on        (wr_checks_on),
     .reset_state      (write_reset_state),
     .reset_echo       (write_reset_echo),
     .peer_reset_state (read_reset_state),
@@ -196,6 +199,7 @@ module dpoa_crossing_buffer (
   ) u_read_exchange (
     .clk              (rd_clk),
     .rst_n            (rd_rst_n),
+    .checks_on        (rd_checks_on),
     .reset_state      (read_reset_state),
     .reset_echo       (read_reset_echo),
     .peer_reset_state (write_reset_state),
@@ -257,25 +261,34 @@ module dpoa_crossing_buffer (
   // Checks
   // ==========================================================================
 
+  // The levels come from the other side's pointer copy, so their checks need
+  // both sides armed
+
   // Write side
-  assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
+  assert property (@(posedge wr_clk)
+    disable iff (wr_rst_n !== 1'b1 || $sampled(wr_checks_on) !== 1'b1 || $sampled(rd_checks_on) !== 1'b1)
     !link_in_reset |-> wr_level == wr_pointer - from_gray(rd_gray_last));
 
-  assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
+  assert property (@(posedge wr_clk)
+    disable iff (wr_rst_n !== 1'b1 || $sampled(wr_checks_on) !== 1'b1 || $sampled(rd_checks_on) !== 1'b1)
     wr_level <= 8'(CB_DEPTH));
 
-  assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
+  assert property (@(posedge wr_clk)
+    disable iff (wr_rst_n !== 1'b1 || $sampled(wr_checks_on) !== 1'b1 || $sampled(rd_checks_on) !== 1'b1)
     wr_valid && !link_in_reset |-> wr_level < 8'(CB_DEPTH));
 
   // Read side
-  assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
+  assert property (@(posedge rd_clk)
+    disable iff (rd_rst_n !== 1'b1 || $sampled(wr_checks_on) !== 1'b1 || $sampled(rd_checks_on) !== 1'b1)
     rd_level <= 8'(CB_DEPTH));
 
-  assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
+  assert property (@(posedge rd_clk)
+    disable iff (rd_rst_n !== 1'b1 || $sampled(wr_checks_on) !== 1'b1 || $sampled(rd_checks_on) !== 1'b1)
     rd_enable && !core_in_reset |-> rd_level != 8'd0);
 
   // Never a clear under a block's reads
   read_clear_between_blocks : assert property (@(posedge rd_clk)
+    disable iff ($sampled(rd_checks_on) !== 1'b1)
     (read_clear || read_answer) === 1'b1 |-> rd_enable === 1'b0);
 
   // Pointer copies in use. Each pointer counts up from 0 after its clear, so
@@ -302,9 +315,11 @@ module dpoa_crossing_buffer (
   end
 
   write_pointer_copy_current : assert property (@(posedge rd_clk)
+    disable iff ($sampled(wr_checks_on) !== 1'b1 || $sampled(rd_checks_on) !== 1'b1)
     read_allowed === 1'b1 |-> wr_wrapped || wr_pointer_seen <= wr_pointer);
 
   read_pointer_copy_current : assert property (@(posedge wr_clk)
+    disable iff ($sampled(wr_checks_on) !== 1'b1 || $sampled(rd_checks_on) !== 1'b1)
     write_allowed === 1'b1 |-> rd_wrapped || (from_gray(rd_gray_seen) <= rd_pointer && from_gray(rd_gray_last) <= rd_pointer));
 
 endmodule

@@ -7,6 +7,7 @@ module dpoa_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_next_n,
+  input  logic         checks_on,
 
   input  logic         ing_valid,
   output logic         ing_ready,
@@ -396,15 +397,18 @@ module dpoa_ingress (
   // ==========================================================================
 
   skid_overrun: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) ready_q |-> !skid_valid[skid_write_ptr]
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+    ready_q |-> !skid_valid[skid_write_ptr]
   );
 
   read_select_copy: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) skid_read_select == skid_read_ptr
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+    skid_read_select == skid_read_ptr
   );
 
   pulse_in_stall: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) stall |-> !(sdp_valid || cs_valid || desc_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+    stall |-> !(sdp_valid || cs_valid || desc_valid)
   );
 
 endmodule

@@ -6,6 +6,7 @@
 module dpoa_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        checks_on,
   input  logic        scramble_enable,
   input  logic        core_in_reset,
   input  logic [7:0]  rd_level,
@@ -257,39 +258,39 @@ module dpoa_link (
   // ==========================================================================
 
   // One idle read phase in every 33 cycles
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     read_phase <= LAST_PHASE);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     read_phase == LAST_PHASE |=> read_phase == 6'd0);
 
   // The disable does not cover an attempt begun on the release edge, so the
   // first term leaves it out
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     rst_n && read_phase != LAST_PHASE |=> read_phase == $past(read_phase) + 6'd1);
 
   // No read in the idle phase, and a block reads eight halves or none
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     read_phase == LAST_PHASE |-> !rd_enable);
 
   // A reset of a single edge stops a block at that edge, so the edge after it
   // is left out
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     $past(rst_n) && read_slot && !block_start |-> rd_enable == $past(rd_enable));
 
   // Halves alternate, low first
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     rd_enable && !rd_high |=> rd_enable && rd_high);
 
   // A data block starts only on four whole words
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     block_start && rd_enable |-> rd_level >= 8'd4 && !core_in_reset);
 
   // The gearbox runs two phases behind the reads
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     $onehot(gear_layout));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     gear_header == (!read_phase[5] && read_phase[2:0] == 3'd2));
 
 endmodule

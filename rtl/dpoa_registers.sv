@@ -10,6 +10,7 @@ module dpoa_registers
   input  logic         pclk,
   input  logic         apb_rst_n,
   input  logic         apb_rst_next_n,
+  input  logic         apb_checks_on,
   input  logic         scan_en,
   input  logic         apb_sel,
   input  logic         apb_enable,
@@ -35,6 +36,7 @@ module dpoa_registers
   // Core domain
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         core_checks_on,
   output core_config_t core_config,
   output logic         core_config_load,
   input  core_status_t core_status,
@@ -43,6 +45,7 @@ module dpoa_registers
   // Link domain
   input  logic         lnk_clk,
   input  logic         lnk_rst_n,
+  input  logic         link_checks_on,
   output link_config_t link_config,
   input  link_status_t link_status,
   input  logic         link_underflow
@@ -595,6 +598,7 @@ module dpoa_registers
   dpoa_registers_channel u_core_channel (
     .clk                  (pclk),
     .rst_n                (apb_rst_n),
+    .checks_on            (apb_checks_on),
     .reset_state          (core_channel_state),
     .reset_echo           (core_channel_echo),
     .domain_reset_state   (core_agent_state),
@@ -620,6 +624,7 @@ module dpoa_registers
   ) u_core_agent (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .checks_on          (core_checks_on),
     .scan_en            (scan_en),
     .reset_state        (core_agent_state),
     .reset_echo         (core_agent_echo),
@@ -645,6 +650,7 @@ module dpoa_registers
   dpoa_registers_channel u_link_channel (
     .clk                  (pclk),
     .rst_n                (apb_rst_n),
+    .checks_on            (apb_checks_on),
     .reset_state          (link_channel_state),
     .reset_echo           (link_channel_echo),
     .domain_reset_state   (link_agent_state),
@@ -671,6 +677,7 @@ module dpoa_registers
   ) u_link_agent (
     .clk                (lnk_clk),
     .rst_n              (lnk_rst_n),
+    .checks_on          (link_checks_on),
     .scan_en            (scan_en),
     .reset_state        (link_agent_state),
     .reset_echo         (link_agent_echo),
@@ -696,17 +703,17 @@ module dpoa_registers
   // ==========================================================================
 
   event_wins_over_clear : assert property (
-    @(posedge pclk) disable iff (apb_rst_n !== 1'b1)
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || $sampled(apb_checks_on) !== 1'b1)
     |irq_set |=> ((irq_status & $past(irq_set)) == $past(irq_set))
   );
 
   held_core_stable : assert property (
-    @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || scan_en !== 1'b0)
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || $sampled(apb_checks_on) !== 1'b1 || scan_en !== 1'b0)
     !core_held_load && !core_held_clear |=> $stable(held_core)
   );
 
   held_link_stable : assert property (
-    @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || scan_en !== 1'b0)
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || $sampled(apb_checks_on) !== 1'b1 || scan_en !== 1'b0)
     !link_held_load && !link_held_clear |=> $stable(held_link)
   );
 

@@ -10,6 +10,7 @@ module dpoa_registers_agent #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   checks_on,
   input  logic                   scan_en,
   output logic                   reset_state,
   output logic                   reset_echo,
@@ -55,6 +56,7 @@ module dpoa_registers_agent #(
   dpoa_registers_exchange u_exchange (
     .clk              (clk),
     .rst_n            (rst_n),
+    .checks_on        (checks_on),
     .reset_state      (reset_state),
     .reset_echo       (reset_echo),
     .peer_reset_state (apb_reset_state),
@@ -220,17 +222,17 @@ module dpoa_registers_agent #(
   // --------------------------------------------------------------------------
 
   acknowledge_only_when_busy : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     status_done |-> status_busy
   );
 
   edges_taken_only_unmasked : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff ($sampled(checks_on) !== 1'b1)
     (take_config || status_done) === 1'b1 |-> rst_n && !apb_seen_in_reset
   );
 
   held_status_stable : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1 || scan_en !== 1'b0)
     status_busy |=> $stable(status_words) && $stable(status_events)
   );
 

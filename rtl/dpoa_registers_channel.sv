@@ -6,6 +6,7 @@
 module dpoa_registers_channel (
   input  logic clk,
   input  logic rst_n,
+  input  logic checks_on,
   output logic reset_state,
   output logic reset_echo,
   input  logic domain_reset_state,
@@ -45,6 +46,7 @@ module dpoa_registers_channel (
   dpoa_registers_exchange u_exchange (
     .clk              (clk),
     .rst_n            (rst_n),
+    .checks_on        (checks_on),
     .reset_state      (reset_state),
     .reset_echo       (reset_echo),
     .peer_reset_state (domain_reset_state),
@@ -156,23 +158,23 @@ module dpoa_registers_channel (
   // --------------------------------------------------------------------------
 
   acknowledge_only_when_outstanding : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     config_acknowledged |-> config_outstanding
   );
 
   // The held words are never cleared under a snapshot in flight
   clear_only_when_idle : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff ($sampled(checks_on) !== 1'b1)
     held_clear === 1'b1 |-> !config_outstanding && !config_send
   );
 
   edges_taken_only_unmasked : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff ($sampled(checks_on) !== 1'b1)
     (config_acknowledged || status_capture) === 1'b1 |-> rst_n && !domain_seen_in_reset
   );
 
   pending_only_when_busy : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     snapshot_pending |-> config_busy
   );
 

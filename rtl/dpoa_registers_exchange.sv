@@ -8,6 +8,7 @@ module dpoa_registers_exchange #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic checks_on,
   output logic reset_state,
   output logic reset_echo,
   input  logic peer_reset_state,
@@ -143,7 +144,7 @@ module dpoa_registers_exchange #(
     end
 
     echo_rises_when_answered : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff ($sampled(checks_on) !== 1'b1)
       ($past(reset_echo) === 1'b0 && reset_echo === 1'b1) |-> $past(peer_in_reset && answered) === 1'b1
     );
   end else begin : g_answer_at_mask
@@ -159,22 +160,22 @@ module dpoa_registers_exchange #(
 
   // Compared with === so that the unknown power-up state never counts
   state_rises_without_echo : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff ($sampled(checks_on) !== 1'b1)
     ($past(reset_state) === 1'b0 && reset_state === 1'b1) |-> $past(echo_returned) === 1'b0
   );
 
   state_falls_when_cleared : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff ($sampled(checks_on) !== 1'b1)
     ($past(reset_state) === 1'b1 && reset_state === 1'b0) |-> $past(rst_n && echo_steady && cleared && cleared_delayed) === 1'b1
   );
 
   clear_only_when_echoed : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff ($sampled(checks_on) !== 1'b1)
     clear === 1'b1 |-> reset_state && echo_returned && echo_delayed && echo_delayed_twice
   );
 
   no_send_while_masked : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff ($sampled(checks_on) !== 1'b1)
     send_allowed === 1'b1 |-> rst_n && !reset_state && !owed && !peer_in_reset && !peer_masked
   );
 

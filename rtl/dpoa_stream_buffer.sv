@@ -6,6 +6,7 @@
 module dpoa_stream_buffer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             checks_on,
 
   input  logic             wr_valid,
   output logic             wr_ready,
@@ -323,7 +324,8 @@ module dpoa_stream_buffer (
   // ==========================================================================
 
   grant_of_empty: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) rd_grant |-> !empty[rd_stream]
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+    rd_grant |-> !empty[rd_stream]
   );
 
   // Level range
@@ -336,19 +338,23 @@ module dpoa_stream_buffer (
   end
 
   level_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) level_over == 4'b0000
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+    level_over == 4'b0000
   );
 
   one_access_per_ring: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) (write_select & read_select) == 4'b0000
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+    (write_select & read_select) == 4'b0000
   );
 
   mark_with_data: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) rd_frame_start |-> rd_data_valid
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+    rd_frame_start |-> rd_data_valid
   );
 
   mark_order: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) (mark_valid_new & ~mark_valid_old) == 4'b0000
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+    (mark_valid_new & ~mark_valid_old) == 4'b0000
   );
 
 endmodule

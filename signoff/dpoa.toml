@@ -267,7 +267,7 @@ needs   = []
 [[fault]]
 patch   = "tests/faults/crossing_clear_in_block.patch"
 command = "make metastability METASTABILITY_SEEDS=1 METASTABILITY_ARGS=\"--runs resets\""
-says    = "dpoa_crossing_buffer.sv:278"
+says    = "dpoa_crossing_buffer.sv:290"
 needs   = []
 
 # A pointer cleared at its own reset, while the other side still uses its
@@ -275,20 +275,20 @@ needs   = []
 [[fault]]
 patch   = "tests/faults/crossing_write_clear_at_reset.patch"
 command = "make metastability METASTABILITY_SEEDS=1 METASTABILITY_ARGS=\"--runs resets\""
-says    = "dpoa_crossing_buffer.sv:304"
+says    = "dpoa_crossing_buffer.sv:317"
 needs   = []
 
 [[fault]]
 patch   = "tests/faults/crossing_read_clear_at_reset.patch"
 command = "make metastability METASTABILITY_SEEDS=1 METASTABILITY_ARGS=\"--runs resets\""
-says    = "dpoa_crossing_buffer.sv:307"
+says    = "dpoa_crossing_buffer.sv:321"
 needs   = []
 
 # An echo that rises without the answer (echo_rises_when_answered)
 [[fault]]
 patch   = "tests/faults/exchange_echo_unanswered.patch"
 command = "make metastability METASTABILITY_SEEDS=1 METASTABILITY_ARGS=\"--runs resets\""
-says    = "dpoa_registers_exchange.sv:145"
+says    = "dpoa_registers_exchange.sv:146"
 needs   = []
 
 # ----------------------------------------------------------------------------

@@ -86,6 +86,7 @@ module handshake_pair #(
   dpoa_registers_channel u_channel (
     .clk                  (pclk),
     .rst_n                (apb_rst_n),
+    .checks_on            (1'b1),
     .reset_state          (channel_state),
     .reset_echo           (channel_echo),
     .domain_reset_state   (agent_state),
@@ -111,6 +112,7 @@ module handshake_pair #(
   ) u_agent (
     .clk                (agent_clk),
     .rst_n              (agent_rst_n),
+    .checks_on          (1'b1),
     .scan_en            (1'b0),
     .reset_state        (agent_state),
     .reset_echo         (agent_echo),
