@@ -789,10 +789,13 @@ rule, and its outcome is not specified. With the link's echo loaded high and
 a block under way, a core reset of one edge against a slow link clock can
 end the exchange before the link has cleared its read pointer.
 
-The design's assertions keep to the same rule. Those of a domain are armed at
-an edge at which the domain's reset is asserted in ``func`` and disarmed at
-every edge with ``scan_en`` high. A check that reads the state of two
-domains, directly or through a synchronized copy, needs both armed.
+The design's assertions keep to the same rule. A domain is armed at the
+fourth edge of its tree at which its reset is asserted in ``func``, with
+``scan_en`` low, and disarmed at every edge with ``scan_en`` high. Every
+assertion is checked only while all three domains are armed, because each
+domain reads the others' state through its crossings. A reset left over from
+``capture``, of fewer than four edges after ``scan_mode`` falls, arms
+nothing.
 
 11. Performance
 ===============

@@ -16,10 +16,10 @@ $(RPT_DIR)/layout_targets.rpt: $(RPT_DIR)/floorplan.rpt $(B)/final.def $(SCRIPT_
 define clock_target
 $(RPT_DIR)/clock_targets_$(1)_$(2).rpt: $(B)/final.odb $(B)/final.spef $(SCRIPT_DIR)/clock_targets.tcl $(SCRIPT_DIR)/mode_inputs.tcl \
                                         $(ROOT)/constraints/dpoa_$(1).sdc $(ROOT)/constraints/dpoa_common.sdc \
-                                        $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_domains.tcl
+                                        $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan_domains.tcl $(ROOT)/signoff/pending
 	mkdir -p $(RPT_DIR) $(LOG_DIR)
 	rm -f $$@.tmp
-	STAGE_IN=$(B)/final MODE=$(1) CORNER=$(2) REPORT=$$@.tmp \
+	STAGE_IN=$(B)/final MODE=$(1) CORNER=$(2) REPORT=$$@.tmp PENDING=$(ROOT)/signoff/pending \
 	    $$(call run_layout,$(SCRIPT_DIR)/clock_targets.tcl,$(LOG_DIR)/clock_targets_$(1)_$(2).log) > /dev/null; \
 	    status=$$$$?; cat $$@.tmp 2>/dev/null; \
 	    if [ $$$$status -ne 0 ]; then tail -3 $(LOG_DIR)/clock_targets_$(1)_$(2).log; exit 1; fi; mv $$@.tmp $$@

@@ -120,37 +120,65 @@ module dpoa (
   // Assertion arming
   // ==========================================================================
 
-  // These flags only arm the assertions, so synthesis removes them
-  logic core_checks_on;
-  logic link_checks_on;
-  logic apb_checks_on;
+  // These flags only arm the assertions, so synthesis removes them. A shift
+  // edge leaves scan data in every domain, so it disarms every assertion
+  // until each domain has been reset in func for at least four edges of its
+  // tree. A reset left over from capture, whose last edges fall after
+  // scan_mode, is shorter and does not arm. A flag rises at an edge whose
+  // attempts still see the state from before, so the assertions read it
+  // through $sampled.
+  localparam int ARM_EDGES = 4;
 
-  // A flag rises at the first edge of its domain's reset, whose attempts
-  // still see the state from before the reset, so the assertions read the
-  // flags through $sampled
+  logic [2:0] core_reset_edges;
+  logic [2:0] link_reset_edges;
+  logic [2:0] apb_reset_edges;
+  logic       core_checks_on;
+  logic       link_checks_on;
+  logic       apb_checks_on;
+  logic       checks_on;
+
   always_ff @(posedge core_root_clk) begin
     if (scan_en) begin
       core_checks_on <= 1'b0;
-    end else if (!core_reset_n && !scan_mode) begin
+    end else if (core_reset_edges == 3'(ARM_EDGES - 1) && !core_reset_n && !scan_mode) begin
       core_checks_on <= 1'b1;
+    end
+    if (core_reset_n || scan_mode || scan_en) begin
+      core_reset_edges <= '0;
+    end else if (core_reset_edges != 3'(ARM_EDGES)) begin
+      core_reset_edges <= core_reset_edges + 3'd1;
     end
   end
 
   always_ff @(posedge lnk_root_clk) begin
     if (scan_en) begin
       link_checks_on <= 1'b0;
-    end else if (!lnk_reset_n && !scan_mode) begin
+    end else if (link_reset_edges == 3'(ARM_EDGES - 1) && !lnk_reset_n && !scan_mode) begin
       link_checks_on <= 1'b1;
+    end
+    if (lnk_reset_n || scan_mode || scan_en) begin
+      link_reset_edges <= '0;
+    end else if (link_reset_edges != 3'(ARM_EDGES)) begin
+      link_reset_edges <= link_reset_edges + 3'd1;
     end
   end
 
   always_ff @(posedge apb_root_clk) begin
     if (scan_en) begin
       apb_checks_on <= 1'b0;
-    end else if (!apb_reset_n && !scan_mode) begin
+    end else if (apb_reset_edges == 3'(ARM_EDGES - 1) && !apb_reset_n && !scan_mode) begin
       apb_checks_on <= 1'b1;
     end
+    if (apb_reset_n || scan_mode || scan_en) begin
+      apb_reset_edges <= '0;
+    end else if (apb_reset_edges != 3'(ARM_EDGES)) begin
+      apb_reset_edges <= apb_reset_edges + 3'd1;
+    end
   end
+
+  // Every check waits for every domain, since each domain reads the
+  // others' state through its crossings
+  assign checks_on = core_checks_on && link_checks_on && apb_checks_on;
 
   // ==========================================================================
   // Configuration and status
@@ -179,16 +207,6 @@ module dpoa (
   // ==========================================================================
   // Core domain
   // ==========================================================================
-
-  logic core_checks_on;
-
-  always_ff @(posedge core_root_clk) begin
-    if (scan_en) begin
-      core_checks_on <= 1'b0;
-    end else if (!core_reset_n && !scan_mode) begin
-      core_checks_on <= 1'b1;
-    end
-  end
 
   logic         sb_wr_valid;
   logic         sb_wr_ready;
@@ -259,7 +277,7 @@ module dpoa (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
     .rst_next_n       (core_reset_next_n),
-    .checks_on        (core_checks_on),
+    .checks_on        (checks_on),
     .ing_valid        (ing_valid),
     .ing_ready        (ing_ready),
     .ing_sop          (ing_sop),
@@ -298,7 +316,7 @@ module dpoa (
   dpoa_stream_buffer u_stream_buffer (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
-    .checks_on        (core_checks_on),
+    .checks_on        (checks_on),
     .wr_valid         (sb_wr_valid),
     .wr_ready         (sb_wr_ready),
     .wr_stream        (sb_wr_stream),
@@ -339,7 +357,7 @@ module dpoa (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
-    .checks_on        (core_checks_on),
+    .checks_on        (checks_on),
     .stream_active    (stream_active),
     .mtp_active       (mtp_active),
     .sdp_valid        (sdp_valid),
@@ -375,7 +393,7 @@ module dpoa (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
-    .checks_on        (core_checks_on),
+    .checks_on        (checks_on),
     .enable           (core_config.enable),
     .stream_active    (stream_active),
     .slot_table       (core_config.slot_table),
@@ -422,14 +440,14 @@ module dpoa (
   dpoa_crossing_buffer u_crossing_buffer (
     .wr_clk           (core_root_clk),
     .wr_rst_n         (core_reset_n),
-    .wr_checks_on     (core_checks_on),
+    .wr_checks_on     (checks_on),
     .wr_valid         (cb_wr_valid),
     .wr_data          (cb_wr_data),
     .wr_level         (cb_wr_level),
     .link_in_reset    (cb_link_in_reset),
     .rd_clk           (lnk_root_clk),
     .rd_rst_n         (lnk_reset_n),
-    .rd_checks_on     (link_checks_on),
+    .rd_checks_on     (checks_on),
     .rd_enable        (cb_rd_enable),
     .rd_high          (cb_rd_high),
     .rd_data          (cb_rd_data),
@@ -440,7 +458,7 @@ module dpoa (
   dpoa_link u_link (
     .clk              (lnk_root_clk),
     .rst_n            (lnk_reset_n),
-    .checks_on        (link_checks_on),
+    .checks_on        (checks_on),
     .scramble_enable  (link_config.scramble_enable),
     .core_in_reset    (cb_core_in_reset),
     .rd_level         (cb_rd_level),
@@ -479,7 +497,7 @@ module dpoa (
     .pclk             (apb_root_clk),
     .apb_rst_n        (apb_reset_n),
     .apb_rst_next_n   (apb_reset_next_n),
-    .apb_checks_on    (apb_checks_on),
+    .apb_checks_on    (checks_on),
     .scan_en          (scan_en),
     .apb_sel          (apb_sel),
     .apb_enable       (apb_enable),
@@ -498,14 +516,14 @@ module dpoa (
     .lnk_pulses       (lnk_pulses),
     .core_clk         (core_root_clk),
     .core_rst_n       (core_reset_n),
-    .core_checks_on   (core_checks_on),
+    .core_checks_on   (checks_on),
     .core_config      (core_config),
     .core_config_load (core_config_load),
     .core_status      (core_status),
     .core_events      (core_events),
     .lnk_clk          (lnk_root_clk),
     .lnk_rst_n        (lnk_reset_n),
-    .link_checks_on   (link_checks_on),
+    .link_checks_on   (checks_on),
     .link_config      (link_config),
     .link_status      (link_status),
     .link_underflow   (link_underflow)

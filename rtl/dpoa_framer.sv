@@ -741,7 +741,7 @@ module dpoa_framer
   assign sdp_slot = go && serve && !sdp_started && sdp_match;
 
   sdp_latency: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     $past(sdp_slot, LAUNCH_CYCLES) && !$past(link_reset_q || cb_link_in_reset)
     |-> cb_wr_valid && cb_wr_data[127:96] == $past(fire_tag, LAUNCH_CYCLES)
   );
@@ -798,12 +798,12 @@ module dpoa_framer
   end
 
   trailer_position: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     launch_valid_q |-> (launch_kind_q == KIND_TRAILER) == (check_slot_q == 6'(SLOTS - 1))
   );
 
   trailer_types: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     launch_valid_q && launch_kind_q == KIND_TRAILER
     |-> trailer_data == check_data_q && trailer_sdp == check_sdp_q && trailer_bad == 6'd0
         && trailer_weight == check_weight_q && launch_word[127:126] == check_mtp_q
@@ -812,7 +812,7 @@ module dpoa_framer
   // Fire slot takes: an offered SDP of the slot's owner, one at a time, and
   // only of a stream that is active in this MTP
   fire_pop: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     (fire_ready & ~fire_valid) == 4'b0000 && $onehot0(fire_ready) && (fire_ready & ~active_q) == 4'b0000
   );
 
@@ -821,7 +821,7 @@ module dpoa_framer
   generate
     for (genvar stream = 0; stream < STREAMS; stream++) begin : g_sdp_checks
       sdp_words_active: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         sdp_left_q[stream] != 2'd0 |-> active_q[stream]
       );
     end
@@ -829,22 +829,22 @@ module dpoa_framer
 
   // Take and slot decision
   sdp_take_slot: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) sdp_take == sdp_slot
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1) sdp_take == sdp_slot
   );
 
   // Owner copies
   owner_copy: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) owner_onehot_q == 4'b0001 << owner_q
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1) owner_onehot_q == 4'b0001 << owner_q
   );
 
   // Ring reads
   read_return: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) rd_data_valid == read2_valid_q
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1) rd_data_valid == read2_valid_q
   );
 
   // Crossing-buffer room
   no_overfill: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) cb_wr_valid |-> cb_wr_level < 8'(CB_DEPTH)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1) cb_wr_valid |-> cb_wr_level < 8'(CB_DEPTH)
   );
 
 endmodule

@@ -703,85 +703,85 @@ module dpoa_replay_scheduler
   generate
     for (genvar stream = 0; stream < STREAMS; stream++) begin : g_slot_checks
       sdp_once: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         slot_used[stream] && leave[stream]
         |-> check_outstanding_q[check_slot_tag_q[stream][TAG_BITS-1:3]][check_slot_tag_q[stream][2:0]]
       );
 
       one_per_stream: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         !check_alive[stream]
       );
 
       slot_states: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         (!slot_ready[stream] || slot_used[stream]) && (!offer_q[stream] || slot_used[stream])
         && (!slot_ready[stream] || offer_q[stream])
       );
 
       complete_waiting: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         complete[stream] |-> slot_used[stream] && !slot_ready[stream] && offer_q[stream]
       );
 
       take_offered: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         fire_ready[stream] || fire_done[stream] |-> offer_q[stream] && held[stream]
       );
 
       release_used: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         sdp_release[stream] |-> slot_used[stream] && !fire_done[stream] && !fire_ready[stream]
       );
     end
 
     for (genvar entry_number = 0; entry_number < ENTRIES; entry_number++) begin : g_entry_checks
       generation_free: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         allocate[entry_number] |-> !check_outstanding_q[entry_number][check_generation_q[entry_number]]
       );
 
       grant_due: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         grant[entry_number] |-> entry_valid[entry_number] && check_due[entry_number]
                                 && entry_held[entry_number] && entry_room[entry_number]
       );
 
       due_exact: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         entry_valid[entry_number] && $past(entry_valid[entry_number])
         |-> entry_due[entry_number] == check_due[entry_number]
       );
 
       grant_lowest: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         grant[entry_number] |-> (candidate & ((ENTRIES'(1) << entry_number) - ENTRIES'(1))) == '0
       );
     end
   endgenerate
 
   grant_one: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     $onehot0(grant) && (grant != '0) == (candidate != '0) && $onehot0(grant_stream_q)
   );
 
   no_reallocation: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     (allocate & grant_q) == '0
   );
 
   no_hold_while_dropped: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     (flush & grant) == '0 && (remove & (fire_ready | fire_done)) == 4'b0000
   );
 
   pop_one: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     $onehot0(fire_ready | fire_done)
   );
 
   one_strobe: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     $onehot0(line_strobe)
   );
 

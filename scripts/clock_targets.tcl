@@ -4,9 +4,11 @@
 # -----------------------------------------------------------------------------
 
 # Environment: STAGE_IN (final layout, without extension), MODE, CORNER,
-# REPORT, LIB_FILES or FAST_LIB_FILES, and MODE_SDC in place of the mode's
-# own constraints. The script exits with 1 on a miss and on anything that it
-# cannot read.
+# REPORT, PENDING, LIB_FILES or FAST_LIB_FILES, and MODE_SDC in place of the
+# mode's own constraints. The script exits with 1 on a miss and on anything
+# that it cannot read. A skew miss whose row targets/DOMAIN_skew/MODE/CORNER
+# stands in the pending list is reported as open, and such a row whose skew
+# is met is a miss.
 
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings.tcl
@@ -38,6 +40,20 @@ proc fail {message} {
     puts stderr "clock_targets: $message"
     exit 1
 }
+
+# Open skew misses of the pending list
+set pending_rows {}
+if {![info exists ::env(PENDING)] || ![file readable $::env(PENDING)]} {
+    fail "no pending list to read (PENDING)"
+}
+set pending_file [open $::env(PENDING)]
+foreach line [split [read $pending_file] "\n"] {
+    set key [lindex [regexp -inline {^\S+} $line] 0]
+    if {[string match targets/* $key]} {
+        lappend pending_rows $key
+    }
+}
+close $pending_file
 
 if {![dict exists $MODE_CLOCKS $mode]} {
     fail "unknown mode $mode"
@@ -202,8 +218,15 @@ foreach {domain root port} $CLOCK_ROOTS {
     # Every miss of the row is named, so that the skew and the insertion
     # delay can be judged apart
     set found {}
-    if {$skew > $SKEW_LIMIT} {
+    set open {}
+    set pending_key targets/${domain}_skew/$mode/$corner
+    set listed [expr {$pending_key in $pending_rows}]
+    if {$skew > $SKEW_LIMIT && $listed} {
+        lappend open "skew over $SKEW_LIMIT, open as $pending_key"
+    } elseif {$skew > $SKEW_LIMIT} {
         lappend found "skew over $SKEW_LIMIT"
+    } elseif {$listed} {
+        lappend found "skew met, but listed as $pending_key"
     }
 
     # Insertion from the clock pin, only where the functional clock drives
@@ -226,8 +249,10 @@ foreach {domain root port} $CLOCK_ROOTS {
     }
     set result ok
     if {[llength $found] > 0} {
-        set result [join $found ", "]
+        set result [join [concat $found $open] ", "]
         incr misses
+    } elseif {[llength $open] > 0} {
+        set result "OPEN [join $open {, }]"
     }
     puts $report [format "%-7s %-6s %-6s %-9s %6d %9.1f %9.1f %9.1f %9.1f  %-10s %s" \
         $mode $corner $domain $wanted [llength $values] $least $mean $most $skew $insertion $result]
