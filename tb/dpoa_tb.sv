@@ -1042,7 +1042,11 @@ module dpoa_tb;
 
   task automatic check_sdps_done();
     foreach (sdps[j]) begin
-      if (!sdps[j].accepted || sdps[j].cancelled) continue;
+      if (!sdps[j].accepted || sdps[j].cancelled || sdps[j].may_drop) continue;
+      if (sdps[j].withdrawn) begin
+        if (st.started[j]) fail($sformatf("SDP %0d was sent although its stream went inactive while it waited", j));
+        continue;
+      end
       if (sdps[j].expect_drop && st.started[j]) fail($sformatf("SDP %0d should have met a full queue but was sent", j));
       if (!sdps[j].expect_drop && !st.started[j]) begin
         if (lane_model::is_due(sdps[j].frame, sdps[j].line, st.frame[sdps[j].stream], st.line[sdps[j].stream])) begin
@@ -1102,6 +1106,19 @@ module dpoa_tb;
       @(posedge lnk_clk);
       if ($realtime - start > timeout) begin
         fail($sformatf("SDP %0d never sent", id));
+        return;
+      end
+    end
+  endtask
+
+  // Every word of the stream accepted so far has reached the lanes
+  task automatic wait_sent(int stream, realtime timeout = 10000.0);
+    realtime start = $realtime;
+    wait_ingress_idle();
+    while (st.next[stream] < expected_data[stream].size()) begin
+      @(posedge lnk_clk);
+      if ($realtime - start > timeout) begin
+        fail($sformatf("stream %0d: words still not on the lanes after %0.0f ns", stream, timeout));
         return;
       end
     end
@@ -1660,6 +1677,142 @@ module dpoa_tb;
     traffic_on = 0;
     end_checks(0, 1, 0);
     note_sdp_cycles();
+
+    sdps_of_inactive_stream(0);
+    sdps_of_inactive_stream(1);
+    sdp_cut_by_disable();
+    sdp_behind_other_stream();
+  endtask
+
+  // Every domain reset, then streams 0 and 1 with frames of six lines of
+  // eight words. The caller sets the slot table.
+  task automatic reset_two_streams();
+    traffic_on = 0;
+    wait_ingress_idle();
+    pulse_resets(1, 1, 1);
+    settings::clear_snapshot();
+    default_config(1000, 8, 6);
+    regs.stream_enable = 4'b0011;
+    regs.fill_base = 1;
+  endtask
+
+  // Thirty SDPs of stream 1 wait for line 1 of the next frame when the
+  // stream goes inactive, by its enable bit or by a slot table that leaves
+  // it out. The scheduler drops each of them and the framer sends none.
+  task automatic sdps_of_inactive_stream(bit by_table);
+    string what = by_table ? "by the slot table" : "by its enable bit";
+    int    first;
+    int    sent = 0;
+    reset_two_streams();
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = {2'b10, 2'(k % 2)};
+    write_config();
+    snapshot();
+
+    send_main(1, 48, 0, 1, 0);
+    wait_sent(1);
+    if (st.frame[1] != 1 || st.line[1] != 0) begin
+      fail($sformatf("testbench: stream 1 stands at frame %0d line %0d, not frame 1 line 0", st.frame[1], st.line[1]));
+    end
+    first = sdps.size();
+    for (int j = 0; j < 30; j++) void'(send_sdp(1, 2'd2, 16'd1));
+    wait_ingress_idle();
+    #(2000.0);
+
+    if (by_table) begin
+      for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = 4'b1000;
+      write_slot_table();
+    end else begin
+      regs.stream_enable = 4'b0001;
+      write_ctrl();
+    end
+    snapshot(0);
+    lane_model::withdraw(1);
+    #(3000.0);
+    for (int j = first; j < first + 30; j++) sent += st.started[j];
+    if (sent > 0) fail($sformatf("%0d of 30 waiting SDPs of stream 1 were sent after it went inactive %s", sent, what));
+    poll_reg(REG_SDP_DROP, 32'd30, 32'hFFFF, $sformatf("SDP_DROP_COUNT after stream 1 went inactive %s", what));
+    end_checks(0, 30, 0);
+  endtask
+
+  // Stream 1 owns slot 5 alone, so each word of its SDP goes out one MTP
+  // after the other. The disable is written first and taken by a snapshot
+  // after the SDP's last beat, at the delays below until one reaches the
+  // framer between the first word and the second. The slot then carries
+  // fill, the other two words are never sent, not even once the stream is
+  // enabled again, and the SDP is counted as a drop. An SDP that the
+  // disable meets in the fire FIFO is a drop as well.
+  task automatic sdp_cut_by_disable();
+    realtime delays [4] = '{100.0, 200.0, 300.0, 400.0};
+    int      drops = 0;
+    bit      cut = 0;
+    string   outcome;
+    reset_two_streams();
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = (k == 5) ? 4'b1001 : 4'b1000;
+    write_config();
+    snapshot();
+
+    foreach (delays[j]) begin
+      int id;
+      if (cut) break;
+      regs.stream_enable = 4'b0001;
+      write_ctrl();
+      id = send_sdp(1, 2'd3, 16'd0);
+      wait_accepted(id);
+      #(delays[j]);
+      snapshot(0);
+      lane_model::withdraw(1);
+      #(3000.0);
+      regs.stream_enable = 4'b0011;
+      write_ctrl();
+      snapshot();
+      #(3000.0);
+      if (st.sdp_cut[1] == id) begin
+        outcome = $sformatf("cut after %0d of its words", st.sdp_cut_words[1]);
+        cut = st.sdp_cut_words[1] == 1;
+        drops++;
+      end else if (st.started[id]) begin
+        outcome = "sent whole";
+      end else begin
+        outcome = "dropped";
+        drops++;
+      end
+      note($sformatf("SDP %0d with the snapshot %0.0f ns after its last beat: %s", id, delays[j], outcome));
+      poll_reg(REG_SDP_DROP, drops, 32'hFFFF, $sformatf("SDP_DROP_COUNT once SDP %0d was %s", id, outcome));
+    end
+    if (!cut) fail("testbench: no snapshot delay cut the SDP of stream 1 after its first word");
+    end_checks(0, drops, 0);
+  endtask
+
+  // Four SDPs of stream 0, which owns slot 5 alone, fill the fire FIFO and
+  // leave it one an MTP. SDP X of stream 1 falls due meanwhile. It must reach
+  // the crossing buffer within 8 core cycles of its match, and the framer
+  // assembles at most one slot a core cycle, so with stream 1 in every slot
+  // but one X starts within SDP_DUE_SLOTS of stream 1's slots after the word
+  // that made it due. An SDP alone starts one or two slots after that word.
+  task automatic sdp_behind_other_stream();
+    int x;
+    reset_two_streams();
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = (k == 5) ? 4'b1000 : 4'b1001;
+    write_config();
+    snapshot();
+
+    send_main(1, 48, 0, 1, 0);
+    wait_sent(1);
+    x = send_sdp(1, 2'd1, 16'd3);
+    for (int j = 0; j < 4; j++) void'(send_sdp(0, 2'd3, 16'd0));
+    #(200.0);
+    send_main(1, 24);
+    wait_started(x);
+    if (st.start_id[1] != x || st.start_slots[1] < 0) begin
+      fail($sformatf("testbench: SDP %0d was not timed from the word that made it due", x));
+    end else if (st.start_slots[1] > SDP_DUE_SLOTS) begin
+      fail($sformatf("stream 1: SDP %0d starts %0d of its stream's slots after the word that made it due, at most %0d",
+                     x, st.start_slots[1], SDP_DUE_SLOTS));
+    end else begin
+      note($sformatf("SDP %0d of stream 1 starts %0d of its slots after the word that made it due",
+                     x, st.start_slots[1]));
+    end
+    end_checks();
   endtask
 
   // ==========================================================================

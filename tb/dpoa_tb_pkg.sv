@@ -21,9 +21,11 @@ package dpoa_tb_pkg;
   localparam realtime      SDP_TIMEOUT  = 3000.0;  // ns from due or acceptance
   localparam realtime      CORE_IDLE_AFTER = 30.0; // ns from core_rst_n falling
   localparam realtime      FRAMER_LAG   = 600.0;   // ns from a slot's assembly to its block on the lanes
+  localparam realtime      TABLE_SETTLE = 2000.0;  // ns from a snapshot to its slot table on the lanes
   localparam int           READ_AHEAD   = 2;       // words the framer holds outside the ring
   localparam int           SDP_CYCLES   = 8;       // core cycles from the slot opening to the crossing buffer
   localparam int           SDP_WRITE    = 2;       // core cycles from slot assembly to the macro write
+  localparam int           SDP_DUE_SLOTS = 8;      // stream slots from the due word to the SDP's first word
 
   // Register offsets
   localparam logic [11:0] REG_ID              = 12'h000;
@@ -99,6 +101,7 @@ package dpoa_tb_pkg;
 
   config_t regs;   // register contents on the pclk side
   config_t cfg;    // last snapshot taken by the core and link
+  realtime cfg_time = 0.0;
 
   // Static methods, so that Verilator does not copy the structure at every caller
   class settings;
@@ -121,6 +124,7 @@ package dpoa_tb_pkg;
 
     static function automatic void take_snapshot();
       cfg = regs;
+      cfg_time = $realtime;
     endfunction
 
     static function automatic void restore_registers();
@@ -170,6 +174,8 @@ package dpoa_tb_pkg;
     int         entry;        // deadline queue entry, -1 when not predictable
     bit         expect_drop;  // meets a full queue
     bit         cancelled;    // lost in a core reset
+    bit         withdrawn;    // its stream went inactive while it waited
+    bit         may_drop;     // its stream went inactive once it was due
     bit         desc_either;  // its descriptor was rewritten while it waited
     bit [31:0]  desc_old;
     bit         desc_old_known;
@@ -270,6 +276,10 @@ package dpoa_tb_pkg;
     // SDPs
     int          sdp_current [4];
     int          sdp_word [4];
+    int          sdp_cut [4];        // last SDP left unfinished by its stream going inactive
+    int          sdp_cut_words [4];  // words of it that were sent
+    int          start_id [4];       // last SDP started from the open list
+    int          start_slots [4];    // slots of its stream from the word that made it due
     bit          sdp_any_descriptor [4];
     int          sdp_seen;
     bit [SDP_MAX-1:0] started;
@@ -437,6 +447,17 @@ package dpoa_tb_pkg;
       return position;
     endfunction
 
+    // Slots of the stream after the word at position and slot, up to and
+    // including the word under check
+    static function automatic int slots_since(int stream, int slot, longint position);
+      int count = 0;
+      for (longint p = position + 1; p <= st.pos; p++) begin
+        int k = int'((longint'(slot) + p - position) % SLOTS);
+        if (k != SLOTS - 1 && owner_of(st.table_now, st.active_now, k) == stream) count++;
+      end
+      return count;
+    endfunction
+
     // The framer writes at most one word a core cycle, so the words from the
     // opening of the stream's next slot to the SDP's slot, plus the write
     // pipeline, are a lower bound on the core cycles to the crossing buffer.
@@ -482,7 +503,7 @@ package dpoa_tb_pkg;
         sdp_t r = sdps[st.sdp_seen];
         int   id = st.sdp_seen;
         st.sdp_seen++;
-        if (r.expect_drop || r.cancelled) continue;
+        if (r.expect_drop || r.cancelled || r.withdrawn || r.may_drop) continue;
         if (st.open_count == OPEN_MAX) begin
           fail("testbench: too many SDPs pending");
           continue;
@@ -503,6 +524,27 @@ package dpoa_tb_pkg;
         end
         st.open_count++;
         mark_contention();
+      end
+    endfunction
+
+    // SDPs of a stream that goes inactive leave the scheduler as drops. One
+    // that was not yet due must never reach the lanes. One that the lanes
+    // already show due may have fired before the change, so it may be sent.
+    // The caller makes sure that none is due at the framer but not yet on the
+    // lanes.
+    static function automatic void withdraw(int stream);
+      for (int j = 0; j < sdps.size(); j++) begin
+        sdp_t r = sdps[j];
+        bit   due = 1'b0;
+        if (r.stream != stream || !r.accepted || r.cancelled || r.expect_drop || r.withdrawn || r.may_drop) continue;
+        if (st.started[j]) continue;
+        if (j >= st.sdp_seen) due = is_due(r.frame, r.line, st.frame[stream], st.line[stream]);
+        for (int k = 0; k < st.open_count; k++) if (st.open_id[k] == j) due = st.open_due_pos[k] >= 0;
+        if (due) sdps[j].may_drop = 1'b1;
+        else sdps[j].withdrawn = 1'b1;
+      end
+      for (int k = st.open_count - 1; k >= 0; k--) begin
+        if (sdps[st.open_id[k]].withdrawn || sdps[st.open_id[k]].may_drop) open_remove(k);
       end
     endfunction
 
@@ -568,6 +610,20 @@ package dpoa_tb_pkg;
             return 1'b1;
           end
         end
+        for (int j = 0; j < sdps.size(); j++) begin
+          if (!(sdps[j].withdrawn || sdps[j].may_drop) || st.started[j] || sdps[j].stream != stream
+              || {sdp_tag(sdps[j]), sdps[j].payload[287:192]} != word) continue;
+          if (sdps[j].withdrawn) begin
+            if (!report) return 1'b0;
+            fail($sformatf("stream %0d: SDP %0d (frame %0d line %0d) is sent although its stream went inactive while it waited",
+                           stream, j, sdps[j].frame, sdps[j].line));
+          end
+          st.started[j] = 1'b1;
+          st.sdp_current[stream] = j;
+          st.sdp_word[stream] = 1;
+          st.sdp_any_descriptor[stream] = 1'b0;
+          return 1'b1;
+        end
         return 1'b0;
       end
 
@@ -588,6 +644,12 @@ package dpoa_tb_pkg;
 
       if (st.open_cycles[slot] && st.open_table[slot] == st.table_serial && !st.table_open) begin
         check_cycles(stream, slot, report);
+      end
+
+      st.start_id[stream] = id;
+      st.start_slots[stream] = -1;
+      if (st.open_due_pos[slot] >= 0 && st.open_table[slot] == st.table_serial) begin
+        st.start_slots[stream] = slots_since(stream, st.open_due_slot[slot], st.open_due_pos[slot]);
       end
 
       st.sdp_any_descriptor[stream] = 1'b0;
@@ -734,18 +796,57 @@ package dpoa_tb_pkg;
       st.acc_high[stream] = (st.acc_high[stream] + high < nvid) ? st.acc_high[stream] + high : nvid;
     endfunction
 
+    // The new table is in force from this slot on. An SDP under way of a
+    // stream that it leaves inactive is cut, and its other words must never
+    // be sent.
+    static function automatic void adopt_table();
+      st.table_now = st.table_next;
+      st.active_now = st.active_next;
+      st.table_serial++;
+      for (int s = 0; s < 4; s++) begin
+        if (st.sdp_current[s] >= 0 && !st.active_now[s]) begin
+          st.sdp_cut[s] = st.sdp_current[s];
+          st.sdp_cut_words[s] = st.sdp_word[s];
+          st.sdp_current[s] = -1;
+        end
+      end
+    endfunction
+
+    // Word 1 or 2 of a cut SDP, or 0
+    static function automatic int cut_word(logic [127:0] word, output int id);
+      id = -1;
+      for (int s = 0; s < 4; s++) begin
+        sdp_t r;
+        if (st.sdp_cut[s] < 0) continue;
+        id = st.sdp_cut[s];
+        r = sdps[id];
+        if (word == r.payload[191:64]) return 1;
+        if (word[127:64] == r.payload[63:0] && word[31:0] == 32'd0) return 2;
+      end
+      return 0;
+    endfunction
+
     // A new slot table reaches the core domain some cycles after the
     // snapshot write, so the bench cannot tell at which MTP boundary it takes
     // effect. Until a word is seen that only the new table explains, each MTP
     // may use the old table or the new one. A zero word fits both, and the
-    // first word that fits only one of them fixes the table of that MTP.
+    // first word that fits only one of them fixes the table of that MTP. A
+    // fill word where the old table has an SDP under way fixes the new one,
+    // and so does an MTP that starts long enough after the snapshot.
     static function automatic bit process_word(logic [127:0] word, bit report);
       bit ok = 1'b1;
       int k = st.slot;
+      int cut_id = -1;
+      int cut = 0;
+      if (word != '0) cut = cut_word(word, cut_id);
       if (k == 0) begin
         st.table_next = cfg.slot_table;
         st.active_next = settings::active_streams();
         st.table_open = st.table_next != st.table_now || st.active_next != st.active_now;
+        if (st.table_open && lane_time > cfg_time + TABLE_SETTLE) begin
+          adopt_table();
+          st.table_open = 1'b0;
+        end
       end
       if (k == SLOTS - 1) begin
         ok = trailer_word(word, report);
@@ -755,8 +856,17 @@ package dpoa_tb_pkg;
       end else begin
         int old_owner = owner_of(st.table_now, st.active_now, k);
         int new_owner = st.table_open ? owner_of(st.table_next, st.active_next, k) : old_owner;
-        if (old_owner == new_owner) begin
+        if (cut > 0) begin
+          if (report) fail($sformatf("stream %0d: slot %0d carries word %0d of SDP %0d, which its stream going inactive cut",
+                                     sdps[cut_id].stream, k, cut, cut_id));
+          st.types[k] = 2'd2;
+          ok = 1'b0;
+        end else if (old_owner == new_owner) begin
           ok = slot_word(old_owner, k, word, report);
+        end else if (word == '0 && old_owner >= 0 && st.sdp_current[old_owner] >= 0) begin
+          adopt_table();
+          st.table_open = 1'b0;
+          ok = slot_word(new_owner, k, word, report);
         end else if (word == '0) begin
           st.types[k] = 2'd0;
           maybe_fill(old_owner);
@@ -764,9 +874,7 @@ package dpoa_tb_pkg;
         end else begin
           checker_t saved = st;
           if (slot_word(new_owner, k, word, 1'b0)) begin
-            st.table_now = st.table_next;
-            st.active_now = st.active_next;
-            st.table_serial++;
+            adopt_table();
           end else begin
             st = saved;
             ok = slot_word(old_owner, k, word, report);
@@ -892,6 +1000,8 @@ package dpoa_tb_pkg;
       st.last_idle_time = 0.0;
       for (int s = 0; s < 4; s++) begin
         st.sdp_current[s] = -1;
+        st.sdp_cut[s] = -1;
+        st.start_id[s] = -1;
         st.acc_low[s] = 0;
         st.acc_high[s] = 0;
       end
