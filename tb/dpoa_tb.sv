@@ -2541,10 +2541,63 @@ module dpoa_tb;
                    st.cycles_checked, st.cycles_worst));
   endfunction
 
+  // A stream runs once its fill level reaches the target, and not from
+  // reset, so no slot before that is an underrun and a lone word waits
+  task automatic running_from_reset();
+    int sent;
+    default_config(1000, 8, 6);
+    regs.stream_enable = 4'b0001;
+    regs.fill_base = 4;
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = 4'b1000;
+    write_config();
+    snapshot(1, 0);
+
+    // No data since reset
+    #(3000.0);
+    expect_reg(stream_reg(0, REG_STREAM_COUNTS), 32'h0, 32'hFFFF0000, "stream 0 underrun count with no data since reset:");
+    expect_reg(REG_IRQ_STATUS, 32'h40, 32'h7F, "IRQ_STATUS with no data since reset:");
+    apb_write_reg(REG_IRQ_STATUS, 32'h40);
+
+    // One word below the target
+    sent = st.data_count[0];
+    send_main(0, 1);
+    #(3000.0);
+    expect_reg(stream_reg(0, REG_FILL), 32'h1, 32'h1FF, "stream 0 fill level with one word below a target of 4:");
+    if (st.data_count[0] != sent) fail("stream 0: a lone word was sent below a fill target of 4");
+
+    // With the link held in reset the framer gives no slot, so the word meets
+    // the stream ahead of its first slot after the snapshot
+    core_fall();
+    lnk_rst_n = 0;
+    #(60.0);
+    core_rise();
+    #(300.0);
+    regs.fill_base = 6;
+    write_loop();
+    core_request();
+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h100, "core snapshot busy");
+    sent = st.data_count[0];
+    send_main(0, 1);
+    wait_ingress_idle();
+    poll_reg(stream_reg(0, REG_FILL), 32'h1, 32'h1FF, "stream 0 fill level before its first slot");
+    link_rise();
+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "snapshot busy after the link leaves reset");
+    #(3000.0);
+    if (st.data_count[0] != sent) fail("stream 0: a word that came before its first slot was sent below a fill target of 6");
+    expect_reg(stream_reg(0, REG_FILL), 32'h1, 32'h1FF, "stream 0 fill level with one word below a target of 6:");
+    send_main(0, 5);
+    end_checks();
+
+    // The rest of the run starts from reset
+    pulse_resets(1, 1, 1);
+    settings::clear_snapshot();
+  endtask
+
   task automatic run_underflow();
     int idle_before;
     int underflows_before;
     startup();
+    running_from_reset();
     default_config(1000, 4, 16);
     write_config();
     apb_write_reg(REG_IRQ_ENABLE, 32'h20);
