@@ -33,12 +33,15 @@ module dpoa_lane_checker (
   // 20 ps of an edge. The lane registers follow one edge behind, so they carry
   // zeros from the edge after the link enters reset, and the first 16 bits of
   // a block appear at the edge after it leaves. A fall before the first
-  // edge is the power-up reset, which the clock switch may delay by two edges.
+  // edge is the power-up reset, which the clock switch may delay by two edges,
+  // and so is a fall within three edges of scan_mode falling.
   // A pin close to an edge may also be taken at that edge, so the first block
   // may come one edge early then, unless the model holds the stage.
   realtime      edge_time = 0.0;
+  realtime      period = 1.6;
   realtime      pin_time = 0.0;
   bit           pin_close = 0;
+  bit           pin_handover = 0;
   bit           pin_late = 0;
   longint       pin_edges = 0;
   int           zero_from = 4;
@@ -50,6 +53,7 @@ module dpoa_lane_checker (
     pin_close = $realtime - edge_time < 0.02;
     pin_late = 0;
     pin_edges = cycles;
+    pin_handover = cycles == 0 || $realtime - mode_exit_time < 3.0 * period;
   end
 
   logic [15:0]  lanes [4];
@@ -122,6 +126,7 @@ module dpoa_lane_checker (
       pin_close = 1;
       pin_late = 1;
     end
+    if (cycles > 1) period = $realtime - edge_time;
     edge_time = $realtime;
 
     if (!enable) begin
@@ -129,7 +134,7 @@ module dpoa_lane_checker (
     end else if (!lnk_rst_n) begin
       if (mode != RESET) begin
         low_edges = 0;
-        zero_from = 4 + int'(pin_close) + ((pin_edges == 0) ? 2 : 0);
+        zero_from = 4 + int'(pin_close) + (pin_handover ? 2 : 0);
       end
       low_edges++;
       mode = RESET;

@@ -230,6 +230,7 @@ module dpoa_tb;
   longint  core_fall_edge = -100;
   longint  core_rise_edge = -100;
   bit      core_fall_close = 0;
+  bit      core_fall_handover = 0;
   bit      core_rise_close = 0;
   realtime core_edge_time = 0.0;
   longint  ready_rise_delay = -1;
@@ -251,20 +252,23 @@ module dpoa_tb;
   // state left by the edge before, so this tells whether that state is reset.
   // A fall before the first edge is the power-up reset. From a random start
   // the clock switch then needs two more edges to hand the tree to the
-  // functional leg, so the domain enters reset up to two edges later.
+  // functional leg, so the domain enters reset up to two edges later. So
+  // does a fall within three edges of scan_mode falling, while the switch
+  // hands the tree back from scan_clk.
   localparam realtime CLOSE_NS = 0.02;
   localparam int      START_EDGES = 2;
 
   function automatic bit in_reset_sampled(longint sample_edge, longint fall_edge, longint rise_edge, bit low,
-                                          bit fall_close, bit rise_close);
-    longint enter = fall_edge + 2 + fall_close + ((fall_edge == 0) ? START_EDGES : 0);
+                                          bit fall_close, bit rise_close, bit fall_handover);
+    longint enter = fall_edge + 2 + fall_close + (fall_handover ? START_EDGES : 0);
     longint leave = rise_edge + 3 + rise_close;
     if (fall_edge < 0 || sample_edge - 1 < enter) return 0;
     return low || sample_edge - 1 < leave;
   endfunction
 
   function automatic bit core_in_reset_sampled();
-    return in_reset_sampled(core_edge, core_fall_edge, core_rise_edge, core_low, core_fall_close, core_rise_close);
+    return in_reset_sampled(core_edge, core_fall_edge, core_rise_edge, core_low, core_fall_close, core_rise_close,
+                            core_fall_handover);
   endfunction
 
   // An SDP accepted before the write and not yet on the lanes may already have
@@ -605,6 +609,7 @@ module dpoa_tb;
   longint  apb_rise_edge = -100;
   bit      apb_low = 0;
   bit      apb_fall_close = 0;
+  bit      apb_fall_handover = 0;
   bit      apb_rise_close = 0;
   realtime apb_fall_time = -1.0e9;
   realtime apb_rise_time = -1.0e9;
@@ -620,7 +625,8 @@ module dpoa_tb;
     if (metastability::late_at("u_apb_rst_sync", apb_rise_time)) apb_rise_close = 1;
     pclk_edge_time = $realtime;
     if (!scan_mode && apb_ready === 1'b1
-        && in_reset_sampled(pclk_edge, apb_fall_edge, apb_rise_edge, apb_low, apb_fall_close, apb_rise_close)) begin
+        && in_reset_sampled(pclk_edge, apb_fall_edge, apb_rise_edge, apb_low, apb_fall_close, apb_rise_close,
+                            apb_fall_handover)) begin
       fail($sformatf("apb_ready is high %0d pclk edges after apb_rst_n fell, with the pclk domain in reset",
                      pclk_edge - apb_fall_edge));
     end
@@ -845,6 +851,7 @@ module dpoa_tb;
     core_rise_time = 1.0e18;
     core_fall_edge = core_edge;
     core_fall_close = $realtime - core_edge_time < CLOSE_NS;
+    core_fall_handover = core_edge == 0 || $realtime - mode_exit_time < 3.0 * core_period;
   endfunction
 
   function automatic void core_rise();
@@ -890,6 +897,7 @@ module dpoa_tb;
     apb_fall_edge = pclk_edge;
     apb_fall_time = $realtime;
     apb_fall_close = $realtime - pclk_edge_time < CLOSE_NS;
+    apb_fall_handover = pclk_edge == 0 || $realtime - mode_exit_time < 3.0 * pclk_period;
     idle_read_last = -1;
     regs_reset();
   endfunction
@@ -2862,6 +2870,9 @@ module dpoa_tb;
     #(150.0);
   endtask
 
+  // Enough passes for a shift edge to meet a trailer in flight at seed 1
+  int test_mode_passes = 12;
+
   task automatic run_capture();
     int           cycle;
     int           found;
@@ -2985,6 +2996,90 @@ module dpoa_tb;
       poll_reg(stream_reg(0, REG_MVID), {8'h0, r[71:48]}, 32'hFFFFFF,
                $sformatf("MVID after a capture of %0d pulses", pulses));
     end
+
+    test_modes_in_traffic(test_mode_passes);
+  endtask
+
+  // Stream 0 alone in every slot, with the other streams' registers at reset
+  task automatic write_stream_zero();
+    write_ctrl();
+    write_loop();
+    write_stream_regs(0);
+    write_slot_table();
+  endtask
+
+  // Shift and a capture of two pulses entered in mid-traffic, then every
+  // domain reset in func. No design assertion may fail, in the test modes or
+  // on the edges before the resets take hold, and the traffic after each
+  // reset passes the usual checks.
+  task automatic test_modes_in_traffic(int passes);
+    traffic_on = 0;
+    wait_ingress_idle();
+    checker_on = 1;
+    pulse_resets(1, 1, 1);
+    settings::clear_snapshot();
+    default_config(1000, 8, 6);
+    regs.stream_enable = 4'b0001;
+    regs.fill_base = 4;
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = 4'b1000;
+    for (int s = 1; s < 4; s++) begin
+      regs.mvid_nominal[s] = '0;
+      regs.nvid[s] = '0;
+      regs.latency[s] = '0;
+      regs.words_per_line[s] = '0;
+      regs.lines_per_frame[s] = '0;
+    end
+    write_stream_zero();
+    snapshot();
+    traffic_words = '{16, 0, 0, 0};
+    traffic_duty = 0.3;
+    scan_core_pulses = 2'd2;
+    scan_lnk_pulses = 2'd2;
+
+    // The lanes run about two MTPs behind the framer. A pass that starts 22
+    // to 31 ns after the lanes show slot 56 freezes the framer within a few
+    // words of its trailer, so that the shift edges launch it. The start
+    // steps by 1.5 ns from pass to pass and the shift takes five pulses down
+    // to one. The odd fraction of a nanosecond keeps every pin change of the
+    // pass off the clock edges.
+    for (int pass = 0; pass < passes; pass++) begin
+      int pulses = 5 - pass % 5;
+      traffic_on = 1;
+      #(500.0);
+      do @(posedge lnk_clk); while (st.slot < 56 || st.slot >= 60);
+      #(22.37 + 1.5 * (pass % 7));
+      traffic_on = 0;
+
+      // Shift and capture, with the lanes unjudged. Beats offered while the
+      // core tree stands look accepted at the port, and the core reset
+      // below discards them with the rest of that epoch.
+      checker_on = 0;
+      scan_mode = 1;
+      #(60.0);
+      scan_en = 1;
+      #(60.0);
+      scan_clock_pulses(pulses);
+      #(10.0);
+      scan_en = 0;
+      #(40.0);
+      scan_en = 1;
+      #(20.0);
+      scan_mode = 0;
+      scan_en = 0;
+      mode_exit_time = $realtime;
+
+      // Every domain reset in func
+      checker_on = 1;
+      pulse_resets(1, 1, 1, 150.0);
+      settings::restore_registers();
+      settings::clear_snapshot();
+      write_stream_zero();
+      snapshot();
+    end
+    traffic_on = 1;
+    #(1000.0);
+    traffic_on = 0;
+    end_checks();
   endtask
 
   // ==========================================================================
@@ -3564,6 +3659,7 @@ module dpoa_tb;
     if ($value$plusargs("cases=%s", cases_dir)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("errors=%d", max_printed)) ;
+    if ($value$plusargs("passes=%d", test_mode_passes)) ;
     // The design's assertions stay off until startup has held every reset
     // for its minimum length. From a random start a domain may run out of
     // reset for a few edges before its synchronized reset arrives.

@@ -223,6 +223,7 @@ package dpoa_tb_pkg;
   logic [127:0] scrambler_vector [4][SCR_BLOCKS];
 
   // Reset events seen at the ports
+  realtime mode_exit_time = -1.0e9;
   realtime core_fall_time = -1.0e9;
   realtime core_rise_time = -1.0e9;
   bit      core_epoch_pending = 0;
