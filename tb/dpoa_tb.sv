@@ -230,6 +230,7 @@ module dpoa_tb;
   longint  core_fall_edge = -100;
   longint  core_rise_edge = -100;
   bit      core_fall_close = 0;
+  bit      core_fall_handover = 0;
   bit      core_rise_close = 0;
   realtime core_edge_time = 0.0;
   longint  ready_rise_delay = -1;
@@ -251,20 +252,23 @@ module dpoa_tb;
   // state left by the edge before, so this tells whether that state is reset.
   // A fall before the first edge is the power-up reset. From a random start
   // the clock switch then needs two more edges to hand the tree to the
-  // functional leg, so the domain enters reset up to two edges later.
+  // functional leg, so the domain enters reset up to two edges later. So
+  // does a fall within three edges of scan_mode falling, while the switch
+  // hands the tree back from scan_clk.
   localparam realtime CLOSE_NS = 0.02;
   localparam int      START_EDGES = 2;
 
   function automatic bit in_reset_sampled(longint sample_edge, longint fall_edge, longint rise_edge, bit low,
-                                          bit fall_close, bit rise_close);
-    longint enter = fall_edge + 2 + fall_close + ((fall_edge == 0) ? START_EDGES : 0);
+                                          bit fall_close, bit rise_close, bit fall_handover);
+    longint enter = fall_edge + 2 + fall_close + (fall_handover ? START_EDGES : 0);
     longint leave = rise_edge + 3 + rise_close;
     if (fall_edge < 0 || sample_edge - 1 < enter) return 0;
     return low || sample_edge - 1 < leave;
   endfunction
 
   function automatic bit core_in_reset_sampled();
-    return in_reset_sampled(core_edge, core_fall_edge, core_rise_edge, core_low, core_fall_close, core_rise_close);
+    return in_reset_sampled(core_edge, core_fall_edge, core_rise_edge, core_low, core_fall_close, core_rise_close,
+                            core_fall_handover);
   endfunction
 
   // An SDP accepted before the write and not yet on the lanes may already have
@@ -605,6 +609,7 @@ module dpoa_tb;
   longint  apb_rise_edge = -100;
   bit      apb_low = 0;
   bit      apb_fall_close = 0;
+  bit      apb_fall_handover = 0;
   bit      apb_rise_close = 0;
   realtime apb_fall_time = -1.0e9;
   realtime apb_rise_time = -1.0e9;
@@ -620,7 +625,8 @@ module dpoa_tb;
     if (metastability::late_at("u_apb_rst_sync", apb_rise_time)) apb_rise_close = 1;
     pclk_edge_time = $realtime;
     if (!scan_mode && apb_ready === 1'b1
-        && in_reset_sampled(pclk_edge, apb_fall_edge, apb_rise_edge, apb_low, apb_fall_close, apb_rise_close)) begin
+        && in_reset_sampled(pclk_edge, apb_fall_edge, apb_rise_edge, apb_low, apb_fall_close, apb_rise_close,
+                            apb_fall_handover)) begin
       fail($sformatf("apb_ready is high %0d pclk edges after apb_rst_n fell, with the pclk domain in reset",
                      pclk_edge - apb_fall_edge));
     end
@@ -845,6 +851,7 @@ module dpoa_tb;
     core_rise_time = 1.0e18;
     core_fall_edge = core_edge;
     core_fall_close = $realtime - core_edge_time < CLOSE_NS;
+    core_fall_handover = core_edge == 0 || $realtime - mode_exit_time < 3.0 * core_period;
   endfunction
 
   function automatic void core_rise();
@@ -890,6 +897,7 @@ module dpoa_tb;
     apb_fall_edge = pclk_edge;
     apb_fall_time = $realtime;
     apb_fall_close = $realtime - pclk_edge_time < CLOSE_NS;
+    apb_fall_handover = pclk_edge == 0 || $realtime - mode_exit_time < 3.0 * pclk_period;
     idle_read_last = -1;
     regs_reset();
   endfunction
@@ -1042,7 +1050,11 @@ module dpoa_tb;
 
   task automatic check_sdps_done();
     foreach (sdps[j]) begin
-      if (!sdps[j].accepted || sdps[j].cancelled) continue;
+      if (!sdps[j].accepted || sdps[j].cancelled || sdps[j].may_drop) continue;
+      if (sdps[j].withdrawn) begin
+        if (st.started[j]) fail($sformatf("SDP %0d was sent although its stream went inactive while it waited", j));
+        continue;
+      end
       if (sdps[j].expect_drop && st.started[j]) fail($sformatf("SDP %0d should have met a full queue but was sent", j));
       if (!sdps[j].expect_drop && !st.started[j]) begin
         if (lane_model::is_due(sdps[j].frame, sdps[j].line, st.frame[sdps[j].stream], st.line[sdps[j].stream])) begin
@@ -1102,6 +1114,19 @@ module dpoa_tb;
       @(posedge lnk_clk);
       if ($realtime - start > timeout) begin
         fail($sformatf("SDP %0d never sent", id));
+        return;
+      end
+    end
+  endtask
+
+  // Every word of the stream accepted so far has reached the lanes
+  task automatic wait_sent(int stream, realtime timeout = 10000.0);
+    realtime start = $realtime;
+    wait_ingress_idle();
+    while (st.next[stream] < expected_data[stream].size()) begin
+      @(posedge lnk_clk);
+      if ($realtime - start > timeout) begin
+        fail($sformatf("stream %0d: words still not on the lanes after %0.0f ns", stream, timeout));
         return;
       end
     end
@@ -1660,6 +1685,142 @@ module dpoa_tb;
     traffic_on = 0;
     end_checks(0, 1, 0);
     note_sdp_cycles();
+
+    sdps_of_inactive_stream(0);
+    sdps_of_inactive_stream(1);
+    sdp_cut_by_disable();
+    sdp_behind_other_stream();
+  endtask
+
+  // Every domain reset, then streams 0 and 1 with frames of six lines of
+  // eight words. The caller sets the slot table.
+  task automatic reset_two_streams();
+    traffic_on = 0;
+    wait_ingress_idle();
+    pulse_resets(1, 1, 1);
+    settings::clear_snapshot();
+    default_config(1000, 8, 6);
+    regs.stream_enable = 4'b0011;
+    regs.fill_base = 1;
+  endtask
+
+  // Thirty SDPs of stream 1 wait for line 1 of the next frame when the
+  // stream goes inactive, by its enable bit or by a slot table that leaves
+  // it out. The scheduler drops each of them and the framer sends none.
+  task automatic sdps_of_inactive_stream(bit by_table);
+    string what = by_table ? "by the slot table" : "by its enable bit";
+    int    first;
+    int    sent = 0;
+    reset_two_streams();
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = {2'b10, 2'(k % 2)};
+    write_config();
+    snapshot();
+
+    send_main(1, 48, 0, 1, 0);
+    wait_sent(1);
+    if (st.frame[1] != 1 || st.line[1] != 0) begin
+      fail($sformatf("testbench: stream 1 stands at frame %0d line %0d, not frame 1 line 0", st.frame[1], st.line[1]));
+    end
+    first = sdps.size();
+    for (int j = 0; j < 30; j++) void'(send_sdp(1, 2'd2, 16'd1));
+    wait_ingress_idle();
+    #(2000.0);
+
+    if (by_table) begin
+      for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = 4'b1000;
+      write_slot_table();
+    end else begin
+      regs.stream_enable = 4'b0001;
+      write_ctrl();
+    end
+    snapshot(0);
+    lane_model::withdraw(1);
+    #(3000.0);
+    for (int j = first; j < first + 30; j++) sent += st.started[j];
+    if (sent > 0) fail($sformatf("%0d of 30 waiting SDPs of stream 1 were sent after it went inactive %s", sent, what));
+    poll_reg(REG_SDP_DROP, 32'd30, 32'hFFFF, $sformatf("SDP_DROP_COUNT after stream 1 went inactive %s", what));
+    end_checks(0, 30, 0);
+  endtask
+
+  // Stream 1 owns slot 5 alone, so each word of its SDP goes out one MTP
+  // after the other. The disable is written first and taken by a snapshot
+  // after the SDP's last beat, at the delays below until one reaches the
+  // framer between the first word and the second. The slot then carries
+  // fill, the other two words are never sent, not even once the stream is
+  // enabled again, and the SDP is counted as a drop. An SDP that the
+  // disable meets in the fire FIFO is a drop as well.
+  task automatic sdp_cut_by_disable();
+    realtime delays [4] = '{100.0, 200.0, 300.0, 400.0};
+    int      drops = 0;
+    bit      cut = 0;
+    string   outcome;
+    reset_two_streams();
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = (k == 5) ? 4'b1001 : 4'b1000;
+    write_config();
+    snapshot();
+
+    foreach (delays[j]) begin
+      int id;
+      if (cut) break;
+      regs.stream_enable = 4'b0001;
+      write_ctrl();
+      id = send_sdp(1, 2'd3, 16'd0);
+      wait_accepted(id);
+      #(delays[j]);
+      snapshot(0);
+      lane_model::withdraw(1);
+      #(3000.0);
+      regs.stream_enable = 4'b0011;
+      write_ctrl();
+      snapshot();
+      #(3000.0);
+      if (st.sdp_cut[1] == id) begin
+        outcome = $sformatf("cut after %0d of its words", st.sdp_cut_words[1]);
+        cut = st.sdp_cut_words[1] == 1;
+        drops++;
+      end else if (st.started[id]) begin
+        outcome = "sent whole";
+      end else begin
+        outcome = "dropped";
+        drops++;
+      end
+      note($sformatf("SDP %0d with the snapshot %0.0f ns after its last beat: %s", id, delays[j], outcome));
+      poll_reg(REG_SDP_DROP, drops, 32'hFFFF, $sformatf("SDP_DROP_COUNT once SDP %0d was %s", id, outcome));
+    end
+    if (!cut) fail("testbench: no snapshot delay cut the SDP of stream 1 after its first word");
+    end_checks(0, drops, 0);
+  endtask
+
+  // Four SDPs of stream 0, which owns slot 5 alone, fill the fire FIFO and
+  // leave it one an MTP. SDP X of stream 1 falls due meanwhile. It must reach
+  // the crossing buffer within 8 core cycles of its match, and the framer
+  // assembles at most one slot a core cycle, so with stream 1 in every slot
+  // but one X starts within SDP_DUE_SLOTS of stream 1's slots after the word
+  // that made it due. An SDP alone starts one or two slots after that word.
+  task automatic sdp_behind_other_stream();
+    int x;
+    reset_two_streams();
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = (k == 5) ? 4'b1000 : 4'b1001;
+    write_config();
+    snapshot();
+
+    send_main(1, 48, 0, 1, 0);
+    wait_sent(1);
+    x = send_sdp(1, 2'd1, 16'd3);
+    for (int j = 0; j < 4; j++) void'(send_sdp(0, 2'd3, 16'd0));
+    #(200.0);
+    send_main(1, 24);
+    wait_started(x);
+    if (st.start_id[1] != x || st.start_slots[1] < 0) begin
+      fail($sformatf("testbench: SDP %0d was not timed from the word that made it due", x));
+    end else if (st.start_slots[1] > SDP_DUE_SLOTS) begin
+      fail($sformatf("stream 1: SDP %0d starts %0d of its stream's slots after the word that made it due, at most %0d",
+                     x, st.start_slots[1], SDP_DUE_SLOTS));
+    end else begin
+      note($sformatf("SDP %0d of stream 1 starts %0d of its slots after the word that made it due",
+                     x, st.start_slots[1]));
+    end
+    end_checks();
   endtask
 
   // ==========================================================================
@@ -2388,10 +2549,63 @@ module dpoa_tb;
                    st.cycles_checked, st.cycles_worst));
   endfunction
 
+  // A stream runs once its fill level reaches the target, and not from
+  // reset, so no slot before that is an underrun and a lone word waits
+  task automatic running_from_reset();
+    int sent;
+    default_config(1000, 8, 6);
+    regs.stream_enable = 4'b0001;
+    regs.fill_base = 4;
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = 4'b1000;
+    write_config();
+    snapshot(1, 0);
+
+    // No data since reset
+    #(3000.0);
+    expect_reg(stream_reg(0, REG_STREAM_COUNTS), 32'h0, 32'hFFFF0000, "stream 0 underrun count with no data since reset:");
+    expect_reg(REG_IRQ_STATUS, 32'h40, 32'h7F, "IRQ_STATUS with no data since reset:");
+    apb_write_reg(REG_IRQ_STATUS, 32'h40);
+
+    // One word below the target
+    sent = st.data_count[0];
+    send_main(0, 1);
+    #(3000.0);
+    expect_reg(stream_reg(0, REG_FILL), 32'h1, 32'h1FF, "stream 0 fill level with one word below a target of 4:");
+    if (st.data_count[0] != sent) fail("stream 0: a lone word was sent below a fill target of 4");
+
+    // With the link held in reset the framer gives no slot, so the word meets
+    // the stream ahead of its first slot after the snapshot
+    core_fall();
+    lnk_rst_n = 0;
+    #(60.0);
+    core_rise();
+    #(300.0);
+    regs.fill_base = 6;
+    write_loop();
+    core_request();
+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h100, "core snapshot busy");
+    sent = st.data_count[0];
+    send_main(0, 1);
+    wait_ingress_idle();
+    poll_reg(stream_reg(0, REG_FILL), 32'h1, 32'h1FF, "stream 0 fill level before its first slot");
+    link_rise();
+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, "snapshot busy after the link leaves reset");
+    #(3000.0);
+    if (st.data_count[0] != sent) fail("stream 0: a word that came before its first slot was sent below a fill target of 6");
+    expect_reg(stream_reg(0, REG_FILL), 32'h1, 32'h1FF, "stream 0 fill level with one word below a target of 6:");
+    send_main(0, 5);
+    end_checks();
+
+    // The rest of the run starts from reset
+    pulse_resets(1, 1, 1);
+    settings::clear_snapshot();
+  endtask
+
   task automatic run_underflow();
     int idle_before;
     int underflows_before;
     startup();
+    running_from_reset();
     default_config(1000, 4, 16);
     write_config();
     apb_write_reg(REG_IRQ_ENABLE, 32'h20);
@@ -2656,6 +2870,9 @@ module dpoa_tb;
     #(150.0);
   endtask
 
+  // Enough passes for a shift edge to meet a trailer in flight at seed 1
+  int test_mode_passes = 12;
+
   task automatic run_capture();
     int           cycle;
     int           found;
@@ -2779,6 +2996,90 @@ module dpoa_tb;
       poll_reg(stream_reg(0, REG_MVID), {8'h0, r[71:48]}, 32'hFFFFFF,
                $sformatf("MVID after a capture of %0d pulses", pulses));
     end
+
+    test_modes_in_traffic(test_mode_passes);
+  endtask
+
+  // Stream 0 alone in every slot, with the other streams' registers at reset
+  task automatic write_stream_zero();
+    write_ctrl();
+    write_loop();
+    write_stream_regs(0);
+    write_slot_table();
+  endtask
+
+  // Shift and a capture of two pulses entered in mid-traffic, then every
+  // domain reset in func. No design assertion may fail, in the test modes or
+  // on the edges before the resets take hold, and the traffic after each
+  // reset passes the usual checks.
+  task automatic test_modes_in_traffic(int passes);
+    traffic_on = 0;
+    wait_ingress_idle();
+    checker_on = 1;
+    pulse_resets(1, 1, 1);
+    settings::clear_snapshot();
+    default_config(1000, 8, 6);
+    regs.stream_enable = 4'b0001;
+    regs.fill_base = 4;
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = 4'b1000;
+    for (int s = 1; s < 4; s++) begin
+      regs.mvid_nominal[s] = '0;
+      regs.nvid[s] = '0;
+      regs.latency[s] = '0;
+      regs.words_per_line[s] = '0;
+      regs.lines_per_frame[s] = '0;
+    end
+    write_stream_zero();
+    snapshot();
+    traffic_words = '{16, 0, 0, 0};
+    traffic_duty = 0.3;
+    scan_core_pulses = 2'd2;
+    scan_lnk_pulses = 2'd2;
+
+    // The lanes run about two MTPs behind the framer. A pass that starts 22
+    // to 31 ns after the lanes show slot 56 freezes the framer within a few
+    // words of its trailer, so that the shift edges launch it. The start
+    // steps by 1.5 ns from pass to pass and the shift takes five pulses down
+    // to one. The odd fraction of a nanosecond keeps every pin change of the
+    // pass off the clock edges.
+    for (int pass = 0; pass < passes; pass++) begin
+      int pulses = 5 - pass % 5;
+      traffic_on = 1;
+      #(500.0);
+      do @(posedge lnk_clk); while (st.slot < 56 || st.slot >= 60);
+      #(22.37 + 1.5 * (pass % 7));
+      traffic_on = 0;
+
+      // Shift and capture, with the lanes unjudged. Beats offered while the
+      // core tree stands look accepted at the port, and the core reset
+      // below discards them with the rest of that epoch.
+      checker_on = 0;
+      scan_mode = 1;
+      #(60.0);
+      scan_en = 1;
+      #(60.0);
+      scan_clock_pulses(pulses);
+      #(10.0);
+      scan_en = 0;
+      #(40.0);
+      scan_en = 1;
+      #(20.0);
+      scan_mode = 0;
+      scan_en = 0;
+      mode_exit_time = $realtime;
+
+      // Every domain reset in func
+      checker_on = 1;
+      pulse_resets(1, 1, 1, 150.0);
+      settings::restore_registers();
+      settings::clear_snapshot();
+      write_stream_zero();
+      snapshot();
+    end
+    traffic_on = 1;
+    #(1000.0);
+    traffic_on = 0;
+    end_checks();
   endtask
 
   // ==========================================================================
@@ -3358,6 +3659,7 @@ module dpoa_tb;
     if ($value$plusargs("cases=%s", cases_dir)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("errors=%d", max_printed)) ;
+    if ($value$plusargs("passes=%d", test_mode_passes)) ;
     // The design's assertions stay off until startup has held every reset
     // for its minimum length. From a random start a domain may run out of
     // reset for a few edges before its synchronized reset arrives.
