@@ -127,52 +127,38 @@ module dpoa (
   // scan_mode, is shorter and does not arm. A flag rises at an edge whose
   // attempts still see the state from before, so the assertions read it
   // through $sampled.
-  localparam int ARM_EDGES = 4;
-
-  logic [2:0] core_reset_edges;
-  logic [2:0] link_reset_edges;
-  logic [2:0] apb_reset_edges;
+  logic [3:0] core_reset_edges;
+  logic [3:0] link_reset_edges;
+  logic [3:0] apb_reset_edges;
   logic       core_checks_on;
   logic       link_checks_on;
   logic       apb_checks_on;
   logic       checks_on;
 
   always_ff @(posedge core_root_clk) begin
+    core_reset_edges <= {core_reset_edges[2:0], !core_reset_n && !scan_mode && !scan_en};
     if (scan_en) begin
       core_checks_on <= 1'b0;
-    end else if (core_reset_edges == 3'(ARM_EDGES - 1) && !core_reset_n && !scan_mode) begin
+    end else if (&core_reset_edges) begin
       core_checks_on <= 1'b1;
-    end
-    if (core_reset_n || scan_mode || scan_en) begin
-      core_reset_edges <= '0;
-    end else if (core_reset_edges != 3'(ARM_EDGES)) begin
-      core_reset_edges <= core_reset_edges + 3'd1;
     end
   end
 
   always_ff @(posedge lnk_root_clk) begin
+    link_reset_edges <= {link_reset_edges[2:0], !lnk_reset_n && !scan_mode && !scan_en};
     if (scan_en) begin
       link_checks_on <= 1'b0;
-    end else if (link_reset_edges == 3'(ARM_EDGES - 1) && !lnk_reset_n && !scan_mode) begin
+    end else if (&link_reset_edges) begin
       link_checks_on <= 1'b1;
-    end
-    if (lnk_reset_n || scan_mode || scan_en) begin
-      link_reset_edges <= '0;
-    end else if (link_reset_edges != 3'(ARM_EDGES)) begin
-      link_reset_edges <= link_reset_edges + 3'd1;
     end
   end
 
   always_ff @(posedge apb_root_clk) begin
+    apb_reset_edges <= {apb_reset_edges[2:0], !apb_reset_n && !scan_mode && !scan_en};
     if (scan_en) begin
       apb_checks_on <= 1'b0;
-    end else if (apb_reset_edges == 3'(ARM_EDGES - 1) && !apb_reset_n && !scan_mode) begin
+    end else if (&apb_reset_edges) begin
       apb_checks_on <= 1'b1;
-    end
-    if (apb_reset_n || scan_mode || scan_en) begin
-      apb_reset_edges <= '0;
-    end else if (apb_reset_edges != 3'(ARM_EDGES)) begin
-      apb_reset_edges <= apb_reset_edges + 3'd1;
     end
   end
 

@@ -827,6 +827,12 @@ module dpoa_framer
     end
   endgenerate
 
+  // An offered SDP goes into the first slot of its stream that opens
+  sdp_first: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+    slot_open && sdp_match && !sdp_started |-> kind == KIND_SDP0 && sdp_take
+  );
+
   // Take and slot decision
   sdp_take_slot: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1) sdp_take == sdp_slot

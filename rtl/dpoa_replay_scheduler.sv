@@ -729,6 +729,11 @@ module dpoa_replay_scheduler
         fire_ready[stream] || fire_done[stream] |-> offer_q[stream] && held[stream]
       );
 
+      offer_on_time: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+        $past(grant_stream[stream], 3) && $past(rst_n, 3) === 1'b1 |-> offer_q[stream]
+      );
+
       release_used: assert property (
         @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
         sdp_release[stream] |-> slot_used[stream] && !fire_done[stream] && !fire_ready[stream]

@@ -153,10 +153,16 @@ def place(row):
 
 
 def verdict(rows, miss=None):
-    """met, or MISSED where a row names the miss (any miss if none is given)."""
+    """met, MISSED where a row names the miss (any miss if none is given), or
+    open where every such miss stands in the pending list."""
     if miss is None:
         return "met" if all(row["result"] == "ok" for row in rows) else "MISSED"
-    return "MISSED" if any(miss in row["result"] for row in rows) else "met"
+    missed = [row for row in rows if miss in row["result"]]
+    if not missed:
+        return "met"
+    if all(row["result"].startswith("OPEN") for row in missed):
+        return "missed, open in signoff/pending"
+    return "MISSED"
 
 
 def summary_rows(trees, slews, layout):
