@@ -1775,3 +1775,188 @@ and final netlists (run 45, 24 of 24), so the rows of release 1.1's
 netlists left ``signoff/pending``. The final netlist's loop flops may be
 scan cells, which the script accepts (``SDFHx1`` to ``SDFHx4``), and any
 other cell stops it.
+
+11. Stream activity, fire slots and run state
+=============================================
+
+Five defects were seen at the block's ports on the RTL after release 2.0,
+and the core skew had been judged without the West branch. The defects, the
+change that mends each and the test that covers it are listed below. Each
+test failed on the RTL before the change (commit ``20a8c5d``) and passes on
+the RTL after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - A snapshot turns stream 1 off while 30 of its SDPs wait for the next
+       frame. The scheduler made them due at once from the load, while the
+       framer still served the stream up to its MTP boundary and sent 2 to
+       4 of them before their frame. ``SDP_DROP_COUNT`` read 26 to 28.
+     - serious
+     - The framer takes the activity only at its boundary and publishes
+       it. The scheduler holds a stream while the ingress's copy or the
+       framer's has it active, and clears every entry of a stream that
+       neither holds in one cycle, counting each (specification, sections
+       6.2 and 7.1). The due rule no longer makes an entry due because its
+       stream is inactive, so an SDP accepted before the framer's boundary
+       after an enable waits for its frame.
+     - run sdp: no SDP sent after the disable by the enable bit or by the
+       slot table, ``SDP_DROP_COUNT`` exactly 30; assertions
+       ``no_hold_while_dropped`` and ``fire_pop``
+   * - S2
+     - An SDP of stream 1 whose first word went in slot 5 when the framer's
+       boundary made the stream inactive kept its word count, and its other
+       two words were sent when the stream was enabled again.
+     - serious
+     - At the trailer's decision the framer cuts the SDP under way of every
+       stream that is inactive in the next MTP, hands its slot back and
+       counts it once (specification, section 7.2).
+     - run sdp: the cut SDP's last two words never appear and it counts
+       exactly once; assertion ``sdp_words_active``
+   * - S3
+     - After a reset ``FILL_TARGET`` is 0, so every stream counted as
+       running before its first snapshot, underran at once and sent its
+       first word alone.
+     - not serious
+     - A stream runs only while it is active in the framer's copy, which
+       changes at a boundary at least two cycles after the load, when
+       ``FILL_TARGET`` already holds the new ``FILL_BASE`` (specification,
+       section 7.3).
+     - run underflow: no underrun, no UNDERRUN event, the word waits in the
+       ring, also with ``FILL_BASE`` 6 after a core reset
+   * - S4
+     - Stream 0, with one slot an MTP, held both entries of the shared fire
+       FIFO with SDPs waiting for its slot, and a due SDP of stream 1 waited
+       107 to 126 of its stream's slots.
+     - not serious
+     - One fire slot per stream, held from the payload copy until the SDP's
+       last word, and a grant needs room in its own stream's slot
+       (specification, sections 6.3 and 6.5).
+     - run sdp: the SDP starts within 8 of its stream's slots after the word
+       that made it due (3 at seed 1); assertions ``one_per_stream``,
+       ``offer_on_time``, ``sdp_first`` and ``sdp_latency``
+   * - S5
+     - Shift edges, a capture and a func reset of all three domains,
+       repeated: the framer's ``trailer_types`` failed at a shift edge of a
+       later pass, because the design's assertions were disabled only by
+       their reset.
+     - not serious
+     - Every assertion is armed once each domain has been reset in func for
+       four edges of its tree and disarmed at any edge with ``scan_en`` high
+       (specification, section 10).
+     - run capture: 12 passes, with no assertion failing; planted faults
+       show the assertions live after the func reset
+   * - S6
+     - The core skew was taken without the West branch, whose lead puts the
+       domain's span over 80 ps at SS.
+     - not serious
+     - The skew counts every sink. No lead meets both the skew and the
+       hold-cell limits, so the skew at SS is a listed miss (specification,
+       section 12.6).
+     - ``make targets``; ``signoff/pending``
+
+The changed plan was reviewed before it was built by a reviewer with no part
+in it, given the requirements and the plan alone, who worked its cases cycle
+by cycle. The findings and their disposition are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A flag that marks an SDP granted while its stream was inactive was
+       defined over a window of three cycles without saying whether one or
+       all must be inactive. With "all", an SDP granted one cycle after a
+       one-cycle drop of the stream is sent a frame early.
+     - serious
+     - There is no such flag. Entries of a stream that is not held are
+       cleared from the queue, and the due rule is by position only, so a
+       granted SDP was due by position whatever the activity.
+     - run sdp (S1); assertion ``grant_due``
+   * - R2
+     - If the framer's published activity followed the table copy made in
+       every cycle while the trailer waits for credit, a disable and
+       re-enable within that wait dropped SDPs and stopped the stream.
+     - serious
+     - The published activity is loaded only in the cycle of the trailer's
+       decision, with the table that the next MTP runs on.
+     - assertions ``fire_pop`` and ``sdp_words_active``
+   * - R3
+     - A link reset that left the words-left count set would send words 1
+       and 2 of an SDP without word 0.
+     - serious
+     - The framer already clears every count at a link reset and restarts
+       at slot 0. It now also hands the slot back, uncounted
+       (specification, section 7.2).
+     - runs resets and reset_sweep; assertion ``release_used``
+   * - R4
+     - A stream disabled with words in its ring sends them, and starts
+       running at once, when it is enabled again; a disable can raise
+       UNDERRUN while the framer still serves the stream.
+     - not serious
+     - Kept. Emptying a ring is outside this change. The specification
+       (section 7.3) now says that the ring and the read-ahead words keep
+       their contents while the stream is inactive. An underrun before the
+       framer's boundary is that of a stream that is still active.
+     - none
+   * - R5
+     - If a core reset kept the loaded configuration, the framer's copy
+       would show the stream active at once with ``FILL_TARGET`` 0.
+     - serious if so built
+     - A core reset clears the loaded configuration, so the copy is 0 until
+       the next snapshot.
+     - run underflow (S3, after a core reset)
+   * - R6
+     - Back-to-back SDPs of one stream: the next SDP is granted when the
+       slot frees and offered three cycles later, behind the words of the
+       one before.
+     - not serious
+     - Built with the slot held until the last word, so that the framer
+       needs no copies of an SDP's words: the next SDP of the stream is
+       granted in the cycle of the last word's decision and can start three
+       cycles later. Specification 6.5 counts that wait as contention.
+     - assertion ``offer_on_time``
+   * - R7
+     - The bound of 6.5 counted from the opening of the stream's next slot
+       cannot hold where that slot opens before the SDP can be ready.
+     - not serious
+     - Specification 6.5 gives 6 cycles without contention and names each
+       term that contention adds. Each step is held by an assertion.
+     - assertions ``due_exact``, ``grant_lowest``, ``offer_on_time``,
+       ``sdp_first``, ``sdp_latency``
+   * - R8
+     - With one slot per stream, 30 dropped SDPs pass through the slot one
+       every four cycles, hold the queue full meanwhile and are sent if the
+       stream is enabled again before the end.
+     - not serious
+     - Entries of a stream that is not held are cleared all in one cycle,
+       so ``SDP_DROP_COUNT`` can step by up to 41 (interface, section 4.2).
+     - run sdp (S1); run saturation (step of 34 from 0xFFFD)
+   * - R9
+     - The grant's room term takes the framer's slot handshake, which
+       deepens the fire-and-clear loop.
+     - note
+     - The handshake is an AND of framer registers. The loop closes at
+       +43.9 ps at SS in sign-off (run 51).
+     - sign-off ``slack``
+   * - R10
+     - Arming: on the reset's first edge, on a reset left over from
+       capture, per domain while another domain holds scan data, on a
+       clock that is stopped in shift, and for checks of the controllers.
+     - serious
+     - Armed after four edges of func reset in every domain, on each
+       tree's root clock after its controller. The controllers carry no
+       design assertion and are judged by the capture simulations.
+     - run capture (S5)

@@ -546,7 +546,8 @@ stream is running and its ring holds a word, a data word is sent and
 snapshot or a link reset keeps it.
 
 A stream is not running after a reset or while it is inactive in the
-framer's copy (section 7.1). An active stream starts running when its fill
+framer's copy (section 7.1). Its ring and the words read ahead for it keep
+their contents while it is inactive and are sent once it runs again. An active stream starts running when its fill
 level reaches ``FILL_TARGET[s]``. A running stream whose pacing allows a data
 word while its ring is empty stops running, counts one underrun in the
 underrun half of its ``STREAM_COUNTS`` and raises the underrun event. It runs
@@ -943,8 +944,9 @@ between the core_clk pin and the controller, up to an insertion delay of
 the domain, the West branch included. The scan_clk leg and the other trees
 keep their own delay. The limits are 350 +/- 25 ps for core_clk at SS and
 at most 350 ps for lnk_clk and pclk, with at most 80 ps of skew in any
-domain at every corner and mode. The West branch is left out of the core
-skew and judged by its own spread and lead (section 12.6).
+domain at every corner and mode. The core skew counts every sink of the
+domain, the West branch included, and misses the limit at SS (section
+12.6).
 
 12.6 West-port branch
 ---------------------
@@ -1006,6 +1008,28 @@ more than 5 % of the period from the mean at SS, beyond the sign-off
 command's bound for port registers, so the sign-off configuration lists
 them as registers clocked apart for pin timing. At most 100 delay cells may
 stand on the West inputs.
+
+The lead counts in the core skew. At SS it is 1.5 to 2.0 times the lead at
+FF, and the latest other sinks lie 15 to 19 ps behind the mean, so with the
+least lead the domain spans more than 80 ps at SS. In run 51 the branch led
+by 53.4 ps at FF and 92.7 ps at SS, and the core skew over every sink was
+112.9 ps at SS in func, shift and capture and 67.9 ps at FF. Three leads
+were tried on the layout of run 47 (runs 48 to 50), each with the figures
+below.
+
+===================================== ========= ========= ========= =========
+Figure                                Run 47    Run 48    Run 49    Run 50
+===================================== ========= ========= ========= =========
+Lead at FF / SS (ps)                  43.7/79.3 29.8/58.1 26.0/37.2 37.8/63.3
+Core skew over every sink, SS (ps)    97.3      74.8      53.2      81.6
+Delay cells on the West inputs        73        141       180       97
+Hold cells in all                     1,084     987       1,037     1,117
+===================================== ========= ========= ========= =========
+
+A lead that meets the skew puts more than 100 delay cells on the West
+inputs, and the one lead with fewer than 100 misses the skew and the limit
+of 1,109 hold cells. The lead therefore stays as derived above, and the core
+skew at SS stands as a listed miss in ``signoff/pending``.
 
 12.7 Spare cells
 ----------------
