@@ -1759,6 +1759,11 @@ module dpoa_tb;
     write_config();
     snapshot();
 
+    // The lane model takes a table once a word or its settling time fixes
+    // it, so the table above must be in force on the lanes before the next
+    // snapshot, or the model would judge an MTP by neither
+    #(TABLE_SETTLE + 500.0);
+
     foreach (delays[j]) begin
       int id;
       if (cut) break;
@@ -3068,7 +3073,10 @@ module dpoa_tb;
       scan_en = 0;
       mode_exit_time = $realtime;
 
-      // Every domain reset in func
+      // Every domain reset in func, once the clock switches have handed
+      // back, which a late first stage can delay past the lane and ready
+      // checks' allowance. The domains run on the shifted state until then.
+      #(50.0);
       checker_on = 1;
       pulse_resets(1, 1, 1, 150.0);
       settings::restore_registers();
