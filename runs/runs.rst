@@ -64,6 +64,9 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 45  ``a07a2f8``   late-resolving      +78.8    0        +12.7  n/a      0     17,593    ``r20_release``
 46  ``9dd935b``   release 2.0         +78.8    0        +12.7  0        0     17,593    ``r20_release``
 47  ``ff6e45c``   final, sign-off     +136.2   0        +12.2  0        0     17,596    ``r21_crossing_exchange``
+48  ``20a8c5d``   final               +104.7   0        +12.7  n/a      n/a   n/a       ``r22_core_skew``
+49  ``20a8c5d``   final               +133.1   0        +12.0  n/a      n/a   n/a       ``r22_core_skew``
+50  ``20a8c5d``   final               +127.5   0        +12.0  n/a      n/a   n/a       ``r22_core_skew``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -132,6 +135,10 @@ the sign-off command's slack.
 Run 47 is the layout of the crossing buffer's reset exchange after release
 2.0, on eight threads in a working checkout, with 15 % of M6 kept at global
 routing; its row gives the sign-off command's slack.
+
+Runs 48 to 50 are leads of the West branch tried on four threads in copies
+of the checkout with their settings changed, and their timing is the flow's
+own of the routed layout (``runs/r22_core_skew.rst``).
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated
