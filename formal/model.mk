@@ -23,9 +23,9 @@ MODELS := sched_messages sched_pipeline
 # first four turn a design choice back to the faulty rule.  The others break
 # the modelled hardware to show that each remaining check can fail.
 
-FAULTS := frame_parity stale_descriptor room_without_flight reuse_granted \
-          grant_without_room alloc_granted pop_wrong_slot grant_without_valid \
-          lose_fifo_write slow_grant stuck_write_buffer
+FAULTS := frame_parity stale_descriptor room_without_arrival reuse_granted \
+          grant_without_room alloc_granted copy_wrong_slot grant_without_valid \
+          lose_slot_write slow_grant stuck_write_buffer
 
 frame_parity.model  := sched_messages
 frame_parity.edit   := s/^  FRAME_BITS     : 2;/  FRAME_BITS     : 1;/
@@ -35,17 +35,17 @@ stale_descriptor.model  := sched_messages
 stale_descriptor.edit   := s/^  FORWARD_WRITES : true;/  FORWARD_WRITES : false;/
 stale_descriptor.expect := descriptor differs from the last write to the front bank
 
-room_without_flight.model  := sched_pipeline
-room_without_flight.edit   := s/^  ROOM_IN_FLIGHT   : true;/  ROOM_IN_FLIGHT   : false;/
-room_without_flight.expect := fire FIFO overflow
+room_without_arrival.model  := sched_pipeline
+room_without_arrival.edit   := s/ | take\[x\] | remove\[x\]) & !arrive\[x\];/ | take[x] | remove[x]);/
+room_without_arrival.expect := invariant "one SDP of a stream between grant and take" failed
 
 reuse_granted.model  := sched_pipeline
 reuse_granted.edit   := s/^  EXCLUDE_GRANTED  : true;/  EXCLUDE_GRANTED  : false;/
 reuse_granted.expect := entry overwritten while its payload copy is pending
 
 grant_without_room.model  := sched_messages
-grant_without_room.edit   := s/^  room > 0 & !copy_pending/  !copy_pending/
-grant_without_room.expect := GRANT without room in the fire FIFO
+grant_without_room.edit   := s/held(entry\[e\].stream) & room\[entry\[e\].stream\]/held(entry[e].stream)/
+grant_without_room.expect := GRANT without room in the fire slot
 
 alloc_granted.model  := sched_messages
 alloc_granted.edit   := s/if !found & entry\[e\].state = FREE then/if !found \& entry[e].state != QUEUED then/
@@ -56,21 +56,21 @@ stuck_write_buffer.model  := sched_messages
 stuck_write_buffer.edit   := s/^  ENTRIES      : 3;/  ENTRIES      : 1;/;/rule "write buffer drain"/{n;s/buffer_count > 0/false/}
 stuck_write_buffer.expect := liveness property "queue and write buffer drain" violated
 
-pop_wrong_slot.model  := sched_pipeline
-pop_wrong_slot.edit   := s/alias head : fire_fifo\[0\] do/alias head : fire_fifo[fifo_count - 1] do/
-pop_wrong_slot.expect := earlier grant
+copy_wrong_slot.model  := sched_pipeline
+copy_wrong_slot.edit   := s/arrive\[entry\[granted.index\].stream\] := true;/arrive[0] := true;/
+copy_wrong_slot.expect := invariant "no SDP lost or duplicated" failed
 
 grant_without_valid.model  := sched_pipeline
 grant_without_valid.edit   := s/if !grant & entry\[e\].valid & due\[e\] then/if !grant \& due[e] then/
 grant_without_valid.expect := entry granted before it is due
 
-lose_fifo_write.model  := sched_pipeline
-lose_fifo_write.edit   := s/^      fifo_count := fifo_count + 1;/      fifo_count := 1;/
-lose_fifo_write.expect := invariant "no SDP lost or duplicated" failed
+lose_slot_write.model  := sched_pipeline
+lose_slot_write.edit   := s/fire_slot\[x\].used := keep\[x\] | arrive\[x\];/fire_slot[x].used := keep[x];/
+lose_slot_write.expect := invariant "no SDP lost or duplicated" failed
 
 slow_grant.model  := sched_pipeline
 slow_grant.edit   := s/^  WAIT_LIMIT   : 2;/  WAIT_LIMIT   : 1;/
-slow_grant.expect := due entry not granted while the framer consumes
+slow_grant.expect := due SDP of a held stream not granted
 
 # -----------------------------------------------------------------------------
 # Build

@@ -7,8 +7,7 @@ const
   ENTRIES      : 3;
   STREAMS      : 2;
   LINE_MAX     : 1;
-  FIFO_DEPTH   : 2;
-  BUFFER_DEPTH : 2;
+  BUFFER_DEPTH : 1;
 
   -- Design choices, changed only by the fault runs in model.mk
   FRAME_BITS     : 2;
@@ -19,13 +18,14 @@ type
   stream_id    : scalarset(STREAMS);
   line_num     : 0..LINE_MAX;
   frame_num    : 0..3;
-  fifo_level   : 0..FIFO_DEPTH;
-  fifo_slot    : 0..FIFO_DEPTH-1;
   buffer_level : 0..BUFFER_DEPTH;
   buffer_slot  : 0..BUFFER_DEPTH-1;
-  live_count   : 0..ENTRIES+FIFO_DEPTH;
+  live_count   : 0..ENTRIES+1;
 
   entry_state : enum { FREE, QUEUED, GRANTED };
+
+  -- A fire slot waits for its descriptor after the payload copy
+  slot_state  : enum { EMPTY, WAITING, READY };
 
   -- The frame tag is held relative to the stream's frame, and the frame
   -- strobe moves it back by one.  The due rule depends only on that
@@ -47,24 +47,23 @@ type
   end;
 
 var
-  entry        : array [entry_id] of entry_t;
-  stream_line  : array [stream_id] of line_num;
-  room         : fifo_level;
-  copy_pending : boolean;
-  copy_entry   : entry_id;
-  read_count   : fifo_level;
-  read_stage   : array [fifo_slot] of stream_id;
-  fifo_count   : fifo_level;
-  fire_fifo    : array [fifo_slot] of stream_id;
-  buffer_count : buffer_level;
-  write_buffer : array [buffer_slot] of write_t;
+  entry         : array [entry_id] of entry_t;
+  stream_line   : array [stream_id] of line_num;
+  config_active : array [stream_id] of boolean;
+  mtp_active    : array [stream_id] of boolean;
+  room          : array [stream_id] of boolean;
+  copy_pending  : boolean;
+  copy_entry    : entry_id;
+  fire_slot     : array [stream_id] of slot_state;
+  buffer_count  : buffer_level;
+  write_buffer  : array [buffer_slot] of write_t;
 
-  -- Reference count of SDPs accepted and not yet consumed
-  live         : array [stream_id] of live_count;
+  -- Reference count of SDPs accepted and not yet taken or dropped
+  live          : array [stream_id] of live_count;
 
 
 --------------------------------------------------------------------------------
--- Due rule
+-- Due rule and activity
 --------------------------------------------------------------------------------
 
 function line_reached(e : entry_id) : boolean;
@@ -83,6 +82,11 @@ begin
   return entry[e].frame = 0 & line_reached(e) | entry[e].frame >= 2;
 end;
 
+function held(s : stream_id) : boolean;
+begin
+  return config_active[s] | mtp_active[s];
+end;
+
 -- Clear deadline lines that no longer matter, to merge equal states
 procedure settle_lines();
 begin
@@ -95,7 +99,7 @@ begin
   end;
 end;
 
-function stream_held(s : stream_id) : live_count;
+function stream_holds(s : stream_id) : live_count;
 var n : live_count;
 begin
   n := 0;
@@ -105,14 +109,7 @@ begin
   if copy_pending then
     if entry[copy_entry].stream = s then n := n + 1; end;
   end;
-  for i : fifo_slot do
-    if i < read_count then
-      if read_stage[i] = s then n := n + 1; end;
-    end;
-    if i < fifo_count then
-      if fire_fifo[i] = s then n := n + 1; end;
-    end;
-  end;
+  if fire_slot[s] != EMPTY then n := n + 1; end;
   return n;
 end;
 
@@ -139,8 +136,11 @@ procedure receive_grant(e : entry_id);
 begin
   switch entry[e].state
   case QUEUED:
-    if room = 0 then
-      error "GRANT without room in the fire FIFO";
+    if !room[entry[e].stream] then
+      error "GRANT without room in the fire slot";
+    end;
+    if !held(entry[e].stream) then
+      error "GRANT for a stream that is not held";
     end;
     if copy_pending then
       error "GRANT while a payload copy is pending";
@@ -148,7 +148,7 @@ begin
     entry[e].state := GRANTED;
     undefine entry[e].frame;
     undefine entry[e].line;
-    room := room - 1;
+    room[entry[e].stream] := false;
     copy_pending := true;
     copy_entry := e;
   else
@@ -156,15 +156,31 @@ begin
   endswitch;
 end;
 
+procedure receive_clear(e : entry_id);
+begin
+  switch entry[e].state
+  case QUEUED:
+    if held(entry[e].stream) then
+      error "CLEAR of an entry of a held stream";
+    end;
+    live[entry[e].stream] := live[entry[e].stream] - 1;
+    entry[e].state := FREE;
+    undefine entry[e].stream;
+    undefine entry[e].frame;
+    undefine entry[e].line;
+  else
+    error "CLEAR of an entry that is not queued";
+  endswitch;
+end;
+
 procedure receive_copy(e : entry_id);
 begin
   switch entry[e].state
   case GRANTED:
-    if read_count = FIFO_DEPTH then
-      error "COPY with the descriptor stage full";
+    if fire_slot[entry[e].stream] != EMPTY then
+      error "COPY into an occupied fire slot";
     end;
-    read_stage[read_count] := entry[e].stream;
-    read_count := read_count + 1;
+    fire_slot[entry[e].stream] := WAITING;
     entry[e].state := FREE;
     undefine entry[e].stream;
   else
@@ -172,21 +188,62 @@ begin
   endswitch;
 end;
 
-procedure receive_push(s : stream_id);
+procedure receive_room(s : stream_id);
 begin
-  if fifo_count = FIFO_DEPTH then
-    error "PUSH into a full fire FIFO";
+  if room[s] then
+    error "ROOM returned to a stream that has room";
   end;
-  fire_fifo[fifo_count] := s;
-  fifo_count := fifo_count + 1;
+  room[s] := true;
 end;
 
-procedure receive_room();
+procedure receive_take(s : stream_id);
 begin
-  if room = FIFO_DEPTH then
-    error "ROOM returned beyond the fire FIFO depth";
+  switch fire_slot[s]
+  case READY:
+    if !mtp_active[s] then
+      error "TAKE for a stream outside the framer's copy";
+    end;
+    live[s] := live[s] - 1;
+    fire_slot[s] := EMPTY;
+    receive_room(s);
+  else
+    error "TAKE from a fire slot that is not ready";
+  endswitch;
+end;
+
+procedure receive_remove(s : stream_id);
+begin
+  switch fire_slot[s]
+  case READY:
+    if held(s) then
+      error "REMOVE from a fire slot of a held stream";
+    end;
+    live[s] := live[s] - 1;
+    fire_slot[s] := EMPTY;
+    receive_room(s);
+  else
+    error "REMOVE from a fire slot that is not ready";
+  endswitch;
+end;
+
+-- Every queued entry and ready SDP of a stream that is not held is dropped
+-- in the cycle that finds it so.  This runs after each step.
+procedure drop_not_held();
+begin
+  for s : stream_id do
+    if !held(s) then
+      for e : entry_id do
+        if entry[e].state = QUEUED then
+          if entry[e].stream = s then
+            receive_clear(e);
+          end;
+        end;
+      end;
+      if fire_slot[s] = READY then
+        receive_remove(s);
+      end;
+    end;
   end;
-  room := room + 1;
 end;
 
 
@@ -195,7 +252,9 @@ end;
 --------------------------------------------------------------------------------
 
 -- Offset 0 tags the previous frame, 1 the current one and 2 the next one.
--- A late SDP is due at once, so it takes deadline line 0 only.
+-- A late SDP is due at once, so it takes deadline line 0 only.  The ingress
+-- judges the activity at the header, so an SDP can still be written after
+-- its stream has stopped being held.
 ruleset s : stream_id; offset : 0..2; deadline : line_num do
   rule "SDP from the ingress"
     offset > 0 | deadline = 0
@@ -216,6 +275,7 @@ ruleset s : stream_id; offset : 0..2; deadline : line_num do
       receive_alloc(target, s, (offset + 3) % 4, deadline);
       live[s] := live[s] + 1;
       settle_lines();
+      drop_not_held();
     end;
   end;
 end;
@@ -230,6 +290,46 @@ ruleset s : stream_id do
     write_buffer[buffer_count].to_front := false;
     buffer_count := buffer_count + 1;
   end;
+end;
+
+
+--------------------------------------------------------------------------------
+-- Activity
+--------------------------------------------------------------------------------
+
+-- The ingress copy follows each snapshot
+ruleset s : stream_id do
+  rule "snapshot"
+    true
+  ==>
+  begin
+    config_active[s] := !config_active[s];
+    drop_not_held();
+  end;
+end;
+
+-- The framer's copy changes only at the trailer's decision, and may take
+-- either value there
+ruleset s : stream_id; active : boolean do
+  rule "MTP boundary"
+    mtp_active[s] != active
+  ==>
+  begin
+    mtp_active[s] := active;
+    drop_not_held();
+  end;
+end;
+
+-- The framer's copy is reloaded from the configuration while the link is in
+-- reset
+rule "link reset"
+  exists s : stream_id do mtp_active[s] != config_active[s] end
+==>
+begin
+  for s : stream_id do
+    mtp_active[s] := config_active[s];
+  end;
+  drop_not_held();
 end;
 
 
@@ -278,7 +378,10 @@ end;
 --------------------------------------------------------------------------------
 
 rule "grant"
-  room > 0 & !copy_pending & exists e : entry_id do due(e) end
+  !copy_pending
+  & exists e : entry_id do
+      due(e) & held(entry[e].stream) & room[entry[e].stream]
+    end
 ==>
 var target : entry_id;
     found : boolean;
@@ -286,8 +389,10 @@ begin
   found := false;
   for e : entry_id do
     if !found & due(e) then
-      found := true;
-      target := e;
+      if held(entry[e].stream) & room[entry[e].stream] then
+        found := true;
+        target := e;
+      end;
     end;
   end;
   receive_grant(target);
@@ -302,33 +407,25 @@ begin
   undefine copy_entry;
 end;
 
-rule "descriptor read"
-  read_count > 0
-==>
-var s : stream_id;
-    waiting : boolean;
-begin
-  s := read_stage[0];
-  waiting := false;
-  for i : buffer_slot do
-    if i < buffer_count then
-      if write_buffer[i].stream = s & write_buffer[i].to_front then
-        waiting := true;
+ruleset s : stream_id do
+  rule "descriptor read"
+    fire_slot[s] = WAITING
+  ==>
+  var waiting : boolean;
+  begin
+    waiting := false;
+    for i : buffer_slot do
+      if i < buffer_count then
+        if write_buffer[i].stream = s & write_buffer[i].to_front then
+          waiting := true;
+        end;
       end;
     end;
+    assert !waiting | FORWARD_WRITES
+      "descriptor differs from the last write to the front bank";
+    fire_slot[s] := READY;
+    drop_not_held();
   end;
-  assert !waiting | FORWARD_WRITES
-    "descriptor differs from the last write to the front bank";
-
-  for i : fifo_slot do
-    if i + 1 < read_count then
-      read_stage[i] := read_stage[i + 1];
-    end;
-  end;
-  read_count := read_count - 1;
-  undefine read_stage[read_count];
-
-  receive_push(s);
 end;
 
 rule "write buffer drain"
@@ -346,22 +443,16 @@ end;
 
 
 --------------------------------------------------------------------------------
--- Framer consume
+-- Framer
 --------------------------------------------------------------------------------
 
-rule "framer pop"
-  fifo_count > 0
-==>
-begin
-  live[fire_fifo[0]] := live[fire_fifo[0]] - 1;
-  for i : fifo_slot do
-    if i + 1 < fifo_count then
-      fire_fifo[i] := fire_fifo[i + 1];
-    end;
+ruleset s : stream_id do
+  rule "framer take"
+    fire_slot[s] = READY & mtp_active[s]
+  ==>
+  begin
+    receive_take(s);
   end;
-  fifo_count := fifo_count - 1;
-  undefine fire_fifo[fifo_count];
-  receive_room();
 end;
 
 
@@ -379,15 +470,14 @@ begin
   end;
   for s : stream_id do
     stream_line[s] := 0;
+    config_active[s] := false;
+    mtp_active[s] := false;
+    room[s] := true;
+    fire_slot[s] := EMPTY;
     live[s] := 0;
   end;
-  room := FIFO_DEPTH;
   copy_pending := false;
   undefine copy_entry;
-  read_count := 0;
-  undefine read_stage;
-  fifo_count := 0;
-  undefine fire_fifo;
   buffer_count := 0;
   undefine write_buffer;
 end;
@@ -409,12 +499,25 @@ invariant "no SDP fires early"
 
 invariant "no SDP lost or duplicated"
   forall s : stream_id do
-    live[s] = stream_held(s)
+    live[s] = stream_holds(s)
   end;
 
-invariant "room counts every SDP in flight"
-  room + (copy_pending ? 1 : 0) + read_count + fifo_count = FIFO_DEPTH;
+invariant "room counts the SDP in flight"
+  forall s : stream_id do
+    room[s] = (fire_slot[s] = EMPTY
+               & !(copy_pending & entry[copy_entry].stream = s))
+  end;
+
+invariant "no SDP waits for a stream that is not held"
+  forall s : stream_id do
+    !held(s)
+      -> fire_slot[s] != READY
+         & forall e : entry_id do
+             entry[e].state = QUEUED -> entry[e].stream != s
+           end
+  end;
 
 liveness "queue and write buffer drain"
-  fifo_count = 0 & read_count = 0 & !copy_pending & buffer_count = 0
-  & forall e : entry_id do entry[e].state = FREE end;
+  !copy_pending & buffer_count = 0
+  & forall e : entry_id do entry[e].state = FREE end
+  & forall s : stream_id do fire_slot[s] = EMPTY end;
