@@ -11,79 +11,133 @@ Model checking
 1. Models
 =========
 
-The replay scheduler's protocol was checked in two Murphi models before its
-RTL was written. Both are run with ``make model``, which is not part of CI.
+The replay scheduler's protocol is checked in two Murphi models of the
+scheduler with one fire slot per stream and the activity rule of the
+specification, section 6. Both are run with ``make model``, which is not part
+of CI.
 
 The message model (``formal/sched_messages.m``) follows each SDP from the
-ingress into the deadline queue, through the grant, the payload copy, the
-descriptor read and the fire FIFO, to the framer. Line strobes, frame strobes
-with their bank swaps, and descriptor packets into the write buffer run
-beside it. Each step is a message to a unit in a given state, and a message
-that the state does not expect stops the run with an error. Steps interleave
-in every order, so the model has no cycle timing.
+ingress into the deadline queue, through the grant and the payload copy into
+its stream's fire slot, and through the descriptor read to the framer's take
+or to a drop. Line strobes, frame strobes with their bank swaps, descriptor
+packets into the write buffer, snapshots that change the ingress copy of a
+stream's activity, MTP boundaries that change the framer's copy and link
+resets that reload it run beside it. Each step is a message to a unit in a
+given state, and a message that the state does not expect stops the run with
+an error. Steps interleave in every order, so the model has no cycle timing.
+A queued entry or a ready SDP of a stream that neither copy holds is dropped
+within the step that finds it so, as the hardware drops it in that cycle.
 
 The pipeline model (``formal/sched_pipeline.m``) runs the fire-and-clear loop
 one core cycle per step. It holds the entry table, the registered due flags,
-the scheduler's copies of the line counters, the registered room flag, the
-grant register, the payload register and the fire FIFO. In each cycle the
-environment chooses an SDP write, a framer strobe and a framer pop. No stall
-or bypass is modelled beyond those of the specification.
+the grant register, the descriptor lookup and read stages, the fire slots
+with their used, offer and ready flags, both copies of each stream's activity
+and the framer's words left of each stream. In each cycle the environment
+chooses an SDP write, a frame strobe or a snapshot, and a framer decision,
+which is a slot of a stream in the framer's copy or the trailer. At the
+trailer the framer's copy takes the value that the ingress copy takes at the
+same edge, because both are loaded from the same configuration. No stall or
+bypass is modelled beyond those of the specification.
 
-Both models are sized where requests first collide: three entries against a
-two-entry fire FIFO, so that a third due SDP must wait, and two streams with
-their own positions and bank selects. The sizes are listed below.
+Both models are sized where requests first collide. With three entries and
+two streams, two SDPs of one stream and one of the other meet, and an SDP
+waits for its own stream's slot while the other stream is granted. The sizes
+are listed below.
 
-==================== ================= =================
+==================== ================= ===========================
 Item                 Message model     Pipeline model
-==================== ================= =================
+==================== ================= ===========================
 Entries              3                 3
 Streams              2                 2
-Line counter         0 to 1            0 to 1
-Frame tag            2 bits            2 bits
-Fire FIFO            2 entries         2 entries
-Write buffer         2 entries         not modelled
+Fire slots           1 per stream      1 per stream
+Activity copies      2 per stream      2 per stream
+Line counter         0 to 1            not modelled
+Frame tag            2 bits            2 bits, due tags merged
+SDP words left       not modelled      0 to 2 per stream
+Write buffer         1 entry           not modelled
 Descriptors          1 per stream      not modelled
-==================== ================= =================
+==================== ================= ===========================
+
+Both models were cut down to finish within 300 s. With a two-entry write
+buffer and the SDP words, the message model passed 6.1 million states in
+192 s without finishing. With one buffer entry it finished in 295 s, and
+without the SDP words as well it holds 1.8 million states. The framer's words
+and the cut at the boundary are therefore checked in the pipeline model only.
+With deadline lines the pipeline model passed 1.6 million states in 340 s
+without finishing, so its entries are due from their frame tag alone and the
+line rule is checked in the message model.
 
 Frame tags are held relative to the stream's frame number, and the frame
 strobe moves them back by one. The due rule depends only on that difference,
 so this gives the same due flags with a quarter of the states. A buffered
 descriptor write likewise holds whether its bank is its stream's front bank.
-Deadline lines that can no longer change a due flag are cleared, and the
-fields of free entries and empty stages are undefined.
+Deadline lines that can no longer change a due flag are cleared, the pipeline
+model merges every due tag into one, and the fields of free entries and empty
+stages are undefined. An entry granted or cleared keeps its fields for one
+cycle in the pipeline model, because its payload copy and its due flag still
+use them.
 
 2. Properties
 =============
 
-The checks are listed below with the models that hold them. The pipeline
-model marks one SDP at a time when it is granted and follows it to the
-framer. The mark can fall on any SDP, so its checks cover every SDP.
+The checks are listed below with the models that hold them. Counts are kept
+for each stream, so they cover every SDP.
 
 ============== ================================================== ==========
 Property       Check                                              Models
 ============== ================================================== ==========
 Ownership      An entry is written only when free, granted only   both
-               when queued and valid, and never written while its
-               payload copy is pending.
-No loss        For each stream, SDPs accepted less SDPs consumed  both
-               equal the SDPs held in entries, stages and FIFO.
-               A discard is the only other outcome.
-No duplicate   The marked SDP is held in exactly one place.        pipeline
-Data           A fired SDP reads the descriptor last written to   both
-               the bank that is front at its read. The marked
-               SDP reaches the framer with its own stream.
-Order          SDPs of one stream leave the fire FIFO in grant    pipeline
-               order.
-Due rule       A late entry (tag two or three frames behind) is   both
-               due, and no entry is granted before it is due.
-FIFO           The fire FIFO is never written when full, and the  both
-               room count equals the free places.
-Deadlock       From every state the queue, the stages, the FIFO   message
-               and the write buffer can all drain.
-Progress       While an entry is due and the framer pops each     pipeline
-               SDP in its first cycle in the FIFO, at most 2
-               cycles pass without a grant.
+               when queued, valid and due, and never written
+               while its payload copy is pending.
+No loss        For each stream, SDPs accepted less SDPs taken     both
+               and dropped equal the SDPs held in entries, the
+               grant register and the fire slot. A discard at a
+               full queue is the only other outcome.
+Order          At most one SDP of a stream is between its grant   both
+               and its take, so the SDPs of one stream reach the
+               framer in grant order.
+Fire slot      A slot is never written while it holds an SDP,     both
+               and a stream has room exactly when its slot and
+               the grant register hold no SDP of it.
+Data           A fired SDP reads the descriptor last written to   message
+               the bank that is front at its read.
+Due rule       No entry is granted before it is due. The message  both
+               model also checks that a late entry (tag two or
+               three frames behind) is due.
+Framer copy    The framer takes an SDP only of a stream in its    both
+               copy. The pipeline model also checks that it
+               sends SDP words only of such a stream.
+Drops          An entry or ready SDP of a stream that neither     both
+               copy holds is dropped in that cycle and counted
+               once. No SDP of a held stream is dropped, so a
+               take and a removal never meet.
+Cut            At the trailer an SDP under way of a stream that   pipeline
+               leaves the copy is counted once, and none of its
+               words follows.
+Deadlock       From every state the queue, the fire slots and     message
+               the write buffer can all drain.
+Progress       While a stream is held and its own slot has room,  pipeline
+               a due SDP of it waits at most 2 cycles for a
+               grant of the stream, whatever the other stream's
+               slot holds.
+Back to back   When the framer takes an SDP of a stream while     pipeline
+               another SDP of it is due and held, and no other
+               stream is granted in that cycle, the next SDP is
+               taken in the third following slot of the stream.
 ============== ================================================== ==========
+
+The progress bound of 2 cycles is one cycle for the due flag of a new entry
+and one for a grant of a lower entry of the other stream. That stream then
+has no room for at least two cycles, because its own grant is on its way to
+its slot. The bound is the least that passes (fault run ``slow_grant``). With
+four streams each further stream can take one grant ahead, which was not run.
+
+The back-to-back check holds one SDP per three slots of a stream. The next
+SDP is granted in the take cycle t and offered from t+3 with the descriptor
+from the read stage, while words 1 and 2 of the previous SDP use the slots up
+to t+2 at the earliest. A grant of another stream in cycle t
+moves the next grant to t+1, and the SDP then goes in the fourth slot
+(section 5).
 
 The frame strobe of a stream is held off while one of its entries is two
 frames late. One more strobe would alias such an entry to the next frame. The
@@ -93,19 +147,21 @@ queue drains in far less than a frame, so the framer never does this.
 ==========
 
 Each run uses 2 verifier threads and must finish within 300 s. The figures
-below are from one ``make model`` run, with other jobs on the machine.
+below are from one ``make model`` run at b64680f, with other jobs on the
+machine. Neither model, as committed, has a counterexample.
 
 ============== ====== =========== ============ ========
 Model          Result States      Rules fired  Time (s)
 ============== ====== =========== ============ ========
-sched_messages pass   1,428,715   22,270,776   99
-sched_pipeline pass   255,784     13,015,912   55
+sched_messages pass   1,787,391   36,154,203   103
+sched_pipeline pass   630,636     22,884,073   108
 ============== ====== =========== ============ ========
 
 ``make model`` also repeats the fault runs below. Each one edits a model,
 which must then stop with the named error. The first four turn a design
 choice back to the faulty rule. The others break the modelled hardware to
-show that each remaining check can fail. Every fault run stopped within 30 s.
+show that each remaining check can fail. Every fault run stopped within
+1 s, and the whole target took 240 s.
 
 ===================== ============================== ==============================
 Fault run             Edit                           Error seen
@@ -113,24 +169,56 @@ Fault run             Edit                           Error seen
 frame_parity          one frame-parity bit           invariant "late SDP is due"
 stale_descriptor      no forwarding from the write   descriptor differs from the
                       buffer                         last write to the front bank
-room_without_flight   room flag from the FIFO count  fire FIFO overflow
-                      alone
+room_without_arrival  room ignores the grant on its  invariant "one SDP of a stream
+                      way to the slot                between grant and take"
 reuse_granted         previous grant not excluded    entry overwritten while its
                       from allocation                payload copy is pending
-grant_without_room    grant ignores the room count   GRANT without room in the
-                                                     fire FIFO
+grant_without_room    grant ignores the room of the  GRANT without room in the
+                      stream                         fire slot
 alloc_granted         allocation takes an entry      ALLOC to an entry that is not
                       awaiting its copy              free
 stuck_write_buffer    write buffer never drains      liveness "queue and write
                       (one entry)                    buffer drain"
-pop_wrong_slot        framer takes the last FIFO     order check on the marked SDP
-                      slot
+copy_wrong_slot       every payload copied into the  invariant "no SDP lost or
+                      slot of stream 0               duplicated"
 grant_without_valid   grant ignores the valid bit    entry granted before it is due
-lose_fifo_write       second FIFO write lost         invariant "no SDP lost or
+lose_slot_write       payload copy lost              invariant "no SDP lost or
                                                      duplicated"
-slow_grant            wait limit of 1 cycle          due entry not granted while
-                                                     the framer consumes
+slow_grant            wait limit of 1 cycle          due SDP of a held stream not
+                                                     granted
 ===================== ============================== ==============================
+
+The checks that the activity rule and the fire slots added were each seen to
+fail once on a broken copy of a model, which is not kept in the repository.
+Each copy changes one rule of the design, as listed below, and every one
+stopped within 30 s.
+
+===================== ========== ================================== ==============================
+Broken rule           Model      Edit                               Error seen
+===================== ========== ================================== ==============================
+owner from the        pipeline   the framer serves a stream by the  SDP taken for a stream outside
+ingress copy                     ingress copy of its activity       the framer's copy
+take by the ingress   message    as above                           TAKE for a stream outside the
+copy                                                                framer's copy
+held by the ingress   pipeline   held from the ingress copy alone   SDP of a held stream cleared
+copy
+drop by the ingress   message    as above                           CLEAR of an entry of a held
+copy                                                                stream
+no removal            pipeline   a ready SDP is never removed       ready SDP of a stream that is
+                                                                    not held kept
+no removal            message    as above                           invariant "no SDP waits for a
+                                                                    stream that is not held"
+removal kept          pipeline   a removed SDP stays in its slot    invariant "no SDP lost or
+                                                                    duplicated"
+cut keeps words       pipeline   the cut leaves the words left      invariant "SDP words only for
+                                                                    a stream in the framer's copy"
+shared room           pipeline   room needs every slot to have      due SDP of a held stream not
+                                 room                               granted
+offer registered      pipeline   the SDP is offered only with its   SDP missed the third slot of
+                                 registered descriptor              its stream
+room without leave    pipeline   room needs an empty slot           SDP missed the third slot of
+                                                                    its stream
+===================== ========== ================================== ==============================
 
 4. Decisions
 ============
@@ -138,39 +226,54 @@ slow_grant            wait limit of 1 cycle          due entry not granted while
 The following rules were fixed to build the models. Each is written to go
 into the specification as it stands.
 
-#. The room flag is registered from the occupancy of the next cycle, which
-   is the fire FIFO count after this cycle's write and pop plus the grant
-   and payload registers after this cycle. A grant is allowed only while
-   that occupancy is below 2.
+#. A stream is held while the ingress copy of its activity, registered once,
+   or the framer's copy for the current MTP has it active.
+#. Every entry of a stream that is not held is cleared in the cycle that finds
+   it so, and each one is counted in ``SDP_DROP_COUNT``. A ready SDP of such a
+   stream is removed from its slot and counted. An SDP between its grant and
+   its descriptor stays until it is ready, and is then removed if its stream
+   is still not held.
+#. The framer's copy is loaded only in the cycle of the trailer's decision,
+   from the configuration that the ingress copy takes at the same edge. The
+   framer takes SDPs only of streams in its copy, which are held, so a take
+   never meets a removal.
+#. At the trailer's decision an SDP under way of a stream that leaves the copy
+   has its words left cleared and is counted once.
+#. Room for a grant of stream s in cycle t is given when the slot of s is
+   empty or its SDP leaves in t by a take or a removal, and no grant of s was
+   made in t-1. It is not registered.
 #. A grant takes an entry only when its valid bit and its registered due
-   flag are both set, because the due flag of the entry granted in the
-   previous cycle is still set.
+   flag are set and its stream is held and has room. The due flag of an
+   entry granted or cleared in the previous cycle can still be set. For the
+   granted entry the room also blocks a second grant, but an entry cleared
+   while its stream was not held would be granted again if the stream is held
+   in the next cycle.
 #. The due flag for the next cycle is computed from the entry's valid bit
    and fields of this cycle and from the stream's line counter and frame
    number after this cycle's strobes. An SDP written in cycle c can
    therefore be granted in cycle c+2 at the earliest, and an entry whose
    line is reached by a line strobe in cycle k can be granted in cycle k+1.
-#. The descriptor macro takes its address at the edge that copies the
-   payload, one cycle after the grant, with the bank select of that cycle.
-   The SDP and its descriptor are written into the fire FIFO one cycle
-   later and are seen by slot assembly in the third cycle after the grant.
+#. The payload of a grant in cycle g is copied into its stream's slot at the
+   edge that ends g+1, and the descriptor macro takes its address at the same
+   edge. The SDP is offered to the framer from g+3 with the read stage's
+   word, and its descriptor is registered in the slot from g+4.
 #. A descriptor read takes the newest entry of the write buffer that
    matches its bank, stream and index, if any, instead of the macro data.
 #. The write buffer drains in arrival order.
 #. An SDP must be granted within two frames of the frame named by its tag.
-#. Fixed priority bounds the wait of one entry only while SDPs arrive no
-   faster than the framer consumes them. A higher index can otherwise wait
-   for as long as lower entries are refilled with due SDPs.
+#. Fixed priority across streams delays a due SDP by one cycle for each grant
+   of a lower entry of another stream. Within one stream, a higher entry can
+   wait for as long as lower entries are refilled with due SDPs.
 
 5. Counterexamples and test cases
 =================================
 
 Each counterexample found is given below as a testbench case, under the name
-of the fault run that shows it. Cycle numbers count from the cycle named
-first.
+of the fault run or broken rule that shows it. Cycle numbers count from the
+cycle named first.
 
 ===================== ==========================================================
-Fault run             Testbench case
+Run                   Testbench case
 ===================== ==========================================================
 frame_parity          Mid-frame on stream 0, send an SDP of stream 0 tagged
                       with the previous frame number and deadline line 0.
@@ -184,31 +287,73 @@ stale_descriptor      With bank A front for stream 0, let a descriptor packet
                       front bank is B, granted in that earlier cycle, so that
                       its read holds the write in the buffer. Expected: the
                       SDP of stream 0 carries the new value in both cases.
-room_without_flight   Write three SDPs of stream 0 that are due on the same
-                      line into entries 0 to 2 while the framer does not pop.
-                      Expected: entries 0 and 1 are granted in consecutive
-                      cycles and entry 2 waits for a pop. Each SDP reaches the
-                      framer once, in entry order, and the fire FIFO never
-                      holds more than 2.
+room_without_arrival  Enable stream 0 by a snapshot in mid-MTP and write two
+                      SDPs of stream 0 that are due at once into entries 0
+                      and 1. Expected: entry 0 is granted, and entry 1 waits
+                      until the SDP of entry 0 is taken after the next
+                      boundary. Each SDP reaches the framer once, in entry
+                      order.
 reuse_granted         Grant entry 0 in cycle 0 and end an SDP in cycle 1.
                       Expected: the SDP takes the lowest free entry other than
                       entry 0, and entry 0's SDP reaches the framer intact.
                       With every other entry valid, the SDP is discarded,
                       counted in SDP_DROP_COUNT and raises SDP_DROPPED,
                       although entry 0 is free again in cycle 2.
-grant_without_valid   Let one SDP be due with the fire FIFO empty and the
-                      framer idle. Expected: it is granted exactly once,
-                      although its due flag is still set in the next cycle.
-slow_grant            Let three late SDPs wait in entries 0 to 2 while the
-                      framer pops each SDP in its first cycle in the fire
-                      FIFO. Expected: grants in cycles 0, 1 and 4.
+grant_without_valid   Disable stream 0 by a snapshot while due SDPs of stream 0
+                      wait for its fire slot. Let the trailer's decision in
+                      cycle 0 drop stream 0 from the framer's copy, and let a
+                      snapshot that enables stream 0 again load in cycle 0.
+                      Expected: every waiting SDP is cleared in cycle 1 and
+                      counted once, and none is sent.
+slow_grant            Write an SDP of stream 0 for the next frame into entry 0,
+                      then in cycle 0 an SDP of stream 1 that is due at once
+                      into entry 1, and give stream 0's frame strobe in cycle
+                      1. Expected: entry 0 is granted in cycle 2 and entry 1 in
+                      cycle 3.
+owner from the        Enable stream 0 by a snapshot in mid-MTP, with a due SDP
+ingress copy          of stream 0 written at once. Expected: no word of the
+                      SDP is sent before the next boundary, and the SDP goes
+                      in the first slot of stream 0 after it.
+held by the ingress   Disable stream 0 by a snapshot while one of its SDPs
+copy                  waits and the current MTP still serves stream 0.
+                      Expected: the SDP stays queued, is sent in a slot of
+                      stream 0 before the boundary once it is due, and is
+                      otherwise cleared at the boundary and counted once.
+no removal            Let an SDP of stream 0 become ready in its slot in the
+                      first cycle in which stream 0 is in neither copy.
+                      Expected: it is removed in that cycle and counted once,
+                      and the next SDP of stream 0 after it is enabled again
+                      is granted.
+cut keeps words       Disable stream 0 by a snapshot, and let the framer take
+                      an SDP of stream 0 in the last slot of stream 0 before
+                      the trailer. Expected: words 1 and 2 are never sent,
+                      one drop is counted, and after stream 0 is enabled
+                      again its first slots carry no word of that SDP.
+shared room           Leave an SDP of stream 0 in its slot, with stream 0
+                      active only in the ingress copy, and make an SDP of
+                      stream 1 due. Expected: stream 1's SDP is granted
+                      within 2 cycles and sent in stream 1's next slot.
+offer registered      Give stream 0 consecutive slots and three SDPs that are
+                      due at once. Expected: the SDPs start in slots 0, 3 and
+                      6 of the run, with the second and third granted in the
+                      cycles in which the first and second are taken.
 ===================== ==========================================================
+
+The back-to-back check without its condition on other streams has a
+counterexample. The framer takes an SDP of stream 0 in cycle t while entry 1
+of stream 1 and entry 2 of stream 0 are due. Entry 1 is granted in t, entry 2
+in t+1, and its SDP is offered from t+4, one cycle after stream 0's third
+slot. It is sent in the next slot of stream 0, which can be up to an MTP
+later when stream 0 owns no further slot close by. This is the cost of fixed
+priority across streams. The latency target of the specification, section
+6.5, holds without contention, and a grant of another stream in the take
+cycle is contention.
 
 The stale descriptor is a fault in the descriptor rules as first written.
 A write that enters the buffer before a frame strobe still targets the bank
 that was back at that time. If it cannot drain before an SDP of its stream is
 read, because reads come first, that read returns the value of two frames
-earlier. Decision 5 removes the fault.
+earlier. Decision 9 removes the fault.
 
 6. Not covered
 ==============
@@ -217,13 +362,24 @@ The models leave out the following, which other tests must cover.
 
 * Payload and kind contents, and descriptor values. The message model holds
   only which addresses have a write waiting in the buffer.
-* More than one descriptor index per stream, and the descriptor macros and
-  write buffer in cycle timing.
-* Strobes of two streams in the same cycle. The pipeline model takes one
-  strobe per cycle, but allows an SDP in every cycle.
+* More than one descriptor index per stream, a second buffered descriptor
+  write, and the descriptor macros and write buffer in cycle timing.
+* Deadline lines in cycle timing. The pipeline model's entries are due from
+  their frame tag alone.
+* The framer's SDP words in the message model, and link resets in the
+  pipeline model. A link reset is modelled only as the reload of the
+  framer's copy, and the SDPs that it cuts are not followed.
+* Two strobes, or a strobe and a snapshot, in the same cycle, and a snapshot
+  that changes two streams at once in the pipeline model.
+* The ingress's discard of an SDP of an inactive stream at its header. The
+  models write SDPs of every stream, whatever its activity.
+* The slot table and the MTP length. Slots and trailers are free choices.
+* Four streams and more than three entries, with the progress bound and the
+  back-to-back rule that they would give.
 * Frame tags that alias after three frames, the values of SDP_DROP_COUNT and
-  BAD_PACKET_COUNT, the interrupt events, and resets.
-* The wait of one entry while lower entries are refilled (decision 8).
+  BAD_PACKET_COUNT, the interrupt events, and core resets.
+* The wait of one entry while lower entries of its stream are refilled
+  (decision 12).
 
 7. Register-file handshakes
 ===========================
