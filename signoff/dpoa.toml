@@ -195,11 +195,11 @@ command = "make -o \"$(pwd -P)/build/dpoa/hash/final.sha\" targets THREADS=2"
 says    = "MISS"
 needs   = ["build/dpoa/final.odb", "build/dpoa/final.spef"]
 
-# Hold cell count: 700 repair buffers that drive register inputs renamed as
+# Hold cell count: 600 repair buffers that drive register inputs renamed as
 # hold cells in the routed DEF and its SPEF, which puts the count over the limit
 [[fault]]
 name    = "hold_cell_names"
-build   = "python3 tests/faults/rename_hold_cells.py build/dpoa/final.def build/dpoa/final.spef --count 700"
+build   = "python3 tests/faults/rename_hold_cells.py build/dpoa/final.def build/dpoa/final.spef --count 600"
 command = "make -o \"$(pwd -P)/build/dpoa/hash/final.sha\" targets THREADS=2"
 says    = "hold cells on the final layout, over the limit of 1109"
 needs   = ["build/dpoa/final.odb", "build/dpoa/final.def", "build/dpoa/final.spef"]
