@@ -261,47 +261,32 @@ module dpoa_replay_scheduler
     end
   end
 
-  // Entry storage, one gate per entry
+  // Entry storage, one gate per entry. The gate opens in reset as well, so
+  // that the stream is cleared: it selects each entry's activity and
+  // fire-slot room in the grant, also for an empty entry.
   logic [ENTRIES-1:0] entry_clk;
 
   for (genvar entry_number = 0; entry_number < ENTRIES; entry_number++) begin : g_entry
     dpoa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (allocate[entry_number]),
+      .enable      (!rst_n || allocate[entry_number]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[entry_number])
     );
 
-    logic [1:0]          stream_q;
-    logic [1:0]          frame_q;
-    logic [15:0]         line_q;
-    logic [3:0]          kind_q;
-    logic [SDP_BITS-1:0] payload_q;
-    logic [5:0]          index_q;
-
-    // The stream is reset, because it selects each entry's activity and
-    // fire-slot room in the grant, also for an empty entry
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stream_q <= '0;
-      end else if (allocate[entry_number]) begin
-        stream_q <= sdp_stream;
-      end
-    end
+    sdp_t       sdp_q;
+    logic [5:0] index_q;
 
     always_ff @(posedge entry_clk[entry_number]) begin
-      frame_q   <= sdp_frame;
-      line_q    <= sdp_line;
-      kind_q    <= sdp_kind;
-      payload_q <= sdp_payload;
-      index_q   <= sdp_index;
+      sdp_q   <= '{stream:  rst_n ? sdp_stream : 2'd0,
+                   frame:   sdp_frame,
+                   line:    sdp_line,
+                   kind:    sdp_kind,
+                   payload: sdp_payload};
+      index_q <= sdp_index;
     end
 
-    assign entry[entry_number]       = '{stream:  stream_q,
-                                         frame:   frame_q,
-                                         line:    line_q,
-                                         kind:    kind_q,
-                                         payload: payload_q};
+    assign entry[entry_number]       = sdp_q;
     assign entry_index[entry_number] = index_q;
   end
 
