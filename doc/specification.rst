@@ -1012,8 +1012,8 @@ stand on the West inputs.
 The lead counts in the core skew. At SS it is 1.5 to 2.0 times the lead at
 FF, and the latest other sinks lie 15 to 19 ps behind the mean, so with the
 least lead the domain spans more than 80 ps at SS. In run 51 the branch led
-by 53.4 ps at FF and 92.7 ps at SS, and the core skew over every sink was
-112.9 ps at SS in func, shift and capture and 67.9 ps at FF. Three leads
+by 54.1 ps at FF and 94.3 ps at SS, and the core skew over every sink was
+113.5 ps at SS in func, shift and capture and 68.2 ps at FF. Three leads
 were tried on the layout of run 47 (runs 48 to 50), each with the figures
 below.
 
