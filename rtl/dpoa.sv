@@ -127,44 +127,33 @@ module dpoa (
   // scan_mode, is shorter and does not arm. A flag rises at an edge whose
   // attempts still see the state from before, so the assertions read it
   // through $sampled.
-  logic [3:0] core_reset_edges;
-  logic [3:0] link_reset_edges;
-  logic [3:0] apb_reset_edges;
-  logic       core_checks_on;
-  logic       link_checks_on;
-  logic       apb_checks_on;
+  logic [2:0] arm_clk;
+  logic [2:0] arm_reset_n;
+  logic [2:0] domain_checks_on;
   logic       checks_on;
 
-  always_ff @(posedge core_root_clk) begin
-    core_reset_edges <= {core_reset_edges[2:0], !core_reset_n && !scan_mode && !scan_en};
-    if (scan_en) begin
-      core_checks_on <= 1'b0;
-    end else if (&core_reset_edges) begin
-      core_checks_on <= 1'b1;
-    end
-  end
+  assign arm_clk     = {apb_root_clk, lnk_root_clk, core_root_clk};
+  assign arm_reset_n = {apb_reset_n, lnk_reset_n, core_reset_n};
 
-  always_ff @(posedge lnk_root_clk) begin
-    link_reset_edges <= {link_reset_edges[2:0], !lnk_reset_n && !scan_mode && !scan_en};
-    if (scan_en) begin
-      link_checks_on <= 1'b0;
-    end else if (&link_reset_edges) begin
-      link_checks_on <= 1'b1;
-    end
-  end
+  for (genvar domain = 0; domain < 3; domain++) begin : g_arm
+    logic [3:0] reset_edges;
+    logic       armed;
 
-  always_ff @(posedge apb_root_clk) begin
-    apb_reset_edges <= {apb_reset_edges[2:0], !apb_reset_n && !scan_mode && !scan_en};
-    if (scan_en) begin
-      apb_checks_on <= 1'b0;
-    end else if (&apb_reset_edges) begin
-      apb_checks_on <= 1'b1;
+    always_ff @(posedge arm_clk[domain]) begin
+      reset_edges <= {reset_edges[2:0], !arm_reset_n[domain] && !scan_mode && !scan_en};
+      if (scan_en) begin
+        armed <= 1'b0;
+      end else if (&reset_edges) begin
+        armed <= 1'b1;
+      end
     end
+
+    assign domain_checks_on[domain] = armed;
   end
 
   // Every check waits for every domain, since each domain reads the
   // others' state through its crossings
-  assign checks_on = core_checks_on && link_checks_on && apb_checks_on;
+  assign checks_on = &domain_checks_on;
 
   // ==========================================================================
   // Configuration and status
