@@ -107,23 +107,25 @@ corner, and the block's constraints charge the 25 ps window to the ports
 The lanes are timed against the ``lnk_clk`` pin (800 ps output delay), and
 the north pins against ``pclk`` and ``scan_clk`` with 4.5 ns budgets. The
 table gives each tree's mean arrival and skew in the mode where it carries
-its own clock (run 44, ``make targets``). The SRAM clock pins lead the
-registers' mean by 15 to 40 ps at SS and count in the skew.
+its own clock (run 51, ``make targets``). The SRAM clock pins lead the
+registers' mean by 15 to 40 ps at SS and count in the skew, and so do the
+West-port registers below.
 
 ========= ========= ============ ============ ========== ==========
 Clock     Tree      Mean at SS   Mean at FF   Skew at SS Skew at FF
 ========= ========= ============ ============ ========== ==========
-core_clk  core      331.0 ps     211.2 ps     50.5 ps    32.3 ps
-lnk_clk   link      189.4 ps     115.1 ps     27.8 ps    22.2 ps
-pclk      pclk      205.7 ps     120.2 ps     12.4 ps    9.6 ps
-scan_clk  core      286.9 ps     184.0 ps     50.5 ps    32.3 ps
+core_clk  core      334.4 ps     211.6 ps     113.5 ps   68.2 ps
+lnk_clk   link      194.4 ps     116.2 ps     27.6 ps    19.3 ps
+pclk      pclk      199.4 ps     117.1 ps     13.9 ps    10.7 ps
+scan_clk  core      294.2 ps     187.7 ps     113.5 ps   68.2 ps
 ========= ========= ============ ============ ========== ==========
 
 From release 2.0 the 360 registers that the West inputs reach in one stage
 hang on a branch of the core tree of their own, clocked ahead of the mean so
-that the inputs need few hold cells (specification, section 12.6). In run 44
-the branch leads the mean by 46.2 ps at FF and 81.4 ps at SS, with a spread
-of 12.2 and 9.3 ps. The West budgets still count from the mean arrival, and
+that the inputs need few hold cells (specification, section 12.6). In run 51
+the branch leads the mean by 54.1 ps at FF and 94.3 ps at SS, with a spread
+of 4.3 and 3.1 ps, which puts the core skew over the 80 ps of the
+specification at SS. The West budgets still count from the mean arrival, and
 the block's timing views include the lead, so a top that times the West
 ports from the views needs nothing more. A top that times the block flat
 sees the lead on the branch's clock pins.
@@ -205,7 +207,7 @@ pulse counts, in this sequence:
 The tester's cycle k starts at S\ :sub:`k` = k x 10 ns, whether or not it
 carries a ``scan_clk`` pulse. As for every north input, a cycle start is
 taken at the mean arrival of ``scan_clk`` at the registers, which is the
-mean insertion of the ``scan_clk`` tree (290.6 ps at SS and 185.7 ps at FF,
+mean insertion of the ``scan_clk`` tree (294.2 ps at SS and 187.7 ps at FF,
 section 3) after the edge at the pin. A ``scan_clk`` pulse is high for at
 most 5 ns. The table gives the rules that the timing of ``scan_en`` rests on.
 
