@@ -864,6 +864,9 @@ module dpoa_tb;
     for (int s = 0; s < 4; s++) epoch_floor[s] = expected_data[s].size();
     foreach (sdps[j]) if (sdps[j].accepted) sdps[j].cancelled = 1'b1;
     core_epoch_pending = 1;
+
+    // The core reset clears the overflow counts with the other counters
+    for (int s = 0; s < 4; s++) st.lost[s] = 0;
     watch_ready_rise = 1;
     ready_rise_delay = -1;
 
@@ -1690,6 +1693,7 @@ module dpoa_tb;
     sdps_of_inactive_stream(1);
     sdp_cut_by_disable();
     sdp_behind_other_stream();
+    sdp_streams_across_entries();
   endtask
 
   // Every domain reset, then streams 0 and 1 with frames of six lines of
@@ -1740,6 +1744,38 @@ module dpoa_tb;
     if (sent > 0) fail($sformatf("%0d of 30 waiting SDPs of stream 1 were sent after it went inactive %s", sent, what));
     poll_reg(REG_SDP_DROP, 32'd30, 32'hFFFF, $sformatf("SDP_DROP_COUNT after stream 1 went inactive %s", what));
     end_checks(0, 30, 0);
+  endtask
+
+  // The grant finds each SDP's fire slot by the stream held in its entry.
+  // SDPs of stream 0 for its next frame wait in the lowest entries, so that
+  // an SDP of stream 1, 2 or 3 in turn, due at once, is written into each of
+  // entries 1 to 9 and must go out in its own stream's slots. The waiting
+  // SDPs are dropped at the end by turning stream 0 off.
+  task automatic sdp_streams_across_entries();
+    int first;
+    int due;
+    reset_two_streams();
+    regs.stream_enable = 4'hF;
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = {2'b10, 2'(k % 4)};
+    write_config();
+    snapshot();
+    #(TABLE_SETTLE + 500.0);
+
+    first = sdps.size();
+    for (int j = 0; j < 9; j++) begin
+      void'(send_sdp(0, 2'd1, 16'd1, j));
+      due = send_sdp(1 + j % 3, 2'd3, 16'd0, j + 1);
+      wait_started(due);
+    end
+    if (sdps.size() != first + 18) fail("testbench: the entry sweep did not send its 18 SDPs");
+
+    regs.stream_enable = 4'hE;
+    write_ctrl();
+    snapshot(0);
+    lane_model::withdraw(0);
+    #(3000.0);
+    poll_reg(REG_SDP_DROP, 32'd9, 32'hFFFF, "SDP_DROP_COUNT after the entry sweep's stream 0 went inactive");
+    end_checks(0, 9, 0);
   endtask
 
   // Stream 1 owns slot 5 alone, so each word of its SDP goes out one MTP
