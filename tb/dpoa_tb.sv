@@ -1749,8 +1749,10 @@ module dpoa_tb;
   // The grant finds each SDP's fire slot by the stream held in its entry.
   // SDPs of stream 0 for its next frame wait in the lowest entries, so that
   // an SDP of stream 1, 2 or 3 in turn, due at once, is written into each of
-  // entries 1 to 9 and must go out in its own stream's slots. The waiting
+  // entries 1 to 31 and must go out in its own stream's slots. The waiting
   // SDPs are dropped at the end by turning stream 0 off.
+  localparam int ENTRY_SWEEP = 31;
+
   task automatic sdp_streams_across_entries();
     int first;
     int due;
@@ -1762,20 +1764,20 @@ module dpoa_tb;
     #(TABLE_SETTLE + 500.0);
 
     first = sdps.size();
-    for (int j = 0; j < 9; j++) begin
+    for (int j = 0; j < ENTRY_SWEEP; j++) begin
       void'(send_sdp(0, 2'd1, 16'd1, j));
       due = send_sdp(1 + j % 3, 2'd3, 16'd0, j + 1);
       wait_started(due);
     end
-    if (sdps.size() != first + 18) fail("testbench: the entry sweep did not send its 18 SDPs");
+    if (sdps.size() != first + 2 * ENTRY_SWEEP) fail("testbench: the entry sweep did not send its SDPs");
 
     regs.stream_enable = 4'hE;
     write_ctrl();
     snapshot(0);
     lane_model::withdraw(0);
     #(3000.0);
-    poll_reg(REG_SDP_DROP, 32'd9, 32'hFFFF, "SDP_DROP_COUNT after the entry sweep's stream 0 went inactive");
-    end_checks(0, 9, 0);
+    poll_reg(REG_SDP_DROP, ENTRY_SWEEP, 32'hFFFF, "SDP_DROP_COUNT after the entry sweep's stream 0 went inactive");
+    end_checks(0, ENTRY_SWEEP, 0);
   endtask
 
   // Stream 1 owns slot 5 alone, so each word of its SDP goes out one MTP
