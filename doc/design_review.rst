@@ -1949,7 +1949,7 @@ by cycle. The findings and their disposition are listed below.
        deepens the fire-and-clear loop.
      - note
      - The handshake is an AND of framer registers. The loop closes at
-       +43.9 ps at SS in sign-off (run 51).
+       +55.3 ps at SS in sign-off (run 51).
      - sign-off ``slack``
    * - R10
      - Arming: on the reset's first edge, on a reset left over from
@@ -1960,3 +1960,22 @@ by cycle. The findings and their disposition are listed below.
        tree's root clock after its controller. The controllers carry no
        design assertion and are judged by the capture simulations.
      - run capture (S5)
+
+The mutant check of the sign-off command on the RTL of run 51 (commit
+``afcff00``) caught 26 of 30 mutants over all modules and 19 of 20 in
+control logic. Survivors 1, 14, 15 and 91 are those of section 9.2, with the
+same reasons. Survivor 5 was new: a stream bit that the grant reads from an
+entry stuck at 0, which sends an SDP of stream 1 or 3 in that entry to the
+fire slot of stream 0 or 2. The command names the bit of the flattened entry
+array, which can be entry 3's stream or entry 28's, and no run had put an
+SDP of those streams into either entry as it was granted. The sdp run now
+writes an SDP of stream 1, 2 or 3 in turn into each of entries 1 to 31
+while SDPs of stream 0 wait below it. RTL copies with either change fail
+that run: SDPs of streams 1 or 3 are never sent and two assertions fail.
+The result of the check with that run is in ``runs/r23_fire_slots.rst``.
+
+The changed plan's two Murphi models were brought to the fire slots and the
+held rule (model checking, sections 1 to 6). They pass, and each new check
+failed on a broken variant. The message model leaves out the framer's SDP
+words and keeps one write-buffer entry, and the pipeline model has no
+deadline lines, to stay within five minutes.

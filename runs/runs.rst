@@ -67,6 +67,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 48  ``20a8c5d``   final               +104.7   0        +12.7  n/a      n/a   n/a       ``r22_core_skew``
 49  ``20a8c5d``   final               +133.1   0        +12.0  n/a      n/a   n/a       ``r22_core_skew``
 50  ``20a8c5d``   final               +127.5   0        +12.0  n/a      n/a   n/a       ``r22_core_skew``
+51  ``6a1190c``   final, sign-off     +55.3    0        +9.8   0        0     17,531    ``r23_fire_slots``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -136,7 +137,9 @@ Run 47 is the layout of the crossing buffer's reset exchange after release
 2.0, on eight threads in a working checkout, with 15 % of M6 kept at global
 routing; its row gives the sign-off command's slack.
 
-Runs 48 to 50 are leads of the West branch tried on four threads in copies
+Run 51 is the layout of the fire slots and stream activity after release
+2.0, signed off from a fresh clone; its row gives the sign-off command's
+slack. Runs 48 to 50 are leads of the West branch tried on four threads in copies
 of the checkout with their settings changed, and their timing is the flow's
 own of the routed layout (``runs/r22_core_skew.rst``).
 
