@@ -9,73 +9,83 @@ An APB4 register file on a 100 MHz clock holds its settings. The
 specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Routed layout of release 2.0, run 43, equal to run 46](runs/r19_routed.png)
+![Routed layout of this checkout, run 51](runs/r23_routed.png)
 
 **Release 2.0** is commit `9dd935b`, signed off from a fresh clone with an
 empty build and `HOME` (run 46, `runs/r20_release.rst`): `make signoff`
 ended SIGNOFF PASS on `signoff/dpoa.toml` (31 passed; frozen, antenna and
 levels N/A) with every own script passing except the listed misses of
-that commit's `make outside-spec` (below), `signoff run --release` ended
-SIGNOFF PASS with all 14 planted faults caught, and `signoff run --record`
-wrote its figures to that commit's `runs/signoff.csv`. It is a new revision of the block: the RTL freeze
-was opened for two changes only, and the block has a new layout on the same
+that commit's `make outside-spec`, `signoff run --release` ended SIGNOFF
+PASS with all 14 planted faults caught, and `signoff run --record` wrote
+its figures to that commit's `runs/signoff.csv`. Against release 1.1 it
+gives the register file's handshakes a reset exchange in place of counted
+reset holds (M2, `doc/design_review.rst`, sections 8.1 and 9), holds
+release 1.2's saturating counters and `VERSION` 0x00020020 in its RTL, and
+has a new layout on the same outline, pins and pin order, with the
+West-port registers on a branch of the core tree of their own
+(`runs/r19_layout_20.rst`).
+
+**This checkout** is not a release. It holds three changes after release
+2.0, laid out together in run 51 (`runs/r23_fire_slots.rst`) on the same
 outline, pins and pin order.
 
-- The register file's handshakes with the core and link domains get a reset
-  exchange in place of the counted reset holds that let finding M2 through
-  (`doc/design_review.rst`, sections 8.1 and 9; specification, section 2.4).
-  Each end now waits for its reset state to come back from the other end
-  before it clears its toggles and before it sends again, so neither end
-  judges from a count of its own cycles what the other end has seen. A
-  formal check of the handshake pair, with free, stoppable clocks, free
-  resets and late-resolving first stages, proves the new exchange (all 17
-  assertions, the bounds among them, and 4 covers reached, in 398 s in run
-  46) and fails on release 1.1's exchange, which the sign-off command plants
-  as a fault (`make formal-handshake`, `doc/model_checking.rst`, section 7).
-- Release 1.2's function is in `rtl/`: the twelve event counters stop at
-  0xFFFF, and `VERSION` reads 0x00020020 (version 2, revision 0).
-- The new layout gives the West-port registers a branch of the core tree of
-  their own, drives each SRAM clock buffer from a tap buffer of its own, and
-  places 42 groups of spare cells for a later metal-only ECO
-  (`runs/r19_layout_20.rst`).
+- The crossing buffer's counted pointer hold, open in release 2.0 (CB), is
+  replaced by a four-phase reset exchange at each end (specification,
+  section 8.1; design review, section 9.3), first laid out in run 47.
+- Five defects seen at the ports are mended (design review, section 11).
+  The scheduler now holds a stream while either the ingress's or the
+  framer's copy of its activity has it active, and drops every SDP of a
+  stream that neither holds, so a disable no longer lets waiting SDPs out
+  before their frame. An SDP under way is cut, counted once, at the MTP
+  boundary that makes its stream inactive, and its other words never
+  follow. A stream runs only while it is active in the framer's copy, so
+  it waits for its fill target after a reset or an enable. Each stream has
+  a fire slot of its own, held until the SDP's last word, so one stream's
+  waiting SDPs no longer hold back another's. The design's assertions are
+  armed only once every domain has been reset in func after a shift. The
+  changed plan was reviewed before it was built (findings R1 to R10), and
+  each case has a test in the bench that fails on commit `20a8c5d` and
+  passes here.
+- The core skew is taken over every sink of the domain, the West branch
+  included. It is 113.5 ps at SS in func, shift and capture against 80 ps,
+  because the branch leads the core mean by 94.3 ps at SS (54.1 ps at FF)
+  so that the West inputs meet hold at FF. Three other leads were tried
+  (runs 48 to 50, `runs/r22_core_skew.rst`), and none met the skew and both
+  hold-cell limits, so the skew at SS stands as a listed miss in
+  `signoff/pending` (specification, section 12.6).
 
-One item stayed open in release 2.0: the crossing buffer still cleared its
-pointers a count of its own cycles after a reset (design review, section 9,
-CB). A core or link reset through the test bypass wholly inside capture,
-with the other fast tree given no pulse and no functional reset afterwards,
-broke its levels, and the run that makes it stood in `signoff/pending` at
-seeds 1 to 8.
+Run 51 was rebuilt and judged from a fresh clone of commit `6a1190c` with an empty
+build and `HOME`: `make signoff` rebuilt the layout byte for byte as in the
+working checkout and ended SIGNOFF PASS on `signoff/dpoa.toml` (31 passed;
+frozen, antenna and levels N/A; planted faults 18 of 18, record 17 of 17),
+and every own script passed: scan shift, capture at zero delay and with SDF
+over twelve windows a corner (narrowest core pulse 568 ps at SS), reset,
+targets (with the core skew open as listed), floorplan with the pin table,
+chains, views, exceptions, `scan_en` proof and timing, `make metastability`
+104 of 104 at seeds 1 to 8, and the formal check of the handshake pair (17
+assertions proved, 4 covers, 313 s). The run took 67 minutes, and `make ci`
+passed on the same commit from a clean clone with an empty `HOME` in 25
+minutes. The sign-off command does not measure the core skew over every
+sink, which misses its target at SS and stands open in `signoff/pending`, so
+the block is not signed off against every target of the specification.
+Later commits change documents only.
 
-**After release 2.0**, this checkout closes CB. The crossing buffer has a
-four-phase reset exchange at each end, built from the register file's
-exchange module with an echo that waits for the answering side's own
-pointer clear (specification, section 8.1). The plan was reviewed before it
-was built, by a reviewer given the requirements and the plan, and its
-findings X1 to X6 are in `doc/design_review.rst`, section 9.3. The run of
-resets wholly inside capture now passes at seeds 1 to 40 and runs in
-`make metastability`, the test-exit rule asks for a functional reset after
-a shift only, and `signoff/pending` is empty. Run 47
-(`runs/r21_crossing_exchange.rst`) laid the new RTL out on the same
-outline, pins and pin order, with global routing keeping 15 % of M6 in
-place of 25 %. Its sign-off run passed every check but `rebuilt`, whose
-committed scan-chain table still held release 2.0's chains and was
-rewritten by `make update-views`, and every own script passed. A second whole run of the sign-off command then ended SIGNOFF PASS (31
-passed). It was made in a working checkout
-and is not a release: the next release builds it from a fresh clone with
-`signoff run --release`.
+For chip integration, this checkout keeps release 2.0's outline (171.936 x
+179.280 um), pins and pin order, which the floorplan check holds to
+`views/dpoa_pins.txt`, the minimum reset length of 60 ns, the start-up rule
+and the rule that every domain is reset in func after a shift. Its netlist,
+GDS, SPEF and timing views are new. At the ports, a snapshot's enables and
+slot table now reach the scheduler and framer as specification 7.1 states,
+`SDP_DROP_COUNT` also counts the SDPs of a stream that becomes inactive and
+those cut at an MTP boundary, and steps by up to 41 in a cycle (interface,
+sections 2.3 and 4.2). The West-port registers are clocked 54.1 ps ahead of
+the core tree's mean at FF in run 51 (`doc/integration.rst`).
 
-For chip integration, release 2.0 brings a new netlist, GDS, SPEF and timing
-views on the outline (171.936 x 179.280 um), pins and pin order of release
-1.1, which the floorplan check holds to `views/dpoa_pins.txt`. The minimum
-length of each reset stays 60 ns. New are a start-up rule (all three resets
-asserted together from power-up, with every clock running, for at least
-100 ns), the rule that every domain is reset in func after the test modes,
-the meaning of `STATUS` bits 0 and 1 (a reset exchange in progress), and
-the West-port registers clocked ahead of the core tree's mean (46.2 ps at
-FF in run 46)
-(`doc/integration.rst`, `doc/interface.rst`, section 4.5).
-
-The earlier releases are built from their own commits with `make signoff`:
+The earlier releases are built from their own commits with `make signoff`.
+The block's functional ECO flow (the `eco-` targets, `doc/eco.rst`), which
+the current layout does not need, stays in the tree outside the build and
+CI, and runs with release 1.2's patch at the commits of releases 1.2 and
+1.3:
 release 1.3 is `08bd013` (run 37, `runs/r18_release.rst`), release 1.2 is
 `9029c87` (run 33, `runs/r14_release.rst`), release 1.1 is `6dea49d` (run
 27, `runs/r12_release.rst`) and release 1.0 is `88ae1dd` (run 19,
@@ -84,40 +94,40 @@ layout and the release 1.2 ECO on it, and judge both. Releases 1.1 to 1.3
 were signed off. Release 1.3 left M2 open as a listed miss of its frozen
 RTL, which release 2.0 fixes.
 
-The table gives each target of the specification for release 1.2 (run 33,
-the ECO on release 1.1's layout) and release 2.0 (run 46, layout of run 43). Rows marked
+The table gives each target of the specification for release 2.0 (run 46,
+the layout of run 43) and for this checkout (run 51, `runs/r23_fire_slots.rst`). Rows marked
 "sign-off" are the sign-off command's figures; the others come from the
 project's own scripts on the same layout. Figures that involve the SRAMs
 are estimates, because their timing views are typical only.
 
-| Target (specification) | Limit | Release 1.2 (ECO, run 33) | Release 2.0 (run 46, layout of run 43) | Source |
+| Target (specification) | Limit | Release 2.0 (run 46, layout of run 43) | This checkout (run 51) | Source |
 |---|---|---|---|---|
-| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +55.4, +561.3, +55.4 ps | +78.8, +452.4, +78.8 ps | sign-off `slack` |
-| Hold, FF: func, shift, capture | slack >= 0 | +14.3, +14.3, +11.1 ps | +12.7, +12.7, +12.7 ps | sign-off `slack` |
-| Hold cells on the final layout | <= 1,500, from 2.0 <= 1,109 | 1,110 | 1,005 | `make targets` |
-| Hold cells on the West inputs (from 2.0) | <= 100 | 423 | 68 | `make targets` |
-| Placed cells (taps and fill aside) | about 50,000 | 50,527 | 50,795: 50,165 of the function and 630 spare | sign-off `placement` |
-| Spare cells, and the farthest core point from a group (from 2.0) | about 1 %, 25 um | n/a | 630 in 42 groups (1.24 %), 23.6 um | `make targets` |
-| Standard-cell area | reported | 10,480.3 um2 | 10,517.6 um2 | sign-off `placement` |
-| Power at TT, sustained workload | reported | 55.44 mW | 55.63 mW | sign-off `power` |
+| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +78.8, +452.4, +78.8 ps | +55.3, +337.1, +55.3 ps | sign-off `slack` |
+| Hold, FF: func, shift, capture | slack >= 0 | +12.7, +12.7, +12.7 ps | +12.2, +12.2, +9.8 ps | sign-off `slack` |
+| Hold cells on the final layout | <= 1,109 | 1,005 | 1,029 | `make targets` |
+| Hold cells on the West inputs | <= 100 | 68 | 9 | `make targets` |
+| Placed cells (taps and fill aside) | about 50,000 | 50,795: 50,165 of the function and 630 spare | 49,895: 49,265 of the function and 630 spare | sign-off `placement` |
+| Spare cells, and the farthest core point from a group | about 1 %, 25 um | 630 in 42 groups (1.24 %), 23.6 um | 630 in 42 groups (1.26 %), 23.6 um | `make targets` |
+| Standard-cell area | reported | 10,517.6 um2 | 10,455.8 um2 | sign-off `placement` |
+| Power at TT, sustained workload | reported | 55.63 mW | 55.69 mW | sign-off `power` |
 | Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | 108.84 Gb/s | sign-off `bench` |
-| Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2, outline, pins and pin order unchanged | 30,824.7 um2, outline, pins and pin order of release 1.1 | sign-off `goals`, `frozen` |
-| Utilization at the floorplan | 56 % | 56.10 % | 56.13 % | `make targets` |
+| Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2, outline, pins and pin order of release 1.1 | 30,824.7 um2, the same outline, pins and pin order | sign-off `goals`, `make check-floorplan` |
+| Utilization at the floorplan | 56 % | 56.13 % | 55.61 % | `make targets` |
 | Aspect ratio | 1.0 to 1.3 | 1.043 | 1.043 | `make targets` |
-| SLVT share of standard cells | <= 25 % | 3.0 % (1,511 of 50,527) | 4.0 % | `make targets` |
-| Skew within each domain, registers and SRAM clock pins | <= 80 ps | 69.5 ps (core, func, SS) | 50.5 ps (core, SS), West branch apart | `make targets` |
-| West branch's lead on the core mean at FF (from 2.0) | 42 to 65 ps | n/a | 46.2 ps (81.4 ps at SS) | `make targets` |
-| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 338.2 ps | 330.5 to 331.0 ps | `make targets` |
-| lnk_clk and pclk insertion at SS | <= 350 ps | 190.6 and 205.4 ps | 189.4 and 205.7 ps | `make targets` |
-| core_clk insertion at FF (for integration) | reported | 214.6 to 215.1 ps | 210.7 to 211.2 ps | `make targets` |
+| SLVT share of standard cells | <= 25 % | 4.0 % | 5.0 % (2,518 of 49,895) | `make targets` |
+| Skew within each domain, registers and SRAM clock pins, every corner and mode | <= 80 ps | 50.5 ps (core, SS) without the West branch; not judged over every sink | core over every sink, West branch included: 113.5 ps at SS in each mode, **missed, listed in `signoff/pending`**; 68.2 ps at FF; lnk 34.8 ps, pclk 14.9 ps | `make targets` |
+| West branch's lead on the core mean at FF | 42 to 65 ps | 46.2 ps (81.4 ps at SS) | 54.1 ps (94.3 ps at SS) | `make targets` |
+| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 330.5 to 331.0 ps | 333.9 to 334.4 ps | `make targets` |
+| lnk_clk and pclk insertion at SS | <= 350 ps | 189.4 and 205.7 ps | 194.4 and 199.4 ps | `make targets` |
+| core_clk insertion at FF (for integration) | reported | 210.7 to 211.2 ps | 211.2 to 211.6 ps | `make targets` |
 | Signal routing layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | sign-off `routing` |
 | Static IR drop per rail | <= 3 % | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | sign-off `ir` |
 | DRC | no class beyond a stock block's | none, 65 of 324 windows | none, 65 of 324 windows | sign-off `drc` |
-| Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass (routed netlist) | pass | `make capture-sim` |
-| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (562 ps against 97.2 ps), the same windows | pass (narrowest core pulse 564 ps at SS), the twelve windows a corner | `make capture-sim-timed` |
-| `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF (from 1.3) | slack >= 0 | +266.4 ps; SE and TE pins +2,518.4 ps | +544.9 ps (`scan_out` tails, SS); SE and TE pins +2,735.4 ps | `make scan-enable-timing` |
-| Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 (from 1.3) | every run passes | 95 of 96: the same run fails (open) | 96 of 96; the run of resets wholly inside capture, outside the bench list, fails at every seed (listed, CB) | `make metastability` |
-| The same on the synthesized and final netlists, seed 1 (from 1.3) | every run passes | 20 of the 22 released runs: registers fails on both netlists (open); the saturation run passed on the synthesized netlist in 77 min and had not finished on the final one (run 36) | 24 of 24, the saturation runs in 5,687 s (synthesized) and 11,740 s (final) (run 45) | `make metastability-gates` |
+| Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass | pass | `make capture-sim` |
+| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (narrowest core pulse 564 ps at SS), the twelve windows a corner | pass (narrowest core pulse 568 ps at SS), the twelve windows a corner | `make capture-sim-timed` |
+| `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF | slack >= 0 | +544.9 ps (`scan_out` tails, SS); SE and TE pins +2,735.4 ps | +423.2 ps (`scan_out` tails, SS); SE and TE pins +2,767.7 ps | `make scan-enable-timing` |
+| Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 | every run passes | 96 of 96; the run of resets wholly inside capture, outside the bench list, fails at every seed (listed, CB) | 104 of 104, the run of resets wholly inside capture among them | `make metastability` |
+| The same on the synthesized and final netlists, seed 1 | every run passes | 24 of 24, the saturation runs in 5,687 s (synthesized) and 11,740 s (final) (run 45) | 22 of the 24 runs, and the saturation run on the synthesized netlist in 6,651 s; the saturation run on the final netlist had not ended when this checkout landed (netlists of `afcff00`, equal to run 51's) | `make metastability-gates` |
 
 ## Build and test
 
@@ -138,7 +148,7 @@ Other targets:
 
 | Target | Result |
 |---|---|
-| `make` | every result from the committed files: the layout of release 2.0 and its views |
+| `make` | every result from the committed files: the layout of this checkout and its views |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the layout stages, each restarted from the stage whose inputs changed |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order and chain tables for chip integration (`doc/integration.rst`) |
 | `make signoff` | a clean rebuild to GDS and views, the sign-off command on `signoff/dpoa.toml`, then the project's own scripts |
@@ -170,7 +180,7 @@ tools, their versions and which tool runs each step.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, release 2.0 |
+| `rtl/` | SystemVerilog, one module per file, release 2.0 with the changes of this checkout |
 | `tb/` | the self-checking top-level testbench and its model of late-resolving synchronizers |
 | `model/` | the Python reference model and its tests |
 | `formal/` | the Murphi models of the scheduler protocol, and the formal check of the handshake pair |
@@ -193,7 +203,12 @@ release 1.2's function only; every unit, the 12 SRAM macros at their sizes,
 patches and its sign-off configuration left the repository with it, since
 `rtl/` and `tb/` now hold them; their ECO stages stay as the block's ECO
 flow (`doc/eco.rst`), which release 2.0 does not exercise. The outline was
-fixed at RTL freeze at 171.936 x 179.280 um and is a locked goal.
+fixed at RTL freeze at 171.936 x 179.280 um and is a locked goal. This
+checkout opens the freeze again for the crossing buffer's exchange and the
+mends of design review, section 11: the scheduler's shared two-entry fire
+FIFO becomes one fire slot per stream, and the framer reads each SDP word
+from its slot. The 12 SRAM macros at their sizes, `SCHED_ENTRIES` 32 and
+the ports are unchanged.
 
 Closed in release 2.0:
 
@@ -217,8 +232,12 @@ Closed in release 2.0:
 
 Open in release 2.0, and listed in its `signoff/pending`: the crossing
 buffer's counted pointer hold (CB, above), at seeds 1 to 8 of
-bypass_inside_capture. It is closed after release 2.0 in this checkout
-(run 47), and the list is empty.
+bypass_inside_capture. It is closed in this checkout.
+
+Open in this checkout, and listed in its `signoff/pending`: the core skew
+over every sink of the domain at SS in func, shift and capture (113.5 ps
+against 80 ps, above). The design is therefore not signed off against
+every target.
 
 Other points that are open or were not checked:
 
@@ -234,8 +253,9 @@ Other points that are open or were not checked:
   with `scan_clk` parked; after a real shift only what a reset in capture
   sets is judged, because the chains leave scan data. The netlist capture
   simulations count the pulses after a real shift.
-- The testbench holds the design's own assertions off until the power-up
-  reset has acted; the reset runs start from random register values
+- The design's assertions are armed only once every domain has been reset
+  in func for four edges after a shift (specification, section 10), and the
+  testbench also holds them off until the power-up reset has acted; the reset runs start from random register values
   (seeds 13 and 16), and every run passed from seeds 1 to 60
   (`runs/r07_capture_run.rst`).
 - The timed capture simulation runs one seed. After its six loaded
@@ -257,20 +277,23 @@ Other points that are open or were not checked:
   reads them flat must scope that query to the block (`doc/integration.rst`).
 - The saturation run lasts 2,213 us, set by 65,535 idle blocks on the link
   and one crossing-buffer word for each underrun. It checks the `irq` pin
-  with `IRQ_STATUS`, steps `SDP_DROP_COUNT` by 3 from 0xFFFD, reads the
+  with `IRQ_STATUS`, steps `SDP_DROP_COUNT` by 34 from 0xFFFD, reads the
   underrun and idle counts at the exact values that the lanes showed, and
   runs with the lane checker on.
-- Mutants on the release 2.0 RTL: the sign-off command caught 27 of 30 and
-  19 of 20; the four survivors and why no port shows them are in
-  `doc/design_review.rst`, section 9.2. One of them, `!masked` held at 1 in
-  the link channel's status capture, survives because no run takes a link
-  status toggle while the channel masks it.
+- Mutants on the RTL of this checkout: the sign-off command caught 27 of 30 and 19 of 20 (commit `6a1190c`). The survivors 1, 14, 15
+  and 91 and why no port shows them are in `doc/design_review.rst`, section
+  9.2. One of them, `!masked` held at 1 in the link channel's status
+  capture, survives because no run takes a link status toggle while the
+  channel masks it. Mutant 5 of run 51's first draw, a stream bit of the
+  grant, survived until the sdp run put SDPs of streams 1 to 3 through
+  entries 1 to 31 (design review, section 11).
 - The West-port registers hang on a branch of the core tree of their own,
-  50 ps ahead of the mean at FF by design (specification, section 12.6) and
-  listed as clocked apart in `signoff/dpoa.toml`. Their inputs take 68
-  hold cells against 423 in release 1.1; the paths from those registers into
-  the second ingress stage lose the same lead and take about 290 hold cells
-  instead.
+  50 ps ahead of the mean at FF by design (54.1 ps in run 51, specification,
+  section 12.6) and listed as clocked apart in `signoff/dpoa.toml`. Their
+  inputs take 9 hold cells in run 51 against 423 in release 1.1; the paths
+  from those registers into the second ingress stage lose the same lead and
+  take hold cells instead. The lead is also what puts the core skew over
+  every sink beyond 80 ps at SS.
 - Each SRAM clock buffer is driven by a tap buffer of its own, so no tree
   buffer drives one. The lead of `u_ram_s0_hi` came 0.2 ps under its plan
   of 15 ps after every retry (`runs/r19_layout_20.rst`).
@@ -280,7 +303,9 @@ Other points that are open or were not checked:
 - Global routing of the release 2.0 layout passed with no overflow, but
   runs 38 to 40 overflowed by one or two tracks over the pin edge of
   `u_ram_s2_hi`, where only M6 runs horizontally, so its margin there is
-  small.
+  small. Run 51's layout routed without overflow, but a version of its RTL
+  with 64 more sinks on the core root left one M7 edge over capacity beside
+  the root (`runs/r23_fire_slots.rst`).
 - The reset exchange's loop has no reset by design, since every forced
   level that was tried broke the order that the formal check proves
   (design review, section 9). A four-state RTL simulation comes out known,
