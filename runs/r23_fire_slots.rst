@@ -156,9 +156,10 @@ empty ``HOME``, ``.ci/run``)                  other runs; mutants 27 of 30 (19 o
                                               formal check 17 proved and 4 covers (313 s);
                                               exit 0 in 4,010 s
 ``6a1190c`` (empty build and ``HOME``)
-``make metastability-gates`` on the netlists  22 of 22 runs other than saturation passed on
-                                              both netlists; the saturation run passed on the
-                                              synthesized netlist in 6,651 s
+``make metastability-gates`` on the netlists  24 of 24 passed: the 22 other runs on both
+                                              netlists, and the saturation runs, run apart
+                                              to go side by side, in 6,651 s (synthesized)
+                                              and 10,660 s (final)
 of ``afcff00``
 ============================================= ==================================================
 
@@ -167,9 +168,6 @@ of ``afcff00``
 =========
 
 - ``signoff run --release`` was not run; this checkout is not a release.
-- The saturation run of ``make metastability-gates`` on the final netlist
-  had not ended when this record was written (started at the same time as
-  the synthesized one, which took 6,651 s; release 2.0's took 11,740 s).
 - ``make metastability-gates`` ran with the bench of ``afcff00``, before the
   entry sweep of the sdp run was added.
 - DRC ran on the 65 of 324 windows that the command draws (seed 1 only).

@@ -127,7 +127,7 @@ are estimates, because their timing views are typical only.
 | Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (narrowest core pulse 564 ps at SS), the twelve windows a corner | pass (narrowest core pulse 568 ps at SS), the twelve windows a corner | `make capture-sim-timed` |
 | `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF | slack >= 0 | +544.9 ps (`scan_out` tails, SS); SE and TE pins +2,735.4 ps | +423.2 ps (`scan_out` tails, SS); SE and TE pins +2,767.7 ps | `make scan-enable-timing` |
 | Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 | every run passes | 96 of 96; the run of resets wholly inside capture, outside the bench list, fails at every seed (listed, CB) | 104 of 104, the run of resets wholly inside capture among them | `make metastability` |
-| The same on the synthesized and final netlists, seed 1 | every run passes | 24 of 24, the saturation runs in 5,687 s (synthesized) and 11,740 s (final) (run 45) | 22 of the 24 runs, and the saturation run on the synthesized netlist in 6,651 s; the saturation run on the final netlist had not ended when this checkout landed (netlists of `afcff00`, equal to run 51's) | `make metastability-gates` |
+| The same on the synthesized and final netlists, seed 1 | every run passes | 24 of 24, the saturation runs in 5,687 s (synthesized) and 11,740 s (final) (run 45) | 24 of 24, the saturation runs in 6,651 s (synthesized) and 10,660 s (final), the saturation runs apart from the other 22 to run side by side (netlists of run 51, bench of `afcff00`) | `make metastability-gates` |
 
 ## Build and test
 
