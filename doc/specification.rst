@@ -547,8 +547,9 @@ snapshot or a link reset keeps it.
 
 A stream is not running after a reset or while it is inactive in the
 framer's copy (section 7.1). Its ring and the words read ahead for it keep
-their contents while it is inactive and are sent once it runs again. An active stream starts running when its fill
-level reaches ``FILL_TARGET[s]``. A running stream whose pacing allows a data
+their contents while it is inactive and are sent once it runs again. An
+active stream starts running one cycle after it is active with its fill level
+at or above ``FILL_TARGET[s]``. A running stream whose pacing allows a data
 word while its ring is empty stops running, counts one underrun in the
 underrun half of its ``STREAM_COUNTS`` and raises the underrun event. It runs
 again one cycle after its fill level reaches the target.
