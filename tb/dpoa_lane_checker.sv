@@ -76,7 +76,7 @@ module dpoa_lane_checker (
     logic [127:0] change;
     int           first_payload_bit;
 
-    if (core_epoch_pending && start >= core_rise_time) begin
+    if (core_epoch_pending && start >= core_seen_rise_time) begin
       lane_model::core_restart();
       core_epoch_pending = 0;
     end

@@ -231,6 +231,7 @@ module dpoa_tb;
   longint  core_rise_edge = -100;
   bit      core_fall_close = 0;
   bit      core_fall_handover = 0;
+  bit      core_stopped_fall = 0;   // core_rst_n fell with core_clk stopped, not yet restarted
   bit      core_rise_close = 0;
   realtime core_edge_time = 0.0;
   longint  ready_rise_delay = -1;
@@ -326,6 +327,12 @@ module dpoa_tb;
     if (metastability::late_at("u_core_rst_sync", core_fall_time)) core_fall_close = 1;
     if (metastability::late_at("u_core_rst_sync", core_rise_time)) core_rise_close = 1;
     core_edge_time = $realtime;
+    if (core_stopped_fall && core_edge == core_fall_edge + 1) begin
+      core_stopped_fall = 0;
+      core_seen_fall_time = $realtime;
+      core_seen_low = core_low;
+      core_seen_rise_time = core_low ? 1.0e18 : $realtime + CORE_IDLE_AFTER + 5.0;
+    end
 
     if (accepted && core_in_reset_sampled()) begin
       fail($sformatf("ingress beat accepted %0d edges after core_rst_n fell, with the core domain in reset",
@@ -852,6 +859,10 @@ module dpoa_tb;
     core_fall_edge = core_edge;
     core_fall_close = $realtime - core_edge_time < CLOSE_NS;
     core_fall_handover = core_edge == 0 || $realtime - mode_exit_time < 3.0 * core_period;
+    core_stopped_fall = core_hold && !core_clk;
+    core_seen_fall_time = core_stopped_fall ? 1.0e18 : $realtime;
+    core_seen_rise_time = 1.0e18;
+    core_seen_low = !core_stopped_fall;
   endfunction
 
   function automatic void core_rise();
@@ -860,6 +871,10 @@ module dpoa_tb;
     core_rise_time = $realtime;
     core_rise_edge = core_edge;
     core_rise_close = $realtime - core_edge_time < CLOSE_NS;
+    if (!core_stopped_fall) begin
+      core_seen_low = 0;
+      core_seen_rise_time = $realtime;
+    end
     flush_open_packet();
     for (int s = 0; s < 4; s++) epoch_floor[s] = expected_data[s].size();
     foreach (sdps[j]) if (sdps[j].accepted) sdps[j].cancelled = 1'b1;
@@ -2079,6 +2094,59 @@ module dpoa_tb;
     end_checks();
     status_transfer_sweep(0);
     status_transfer_sweep(1);
+    core_reset_while_stopped();
+  endtask
+
+  // A core reset that comes while core_clk is stopped is captured at once
+  // and reaches the core domain at one edge, the third after the clock
+  // starts again (specification, sections 2.4 and 2.5). Stream 0 owns every
+  // slot, and an SDP of it for frame 3 is due at once. For each k from 0 to
+  // 23 the clock stops k core cycles after the SDP's last beat, so that the
+  // reset meets the SDP in the queue, the grant, the fire slot, the launch or
+  // the crossing buffer. The design's assertions are armed throughout; the
+  // reset clears the SDP, which the lane model then takes as sent, cut or
+  // lost.
+  localparam int STOPPED_RESET_PASSES = 24;
+
+  // The link runs dry while core_clk is stopped, so the underflow event may
+  // be set; no other event may be.
+  task automatic stopped_reset_done(string what);
+    #(400.0);
+    if (ready_rise_delay < 0) fail($sformatf("%s: ing_ready was not checked after the release", what));
+    poll_reg(REG_SNAPSHOT, 32'h0, 32'h300, {what, ": snapshot busy"});
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h1F, {what, ": no stream or SDP event from the reset"});
+    clear_irq();
+  endtask
+
+  task automatic core_reset_while_stopped();
+    traffic_on = 0;
+    wait_ingress_idle();
+    pulse_resets(1, 1, 1);
+    settings::clear_snapshot();
+    default_config(1000, 8, 6);
+    regs.stream_enable = 4'b0001;
+    regs.fill_base = 1;
+    for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = 4'b1000;
+    write_config();
+    snapshot();
+    #(TABLE_SETTLE + 500.0);
+    for (int k = 0; k < STOPPED_RESET_PASSES; k++) begin
+      int      id;
+      realtime stop_for = $urandom_range(100, 300) * 1.0;
+      realtime reset_for = $urandom_range(60, 150) * 1.0;
+      realtime start_after = $urandom_range(20, 200) * 1.0;
+      id = send_sdp(0, 2'd3, 16'd0);
+      wait_accepted(id);
+      repeat (k) @(posedge core_clk);
+      #(0.2);
+      core_hold = 1;
+      #(stop_for);
+      pulse_resets(1, 0, 0, reset_for);
+      #(start_after);
+      core_hold = 0;
+      stopped_reset_done($sformatf("core reset with core_clk stopped %0d cycles after the SDP", k));
+    end
+    end_checks();
   endtask
 
   // ==========================================================================

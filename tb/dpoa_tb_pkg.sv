@@ -228,6 +228,15 @@ package dpoa_tb_pkg;
   realtime core_rise_time = -1.0e9;
   bit      core_epoch_pending = 0;
   bit      core_low = 0;
+
+  // The core reset as the link side sees it. While core_clk runs these are
+  // the pin's times. A fall with core_clk stopped is seen from the first edge
+  // after the clock starts again, since the synchronized assertion reaches
+  // the domain only then (specification, section 2.5); the link side then
+  // counts the reset as ended CORE_IDLE_AFTER plus 5 ns after that edge.
+  realtime core_seen_fall_time = -1.0e9;
+  realtime core_seen_rise_time = -1.0e9;
+  bit      core_seen_low = 0;
   realtime scramble_window_end = 0.0;
   bit      scramble_reset_mode = 0;
 
@@ -391,7 +400,7 @@ package dpoa_tb_pkg;
       longint high;
       int     need;
       if (cfg.fill_base > st.target_max) st.target_max = cfg.fill_base;
-      if (lossy[stream] || st.resync[stream] || core_low || core_epoch_pending) return;
+      if (lossy[stream] || st.resync[stream] || core_low || core_seen_low || core_epoch_pending) return;
       mvid_range(stream, low, high);
       if (st.acc_low[stream] + low < longint'(cfg.nvid[stream])) return;
       need = int'(st.target_max) + READ_AHEAD + 1;
@@ -922,7 +931,7 @@ package dpoa_tb_pkg;
           end
         end
         st.idle_blocks++;
-        if (st.last_data && !core_low && start - core_fall_time > 200.0) begin
+        if (st.last_data && !core_seen_low && start - core_seen_fall_time > 200.0) begin
           st.underflows++;
         end
         st.last_idle_time = start;
@@ -935,7 +944,7 @@ package dpoa_tb_pkg;
         return 1'b0;
       end
 
-      if (start > core_fall_time + CORE_IDLE_AFTER && (core_low || start < core_rise_time)) begin
+      if (start > core_seen_fall_time + CORE_IDLE_AFTER && (core_seen_low || start < core_seen_rise_time)) begin
         if (report) fail("data block while the core domain is in reset");
         ok = 1'b0;
       end
