@@ -146,7 +146,9 @@ the first edge at which it is released. The synchronizer has two stages behind
 an asynchronously cleared capture stage, so the domain enters reset at the
 second clock edge after the reset pin falls and leaves it at the third edge
 after the pin rises (one edge later where the pin changes close to an edge).
-At power-up each clock switch needs up to two edges of its functional clock to
+A reset that falls and rises while the domain's clock is stopped is held by
+the capture stage, so the domain is in reset from the second to the third
+edge after the clock starts again. At power-up each clock switch needs up to two edges of its functional clock to
 hand the tree to the functional leg (section 2.2), so a reset that is asserted
 from power-up enters the domain up to two edges later.
 
@@ -797,7 +799,13 @@ fourth edge of its tree at which its reset is asserted in ``func``, with
 assertion is checked only while all three domains are armed, because each
 domain reads the others' state through its crossings. A reset left over from
 ``capture``, of fewer than four edges after ``scan_mode`` falls, arms
-nothing.
+nothing. A reset does not disarm a domain. An assertion that holds off while
+its domain is in reset, and compares values across several edges, is judged
+only where the domain was out of reset at every edge of that span, so a
+reset of a single edge (section 2.4) inside the span holds it off. The
+assertions of the register-file handshakes, the reset exchanges and the
+crossing buffer's pointer copies that do not hold off in reset are judged
+at every armed edge.
 
 11. Performance
 ===============
