@@ -135,7 +135,11 @@ endmodule
 // The pin clears captured_n at once, so that stage can resolve late only at
 // the release. On assertion first_n is the stage that samples the
 // asynchronous change. Both are drawn when the pin moves, so that the
-// testbench knows of a late one before the edge.
+// testbench knows of a late one before the edge. A stage can resolve late
+// only where the pin moved close to the edge that samples it, so a draw is
+// taken back where no edge follows within one and a half periods of the
+// move: the clock is stopped, and the pin has settled long before the clock
+// starts again.
 
 module dpoa_metastability_reset (
   input logic clk,
@@ -152,6 +156,8 @@ module dpoa_metastability_reset (
   bit          entry_late = 0;
   bit          exit_armed = 0;
   bit          exit_late = 0;
+  realtime     last_edge = -1.0;
+  realtime     period = 0.0;
 
   initial begin
     metastability::configure();
@@ -160,12 +166,31 @@ module dpoa_metastability_reset (
     metastability::reset_stages += 2;
   end
 
+  // Edge times, for the period and for a clock that stopped
+  always @(posedge clk) begin
+    if (last_edge >= 0.0) period = $realtime - last_edge;
+    last_edge = $realtime;
+  end
+
+  // A late draw where no edge follows the move within 1.5 periods
+  task automatic take_back_if_stopped(bit entry);
+    realtime moved = $realtime;
+    if (period <= 0.0) return;
+    #(1.5 * period);
+    if (last_edge >= moved) return;
+    if (entry) entry_late = 0;
+    else exit_late = 0;
+    if (metastability::pin_time[name] == moved) metastability::note_pin_late(name, 0);
+    if (metastability::trace) $display("%0.3f ns: %s clock stopped, no late resolution", $realtime, name);
+  endtask
+
   // Draws at the pin
   always @(negedge reset_in_n) begin
     entry_late = metastability::acts(name) && metastability::draw(state);
     entry_armed = 1;
     metastability::note_pin(name, entry_late);
     if (metastability::trace && entry_late) $display("%0.3f ns: %s pin falls, first_n to resolve late", $realtime, name);
+    if (entry_late) fork take_back_if_stopped(1); join_none
   end
 
   always @(posedge reset_in_n) begin
@@ -173,6 +198,7 @@ module dpoa_metastability_reset (
     exit_armed = 1;
     metastability::note_pin(name, exit_late);
     if (metastability::trace && exit_late) $display("%0.3f ns: %s pin rises, captured_n to resolve late", $realtime, name);
+    if (exit_late) fork take_back_if_stopped(0); join_none
   end
 
   // Holds at the next edge

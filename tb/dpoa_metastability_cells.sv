@@ -263,6 +263,7 @@ module dpoa_metastability_cell #(
       join_none
     end else if (kind == RESET_CAPTURED) begin
       fork
+        watch_edges();
         watch_cleared();
         watch_pin();
         resolve_exit();
@@ -330,6 +331,33 @@ module dpoa_metastability_cell #(
     end
   endtask
 
+  // Edge times of the synchronizer's clock, for its period and for a clock
+  // that stopped
+  realtime last_edge = -1.0;
+  realtime period = 0.0;
+
+  task automatic watch_edges();
+    forever begin
+      @(posedge clk);
+      if (last_edge >= 0.0) period = $realtime - last_edge;
+      last_edge = $realtime;
+    end
+  endtask
+
+  // A stage can resolve late only where the pin moved close to the edge
+  // that samples it, as in the RTL model: a late draw is taken back where no
+  // edge follows the move within one and a half periods.
+  task automatic take_back_if_stopped(bit entry);
+    realtime moved = $realtime;
+    if (period <= 0.0) return;
+    #(1.5 * period);
+    if (last_edge >= moved) return;
+    if (entry) group.entry_late = 0;
+    else group.exit_late = 0;
+    if (metastability::pin_time[group.name] == moved) metastability::note_pin_late(group.name, 0);
+    if (metastability::trace) $display("%0.3f ns: %s clock stopped, no late resolution", $realtime, group.name);
+  endtask
+
   // Draws at the pin, in the RTL model's order
   task automatic watch_pin();
     forever begin
@@ -339,11 +367,13 @@ module dpoa_metastability_cell #(
         group.entry_armed = 1;
         metastability::note_pin(group.name, group.entry_late);
         if (metastability::trace && group.entry_late) $display("%0.3f ns: %s pin falls, first_n to resolve late", $realtime, group.name);
+        if (group.entry_late) fork take_back_if_stopped(1); join_none
       end else if (reset_n === 1'b1) begin
         group.exit_late = metastability::acts(group.name) && metastability::draw(group.state);
         group.exit_armed = 1;
         metastability::note_pin(group.name, group.exit_late);
         if (metastability::trace && group.exit_late) $display("%0.3f ns: %s pin rises, captured_n to resolve late", $realtime, group.name);
+        if (group.exit_late) fork take_back_if_stopped(0); join_none
       end
     end
   endtask

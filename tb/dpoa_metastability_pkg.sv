@@ -92,6 +92,10 @@ package dpoa_metastability_pkg;
       pin_late[name] = late;
     endfunction
 
+    // A draw taken back, with the pin's time kept
+    static function automatic void note_pin_late(string name, bit late);
+      pin_late[name] = late;
+    endfunction
     // The testbench takes a late resolution as a pin change close to an edge
     static function automatic bit late_at(string name, realtime when);
       if (!pin_time.exists(name)) return 0;
