@@ -728,35 +728,24 @@ module dpoa_framer
   // Assertions
   // ==========================================================================
 
-  // Edges since this domain was last in reset or saw a reset of the link,
-  // held at 3. A check that compares values across N edges is judged only
-  // where neither held at any edge of that span: this count at N or more,
-  // and rst_n high at the edge of the judgement. Synthesis removes it.
-  logic [1:0] check_run_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || link_reset_q || cb_link_in_reset) begin
-      check_run_q <= 2'd0;
-    end else if (check_run_q != 2'd3) begin
-      check_run_q <= check_run_q + 2'd1;
-    end
-  end
-
   // SDP latency. When a slot of a stream with an SDP offered in its fire
   // slot is assembled and that stream has no SDP under way, the slot carries
   // that SDP, and its first word is written LAUNCH_CYCLES later. With grant,
   // payload copy and descriptor read ahead of the fire slot this gives 5 of
-  // the 8 cycles from the match.
+  // the 8 cycles from the match. It holds off where the domain or the link
+  // was in reset at any edge from the decision to the launch.
   logic [31:0] fire_tag;
   logic        sdp_slot;
+  logic        launch_stop;
 
   assign fire_tag = {fire_kind[owner_q], 2'b00, owner_q, fire_frame[owner_q],
                      6'd0, fire_line[owner_q]};
   assign sdp_slot = go && serve && !sdp_started && sdp_match;
+  assign launch_stop = !rst_n || link_reset_q || cb_link_in_reset;
 
   sdp_latency: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
-    check_run_q >= 2'(LAUNCH_CYCLES) && rst_n && $past(sdp_slot, LAUNCH_CYCLES)
+    rst_n && !$past(launch_stop) && !$past(launch_stop, LAUNCH_CYCLES) && $past(sdp_slot, LAUNCH_CYCLES)
     |-> cb_wr_valid && cb_wr_data[127:96] == $past(fire_tag, LAUNCH_CYCLES)
   );
 

@@ -257,40 +257,26 @@ module dpoa_link (
   // Checks
   // ==========================================================================
 
-  // Edges since this domain was last in reset, held at 3. A check
-  // that compares values across N edges is judged only where the domain was
-  // out of reset at every edge of that span: this count at N or more, and
-  // rst_n high at the edge of the judgement. Synthesis removes it.
-  logic [1:0] check_run_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_run_q <= 2'd0;
-    end else if (check_run_q != 2'd3) begin
-      check_run_q <= check_run_q + 2'd1;
-    end
-  end
-
   // One idle read phase in every 33 cycles
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     read_phase <= LAST_PHASE);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
-    check_run_q != 2'd0 && rst_n && $past(read_phase == LAST_PHASE) |-> read_phase == 6'd0);
+    rst_n && $past(rst_n) && $past(read_phase == LAST_PHASE) |-> read_phase == 6'd0);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
-    check_run_q != 2'd0 && rst_n && $past(read_phase != LAST_PHASE) |-> read_phase == $past(read_phase) + 6'd1);
+    rst_n && $past(rst_n) && $past(read_phase != LAST_PHASE) |-> read_phase == $past(read_phase) + 6'd1);
 
   // No read in the idle phase, and a block reads eight halves or none
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     read_phase == LAST_PHASE |-> !rd_enable);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
-    check_run_q != 2'd0 && rst_n && read_slot && !block_start |-> rd_enable == $past(rd_enable));
+    rst_n && $past(rst_n) && read_slot && !block_start |-> rd_enable == $past(rd_enable));
 
   // Halves alternate, low first
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
-    check_run_q != 2'd0 && rst_n && $past(rd_enable && !rd_high) |-> rd_enable && rd_high);
+    rst_n && $past(rst_n) && $past(rd_enable && !rd_high) |-> rd_enable && rd_high);
 
   // A data block starts only on four whole words
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)

@@ -702,35 +702,21 @@ module dpoa_registers
   // Assertions
   // ==========================================================================
 
-  // Edges since this domain was last in reset, held at 3. A check
-  // that compares values across N edges is judged only where the domain was
-  // out of reset at every edge of that span: this count at N or more, and
-  // apb_rst_n high at the edge of the judgement. Synthesis removes it.
-  logic [1:0] check_run_q;
-
-  always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      check_run_q <= 2'd0;
-    end else if (check_run_q != 2'd3) begin
-      check_run_q <= check_run_q + 2'd1;
-    end
-  end
-
   event_wins_over_clear : assert property (
     @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || $sampled(apb_checks_on) !== 1'b1)
-    check_run_q != 2'd0 && apb_rst_n && $past(|irq_set)
+    apb_rst_n && $past(apb_rst_n) && $past(|irq_set)
     |-> (irq_status & $past(irq_set)) == $past(irq_set)
   );
 
   held_core_stable : assert property (
     @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || $sampled(apb_checks_on) !== 1'b1 || scan_en !== 1'b0)
-    check_run_q != 2'd0 && apb_rst_n && $past(scan_en) === 1'b0 && $past(!core_held_load && !core_held_clear)
+    apb_rst_n && $past(apb_rst_n) && $past(scan_en) === 1'b0 && $past(!core_held_load && !core_held_clear)
     |-> $stable(held_core)
   );
 
   held_link_stable : assert property (
     @(posedge pclk) disable iff (apb_rst_n !== 1'b1 || $sampled(apb_checks_on) !== 1'b1 || scan_en !== 1'b0)
-    check_run_q != 2'd0 && apb_rst_n && $past(scan_en) === 1'b0 && $past(!link_held_load && !link_held_clear)
+    apb_rst_n && $past(apb_rst_n) && $past(scan_en) === 1'b0 && $past(!link_held_load && !link_held_clear)
     |-> $stable(held_link)
   );
 

@@ -221,20 +221,6 @@ module dpoa_registers_agent #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  // Edges since this domain was last in reset, held at 3. A check
-  // that compares values across N edges is judged only where the domain was
-  // out of reset at every edge of that span: this count at N or more, and
-  // rst_n high at the edge of the judgement. Synthesis removes it.
-  logic [1:0] check_run_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_run_q <= 2'd0;
-    end else if (check_run_q != 2'd3) begin
-      check_run_q <= check_run_q + 2'd1;
-    end
-  end
-
   acknowledge_only_when_busy : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
     status_done |-> status_busy
@@ -247,7 +233,7 @@ module dpoa_registers_agent #(
 
   held_status_stable : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1 || scan_en !== 1'b0)
-    check_run_q != 2'd0 && rst_n && $past(scan_en) === 1'b0 && $past(status_busy)
+    rst_n && $past(rst_n) && $past(scan_en) === 1'b0 && $past(status_busy)
     |-> $stable(status_words) && $stable(status_events)
   );
 

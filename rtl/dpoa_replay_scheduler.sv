@@ -620,20 +620,6 @@ module dpoa_replay_scheduler
   // Assertions
   // ==========================================================================
 
-  // Edges since this domain was last in reset, held at 3. A check
-  // that compares values across N edges is judged only where the domain was
-  // out of reset at every edge of that span: this count at N or more, and
-  // rst_n high at the edge of the judgement. Synthesis removes it.
-  logic [1:0] check_run_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_run_q <= 2'd0;
-    end else if (check_run_q != 2'd3) begin
-      check_run_q <= check_run_q + 2'd1;
-    end
-  end
-
   // Tokens. Each allocation of an entry takes a 3-bit generation and sets
   // its bit in the entry's outstanding mask. The tag {entry, generation}
   // travels with the SDP, and a take, a removal or a clear must find its
@@ -747,7 +733,8 @@ module dpoa_replay_scheduler
 
       offer_on_time: assert property (
         @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
-        check_run_q == 2'd3 && rst_n && $past(grant_stream[stream], 3) |-> offer_q[stream]
+        rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && $past(grant_stream[stream], 3)
+        |-> offer_q[stream]
       );
 
       release_used: assert property (
@@ -770,7 +757,7 @@ module dpoa_replay_scheduler
 
       due_exact: assert property (
         @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
-        check_run_q != 2'd0 && rst_n && entry_valid[entry_number] && $past(entry_valid[entry_number])
+        rst_n && $past(rst_n) && entry_valid[entry_number] && $past(entry_valid[entry_number])
         |-> entry_due[entry_number] == check_due[entry_number]
       );
 
