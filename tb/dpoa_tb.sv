@@ -2119,13 +2119,8 @@ module dpoa_tb;
   endtask
 
   task automatic core_reset_while_stopped();
-    traffic_on = 0;
-    wait_ingress_idle();
-    pulse_resets(1, 1, 1);
-    settings::clear_snapshot();
-    default_config(1000, 8, 6);
+    reset_two_streams();
     regs.stream_enable = 4'b0001;
-    regs.fill_base = 1;
     for (int k = 0; k < SLOTS - 1; k++) regs.slot_table[k] = 4'b1000;
     write_config();
     snapshot();
