@@ -68,6 +68,7 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 49  ``20a8c5d``   final               +133.1   0        +12.0  n/a      n/a   n/a       ``r22_core_skew``
 50  ``20a8c5d``   final               +127.5   0        +12.0  n/a      n/a   n/a       ``r22_core_skew``
 51  ``6a1190c``   final, sign-off     +55.3    0        +9.8   0        0     17,531    ``r23_fire_slots``
+52  ``1dc0e2a``   final, sign-off     +55.3    0        +9.8   0        0     17,531    ``r24_stopped_reset``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -142,6 +143,10 @@ Run 51 is the layout of the fire slots and stream activity after release
 slack. Runs 48 to 50 are leads of the West branch tried on four threads in copies
 of the checkout with their settings changed, and their timing is the flow's
 own of the routed layout (``runs/r22_core_skew.rst``).
+
+Run 52 is run 51's layout, rebuilt unchanged from a fresh clone after a
+change to assertion code alone and signed off again; its row gives the
+sign-off command's slack.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated

@@ -9,7 +9,7 @@ An APB4 register file on a 100 MHz clock holds its settings. The
 specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Routed layout of this checkout, run 51](runs/r23_routed.png)
+![Routed layout of this checkout, run 52, the layout of run 51](runs/r24_routed.png)
 
 **Release 2.0** is commit `9dd935b`, signed off from a fresh clone with an
 empty build and `HOME` (run 46, `runs/r20_release.rst`): `make signoff`
@@ -25,9 +25,11 @@ has a new layout on the same outline, pins and pin order, with the
 West-port registers on a branch of the core tree of their own
 (`runs/r19_layout_20.rst`).
 
-**This checkout** is not a release. It holds three changes after release
-2.0, laid out together in run 51 (`runs/r23_fire_slots.rst`) on the same
-outline, pins and pin order.
+**This checkout** is not a release. It holds four changes after release
+2.0. The first three were laid out together in run 51
+(`runs/r23_fire_slots.rst`) on the same outline, pins and pin order. The
+fourth changes assertion code alone and leaves that layout as it is (run
+52, `runs/r24_stopped_reset.rst`).
 
 - The crossing buffer's counted pointer hold, open in release 2.0 (CB), is
   replaced by a four-phase reset exchange at each end (specification,
@@ -53,22 +55,30 @@ outline, pins and pin order.
   (runs 48 to 50, `runs/r22_core_skew.rst`), and none met the skew and both
   hold-cell limits, so the skew at SS stands as a listed miss in
   `signoff/pending` (specification, section 12.6).
+- An assertion that compares values across several edges now holds off
+  where its domain was in reset at any edge of that span (specification,
+  section 10). A core reset that comes while `core_clk` is stopped reaches
+  the domain for one edge only, and failed two such checks in the
+  scheduler and the framer. The resets run has a case for it, which fails
+  on commit `43212da` and passes here. Synthesis removes the assertions,
+  and the netlist, DEF, SPEF and views come out byte for byte as run 51's.
 
-Run 51 was rebuilt and judged from a fresh clone of commit `6a1190c` with an empty
-build and `HOME`: `make signoff` rebuilt the layout byte for byte as in the
-working checkout and ended SIGNOFF PASS on `signoff/dpoa.toml` (31 passed;
-frozen, antenna and levels N/A; planted faults 18 of 18, record 17 of 17),
-and every own script passed: scan shift, capture at zero delay and with SDF
+Run 52 rebuilt and judged this checkout from a fresh clone of commit
+`1dc0e2a` with an empty build and `HOME`: `make signoff` rebuilt run 51's
+netlists, DEF, SPEF and views byte for byte and its GDS with the same
+geometry, and ended SIGNOFF PASS on `signoff/dpoa.toml` (31 passed;
+frozen, antenna and levels N/A; planted faults 18 of 18, record 17 of 17).
+Every own script passed: scan shift, capture at zero delay and with SDF
 over twelve windows a corner (narrowest core pulse 568 ps at SS), reset,
 targets (with the core skew open as listed), floorplan with the pin table,
 chains, views, exceptions, `scan_en` proof and timing, `make metastability`
 104 of 104 at seeds 1 to 8, and the formal check of the handshake pair (17
-assertions proved, 4 covers, 313 s). The run took 67 minutes, and `make ci`
-passed on the same commit from a clean clone with an empty `HOME` in 25
-minutes. The sign-off command does not measure the core skew over every
-sink, which misses its target at SS and stands open in `signoff/pending`, so
-the block is not signed off against every target of the specification.
-Later commits change documents only.
+assertions proved, 4 covers, 259 s). The run took 67 minutes, and `make ci`
+passed on the same commit from a clean clone with an empty `HOME` in
+20 minutes. The sign-off command does not measure the core skew over
+every sink, which misses its target at SS and stands open in
+`signoff/pending`, so the block is not signed off against every target of
+the specification. Later commits change documents only.
 
 For chip integration, this checkout keeps release 2.0's outline (171.936 x
 179.280 um), pins and pin order, which the floorplan check holds to
@@ -95,12 +105,13 @@ were signed off. Release 1.3 left M2 open as a listed miss of its frozen
 RTL, which release 2.0 fixes.
 
 The table gives each target of the specification for release 2.0 (run 46,
-the layout of run 43) and for this checkout (run 51, `runs/r23_fire_slots.rst`). Rows marked
+the layout of run 43) and for this checkout (run 52, the layout of run 51,
+`runs/r24_stopped_reset.rst`). Rows marked
 "sign-off" are the sign-off command's figures; the others come from the
 project's own scripts on the same layout. Figures that involve the SRAMs
 are estimates, because their timing views are typical only.
 
-| Target (specification) | Limit | Release 2.0 (run 46, layout of run 43) | This checkout (run 51) | Source |
+| Target (specification) | Limit | Release 2.0 (run 46, layout of run 43) | This checkout (run 52, layout of run 51) | Source |
 |---|---|---|---|---|
 | Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +78.8, +452.4, +78.8 ps | +55.3, +337.1, +55.3 ps | sign-off `slack` |
 | Hold, FF: func, shift, capture | slack >= 0 | +12.7, +12.7, +12.7 ps | +12.2, +12.2, +9.8 ps | sign-off `slack` |
@@ -127,7 +138,7 @@ are estimates, because their timing views are typical only.
 | Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (narrowest core pulse 564 ps at SS), the twelve windows a corner | pass (narrowest core pulse 568 ps at SS), the twelve windows a corner | `make capture-sim-timed` |
 | `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF | slack >= 0 | +544.9 ps (`scan_out` tails, SS); SE and TE pins +2,735.4 ps | +423.2 ps (`scan_out` tails, SS); SE and TE pins +2,767.7 ps | `make scan-enable-timing` |
 | Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 | every run passes | 96 of 96; the run of resets wholly inside capture, outside the bench list, fails at every seed (listed, CB) | 104 of 104, the run of resets wholly inside capture among them | `make metastability` |
-| The same on the synthesized and final netlists, seed 1 | every run passes | 24 of 24, the saturation runs in 5,687 s (synthesized) and 11,740 s (final) (run 45) | 24 of 24, the saturation runs in 6,651 s (synthesized) and 10,660 s (final), the saturation runs apart from the other 22 to run side by side (netlists of run 51, bench of `afcff00`) | `make metastability-gates` |
+| The same on the synthesized and final netlists, seed 1 | every run passes | 24 of 24, the saturation runs in 5,687 s (synthesized) and 11,740 s (final) (run 45) | 24 of 24 with the bench of `afcff00`, the saturation runs in 6,651 s (synthesized) and 10,660 s (final); the 22 other runs again with the bench of `faaf867`, 22 of 22, the saturation runs not repeated (netlists of run 51) | `make metastability-gates` |
 
 ## Build and test
 
@@ -280,7 +291,7 @@ Other points that are open or were not checked:
   with `IRQ_STATUS`, steps `SDP_DROP_COUNT` by 34 from 0xFFFD, reads the
   underrun and idle counts at the exact values that the lanes showed, and
   runs with the lane checker on.
-- Mutants on the RTL of this checkout: the sign-off command caught 27 of 30 and 19 of 20 (commit `6a1190c`). The survivors 1, 14, 15
+- Mutants on the RTL of this checkout: the sign-off command caught 27 of 30 and 19 of 20 (commit `1dc0e2a`). The survivors 1, 14, 15
   and 91 and why no port shows them are in `doc/design_review.rst`, section
   9.2. One of them, `!masked` held at 1 in the link channel's status
   capture, survives because no run takes a link status toggle while the
@@ -319,4 +330,7 @@ Other points that are open or were not checked:
   model. `make metastability` runs on the RTL in `make signoff` and in CI;
   `make metastability-gates` runs outside `make signoff`, because its two
   saturation runs take over an hour each. The model lets only the bits of
-  an input's last change resolve late (design review, section 8, M3).
+  an input's last change resolve late (design review, section 8, M3), and
+  a reset stage only where an edge of its clock follows the pin's move
+  within one and a half periods, since a pin that moved while the clock
+  was stopped has settled before the next edge.
