@@ -1591,6 +1591,82 @@ module dpoa_tb;
     note($sformatf("%0d rate-loop results checked", checks));
     if (checks < 20) fail($sformatf("%s gave only %0d checks", path, checks));
     check_counters(0, 0, 0);
+    pacing_across_rate_change();
+  endtask
+
+  // Specification 5 and 7.3: a snapshot sets MVID to min(MVID_NOMINAL, NVID)
+  // and keeps the accumulator, and the pacing takes MVID and NVID from the
+  // same snapshot. Stream 0 owns every slot and runs at 20000/20000, so its
+  // accumulator is 20000 at the load of 950/1000, which it leaves with at
+  // most 400 data words before a fill, plus the slots of the two cycles in
+  // which the framer still has the old pair. A slot paced with the old MVID
+  // and the new NVID raises the accumulator to 39000 and gives 781. Each
+  // slot on the lanes FRAMER_LAG after the load was assembled after it, so
+  // the data words from then to the first fill must number at most 402.
+  localparam int PACING_PASSES    = 20;
+  localparam int PACING_RUN_LIMIT = 402;
+
+  task automatic pacing_across_rate_change();
+    int base;
+    int queued = 0;
+    bit feed = 0;
+    bit done = 0;
+    int longest = 0;
+    int unended = 0;
+    wait_ingress_idle();
+    regs.enable = 1;
+    regs.stream_enable = 4'b0001;
+    regs.fill_base = 8;
+    for (int k = 0; k < SLOTS; k++) regs.slot_table[k] = (k < SLOTS - 1) ? 4'b1000 : 4'h0;
+    write_ctrl();
+    write_loop();
+    write_slot_table();
+    base = st.next[0];
+
+    // Main-link packets of 16 words keep about 200 words ahead of the lanes
+    fork
+      while (!done) begin
+        #(20.0);
+        while (feed && queued - (st.next[0] - base) < 200) begin
+          send_main(0, 16);
+          queued += 16;
+        end
+      end
+    join_none
+
+    for (int pass = 0; pass < PACING_PASSES; pass++) begin
+      regs.mvid_nominal[0] = 24'd20000;
+      regs.nvid[0] = 24'd20000;
+      write_stream_regs(0);
+      snapshot();
+      feed = 1;
+      #(real'($urandom_range(300, 700)));
+      regs.mvid_nominal[0] = 24'd950;
+      regs.nvid[0] = 24'd1000;
+      write_stream_regs(0);
+      snapshot();
+      st.run_from[0] = $realtime + FRAMER_LAG;
+      st.run_data[0] = 0;
+      st.run_ended[0] = 1'b0;
+      st.run_watch[0] = 1'b1;
+      #(4000.0);
+      feed = 0;
+      wait_sent(0);
+      #(1000.0);
+      st.run_watch[0] = 1'b0;
+      if (!st.run_ended[0]) unended++;
+      if (st.run_data[0] > longest) longest = st.run_data[0];
+      if (st.run_data[0] > PACING_RUN_LIMIT) begin
+        fail($sformatf("pass %0d: stream 0 sent %0d data words in a row after the load of MVID 950 and NVID 1000 with its accumulator at 20000, at most %0d allowed",
+                       pass, st.run_data[0], PACING_RUN_LIMIT));
+      end
+    end
+    done = 1;
+    note($sformatf("pacing across a rate change: longest run of data words after a load %0d (at most %0d), %0d of %0d passes without a fill after the load",
+                   longest, PACING_RUN_LIMIT, unended, PACING_PASSES));
+    if (unended > 0) fail($sformatf("%0d passes showed no fill word after the load", unended));
+    apb_write_reg(REG_IRQ_STATUS, 32'(1) << IRQ_UNDERRUN);
+    check_counters(0, 0, 0);
   endtask
 
   // ==========================================================================

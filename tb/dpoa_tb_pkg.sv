@@ -282,6 +282,10 @@ package dpoa_tb_pkg;
     int          fills_since_data [4];   // fill words since the last data word
     int          fills_before_data [4];  // last run of fills that a data word ended
     bit [7:0]    target_max;
+    bit          run_watch [4];          // data words counted from run_from on
+    realtime     run_from [4];
+    int          run_data [4];           // data words on the lanes from run_from to the first fill
+    bit          run_ended [4];          // a fill on the lanes at or after run_from ended that count
 
     // SDPs
     int          sdp_current [4];
@@ -715,6 +719,7 @@ package dpoa_tb_pkg;
 
       if (word == '0) begin
         st.types[slot] = 2'd0;
+        if (st.run_watch[stream] && lane_time >= st.run_from[stream]) st.run_ended[stream] = 1'b1;
         check_late(stream, report);
         if (report) check_starved(stream);
         pace(stream, 1'b0, report);
@@ -758,6 +763,7 @@ package dpoa_tb_pkg;
       st.fills_since_data[stream] = 0;
       check_late(stream, report);
       pace(stream, 1'b1, report);
+      if (st.run_watch[stream] && !st.run_ended[stream] && lane_time >= st.run_from[stream]) st.run_data[stream]++;
       st.next[stream] = at + 1;
       if (expected_mark[stream][at][2]) align_position(stream, expected_mark[stream][at][1:0]);
       else advance_position(stream);
