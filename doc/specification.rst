@@ -380,7 +380,10 @@ two's-complement arithmetic.
 
 ``>>>`` is an arithmetic shift. A new snapshot and a core reset set
 ``integ[s]`` to 0, ``MVID[s]`` to ``min(MVID_NOMINAL[s], NVID[s])`` and
-``FILL_TARGET[s]`` to ``FILL_BASE`` for every stream. Clock-sync packets may
+``FILL_TARGET[s]`` to ``FILL_BASE`` for every stream, a snapshot at the edge
+after the core domain loads it. The loop keeps a copy of each ``NVID[s]``,
+loaded at the same edges as ``MVID[s]``, and gives it to the framer with
+``MVID[s]`` (section 7.3). Clock-sync packets may
 arrive back to back. Two packets of the same stream are handled in arrival
 order, each seeing the integrator left by the one before.
 
@@ -546,6 +549,14 @@ stream is running and its ring holds a word, a data word is sent and
 ``acc = min(a, NVID[s])``. The stream's rate is therefore
 ``MVID/NVID`` of its slots. A core reset clears the accumulator, and a
 snapshot or a link reset keeps it.
+
+``MVID[s]`` and ``NVID[s]`` at a slot always come from the same snapshot.
+The rate loop gives each stream's ``NVID`` with its ``MVID`` and loads both
+at the same edge after the core domain loads a snapshot (section 5), and the
+framer copies the pair at its next edge. So ``MVID[s]`` never exceeds
+``NVID[s]`` at a slot, a data word never raises the accumulator, and after a
+snapshot the accumulator lies at or below the larger of its value at the
+load and the new ``NVID[s]``.
 
 A stream is not running after a reset or while it is inactive in the
 framer's copy (section 7.1). Its ring and the words read ahead for it keep

@@ -217,6 +217,7 @@ module dpoa (
   logic [47:0]  cs_tsync;
 
   logic [3:0][23:0] mvid;
+  logic [3:0][23:0] nvid;
   logic [3:0][7:0]  fill_target;
 
   logic [3:0]        fire_valid;
@@ -325,6 +326,7 @@ module dpoa (
     .cs_timestamp     (cs_timestamp),
     .cs_tsync         (cs_tsync),
     .mvid             (mvid),
+    .nvid             (nvid),
     .fill_target      (fill_target)
   );
 
@@ -374,6 +376,7 @@ module dpoa (
     .slot_table       (core_config.slot_table),
     .stream_config    (core_config.stream),
     .mvid             (mvid),
+    .nvid             (nvid),
     .fill_target      (fill_target),
     .fill_level       (fill_level),
     .rd_request       (sb_rd_request),

@@ -17,6 +17,7 @@ module dpoa_framer
   input  logic [SLOTS-1:0][3:0] slot_table,
   input  stream_config_t [3:0]  stream_config,
   input  logic [3:0][23:0]      mvid,
+  input  logic [3:0][23:0]      nvid,
   input  logic [3:0][7:0]       fill_target,
   input  logic [3:0][8:0]       fill_level,
 
@@ -215,14 +216,16 @@ module dpoa_framer
   // Rate copies
   // ==========================================================================
 
-  // Registered copies keep the port wires off the decision path
+  // Registered copies keep the port wires off the decision path. Both come
+  // from the rate loop, which loads them at the same edges, so the pacing
+  // takes MVID and NVID from the same snapshot.
   logic [3:0][23:0] mvid_q;
   logic [3:0][23:0] nvid_q;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       mvid_q[stream] <= mvid[stream];
-      nvid_q[stream] <= stream_config[stream].nvid;
+      nvid_q[stream] <= nvid[stream];
     end
   end
 
@@ -423,7 +426,8 @@ module dpoa_framer
   assign sdp_take   = fire_ready != 4'b0000;
 
   // The wrap of a data step past 25 bits needs MVID above NVID, which the
-  // rate loop's clamp rules out.
+  // rate loop's clamp and its joint load of the pair rule out (assertion
+  // rate_pair below).
   always_comb begin
     if (send_data) begin
       acc_next = pace_diff[24:0];
@@ -709,8 +713,9 @@ module dpoa_framer
   // Unused inputs and bits
   // ==========================================================================
 
-  // Nominal rate and latency are the rate loop's, slot table bit 2 is spare,
-  // entry 63 stands for the trailer, and pace_diff bit 25 needs MVID > NVID.
+  // Nominal rate, NVID and latency are the rate loop's, slot table bit 2 is
+  // spare, entry 63 stands for the trailer, and pace_diff bit 25 needs
+  // MVID > NVID.
   logic unused_bits;
 
   always_comb begin
@@ -720,6 +725,7 @@ module dpoa_framer
     end
     for (int stream = 0; stream < STREAMS; stream++) begin
       unused_bits = unused_bits ^ (^stream_config[stream].mvid_nominal)
+                                ^ (^stream_config[stream].nvid)
                                 ^ (^stream_config[stream].latency);
     end
   end
@@ -850,6 +856,17 @@ module dpoa_framer
   read_return: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1) rd_data_valid == read2_valid_q
   );
+
+  // The pacing's MVID never exceeds its NVID, so a data step never raises
+  // the accumulator (specification 7.3)
+  generate
+    for (genvar stream = 0; stream < STREAMS; stream++) begin : g_rate_checks
+      rate_pair: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1 || $sampled(checks_on) !== 1'b1)
+        mvid_q[stream] <= nvid_q[stream]
+      );
+    end
+  endgenerate
 
   // Crossing-buffer room
   no_overfill: assert property (

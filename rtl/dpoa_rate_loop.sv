@@ -22,6 +22,7 @@ module dpoa_rate_loop
   input  logic [47:0]          cs_tsync,
 
   output logic [3:0][23:0]     mvid,
+  output logic [3:0][23:0]     nvid,
   output logic [3:0][7:0]      fill_target
 );
 
@@ -195,7 +196,8 @@ module dpoa_rate_loop
     end
   end
 
-  // Outputs
+  // Outputs. NVID is given with MVID and loaded at the same edges, so that
+  // a user of the rate never pairs an MVID with the NVID of another snapshot.
   always_ff @(posedge clk) begin
     if (!rst_n || config_load) begin
       mvid        <= mvid_start;
@@ -203,6 +205,14 @@ module dpoa_rate_loop
     end else if (update_valid) begin
       mvid[update_stream]        <= mvid_new;
       fill_target[update_stream] <= update_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || config_load) begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        nvid[stream] <= stream_config[stream].nvid;
+      end
     end
   end
 
