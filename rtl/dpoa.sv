@@ -315,6 +315,7 @@ module dpoa (
   dpoa_rate_loop u_rate_loop (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .config_load      (core_config_load),
     .kp_shift         (core_config.kp_shift),
     .ki_shift         (core_config.ki_shift),

@@ -8,6 +8,7 @@ module dpoa_rate_loop
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 config_load,
   input  logic [4:0]           kp_shift,
@@ -208,11 +209,20 @@ module dpoa_rate_loop
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || config_load) begin
-      for (int stream = 0; stream < STREAMS; stream++) begin
-        nvid[stream] <= stream_config[stream].nvid;
-      end
+  // NVID changes only at those edges, so its copy stands behind a gate of
+  // its own, opened by the same condition as the load of MVID
+  logic nvid_clk;
+
+  dpoa_clock_gate u_nvid_gate (
+    .clk         (clk),
+    .enable      (!rst_n || config_load),
+    .test_enable (scan_en),
+    .gated_clk   (nvid_clk)
+  );
+
+  always_ff @(posedge nvid_clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      nvid[stream] <= stream_config[stream].nvid;
     end
   end
 
