@@ -337,11 +337,12 @@ proc tree_pins {port} {
 
 # Pins over their limit, as the timer judges them against the SDC and the
 # Liberty files. Every violator that the timer counts must be read here, so
-# that a change of the report's layout cannot pass for no violation.
+# that a change of the report's layout cannot pass for no violation. A
+# port is named without an instance.
 with_output_to_variable violators {report_check_types -max_slew -violators}
 array set over {}
 foreach line [split $violators \n] {
-    if {[regexp {^\s*(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> name limit slew slack]} {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> name limit slew slack]} {
         set over($name) $limit
     }
 }
@@ -361,7 +362,13 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set worst 0.0
     set where ""
     set beyond {}
-    foreach term [tree_pins [get_full_name [lindex $sources 0]]] {
+
+    # The clock's port is the first pin of its tree
+    set port [get_full_name [lindex $sources 0]]
+    if {[info exists over($port)]} {
+        lappend beyond "$port (limit $over($port) ps)"
+    }
+    foreach term [tree_pins $port] {
         set pin [sta_pin $term]
         if {$clock ni [lmap carried [get_property $pin clocks] {get_name $carried}]} {
             continue
