@@ -1,19 +1,19 @@
 name,figure,value
 dpoa,bench_cycles,21195
 dpoa,bench_ingress_gbps,108.84
-dpoa,cell_area_um2,10455.8
+dpoa,cell_area_um2,10489.3
 dpoa,core_area_um2,30070.7
 dpoa,die_area_um2,30824.7
-dpoa,excepted_endpoints,40209
+dpoa,excepted_endpoints,40311
 dpoa,exceptions,47
-dpoa,hold_slack_ns,0.009835
+dpoa,hold_slack_ns,0.012428
 dpoa,max_delays_ns,1.176
 dpoa,period_ns,1.176
-dpoa,power_mw,55.6874
-dpoa,setup_slack_ns,0.055335
-dpoa,synth_cells,42613
-dpoa,timed_endpoints,100176
-dpoa,wire_length_um,582565
+dpoa,power_mw,55.6448
+dpoa,setup_slack_ns,0.053217
+dpoa,synth_cells,43503
+dpoa,timed_endpoints,100659
+dpoa,wire_length_um,597334
 dpoa_eco,bench_cycles,21195
 dpoa_eco,bench_ingress_gbps,108.84
 dpoa_eco,cell_area_um2,10480.3
