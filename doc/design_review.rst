@@ -1979,3 +1979,83 @@ held rule (model checking, sections 1 to 6). They pass, and each new check
 failed on a broken variant. The message model leaves out the framer's SDP
 words and keeps one write-buffer entry, and the pipeline model has no
 deadline lines, to stay within five minutes.
+
+12. MVID and NVID of one snapshot at the pacing
+===============================================
+
+A case run at the ports after run 52 showed the framer pacing a stream, for
+one cycle after each snapshot load, with the old ``MVID`` and the new
+``NVID``. The framer copied ``NVID`` from the loaded snapshot at every edge,
+while the rate loop loads ``MVID`` one edge after the load, so the framer's
+copies changed one cycle apart. Where the new ``NVID`` lies below the old
+``MVID``, a data word in that cycle raised the accumulator by up to their
+difference, against specification 7.3, and the stream then ran above its
+rate for up to (old ``MVID`` - new ``NVID``) / (``NVID`` - ``MVID``) of its
+slots and drained its ring early. The data words themselves were right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - Stream 0 owns every slot at ``MVID_NOMINAL`` = ``NVID`` = 20000,
+       fed about 200 words ahead, and 300 to 700 ns after it starts a
+       snapshot loads 950/1000. Where a slot of the stream is decided in
+       the cycle after the load, it is paced with 20000 and 1000, leaves
+       the accumulator at 39000, and the stream sends 781 data words in a
+       row in place of at most 400. On the RTL of ``e44c01e`` the bench
+       counted 637 to 643 data words in a row from 600 ns after the load
+       in passes 1, 3, 11, 14 and 18 of 20 (seed 1).
+     - serious
+     - The rate loop keeps a copy of each ``NVID``, loaded at the same
+       edges as ``MVID`` (in reset and at the edge after a load) behind a
+       clock gate with that enable, and gives both to the framer, which
+       copies both at its next edge (specification, sections 5 and 7.3).
+       The pacing's ``MVID`` and ``NVID`` then always come from one
+       snapshot, and the rate loop's clamp keeps ``MVID`` at or below that
+       ``NVID``.
+     - run rate_loop, case ``pacing_across_rate_change``: at most 402 data
+       words in a row from 600 ns after the load (264 at seed 1 after the
+       mend); assertion ``rate_pair`` (``MVID`` at or below ``NVID`` at
+       the pacing, for each stream), which fails on the RTL of
+       ``e44c01e`` in the same case
+
+The change is inside the core domain: the rate loop has one more output
+and 96 more registers behind one more clock gate, the framer takes
+``NVID`` from it in place of the snapshot, and no port, register of the
+interface, clock or memory changes. The copy was first built on the free
+clock; its 96 sinks on the core tree went with a tree one level deeper and
+1,506 hold cells, and with the gate the layout holds 904
+(``runs/r25_rate_pair.rst``). The architecture already gives the rate
+loop each stream's Mvid/Nvid, so the plan is unchanged and was not sent to
+a reviewer again.
+
+Every other value that a snapshot changes was followed to the units that
+read it, to find pairs that must agree and reach a unit in different cycles
+after a load. The core domain loads the whole snapshot at one edge; the
+rate loop's outputs follow at the next edge.
+
+- The rate loop reads each stream's ``MVID_NOMINAL``, ``NVID`` and
+  ``LATENCY`` and the loop settings from the loaded snapshot. A load
+  flushes the three clock-sync packets in flight and clears the integrator
+  at the same edge as it sets ``MVID`` and ``FILL_TARGET``, so no update
+  mixes the settings of two snapshots (``update_nominal`` and
+  ``update_nvid`` are taken at one edge).
+- The enables and the slot table reach the ingress and the scheduler at the
+  load, and the framer at its next MTP boundary, by design (specification,
+  sections 6.2 and 7.1); the framer takes the table and the activity at the
+  same edge.
+- ``WORDS_PER_LINE`` and ``LINES_PER_FRAME`` are read at the load, each in
+  a greater-or-equal comparison of its own (specification, section 7.4).
+- ``FILL_TARGET`` (rate loop, at the edge after the load) is compared with
+  the ring's fill level only; no setting of the snapshot must agree with it.
+- ``MVID`` and ``FILL_TARGET`` are read into ``STATUS`` words together,
+  both from the rate loop.
+- The link domain reads ``SCRAMBLE`` alone.
+
+No other pair was found. This is a reading of the RTL, not a proof.

@@ -107,24 +107,24 @@ corner, and the block's constraints charge the 25 ps window to the ports
 The lanes are timed against the ``lnk_clk`` pin (800 ps output delay), and
 the north pins against ``pclk`` and ``scan_clk`` with 4.5 ns budgets. The
 table gives each tree's mean arrival and skew in the mode where it carries
-its own clock (run 51, ``make targets``). The SRAM clock pins lead the
+its own clock (run 54, ``make targets``). The SRAM clock pins lead the
 registers' mean by 15 to 40 ps at SS and count in the skew, and so do the
 West-port registers below.
 
 ========= ========= ============ ============ ========== ==========
 Clock     Tree      Mean at SS   Mean at FF   Skew at SS Skew at FF
 ========= ========= ============ ============ ========== ==========
-core_clk  core      334.4 ps     211.6 ps     113.5 ps   68.2 ps
-lnk_clk   link      194.4 ps     116.2 ps     27.6 ps    19.3 ps
-pclk      pclk      199.4 ps     117.1 ps     13.9 ps    10.7 ps
-scan_clk  core      294.2 ps     187.7 ps     113.5 ps   68.2 ps
+core_clk  core      329.0 ps     208.1 ps     111.2 ps   69.3 ps
+lnk_clk   link      168.9 ps     102.1 ps     29.4 ps    20.2 ps
+pclk      pclk      231.4 ps     136.6 ps     13.6 ps    14.0 ps
+scan_clk  core      307.5 ps     194.1 ps     111.2 ps   69.3 ps
 ========= ========= ============ ============ ========== ==========
 
 From release 2.0 the 360 registers that the West inputs reach in one stage
 hang on a branch of the core tree of their own, clocked ahead of the mean so
-that the inputs need few hold cells (specification, section 12.6). In run 51
-the branch leads the mean by 54.1 ps at FF and 94.3 ps at SS, with a spread
-of 4.3 and 3.1 ps, which puts the core skew over the 80 ps of the
+that the inputs need few hold cells (specification, section 12.6). In run 54
+the branch leads the mean by 52.1 ps at FF and 92.6 ps at SS, with a spread
+of 3.1 ps at FF and 2.0 ps at SS, which puts the core skew over the 80 ps of the
 specification at SS. The West budgets still count from the mean arrival, and
 the block's timing views include the lead, so a top that times the West
 ports from the views needs nothing more. A top that times the block flat

@@ -1031,9 +1031,9 @@ stand on the West inputs.
 
 The lead counts in the core skew. At SS it is 1.5 to 2.0 times the lead at
 FF, and the latest other sinks lie 15 to 19 ps behind the mean, so with the
-least lead the domain spans more than 80 ps at SS. In run 51 the branch led
-by 54.1 ps at FF and 94.3 ps at SS, and the core skew over every sink was
-113.5 ps at SS in func, shift and capture and 68.2 ps at FF. Three leads
+least lead the domain spans more than 80 ps at SS. In run 54 the branch led
+by 52.1 ps at FF and 92.6 ps at SS, and the core skew over every sink was
+111.2 ps at SS in func, shift and capture and 69.3 ps at FF. Three leads
 were tried on the layout of run 47 (runs 48 to 50), each with the figures
 below.
 
