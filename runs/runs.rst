@@ -69,6 +69,8 @@ Run Commit        Stage reached       WNS (ps) TNS (ps) Hold   Overflow DRC   Ar
 50  ``20a8c5d``   final               +127.5   0        +12.0  n/a      n/a   n/a       ``r22_core_skew``
 51  ``6a1190c``   final, sign-off     +55.3    0        +9.8   0        0     17,531    ``r23_fire_slots``
 52  ``1dc0e2a``   final, sign-off     +55.3    0        +9.8   0        0     17,531    ``r24_stopped_reset``
+53  ``3479221``   final               +31.0    0        +8.0   n/a      n/a   n/a       ``r25_rate_pair``
+54  ``01ed77a``   final, sign-off     +53.2    0        +12.4  0        0     17,564    ``r25_rate_pair``
 === ============= =================== ======== ======== ====== ======== ===== ========= ===========================
 
 From run 6 on, timing is taken with propagated clocks: WNS at SS and hold at
@@ -147,6 +149,12 @@ own of the routed layout (``runs/r22_core_skew.rst``).
 Run 52 is run 51's layout, rebuilt unchanged from a fresh clone after a
 change to assertion code alone and signed off again; its row gives the
 sign-off command's slack.
+
+Run 53's slack is the sign-off command's ``slack`` check alone, on the
+working checkout's layout, which was not kept; it missed the hold-cell
+limit (1,506). Run 54 is that RTL with the new copy behind a clock gate,
+made in the working checkout and rebuilt byte for byte from a fresh clone
+of ``01ed77a`` for its sign-off.
 
 Run 1 is the synthesis estimate, not a placement. Run 3 had 24 queue entries
 and was made with the RTL of the commit named before the scheduler was gated

@@ -9,7 +9,7 @@ An APB4 register file on a 100 MHz clock holds its settings. The
 specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Routed layout of this checkout, run 52, the layout of run 51](runs/r24_routed.png)
+![Routed layout of this checkout, run 54](runs/r25_routed.png)
 
 **Release 2.0** is commit `9dd935b`, signed off from a fresh clone with an
 empty build and `HOME` (run 46, `runs/r20_release.rst`): `make signoff`
@@ -25,11 +25,11 @@ has a new layout on the same outline, pins and pin order, with the
 West-port registers on a branch of the core tree of their own
 (`runs/r19_layout_20.rst`).
 
-**This checkout** is not a release. It holds four changes after release
-2.0. The first three were laid out together in run 51
-(`runs/r23_fire_slots.rst`) on the same outline, pins and pin order. The
-fourth changes assertion code alone and leaves that layout as it is (run
-52, `runs/r24_stopped_reset.rst`).
+**This checkout** is not a release. It holds five changes after release
+2.0, laid out together in run 54 (`runs/r25_rate_pair.rst`) on the same
+outline, pins and pin order. Run 51 (`runs/r23_fire_slots.rst`) laid out
+the first three, and the fourth changed assertion code alone (run 52,
+`runs/r24_stopped_reset.rst`).
 
 - The crossing buffer's counted pointer hold, open in release 2.0 (CB), is
   replaced by a four-phase reset exchange at each end (specification,
@@ -49,8 +49,9 @@ fourth changes assertion code alone and leaves that layout as it is (run
   each case has a test in the bench that fails on commit `20a8c5d` and
   passes here.
 - The core skew is taken over every sink of the domain, the West branch
-  included. It is 113.5 ps at SS in func, shift and capture against 80 ps,
-  because the branch leads the core mean by 94.3 ps at SS (54.1 ps at FF)
+  included. It is 111.2 ps at SS in func, shift and capture against 80 ps
+  in run 54, because the branch leads the core mean by 92.6 ps at SS
+  (52.1 ps at FF)
   so that the West inputs meet hold at FF. Three other leads were tried
   (runs 48 to 50, `runs/r22_core_skew.rst`), and none met the skew and both
   hold-cell limits, so the skew at SS stands as a listed miss in
@@ -61,22 +62,28 @@ fourth changes assertion code alone and leaves that layout as it is (run
   the domain for one edge only, and failed two such checks in the
   scheduler and the framer. The resets run has a case for it, which fails
   on commit `43212da` and passes here. Synthesis removes the assertions,
-  and the netlist, DEF, SPEF and views come out byte for byte as run 51's.
+  and the netlist, DEF, SPEF and views came out byte for byte as run 51's.
+- The pacing takes `MVID` and `NVID` from the same snapshot: the rate loop
+  keeps a copy of each `NVID`, loaded at the same edges as `MVID` behind a
+  clock gate of its own, and the framer copies both from it, so a stream
+  keeps to `MVID/NVID` of its slots across a snapshot (specification,
+  sections 5 and 7.3; design review, section 12). The rate_loop run has a
+  case for it, which fails on commit `e44c01e` and passes here, and the
+  assertion `rate_pair` holds `MVID` at or below `NVID` at the pacing.
 
-Run 52 rebuilt and judged this checkout from a fresh clone of commit
-`1dc0e2a` with an empty build and `HOME`: `make signoff` rebuilt run 51's
-netlists, DEF, SPEF and views byte for byte and its GDS with the same
-geometry, and ended SIGNOFF PASS on `signoff/dpoa.toml` (31 passed;
-frozen, antenna and levels N/A; planted faults 18 of 18, record 17 of 17).
-Every own script passed: scan shift, capture at zero delay and with SDF
-over twelve windows a corner (narrowest core pulse 568 ps at SS), reset,
-targets (with the core skew open as listed), floorplan with the pin table,
-chains, views, exceptions, `scan_en` proof and timing, `make metastability`
-104 of 104 at seeds 1 to 8, and the formal check of the handshake pair (17
-assertions proved, 4 covers, 259 s). The run took 67 minutes, and `make ci`
-passed on the same commit from a clean clone with an empty `HOME` in
-20 minutes. The sign-off command does not measure the core skew over
-every sink, which misses its target at SS and stands open in
+Run 54 rebuilt and judged this checkout from a fresh clone of commit
+`01ed77a` with an empty build and `HOME`: `make signoff` ended SIGNOFF PASS
+on `signoff/dpoa.toml` (31 passed; frozen, antenna and levels N/A; planted
+faults 18 of 18, record 17 of 17), and every own script passed: scan shift,
+capture at zero delay and with SDF over twelve windows a corner (narrowest
+core pulse 566 ps at SS), reset, targets (with the core skew open as
+listed), floorplan with the pin table, chains, views, exceptions, `scan_en`
+proof and timing, `make metastability` 104 of 104 at seeds 1 to 8, and the
+formal check of the handshake pair (17 assertions proved, 4 covers,
+332 s). The run took 78 minutes, and `make ci` passed on commit `d812c4d`,
+which differs from it in documents only, from a clean clone with an empty
+`HOME` in 20 minutes. The sign-off command does not measure the core
+skew over every sink, which misses its target at SS and stands open in
 `signoff/pending`, so the block is not signed off against every target of
 the specification. Later commits change documents only.
 
@@ -88,8 +95,9 @@ GDS, SPEF and timing views are new. At the ports, a snapshot's enables and
 slot table now reach the scheduler and framer as specification 7.1 states,
 `SDP_DROP_COUNT` also counts the SDPs of a stream that becomes inactive and
 those cut at an MTP boundary, and steps by up to 41 in a cycle (interface,
-sections 2.3 and 4.2). The West-port registers are clocked 54.1 ps ahead of
-the core tree's mean at FF in run 51 (`doc/integration.rst`).
+sections 2.3 and 4.2). After a snapshot a stream keeps to `MVID/NVID` of
+its slots from the first slot. The West-port registers are clocked 52.1 ps
+ahead of the core tree's mean at FF in run 54 (`doc/integration.rst`).
 
 The earlier releases are built from their own commits with `make signoff`.
 The block's functional ECO flow (the `eco-` targets, `doc/eco.rst`), which
@@ -105,40 +113,40 @@ were signed off. Release 1.3 left M2 open as a listed miss of its frozen
 RTL, which release 2.0 fixes.
 
 The table gives each target of the specification for release 2.0 (run 46,
-the layout of run 43) and for this checkout (run 52, the layout of run 51,
-`runs/r24_stopped_reset.rst`). Rows marked
+the layout of run 43) and for this checkout (run 54,
+`runs/r25_rate_pair.rst`). Rows marked
 "sign-off" are the sign-off command's figures; the others come from the
 project's own scripts on the same layout. Figures that involve the SRAMs
 are estimates, because their timing views are typical only.
 
-| Target (specification) | Limit | Release 2.0 (run 46, layout of run 43) | This checkout (run 52, layout of run 51) | Source |
+| Target (specification) | Limit | Release 2.0 (run 46, layout of run 43) | This checkout (run 54) | Source |
 |---|---|---|---|---|
-| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +78.8, +452.4, +78.8 ps | +55.3, +337.1, +55.3 ps | sign-off `slack` |
-| Hold, FF: func, shift, capture | slack >= 0 | +12.7, +12.7, +12.7 ps | +12.2, +12.2, +9.8 ps | sign-off `slack` |
-| Hold cells on the final layout | <= 1,109 | 1,005 | 1,029 | `make targets` |
-| Hold cells on the West inputs | <= 100 | 68 | 9 | `make targets` |
-| Placed cells (taps and fill aside) | about 50,000 | 50,795: 50,165 of the function and 630 spare | 49,895: 49,265 of the function and 630 spare | sign-off `placement` |
-| Spare cells, and the farthest core point from a group | about 1 %, 25 um | 630 in 42 groups (1.24 %), 23.6 um | 630 in 42 groups (1.26 %), 23.6 um | `make targets` |
-| Standard-cell area | reported | 10,517.6 um2 | 10,455.8 um2 | sign-off `placement` |
-| Power at TT, sustained workload | reported | 55.63 mW | 55.69 mW | sign-off `power` |
+| Setup, SS 5 % OCV: func, shift, capture | slack >= 0 | +78.8, +452.4, +78.8 ps | +53.2, +339.2, +53.2 ps | sign-off `slack` |
+| Hold, FF: func, shift, capture | slack >= 0 | +12.7, +12.7, +12.7 ps | +12.4, +12.4, +12.4 ps | sign-off `slack` |
+| Hold cells on the final layout | <= 1,109 | 1,005 | 904 | `make targets` |
+| Hold cells on the West inputs | <= 100 | 68 | 0 | `make targets` |
+| Placed cells (taps and fill aside) | about 50,000 | 50,795: 50,165 of the function and 630 spare | 50,485: 49,855 of the function and 630 spare | sign-off `placement` |
+| Spare cells, and the farthest core point from a group | about 1 %, 25 um | 630 in 42 groups (1.24 %), 23.6 um | 630 in 42 groups (1.25 %), 23.6 um | `make targets` |
+| Standard-cell area | reported | 10,517.6 um2 | 10,489.3 um2 | sign-off `placement` |
+| Power at TT, sustained workload | reported | 55.63 mW | 55.64 mW | sign-off `power` |
 | Ingress throughput (`bench_ingress_gbps`) | >= 108.8 Gb/s | 108.84 Gb/s | 108.84 Gb/s | sign-off `bench` |
 | Die area (outline fixed at RTL freeze) | <= 30,825 um2 | 30,824.7 um2, outline, pins and pin order of release 1.1 | 30,824.7 um2, the same outline, pins and pin order | sign-off `goals`, `make check-floorplan` |
-| Utilization at the floorplan | 56 % | 56.13 % | 55.61 % | `make targets` |
+| Utilization at the floorplan | 56 % | 56.13 % | 55.89 % | `make targets` |
 | Aspect ratio | 1.0 to 1.3 | 1.043 | 1.043 | `make targets` |
-| SLVT share of standard cells | <= 25 % | 4.0 % | 5.0 % (2,518 of 49,895) | `make targets` |
-| Skew within each domain, registers and SRAM clock pins, every corner and mode | <= 80 ps | 50.5 ps (core, SS) without the West branch; not judged over every sink | core over every sink, West branch included: 113.5 ps at SS in each mode, **missed, listed in `signoff/pending`**; 68.2 ps at FF; lnk 34.8 ps, pclk 14.9 ps | `make targets` |
-| West branch's lead on the core mean at FF | 42 to 65 ps | 46.2 ps (81.4 ps at SS) | 54.1 ps (94.3 ps at SS) | `make targets` |
-| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 330.5 to 331.0 ps | 333.9 to 334.4 ps | `make targets` |
-| lnk_clk and pclk insertion at SS | <= 350 ps | 189.4 and 205.7 ps | 194.4 and 199.4 ps | `make targets` |
-| core_clk insertion at FF (for integration) | reported | 210.7 to 211.2 ps | 211.2 to 211.6 ps | `make targets` |
+| SLVT share of standard cells | <= 25 % | 4.0 % | 3.8 % (1,907 of 50,485) | `make targets` |
+| Skew within each domain, registers and SRAM clock pins, every corner and mode | <= 80 ps | 50.5 ps (core, SS) without the West branch; not judged over every sink | core over every sink, West branch included: 111.2 ps at SS in each mode, **missed, listed in `signoff/pending`**; 69.3 ps at FF; lnk 29.4 ps, pclk 14.0 ps | `make targets` |
+| West branch's lead on the core mean at FF | 42 to 65 ps | 46.2 ps (81.4 ps at SS) | 52.1 ps (92.6 ps at SS) | `make targets` |
+| core_clk insertion at SS, pin to mean sink | 350 +/- 25 ps | 330.5 to 331.0 ps | 328.5 to 329.0 ps | `make targets` |
+| lnk_clk and pclk insertion at SS | <= 350 ps | 189.4 and 205.7 ps | 168.9 and 231.4 ps | `make targets` |
+| core_clk insertion at FF (for integration) | reported | 210.7 to 211.2 ps | 207.7 to 208.1 ps | `make targets` |
 | Signal routing layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | sign-off `routing` |
 | Static IR drop per rail | <= 3 % | 1.97 % (13.8 mV) | 1.97 % (13.8 mV) | sign-off `ir` |
 | DRC | no class beyond a stock block's | none, 65 of 324 windows | none, 65 of 324 windows | sign-off `drc` |
 | Capture-mode simulation, zero delay | exact 0, 1, 2 pulses, no runt | pass | pass | `make capture-sim` |
-| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (narrowest core pulse 564 ps at SS), the twelve windows a corner | pass (narrowest core pulse 568 ps at SS), the twelve windows a corner | `make capture-sim-timed` |
-| `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF | slack >= 0 | +544.9 ps (`scan_out` tails, SS); SE and TE pins +2,735.4 ps | +423.2 ps (`scan_out` tails, SS); SE and TE pins +2,767.7 ps | `make scan-enable-timing` |
+| Capture-mode simulation, SDF at SS and FF | no pulse under the minimum width, no extra edge | pass (narrowest core pulse 564 ps at SS), the twelve windows a corner | pass (narrowest core pulse 566 ps at SS), the twelve windows a corner | `make capture-sim-timed` |
+| `scan_en` slack, both edges at every SE, TE, chain-end and switch pin, SS and FF | slack >= 0 | +544.9 ps (`scan_out` tails, SS); SE and TE pins +2,735.4 ps | +461.4 ps (`scan_out` tails, SS); SE and TE pins +2,497.6 ps | `make scan-enable-timing` |
 | Bench runs with late-resolving synchronizers, RTL, seeds 1 to 8 | every run passes | 96 of 96; the run of resets wholly inside capture, outside the bench list, fails at every seed (listed, CB) | 104 of 104, the run of resets wholly inside capture among them | `make metastability` |
-| The same on the synthesized and final netlists, seed 1 | every run passes | 24 of 24, the saturation runs in 5,687 s (synthesized) and 11,740 s (final) (run 45) | 24 of 24 with the bench of `afcff00`, the saturation runs in 6,651 s (synthesized) and 10,660 s (final); the 22 other runs again with the bench of `faaf867`, 22 of 22, the saturation runs not repeated (netlists of run 51) | `make metastability-gates` |
+| The same on the synthesized and final netlists, seed 1 | every run passes | 24 of 24, the saturation runs in 5,687 s (synthesized) and 11,740 s (final) (run 45) | 22 of 22, every run but saturation, on the netlists of run 54 with the bench of `eb623f3`; the saturation runs (about three hours) not run on these netlists | `make metastability-gates` |
 
 ## Build and test
 
@@ -216,10 +224,11 @@ patches and its sign-off configuration left the repository with it, since
 flow (`doc/eco.rst`), which release 2.0 does not exercise. The outline was
 fixed at RTL freeze at 171.936 x 179.280 um and is a locked goal. This
 checkout opens the freeze again for the crossing buffer's exchange and the
-mends of design review, section 11: the scheduler's shared two-entry fire
+mends of design review, sections 11 and 12: the scheduler's shared two-entry fire
 FIFO becomes one fire slot per stream, and the framer reads each SDP word
-from its slot. The 12 SRAM macros at their sizes, `SCHED_ENTRIES` 32 and
-the ports are unchanged.
+from its slot, and the rate loop gives each stream's `NVID` with its
+`MVID`. The 12 SRAM macros at their sizes, `SCHED_ENTRIES` 32 and the ports
+are unchanged.
 
 Closed in release 2.0:
 
@@ -246,8 +255,8 @@ buffer's counted pointer hold (CB, above), at seeds 1 to 8 of
 bypass_inside_capture. It is closed in this checkout.
 
 Open in this checkout, and listed in its `signoff/pending`: the core skew
-over every sink of the domain at SS in func, shift and capture (113.5 ps
-against 80 ps, above). The design is therefore not signed off against
+over every sink of the domain at SS in func, shift and capture (111.2 ps
+against 80 ps in run 54, above). The design is therefore not signed off against
 every target.
 
 Other points that are open or were not checked:
@@ -260,6 +269,12 @@ Other points that are open or were not checked:
 - The bench's pacing check for too few data words arms only where a ring
   holds many words (the discards run), and the SDP latency in core cycles is
   exact only while the framer writes every cycle.
+- The lane model's pacing check takes a new snapshot's `NVID` at once and
+  its `MVID` as a range for 3 us, so it cannot see a slot paced with the
+  values of two snapshots. The rate_loop run's case bounds the data words
+  in a row after a load instead, for one stream, one rate change and 20
+  passes, and the assertion `rate_pair` holds `MVID` at or below `NVID` at
+  the framer in every run.
 - In the bench's capture run, exact pulse counts are judged after arming
   with `scan_clk` parked; after a real shift only what a reset in capture
   sets is judged, because the chains leave scan data. The netlist capture
@@ -291,7 +306,7 @@ Other points that are open or were not checked:
   with `IRQ_STATUS`, steps `SDP_DROP_COUNT` by 34 from 0xFFFD, reads the
   underrun and idle counts at the exact values that the lanes showed, and
   runs with the lane checker on.
-- Mutants on the RTL of this checkout: the sign-off command caught 27 of 30 and 19 of 20 (commit `1dc0e2a`). The survivors 1, 14, 15
+- Mutants on the RTL of this checkout: the sign-off command caught 27 of 30 and 19 of 20 (commit `01ed77a`, run 54). The survivors 1, 14, 15
   and 91 and why no port shows them are in `doc/design_review.rst`, section
   9.2. One of them, `!masked` held at 1 in the link channel's status
   capture, survives because no run takes a link status toggle while the
@@ -299,9 +314,9 @@ Other points that are open or were not checked:
   grant, survived until the sdp run put SDPs of streams 1 to 3 through
   entries 1 to 31 (design review, section 11).
 - The West-port registers hang on a branch of the core tree of their own,
-  50 ps ahead of the mean at FF by design (54.1 ps in run 51, specification,
+  50 ps ahead of the mean at FF by design (52.1 ps in run 54, specification,
   section 12.6) and listed as clocked apart in `signoff/dpoa.toml`. Their
-  inputs take 9 hold cells in run 51 against 423 in release 1.1; the paths
+  inputs take no hold cell in run 54 against 423 in release 1.1; the paths
   from those registers into the second ingress stage lose the same lead and
   take hold cells instead. The lead is also what puts the core skew over
   every sink beyond 80 ps at SS.
@@ -316,7 +331,11 @@ Other points that are open or were not checked:
   `u_ram_s2_hi`, where only M6 runs horizontally, so its margin there is
   small. Run 51's layout routed without overflow, but a version of its RTL
   with 64 more sinks on the core root left one M7 edge over capacity beside
-  the root (`runs/r23_fire_slots.rst`).
+  the root (`runs/r23_fire_slots.rst`). Run 54 routed without overflow.
+- The hold cells follow the core tree's depth closely: the 96 registers of
+  the `NVID` copy on the core root gave a tree one level deeper and 1,506
+  hold cells against the limit of 1,109, and behind a clock gate 904
+  (`runs/r25_rate_pair.rst`).
 - The reset exchange's loop has no reset by design, since every forced
   level that was tried broke the order that the formal check proves
   (design review, section 9). A four-state RTL simulation comes out known,
