@@ -44,8 +44,8 @@ the first fill and the case fails a pass above 402.
 Run                                              Result
 ================================================ ============================================
 RTL of ``e44c01e``, the new bench (commit        rate_loop FAIL in passes 0, 6, 8, 9 and 19
-``eb623f3``), the sign-off command ``--only      of 20 (639 to 642 data words in a row);
-lock,design,bench``                              the other 17 runs PASS
+``eb623f3``), the sign-off command               of 20 (639 to 642 data words in a row);
+``--only lock,design,bench``                     the other 17 runs PASS
 The same in the simulator, seed 1                FAIL in passes 1, 3, 11, 14 and 18 (637 to
                                                  643); no design assertion fails
 RTL of ``e44c01e`` with the new assertion        ``rate_pair`` fails at each of those loads
